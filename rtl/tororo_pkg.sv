@@ -10,7 +10,7 @@ package tororo_pkg;
 
   // Only 4, 5, 6 and 8 shorten the initiation interval; the value is set at
   // first synthesis.
-  parameter  int KALMAN_MULTIPLIERS = 5;
+  parameter  int KALMAN_MULTIPLIERS = 4;
   localparam int KALMAN_OPS         = 29;
   localparam int KALMAN_II          = (KALMAN_OPS + KALMAN_MULTIPLIERS - 1) / KALMAN_MULTIPLIERS;
 
