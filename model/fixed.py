@@ -2,11 +2,8 @@
 # fixed.py : rounding, saturation and wrap helpers
 # ==============================================================================
 
-"""Fixed-point helpers shared by every unit model.
-
-All values are plain Python integers holding the signed (two's complement) or
-unsigned value of a register, never a bit pattern, unless a function says so.
-"""
+# Values are plain integers holding the signed or unsigned value of a register,
+# not its bit pattern, unless a function says otherwise.
 
 
 # ------------------------------------------------------------------------------
@@ -59,10 +56,6 @@ def wrap(value, width):
     return value
 
 
-def wrap_unsigned(value, width):
-    return value & unsigned_max(width)
-
-
 # ------------------------------------------------------------------------------
 # Rounding
 # ------------------------------------------------------------------------------
@@ -82,16 +75,6 @@ def round_sat(value, shift, width):
     return saturate(round_shift(value, shift), width)
 
 
-def round_sat_unsigned(value, shift, width):
-    """round_sat for a result that is unsigned in hardware."""
-    return saturate_unsigned(round_shift(value, shift), width)
-
-
-def truncate_shift(value, shift):
-    """Arithmetic shift right, rounding toward minus infinity."""
-    return value >> shift
-
-
 # ------------------------------------------------------------------------------
 # Bit patterns
 # ------------------------------------------------------------------------------
@@ -109,10 +92,4 @@ def from_bits(pattern, width):
 def check_signed(value, width, name="value"):
     if not signed_min(width) <= value <= signed_max(width):
         raise OverflowError(f"{name} = {value} does not fit {width} signed bits")
-    return value
-
-
-def check_unsigned(value, width, name="value"):
-    if not 0 <= value <= unsigned_max(width):
-        raise OverflowError(f"{name} = {value} does not fit {width} unsigned bits")
     return value

@@ -1,0 +1,635 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# generate.py : writes every test case folder
+# ==============================================================================
+
+import argparse
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import pilot                                      # noqa: E402
+from model import tororo                                     # noqa: E402
+from model.channel import Channel, SplitMix64                 # noqa: E402
+
+HERE = pathlib.Path(__file__).resolve().parent
+USERS = tororo.USERS
+END_OF_SYMBOL = "ffffffffffffffff"
+
+
+# ------------------------------------------------------------------------------
+# Descriptor
+# ------------------------------------------------------------------------------
+
+PTRS_NONE, PTRS_K2, PTRS_K4 = 0, 1, 2
+
+
+def descriptor(first_rb, n_id, n_scid=0, port=0, ptrs=PTRS_NONE, ptrs_offset=0,
+               dmrs_symbols=(2,), layers=1, valid=True):
+    mask = 0
+    for symbol in dmrs_symbols:
+        mask |= 1 << symbol
+    return pilot.encode_descriptor(first_rb=first_rb, n_id=n_id, n_scid=n_scid, port=port,
+                                   ptrs_spacing=ptrs, ptrs_offset=ptrs_offset,
+                                   dmrs_mask=mask, valid=int(valid), layers=layers)
+
+
+# ------------------------------------------------------------------------------
+# Configuration
+# ------------------------------------------------------------------------------
+
+DEFAULT_CONFIG = {
+    "noise_scale": 0x0100,
+    "q_phase":     0x0010,
+    "q_freq":      0x0004,
+    "q_rate":      0x0001,
+    "p0_phase":    0x4000,
+    "p0_freq":     0x1000,
+    "p0_rate":     0x0400,
+}
+
+
+# ------------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, text, seed):
+        self.name = name
+        self.text = text
+        self.random = SplitMix64(seed)
+        self.config = dict(DEFAULT_CONFIG)
+        self.early_writes = []
+        self.descriptors = {}
+        self.initial_descriptors = {}
+        self.channels = {}
+        self.events = []
+        self.data = []
+
+    # Users
+
+    def user(self, user, desc, channel):
+        self.descriptors[user] = desc
+        self.initial_descriptors[user] = desc
+        self.channels[user] = channel
+
+    def random_channel(self, noise=None):
+        amplitude = 1000 + self.random.below(11000)
+        return Channel(phase=self.random.uniform(-0.5, 0.5),
+                       frequency=self.random.uniform(-0.01, 0.01),
+                       rate=self.random.uniform(-0.0004, 0.0004),
+                       amplitude=amplitude,
+                       noise=amplitude // 32 if noise is None else noise)
+
+    # Pilot stream
+
+    def strobe(self):
+        self.events.append(tororo.Strobe())
+
+    def idle(self, cycles):
+        while cycles > 0:
+            step = min(cycles, 0xFFFF)
+            self.events.append(tororo.Idle(step))
+            cycles -= step
+
+    def ring_write(self, address, value):
+        self.events.append(tororo.RingWrite(address, value))
+
+    def group_beats(self, user, slot, symbol, resource_blocks, mixed_tail=False):
+        reference = tororo.pilot_reference(self.descriptors[user], slot, symbol,
+                                           resource_blocks)
+        received = self.channels[user].receive(reference, 14 * slot + symbol, self.random)
+        beats = []
+        for index in range(0, len(received), 2):
+            pair = received[index:index + 2]
+            tdata = 0
+            tkeep = 0
+            for lane, (i, q) in enumerate(pair):
+                tdata |= (((q & 0xFFFF) << 16) | (i & 0xFFFF)) << (32 * lane)
+                tkeep |= 0xF << (4 * lane)
+            if mixed_tail and len(pair) == 1:
+                tkeep |= 0x30
+            beats.append(tororo.Beat(user, symbol, slot, tdata, tkeep))
+        return beats
+
+    def symbol(self, slot, symbol, groups, last=True, strobe=True):
+        """groups: (user, resource blocks) in stream order, optionally a mixed tail."""
+        if strobe:
+            self.strobe()
+        beats = []
+        for group in groups:
+            user, resource_blocks = group[:2]
+            mixed_tail = len(group) > 2 and group[2]
+            beats += self.group_beats(user, slot, symbol, resource_blocks, mixed_tail)
+        if last and beats:
+            final = beats[-1]
+            beats[-1] = tororo.Beat(final.user, final.symbol, final.slot, final.tdata,
+                                    final.tkeep, True)
+        self.events += beats
+
+    # Data stream
+
+    def data_run(self, slot, symbol, user, layer, beats):
+        seed = 1 + self.random.below(0xFFFE)
+        self.data.append((slot, symbol, user, layer, beats, seed))
+
+    def data_end(self):
+        self.data.append(None)
+
+    # Output
+
+    def build(self):
+        block = tororo.Block()
+        writes = self.early_writes + tororo.config_writes(self.config)
+        for user in sorted(self.initial_descriptors):
+            writes += tororo.descriptor_writes(user, self.initial_descriptors[user])
+        for address, value in writes:
+            block.ring_write(address, value)
+        block.run(self.events)
+        return block, writes
+
+    def file_events(self, writes):
+        """Pilot events with each run of ring writes folded into one batch event."""
+        events = []
+        for event in self.events:
+            if isinstance(event, tororo.RingWrite):
+                writes.append((event.address, event.value))
+                if events and isinstance(events[-1], tororo.RingBatch):
+                    events[-1] = tororo.RingBatch(events[-1].count + 1)
+                else:
+                    events.append(tororo.RingBatch(1))
+            else:
+                events.append(event)
+        return events
+
+    def write(self, folder):
+        block, writes = self.build()
+        events = self.file_events(writes)
+        folder.mkdir(parents=True, exist_ok=True)
+
+        order = [14 * run[0] + run[1] for run in self.data if run is not None]
+        if order != sorted(order):
+            raise RuntimeError(f"{self.name}: data symbols out of order")
+
+        needed = []
+        for run in self.data:
+            if run is not None and run[:3] not in needed:
+                needed.append(run[:3])
+        coefficient_lines = []
+        for slot, symbol, user in needed:
+            key = (slot, symbol, user)
+            if key not in block.coefficients:
+                raise RuntimeError(f"{self.name}: no coefficient for slot {slot} "
+                                   f"symbol {symbol} user {user}")
+            cos, sin = block.coefficients[key]
+            coefficient_lines.append(tororo.pack_coefficient(slot, symbol, user, cos, sin))
+
+        data_lines = []
+        for run in self.data:
+            if run is None:
+                data_lines.append(END_OF_SYMBOL)
+                continue
+            slot, symbol, user, layer, beats, seed = run
+            word = (slot << 59) | (symbol << 55) | (user << 47) | (layer << 43)
+            word |= (beats << 16) | seed
+            data_lines.append(f"{word:016x}")
+
+        measurement_lines = []
+        for sweep in block.sweeps:
+            for entry in sweep.entries:
+                measurement_lines.append(f"{entry.pack():023x}")
+
+        header = f"// {self.name}: generated by tests/cases/generate.py, do not edit\n"
+        summary = " ".join(self.text.split())
+        (folder / "case.txt").write_text(f"{summary} Generated by tests/cases/generate.py.\n")
+        (folder / "config.hex").write_text(
+            header + "".join(f"{address:04x}{value:04x}\n" for address, value in writes))
+        (folder / "pilot.hex").write_text(
+            header + "".join(tororo.pack_event(event) + "\n" for event in events))
+        for name, lines in (("coef.hex", coefficient_lines), ("data.hex", data_lines),
+                            ("meas.hex", measurement_lines)):
+            (folder / name).write_text(header + "".join(line + "\n" for line in lines))
+
+        data_beats = sum(run[4] for run in self.data if run is not None)
+        return {"events": len(events), "writes": len(writes), "sweeps": len(block.sweeps),
+                "coefficients": len(coefficient_lines), "data_beats": data_beats}
+
+
+# ------------------------------------------------------------------------------
+# Workload
+# ------------------------------------------------------------------------------
+
+def rb_group(group):
+    """The 273 resource blocks in 16 groups, 17 each and 18 in the last."""
+    first = 17 * group
+    return first, 18 if group == 15 else 17
+
+
+def full_symbol(case):
+    """Data symbol 4 of the workload: 273 resource blocks of 16 layers."""
+    for group in range(8):
+        _, count = rb_group(group)
+        for _ in range(count):
+            for layer in range(16):
+                case.data_run(0, 4, 16 * group + layer, layer, 6)
+    for group in range(8, 16):
+        _, count = rb_group(group)
+        for layer in range(16):
+            case.data_run(0, 4, 16 * group + layer, layer, 6 * count)
+
+
+def case_workload():
+    case = Case("workload", """
+All 256 users measured in slot 0 symbols 2 to 9 (DM-RS in symbol 2, PT-RS every
+fourth resource block in the others), sixteen co-scheduled single-layer users on
+each of sixteen resource block groups, with 4,000 idle cycles after each symbol's
+pilot_tlast. Data symbol 4 is a full 16-layer symbol
+(273 resource blocks, 52,416 elements); symbols 2, 3, 5, 6 and 7 carry a few runs.
+""", seed=0x5EED0001)
+    for user in range(USERS):
+        group, layer = divmod(user, 16)
+        first, _ = rb_group(group)
+        case.user(user, descriptor(first, 1000 + group, layer // 8, layer % 8, PTRS_K4,
+                                   user % 12, (2,)),
+                  case.random_channel())
+
+    groups = [(user, rb_group(user // 16)[1]) for user in range(USERS)]
+    for symbol in range(2, 10):
+        case.symbol(0, symbol, groups)
+        case.idle(4000)
+
+    for symbol in range(2, 8):
+        if symbol == 4:
+            full_symbol(case)
+        else:
+            for user in range(symbol, USERS, 37):
+                case.data_run(0, symbol, user, user % 16, 6 + 6 * case.random.below(3))
+        case.data_end()
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Review cases of the plan
+# ------------------------------------------------------------------------------
+
+def case_r1_reference():
+    case = Case("r1_reference", """
+Users at first resource blocks 0, 1, 100, 137, 250 and 272 with DM-RS in symbols 2
+and 11 and PT-RS at K = 2 and K = 4 in symbols 3 to 6, on ports 0, 3, 5 and 6 and
+both n_SCID. Users 10 and 11 have no noise and a constant phase of 0.3 rad, so
+their measured phase and their coefficients are known.
+""", seed=0x5EED0101)
+    layout = [
+        (10, 100, 8, 0, 0, PTRS_K2, 2),
+        (11, 137, 4, 3, 1, PTRS_K4, 1),
+        (20, 0, 12, 0, 0, PTRS_K2, 0),
+        (21, 1, 6, 5, 0, PTRS_K4, 5),
+        (40, 250, 22, 6, 1, PTRS_K2, 11),
+        (41, 272, 1, 3, 0, PTRS_K4, 3),
+    ]
+    for user, first, count, port, n_scid, ptrs, offset in layout:
+        desc = descriptor(first, 0x3A5 + user, n_scid, port, ptrs, offset, (2, 11),
+                          layers=2 if user == 40 else 1)
+        if user in (10, 11):
+            channel = Channel(phase=0.3 / (2 * 3.141592653589793), amplitude=8000, noise=0)
+        else:
+            channel = case.random_channel()
+        case.user(user, desc, channel)
+    groups = [(user, count) for user, _, count, *_ in layout]
+    for symbol in range(2, 7):
+        case.symbol(0, symbol, groups)
+    for symbol in (2, 3, 4):
+        for user, _, count, *_ in layout:
+            case.data_run(0, symbol, user, 0, 6 * count)
+        case.data_end()
+    return case
+
+
+def case_r2_pilotless():
+    case = Case("r2_pilotless", """
+Ten users measured in slot 0 symbol 2, a symbol without pilots (symbol 3), then a
+burst of one user (57) in symbol 4, and light symbols 5 and 6. The sweep of the
+pilot-less symbol predicts every user in two cycles each.
+""", seed=0x5EED0201)
+    users = [3, 9, 57, 64, 88, 120, 121, 200, 230, 255]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(10 * index, 500 + user, 0, index % 8, PTRS_K4, 1),
+                  case.random_channel())
+    case.symbol(0, 2, [(user, 4) for user in users])
+    case.strobe()
+    case.symbol(0, 4, [(57, 8)])
+    case.symbol(0, 5, [(3, 4), (255, 4)])
+    case.symbol(0, 6, [(9, 4)])
+    for symbol in (2, 3, 4):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 24)
+        case.data_end()
+    return case
+
+
+def case_r3_tail():
+    case = Case("r3_tail", """
+The last measured user sits next to pilot_tlast with a long group: in symbol 2 user
+200 has 8 layers of 40 resource blocks (960 beats) and ends the symbol, and in
+symbol 3 user 255 has 4 layers of 50 resource blocks (600 beats). Short groups
+precede both, and PT-RS follows in symbols 4 and 5.
+""", seed=0x5EED0301)
+    for user, first, layers in ((10, 0, 1), (40, 30, 1), (200, 60, 8), (5, 100, 1),
+                                (255, 200, 4)):
+        case.user(user, descriptor(first, 77 + user, 0, 0, PTRS_K2, 4, (2, 3), layers),
+                  case.random_channel())
+    case.symbol(0, 2, [(10, 2), (40, 3), (200, 40)])
+    case.symbol(0, 3, [(5, 2), (255, 50)])
+    case.symbol(0, 4, [(10, 2), (200, 40)])
+    case.symbol(0, 5, [(5, 2), (255, 50)])
+    for symbol in (2, 3):
+        for user in (5, 10, 40, 200, 255):
+            case.data_run(0, symbol, user, 0, 12)
+        case.data_end()
+    return case
+
+
+def case_r5_back_to_back():
+    case = Case("r5_back_to_back", """
+Sixteen users over slot 0 symbols 2 to 8. Data symbols 2 and 3 are presented back
+to back, symbol 4 is skipped, and symbols 5 and 6 follow.
+""", seed=0x5EED0501)
+    users = list(range(0, 256, 16))
+    for index, user in enumerate(users):
+        case.user(user, descriptor(17 * index, 900 + index, index % 2, index % 8, PTRS_K4,
+                                   index % 12), case.random_channel())
+    for symbol in range(2, 9):
+        case.symbol(0, symbol, [(user, 17) for user in users])
+    for symbol in (2, 3, 5, 6):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+R7_TEXT = {
+    "r7_config": """
+Eight configuration writes (an even number) before traffic: noise_scale twice and
+each other Kalman register once, all away from their reset values. The bench resets
+the core alone after the writes, and the coefficients use the written values.
+""",
+    "r7_defaults": """
+The traffic of r7_config with only the descriptor writes in config.hex, so the
+Kalman registers keep their reset values. The bench writes r7_config's config.hex,
+resets the ring alone, and expects these coefficients.
+""",
+}
+
+
+def case_r7(name):
+    case = Case(name, R7_TEXT[name], seed=0x5EED0701)
+    if name == "r7_config":
+        case.early_writes = [(tororo.REGISTERS["noise_scale"][0], 0x0040)]
+        case.config = {"noise_scale": 0x0400, "q_phase": 0x0080, "q_freq": 0x0020,
+                       "q_rate": 0x0002, "p0_phase": 0x7000, "p0_freq": 0x0800,
+                       "p0_rate": 0x0200}
+    else:
+        case.config = {}
+    users = [1, 2, 130]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(40 * index, 300 + user, 0, 0, PTRS_K2, 0),
+                  case.random_channel(noise=600))
+    for symbol in range(2, 8):
+        case.symbol(0, symbol, [(user, 10) for user in users])
+    for symbol in (2, 3, 4, 5):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_r7_config():
+    return case_r7("r7_config")
+
+
+def case_r7_defaults():
+    return case_r7("r7_defaults")
+
+
+def case_r9_one_beat():
+    case = Case("r9_one_beat", """
+Back-to-back one-beat groups for all 256 users in slot 0 symbol 3 (PT-RS, two
+elements each), so measurements arrive faster than the engine retires them and the
+credits hold pilot_tready low. Symbols 4 and 5 are light.
+""", seed=0x5EED0901)
+    for user in range(USERS):
+        case.user(user, descriptor(user % 266, 40 + user, user % 2, user % 8, PTRS_K4, user % 12),
+                  case.random_channel())
+    case.symbol(0, 3, [(user, 5) for user in range(USERS)])
+    case.symbol(0, 4, [(0, 5), (255, 5)])
+    case.symbol(0, 5, [(128, 5)])
+    for user in range(0, USERS, 5):
+        case.data_run(0, 3, user, 0, 6)
+    case.data_end()
+    return case
+
+
+def case_r10_strobes():
+    case = Case("r10_strobes", """
+Strobe placement: symbol 3 follows a late strobe (3,000 idle cycles), symbol 4's
+strobe comes right after symbol 3's pilot_tlast while that sweep runs, symbol 5 has
+no pilots, symbol 6 has no pilot_tlast and is closed by the next strobe, and symbol
+7 is closed by the first beat of symbol 8, which comes without a strobe.
+""", seed=0x5EED1001)
+    users = [7, 70, 140, 210]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(60 * index, 11 + user, 0, 2 * index, PTRS_K2, 3),
+                  case.random_channel())
+    groups = [(user, 6) for user in users]
+    case.symbol(0, 2, groups)
+    case.idle(3000)
+    case.symbol(0, 3, groups)
+    case.symbol(0, 4, groups)
+    case.strobe()
+    case.symbol(0, 6, groups, last=False)
+    case.symbol(0, 7, groups, last=False)
+    case.symbol(0, 8, groups, strobe=False)
+    case.symbol(0, 9, groups)
+    for symbol in (2, 3, 4, 5, 6, 7):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Cases of the second review
+# ------------------------------------------------------------------------------
+
+def case_rc1_gap_user100():
+    case = Case("rc1_gap_user100", """
+Symbol 2 measures users 0 to 255 in steps of 15, symbol 3 has no pilots, and the
+lowest user of symbol 4 is 100, so users 0 to 99 are predicted only.
+""", seed=0x5EEDC101)
+    users = sorted(set(range(0, 256, 15)) | {100, 150, 220})
+    for index, user in enumerate(users):
+        case.user(user, descriptor(12 * index, 2000 + user, 0, index % 8, PTRS_K4, 6),
+                  case.random_channel())
+    case.symbol(0, 2, [(user, 4) for user in users])
+    case.strobe()
+    case.symbol(0, 4, [(100, 4), (150, 4), (220, 4)])
+    case.symbol(0, 5, [(user, 4) for user in users])
+    case.symbol(0, 6, [(0, 4)])
+    for symbol in (2, 3, 4):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rc2_slot():
+    case = Case("rc2_slot", """
+Symbol 2 of slot 0 and symbol 2 of slot 1 carry pilots for the same users, with the
+symbols between them pilot-less, so the reference differs only by slot number.
+Data for both is presented back to back and must use the coefficients of its own
+slot.
+""", seed=0x5EEDC201)
+    users = [4, 44, 144]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(50 * index, 123, 0, index, PTRS_K2, 0),
+                  case.random_channel())
+    groups = [(user, 6) for user in users]
+    case.symbol(0, 2, groups)
+    case.symbol(0, 3, groups)
+    for _ in range(4, 14):
+        case.strobe()
+    case.strobe()
+    case.strobe()
+    case.symbol(1, 2, groups)
+    case.symbol(1, 3, groups)
+    case.symbol(1, 4, groups)
+    for slot in (0, 1):
+        for user in users:
+            case.data_run(slot, 2, user, 0, 12)
+        case.data_end()
+    return case
+
+
+def case_rc3_odd_ptrs():
+    case = Case("rc3_odd_ptrs", """
+PT-RS groups with odd element counts, so the last beat of each carries element 0
+only (pilot_tkeep 0x0f); one tail has a mixed nibble (0x3f), which counts as
+absent and sets the error flag. A one-element group is included.
+""", seed=0x5EEDC301)
+    layout = [(12, 0, 9, PTRS_K2), (13, 20, 9, PTRS_K4), (14, 40, 3, PTRS_K4),
+              (15, 60, 13, PTRS_K2), (16, 90, 10, PTRS_K4)]
+    for user, first, count, ptrs in layout:
+        case.user(user, descriptor(first, 600 + user, 0, 1, ptrs, 2),
+                  case.random_channel())
+    for symbol in range(2, 8):
+        case.symbol(0, symbol, [(user, count, user == 13) for user, _, count, _ in layout])
+    for symbol in (3, 4, 5):
+        for user, _, count, _ in layout:
+            case.data_run(0, symbol, user, 0, 6 * count)
+        case.data_end()
+    return case
+
+
+def case_rc4_stalled_data():
+    case = Case("rc4_stalled_data", """
+Data of slot 0 symbol 2 (32 users, 2,048 beats) is meant to be held by comb_tready
+while the pilots of symbols 5 and 6 arrive. The sweep of symbol 6 writes the bank
+that symbol 2 is using, so it must wait until that data symbol has left.
+""", seed=0x5EEDC401)
+    users = list(range(3, 256, 8))
+    for index, user in enumerate(users):
+        case.user(user, descriptor(8 * index, 4000 + user, 0, index % 8, PTRS_K4, 0),
+                  case.random_channel())
+    for symbol in range(2, 9):
+        case.symbol(0, symbol, [(user, 8) for user in users])
+    for user in users:
+        case.data_run(0, 2, user, user % 4, 64)
+    case.data_end()
+    for symbol in (3, 4, 5, 6):
+        for user in users[::4]:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rc6_desc_busy():
+    case = Case("rc6_desc_busy", """
+Descriptor writes in mid-traffic (pilot.hex event kind 3). During symbol 3 user 33
+is moved to resource block 150, and its user register is written a second time at
+once. That write is refused while the first descriptor is pending, and would write
+the same descriptor again if taken. User 33 is silent in symbols 4 and 5 and
+returns at the new position in symbol 6, after 4,000 idle cycles.
+""", seed=0x5EEDC601)
+    users = [33, 34, 35, 99]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(20 * index, 31 + user, 0, index, PTRS_K2, 1),
+                  case.random_channel())
+    groups = [(user, 6) for user in users]
+    case.symbol(0, 2, groups)
+    case.symbol(0, 3, groups[:2], last=False)
+
+    moved = descriptor(150, 31 + 33, 0, 0, PTRS_K2, 1)
+    writes = tororo.descriptor_writes(33, moved)
+    writes.append(writes[-1])
+    for address, value in writes:
+        case.ring_write(address, value)
+    case.descriptors[33] = moved
+    case.idle(4000)
+
+    case.symbol(0, 3, groups[2:], strobe=False)
+    others = [group for group in groups if group[0] != 33]
+    case.symbol(0, 4, others)
+    case.symbol(0, 5, others)
+    case.symbol(0, 6, groups)
+    case.symbol(0, 7, groups)
+    for symbol in (2, 3, 4, 5):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "r1_reference": case_r1_reference,
+    "r2_pilotless": case_r2_pilotless,
+    "r3_tail": case_r3_tail,
+    "r5_back_to_back": case_r5_back_to_back,
+    "r7_config": case_r7_config,
+    "r7_defaults": case_r7_defaults,
+    "r9_one_beat": case_r9_one_beat,
+    "r10_strobes": case_r10_strobes,
+    "rc1_gap_user100": case_rc1_gap_user100,
+    "rc2_slot": case_rc2_slot,
+    "rc3_odd_ptrs": case_rc3_odd_ptrs,
+    "rc4_stalled_data": case_rc4_stalled_data,
+    "rc6_desc_busy": case_rc6_desc_busy,
+}
+
+
+# ------------------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------------------
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test case folders.")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--out", type=pathlib.Path, default=HERE)
+    arguments = parser.parse_args(argv)
+
+    names = arguments.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+    for name in names:
+        figures = CASES[name]().write(arguments.out / name)
+        print(f"{name:20} events {figures['events']:6}  writes {figures['writes']:5}"
+              f"  sweeps {figures['sweeps']:3}  coefficients {figures['coefficients']:5}"
+              f"  data beats {figures['data_beats']:6}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
