@@ -1,0 +1,1636 @@
+// ============================================================================
+// tororo_cpt_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tororo_cpt_tb;
+
+  import tororo_pkg::*;
+  import tororo_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Inputs change at the falling edge and outputs are judged a quarter
+  // period later, so no check races the rising edge.
+  real  clk_period_ns  = 0.889;
+  real  ring_period_ns = 10.0;
+  logic clk            = 1'b0;
+  logic ring_clk       = 1'b0;
+  event core_sample;
+  event ring_sample;
+
+  initial begin
+    real high_ns;
+
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.889;
+    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(clk_period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    #(clk_period_ns / 4.0);
+    -> core_sample;
+  end
+
+  // The ring clock starts off the core clock's grid, since the two are
+  // asynchronous.
+  initial begin
+    #(1.37);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(negedge ring_clk) begin
+    #(ring_period_ns / 4.0);
+    -> ring_sample;
+  end
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        rst_n;
+  logic        ring_rst_n;
+
+  logic        pilot_tvalid;
+  logic        pilot_tready;
+  logic        pilot_tlast;
+  logic [63:0] pilot_tdata;
+  logic [7:0]  pilot_tkeep;
+  logic [7:0]  pilot_user;
+  logic [3:0]  pilot_symbol;
+  logic [4:0]  pilot_slot;
+
+  logic        slot_tvalid;
+  logic        slot_tready;
+  logic        slot_tlast;
+  logic [63:0] slot_tdata;
+  logic [7:0]  slot_user;
+  logic [3:0]  slot_layer;
+  logic [3:0]  slot_symbol;
+
+  logic        comb_tvalid;
+  logic        comb_tready;
+  logic        comb_tlast;
+  logic [63:0] comb_tdata;
+  logic [7:0]  comb_user;
+  logic [3:0]  comb_layer;
+  logic [3:0]  comb_symbol;
+
+  logic        symbol_strobe;
+
+  logic [1:0]  ring_node_id;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  logic        scan_en;
+  logic        scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  tororo_cpt dut (.*);
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string  test_name;
+  int     seed        = 1;
+  longint max_cycles  = 3000000;
+  int     errors      = 0;
+  int     error_limit = 20;
+
+  longint cycle      = 0;
+  longint ring_cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Reset timing
+  // ==========================================================================
+
+  // Edges of the reset's own clock, counted from the first edge after the
+  // pin changes. Transfers may complete up to edge ASSERT_EDGES, and the
+  // ports are quiet after it. The core's ports come back no earlier than
+  // edge CORE_RELEASE_EDGES, once the configuration has been reloaded from
+  // the ring. The ring takes no word until RING_FIRST_WORD periods after
+  // its pin rises.
+  localparam int CORE_RESET_MIN     = 5;
+  localparam int RING_RESET_MIN     = 5;
+  localparam int CORE_ASSERT_EDGES  = 5;
+  localparam int RING_ASSERT_EDGES  = 5;
+  localparam int CORE_RELEASE_EDGES = 8;
+  localparam int RING_FIRST_WORD    = 6;
+  localparam int RELOAD_RING_CYCLES = 10;
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  // Each array is one bit wider than its file's lines. Entries that the
+  // file does not fill keep the top bit set and mark the end.
+  localparam int PILOT_DEPTH  = 1 << 17;
+  localparam int CONFIG_DEPTH = 1 << 13;
+  localparam int COEF_DEPTH   = 1 << 14;
+  localparam int DATA_DEPTH   = 1 << 14;
+
+  logic [128:0] pilot_file  [PILOT_DEPTH];
+  logic [32:0]  config_file [CONFIG_DEPTH];
+  logic [64:0]  coef_file   [COEF_DEPTH];
+  logic [64:0]  data_file   [DATA_DEPTH];
+
+  string case_name;
+  int    pilot_count;
+  int    config_count;
+  int    coef_count;
+  int    data_count;
+
+  logic [31:0] coef_table [logic [16:0]];
+  bit          coef_used  [logic [16:0]];
+
+  localparam logic [63:0] DATA_LAST_MARK = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  task automatic load_case(string name);
+    string folder;
+
+    case_name = name;
+    folder = {"tests/cases/", name};
+    for (int i = 0; i < PILOT_DEPTH; i++)
+      pilot_file[i] = '1;
+    for (int i = 0; i < CONFIG_DEPTH; i++)
+      config_file[i] = '1;
+    for (int i = 0; i < COEF_DEPTH; i++)
+      coef_file[i] = '1;
+    for (int i = 0; i < DATA_DEPTH; i++)
+      data_file[i] = '1;
+
+    $readmemh({folder, "/pilot.hex"}, pilot_file);
+    $readmemh({folder, "/config.hex"}, config_file);
+    $readmemh({folder, "/coef.hex"}, coef_file);
+    $readmemh({folder, "/data.hex"}, data_file);
+
+    pilot_count = 0;
+    while (pilot_count < PILOT_DEPTH && pilot_file[pilot_count][128] === 1'b0)
+      pilot_count++;
+    config_count = 0;
+    while (config_count < CONFIG_DEPTH && config_file[config_count][32] === 1'b0)
+      config_count++;
+    coef_count = 0;
+    while (coef_count < COEF_DEPTH && coef_file[coef_count][64] === 1'b0)
+      coef_count++;
+    data_count = 0;
+    while (data_count < DATA_DEPTH && data_file[data_count][64] === 1'b0)
+      data_count++;
+
+    coef_table.delete();
+    coef_used.delete();
+    for (int i = 0; i < coef_count; i++) begin
+      logic [16:0] key;
+
+      key = coef_key(coef_file[i][63:59], coef_file[i][58:55], coef_file[i][54:47]);
+      if (coef_table.exists(key) && coef_table[key] != coef_file[i][31:0])
+        fail($sformatf("%s: coef.hex gives two values for slot %0d symbol %0d user %0d",
+                       name, coef_file[i][63:59], coef_file[i][58:55], coef_file[i][54:47]));
+      coef_table[key] = coef_file[i][31:0];
+    end
+
+    if (pilot_count == 0)
+      fail($sformatf("%s: pilot.hex is missing or empty", name));
+    if (coef_count == 0)
+      fail($sformatf("%s: coef.hex is missing or empty", name));
+    if (data_count == 0)
+      fail($sformatf("%s: data.hex is missing or empty", name));
+    if (pilot_count == PILOT_DEPTH || config_count == CONFIG_DEPTH || coef_count == COEF_DEPTH || data_count == DATA_DEPTH)
+      fail($sformatf("%s: a case file fills its whole array", name));
+    $display("case %s: %0d pilot events, %0d ring writes, %0d coefficients, %0d data lines",
+             name, pilot_count, config_count, coef_count, data_count);
+    index_data_lines();
+  endtask
+
+  // The two cases whose status flags are meant to be set
+  function automatic bit case_refuses_descriptor();
+    return case_name == "rc6_desc_busy";
+  endfunction
+
+  function automatic bit case_mixes_keep();
+    return case_name == "rc3_odd_ptrs";
+  endfunction
+
+  // ==========================================================================
+  // Symbol order
+  // ==========================================================================
+
+  // Tags wrap every frame, so each symbol gets an unwrapped index near a
+  // reference that follows its stream.
+  localparam int FRAME_SYMBOLS = SYMBOLS_PER_SLOT * SLOTS_PER_FRAME;
+
+  function automatic int unwrap(int index, int reference);
+    int delta;
+
+    delta = (index - reference) % FRAME_SYMBOLS;
+    if (delta < 0)
+      delta += FRAME_SYMBOLS;
+    if (delta >= FRAME_SYMBOLS / 2)
+      delta -= FRAME_SYMBOLS;
+    return reference + delta;
+  endfunction
+
+  int data_line_symbol [DATA_DEPTH];
+  int first_pilot_symbol;
+
+  task automatic index_data_lines();
+    int reference;
+
+    first_pilot_symbol = 0;
+    for (int i = 0; i < pilot_count; i++)
+      if (pilot_file[i][127:124] == 4'd0) begin
+        first_pilot_symbol = symbol_index(pilot_file[i][114:110], pilot_file[i][109:106]);
+        break;
+      end
+
+    reference = first_pilot_symbol;
+    for (int i = 0; i < data_count; i++) begin
+      if (data_file[i][63:0] != DATA_LAST_MARK)
+        reference = unwrap(symbol_index(data_file[i][63:59], data_file[i][58:55]), reference);
+      data_line_symbol[i] = reference;
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic state
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [7:0]  user;
+    logic [3:0]  layer;
+    logic [3:0]  symbol;
+    logic        last;
+    longint      accepted;
+  } beat_t;
+
+  beat_t  expected [$];
+  longint expected_empty_cycle = 0;
+
+  bit     pilot_done;
+  bit     abort_traffic;
+
+  longint last_pilot_cycle  [int];
+  longint first_pilot_cycle [int];
+  longint data_first_offer  [int];
+  longint data_first_accept [int];
+  longint data_last_accept  [int];
+  int     data_beats        [int];
+
+  longint update_cycles_max = 0;
+  int     update_samples    = 0;
+  int     latency_max       = 0;
+  int     latency_samples   = 0;
+  int     pilot_beats_sent;
+  int     data_beats_sent;
+  int     pilot_event;
+  int     data_line;
+  int     comb_beats_seen;
+
+  // ==========================================================================
+  // Combiner sink
+  // ==========================================================================
+
+  // 0: always ready, 1: random, 2: held low, 3: left to the scenario
+  int comb_mode          = 0;
+  int comb_ready_percent = 70;
+
+  always @(negedge clk) begin
+    case (comb_mode)
+      0:       comb_tready = 1'b1;
+      1:       comb_tready = ($urandom_range(99) < comb_ready_percent);
+      2:       comb_tready = 1'b0;
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  // Cycles in which every clk-domain handshake output must be low
+  longint core_quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint core_quiet_to   = -1;
+  longint ring_quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint ring_quiet_to   = -1;
+
+  // Outputs are judged only after a reset has acted
+  bit core_judged = 1'b0;
+  bit ring_judged = 1'b0;
+
+  longint comb_stall_cycle     = -1;
+  longint port_progress_cycle  = 0;
+  longint bench_progress_cycle = 0;
+
+  logic        comb_held       = 1'b0;
+  logic [63:0] comb_held_data;
+  logic [16:0] comb_held_tags;
+  logic        slot_last_taken = 1'b0;
+
+  always @(core_sample) begin
+    // Ports quiet while the core is in reset
+    if (cycle >= core_quiet_from && cycle <= core_quiet_to) begin
+      if (pilot_tready !== 1'b0)
+        fail("pilot_tready high while the core is in reset");
+      if (slot_tready !== 1'b0)
+        fail("slot_tready high while the core is in reset");
+      if (comb_tvalid !== 1'b0)
+        fail("comb_tvalid high while the core is in reset");
+    end
+
+    // No unknown control output once reset has acted
+    if (core_judged) begin
+      if ($isunknown(pilot_tready))
+        fail("pilot_tready unknown");
+      if ($isunknown(slot_tready))
+        fail("slot_tready unknown");
+      if ($isunknown(comb_tvalid))
+        fail("comb_tvalid unknown");
+      if (comb_tvalid === 1'b1 && $isunknown({comb_tlast, comb_tdata, comb_user, comb_layer, comb_symbol}))
+        fail("comb beat has unknown bits");
+      if ($isunknown(scan_out))
+        fail("scan_out unknown");
+    end
+
+    // Output beat held until taken
+    if (core_judged && comb_held) begin
+      if (comb_tvalid !== 1'b1)
+        fail("comb_tvalid withdrawn before the beat was taken");
+      else if (comb_tdata !== comb_held_data || {comb_tlast, comb_user, comb_layer, comb_symbol} !== comb_held_tags)
+        fail("comb beat changed while stalled");
+    end
+    comb_held      = core_judged && comb_tvalid === 1'b1 && comb_tready !== 1'b1;
+    comb_held_data = comb_tdata;
+    comb_held_tags = {comb_tlast, comb_user, comb_layer, comb_symbol};
+
+    // slot_tready falls after every slot_tlast beat
+    if (core_judged && slot_last_taken && slot_tready !== 1'b0)
+      fail("slot_tready not low in the cycle after a slot_tlast beat");
+    slot_last_taken = (slot_tvalid && slot_tready && slot_tlast) === 1'b1;
+
+    if (comb_tready !== 1'b1)
+      comb_stall_cycle = cycle;
+
+    if ((pilot_tvalid && pilot_tready) === 1'b1 || (slot_tvalid && slot_tready) === 1'b1 || (comb_tvalid && comb_tready) === 1'b1)
+      port_progress_cycle = cycle;
+
+    if (core_judged && (comb_tvalid && comb_tready) === 1'b1)
+      check_output_beat();
+
+    if (expected.size() == 0)
+      expected_empty_cycle = cycle;
+  end
+
+  function automatic void check_output_beat();
+    beat_t want;
+    int    latency;
+
+    comb_beats_seen++;
+    if (expected.size() == 0) begin
+      fail($sformatf("output beat with no accepted input: user %0d layer %0d symbol %0d",
+                     comb_user, comb_layer, comb_symbol));
+      return;
+    end
+    want = expected.pop_front();
+
+    if (comb_tdata !== want.data)
+      fail($sformatf("output data %h, expected %h (user %0d layer %0d symbol %0d)",
+                     comb_tdata, want.data, want.user, want.layer, want.symbol));
+    if (comb_user !== want.user || comb_layer !== want.layer || comb_symbol !== want.symbol)
+      fail($sformatf("output tags user %0d layer %0d symbol %0d, expected %0d %0d %0d",
+                     comb_user, comb_layer, comb_symbol, want.user, want.layer, want.symbol));
+    if (comb_tlast !== want.last)
+      fail($sformatf("comb_tlast %b, expected %b (user %0d symbol %0d)",
+                     comb_tlast, want.last, want.user, want.symbol));
+
+    // Latency is judged only once the pipeline has drained after the last
+    // stall, since earlier beats can still sit in the output slices.
+    if (comb_stall_cycle < expected_empty_cycle && want.accepted >= expected_empty_cycle) begin
+      latency = int'(cycle - want.accepted);
+      latency_samples++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency != ROTATOR_LATENCY)
+        fail($sformatf("rotator latency %0d cycles, expected %0d", latency, ROTATOR_LATENCY));
+    end
+  endfunction
+
+  // Ring words come back in the order sent. Data words of a read of this
+  // node are captured, every other word must come back unchanged.
+  logic [15:0] ring_expect  [$];
+  bit          ring_capture [$];
+  logic [15:0] ring_read_data [$];
+  longint      ring_last_word_cycle = 0;
+
+  always @(ring_sample) begin
+    if (ring_cycle >= ring_quiet_from && ring_cycle <= ring_quiet_to && ring_out_valid !== 1'b0)
+      fail("ring_out_valid high while the ring is in reset");
+    if (ring_judged && $isunknown(ring_out_valid))
+      fail("ring_out_valid unknown");
+    if (ring_judged && ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+      fail("ring_out_data unknown");
+
+    if (ring_judged && ring_out_valid === 1'b1) begin
+      ring_last_word_cycle = ring_cycle;
+      if (ring_expect.size() == 0) begin
+        fail($sformatf("ring word %h with no frame sent", ring_out_data));
+      end else begin
+        logic [15:0] want;
+        bit          capture;
+
+        want    = ring_expect.pop_front();
+        capture = ring_capture.pop_front();
+        if (capture)
+          ring_read_data.push_back(ring_out_data);
+        else if (ring_out_data !== want)
+          fail($sformatf("ring word %h came back as %h", want, ring_out_data));
+      end
+    end
+
+    if (ring_judged && ring_expect.size() > 0 && ring_cycle - ring_last_word_cycle > 64) begin
+      fail($sformatf("ring: %0d words never came back", ring_expect.size()));
+      ring_expect  = {};
+      ring_capture = {};
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  int watchdog_cycles = 30000;
+
+  always @(core_sample) begin
+    longint last;
+
+    last = (port_progress_cycle > bench_progress_cycle) ? port_progress_cycle : bench_progress_cycle;
+    if (cycle - last > watchdog_cycles) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles, %0d beats still expected",
+                     watchdog_cycles, expected.size()));
+      $display("  pilot event %0d of %0d, pilot_tvalid %b pilot_tready %b", pilot_event, pilot_count, pilot_tvalid, pilot_tready);
+      $display("  data line %0d of %0d, slot_tvalid %b slot_tready %b symbol %0d", data_line, data_count,
+               slot_tvalid, slot_tready, slot_symbol);
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("run longer than %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (errors >= error_limit)
+      finish_run();
+  end
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] REG_IDENTITY       = 16'h0000;
+  localparam logic [15:0] REG_CONTROL_STATUS = 16'h0001;
+  localparam logic [15:0] REG_NOISE_SCALE    = 16'h0008;
+  localparam logic [15:0] REG_DESC_DATA0     = 16'h0010;
+  localparam logic [15:0] REG_DESC_USER      = 16'h0014;
+  localparam logic [15:0] REG_PILOT_STATUS   = 16'h0018;
+  localparam logic [15:0] REG_UNMAPPED       = 16'h003F;
+
+  localparam int DESC_BUSY      = 0;
+  localparam int CFG_PUBLISHING = 1;
+  localparam int DESC_REFUSED   = 8;
+
+  localparam int PILOT_OUT_OF_ORDER  = 0;
+  localparam int PILOT_MIXED_KEEP    = 1;
+  localparam int PILOT_MISSING_FIRST = 5;
+
+  // noise_scale, q_phase, q_freq, q_rate, p0_phase, p0_freq, p0_rate
+  localparam logic [15:0] CONFIG_RESET [7] = '{16'h0800, 16'h0400, 16'h0004, 16'h0001,
+                                               16'h4000, 16'h0400, 16'h0001};
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  // Frames of the control chapter: a header with the node, the direction,
+  // the word count and the first register, then one to eight data words.
+  // Writes are sent back to back without waiting for their words to come
+  // around; a read waits for its data.
+  bit ring_locked = 1'b0;
+  bit ring_hold   = 1'b0;
+  int ring_generation = 0;
+
+  function automatic logic [15:0] ring_header(logic [1:0] node, bit write, int words, logic [15:0] address);
+    return {node, write, 3'(words - 1), 4'b0000, address[5:0]};
+  endfunction
+
+  task automatic ring_acquire();
+    while (ring_locked || ring_hold)
+      @(negedge ring_clk);
+    ring_locked = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_locked = 1'b0;
+  endtask
+
+  // Stops at a ring reset, which may cut the frame
+  task automatic ring_send(logic [15:0] words [$], bit capture);
+    foreach (words[i]) begin
+      @(negedge ring_clk);
+      if (ring_hold) begin
+        ring_in_valid = 1'b0;
+        ring_in_data  = '0;
+        return;
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data  = words[i];
+      ring_expect.push_back(words[i]);
+      ring_capture.push_back(capture && i > 0);
+      ring_last_word_cycle = ring_cycle;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+  endtask
+
+  task automatic ring_write_words(logic [1:0] node, logic [15:0] address, logic [15:0] values [$]);
+    logic [15:0] frame [$];
+
+    frame = {ring_header(node, 1'b1, values.size(), address)};
+    foreach (values[i])
+      frame.push_back(values[i]);
+    ring_acquire();
+    ring_send(frame, 1'b0);
+    ring_release();
+    bench_progress_cycle = cycle;
+  endtask
+
+  task automatic ring_write(logic [15:0] address, logic [15:0] value);
+    ring_write_words(ring_node_id, address, '{value});
+  endtask
+
+  task automatic ring_read_words(logic [1:0] node, logic [15:0] address, int count, output logic [15:0] values [$]);
+    logic [15:0] frame [$];
+    int          generation;
+    int          waited;
+
+    frame = {ring_header(node, 1'b0, count, address)};
+    for (int i = 0; i < count; i++)
+      frame.push_back(16'h0000);
+    ring_acquire();
+    generation = ring_generation;
+    ring_read_data = {};
+    ring_send(frame, node == ring_node_id);
+    waited = 0;
+    while (node == ring_node_id && ring_read_data.size() < count && generation == ring_generation && waited < 80) begin
+      @(ring_sample);
+      waited++;
+    end
+    values = {};
+    if (node == ring_node_id && generation == ring_generation) begin
+      if (ring_read_data.size() < count)
+        fail($sformatf("ring read of %h: %0d of %0d words came back", address, ring_read_data.size(), count));
+      for (int i = 0; i < count; i++)
+        values.push_back((ring_read_data.size() > 0) ? ring_read_data.pop_front() : 16'hXXXX);
+    end
+    ring_release();
+    bench_progress_cycle = cycle;
+  endtask
+
+  task automatic ring_read(logic [15:0] address, output logic [15:0] value);
+    logic [15:0] values [$];
+
+    ring_read_words(ring_node_id, address, 1, values);
+    value = (values.size() > 0) ? values[0] : 16'hXXXX;
+  endtask
+
+  // Frames of every length for the other three nodes pass unchanged, and
+  // the node still finds its own frames among them
+  task automatic ring_pass_check();
+    logic [15:0] values [$];
+    logic [15:0] value;
+
+    for (int length = 1; length <= 8; length++) begin
+      logic [1:0]  other;
+      logic [15:0] words [$];
+
+      other = ring_node_id + 2'(1 + length % 3);
+      words = {};
+      for (int i = 0; i < length; i++)
+        words.push_back(16'(16'hA500 + 16 * length + i));
+      if (length % 2 == 0)
+        ring_write_words(other, REG_NOISE_SCALE, words);
+      else
+        ring_read_words(other, REG_NOISE_SCALE, length, values);
+    end
+
+    ring_read(REG_IDENTITY, value);
+    if (value !== {8'(KALMAN_II), 8'(KALMAN_MULTIPLIERS)})
+      fail($sformatf("IDENTITY reads %h, expected II %0d and %0d multipliers", value, KALMAN_II, KALMAN_MULTIPLIERS));
+    ring_write(REG_UNMAPPED, 16'hFFFF);
+    ring_read(REG_UNMAPPED, value);
+    if (value !== 16'h0000)
+      fail($sformatf("unmapped register reads %h", value));
+    ring_read_words(ring_node_id, REG_NOISE_SCALE, 7, values);
+    foreach (values[i])
+      if (values[i] !== CONFIG_RESET[i])
+        fail($sformatf("register %h reads %h after reset, expected %h", 16'(REG_NOISE_SCALE + i), values[i], CONFIG_RESET[i]));
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  logic [15:0] written_value [logic [15:0]];
+  bit          desc_pending;
+
+  function automatic bit descriptor_register(logic [15:0] address);
+    return address >= REG_DESC_DATA0 && address <= REG_DESC_USER;
+  endfunction
+
+  task automatic wait_control_clear(int bit_index, string what);
+    logic [15:0] status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      ring_read(REG_CONTROL_STATUS, status);
+      polls++;
+    end while (status[bit_index] !== 1'b0 && polls < 100);
+    if (status[bit_index] !== 1'b0)
+      fail($sformatf("%s still set after %0d status reads", what, polls));
+  endtask
+
+  // Consecutive registers go into one frame of up to eight words. A frame
+  // ends at DESC_USER, and the next descriptor register waits for
+  // desc_busy to clear, as software must.
+  task automatic config_apply(int first, int count, bit poll_busy);
+    int i;
+
+    i = first;
+    while (i < first + count) begin
+      logic [15:0] address;
+      logic [15:0] values [$];
+
+      address = config_file[i][31:16];
+      values  = {config_file[i][15:0]};
+      i++;
+      while (i < first + count && values.size() < 8 && address + values.size() != REG_DESC_USER + 1
+             && config_file[i][31:16] == address + values.size()) begin
+        values.push_back(config_file[i][15:0]);
+        i++;
+      end
+
+      if (desc_pending && poll_busy && descriptor_register(address)) begin
+        wait_control_clear(DESC_BUSY, "desc_busy");
+        desc_pending = 1'b0;
+      end
+      ring_write_words(ring_node_id, address, values);
+      foreach (values[k]) begin
+        written_value[address + k] = values[k];
+        if (address + k == REG_DESC_USER)
+          desc_pending = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic config_read_back();
+    foreach (written_value[address]) begin
+      logic [15:0] value;
+      logic [15:0] want;
+
+      want = written_value[address];
+      if (address == REG_DESC_DATA0 + 3 || address == REG_DESC_USER)
+        want = {8'h00, want[7:0]};
+      ring_read(address, value);
+      if (value !== want)
+        fail($sformatf("ring register %h reads %h, written %h", address, value, want));
+    end
+  endtask
+
+  // Sticky status of the control unit and the pilot estimator at the end of
+  // a case
+  task automatic status_check(bit expect_refused, bit expect_mixed);
+    logic [15:0] control_status;
+    logic [15:0] pilot_status;
+
+    repeat (10) @(negedge ring_clk);
+    ring_read(REG_CONTROL_STATUS, control_status);
+    ring_read(REG_PILOT_STATUS, pilot_status);
+    $display("case %s: CONTROL_STATUS %h PILOT_STATUS %h", case_name, control_status, pilot_status);
+    if (control_status[DESC_REFUSED] !== expect_refused)
+      fail($sformatf("%s: desc_refused is %b", case_name, control_status[DESC_REFUSED]));
+    if (pilot_status[PILOT_MIXED_KEEP] !== expect_mixed)
+      fail($sformatf("%s: pilot mixed_keep flag is %b", case_name, pilot_status[PILOT_MIXED_KEEP]));
+    if (pilot_status[PILOT_OUT_OF_ORDER] !== 1'b0 || pilot_status[PILOT_MISSING_FIRST] !== 1'b0)
+      fail($sformatf("%s: pilot flags %h on an ordered stream", case_name, pilot_status[7:0]));
+
+    if (expect_refused) begin
+      ring_write(REG_CONTROL_STATUS, 16'h0100);
+      ring_read(REG_CONTROL_STATUS, control_status);
+      if (control_status[DESC_REFUSED] !== 1'b0)
+        fail("desc_refused not cleared by writing 1");
+    end
+  endtask
+
+  // ==========================================================================
+  // Pilot source
+  // ==========================================================================
+
+  int pilot_gap_percent = 0;
+  int config_claimed;
+  int config_sent;
+  int config_next;
+
+  task automatic pilot_idle();
+    pilot_tvalid = 1'b0;
+    pilot_tlast  = 1'b0;
+    pilot_tdata  = '0;
+    pilot_tkeep  = '0;
+    pilot_user   = '0;
+    pilot_symbol = '0;
+    pilot_slot   = '0;
+  endtask
+
+  // The first pilot event of symbol s waits until the first beat of data
+  // symbol s-4, or of the last data symbol before it, has been offered.
+  // Sweep s writes that symbol's bank, and the data must hold it first.
+  task automatic pilot_pace(int symbol);
+    int need;
+    bit found;
+
+    found = 1'b0;
+    need  = 0;
+    for (int i = 0; i < data_count; i++)
+      if (data_file[i][63:0] != DATA_LAST_MARK && data_line_symbol[i] <= symbol - 4)
+        if (!found || data_line_symbol[i] > need) begin
+          need  = data_line_symbol[i];
+          found = 1'b1;
+        end
+    while (found && !data_first_offer.exists(need) && !abort_traffic)
+      @(negedge clk);
+  endtask
+
+  // Rises and falls off the clock grid; five cycles each way is one more
+  // than the stated minimum.
+  task automatic strobe_pulse();
+    real offset_ns;
+
+    offset_ns = clk_period_ns * $urandom_range(999) / 1000.0;
+    #(offset_ns);
+    symbol_strobe = 1'b1;
+    repeat (5) @(negedge clk);
+    #(offset_ns);
+    symbol_strobe = 1'b0;
+    repeat (5) @(negedge clk);
+    bench_progress_cycle = cycle;
+  endtask
+
+  task automatic pilot_source();
+    int open_symbol;
+    int reference;
+    bit opened;
+
+    opened    = 1'b0;
+    reference = first_pilot_symbol;
+    @(negedge clk);
+    for (int i = 0; i < pilot_count && !abort_traffic; i++) begin
+      logic [127:0] event_word;
+
+      event_word  = pilot_file[i][127:0];
+      pilot_event = i;
+      case (event_word[127:124])
+        4'd0: begin
+          int tag;
+
+          tag = unwrap(symbol_index(event_word[114:110], event_word[109:106]), reference);
+          reference = tag;
+          if (!opened || tag != open_symbol) begin
+            pilot_idle();
+            pilot_pace(tag);
+            open_symbol = tag;
+            opened = 1'b1;
+          end
+          while (pilot_gap_percent > 0 && $urandom_range(99) < pilot_gap_percent) begin
+            pilot_idle();
+            @(negedge clk);
+          end
+          pilot_tvalid = 1'b1;
+          pilot_tlast  = event_word[123];
+          pilot_tkeep  = event_word[122:115];
+          pilot_slot   = event_word[114:110];
+          pilot_symbol = event_word[109:106];
+          pilot_user   = event_word[105:98];
+          pilot_tdata  = event_word[63:0];
+          while (pilot_tready !== 1'b1 && !abort_traffic)
+            @(negedge clk);
+          if (abort_traffic)
+            break;
+          pilot_beats_sent++;
+          if (!first_pilot_cycle.exists(tag))
+            first_pilot_cycle[tag] = cycle;
+          if (event_word[123])
+            last_pilot_cycle[tag] = cycle;
+          @(negedge clk);
+          pilot_idle();
+        end
+        4'd1: begin
+          pilot_idle();
+          if (opened) begin
+            pilot_pace(open_symbol + 1);
+            open_symbol++;
+            reference = open_symbol;
+          end
+          strobe_pulse();
+        end
+        4'd2: begin
+          pilot_idle();
+          repeat (event_word[15:0]) begin
+            @(negedge clk);
+            bench_progress_cycle = cycle;
+          end
+        end
+        4'd3:
+          config_next += int'(event_word[15:0]);
+        default:
+          fail($sformatf("%s pilot.hex event %0d has unknown kind %0d", case_name, i, event_word[127:124]));
+      endcase
+    end
+    pilot_idle();
+    pilot_done = 1'b1;
+  endtask
+
+  // Ring writes that pilot.hex places between its events. The case that
+  // expects a refused descriptor write gets its writes without the busy
+  // poll that a host would make.
+  task automatic config_source();
+    bit blind;
+
+    blind = case_refuses_descriptor();
+    forever begin
+      if (abort_traffic)
+        break;
+      if (config_sent < config_next) begin
+        config_apply(config_sent, 1, !blind);
+        config_sent++;
+      end else if (pilot_done) begin
+        break;
+      end else begin
+        @(negedge ring_clk);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Data source
+  // ==========================================================================
+
+  int data_gap_percent = 0;
+
+  // Comb stall held by the scenario from the first beat of one data symbol
+  // until the pilots of a later symbol have begun
+  int hold_data_symbol  = -1000;
+  int hold_pilot_symbol = -1000;
+  int hold_extra_cycles = 1500;
+
+  task automatic slot_idle();
+    slot_tvalid = 1'b0;
+    slot_tlast  = 1'b0;
+    slot_tdata  = '0;
+    slot_user   = '0;
+    slot_layer  = '0;
+    slot_symbol = '0;
+  endtask
+
+  task automatic data_source();
+    @(negedge clk);
+    for (int i = 0; i < data_count && !abort_traffic; i++) begin
+      logic [63:0] line;
+      logic [31:0] state;
+      logic [31:0] coef;
+      logic [16:0] key;
+      int          beats;
+      int          symbol;
+      bit          last_run;
+
+      line      = data_file[i][63:0];
+      data_line = i;
+      if (line == DATA_LAST_MARK)
+        continue;
+      beats    = int'(line[31:16]);
+      symbol   = data_line_symbol[i];
+      last_run = (i + 1 < data_count) && data_file[i + 1][63:0] == DATA_LAST_MARK;
+      key      = coef_key(line[63:59], line[58:55], line[54:47]);
+      if (!coef_table.exists(key)) begin
+        fail($sformatf("%s data.hex line %0d: no coefficient for slot %0d symbol %0d user %0d",
+                       case_name, i, line[63:59], line[58:55], line[54:47]));
+        coef = 32'h0000_7FFF;
+      end else begin
+        coef = coef_table[key];
+        coef_used[key] = 1'b1;
+      end
+
+      state = generator_start(line[15:0]);
+      for (int beat = 0; beat < beats && !abort_traffic; beat++) begin
+        logic [63:0] data;
+        beat_t       entry;
+
+        state = generator_step(state);
+        data[31:0] = generator_element(state);
+        state = generator_step(state);
+        data[63:32] = generator_element(state);
+
+        while (data_gap_percent > 0 && $urandom_range(99) < data_gap_percent) begin
+          slot_idle();
+          @(negedge clk);
+        end
+        slot_tvalid = 1'b1;
+        slot_tdata  = data;
+        slot_user   = line[54:47];
+        slot_layer  = line[46:43];
+        slot_symbol = line[58:55];
+        slot_tlast  = last_run && beat == beats - 1;
+        if (!data_first_offer.exists(symbol))
+          data_first_offer[symbol] = cycle;
+        while (slot_tready !== 1'b1 && !abort_traffic)
+          @(negedge clk);
+        if (abort_traffic)
+          break;
+
+        entry.data     = rotate_beat(data, coef);
+        entry.user     = line[54:47];
+        entry.layer    = line[46:43];
+        entry.symbol   = line[58:55];
+        entry.last     = last_run && beat == beats - 1;
+        entry.accepted = cycle;
+        expected.push_back(entry);
+        data_beats_sent++;
+
+        if (!data_first_accept.exists(symbol)) begin
+          data_first_accept[symbol] = cycle;
+          data_beats[symbol] = 0;
+          note_update_cycles(symbol);
+          if (symbol == hold_data_symbol)
+            fork
+              comb_hold();
+            join_none
+        end
+        data_last_accept[symbol] = cycle;
+        data_beats[symbol]++;
+        @(negedge clk);
+        slot_idle();
+      end
+    end
+    slot_idle();
+  endtask
+
+  task automatic comb_hold();
+    int saved;
+
+    saved = comb_mode;
+    comb_mode = 2;
+    while (!first_pilot_cycle.exists(hold_pilot_symbol) && !pilot_done && !abort_traffic)
+      @(negedge clk);
+    repeat (hold_extra_cycles) @(negedge clk);
+    comb_mode = saved;
+  endtask
+
+  // Last pilot of symbol k to the first accepted data beat of symbol k-2,
+  // counted only where that beat was already waiting.
+  function automatic void note_update_cycles(int symbol);
+    longint span;
+
+    if (!last_pilot_cycle.exists(symbol + 2))
+      return;
+    if (data_first_offer[symbol] > last_pilot_cycle[symbol + 2])
+      return;
+    span = cycle - last_pilot_cycle[symbol + 2];
+    update_samples++;
+    if (span > update_cycles_max)
+      update_cycles_max = span;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  real    core_fall_ns;
+  real    ring_fall_ns;
+  longint core_live_cycle;
+  longint probe_cycle;
+
+  task automatic drive_idle_pins();
+    pilot_idle();
+    slot_idle();
+    symbol_strobe = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+  endtask
+
+  // The pin falls at a random point of a cycle
+  task automatic core_reset_assert();
+    real offset_ns;
+
+    offset_ns = clk_period_ns * $urandom_range(900) / 1000.0;
+    @(negedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    core_fall_ns = $realtime;
+    core_judged = 1'b0;
+    @(posedge clk);
+    @(core_sample);
+    core_quiet_from = cycle + CORE_ASSERT_EDGES - 1;
+    core_quiet_to   = NEVER;
+  endtask
+
+  // The pin rises at a falling edge, so the edge that first sees it is
+  // known. Ports stay quiet until the earliest edge, and come back once the
+  // configuration has been reloaded.
+  task automatic core_reset_release();
+    longint first_edge;
+    int     bound;
+
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(core_sample);
+    first_edge    = cycle;
+    core_quiet_to = first_edge + CORE_RELEASE_EDGES - 2;
+    bound = CORE_RELEASE_EDGES + int'(RELOAD_RING_CYCLES * ring_period_ns / clk_period_ns);
+    while (pilot_tready !== 1'b1 && cycle < first_edge + bound) begin
+      if (slot_tready !== 1'b0 || comb_tvalid !== 1'b0)
+        fail("slot_tready or comb_tvalid high before the core ports are back");
+      @(core_sample);
+    end
+    if (pilot_tready !== 1'b1)
+      fail($sformatf("pilot_tready still low %0d cycles after the core reset", bound));
+    core_live_cycle = cycle;
+    core_judged = 1'b1;
+    bench_progress_cycle = cycle;
+  endtask
+
+  task automatic core_hold(real length_ns);
+    while ($realtime - core_fall_ns < length_ns)
+      @(negedge clk);
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_assert();
+    core_hold(length * clk_period_ns);
+    core_reset_release();
+  endtask
+
+  // Sources stop before the pin falls, since no word may reach the ring
+  // while it is in reset
+  task automatic ring_reset_assert();
+    real offset_ns;
+
+    ring_hold = 1'b1;
+    offset_ns = ring_period_ns * $urandom_range(900) / 1000.0;
+    @(negedge ring_clk);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    ring_fall_ns = $realtime;
+    ring_judged = 1'b0;
+    ring_generation++;
+    ring_expect    = {};
+    ring_capture   = {};
+    ring_read_data = {};
+    @(posedge ring_clk);
+    @(ring_sample);
+    ring_quiet_from = ring_cycle + RING_ASSERT_EDGES - 1;
+    ring_quiet_to   = NEVER;
+  endtask
+
+  task automatic ring_reset_release();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (RING_FIRST_WORD - 1) @(negedge ring_clk);
+    ring_quiet_to = ring_cycle;
+    ring_last_word_cycle = ring_cycle;
+    ring_judged = 1'b1;
+    ring_hold = 1'b0;
+    bench_progress_cycle = cycle;
+  endtask
+
+  task automatic ring_hold_pin(real length_ns);
+    while ($realtime - ring_fall_ns < length_ns)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_reset(int length);
+    ring_reset_assert();
+    ring_hold_pin(length * ring_period_ns);
+    ring_reset_release();
+  endtask
+
+  // Both at their minimum length, rst_n rising two ring periods or more
+  // after ring_rst_n
+  task automatic both_resets();
+    fork
+      core_reset_assert();
+      ring_reset_assert();
+    join
+    core_hold(CORE_RESET_MIN * clk_period_ns);
+    ring_hold_pin(RING_RESET_MIN * ring_period_ns);
+    ring_reset_release();
+    core_reset_release();
+  endtask
+
+  // A beat offered from the release, taken in the first cycle that the port
+  // is back. Its elements are zero, so the user is not measured and every
+  // user stays new; it only opens and closes a symbol far from the case's.
+  task automatic pilot_probe();
+    int first;
+
+    first = 0;
+    while (first < pilot_count && pilot_file[first][127:124] != 4'd0)
+      first++;
+    @(negedge clk);
+    pilot_tvalid = 1'b1;
+    pilot_tlast  = 1'b1;
+    pilot_tkeep  = 8'hFF;
+    pilot_tdata  = '0;
+    pilot_user   = pilot_file[first][105:98];
+    pilot_symbol = pilot_file[first][109:106];
+    pilot_slot   = 5'((pilot_file[first][114:110] + 10) % SLOTS_PER_FRAME);
+    while (pilot_tready !== 1'b1)
+      @(negedge clk);
+    probe_cycle = cycle;
+    @(negedge clk);
+    pilot_idle();
+  endtask
+
+  task automatic core_reset_probed(int length);
+    core_reset_assert();
+    core_hold(length * clk_period_ns);
+    fork
+      core_reset_release();
+      pilot_probe();
+    join
+    if (probe_cycle != core_live_cycle)
+      fail($sformatf("first pilot beat taken in cycle %0d, port back in cycle %0d", probe_cycle, core_live_cycle));
+  endtask
+
+  // First frame after a ring reset
+  task automatic ring_first_access();
+    logic [15:0] value;
+
+    ring_read(REG_NOISE_SCALE, value);
+    if (value !== CONFIG_RESET[0])
+      fail($sformatf("first ring read after the reset gave %h, reset value %h", value, CONFIG_RESET[0]));
+  endtask
+
+  // ==========================================================================
+  // Case runner
+  // ==========================================================================
+
+  task automatic traffic_clear();
+    expected = {};
+    last_pilot_cycle.delete();
+    first_pilot_cycle.delete();
+    data_first_offer.delete();
+    data_first_accept.delete();
+    data_last_accept.delete();
+    data_beats.delete();
+    pilot_done       = 1'b0;
+    abort_traffic    = 1'b0;
+    pilot_beats_sent = 0;
+    data_beats_sent  = 0;
+    comb_beats_seen  = 0;
+  endtask
+
+  // Writes that no ring event claims, read back, then published before the
+  // first strobe
+  task automatic case_configure();
+    config_claimed = 0;
+    for (int i = 0; i < pilot_count; i++)
+      if (pilot_file[i][127:124] == 4'd3)
+        config_claimed += int'(pilot_file[i][15:0]);
+    if (config_claimed > config_count) begin
+      fail($sformatf("%s: pilot.hex claims more ring writes than config.hex holds", case_name));
+      config_claimed = config_count;
+    end
+    written_value.delete();
+    desc_pending = 1'b0;
+    config_apply(0, config_count - config_claimed, 1'b1);
+    if (desc_pending)
+      wait_control_clear(DESC_BUSY, "desc_busy");
+    desc_pending = 1'b0;
+    config_read_back();
+    wait_control_clear(CFG_PUBLISHING, "cfg_publishing");
+    repeat (8) @(negedge ring_clk);
+    $display("case %s: configured at cycle %0d", case_name, cycle);
+  endtask
+
+  task automatic case_traffic();
+    config_sent = config_count - config_claimed;
+    config_next = config_sent;
+    fork
+      pilot_source();
+      data_source();
+      config_source();
+    join
+  endtask
+
+  task automatic case_drain();
+    int waited;
+
+    waited = 0;
+    while (expected.size() > 0 && waited < 5000) begin
+      @(core_sample);
+      waited++;
+    end
+    if (expected.size() > 0)
+      fail($sformatf("%s: %0d accepted beats never left the block", case_name, expected.size()));
+    repeat (20) @(core_sample);
+  endtask
+
+  task automatic case_finish();
+    int unused;
+
+    case_drain();
+    status_check(case_refuses_descriptor(), case_mixes_keep());
+    unused = 0;
+    foreach (coef_table[key])
+      if (!coef_used.exists(key))
+        unused++;
+    $display("case %s: %0d pilot beats, %0d data beats in, %0d out, %0d coefficients unused, cycle %0d",
+             case_name, pilot_beats_sent, data_beats_sent, comb_beats_seen, unused, cycle);
+  endtask
+
+  task automatic run_case(string name);
+    load_case(name);
+    traffic_clear();
+    case_configure();
+    case_traffic();
+    case_finish();
+  endtask
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+
+  // Both pins low from time zero, the ring released first
+  task automatic start_up();
+    drive_idle_pins();
+    rst_n        = 1'b0;
+    ring_rst_n   = 1'b0;
+    ring_hold    = 1'b1;
+    core_fall_ns = 0.0;
+    ring_fall_ns = 0.0;
+    core_quiet_from = CORE_ASSERT_EDGES;
+    ring_quiet_from = RING_ASSERT_EDGES;
+    core_quiet_to   = NEVER;
+    ring_quiet_to   = NEVER;
+    ring_hold_pin(RING_RESET_MIN * ring_period_ns);
+    ring_reset_release();
+    core_reset_release();
+    ring_pass_check();
+  endtask
+
+  task automatic cases_in_turn(string names [$]);
+    foreach (names[i]) begin
+      if (i > 0)
+        both_resets();
+      run_case(names[i]);
+    end
+  endtask
+
+  task automatic scenario_workload();
+    longint rotate_cycles;
+
+    comb_mode = 0;
+    run_case("workload");
+
+    rotate_cycles = 0;
+    foreach (data_beats[symbol])
+      if (data_beats[symbol] == FULL_SYMBOL_BEATS && data_last_accept[symbol] - data_first_accept[symbol] + 1 > rotate_cycles)
+        rotate_cycles = data_last_accept[symbol] - data_first_accept[symbol] + 1;
+    if (rotate_cycles == 0)
+      fail("workload has no full 16-layer symbol of data");
+    else
+      $display("FIGURE rotate_cycles %0d", rotate_cycles);
+    if (update_samples == 0)
+      fail("workload gave no update_cycles sample");
+    else
+      $display("FIGURE update_cycles %0d", update_cycles_max);
+    if (latency_samples == 0)
+      fail("workload gave no unstalled latency sample");
+    else
+      $display("FIGURE rotator_latency %0d", latency_max);
+    $display("FIGURE kalman_multipliers %0d", KALMAN_MULTIPLIERS);
+  endtask
+
+  task automatic scenario_cases(string names [$]);
+    comb_mode         = 1;
+    pilot_gap_percent = 10;
+    data_gap_percent  = 10;
+    cases_in_turn(names);
+  endtask
+
+  // The combiner stalls the first data symbol until the pilots of the sweep
+  // that would overwrite its bank have begun
+  task automatic scenario_stalled();
+    comb_mode         = 0;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 0;
+    load_case("rc4_stalled_data");
+    hold_data_symbol  = data_line_symbol[0];
+    hold_pilot_symbol = data_line_symbol[0] + 4;
+    traffic_clear();
+    case_configure();
+    case_traffic();
+    case_finish();
+    hold_data_symbol  = -1000;
+  endtask
+
+  // The core half resets the core after an even number of writes. The ring
+  // half resets the ring under a core that holds the written values, so
+  // the reset values must reach it.
+  task automatic scenario_config_reset();
+    comb_mode = 1;
+
+    load_case("r7_config");
+    traffic_clear();
+    case_configure();
+    core_reset(CORE_RESET_MIN);
+    case_traffic();
+    case_finish();
+
+    traffic_clear();
+    case_configure();
+    core_reset(CORE_RESET_MIN);
+    ring_reset(RING_RESET_MIN);
+    ring_first_access();
+    load_case("r7_defaults");
+    traffic_clear();
+    case_configure();
+    case_traffic();
+    case_finish();
+  endtask
+
+  // Core reset while pilots, data and results are in flight and a ring
+  // read is passing. The sources hold their beats through the reset, as if
+  // reset with the core, and drop them just before the release.
+  task automatic core_reset_in_traffic();
+    wait_in_flight();
+    fork
+      begin
+        logic [15:0] value;
+
+        ring_read(REG_NOISE_SCALE, value);
+        if (value !== written_value[REG_NOISE_SCALE])
+          fail($sformatf("ring read during the core reset gave %h, written %h",
+                         value, written_value[REG_NOISE_SCALE]));
+      end
+    join_none
+    $display("core reset in traffic at cycle %0d: %0d beats inside, pilot_tvalid %b",
+             cycle, expected.size(), pilot_tvalid);
+    core_reset_assert();
+    core_hold(CORE_RESET_MIN * clk_period_ns);
+    abort_traffic = 1'b1;
+    @(negedge clk);
+    pilot_idle();
+    slot_idle();
+    fork
+      core_reset_release();
+      pilot_probe();
+    join
+    if (probe_cycle != core_live_cycle)
+      fail($sformatf("first pilot beat taken in cycle %0d, port back in cycle %0d", probe_cycle, core_live_cycle));
+  endtask
+
+  // Waits for beats inside the rotator while a pilot beat is offered, or
+  // for beats alone once the pilots are done
+  task automatic wait_in_flight();
+    forever begin
+      @(negedge clk);
+      if (expected.size() > 0 && (pilot_tvalid === 1'b1 || pilot_done))
+        break;
+      if (pilot_done && expected.size() == 0 && data_first_accept.exists(data_line_symbol[data_count - 1])) begin
+        fail("no data in flight for the reset in traffic");
+        break;
+      end
+    end
+  endtask
+
+  // Ring reset after the header of a read, while the last data symbol is
+  // rotated. The rotation goes on, and the first frame after the reset
+  // reads the reset value.
+  task automatic ring_reset_in_traffic();
+    logic [15:0] value;
+
+    while (!(pilot_done && data_first_accept.exists(data_line_symbol[data_count - 1])) && !abort_traffic)
+      @(negedge clk);
+    $display("ring reset in traffic at cycle %0d: %0d beats inside", cycle, expected.size());
+    fork
+      ring_read(REG_NOISE_SCALE, value);
+      begin
+        @(negedge ring_clk);
+        #(1.0);
+        ring_reset(RING_RESET_MIN);
+      end
+    join
+    ring_first_access();
+    written_value.delete();
+    config_apply(0, config_count - config_claimed, 1'b1);
+    config_read_back();
+  endtask
+
+  task automatic scenario_reset_traffic();
+    comb_mode = 1;
+    load_case("r7_config");
+    traffic_clear();
+    case_configure();
+    fork
+      case_traffic();
+      core_reset_in_traffic();
+    join
+    traffic_clear();
+    case_traffic();
+    case_finish();
+
+    core_reset(CORE_RESET_MIN);
+    traffic_clear();
+    fork
+      case_traffic();
+      ring_reset_in_traffic();
+    join
+    case_finish();
+  endtask
+
+  // Every input at random, with no reset before
+  task automatic random_activity(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      pilot_tvalid  = 1'($urandom);
+      pilot_tlast   = 1'($urandom);
+      pilot_tdata   = {$urandom, $urandom};
+      pilot_tkeep   = 8'($urandom);
+      pilot_user    = 8'($urandom);
+      pilot_symbol  = 4'($urandom);
+      pilot_slot    = 5'($urandom);
+      slot_tvalid   = 1'($urandom);
+      slot_tlast    = 1'($urandom);
+      slot_tdata    = {$urandom, $urandom};
+      slot_user     = 8'($urandom);
+      slot_layer    = 4'($urandom);
+      slot_symbol   = 4'($urandom);
+      comb_tready   = 1'($urandom);
+      ring_in_valid = 1'($urandom);
+      ring_in_data  = 16'($urandom);
+      if ($urandom_range(15) == 0)
+        symbol_strobe = ~symbol_strobe;
+    end
+    drive_idle_pins();
+  endtask
+
+  task automatic scenario_reset_random();
+    comb_mode  = 3;
+    drive_idle_pins();
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    random_activity(1500);
+    comb_mode  = 1;
+
+    both_resets();
+    ring_pass_check();
+    run_case("r7_config");
+
+    core_reset_probed(CORE_RESET_MIN);
+    traffic_clear();
+    case_traffic();
+    case_finish();
+
+    ring_reset(RING_RESET_MIN);
+    ring_first_access();
+    traffic_clear();
+    case_configure();
+    core_reset(CORE_RESET_MIN);
+    case_traffic();
+    case_finish();
+  endtask
+
+  // A noise_scale write whose publication is cut by a reset a given number
+  // of core cycles after the ring edge that takes its data word
+  int crossing_cycles = 48;
+
+  task automatic cut_publication(int offset, int which, logic [15:0] value);
+    fork
+      ring_write(REG_NOISE_SCALE, value);
+      begin
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        @(posedge ring_clk);
+        repeat (offset) @(posedge clk);
+        case (which)
+          0:       core_reset(CORE_RESET_MIN);
+          1:       ring_reset(RING_RESET_MIN);
+          default: both_resets();
+        endcase
+      end
+    join
+    if (which != 0)
+      ring_first_access();
+    wait_control_clear(CFG_PUBLISHING, "cfg_publishing");
+  endtask
+
+  task automatic scenario_reset_crossing();
+    comb_mode = 1;
+    load_case("r7_config");
+    traffic_clear();
+    case_configure();
+
+    for (int offset = 0; offset < crossing_cycles; offset++)
+      cut_publication(offset, 0, (offset % 2 == 0) ? 16'h1357 : written_value[REG_NOISE_SCALE]);
+    ring_write(REG_NOISE_SCALE, written_value[REG_NOISE_SCALE]);
+    wait_control_clear(CFG_PUBLISHING, "cfg_publishing");
+    core_reset(CORE_RESET_MIN);
+    traffic_clear();
+    case_traffic();
+    case_finish();
+
+    for (int offset = 0; offset < crossing_cycles; offset++)
+      cut_publication(offset, 1 + offset % 2, 16'h2468);
+    core_reset(CORE_RESET_MIN);
+    load_case("r7_defaults");
+    traffic_clear();
+    case_configure();
+    case_traffic();
+    case_finish();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    ring_node_id = 2'd2;
+    comb_tready  = 1'b1;
+    $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period_ns);
+
+    if (test_name != "reset_random")
+      start_up();
+
+    case (test_name)
+      "workload":       scenario_workload();
+      "reference":      scenario_cases('{"r1_reference"});
+      "pilotless":      scenario_cases('{"r2_pilotless", "rc1_gap_user100"});
+      "tail":           scenario_cases('{"r3_tail", "r9_one_beat"});
+      "back_to_back": begin
+        scenario_cases('{"r5_back_to_back"});
+        both_resets();
+        scenario_stalled();
+      end
+      "strobes":        scenario_cases('{"r10_strobes", "rc2_slot"});
+      "keep_busy":      scenario_cases('{"rc3_odd_ptrs", "rc6_desc_busy"});
+      "config_reset":   scenario_config_reset();
+      "reset_traffic":  scenario_reset_traffic();
+      "reset_random":   scenario_reset_random();
+      "reset_crossing": scenario_reset_crossing();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
