@@ -197,7 +197,10 @@ of k-2, k-1 and k without a restart.
 7.1 Rules
 ---------
 
-A sweep opens when the FIFO holds an entry and all of the following hold: no
+The engine takes up to two FIFO entries into its own registers ahead of use, so
+``meas_pop`` depends only on ``meas_valid`` and registers, and the rules below act
+on the first of them (the head entry). A sweep opens when a head entry is held
+and all of the following hold: no
 descriptor write is pending, the previous sweep's users are past the stage where
 they read the configuration (21 cycles after their issue), and the coefficient
 bank of the head entry's symbol parity is not locked by the rotator. The sweep
@@ -342,10 +345,11 @@ written by one sweep. An assertion in the RTL checks this.
 8.3 Descriptor reads and writes
 -------------------------------
 
-A descriptor read takes a cycle in which no engine access is reserved, at most
-every other cycle, so that the engine's predictions go on between reads.
-``desc_rsp_valid`` follows the accepted request by exactly three cycles, with the
-descriptor in ``desc_rsp_data``.
+A waiting descriptor read is offered the port one cycle ahead, in a cycle in
+which no engine access is reserved, and at most every other cycle, so that the
+engine's predictions go on between reads. ``desc_req_ready`` is that registered
+offer. ``desc_rsp_valid`` follows the accepted request by exactly three cycles,
+with the descriptor in ``desc_rsp_data``.
 
 A descriptor write is merged into the state word by a read and a write. It is
 accepted only between sweeps, with no engine access pending and no descriptor read
@@ -371,10 +375,10 @@ port_rst, rst              in    1     Staged synchronous resets of the core dom
 scan_en                    in    1     Test enable of the clock gates
 meas_valid                 in    1     FIFO holds an entry
 meas_entry                 in    90    Head entry (``meas_entry_t``)
-meas_pop                   out   1     Head entry taken, combinational
+meas_pop                   out   1     Entry taken into the engine's buffer
 desc_req_valid             in    1     Descriptor read request
 desc_req_user              in    8     User of the request
-desc_req_ready             out   1     Request accepted
+desc_req_ready             out   1     Port offered to a read, registered
 desc_rsp_valid             out   1     Descriptor valid, three cycles after acceptance
 desc_rsp_data              out   56    Descriptor
 desc_wr_valid              in    1     Descriptor write pending

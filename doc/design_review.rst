@@ -1,0 +1,239 @@
+==========================
+Tororo-CPT design review
+==========================
+
+The architecture was reviewed against the Tororo-CPT statement of work before
+design work began, by working concrete cases through it. A second pass checked
+the revised plan, and the implementation added faults of its own. Every fault
+below was shown with a failing case, and the architecture was fixed before the
+RTL. The table gives each fault, its severity, the fix or the reason for none,
+and the test or run that covers it. Test names refer to the case folders in
+``tests/cases`` and the runs of the testbench.
+
+1. Findings on the plan
+=======================
+
+The findings of the first review are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A user on resource blocks 100 to 109 needs r(600) onward, but the
+       reference restarted at r(0) for each group, so a 0.3 rad rotation
+       measured 2.28 rad. PT-RS spacing, scrambling identity and port were
+       ignored too.
+     - High
+     - Pilot descriptor per user, c\ :sub:`init` per user and symbol, Gold
+       generator moved by jump matrices to the group's first index.
+     - r1_reference, model self-test
+   * - R2
+     - A pilot-less symbol pushed 256 predictions through the multipliers, so
+       the next symbol ended about 2,600 cycles after its last pilot against
+       2,560 at N = 6.
+     - High
+     - A predicted user takes two cycles and no multiplier, so the stacked case
+       takes about 1,880 cycles.
+     - r2_pilotless, update_cycles
+   * - R3
+     - The engine judged from ``pilot_tlast`` that the stream had passed a
+       user whose vector was still in the CORDIC, so the last measured user was
+       lost in every symbol.
+     - High
+     - Group and symbol-end entries travel through the FIFO, and the engine
+       decides only from its head.
+     - r3_tail
+   * - R4
+     - The early SRAM clock was sized at SS, and at FF the lead shrank to 30 to
+       34 ps against 55 ps of derated hold.
+     - High
+     - Lead set for hold at FF (about 55 ps there, 100 to 120 ps at SS).
+     - First clock-tree run, hold at every macro input at FF
+   * - R5
+     - A registered ``slot_tready`` was already high from the previous symbol's
+       tags, so the next symbol's first beat was taken before its coefficients
+       existed.
+     - Medium
+     - ``slot_tready`` falls after every ``slot_tlast`` beat and rises only
+       after the held tags are checked.
+     - r5_back_to_back
+   * - R6
+     - With a transfer pending, a synchronously reset ``tready`` stayed high for
+       one edge after the reset pin fell.
+     - Medium
+     - Withdrawn by C5, which synchronizes assertion and stages the resets.
+     - Reset runs of the testbench
+   * - R7
+     - After an even number of writes the toggle was back at 0, so a core reset
+       alone left the core on reset values while the ring read back the
+       programmed ones. A ring reset alone failed the other way.
+     - Medium
+     - The ring publishes the bank again whenever either domain leaves reset and
+       holds it until acknowledged.
+     - r7_config, r7_defaults
+   * - R8
+     - With an 8-bit symbol count taken modulo 3, counts 255 and 0 used the same
+       forward bank.
+     - Medium
+     - Two-bit modulo-3 pointer advancing with each sweep.
+     - RTL assertion over more than three symbols (workload)
+   * - R9
+     - 136 one-beat groups in a row made a vector a cycle against one pop every
+       five, and about 28 vectors were in flight when the FIFO filled.
+     - Medium
+     - Credits counting FIFO entries and vectors in flight drive
+       ``pilot_tready``.
+     - r9_one_beat
+   * - R10
+     - With the strobe at the on-air start, every symbol's pilots arrived after
+       the next strobe and every user was predicted only.
+     - Medium
+     - The strobe marks the start of pilot delivery, and a sweep closes at its
+       symbol-end entry.
+     - r10_strobes
+   * - R11
+     - The cell table undercounted the rotator, coefficient generator and pilot
+       estimator by several thousand cells.
+     - Medium
+     - Table recounted to 50,000 cells before buffers at N = 6.
+     - First synthesis, cells per unit
+   * - R12
+     - With 28 multiplies, II was 4 at both N = 7 and N = 8, so an eighth
+       multiplier was idle.
+     - Medium
+     - 29 multiplies and N limited to 4, 5, 6 or 8.
+     - First synthesis, II and multiplier count
+
+2. Findings on the revised plan
+===============================
+
+The findings of the second pass are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The engine could still end a sweep on the next strobe, so a strobe that
+       arrived while the last group's vector was in the CORDIC lost that
+       measurement, as in R3.
+     - High
+     - One symbol-end entry per symbol, at ``pilot_tlast``, the next strobe or
+       a tag change, and sweeps driven only by FIFO entries.
+     - r10_strobes, rc1_gap_user100
+   * - C2
+     - c\ :sub:`init` depends on the slot, which no port carried, and PT-RS
+       needs the first DM-RS symbol of the slot.
+     - High
+     - ``pilot_slot`` port, and the DM-RS symbol mask in the descriptor.
+     - rc2_slot
+   * - C3
+     - An odd PT-RS count left half of the last beat undefined.
+     - Medium
+     - ``pilot_tkeep``, with only present elements correlated and counted.
+     - rc3_odd_ptrs
+   * - C4
+     - A sweep could overwrite the coefficient bank that the rotator was still
+       reading while ``comb_tready`` held the data back.
+     - High
+     - The rotator locks a bank while it is in use, and the engine does not
+       start a sweep into a locked bank.
+     - rc4_stalled_data
+   * - C5
+     - A ``tready`` gated by an asynchronously asserted reset can fall anywhere
+       in the cycle, including the source's setup window, so the two sides
+       could disagree on whether a beat was transferred.
+     - Medium
+     - Both assertion and release synchronized, with ``port_rst`` staged one
+       cycle around ``rst``.
+     - Reset runs of the testbench
+   * - C6
+     - A descriptor written over the ring during a sweep had nowhere to wait,
+       and a second one overwrote it.
+     - Medium
+     - One pending descriptor, a busy status bit, and a refused write that sets
+       a sticky error.
+     - rc6_desc_busy
+
+3. Findings during implementation
+=================================
+
+The faults found while writing the specification and the model are listed in the
+next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bank locked by the first offered beat of its parity deadlocked when the
+       data of symbol k-2 was presented before sweep k, which writes that bank.
+     - High
+     - The lock is set only when the waiting beat's tag matches a complete bank.
+     - workload (data presented early), rc4_stalled_data
+   * - P2
+     - The data port has no slot tag, so data of symbol 2 of slot 1, presented
+       early, matched the complete bank of symbol 2 of slot 0.
+     - High
+     - A bank is marked used when its data symbol's ``slot_tlast`` is accepted,
+       and a used bank matches nothing until it is written again.
+     - rc2_slot
+   * - P3
+     - A pilot beat accepted just after a strobe edge reached the estimator
+       before the synchronized strobe and joined the wrong symbol.
+     - Medium
+     - No pilot beat is transferred in the 8 cycles after a strobe edge.
+     - r10_strobes
+   * - P4
+     - Sweep s rewrites the bank of symbol s-4, so data of s-4 not yet offered
+       when the pilots of s arrive can never be rotated.
+     - Medium
+     - Sources must offer data symbol T before the pilots of the fourth symbol
+       after T. The symbol period guarantees this in the SoC.
+     - Testbench pacing in every case
+
+4. Changes to the plan
+======================
+
+The implementation departs from the plan where the next table shows. Each change
+went through the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - Id
+     - Change
+     - Reason
+     - Covered by
+   * - D1
+     - The pilot phase estimator's vectoring CORDIC is iterative (one iteration a
+       cycle, one vector every 24 cycles) instead of a 24-stage pipeline.
+     - Group set-up (descriptor read, c\ :sub:`init`, jump) already spaces the
+       vectors by at least nine cycles, so the pipeline served no function. The
+       results are bit-identical, and the unit shrank by about 6,700 cells in trial
+       synthesis.
+     - r9_one_beat, r3_tail
+   * - D2
+     - The measurement FIFO holds 16 entries instead of 32.
+     - Entries are reserved at group close and the estimator makes at most one
+       measurement every 24 cycles, so the FIFO fills only while the engine
+       stalls. A smaller FIFO holds ``pilot_tready`` low sooner and loses
+       nothing.
+     - r9_one_beat, rc4_stalled_data

@@ -1,0 +1,423 @@
+==============================
+Tororo-CPT interface datasheet
+==============================
+
+Tororo-CPT (module ``tororo_cpt``) takes the pilot elements and the data
+elements of one 100 MHz uplink carrier, tracks the common phase of every user,
+and hands the data on to the layer combiner with each user's phase removed.
+Every port belongs to one interface and carries that interface's prefix. This
+document gives what is seen at the ports and in the registers, in enough detail
+to verify the block from it.
+
+1. Ports
+========
+
+The ports of ``tororo_cpt`` are listed in the next table. Directions are seen
+from the block.
+
+============== ===== ====== ================ =========================================
+Port           Dir   Width  Clock            Function
+============== ===== ====== ================ =========================================
+clk            in    1                       Core clock, 1.125 GHz
+rst_n          in    1      asynchronous     Core reset, active low
+pilot_tvalid   in    1      clk              Pilot beat valid
+pilot_tready   out   1      clk              Pilot beat accepted
+pilot_tlast    in    1      clk              Last pilot beat of a symbol
+pilot_tdata    in    64     clk              Two pilot elements
+pilot_tkeep    in    8      clk              Byte enables, four per element
+pilot_user     in    8      clk              User of the beat
+pilot_symbol   in    4      clk              Symbol in the slot (0 to 13)
+pilot_slot     in    5      clk              Slot in the frame (0 to 19)
+slot_tvalid    in    1      clk              Data beat valid
+slot_tready    out   1      clk              Data beat accepted
+slot_tlast     in    1      clk              Last data beat of a symbol
+slot_tdata     in    64     clk              Two data elements
+slot_user      in    8      clk              User of the beat
+slot_layer     in    4      clk              Layer of the beat
+slot_symbol    in    4      clk              Symbol of the beat
+comb_tvalid    out   1      clk              Rotated beat valid
+comb_tready    in    1      clk              Rotated beat accepted by the combiner
+comb_tlast     out   1      clk              Copy of slot_tlast
+comb_tdata     out   64     clk              Two rotated elements
+comb_user      out   8      clk              Copy of slot_user
+comb_layer     out   4      clk              Copy of slot_layer
+comb_symbol    out   4      clk              Copy of slot_symbol
+symbol_strobe  in    1      asynchronous     Start of pilot delivery, rising edge
+ring_clk       in    1                       Register ring clock, 100 MHz
+ring_rst_n     in    1      asynchronous     Ring reset, active low
+ring_node_id   in    2      static           Position of the block on the ring
+ring_in_valid  in    1      ring_clk         Ring word valid, from the previous node
+ring_in_data   in    16     ring_clk         Ring word, from the previous node
+ring_out_valid out   1      ring_clk         Ring word valid, to the next node
+ring_out_data  out   16     ring_clk         Ring word, to the next node
+scan_en        in    1      static in func   Scan shift enable
+scan_mode      in    1      static in func   Scan test mode
+scan_in        in    16                      Scan chain inputs
+scan_out       out   16                      Scan chain outputs
+============== ===== ====== ================ =========================================
+
+Every input is captured in a register next to its pin, and every output is
+driven from a register. No combinational path joins an input port to an output
+port.
+
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unconnected. The chains
+are stitched in the layout, where chains 0 to 14 hold the ``clk`` registers and
+chain 15 holds the ``ring_clk`` registers.
+
+2. Element and beat format
+==========================
+
+An element is a complex sample of 32 bits in two's complement. A beat carries two
+elements, as the next table shows.
+
+============= ======= ==============================
+Bits of tdata Element Part
+============= ======= ==============================
+15:0          0       I (real)
+31:16         0       Q (imaginary)
+47:32         1       I (real)
+63:48         1       Q (imaginary)
+============= ======= ==============================
+
+Element 0 comes first in subcarrier order.
+
+3. Stream rules
+===============
+
+3.1 Handshake
+-------------
+
+The three streams (``pilot_*``, ``slot_*`` and ``comb_*``) follow AXI4-Stream.
+A beat is transferred at a rising edge of ``clk`` at which both ``tvalid`` and
+``tready`` are high. Once ``tvalid`` is asserted, the source must hold ``tdata``,
+``tkeep``, ``tlast`` and every tag stable, and must keep ``tvalid`` high, until
+the beat is transferred. The block keeps the same rule on ``comb_*``. A sink may
+raise and lower ``tready`` at any time.
+
+3.2 Pilot input
+---------------
+
+Each symbol's pilots are delivered after a rising edge of ``symbol_strobe``.
+They arrive grouped by user, with the groups in ascending user order. Within a
+group the elements are in the order of the pilot phase estimator chapter (section
+3.2). A DM-RS group runs over the sequence index m from 6 × first_rb upward and
+carries, for every m, one element for each layer 0 to L-1, where layer j uses DM-RS
+port (port + j) mod 8. A PT-RS group carries one element for each PT-RS resource
+block. An absent element keeps its place in this order. The first beat of a user
+group must have element 0 present. ``pilot_tlast`` is set on the last beat of the
+symbol. Every beat of a symbol carries the same ``pilot_symbol`` and
+``pilot_slot``.
+
+An element is present when its four bytes of ``pilot_tkeep`` are all set
+(``pilot_tkeep[3:0]`` for element 0 and ``pilot_tkeep[7:4]`` for element 1).
+Only present elements are correlated and counted. An element whose four bits are
+mixed is treated as absent and sets a sticky error flag. The sender must keep or
+drop the four bytes of an element together.
+
+A group ends at the next beat of another user, at ``pilot_tlast``, or at the
+next strobe. Its measurement (phase, magnitude and element count) enters the
+measurement FIFO, and one symbol-end entry follows the last group of every
+symbol. A beat whose slot or symbol tag differs from the open symbol ends that
+symbol and opens a new one.
+
+Pilots that break these rules are handled as the next table gives. Each case sets
+a sticky flag in ``pilot_status``, and dropped groups are counted.
+
+============================================== ===================================
+Beat or group                                  Outcome
+============================================== ===================================
+Group of a user not above the previous user    Dropped
+of the same symbol
+Beat with the tags of the symbol that has      Dropped
+just ended
+Group whose descriptor is not valid, or whose  Dropped, user not measured
+user has no DM-RS or PT-RS in that symbol
+First beat of a group without element 0        Measured, flag set
+Element with mixed ``pilot_tkeep`` bits        Element absent, flag set
+============================================== ===================================
+
+3.3 Data input
+--------------
+
+Data beats arrive in runs of at least six beats (one resource block of one
+layer) for one user. ``slot_tlast`` is set on the last data beat of a symbol.
+``slot_tready`` falls in the cycle after every ``slot_tlast`` beat is accepted.
+It rises again only when the coefficients of the symbol tagged on the waiting
+first beat of the next symbol are complete. The source must present that beat
+with its tags held (section 3.1), since the block decides from them. A data
+symbol whose tag matches no complete bank waits, with ``slot_tready`` low, until
+such a bank completes, and the wait is counted in ``rotator_status``. Every beat
+up to ``slot_tlast`` is rotated with the bank chosen at the first beat, even if a
+later beat carries another symbol tag, which sets a sticky flag in
+``rotator_status``.
+
+The coefficients of data symbol T are written by the sweep of symbol T+2 and
+overwritten by the sweep of symbol T+4. The slot buffer must therefore offer the
+first beat of data symbol T before the first pilot event (strobe or beat) of the
+fourth symbol after T. In the SoC the symbol period of about 40,000 cycles
+ensures this. Data symbols must arrive in ascending order, each at most once, and
+a data symbol may be skipped.
+
+3.4 Data output
+---------------
+
+Every accepted data beat leaves on ``comb_*`` in the order of arrival, with its
+user, layer, symbol and ``tlast`` unchanged and both elements rotated by that
+user's coefficient for that symbol. With ``comb_tready`` held high the output
+beat appears 7 cycles after the input transfer (``comb_tvalid`` high at the
+seventh rising edge after the edge that accepted the beat). The bound is 8.
+
+3.5 Symbol strobe
+-----------------
+
+``symbol_strobe`` is asynchronous. It passes through a three-flop synchronizer,
+and its rising edge is the event. The strobe must stay high for at least four
+``clk`` periods and low for at least four ``clk`` periods, so that every edge is
+seen once. No pilot beat may be transferred in the 8 cycles of
+``clk`` that follow a rising edge of ``symbol_strobe``, because the pilot phase
+estimator sees the synchronized strobe about four cycles after the edge and the
+two must stay in order.
+
+4. Register ring
+================
+
+4.1 Frames
+----------
+
+The register ring is a daisy chain of up to four blocks on ``ring_clk``. It
+carries 16-bit words, each qualified by ``ring_in_valid`` or ``ring_out_valid``. A
+frame is one header word followed by one to eight data words, and the header
+fields are given in the next table.
+
+====== ==================================================================
+Bits   Field
+====== ==================================================================
+15:14  Node that the frame addresses, compared with ``ring_node_id``
+13     1 for a write, 0 for a read
+12:10  Number of data words minus one
+9:6    Reserved, sent as zero and passed unchanged
+5:0    Address of the first register
+====== ==================================================================
+
+The data words address consecutive registers, starting at the header's address. A
+write loads each data word into its register. A read is sent with any value in its
+data words, and the addressed node replaces each with the contents of its
+register. Headers, and frames for another node, pass unchanged. A word sampled on
+``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
+sampled by the next node two edges later. Idle cycles may fall between the words
+of a frame, but a frame should be sent without gaps, because a configuration
+publication waits for the frame to end.
+
+4.2 Register map
+----------------
+
+The registers are listed in the next table. All are 16 bits wide, and unused bits
+read as zero.
+
+======= =============== ====== ========== ============================================
+Address Name            Access Reset      Contents
+======= =============== ====== ========== ============================================
+0x00    IDENTITY        R      0x0804     [15:8] Kalman initiation interval,
+                                          [7:0] number of Kalman multipliers
+0x01    CONTROL_STATUS  R/W1C  0x0000     [0] desc_busy, [1] cfg_publishing,
+                                          [8] desc_refused (sticky, write 1 to clear)
+0x08    NOISE_SCALE     R/W    0x0800     Measurement noise scale
+0x09    Q_PHASE         R/W    0x0400     Process noise of the phase
+0x0A    Q_FREQ          R/W    0x0004     Process noise of the frequency
+0x0B    Q_RATE          R/W    0x0001     Process noise of the rate
+0x0C    P0_PHASE        R/W    0x4000     Initial phase variance
+0x0D    P0_FREQ         R/W    0x0400     Initial frequency variance
+0x0E    P0_RATE         R/W    0x0001     Initial rate variance
+0x10    DESC_DATA0      R/W    0x0000     Descriptor bits 15:0
+0x11    DESC_DATA1      R/W    0x0000     Descriptor bits 31:16
+0x12    DESC_DATA2      R/W    0x0000     Descriptor bits 47:32
+0x13    DESC_DATA3      R/W    0x0000     [7:0] descriptor bits 55:48
+0x14    DESC_USER       R/W    0x0000     [7:0] user, and a write starts the
+                                          descriptor write
+0x18    PILOT_STATUS    R      0x0000     ``pilot_status``
+0x19    KALMAN_STATUS   R      0x0000     ``kalman_status``
+0x1A    ROTATOR_STATUS  R      0x0000     ``rotator_status``
+======= =============== ====== ========== ============================================
+
+Every other address reads as zero and ignores writes. The scaling of the Kalman
+registers (0x08 to 0x0E) is given in the Kalman engine chapter, and the fields of
+the status registers in the chapters of their units.
+A status register shows a change of its unit's flags within 8 ``ring_clk``
+periods. The flags stay set until a core reset.
+
+4.3 Configuration and descriptor writes
+---------------------------------------
+
+A frame that writes Kalman registers is published to the core after it ends
+(``cfg_publishing`` is set meanwhile), and the core applies the new values at the
+next strobe. Values written by a frame whose last word enters the block at least 8
+``ring_clk`` periods before a rising edge of ``symbol_strobe`` are in use from that
+strobe on.
+
+A descriptor is written into DESC_DATA0 to DESC_DATA3, and the write of DESC_USER
+starts its transfer to the state memory, so one frame of six words carries it.
+``desc_busy`` is set from the DESC_USER write until the state memory has taken the
+descriptor, about 5 ``ring_clk`` periods after the Kalman engine accepts it. A
+write to any of the five descriptor registers while ``desc_busy`` is set is
+refused, leaves the registers unchanged and sets ``desc_refused``. Software reads
+``desc_busy`` as clear before it writes the next descriptor.
+
+5. Pilot descriptor
+===================
+
+Every user has a 56-bit pilot descriptor, written over the register ring and kept
+in the state memory. Its fields are given in the next table.
+
+====== ===================================================================
+Bits   Field
+====== ===================================================================
+8:0    First common resource block of the allocation (0 to 274)
+24:9   Scrambling identity N\ :sub:`ID`
+25     n\ :sub:`SCID`
+28:26  DM-RS port of layer 0 (configuration type 1, 0 to 7)
+30:29  PT-RS spacing: 0 none, 1 every 2 resource blocks, 2 every 4
+34:31  PT-RS subcarrier offset in the resource block
+48:35  DM-RS symbol mask (bit l set when symbol l of the slot carries DM-RS)
+49     Valid (the user is tracked)
+52:50  Number of layers minus one
+55:53  Reserved, written as zero
+====== ===================================================================
+
+The state memory is not cleared by reset. Software must write the descriptor of
+every user that sends pilots before its first group, and a descriptor survives a
+reset of either domain.
+
+6. Resets at the ports
+======================
+
+Both resets are synchronized on assertion and on release, so ``clk`` must run
+while ``rst_n`` is low and ``ring_clk`` while ``ring_rst_n`` is low. The timing
+at the ports is given in the next table, in rising edges of the reset's own clock
+counted from the first edge after the pin changes.
+
+=================================================== ==============================
+Event                                               Edge
+=================================================== ==============================
+Pin falls: ``*_tready``, ``comb_tvalid`` and        Low from the 5th
+``ring_out_valid`` forced low
+Pin falls: logic held in reset                      From the 6th
+Ring pin rises: ``ring_out_valid`` released         After the 5th
+Core pin rises: configuration reloaded from the     After the 6th at the earliest,
+ring, then the core logic released                  within 6 ``ring_clk`` periods
+Core handshakes released                            One edge after the core logic
+=================================================== ==============================
+
+A transfer that completes at or before the 5th edge after the pin falls is
+discarded with the rest of the state. No transfer completes while the logic
+behind a port is in reset. A beat offered in the first cycle after the handshakes
+are released is accepted as soon as ``tready`` rises. Beats inside the block when
+the reset asserts are lost and are not repeated. The core stays in
+reset while the ring is in reset, and a ring frame that is passing delays the
+core's release until its last word.
+
+The minimum length of each reset is given in the next table.
+
+=================================== ===========================================
+Reset                               Minimum length
+=================================== ===========================================
+``rst_n`` alone                     5 periods of ``clk`` (4.4 ns)
+``ring_rst_n`` alone                5 periods of ``ring_clk`` (50 ns)
+Both, and at power-up               Each as above, and ``rst_n`` rises at least
+                                    2 ``ring_clk`` periods after ``ring_rst_n``
+=================================== ===========================================
+
+No word may be sent to ``ring_in_valid`` from the fall of ``ring_rst_n`` until 6
+``ring_clk`` periods after it rises, because the node finds headers by counting
+words. The first valid word after that is a header.
+
+7. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is given in
+the next table.
+
+================================= ===================================================
+Requests                          Outcome
+================================= ===================================================
+Descriptor write and a group of   The group uses the old or the new descriptor (order
+the same user                     free). Software waits for the busy bit to clear
+                                  before that user's next group.
+Descriptor command while one is   Refused, and the sticky refused-write bit is set.
+pending (busy)                    The pending descriptor completes unchanged.
+Descriptor merge and a sweep      The merge waits until the engine has drained the
+                                  sweep in progress, and the next sweep opens only
+                                  after it.
+Descriptor read by the estimator  Arbitrated. The estimator holds ``pilot_tready`` low
+and a sweep                       at the group start until the descriptor returns. No
+                                  beat is lost.
+Coefficient write and rotator     The read has priority. A write that has waited 16
+read                              cycles takes one input cycle by holding
+                                  ``slot_tready`` low. The two cannot address the same
+                                  bank, because the bank being read is locked.
+Sweep into a locked bank          The engine waits at the sweep's first FIFO entry
+                                  until the data symbol's ``slot_tlast`` beat is
+                                  accepted.
+Measurement FIFO full             ``pilot_tready`` is held low by credits. No
+                                  measurement is lost.
+Strobe during a sweep             No effect on the sweep.
+Strobe before ``pilot_tlast``     The open symbol ends at the strobe. Later beats with
+                                  its tags are dropped (section 3.2).
+Data for a symbol whose           Held with ``slot_tready`` low until the bank is
+coefficients are incomplete       complete.
+Register write during traffic     Takes effect at the next strobe after the core has
+                                  received it (section 4.3), and the engine uses it
+                                  from the first sweep that opens after that strobe.
+Core reset in mid-traffic         Beats inside the block are lost, every user restarts
+                                  as new, and the configuration and descriptors are
+                                  kept.
+Ring reset in mid-traffic         Words inside the node are lost, the registers
+                                  return to their reset values, and the core takes
+                                  them over at the next strobe. A descriptor write
+                                  still busy is completed or dropped, so software
+                                  writes it again.
+Core reset during a descriptor    The write completes after the reset, possibly
+write                             twice with the same data.
+================================= ===================================================
+
+8. Test case files
+==================
+
+Each folder under ``tests/cases`` holds one case, written with its expected results
+by ``tests/cases/generate.py``. Every file starts with a ``//`` comment line and
+then holds one hexadecimal word a line. The files are described in the next table.
+
+=========== ============ =====================================================
+File        Digits       Contents
+=========== ============ =====================================================
+pilot.hex   32           Events at the pilot port, in order
+config.hex  8            Ring writes: [31:16] register address, [15:0] value
+coef.hex    16           Expected coefficient of each checked symbol and user
+data.hex    16           Data runs for the bench to send and check
+meas.hex    23           Measurement FIFO entries in ``meas_entry_t`` order
+                         (for unit testbenches)
+case.txt                 One paragraph describing the case
+=========== ============ =====================================================
+
+An event of ``pilot.hex`` has its kind in bits [127:124]. The kinds are given in
+the next table.
+
+===== ============ ==============================================================
+Kind  Event        Fields
+===== ============ ==============================================================
+0     Pilot beat   [123] tlast, [122:115] tkeep, [114:110] slot, [109:106] symbol,
+                   [105:98] user, [63:0] tdata
+1     Strobe       None
+2     Idle         [15:0] number of idle cycles
+3     Ring writes  [15:0] number of the next ``config.hex`` lines to write now,
+                   while the pilot stream goes on
+===== ============ ==============================================================
+
+The bench holds ``pilot_tvalid`` on a beat until it is accepted. The lines of
+``config.hex`` that no kind-3 event claims are written first, before any pilot
+event. A ``coef.hex`` line holds [63:59] slot, [58:55] symbol, [54:47] user and
+[31:0] {sin, cos}. A ``data.hex`` line holds [63:59] slot (informative),
+[58:55] symbol, [54:47] user, [46:43] layer, [31:16] number of beats and [15:0]
+the seed of the bench's own data generator. The line ``ffffffffffffffff``
+marks ``slot_tlast`` on the last beat of the run before it. The bench computes
+each expected output beat from the data it sent and ``coef.hex``, using the
+rotation of the specification (section 3.4).

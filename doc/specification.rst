@@ -1,0 +1,553 @@
+==============================
+Tororo-CPT block specification
+==============================
+
+1. Design
+=========
+
+Tororo-CPT removes the common phase error and Doppler drift of every uplink user
+on one 100 MHz carrier at 30 kHz subcarrier spacing, ahead of layer combining in a
+5G base-station baseband SoC. It serves up to 16 layers and 256 users. The pilot
+elements of each user (DM-RS and PT-RS) are correlated with their known sequence
+and reduced to one phase and magnitude per user and symbol. A three-state Kalman
+filter per user follows phase, frequency and frequency rate, a fixed-lag smoother
+refines the phase two symbols back, and the refined phase becomes a cos and sin
+pair that rotates every data element of that user's symbol.
+
+The block is one flat hard macro in ASAP7 at 1.125 GHz, with five SRAM macros and
+about 50,000 placed cells. The SoC carries four instances, one per carrier. The
+function, formats and limits below follow the Tororo-CPT statement of work
+(sections Function and Requirements).
+
+The block contains the six units of the next table, in the order of the data flow.
+
+===================== =========== ==========================================================
+Unit                  Instance    Function
+===================== =========== ==========================================================
+Pilot phase estimator u_pilot     Descriptor fetch, Gold reference, correlation,
+                                  accumulation, vectoring CORDIC, measurement FIFO
+Kalman engine         u_kalman    Prediction, measurement noise, gain and update on
+                                  ``KALMAN_MULTIPLIERS`` shared 20-bit multipliers
+Fixed-lag smoother    u_smoother  Lag-1 and lag-2 phase refinement from stored forward
+                                  estimates
+Coefficient generator u_coefgen   Rotation CORDIC, smoothed phase to cos and sin
+Rotator               u_rotator   Two lanes, one complex multiply per lane and cycle
+Control               u_control   Register ring node, clock-domain crossings, resets,
+                                  symbol strobe
+===================== =========== ==========================================================
+
+The ports, stream rules and registers are specified in the interface datasheet.
+The units are specified in their own chapters (section 12).
+
+2. Number formats
+=================
+
+All arithmetic is two's complement and bit-exact against the reference model
+(section 11). The formats seen between units are listed in the next table.
+
+==================== ====== ===================================================
+Quantity             Bits   Format
+==================== ====== ===================================================
+Element I and Q      16     Signed integer
+Correlation sum      32     Signed, saturating
+Phase                24     Signed turns, 1 LSB = 2\ :sup:`-24` turn, wraps
+Frequency            20     Signed, 2\ :sup:`-24` turn per symbol
+Frequency rate       20     Signed, 2\ :sup:`-24` turn per symbol squared
+Covariance term      20     Signed, scaled as the Kalman engine chapter gives
+Magnitude            32     Unsigned, includes the CORDIC gain of about 1.6468
+Element count        16     Unsigned, saturating
+Coefficient          16     Q1.15, 32767 stands for +1
+==================== ====== ===================================================
+
+The phase word 0x800000 is half a turn and reads as -1/2. Every rounding in the
+block adds half an LSB to the magnitude, shifts right and restores the sign, so
+ties go away from zero, and then saturates to the target width. A unit chapter
+says so explicitly where a step truncates instead.
+
+3. Operation
+============
+
+3.1 Pilot measurement
+---------------------
+
+A rising edge of ``symbol_strobe`` starts pilot delivery for the next symbol.
+Pilots then arrive grouped by user, in ascending user order. At the first beat of
+a group the pilot phase estimator reads the user's pilot descriptor from the state
+memory. It forms c\ :sub:`init` from the slot, the symbol and the scrambling
+identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols taking the
+value of the first DM-RS symbol of the slot (TS 38.211 section 6.4.1.2.1.1). The
+Gold generator of TS 38.211 section 5.2.1 is moved to the group's first sequence
+index by constant GF(2) jump matrices and then steps two elements a cycle.
+
+Each present element is multiplied by the conjugate of its QPSK reference, with
+the cover-code sign of its DM-RS port, by adds and subtracts only. The I and Q sums
+are accumulated in 32 bits, which holds 16 layers of a full-band user exactly. At
+the end of the group the sums pass through an iterative vectoring CORDIC, which
+takes one iteration a cycle and one vector every 24 cycles. The phase, the
+magnitude and the element count then enter the 16-entry measurement FIFO together
+with the user and the symbol tags. The descriptor fields, the sequence mapping
+and the CORDIC are given in the pilot phase estimator chapter.
+
+A group of n beats takes max(n + J + L + 4, 24) cycles, where L is the descriptor
+read latency and J (1 to 7) the length of the jump. Long groups are therefore
+taken at one beat a cycle, and short groups at one every 24 cycles, so 256
+one-beat groups take about 6,000 cycles. A pipelined CORDIC would not be faster,
+because the set-up of each group already spaces the vectors by at least nine
+cycles.
+
+One symbol-end entry follows the last group of every symbol. It is
+inserted at ``pilot_tlast``, or else at the next strobe or at a pilot beat whose
+slot and symbol tags differ from the open symbol, whichever comes first. A strobe
+with no pilots since the previous strobe makes a pilot-less symbol whose tags are
+those of the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to
+19). After a core reset the first strobe only starts pilot delivery. The first
+symbol takes its tags from its first pilot beat, or is slot 0 and symbol 0 when it
+has no pilots.
+
+``pilot_tready`` is driven by credits that count the FIFO entries and every
+vector in flight, and the FIFO cannot overflow or lose a pilot. An entry is
+reserved when its group closes. Since the estimator makes at most one measurement
+every 24 cycles, slower than the engine's initiation interval, the FIFO fills only
+while the engine stalls, and 16 entries are enough. A deeper FIFO would only
+delay the fall of ``pilot_tready``.
+
+3.2 Sweeps
+----------
+
+The Kalman engine sweeps users 0 to 255 once for every symbol and decides only
+from the head of the measurement FIFO, never from the strobe. When the head holds
+user u, user u gets a full update. When the head holds a higher user or the
+symbol-end entry, user u is predicted only. The symbol-end entry closes the sweep
+after the remaining users are predicted. A measurement for a user below the sweep
+position, or a second one for the same user, is discarded and counted.
+
+Each user takes one of the four paths of the next table in a sweep.
+
+========== =============================================== ===============================
+Path       Condition                                       Result
+========== =============================================== ===============================
+Idle       Not tracked and not measured                    State cleared, phase out 0
+Start      Not tracked, measured                           Phase from the measurement,
+                                                           frequency and rate 0, P from
+                                                           the ``p0_*`` registers
+Predict    Tracked, not measured                           Prediction only, no multiply,
+                                                           two cycles
+Update     Tracked, measured                               Prediction, gain and update,
+                                                           29 multiplies
+========== =============================================== ===============================
+
+A user counts as measured only when its entry has a nonzero magnitude and count
+and its descriptor is valid. A core reset clears every user's tracked flag, so
+all users restart. The time step is one symbol, so the transition matrix holds 1
+and 1/2 and prediction needs only adds and shifts. The innovation wraps to half a
+turn by two's complement. The measurement noise is R = noise_scale × count /
+magnitude², and both 1/magnitude and 1/S come from a 32-entry seed table and two
+Newton steps. The formats, scaling and order of operations are given in the
+Kalman engine chapter. The engine latches the seven configuration values when a
+sweep opens and holds them for the whole sweep.
+
+The 29 multiplies of a measured user are modulo-scheduled on N =
+``KALMAN_MULTIPLIERS`` two-stage 20×20 multipliers, with a new measured user
+every II = ceil(29 / N) cycles. N is 4, 5, 6 or 8, because only those values
+shorten II. The block is built with N = 4 (II = 8), the smallest of these, because
+at N = 4 the placed design already holds about 64,600 cells against the planned
+50,000.
+
+Each sweep writes one of the three forward-estimate memories and reads the
+other two. The memory being written is named by a two-bit modulo-3 pointer that
+advances with each sweep and resets with the core, and the bank of symbol k
+cannot alias k-1 or k-2.
+
+3.3 Smoothing and coefficients
+------------------------------
+
+The smoother uses the cross-covariance form of the fixed-lag smoother, which
+needs no matrix inverse. With w = innovation / S at symbol k, a = P00 + P01 +
+P02/2 of symbol k-1, c the first row of P F' at symbol k-2 and d = c - c0 × K of
+symbol k-1, the two refined phases are as follows.
+
+- θ(k-1 | k) = θ(k-1 | k-1) + a × w
+- θ(k-2 | k) = θ(k-2 | k-1) + (d0 + d1 + d2/2) × w
+
+For every user of every sweep, measured, predicted or idle, the engine hands
+θ(k-2 | k) to the coefficient generator together with the tags of symbol k-2,
+which are those of symbol k moved back by two symbols. The smoothed phase is 0
+unless the user was tracked at symbols k-2, k-1 and k. The coefficient generator negates the phase and
+turns it by an 18-stage rotation CORDIC into cos and sin in Q1.15, so phase 0
+gives (32767, 0) and half a turn gives (-32768, 0).
+
+3.4 Coefficient banks and rotation
+----------------------------------
+
+The coefficient memory holds two banks, one for each parity of the symbol tag.
+The word at address {symbol[0], user[7:1]} holds {coefficient of user 2i+1,
+coefficient of user 2i}, and each coefficient is {sin[15:0], cos[15:0]}. A bank is
+complete once all 128 of its words are written, and it keeps the symbol tag that
+its words belong to.
+
+``slot_tready`` falls after every ``slot_tlast`` beat. It rises again only when
+the waiting first beat of the next data symbol carries the tag of a complete
+bank. At that moment the bank is locked, and it stays locked until the symbol's
+``slot_tlast`` beat is accepted, when the bank is also marked used. The engine
+does not start a sweep whose coefficients go to a locked bank. A used bank
+matches no later data symbol until it is written again, so data of symbol 2 of
+slot 1 is never rotated with the coefficients of symbol 2 of slot 0.
+
+Each accepted data element x is rotated by its user's coefficient c + js.
+
+- yI = round_sat(xI × c - xQ × s, 15, 16)
+- yQ = round_sat(xI × s + xQ × c, 15, 16)
+
+Both sums are formed exactly before rounding. The rotator keeps the current
+coefficient in a register and reads the memory only when the user or the symbol
+of a beat changes. Coefficient writes wait for a cycle without a read, and a write
+that has waited 16 cycles takes one input cycle by holding ``slot_tready`` low.
+Because data arrives in runs of at least six beats, no write waits that long in
+normal operation.
+
+4. Memories
+===========
+
+Each memory is a kit macro behind a wrapper, and its read data is registered next
+to its pin edge before any multiplexer. The five instances are given in the next
+table.
+
+=============== ================== ============ =================================== ==========================================
+Instance        Macro              Size (um)    Contents                            Accesses per user and symbol
+=============== ================== ============ =================================== ==========================================
+u_state_ram     fakeram7_256x256   33.25 × 84   θ, f, r, six P terms, descriptor,   1 read and 1 write by the engine,
+                                                tracked flag                        1 descriptor read by the estimator
+u_fwd_ram0..2   fakeram7_256x256   33.25 × 84   P row 0, K, θ(k-1 | k), flags       Bank of symbol k written, other two read
+u_coef_ram      fakeram_256x64     16.72 × 42   cos and sin of users 2i and 2i+1    1 write per user pair, reads on user change
+=============== ================== ============ =================================== ==========================================
+
+The word layouts of the state and forward-estimate memories are given in the
+Kalman engine chapter. The forward word keeps only what later sweeps read (row 0
+of P, the gain K and θ(k-1 | k)). The macros have no bit mask, so a descriptor
+written over the ring is merged into the state word by a read-modify-write. The
+engine makes it between two sweeps, with its pipeline drained, and a pending merge
+holds back the next sweep, so a descriptor waits at most one sweep.
+Memories are not cleared by reset. The pilot descriptors in the state memory
+survive a reset of either domain, and every other field is ignored until the user
+is started again.
+
+The macros have a typical-only timing view (218 ps read access, 50 ps setup and
+hold). Their timing carries a 10% derate, and every figure that rests on it is an
+estimate.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. They are given
+in the next table.
+
+========= ================================= ========================== =============
+Clock     Period                            Uncertainty (setup, hold)  Registers
+========= ================================= ========================== =============
+clk       0.889 ns in func, 10 ns in shift  27 ps, 8 ps                about 14,500
+ring_clk  10 ns                             27 ps, 8 ps                about 500
+========= ================================= ========================== =============
+
+Only synchronizers cross between the domains. The crossings are the configuration
+bank (ring to core), the descriptor write (ring to core), the status capture
+(core to ring), the symbol strobe (three flops and an edge detect) and the two
+resets.
+
+5.2 Resets
+----------
+
+Each clock has its own active-low reset. Both assertion and release pass through
+a reset synchronizer of three plain flops in the reset's own domain, so the clock
+must run while the reset is asserted. The synchronizer drives two staged
+synchronous resets. ``port_rst`` holds the registered port handshakes
+(``*_tready``, ``*_tvalid``, ``ring_out_valid``) and the SRAM chip and write
+enables. ``rst`` holds everything else. On assertion ``port_rst`` rises first and
+``rst`` one cycle later. On release ``rst`` falls first and ``port_rst`` one cycle
+later, so no port accepts a transfer while the logic behind it is in reset, and
+every port is live in the first cycle after ``port_rst`` falls. The core units take
+a second staged pair (``core_rst`` and ``core_port_rst``) from the control unit,
+which releases them only once the configuration copy has been reloaded from the
+ring. A transfer that completes in the synchronizer's latency after the reset pin
+falls is discarded with the rest of the state.
+
+What each reset does alone is given in the next table. The minimum lengths and
+the edge-by-edge timing at the ports are given in the interface datasheet
+(section 6).
+
+=========== ==================================================================
+Reset       Effect
+=========== ==================================================================
+rst_n       Clears the core: FIFO, sweep state, tracked flags, bank pointer,
+            coefficient bank state, rotator pipeline and stream slices. Keeps
+            the configuration (ring domain) and every memory, including the
+            descriptors. The core units stay in reset until the configuration
+            has been reloaded from the ring.
+ring_rst_n  Returns every ring register to its reset value, clears the
+            descriptor staging registers and loses the words in the node. The
+            core applies the reset configuration at the next strobe.
+=========== ==================================================================
+
+The minimum lengths cover the three synchronizer flops, the two staging registers
+and one edge of margin for a pin that changes near a clock edge. No crossing needs
+a reset to overlap the other clock, because every handshake is a level that
+survives a reset of the other side.
+
+Whenever either domain leaves reset, the ring publishes the configuration bank
+again and holds it until the core acknowledges. The core therefore runs only on
+the values that the ring reads back. The crossings use a four-phase request and
+acknowledge on levels, so a reset of one side can repeat a transfer but never
+lose or forge one.
+
+5.3 Modes
+---------
+
+The two modes are given in the next table.
+
+====== ================================ ========================================
+Mode   Clocks                           Static inputs
+====== ================================ ========================================
+func   clk 0.889 ns, ring_clk 10 ns     ``scan_en`` = 0, ``scan_mode`` = 0
+shift  clk 10 ns, ring_clk 10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
+====== ================================ ========================================
+
+No chain mixes the two clocks. Chains 0 to 14 hold the core registers and chain
+15 the ring registers. Every clock gate is an ICG cell behind a wrapper, with its
+test enable on ``scan_en``. Because every reset is synchronous and the clock gates
+take ``scan_en``, the RTL reads ``scan_mode`` nowhere.
+
+6. Throughput and latency
+=========================
+
+The throughput targets are derived in the next table. A symbol lasts 1/14 of a
+0.5 ms slot, which is 35.7 us or about 40,180 cycles of ``clk``.
+
+============================================ =========================================
+Item                                         Figure
+============================================ =========================================
+Elements of a 16-layer symbol                3,276 subcarriers × 16 = 52,416
+Rotation at two elements a cycle             26,208 cycles (bound 26,208, of 40,180)
+Update bound after a symbol's last pilot     15,360 / N cycles (3,840 at N = 4)
+Rotator latency                              7 cycles (bound 8)
+Pilot input                                  Two elements a cycle in a group, at most
+                                             one group every 24 cycles
+============================================ =========================================
+
+The update bound counts from the last accepted pilot beat of symbol k to the first
+accepted data beat of symbol k-2. The sweep length for each N is estimated in the
+next table. The engine issues a measured user every II cycles, and about 80 cycles
+of pipeline follow the last one (48 from issue to write in the engine, about 25 in
+the smoother and the coefficient generator, and the interlock). A sweep of a
+symbol without pilots takes 512 cycles, because a predicted user takes two cycles
+of the state memory.
+
+==== ==== ============================ ============ ================
+N    II   Sweep, all users measured    Bound        Margin
+==== ==== ============================ ============ ================
+4    8    256 × 8 + 80 = 2,128         3,840        1,712
+5    6    256 × 6 + 80 = 1,616         3,072        1,456
+6    5    256 × 5 + 80 = 1,360         2,560        1,200
+8    4    256 × 4 + 80 = 1,104         1,920        816
+==== ==== ============================ ============ ================
+
+The worst case stacks a pilot-less sweep (512 cycles) in front of a full sweep,
+which still fits every row. The rotation bound leaves no margin, so the rotator
+must accept a beat in every cycle of a data symbol. The interlock costs two cycles
+between symbols, outside the counted span.
+
+7. Timing budget
+================
+
+The core clock period at SS (0.63 V, 100 C) is 889 ps with 27 ps of setup
+uncertainty and 5% OCV. The scan flop (SDFHx1, RVT) has about 115 ps of clock to
+output and about 35 ps of setup at SS. One stage therefore has 889 - 27 - 115 -
+35 = 712 ps, or about 680 ps of logic and wire after the 5% derate. A 20×20 or
+16×16 multiply takes two stages, and a CORDIC stage holds one iteration.
+
+Port budgets count from the mean clock arrival at the registers, so every port
+register must lie within 30 ps of that mean. The resulting budgets inside the
+block are given in the next table.
+
+================ ================ ==============================================
+Path             Outside          Inside the block
+================ ================ ==============================================
+Pilot input      355 ps           889 - 355 - 27 - 35 = 472 ps, pin to register
+Slot input       400 ps           889 - 400 - 27 - 35 = 427 ps, pin to register
+Combiner output  445 ps           889 - 445 - 27 - 115 = 302 ps, register to pin
+Ring ports       40% of 10 ns     About 6 ns, not critical
+================ ================ ==============================================
+
+The SRAM clock pins are driven from an earlier branch of the clock tree, so that
+the 1,138 macro inputs meet their 50 ps hold (55 ps derated) without hold
+buffers. The lead is set for hold at FF, where it is about 55 ps. At SS the same
+buffers give 100 to 120 ps. The read path gains the lead, which leaves 889 - 27 -
+240 + 100 - 35 = 687 ps of wire from the macro pin to its pin-edge register. The
+write and address paths lose it and keep 889 - 27 - 115 - 55 - 120 = 572 ps or
+more, which is enough because their registers sit at the pin edge.
+
+8. Floorplan, power grid and clock tree
+=======================================
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of 4:5 (width to height), set from 56% utilization of
+standard cells and macros over the core. The sizes are derived in the next table.
+It is fixed at RTL freeze from the scan netlist's area.
+
+=============================================== ====================================
+Item                                            Figure
+=============================================== ====================================
+Standard cells, estimate before buffers         9,300 um²
+Four 256×256 macros                             4 × 33.25 × 84 = 11,172 um²
+One 256×64 macro                                16.72 × 42 = 702 um²
+Core at 56%                                     (9,300 + 11,874) / 0.56 = 37,811 um²
+Core at 4:5                                     174 × 218 um
+=============================================== ====================================
+
+8.2 Macros and regions
+----------------------
+
+The four large macros stand in two columns flush with the west and east core
+edges, with their pin edges facing a central region. The west column holds
+u_fwd_ram0 over u_fwd_ram1, mirrored (MY) so that their pins face east. The east
+column holds u_state_ram over u_fwd_ram2 in R0, whose pins face west. The
+columns take 2 × 84 = 168 um of height, which leaves a south band of about 50 um
+(46 um after halos). The central region is 174 - 2 × 33.25 = 107.5 um wide (about
+100 um after halos).
+
+The central region holds the memory interface registers along both pin edges, the
+Kalman engine and smoother between them, the control unit under the north pins
+and the pilot phase estimator in its south-west corner next to the pilot pins.
+The south band holds the rotator from the west data pins to the east output pins,
+and u_coef_ram (42 um high, R0) east of centre with the coefficient generator at
+its pin edge. Macros get a placement halo that is wider on their pin edge, and
+the channels at the pin edges get soft blockages.
+
+8.3 Pins
+--------
+
+The block has 333 signal pins. Their placement is given in the next table.
+
+============================ ======= ======== ==========================
+Interface                    Pins    Edge     Layers
+============================ ======= ======== ==========================
+Pilot input                  92      West     M4 and M6, south 46 um
+Data input                   83      West     M4 and M6, south 46 um
+Data output                  83      East     M4 and M6, south 46 um
+Register ring                38      North    M5 and M7
+Symbol strobe, clk, rst_n    3       North    M5 and M7
+Scan                         34      North    M5 and M7
+============================ ======= ======== ==========================
+
+8.4 Power grid and clock tree
+-----------------------------
+
+The power grid has rails on M1 and M2, a ladder of straps on M5 and M6, the main
+mesh on M8 (horizontal) and M9 (vertical), and M5 straps over each macro to its
+M4 supply pins. The block is fed on its M9 straps. Signal routing stops at M7.
+
+The core clock enters at the north centre. Each unit has its own clock gates, and
+the tree is built with a skew bound, with the SRAM branch early as in section 7.
+The ring clock has a small local tree under the north pins.
+
+9. Power, IR drop and threshold voltage
+=======================================
+
+Static IR drop is held to 3% of the supply per rail at the workload's power, with
+4 mW for each 256×256 macro and 1.5 mW for the 256×64 macro. Flops and the clock
+tree use RVT cells, and synthesis may use LVT and SLVT cells in logic. After
+routing, cells with slack are swapped toward RVT until at most 35% of instances
+are SLVT and at least 30% are RVT with timing met. TT leakage is recorded before
+and after this recovery.
+
+10. Special cases
+=================
+
+The outcome of each special case is given in the next table.
+
+================================================ ==================================================
+Case                                             Outcome
+================================================ ==================================================
+Group of a user not above the previous user      Group dropped, flag in ``pilot_status``
+of the same symbol
+Pilot beat with the tags of the symbol that      Beat dropped, flag in ``pilot_status``
+has just ended
+Group without a reference (descriptor invalid,   Group dropped, flag in ``pilot_status``, user
+or no DM-RS or PT-RS in that symbol)             predicted
+Pilot beat with tags other than the open symbol  Open symbol ended, new symbol opened
+Strobe during a sweep                            No effect on the sweep
+Strobe before ``pilot_tlast``                    Open symbol ended at the strobe
+New user                                         Start path of section 3.2
+User with magnitude or count zero                Predicted only
+Saturation of any quantity                       Saturated value used, flag in the unit's status
+Data symbol tag matching no complete bank        Held with ``slot_tready`` low until such a bank
+                                                 completes, counted in ``rotator_status``
+Register write during a sweep                    Used from the first sweep that opens after the
+                                                 next strobe
+Descriptor write during a sweep                  Merged between two sweeps
+Reset of one domain in mid-traffic               Section 5.2
+================================================ ==================================================
+
+11. Reference model and test cases
+==================================
+
+The block is specified bit for bit by a Python model (standard library only)
+that chains the unit models: ``model/pilot.py``, ``model/kalman.py``,
+``model/coefgen.py`` and ``model/rotator.py``, with the shared rounding helpers in
+``model/fixed.py``. ``model/tororo.py`` takes the events at the pilot port in
+order (beats, strobes and ring writes) and returns the FIFO entries, the sweeps
+and every coefficient by slot, symbol and user. Because sweeps are driven only
+by FIFO entries, the results do not depend on cycle timing.
+
+The test cases are written by ``tests/cases/generate.py`` into
+``tests/cases/<name>/``. Each user has a channel of its own (phase, frequency and
+rate in turns per symbol, amplitude and a small noise from a fixed-seed
+generator), and its pilots are built from the pilot model's reference and
+quantized to 16 bits. The file formats are given in the interface datasheet. The
+cases are listed in the next table.
+
+==================== ======== ========== ========= ===================================================
+Case                 Events   Ring       Data      Covers
+                              writes     beats
+==================== ======== ========== ========= ===================================================
+workload             18,496   1,287      26,622    All 256 users over 8 symbols, one full 16-layer
+                                                   data symbol
+r1_reference         286      37         954       Several first resource blocks, DM-RS and PT-RS,
+                                                   four ports, a known rotation
+r2_pilotless         129      57         720       Pilot-less symbol before a one-user burst
+r3_tail              1,610    32         120       Last measured user and long groups at
+                                                   ``pilot_tlast``
+r5_back_to_back      1,111    87         384       Data symbols back to back, one skipped
+r7_config            141      23         72        Even number of register writes, then a core reset
+r7_defaults          141      15         72        Register reset values after a ring reset
+r9_one_beat          262      1,287      312       One-beat groups for all 256 users
+r10_strobes          128      27         144       Late, early and pilot-less strobes, symbols
+                                                   closed by strobe and by tag change
+rc1_gap_user100      269      107        360       Pilot-less symbol, then lowest user 100
+rc2_slot             143      22         72        The same symbol in slots 0 and 1
+rc3_odd_ptrs         198      32         792       Odd PT-RS counts with ``pilot_tkeep``
+rc4_stalled_data     967      167        2,240     Data held by ``comb_tready`` while later pilots
+                                                   arrive
+rc6_desc_busy        116      33         96        Descriptor writes during a sweep, refused write
+==================== ======== ========== ========= ===================================================
+
+The model is checked by ``python3 -m model.selftest``, which tests known values
+(rounding ties, the Gold sequence for c\ :sub:`init` = 162, the DM-RS
+c\ :sub:`init`, phase recovery from a noiseless rotation, the coefficients, and
+tracking through the whole block). ``python3 -m model.tororo tests/cases/*/``
+runs the model on every case folder and compares its coefficients with
+``coef.hex``. Both fail on a corrupted input.
+
+12. Unit chapters
+=================
+
+.. toctree::
+   :maxdepth: 1
+
+   units/pilot
+   units/kalman
+   units/rotator
+   units/control
