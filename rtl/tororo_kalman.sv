@@ -183,23 +183,30 @@ module tororo_kalman
   endfunction
 
   // Stages of a measured user, counted from its issue
-  localparam int STAGE_ENTRY   = 1;
-  localparam int STAGE_READ    = 16;
-  localparam int STAGE_DATA    = 19;
-  localparam int STAGE_AHEAD   = 21;
-  localparam int STAGE_FINAL   = 47;
-  localparam int STAGE_LAST    = 48;
-  localparam int STAGE_D_LAST  = latest_d() + 3;
-  localparam int STAGE_DSUM    = latest_d() + 4;
+  localparam int STAGE_ENTRY     = 1;
+  localparam int STAGE_READ      = 16;
+  localparam int STAGE_DATA      = 19;
+  localparam int STAGE_AHEAD     = 21;
+  localparam int STAGE_FINAL     = 47;
+  localparam int STAGE_LAST      = 48;
+  localparam int STAGE_D_LAST    = latest_d() + 3;
+  localparam int STAGE_LAG2_GAIN = latest_d() + 4;
 
-  // Stages of a predicted user
-  localparam int PRED_DATA  = 3;
-  localparam int PRED_FINAL = 5;
+  // Stages of the tail that reads a user's words, predicts and writes them
+  // back. A predicted user is only a tail. An updated user starts one at
+  // STAGE_TAIL to read its state word again instead of carrying it, and holds
+  // the result until its own write. The three accesses of an updated user
+  // (17, 39 and 48 cycles after issue) fall on different residues for every
+  // allowed interval, so updates can issue back to back.
+  localparam int TAIL_DATA  = 3;
+  localparam int TAIL_FINAL = 5;
+  localparam int STAGE_TAIL = 38;
 
   // Access offsets reserved on the memory ports at issue
   localparam int RESERVE_MEAS_READ  = STAGE_READ + 1;
+  localparam int RESERVE_MEAS_TAIL  = STAGE_TAIL + 1;
   localparam int RESERVE_MEAS_WRITE = STAGE_FINAL + 1;
-  localparam int RESERVE_PRED_WRITE = PRED_FINAL + 1;
+  localparam int RESERVE_PRED_WRITE = TAIL_FINAL + 1;
 
   // ==========================================================================
   // Arithmetic helpers
@@ -245,6 +252,15 @@ module tororo_kalman
     logic signed [47:0] sum;
     sum = 48'(p00) * 2 + 48'(p01) * 2 + 48'(p02);
     return 20'(round_sat(sum, 6'd1, 20));
+  endfunction
+
+  // Banks of symbols k-1 and k-2 beside the bank of k
+  function automatic logic [1:0] previous_bank(input logic [1:0] bank);
+    return (bank == 2'd0) ? 2'd2 : bank - 2'd1;
+  endfunction
+
+  function automatic logic [1:0] older_bank(input logic [1:0] bank);
+    return (bank == 2'd2) ? 2'd0 : bank + 2'd1;
   endfunction
 
   function automatic logic [18:0] seed(input logic [4:0] index);
@@ -317,58 +333,58 @@ module tororo_kalman
   // Sweep control
   // ==========================================================================
 
-  logic               sweep_open;
-  logic [8:0]         position;
-  logic [1:0]         write_bank;
-  logic               closed_once;
-  logic               state_valid;
-  logic [3:0]         issue_index;
-  logic [7:0]         discard_count;
-  logic [7:0]         sweep_count;
-  logic               closed_last;
-  logic               discarded_last;
+  logic                  sweep_open;
+  logic [8:0]            position;
+  logic [1:0]            write_bank;
+  logic                  closed_once;
+  logic                  state_valid;
+  logic [3:0]            issue_index;
+  logic [7:0]            discard_count;
+  logic [7:0]            sweep_count;
+  logic                  closed_last;
+  logic                  discarded_last;
   logic [$clog2(II)-1:0] phase;
-  logic [II-1:0]      phase_hit;
+  logic [II-1:0]         phase_hit;
 
-  logic [15:0]        noise_scale;
-  logic [15:0]        q_phase;
-  logic [15:0]        q_freq;
-  logic [15:0]        q_rate;
-  logic [15:0]        p0_phase;
-  logic [15:0]        p0_freq;
-  logic [15:0]        p0_rate;
+  logic [15:0]           noise_scale;
+  logic [15:0]           q_phase;
+  logic [15:0]           q_freq;
+  logic [15:0]           q_rate;
+  logic [15:0]           p0_phase;
+  logic [15:0]           p0_freq;
+  logic [15:0]           p0_rate;
 
-  logic [STAGE_LAST:0] reserved;
-  logic [STAGE_LAST:0] reserve_next;
-  logic [STAGE_FINAL:0] meas_stage;
-  logic [PRED_FINAL:0]  pred_stage;
+  logic [STAGE_LAST:0]   reserved;
+  logic [STAGE_LAST:0]   reserve_next;
+  logic [STAGE_FINAL:0]  meas_stage;
+  logic [TAIL_FINAL:0]   tail_stage;
 
-  logic       state_read;
-  logic       state_write;
-  logic [7:0] state_address;
-  logic       forward_access;
-  logic [1:0] forward_bank;
+  logic                  state_read;
+  logic                  state_write;
+  logic [7:0]            state_address;
+  logic                  forward_access;
+  logic [1:0]            forward_bank;
 
-  logic [1:0]  held_count;
-  logic        head_valid;
-  meas_entry_t head;
-  meas_entry_t held_next;
-  logic        head_take;
-  logic head_end;
-  logic head_bad;
-  logic head_below;
-  logic head_match;
-  logic can_predict;
-  logic can_measure;
-  logic meas_issue;
-  logic pred_issue;
-  logic discard;
-  logic close_sweep;
-  logic open_sweep;
-  logic pipeline_clear;
-  logic merge_busy;
-  logic desc_grant;
-  logic desc_offer;
+  logic [1:0]            held_count;
+  logic                  head_valid;
+  meas_entry_t           head;
+  meas_entry_t           held_next;
+  logic                  head_take;
+  logic                  head_end;
+  logic                  head_bad;
+  logic                  head_below;
+  logic                  head_match;
+  logic                  can_predict;
+  logic                  can_measure;
+  logic                  meas_issue;
+  logic                  pred_issue;
+  logic                  discard;
+  logic                  close_sweep;
+  logic                  open_sweep;
+  logic                  pipeline_clear;
+  logic                  merge_busy;
+  logic                  desc_grant;
+  logic                  desc_offer;
 
   // Two FIFO entries are taken into registers ahead of use, so that neither
   // the decisions nor meas_pop hang on the other unit's logic.
@@ -399,14 +415,15 @@ module tororo_kalman
   assign head_below = {1'b0, head.user} < position;
   assign head_match = {1'b0, head.user} == position;
 
-  // Users of the previous sweep must be past their last use of the
-  // configuration before it is reloaded.
-  assign pipeline_clear = (meas_stage[STAGE_AHEAD:1] == '0) && (pred_stage[PRED_FINAL:1] == '0);
+  // Users of the previous sweep must be written back before the configuration
+  // and the tracked qualifier change.
+  assign pipeline_clear = (meas_stage[STAGE_FINAL:1] == '0) && (tail_stage[TAIL_FINAL:1] == '0);
 
   assign can_predict = sweep_open && !reserved[1] && !reserved[RESERVE_PRED_WRITE]
                        && !desc_offer && smoother_space;
   assign can_measure = sweep_open && (phase == '0) && !reserved[RESERVE_MEAS_READ]
-                       && !reserved[RESERVE_MEAS_WRITE] && smoother_space;
+                       && !reserved[RESERVE_MEAS_TAIL] && !reserved[RESERVE_MEAS_WRITE]
+                       && smoother_space;
 
   always_comb begin
     meas_issue = 1'b0;
@@ -516,6 +533,7 @@ module tororo_kalman
     reserve_next = reserved;
     if (meas_issue) begin
       reserve_next[RESERVE_MEAS_READ] = 1'b1;
+      reserve_next[RESERVE_MEAS_TAIL] = 1'b1;
       reserve_next[RESERVE_MEAS_WRITE] = 1'b1;
     end
     if (pred_issue) begin
@@ -527,16 +545,16 @@ module tororo_kalman
     if (rst) begin
       reserved <= '0;
       meas_stage[STAGE_FINAL:1] <= '0;
-      pred_stage[PRED_FINAL:1] <= '0;
+      tail_stage[TAIL_FINAL:1] <= '0;
     end else begin
       reserved <= reserve_next >> 1;
       meas_stage[STAGE_FINAL:1] <= meas_stage[STAGE_FINAL-1:0];
-      pred_stage[PRED_FINAL:1] <= pred_stage[PRED_FINAL-1:0];
+      tail_stage[TAIL_FINAL:1] <= tail_stage[TAIL_FINAL-1:0];
     end
   end
 
   assign meas_stage[0] = meas_issue;
-  assign pred_stage[0] = pred_issue;
+  assign tail_stage[0] = pred_issue || meas_stage[STAGE_TAIL];
 
   // ==========================================================================
   // Descriptor read and merge
@@ -545,22 +563,21 @@ module tororo_kalman
   typedef enum logic [2:0] {MERGE_IDLE, MERGE_READ, MERGE_WAIT, MERGE_LOAD, MERGE_DATA} merge_state_t;
 
   merge_state_t        merge_state;
-  logic [USER_W-1:0]   merge_user;
-  logic [DESC_W-1:0]   merge_data;
   logic                merge_start;
   logic [2:0]          desc_pending;
 
   // The port is offered to a waiting descriptor read one cycle ahead, so the
   // engine's issue does not hang on the request, and at most every other cycle.
-
   assign desc_req_ready = desc_offer && !port_rst;
   assign desc_grant = desc_req_valid && desc_req_ready;
 
   assign merge_busy = merge_state != MERGE_IDLE;
   assign merge_start = desc_wr_valid && !port_rst && !sweep_open && !merge_busy
-                       && (reserved == '0) && (pred_stage[PRED_FINAL:1] == '0)
+                       && (reserved == '0) && (tail_stage[TAIL_FINAL:1] == '0)
                        && (meas_stage[STAGE_FINAL:1] == '0) && !desc_offer && (desc_pending == '0);
-  assign desc_wr_ready = merge_start;
+  // The write is taken in the cycle that issues it, so a reset during the merge
+  // leaves it pending at its source. The source holds the user and data.
+  assign desc_wr_ready = (merge_state == MERGE_DATA) && !port_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -577,13 +594,6 @@ module tororo_kalman
         MERGE_LOAD:  merge_state <= MERGE_DATA;
         default:     merge_state <= MERGE_IDLE;
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (merge_start) begin
-      merge_user <= desc_wr_user;
-      merge_data <= desc_wr_data;
     end
   end
 
@@ -632,14 +642,6 @@ module tororo_kalman
     end
   end
 
-  function automatic logic [1:0] previous_bank(input logic [1:0] bank);
-    return (bank == 2'd0) ? 2'd2 : bank - 2'd1;
-  endfunction
-
-  function automatic logic [1:0] older_bank(input logic [1:0] bank);
-    return (bank == 2'd2) ? 2'd0 : bank + 2'd1;
-  endfunction
-
   // ==========================================================================
   // Prediction, shared by both kinds of user
   // ==========================================================================
@@ -686,10 +688,11 @@ module tororo_kalman
   end
 
   // ==========================================================================
-  // Predicted users
+  // Tail
   // ==========================================================================
 
   typedef struct packed {
+    logic              measured;
     logic [USER_W-1:0] user;
     logic [3:0]        index;
     logic [1:0]        bank;
@@ -703,62 +706,50 @@ module tororo_kalman
     logic signed [PHASE_W-1:0] lag1;
   } pass_t;
 
-  user_tag_t pred_tag_issue;
-  user_tag_t pred_tag [1:PRED_FINAL];
-  pass_t     pred_pass [PRED_DATA+1:PRED_FINAL];
-  pass_t     pred_capture;
-
-  always_comb begin
-    pred_tag_issue.user = position[USER_W-1:0];
-    pred_tag_issue.index = issue_index;
-    pred_tag_issue.bank = write_bank;
-  end
+  user_tag_t tail_tag_issue;
+  user_tag_t tail_tag [1:TAIL_FINAL];
+  pass_t     tail_pass [TAIL_DATA+1:TAIL_FINAL];
+  pass_t     tail_capture;
 
   always_ff @(posedge clk) begin
-    pred_tag[1] <= pred_tag_issue;
-    for (int stage = 2; stage <= PRED_FINAL; stage++) begin
-      pred_tag[stage] <= pred_tag[stage - 1];
+    tail_tag[1] <= tail_tag_issue;
+    for (int stage = 2; stage <= TAIL_FINAL; stage++) begin
+      tail_tag[stage] <= tail_tag[stage - 1];
     end
   end
 
   always_comb begin
-    pred_capture.continued = state_valid && state_data.tracked;
-    pred_capture.previous_continued = data_previous.continued;
-    pred_capture.descriptor = state_data.descriptor;
-    pred_capture.theta = state_data.theta;
-    pred_capture.lag1 = data_previous.lag1;
+    tail_capture.continued = state_valid && state_data.tracked;
+    tail_capture.previous_continued = data_previous.continued;
+    tail_capture.descriptor = state_data.descriptor;
+    tail_capture.theta = state_data.theta;
+    tail_capture.lag1 = data_previous.lag1;
   end
 
   always_ff @(posedge clk) begin
-    pred_pass[PRED_DATA+1] <= pred_capture;
-    for (int stage = PRED_DATA + 2; stage <= PRED_FINAL; stage++) begin
-      pred_pass[stage] <= pred_pass[stage - 1];
+    tail_pass[TAIL_DATA+1] <= tail_capture;
+    for (int stage = TAIL_DATA + 2; stage <= TAIL_FINAL; stage++) begin
+      tail_pass[stage] <= tail_pass[stage - 1];
     end
   end
 
-  state_word_t   pred_state_word;
-  forward_word_t pred_forward_word;
+  // End of an updated user's tail, held until its write-back
+  logic              tail_write;
+  logic [USER_W-1:0] held_user;
+  logic [3:0]        held_index;
+  logic [1:0]        held_bank;
+  pass_t             held_pass;
+  filter_t           held_ahead;
 
-  always_comb begin
-    pred_state_word = '0;
-    pred_forward_word = '0;
-    pred_state_word.descriptor = pred_pass[PRED_FINAL].descriptor;
-    if (pred_pass[PRED_FINAL].continued) begin
-      pred_state_word.tracked = 1'b1;
-      pred_state_word.theta = ahead.theta;
-      pred_state_word.freq = ahead.freq;
-      pred_state_word.rate = ahead.rate;
-      pred_state_word.p00 = ahead.p00;
-      pred_state_word.p01 = ahead.p01;
-      pred_state_word.p02 = ahead.p02;
-      pred_state_word.p11 = ahead.p11;
-      pred_state_word.p12 = ahead.p12;
-      pred_state_word.p22 = ahead.p22;
-      pred_forward_word.p00 = ahead.p00;
-      pred_forward_word.p01 = ahead.p01;
-      pred_forward_word.p02 = ahead.p02;
-      pred_forward_word.lag1 = pred_pass[PRED_FINAL].theta;
-      pred_forward_word.continued = 1'b1;
+  assign tail_write = tail_stage[TAIL_FINAL] && !tail_tag[TAIL_FINAL].measured;
+
+  always_ff @(posedge clk) begin
+    if (tail_stage[TAIL_FINAL] && tail_tag[TAIL_FINAL].measured) begin
+      held_user <= tail_tag[TAIL_FINAL].user;
+      held_index <= tail_tag[TAIL_FINAL].index;
+      held_bank <= tail_tag[TAIL_FINAL].bank;
+      held_pass <= tail_pass[TAIL_FINAL];
+      held_ahead <= ahead;
     end
   end
 
@@ -778,7 +769,6 @@ module tororo_kalman
     .gated_clk (meas_clk)
   );
 
-
   // Load enable of a value that is first usable at stage produced
   function automatic int load_phase(input int produced);
     return (produced - 1) % II;
@@ -788,21 +778,17 @@ module tororo_kalman
   // Entry
   // --------------------------------------------------------------------------
 
-  // Every operation result is usable three cycles after the operation issues.
-  logic signed [39:0] product [MULTIPLIERS];
-  logic [11:0][23:0]  result_copy [1:OPS-1];
-  logic [31:0]        scale_count;
+  localparam int TAG_COPIES   = copy_at(STAGE_TAIL, STAGE_ENTRY) + 1;
+  localparam int PHASE_COPIES = copy_at(STAGE_FINAL, STAGE_ENTRY) + 1;
 
-  localparam int TAG_COPIES   = copy_at(STAGE_FINAL, STAGE_ENTRY) + 1;
-  localparam int PHASE_COPIES = copy_at(STAGE_AHEAD, STAGE_ENTRY) + 1;
-
-  user_tag_t                             entry_tag;
+  user_tag_t                                    entry_tag;
   logic [TAG_COPIES-1:0][$bits(user_tag_t)-1:0] tag_copy;
-  logic [PHASE_COPIES-1:0][PHASE_W-1:0]  entry_phase;
-  logic [MAG_W-1:0]                      entry_magnitude;
-  logic [COUNT_W-1:0]                    entry_count;
+  logic [PHASE_COPIES-1:0][PHASE_W-1:0]         entry_phase;
+  logic [MAG_W-1:0]                             entry_magnitude;
+  logic [COUNT_W-1:0]                           entry_count;
 
   always_comb begin
+    entry_tag.measured = 1'b1;
     entry_tag.user = position[USER_W-1:0];
     entry_tag.index = issue_index;
     entry_tag.bank = write_bank;
@@ -823,13 +809,6 @@ module tororo_kalman
     end
   end
 
-  // The noise scale times the count is kept whole
-  always_ff @(posedge meas_clk) begin
-    if (phase_hit[load_phase(result_ready(OP_NS))]) begin
-      scale_count <= product[op_multiplier(OP_NS)][31:0];
-    end
-  end
-
   user_tag_t tag_stage [TAG_COPIES];
 
   always_comb begin
@@ -838,10 +817,25 @@ module tororo_kalman
     end
   end
 
+  always_comb begin
+    if (meas_stage[STAGE_TAIL]) begin
+      tail_tag_issue = tag_stage[copy_at(STAGE_TAIL, STAGE_ENTRY)];
+    end else begin
+      tail_tag_issue.measured = 1'b0;
+      tail_tag_issue.user = position[USER_W-1:0];
+      tail_tag_issue.index = issue_index;
+      tail_tag_issue.bank = write_bank;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Operation results
   // --------------------------------------------------------------------------
 
+  // Every result is usable three cycles after its operation issues
+  logic signed [39:0] product [MULTIPLIERS];
+  logic signed [23:0] result_value [1:OPS-1];
+  logic [11:0][23:0]  result_copy [1:OPS-1];
 
   function automatic int result_ready(input int op);
     return op_time(op) + 3;
@@ -891,25 +885,26 @@ module tororo_kalman
   // Magnitude and noise normalization
   // --------------------------------------------------------------------------
 
-  localparam int P_M = 2;
-  localparam int P_Y0 = 3;
-  localparam int P_NSN = 5;
-  localparam int P_SHIFT = 6;
-  localparam int M_COPIES = copy_at(op_time(OP_N2A), P_M) + 1;
-  localparam int Y0_COPIES = copy_at(op_time(OP_N1B), P_Y0) + 1;
-  localparam int NSN_COPIES = copy_at(op_time(OP_SC), P_NSN) + 1;
-  localparam int SHIFT_COPIES = copy_at(op_time(OP_SC) + 2, P_SHIFT) + 1;
+  localparam int P_MANTISSA      = 2;
+  localparam int P_SEED          = 3;
+  localparam int P_SCALE         = 5;
+  localparam int P_SHIFT         = 6;
+  localparam int MANTISSA_COPIES = copy_at(op_time(OP_N2A), P_MANTISSA) + 1;
+  localparam int SEED_COPIES     = copy_at(op_time(OP_N1B), P_SEED) + 1;
+  localparam int SCALE_COPIES    = copy_at(op_time(OP_SC), P_SCALE) + 1;
+  localparam int SHIFT_COPIES    = copy_at(op_time(OP_SC) + 2, P_SHIFT) + 1;
 
-  logic [18:0] magnitude_mantissa;
-  logic [4:0]  magnitude_exponent;
-  logic [18:0] scale_mantissa;
-  logic [4:0]  scale_exponent;
-  logic [M_COPIES-1:0][23:0]    m_copy;
-  logic [Y0_COPIES-1:0][18:0]   y0_copy;
-  logic [NSN_COPIES-1:0][23:0]  nsn_copy;
-  logic [SHIFT_COPIES-1:0][5:0] shift_copy;
-  logic [5:0]  noise_shift;
-  logic signed [7:0] noise_shift_raw;
+  logic [18:0]                      magnitude_mantissa;
+  logic [4:0]                       magnitude_exponent;
+  logic [31:0]                      scale_count;
+  logic [18:0]                      scale_mantissa;
+  logic [4:0]                       scale_exponent;
+  logic [MANTISSA_COPIES-1:0][23:0] mantissa_copy;
+  logic [SEED_COPIES-1:0][18:0]     seed_copy;
+  logic [SCALE_COPIES-1:0][23:0]    scale_copy;
+  logic [SHIFT_COPIES-1:0][5:0]     shift_copy;
+  logic [5:0]                       noise_shift;
+  logic signed [7:0]                noise_shift_raw;
 
   tororo_kalman_normalize #(.WIDTH(MAG_W)) u_magnitude_normalize (
     .value    (entry_magnitude),
@@ -917,15 +912,22 @@ module tororo_kalman
     .exponent (magnitude_exponent)
   );
 
-  tororo_kalman_hold #(.WIDTH(24), .COPIES(M_COPIES)) u_m_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_M)]),
-    .value ({magnitude_exponent, magnitude_mantissa}), .copies (m_copy)
+  tororo_kalman_hold #(.WIDTH(24), .COPIES(MANTISSA_COPIES)) u_mantissa_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_MANTISSA)]),
+    .value ({magnitude_exponent, magnitude_mantissa}), .copies (mantissa_copy)
   );
 
-  tororo_kalman_hold #(.WIDTH(19), .COPIES(Y0_COPIES)) u_y0_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_Y0)]),
-    .value (seed(m_copy[copy_at(P_Y0 - 1, P_M)][17:13])), .copies (y0_copy)
+  tororo_kalman_hold #(.WIDTH(19), .COPIES(SEED_COPIES)) u_seed_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_SEED)]),
+    .value (seed(mantissa_copy[copy_at(P_SEED - 1, P_MANTISSA)][17:13])), .copies (seed_copy)
   );
+
+  // The noise scale times the count is kept whole
+  always_ff @(posedge meas_clk) begin
+    if (phase_hit[load_phase(result_ready(OP_NS))]) begin
+      scale_count <= product[op_multiplier(OP_NS)][31:0];
+    end
+  end
 
   tororo_kalman_normalize #(.WIDTH(32)) u_scale_normalize (
     .value    (scale_count),
@@ -933,16 +935,16 @@ module tororo_kalman
     .exponent (scale_exponent)
   );
 
-  tororo_kalman_hold #(.WIDTH(24), .COPIES(NSN_COPIES)) u_nsn_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_NSN)]),
-    .value ({scale_exponent, scale_mantissa}), .copies (nsn_copy)
+  tororo_kalman_hold #(.WIDTH(24), .COPIES(SCALE_COPIES)) u_scale_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_SCALE)]),
+    .value ({scale_exponent, scale_mantissa}), .copies (scale_copy)
   );
 
   // The shift is clamped to 14..39, because every nonzero product lies in
   // [2^34, 2^37) and the clamp changes no result.
   always_comb begin
-    noise_shift_raw = 8'sd2 + 8'(m_copy[copy_at(P_SHIFT - 1, P_M)][23:19]) * 8'sd2
-                      - 8'(nsn_copy[copy_at(P_SHIFT - 1, P_NSN)][23:19]);
+    noise_shift_raw = 8'sd2 + 8'(mantissa_copy[copy_at(P_SHIFT - 1, P_MANTISSA)][23:19]) * 8'sd2
+                      - 8'(scale_copy[copy_at(P_SHIFT - 1, P_SCALE)][23:19]);
     if (noise_shift_raw < 8'sd14) begin
       noise_shift = 6'd14;
     end else if (noise_shift_raw > 8'sd39) begin
@@ -965,15 +967,6 @@ module tororo_kalman
   localparam int P_CROSS = P_CAPTURE + 1;
 
   typedef struct packed {
-    logic                      continued;
-    logic                      descriptor_valid;
-    logic                      previous_continued;
-    logic [DESC_W-1:0]         descriptor;
-    logic signed [PHASE_W-1:0] theta;
-    logic signed [PHASE_W-1:0] lag1;
-  } carry_t;
-
-  typedef struct packed {
     logic signed [19:0] row;
     logic signed [19:0] c0;
     logic signed [19:0] c1;
@@ -983,7 +976,6 @@ module tororo_kalman
     logic signed [19:0] k2;
   } cross_t;
 
-  localparam int CARRY_COPIES = copy_at(STAGE_FINAL, P_CAPTURE) + 1;
   localparam int CROSS_COPIES = copy_at(op_time(OP_L1) > STAGE_D_LAST ? op_time(OP_L1) : STAGE_D_LAST,
                                         P_CROSS) + 1;
 
@@ -999,19 +991,9 @@ module tororo_kalman
     logic signed [19:0] k2;
   } cross_raw_t;
 
-  carry_t     carry_value;
-  cross_raw_t cross_raw;
-  cross_t     cross_value;
-  logic [CARRY_COPIES-1:0][$bits(carry_t)-1:0] carry_copy;
+  cross_raw_t                                  cross_raw;
+  cross_t                                      cross_value;
   logic [CROSS_COPIES-1:0][$bits(cross_t)-1:0] cross_copy;
-  always_comb begin
-    carry_value.continued = state_valid && state_data.tracked;
-    carry_value.descriptor_valid = state_data.descriptor[49];
-    carry_value.previous_continued = data_previous.continued;
-    carry_value.descriptor = state_data.descriptor;
-    carry_value.theta = state_data.theta;
-    carry_value.lag1 = data_previous.lag1;
-  end
 
   always_ff @(posedge meas_clk) begin
     if (phase_hit[load_phase(P_CAPTURE)]) begin
@@ -1037,68 +1019,78 @@ module tororo_kalman
     cross_value.k2 = cross_raw.k2;
   end
 
-  tororo_kalman_hold #(.WIDTH($bits(carry_t)), .COPIES(CARRY_COPIES)) u_carry_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_CAPTURE)]),
-    .value (carry_value), .copies (carry_copy)
-  );
-
   tororo_kalman_hold #(.WIDTH($bits(cross_t)), .COPIES(CROSS_COPIES)) u_cross_hold (
     .clk (meas_clk), .load (phase_hit[load_phase(P_CROSS)]),
     .value (cross_value), .copies (cross_copy)
   );
 
-  carry_t carry_stage [CARRY_COPIES];
   cross_t cross_stage [CROSS_COPIES];
 
   always_comb begin
-    for (int index = 0; index < CARRY_COPIES; index++) begin
-      carry_stage[index] = carry_t'(carry_copy[index]);
-    end
     for (int index = 0; index < CROSS_COPIES; index++) begin
       cross_stage[index] = cross_t'(cross_copy[index]);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Innovation, starting state and innovation variance
+  // Innovation, prediction and innovation variance
   // --------------------------------------------------------------------------
 
-  localparam int P_BASE = STAGE_AHEAD + 1;
-  localparam int BASE_COPIES = copy_at(STAGE_FINAL, P_BASE) + 1;
-  localparam int NU_COPIES = copy_at(op_time(OP_W) > op_time(OP_KU0 + 2) ?
-                                     (op_time(OP_W) > op_time(OP_KU0 + 1) ? op_time(OP_W) : op_time(OP_KU0 + 1)) :
-                                     (op_time(OP_KU0 + 2) > op_time(OP_KU0) ?
-                                      (op_time(OP_KU0 + 2) > op_time(OP_KU0 + 1) ? op_time(OP_KU0 + 2) : op_time(OP_KU0 + 1)) :
-                                      (op_time(OP_KU0) > op_time(OP_KU0 + 1) ? op_time(OP_KU0) : op_time(OP_KU0 + 1))),
-                                     P_BASE) + 1;
-  localparam int P_SM = P_BASE + 1;
-  localparam int P_YS0 = P_SM + 1;
-  localparam int SM_COPIES = copy_at(latest_gain() + 2, P_SM) + 1;
-  localparam int YS0_COPIES = copy_at(op_time(OP_N3B), P_YS0) + 1;
+  // Last use of the first row of P-, by the gain or the covariance update
+  function automatic int latest_row_use();
+    int latest;
+    latest = 0;
+    for (int op = OP_K0; op <= OP_CU22; op++) begin
+      if (op != OP_W && op_time(op) > latest) begin
+        latest = op_time(op);
+      end
+    end
+    return latest;
+  endfunction
 
-  filter_t base_value;
-  logic [BASE_COPIES-1:0][$bits(filter_t)-1:0] base_copy;
-  logic signed [PHASE_W-1:0] innovation_wide;
-  logic signed [19:0] innovation;
-  logic [NU_COPIES-1:0][19:0] nu_copy;
-  logic signed [21:0] variance_sum;
-  logic [19:0] variance;
-  logic [19:0] variance_held;
-  logic [18:0] variance_mantissa;
-  logic [4:0]  variance_exponent;
-  logic [SM_COPIES-1:0][23:0] sm_copy;
-  logic [YS0_COPIES-1:0][18:0] ys0_copy;
+  // Last use of the innovation, by W or by the state update
+  function automatic int latest_innovation_use();
+    int latest;
+    latest = op_time(OP_W);
+    for (int op = OP_KU0; op < OP_KU0 + 3; op++) begin
+      if (op_time(op) > latest) begin
+        latest = op_time(op);
+      end
+    end
+    return latest;
+  endfunction
+
+  localparam int P_BASE               = STAGE_AHEAD + 1;
+  localparam int P_VARIANCE           = P_BASE + 1;
+  localparam int P_VARIANCE_SEED      = P_VARIANCE + 1;
+  localparam int BASE_COPIES          = copy_at(latest_row_use(), P_BASE) + 1;
+  localparam int INNOVATION_COPIES    = copy_at(latest_innovation_use(), P_BASE) + 1;
+  localparam int VARIANCE_COPIES      = copy_at(latest_gain() + 2, P_VARIANCE) + 1;
+  localparam int VARIANCE_SEED_COPIES = copy_at(op_time(OP_N3B), P_VARIANCE_SEED) + 1;
+
+  typedef struct packed {
+    logic signed [COV_W-1:0] p00;
+    logic signed [COV_W-1:0] p01;
+    logic signed [COV_W-1:0] p02;
+  } row_t;
+
+  row_t                                        base_value;
+  logic [BASE_COPIES-1:0][$bits(row_t)-1:0]    base_copy;
+  logic signed [PHASE_W-1:0]                   innovation_wide;
+  logic signed [19:0]                          innovation;
+  logic [INNOVATION_COPIES-1:0][19:0]          innovation_copy;
+  logic signed [21:0]                          variance_sum;
+  logic [19:0]                                 variance;
+  logic [19:0]                                 variance_held;
+  logic [18:0]                                 variance_mantissa;
+  logic [4:0]                                  variance_exponent;
+  logic [VARIANCE_COPIES-1:0][23:0]            variance_copy;
+  logic [VARIANCE_SEED_COPIES-1:0][18:0]       variance_seed_copy;
 
   always_comb begin
-    base_value = '0;
-    if (carry_stage[copy_at(STAGE_AHEAD, P_CAPTURE)].continued) begin
-      base_value = ahead;
-    end else if (carry_stage[copy_at(STAGE_AHEAD, P_CAPTURE)].descriptor_valid) begin
-      base_value.theta = entry_phase[copy_at(STAGE_AHEAD, STAGE_ENTRY)];
-      base_value.p00 = {1'b0, p0_phase, 3'b000};
-      base_value.p11 = {1'b0, p0_freq, 3'b000};
-      base_value.p22 = {1'b0, p0_rate, 3'b000};
-    end
+    base_value.p00 = ahead.p00;
+    base_value.p01 = ahead.p01;
+    base_value.p02 = ahead.p02;
   end
 
   always_comb begin
@@ -1106,21 +1098,21 @@ module tororo_kalman
     innovation = 20'(round_sat(48'(innovation_wide), 6'd4, 20));
   end
 
-  tororo_kalman_hold #(.WIDTH($bits(filter_t)), .COPIES(BASE_COPIES)) u_base_hold (
+  tororo_kalman_hold #(.WIDTH($bits(row_t)), .COPIES(BASE_COPIES)) u_base_hold (
     .clk (meas_clk), .load (phase_hit[load_phase(P_BASE)]),
     .value (base_value), .copies (base_copy)
   );
 
-  tororo_kalman_hold #(.WIDTH(20), .COPIES(NU_COPIES)) u_nu_hold (
+  tororo_kalman_hold #(.WIDTH(20), .COPIES(INNOVATION_COPIES)) u_innovation_hold (
     .clk (meas_clk), .load (phase_hit[load_phase(P_BASE)]),
-    .value (innovation), .copies (nu_copy)
+    .value (innovation), .copies (innovation_copy)
   );
 
-  filter_t base_stage [BASE_COPIES];
+  row_t base_stage [BASE_COPIES];
 
   always_comb begin
     for (int index = 0; index < BASE_COPIES; index++) begin
-      base_stage[index] = filter_t'(base_copy[index]);
+      base_stage[index] = row_t'(base_copy[index]);
     end
   end
 
@@ -1146,42 +1138,50 @@ module tororo_kalman
     .exponent (variance_exponent)
   );
 
-  tororo_kalman_hold #(.WIDTH(24), .COPIES(SM_COPIES)) u_sm_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_SM)]),
-    .value ({variance_exponent, variance_mantissa}), .copies (sm_copy)
+  tororo_kalman_hold #(.WIDTH(24), .COPIES(VARIANCE_COPIES)) u_variance_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_VARIANCE)]),
+    .value ({variance_exponent, variance_mantissa}), .copies (variance_copy)
   );
 
-  tororo_kalman_hold #(.WIDTH(19), .COPIES(YS0_COPIES)) u_ys0_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_YS0)]),
-    .value (seed(sm_copy[copy_at(P_YS0 - 1, P_SM)][17:13])), .copies (ys0_copy)
+  tororo_kalman_hold #(.WIDTH(19), .COPIES(VARIANCE_SEED_COPIES)) u_variance_seed_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_VARIANCE_SEED)]),
+    .value (seed(variance_copy[copy_at(P_VARIANCE_SEED - 1, P_VARIANCE)][17:13])),
+    .copies (variance_seed_copy)
   );
 
   // --------------------------------------------------------------------------
   // Smoother cross term
   // --------------------------------------------------------------------------
 
-  localparam int P_DSUM = STAGE_DSUM + 1;
-  localparam int DSUM_COPIES = copy_at(op_time(OP_L2), P_DSUM) + 1;
+  localparam int P_LAG2_GAIN      = STAGE_LAG2_GAIN + 1;
+  localparam int LAG2_GAIN_COPIES = copy_at(op_time(OP_L2), P_LAG2_GAIN) + 1;
 
-  logic signed [19:0] reduced [3];
-  logic signed [19:0] reduced_held [3];
-  logic [DSUM_COPIES-1:0][19:0] dsum_copy;
+  logic signed [19:0]                reduced [3];
+  logic signed [19:0]                reduced_held [3];
+  logic [LAG2_GAIN_COPIES-1:0][19:0] lag2_gain_copy;
+
+  localparam int CROSS_LAST = copy_at(STAGE_D_LAST, P_CROSS);
+
+  logic signed [23:0] cross_term [3];
 
   always_comb begin
-    reduced[0] = sat20(24'(cross_stage[copy_at(STAGE_D_LAST, P_CROSS)].c0) - 24'(result_copy[OP_D0][copy_at(STAGE_D_LAST, result_ready(OP_D0))]));
-    reduced[1] = sat20(24'(cross_stage[copy_at(STAGE_D_LAST, P_CROSS)].c1) - 24'(result_copy[OP_D0 + 1][copy_at(STAGE_D_LAST, result_ready(OP_D0 + 1))]));
-    reduced[2] = sat20(24'(cross_stage[copy_at(STAGE_D_LAST, P_CROSS)].c2) - 24'(result_copy[OP_D0 + 2][copy_at(STAGE_D_LAST, result_ready(OP_D0 + 2))]));
+    for (int index = 0; index < 3; index++) begin
+      cross_term[index] = result_copy[OP_D0 + index][copy_at(STAGE_D_LAST, result_ready(OP_D0 + index))];
+    end
+    reduced[0] = sat20(24'(cross_stage[CROSS_LAST].c0) - cross_term[0]);
+    reduced[1] = sat20(24'(cross_stage[CROSS_LAST].c1) - cross_term[1]);
+    reduced[2] = sat20(24'(cross_stage[CROSS_LAST].c2) - cross_term[2]);
   end
 
   always_ff @(posedge meas_clk) begin
-    if (phase_hit[load_phase(STAGE_DSUM)]) begin
+    if (phase_hit[load_phase(STAGE_LAG2_GAIN)]) begin
       reduced_held <= reduced;
     end
   end
 
-  tororo_kalman_hold #(.WIDTH(20), .COPIES(DSUM_COPIES)) u_dsum_hold (
-    .clk (meas_clk), .load (phase_hit[load_phase(P_DSUM)]),
-    .value (row_gain(reduced_held[0], reduced_held[1], reduced_held[2])), .copies (dsum_copy)
+  tororo_kalman_hold #(.WIDTH(20), .COPIES(LAG2_GAIN_COPIES)) u_lag2_gain_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_LAG2_GAIN)]),
+    .value (row_gain(reduced_held[0], reduced_held[1], reduced_held[2])), .copies (lag2_gain_copy)
   );
 
   // --------------------------------------------------------------------------
@@ -1194,23 +1194,23 @@ module tororo_kalman
   always_comb begin
     operand_a[OP_NS]  = 20'({4'd0, entry_count});
     operand_b[OP_NS]  = 20'({4'd0, noise_scale});
-    operand_a[OP_N1A] = 20'({1'b0, m_copy[copy_at(op_time(OP_N1A), P_M)][18:0]});
-    operand_b[OP_N1A] = 20'({1'b0, y0_copy[copy_at(op_time(OP_N1A), P_Y0)]});
-    operand_a[OP_N1B] = 20'({1'b0, y0_copy[copy_at(op_time(OP_N1B), P_Y0)]});
+    operand_a[OP_N1A] = 20'({1'b0, mantissa_copy[copy_at(op_time(OP_N1A), P_MANTISSA)][18:0]});
+    operand_b[OP_N1A] = 20'({1'b0, seed_copy[copy_at(op_time(OP_N1A), P_SEED)]});
+    operand_a[OP_N1B] = 20'({1'b0, seed_copy[copy_at(op_time(OP_N1B), P_SEED)]});
     operand_b[OP_N1B] = 20'(result_copy[OP_N1A][copy_at(op_time(OP_N1B), result_ready(OP_N1A))]);
-    operand_a[OP_N2A] = 20'({1'b0, m_copy[copy_at(op_time(OP_N2A), P_M)][18:0]});
+    operand_a[OP_N2A] = 20'({1'b0, mantissa_copy[copy_at(op_time(OP_N2A), P_MANTISSA)][18:0]});
     operand_b[OP_N2A] = 20'(result_copy[OP_N1B][copy_at(op_time(OP_N2A), result_ready(OP_N1B))]);
     operand_a[OP_N2B] = 20'(result_copy[OP_N1B][copy_at(op_time(OP_N2B), result_ready(OP_N1B))]);
     operand_b[OP_N2B] = 20'(result_copy[OP_N2A][copy_at(op_time(OP_N2B), result_ready(OP_N2A))]);
     operand_a[OP_SQ]  = 20'(result_copy[OP_N2B][copy_at(op_time(OP_SQ), result_ready(OP_N2B))]);
     operand_b[OP_SQ]  = 20'(result_copy[OP_N2B][copy_at(op_time(OP_SQ), result_ready(OP_N2B))]);
     operand_a[OP_SC]  = 20'(result_copy[OP_SQ][copy_at(op_time(OP_SC), result_ready(OP_SQ))]);
-    operand_b[OP_SC]  = 20'({1'b0, nsn_copy[copy_at(op_time(OP_SC), P_NSN)][18:0]});
-    operand_a[OP_N3A] = 20'({1'b0, sm_copy[copy_at(op_time(OP_N3A), P_SM)][18:0]});
-    operand_b[OP_N3A] = 20'({1'b0, ys0_copy[copy_at(op_time(OP_N3A), P_YS0)]});
-    operand_a[OP_N3B] = 20'({1'b0, ys0_copy[copy_at(op_time(OP_N3B), P_YS0)]});
+    operand_b[OP_SC]  = 20'({1'b0, scale_copy[copy_at(op_time(OP_SC), P_SCALE)][18:0]});
+    operand_a[OP_N3A] = 20'({1'b0, variance_copy[copy_at(op_time(OP_N3A), P_VARIANCE)][18:0]});
+    operand_b[OP_N3A] = 20'({1'b0, variance_seed_copy[copy_at(op_time(OP_N3A), P_VARIANCE_SEED)]});
+    operand_a[OP_N3B] = 20'({1'b0, variance_seed_copy[copy_at(op_time(OP_N3B), P_VARIANCE_SEED)]});
     operand_b[OP_N3B] = 20'(result_copy[OP_N3A][copy_at(op_time(OP_N3B), result_ready(OP_N3A))]);
-    operand_a[OP_N4A] = 20'({1'b0, sm_copy[copy_at(op_time(OP_N4A), P_SM)][18:0]});
+    operand_a[OP_N4A] = 20'({1'b0, variance_copy[copy_at(op_time(OP_N4A), P_VARIANCE)][18:0]});
     operand_b[OP_N4A] = 20'(result_copy[OP_N3B][copy_at(op_time(OP_N4A), result_ready(OP_N3B))]);
     operand_a[OP_N4B] = 20'(result_copy[OP_N3B][copy_at(op_time(OP_N4B), result_ready(OP_N3B))]);
     operand_b[OP_N4B] = 20'(result_copy[OP_N4A][copy_at(op_time(OP_N4B), result_ready(OP_N4A))]);
@@ -1220,11 +1220,12 @@ module tororo_kalman
     operand_b[OP_K0 + 1] = 20'(result_copy[OP_N4B][copy_at(op_time(OP_K0 + 1), result_ready(OP_N4B))]);
     operand_a[OP_K0 + 2] = base_stage[copy_at(op_time(OP_K0 + 2), P_BASE)].p02;
     operand_b[OP_K0 + 2] = 20'(result_copy[OP_N4B][copy_at(op_time(OP_K0 + 2), result_ready(OP_N4B))]);
-    operand_a[OP_W]      = nu_copy[copy_at(op_time(OP_W), P_BASE)];
+    operand_a[OP_W]      = innovation_copy[copy_at(op_time(OP_W), P_BASE)];
     operand_b[OP_W]      = 20'(result_copy[OP_N4B][copy_at(op_time(OP_W), result_ready(OP_N4B))]);
     for (int index = 0; index < 3; index++) begin
-      operand_a[OP_KU0 + index] = 20'(result_copy[OP_K0 + index][copy_at(op_time(OP_KU0 + index), result_ready(OP_K0 + index))]);
-      operand_b[OP_KU0 + index] = nu_copy[copy_at(op_time(OP_KU0 + index), P_BASE)];
+      operand_a[OP_KU0 + index] = 20'(result_copy[OP_K0 + index][copy_at(op_time(OP_KU0 + index),
+                                                                         result_ready(OP_K0 + index))]);
+      operand_b[OP_KU0 + index] = innovation_copy[copy_at(op_time(OP_KU0 + index), P_BASE)];
     end
     operand_a[OP_CU00] = 20'(result_copy[OP_K0][copy_at(op_time(OP_CU00), result_ready(OP_K0))]);
     operand_b[OP_CU00] = base_stage[copy_at(op_time(OP_CU00), P_BASE)].p00;
@@ -1246,7 +1247,7 @@ module tororo_kalman
     operand_b[OP_D0]     = cross_stage[copy_at(op_time(OP_D0), P_CROSS)].k0;
     operand_b[OP_D0 + 1] = cross_stage[copy_at(op_time(OP_D0 + 1), P_CROSS)].k1;
     operand_b[OP_D0 + 2] = cross_stage[copy_at(op_time(OP_D0 + 2), P_CROSS)].k2;
-    operand_a[OP_L2] = dsum_copy[copy_at(op_time(OP_L2), P_DSUM)];
+    operand_a[OP_L2] = lag2_gain_copy[copy_at(op_time(OP_L2), P_LAG2_GAIN)];
     operand_b[OP_L2] = 20'(result_copy[OP_W][copy_at(op_time(OP_L2), result_ready(OP_W))]);
   end
 
@@ -1288,60 +1289,98 @@ module tororo_kalman
   // Rounding of each product
   // --------------------------------------------------------------------------
 
-
   logic [4:0] gain_exponent_k [3];
   logic [4:0] gain_exponent_w;
-  logic [5:0] op_shift [OPS];
-  logic       op_wide [OPS];
-  logic       op_error [OPS];
+  logic [5:0] noise_shift_used;
 
   always_comb begin
+    noise_shift_used = shift_copy[copy_at(op_time(OP_SC) + 2, P_SHIFT)];
     for (int index = 0; index < 3; index++) begin
-      gain_exponent_k[index] = sm_copy[copy_at(op_time(OP_K0 + index) + 2, P_SM)][23:19];
+      gain_exponent_k[index] = variance_copy[copy_at(op_time(OP_K0 + index) + 2, P_VARIANCE)][23:19];
     end
-    gain_exponent_w = sm_copy[copy_at(op_time(OP_W) + 2, P_SM)][23:19];
+    gain_exponent_w = variance_copy[copy_at(op_time(OP_W) + 2, P_VARIANCE)][23:19];
   end
 
-  // Rounding of each product, in the cycle before its result register
-  logic signed [23:0] result_value [1:OPS-1];
+  // Product of each operation, in the cycle before its result register
+  logic signed [47:0] op_product [OPS];
+
+  for (genvar op = 0; op < OPS; op++) begin : g_op_product
+    assign op_product[op] = 48'(product[op_multiplier(op)]);
+  end
 
   always_comb begin
-    result_value[OP_N1A] = 24'sd524288 - 24'(round_sat(48'(product[op_multiplier(OP_N1A)]), 6'd18, 20));
-    result_value[OP_N1B] = 24'(round_sat(48'(product[op_multiplier(OP_N1B)]), 6'd18, 20));
-    result_value[OP_N2A] = 24'sd524288 - 24'(round_sat(48'(product[op_multiplier(OP_N2A)]), 6'd18, 20));
-    result_value[OP_N2B] = 24'(round_sat(48'(product[op_multiplier(OP_N2B)]), 6'd18, 20));
-    result_value[OP_SQ]  = 24'(round_sat(48'(product[op_multiplier(OP_SQ)]), 6'd18, 20));
-    result_value[OP_SC]  = 24'(round_sat(48'(product[op_multiplier(OP_SC)]), shift_copy[copy_at(op_time(OP_SC) + 2, P_SHIFT)], 20));
-    result_value[OP_N3A] = 24'sd524288 - 24'(round_sat(48'(product[op_multiplier(OP_N3A)]), 6'd18, 20));
-    result_value[OP_N3B] = 24'(round_sat(48'(product[op_multiplier(OP_N3B)]), 6'd18, 20));
-    result_value[OP_N4A] = 24'sd524288 - 24'(round_sat(48'(product[op_multiplier(OP_N4A)]), 6'd18, 20));
-    result_value[OP_N4B] = 24'(round_sat(48'(product[op_multiplier(OP_N4B)]), 6'd18, 20));
+    result_value[OP_N1A] = 24'sd524288 - 24'(round_sat(op_product[OP_N1A], 6'd18, 20));
+    result_value[OP_N1B] = 24'(round_sat(op_product[OP_N1B], 6'd18, 20));
+    result_value[OP_N2A] = 24'sd524288 - 24'(round_sat(op_product[OP_N2A], 6'd18, 20));
+    result_value[OP_N2B] = 24'(round_sat(op_product[OP_N2B], 6'd18, 20));
+    result_value[OP_SQ]  = 24'(round_sat(op_product[OP_SQ], 6'd18, 20));
+    result_value[OP_SC]  = 24'(round_sat(op_product[OP_SC], noise_shift_used, 20));
+    result_value[OP_N3A] = 24'sd524288 - 24'(round_sat(op_product[OP_N3A], 6'd18, 20));
+    result_value[OP_N3B] = 24'(round_sat(op_product[OP_N3B], 6'd18, 20));
+    result_value[OP_N4A] = 24'sd524288 - 24'(round_sat(op_product[OP_N4A], 6'd18, 20));
+    result_value[OP_N4B] = 24'(round_sat(op_product[OP_N4B], 6'd18, 20));
     for (int index = 0; index < 3; index++) begin
-      result_value[OP_K0 + index] = 24'(round_sat(48'(product[op_multiplier(OP_K0 + index)]), 6'(gain_exponent_k[index]), 20));
+      result_value[OP_K0 + index] = 24'(round_sat(op_product[OP_K0 + index], 6'(gain_exponent_k[index]), 20));
     end
-    result_value[OP_W]   = 24'(round_sat(48'(product[op_multiplier(OP_W)]), 6'(gain_exponent_w) + 6'd6, 20));
-    result_value[OP_KU0] = 24'(round_sat(48'(product[op_multiplier(OP_KU0)]), 6'd14, 24));
-    result_value[OP_KU0 + 1] = 24'(round_sat(48'(product[op_multiplier(OP_KU0 + 1)]), 6'd14, 20));
-    result_value[OP_KU0 + 2] = 24'(round_sat(48'(product[op_multiplier(OP_KU0 + 2)]), 6'd14, 20));
+    result_value[OP_W]   = 24'(round_sat(op_product[OP_W], 6'(gain_exponent_w) + 6'd6, 20));
+    result_value[OP_KU0] = 24'(round_sat(op_product[OP_KU0], 6'd14, 24));
+    result_value[OP_KU0 + 1] = 24'(round_sat(op_product[OP_KU0 + 1], 6'd14, 20));
+    result_value[OP_KU0 + 2] = 24'(round_sat(op_product[OP_KU0 + 2], 6'd14, 20));
     for (int op = OP_CU00; op <= OP_CU22; op++) begin
-      result_value[op] = 24'(round_sat(48'(product[op_multiplier(op)]), 6'd18, 20));
+      result_value[op] = 24'(round_sat(op_product[op], 6'd18, 20));
     end
-    result_value[OP_L1] = 24'(round_sat(48'(product[op_multiplier(OP_L1)]), 6'd8, 24));
+    result_value[OP_L1] = 24'(round_sat(op_product[OP_L1], 6'd8, 24));
     for (int op = OP_D0; op < OP_D0 + 3; op++) begin
-      result_value[op] = 24'(round_sat(48'(product[op_multiplier(op)]), 6'd18, 20));
+      result_value[op] = 24'(round_sat(op_product[op], 6'd18, 20));
     end
-    result_value[OP_L2] = 24'(round_sat(48'(product[op_multiplier(OP_L2)]), 6'd8, 24));
+    result_value[OP_L2] = 24'(round_sat(op_product[OP_L2], 6'd8, 24));
   end
 
-  // --------------------------------------------------------------------------
-  // Final update
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
 
-  state_word_t   meas_state_word;
-  forward_word_t meas_forward_word;
-  carry_t        final_carry;
-  filter_t       final_base;
-  logic          final_update;
+  // Predicted user, from its tail
+  state_word_t   pred_state_word;
+  forward_word_t pred_forward_word;
+
+  always_comb begin
+    pred_state_word = '0;
+    pred_forward_word = '0;
+    pred_state_word.descriptor = tail_pass[TAIL_FINAL].descriptor;
+    if (tail_pass[TAIL_FINAL].continued) begin
+      pred_state_word.tracked = 1'b1;
+      pred_state_word.theta = ahead.theta;
+      pred_state_word.freq = ahead.freq;
+      pred_state_word.rate = ahead.rate;
+      pred_state_word.p00 = ahead.p00;
+      pred_state_word.p01 = ahead.p01;
+      pred_state_word.p02 = ahead.p02;
+      pred_state_word.p11 = ahead.p11;
+      pred_state_word.p12 = ahead.p12;
+      pred_state_word.p22 = ahead.p22;
+      pred_forward_word.p00 = ahead.p00;
+      pred_forward_word.p01 = ahead.p01;
+      pred_forward_word.p02 = ahead.p02;
+      pred_forward_word.lag1 = tail_pass[TAIL_FINAL].theta;
+      pred_forward_word.continued = 1'b1;
+    end
+  end
+
+  // Updated user, from its held tail and its products
+  state_word_t        meas_state_word;
+  forward_word_t      meas_forward_word;
+  logic               meas_update;
+  logic               meas_start;
+  logic signed [23:0] final_result [1:OPS-1];
+
+  for (genvar op = 1; op < OPS; op++) begin : g_final_result
+    if (result_last_use(op) == STAGE_FINAL) begin : g_used
+      assign final_result[op] = result_copy[op][copy_at(STAGE_FINAL, result_ready(op))];
+    end else begin : g_unused
+      assign final_result[op] = '0;
+    end
+  end
 
   function automatic logic signed [19:0] covariance(input logic signed [19:0] value,
                                                     input logic signed [23:0] term,
@@ -1355,46 +1394,52 @@ module tororo_kalman
   endfunction
 
   always_comb begin
-    final_carry = carry_stage[copy_at(STAGE_FINAL, P_CAPTURE)];
-    final_base = base_stage[copy_at(STAGE_FINAL, P_BASE)];
-    final_update = final_carry.continued && final_carry.descriptor_valid;
+    meas_update = held_pass.continued && held_pass.descriptor[49];
+    meas_start = !held_pass.continued && held_pass.descriptor[49];
 
-    meas_state_word.tracked = final_carry.continued || final_carry.descriptor_valid;
-    meas_state_word.descriptor = final_carry.descriptor;
-    meas_state_word.theta = final_base.theta;
-    meas_state_word.freq = final_base.freq;
-    meas_state_word.rate = final_base.rate;
-    meas_state_word.p00 = final_base.p00;
-    meas_state_word.p01 = final_base.p01;
-    meas_state_word.p02 = final_base.p02;
-    meas_state_word.p11 = final_base.p11;
-    meas_state_word.p12 = final_base.p12;
-    meas_state_word.p22 = final_base.p22;
-    if (final_update) begin
-      meas_state_word.theta = final_base.theta + 24'(result_copy[OP_KU0][copy_at(STAGE_FINAL, result_ready(OP_KU0))]);
-      meas_state_word.freq = sat20(24'(final_base.freq) + 24'(result_copy[OP_KU0 + 1][copy_at(STAGE_FINAL, result_ready(OP_KU0 + 1))]));
-      meas_state_word.rate = sat20(24'(final_base.rate) + 24'(result_copy[OP_KU0 + 2][copy_at(STAGE_FINAL, result_ready(OP_KU0 + 2))]));
-      meas_state_word.p00 = covariance(final_base.p00, result_copy[OP_CU00][copy_at(STAGE_FINAL, result_ready(OP_CU00))], 1'b1);
-      meas_state_word.p01 = covariance(final_base.p01, result_copy[OP_CU01][copy_at(STAGE_FINAL, result_ready(OP_CU01))], 1'b0);
-      meas_state_word.p02 = covariance(final_base.p02, result_copy[OP_CU02][copy_at(STAGE_FINAL, result_ready(OP_CU02))], 1'b0);
-      meas_state_word.p11 = covariance(final_base.p11, result_copy[OP_CU11][copy_at(STAGE_FINAL, result_ready(OP_CU11))], 1'b1);
-      meas_state_word.p12 = covariance(final_base.p12, result_copy[OP_CU12][copy_at(STAGE_FINAL, result_ready(OP_CU12))], 1'b0);
-      meas_state_word.p22 = covariance(final_base.p22, result_copy[OP_CU22][copy_at(STAGE_FINAL, result_ready(OP_CU22))], 1'b1);
+    meas_state_word = '0;
+    meas_forward_word = '0;
+    meas_state_word.descriptor = held_pass.descriptor;
+    if (held_pass.continued) begin
+      meas_state_word.tracked = 1'b1;
+      meas_state_word.theta = held_ahead.theta;
+      meas_state_word.freq = held_ahead.freq;
+      meas_state_word.rate = held_ahead.rate;
+      meas_state_word.p00 = held_ahead.p00;
+      meas_state_word.p01 = held_ahead.p01;
+      meas_state_word.p02 = held_ahead.p02;
+      meas_state_word.p11 = held_ahead.p11;
+      meas_state_word.p12 = held_ahead.p12;
+      meas_state_word.p22 = held_ahead.p22;
+      meas_forward_word.lag1 = held_pass.theta;
+      meas_forward_word.continued = 1'b1;
+    end else if (meas_start) begin
+      meas_state_word.tracked = 1'b1;
+      meas_state_word.theta = entry_phase[copy_at(STAGE_FINAL, STAGE_ENTRY)];
+      meas_state_word.p00 = {1'b0, p0_phase, 3'b000};
+      meas_state_word.p11 = {1'b0, p0_freq, 3'b000};
+      meas_state_word.p22 = {1'b0, p0_rate, 3'b000};
     end
 
-    meas_forward_word = '0;
+    if (meas_update) begin
+      meas_state_word.theta = held_ahead.theta + 24'(final_result[OP_KU0]);
+      meas_state_word.freq = sat20(24'(held_ahead.freq) + 24'(final_result[OP_KU0 + 1]));
+      meas_state_word.rate = sat20(24'(held_ahead.rate) + 24'(final_result[OP_KU0 + 2]));
+      meas_state_word.p00 = covariance(held_ahead.p00, final_result[OP_CU00], 1'b1);
+      meas_state_word.p01 = covariance(held_ahead.p01, final_result[OP_CU01], 1'b0);
+      meas_state_word.p02 = covariance(held_ahead.p02, final_result[OP_CU02], 1'b0);
+      meas_state_word.p11 = covariance(held_ahead.p11, final_result[OP_CU11], 1'b1);
+      meas_state_word.p12 = covariance(held_ahead.p12, final_result[OP_CU12], 1'b0);
+      meas_state_word.p22 = covariance(held_ahead.p22, final_result[OP_CU22], 1'b1);
+      meas_forward_word.k0 = 20'(final_result[OP_K0]);
+      meas_forward_word.k1 = 20'(final_result[OP_K0 + 1]);
+      meas_forward_word.k2 = 20'(final_result[OP_K0 + 2]);
+      meas_forward_word.lag1 = held_pass.theta + 24'(final_result[OP_L1]);
+    end
+
     meas_forward_word.p00 = meas_state_word.p00;
     meas_forward_word.p01 = meas_state_word.p01;
     meas_forward_word.p02 = meas_state_word.p02;
-    meas_forward_word.continued = final_carry.continued;
-    if (final_update) begin
-      meas_forward_word.k0 = 20'(result_copy[OP_K0][copy_at(STAGE_FINAL, result_ready(OP_K0))]);
-      meas_forward_word.k1 = 20'(result_copy[OP_K0 + 1][copy_at(STAGE_FINAL, result_ready(OP_K0 + 1))]);
-      meas_forward_word.k2 = 20'(result_copy[OP_K0 + 2][copy_at(STAGE_FINAL, result_ready(OP_K0 + 2))]);
-      meas_forward_word.lag1 = final_carry.theta + 24'(result_copy[OP_L1][copy_at(STAGE_FINAL, result_ready(OP_L1))]);
-    end else if (final_carry.continued) begin
-      meas_forward_word.lag1 = final_carry.theta;
-    end
   end
 
   // ==========================================================================
@@ -1412,7 +1457,7 @@ module tororo_kalman
 
   always_comb begin
     merge_word = state_data;
-    merge_word.descriptor = merge_data;
+    merge_word.descriptor = desc_wr_data;
   end
 
   always_comb begin
@@ -1426,30 +1471,30 @@ module tororo_kalman
       state_address = tag_stage[copy_at(STAGE_READ, STAGE_ENTRY)].user;
       forward_access = 1'b1;
       forward_bank = tag_stage[copy_at(STAGE_READ, STAGE_ENTRY)].bank;
+    end else if (tail_stage[0]) begin
+      state_read = 1'b1;
+      state_address = tail_tag_issue.user;
+      forward_access = 1'b1;
+      forward_bank = tail_tag_issue.bank;
+    end else if (tail_write) begin
+      state_write = 1'b1;
+      state_address = tail_tag[TAIL_FINAL].user;
+      forward_access = 1'b1;
+      forward_bank = tail_tag[TAIL_FINAL].bank;
     end else if (meas_stage[STAGE_FINAL]) begin
       state_write = 1'b1;
-      state_address = tag_stage[copy_at(STAGE_FINAL, STAGE_ENTRY)].user;
+      state_address = held_user;
       forward_access = 1'b1;
-      forward_bank = tag_stage[copy_at(STAGE_FINAL, STAGE_ENTRY)].bank;
-    end else if (pred_issue) begin
-      state_read = 1'b1;
-      state_address = position[7:0];
-      forward_access = 1'b1;
-      forward_bank = write_bank;
-    end else if (pred_stage[PRED_FINAL]) begin
-      state_write = 1'b1;
-      state_address = pred_tag[PRED_FINAL].user;
-      forward_access = 1'b1;
-      forward_bank = pred_tag[PRED_FINAL].bank;
+      forward_bank = held_bank;
     end else if (desc_grant) begin
       state_read = 1'b1;
       state_address = desc_req_user;
     end else if (merge_read) begin
       state_read = 1'b1;
-      state_address = merge_user;
+      state_address = desc_wr_user;
     end else if (merge_write) begin
       state_write = 1'b1;
-      state_address = merge_user;
+      state_address = desc_wr_user;
     end
   end
 
@@ -1491,12 +1536,12 @@ module tororo_kalman
     fwd_ram0_addr <= state_address;
     fwd_ram1_addr <= state_address;
     fwd_ram2_addr <= state_address;
-    if (meas_stage[STAGE_FINAL]) begin
-      state_write_word <= meas_state_word;
-      forward_write_word <= meas_forward_word;
-    end else if (pred_stage[PRED_FINAL]) begin
+    if (tail_write) begin
       state_write_word <= pred_state_word;
       forward_write_word <= pred_forward_word;
+    end else if (meas_stage[STAGE_FINAL]) begin
+      state_write_word <= meas_state_word;
+      forward_write_word <= meas_forward_word;
     end else if (merge_write) begin
       state_write_word <= merge_word;
     end
@@ -1515,20 +1560,20 @@ module tororo_kalman
     if (rst) begin
       smoother_fill_valid <= 1'b0;
     end else begin
-      smoother_fill_valid <= meas_stage[STAGE_FINAL] || pred_stage[PRED_FINAL];
+      smoother_fill_valid <= tail_write || meas_stage[STAGE_FINAL];
     end
   end
 
   always_ff @(posedge clk) begin
     if (meas_stage[STAGE_FINAL]) begin
-      smoother_fill_index <= tag_stage[copy_at(STAGE_FINAL, STAGE_ENTRY)].index;
-      smoother_fill_enable <= final_carry.continued && final_carry.previous_continued;
-      smoother_fill_base <= final_carry.lag1;
-      smoother_fill_step <= final_update ? 24'(result_copy[OP_L2][copy_at(STAGE_FINAL, result_ready(OP_L2))]) : '0;
+      smoother_fill_index <= held_index;
+      smoother_fill_enable <= held_pass.continued && held_pass.previous_continued;
+      smoother_fill_base <= held_pass.lag1;
+      smoother_fill_step <= meas_update ? 24'(final_result[OP_L2]) : '0;
     end else begin
-      smoother_fill_index <= pred_tag[PRED_FINAL].index;
-      smoother_fill_enable <= pred_pass[PRED_FINAL].continued && pred_pass[PRED_FINAL].previous_continued;
-      smoother_fill_base <= pred_pass[PRED_FINAL].lag1;
+      smoother_fill_index <= tail_tag[TAIL_FINAL].index;
+      smoother_fill_enable <= tail_pass[TAIL_FINAL].continued && tail_pass[TAIL_FINAL].previous_continued;
+      smoother_fill_base <= tail_pass[TAIL_FINAL].lag1;
       smoother_fill_step <= '0;
     end
   end
@@ -1538,18 +1583,18 @@ module tororo_kalman
   // ==========================================================================
 
   // At most one access on the shared ports in any cycle
-  assert property (@(posedge clk) disable iff (rst)
-    $onehot0({meas_stage[STAGE_READ], meas_stage[STAGE_FINAL], pred_issue, pred_stage[PRED_FINAL],
-              desc_grant, merge_read, merge_write}));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $onehot0({meas_stage[STAGE_READ], tail_stage[0], tail_write, meas_stage[STAGE_FINAL], desc_grant,
+              merge_read, merge_write}));
 
   // The bank written by a sweep is never read by that sweep
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_read[bank] && forward_bank == 2'(bank)));
   end
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     forward_access && state_read |-> $countones(bank_read) == 2);
 
-  assert property (@(posedge clk) disable iff (rst) write_bank != 2'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_bank != 2'd3);
 
 endmodule

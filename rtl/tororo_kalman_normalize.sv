@@ -12,8 +12,6 @@ module tororo_kalman_normalize #(
   output logic [4:0]       exponent
 );
 
-  logic [WIDTH+17:0] widened;
-
   always_comb begin
     exponent = '0;
     for (int index = 0; index < WIDTH; index++) begin
@@ -23,9 +21,6 @@ module tororo_kalman_normalize #(
     end
   end
 
-  always_comb begin
-    widened = {value, 18'd0} >> exponent;
-    mantissa = widened[18:0];
-  end
+  assign mantissa = 19'({value, 18'd0} >> exponent);
 
 endmodule

@@ -112,8 +112,8 @@ rounded once.
 The magnitude M is normalized to a mantissa m in [1, 2) and an exponent e_M. Its
 reciprocal starts from a 32-entry seed table, indexed by the five bits of m below
 the leading one, which holds 1 / (1 + (i + 0.5) / 32) rounded to 2\ :sup:`-18`.
-Two Newton steps follow, each y ← y (2 - m y) with both products rounded to
-2\ :sup:`-18`. With the product n × noise_scale normalized to a mantissa c and an
+Two Newton steps follow, each y ← round(y × (2 - round(m × y))) with both
+products rounded to 2\ :sup:`-18` and saturated to 20 bits. With the product n × noise_scale normalized to a mantissa c and an
 exponent e_c, the noise is
 
    R = round_sat(round(y²) × c, 2 + 2e_M - e_c),
@@ -133,8 +133,8 @@ as follows.
 
 - K_i = round_sat(P0i⁻ × y_S, e_S, 20) for i = 0, 1, 2
 - w = round_sat(ν × y_S, e_S + 6, 20)
-- θ = wrap(θ⁻ + round_sat(K0 × ν, 14, 24)), f and r likewise with K1 and K2 and a
-  20-bit result
+- θ = wrap(θ⁻ + round_sat(K0 × ν, 14, 24))
+- f = sat(f⁻ + round_sat(K1 × ν, 14, 20)), and r likewise with K2
 - P_ij = P_ij⁻ - round_sat(K_i × P0j⁻, 18, 20) for the six terms (00, 01, 02, 11,
   12, 22), saturated, and the diagonal terms are not allowed below 0
 
@@ -188,8 +188,8 @@ no           yes         Start: θ = z, f = r = 0, P = diag(p0_phase, p0_freq,
 no           no          Stays untracked, state and forward word zero
 ============ =========== ============================================================
 
-The phase handed on for symbol k-2 is 0 unless the user was tracked in the sweeps
-of k-2, k-1 and k without a restart.
+The phase handed on for symbol k-2 is 0 unless the user was already tracked when
+the sweeps of k-1 and k began, that is, tracked since symbol k-2 or earlier.
 
 7. Sweep
 ========
@@ -199,22 +199,22 @@ of k-2, k-1 and k without a restart.
 
 The engine takes up to two FIFO entries into its own registers ahead of use, so
 ``meas_pop`` depends only on ``meas_valid`` and registers, and the rules below act
-on the first of them (the head entry). A sweep opens when a head entry is held
-and all of the following hold: no
-descriptor write is pending, the previous sweep's users are past the stage where
-they read the configuration (21 cycles after their issue), and the coefficient
-bank of the head entry's symbol parity is not locked by the rotator. The sweep
-takes its symbol and slot tags from that head entry and latches the configuration.
+on the first of them (the head entry). A sweep opens when a head entry is held and
+all of the following hold: no descriptor write is pending, every user of the
+previous sweep has been written back, and the coefficient bank of the head entry's
+symbol parity is not locked by the rotator. No user of the sweep issues before it
+opens. The sweep takes its symbol and slot tags from the head entry and latches the
+configuration.
 
 While the sweep is open, with u the next user, the head entry decides as follows.
 
-- A measurement of user u is popped, and u is updated, or predicted if the
+- A measurement of user u is taken, and u is updated, or predicted if the
   measurement is not valid.
 - A measurement of a higher user, or the symbol-end entry, leaves u predicted. The
   entry stays at the head.
-- A measurement of a user below u is popped and discarded, and the discard counter
+- A measurement of a user below u is taken and discarded, and the discard counter
   of ``kalman_status`` counts it. After user 255 every measurement is below u.
-- The symbol-end entry, once user 255 has been issued, is popped and closes the
+- The symbol-end entry, once user 255 has been issued, is taken and closes the
   sweep. The forward-bank pointer then advances.
 
 The strobe does not act on the engine. The phases of symbol k-2 leave in user
@@ -225,7 +225,7 @@ carry into slot 0 to 19).
 ------------
 
 Updates issue every II = ⌈29 / N⌉ cycles on N = ``KALMAN_MULTIPLIERS``
-multipliers, and only in the cycle of the initiation phase, so every measured user
+multipliers (the package sets N = 4, so II = 8), and only in the cycle of the initiation phase, so every measured user
 in flight uses a fixed multiplier at a fixed cycle. A predicted user can issue in
 any cycle in which its two memory cycles are free. The figures of each allowed N
 are given in the next table.
@@ -239,11 +239,16 @@ N   II Update, issue to write Prediction, issue to write Sweep of 256 users (cyc
 8   4  48                     6                          1,024 updated, 512 predicted
 === == ====================== ========================== ============================
 
-An update reads the memories 17 cycles after issue and writes them 48 cycles after
-issue, and a prediction reads one cycle and writes six cycles after issue. A
-reservation register of the next 48 cycles keeps every memory cycle to one access.
-The phase of k-2 reaches the smoother one cycle after the write, and the
-smoother's output register one cycle after that at the earliest.
+An update reads the memories 17 cycles after issue for the prediction, the
+innovation variance and the smoother terms, reads them again 39 cycles after issue,
+and writes them 48 cycles after issue. The second read gives the state word and
+the forward word of k-1 once more, so they are not carried through the datapath,
+and the prediction is formed again from it. The three accesses fall on different
+residues modulo II for every allowed N, so updates issue back to back. A
+prediction reads one cycle and writes six cycles after issue. A reservation
+register of the next 48 cycles keeps every memory cycle to one access. The phase
+of k-2 reaches the smoother one cycle after the write, and the smoother's output
+register one cycle after that at the earliest.
 
 The issue cycle of each multiply after its user's issue is given in the next
 table. A product is rounded two cycles after issue and can be used one cycle
@@ -351,12 +356,13 @@ engine's predictions go on between reads. ``desc_req_ready`` is that registered
 offer. ``desc_rsp_valid`` follows the accepted request by exactly three cycles,
 with the descriptor in ``desc_rsp_data``.
 
-A descriptor write is merged into the state word by a read and a write. It is
-accepted only between sweeps, with no engine access pending and no descriptor read
-in flight, and a pending write holds back the next sweep. The write therefore
-takes effect in the engine from the first sweep that opens after it, and a
-descriptor read returns either the old or the new descriptor, never a mix. The
-merge keeps the rest of the state word.
+A descriptor write is merged into the state word by a read and a write. The merge
+starts only between sweeps, with no engine access pending and no descriptor read in
+flight, and a pending write holds back the next sweep. ``desc_wr_ready`` is asserted
+in the cycle that issues the write, so the source must hold ``desc_wr_user`` and
+``desc_wr_data`` until then. The write takes effect in the engine from the first
+sweep that opens after it, and a descriptor read returns either the old or the new
+descriptor, never a mix. The merge keeps the rest of the state word.
 
 9. Ports
 ========
@@ -384,7 +390,7 @@ desc_rsp_data              out   56    Descriptor
 desc_wr_valid              in    1     Descriptor write pending
 desc_wr_user               in    8     User of the write
 desc_wr_data               in    56    New descriptor
-desc_wr_ready              out   1     Write accepted, combinational
+desc_wr_ready              out   1     Write issued, registered state
 cfg_noise_scale ...        in    16    Seven configuration values of section 3
 coef_bank_locked           in    2     Rotator holds the coefficient bank of that parity
 smoother_open              out   1     A sweep opens, with its tags below
@@ -434,3 +440,19 @@ Bits       Field
 7:0        Measurements discarded for a user below the sweep position, saturating
 15:8       Sweeps closed, wrapping
 ========== ====================================================================
+
+11. Reset
+=========
+
+A core reset (``rst``, with ``port_rst`` around it) stops the engine at once. The
+users in flight, the FIFO entries held by the engine and the smoother's buffer are
+dropped, and a descriptor merge in progress is abandoned before its write, so the
+write stays pending at its source. ``port_rst`` holds the memory enables low, so
+no memory is written during the reset.
+
+The memories keep their contents, the pilot descriptors included. The tracked
+qualifier, the bank pointer, the sweep position and both status fields return to
+0. Every user of the first sweep after the reset therefore starts untracked and
+hands on a phase of 0 for symbol k-2, whatever its words held, and that sweep
+rewrites every state word and every word of its forward bank. The configuration
+is latched again when the first sweep opens.
