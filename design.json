@@ -1,0 +1,53 @@
+{
+  "top": "tororo_cpt",
+  "files": [
+    "rtl/tororo_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/tororo_pilot*.sv",
+    "rtl/tororo_kalman*.sv",
+    "rtl/tororo_smoother*.sv",
+    "rtl/tororo_coefgen*.sv",
+    "rtl/tororo_coef_bank*.sv",
+    "rtl/tororo_rotator*.sv",
+    "rtl/tororo_ring*.sv",
+    "rtl/tororo_control*.sv",
+    "rtl/tororo_cpt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tororo_cpt_tb",
+    "files": ["tb/models/*.sv", "tb/tororo_tb_pkg.sv", "tb/tororo_cpt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reference",
+      "+test=pilotless",
+      "+test=tail",
+      "+test=back_to_back",
+      "+test=strobes",
+      "+test=keep_busy",
+      "+test=config_reset",
+      "+test=reset_traffic",
+      "+test=reset_random",
+      "+test=reset_crossing"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tororo.py",
+  "macros": ["fakeram7_256x256", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tororo_cpt_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
