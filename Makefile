@@ -1,0 +1,120 @@
+# ==============================================================================
+# Makefile : synthesis, layout, checks and sign-off of tororo_cpt
+# ==============================================================================
+
+DESIGN       := tororo_cpt
+BUILD_DIR    ?= build
+BUILD        := $(BUILD_DIR)/$(DESIGN)
+FLOW_THREADS ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL_FILES     := $(shell python3 scripts/design_files.py rtl)
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC     := constraints/tororo_cpt_layout.sdc
+FLOW_SDC      := constraints/tororo_cpt_layout.sdc
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_CHECKS      ?= lock,design,bench
+
+# The layout stage that make signoff builds to; the flow raises it as it grows.
+LAYOUT_TARGET ?= place
+
+.DEFAULT_GOAL := synth
+.PHONY: synth early equivalence ci signoff signoff-run clock-report scan-shift clean FORCE
+
+-include flow/flow.mk
+
+# The equivalence proof takes the last netlist of the CI flow.
+EQ_NETLIST ?= $(if $(PLACED_NETLIST),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+
+include tools/tools.mk
+-include tools/four_state.mk
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The stamp holds the sums of every input and is rewritten only when one of
+# them changes, so synthesis follows content, not dates.
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) design.json
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_VERSION)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Each step prints its run time. A failed step is noted and the sequence goes on,
+# so one run shows every failure; a step after a failed one fails on its own.
+CI_FAILED := $(BUILD)/ci.failed
+
+define ci_step
+	@echo "==== ci: $(1)"
+	@start=$$(date +%s); $(2); status=$$?; \
+	    echo "==== ci: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	    [ $$status -eq 0 ] || echo "$(1)" >> $(CI_FAILED)
+endef
+
+ci:
+	@mkdir -p $(BUILD) && rm -f $(CI_FAILED)
+	$(call ci_step,model self-test,python3 -m model.selftest)
+	$(call ci_step,model against the cases,python3 -m model.tororo tests/cases/*/)
+	$(call ci_step,signoff $(CI_CHECKS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci)
+	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	$(call ci_step,global placement,$(MAKE) --no-print-directory place-global)
+	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
+	$(call ci_step,floorplan check,$(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@if [ -s $(CI_FAILED) ]; then echo "==== ci: FAIL in" $$(paste -sd, $(CI_FAILED)); exit 1; fi
+	@echo "==== ci: PASS"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The project's own checks beside the sign-off command; the check files add theirs.
+SIGNOFF_SCRIPTS += clock-report scan-shift
+
+# Clock trees at every mode and corner; fails on a clock-path slew over the SDC's
+clock-report: $(FINAL_DEF)
+	@for mode in func shift; do for corner in slow typical fast; do \
+	    report=$(BUILD)/clock_$${mode}_$$corner.rpt; \
+	    CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
+	    CLOCK_SDC=constraints/tororo_cpt_$$mode.sdc CLOCK_CORNER=$$corner \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -exit scripts/clock_report.tcl > $$report 2>&1 \
+	        || { tail -n 20 $$report; exit 1; }; \
+	    grep -v '^\[\|^read' $$report; \
+	done; done
+
+# Shift through every chain of the routed netlist, then through a copy with one
+# chain broken, which must fail on that chain alone
+scan-shift: $(FINAL_DEF)
+	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" python3 scripts/scan_shift_run.py \
+	    --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(realpath $(BUILD))/scan_shift
+	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" python3 scripts/scan_shift_run.py \
+	    --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(realpath $(BUILD))/scan_shift \
+	    --break-chain 7
+
+# Every check runs, also after one has failed, and the target fails if any did.
+signoff:
+	$(MAKE) --no-print-directory synth $(LAYOUT_TARGET)
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS)
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)

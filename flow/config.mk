@@ -1,0 +1,105 @@
+# ==============================================================================
+# config.mk : layout settings of the tracker by flow stage
+# ==============================================================================
+
+export DESIGN_NAME     = tororo_cpt
+export DESIGN_NICKNAME = tororo_cpt
+export PLATFORM        = asap7
+
+export FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))scripts
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# RVT comes first, so flops, clock buffers, ties, taps and fill are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+export MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Setup is judged at SS and hold at FF. The memories have one typical view,
+# which both corners read.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Cells and macros over the core, which is 4 wide to 5 high. The stock
+# utilization leaves the macros out, so the outline is computed by our own hook.
+# CORE_WIDTH and CORE_HEIGHT fix it once the RTL is frozen.
+export CORE_TARGET_UTILIZATION = 56
+export CORE_MARGIN             = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/pre_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+
+# Halos of the memories. Rows stop this far from a macro, the pin-edge value
+# across x, since that is the only edge of a column macro that faces rows.
+export MEMORY_PIN_HALO   = 4.0
+export MEMORY_SIDE_HALO  = 2.0
+export MACRO_ROWS_HALO_X = $(MEMORY_PIN_HALO)
+export MACRO_ROWS_HALO_Y = $(MEMORY_SIDE_HALO)
+
+# Soft placement blockage beyond the pin-edge halo, kept for hold buffers and
+# the memories' interface registers.
+export PIN_CHANNEL_WIDTH = 4.0
+
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+export PLACE_PINS_ARGS      = -min_distance 4 -min_distance_in_tracks
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_report.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# RVT tree. The skew bound keeps the port registers within 30 ps of the mean.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
+                  -root_buf BUFx24_ASAP7_75t_R -max_skew 30 -max_slew 70
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

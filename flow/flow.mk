@@ -1,0 +1,115 @@
+# ==============================================================================
+# flow.mk : layout flow from the netlist through placement
+# ==============================================================================
+
+BUILD_DIR     ?= build
+DESIGN        ?= tororo_cpt
+SYNTH_NETLIST ?= $(BUILD_DIR)/$(DESIGN)/synth/$(DESIGN).v
+FLOW_SDC      ?= constraints/tororo_cpt_layout.sdc
+FUNC_SDC      ?= constraints/tororo_cpt_func.sdc
+FLOW_THREADS  ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
+
+FLOW_WORK      := $(abspath $(BUILD_DIR))/$(DESIGN)/flow
+FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_STAMP     := $(FLOW_WORK)/inputs.sha256
+PLACE_DIR      := $(abspath $(BUILD_DIR))/$(DESIGN)/place
+
+FLOORPLAN_DEF  := $(PLACE_DIR)/$(DESIGN)_floorplan.def
+PLACED_DEF     := $(PLACE_DIR)/$(DESIGN)_global.def
+PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN)_global.v
+DETAILED_DEF   := $(PLACE_DIR)/$(DESIGN)_place.def
+LAYOUT_PICTURE := $(PLACE_DIR)/$(DESIGN)_place.png
+
+# Everything the layout reads. A change of content, not of date, restarts it.
+FLOW_INPUTS := $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/flow.mk \
+               flow/config.mk $(wildcard flow/scripts/*.tcl)
+
+# The netlist comes from our own synthesis, so the stock synthesis outputs are
+# named old (-o) and never rebuilt.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath flow/config.mk) \
+            WORK_HOME=$(FLOW_WORK) \
+            NUM_CORES=$(FLOW_THREADS) \
+            FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
+            FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) \
+            $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
+            -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place-global place check-floorplan layout-picture
+
+floorplan: $(FLOORPLAN_DEF)
+place-global: $(PLACED_DEF) $(PLACED_NETLIST)
+place: $(DETAILED_DEF)
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+$(FLOW_STAMP): $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The SDC sources its neighbours relative to itself, so the flow gets a one-line
+# file that sources it where it stands.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMP)
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) floorplan
+
+$(FLOORPLAN_DEF): $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) 2_floorplan.odb.def
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/2_floorplan.odb.def $@
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) $@
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) 3_3_place_gp.odb.def
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb.def $@
+
+$(PLACED_NETLIST): $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) 3_3_place_gp.odb.v
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb.v $@
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) place
+
+$(DETAILED_DEF): $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) 3_place.odb.def
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/3_place.odb.def $@
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) \
+	    $(or $(OPENROAD_EXE),openroad) -exit scripts/check_floorplan.tcl
+
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(DETAILED_DEF) scripts/layout_picture.tcl
+	LAYOUT_DEF=$(DETAILED_DEF) LAYOUT_PNG=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl

@@ -1,0 +1,40 @@
+# ==============================================================================
+# layout_picture.tcl : PNG of a placed or routed layout
+# ==============================================================================
+
+# openroad -exit scripts/layout_picture.tcl with LAYOUT_DEF and LAYOUT_PNG set
+# and QT_QPA_PLATFORM=offscreen.
+
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeram7_256x256.lef
+read_lef $lef_dir/fakeram_256x64.lef
+
+read_def $::env(LAYOUT_DEF)
+
+# About 1,200 pixels over the die's height
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+set resolution [format %.4f [expr {$die_height / 1200.0}]]
+
+# The supply nets are hidden, since the M8 and M9 mesh would cover the cells.
+# The window is opened offscreen only to draw, so no display is needed.
+set view {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::fit
+}
+append view "\nsave_image -resolution $resolution $::env(LAYOUT_PNG)"
+
+gui::show $view false
+
+if {![file exists $::env(LAYOUT_PNG)]} {
+    puts "No picture was written to $::env(LAYOUT_PNG)."
+    exit 1
+}
