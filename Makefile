@@ -17,7 +17,7 @@ FLOW_SDC      := constraints/tororo_cpt_layout.sdc
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 # The layout stage that make signoff builds to; the flow raises it as it grows.
 LAYOUT_TARGET ?= place

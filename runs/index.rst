@@ -1,0 +1,22 @@
+.. ============================================================================
+.. index.rst : table of layout runs of tororo_cpt
+.. ============================================================================
+
+=====================
+Runs of ``tororo_cpt``
+=====================
+
+Every run that placed or routed the block is listed below, newest last. Slack is
+at SS in the ``func`` mode with the functional constraints, hold at FF; both use
+ideal clocks until the clock tree exists. Area is the cell and macro area that
+the placer reports over the core. A record in this folder explains each run that
+decided something.
+
+====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
+Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
+====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
+P1    RTL of 14:08, N = 5         detailed place     -155.3     -38,186     -8.5       n/a       n/a    21,226 (57)     r01_first_placement
+P2    RTL of 14:28, N = 4         detailed place     -51.9      -2,449      -7.8       n/a       n/a    21,789 (57)     r02_multipliers
+P3    RTL of 14:28, N = 5         detailed place     -136.3     -38,511     -8.2       n/a       n/a    22,248 (57)     r02_multipliers
+P4    commit c1a9517, N = 4       detailed place     -85.7      -2,153      -7.6       n/a       n/a    21,307 (57)     
+====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
