@@ -125,13 +125,17 @@ The findings of the second pass are listed in the next table.
      - Fix
      - Covered by
    * - C1
-     - The engine could still end a sweep on the next strobe, so a strobe that
-       arrived while the last group's vector was in the CORDIC lost that
-       measurement, as in R3.
+     - Symbol k has no pilots and the lowest user with pilots in k+1 is user
+       100. Sweep k starts at strobe k+1 while the pilots of k+1 arrive, finds
+       user 100 of k+1 at the FIFO head and applies it to symbol k, because
+       entries carried no symbol. The symbol-end entry of k+1 then closes sweep
+       k, and sweep k+1 gets no measurement. A measurement still in the CORDIC
+       at the strobe falls into the wrong sweep the same way.
      - High
-     - One symbol-end entry per symbol, at ``pilot_tlast``, the next strobe or
-       a tag change, and sweeps driven only by FIFO entries.
-     - r10_strobes, rc1_gap_user100
+     - One symbol-end entry per symbol behind its measurements, at
+       ``pilot_tlast`` or else at the next strobe or new symbol tag, and
+       sweeps that predict, update or end only from FIFO entries.
+     - rc1_gap_user100, r10_strobes
    * - C2
      - c\ :sub:`init` depends on the slot, which no port carried, and PT-RS
        needs the first DM-RS symbol of the slot.
@@ -151,19 +155,25 @@ The findings of the second pass are listed in the next table.
        start a sweep into a locked bank.
      - rc4_stalled_data
    * - C5
-     - A ``tready`` gated by an asynchronously asserted reset can fall anywhere
-       in the cycle, including the source's setup window, so the two sides
-       could disagree on whether a beat was transferred.
+     - The synchronized reset asserted without a clock edge. Reaching the
+       state-memory interface registers inside their setup window while a
+       write to user 200 was registered, it could clear address bit 7 alone
+       and overwrite user 72's word with its descriptor. The gated ``tready``
+       and ``tvalid`` outputs could also change anywhere in the cycle, so the
+       neighbouring blocks could sample them differently.
      - Medium
-     - Both assertion and release synchronized, with ``port_rst`` staged one
-       cycle around ``rst``.
-     - Reset runs of the testbench
+     - Both assertion and release synchronized by plain flops, with
+       ``port_rst`` (handshake registers and memory enables) asserted one
+       cycle before ``rst`` and released one cycle after it.
+     - Reset runs of the testbench, four-state simulation
    * - C6
-     - A descriptor written over the ring during a sweep had nowhere to wait,
-       and a second one overwrote it.
+     - Descriptors were merged only between sweeps, and a full 16-layer DM-RS
+       sweep stays open for over 1,100 ring cycles, so a second descriptor
+       written back to back over the ring overwrote the first, which was lost
+       with no sign.
      - Medium
-     - One pending descriptor, a busy status bit, and a refused write that sets
-       a sticky error.
+     - One pending descriptor, a busy status bit that software polls before
+       each write, and a refused write that sets a sticky error.
      - rc6_desc_busy
 
 3. Findings during implementation
@@ -207,12 +217,21 @@ next table.
      - Sources must offer data symbol T before the pilots of the fourth symbol
        after T. The symbol period guarantees this in the SoC.
      - Testbench pacing in every case
+   * - P5
+     - A user whose descriptor is written invalid stays tracked and is
+       predicted in every sweep until a core reset, so a terminal given that
+       user index later starts from the old filter state and its first
+       measurements see a large innovation.
+     - Low
+     - Open. No per-user restart exists besides a core reset; a merge of an
+       invalid descriptor could clear the user's tracked flag.
+     - None yet
 
 4. Changes to the plan
 ======================
 
-The implementation departs from the plan where the next table shows. Each change
-went through the same review.
+The implementation departs from the plan where the next table shows, each with its
+reason and the test that covers it.
 
 .. list-table::
    :header-rows: 1
