@@ -88,7 +88,7 @@ magnitude and the element count then enter the 16-entry measurement FIFO togethe
 with the user and the symbol tags. The descriptor fields, the sequence mapping
 and the CORDIC are given in the pilot phase estimator chapter.
 
-A group of n beats takes max(n + J + L + 4, 24) cycles, where L is the descriptor
+A group of n beats takes max(n + J + L + 5, 24) cycles, where L is the descriptor
 read latency and J (1 to 7) the length of the jump. Long groups are therefore
 taken at one beat a cycle, and short groups at one every 24 cycles, so 256
 one-beat groups take about 6,000 cycles. A pipelined CORDIC would not be faster,

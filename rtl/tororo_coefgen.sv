@@ -74,7 +74,9 @@ module tororo_coefgen
   logic [SYMBOL_W-1:0]        stage_symbol [STAGES+1];
   logic signed [XY_W-1:0]     stage_x      [1:STAGES];
   logic signed [XY_W-1:0]     stage_y      [1:STAGES];
-  logic signed [ANGLE_W-1:0]  stage_angle  [1:STAGES-1];
+  logic signed [ANGLE_W-1:0]  stage_angle  [1:STAGES-2];
+  logic                       stage_up_x   [1:STAGES-1];
+  logic                       stage_up_y   [1:STAGES-1];
 
   logic                       round_valid;
   logic [USER_W-1:0]          round_user;
@@ -160,6 +162,8 @@ module tororo_coefgen
     stage_x[1]      <= first_x;
     stage_y[1]      <= first_y;
     stage_angle[1]  <= fold_shifted[ANGLE_W-1:0];
+    stage_up_x[1]   <= !first_up;
+    stage_up_y[1]   <= !first_up;
   end
 
   // --------------------------------------------------------------------------
@@ -169,11 +173,9 @@ module tororo_coefgen
   for (genvar i = 1; i < STAGES; i++) begin : g_iteration
     localparam logic signed [ANGLE_W-1:0] ATAN = atan_step(i);
 
-    logic                   up;
     logic signed [XY_W-1:0] x_shifted;
     logic signed [XY_W-1:0] y_shifted;
 
-    assign up        = !stage_angle[i][ANGLE_W-1];
     assign x_shifted = stage_x[i] >>> i;
     assign y_shifted = stage_y[i] >>> i;
 
@@ -181,22 +183,36 @@ module tororo_coefgen
       stage_valid[i+1]  <= !rst && stage_valid[i];
       stage_user[i+1]   <= stage_user[i];
       stage_symbol[i+1] <= stage_symbol[i];
-      stage_x[i+1]      <= up ? stage_x[i] - y_shifted : stage_x[i] + y_shifted;
-      stage_y[i+1]      <= up ? stage_y[i] + x_shifted : stage_y[i] - x_shifted;
+      stage_x[i+1]      <= stage_up_x[i] ? stage_x[i] - y_shifted : stage_x[i] + y_shifted;
+      stage_y[i+1]      <= stage_up_y[i] ? stage_y[i] + x_shifted : stage_y[i] - x_shifted;
     end
 
     // The residual stays within atan(2**-i) after iteration i, so only its
-    // low bits are stored and the rest is sign.
+    // low bits are stored and the rest is sign. Its sign is also kept in two
+    // registered copies, one for each of the x and y adders.
     if (i + 1 < STAGES) begin : g_angle
       localparam int NEXT_W = PHASE_W - i - 1;
 
-      logic signed [NEXT_W-1:0] angle_q;
+      logic                     up;
+      logic signed [NEXT_W-1:0] angle_next;
+
+      assign up         = !stage_angle[i][ANGLE_W-1];
+      assign angle_next = NEXT_W'(up ? stage_angle[i] - ATAN : stage_angle[i] + ATAN);
 
       always_ff @(posedge cordic_clk) begin
-        angle_q <= NEXT_W'(up ? stage_angle[i] - ATAN : stage_angle[i] + ATAN);
+        stage_up_x[i+1] <= !angle_next[NEXT_W-1];
+        stage_up_y[i+1] <= !angle_next[NEXT_W-1];
       end
 
-      assign stage_angle[i+1] = ANGLE_W'(angle_q);
+      if (i + 2 < STAGES) begin : g_residual
+        logic signed [NEXT_W-1:0] angle_q;
+
+        always_ff @(posedge cordic_clk) begin
+          angle_q <= angle_next;
+        end
+
+        assign stage_angle[i+1] = ANGLE_W'(angle_q);
+      end
     end
   end
 

@@ -74,7 +74,11 @@ module tororo_pilot
     logic [SYMBOL_W-1:0] symbol;
     logic [1:0]          present;
     logic [1:0]          mixed;
-    logic [63:0]         data;
+  } mark_t;
+
+  typedef struct packed {
+    mark_t       mark;
+    logic [63:0] data;
   } beat_t;
 
   typedef enum logic [2:0] {
@@ -82,6 +86,7 @@ module tororo_pilot
     STATE_FETCH,
     STATE_WAIT,
     STATE_CINIT,
+    STATE_LOAD,
     STATE_JUMP
   } state_t;
 
@@ -148,14 +153,14 @@ module tororo_pilot
   logic [2:0]  outstanding_next;
 
   always_comb begin
-    slice_beat.last   = slice_last;
-    slice_beat.user   = slice_user;
-    slice_beat.slot   = slice_slot;
-    slice_beat.symbol = slice_symbol;
-    slice_beat.data   = slice_data;
+    slice_beat.mark.last   = slice_last;
+    slice_beat.mark.user   = slice_user;
+    slice_beat.mark.slot   = slice_slot;
+    slice_beat.mark.symbol = slice_symbol;
+    slice_beat.data        = slice_data;
     for (int e = 0; e < 2; e++) begin
-      slice_beat.present[e] = slice_keep[4*e +: 4] == 4'hF;
-      slice_beat.mixed[e]   = slice_keep[4*e +: 4] != 4'hF && slice_keep[4*e +: 4] != 4'h0;
+      slice_beat.mark.present[e] = slice_keep[4*e +: 4] == 4'hF;
+      slice_beat.mark.mixed[e]   = slice_keep[4*e +: 4] != 4'hF && slice_keep[4*e +: 4] != 4'h0;
     end
   end
 
@@ -184,7 +189,24 @@ module tororo_pilot
   a_queue_room: assert property (@(posedge clk) disable iff (rst)
                                  slice_valid |-> queue_fill < 3'(BEAT_DEPTH));
 
-  assign head       = queue[queue_read];
+  // The head's tags and flags are registered one cycle ahead of the read
+  // pointer, from the entry that it will point at, so that the sequencer
+  // decides from flops. Only the data passes the queue's read multiplexer.
+  logic [1:0] queue_step;
+  mark_t      stay_mark;
+  mark_t      step_mark;
+  mark_t      head_mark;
+
+  assign queue_step = queue_read + 1'b1;
+  assign stay_mark  = (slice_valid && queue_write == queue_read) ? slice_beat.mark : queue[queue_read].mark;
+  assign step_mark  = (slice_valid && queue_write == queue_step) ? slice_beat.mark : queue[queue_step].mark;
+
+  always_ff @(posedge clk) begin
+    head_mark <= pop ? step_mark : stay_mark;
+  end
+
+  assign head = '{mark: head_mark, data: queue[queue_read].data};
+
   assign head_valid = queue_fill != '0;
 
   // Every accepted beat holds a queue entry until it is popped, so tready is
@@ -208,9 +230,13 @@ module tororo_pilot
   // reached the unit. Waiting strobes are kept as the count of accepted beats
   // at their arrival, modulo 8, with the number of strobes that share it.
   // At most five beats are outstanding, so at most six counts differ.
+  // Both the strobe and the accepted beats are counted one cycle late, from
+  // strobe_arrived and slice_valid, so that pilot_tvalid reaches only the port
+  // slice and the queue's handshake.
   localparam int STROBE_PLACES = 8;
   localparam int PLACE_W       = $clog2(STROBE_PLACES);
 
+  logic               strobe_arrived;
   logic [2:0]         accept_count;
   logic [2:0]         pop_count;
   logic [2:0]         arrival;
@@ -226,29 +252,33 @@ module tororo_pilot
   logic               strobe_merge;
   logic               strobe_push;
   logic               strobe_lost;
+  logic [PLACE_W-1:0] read_next;
+  logic [2:0]         read_position;
 
-  assign arrival       = accept_count + 3'(accept);
+  assign arrival       = accept_count + 3'(slice_valid);
   assign strobe_tail   = strobe_write - 1'b1;
-  assign strobe_ready  = strobe_fill != '0 && strobe_position[strobe_read] == pop_count;
+  assign strobe_ready  = strobe_fill != '0 && read_position == pop_count;
   assign strobe_retire = strobe_consume && strobe_count[strobe_read] == 8'd1
                       && !(strobe_merge && strobe_tail == strobe_read);
-  assign strobe_merge  = strobe_pulse && strobe_fill != '0
+  assign strobe_merge  = strobe_arrived && strobe_fill != '0
                       && strobe_position[strobe_tail] == arrival
                       && strobe_count[strobe_tail] != '1
                       && !(strobe_consume && strobe_fill == 1 && strobe_count[strobe_read] == 8'd1);
-  assign strobe_push   = strobe_pulse && !strobe_merge && strobe_fill != (PLACE_W+1)'(STROBE_PLACES);
-  assign strobe_lost   = strobe_pulse && !strobe_merge && !strobe_push;
+  assign strobe_push   = strobe_arrived && !strobe_merge && strobe_fill != (PLACE_W+1)'(STROBE_PLACES);
+  assign strobe_lost   = strobe_arrived && !strobe_merge && !strobe_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accept_count <= '0;
-      pop_count    <= '0;
-      strobe_write <= '0;
-      strobe_read  <= '0;
-      strobe_fill  <= '0;
+      strobe_arrived <= 1'b0;
+      accept_count   <= '0;
+      pop_count      <= '0;
+      strobe_write   <= '0;
+      strobe_read    <= '0;
+      strobe_fill    <= '0;
     end else begin
-      accept_count <= arrival;
-      pop_count    <= pop_count + 3'(pop);
+      strobe_arrived <= strobe_pulse;
+      accept_count   <= arrival;
+      pop_count      <= pop_count + 3'(pop);
       if (strobe_push) begin
         strobe_write <= strobe_write + 1'b1;
       end
@@ -256,6 +286,19 @@ module tororo_pilot
         strobe_read <= strobe_read + 1'b1;
       end
       strobe_fill <= strobe_fill + (PLACE_W+1)'(strobe_push) - (PLACE_W+1)'(strobe_retire);
+    end
+  end
+
+  // The position of the oldest waiting strobe is registered from the place
+  // that the read pointer moves to, so the sequencer does not wait on the
+  // place multiplexer.
+  assign read_next = strobe_read + PLACE_W'(strobe_retire);
+
+  always_ff @(posedge clk) begin
+    if (strobe_push && strobe_write == read_next) begin
+      read_position <= arrival;
+    end else begin
+      read_position <= strobe_position[read_next];
     end
   end
 
@@ -307,10 +350,10 @@ module tororo_pilot
 
   assign credit            = !fifo_full;
   assign close_credit      = !fifo_full && !vector_waiting;
-  assign head_late         = tag_known && head.slot == last_slot && head.symbol == last_symbol;
-  assign head_other_symbol = open && (head.slot != open_slot || head.symbol != open_symbol);
-  assign head_same_group   = group_active && head.user == group_user;
-  assign head_out_of_order = last_user_valid && head.user <= last_user;
+  assign head_late         = tag_known && head.mark.slot == last_slot && head.mark.symbol == last_symbol;
+  assign head_other_symbol = open && (head.mark.slot != open_slot || head.mark.symbol != open_symbol);
+  assign head_same_group   = group_active && head.mark.user == group_user;
+  assign head_out_of_order = last_user_valid && head.mark.user <= last_user;
 
   // Tag of a symbol that had no pilots
   always_comb begin
@@ -454,7 +497,8 @@ module tororo_pilot
   // --------------------------------------------------------------------------
 
   // Only the low 14 bits of (14 n_s + l + 1)(2 N_ID + 1) reach c_init, since
-  // the product is scaled by 2**17 and taken modulo 2**31.
+  // the product is scaled by 2**17 and taken modulo 2**31. The product is
+  // registered a cycle ahead of the generator's load.
   logic [13:0] cinit_product;
   logic [30:0] c_init;
   logic [11:0] distance;
@@ -466,10 +510,15 @@ module tororo_pilot
   logic [1:0]  ptrs2_bits;
   logic [1:0]  ptrs4_bits;
 
-  assign cinit_product = 14'(plan_factor * {plan_n_id[12:0], 1'b1});
+  always_ff @(posedge clk) begin
+    if (state == STATE_CINIT) begin
+      cinit_product <= 14'(plan_factor * {plan_n_id[12:0], 1'b1});
+    end
+  end
+
   assign c_init        = {cinit_product, plan_n_id, plan_n_scid};
   assign distance      = 12'd800 + plan_m0;
-  assign gold_load     = state == STATE_CINIT;
+  assign gold_load     = state == STATE_LOAD;
   assign gold_advance  = action == ACT_BEAT && measuring;
 
   tororo_pilot_gold u_gold (
@@ -611,22 +660,22 @@ module tororo_pilot
               end_pending <= 1'b1;
             end
             ACT_BEAT: begin
-              if (head.last) begin
+              if (head.mark.last) begin
                 end_pending <= 1'b1;
               end
             end
             ACT_NEW_GROUP: begin
               if (!open) begin
                 open                <= 1'b1;
-                open_slot           <= head.slot;
-                open_symbol         <= head.symbol;
+                open_slot           <= head.mark.slot;
+                open_symbol         <= head.mark.symbol;
                 opened_since_strobe <= 1'b1;
               end
               group_active <= 1'b1;
               measuring    <= 1'b0;
-              group_user   <= head.user;
+              group_user   <= head.mark.user;
               if (!head_out_of_order) begin
-                last_user       <= head.user;
+                last_user       <= head.mark.user;
                 last_user_valid <= 1'b1;
                 state           <= STATE_FETCH;
               end
@@ -646,6 +695,10 @@ module tororo_pilot
         end
 
         STATE_CINIT: begin
+          state <= STATE_LOAD;
+        end
+
+        STATE_LOAD: begin
           state <= STATE_JUMP;
         end
 
@@ -726,10 +779,13 @@ module tororo_pilot
   logic [USER_W-1:0]        s1_user;
   logic [SLOT_W-1:0]        s1_slot;
   logic [SYMBOL_W-1:0]      s1_symbol;
-  logic [63:0]              s1_data;
   logic [1:0]               s1_present;
-  logic [1:0]               s1_negate_a;
-  logic [1:0]               s1_negate_b;
+  logic [ELEM_W-1:0]        s1_i_first  [2];
+  logic [ELEM_W-1:0]        s1_i_second [2];
+  logic [1:0]               s1_i_carry  [2];
+  logic [ELEM_W-1:0]        s1_q_first  [2];
+  logic [ELEM_W-1:0]        s1_q_second [2];
+  logic [1:0]               s1_q_carry  [2];
 
   logic                     s2_valid;
   logic [1:0]               s2_kind;
@@ -758,36 +814,52 @@ module tororo_pilot
     end
   end
 
-  always_ff @(posedge corr_clk) begin
-    s1_kind     <= token_kind;
-    s1_index    <= fifo_index;
-    s1_user     <= token_user;
-    s1_slot     <= token_slot;
-    s1_symbol   <= token_symbol;
-    s1_data     <= head.data;
-    s1_present  <= head.present;
-    s1_negate_a <= negate_a;
-    s1_negate_b <= negate_b;
-  end
-
-  // Products with the conjugate reference (a - j b), a and b = +-1
-  logic signed [TERM_W-1:0] term_i [2];
-  logic signed [TERM_W-1:0] term_q [2];
-  logic signed [TERM_W-1:0] element_i [2];
-  logic signed [TERM_W-1:0] element_q [2];
+  // Products with the conjugate reference (a - j b), a and b = +-1. Each
+  // negation is split into an inversion ahead of the s1 register and a carry
+  // added with the sum behind it, so the reference bits do not reach the adders.
+  logic [ELEM_W-1:0] element_i [2];
+  logic [ELEM_W-1:0] element_q [2];
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      element_i[e] = TERM_W'($signed(s1_data[32*e +: 16]));
-      element_q[e] = TERM_W'($signed(s1_data[32*e+16 +: 16]));
-      term_i[e]    = (s1_negate_a[e] ? -element_i[e] : element_i[e])
-                   + (s1_negate_b[e] ? -element_q[e] : element_q[e]);
-      term_q[e]    = (s1_negate_a[e] ? -element_q[e] : element_q[e])
-                   + (s1_negate_b[e] ? element_i[e] : -element_i[e]);
-      if (!s1_present[e]) begin
-        term_i[e] = '0;
-        term_q[e] = '0;
+      element_i[e] = head.data[32*e +: 16];
+      element_q[e] = head.data[32*e+16 +: 16];
+    end
+  end
+
+  always_ff @(posedge corr_clk) begin
+    s1_kind    <= token_kind;
+    s1_index   <= fifo_index;
+    s1_user    <= token_user;
+    s1_slot    <= token_slot;
+    s1_symbol  <= token_symbol;
+    s1_present <= head.mark.present;
+    for (int e = 0; e < 2; e++) begin
+      if (head.mark.present[e]) begin
+        s1_i_first[e]  <= element_i[e] ^ {ELEM_W{negate_a[e]}};
+        s1_i_second[e] <= element_q[e] ^ {ELEM_W{negate_b[e]}};
+        s1_i_carry[e]  <= 2'(negate_a[e]) + 2'(negate_b[e]);
+        s1_q_first[e]  <= element_q[e] ^ {ELEM_W{negate_a[e]}};
+        s1_q_second[e] <= element_i[e] ^ {ELEM_W{!negate_b[e]}};
+        s1_q_carry[e]  <= 2'(negate_a[e]) + 2'(!negate_b[e]);
+      end else begin
+        s1_i_first[e]  <= '0;
+        s1_i_second[e] <= '0;
+        s1_i_carry[e]  <= '0;
+        s1_q_first[e]  <= '0;
+        s1_q_second[e] <= '0;
+        s1_q_carry[e]  <= '0;
       end
+    end
+  end
+
+  logic signed [TERM_W-1:0] term_i [2];
+  logic signed [TERM_W-1:0] term_q [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      term_i[e] = TERM_W'($signed(s1_i_first[e])) + TERM_W'($signed(s1_i_second[e])) + TERM_W'(s1_i_carry[e]);
+      term_q[e] = TERM_W'($signed(s1_q_first[e])) + TERM_W'($signed(s1_q_second[e])) + TERM_W'(s1_q_carry[e]);
     end
   end
 
@@ -930,7 +1002,7 @@ module tororo_pilot
       if (action == ACT_NEW_GROUP && head_out_of_order) begin
         flags[FLAG_OUT_OF_ORDER] <= 1'b1;
       end
-      if (pop && head.mixed != '0) begin
+      if (pop && head.mark.mixed != '0) begin
         flags[FLAG_MIXED_KEEP] <= 1'b1;
       end
       if (action == ACT_TAG_CHANGE) begin
@@ -942,7 +1014,7 @@ module tororo_pilot
       if (response && plan_no_reference) begin
         flags[FLAG_NO_REFERENCE] <= 1'b1;
       end
-      if (action == ACT_NEW_GROUP && !head_out_of_order && !head.present[0]) begin
+      if (action == ACT_NEW_GROUP && !head_out_of_order && !head.mark.present[0]) begin
         flags[FLAG_MISSING_FIRST] <= 1'b1;
       end
       if ((s2_beat && (clip_i || clip_q || clip_count)) || (result_valid && result_saturated)) begin

@@ -54,6 +54,8 @@ module tororo_pilot_cordic
   logic              busy;
   logic              load;
   logic [STEP_W-1:0] step;
+  logic [STEP_W-1:0] x_step;
+  logic [STEP_W-1:0] y_step;
   logic              last_step;
   logic              gated_clk;
 
@@ -138,6 +140,7 @@ module tororo_pilot_cordic
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;
   logic [PHASE_W-1:0]      z;
+  logic [PHASE_W-1:0]      angle;
   logic [3:0]              scale;
   logic [INDEX_W-1:0]      index;
   logic signed [WIDTH-1:0] wide_i;
@@ -147,8 +150,29 @@ module tororo_pilot_cordic
 
   assign wide_i    = WIDTH'($signed(held_i));
   assign wide_q    = WIDTH'($signed(held_q));
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
+  assign x_shifted = x >>> x_step;
+  assign y_shifted = y >>> y_step;
+
+  // Each shifter has a copy of the step count, to halve the fan-out of its
+  // select lines.
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      x_step <= '0;
+      y_step <= '0;
+    end else if (busy) begin
+      x_step <= step + 1'b1;
+      y_step <= step + 1'b1;
+    end
+  end
+
+  // Angle of the coming step
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      angle <= ANGLE[0];
+    end else if (busy) begin
+      angle <= ANGLE[step + 1'b1];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (load) begin
@@ -171,11 +195,11 @@ module tororo_pilot_cordic
       if (!y[WIDTH-1]) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
-        z <= z + ANGLE[step];
+        z <= z + angle;
       end else begin
         x <= x - y_shifted;
         y <= y + x_shifted;
-        z <= z - ANGLE[step];
+        z <= z - angle;
       end
     end
   end

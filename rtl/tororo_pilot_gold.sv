@@ -88,13 +88,21 @@ module tororo_pilot_gold (
   logic [WINDOW-1:0] x1;
   logic [WINDOW-1:0] x2;
   logic [2:0]        digit [4];
+  logic [3:0]        active;
+  logic [3:0]        remaining;
 
   logic [WINDOW-1:0] x1_jumped;
   logic [WINDOW-1:0] x2_jumped;
   logic [WINDOW-1:0] x1_stepped;
   logic [WINDOW-1:0] x2_stepped;
 
-  assign busy = (digit[0] != '0) || (digit[1] != '0) || (digit[2] != '0) || (digit[3] != '0);
+  // Each digit's nonzero flag and their OR are kept in registers, because
+  // they select the jump for all 62 window bits.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      remaining[i] = digit[i] > 3'd1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Group start jump
@@ -105,19 +113,19 @@ module tororo_pilot_gold (
   always_comb begin
     x1_jumped = x1;
     x2_jumped = x2;
-    if (digit[0] != '0) begin
+    if (active[0]) begin
       x1_jumped = move(x1_jumped, X1_BY_2);
       x2_jumped = move(x2_jumped, X2_BY_2);
     end
-    if (digit[1] != '0) begin
+    if (active[1]) begin
       x1_jumped = move(x1_jumped, X1_BY_16);
       x2_jumped = move(x2_jumped, X2_BY_16);
     end
-    if (digit[2] != '0) begin
+    if (active[2]) begin
       x1_jumped = move(x1_jumped, X1_BY_128);
       x2_jumped = move(x2_jumped, X2_BY_128);
     end
-    if (digit[3] != '0) begin
+    if (active[3]) begin
       x1_jumped = move(x1_jumped, X1_BY_1024);
       x2_jumped = move(x2_jumped, X2_BY_1024);
     end
@@ -162,17 +170,25 @@ module tororo_pilot_gold (
       digit[1] <= '0;
       digit[2] <= '0;
       digit[3] <= '0;
+      active   <= '0;
+      busy     <= 1'b0;
     end else if (load) begin
       digit[0] <= distance[2:0];
       digit[1] <= distance[5:3];
       digit[2] <= distance[8:6];
       digit[3] <= distance[11:9];
+      for (int i = 0; i < 4; i++) begin
+        active[i] <= distance[3*i +: 3] != '0;
+      end
+      busy <= distance != '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (digit[i] != '0) begin
+        if (active[i]) begin
           digit[i] <= digit[i] - 3'd1;
         end
       end
+      active <= remaining;
+      busy   <= remaining != '0;
     end
   end
 

@@ -239,7 +239,6 @@ module tororo_rotator
   logic        operand_valid;
   beat_tag_t   operand_tag;
   logic [63:0] operand_data;
-  logic [31:0] operand_coef;
   logic        product_valid;
   beat_tag_t   product_tag;
   logic        sum_valid;
@@ -274,9 +273,19 @@ module tororo_rotator
     round_tag     <= sum_tag;
   end
 
-  assign operand_coef = operand_tag.user[0] ? coef_word[63:32] : coef_word[31:0];
-
+  // The odd-user select of the pair word is registered once for each lane
+  // and half word, so that its fan-out does not delay the multiplier inputs.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [1:0]  coef_odd;
+    logic [31:0] operand_coef;
+
+    always_ff @(posedge pipe_clk) begin
+      coef_odd <= {2{access_tag.user[0]}};
+    end
+
+    assign operand_coef[31:16] = coef_odd[1] ? coef_word[63:48] : coef_word[31:16];
+    assign operand_coef[15:0]  = coef_odd[0] ? coef_word[47:32] : coef_word[15:0];
+
     tororo_rotator_lane u_lane (
       .clk     (pipe_clk),
       .element (operand_data[32*lane +: 32]),

@@ -78,8 +78,8 @@ Here n_s is ``pilot_slot`` and l is the OFDM symbol in the slot. A DM-RS group
 takes l from ``pilot_symbol``. A PT-RS group takes the first symbol set in
 ``dmrs_mask``, because PT-RS is built from the DM-RS sequence of the slot (TS
 38.211 section 6.4.1.2.1.1). Only the low 14 bits of the product reach c_init, so
-the unit forms them with a 9 × 14-bit multiply, and the low 17 bits of c_init are
-``{n_id, n_scid}``.
+the unit forms them with a 9 × 14-bit multiply, registered a cycle ahead of the
+generator's load, and the low 17 bits of c_init are ``{n_id, n_scid}``.
 
 The element at sequence index m uses c(2m) and c(2m + 1). Its reference is
 (a + jb)/√2 with a = 1 - 2c(2m) and b = 1 - 2c(2m + 1), multiplied by the cover
@@ -255,9 +255,9 @@ Step                                Cycles
 =================================== ==========================
 Group start and request             2
 Descriptor response                 L
-c_init                              1
+c_init                              2
 Jump                                J + 1
-Total                               J + L + 4
+Total                               J + L + 5
 =================================== ==========================
 
 The close of the previous group is issued in the group start's cycle. It passes
@@ -265,7 +265,7 @@ the correlation registers (two cycles) to the accumulators, and the measurement
 appears at ``meas_valid`` 29 cycles after the close. For a group that ends with
 ``pilot_tlast``, ``meas_valid`` rises at the earliest 32 cycles after that beat was
 accepted. Groups shorter than the CORDIC's 24 cycles are paced by the CORDIC. A
-group of n beats takes max(n + J + L + 4, 24) cycles in steady state, so 256
+group of n beats takes max(n + J + L + 5, 24) cycles in steady state, so 256
 one-beat groups take about 6,000 cycles.
 
 The measurement FIFO has 16 entries. An entry is reserved when the sequencer
