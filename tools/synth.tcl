@@ -71,6 +71,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # pin, so the depth of the tree must not be charged to them.
 set_clock_latency 0 [all_clocks]
 
+# Synthesis holds back 75 ps of setup slack on clk beyond the constraints' 27 ps,
+# because its layout estimate was 25 to 190 ps optimistic against placed timing.
+set_clock_uncertainty -setup [expr {27 + 75}] [get_clocks clk]
+
 # Instantiated clock gates (u_icg of the wrapper) stay, also one whose enable
 # is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
