@@ -19,4 +19,5 @@ P1    RTL of 14:08, N = 5         detailed place     -155.3     -38,186     -8.5
 P2    RTL of 14:28, N = 4         detailed place     -51.9      -2,449      -7.8       n/a       n/a    21,789 (57)     r02_multipliers
 P3    RTL of 14:28, N = 5         detailed place     -136.3     -38,511     -8.2       n/a       n/a    22,248 (57)     r02_multipliers
 P4    commit c1a9517, N = 4       detailed place     -85.7      -2,153      -7.6       n/a       n/a    21,307 (57)     
+P5    commit 3c891ff, N = 4       detailed place     -0.3       -0.3        -7.7       n/a       n/a    20,097 (57)     r03_synthesis_margin
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
