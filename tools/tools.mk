@@ -37,3 +37,10 @@ equivalence: $(SYNTH_NETLIST) $(EQ_NETLIST)
 
 # The kit's cell models run without their timing checks.
 SCAN_SIMULATOR = poppy sim --top scan_shift_tb -nospecify
+
+# ------------------------------------------------------------------------------
+# Four-state reset of the routed netlist
+# ------------------------------------------------------------------------------
+
+# The kit's cell models run without their timing checks.
+FOUR_STATE_SIMULATOR = poppy sim --top four_state_tb -nospecify
