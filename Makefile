@@ -23,7 +23,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 LAYOUT_TARGET ?= place
 
 .DEFAULT_GOAL := synth
-.PHONY: synth early equivalence ci signoff signoff-run clock-report scan-shift clean FORCE
+.PHONY: synth early equivalence ci signoff signoff-run clock-report scan-shift four-state-netlist clean FORCE
 
 -include flow/flow.mk
 
@@ -86,7 +86,7 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The project's own checks beside the sign-off command; the check files add theirs.
-SIGNOFF_SCRIPTS += clock-report scan-shift
+SIGNOFF_SCRIPTS += clock-report scan-shift four-state-netlist
 
 # Clock trees at every mode and corner; fails on a clock-path slew over the SDC's
 clock-report: $(FINAL_DEF)
@@ -107,6 +107,14 @@ scan-shift: $(FINAL_DEF)
 	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" python3 scripts/scan_shift_run.py \
 	    --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(realpath $(BUILD))/scan_shift \
 	    --break-chain 7
+
+# No handshake output of the routed netlist is unknown after reset, from
+# unknown flops; a run without reset must fail
+four-state-netlist: $(FINAL_DEF)
+	FOUR_STATE_SIMULATOR="$(FOUR_STATE_SIMULATOR)" python3 scripts/four_state_run.py \
+	    --netlist $(FINAL_NETLIST) --work $(realpath $(BUILD))/four_state_netlist
+	FOUR_STATE_SIMULATOR="$(FOUR_STATE_SIMULATOR)" python3 scripts/four_state_run.py \
+	    --netlist $(FINAL_NETLIST) --work $(realpath $(BUILD))/four_state_netlist --no-reset
 
 # Every check runs, also after one has failed, and the target fails if any did.
 signoff:

@@ -53,6 +53,10 @@ export MEMORY_SIDE_HALO  = 2.0
 export MACRO_ROWS_HALO_X = $(MEMORY_PIN_HALO)
 export MACRO_ROWS_HALO_Y = $(MEMORY_SIDE_HALO)
 
+# Space between the two memories of a column, in um, for the router's access
+# to the upper memory's lowest pins.
+export MEMORY_STACK_GAP = 1.0
+
 # Soft placement blockage beyond the pin-edge halo, kept for hold buffers and
 # the memories' interface registers.
 export PIN_CHANNEL_WIDTH = 4.0
@@ -78,7 +82,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_checks.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_report.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -88,10 +92,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 
-# RVT tree. The skew bound keeps the port registers within 30 ps of the mean.
+# RVT tree, balanced with no skew spent on purpose, which keeps the port
+# registers within 30 ps of the mean. At most 50 um between tree cells, or a
+# clock gate taken as an upper-level sink can hang on a wire of 90 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
-                  -root_buf BUFx24_ASAP7_75t_R -max_skew 30 -max_slew 70
+                  -root_buf BUFx24_ASAP7_75t_R -max_skew 0 -max_slew 70 \
+                  -distance_between_buffers 50
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
@@ -103,3 +110,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl

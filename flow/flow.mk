@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : layout flow from the netlist through placement
+# flow.mk : layout flow from the netlist to GDS
 # ==============================================================================
 
 BUILD_DIR     ?= build
@@ -21,6 +21,16 @@ PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN)_global.v
 DETAILED_DEF   := $(PLACE_DIR)/$(DESIGN)_place.def
 LAYOUT_PICTURE := $(PLACE_DIR)/$(DESIGN)_place.png
 
+FINAL_DIR      := $(abspath $(BUILD_DIR))/$(DESIGN)/final
+FINAL_DEF      := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS      := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
+FINAL_SPEF     := $(FINAL_DIR)/$(DESIGN).spef
+FINAL_CHAINS   := $(FINAL_DIR)/scan_chains.tsv
+
+# The layout that make signoff builds and judges
+LAYOUT_TARGET  := final
+
 # Everything the layout reads. A change of content, not of date, restarts it.
 FLOW_INPUTS := $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/flow.mk \
                flow/config.mk $(wildcard flow/scripts/*.tcl)
@@ -36,11 +46,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place-global place check-floorplan layout-picture
+.PHONY: floorplan place-global place final check-floorplan layout-picture
 
 floorplan: $(FLOORPLAN_DEF)
 place-global: $(PLACED_DEF) $(PLACED_NETLIST)
 place: $(DETAILED_DEF)
+final: $(FINAL_DEF)
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -99,6 +110,21 @@ $(DETAILED_DEF): $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) 3_place.odb.def
 	mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/3_place.odb.def $@
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+# ------------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) finish
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_SPEF)
+	cp $(FLOW_RESULTS)/scan_chains.tsv $(FINAL_CHAINS)
 
 # ------------------------------------------------------------------------------
 # Checks and picture

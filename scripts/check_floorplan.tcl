@@ -185,13 +185,15 @@ if {[llength [lsearch -all -exact $memories ""]] == 0} {
     set box3 [$fwd_ram2 getBBox]
     set box4 [$coef_ram getBBox]
 
-    # West column: u_fwd_ram0 over u_fwd_ram1, flush with the west and north edges
+    # West column: u_fwd_ram0 over u_fwd_ram1, flush with the west and north edges,
+    # the stack gap between them
+    set gap [expr {round([setting MEMORY_STACK_GAP] * $dbu)}]
     expect_memory $fwd_ram0 MY east [list [$box0 xMin] [$core xMin] [$box0 yMax] [$core yMax]]
-    expect_memory $fwd_ram1 MY east [list [$box1 xMin] [$core xMin] [$box1 yMax] [$box0 yMin]]
+    expect_memory $fwd_ram1 MY east [list [$box1 xMin] [$core xMin] [$box1 yMax] [expr {[$box0 yMin] - $gap}]]
 
     # East column: u_state_ram over u_fwd_ram2, flush with the east and north edges
     expect_memory $state_ram R0 west [list [$box2 xMax] [$core xMax] [$box2 yMax] [$core yMax]]
-    expect_memory $fwd_ram2  R0 west [list [$box3 xMax] [$core xMax] [$box3 yMax] [$box2 yMin]]
+    expect_memory $fwd_ram2  R0 west [list [$box3 xMax] [$core xMax] [$box3 yMax] [expr {[$box2 yMin] - $gap}]]
 
     # Coefficient memory on the south edge, east of centre
     expect_memory $coef_ram R0 west [list [$box4 yMin] [$core yMin]]

@@ -100,8 +100,8 @@ def main():
         netlist = break_chain(args.netlist, args.work, instance)
         print(f"chain {chain} broken at position {lengths[chain] // 2} ({instance})")
 
-    files = [ROOT / "scripts/scan_shift_cells.v", *kit_models(args.work), netlist,
-             ROOT / "scripts/scan_shift_tb.sv"]
+    files = [ROOT / "scripts/scan_shift_cells.v", ROOT / "scripts/scan_shift_memories.v",
+             *kit_models(args.work), netlist, ROOT / "scripts/scan_shift_tb.sv"]
     file_list = args.work / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
     plusargs = [f"+length{chain}={lengths[chain]}" for chain in range(16)]

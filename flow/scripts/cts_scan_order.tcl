@@ -110,16 +110,18 @@ dict for {chain flops} $chains {
         if {$old_net ne $previous} {
             $scan_input disconnect
             $scan_input connect $previous
-            lappend freed_nets $old_net
+            lappend freed_nets [$old_net getName]
         }
         set previous [[$flop findITerm QN] getNet]
     }
     dict set chains $chain $order
 }
 
-# Buffers that fed only a scan input are left without loads.
+# Buffers that fed only a scan input are left without loads. The nets go by
+# name, since one sweep can remove a net that is listed later.
 set removed 0
-foreach net $freed_nets {
+foreach name [lsort -unique $freed_nets] {
+    set net [$block findNet $name]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$net getITerms] {

@@ -55,8 +55,13 @@ set coef_height [[$coef_ram getMaster] getHeight]
 # ------------------------------------------------------------------------------
 
 # Each column holds two memories under the north edge. What stays below them is
-# the south band of the rotator and the coefficient memory.
-set column_bottom [expr {$core_top - 2 * $big_height}]
+# the south band of the rotator and the coefficient memory. The upper memory's
+# lowest pin lies 48 nm above its edge, so the router needs a gap below it to
+# reach that pin clear of the lower memory's obstruction.
+set stack_gap     [expr {round($::env(MEMORY_STACK_GAP) * $dbu)}]
+set upper_y       [expr {$core_top - $big_height}]
+set upper_y       [expr {$upper_y - ($upper_y % $m4_pitch)}]
+set column_bottom [expr {$upper_y - $stack_gap - $big_height}]
 set column_bottom [expr {$column_bottom - ($column_bottom % $m4_pitch)}]
 set band_height   [expr {$column_bottom - $side_halo - $core_bottom}]
 set centre_width  [expr {$core_right - $core_left - 2 * ($big_width + $pin_halo + $channel)}]
@@ -90,7 +95,6 @@ proc place_memory {inst x y orientation} {
 
 set east_x [expr {$core_right - $big_width}]
 set east_x [expr {$east_x - (($east_x - $core_left) % $site_width)}]
-set upper_y [expr {$column_bottom + $big_height}]
 
 place_memory $fwd_ram0  $core_left $upper_y       MY
 place_memory $fwd_ram1  $core_left $column_bottom MY
