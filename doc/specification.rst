@@ -379,13 +379,15 @@ Combiner output  445 ps           889 - 445 - 27 - 115 = 302 ps, register to pin
 Ring ports       40% of 10 ns     About 6 ns, not critical
 ================ ================ ==============================================
 
-The SRAM clock pins are driven from an earlier branch of the clock tree, so that
-the 1,138 macro inputs meet their 50 ps hold (55 ps derated) without hold
-buffers. The lead is set for hold at FF, where it is about 55 ps. At SS the same
-buffers give 100 to 120 ps. The read path gains the lead, which leaves 889 - 27 -
-240 + 100 - 35 = 687 ps of wire from the macro pin to its pin-edge register. The
-write and address paths lose it and keep 889 - 27 - 115 - 55 - 120 = 572 ps or
-more, which is enough because their registers sit at the pin edge.
+The SRAM clock pins are driven from an earlier point of the register tree, so
+that the 1,138 macro inputs meet their 50 ps hold (55 ps derated) with few or no
+hold buffers. The tap is chosen by the hold measured at the macro inputs at FF,
+where buffer delays are about half those at SS, and the clock report of every
+layout run gives the lead at each corner. The read path gains the lead, which
+leaves about 889 - 27 - 240 + 55 - 35 = 642 ps of wire from the macro pin to its
+pin-edge register at SS. The write and address paths lose it and keep about
+889 - 27 - 115 - 55 - 110 = 582 ps, which is enough because their registers sit
+at the pin edge.
 
 8. Floorplan, power grid and clock tree
 =======================================
@@ -445,13 +447,28 @@ Scan                         34      North    M5 and M7
 8.4 Power grid and clock tree
 -----------------------------
 
-The power grid has rails on M1 and M2, a ladder of straps on M5 and M6, the main
-mesh on M8 (horizontal) and M9 (vertical), and M5 straps over each macro to its
-M4 supply pins. The block is fed on its M9 straps. Signal routing stops at M7.
+The power grid is built of the straps in the next table. M6 and M8 both run
+horizontally, so vertical M7 straps join them, because a via stack straight from
+M5 to M8 would leave M6 and M7 landings of widths that the kit's rules forbid.
+The M7 straps take about a fifth of M7's tracks, and signal routing stops at M7.
+M5 straps over each macro reach its M4 supply pins. The block is fed on its M9
+straps, which are its supply pins.
+
+======== =========== ============ ============ ========================
+Layer    Direction   Width (um)   Pitch (um)   Role
+======== =========== ============ ============ ========================
+M1, M2   Horizontal  0.018        Row          Cell rails
+M5       Vertical    0.120        1.35         Ladder
+M6       Horizontal  0.288        2.7          Ladder
+M7       Vertical    0.544        5.4          Joins M6 to M8
+M8       Horizontal  1.600        10.8         Mesh
+M9       Vertical    1.600        10.8         Mesh, supply pins
+======== =========== ============ ============ ========================
 
 The core clock enters at the north centre. Each unit has its own clock gates, and
-the tree is built with a skew bound, with the SRAM branch early as in section 7.
-The ring clock has a small local tree under the north pins.
+the tree is balanced with a zero skew target and repeaters at most 50 um apart,
+with the SRAM branch as in section 7. The ring clock has its own tree under the
+north pins.
 
 9. Power, IR drop and threshold voltage
 =======================================
