@@ -41,7 +41,7 @@ FORCE:
 
 # The stamp holds the sums of every input and is rewritten only when one of
 # them changes, so synthesis follows content, not dates.
-SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) design.json
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(filter-out %_views.sdc,$(wildcard constraints/*.sdc)) design.json
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -123,6 +123,75 @@ signoff:
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR := $(abspath $(BUILD))/views
+VIEWS_SDC := constraints/tororo_cpt_views.sdc
+VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef .sdc \
+                                              _scan_chains.tsv)
+STA       ?= sta -no_splash
+
+SIGNOFF_SCRIPTS += check-views
+
+.PHONY: views check-views
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_SPEF) $@
+
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.tsv: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_CHAINS) $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) scripts/views_abstract.tcl
+	@mkdir -p $(@D) && rm -f $@
+	VIEWS_DEF=$(FINAL_DEF) VIEWS_LEF=$@ FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit scripts/views_abstract.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/lef.log; exit 1; }
+
+# Each corner is written in a session of its own, so that the fast view never
+# takes a slow delay. The slow session also writes the SDC view.
+VIEWS_TIMING_INPUTS := $(FINAL_DEF) $(VIEWS_SDC) constraints/tororo_cpt.sdc scripts/views_timing.tcl
+
+define views_timing
+	@mkdir -p $(VIEWS_DIR) && rm -f $(2)
+	VIEWS_DEF=$(FINAL_DEF) VIEWS_SPEF=$(FINAL_SPEF) VIEWS_SDC=$(VIEWS_SDC) \
+	    VIEWS_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_HANDOFF_SDC=$(3) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_EXE) -exit scripts/views_timing.tcl > $(VIEWS_DIR)/timing_$(1).log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/timing_$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).sdc &: $(VIEWS_TIMING_INPUTS)
+	$(call views_timing,slow,$(VIEWS_DIR)/$(DESIGN)_ss.lib,$(VIEWS_DIR)/$(DESIGN).sdc)
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_TIMING_INPUTS)
+	$(call views_timing,fast,$@,)
+
+# The views must agree on pins and corners, and the SS view given in place of
+# the FF view must be refused
+VIEWS_CHECK = STA="$(STA)" python3 scripts/check_views.py --design $(DESIGN) \
+              --netlist $(VIEWS_DIR)/$(DESIGN).v --lef $(VIEWS_DIR)/$(DESIGN).lef \
+              --ss $(VIEWS_DIR)/$(DESIGN)_ss.lib
+
+check-views: $(VIEWS)
+	$(VIEWS_CHECK) --ff $(VIEWS_DIR)/$(DESIGN)_ff.lib
+	@echo "The SS view given as the FF view, which must be refused:"
+	@$(VIEWS_CHECK) --ff $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(VIEWS_DIR)/check_swapped.log 2>&1; \
+	    status=$$?; grep '^FAIL\|^ERROR' $(VIEWS_DIR)/check_swapped.log; \
+	    [ $$status -eq 1 ] || { echo "check-views: the swapped views were not refused"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

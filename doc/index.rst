@@ -11,3 +11,4 @@ baseband SoC, built as one flat ASAP7 hard macro at 1.125 GHz.
    specification
    interface
    design_review
+   integration

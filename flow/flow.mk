@@ -32,7 +32,7 @@ FINAL_CHAINS   := $(FINAL_DIR)/scan_chains.tsv
 LAYOUT_TARGET  := final
 
 # Everything the layout reads. A change of content, not of date, restarts it.
-FLOW_INPUTS := $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/flow.mk \
+FLOW_INPUTS := $(SYNTH_NETLIST) $(filter-out %_views.sdc,$(wildcard constraints/*.sdc)) flow/flow.mk \
                flow/config.mk $(wildcard flow/scripts/*.tcl)
 
 # The netlist comes from our own synthesis, so the stock synthesis outputs are
