@@ -212,28 +212,32 @@ module tororo_kalman
   // Arithmetic helpers
   // ==========================================================================
 
-  // Round to nearest, ties away from zero, then saturate to width bits
+  // Round to nearest, ties away from zero, then saturate to width bits. The
+  // value is shifted first and then rounded up by one, so that no long carry
+  // chain waits on the shift amount.
   function automatic logic signed [31:0] round_sat(input logic signed [47:0] value,
                                                    input logic [5:0] shift,
                                                    input int width);
-    logic signed [47:0] bias;
-    logic signed [47:0] rounded;
-    logic signed [47:0] high;
-    logic signed [47:0] low;
-    if (shift == 0) begin
-      bias = '0;
-    end else begin
-      bias = (48'sd1 <<< (shift - 1)) - ((value < 0) ? 48'sd1 : 48'sd0);
+    logic signed [47:0] quotient;
+    logic signed [47:0] upper;
+    logic [47:0]        half;
+    logic [47:0]        below_half;
+    logic               up;
+    logic signed [31:0] high;
+    quotient = value >>> shift;
+    half = (shift == 0) ? '0 : 48'd1 << (shift - 1);
+    below_half = ~({48{1'b1}} << (shift - 1));
+    up = ((value & half) != '0) && (!value[47] || (value & below_half) != '0);
+    upper = quotient >>> (width - 1);
+    high = (32'sd1 <<< (width - 1)) - 32'sd1;
+    if (!value[47] && upper != '0) begin
+      return high;
+    end else if (value[47] && upper != '1) begin
+      return -high - 32'sd1;
+    end else if (32'(quotient) == high && up) begin
+      return high;
     end
-    rounded = (value + bias) >>> shift;
-    high = (48'sd1 <<< (width - 1)) - 48'sd1;
-    low = -(48'sd1 <<< (width - 1));
-    if (rounded > high) begin
-      return 32'(high);
-    end else if (rounded < low) begin
-      return 32'(low);
-    end
-    return 32'(rounded);
+    return 32'(quotient) + 32'(up);
   endfunction
 
   function automatic logic signed [19:0] sat20(input logic signed [23:0] value);
@@ -647,42 +651,46 @@ module tororo_kalman
   // ==========================================================================
 
   logic signed [25:0] sum_p00;
+  logic signed [23:0] sum_p00_rest;
   logic signed [25:0] sum_p01;
+  logic signed [23:0] sum_p01_rest;
   logic signed [25:0] sum_p02;
   logic signed [23:0] sum_p11;
   logic signed [23:0] sum_p12;
   logic signed [23:0] sum_p22;
   logic signed [PHASE_W-1:0] sum_theta;
+  logic               theta_round_up;
   logic signed [20:0] sum_freq;
   logic signed [19:0] held_rate;
   filter_t            ahead;
 
-  // Exact sums, rounded one cycle later
+  // Exact sums, rounded one cycle later. The long sums of P00 and P01 leave
+  // the read register as two parts, which are added in the rounding cycle.
   always_ff @(posedge clk) begin
     sum_p00 <= 26'(state_data.p00) * 26'sd4 + 26'(state_data.p01) * 26'sd8 + 26'(state_data.p02) * 26'sd4
-               + 26'(state_data.p11) * 26'sd4 + 26'(state_data.p12) * 26'sd4 + 26'(state_data.p22)
-               + $signed({8'd0, q_phase, 2'b00});
-    sum_p01 <= 26'(state_data.p01) * 26'sd2 + 26'(state_data.p02) * 26'sd2 + 26'(state_data.p11) * 26'sd2
-               + 26'(state_data.p12) * 26'sd3 + 26'(state_data.p22);
+               + 26'(state_data.p11) * 26'sd4;
+    sum_p00_rest <= 24'(state_data.p12) * 24'sd4 + 24'(state_data.p22) + $signed({6'd0, q_phase, 2'b00});
+    sum_p01 <= 26'(state_data.p01) * 26'sd2 + 26'(state_data.p02) * 26'sd2 + 26'(state_data.p11) * 26'sd2;
+    sum_p01_rest <= 24'(state_data.p12) * 24'sd3 + 24'(state_data.p22);
     sum_p02 <= 26'(state_data.p02) * 26'sd2 + 26'(state_data.p12) * 26'sd2 + 26'(state_data.p22);
     sum_p11 <= 24'(state_data.p11) + 24'(state_data.p12) * 24'sd2 + 24'(state_data.p22)
                + $signed({8'd0, q_freq});
     sum_p12 <= 24'(state_data.p12) + 24'(state_data.p22);
     sum_p22 <= 24'(state_data.p22) + $signed({8'd0, q_rate});
-    sum_theta <= state_data.theta + 24'(state_data.freq)
-                 + 24'(round_sat(48'(state_data.rate), 6'd1, 20));
+    sum_theta <= state_data.theta + 24'(state_data.freq) + 24'(state_data.rate >>> 1);
+    theta_round_up <= state_data.rate[0] && !state_data.rate[19];
     sum_freq <= 21'(state_data.freq) + 21'(state_data.rate);
     held_rate <= state_data.rate;
   end
 
   always_ff @(posedge clk) begin
-    ahead.p00 <= 20'(round_sat(48'(sum_p00), 6'd2, 20));
-    ahead.p01 <= 20'(round_sat(48'(sum_p01), 6'd1, 20));
+    ahead.p00 <= 20'(round_sat(48'(sum_p00) + 48'(sum_p00_rest), 6'd2, 20));
+    ahead.p01 <= 20'(round_sat(48'(sum_p01) + 48'(sum_p01_rest), 6'd1, 20));
     ahead.p02 <= 20'(round_sat(48'(sum_p02), 6'd1, 20));
     ahead.p11 <= sat20(sum_p11);
     ahead.p12 <= sat20(sum_p12);
     ahead.p22 <= sat20(sum_p22);
-    ahead.theta <= sum_theta;
+    ahead.theta <= sum_theta + 24'(theta_round_up);
     ahead.freq <= sat20(24'(sum_freq));
     ahead.rate <= held_rate;
   end
@@ -862,19 +870,23 @@ module tororo_kalman
     endcase
   endfunction
 
+  // Only the phase terms need 24 bits. Every other result is read as 20 bits
+  // or lies in the 20-bit range, so its hold drops the top bits and the copy
+  // is sign-extended again.
   for (genvar op = 1; op < OPS; op++) begin : g_result
     localparam int COPIES = copy_at(result_last_use(op), result_ready(op)) + 1;
-    logic [COPIES-1:0][23:0] copies;
+    localparam int WIDTH = (op == OP_KU0 || op == OP_L1 || op == OP_L2) ? 24 : 20;
+    logic [COPIES-1:0][WIDTH-1:0] copies;
 
-    tororo_kalman_hold #(.WIDTH(24), .COPIES(COPIES)) u_hold (
+    tororo_kalman_hold #(.WIDTH(WIDTH), .COPIES(COPIES)) u_hold (
       .clk (meas_clk), .load (phase_hit[load_phase(result_ready(op))]),
-      .value  (result_value[op]),
+      .value  (result_value[op][WIDTH-1:0]),
       .copies (copies)
     );
 
     for (genvar index = 0; index < 12; index++) begin : g_copy
       if (index < COPIES) begin : g_used
-        assign result_copy[op][index] = copies[index];
+        assign result_copy[op][index] = 24'($signed(copies[index]));
       end else begin : g_unused
         assign result_copy[op][index] = '0;
       end
@@ -966,18 +978,24 @@ module tororo_kalman
   localparam int P_CAPTURE = STAGE_DATA + 1;
   localparam int P_CROSS = P_CAPTURE + 1;
 
+  // The row gain waits for the lag-1 product, the cross terms only for the
+  // lag-2 reduction and the gains of k-1 only for their products, so each
+  // has its own hold.
   typedef struct packed {
-    logic signed [19:0] row;
     logic signed [19:0] c0;
     logic signed [19:0] c1;
     logic signed [19:0] c2;
+  } cross_t;
+
+  typedef struct packed {
     logic signed [19:0] k0;
     logic signed [19:0] k1;
     logic signed [19:0] k2;
-  } cross_t;
+  } gain_t;
 
-  localparam int CROSS_COPIES = copy_at(op_time(OP_L1) > STAGE_D_LAST ? op_time(OP_L1) : STAGE_D_LAST,
-                                        P_CROSS) + 1;
+  localparam int CROSS_COPIES = copy_at(STAGE_D_LAST, P_CROSS) + 1;
+  localparam int ROW_COPIES   = copy_at(op_time(OP_L1), P_CROSS) + 1;
+  localparam int GAIN_COPIES  = copy_at(latest_d(), P_CAPTURE) + 1;
 
   typedef struct packed {
     logic signed [19:0] p00;
@@ -986,14 +1004,14 @@ module tororo_kalman
     logic signed [19:0] older_p00;
     logic signed [19:0] older_p01;
     logic signed [19:0] older_p02;
-    logic signed [19:0] k0;
-    logic signed [19:0] k1;
-    logic signed [19:0] k2;
   } cross_raw_t;
 
   cross_raw_t                                  cross_raw;
   cross_t                                      cross_value;
+  gain_t                                       gain_value;
   logic [CROSS_COPIES-1:0][$bits(cross_t)-1:0] cross_copy;
+  logic [ROW_COPIES-1:0][19:0]                 row_copy;
+  logic [GAIN_COPIES-1:0][$bits(gain_t)-1:0]   gain_copy;
 
   always_ff @(posedge meas_clk) begin
     if (phase_hit[load_phase(P_CAPTURE)]) begin
@@ -1003,20 +1021,16 @@ module tororo_kalman
       cross_raw.older_p00 <= data_older.p00;
       cross_raw.older_p01 <= data_older.p01;
       cross_raw.older_p02 <= data_older.p02;
-      cross_raw.k0 <= data_previous.k0;
-      cross_raw.k1 <= data_previous.k1;
-      cross_raw.k2 <= data_previous.k2;
     end
   end
 
   always_comb begin
-    cross_value.row = row_gain(cross_raw.p00, cross_raw.p01, cross_raw.p02);
     cross_value.c0 = row_gain(cross_raw.older_p00, cross_raw.older_p01, cross_raw.older_p02);
     cross_value.c1 = sat20(24'(cross_raw.older_p01) + 24'(cross_raw.older_p02));
     cross_value.c2 = cross_raw.older_p02;
-    cross_value.k0 = cross_raw.k0;
-    cross_value.k1 = cross_raw.k1;
-    cross_value.k2 = cross_raw.k2;
+    gain_value.k0 = data_previous.k0;
+    gain_value.k1 = data_previous.k1;
+    gain_value.k2 = data_previous.k2;
   end
 
   tororo_kalman_hold #(.WIDTH($bits(cross_t)), .COPIES(CROSS_COPIES)) u_cross_hold (
@@ -1024,11 +1038,25 @@ module tororo_kalman
     .value (cross_value), .copies (cross_copy)
   );
 
+  tororo_kalman_hold #(.WIDTH(20), .COPIES(ROW_COPIES)) u_row_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_CROSS)]),
+    .value (row_gain(cross_raw.p00, cross_raw.p01, cross_raw.p02)), .copies (row_copy)
+  );
+
+  tororo_kalman_hold #(.WIDTH($bits(gain_t)), .COPIES(GAIN_COPIES)) u_gain_hold (
+    .clk (meas_clk), .load (phase_hit[load_phase(P_CAPTURE)]),
+    .value (gain_value), .copies (gain_copy)
+  );
+
   cross_t cross_stage [CROSS_COPIES];
+  gain_t  gain_stage [GAIN_COPIES];
 
   always_comb begin
     for (int index = 0; index < CROSS_COPIES; index++) begin
       cross_stage[index] = cross_t'(cross_copy[index]);
+    end
+    for (int index = 0; index < GAIN_COPIES; index++) begin
+      gain_stage[index] = gain_t'(gain_copy[index]);
     end
   end
 
@@ -1239,14 +1267,14 @@ module tororo_kalman
     operand_b[OP_CU12] = base_stage[copy_at(op_time(OP_CU12), P_BASE)].p02;
     operand_a[OP_CU22] = 20'(result_copy[OP_K0 + 2][copy_at(op_time(OP_CU22), result_ready(OP_K0 + 2))]);
     operand_b[OP_CU22] = base_stage[copy_at(op_time(OP_CU22), P_BASE)].p02;
-    operand_a[OP_L1] = cross_stage[copy_at(op_time(OP_L1), P_CROSS)].row;
+    operand_a[OP_L1] = row_copy[copy_at(op_time(OP_L1), P_CROSS)];
     operand_b[OP_L1] = 20'(result_copy[OP_W][copy_at(op_time(OP_L1), result_ready(OP_W))]);
     for (int index = 0; index < 3; index++) begin
       operand_a[OP_D0 + index] = cross_stage[copy_at(op_time(OP_D0 + index), P_CROSS)].c0;
     end
-    operand_b[OP_D0]     = cross_stage[copy_at(op_time(OP_D0), P_CROSS)].k0;
-    operand_b[OP_D0 + 1] = cross_stage[copy_at(op_time(OP_D0 + 1), P_CROSS)].k1;
-    operand_b[OP_D0 + 2] = cross_stage[copy_at(op_time(OP_D0 + 2), P_CROSS)].k2;
+    operand_b[OP_D0]     = gain_stage[copy_at(op_time(OP_D0), P_CAPTURE)].k0;
+    operand_b[OP_D0 + 1] = gain_stage[copy_at(op_time(OP_D0 + 1), P_CAPTURE)].k1;
+    operand_b[OP_D0 + 2] = gain_stage[copy_at(op_time(OP_D0 + 2), P_CAPTURE)].k2;
     operand_a[OP_L2] = lag2_gain_copy[copy_at(op_time(OP_L2), P_LAG2_GAIN)];
     operand_b[OP_L2] = 20'(result_copy[OP_W][copy_at(op_time(OP_L2), result_ready(OP_W))]);
   end
@@ -1261,11 +1289,30 @@ module tororo_kalman
   logic signed [19:0] multiplier_b [MULTIPLIERS];
 
   for (genvar unit = 0; unit < MULTIPLIERS; unit++) begin : g_multiplier
+    logic [II-1:0] select_phase_a;
+    logic [II-1:0] select_phase_b;
+
+    // Each operand of each multiplier has its own phase ring, so that a phase
+    // bit drives 20 selects and no deep buffer tree. The rings return to 1 in
+    // the same cycle as phase_hit.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select_phase_a <= II'(1);
+        select_phase_b <= II'(1);
+      end else begin
+        select_phase_a <= {select_phase_a[II-2:0], select_phase_a[II-1]};
+        select_phase_b <= {select_phase_b[II-2:0], select_phase_b[II-1]};
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      select_phase_a == phase_hit && select_phase_b == phase_hit);
+
     for (genvar op = 0; op < OPS; op++) begin : g_select
       localparam bit MINE = op_multiplier(op) == unit;
       localparam int RESIDUE = op_time(op) % II;
-      assign select_a[unit][op] = (MINE && phase_hit[RESIDUE]) ? operand_a[op] : '0;
-      assign select_b[unit][op] = (MINE && phase_hit[RESIDUE]) ? operand_b[op] : '0;
+      assign select_a[unit][op] = (MINE && select_phase_a[RESIDUE]) ? operand_a[op] : '0;
+      assign select_b[unit][op] = (MINE && select_phase_b[RESIDUE]) ? operand_b[op] : '0;
     end
 
     always_comb begin
