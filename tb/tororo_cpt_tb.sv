@@ -164,6 +164,7 @@ module tororo_cpt_tb;
   logic [32:0]  config_file [CONFIG_DEPTH];
   logic [64:0]  coef_file   [COEF_DEPTH];
   logic [64:0]  data_file   [DATA_DEPTH];
+  logic [32:0]  status_file [2];
 
   string case_name;
   int    pilot_count;
@@ -189,11 +190,14 @@ module tororo_cpt_tb;
       coef_file[i] = '1;
     for (int i = 0; i < DATA_DEPTH; i++)
       data_file[i] = '1;
+    status_file[0] = '1;
+    status_file[1] = '1;
 
     $readmemh({folder, "/pilot.hex"}, pilot_file);
     $readmemh({folder, "/config.hex"}, config_file);
     $readmemh({folder, "/coef.hex"}, coef_file);
     $readmemh({folder, "/data.hex"}, data_file);
+    $readmemh({folder, "/status.hex"}, status_file);
 
     pilot_count = 0;
     while (pilot_count < PILOT_DEPTH && pilot_file[pilot_count][128] === 1'b0)
@@ -226,6 +230,8 @@ module tororo_cpt_tb;
       fail($sformatf("%s: coef.hex is missing or empty", name));
     if (data_count == 0)
       fail($sformatf("%s: data.hex is missing or empty", name));
+    if (status_file[0][32] !== 1'b0)
+      fail($sformatf("%s: status.hex is missing or empty", name));
     if (pilot_count == PILOT_DEPTH || config_count == CONFIG_DEPTH || coef_count == COEF_DEPTH || data_count == DATA_DEPTH)
       fail($sformatf("%s: a case file fills its whole array", name));
     $display("case %s: %0d pilot events, %0d ring writes, %0d coefficients, %0d data lines",
@@ -233,13 +239,9 @@ module tororo_cpt_tb;
     index_data_lines();
   endtask
 
-  // The two cases whose status flags are meant to be set
+  // The case whose refused descriptor write is meant to set desc_refused
   function automatic bit case_refuses_descriptor();
     return case_name == "rc6_desc_busy";
-  endfunction
-
-  function automatic bit case_mixes_keep();
-    return case_name == "rc3_odd_ptrs";
   endfunction
 
   // ==========================================================================
@@ -336,6 +338,53 @@ module tororo_cpt_tb;
   end
 
   // ==========================================================================
+  // Forced write slots
+  // ==========================================================================
+
+  // While a data symbol streams without gaps into a combiner that takes
+  // every beat, slot_tready falls inside the symbol only for a coefficient
+  // write that has waited 16 cycles, so two such holds are at least 15
+  // accepted beats apart. In the one-beat case the sweep that completes the
+  // next symbol's bank runs during the symbol before it, so the next symbol
+  // must be taken at once.
+  localparam int FORCED_MIN_BEATS = 15;
+  localparam int NEXT_SYMBOL_MAX  = 8;
+
+  bit     forced_check      = 1'b0;
+  bit     forced_open       = 1'b0;
+  int     forced_beats      = 0;
+  int     forced_holds      = 0;
+  int     forced_beats_min  = 0;
+  longint forced_last_cycle = -1;
+
+  function automatic void forced_slot_check();
+    if (forced_open && slot_tvalid === 1'b1 && slot_tready !== 1'b1) begin
+      forced_holds++;
+      if (forced_holds == 1 || forced_beats < forced_beats_min)
+        forced_beats_min = forced_beats;
+      if (forced_beats < FORCED_MIN_BEATS)
+        fail($sformatf("slot_tready held low inside a symbol after %0d beats, expected %0d or more",
+                       forced_beats, FORCED_MIN_BEATS));
+      forced_beats = 0;
+    end
+
+    if ((slot_tvalid && slot_tready) === 1'b1) begin
+      if (!forced_open) begin
+        if (forced_last_cycle >= 0 && cycle - forced_last_cycle > NEXT_SYMBOL_MAX)
+          fail($sformatf("data symbol %0d taken %0d cycles after the previous slot_tlast", slot_symbol,
+                         cycle - forced_last_cycle));
+        forced_open  = 1'b1;
+        forced_beats = 0;
+      end
+      forced_beats++;
+      if (slot_tlast === 1'b1) begin
+        forced_open       = 1'b0;
+        forced_last_cycle = cycle;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Port checks
   // ==========================================================================
 
@@ -398,6 +447,9 @@ module tororo_cpt_tb;
     if (core_judged && slot_last_taken && slot_tready !== 1'b0)
       fail("slot_tready not low in the cycle after a slot_tlast beat");
     slot_last_taken = (slot_tvalid && slot_tready && slot_tlast) === 1'b1;
+
+    if (forced_check && core_judged)
+      forced_slot_check();
 
     if (comb_tready !== 1'b1)
       comb_stall_cycle = cycle;
@@ -521,15 +573,13 @@ module tororo_cpt_tb;
   localparam logic [15:0] REG_DESC_DATA0     = 16'h0010;
   localparam logic [15:0] REG_DESC_USER      = 16'h0014;
   localparam logic [15:0] REG_PILOT_STATUS   = 16'h0018;
+  localparam logic [15:0] REG_KALMAN_STATUS  = 16'h0019;
+  localparam logic [15:0] REG_ROTATOR_STATUS = 16'h001A;
   localparam logic [15:0] REG_UNMAPPED       = 16'h003F;
 
   localparam int DESC_BUSY      = 0;
   localparam int CFG_PUBLISHING = 1;
   localparam int DESC_REFUSED   = 8;
-
-  localparam int PILOT_OUT_OF_ORDER  = 0;
-  localparam int PILOT_MIXED_KEEP    = 1;
-  localparam int PILOT_MISSING_FIRST = 5;
 
   // noise_scale, q_phase, q_freq, q_rate, p0_phase, p0_freq, p0_rate
   localparam logic [15:0] CONFIG_RESET [7] = '{16'h0800, 16'h0400, 16'h0004, 16'h0001,
@@ -736,22 +786,45 @@ module tororo_cpt_tb;
     end
   endtask
 
-  // Sticky status of the control unit and the pilot estimator at the end of
-  // a case
-  task automatic status_check(bit expect_refused, bit expect_mixed);
+  // Status at the end of a case. The pilot status, the discard count and
+  // the sweep count come from status.hex. A zero-element probe beat after a
+  // core reset opens one more symbol, so it adds one sweep.
+  int probe_symbols = 0;
+
+  task automatic status_check(bit expect_refused);
     logic [15:0] control_status;
     logic [15:0] pilot_status;
+    logic [15:0] kalman_status;
+    logic [15:0] rotator_status;
+    logic [7:0]  want_sweeps;
 
-    repeat (10) @(negedge ring_clk);
+    // Sweeps after the last data symbol's may still run, so the sweep count
+    // is polled first, for up to 40 reads (about 9 us).
+    want_sweeps = status_file[0][31:24] + 8'(probe_symbols);
+    for (int poll = 0; poll < 40; poll++) begin
+      repeat (16) @(negedge ring_clk);
+      ring_read(REG_KALMAN_STATUS, kalman_status);
+      if (kalman_status[15:8] === want_sweeps)
+        break;
+    end
+    repeat (16) @(negedge ring_clk);
     ring_read(REG_CONTROL_STATUS, control_status);
     ring_read(REG_PILOT_STATUS, pilot_status);
-    $display("case %s: CONTROL_STATUS %h PILOT_STATUS %h", case_name, control_status, pilot_status);
+    ring_read(REG_KALMAN_STATUS, kalman_status);
+    ring_read(REG_ROTATOR_STATUS, rotator_status);
+    $display("case %s: CONTROL_STATUS %h PILOT_STATUS %h KALMAN_STATUS %h ROTATOR_STATUS %h",
+             case_name, control_status, pilot_status, kalman_status, rotator_status);
     if (control_status[DESC_REFUSED] !== expect_refused)
       fail($sformatf("%s: desc_refused is %b", case_name, control_status[DESC_REFUSED]));
-    if (pilot_status[PILOT_MIXED_KEEP] !== expect_mixed)
-      fail($sformatf("%s: pilot mixed_keep flag is %b", case_name, pilot_status[PILOT_MIXED_KEEP]));
-    if (pilot_status[PILOT_OUT_OF_ORDER] !== 1'b0 || pilot_status[PILOT_MISSING_FIRST] !== 1'b0)
-      fail($sformatf("%s: pilot flags %h on an ordered stream", case_name, pilot_status[7:0]));
+    if (pilot_status !== status_file[0][15:0])
+      fail($sformatf("%s: PILOT_STATUS %h, expected %h", case_name, pilot_status, status_file[0][15:0]));
+    if (kalman_status[7:0] !== status_file[0][23:16])
+      fail($sformatf("%s: %0d measurements discarded, expected %0d", case_name, kalman_status[7:0],
+                     status_file[0][23:16]));
+    if (kalman_status[15:8] !== want_sweeps)
+      fail($sformatf("%s: %0d sweeps closed, expected %0d", case_name, kalman_status[15:8], want_sweeps));
+    if (rotator_status[15:8] !== 8'h00)
+      fail($sformatf("%s: rotator symbol_mismatch or reserved bits set (%h)", case_name, rotator_status));
 
     if (expect_refused) begin
       ring_write(REG_CONTROL_STATUS, 16'h0100);
@@ -1070,6 +1143,7 @@ module tororo_cpt_tb;
     rst_n = 1'b0;
     core_fall_ns = $realtime;
     core_judged = 1'b0;
+    probe_symbols = 0;
     @(posedge clk);
     @(core_sample);
     core_quiet_from = cycle + CORE_ASSERT_EDGES - 1;
@@ -1190,6 +1264,7 @@ module tororo_cpt_tb;
     while (pilot_tready !== 1'b1)
       @(negedge clk);
     probe_cycle = cycle;
+    probe_symbols++;
     @(negedge clk);
     pilot_idle();
   endtask
@@ -1283,7 +1358,7 @@ module tororo_cpt_tb;
     int unused;
 
     case_drain();
-    status_check(case_refuses_descriptor(), case_mixes_keep());
+    status_check(case_refuses_descriptor());
     unused = 0;
     foreach (coef_table[key])
       if (!coef_used.exists(key))
@@ -1378,6 +1453,24 @@ module tororo_cpt_tb;
     hold_data_symbol  = -1000;
   endtask
 
+  // One-beat runs that read a new coefficient in every cycle while a sweep
+  // writes the other bank
+  task automatic scenario_forced_write();
+    comb_mode         = 0;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 0;
+    forced_check      = 1'b1;
+    forced_open       = 1'b0;
+    forced_holds      = 0;
+    forced_last_cycle = -1;
+    run_case("rc8_forced_write");
+    forced_check = 1'b0;
+    $display("case %s: %0d forced write slots, at least %0d beats apart", case_name, forced_holds,
+             forced_beats_min);
+    if (forced_holds == 0)
+      fail("no forced write slot while every beat read a coefficient during a sweep");
+  endtask
+
   // The core half resets the core after an even number of writes. The ring
   // half resets the ring under a core that holds the written values, so
   // the reset values must reach it.
@@ -1401,6 +1494,9 @@ module tororo_cpt_tb;
     case_configure();
     case_traffic();
     case_finish();
+
+    both_resets();
+    run_case("rc10_config_bits");
   endtask
 
   // Core reset while pilots, data and results are in flight and a ring
@@ -1613,15 +1709,17 @@ module tororo_cpt_tb;
 
     case (test_name)
       "workload":       scenario_workload();
-      "reference":      scenario_cases('{"r1_reference"});
+      "reference":      scenario_cases('{"r1_reference", "rc7_order"});
       "pilotless":      scenario_cases('{"r2_pilotless", "rc1_gap_user100"});
       "tail":           scenario_cases('{"r3_tail", "r9_one_beat"});
       "back_to_back": begin
         scenario_cases('{"r5_back_to_back"});
         both_resets();
         scenario_stalled();
+        both_resets();
+        scenario_forced_write();
       end
-      "strobes":        scenario_cases('{"r10_strobes", "rc2_slot"});
+      "strobes":        scenario_cases('{"r10_strobes", "rc2_slot", "rc9_slot_edge"});
       "keep_busy":      scenario_cases('{"rc3_odd_ptrs", "rc6_desc_busy"});
       "config_reset":   scenario_config_reset();
       "reset_traffic":  scenario_reset_traffic();
