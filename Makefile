@@ -122,7 +122,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS)
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -39,9 +39,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 
 # Cells and macros over the core, which is 4 wide to 5 high. The stock
 # utilization leaves the macros out, so the outline is computed by our own hook.
-# CORE_WIDTH and CORE_HEIGHT fix it once the RTL is frozen.
+# The outline was fixed at RTL freeze from the scan netlist of commit c692fad
+# (9,008 um2 of cells and 11,874 um2 of macros at 56%), so later netlists no
+# longer move it.
 export CORE_TARGET_UTILIZATION = 56
 export CORE_MARGIN             = 2.16
+export CORE_WIDTH              = 172.692
+export CORE_HEIGHT             = 216.000
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/pre_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
