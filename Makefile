@@ -73,6 +73,7 @@ ci:
 	$(call ci_step,model self-test,python3 -m model.selftest)
 	$(call ci_step,model against the cases,python3 -m model.tororo tests/cases/*/)
 	$(call ci_step,signoff $(CI_CHECKS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci)
+	$(call ci_step,four-state simulation,$(MAKE) --no-print-directory four-state)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,global placement,$(MAKE) --no-print-directory place-global)
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
@@ -115,6 +116,27 @@ four-state-netlist: $(FINAL_DEF)
 	    --netlist $(FINAL_NETLIST) --work $(realpath $(BUILD))/four_state_netlist
 	FOUR_STATE_SIMULATOR="$(FOUR_STATE_SIMULATOR)" python3 scripts/four_state_run.py \
 	    --netlist $(FINAL_NETLIST) --work $(realpath $(BUILD))/four_state_netlist --no-reset
+
+# Vt mix with TT leakage, and utilization, of the routed layout or CHECKED_DEF.
+# A run that stops before its report shows the end of its log instead.
+CHECKED_DEF ?= $(FINAL_DEF)
+SIGNOFF_SCRIPTS += vt-mix utilization
+
+.PHONY: vt-mix utilization
+
+vt-mix: $(CHECKED_DEF)
+	@mkdir -p $(BUILD)
+	@VT_DEF=$(CHECKED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -no_splash -exit \
+	    scripts/vt_mix.tcl > $(BUILD)/vt_mix.rpt 2>&1; status=$$?; \
+	    sed -n '/^Vt mix of/,$$p' $(BUILD)/vt_mix.rpt | grep . || tail -n 5 $(BUILD)/vt_mix.rpt; \
+	    exit $$status
+
+utilization: $(CHECKED_DEF)
+	@mkdir -p $(BUILD)
+	@UTILIZATION_DEF=$(CHECKED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -no_splash -exit \
+	    scripts/utilization.tcl > $(BUILD)/utilization.rpt 2>&1; status=$$?; \
+	    sed -n '/^Utilization of/,$$p' $(BUILD)/utilization.rpt | grep . || tail -n 5 $(BUILD)/utilization.rpt; \
+	    exit $$status
 
 # Every check runs, also after one has failed, and the target fails if any did.
 signoff:
