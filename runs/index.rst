@@ -8,7 +8,8 @@ Runs of ``tororo_cpt``
 
 Every run that placed or routed the block is listed below, newest last. Slack is
 at SS in the ``func`` mode with the functional constraints, hold at FF; both use
-ideal clocks until the clock tree exists. Area is the cell and macro area that
+ideal clocks until the clock tree exists, and sign-off's own extraction in runs
+that reached it. DRC counts the router's markers and the kit deck's judged ones. Area is the cell and macro area that
 the placer reports over the core. A record in this folder explains each run that
 decided something.
 
@@ -20,4 +21,5 @@ P2    RTL of 14:28, N = 4         detailed place     -51.9      -2,449      -7.8
 P3    RTL of 14:28, N = 5         detailed place     -136.3     -38,511     -8.2       n/a       n/a    22,248 (57)     r02_multipliers
 P4    commit c1a9517, N = 4       detailed place     -85.7      -2,153      -7.6       n/a       n/a    21,307 (57)     
 P5    commit 3c891ff, N = 4       detailed place     -0.3       -0.3        -7.7       n/a       n/a    20,097 (57)     r03_synthesis_margin
+F1    commit 793d9a6, N = 4       GDS, sign-off      +16.8      0           +9.9       0         0      21,589 (57.2)   r04_first_signoff
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
