@@ -395,6 +395,8 @@ coef.hex    16           Expected coefficient of each checked symbol and user
 data.hex    16           Data runs for the bench to send and check
 meas.hex    23           Measurement FIFO entries in ``meas_entry_t`` order
                          (for unit testbenches)
+status.hex  8            Status at the end of the case: [31:24] sweeps closed,
+                         [23:16] measurements discarded, [15:0] PILOT_STATUS
 case.txt                 One paragraph describing the case
 =========== ============ =====================================================
 

@@ -549,6 +549,14 @@ rc3_odd_ptrs         198      32         792       Odd PT-RS counts with ``pilot
 rc4_stalled_data     967      167        2,240     Data held by ``comb_tready`` while later pilots
                                                    arrive
 rc6_desc_busy        116      33         96        Descriptor writes during a sweep, refused write
+rc7_order            554      92         576       Groups out of user order, long PT-RS groups,
+                                                   descriptors rewritten between sweeps
+rc8_forced_write     196      47         4,848     One-beat data runs that force coefficient
+                                                   writes
+rc9_slot_edge        1,317    22         108       Pilot-less symbols at slot and frame ends,
+                                                   strobes close behind the last beat, late beats
+rc10_config_bits     238      44         336       Kalman registers with most bits set,
+                                                   rewritten during traffic
 ==================== ======== ========== ========= ===================================================
 
 The model is checked by ``python3 -m model.selftest``, which tests known values

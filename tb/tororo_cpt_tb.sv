@@ -316,6 +316,9 @@ module tororo_cpt_tb;
   int     latency_samples   = 0;
   int     pilot_beats_sent;
   int     data_beats_sent;
+  int     waited_least;
+  int     waited_most;
+  bit     waited_known = 1'b1;
   int     pilot_event;
   int     data_line;
   int     comb_beats_seen;
@@ -823,6 +826,9 @@ module tororo_cpt_tb;
                      status_file[0][23:16]));
     if (kalman_status[15:8] !== want_sweeps)
       fail($sformatf("%s: %0d sweeps closed, expected %0d", case_name, kalman_status[15:8], want_sweeps));
+    if (waited_known && (rotator_status[7:0] < waited_least || rotator_status[7:0] > waited_most))
+      fail($sformatf("%s: %0d data symbols counted as waiting, expected %0d to %0d", case_name,
+                     rotator_status[7:0], waited_least, waited_most));
     if (rotator_status[15:8] !== 8'h00)
       fail($sformatf("%s: rotator symbol_mismatch or reserved bits set (%h)", case_name, rotator_status));
 
@@ -1071,6 +1077,7 @@ module tororo_cpt_tb;
           data_first_accept[symbol] = cycle;
           data_beats[symbol] = 0;
           note_update_cycles(symbol);
+          note_waited(cycle - data_first_offer[symbol]);
           if (symbol == hold_data_symbol)
             fork
               comb_hold();
@@ -1095,6 +1102,18 @@ module tororo_cpt_tb;
     repeat (hold_extra_cycles) @(negedge clk);
     comb_mode = saved;
   endtask
+
+  // A first beat whose bank is complete is taken 2 cycles after it is
+  // offered, so a symbol taken later may have waited for its bank, and one
+  // taken after more than 64 cycles did, unless the combiner is held.
+  localparam int WAITED_CYCLES = 64;
+
+  function automatic void note_waited(longint delay);
+    if (delay > 2)
+      waited_most++;
+    if (delay > WAITED_CYCLES)
+      waited_least++;
+  endfunction
 
   // Last pilot of symbol k to the first accepted data beat of symbol k-2,
   // counted only where that beat was already waiting.
@@ -1305,6 +1324,8 @@ module tororo_cpt_tb;
     abort_traffic    = 1'b0;
     pilot_beats_sent = 0;
     data_beats_sent  = 0;
+    waited_least     = 0;
+    waited_most      = 0;
     comb_beats_seen  = 0;
   endtask
 
@@ -1446,11 +1467,13 @@ module tororo_cpt_tb;
     load_case("rc4_stalled_data");
     hold_data_symbol  = data_line_symbol[0];
     hold_pilot_symbol = data_line_symbol[0] + 4;
+    waited_known      = 1'b0;
     traffic_clear();
     case_configure();
     case_traffic();
     case_finish();
     hold_data_symbol  = -1000;
+    waited_known      = 1'b1;
   endtask
 
   // One-beat runs that read a new coefficient in every cycle while a sweep
