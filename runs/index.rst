@@ -22,4 +22,5 @@ P3    RTL of 14:28, N = 5         detailed place     -136.3     -38,511     -8.2
 P4    commit c1a9517, N = 4       detailed place     -85.7      -2,153      -7.6       n/a       n/a    21,307 (57)     
 P5    commit 3c891ff, N = 4       detailed place     -0.3       -0.3        -7.7       n/a       n/a    20,097 (57)     r03_synthesis_margin
 F1    commit 793d9a6, N = 4       GDS, sign-off      +16.8      0           +9.9       0         0      21,589 (57.2)   r04_first_signoff
+F2    commit c9eeeb0, N = 4       GDS, sign-off      +27.2      0           +11.8      0         0      21,441 (57.5)   r05_signoff_pass
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

@@ -1,0 +1,19 @@
+name,figure,value
+tororo_cpt,bench_kalman_multipliers,4
+tororo_cpt,bench_rotate_cycles,26208
+tororo_cpt,bench_rotator_latency,7
+tororo_cpt,bench_update_cycles,162
+tororo_cpt,cell_area_um2,9470.61
+tororo_cpt,core_area_um2,37301.5
+tororo_cpt,die_area_um2,38999.3
+tororo_cpt,excepted_endpoints,936
+tororo_cpt,exceptions,8
+tororo_cpt,hold_slack_ns,0.01175
+tororo_cpt,max_delays_ns,0.889
+tororo_cpt,period_ns,0.889
+tororo_cpt,power_mw,51.5993
+tororo_cpt,setup_slack_ns,0.027245
+tororo_cpt,synth_cells,55099
+tororo_cpt,timed_endpoints,49976
+tororo_cpt,update_bound,648
+tororo_cpt,wire_length_um,409455

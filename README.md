@@ -9,45 +9,68 @@ of layer combining. It serves one 100 MHz carrier at 30 kHz spacing, 16 layers a
 256 users. The block is one flat hard macro in ASAP7 at 1.125 GHz with five SRAM
 macros; the SoC carries four instances.
 
-![Placed layout](doc/images/tororo_cpt_layout.png)
+![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Placed layout of run P4 (commit c1a9517), drawn by `make layout-picture` and
-reduced to 600 pixels wide. The four large memories stand in two columns with
-their pins facing the centre, and the coefficient memory sits in the south band.
+Routed layout of run F2 (commit c9eeeb0), drawn by `scripts/layout_picture.tcl`
+from the final DEF and reduced to 600 pixels wide. The four large memories stand
+in two columns with their pins facing the centre, the coefficient memory sits in
+the south band, inputs enter on the west and outputs leave on the east.
 
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Each measured figure names the run or commit
-that gave it; runs are listed in [runs/index.rst](runs/index.rst).
+`signoff/tororo_cpt.limits.toml`. Unless a row says otherwise, each figure is from
+run F2, the whole sign-off run of commit c9eeeb0 (`make signoff`), whose verdict
+was SIGNOFF PASS; runs are listed in [runs/index.rst](runs/index.rst).
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 889 ps, slack not negative at sign-off | placed WNS -85.7 ps, TNS -2,153 ps (ideal clocks, no repair) | run P4, commit c1a9517 |
-| Placed WNS for the trial netlist | -44 ps or better | -85.7 ps | run P4 |
-| Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 | bench workload, commit c1a9517 |
-| Rotator latency | 8 cycles at most | 7 | bench workload |
-| Update bound, cycles x multipliers | 15,360 at most | 164 x 4 = 656 | bench workload |
-| Kalman multipliers | 4 to 8 | 4 (II 8) | runs P2, P3 |
-| Synthesized cells | 150,000 at most (1.5 x 100,000) | 55,578 | synthesis, commit c1a9517 |
-| Placed cells, without taps | about 50,000 planned | 64,573 | run P2 |
-| Utilization of cells and macros over the core | 56% at the start | 57.2% | run P2 |
-| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 8.2%, RVT 72.3% (placed, not the signed-off netlist) | run P2 |
-| Static IR drop per rail | 3% | not measured by sign-off yet | |
-| Hold at FF | slack not negative | not measured (no clock tree yet) | |
-| Equivalence of placed netlist and RTL | proved | proved | CI, commit c1a9517 |
-| Line and branch coverage | 90% | passed | sign-off coverage check, commit e7a4d53 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), 14 of 20 | sign-off mutants check, commit e7a4d53 |
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +27.2 ps (func), +357.8 ps (shift) |
+| Hold at FF, 8 ps uncertainty | slack not negative | +11.8 ps |
+| Ring clock and scan shift | 10 ns | met in both modes |
+| Port registers against the mean clock arrival | 30 ps | 20.4 ps |
+| Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
+| Rotator latency | 8 cycles at most | 7 |
+| Update bound, cycles x multipliers | 15,360 at most | 162 x 4 = 648 |
+| Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
+| Synthesized cells | 150,000 at most | 55,099 |
+| Placed cells, without taps | about 50,000 planned | 60,379 |
+| Outline | near 4:5 from 56% at RTL freeze | core 172.692 x 216.000 um, 57.5% at sign-off |
+| Static IR drop per rail | 3% | 0.20% |
+| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 11.5%, RVT 71.6% |
+| TT leakage of standard cells | recorded before and after recovery | 65.9 uW before recovery (no recovery yet) |
+| Routing and DRC | no marker | 0 router, 0 deck violations |
+| LVS, equivalence, RTL match | pass | pass |
+| Line and branch coverage | 90% | 99.3%, 97.5% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 |
+| Scan | 16 chains, shift through every chain | 15 x 781 to 782 flops on clk, 400 on ring_clk; all shift |
+
+Power at the workload is 51.6 mW, of which 33.3 mW is in the memories. Memory
+timing, power and leakage rest on typical-only views, so those parts are
+estimates. The static drop is measured with the block fed on all of its M9 strap
+pins, as the chip's mesh joins them, and leaves out the chip's own grid.
 
 ## Status
 
-Closed: the RTL of every unit, the bit-exact model and its cases, the testbench
-with all eleven runs passing on the RTL, the constraints of both modes, synthesis,
-the floorplan and placement with their checks, the early sign-off and the
-equivalence proof, all in CI. Open: placed timing is 42 ps short of the -44 ps
-trial target, mutants are three short of the bar, and the block has not been
-routed or run through the whole sign-off. It is not signed off. Open items stand
-in `signoff/pending`.
+The block passed the whole sign-off (SIGNOFF PASS) in run F2, with the project's
+own checks: the clock report at every corner and mode, the scan shift through
+every chain, the four-state runs of the RTL and of the routed netlist, the Vt mix,
+utilization, the floorplan check and the agreement of the hand-off views. In that
+run the lock had nothing to compare, because the run was made in a clone outside
+the project's folder, and the planted faults were added in a later commit; both
+pass on their own.
+
+The RTL is frozen from commit c692fad. Its scan netlist holds 9,008 um2 of
+standard cells and the five memories 11,874 um2, which at 56% utilization and a
+4:5 outline give a core of 172.692 x 216.000 um (37,301 um2) and a die of
+177.012 x 220.320 um (38,999 um2). Later RTL changes need a reason from a report,
+a review or a failing test.
+
+Open: the mutant figure sits exactly on its bar, and six survivors that the
+ports cannot show stay listed in [runs/r05_signoff_pass.rst](runs/r05_signoff_pass.rst);
+the Vt recovery after routing has not run yet, so no leakage after recovery is
+recorded; placed cells are 21% above the planned 50,000; an invalid descriptor
+does not end a user's track (design review item P5).
 
 ## Tools
 
@@ -75,7 +98,9 @@ placed netlist against the RTL. Other targets:
 | `make synth` | Synthesized netlist and per-unit cell report under `build/tororo_cpt/synth` |
 | `make place` | Floorplan, grid, scan, global and detailed placement under `build/tororo_cpt/flow` |
 | `make four-state` | Four-state simulation: no control output unknown after reset |
+| `make final` | Clock trees, routing, fill and GDS under `build/tororo_cpt/final` |
 | `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 
 `build/` may be a plain folder or a link to a cache; every stage is redone when the
 content of its inputs changes.
