@@ -120,3 +120,14 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
+
+# ------------------------------------------------------------------------------
+# Vt recovery
+# ------------------------------------------------------------------------------
+
+# Margins in ps on the flow's own routed timing, whose setup slack has read
+# about 4 ps below sign-off's on this block. A path whose hold slack is already
+# under the margin may keep it but lose none of it.
+export VT_SETUP_MARGIN = 10
+export VT_HOLD_MARGIN  = 10
+export VT_BATCH_SIZE   = 2000

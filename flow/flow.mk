@@ -27,6 +27,7 @@ FINAL_GDS      := $(FINAL_DIR)/$(DESIGN).gds
 FINAL_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
 FINAL_SPEF     := $(FINAL_DIR)/$(DESIGN).spef
 FINAL_CHAINS   := $(FINAL_DIR)/scan_chains.tsv
+FINAL_UNRECOVERED_DEF := $(FINAL_DIR)/$(DESIGN)_unrecovered.def
 
 # The layout that make signoff builds and judges
 LAYOUT_TARGET  := final
@@ -34,6 +35,9 @@ LAYOUT_TARGET  := final
 # Everything the layout reads. A change of content, not of date, restarts it.
 FLOW_INPUTS := $(SYNTH_NETLIST) $(filter-out %_views.sdc,$(wildcard constraints/*.sdc)) flow/flow.mk \
                flow/config.mk $(wildcard flow/scripts/*.tcl)
+
+# The Vt recovery runs on the routed database and restarts only itself.
+FLOW_INPUTS := $(filter-out flow/scripts/vt_recovery.tcl,$(FLOW_INPUTS))
 
 # The netlist comes from our own synthesis, so the stock synthesis outputs are
 # named old (-o) and never rebuilt.
@@ -118,13 +122,46 @@ $(DETAILED_DEF): $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) finish
 
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.gds
+# ------------------------------------------------------------------------------
+# Vt recovery
+# ------------------------------------------------------------------------------
+
+# Swaps keep each footprint, so the routing stands and only the final report
+# and the GDS are made again, in a flow variant of their own. Its folder must
+# lie beside the base one, because the GDS merge finds the LEFs relative to
+# the DEF.
+RECOVERY_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/recovered
+
+$(RECOVERY_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/scripts/vt_recovery.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/vt_recovery.tcl) \
+	    RUN_LOG_NAME_STEM=6_vt_recovery VT_RECOVERY_ODB=$@
+
+$(RECOVERY_RESULTS)/6_final.gds: $(RECOVERY_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=recovered do-6_report do-gds
+
+$(FINAL_DEF): $(RECOVERY_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
-	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
-	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_SPEF)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_UNRECOVERED_DEF)
+	cp $(RECOVERY_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RECOVERY_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(RECOVERY_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(RECOVERY_RESULTS)/6_final.spef $(FINAL_SPEF)
 	cp $(FLOW_RESULTS)/scan_chains.tsv $(FINAL_CHAINS)
+
+# TT leakage and Vt mix before recovery, for the record beside make vt-mix.
+# Only a run that gives no report fails, since the limits bind the recovered
+# layout.
+SIGNOFF_SCRIPTS += vt-mix-unrecovered
+
+.PHONY: vt-mix-unrecovered
+
+vt-mix-unrecovered: $(FINAL_DEF)
+	@VT_DEF=$(FINAL_UNRECOVERED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -no_splash -exit \
+	    scripts/vt_mix.tcl > $(FINAL_DIR)/vt_mix_unrecovered.rpt 2>&1; \
+	    sed -n '/^Vt mix of/,$$p' $(FINAL_DIR)/vt_mix_unrecovered.rpt | grep .
 
 # ------------------------------------------------------------------------------
 # Checks and picture

@@ -2,15 +2,15 @@
 .. index.rst : table of layout runs of tororo_cpt
 .. ============================================================================
 
-=====================
+======================
 Runs of ``tororo_cpt``
-=====================
+======================
 
 Every run that placed or routed the block is listed below, newest last. Slack is
 at SS in the ``func`` mode with the functional constraints, hold at FF; both use
 ideal clocks until the clock tree exists, and sign-off's own extraction in runs
-that reached it. DRC counts the router's markers and the kit deck's judged ones. Area is the cell and macro area that
-the placer reports over the core. A record in this folder explains each run that
+that reached it. DRC counts the router's markers and the kit deck's judged ones.
+Area is the cell and macro area that the placer reports over the core. A record in this folder explains each run that
 decided something.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
@@ -23,4 +23,5 @@ P4    commit c1a9517, N = 4       detailed place     -85.7      -2,153      -7.6
 P5    commit 3c891ff, N = 4       detailed place     -0.3       -0.3        -7.7       n/a       n/a    20,097 (57)     r03_synthesis_margin
 F1    commit 793d9a6, N = 4       GDS, sign-off      +16.8      0           +9.9       0         0      21,589 (57.2)   r04_first_signoff
 F2    commit c9eeeb0, N = 4       GDS, sign-off      +27.2      0           +11.8      0         0      21,441 (57.5)   r05_signoff_pass
+F1-R  F1 + Vt recovery            GDS, partial       +14.6      0           +9.9       0         n/a    21,589 (57.2)   r06_vt_recovery
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
