@@ -11,8 +11,8 @@ tororo_cpt,exceptions,8
 tororo_cpt,hold_slack_ns,0.01175
 tororo_cpt,max_delays_ns,0.889
 tororo_cpt,period_ns,0.889
-tororo_cpt,power_mw,51.5993
-tororo_cpt,setup_slack_ns,0.027245
+tororo_cpt,power_mw,51.4203
+tororo_cpt,setup_slack_ns,0.011006
 tororo_cpt,synth_cells,55099
 tororo_cpt,timed_endpoints,49976
 tororo_cpt,update_bound,648
