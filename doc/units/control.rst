@@ -164,34 +164,10 @@ valid word after that is taken as a header.
 4.2 Register map
 ----------------
 
-The registers are listed in the next table. All are 16 bits wide, and unused bits
-read as zero.
-
-======= =============== ====== ========== ====================================================
-Address Name            Access Reset      Contents
-======= =============== ====== ========== ====================================================
-0x00    IDENTITY        R      0x0605     [15:8] Kalman initiation interval, [7:0] number of
-                                          Kalman multipliers (reset value shown for 5)
-0x01    CONTROL_STATUS  R/W1C  0x0000     Section 4.3
-0x08    NOISE_SCALE     R/W    0x0800     Kalman configuration ``cfg_noise_scale``
-0x09    Q_PHASE         R/W    0x0400     ``cfg_q_phase``
-0x0A    Q_FREQ          R/W    0x0004     ``cfg_q_freq``
-0x0B    Q_RATE          R/W    0x0001     ``cfg_q_rate``
-0x0C    P0_PHASE        R/W    0x4000     ``cfg_p0_phase``
-0x0D    P0_FREQ         R/W    0x0400     ``cfg_p0_freq``
-0x0E    P0_RATE         R/W    0x0001     ``cfg_p0_rate``
-0x10    DESC_DATA0      R/W    0x0000     Descriptor bits 15:0
-0x11    DESC_DATA1      R/W    0x0000     Descriptor bits 31:16
-0x12    DESC_DATA2      R/W    0x0000     Descriptor bits 47:32
-0x13    DESC_DATA3      R/W    0x0000     [7:0] descriptor bits 55:48
-0x14    DESC_USER       R/W    0x0000     [7:0] user; a write starts the descriptor write
-0x18    PILOT_STATUS    R      0x0000     ``pilot_status``
-0x19    KALMAN_STATUS   R      0x0000     ``kalman_status``
-0x1A    ROTATOR_STATUS  R      0x0000     ``rotator_status``
-======= =============== ====== ========== ====================================================
-
-The scaling of the configuration registers is given in the Kalman engine's chapter.
-The fields of the status registers are given in the chapters of their units.
+The register map, with each register's address, access and reset value, is
+given in the interface datasheet. The configuration registers drive the
+``cfg_*`` inputs of the Kalman engine, whose chapter gives their scaling, and the
+status registers show the ``*_status`` vectors of their units.
 
 4.3 Control status
 ------------------
