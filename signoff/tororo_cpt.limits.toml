@@ -123,6 +123,14 @@ min    = 4
 max    = 8
 
 [[goal]]
-figure = "update_bound"             # 2,560 cycles at six multipliers, scaling inversely
-value  = "bench_update_cycles * bench_kalman_multipliers"
+figure = "update_bound"             # 2,560 cycles at six multipliers, scaling inversely, worst over every run
+value  = "bench_max_update_cycles * bench_kalman_multipliers"
 max    = 15360
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 177.012 x 220.320 um, 4:5 core from 56% utilization of the frozen scan netlist
+max    = 39000
