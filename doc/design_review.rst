@@ -219,13 +219,16 @@ next table.
      - Testbench pacing in every case
    * - P5
      - A user whose descriptor is written invalid stays tracked and is
-       predicted in every sweep until a core reset, so a terminal given that
-       user index later starts from the old filter state and its first
-       measurements see a large innovation.
-     - Low
-     - Open. No per-user restart exists besides a core reset; a merge of an
-       invalid descriptor could clear the user's tracked flag.
-     - None yet
+       predicted in every sweep until a core reset. A base station releases a
+       user index and gives it to another terminal within milliseconds, so the
+       new terminal inherits a converged filter with a small covariance, and its
+       first symbols are rotated by the old terminal's phase until the small
+       gain pulls the filter over.
+     - Medium
+     - Open, a known limitation of release 1.0, whose RTL stays frozen. The
+       fix, a merge of an invalid descriptor that clears the user's tracked
+       flag, is planned as an ECO on the released database.
+     - None yet; the failing case is given in the release notes
 
 4. Changes to the plan
 ======================

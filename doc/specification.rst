@@ -14,8 +14,10 @@ filter per user follows phase, frequency and frequency rate, a fixed-lag smoothe
 refines the phase two symbols back, and the refined phase becomes a cos and sin
 pair that rotates every data element of that user's symbol.
 
-The block is one flat hard macro in ASAP7 at 1.125 GHz, with five SRAM macros and
-about 50,000 placed cells. The SoC carries four instances, one per carrier. The
+The block is one flat hard macro in ASAP7 at 1.125 GHz, with five SRAM macros.
+The statement of work estimates about 50,000 placed cells, and the frozen design
+holds 55,099 synthesized and 60,379 placed cells (run F3, commit 21e4769, with
+``KALMAN_MULTIPLIERS`` = 4). The SoC carries four instances, one per carrier. The
 function, formats and limits below follow the Tororo-CPT statement of work
 (sections Function and Requirements).
 
@@ -35,6 +37,34 @@ Rotator               u_rotator   Two lanes, one complex multiply per lane and c
 Control               u_control   Register ring node, clock-domain crossings, resets,
                                   symbol strobe
 ===================== =========== ==========================================================
+
+The synthesized cells of each unit are compared with the planned count in the
+next table. The plan counted the Kalman engine at six multipliers and the memory
+interface registers apart, which the units now hold. The Kalman engine (by
+5,106 cells, at four multipliers instead of six), the pilot phase estimator (by
+3,338), the coefficient generator (by 2,261) and the smoother (by 259) exceed
+their estimates, and the rotator and control stay below them. The counts were not
+broken down further than the units. The design is neither padded nor cut toward
+the estimate.
+
+===================== =============== ================== ====================
+Unit                  Planned cells   Synthesized cells  Synthesized registers
+===================== =============== ================== ====================
+Pilot phase estimator 9,000           12,338             2,766
+Kalman engine         18,000          23,106             4,846
+Fixed-lag smoother    1,500           1,759              465
+Coefficient generator 3,500           5,761              1,468
+Rotator               11,000          9,536              1,741
+Control               3,500           1,729              759
+Memory interface      3,500           (in the units)     (in the units)
+Top and wrappers      (none)          870                0
+Total                 50,000          55,099             12,045
+===================== =============== ================== ====================
+
+The synthesized counts per unit are those of the synthesis report of run F3 and
+include the clock gates and buffers that synthesis placed in each unit. The
+layout adds 5,280 cells (clock tree, hold and repair buffers), which gives the
+60,379 placed cells, taps and fill aside.
 
 The ports, stream rules and registers are specified in the interface datasheet.
 The units are specified in their own chapters (section 12).
@@ -150,8 +180,8 @@ The 29 multiplies of a measured user are modulo-scheduled on N =
 ``KALMAN_MULTIPLIERS`` two-stage 20×20 multipliers, with a new measured user
 every II = ceil(29 / N) cycles. N is 4, 5, 6 or 8, because only those values
 shorten II. The block is built with N = 4 (II = 8), the smallest of these, because
-at N = 4 the placed design already holds about 64,600 cells against the planned
-50,000.
+the first placements held 64,573 cells at N = 4 and 66,876 at N = 5 (runs P2 and
+P3) against the planned 50,000.
 
 Each sweep writes one of the three forward-estimate memories and reads the
 other two. The memory being written is named by a two-bit modulo-3 pointer that

@@ -22,13 +22,14 @@ verdict was SIGNOFF PASS, and its figures were written to ``runs/signoff.csv``:
     PASS  mutants      2 of 2 items passed, 1218 s
     PASS  ir           2 of 2 items passed, 1297 s
     PASS  clocks       16 of 16 items passed, 1483 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tororo_cpt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The run was made in a clone outside the project's own folder, so the lock had
-nothing to compare there; ``signoff lock`` in the checkout passes. The faults were
+The run was made in a clone outside the project's own folder, and the lock was
+not compared in that clone, so the verdict line lists the check as not applicable
+(its own line is left out above). The lock was compared in the project's own
+checkout by ``signoff lock``, which passed, and again in run F3. The faults were
 added in a later commit and pass on their own (``--only faults``, 2 of 2). The
 main figures against run F1 are listed in the next table.
 
