@@ -146,6 +146,11 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
+# Failing cases of the known limitations; this target fails while any stands.
+.PHONY: known-limitations
+known-limitations:
+	python3 tests/known/p5_user_reuse.py
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
