@@ -124,10 +124,11 @@ SIGNOFF_SCRIPTS += vt-mix utilization
 
 .PHONY: vt-mix utilization
 
+VT_MIX = FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -no_splash -exit scripts/vt_mix.tcl
+
 vt-mix: $(CHECKED_DEF)
 	@mkdir -p $(BUILD)
-	@VT_DEF=$(CHECKED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -no_splash -exit \
-	    scripts/vt_mix.tcl > $(BUILD)/vt_mix.rpt 2>&1; status=$$?; \
+	@VT_DEF=$(CHECKED_DEF) $(VT_MIX) > $(BUILD)/vt_mix.rpt 2>&1; status=$$?; \
 	    sed -n '/^Vt mix of/,$$p' $(BUILD)/vt_mix.rpt | grep . || tail -n 5 $(BUILD)/vt_mix.rpt; \
 	    exit $$status
 
@@ -153,7 +154,7 @@ signoff-run:
 VIEWS_DIR := $(abspath $(BUILD))/views
 VIEWS_SDC := constraints/tororo_cpt_views.sdc
 VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef .sdc \
-                                              _scan_chains.tsv)
+                                              _scan_chains.tsv _vt_mix.rpt)
 STA       ?= sta -no_splash
 
 SIGNOFF_SCRIPTS += check-views
@@ -201,6 +202,19 @@ $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).sdc &: $(VIEWS_TIMING_INPUT
 
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_TIMING_INPUTS)
 	$(call views_timing,fast,$@,)
+
+# Vt mix and TT leakage after and before the recovery. A layout that misses its
+# limits exits 1 and is still read, so that the report tells the unrecovered
+# mix, and the report script alone decides.
+$(VIEWS_DIR)/$(DESIGN)_vt_mix.rpt: $(FINAL_DEF) scripts/vt_mix.tcl scripts/vt_mix_report.tcl
+	@mkdir -p $(@D) && rm -f $@
+	@for layout in recovered unrecovered; do \
+	    def=$(FINAL_DEF); [ $$layout = recovered ] || def=$(FINAL_UNRECOVERED_DEF); \
+	    VT_DEF=$$def $(VT_MIX) > $(VIEWS_DIR)/vt_mix_$$layout.log 2>&1; \
+	    [ $$? -le 1 ] || { tail -n 5 $(VIEWS_DIR)/vt_mix_$$layout.log; exit 1; }; \
+	done
+	tclsh scripts/vt_mix_report.tcl $(VIEWS_DIR)/vt_mix_recovered.log \
+	    $(VIEWS_DIR)/vt_mix_unrecovered.log $@ > /dev/null
 
 # The views must agree on pins and corners, and the SS view given in place of
 # the FF view must be refused

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Run in the router's Tcl with VT_DEF set to a placed or routed DEF (or a
-# database of the flow). Exits with 1 when the mix misses its limits.
+# database of the flow). Exits with 1 when the mix misses its limits, and with
+# 2 when a figure can't be computed.
 
 set slvt_max 35.0
 set rvt_min  30.0
@@ -47,9 +48,10 @@ if {[file extension $layout] eq ".odb"} {
 # ------------------------------------------------------------------------------
 
 set failures {}
+set errors   {}
 set scene    [sta::cmd_scene]
-set groups   {SLVT LVT RVT}
-foreach group [concat $groups macro] {
+set groups   {SLVT LVT RVT Other}
+foreach group [concat $groups macro physical] {
     set count($group)   0
     set leakage($group) 0.0
 }
@@ -69,21 +71,29 @@ foreach cell [get_cells *] {
         } elseif {[regexp {_(SL|L|R)$} $master_name -> suffix]} {
             set kind($master_name) [dict get $vt_names $suffix]
         } else {
-            set kind($master_name) unknown
-            lappend failures "$master_name has no Vt suffix"
+            set kind($master_name) Other
         }
-        if {$kind($master_name) ni {physical unknown}
+        if {$kind($master_name) ne "physical"
             && [llength [get_lib_cells -quiet */$master_name]] == 0} {
-            lappend failures "$master_name has no TT Liberty model"
+            lappend errors "$master_name has no TT Liberty model"
         }
     }
 
     set group $kind($master_name)
-    if {$group in {physical unknown}} {
+    incr count($group)
+    if {$group eq "physical"} {
         continue
     }
-    incr count($group)
-    set leakage($group) [expr {$leakage($group) + [lindex [sta::instance_power $cell $scene] 2]}]
+    set cell_power [lindex [sta::instance_power $cell $scene] 2]
+    set leakage($group) [expr {$leakage($group) + $cell_power}]
+    if {$group eq "macro"} {
+        if {![info exists macro_count($master_name)]} {
+            set macro_count($master_name)   0
+            set macro_leakage($master_name) 0.0
+        }
+        incr macro_count($master_name)
+        set macro_leakage($master_name) [expr {$macro_leakage($master_name) + $cell_power}]
+    }
 }
 
 set cells 0
@@ -93,7 +103,7 @@ foreach group $groups {
     set cell_leakage [expr {$cell_leakage + $leakage($group)}]
 }
 if {$cells == 0} {
-    lappend failures "no standard cells in $layout"
+    lappend errors "no standard cells in $layout"
     set cells 1
 }
 
@@ -116,6 +126,11 @@ puts [format "  %-16s %8d %7.1f%% %16.3f" "Standard cells" $cells 100.0 [expr {1
 puts [format "  %-16s %8d %8s %16.3f" "Macros" $count(macro) "" [expr {1e6 * $leakage(macro)}]]
 puts [format "  %-16s %8s %8s %16.3f" "Total" "" "" [expr {1e6 * ($cell_leakage + $leakage(macro))}]]
 puts "  Macro leakage rests on typical-only memory views and is an estimate."
+puts [format "  %-16s %8d   taps, fill and decap, left out" "Physical only" $count(physical)]
+foreach master [lsort [array names macro_count]] {
+    puts [format "  Macro %-26s %4d %16.3f" $master $macro_count($master) \
+        [expr {1e6 * $macro_leakage($master)}]]
+}
 
 # ------------------------------------------------------------------------------
 # Limits
@@ -128,8 +143,15 @@ if {[share $count(RVT)] < $rvt_min} {
     lappend failures [format "RVT %.1f%% is below %.0f%%" [share $count(RVT)] $rvt_min]
 }
 
+foreach error $errors {
+    puts "ERROR $error"
+}
 foreach failure $failures {
     puts "FAIL $failure"
+}
+if {[llength $errors]} {
+    puts "VT MIX FAILED"
+    exit 2
 }
 if {[llength $failures]} {
     puts "VT MIX FAILED"
