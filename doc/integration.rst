@@ -26,6 +26,9 @@ tororo_cpt.v                Routed netlist with scan chains and clock tree
 tororo_cpt.spef             Parasitics of the routed netlist
 tororo_cpt.sdc              Functional constraints from which the models were written
 tororo_cpt_scan_chains.tsv  Flops of each scan chain in shift order
+tororo_cpt_vt_mix.rpt       Vt mix by instance and TT leakage of the standard cells
+                            before and after the Vt recovery, memory leakage as an
+                            estimate
 =========================== ======================================================
 
 Each timing model is written in a session that has only its own corner's
@@ -35,6 +38,14 @@ block's own 5% OCV derate and the 10% derate of the memories, so the chip should
 not derate the block's arcs again. The memories have a typical timing view only,
 so every figure that depends on them is an estimate. ASAP7 has one set of
 extraction rules, so the one SPEF file serves both corners.
+
+Both models are written in the functional mode. ``scan_en`` and ``scan_mode``
+are held at 0 there and carry no arcs, so scan shift at the chip must be timed on
+the netlist and SPEF with the block's shift constraints. The model writer leaves
+out path exceptions that name ``-to`` or ``-through`` points, which here are the
+max-delay bounds between ``clk`` and ``ring_clk``. Every port path ends or starts
+at a register of its own clock, so no port arc crosses between the clocks and
+the arcs do not depend on those bounds.
 
 The SDC view holds every constraint resolved, so it reads without the project's
 scripts. Port budgets in it refer to one register clock pin of the block that lies
@@ -47,6 +58,14 @@ The memory cells (``fakeram7_256x256`` and ``fakeram_256x64``) are empty in the
 GDS, because the kit ships no layout for them. The chip's GDS merge must supply
 them, as it does for memories placed at the chip level.
 
+The Vt-mix report is written by ``scripts/vt_mix_report.tcl`` from two runs of
+``scripts/vt_mix.tcl``, one on the routed layout and one on the layout kept from
+before the Vt recovery. It is written only when every row of both runs is read
+and adds up and the recovered mix meets the specification's limits. Otherwise
+``make views`` fails and leaves no report. It was seen to fail with the
+unrecovered layout missing, and on copies of the two runs' output with a row
+cut, a count changed, an unknown line and a missed limit.
+
 ``make check-views`` reads both timing models in OpenSTA and checks that the
 netlist, the LEF and both models have the same signal pins, bit for bit and with
 the same directions. It also checks that VDD and VSS are supply pins on M9 in the
@@ -58,39 +77,46 @@ the LEF's obstructions with the layout.
 2. Outline and pins
 ===================
 
-The outline is the LEF's SIZE, about 177 × 220 um. Every pin lies on the outline
-edge, and the pin groups are given in the next table.
+The outline is the LEF's SIZE, 177.012 × 220.320 um, and the core is inset by
+2.16 um on every side. Every pin lies on the outline edge. The pin groups are
+given in the next table, with positions as pin centres from the lower left
+corner of the outline. They were measured on the views of run F3, where the LEF
+and the final DEF agree.
 
-============================== ====== ======== =====================================
-Interface                      Pins   Edge     Layers and position
-============================== ====== ======== =====================================
-Data input (``slot_*``)        83     West     M4 and M6, south 46 um
-Pilot input (``pilot_*``)      92     West     M4 and M6, south 46 um, above slot
-Data output (``comb_*``)       83     East     M4 and M6, south 46 um
-Register ring, strobe, resets  40     North    M5 and M7, near the centre
-clk                            1      North    M5, at the centre
-Scan                           34     North    M5 and M7, east of clk
-============================== ====== ======== =====================================
+============================== ====== ======== ============ =======================
+Interface                      Pins   Edge     Layers       Position (um)
+============================== ====== ======== ============ =======================
+Data input (``slot_*``)        83     West     M4 and M6    y = 2.3 to 24.5
+Pilot input (``pilot_*``)      92     West     M4 and M6    y = 37.1 to 47.1
+Data output (``comb_*``)       83     East     M4 and M6    y = 11.9 to 45.7
+Register ring, strobe, resets  40     North    M5 and M7    x = 82.1 to 86.5
+clk                            1      North    M5           x = 89.4
+Scan                           34     North    M5 and M7    x = 90.6 to 137.4
+============================== ====== ======== ============ =======================
 
-The edges of the table hold for an instance placed in R0.
+The edges and positions of the table hold for an instance placed in R0.
 
 3. Supply and keep-outs
 =======================
 
-VDD and VSS are the block's M9 straps. They run vertically over the full height
-of the core, 1.6 um wide, with a VSS and a VDD strap 1.2 um apart in every
-10.8 um of width, at the positions that the LEF gives. The chip's M9 mesh must
-run over the block on exactly these straps, because M9 is the top routing layer
-and there is no metal above it to reach them from.
+VDD and VSS are the block's M9 straps, 16 of each. They run vertically from
+y = 2.151 to 218.169 um, over the full height of the core, and are 1.6 um wide.
+Every 10.8 um of width holds a VSS and a VDD strap 1.2 um apart, the first VSS
+strap at x = 2.36 to 3.96 um and the first VDD strap at x = 5.16 to 6.76 um.
+Under them the block's own M8 mesh runs horizontally, 1.6 um wide at the same
+10.8 um pitch. These figures were measured on the views of run F3. The chip's
+M9 mesh must run over the block on exactly these straps, because M9 is the top
+routing layer and there is no metal above it to reach them from.
 
 The abstract obstructs M1 to M8 and the implant layers over the whole outline, so
 no chip wire or cell may lie inside it. On M9 it holds only the supply pins, so
 chip wires on M9 may pass between the straps.
 
 The block's static IR drop, at most 3% per rail, is measured from its M9 straps
-with 4 mW for each 256×256 memory and 1.5 mW for the 256×64 memory. The drop of
-the chip's grid up to the straps adds to it, so the two levels must share the
-SoC's budget.
+with 4 mW for each 256×256 memory and 1.5 mW for the 256×64 memory. Sign-off of
+run F3 read 0.19% on VDD and 0.20% on VSS (1.35 and 1.37 mV), with the block fed on all
+of its M9 straps. The drop of the chip's grid up to the straps adds to it, so
+the two levels must share the SoC's budget.
 
 4. Clocks, resets and modes
 ===========================
@@ -113,18 +139,38 @@ scan_mode        0 in func, 1 in scan shift
 
 Both resets are synchronized inside the block on assertion and on release, so
 their minimum lengths count edges of the reset's own clock. The lengths and the
-order at power-up are given in the interface datasheet (section 6).
+order at power-up are given in the interface datasheet (section 6). The pilot
+source must also keep the gap after every rising edge of ``symbol_strobe`` that
+the interface datasheet gives (section 3.5).
 
 The timing models carry the block's clock tree as the min_clock_tree_path and
 max_clock_tree_path arcs of ``clk`` and ``ring_clk``. The chip's clock tree must
-treat each clock pin as a sink with that insertion delay, about 430 ps at SS and
-230 ps at FF for ``clk`` and about 220 ps at SS for ``ring_clk``. Otherwise the
-port budgets of section 5 do not hold.
+treat each clock pin as a sink with that insertion delay. Otherwise the port
+budgets of section 5 do not hold. The insertion delays are given in the next
+table. The register arrivals come from the clock reports of run F3, which time
+the tree with the block's input drive on the clock pin. The arc is the models'
+max_clock_tree_path for a rising edge at zero input transition, measured on the
+views of run F3.
+
+========== ====== ================================= ==============
+Clock      Corner Register arrival, mean (range)    Model arc
+========== ====== ================================= ==============
+clk        SS     444.8 ps (432.6 to 465.3)         448.4 ps
+clk        FF     238.2 ps (229.2 to 251.4)         245.7 ps
+ring_clk   SS     227.7 ps (225.0 to 231.8)         215.9 ps
+ring_clk   FF     117.5 ps (114.7 to 121.0)         114.7 ps
+========== ====== ================================= ==============
+
+The min_clock_tree_path arc of ``clk`` is lower (323.8 ps at SS and 179.1 ps at FF
+for a rising edge at zero input transition), because the memory clock pins are
+tapped early from the tree and the early derate applies.
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
-Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``. Each chain runs from
-``scan_in[i]`` to ``scan_out[i]`` through the flops that the scan chain view
-lists.
+Chains 0 to 14 run on ``clk`` with 776 or 777 flops each (11,645 in all), and
+chain 15 runs on ``ring_clk`` with 400 flops, as the scan chain view of run F3
+lists them. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` through the
+flops that the scan chain view lists. No cell reads ``scan_mode``, which only
+marks the mode.
 
 5. Port budgets
 ===============
@@ -141,12 +187,19 @@ Interface                      Clock        Budget outside the block (setup)
 Pilot input                    clk          355 ps, inputs and ``pilot_tready``
 Data input                     clk          400 ps, inputs and ``slot_tready``
 Data output                    clk          445 ps, outputs and ``comb_tready``
-Register ring                  ring_clk     40% of the ring period
-Scan, in shift                 clk or       40% of the shift period
-                               ring_clk
+Register ring                  ring_clk     4 ns (40% of the ring period)
+Scan chains 0 to 14,           clk          356 ps (40% of the period, rounded up)
+``scan_en``, ``scan_mode``,
+in func
+Scan chain 15, in func         ring_clk     4 ns (40% of the ring period)
+Every port, in scan shift      clk, or      4 ns (40% of the shift period)
+                               ring_clk for
+                               the ring and
+                               chain 15
 ============================== ============ ============================================
 
 The combiner sits across the die, so the data output has the largest budget.
 Paths between instances on the register ring are timed at the chip with the
-timing models. The resets and ``symbol_strobe`` have no budget because they enter
-synchronizers.
+timing models. The resets and ``symbol_strobe`` enter synchronizers, so they have
+no budget outside the block and no hold check. Inside the block each is bounded
+to 889 ps from its pin to the first synchronizer flop.
