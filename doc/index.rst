@@ -12,3 +12,4 @@ baseband SoC, built as one flat ASAP7 hard macro at 1.125 GHz.
    interface
    design_review
    integration
+   release_notes

@@ -1,0 +1,147 @@
+=============================
+Tororo-CPT release 1.0 notes
+=============================
+
+Release 1.0 hands over Tororo-CPT, the pilot-aided common-phase and Doppler
+tracker, as one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with
+five SRAM macros. The views are built from the routed layout of run F3, the whole
+sign-off run of commit 21e4769, whose verdict was SIGNOFF PASS. Every figure in
+these notes comes from run F3 unless it names another source. The targets and
+the measured results are tabled in the README, and the runs in the runs table.
+
+1. Delivered views and reports
+==============================
+
+``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
+are listed in the next table, and the integration notes (section 1) describe
+them.
+
+=========================== ======================================================
+File                        Contents
+=========================== ======================================================
+tororo_cpt.gds              Layout, with the memory cells left empty
+tororo_cpt.lef              Abstract with outline, pins and obstructions
+tororo_cpt_ss.lib           Timing model at SS (0.63 V, 100 C), functional mode
+tororo_cpt_ff.lib           Timing model at FF (0.77 V, 0 C), functional mode
+tororo_cpt.v                Routed netlist with scan chains and clock trees
+tororo_cpt.spef             Parasitics of the routed netlist
+tororo_cpt.sdc              Functional constraints of the timing models
+tororo_cpt_scan_chains.tsv  Flops of each scan chain in shift order
+tororo_cpt_vt_mix.rpt       Vt mix by instance and TT leakage before and after the
+                            Vt recovery, memory leakage as an estimate
+=========================== ======================================================
+
+The reports of the sign-off run stay in the build folder beside the views. They
+are listed in the next table.
+
+============================================== ========================================
+File                                           Contents
+============================================== ========================================
+build/signoff/tororo_cpt/report.json           Sign-off verdict, every check and figure
+build/tororo_cpt/clock_*.rpt                   Clock trees at every mode and corner,
+                                               memory clock lead, port register offsets
+build/tororo_cpt/vt_mix.rpt                    Vt mix of the routed layout against the
+                                               limits
+build/tororo_cpt/final/vt_mix_unrecovered.rpt  Vt mix and TT leakage before the recovery
+build/tororo_cpt/utilization.rpt               Utilization of the core
+build/tororo_cpt/scan_shift/                   Scan shift through every chain, and the
+                                               run with chain 7 broken
+build/tororo_cpt/four_state_netlist/           Four-state run of the routed netlist, and
+                                               the run without reset
+============================================== ========================================
+
+In run F3 the Vt-mix report reads 3.1% SLVT, 13.8% LVT and 83.1% RVT of 60,379
+standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
+leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
+it. The memories add an estimated 644.5 uW.
+
+2. Rebuilding
+=============
+
+The release rebuilds from a clean checkout of its commit. The build needs the
+sign-off command ``signoff`` on the PATH, OpenROAD-flow-scripts in ``$FLOW_HOME``
+(``/opt/orfs/flow`` unless set) with its ASAP7 platform, and the ASAP7 kit. The
+tools of synthesis, the router, the simulator and the equivalence checker, with
+their versions, are listed in ``tools/README.rst``. The layout runs at four
+threads (``FLOW_THREADS``). The targets are given in the next table, in the
+order in which they are run.
+
+==================== ===========================================================
+Target               Result
+==================== ===========================================================
+``make ci``          Model checks, sign-off function checks, synthesis, global
+                     placement, early sign-off, floorplan check, equivalence
+``make final``       Synthesis, layout to GDS and Vt recovery, into
+                     ``build/tororo_cpt/final``
+``make views``       The views and the Vt-mix report of section 1
+``make check-views`` Agreement of netlist, LEF and both timing models
+``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
+                     the views and their check among them
+==================== ===========================================================
+
+Every stage is redone when the content of its inputs changes, so ``make views``
+after ``make signoff`` reuses the layout.
+
+3. Known limitations
+====================
+
+The limitations of release 1.0 are listed in the next table. None of them is a
+failed check of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Id
+     - Limitation
+     - Consequence and handling
+   * - L1
+     - A user whose descriptor is written invalid stays tracked (design review
+       item P5). User u is tracked, and its descriptor is written with the
+       valid bit clear when the terminal leaves. User u is then predicted in
+       every sweep and keeps its phase, frequency, rate and a covariance that
+       grows only by the process noise. When index u is given to a new terminal
+       within milliseconds and its descriptor is written valid, the new user's
+       first measurement takes the update path, not the start path. It inherits
+       the converged filter and the small covariance, so its gain is small and
+       its first symbols are rotated by the old user's phase.
+     - Kept in release 1.0, because the RTL is frozen. Only a core reset
+       clears the tracked flag, and it restarts every user. The fix is planned
+       as an ECO on the released database.
+   * - L2
+     - The memories have a typical-only timing, power and leakage view.
+     - Memory timing (with a 10% derate on the arcs and checks), the memories'
+       33.3 mW of the 51.4 mW at the workload and their 644.5 uW of leakage
+       are estimates.
+   * - L3
+     - Static IR drop is measured at block level, with the block fed on all 16
+       straps of each rail on M9 and without the chip's grid.
+     - 0.20% against 3% per rail. The drop of the chip's grid adds to it, so
+       the two levels share the SoC's budget.
+   * - L4
+     - Sign-off's DRC deck ran on 83 of the die's 414 windows. 158,550 markers
+       in 14 rules that stock blocks break too were not judged: V2.M3.AUX.2,
+       V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M1.S.2, M4.S.3,
+       M4.S.4, M4.S.5, M5.S.5, LIG.S.4-5, LIG.LISD.S.7, V0.S.1 and
+       GATE.ACTIVE.S.4. The memories are checked as their LEF pins only.
+     - 0 judged violations in the sampled windows. The other windows are
+       unchecked, and the chip's GDS merge must supply the memory layouts.
+   * - L5
+     - The Liberty views leave out the max-delay bounds between ``clk`` and
+       ``ring_clk``, and both are written in the functional mode only.
+     - No port path crosses between the clocks, so the arcs hold. Scan shift
+       at the chip is timed on the netlist and SPEF with the shift constraints.
+   * - L6
+     - The layout holds 60,379 placed cells without taps, about 21% above the
+       planned 50,000 (55,099 after synthesis).
+     - The outline stays at 177.012 × 220.320 um, fixed at RTL freeze, with
+       57.5% utilization of the core.
+   * - L7
+     - Setup slack at SS is +11.0 ps after the Vt recovery, which keeps 10 ps
+       as its floor. Hold at FF is +11.8 ps.
+     - Little setup margin is left for an ECO without undoing Vt swaps.
+   * - L8
+     - The bench catches 26 of 30 mutants, exactly its bar. Survivors 2, 3, 12
+       and 29, and control survivors 95 and 106, change nothing at the ports
+       by reasoning that was not proved (run F2 record).
+     - Listed as weaknesses of the bench.
