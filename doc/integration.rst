@@ -162,8 +162,8 @@ ring_clk   FF     117.5 ps (114.7 to 121.0)         114.7 ps
 ========== ====== ================================= ==============
 
 The min_clock_tree_path arc of ``clk`` is lower (323.8 ps at SS and 179.1 ps at FF
-for a rising edge at zero input transition), because the memory clock pins are
-tapped early from the tree and the early derate applies.
+for a rising edge at zero input transition), because it includes the memory clock
+pins, which are tapped early from the tree (specification, section 7).
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 Chains 0 to 14 run on ``clk`` with 776 or 777 flops each (11,645 in all), and
