@@ -175,8 +175,9 @@ foreach group [concat $groups {"Standard cells"}] {
 lappend lines ""
 lappend lines [format "  Limits after recovery: SLVT at most %s%%, RVT at least %s%%. Met with SLVT %.1f%% and RVT %.1f%%." \
     $slvt_max $rvt_min [share $after SLVT] [share $after RVT]]
-lappend lines [format "  Physical-only cells (taps, fill, decap) left out: %d before, %d after." \
+lappend lines [format "  Physical-only cells (taps, fill, decap), left out: %d before, %d after." \
     [dict get $before physical] [dict get $after physical]]
+lappend lines "  They are not in the netlist, and the kit gives them no Liberty view."
 lappend lines ""
 
 lappend lines "2. TT leakage of standard cells (uW)"
