@@ -131,8 +131,14 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/3_place.odb
 # lie beside the base one, because the GDS merge finds the LEFs relative to
 # the DEF.
 RECOVERY_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/recovered
+RECOVERY_STAMP   := $(FLOW_WORK)/recovery_inputs.sha256
 
-$(RECOVERY_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/scripts/vt_recovery.tcl
+$(RECOVERY_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/scripts/vt_recovery.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RECOVERY_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(RECOVERY_STAMP)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
