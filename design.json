@@ -40,7 +40,8 @@
       "+test=config_reset",
       "+test=reset_traffic",
       "+test=reset_random",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=timeline"
     ]
   },
   "spec": "doc/specification.rst",

@@ -231,17 +231,17 @@ def rb_group(group):
     return first, 18 if group == 15 else 17
 
 
-def full_symbol(case):
-    """Data symbol 4 of the workload: 273 resource blocks of 16 layers."""
+def full_symbol(case, symbol=4):
+    """A data symbol of 273 resource blocks of 16 layers."""
     for group in range(8):
         _, count = rb_group(group)
         for _ in range(count):
             for layer in range(16):
-                case.data_run(0, 4, 16 * group + layer, layer, 6)
+                case.data_run(0, symbol, 16 * group + layer, layer, 6)
     for group in range(8, 16):
         _, count = rb_group(group)
         for layer in range(16):
-            case.data_run(0, 4, 16 * group + layer, layer, 6 * count)
+            case.data_run(0, symbol, 16 * group + layer, layer, 6 * count)
 
 
 def case_workload():
@@ -271,6 +271,43 @@ pilot_tlast. Data symbol 4 is a full 16-layer symbol
             for user in range(symbol, USERS, 37):
                 case.data_run(0, symbol, user, user % 16, 6 + 6 * case.random.below(3))
         case.data_end()
+    return case
+
+
+def case_timeline():
+    case = Case("timeline", """
+The users of the workload with DM-RS in symbols 2 and 11 of slot 0. Symbol 2 is a
+full 16-layer DM-RS symbol (256 users of 17 or 18 resource blocks), and symbols 3
+and 4 carry PT-RS for every user. Data symbols 0, 1 and 2 are full 16-layer
+symbols, and the bench holds the strobes of symbols 3, 4 and 5 to one symbol
+period after the strobe before. Symbol 9 carries two PT-RS groups, symbol 10 has
+no pilots, and in symbol 11 every user sends one resource block of DM-RS (3
+beats) with no idle cycles. A few runs of data symbol 9 wait for its
+coefficients.
+""", seed=0x5EED0002)
+    for user in range(USERS):
+        group, layer = divmod(user, 16)
+        first, _ = rb_group(group)
+        case.user(user, descriptor(first, 1000 + group, layer // 8, layer % 8, PTRS_K4,
+                                   user % 12, (2, 11)),
+                  case.random_channel())
+
+    full_band = [(user, rb_group(user // 16)[1]) for user in range(USERS)]
+    for symbol in (2, 3, 4):
+        case.symbol(0, symbol, full_band)
+    for symbol in range(5, 9):
+        case.strobe()
+    case.symbol(0, 9, [(0, 17), (255, 18)])
+    case.idle(3000)
+    case.strobe()
+    case.symbol(0, 11, [(user, 1) for user in range(USERS)])
+
+    for symbol in (0, 1, 2):
+        full_symbol(case, symbol)
+        case.data_end()
+    for user in range(0, USERS, 17):
+        case.data_run(0, 9, user, user % 16, 6)
+    case.data_end()
     return case
 
 
@@ -745,6 +782,7 @@ to 9. Users 33 and 180 start in symbol 6, so the second initial variances are us
 
 CASES = {
     "workload": case_workload,
+    "timeline": case_timeline,
     "r1_reference": case_r1_reference,
     "r2_pilotless": case_r2_pilotless,
     "r3_tail": case_r3_tail,
