@@ -305,6 +305,7 @@ module tororo_cpt_tb;
 
   longint last_pilot_cycle  [int];
   longint first_pilot_cycle [int];
+  longint pilot_first_offer [int];
   longint data_first_offer  [int];
   longint data_first_accept [int];
   longint data_last_accept  [int];
@@ -465,6 +466,7 @@ module tororo_cpt_tb;
 
     if (expected.size() == 0)
       expected_empty_cycle = cycle;
+    note_back_pressure();
   end
 
   function automatic void check_output_beat();
@@ -893,6 +895,30 @@ module tororo_cpt_tb;
     bench_progress_cycle = cycle;
   endtask
 
+  // Strobes of the symbols from period_first to period_last rise exactly one
+  // symbol period after the strobe before. A strobe that the pilots or the
+  // source rule hold past that point fails.
+  localparam int SYMBOL_PERIOD = 40180;
+
+  int     period_first = 1;
+  int     period_last  = 0;
+  longint strobe_cycle [int];
+
+  task automatic strobe_hold(int symbol);
+    longint due;
+
+    if (symbol >= period_first && symbol <= period_last && strobe_cycle.exists(symbol - 1)) begin
+      due = strobe_cycle[symbol - 1] + SYMBOL_PERIOD;
+      if (cycle > due)
+        fail($sformatf("strobe of symbol %0d is %0d cycles late for the symbol period", symbol, cycle - due));
+      while (cycle < due && !abort_traffic) begin
+        @(negedge clk);
+        bench_progress_cycle = cycle;
+      end
+    end
+    strobe_cycle[symbol] = cycle;
+  endtask
+
   task automatic pilot_source();
     int open_symbol;
     int reference;
@@ -922,6 +948,8 @@ module tororo_cpt_tb;
             pilot_idle();
             @(negedge clk);
           end
+          if (!pilot_first_offer.exists(tag))
+            pilot_first_offer[tag] = cycle;
           pilot_tvalid = 1'b1;
           pilot_tlast  = event_word[123];
           pilot_tkeep  = event_word[122:115];
@@ -948,6 +976,7 @@ module tororo_cpt_tb;
             open_symbol++;
             reference = open_symbol;
           end
+          strobe_hold(opened ? open_symbol : first_pilot_symbol);
           strobe_pulse();
         end
         4'd2: begin
@@ -1115,8 +1144,31 @@ module tororo_cpt_tb;
       waited_least++;
   endfunction
 
-  // Last pilot of symbol k to the first accepted data beat of symbol k-2,
-  // counted only where that beat was already waiting.
+  // ==========================================================================
+  // Update span
+  // ==========================================================================
+
+  // A sample runs from the pilot_tlast beat of symbol k to the first
+  // accepted beat of data symbol k-2. It counts only when that beat was
+  // offered by the pilot_tlast beat and the rotator was free of back
+  // pressure over the whole span. Back pressure starts at an output beat
+  // that comb_tready holds and lasts until the block is empty again, since
+  // the beats it piled up can hold slot_tready low.
+  localparam int UPDATE_BOUND = 15360 / KALMAN_MULTIPLIERS;
+
+  bit     back_pressure       = 1'b0;
+  longint back_pressure_cycle = -1;
+  longint update_span [int];
+
+  function automatic void note_back_pressure();
+    if (comb_tvalid === 1'b1 && comb_tready !== 1'b1)
+      back_pressure = 1'b1;
+    else if (expected.size() == 0)
+      back_pressure = 1'b0;
+    if (back_pressure)
+      back_pressure_cycle = cycle;
+  endfunction
+
   function automatic void note_update_cycles(int symbol);
     longint span;
 
@@ -1124,10 +1176,15 @@ module tororo_cpt_tb;
       return;
     if (data_first_offer[symbol] > last_pilot_cycle[symbol + 2])
       return;
+    if (back_pressure_cycle >= last_pilot_cycle[symbol + 2])
+      return;
     span = cycle - last_pilot_cycle[symbol + 2];
+    update_span[symbol + 2] = span;
     update_samples++;
     if (span > update_cycles_max)
       update_cycles_max = span;
+    if (span > UPDATE_BOUND)
+      fail($sformatf("update span of symbol %0d is %0d cycles, bound %0d", symbol + 2, span, UPDATE_BOUND));
   endfunction
 
   // ==========================================================================
@@ -1320,6 +1377,10 @@ module tororo_cpt_tb;
     data_first_accept.delete();
     data_last_accept.delete();
     data_beats.delete();
+    pilot_first_offer.delete();
+    strobe_cycle.delete();
+    update_span.delete();
+    back_pressure    = 1'b0;
     pilot_done       = 1'b0;
     abort_traffic    = 1'b0;
     pilot_beats_sent = 0;
@@ -1442,8 +1503,6 @@ module tororo_cpt_tb;
       $display("FIGURE rotate_cycles %0d", rotate_cycles);
     if (update_samples == 0)
       fail("workload gave no update_cycles sample");
-    else
-      $display("FIGURE update_cycles %0d", update_cycles_max);
     if (latency_samples == 0)
       fail("workload gave no unstalled latency sample");
     else
@@ -1714,6 +1773,121 @@ module tororo_cpt_tb;
   endtask
 
   // ==========================================================================
+  // Symbol timeline
+  // ==========================================================================
+
+  function automatic void full_data_symbols(ref int symbols [$]);
+    int beats [int];
+
+    for (int i = 0; i < data_count; i++)
+      if (data_file[i][63:0] != DATA_LAST_MARK) begin
+        if (!beats.exists(data_line_symbol[i]))
+          beats[data_line_symbol[i]] = 0;
+        beats[data_line_symbol[i]] += int'(data_file[i][31:16]);
+      end
+    symbols = {};
+    foreach (beats[symbol])
+      if (beats[symbol] == FULL_SYMBOL_BEATS)
+        symbols.push_back(symbol);
+  endfunction
+
+  // Intake runs from the first offered to the last accepted pilot beat, and
+  // the coefficients of symbol k-2 are complete at the first accepted beat of
+  // that data symbol, where the update span counts.
+  function automatic void intake_report();
+    foreach (last_pilot_cycle[symbol]) begin
+      if (!pilot_first_offer.exists(symbol))
+        continue;
+      $display("INTAKE symbol=%0d cycles=%0d", symbol, last_pilot_cycle[symbol] - pilot_first_offer[symbol]);
+      if (update_span.exists(symbol)) begin
+        $display("UPDATE symbol=%0d data_symbol=%0d cycles=%0d", symbol, symbol - 2, update_span[symbol]);
+        $display("COMPLETE symbol=%0d data_symbol=%0d cycles=%0d", symbol, symbol - 2,
+                 data_first_accept[symbol - 2] - pilot_first_offer[symbol]);
+      end
+    end
+  endfunction
+
+  // Data symbol j waits for the coefficients that the pilots of symbol j+2
+  // complete, is taken within the update bound of its last pilot, rotates
+  // without a gap and ends before the next strobe. The lag from strobe to
+  // first beat must not grow from one data symbol to the next.
+  function automatic void timeline_check(int symbols [$]);
+    longint lag_before;
+
+    lag_before = -1;
+    foreach (symbols[i]) begin
+      int     data_symbol;
+      int     symbol;
+      longint lag;
+      longint update;
+      longint complete;
+      longint rotation;
+      longint margin;
+
+      data_symbol = symbols[i];
+      symbol      = data_symbol + 2;
+      if (i > 0 && data_symbol != symbols[i - 1] + 1)
+        fail($sformatf("full data symbols %0d and %0d are not consecutive", symbols[i - 1], data_symbol));
+      if (!strobe_cycle.exists(symbol) || !strobe_cycle.exists(symbol + 1) || !last_pilot_cycle.exists(symbol)
+          || !pilot_first_offer.exists(symbol) || !data_last_accept.exists(data_symbol)) begin
+        fail($sformatf("timeline of data symbol %0d is incomplete", data_symbol));
+        continue;
+      end
+
+      lag      = data_first_accept[data_symbol] - strobe_cycle[symbol];
+      update   = data_first_accept[data_symbol] - last_pilot_cycle[symbol];
+      complete = data_first_accept[data_symbol] - pilot_first_offer[symbol];
+      rotation = data_last_accept[data_symbol] - data_first_accept[data_symbol] + 1;
+      margin   = strobe_cycle[symbol + 1] - data_last_accept[data_symbol];
+      $display("TIMELINE data_symbol=%0d strobe=%0d period=%0d lag=%0d intake=%0d update=%0d complete=%0d rotation=%0d end=%0d next_strobe_margin=%0d",
+               data_symbol, strobe_cycle[symbol], strobe_cycle[symbol + 1] - strobe_cycle[symbol], lag,
+               last_pilot_cycle[symbol] - pilot_first_offer[symbol], update, complete, rotation,
+               data_last_accept[data_symbol] - strobe_cycle[symbol], margin);
+
+      if (data_first_offer[data_symbol] > last_pilot_cycle[symbol])
+        fail($sformatf("data symbol %0d offered %0d cycles after the last pilot of symbol %0d", data_symbol,
+                       data_first_offer[data_symbol] - last_pilot_cycle[symbol], symbol));
+      if (update > UPDATE_BOUND)
+        fail($sformatf("data symbol %0d taken %0d cycles after the last pilot of symbol %0d, bound %0d",
+                       data_symbol, update, symbol, UPDATE_BOUND));
+      if (rotation > FULL_SYMBOL_BEATS)
+        fail($sformatf("data symbol %0d rotated in %0d cycles, bound %0d", data_symbol, rotation, FULL_SYMBOL_BEATS));
+      if (margin <= 0)
+        fail($sformatf("data symbol %0d ended %0d cycles after the strobe of symbol %0d", data_symbol, -margin,
+                       symbol + 1));
+      if (lag_before >= 0 && lag > lag_before)
+        fail($sformatf("lag of data symbol %0d grew from %0d to %0d cycles", data_symbol, lag_before, lag));
+      lag_before = lag;
+    end
+  endfunction
+
+  // Pilots and data at full rate into a combiner that takes every beat, with
+  // the strobes after each full data symbol's first coefficient sweep held to
+  // the symbol period
+  task automatic scenario_timeline();
+    int full [$];
+
+    comb_mode         = 0;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 0;
+    load_case("timeline");
+    full_data_symbols(full);
+    if (full.size() < 3)
+      fail($sformatf("timeline has %0d full data symbols, at least 3 needed", full.size()));
+    else begin
+      period_first = full[0] + 3;
+      period_last  = full[full.size() - 1] + 3;
+    end
+    traffic_clear();
+    case_configure();
+    case_traffic();
+    case_finish();
+    intake_report();
+    timeline_check(full);
+    period_last = 0;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1748,9 +1922,12 @@ module tororo_cpt_tb;
       "reset_traffic":  scenario_reset_traffic();
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
+      "timeline":       scenario_timeline();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (update_samples > 0)
+      $display("FIGURE update_cycles %0d", update_cycles_max);
     finish_run();
   end
 
