@@ -1153,7 +1153,11 @@ module tororo_cpt_tb;
   // offered by the pilot_tlast beat and the rotator was free of back
   // pressure over the whole span. Back pressure starts at an output beat
   // that comb_tready holds and lasts until the block is empty again, since
-  // the beats it piled up can hold slot_tready low.
+  // the beats it piled up can hold slot_tready low. Cases that send symbols
+  // faster than the symbol period queue sweeps in front of symbol k, so the
+  // sample also needs the last symbol with pilots before k, with at most one
+  // pilot-less symbol between, to have ended at pilot_tlast one bound or
+  // more before the next symbol began.
   localparam int UPDATE_BOUND = 15360 / KALMAN_MULTIPLIERS;
 
   bit     back_pressure       = 1'b0;
@@ -1169,6 +1173,30 @@ module tororo_cpt_tb;
       back_pressure_cycle = cycle;
   endfunction
 
+  function automatic longint symbol_start(int symbol);
+    if (strobe_cycle.exists(symbol))
+      return strobe_cycle[symbol];
+    if (pilot_first_offer.exists(symbol))
+      return pilot_first_offer[symbol];
+    return -1;
+  endfunction
+
+  function automatic bit sweeps_spaced(int symbol);
+    int previous;
+
+    previous = symbol - 1;
+    if (symbol_start(previous) < 0)
+      return 1'b1;
+    if (!pilot_first_offer.exists(previous)) begin
+      previous--;
+      if (symbol_start(previous) < 0)
+        return 1'b1;
+    end
+    if (!last_pilot_cycle.exists(previous))
+      return 1'b0;
+    return symbol_start(previous + 1) - last_pilot_cycle[previous] >= UPDATE_BOUND;
+  endfunction
+
   function automatic void note_update_cycles(int symbol);
     longint span;
 
@@ -1177,6 +1205,8 @@ module tororo_cpt_tb;
     if (data_first_offer[symbol] > last_pilot_cycle[symbol + 2])
       return;
     if (back_pressure_cycle >= last_pilot_cycle[symbol + 2])
+      return;
+    if (!sweeps_spaced(symbol + 2))
       return;
     span = cycle - last_pilot_cycle[symbol + 2];
     update_span[symbol + 2] = span;

@@ -298,7 +298,7 @@ coefficients.
     for symbol in range(5, 9):
         case.strobe()
     case.symbol(0, 9, [(0, 17), (255, 18)])
-    case.idle(3000)
+    case.idle(4000)
     case.strobe()
     case.symbol(0, 11, [(user, 1) for user in range(USERS)])
 
