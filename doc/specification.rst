@@ -532,6 +532,9 @@ Case                 Events   Ring       Data      Covers
 ==================== ======== ========== ========= ===================================================
 workload             18,496   1,287      26,622    All 256 users over 8 symbols, one full 16-layer
                                                    data symbol
+timeline             15,425   1,287      78,720    Three full 16-layer data symbols at the symbol
+                                                   period, a full DM-RS symbol, 256 three-beat
+                                                   groups after a pilot-less symbol
 r1_reference         286      37         954       Several first resource blocks, DM-RS and PT-RS,
                                                    four ports, a known rotation
 r2_pilotless         129      57         720       Pilot-less symbol before a one-user burst
