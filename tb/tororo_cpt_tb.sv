@@ -1160,6 +1160,10 @@ module tororo_cpt_tb;
   // more before the next symbol began.
   localparam int UPDATE_BOUND = 15360 / KALMAN_MULTIPLIERS;
 
+  // A data symbol whose coefficients are ready is taken within this many
+  // cycles of the previous symbol's last beat.
+  localparam int ROTATOR_WAIT_CYCLES = 8;
+
   bit     back_pressure       = 1'b0;
   longint back_pressure_cycle = -1;
   longint update_span [int];
@@ -1838,13 +1842,13 @@ module tororo_cpt_tb;
   endfunction
 
   // Data symbol j waits for the coefficients that the pilots of symbol j+2
-  // complete, is taken within the update bound of its last pilot, rotates
-  // without a gap and ends before the next strobe. The lag from strobe to
-  // first beat must not grow from one data symbol to the next.
+  // complete, is taken within the update bound of its last pilot and rotates
+  // without a gap. The pilots of a symbol are taken within one symbol period,
+  // and each data symbol after the first waits for its own coefficients, never
+  // for the rotator, so no backlog can build up. The rotation of symbol j may
+  // run past the strobe of symbol j+3, because that symbol's pilots use the
+  // other coefficient bank; the margin to that strobe is printed, not judged.
   function automatic void timeline_check(int symbols [$]);
-    longint lag_before;
-
-    lag_before = -1;
     foreach (symbols[i]) begin
       int     data_symbol;
       int     symbol;
@@ -1882,12 +1886,13 @@ module tororo_cpt_tb;
                        data_symbol, update, symbol, UPDATE_BOUND));
       if (rotation > FULL_SYMBOL_BEATS)
         fail($sformatf("data symbol %0d rotated in %0d cycles, bound %0d", data_symbol, rotation, FULL_SYMBOL_BEATS));
-      if (margin <= 0)
-        fail($sformatf("data symbol %0d ended %0d cycles after the strobe of symbol %0d", data_symbol, -margin,
-                       symbol + 1));
-      if (lag_before >= 0 && lag > lag_before)
-        fail($sformatf("lag of data symbol %0d grew from %0d to %0d cycles", data_symbol, lag_before, lag));
-      lag_before = lag;
+      if (last_pilot_cycle[symbol] - pilot_first_offer[symbol] >= SYMBOL_PERIOD)
+        fail($sformatf("pilots of symbol %0d took %0d cycles, longer than the symbol period", symbol,
+                       last_pilot_cycle[symbol] - pilot_first_offer[symbol]));
+      if (i > 0 && data_first_accept[data_symbol] - data_last_accept[symbols[i - 1]] <= ROTATOR_WAIT_CYCLES)
+        fail($sformatf("data symbol %0d was taken %0d cycles after symbol %0d ended, so it waited for the rotator",
+                       data_symbol, data_first_accept[data_symbol] - data_last_accept[symbols[i - 1]],
+                       symbols[i - 1]));
     end
   endfunction
 
