@@ -247,11 +247,17 @@ reason and the test that covers it.
    * - D1
      - The pilot phase estimator's vectoring CORDIC is iterative (one iteration a
        cycle, one vector every 24 cycles) instead of a 24-stage pipeline.
-     - Group set-up (descriptor read, c\ :sub:`init`, jump) already spaces the
-       vectors by at least nine cycles, so the pipeline served no function. The
-       results are bit-identical, and the unit shrank by about 6,700 cells in trial
-       synthesis.
-     - r9_one_beat, r3_tail
+     - The results are bit-identical, and the unit shrank by about 6,700 cells in
+       trial synthesis. The first reason given, that group set-up already spaces
+       the vectors by at least nine cycles so that the pipeline served no
+       function, holds only for groups of 24 cycles or more. Groups of up to about
+       12 beats are taken at one every 24 cycles: a symbol of 256 one-resource-block
+       groups takes 6,191 cycles against 768 at the port and about 3,600 with a
+       pipelined CORDIC, and a full 16-layer DM-RS symbol takes 16,817 (timeline
+       run). The symbol timeline still holds, because the pilots of every symbol
+       enter within one symbol period and no data symbol waits for the rotator
+       (specification section 6).
+     - r9_one_beat, r3_tail, timeline
    * - D2
      - The measurement FIFO holds 16 entries instead of 32.
      - Entries are reserved at group close and the estimator makes at most one

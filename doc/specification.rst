@@ -120,10 +120,12 @@ and the CORDIC are given in the pilot phase estimator chapter.
 
 A group of n beats takes max(n + J + L + 5, 24) cycles, where L is the descriptor
 read latency and J (1 to 7) the length of the jump. Long groups are therefore
-taken at one beat a cycle, and short groups at one every 24 cycles, so 256
-one-beat groups take about 6,000 cycles. A pipelined CORDIC would not be faster,
-because the set-up of each group already spaces the vectors by at least nine
-cycles.
+taken at one beat a cycle after a set-up of about 14 cycles, and groups of up to
+about 12 beats at one every 24 cycles, so 256 groups of three beats take 6,191
+cycles (section 6). A pipelined CORDIC would leave only the set-up, at least nine
+cycles a group and about 14 for three beats, so the same symbol would take about
+3,600 cycles. Design review item D1 gives the reason for the iterative CORDIC,
+and section 6 shows that the symbol timeline holds with it.
 
 One symbol-end entry follows the last group of every symbol. It is
 inserted at ``pilot_tlast``, or else at the next strobe or at a pilot beat whose
@@ -386,6 +388,61 @@ The worst case stacks a pilot-less sweep (512 cycles) in front of a full sweep,
 which still fits every row. The rotation bound leaves no margin, so the rotator
 must accept a beat in every cycle of a data symbol. The interlock costs two cycles
 between symbols, outside the counted span.
+
+The pilot phase estimator takes a group of n beats in max(n + J + L + 5, 24)
+cycles (section 3.1), so its intake rate depends on the group length, while a
+sender can offer one beat a cycle. The testbench's timeline run (commit 2e6276e,
+Verilator, seed 1) measured the symbols of the next table, each offered at full
+rate. Intake runs from the first offered to the last accepted pilot beat, the
+update span from the last accepted pilot beat of symbol k to the first accepted
+beat of data symbol k-2, and the complete span from the first offered pilot beat
+to that data beat, where the coefficients of symbol k-2 are complete.
+
+=============================================== ======== ======== ======== ========== ==============
+Pilot symbol                                    Beats    Intake   Update   Complete   Elements per
+                                                                                      cycle taken
+=============================================== ======== ======== ======== ========== ==============
+256 users of one resource block and one layer,  768      6,191    162      6,353      0.25
+after a symbol without pilots
+Full 16-layer DM-RS symbol, 256 groups of 51   13,104   16,817   114      16,931     1.56
+or 54 beats
+PT-RS symbol, 256 groups of 3 beats             768      6,085    162      6,247      0.25
+=============================================== ======== ======== ======== ========== ==============
+
+A sender needs 768 cycles for the first symbol and 13,104 for the second, so the
+estimator, not the port, sets the intake time. The 24-cycle vector interval binds
+groups of up to about 12 beats, and the group set-up of about 14 cycles binds the
+longer ones.
+
+The symbol timeline must keep pace with one symbol every 40,180 cycles. The pilot
+port, the Kalman engine and the rotator work side by side: the rotation of data
+symbol k-2 uses one coefficient bank while the pilots of symbol k+1 enter and
+their sweep writes the other. The timeline run sends strobes exactly 40,180 cycles
+apart with three full 16-layer data symbols, the first behind a full DM-RS
+symbol, and its measured timeline is given in the next table, in cycles after
+the strobe of symbol k.
+
+============ ============== ============== ================ ================= ===========================
+Data symbol  Pilot symbol   First data     Rotation         Last data beat    Rotator idle before the
+k-2          k              beat                                              next data symbol
+============ ============== ============== ================ ================= ===========================
+0            2, DM-RS       16,941         26,208           43,148            3,289
+1            3, PT-RS       6,257          26,208           32,464            13,969
+2            4, PT-RS       6,253          26,208           32,460            (last)
+============ ============== ============== ================ ================= ===========================
+
+Each data symbol waits only for its own coefficients, and the rotator is idle
+before the next one, so no backlog builds up over consecutive symbols, and the
+intake of every symbol fits in one symbol period. The serial span of pilot
+intake, update and rotation is 16,817 + 114 + 26,208 = 43,139 cycles for a full
+16-layer DM-RS symbol, which is 2,959 cycles longer than one symbol period. The
+last beat of that data symbol therefore leaves 2,968 cycles after the strobe of
+symbol k+1, while the pilots of k+1 enter. The slot buffer must keep data symbol
+k-2 until then, which the source rule of the interface datasheet (data symbol T
+offered before the pilots of symbol T+4) already allows. A pilot intake rate of
+two elements a cycle is not reached: 1.56 elements a cycle for the longest
+groups and 0.25 for one-resource-block groups, as departure D1 of the design
+review records.
 
 7. Timing budget
 ================
