@@ -1732,7 +1732,7 @@ module tororo_cpt_tb;
 
     case (test_name)
       "workload":       scenario_workload();
-      "reference":      scenario_cases('{"r1_reference", "rc7_order"});
+      "reference":      scenario_cases('{"r1_reference", "rc7_order", "rc11_reciprocal_ties"});
       "pilotless":      scenario_cases('{"r2_pilotless", "rc1_gap_user100"});
       "tail":           scenario_cases('{"r3_tail", "r9_one_beat"});
       "back_to_back": begin

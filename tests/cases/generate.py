@@ -743,6 +743,45 @@ to 9. Users 33 and 180 start in symbol 6, so the second initial variances are us
     return case
 
 
+# ------------------------------------------------------------------------------
+# Cases for the mutant survivors
+# ------------------------------------------------------------------------------
+
+# User, amplitude, phase and frequency (turns per symbol) of each noiseless channel
+RECIPROCAL_TIES = [
+    (0, 832, 0.484375, -0.05859375), (7, 97, -0.140625, -0.0859375),
+    (14, 1011, 0.0, 0.078125), (21, 654, 0.390625, -0.0390625),
+    (28, 230, -0.359375, 0.01171875), (35, 462, -0.296875, 0.04296875),
+    (42, 126, -0.40625, 0.03515625), (49, 838, -0.03125, 0.05078125),
+    (56, 164, 0.4375, -0.03515625), (63, 325, 0.296875, 0.0625),
+    (70, 503, 0.109375, -0.05859375), (77, 209, -0.3125, 0.01953125),
+    (84, 301, -0.46875, 0.11328125), (91, 109, -0.4375, -0.05859375),
+    (98, 164, 0.046875, -0.02734375), (105, 150, 0.28125, 0.00390625),
+]
+
+
+def case_rc11_reciprocal_ties():
+    case = Case("rc11_reciprocal_ties", """
+Sixteen noiseless users with one PT-RS element a symbol, whose amplitudes give pilot
+magnitudes at which the first or second Newton step of the noise reciprocal rounds
+an exact positive tie (magnitudes such as 244, 269, 296 and 485). A low noise scale
+keeps the noise below saturation, so the tie reaches the gain, and a frequency
+offset keeps the innovation large, so the gain reaches the coefficients.
+""", seed=0x5EEDCB01)
+    case.config = dict(DEFAULT_CONFIG, noise_scale=7, q_phase=0x0900, p0_phase=0x4800)
+    for user, amplitude, phase, frequency in RECIPROCAL_TIES:
+        case.user(user, descriptor(4 * (user % 60), 700 + user, 0, 0, PTRS_K4, 0),
+                  Channel(phase=phase, frequency=frequency, amplitude=amplitude))
+    users = [user for user, *_ in RECIPROCAL_TIES]
+    for symbol in range(2, 10):
+        case.symbol(0, symbol, [(user, 1) for user in users])
+    for symbol in range(2, 8):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "r1_reference": case_r1_reference,
@@ -762,6 +801,7 @@ CASES = {
     "rc8_forced_write": case_rc8_forced_write,
     "rc9_slot_edge": case_rc9_slot_edge,
     "rc10_config_bits": case_rc10_config_bits,
+    "rc11_reciprocal_ties": case_rc11_reciprocal_ties,
 }
 
 
