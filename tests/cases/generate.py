@@ -757,16 +757,20 @@ RECIPROCAL_TIES = [
     (70, 503, 0.109375, -0.05859375), (77, 209, -0.3125, 0.01953125),
     (84, 301, -0.46875, 0.11328125), (91, 109, -0.4375, -0.05859375),
     (98, 164, 0.046875, -0.02734375), (105, 150, 0.28125, 0.00390625),
+    (150, 2, 0.1, 0.03125), (151, 5, 0.1, 0.03125),
+    (152, 9, 0.1, 0.03125), (153, 46, 0.1, 0.03125),
 ]
 
 
 def case_rc11_reciprocal_ties():
     case = Case("rc11_reciprocal_ties", """
-Sixteen noiseless users with one PT-RS element a symbol, whose amplitudes give pilot
-magnitudes at which the first or second Newton step of the noise reciprocal rounds
-an exact positive tie (magnitudes such as 244, 269, 296 and 485). A low noise scale
-keeps the noise below saturation, so the tie reaches the gain, and a frequency
-offset keeps the innovation large, so the gain reaches the coefficients.
+Twenty noiseless users with one PT-RS element a symbol. Sixteen have amplitudes that
+give pilot magnitudes at which the first or second Newton step of the noise
+reciprocal rounds an exact positive tie (magnitudes such as 244, 269, 296 and 485).
+A low noise scale keeps their noise below saturation, so the tie reaches the gain,
+and a frequency offset keeps the innovation large, so the gain reaches the
+coefficients. Users 150 to 153 are weak, with magnitudes below 128 from symbol 3
+on, so their noise saturates.
 """, seed=0x5EEDCB01)
     case.config = dict(DEFAULT_CONFIG, noise_scale=7, q_phase=0x0900, p0_phase=0x4800)
     for user, amplitude, phase, frequency in RECIPROCAL_TIES:
