@@ -8,10 +8,10 @@ Mutant survivors of the frozen RTL
 
 The mutant check of run F3 caught 26 of 30 mutants drawn over all modules and 18
 of 20 drawn in control logic. The draw depends only on the text of each
-expression, so it stays fixed while the RTL is frozen, and the same six mutants
-survived in every run below. Each was traced to its cause in the RTL and either
-given a test or kept with the reason why it changes nothing that the ports show
-under the rules of the interface datasheet.
+expression, so it stays fixed while the RTL is frozen, and the six survivors are
+drawn again in every run on this RTL. Each was traced to its cause in the RTL and
+either given a test or kept with the reason why it changes nothing that the ports
+show under the rules of the interface datasheet.
 
 1. Result
 =========
@@ -92,14 +92,14 @@ A descriptor merge waits until ``desc_pending`` is zero, so that no descriptor r
 is in flight. The mutant ignores bit 1, so a merge can start two cycles after a
 read was granted instead of four. The read's answer leaves the read register in the
 third cycle after the grant, before the earliest merge read reaches the memory, so
-the two do not meet. What changes is timing. The merge ends two core cycles earlier, so
-``desc_busy`` can clear and the next sweep can open earlier, and a later read of the
-same user can be served after the merge instead of before it. The interface
-datasheet leaves both free: ``desc_busy`` clears about 5 ``ring_clk`` periods after
-the engine accepts the descriptor (section 4.3), and a group of a user whose
-descriptor is being written uses the old or the new one (section 7). No port test
-that keeps to those rules can tell the two apart, and a proof of equivalence at the
-ports would fail on the timing.
+the two do not meet. What changes is timing. The merge ends two core cycles
+earlier, so ``desc_busy`` can clear and the next sweep can open earlier, and a later
+read of the same user can be served after the merge instead of before it. The
+interface datasheet leaves both free: ``desc_busy`` clears about 5 ``ring_clk``
+periods after the engine accepts the descriptor (section 4.3), and a group of a user
+whose descriptor is being written uses the old or the new one (section 7). No port
+test that keeps to those rules can tell the two apart, and a proof of equivalence
+at the ports would fail on the timing.
 
 2.3 Mutant 3
 ------------
@@ -146,12 +146,13 @@ pulses and the handshake is no longer four-phase. The core still captures a whol
 status bank on each rise and the ring loads the snapshot from a captured bank, so
 in simulation every read returns a value that the unmutated design also shows,
 refreshed at another rate. In the workload run the snapshot loads at most 70 ns
-apart instead of 60 ns, and a cycle model of the handshake at 10 ns and 0.889 ns
-gives a largest delay from a status change to the snapshot of 7.8 ``ring_clk``
-periods instead of 8.8. What the mutant breaks
-is the crossing scheme of the control chapter (section 8): a capture can fall 7.3
-ns before the load that reads it, where the unmutated design keeps at least 27.3 ns,
-so the held bank is no longer stable for two ring cycles. A crossing or timing
+apart instead of 60 ns, and around the resets of the reference run at most 180 ns
+apart instead of 160 ns. A cycle model of the handshake at 10 ns and 0.889 ns gives
+a largest delay from a status change to the snapshot of 7.8 ``ring_clk`` periods
+instead of 8.8. What the mutant breaks is the crossing scheme of the control
+chapter (section 8): a capture can fall 7.3 ns before the load that reads it, where
+the unmutated design keeps at least 27.3 ns, so the held bank is no longer stable
+for two ring cycles. A crossing or timing
 check of the mutated logic would see that; a zero-delay testbench cannot.
 
 2.6 Mutant 106
@@ -168,11 +169,14 @@ only while ``coef_bank_done`` is set, so no port sees the difference.
 3. Not checked
 ==============
 
-No formal equivalence proof was run. Mutants 2 and 95 differ at the ports in
-timing, so a proof at the ports would fail. For mutants 3, 12 and 106 a proof needs
-invariants over the Kalman engine's pipeline or over the input order of the
-coefficient generator, and none was written, so the three stay listed as survivors
-on the arguments above.
+No formal equivalence proof reached a result. Mutants 2 and 95 differ at the
+ports in timing, so a proof at the ports would fail. For mutants 3 and 12 a proof
+needs invariants over the Kalman engine's pipeline, and none was written. For
+mutant 106 a property check of the coefficient generator alone was started, with
+the sweep order of its input assumed and the mutated register compared at
+``coef_bank_done``, but its model of the gated CORDIC clock did not toggle, so it
+decided nothing and is not kept. The three stay listed as survivors on the
+arguments above.
 
 The mutant runs outside the sign-off command used a scratch build of the committed
 testbench against the command's mutated netlist of the frozen RTL. The load
