@@ -265,3 +265,79 @@ reason and the test that covers it.
        stalls. A smaller FIFO holds ``pilot_tready`` low sooner and loses
        nothing.
      - r9_one_beat, rc4_stalled_data
+
+5. Findings on the signed-off design
+====================================
+
+A review of the signed-off design (commit f5388d1) read the repository without
+running it. Its findings are listed in the next table, each with the test or run
+that now covers it. None of them eased a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The bench caught exactly 26 of 30 mutants, its bar. Survivors 2, 3, 12
+       and 29, and control survivors 95 and 106, were argued to be invisible at
+       the ports, not shown.
+     - Medium
+     - Mutant 29 (an exact positive tie of a Newton step rounded down) is now
+       caught by a case whose pilot magnitudes meet such ties. The other five
+       were traced to their causes in the RTL: mutants 2 and 95 change only
+       timing or the crossing's margin, which the interface datasheet leaves
+       free or a zero-delay bench cannot see, and mutants 3, 12 and 106 change
+       values that reach no output by the arguments of the run record. No
+       formal proof decided any of them, so they stay listed as survivors.
+     - rc11_reciprocal_ties in the reference run, mutant survivors record
+   * - V6
+     - The interface datasheet gave 8 ``ring_clk`` periods for a status change
+       to show in its register and the control chapter 12. A cycle model of the
+       status handshake, made while tracing mutant 95, puts the design at up to
+       8.8 periods.
+     - Low
+     - The interface datasheet now gives 12 periods, as the control chapter
+       does. No check of the testbench measures the delay.
+     - None; listed as a weakness
+   * - V2
+     - A symbol of 256 users with one resource block of one layer each, offered
+       at full rate, takes the sender 768 cycles and the block 6,191. The update
+       figure counted from the accepted last pilot and came from the workload
+       alone, so the intake time and the other runs were outside it, and the
+       reason given for D1 did not hold for groups shorter than 24 cycles.
+     - Medium
+     - Every run with a counted update span prints it, and each span is checked
+       against 15,360 / N. A timeline run measures intake, update and complete
+       spans and the symbol timeline. The figures stand in the specification's
+       throughput section, D1 is corrected, and the README lists the pilot
+       intake rate.
+     - timeline, update bound check in every run
+   * - V3
+     - Design review item P5 (a user whose descriptor is written invalid stays
+       tracked) lets a terminal that reuses a released user index inherit the
+       old filter, so its first symbols are rotated by the old phase.
+     - Medium
+     - Kept in release 1.0, whose RTL is frozen, and listed as a known
+       limitation in the README and the release notes. The fix is planned as an
+       ECO on the released database.
+     - ``make known-limitations``, which fails while the limitation stands
+   * - V4
+     - A run record quoted a sign-off line that names a lock folder outside the
+       repository.
+     - Low
+     - The record says in its own words that the lock was not compared in that
+       clone.
+     - Run F2 record
+   * - V5
+     - The specification still gave about 50,000 placed cells as the block's
+       size.
+     - Low
+     - The specification states the measured size (55,099 synthesized and
+       60,379 placed cells at run F3, N = 4) beside the estimate, with the units
+       that exceed it.
+     - Specification section 1

@@ -242,7 +242,7 @@ Address Name            Access Reset      Contents
 Every other address reads as zero and ignores writes. The scaling of the Kalman
 registers (0x08 to 0x0E) is given in the Kalman engine chapter, and the fields of
 the status registers in the chapters of their units.
-A status register shows a change of its unit's flags within 8 ``ring_clk``
+A status register shows a change of its unit's flags within 12 ``ring_clk``
 periods. The flags stay set until a core reset.
 
 4.3 Configuration and descriptor writes

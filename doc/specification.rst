@@ -647,6 +647,9 @@ rc9_slot_edge        1,317    22         108       Pilot-less symbols at slot an
                                                    strobes close behind the last beat, late beats
 rc10_config_bits     238      44         336       Kalman registers with most bits set,
                                                    rewritten during traffic
+rc11_reciprocal_ties 208      107        720       Pilot magnitudes that meet exact rounding ties
+                                                   in the noise reciprocal, weak users whose noise
+                                                   saturates
 ==================== ======== ========== ========= ===================================================
 
 The model is checked by ``python3 -m model.selftest``, which tests known values
