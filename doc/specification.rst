@@ -404,7 +404,7 @@ Pilot symbol                                    Beats    Intake   Update   Compl
 =============================================== ======== ======== ======== ========== ==============
 256 users of one resource block and one layer,  768      6,191    162      6,353      0.25
 after a symbol without pilots
-Full 16-layer DM-RS symbol, 256 groups of 51   13,104   16,817   114      16,931     1.56
+Full 16-layer DM-RS symbol, 256 groups of 51    13,104   16,817   114      16,931     1.56
 or 54 beats
 PT-RS symbol, 256 groups of 3 beats             768      6,085    162      6,247      0.25
 =============================================== ======== ======== ======== ========== ==============
