@@ -15,5 +15,5 @@ tororo_cpt,power_mw,51.4203
 tororo_cpt,setup_slack_ns,0.011006
 tororo_cpt,synth_cells,55099
 tororo_cpt,timed_endpoints,49976
-tororo_cpt,update_bound,648
+tororo_cpt,update_bound,2472
 tororo_cpt,wire_length_um,409455
