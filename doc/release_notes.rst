@@ -4,10 +4,14 @@ Tororo-CPT release 1.0 notes
 
 Release 1.0 hands over Tororo-CPT, the pilot-aided common-phase and Doppler
 tracker, as one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with
-five SRAM macros. The views are built from the routed layout of run F3, the whole
-sign-off run of commit 21e4769, whose verdict was SIGNOFF PASS. Every figure in
-these notes comes from run F3 unless it names another source. The targets and
-the measured results are tabled in the README, and the runs in the runs table.
+five SRAM macros. Release 1.0 is commit 10d358b. Its views are built from the
+routed layout of run F4, ``make signoff`` with sign-off's ``--release`` option in a
+fresh clone of that commit from an empty build folder, whose verdict was
+SIGNOFF PASS with 30 checks passed. Every figure in these notes comes from run
+F4 unless it names another source. The layout of run F4 is the same as that of run F3 (commit
+21e4769), since the synthesized netlist and the final DEF came out byte for byte
+equal. The targets and the measured results are tabled in the README, and the
+runs in the runs table.
 
 1. Delivered views and reports
 ==============================
@@ -50,7 +54,7 @@ build/tororo_cpt/four_state_netlist/           Four-state run of the routed netl
                                                the run without reset
 ============================================== ========================================
 
-In run F3 the Vt-mix report reads 3.1% SLVT, 13.8% LVT and 83.1% RVT of 60,379
+In run F4 the Vt-mix report reads 3.1% SLVT, 13.8% LVT and 83.1% RVT of 60,379
 standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
@@ -104,10 +108,18 @@ failed check of sign-off.
        within milliseconds and its descriptor is written valid, the new user's
        first measurement takes the update path, not the start path. It inherits
        the converged filter and the small covariance, so its gain is small and
-       its first symbols are rotated by the old user's phase.
+       its first symbols are rotated by the old user's phase. ``make
+       known-limitations`` runs this failing case in the reference model: user 5
+       is tracked at +0.20 turn for eight symbols, written invalid for two, and
+       then given to a terminal at -0.15 turn, beside an unused user 6 with the
+       same descriptor and pilots. The first coefficient of user 5 is 0.045 turn
+       off the new terminal's phase and that of user 6 0.0001 turn, and user 5
+       is still 0.013 turn off three symbols later. The case was run in the model
+       only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
        clears the tracked flag, and it restarts every user. The fix is planned
-       as an ECO on the released database.
+       as an ECO on the released database. The target fails while the
+       limitation stands, and is not part of ``make ci``.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'
@@ -141,7 +153,25 @@ failed check of sign-off.
        as its floor. Hold at FF is +11.8 ps.
      - Little setup margin is left for an ECO without undoing Vt swaps.
    * - L8
-     - The bench catches 26 of 30 mutants, exactly its bar. Survivors 2, 3, 12
-       and 29, and control survivors 95 and 106, change nothing at the ports
-       by reasoning that was not proved (run F2 record).
-     - Listed as weaknesses of the bench.
+     - The bench catches 27 of 30 mutants (bar 26) and 18 of 20 in control
+       logic (bar 14). Survivors 2, 3 and 12, and control survivors 95 and 106,
+       are traced to their causes and argued to reach no port, without a proof
+       (mutant survivors record).
+     - Listed as weaknesses of the bench. Mutant 95 breaks the status
+       handshake's crossing margin, which only a timing or crossing check of the
+       mutated logic would see.
+   * - L9
+     - The pilot phase estimator takes one group every 24 cycles at most and
+       needs a set-up of about 14 cycles a group, so pilot intake stays below
+       two elements a cycle: 1.56 for a full 16-layer DM-RS symbol (16,817
+       cycles) and 0.25 for 256 groups of three beats (6,191 cycles), in the
+       timeline run.
+     - The symbol timeline holds with no backlog, but behind a full DM-RS
+       symbol the serial span of intake, update and rotation is 43,139 cycles,
+       so the last data beat of symbol k-2 leaves 2,968 cycles after the strobe
+       of symbol k+1. The slot buffer must keep the data until then, which the
+       interface datasheet's source rule allows (specification, section 6).
+   * - L10
+     - The delay from a status change to its ring register (12 ``ring_clk``
+       periods in the interface datasheet) is not measured by the testbench.
+     - A cycle model of the handshake gives up to 8.8 periods.

@@ -25,4 +25,5 @@ F1    commit 793d9a6, N = 4       GDS, sign-off      +16.8      0           +9.9
 F2    commit c9eeeb0, N = 4       GDS, sign-off      +27.2      0           +11.8      0         0      21,441 (57.5)   r05_signoff_pass
 F1-R  F1 + Vt recovery            GDS, partial       +14.6      0           +9.9       0         n/a    21,589 (57.2)   r06_vt_recovery
 F3    commit 21e4769, N = 4       GDS, sign-off      +11.0      0           +11.8      0         0      21,441 (57.5)   r07_release_signoff
+F4    commit 10d358b, N = 4       GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r09_release_1_0
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
