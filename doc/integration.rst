@@ -15,7 +15,8 @@ design in the block specification.
 ``make views`` builds the hand-off views from the routed layout into
 ``build/tororo_cpt/views``. The views of release 1.0, built in run F4 (commit
 10d358b), are byte for byte those of run F3 (commit 21e4769), on which the
-figures of these notes were measured. They are listed in the next table.
+figures of these notes were measured, except for the time stamps of the GDS's
+library and cell headers. They are listed in the next table.
 
 =========================== ======================================================
 File                        Contents
