@@ -7,6 +7,7 @@ POPPY ?= poppy
 FOUR_STATE_DIR    = $(BUILD)/four_state
 FOUR_STATE_RUNS  ?= reset_traffic reset_crossing workload
 FOUR_STATE_BENCH  = $(shell python3 scripts/design_files.py bench) tb/tororo_xcheck_tb.sv
+FOUR_STATE_DEFINES ?=
 
 .PHONY: four-state
 
@@ -19,6 +20,7 @@ four-state:
 	    log=$(FOUR_STATE_DIR)/$$run.log; \
 	    $(POPPY) sim --timescale 1ns/1ps --threads $(FLOW_THREADS) \
 	        --cache $(FOUR_STATE_DIR)/cache --top tororo_xcheck_tb \
+	        $(if $(FOUR_STATE_DEFINES),'$(FOUR_STATE_DEFINES)') \
 	        $(RTL_FILES) $(FOUR_STATE_BENCH) +test=$$run > $$log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep -E '^XCHECK (PASS|FAIL)' $$log | tail -n 1); \
