@@ -32,6 +32,7 @@ EQ_NETLIST ?= $(if $(PLACED_NETLIST),$(PLACED_NETLIST),$(SYNTH_NETLIST))
 
 include tools/tools.mk
 -include tools/four_state.mk
+-include eco/eco.mk
 
 FORCE:
 
