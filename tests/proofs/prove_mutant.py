@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# prove_mutant.py : equivalence proofs of surviving mutants
+# ==============================================================================
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+SOURCE = ROOT / "build" / "tororo_cpt_eco1" / "src"
+WORK = ROOT / "build" / "proofs"
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+# Each mutant is written as a text change of one RTL file, applied to a renamed
+# copy of its module. The original text must occur exactly once.
+PROOFS = {
+    "mutant_106": {
+        "miter": "coefgen_bank_miter",
+        "files": ["rtl/tororo_pkg.sv", "rtl/lib/tororo_clock_gate.sv",
+                  "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/tororo_coefgen.sv"],
+        "cut": [f"w:u_{copy}.round_{name}" for copy in ("original", "mutant")
+                for name in ("valid", "user", "symbol", "cos", "sin")],
+        "mutate": "rtl/tororo_coefgen.sv",
+        "rename": {"tororo_coefgen": "tororo_coefgen_mutant"},
+        "old": """      if (write_done && (&write_addr[6:0])) begin
+        coef_bank_done[write_addr[7]] <= 1'b1;
+        coef_bank_symbol              <= write_symbol;
+      end""",
+        "new": """      if (write_done && (&write_addr[6:0])) begin
+        coef_bank_done[write_addr[7]] <= 1'b1;
+      end
+      if (!(write_done && (&write_addr[6:0]))) begin
+        coef_bank_symbol              <= write_symbol;
+      end""",
+    },
+    # The order that mutant_106 assumes at its cut, from the order at the input
+    "coefgen_order": {
+        "miter": "coefgen_order_check",
+        "files": ["rtl/tororo_pkg.sv", "rtl/lib/tororo_clock_gate.sv",
+                  "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/tororo_coefgen.sv"],
+        "clock": 38,
+    },
+}
+
+
+def mutate(spec, folder):
+    if "mutate" not in spec:
+        return []
+    path = SOURCE / spec["mutate"]
+    text = path.read_text()
+    if text.count(spec["old"]) != 1:
+        sys.exit(f"{spec['mutate']}: the text to mutate does not occur exactly once")
+    text = text.replace(spec["old"], spec["new"])
+    for module, renamed in spec["rename"].items():
+        if text.count(f"module {module}\n") != 1:
+            sys.exit(f"{spec['mutate']}: module {module} not found")
+        text = text.replace(f"module {module}\n", f"module {renamed}\n")
+    target = folder / ("mutant_" + path.name)
+    target.write_text(text)
+    return [target]
+
+
+# ------------------------------------------------------------------------------
+# Proof job
+# ------------------------------------------------------------------------------
+
+def write_job(name, spec, folder, mode, depth, engine, timeout, defines):
+    sources = [SOURCE / file for file in spec["files"]]
+    mutant = mutate(spec, folder)
+    miter = HERE / (spec["miter"] + ".sv")
+    clock = HERE / "proof_clock.v"
+    files = "\n".join(str(path) for path in sources + mutant + [miter, clock])
+    slang_files = " ".join(path.name for path in sources + mutant + [miter])
+    options = " ".join(f"-D{define}" for define in defines)
+    cut = " ".join(spec.get("cut", []))
+    if "clock" in spec:
+        clock_lines = (f"read_verilog -formal -DPROOF_TOP={spec['miter']} proof_clock.v\n"
+                       f"hierarchy -top proof_clock -chparam WIDTH {spec['clock']}")
+    else:
+        clock_lines = f"hierarchy -top {spec['miter']}"
+    job = f"""[options]
+mode {mode}
+depth {depth}
+multiclock {"on" if "clock" in spec else "off"}
+timeout {timeout}
+
+[engines]
+{engine}
+
+[script]
+read_slang --top {spec['miter']} --ignore-timing {options} {slang_files}
+{clock_lines}
+proc
+flatten
+{"cutpoint " + cut if cut else ""}
+setundef -undriven -init -zero
+opt
+stat
+
+[files]
+{files}
+"""
+    job_file = folder / f"{name}.sby"
+    job_file.write_text(job)
+    return job_file
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Prove a surviving mutant equivalent.")
+    parser.add_argument("name", choices=sorted(PROOFS))
+    parser.add_argument("--mode", default="prove", choices=["prove", "bmc", "cover"])
+    parser.add_argument("--depth", type=int, default=40)
+    parser.add_argument("--engine", default="abc pdr")
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--define", action="append", default=[],
+                        help="miter define, e.g. FREE_ORDER for the failing check")
+    arguments = parser.parse_args(argv)
+
+    if not (SOURCE / "patched").exists():
+        sys.exit(f"{SOURCE} is missing: run make eco-src first")
+    spec = PROOFS[arguments.name]
+    suffix = "".join(f"_{define.lower()}" for define in arguments.define)
+    folder = WORK / f"{arguments.name}_{arguments.mode}{suffix}"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    job_file = write_job(arguments.name, spec, folder, arguments.mode, arguments.depth,
+                         arguments.engine, arguments.timeout, arguments.define)
+
+    command = ["sby", "-f", job_file.name]
+    print(" ".join(command), f"(in {folder})", flush=True)
+    result = subprocess.run(command, cwd=folder)
+    status = folder / arguments.name / "status"
+    verdict = status.read_text().split()[0] if status.exists() else "ERROR"
+    print(f"{arguments.name} {arguments.mode}: {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
