@@ -278,7 +278,7 @@ Bits   Field
 30:29  PT-RS spacing: 0 none, 1 every 2 resource blocks, 2 every 4
 34:31  PT-RS subcarrier offset in the resource block
 48:35  DM-RS symbol mask (bit l set when symbol l of the slot carries DM-RS)
-49     Valid (the user is tracked)
+49     Valid. Written clear, it releases the user (section 5.1)
 52:50  Number of layers minus one
 55:53  Reserved, written as zero
 ====== ===================================================================
@@ -286,6 +286,68 @@ Bits   Field
 The state memory is not cleared by reset. Software must write the descriptor of
 every user that sends pilots before its first group, and a descriptor survives a
 reset of either domain.
+
+5.1 Releasing a user
+--------------------
+
+A descriptor written with the valid bit clear releases the user. From release
+1.1 on, the write clears the user's tracked flag in the state memory, so the
+next valid descriptor of that user starts a fresh filter, exactly as a first
+descriptor does. In release 1.0 the write changes only the descriptor, and the
+user stays tracked until a core reset (release notes, limitation L1).
+
+The state memory takes a descriptor only between sweeps. A write that arrives
+while a sweep is open waits until the sweep has closed and its last user has
+been written back, and the next sweep opens only after the write. A released
+user is therefore handled by whole sweeps, either with its old filter or as an
+untracked user. The outcome of a release in each state of the user is given in
+the next table, where sweep s is the first sweep that opens after the write.
+
+=========================================== ======================================================
+State of the user when the write arrives    Outcome
+=========================================== ======================================================
+Tracked, no sweep open                      Sweep s finds the user untracked. It is idle in s
+                                            and later sweeps (state and forward word cleared,
+                                            phase out 0) until a valid descriptor and a
+                                            measurement start it again
+A sweep is open                             The open sweep updates or predicts the user with
+                                            its old filter. The user is untracked from sweep s
+A pilot group of the user is being taken    The group was started with the old, valid
+                                            descriptor and is measured. If the sweep that
+                                            takes the measurement opened before the write, the
+                                            old filter is updated and the user is untracked
+                                            from sweep s. If it opens after the write, the
+                                            measurement counts as not valid and the user stays
+                                            idle. The order is free. A group that starts after
+                                            the write reads the invalid descriptor and is
+                                            dropped (section 3.2)
+A data symbol of the user is being rotated  No effect. Every beat up to ``slot_tlast`` is
+                                            rotated with the bank chosen at the first beat
+Coefficients of the user are held for data  Kept. Data symbols T and T+1 whose coefficients
+symbols T and T+1                           were written before the write are rotated with
+                                            them. Data symbols whose coefficients are written
+                                            by sweep s or later get the phase 0 (coefficient
+                                            0x7FFF, 0x0000) until the new filter has been
+                                            tracked since their symbol (section 6 of the Kalman
+                                            engine chapter)
+=========================================== ======================================================
+
+The coefficients of data symbol T are written by the sweep of symbol T+2, so
+software should release a user only after the pilots of the second symbol after
+the user's last data symbol have been taken. Otherwise that data symbol is
+passed on unrotated.
+
+A descriptor written with the valid bit set while the user is tracked keeps the
+filter. The new fields take effect from the first group whose descriptor read
+follows the write. To restart a filter in place, software writes the descriptor
+once with the valid bit clear and then with it set. Two such writes within one
+sweep leave the user untracked until its next valid measurement, which starts the
+fresh filter.
+
+A core reset clears every tracked flag in effect, since the first sweep after it
+takes every user as untracked. A descriptor write cut by a ring reset may be
+dropped (section 7), and a dropped release leaves the user tracked, so software
+writes it again.
 
 6. Resets at the ports
 ======================
@@ -342,6 +404,8 @@ Requests                          Outcome
 Descriptor write and a group of   The group uses the old or the new descriptor (order
 the same user                     free). Software waits for the busy bit to clear
                                   before that user's next group.
+Descriptor write with the valid   The release takes effect between sweeps, from the
+bit clear and a sweep             first sweep that opens after the write (section 5.1).
 Descriptor command while one is   Refused, and the sticky refused-write bit is set.
 pending (busy)                    The pending descriptor completes unchanged.
 Descriptor merge and a sweep      The merge waits until the engine has drained the

@@ -170,7 +170,8 @@ Update     Tracked, measured                               Prediction, gain and 
 
 A user counts as measured only when its entry has a nonzero magnitude and count
 and its descriptor is valid. A core reset clears every user's tracked flag, so
-all users restart. The time step is one symbol, so the transition matrix holds 1
+all users restart. From release 1.1 on, a descriptor written with its valid bit
+clear clears the flag of that user alone (interface datasheet, section 5.1). The time step is one symbol, so the transition matrix holds 1
 and 1/2 and prediction needs only adds and shifts. The innovation wraps to half a
 turn by two's complement. The measurement noise is R = noise_scale × count /
 magnitude², and both 1/magnitude and 1/S come from a 32-entry seed table and two

@@ -172,9 +172,12 @@ phases of k-1 and k-2 are passed on unchanged.
 6. User outcomes
 ================
 
-A user is tracked from its first valid measurement until the next core reset. A
-measurement is valid when its magnitude and count are both nonzero and the user's
-descriptor valid bit (bit 49) is set. The outcome of a user in a sweep is given in
+A user is tracked from its first valid measurement until the next core reset or,
+from release 1.1 on, until its descriptor is written with the valid bit (bit 49)
+clear. That descriptor merge writes the tracked flag as the old flag AND the new
+valid bit, so a release clears it and a valid rewrite keeps it. A measurement is
+valid when its magnitude and count are both nonzero and the user's descriptor
+valid bit is set. The outcome of a user in a sweep is given in
 the next table.
 
 ============ =========== ============================================================
@@ -362,7 +365,9 @@ flight, and a pending write holds back the next sweep. ``desc_wr_ready`` is asse
 in the cycle that issues the write, so the source must hold ``desc_wr_user`` and
 ``desc_wr_data`` until then. The write takes effect in the engine from the first
 sweep that opens after it, and a descriptor read returns either the old or the new
-descriptor, never a mix. The merge keeps the rest of the state word.
+descriptor, never a mix. The merge keeps the rest of the state word, except that
+from release 1.1 on the tracked flag is cleared when the new descriptor's valid
+bit is clear.
 
 9. Ports
 ========
