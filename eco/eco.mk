@@ -54,3 +54,44 @@ eco-four-state: eco-src
 	$(MAKE) --no-print-directory four-state BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
 	    FOUR_STATE_BENCH="$(ECO_BENCH_FILES) $(ECO_SRC)/tb/tororo_xcheck_tb.sv" \
 	    FOUR_STATE_DEFINES='+define+CASE_ROOT="$(ECO_SRC)/tests/cases/"' 
+
+# ------------------------------------------------------------------------------
+# Layout change on the released database
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the database that release 1.0 signed off, after its Vt
+# recovery, in a flow variant of its own beside the released ones, because the
+# GDS merge finds the LEFs relative to the DEF.
+ECO_RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco1
+ECO_START        := $(RECOVERY_RESULTS)/6_final.odb
+ECO_LAYOUT_STAMP := $(abspath $(ECO_BUILD))/layout_inputs.sha256
+ECO_FINAL_DIR    := $(abspath $(ECO_BUILD))/final
+ECO_FINAL_DEF    := $(ECO_FINAL_DIR)/$(DESIGN).def
+
+$(ECO_LAYOUT_STAMP): $(FINAL_DEF) FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/p5_release_layout.tcl $(ECO_START) $(RECOVERY_RESULTS)/6_1_fill.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_STAMP)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(ECO_START) $(@D)/6_eco_start.odb
+	cp $(RECOVERY_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath eco/p5_release_layout.tcl) \
+	    RUN_LOG_NAME_STEM=6_eco
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
+
+$(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/$(DESIGN).spef
+	cp $(FINAL_CHAINS) $(ECO_FINAL_DIR)/scan_chains.tsv
+
+.PHONY: eco-final
+eco-final: $(ECO_FINAL_DEF)

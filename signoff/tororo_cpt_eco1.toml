@@ -12,6 +12,39 @@ def   = "build/tororo_cpt_eco1/final/tororo_cpt.def"
 gds   = "build/tororo_cpt_eco1/final/tororo_cpt.gds"
 
 # ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the final layout of release 1.0, after its Vt recovery.
+# The change adds one gate on data nets and no register, so the clock tree is
+# kept, and it removes no logic cell, so placement is kept too.
+[frozen]
+start  = "build/tororo_cpt/final/tororo_cpt.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "functional ECO of release 1.0 (design review item P5)"
+
+# Targets from the size of the change. One OR2 is added. It takes the sites of
+# the nearest run of fill cells in one row, so at most the six fill cells that
+# its six sites can hold are removed, and what the run leaves beyond the gate,
+# less than a DECAPx10 of 22 sites, is filled again with at most 11 cells. Only
+# the three nets at the gate's pins are routed again.
+[[goal]]
+figure = "cells_added"
+max    = 12
+
+[[goal]]
+figure = "cells_removed"
+max    = 6
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
