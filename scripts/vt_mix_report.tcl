@@ -2,9 +2,10 @@
 # vt_mix_report.tcl : hand-off Vt mix and leakage report
 # ==============================================================================
 
-# tclsh scripts/vt_mix_report.tcl RECOVERED_LOG UNRECOVERED_LOG REPORT
+# tclsh scripts/vt_mix_report.tcl RECOVERED_LOG UNRECOVERED_LOG REPORT [STEP]
 #
-# Both logs are outputs of scripts/vt_mix.tcl. The report is written only when
+# Both logs are outputs of scripts/vt_mix.tcl, of the layout after and before
+# STEP (default Vt recovery). The report is written only when
 # every figure of both logs is read and adds up, and the recovered layout meets
 # its limits. Otherwise the script exits with 1 and leaves no report.
 
@@ -13,10 +14,16 @@ proc stop {message} {
     exit 1
 }
 
-if {[llength $argv] != 3} {
-    stop "usage: tclsh vt_mix_report.tcl RECOVERED_LOG UNRECOVERED_LOG REPORT"
+if {[llength $argv] < 3 || [llength $argv] > 4} {
+    stop "usage: tclsh vt_mix_report.tcl RECOVERED_LOG UNRECOVERED_LOG REPORT \[STEP\]"
 }
-lassign $argv recovered_log unrecovered_log report
+lassign $argv recovered_log unrecovered_log report step
+if {$step eq ""} {
+    set step "Vt recovery"
+    set step_short "recovery"
+} else {
+    set step_short $step
+}
 file delete -force $report
 
 set groups {SLVT LVT RVT Other}
@@ -154,8 +161,8 @@ proc change {old new} {
 set lines {}
 lappend lines "Vt mix and TT leakage of [file rootname [dict get $after layout]]"
 lappend lines "Written by scripts/vt_mix_report.tcl from two runs of scripts/vt_mix.tcl:"
-lappend lines "  after Vt recovery   [dict get $after layout]"
-lappend lines "  before Vt recovery  [dict get $before layout]"
+lappend lines "  after $step   [dict get $after layout]"
+lappend lines "  before $step  [dict get $before layout]"
 lappend lines ""
 
 lassign [dict get $after limits] slvt_max rvt_min
@@ -173,7 +180,7 @@ foreach group [concat $groups {"Standard cells"}] {
     }
 }
 lappend lines ""
-lappend lines [format "  Limits after recovery: SLVT at most %s%%, RVT at least %s%%. Met with SLVT %.1f%% and RVT %.1f%%." \
+lappend lines [format "  Limits after $step_short: SLVT at most %s%%, RVT at least %s%%. Met with SLVT %.1f%% and RVT %.1f%%." \
     $slvt_max $rvt_min [share $after SLVT] [share $after RVT]]
 lappend lines [format "  Physical-only cells (taps, fill, decap), left out: %d before, %d after." \
     [dict get $before physical] [dict get $after physical]]
@@ -202,10 +209,10 @@ dict for {master row} [dict get $after macros] {
     lappend lines [format "  %-26s %6d %16.3f" $master {*}$row]
 }
 lappend lines [format "  %-26s %6d %16.3f" Memories {*}[dict get $after macro_total]]
-lappend lines [format "  %-26s %6s %16.3f" "Block, after recovery" "" [dict get $after total]]
+lappend lines [format "  %-26s %6s %16.3f" "Block, after $step_short" "" [dict get $after total]]
 lappend lines ""
 lappend lines "  The memories have a typical view only, so their leakage and the block's"
-lappend lines "  total are estimates. The Vt recovery leaves the memories unchanged."
+lappend lines "  total are estimates. The $step leaves the memories unchanged."
 
 set channel [open $report.new w]
 puts $channel [join $lines "\n"]
