@@ -80,6 +80,9 @@ ci:
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
 	$(call ci_step,floorplan check,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	$(call ci_step,ECO 1 patched sources,$(MAKE) --no-print-directory eco-src)
+	$(call ci_step,ECO 1 signoff $(CI_CHECKS),$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(ECO_BUILD)/signoff-ci)
+	$(call ci_step,ECO 1 four-state simulation,$(MAKE) --no-print-directory eco-four-state)
 	@if [ -s $(CI_FAILED) ]; then echo "==== ci: FAIL in" $$(paste -sd, $(CI_FAILED)); exit 1; fi
 	@echo "==== ci: PASS"
 
@@ -141,9 +144,13 @@ utilization: $(CHECKED_DEF)
 	    exit $$status
 
 # Every check runs, also after one has failed, and the target fails if any did.
+# Release 1.0 is judged first, then its ECO.
 signoff:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGET)
-	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS)
+	@$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS); release=$$?; \
+	    $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	    echo "signoff: release 1.0 exit $$release, ECO 1 exit $$eco"; \
+	    [ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -168,6 +175,9 @@ SIGNOFF_SCRIPTS += check-views
 .PHONY: views check-views
 
 views: $(VIEWS)
+ifneq ($(ECO_LAYOUT),1)
+	$(MAKE) --no-print-directory eco-views
+endif
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DEF)
 	@mkdir -p $(@D)
@@ -220,7 +230,7 @@ $(VIEWS_DIR)/$(DESIGN)_vt_mix.rpt: $(FINAL_DEF) scripts/vt_mix.tcl scripts/vt_mi
 	    [ $$? -le 1 ] || { tail -n 5 $(VIEWS_DIR)/vt_mix_$$layout.log; exit 1; }; \
 	done
 	tclsh scripts/vt_mix_report.tcl $(VIEWS_DIR)/vt_mix_recovered.log \
-	    $(VIEWS_DIR)/vt_mix_unrecovered.log $@ > /dev/null
+	    $(VIEWS_DIR)/vt_mix_unrecovered.log $@ $(VT_MIX_STEP) > /dev/null
 
 # The views must agree on pins and corners, and the SS view given in place of
 # the FF view must be refused

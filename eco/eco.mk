@@ -95,3 +95,33 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.gds
 
 .PHONY: eco-final
 eco-final: $(ECO_FINAL_DEF)
+
+# ------------------------------------------------------------------------------
+# Checks and views of the ECO's layout
+# ------------------------------------------------------------------------------
+
+# With ECO_LAYOUT=1 the project's own checks, the sign-off run and the views
+# read the ECO's layout. The layout before the change is release 1.0's, so the
+# Vt-mix report compares the two.
+RELEASE_FINAL_DEF := $(FINAL_DEF)
+
+ifeq ($(ECO_LAYOUT),1)
+BUILD                 := $(ECO_BUILD)
+SIGNOFF_CONFIG        := $(ECO_CONFIG)
+FINAL_UNRECOVERED_DEF := $(RELEASE_FINAL_DEF)
+FINAL_DIR             := $(ECO_FINAL_DIR)
+FINAL_DEF             := $(ECO_FINAL_DEF)
+FINAL_GDS             := $(ECO_FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST         := $(ECO_FINAL_DIR)/$(DESIGN).v
+FINAL_SPEF            := $(ECO_FINAL_DIR)/$(DESIGN).spef
+FINAL_CHAINS          := $(ECO_FINAL_DIR)/scan_chains.tsv
+VT_MIX_STEP           := "ECO 1"
+endif
+
+.PHONY: eco-signoff eco-views
+
+eco-signoff: eco-synth eco-final
+	$(MAKE) --no-print-directory -k ECO_LAYOUT=1 signoff-run $(SIGNOFF_SCRIPTS)
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory ECO_LAYOUT=1 views
