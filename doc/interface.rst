@@ -319,8 +319,10 @@ A pilot group of the user is being taken    The group was started with the old, 
                                             from sweep s. If it opens after the write, the
                                             measurement counts as not valid and the user stays
                                             idle. The order is free. A group that starts after
-                                            the write reads the invalid descriptor and is
-                                            dropped (section 3.2)
+                                            ``desc_busy`` has cleared reads the invalid
+                                            descriptor and is dropped (section 3.2). One that
+                                            starts between the write and the merge is measured
+                                            with the old descriptor
 A data symbol of the user is being rotated  No effect. Every beat up to ``slot_tlast`` is
                                             rotated with the bank chosen at the first beat
 Coefficients of the user are held for data  Kept. Data symbols T and T+1 whose coefficients
@@ -332,17 +334,29 @@ symbols T and T+1                           were written before the write are ro
                                             engine chapter)
 =========================================== ======================================================
 
-The coefficients of data symbol T are written by the sweep of symbol T+2, so
-software should release a user only after the pilots of the second symbol after
-the user's last data symbol have been taken. Otherwise that data symbol is
-passed on unrotated.
+The coefficients of data symbol T are written by the sweep of symbol T+2, and
+that sweep can open well after the pilots of T+2 have been taken, for example
+while the rotator holds the bank it writes. Software therefore releases a user
+only once the coefficients of the user's last data symbol T are complete, that
+is once the first beat of data symbol T has been accepted at the slot port, or
+once the sweep count of KALMAN_STATUS shows the sweep of T+2 closed. A release
+that merges earlier leaves data symbol T of the user unrotated.
+
+Measurements of the old terminal can still wait in the measurement FIFO when the
+release merges, and the engine judges a measurement by the descriptor that it
+finds when it reaches the user. Software therefore writes the new terminal's
+descriptor only after every sweep that can take such a measurement has closed,
+that is after the sweep of the last symbol whose pilots had begun when
+``desc_busy`` cleared after the release. A valid descriptor written earlier
+turns a waiting measurement of the old terminal into the first measurement of
+the new filter, which then starts from the old terminal's phase.
 
 A descriptor written with the valid bit set while the user is tracked keeps the
 filter. The new fields take effect from the first group whose descriptor read
 follows the write. To restart a filter in place, software writes the descriptor
-once with the valid bit clear and then with it set. Two such writes within one
-sweep leave the user untracked until its next valid measurement, which starts the
-fresh filter.
+once with the valid bit clear and then with it set. Both writes merge in order,
+also when they fall between the same two sweeps, and the user's next valid
+measurement starts the fresh filter.
 
 A core reset clears every tracked flag in effect, since the first sweep after it
 takes every user as untracked. A descriptor write cut by a ring reset may be
