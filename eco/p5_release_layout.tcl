@@ -234,10 +234,22 @@ foreach net [list $tracked_net $valid_net $merged_net] {
 }
 global_route -end_incremental
 
+# The change needs timing repair only if a path through the gate misses the
+# flow's margins on global-route parasitics. None is expected, because the
+# merged flag feeds a write-data register that the released layout times with
+# hundreds of ps to spare, so the stage stops rather than repairing blindly.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_checks -through [$gate getName]/Y -path_delay max -format full_clock_expanded -digits 1
 report_checks -through [$gate getName]/Y -path_delay min -digits 1
+
+set gate_pin [get_pins [$gate getName]/Y]
+set setup_slack [get_property $gate_pin slack_max]
+set hold_slack [get_property $gate_pin slack_min]
+puts "ECO slack through [$gate getName]: setup $setup_slack ps, hold $hold_slack ps"
+if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN)} {
+    fail "a path through the new gate misses the flow's margins"
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
                -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
