@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # openroad -exit scripts/layout_picture.tcl with LAYOUT_DEF and LAYOUT_PNG set
-# and QT_QPA_PLATFORM=offscreen.
+# and QT_QPA_PLATFORM=offscreen. LAYOUT_AREA ("x0 y0 x1 y1" in um) draws a
+# window of the die instead, and LAYOUT_MARK names instances to highlight.
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -16,8 +17,13 @@ read_lef $lef_dir/fakeram_256x64.lef
 
 read_def $::env(LAYOUT_DEF)
 
-# About 1,200 pixels over the die's height
+# About 1,200 pixels over the height drawn
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+set area {}
+if {[info exists ::env(LAYOUT_AREA)]} {
+    set area $::env(LAYOUT_AREA)
+    set die_height [expr {[lindex $area 3] - [lindex $area 1]}]
+}
 set resolution [format %.4f [expr {$die_height / 1200.0}]]
 
 # The supply nets are hidden, since the M8 and M9 mesh would cover the cells.
@@ -30,7 +36,16 @@ set view {
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
 }
-append view "\nsave_image -resolution $resolution $::env(LAYOUT_PNG)"
+if {[info exists ::env(LAYOUT_MARK)]} {
+    foreach name $::env(LAYOUT_MARK) {
+        append view "\nselect -type Inst -name {$name} -highlight 0"
+    }
+}
+if {[llength $area]} {
+    append view "\nsave_image -resolution $resolution -area {$area} $::env(LAYOUT_PNG)"
+} else {
+    append view "\nsave_image -resolution $resolution $::env(LAYOUT_PNG)"
+}
 
 gui::show $view false
 
