@@ -225,10 +225,12 @@ next table.
        first symbols are rotated by the old terminal's phase until the small
        gain pulls the filter over.
      - Medium
-     - Open, a known limitation of release 1.0, whose RTL stays frozen. The
-       fix, a merge of an invalid descriptor that clears the user's tracked
-       flag, is planned as an ECO on the released database.
-     - None yet; the failing case is given in the release notes
+     - Kept in release 1.0, whose RTL stays frozen. Release 1.1 fixes it by an
+       ECO on the released database: a descriptor merge with the valid bit clear
+       clears the user's tracked flag. The findings on that change are in
+       section 6.
+     - The failing case of the release notes passes on the patched model. No
+       testbench case yet (section 6)
 
 4. Changes to the plan
 ======================
@@ -341,3 +343,113 @@ that now covers it. None of them eased a limit.
        60,379 placed cells at run F3, N = 4) beside the estimate, with the units
        that exceed it.
      - Specification section 1
+
+6. Review of release 1.1
+========================
+
+The release 1.1 change (the RTL and model patches of the first ECO and the
+interface datasheet, section 5.1) was checked by working cases through the
+patched RTL, the patched model and the datasheet text. Each case below was run
+as a scratch case on the patched testbench in the four-state simulator, with the
+expected coefficients written by the patched model, and again with a corrected
+copy of the model where one is proposed. The scratch cases are not part of the
+repository. Without them, the patched testbench passes the design and bench
+checks of the sign-off command. The findings are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - User 5 is tracked. Between two sweeps its descriptor is written with the
+       valid bit clear and then with it set, either unchanged (the restart in
+       place of the interface datasheet, section 5.1) or as a new terminal's.
+       The RTL merges both writes and the next measurement starts a fresh
+       filter. The model hands its engine only the last descriptor of each user
+       when a sweep runs, and skips it when it equals the stored one, so the
+       release is lost and the user keeps its old filter. The model's
+       expectation for the reused index is the failure of P5, and the
+       testbench fails on the RTL.
+     - Medium
+     - The model applies every descriptor write in order, each as a merge into
+       the engine's state word. With this change the scratch case passes.
+     - None yet. Proposed case rc12_release_restart, which checks the reused
+       index against an unused index with the same pilots
+   * - E2
+     - Users 3, 4, 5 and 9 are tracked. In symbol 10 the sweep opens on user
+       3's measurement and waits for user 4's group, and the release of user 5
+       arrives then. The RTL holds the merge until the sweep has closed, so
+       sweep 10 predicts user 5 with its old filter and data symbol 8 gets the
+       smoothed phase, as section 5.1 says. The model applies the write at the
+       sweep of the next symbol-end entry, finds user 5 untracked in sweep 10
+       and expects data symbol 8 unrotated. Its estimator also sees the new
+       descriptor at once, while the RTL's estimator reads the old one from the
+       state memory until the merge.
+     - Medium
+     - The model holds a descriptor write that arrives while entries of a
+       symbol are in its FIFO until that symbol's sweep has run, and its
+       estimator reads the descriptor from the engine's state words. With this
+       change every case folder regenerates unchanged and the scratch cases of
+       E1, E2 and E5 pass. A case must still leave a margin around each sweep's
+       opening, because the RTL opens a sweep later than the model.
+     - None yet. Proposed case rc13_release_in_sweep
+   * - E3
+     - The interface datasheet lets software release a user once the pilots of
+       the second symbol after its last data symbol T have been taken. With the
+       combiner stalled on data symbol T-2, the rotator locks the bank that
+       sweep T+2 writes, so that sweep cannot open while the pilots of T+2 are
+       taken. The release of user 5 (T = 8), written after the last pilot of
+       symbol 10, merges before sweep 10 opens, and data symbol 8 of user 5 is
+       passed on unrotated. A testbench that sends pilots ahead of the engine
+       puts the sweeps several symbols behind the pilot port in the same way.
+     - Medium
+     - Open. The datasheet should give a condition that software or the slot
+       buffer can see, such as the acceptance of the first beat of data
+       symbol T at the slot port (a symbol's first beat is taken only once its
+       coefficients are complete), or KALMAN_STATUS counting the sweep of T+2
+       as closed.
+     - None yet. Proposed case rc14_release_locked_bank
+   * - E4
+     - As in E3, but software writes the new terminal's descriptor of user 5
+       right after the release. Both merge before sweep 10 opens, and sweep 10
+       takes the old terminal's measurement of symbol 10, which was made with
+       the old descriptor, as a valid first measurement. The filter starts from
+       the old terminal's phase, and the reused index differs from an unused
+       index on the new terminal's first four data symbols. Section 5.1 says
+       that such a measurement counts as not valid, and that the next valid
+       descriptor starts a fresh filter exactly as a first descriptor does.
+     - Medium
+     - Open. Either the datasheet requires the new descriptor to be written
+       only after the sweep that takes the old terminal's last measurement has
+       closed (seen in KALMAN_STATUS), or the RTL discards a measurement whose
+       group began before the release was merged.
+     - None yet. Proposed case rc15_release_reuse_queued
+   * - E5
+     - Section 5.1 says that a group which starts after the release write reads
+       the invalid descriptor and is dropped. The state memory keeps the old
+       descriptor until the merge, which waits for an open sweep to close. A
+       group of user 5 that started some thousand cycles after the write, while
+       sweep 10 was open, was measured with the old descriptor and updated the
+       old filter in sweep 10.
+     - Low
+     - The sentence should say that a group which starts after ``desc_busy``
+       has cleared reads the invalid descriptor, as section 7 already asks of
+       software.
+     - None yet. The proposed case of E2 can hold such a group
+
+No fault was found in the RTL change by reading it and by the runs above. The
+merge starts only when no sweep is open and no memory access is reserved or in
+flight, and a sweep opens only when no descriptor write is pending, so a release
+cannot fall between a user's read and its write-back. The two FIFO entries that
+the engine holds ahead carry no descriptor, and a measurement's validity is
+decided at its user's own read of the state word. A filter started after a
+release hands on no phase until the forward words of k-1 and k-2 are its own,
+because the smoother's fill is enabled only when the user was tracked before the
+sweep and its forward word of k-1 carries the continued flag.
+A write that completes twice after a core reset merges the same word twice,
+which leaves the same tracked flag.
