@@ -163,9 +163,9 @@ VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .sp
                                               _scan_chains.tsv _vt_mix.rpt)
 STA       ?= sta -no_splash
 
-SIGNOFF_SCRIPTS += check-views
+SIGNOFF_SCRIPTS += check-views check-pin-access
 
-.PHONY: views check-views
+.PHONY: views check-views check-pin-access
 
 views: $(VIEWS)
 
@@ -234,6 +234,27 @@ check-views: $(VIEWS)
 	@$(VIEWS_CHECK) --ff $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(VIEWS_DIR)/check_swapped.log 2>&1; \
 	    status=$$?; grep '^FAIL\|^ERROR' $(VIEWS_DIR)/check_swapped.log; \
 	    [ $$status -eq 1 ] || { echo "check-views: the swapped views were not refused"; exit 1; }
+
+# A trial top routes every signal pin of the LEF to a pin on its own die edge.
+# The same LEF without the design rule width of its obstruction must fail.
+PIN_ACCESS_DIR := $(VIEWS_DIR)/pin_access
+PIN_ACCESS      = FLOW_HOME=$(FLOW_HOME) ACCESS_THREADS=$(FLOW_THREADS) \
+                  $(OPENROAD_EXE) -exit scripts/views_pin_access.tcl
+
+check-pin-access: $(VIEWS_DIR)/$(DESIGN).lef scripts/views_pin_access.tcl
+	@mkdir -p $(PIN_ACCESS_DIR)/views $(PIN_ACCESS_DIR)/wide_rule
+	@ACCESS_LEF=$< ACCESS_DIR=$(PIN_ACCESS_DIR)/views $(PIN_ACCESS) \
+	    > $(PIN_ACCESS_DIR)/views/run.log 2>&1; status=$$?; \
+	    sed -n '/^Abstract/,$$p' $(PIN_ACCESS_DIR)/views/run.log; \
+	    grep -q '^PIN ACCESS PASS' $(PIN_ACCESS_DIR)/views/run.log && [ $$status -eq 0 ] \
+	    || { tail -n 5 $(PIN_ACCESS_DIR)/views/run.log; exit 1; }
+	@echo "The LEF without the design rule width, which must fail:"
+	@sed 's/ DESIGNRULEWIDTH [0-9.]*//' $< > $(PIN_ACCESS_DIR)/wide_rule/$(DESIGN).lef
+	@ACCESS_LEF=$(PIN_ACCESS_DIR)/wide_rule/$(DESIGN).lef ACCESS_DIR=$(PIN_ACCESS_DIR)/wide_rule \
+	    $(PIN_ACCESS) > $(PIN_ACCESS_DIR)/wide_rule/run.log 2>&1; status=$$?; \
+	    grep '^DRC violations\|^PIN ACCESS' $(PIN_ACCESS_DIR)/wide_rule/run.log; \
+	    [ $$status -eq 1 ] && grep -q '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/wide_rule/run.log \
+	    || { echo "check-pin-access: the LEF without the design rule width was not refused"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
