@@ -58,8 +58,11 @@ source $platform/openRoad/make_tracks.tcl
 # Top pins
 # ------------------------------------------------------------------------------
 
-# Each signal pin of the block gets a top pin of the same size on the same layer
-# and track, on the die edge that faces it.
+# Each signal pin of the block gets a top pin of the same size on the same layer,
+# on the die edge that faces it. The top pin is moved along the edge by shift,
+# a whole number of tracks of every pin layer, so that each route must turn
+# in the margin before it reaches the block.
+set shift [expr {round(0.96 * $units)}]
 set nets 0
 foreach iterm [$macro getITerms] {
     set mterm [$iterm getMTerm]
@@ -79,15 +82,23 @@ foreach iterm [$macro getITerms] {
     if {$x1 == $margin} {
         set x2 [expr {$x2 - $x1}]
         set x1 0
+        incr y1 $shift
+        incr y2 $shift
     } elseif {$x2 == [$die xMax] - $margin} {
         set x1 [expr {[$die xMax] - ($x2 - $x1)}]
         set x2 [$die xMax]
+        incr y1 $shift
+        incr y2 $shift
     } elseif {$y1 == $margin} {
         set y2 [expr {$y2 - $y1}]
         set y1 0
+        incr x1 $shift
+        incr x2 $shift
     } elseif {$y2 == [$die yMax] - $margin} {
         set y1 [expr {[$die yMax] - ($y2 - $y1)}]
         set y2 [$die yMax]
+        incr x1 $shift
+        incr x2 $shift
     } else {
         stop "pin $name does not lie on the block's edge"
     }
@@ -110,7 +121,7 @@ set_thread_count [expr {[info exists ::env(ACCESS_THREADS)] ? $::env(ACCESS_THRE
 set_routing_layers -signal M2-M7
 
 set failures {}
-set start [clock seconds]
+set start [clock milliseconds]
 if {[catch {global_route -guide_file $::env(ACCESS_DIR)/route.guide -verbose} message]} {
     lappend failures "global route: $message"
 }
@@ -118,7 +129,7 @@ if {[llength $failures] == 0 &&
     [catch {detailed_route -output_drc $::env(ACCESS_DIR)/route_drc.rpt -verbose 1} message]} {
     lappend failures "detailed route: $message"
 }
-puts "Routing took [expr {[clock seconds] - $start}] s"
+puts [format "Routing took %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # ------------------------------------------------------------------------------
 # Pins reached and wire in obstructions
@@ -221,6 +232,13 @@ if {[file readable $report]} {
     close $stream
 } else {
     lappend failures "the design rule check wrote no report"
+}
+
+# The report and the markers stored in the design must agree.
+set category [$block findMarkerCategory DRC]
+set markers  [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+if {$markers != $violations} {
+    lappend failures "the report lists $violations violations, the design holds $markers markers"
 }
 
 # ------------------------------------------------------------------------------
