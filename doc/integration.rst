@@ -16,7 +16,10 @@ design in the block specification.
 ``build/tororo_cpt/views``. The views of release 1.0, built in run F4 (commit
 10d358b), are byte for byte those of run F3 (commit 21e4769), on which the
 figures of these notes were measured, except for the time stamps of the GDS's
-library and cell headers. They are listed in the next table.
+library and cell headers. The LEF that the current scripts write differs from
+that of release 1.0 in the obstructions of M4 to M7 alone (section 3). The
+other views, rebuilt by ``make views`` at commit aad7fa6 from the final DEF of
+run F4, equal those of release 1.0. The views are listed in the next table.
 
 =========================== ======================================================
 File                        Contents
@@ -74,8 +77,9 @@ netlist, the LEF and both models have the same signal pins, bit for bit and with
 the same directions. It also checks that VDD and VSS are supply pins on M9 in the
 LEF and in both models, and that every clock-to-output delay of the FF model is
 below that of the SS model. It then gives the SS model in place of the FF model,
-which must be refused. It does not read the SDC view back, and does not compare
-the LEF's obstructions with the layout.
+which must be refused. It does not read the SDC view back. The LEF's
+obstructions are compared with the layout when the LEF is written (section 3),
+and ``make check-pin-access`` routes a trial top to its pins (section 6).
 
 2. Outline and pins
 ===================
@@ -111,9 +115,38 @@ Under them the block's own M8 mesh runs horizontally, 1.6 um wide at the same
 M9 mesh must run over the block on exactly these straps, because M9 is the top
 routing layer and there is no metal above it to reach them from.
 
-The abstract obstructs M1 to M8 and the implant layers over the whole outline, so
-no chip wire or cell may lie inside it. On M9 it holds only the supply pins, so
-chip wires on M9 may pass between the straps.
+The abstract obstructs M1 to M8 and the implant layers over the whole outline,
+except around the signal pins, so no chip wire or cell may lie inside it. On M9
+it holds only the supply pins, so chip wires on M9 may pass between the straps.
+
+Each signal pin is cut out of the obstruction of its own layer. The cut is the
+pin grown by the layer's minimum spacing on its three inner sides and runs to
+the outline edge, so a chip wire reaches the pin along the pin's track from
+outside the block. The layers above and below a pin stay obstructed, so a via to
+a pin must be placed outside the outline. The pins and cuts are given in the
+next table, as width along the edge by depth into the block.
+
+======  =====  ==================  ==================  =======================
+Layer   Pins   Pin (um)            Cut (um)            Obstruction rectangles
+======  =====  ==================  ==================  =======================
+M4      153    0.024 by 0.084      0.072 by 0.108      251
+M5      47     0.024 by 0.084      0.072 by 0.108      49
+M6      105    0.032 by 0.069      0.096 by 0.101      173
+M7      28     0.032 by 0.069      0.096 by 0.101      30
+======  =====  ==================  ==================  =======================
+
+The obstruction of M4 to M7 carries the layer's minimum width as its design rule
+width (``DESIGNRULEWIDTH``). The kit's technology LEF sets ``USEMINSPACING OBS
+OFF``, so without it a wire in a cut would have to keep the wide-metal spacing
+of 0.072 um from the obstruction, which no cut leaves room for. The block's own
+wires on the tracks beside a pin run up to the cut, so a wider cut would uncover
+them. ``scripts/views_abstract.tcl`` therefore compares every instance, wire,
+via and supply shape near the edges with the cuts, and writes no LEF if a shape
+of another net lies in a cut, or if a shape wider than the minimum width lies
+within 0.072 um of one, where the design rule width would understate it. On the
+final DEF of run F4 neither occurs. A cut grown by 0.072 um instead of the
+minimum spacing was seen to stop the script on 90 shapes of neighbouring nets,
+and a width limit of half the minimum width on 263 shapes.
 
 The block's static IR drop, at most 3% per rail, is measured from its M9 straps
 with 4 mW for each 256×256 memory and 1.5 mW for the 256×64 memory. Sign-off of
@@ -206,3 +239,44 @@ Paths between instances on the register ring are timed at the chip with the
 timing models. The resets and ``symbol_strobe`` enter synchronizers, so they have
 no budget outside the block and no hold check. Inside the block each is bounded
 to 889 ps from its pin to the first synchronizer flop.
+
+6. Pin access
+=============
+
+``make check-pin-access`` places the LEF in a trial top of 194.292 × 237.600 um,
+whose die is 8.64 um larger than the outline on every side, so that the block's
+pins stay on the kit's tracks. Every signal pin gets a top pin of the same size
+on the same layer at the facing die edge, moved 0.96 um along the edge so that
+every route turns before it reaches the block. The router routes all 333 nets
+globally and in detail on M2 to M7, and its design rule check then runs on the
+result. A net counts as routed when its wire overlaps both pins on the pin
+layer. The trial also counts the nets with wire inside an obstruction of the
+block, because a router that keeps to the obstruction as LEF defines it cannot
+reach a pin under one. The target passes with every net routed, no wire in an
+obstruction and no violation. It then runs the same LEF without the design rule
+width, which must fail.
+
+The results are given in the next table. The first two rows come from ``make
+check-pin-access`` at commit aad7fa6 on the final DEF of run F4, and the last
+row from the trial script run by hand with ``ACCESS_LEF`` naming the LEF of
+release 1.0.
+
+===============================  ===========  ===========  ============  ==========  ======
+LEF                              Nets routed  Pins not     Nets in       DRC         Result
+                                              reached      obstructions  violations
+===============================  ===========  ===========  ============  ==========  ======
+Current abstract                 333 of 333   0            0             0           pass
+Without the design rule width    333 of 333   0            4             771         fail
+Release 1.0                      333 of 333   0            333           0           fail
+===============================  ===========  ===========  ============  ==========  ======
+
+The router reached every pin of the release 1.0 LEF as well, and its check found
+no violation there, because it takes a pin on the outline edge as open where the
+block's own obstruction covers it. All 333 of those wires lie inside the
+obstruction, which a router or checker that keeps to the LEF's definition
+refuses. Without the design rule width, the wires in the cuts break the
+wide-metal spacing to the obstruction (Metal Spacing). The target took 10 s,
+of which the LEF took 3.3 s and each routing under 3 s. With one pin moved onto
+M8, above the routing layers, global routing stopped and all 333 pins counted
+as not reached, so the trial was also seen to fail on an unreachable pin. Only
+the project's router was run, and no other chip router was tried.
