@@ -229,8 +229,9 @@ next table.
        ECO on the released database: a descriptor merge with the valid bit clear
        clears the user's tracked flag. The findings on that change are in
        section 6.
-     - The failing case of the release notes passes on the patched model. No
-       testbench case yet (section 6)
+     - The failing case of the release notes passes on the patched model.
+       Testbench cases rc12_release_restart to rc15_release_reuse_queued
+       (section 6)
 
 4. Changes to the plan
 ======================
@@ -376,10 +377,11 @@ checks of the sign-off command. The findings are listed in the next table.
        expectation for the reused index is the failure of P5, and the
        testbench fails on the RTL.
      - Medium
-     - The model applies every descriptor write in order, each as a merge into
-       the engine's state word. With this change the scratch case passes.
-     - None yet. Proposed case rc12_release_restart, which checks the reused
-       index against an unused index with the same pilots
+     - The model patch of the first ECO applies every descriptor write in
+       order, each as a merge into the engine's state word.
+     - rc12_release_restart in the keep_busy run. It restarts one user in place
+       and gives another to a new terminal between two sweeps, and the
+       generator checks each against an unused index with the same pilots
    * - E2
      - Users 3, 4, 5 and 9 are tracked. In symbol 10 the sweep opens on user
        3's measurement and waits for user 4's group, and the release of user 5
@@ -391,13 +393,14 @@ checks of the sign-off command. The findings are listed in the next table.
        descriptor at once, while the RTL's estimator reads the old one from the
        state memory until the merge.
      - Medium
-     - The model holds a descriptor write that arrives while entries of a
-       symbol are in its FIFO until that symbol's sweep has run, and its
-       estimator reads the descriptor from the engine's state words. With this
-       change every case folder regenerates unchanged and the scratch cases of
-       E1, E2 and E5 pass. A case must still leave a margin around each sweep's
-       opening, because the RTL opens a sweep later than the model.
-     - None yet. Proposed case rc13_release_in_sweep
+     - The model patch of the first ECO holds a descriptor write that arrives
+       while entries of a symbol are in its FIFO until that symbol's sweep has
+       run, and its estimator reads the descriptor from the engine's state
+       words. With this change every case folder regenerates unchanged. A case
+       must still leave a margin around each sweep's opening, because the RTL
+       opens a sweep later than the model.
+     - rc13_release_in_sweep in the keep_busy run (release of user 5 while
+       sweep 10 is open)
    * - E3
      - The interface datasheet lets software release a user once the pilots of
        the second symbol after its last data symbol T have been taken. With the
@@ -408,12 +411,12 @@ checks of the sign-off command. The findings are listed in the next table.
        passed on unrotated. A testbench that sends pilots ahead of the engine
        puts the sweeps several symbols behind the pilot port in the same way.
      - Medium
-     - Open. The datasheet should give a condition that software or the slot
-       buffer can see, such as the acceptance of the first beat of data
-       symbol T at the slot port (a symbol's first beat is taken only once its
-       coefficients are complete), or KALMAN_STATUS counting the sweep of T+2
-       as closed.
-     - None yet. Proposed case rc14_release_locked_bank
+     - The interface datasheet, section 5.1, lets software release the user
+       only once the first beat of data symbol T has been accepted at the slot
+       port, or once the sweep count of KALMAN_STATUS shows the sweep of T+2
+       closed.
+     - rc14_release_locked_bank in the back_to_back run, with the combiner
+       stalled and the release timed after that first beat
    * - E4
      - As in E3, but software writes the new terminal's descriptor of user 5
        right after the release. Both merge before sweep 10 opens, and sweep 10
@@ -424,11 +427,11 @@ checks of the sign-off command. The findings are listed in the next table.
        that such a measurement counts as not valid, and that the next valid
        descriptor starts a fresh filter exactly as a first descriptor does.
      - Medium
-     - Open. Either the datasheet requires the new descriptor to be written
-       only after the sweep that takes the old terminal's last measurement has
-       closed (seen in KALMAN_STATUS), or the RTL discards a measurement whose
-       group began before the release was merged.
-     - None yet. Proposed case rc15_release_reuse_queued
+     - The interface datasheet, section 5.1, has software write the new
+       terminal's descriptor only after every sweep that can take a waiting
+       measurement of the old terminal has closed. The RTL is unchanged.
+     - rc15_release_reuse_queued in the back_to_back run, which checks the
+       reused index against an unused index with the same pilots
    * - E5
      - Section 5.1 says that a group which starts after the release write reads
        the invalid descriptor and is dropped. The state memory keeps the old
@@ -437,10 +440,12 @@ checks of the sign-off command. The findings are listed in the next table.
        sweep 10 was open, was measured with the old descriptor and updated the
        old filter in sweep 10.
      - Low
-     - The sentence should say that a group which starts after ``desc_busy``
-       has cleared reads the invalid descriptor, as section 7 already asks of
-       software.
-     - None yet. The proposed case of E2 can hold such a group
+     - Section 5.1 now says that a group which starts after ``desc_busy`` has
+       cleared reads the invalid descriptor and is dropped, and that one which
+       starts between the write and the merge is measured with the old
+       descriptor.
+     - rc13_release_in_sweep (a group of user 9 between its release and the
+       merge in symbol 12, and a dropped group of user 5 in symbol 11)
 
 No fault was found in the RTL change by reading it and by the runs above. The
 merge starts only when no sweep is open and no memory access is reserved or in
