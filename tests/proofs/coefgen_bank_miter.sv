@@ -109,4 +109,9 @@ module coefgen_bank_miter (
     end
   end
 
+  // A bank completes under the assumptions
+  always_comb begin
+    cover (done_a != 2'b00 && symbol_a == 4'd9);
+  end
+
 endmodule

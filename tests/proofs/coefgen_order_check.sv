@@ -83,4 +83,55 @@ module coefgen_order_check (
     end
   end
 
+  // Pipeline contents, youngest first, as induction strengthening
+  // Slot k < 19 is CORDIC stage k and slot 19 the round register.
+  localparam int SLOTS = 20;
+
+  logic             slot_valid  [SLOTS];
+  logic [7:0]       slot_user   [SLOTS];
+  logic [3:0]       slot_symbol [SLOTS];
+  logic [7:0]       younger     [SLOTS];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS - 1; k++) begin
+      slot_valid[k] = u_original.stage_valid[k];
+      slot_user[k] = u_original.stage_user[k];
+      slot_symbol[k] = u_original.stage_symbol[k];
+    end
+    slot_valid[SLOTS-1] = u_original.round_valid;
+    slot_user[SLOTS-1] = u_original.round_user;
+    slot_symbol[SLOTS-1] = u_original.round_symbol;
+    younger[0] = '0;
+    for (int k = 1; k < SLOTS; k++) begin
+      younger[k] = younger[k-1] + 8'(slot_valid[k-1]);
+    end
+  end
+
+  always_comb begin
+    if (!rst) begin
+      assert (input_user == round_user_expected + younger[SLOTS-1] + 8'(slot_valid[SLOTS-1]));
+      if (round_user_expected != '0
+          && (input_user == '0 || input_user >= round_user_expected)) begin
+        assert (input_symbol == round_symbol_expected);
+      end
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_valid[k] && !rst) begin
+        assert (slot_user[k] == input_user - 8'd1 - younger[k]);
+        if (input_user == '0 || younger[k] < input_user) begin
+          assert (slot_symbol[k] == input_symbol);
+        end
+        if (slot_user[k] != '0 && round_user_expected != '0
+            && slot_user[k] >= round_user_expected) begin
+          assert (slot_symbol[k] == round_symbol_expected);
+        end
+      end
+      for (int j = 0; j < k; j++) begin
+        if (slot_valid[k] && slot_valid[j] && !rst && slot_user[k] < slot_user[j]) begin
+          assert (slot_symbol[k] == slot_symbol[j]);
+        end
+      end
+    end
+  end
+
 endmodule

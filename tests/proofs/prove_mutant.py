@@ -40,6 +40,17 @@ PROOFS = {
         coef_bank_symbol              <= write_symbol;
       end""",
     },
+    # The FIFO head of mutant 3 differs from the original only in the magnitude
+    # of a symbol-end entry, which the miter leaves free.
+    "mutant_3": {
+        "miter": "kalman_entry_miter",
+        "files": ["rtl/tororo_pkg.sv", "rtl/lib/tororo_clock_gate.sv",
+                  "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/tororo_kalman.sv",
+                  "rtl/tororo_kalman_hold.sv", "rtl/tororo_kalman_multiplier.sv",
+                  "rtl/tororo_kalman_normalize.sv"],
+        "clock": 1338,
+        "design": "tororo_kalman",
+    },
     # The order that mutant_106 assumes at its cut, from the order at the input
     "coefgen_order": {
         "miter": "coefgen_order_check",
@@ -74,11 +85,19 @@ def mutate(spec, folder):
 def write_job(name, spec, folder, mode, depth, engine, timeout, defines):
     sources = [SOURCE / file for file in spec["files"]]
     mutant = mutate(spec, folder)
-    miter = HERE / (spec["miter"] + ".sv")
-    clock = HERE / "proof_clock.v"
-    files = "\n".join(str(path) for path in sources + mutant + [miter, clock])
-    slang_files = " ".join(path.name for path in sources + mutant + [miter])
     options = " ".join(f"-D{define}" for define in defines)
+    clock = HERE / "proof_clock.v"
+    if "design" in spec:
+        # The design's own assertions are left out and the miter is plain Verilog
+        miter = HERE / (spec["miter"] + ".v")
+        slang_files = " ".join(path.name for path in sources + mutant)
+        reads = (f"read_slang --top {spec['design']} --ignore-timing --ignore-assertions "
+                 f"{slang_files}\nread_verilog -formal -sv {miter.name}")
+    else:
+        miter = HERE / (spec["miter"] + ".sv")
+        slang_files = " ".join(path.name for path in sources + mutant + [miter])
+        reads = f"read_slang --top {spec['miter']} --ignore-timing {options} {slang_files}"
+    files = "\n".join(str(path) for path in sources + mutant + [miter, clock])
     cut = " ".join(spec.get("cut", []))
     if "clock" in spec:
         clock_lines = (f"read_verilog -formal -DPROOF_TOP={spec['miter']} proof_clock.v\n"
@@ -95,11 +114,12 @@ timeout {timeout}
 {engine}
 
 [script]
-read_slang --top {spec['miter']} --ignore-timing {options} {slang_files}
+{reads}
 {clock_lines}
 proc
 flatten
 {"cutpoint " + cut if cut else ""}
+memory
 setundef -undriven -init -zero
 opt
 stat
