@@ -71,9 +71,9 @@ Mutant Change                                       Answer                      
 ------------
 
 The merge of a descriptor may start two core cycles after a descriptor read is
-granted instead of four. The read's answer leaves the read register three cycles
-after the grant, and the earliest merge read reaches the state memory one cycle
-later, so the two never meet. The ECO's change computes the tracked flag from the
+granted instead of four. The read's answer is in the read register three cycles
+after the grant, and the word of the earliest merge read arrives there three
+cycles later, so the two never meet. The ECO's change computes the tracked flag from the
 same read register in the merge's data cycle, so it moves with the merge and sees
 the word that the merge read. What changes at the ports is the time at which
 ``desc_busy`` clears and at which the next sweep may open, by two core cycles. The
@@ -111,9 +111,11 @@ argument.
 The ring drops ``status_request`` in every cycle that does not load the snapshot,
 so the request pulses and the handshake is no longer four-phase. In zero-delay
 simulation every status read returns a value that the unmutated design also
-shows, refreshed at a slightly higher rate, and the status still shows a change
-well within the 12 ``ring_clk`` periods that the interface datasheet gives
-(section 4.2). What breaks is the crossing scheme of the control chapter, which a
+shows, refreshed at another rate. The runs record of the mutant survivors puts the
+largest delay from a status change to the snapshot at 7.8 ``ring_clk`` periods
+for the mutant and 8.8 for the design (section 2.5), both within the 12 periods
+of the interface datasheet (section 4.2). The ring and the core's status path are
+unchanged by the ECO. What breaks is the crossing scheme of the control chapter, which a
 crossing or timing check of the mutated logic would see and the testbench cannot.
 
 3. Proofs
@@ -123,7 +125,8 @@ The proofs are run by ``tests/proofs/prove_mutant.py NAME``, which copies the
 patched sources, writes the mutant as a one-line text change of a renamed copy of
 its module, and hands a miter of the original and the mutant to the formal tool
 with the property-directed reachability engine of ABC. Every register starts at
-zero with the core reset asserted, and the reset is free afterwards. A proof that
+zero with the core reset asserted, and the reset is free afterwards. Clock gates
+are the testbench's behavioural model of the kit's cell. A proof that
 ends in a time-out or without a result is reported as such.
 
 3.1 Mutant 106 at the round register

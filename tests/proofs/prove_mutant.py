@@ -19,7 +19,9 @@ WORK = ROOT / "build" / "proofs"
 # ------------------------------------------------------------------------------
 
 # Each mutant is written as a text change of one RTL file, applied to a renamed
-# copy of its module. The original text must occur exactly once.
+# copy of its module. The original text must occur exactly once. A job with a
+# gated clock in its cone runs at two steps a cycle, and "clock" gives the width
+# of its free inputs.
 PROOFS = {
     "mutant_106": {
         "miter": "coefgen_bank_miter",
