@@ -178,6 +178,53 @@ seen once. No pilot beat may be transferred in the 8 cycles of
 estimator sees the synchronized strobe about four cycles after the edge and the
 two must stay in order.
 
+Every symbol is swept once, and the sweeps run one at a time in symbol order. A
+sweep predicts each user in 2 cycles and updates a measured user in 8 (Kalman
+engine chapter, section 7.2), so it takes about 520 cycles with no measured user
+and 6 cycles more for each measured one. The sweep of a pilot-less symbol opens at
+the strobe that ends the symbol, and the sweep of a symbol with pilots at its
+first measurement. Symbols that start faster than their sweeps close leave the
+sweeps queued. Nothing is lost: the measurements wait in the measurement FIFO,
+``pilot_tready`` is held low by credits once it is full, and data symbol k-2 waits
+with ``slot_tready`` low until its bank is complete. The update span of the
+specification (section 6) then includes the queued sweeps.
+
+The update bound of the specification holds after any sequence of symbols when
+each symbol starts (at its strobe, or at its first pilot beat where it has no
+strobe) at least 720 cycles after the previous one, and a pilot-less symbol may
+start 560 cycles after the previous one. At a shorter spacing every pilot-less
+symbol in a row queues its sweep less the spacing. The bound still holds for
+symbol k while no more than 3,200 cycles of sweeps are queued when it starts,
+counted as 545 cycles for each pilot-less sweep and 545 plus 6 per group for each
+other, which allows five pilot-less symbols in a row at the shortest strobe
+spacing. In the SoC the strobes are one symbol period (about 40,180 cycles)
+apart, so no sweep waits.
+
+The testbench measured the update spans of the next table after rows of
+pilot-less symbols in front of a symbol of three PT-RS groups (case
+rc16_strobe_spacing of the strobes run, Verilator, seed 1). The spacing is from
+rising edge to rising edge, and the queue is the testbench's count by the rule
+above.
+
+========= ========== ============ ============ ===========
+Spacing   Pilot-less Queued       Update span  Bound 3,840
+(cycles)  in a row   (cycles)     (cycles)
+========= ========== ============ ============ ===========
+720       6          545          1,102        met
+560       3          545          1,098        met
+400       3          835          1,334        met
+10        1          545          1,104        met
+10        2          1,080        1,606        met
+10        4          2,150        2,618        met
+10        5          2,685        3,131        met
+10        6          3,220        3,633        met
+10        7          3,755        4,143        missed
+========= ========== ============ ============ ===========
+
+At the shortest spacing each further pilot-less symbol adds about 507 cycles, so
+a pilot-less sweep takes about 517 cycles. Six in a row still met the bound, but
+the rule above allows five, since it counts each sweep at 545 cycles.
+
 4. Register ring
 ================
 

@@ -385,8 +385,17 @@ N    II   Sweep, all users measured    Bound        Margin
 8    4    256 × 4 + 80 = 1,104         1,920        816
 ==== ==== ============================ ============ ================
 
-The worst case stacks a pilot-less sweep (512 cycles) in front of a full sweep,
-which still fits every row. The rotation bound leaves no margin, so the rotator
+The worst case allowed at the ports stacks queued sweeps in front of the sweep of
+symbol k, because every sweep takes at least 512 cycles whatever the pilots. With
+one pilot-less sweep in front of a full sweep the span still fits every row. A
+pilot-less sweep takes about 520 cycles, so strobes 560 cycles or more apart never
+queue one pilot-less sweep behind another, and symbols 720 cycles or more apart
+never queue behind a sweep with pilots. Closer strobes queue one sweep for each
+pilot-less symbol, and the bound then holds while at most 3,200 cycles of sweeps
+are queued when symbol k starts, which is five pilot-less symbols in a row at the
+shortest strobe spacing. The interface datasheet (section 3.5) gives the rule and
+the spans that the testbench measured, and no minimum spacing binds the SoC, whose
+strobes are one symbol period apart. The rotation bound leaves no margin, so the rotator
 must accept a beat in every cycle of a data symbol. The interlock costs two cycles
 between symbols, outside the counted span.
 
