@@ -80,6 +80,9 @@ ci:
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
 	$(call ci_step,floorplan check,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	$(call ci_step,ECO 1 patched sources,$(MAKE) --no-print-directory eco-src)
+	$(call ci_step,ECO 1 signoff $(CI_CHECKS),$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(ECO_BUILD)/signoff-ci)
+	$(call ci_step,ECO 1 four-state simulation,$(MAKE) --no-print-directory eco-four-state)
 	@if [ -s $(CI_FAILED) ]; then echo "==== ci: FAIL in" $$(paste -sd, $(CI_FAILED)); exit 1; fi
 	@echo "==== ci: PASS"
 
@@ -141,17 +144,27 @@ utilization: $(CHECKED_DEF)
 	    exit $$status
 
 # Every check runs, also after one has failed, and the target fails if any did.
+# Release 1.0 is judged first, then its ECO.
 signoff:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGET)
-	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS)
+	@$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS); release=$$?; \
+	    $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	    echo "signoff: release 1.0 exit $$release, ECO 1 exit $$eco"; \
+	    [ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-# Failing cases of the known limitations; this target fails while any stands.
+# Failing cases of the known limitations of the newest release; the target
+# fails while any stands. Release 1.1 closed design review item P5, so its case
+# tests/known/p5_user_reuse.py, which fails on the model of release 1.0, is no
+# longer listed.
+KNOWN_LIMITATION_CASES :=
+
 .PHONY: known-limitations
 known-limitations:
-	python3 tests/known/p5_user_reuse.py
+	@for case in $(KNOWN_LIMITATION_CASES); do python3 $$case || exit 1; done
+	@echo "No known limitation of release 1.1 has a failing case."
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -163,11 +176,14 @@ VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .sp
                                               _scan_chains.tsv _vt_mix.rpt)
 STA       ?= sta -no_splash
 
-SIGNOFF_SCRIPTS += check-views
+SIGNOFF_SCRIPTS += check-views check-pin-access
 
-.PHONY: views check-views
+.PHONY: views check-views check-pin-access
 
 views: $(VIEWS)
+ifneq ($(ECO_LAYOUT),1)
+	$(MAKE) --no-print-directory eco-views
+endif
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DEF)
 	@mkdir -p $(@D)
@@ -220,7 +236,7 @@ $(VIEWS_DIR)/$(DESIGN)_vt_mix.rpt: $(FINAL_DEF) scripts/vt_mix.tcl scripts/vt_mi
 	    [ $$? -le 1 ] || { tail -n 5 $(VIEWS_DIR)/vt_mix_$$layout.log; exit 1; }; \
 	done
 	tclsh scripts/vt_mix_report.tcl $(VIEWS_DIR)/vt_mix_recovered.log \
-	    $(VIEWS_DIR)/vt_mix_unrecovered.log $@ > /dev/null
+	    $(VIEWS_DIR)/vt_mix_unrecovered.log $@ $(VT_MIX_STEP) > /dev/null
 
 # The views must agree on pins and corners, and the SS view given in place of
 # the FF view must be refused
@@ -234,6 +250,27 @@ check-views: $(VIEWS)
 	@$(VIEWS_CHECK) --ff $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(VIEWS_DIR)/check_swapped.log 2>&1; \
 	    status=$$?; grep '^FAIL\|^ERROR' $(VIEWS_DIR)/check_swapped.log; \
 	    [ $$status -eq 1 ] || { echo "check-views: the swapped views were not refused"; exit 1; }
+
+# A trial top routes every signal pin of the LEF to a pin on its own die edge.
+# The same LEF without the design rule width of its obstruction must fail.
+PIN_ACCESS_DIR := $(VIEWS_DIR)/pin_access
+PIN_ACCESS      = FLOW_HOME=$(FLOW_HOME) ACCESS_THREADS=$(FLOW_THREADS) \
+                  $(OPENROAD_EXE) -exit scripts/views_pin_access.tcl
+
+check-pin-access: $(VIEWS_DIR)/$(DESIGN).lef scripts/views_pin_access.tcl
+	@mkdir -p $(PIN_ACCESS_DIR)/views $(PIN_ACCESS_DIR)/wide_rule
+	@ACCESS_LEF=$< ACCESS_DIR=$(PIN_ACCESS_DIR)/views $(PIN_ACCESS) \
+	    > $(PIN_ACCESS_DIR)/views/run.log 2>&1; status=$$?; \
+	    sed -n '/^Abstract/,$$p' $(PIN_ACCESS_DIR)/views/run.log; \
+	    grep -q '^PIN ACCESS PASS' $(PIN_ACCESS_DIR)/views/run.log && [ $$status -eq 0 ] \
+	    || { tail -n 5 $(PIN_ACCESS_DIR)/views/run.log; exit 1; }
+	@echo "The LEF without the design rule width, which must fail:"
+	@sed 's/ DESIGNRULEWIDTH [0-9.]*//' $< > $(PIN_ACCESS_DIR)/wide_rule/$(DESIGN).lef
+	@ACCESS_LEF=$(PIN_ACCESS_DIR)/wide_rule/$(DESIGN).lef ACCESS_DIR=$(PIN_ACCESS_DIR)/wide_rule \
+	    $(PIN_ACCESS) > $(PIN_ACCESS_DIR)/wide_rule/run.log 2>&1; status=$$?; \
+	    grep '^DRC violations\|^PIN ACCESS' $(PIN_ACCESS_DIR)/wide_rule/run.log; \
+	    [ $$status -eq 1 ] && grep -q '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/wide_rule/run.log \
+	    || { echo "check-pin-access: the LEF without the design rule width was not refused"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
