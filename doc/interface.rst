@@ -202,7 +202,7 @@ apart, so no sweep waits.
 
 The testbench measured the update spans of the next table after rows of
 pilot-less symbols in front of a symbol of three PT-RS groups (case
-rc16_strobe_spacing of the strobes run, Verilator, seed 1). The spacing is from
+rc20_strobe_spacing of the strobes run, Verilator, seed 1). The spacing is from
 rising edge to rising edge, and the queue is the testbench's count by the rule
 above.
 
