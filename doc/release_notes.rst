@@ -1,20 +1,94 @@
-=============================
-Tororo-CPT release 1.0 notes
-=============================
+==========================
+Tororo-CPT release notes
+==========================
 
-Release 1.0 hands over Tororo-CPT, the pilot-aided common-phase and Doppler
-tracker, as one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with
-five SRAM macros. Release 1.0 is commit 10d358b. Its views are built from the
-routed layout of run F4, ``make signoff`` with sign-off's ``--release`` option in a
-fresh clone of that commit from an empty build folder, whose verdict was
-SIGNOFF PASS with 30 checks passed. Every figure in these notes comes from run
-F4 unless it names another source. The layout of run F4 is the same as that of run F3 (commit
-21e4769), since the synthesized netlist and the final DEF came out byte for byte
-equal. The targets and the measured results are tabled in the README, and the
-runs in the runs table.
+Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
+one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
+macros. Release 1.1 is the current release. It is release 1.0 with its first
+functional ECO, made on the routed database that release 1.0 signed off, and
+release 1.0 stays buildable from the same commit. Section 1 describes release
+1.1 and section 2 release 1.0.
 
-1. Delivered views and reports
-==============================
+1. Release 1.1
+==============
+
+1.1 Change
+----------
+
+Release 1.1 closes design review item P5. A descriptor written with the valid
+bit clear now ends the user's tracking, so that the next valid descriptor of that
+index starts a fresh filter, exactly as a first descriptor does. The outcome of
+such a write in each state of the user, and the rules that software follows to
+release a user and to give its index to a new terminal, are given in the
+interface datasheet (section 5.1). The RTL change, one line of the Kalman
+engine's descriptor merge, and the matching changes of the reference model, the
+testbench and the test cases are patches in ``eco/``, which make applies to a
+copy of the sources in ``build/tororo_cpt_eco1/src``. Release 1.0's own sources
+are unchanged.
+
+The layout change is the ECO stage ``eco/p5_release_layout.tcl`` on the final
+database of release 1.0. It adds one OR2 gate in the sites of a decap cell next
+to the changed logic and routes its three nets again. Ports, pins, pin order,
+outline, clock tree and the placement of every other cell are kept, and the
+sign-off command compares them with release 1.0's layout (runs record r10_eco1).
+
+1.2 Views
+---------
+
+``make views`` writes the views of both releases: release 1.0's into
+``build/tororo_cpt/views`` and release 1.1's into ``build/tororo_cpt_eco1/views``.
+Each folder holds the files of section 2.1. In release 1.1 the Vt-mix report
+compares the layouts before and after the ECO instead of before and after the Vt
+recovery.
+
+The LEF of both releases now cuts each signal pin out of the obstruction of its
+layer, by one minimum spacing and out to the die edge, and gives the obstruction
+of M4 to M7 a minimum-width design rule width. A trial top routes every signal
+pin of the LEF from a pin on its own die edge with no violation (integration
+notes, section 6). The LEF delivered with release 1.0 obstructed M1 to M8 over
+the whole outline, pin shapes included.
+
+1.3 Known limitations
+---------------------
+
+Limitation L1 of release 1.0 is closed. The others of section 2.3 stand, with
+the figures of release 1.1 where they differ, and the next table adds those of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Id
+     - Limitation
+     - Consequence and handling
+   * - L11
+     - A release takes effect when the state memory merges it, between sweeps,
+       and a sweep can open long after its symbol's pilots, for example while
+       the rotator holds the coefficient bank it writes (design review items E3
+       and E4).
+     - Software releases a user only once the coefficients of its last data
+       symbol are complete, and writes the new terminal's descriptor only after
+       the sweeps that can take the old terminal's waiting measurements have
+       closed (interface datasheet, section 5.1). Otherwise the last data symbol
+       is passed on unrotated, or the new filter starts from the old
+       terminal's phase. Cases rc14_release_locked_bank and
+       rc15_release_reuse_queued keep to these rules.
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit 10d358b. Its views are built from the routed layout of
+run F4, ``make signoff`` with sign-off's ``--release`` option in a fresh clone of
+that commit from an empty build folder, whose verdict was SIGNOFF PASS with 30
+checks passed. Every figure in this section comes from run F4 unless it names
+another source. The layout of run F4 is the same as that of run F3 (commit
+21e4769), since the synthesized netlist and the final DEF came out byte for
+byte equal. The targets and the measured results are tabled in the README, and
+the runs in the runs table.
+
+2.1 Delivered views and reports
+-------------------------------
 
 ``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
 are listed in the next table, and the integration notes (section 1) describe
@@ -59,8 +133,8 @@ standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
 
-2. Rebuilding
-=============
+2.2 Rebuilding
+--------------
 
 The release rebuilds from a clean checkout of its commit. The build needs the
 sign-off command ``signoff`` on the PATH, OpenROAD-flow-scripts in ``$FLOW_HOME``
@@ -77,17 +151,19 @@ Target               Result
                      placement, early sign-off, floorplan check, equivalence
 ``make final``       Synthesis, layout to GDS and Vt recovery, into
                      ``build/tororo_cpt/final``
-``make views``       The views and the Vt-mix report of section 1
+``make views``       The views and the Vt-mix report of section 2.1, and those of
+                     release 1.1 (section 1.2)
 ``make check-views`` Agreement of netlist, LEF and both timing models
 ``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
-                     the views and their check among them
+                     the views and their check among them, for release 1.0 and
+                     then for the ECO of release 1.1
 ==================== ===========================================================
 
 Every stage is redone when the content of its inputs changes, so ``make views``
 after ``make signoff`` reuses the layout.
 
-3. Known limitations
-====================
+2.3 Known limitations
+---------------------
 
 The limitations of release 1.0 are listed in the next table. None of them is a
 failed check of sign-off.
@@ -108,8 +184,9 @@ failed check of sign-off.
        within milliseconds and its descriptor is written valid, the new user's
        first measurement takes the update path, not the start path. It inherits
        the converged filter and the small covariance, so its gain is small and
-       its first symbols are rotated by the old user's phase. ``make
-       known-limitations`` runs this failing case in the reference model: user 5
+       its first symbols are rotated by the old user's phase.
+       ``tests/known/p5_user_reuse.py`` runs this failing case in the reference
+       model of release 1.0: user 5
        is tracked at +0.20 turn for eight symbols, written invalid for two, and
        then given to a terminal at -0.15 turn, beside an unused user 6 with the
        same descriptor and pilots. The first coefficient of user 5 is 0.045 turn
@@ -117,9 +194,8 @@ failed check of sign-off.
        is still 0.013 turn off three symbols later. The case was run in the model
        only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
-       clears the tracked flag, and it restarts every user. The fix is planned
-       as an ECO on the released database. The target fails while the
-       limitation stands, and is not part of ``make ci``.
+       clears the tracked flag, and it restarts every user. Closed in release
+       1.1 (section 1.1), on whose patched model the case passes.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'
