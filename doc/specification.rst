@@ -662,6 +662,34 @@ rc11_reciprocal_ties 208      107        720       Pilot magnitudes that meet ex
                                                    saturates
 ==================== ======== ========== ========= ===================================================
 
+The cases of release 1.1 stand in the ECO's patches (``eco/04_p5_tests.patch`` and
+``eco/06_review_cases.patch``) and are written into the patched copy of the
+sources by the patched generator. They are listed in the next table.
+
+=========================== ======== ========== ========= ============================================
+Case                        Events   Ring       Data      Covers
+                                     writes     beats
+=========================== ======== ========== ========= ============================================
+rc12_release_restart        179      52         258       Restart in place and reuse between two
+                                                          sweeps, against unused twins
+rc13_release_in_sweep       121      37         120       Release during an open sweep, and a group
+                                                          between the write and the merge
+rc14_release_locked_bank    67       22         48        Release after the last data symbol's
+                                                          first beat while a sweep waits on a bank
+rc15_release_reuse_queued   128      32         138       New terminal written after the sweeps of
+                                                          the old terminal's waiting measurements
+rc16_user_reuse             80       27         264       Released index reused, against an unused
+                                                          index with the same pilots
+rc17_release_states         1,945    82         3,474     Release in each state of a user, valid
+                                                          rewrite, invalid then valid
+rc18_release_core           143      28         72        Release just before and just after a core
+                                                          reset
+rc19_release_ring           129      20         96        Release just before and just after a ring
+                                                          reset
+rc20_strobe_spacing         176      22         162       Rows of pilot-less symbols at 720, 560, 400
+                                                          and 10 cycles apart
+=========================== ======== ========== ========= ============================================
+
 The model is checked by ``python3 -m model.selftest``, which tests known values
 (rounding ties, the Gold sequence for c\ :sub:`init` = 162, the DM-RS
 c\ :sub:`init`, phase recovery from a noiseless rotation, the coefficients, and
