@@ -385,8 +385,17 @@ N    II   Sweep, all users measured    Bound        Margin
 8    4    256 × 4 + 80 = 1,104         1,920        816
 ==== ==== ============================ ============ ================
 
-The worst case stacks a pilot-less sweep (512 cycles) in front of a full sweep,
-which still fits every row. The rotation bound leaves no margin, so the rotator
+The worst case allowed at the ports stacks queued sweeps in front of the sweep of
+symbol k, because every sweep takes at least 512 cycles whatever the pilots. With
+one pilot-less sweep in front of a full sweep the span still fits every row. A
+pilot-less sweep takes about 520 cycles, so strobes 560 cycles or more apart never
+queue one pilot-less sweep behind another, and symbols 720 cycles or more apart
+never queue behind a sweep with pilots. Closer strobes queue one sweep for each
+pilot-less symbol, and the bound then holds while at most 3,200 cycles of sweeps
+are queued when symbol k starts, which is five pilot-less symbols in a row at the
+shortest strobe spacing. The interface datasheet (section 3.5) gives the rule and
+the spans that the testbench measured, and no minimum spacing binds the SoC, whose
+strobes are one symbol period apart. The rotation bound leaves no margin, so the rotator
 must accept a beat in every cycle of a data symbol. The interlock costs two cycles
 between symbols, outside the counted span.
 
@@ -652,6 +661,34 @@ rc11_reciprocal_ties 208      107        720       Pilot magnitudes that meet ex
                                                    in the noise reciprocal, weak users whose noise
                                                    saturates
 ==================== ======== ========== ========= ===================================================
+
+The cases of release 1.1 stand in the ECO's patches (``eco/04_p5_tests.patch`` and
+``eco/06_review_cases.patch``) and are written into the patched copy of the
+sources by the patched generator. They are listed in the next table.
+
+=========================== ======== ========== ========= ============================================
+Case                        Events   Ring       Data      Covers
+                                     writes     beats
+=========================== ======== ========== ========= ============================================
+rc12_release_restart        179      52         258       Restart in place and reuse between two
+                                                          sweeps, against unused twins
+rc13_release_in_sweep       121      37         120       Release during an open sweep, and a group
+                                                          between the write and the merge
+rc14_release_locked_bank    67       22         48        Release after the last data symbol's
+                                                          first beat while a sweep waits on a bank
+rc15_release_reuse_queued   128      32         138       New terminal written after the sweeps of
+                                                          the old terminal's waiting measurements
+rc16_user_reuse             80       27         264       Released index reused, against an unused
+                                                          index with the same pilots
+rc17_release_states         1,945    82         3,474     Release in each state of a user, valid
+                                                          rewrite, invalid then valid
+rc18_release_core           143      28         72        Release just before and just after a core
+                                                          reset
+rc19_release_ring           129      20         96        Release just before and just after a ring
+                                                          reset
+rc20_strobe_spacing         176      22         162       Rows of pilot-less symbols at 720, 560, 400
+                                                          and 10 cycles apart
+=========================== ======== ========== ========= ============================================
 
 The model is checked by ``python3 -m model.selftest``, which tests known values
 (rounding ties, the Gold sequence for c\ :sub:`init` = 162, the DM-RS
