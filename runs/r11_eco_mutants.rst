@@ -30,21 +30,23 @@ of the interface datasheet can tell any of the five from the unmutated design.
 
 The same command at three threads on commit e5305b5, which holds main's commit
 eab1c06 with the ECO's patches 01, 02, 03 and 06 (the cases of the release 1.1
-review), reported the same counts and the same five survivors in 411 s. The new
-cases of patch 06 catch none of them.
+review), reported the same counts and the same five survivors in 411 s. So did the
+command at four threads on commit a4e7c96, which holds main's commit bf679ed with
+patches 01 to 04 and 06, in 340 s. The cases of patches 04 and 06 catch none of
+the five.
 
 The figures against release 1.0 are given in the next table. The release 1.0
 figures are those of the runs record of the mutant survivors, on commit ca7f0fe.
 
-=============================== ============== ============== ==============
-Figure                          1.0 (ca7f0fe)  ECO (32d3d2f)  ECO (e5305b5)
-=============================== ============== ============== ==============
-ECO patches applied             none           01 to 03       01 to 03, 06
-Mutants caught, all modules     27 of 30       27 of 30       27 of 30
-Mutants caught, control logic   18 of 20       18 of 20       18 of 20
-Survivors                       2, 3, 12, 95,  2, 3, 12, 95,  2, 3, 12, 95,
-                                106            106            106
-=============================== ============== ============== ==============
+=============================== ============== ============== ============== ==============
+Figure                          1.0 (ca7f0fe)  ECO (32d3d2f)  ECO (e5305b5)  ECO (a4e7c96)
+=============================== ============== ============== ============== ==============
+ECO patches applied             none           01 to 03       01 to 03, 06   01 to 04, 06
+Mutants caught, all modules     27 of 30       27 of 30       27 of 30       27 of 30
+Mutants caught, control logic   18 of 20       18 of 20       18 of 20       18 of 20
+Survivors                       2, 3, 12, 95,  2, 3, 12, 95,  2, 3, 12, 95,  2, 3, 12, 95,
+                                106            106            106            106
+=============================== ============== ============== ============== ==============
 
 The survivors and their outcome on the patched design are listed in the next
 table. The sign-off command still counts all five as survivors, since its own
@@ -161,7 +163,8 @@ hold in the design for the following reasons:
   is still to be handed over. This step is an argument.
 
 ``python3 tests/proofs/prove_mutant.py mutant_106`` gave ``PASS`` (``Property
-proved``) in under a second. The same job with the order assumption taken out
+proved``) in under a second, on the sources of commit e568fae and again on those
+of a4e7c96. The same job with the order assumption taken out
 (``--define FREE_ORDER``) failed, as it must, at its fourth step on the comparison
 of ``coef_bank_symbol``: two odd users of different symbols enter the write buffer
 one after the other before the completing write. Every assumption only restricts
