@@ -92,6 +92,7 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN).v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/$(DESIGN).spef
 	cp $(FINAL_CHAINS) $(ECO_FINAL_DIR)/scan_chains.tsv
+	ln -sf $(RELEASE_FINAL_DEF) $(ECO_FINAL_DIR)/$(DESIGN)_before_eco.def
 
 .PHONY: eco-final
 eco-final: $(ECO_FINAL_DEF)
@@ -101,14 +102,14 @@ eco-final: $(ECO_FINAL_DEF)
 # ------------------------------------------------------------------------------
 
 # With ECO_LAYOUT=1 the project's own checks, the sign-off run and the views
-# read the ECO's layout. The layout before the change is release 1.0's, so the
-# Vt-mix report compares the two.
+# read the ECO's layout. The layout before the change is release 1.0's, linked
+# under a name of its own, so that the Vt-mix report compares the two.
 RELEASE_FINAL_DEF := $(FINAL_DEF)
 
 ifeq ($(ECO_LAYOUT),1)
 BUILD                 := $(ECO_BUILD)
 SIGNOFF_CONFIG        := $(ECO_CONFIG)
-FINAL_UNRECOVERED_DEF := $(RELEASE_FINAL_DEF)
+FINAL_UNRECOVERED_DEF := $(ECO_FINAL_DIR)/$(DESIGN)_before_eco.def
 FINAL_DIR             := $(ECO_FINAL_DIR)
 FINAL_DEF             := $(ECO_FINAL_DEF)
 FINAL_GDS             := $(ECO_FINAL_DIR)/$(DESIGN).gds
