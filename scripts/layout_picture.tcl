@@ -4,7 +4,8 @@
 
 # openroad -exit scripts/layout_picture.tcl with LAYOUT_DEF and LAYOUT_PNG set
 # and QT_QPA_PLATFORM=offscreen. LAYOUT_AREA ("x0 y0 x1 y1" in um) draws a
-# window of the die instead, and LAYOUT_MARK names instances to highlight.
+# window of the die instead, with the routing hidden, and LAYOUT_MARK names
+# instances whose cells and nets are highlighted.
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -36,9 +37,24 @@ set view {
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
 }
+if {[llength $area]} {
+    append view "\ngui::set_display_controls \"Nets/Signal\" visible false"
+    append view "\ngui::set_display_controls \"Nets/Clock\" visible false"
+}
 if {[info exists ::env(LAYOUT_MARK)]} {
     foreach name $::env(LAYOUT_MARK) {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            puts "No instance $name to mark."
+            exit 1
+        }
         append view "\nselect -type Inst -name {$name} -highlight 0"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                append view "\nselect -type Net -name {[$net getName]} -highlight 1"
+            }
+        }
     }
 }
 if {[llength $area]} {
