@@ -33,5 +33,5 @@ tororo_cpt_eco1,power_mw,51.4203
 tororo_cpt_eco1,setup_slack_ns,0.01109
 tororo_cpt_eco1,synth_cells,55537
 tororo_cpt_eco1,timed_endpoints,49976
-tororo_cpt_eco1,update_bound,2472
+tororo_cpt_eco1,update_bound,12524
 tororo_cpt_eco1,wire_length_um,409504
