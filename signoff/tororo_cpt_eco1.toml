@@ -136,3 +136,21 @@ reason = "test-mode pin of the integration, unused because resets are synchronou
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------------------
+
+# The ECO uses the model checks and the four-state run of release 1.0's
+# sources, so the same planted faults judge them.
+[[fault]]
+name    = "model_ties_up"
+patch   = "tests/faults/model_ties_up.patch"
+command = "python3 -m model.selftest"
+says    = "1 failed"
+
+[[fault]]
+name    = "slot_tready_no_reset"
+patch   = "tests/faults/slot_tready_no_reset.patch"
+command = "make four-state"
+says    = "FOUR-STATE FAIL"
