@@ -11,7 +11,8 @@ at SS in the ``func`` mode with the functional constraints, hold at FF; both use
 ideal clocks until the clock tree exists, and sign-off's own extraction in runs
 that reached it. DRC counts the router's markers and the kit deck's judged ones.
 Area is the cell and macro area that the placer reports over the core. A record in this folder explains each run that
-decided something.
+decided something. Runs E1 and E2 are ECO 1 on the final database of run F4, judged by
+the ECO's sign-off configuration.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -26,4 +27,6 @@ F2    commit c9eeeb0, N = 4       GDS, sign-off      +27.2      0           +11.
 F1-R  F1 + Vt recovery            GDS, partial       +14.6      0           +9.9       0         n/a    21,589 (57.2)   r06_vt_recovery
 F3    commit 21e4769, N = 4       GDS, sign-off      +11.0      0           +11.8      0         0      21,441 (57.5)   r07_release_signoff
 F4    commit 10d358b, N = 4       GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r09_release_1_0
+E1    F4 + ECO 1, commit 0bdf357  GDS, sign-off      +11.1      0           +11.8      0         0      21,441 (57.5)   r10_eco1
+E2    F4 + ECO 1, commit 5c3c0fe  GDS, sign-off      +11.1      0           +11.8      0         0      21,441 (57.5)   r10_eco1
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

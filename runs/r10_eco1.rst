@@ -34,6 +34,13 @@ written by hand from the patch. The equivalence check of the sign-off command
 proved the routed netlist equal to the patched RTL resynthesized as release 1.0
 was (55,537 cells).
 
+The gate and its three nets are shown in the next picture, drawn by
+``scripts/layout_picture.tcl`` from the final DEF of run E1 over a window of
+32 x 40 um with the routing of other nets hidden.
+
+.. image:: ../doc/images/tororo_cpt_eco1_gate.png
+   :alt: The ECO's gate and its three nets in the Kalman engine's area
+
 The gate takes the sites of the nearest run of fill cells to the mean of its
 nets' pins. A first version looked for filler cells alone and stopped with
 ``no run of fillers takes the gate``, because the flow's fill puts decaps in
@@ -110,8 +117,18 @@ The project's own checks passed on the ECO's layout: the clock report at three
 corners in both modes (no tree cell changed), the scan shift through all sixteen
 chains with chain 7 broken on purpose caught alone, the four-state run of the
 routed netlist with its run without reset caught, the Vt mix against the limits,
-and utilization. Run E2 repeated the whole run with ``--record`` to write the
-ECO's rows of the record.
+and utilization. Run E2 (commit 5c3c0fe) repeated the whole run with
+``--record`` to write the ECO's rows of the record, and passed every check::
+
+    SIGNOFF PASS tororo_cpt_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Once the testbench patches of the release cases had landed, ``signoff run
+--only lock,design,bench,coverage,mutants,placement,goals --record`` renewed the
+bench's figures at commit a8fc636: the worst judged update span rose from 618 to
+3,131 cycles (five pilot-less symbols 10 cycles apart, case
+rc20_strobe_spacing), so the update bound is 12,524 against 15,360. That run's
+goals check failed on the four frozen figures, which only a run with the frozen
+check measures, and it judged nothing else of the layout.
 
 4. Not checked
 ==============
