@@ -124,7 +124,7 @@ and utilization. Run E2 (commit 5c3c0fe) repeated the whole run with
 
 Once the testbench patches of the release cases had landed, ``signoff run
 --only lock,design,bench,coverage,mutants,placement,goals --record`` renewed the
-bench's figures at commit a8fc636: the worst judged update span rose from 618 to
+bench's figures at commit 073eaf2: the worst judged update span rose from 618 to
 3,131 cycles (five pilot-less symbols 10 cycles apart, case
 rc20_strobe_spacing), so the update bound is 12,524 against 15,360. That run's
 goals check failed on the four frozen figures, which only a run with the frozen
