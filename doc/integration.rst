@@ -17,9 +17,11 @@ into ``build/tororo_cpt/views``, and those of release 1.1 from the ECO's layout
 into ``build/tororo_cpt_eco1/views``. The ECO adds one gate inside the block and
 keeps ports, pins, pin order, outline and clock tree, so the two releases have
 the same LEF, the same pins and the same clock insertion. Their netlists, SPEF
-and GDS differ by that gate and its three nets, and their timing models by the
-delays of those nets, which no port arc crosses. The rest of this section holds
-for both releases. The views of release 1.0, built in run F4 (commit
+and GDS differ by that gate and its three nets. In the timing models, which
+``make views`` wrote from the final DEF of runs F4 and E2, the area grows by
+the gate's 0.088 um2 and no arc or check moves by more than 0.06 ps, since the
+SDC view's reference register at the mean clock arrival is chosen again from a
+new extraction. The rest of this section holds for both releases. The views of release 1.0, built in run F4 (commit
 10d358b), are byte for byte those of run F3 (commit 21e4769), on which the
 figures of these notes were measured, except for the time stamps of the GDS's
 library and cell headers. The LEF that the current scripts write differs from
