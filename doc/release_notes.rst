@@ -4,10 +4,14 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 1.1 is the current release. It is release 1.0 with its first
-functional ECO, made on the routed database that release 1.0 signed off, and
-release 1.0 stays buildable from the same commit. Section 1 describes release
-1.1 and section 2 release 1.0.
+macros. Release 1.1, commit b1a2730, is the current release. It is release 1.0
+with its first functional ECO, made on the routed database that release 1.0
+signed off, and release 1.0 stays buildable from the same commit. Run F5, ``make
+signoff`` with sign-off's ``--release`` option in a fresh clone of b1a2730 from
+an empty build folder, gave SIGNOFF PASS for release 1.0 (30 checks passed) and
+for the ECO (31 checks passed), and its release 1.0 layout is byte for byte that
+of run F4. Section 1 describes release 1.1 and section 2 release 1.0. Figures of
+release 1.1 come from run F5.
 
 1. Release 1.1
 ==============

@@ -29,4 +29,6 @@ F3    commit 21e4769, N = 4       GDS, sign-off      +11.0      0           +11.
 F4    commit 10d358b, N = 4       GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r09_release_1_0
 E1    F4 + ECO 1, commit 0bdf357  GDS, sign-off      +11.1      0           +11.8      0         0      21,441 (57.5)   r10_eco1
 E2    F4 + ECO 1, commit 5c3c0fe  GDS, sign-off      +11.1      0           +11.8      0         0      21,441 (57.5)   r10_eco1
+F5    commit b1a2730, 1.0         GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r12_release_1_1
+F5    commit b1a2730, ECO 1       GDS, release       +11.1      0           +11.8      0         0      21,441 (57.5)   r12_release_1_1
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

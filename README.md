@@ -13,49 +13,60 @@ macros; the SoC carries four instances.
 
 Routed layout of run F4 (release 1.0, commit 10d358b), drawn by
 `scripts/layout_picture.tcl` from the final DEF and reduced to 600 pixels wide.
+Release 1.1 adds one gate to this layout (runs record
+[r10_eco1](runs/r10_eco1.rst) shows it).
 The four large memories stand in two columns with their pins facing the centre,
 the coefficient memory sits in the south band, inputs enter on the west and
 outputs leave on the east.
 
 ## Release
 
-This is release 1.0 of the block, at commit 10d358b. Run F4, `make signoff` with
-sign-off's `--release` option in a fresh clone of that commit from an empty build
-folder, gave SIGNOFF PASS with all 30 checks that had something to judge
-passed, the lock, the planted faults and the comparison with the record
-included. The hand-off views, the release's known limitations and the way to
-rebuild it are given in the release notes
-([doc/release_notes.rst](doc/release_notes.rst)), and the chip-level view of the
-block in the integration notes ([doc/integration.rst](doc/integration.rst)).
+This is release 1.1 of the block, at commit b1a2730. It is release 1.0 (commit
+10d358b) with its first functional ECO: a descriptor written with the valid bit
+clear now ends the user's tracking (design review item P5, interface datasheet
+section 5.1). The ECO was made on the routed database that release 1.0 signed
+off, by the scripted stage `eco/p5_release_layout.tcl`, which adds one gate and
+routes its three nets again. The RTL, model and test changes are patches in
+`eco/`, applied to a copy of the sources in the build folder, so release 1.0
+still rebuilds unchanged. Run F5, `make signoff` with sign-off's `--release`
+option in a fresh clone of b1a2730 from an empty build folder, judged release
+1.0 and then the ECO, and gave SIGNOFF PASS for both, with 30 and 31 checks passed and the lock, the planted faults and the comparison with the record included (runs record r12_release_1_1). The hand-off
+views of both releases, their known limitations and the way to rebuild them are
+given in the release notes ([doc/release_notes.rst](doc/release_notes.rst)), and
+the chip-level view of the block in the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Unless a row says otherwise, each figure is from
-run F4 at commit 10d358b; runs are listed in [runs/index.rst](runs/index.rst).
+`signoff/tororo_cpt.limits.toml`, which `signoff/tororo_cpt_eco1.limits.toml`
+repeats for the ECO. Unless a row says otherwise, each figure is that of release
+1.1 in run F5 at commit b1a2730; runs are listed in
+[runs/index.rst](runs/index.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +11.0 ps (func), +357.8 ps (shift) |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +11.1 ps (func), +357.9 ps (shift); release 1.0 +11.0 ps |
 | Hold at FF, 8 ps uncertainty | slack not negative | +11.8 ps |
 | Ring clock and scan shift | 10 ns | met in both modes |
 | Port registers against the mean clock arrival | 30 ps | 20.4 ps |
 | Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
 | Rotator latency | 8 cycles at most | 7 |
-| Update bound, worst span of every bench run x multipliers | 15,360 at most | 618 x 4 = 2,472 (config_reset run; workload 162) |
+| Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,131 x 4 = 12,524 (five pilot-less symbols 10 cycles apart, strobes run; workload 162); release 1.0 2,472 |
 | Pilot intake, offered at one beat a cycle (timeline run) | no limit; the plan gives two elements a cycle | 1.56 elements a cycle for a full 16-layer DM-RS symbol (16,817 cycles), 0.25 for 256 groups of three beats (6,191 cycles) |
 | Symbol timeline at one symbol every 40,180 cycles (timeline run) | no backlog | held: pilots of each symbol in one period, no data symbol waits for the rotator; serial span 43,139 cycles behind a full DM-RS symbol |
 | Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
-| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 55,099 |
-| Placed cells, without taps | about 50,000 in the statement of work | 60,379 |
+| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 55,099 in release 1.0; 55,537 for the patched RTL, synthesized for the equivalence proof only |
+| Placed cells, without taps | about 50,000 in the statement of work | 60,380 (release 1.0 60,379 and the ECO's gate) |
 | Die area, outline fixed at RTL freeze | 39,000 um2 at most | 177.012 x 220.320 um = 38,999 um2; core 172.692 x 216.000 um, 57.5% utilization |
 | Static IR drop per rail | 3% | 0.20% |
 | Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 3.1%, LVT 13.8%, RVT 83.1% |
-| TT leakage of standard cells | recorded before and after recovery | 65.9 uW before, 28.7 uW after |
+| TT leakage of standard cells | recorded before and after recovery | 65.9 uW before the Vt recovery, 28.7 uW after it, 28.7 uW after the ECO |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
+| ECO against the released layout | ports, pins, pin order, outline, clock tree and placement kept; targets from the size of the change | kept; 1 cell added (target 12), 0 removed (6), 0 moved (0), 3 nets rerouted (3) |
 | LVS, equivalence, RTL match | pass | pass |
 | Line and branch coverage | 90% | 99.3%, 97.5% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivor 106 proved equivalent at a cut, not at the ports) |
 | Scan | 16 chains, shift through every chain | 15 of 776 or 777 flops on clk, 1 of 400 on ring_clk; all shift |
 
 Power at the workload is 51.4 mW, of which 33.3 mW is in the memories. Memory
@@ -67,38 +78,47 @@ pilot intake and timeline rows come from the timeline run of the testbench
 
 ## Status
 
-Release 1.0 is signed off: run F4 gave SIGNOFF PASS under the release bars, and
-the project's own checks passed beside it (the clock report at every corner and
-mode, the scan shift through every chain with a broken chain caught, the
-four-state run of the routed netlist with its run without reset caught, the Vt
-mix before and after recovery, utilization, and the agreement of the hand-off
-views). The four-state run of the RTL and the floorplan check are part of
-`make ci`, which passed on a clean clone. The layout of run F4 is byte for byte
-that of run F3 (commit 21e4769).
+Release 1.1 is signed off: in run F5 both configurations gave SIGNOFF PASS under
+the release bars, and the project's own checks passed beside each (the clock
+report at every corner and mode, the scan shift through every chain with a
+broken chain caught, the four-state run of the routed netlist with its run
+without reset caught, the Vt mix before and after, utilization, the agreement of
+the hand-off views, and the pin-access trial of the LEF with its bad LEF
+refused). The four-state runs of the RTL of both releases, the floorplan check
+and the patched bench with every release case are part of `make ci`, which
+passed on a clean clone.
 
-The RTL is frozen from commit c692fad. Its scan netlist holds 9,008 um2 of
-standard cells and the five memories 11,874 um2, which at 56% utilization and a
-4:5 outline give a core of 172.692 x 216.000 um (37,301 um2) and a die of
-177.012 x 220.320 um (38,999 um2). Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL of release 1.0 is frozen from commit c692fad, and release 1.1 changes it
+only by the patch `eco/01_p5_release_rtl.patch`. The scan netlist holds 9,008
+um2 of standard cells and the five memories 11,874 um2, which at 56% utilization
+and a 4:5 outline give a core of 172.692 x 216.000 um (37,301 um2) and a die of
+177.012 x 220.320 um (38,999 um2).
 
-Known limitations and weaknesses of release 1.0:
+Known limitations and weaknesses of release 1.1:
 
-- A user whose descriptor is written invalid stays tracked (design review item
-  P5). A terminal that is given a released user index inherits the old filter,
-  and its first symbols are rotated by the old terminal's phase: in the failing
-  case `make known-limitations` (the reference model, user 5 reused against an
-  unused user 6 with the same pilots), the first coefficient is 0.045 turn off
-  where a fresh start is 0.0001 turn off. The target fails while the limitation
-  stands and is not part of `make ci`. The fix is planned as an ECO on the
-  released database.
+- Software must follow the release rules of the interface datasheet (section
+  5.1): a user is released only once the coefficients of its last data symbol
+  are complete, and its index is given to a new terminal only after the sweeps
+  that can take the old terminal's waiting measurements have closed. Otherwise
+  that data symbol leaves unrotated, or the new filter starts from the old
+  terminal's phase (design review items E3 and E4).
+- The reference model has no bank lock and reads descriptors in event order, so
+  a case must leave margins around each release; the release cases say which
+  order they exercise, and the other order of a release during a pilot group,
+  and a release cut by a ring reset, have no case.
 - The pilot phase estimator takes a group every 24 cycles at most, so pilot intake
   stays below two elements a cycle, and behind a full 16-layer DM-RS symbol the
   last data beat of symbol k-2 leaves 2,968 cycles after the strobe of symbol
   k+1. No backlog builds up (specification, section 6).
-- Five mutants survive (2, 3, 12 and control 95 and 106). They are traced to
-  their causes and argued, not proved, to reach no port
-  ([runs/r08_mutant_survivors.rst](runs/r08_mutant_survivors.rst)).
+- The update bound holds for strobes at least 720 cycles apart (560 for a
+  pilot-less symbol), or with at most 3,200 cycles of sweeps queued (interface
+  datasheet, section 3.5); spans behind longer queues, such as the 6,882 cycles
+  of rc2_slot, are printed and not judged.
+- Five mutants survive the sign-off command's check (2, 3, 12 and control 95 and
+  106). Mutant 106 is proved equivalent at the coefficient generator's round
+  register under an assumed user order, which is argued and not proved; the
+  others are argued to change only timing that the datasheet leaves free, or
+  values that reach no output ([runs/r11_eco_mutants.rst](runs/r11_eco_mutants.rst)).
 - Placed cells are 21% above the statement of work's 50,000.
 - Setup at SS keeps 11 ps after the Vt recovery, which held 10 ps as its floor.
 - Sign-off's DRC deck ran on 83 of the die's 414 windows, and the memories are
@@ -106,7 +126,11 @@ Known limitations and weaknesses of release 1.0:
 - The delay from a status change to its ring register is not measured by the
   testbench.
 
-The release notes list these with their consequences.
+Release 1.0 also has the limitation that 1.1 closes: a user whose descriptor is
+written invalid stays tracked, and a terminal given its index inherits the old
+filter (`tests/known/p5_user_reuse.py`, on the model of release 1.0, shows the
+first coefficient 0.045 turn off where a fresh start is 0.0001 turn off). The
+release notes list every limitation with its consequences.
 
 ## Tools
 
@@ -128,7 +152,10 @@ function checks on the RTL (`signoff run signoff/tororo_cpt.toml --only
 lock,design,bench,coverage,mutants`), the four-state simulation of the RTL,
 synthesis, the floorplan and global placement with their own checks, the early
 sign-off on the placed layout, the floorplan check and the equivalence proof of
-the placed netlist against the RTL, in about eight minutes. Other targets:
+the placed netlist against the RTL. It then applies the ECO's patches to a copy
+of the sources and runs the same sign-off function checks on the patched design
+(`signoff/tororo_cpt_eco1.toml`), whose bench holds the release cases, and the
+four-state simulation of the patched RTL. Other targets:
 
 | Target | Result |
 |---|---|
@@ -136,9 +163,13 @@ the placed netlist against the RTL, in about eight minutes. Other targets:
 | `make place` | Floorplan, grid, scan, global and detailed placement under `build/tororo_cpt/flow` |
 | `make four-state` | Four-state simulation: no control output unknown after reset |
 | `make final` | Clock trees, routing, fill and GDS under `build/tororo_cpt/final` |
-| `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks |
-| `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
-| `make known-limitations` | Failing cases of the known limitations; fails while one stands |
+| `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks, for release 1.0 and then for the ECO |
+| `make views` | Hand-off views of both releases: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
+| `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
+| `make eco-src` | Copy of the sources with the ECO's patches applied, under `build/tororo_cpt_eco1/src` |
+| `make eco-final` | The ECO stage on release 1.0's final database, with final report and GDS, under `build/tororo_cpt_eco1/final` |
+| `make eco-signoff` | Synthesis of the patched RTL, the ECO's layout, `signoff run` of the ECO and the project's own checks on it |
+| `make known-limitations` | Failing cases of the known limitations of release 1.1; fails while one stands |
 
 `build/` may be a plain folder or a link to a cache; every stage is redone when the
 content of its inputs changes.
@@ -157,4 +188,5 @@ content of its inputs changes.
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, design review and unit chapters |
 | `runs/` | Table of layout runs and records of the runs that decided something |
+| `eco/` | Patches of the ECO (RTL, model, testbench and cases), the patched design's description and the ECO's layout stage |
 | `tools/` | Everything that names the team's tools |
