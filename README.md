@@ -30,10 +30,12 @@ routes its three nets again. The RTL, model and test changes are patches in
 `eco/`, applied to a copy of the sources in the build folder, so release 1.0
 still rebuilds unchanged. Run F5, `make signoff` with sign-off's `--release`
 option in a fresh clone of b1a2730 from an empty build folder, judged release
-1.0 and then the ECO, and gave SIGNOFF PASS for both, with 30 and 31 checks passed and the lock, the planted faults and the comparison with the record included (runs record r12_release_1_1). The hand-off
-views of both releases, their known limitations and the way to rebuild them are
-given in the release notes ([doc/release_notes.rst](doc/release_notes.rst)), and
-the chip-level view of the block in the integration notes
+1.0 and then the ECO, and gave SIGNOFF PASS for both, with 30 and 31 checks
+passed and the lock, the planted faults and the comparison with the record
+included (runs record r12_release_1_1). The hand-off views of both releases,
+their known limitations and the way to rebuild them are given in the release
+notes ([doc/release_notes.rst](doc/release_notes.rst)), and the chip-level view
+of the block in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Targets and results
