@@ -36,7 +36,9 @@ included (runs record r12_release_1_1). The hand-off views of both releases,
 their known limitations and the way to rebuild them are given in the release
 notes ([doc/release_notes.rst](doc/release_notes.rst)), and the chip-level view
 of the block in the integration notes
-([doc/integration.rst](doc/integration.rst)).
+([doc/integration.rst](doc/integration.rst)). Later commits change documents,
+run records, the package list of CI and one name in the ECO's case generator,
+with every case file unchanged.
 
 ## Targets and results
 
