@@ -32,7 +32,6 @@ EQ_NETLIST ?= $(if $(PLACED_NETLIST),$(PLACED_NETLIST),$(SYNTH_NETLIST))
 
 include tools/tools.mk
 -include tools/four_state.mk
--include eco/eco.mk
 
 FORCE:
 
@@ -80,9 +79,6 @@ ci:
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
 	$(call ci_step,floorplan check,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
-	$(call ci_step,ECO 1 patched sources,$(MAKE) --no-print-directory eco-src)
-	$(call ci_step,ECO 1 signoff $(CI_CHECKS),$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(ECO_BUILD)/signoff-ci)
-	$(call ci_step,ECO 1 four-state simulation,$(MAKE) --no-print-directory eco-four-state)
 	@if [ -s $(CI_FAILED) ]; then echo "==== ci: FAIL in" $$(paste -sd, $(CI_FAILED)); exit 1; fi
 	@echo "==== ci: PASS"
 
@@ -144,19 +140,35 @@ utilization: $(CHECKED_DEF)
 	    exit $$status
 
 # Every check runs, also after one has failed, and the target fails if any did.
-# Release 1.0 is judged first, then its ECO.
 signoff:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGET)
-	@$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS); release=$$?; \
-	    $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	    echo "signoff: release 1.0 exit $$release, ECO 1 exit $$eco"; \
-	    [ $$release -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_SCRIPTS)
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-# Failing cases of the known limitations of the newest release; the target
-# fails while any stands. Release 1.1 closed design review item P5, so its case
+# ------------------------------------------------------------------------------
+# Releases
+# ------------------------------------------------------------------------------
+
+# A release is rebuilt from its commit alone: the commit is extracted from the
+# repository's history into the build folder and its own make signoff runs
+# there, with the release bars. The main line's files take no part.
+RELEASE_COMMIT_1.0 := 10d358ba1e06a3cd4b137f1507cf6e98ac09e179
+RELEASE_COMMIT_1.1 := b1a2730f9bd1dbb8272fbf1a99e76965f7d77665
+RELEASE            ?= 1.1
+RELEASE_DIR        := $(BUILD_DIR)/release-$(RELEASE)
+
+.PHONY: release-signoff
+release-signoff:
+	@[ -n "$(RELEASE_COMMIT_$(RELEASE))" ] || { echo "release-signoff: no release $(RELEASE)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git archive --format=tar $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
+	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_FLAGS=--release FLOW_THREADS=$(FLOW_THREADS)
+
+# Failing cases of the known limitations of the main line; the target fails
+# while any stands. Release 1.1 closed design review item P5, so its case
 # tests/known/p5_user_reuse.py, which fails on the model of release 1.0, is no
 # longer listed.
 KNOWN_LIMITATION_CASES :=
@@ -164,7 +176,7 @@ KNOWN_LIMITATION_CASES :=
 .PHONY: known-limitations
 known-limitations:
 	@for case in $(KNOWN_LIMITATION_CASES); do python3 $$case || exit 1; done
-	@echo "No known limitation of release 1.1 has a failing case."
+	@echo "No known limitation of the main line has a failing case."
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -181,9 +193,6 @@ SIGNOFF_SCRIPTS += check-views check-pin-access
 .PHONY: views check-views check-pin-access
 
 views: $(VIEWS)
-ifneq ($(ECO_LAYOUT),1)
-	$(MAKE) --no-print-directory eco-views
-endif
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DEF)
 	@mkdir -p $(@D)

@@ -390,6 +390,7 @@ class Stream:
         self.opened_since_strobe = False
         self.group_user = None
         self.group_tag = None
+        self.group_descriptor = 0
         self.group_beats = []
         self.dropping = False
         self.flags = {name: False for name in STATUS_FLAGS}
@@ -398,7 +399,7 @@ class Stream:
     def _close_group(self):
         entries = []
         if self.group_beats:
-            result = measure(self.descriptor_of(self.group_user), self.group_tag[0],
+            result = measure(self.group_descriptor, self.group_tag[0],
                              self.group_tag[1], self.group_beats)
             if result is None:
                 self.flags["no_reference"] = True
@@ -445,6 +446,7 @@ class Stream:
             entries += self._close_group()
             self.group_user = user
             self.group_tag = tag
+            self.group_descriptor = self.descriptor_of(user)
             if self.last_user is not None and user <= self.last_user:
                 self.flags["out_of_order"] = True
                 self.dropping = True

@@ -137,11 +137,12 @@ class Block:
         self.registers = {name: reset for name, (_, reset) in REGISTERS.items()}
         self.descriptors = [0] * USERS
         self.engine = kalman.Engine()
-        self.front = pilot.Stream(lambda user: self.descriptors[user])
+        self.front = pilot.Stream(lambda user: self.engine.descriptor(user))
         self.pending_config = None
         self.fifo = []
         self.sweeps = []
         self.coefficients = {}
+        self.held_writes = []
 
     # Configuration
 
@@ -158,6 +159,9 @@ class Block:
             for index, data_name in enumerate(DESC_DATA_NAMES):
                 descriptor |= self.registers[data_name] << (16 * index)
             self.descriptors[value & 0xFF] = descriptor & ((1 << DESC_W) - 1)
+            self.held_writes.append((value & 0xFF, self.descriptors[value & 0xFF]))
+            if not self.fifo:
+                self._merge_descriptors()
         elif name in CONFIG_NAMES:
             self.pending_config = self.config()
 
@@ -170,6 +174,13 @@ class Block:
         self.front.reset()
         self.fifo = []
         self.engine.reset()
+        self._merge_descriptors()
+
+    # A write that arrives while a sweep is open is merged after it closes.
+    def _merge_descriptors(self):
+        for user, descriptor in self.held_writes:
+            self.engine.write_descriptor(user, descriptor)
+        self.held_writes = []
 
     # Sweeps
 
@@ -177,7 +188,7 @@ class Block:
         if self.pending_config is not None or not self.sweeps:
             self.engine.configure(self.pending_config or self.config())
             self.pending_config = None
-        result = self.engine.sweep(entries, self.descriptors)
+        result = self.engine.sweep(entries)
         coefficients = {}
         for user, slot, symbol, phase in result.smoothed:
             coefficients[user] = coefficient(phase)
@@ -195,6 +206,7 @@ class Block:
                 symbol_entries = self.fifo
                 self.fifo = []
                 self._run_sweep(symbol_entries)
+                self._merge_descriptors()
 
     def event(self, event):
         if isinstance(event, Beat):

@@ -17,21 +17,3 @@ tororo_cpt,synth_cells,55099
 tororo_cpt,timed_endpoints,49976
 tororo_cpt,update_bound,2472
 tororo_cpt,wire_length_um,409455
-tororo_cpt_eco1,bench_kalman_multipliers,4
-tororo_cpt_eco1,bench_rotate_cycles,26208
-tororo_cpt_eco1,bench_rotator_latency,7
-tororo_cpt_eco1,bench_update_cycles,162
-tororo_cpt_eco1,cell_area_um2,9470.7
-tororo_cpt_eco1,core_area_um2,37301.5
-tororo_cpt_eco1,die_area_um2,38999.3
-tororo_cpt_eco1,excepted_endpoints,936
-tororo_cpt_eco1,exceptions,8
-tororo_cpt_eco1,hold_slack_ns,0.01177
-tororo_cpt_eco1,max_delays_ns,0.889
-tororo_cpt_eco1,period_ns,0.889
-tororo_cpt_eco1,power_mw,51.4203
-tororo_cpt_eco1,setup_slack_ns,0.01109
-tororo_cpt_eco1,synth_cells,55537
-tororo_cpt_eco1,timed_endpoints,49976
-tororo_cpt_eco1,update_bound,12524
-tororo_cpt_eco1,wire_length_um,409504

@@ -181,7 +181,11 @@ module tororo_cpt_tb;
     string folder;
 
     case_name = name;
+`ifdef CASE_ROOT
+    folder = {`CASE_ROOT, name};
+`else
     folder = {"tests/cases/", name};
+`endif
     for (int i = 0; i < PILOT_DEPTH; i++)
       pilot_file[i] = '1;
     for (int i = 0; i < CONFIG_DEPTH; i++)
@@ -244,6 +248,18 @@ module tororo_cpt_tb;
     return case_name == "rc6_desc_busy";
   endfunction
 
+  // In the reuse case every beat of the reused index must also equal its
+  // rotation with the coefficient of the fresh index, where that index has one.
+  localparam logic [7:0] REUSED_USER = 8'd5;
+  localparam logic [7:0] FRESH_USER  = 8'd6;
+
+  int twin_beats;
+  int twin_symbols;
+
+  function automatic bit case_reuses_index();
+    return case_name == "rc16_user_reuse";
+  endfunction
+
   // ==========================================================================
   // Symbol order
   // ==========================================================================
@@ -294,6 +310,8 @@ module tororo_cpt_tb;
     logic [3:0]  layer;
     logic [3:0]  symbol;
     logic        last;
+    logic        twin;
+    logic [63:0] twin_data;
     longint      accepted;
   } beat_t;
 
@@ -304,6 +322,7 @@ module tororo_cpt_tb;
   bit     abort_traffic;
 
   longint last_pilot_cycle  [int];
+  int     pilot_groups      [int];
   longint first_pilot_cycle [int];
   longint pilot_first_offer [int];
   longint data_first_offer  [int];
@@ -490,6 +509,12 @@ module tororo_cpt_tb;
     if (comb_tlast !== want.last)
       fail($sformatf("comb_tlast %b, expected %b (user %0d symbol %0d)",
                      comb_tlast, want.last, want.user, want.symbol));
+    if (want.twin) begin
+      twin_beats++;
+      if (comb_tdata !== want.twin_data)
+        fail($sformatf("reused index %0d differs from fresh index %0d in symbol %0d: %h, fresh start gives %h",
+                       REUSED_USER, FRESH_USER, want.symbol, comb_tdata, want.twin_data));
+    end
 
     // Latency is judged only once the pipeline has drained after the last
     // stall, since earlier beats can still sit in the output slices.
@@ -847,6 +872,7 @@ module tororo_cpt_tb;
   // ==========================================================================
 
   int pilot_gap_percent = 0;
+  int config_skip = 0;
   int config_claimed;
   int config_sent;
   int config_next;
@@ -923,9 +949,12 @@ module tororo_cpt_tb;
     int open_symbol;
     int reference;
     bit opened;
+    int group_user;
+    int group_symbol;
 
     opened    = 1'b0;
     reference = first_pilot_symbol;
+    group_user = -1;
     @(negedge clk);
     for (int i = 0; i < pilot_count && !abort_traffic; i++) begin
       logic [127:0] event_word;
@@ -964,6 +993,11 @@ module tororo_cpt_tb;
           pilot_beats_sent++;
           if (!first_pilot_cycle.exists(tag))
             first_pilot_cycle[tag] = cycle;
+          if (group_user != int'(event_word[105:98]) || group_symbol != tag) begin
+            group_user   = int'(event_word[105:98]);
+            group_symbol = tag;
+            pilot_groups[tag] = pilot_groups.exists(tag) ? pilot_groups[tag] + 1 : 1;
+          end
           if (event_word[123])
             last_pilot_cycle[tag] = cycle;
           @(negedge clk);
@@ -999,6 +1033,11 @@ module tororo_cpt_tb;
   // Ring writes that pilot.hex places between its events. The case that
   // expects a refused descriptor write gets its writes without the busy
   // poll that a host would make.
+  // Ring reset next to the in-traffic release of rc19_release_ring: 1 resets
+  // the ring before its first write, 2 once the release has completed.
+  int release_ring_mode = 0;
+  int release_line;
+
   task automatic config_source();
     bit blind;
 
@@ -1007,8 +1046,19 @@ module tororo_cpt_tb;
       if (abort_traffic)
         break;
       if (config_sent < config_next) begin
+        if (release_ring_mode == 1 && config_sent == release_line) begin
+          $display("ring reset just before the release at cycle %0d", cycle);
+          ring_reset(RING_RESET_MIN);
+        end
         config_apply(config_sent, 1, !blind);
         config_sent++;
+        if (release_ring_mode == 2 && config_sent == release_line + 5) begin
+          wait_control_clear(DESC_BUSY, "desc_busy");
+          desc_pending = 1'b0;
+          $display("ring reset just after the release at cycle %0d", cycle);
+          ring_reset(RING_RESET_MIN);
+          ring_first_access();
+        end
       end else if (pilot_done) begin
         break;
       end else begin
@@ -1098,6 +1148,12 @@ module tororo_cpt_tb;
         entry.layer    = line[46:43];
         entry.symbol   = line[58:55];
         entry.last     = last_run && beat == beats - 1;
+        entry.twin     = 1'b0;
+        if (case_reuses_index() && line[54:47] == REUSED_USER
+            && coef_table.exists(coef_key(line[63:59], line[58:55], FRESH_USER))) begin
+          entry.twin      = 1'b1;
+          entry.twin_data = rotate_beat(data, coef_table[coef_key(line[63:59], line[58:55], FRESH_USER)]);
+        end
         entry.accepted = cycle;
         expected.push_back(entry);
         data_beats_sent++;
@@ -1153,11 +1209,7 @@ module tororo_cpt_tb;
   // offered by the pilot_tlast beat and the rotator was free of back
   // pressure over the whole span. Back pressure starts at an output beat
   // that comb_tready holds and lasts until the block is empty again, since
-  // the beats it piled up can hold slot_tready low. Cases that send symbols
-  // faster than the symbol period queue sweeps in front of symbol k, so the
-  // sample also needs the last symbol with pilots before k, with at most one
-  // pilot-less symbol between, to have ended at pilot_tlast one bound or
-  // more before the next symbol began.
+  // the beats it piled up can hold slot_tready low.
   localparam int UPDATE_BOUND = 15360 / KALMAN_MULTIPLIERS;
 
   // A data symbol whose coefficients are ready is taken within this many
@@ -1185,24 +1237,58 @@ module tororo_cpt_tb;
     return -1;
   endfunction
 
-  function automatic bit sweeps_spaced(int symbol);
-    int previous;
+  // Sweeps run one at a time in symbol order. A sweep takes SWEEP_CYCLES
+  // plus MEASURED_CYCLES for each group, cannot open before its symbol
+  // starts, and closes within SWEEP_TAIL of its pilot_tlast beat once it has
+  // caught up with the pilots. A pilot-less sweep opens at the strobe that
+  // ends its symbol. The bound holds when at most QUEUE_LIMIT cycles of
+  // earlier sweeps are left at the start of symbol k.
+  localparam int SWEEP_CYCLES    = 545;
+  localparam int MEASURED_CYCLES = KALMAN_II - 2;
+  localparam int SWEEP_TAIL      = 620;
+  localparam int QUEUE_LIMIT     = 3200;
 
-    previous = symbol - 1;
-    if (symbol_start(previous) < 0)
-      return 1'b1;
-    if (!pilot_first_offer.exists(previous)) begin
-      previous--;
-      if (symbol_start(previous) < 0)
-        return 1'b1;
+  int update_judged     = 0;
+  int update_unjudged   = 0;
+
+  function automatic longint sweeps_queued(int symbol);
+    int     symbols [$];
+    longint busy;
+
+    foreach (strobe_cycle[index])
+      if (index < symbol)
+        symbols.push_back(index);
+    foreach (pilot_first_offer[index])
+      if (index < symbol && !strobe_cycle.exists(index))
+        symbols.push_back(index);
+    symbols.sort();
+
+    busy = 0;
+    foreach (symbols[i]) begin
+      int     index;
+      longint next_start;
+      longint start;
+
+      index      = symbols[i];
+      start      = symbol_start(index);
+      next_start = (i + 1 < symbols.size()) ? symbol_start(symbols[i + 1]) : symbol_start(symbol);
+      if (pilot_groups.exists(index)) begin
+        longint work_end;
+        longint pilot_end;
+
+        work_end  = ((busy > start) ? busy : start) + SWEEP_CYCLES + MEASURED_CYCLES * pilot_groups[index];
+        pilot_end = (last_pilot_cycle.exists(index) ? last_pilot_cycle[index] : next_start) + SWEEP_TAIL;
+        busy      = (work_end > pilot_end) ? work_end : pilot_end;
+      end else begin
+        busy = ((busy > next_start) ? busy : next_start) + SWEEP_CYCLES;
+      end
     end
-    if (!last_pilot_cycle.exists(previous))
-      return 1'b0;
-    return symbol_start(previous + 1) - last_pilot_cycle[previous] >= UPDATE_BOUND;
+    return (busy > symbol_start(symbol)) ? busy - symbol_start(symbol) : 0;
   endfunction
 
   function automatic void note_update_cycles(int symbol);
     longint span;
+    longint queued;
 
     if (!last_pilot_cycle.exists(symbol + 2))
       return;
@@ -1210,9 +1296,17 @@ module tororo_cpt_tb;
       return;
     if (back_pressure_cycle >= last_pilot_cycle[symbol + 2])
       return;
-    if (!sweeps_spaced(symbol + 2))
+    span   = cycle - last_pilot_cycle[symbol + 2];
+    queued = sweeps_queued(symbol + 2);
+    if (queued > QUEUE_LIMIT) begin
+      update_unjudged++;
+      $display("UPDATE %s symbol %0d: %0d cycles behind %0d cycles of queued sweeps, not judged", case_name,
+               symbol + 2, span, queued);
       return;
-    span = cycle - last_pilot_cycle[symbol + 2];
+    end
+    $display("UPDATE %s symbol %0d: %0d cycles behind %0d cycles of queued sweeps", case_name, symbol + 2, span,
+             queued);
+    update_judged++;
     update_span[symbol + 2] = span;
     update_samples++;
     if (span > update_cycles_max)
@@ -1406,6 +1500,7 @@ module tororo_cpt_tb;
   task automatic traffic_clear();
     expected = {};
     last_pilot_cycle.delete();
+    pilot_groups.delete();
     first_pilot_cycle.delete();
     data_first_offer.delete();
     data_first_accept.delete();
@@ -1422,6 +1517,7 @@ module tororo_cpt_tb;
     waited_least     = 0;
     waited_most      = 0;
     comb_beats_seen  = 0;
+    twin_beats       = 0;
   endtask
 
   // Writes that no ring event claims, read back, then published before the
@@ -1437,7 +1533,7 @@ module tororo_cpt_tb;
     end
     written_value.delete();
     desc_pending = 1'b0;
-    config_apply(0, config_count - config_claimed, 1'b1);
+    config_apply(config_skip, config_count - config_claimed - config_skip, 1'b1);
     if (desc_pending)
       wait_control_clear(DESC_BUSY, "desc_busy");
     desc_pending = 1'b0;
@@ -1481,6 +1577,16 @@ module tororo_cpt_tb;
         unused++;
     $display("case %s: %0d pilot beats, %0d data beats in, %0d out, %0d coefficients unused, cycle %0d",
              case_name, pilot_beats_sent, data_beats_sent, comb_beats_seen, unused, cycle);
+    if (case_reuses_index()) begin
+      twin_symbols = 0;
+      foreach (coef_table[key])
+        if (key[7:0] == FRESH_USER && coef_table.exists({key[16:8], REUSED_USER}))
+          twin_symbols++;
+      $display("case %s: reused index %0d equal to fresh index %0d on %0d beats of %0d symbols", case_name,
+               REUSED_USER, FRESH_USER, twin_beats, twin_symbols);
+      if (twin_beats == 0 || twin_symbols == 0)
+        fail("reuse case compared no beat of the reused index with the fresh index");
+    end
   endtask
 
   task automatic run_case(string name);
@@ -1553,13 +1659,14 @@ module tororo_cpt_tb;
 
   // The combiner stalls the first data symbol until the pilots of the sweep
   // that would overwrite its bank have begun
-  task automatic scenario_stalled();
+  task automatic scenario_stalled(string name, int extra_cycles);
     comb_mode         = 0;
     pilot_gap_percent = 0;
     data_gap_percent  = 0;
-    load_case("rc4_stalled_data");
+    load_case(name);
     hold_data_symbol  = data_line_symbol[0];
     hold_pilot_symbol = data_line_symbol[0] + 4;
+    hold_extra_cycles = extra_cycles;
     waited_known      = 1'b0;
     traffic_clear();
     case_configure();
@@ -1683,6 +1790,43 @@ module tororo_cpt_tb;
     config_read_back();
   endtask
 
+  // A release written just before a core reset, so that the reset meets its
+  // merge, or as the first access after the reset. Either way the descriptor
+  // must be invalid after the reset, and the user starts afresh only at its
+  // next valid descriptor.
+  task automatic release_core_reset(bit write_first);
+    both_resets();
+    run_case("r7_config");
+    load_case("rc18_release_core");
+    traffic_clear();
+    if (write_first) begin
+      config_apply(0, 5, 1'b1);
+      $display("core reset just after the release at cycle %0d", cycle);
+      core_reset(CORE_RESET_MIN);
+      wait_control_clear(DESC_BUSY, "desc_busy");
+      config_skip = 5;
+    end else begin
+      core_reset(CORE_RESET_MIN);
+      $display("release as the first access after the core reset at cycle %0d", cycle);
+    end
+    case_configure();
+    config_skip = 0;
+    case_traffic();
+    case_finish();
+  endtask
+
+  task automatic release_ring_reset(int mode);
+    both_resets();
+    load_case("rc19_release_ring");
+    traffic_clear();
+    case_configure();
+    release_line      = config_count - config_claimed;
+    release_ring_mode = mode;
+    case_traffic();
+    release_ring_mode = 0;
+    case_finish();
+  endtask
+
   task automatic scenario_reset_traffic();
     comb_mode = 1;
     load_case("r7_config");
@@ -1703,6 +1847,11 @@ module tororo_cpt_tb;
       ring_reset_in_traffic();
     join
     case_finish();
+
+    release_core_reset(1'b1);
+    release_core_reset(1'b0);
+    release_ring_reset(1);
+    release_ring_reset(2);
   endtask
 
   // Every input at random, with no reset before
@@ -1947,12 +2096,17 @@ module tororo_cpt_tb;
       "back_to_back": begin
         scenario_cases('{"r5_back_to_back"});
         both_resets();
-        scenario_stalled();
+        scenario_stalled("rc4_stalled_data", 1500);
         both_resets();
         scenario_forced_write();
+        both_resets();
+        scenario_stalled("rc14_release_locked_bank", 1500);
+        both_resets();
+        scenario_stalled("rc15_release_reuse_queued", 6000);
       end
       "strobes":        scenario_cases('{"r10_strobes", "rc2_slot", "rc9_slot_edge"});
-      "keep_busy":      scenario_cases('{"rc3_odd_ptrs", "rc6_desc_busy"});
+      "keep_busy":      scenario_cases('{"rc3_odd_ptrs", "rc6_desc_busy", "rc12_release_restart",
+                                         "rc13_release_in_sweep"});
       "config_reset":   scenario_config_reset();
       "reset_traffic":  scenario_reset_traffic();
       "reset_random":   scenario_reset_random();
@@ -1961,6 +2115,18 @@ module tororo_cpt_tb;
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // Release and strobe spacing cases
+    if (test_name == "keep_busy") begin
+      both_resets();
+      scenario_cases('{"rc16_user_reuse", "rc17_release_states"});
+    end
+    if (test_name == "strobes") begin
+      both_resets();
+      scenario_cases('{"rc20_strobe_spacing"});
+    end
+
+    $display("update spans judged %0d, largest %0d cycles, %0d spans behind more than %0d cycles of queued sweeps",
+             update_judged, update_cycles_max, update_unjudged, QUEUE_LIMIT);
     if (update_samples > 0)
       $display("FIGURE update_cycles %0d", update_cycles_max);
     finish_run();

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -218,7 +219,8 @@ class Case:
 
         data_beats = sum(run[4] for run in self.data if run is not None)
         return {"events": len(events), "writes": len(writes), "sweeps": len(block.sweeps),
-                "coefficients": len(coefficient_lines), "data_beats": data_beats}
+                "coefficients": len(coefficient_lines), "data_beats": data_beats,
+                "figure": getattr(self, "figure", None)}
 
 
 # ------------------------------------------------------------------------------
@@ -781,6 +783,296 @@ to 9. Users 33 and 180 start in symbol 6, so the second initial variances are us
 
 
 # ------------------------------------------------------------------------------
+# Cases of the user release (release 1.1)
+# ------------------------------------------------------------------------------
+
+REUSED = 5
+FRESH = 6
+FRESH_START_TURNS = 0.001
+
+
+def coefficient_turns(cos, sin):
+    return -math.atan2(sin, cos) / (2 * math.pi)
+
+
+def wrap_turns(turns):
+    return (turns + 0.5) % 1.0 - 0.5
+
+
+def release_writes(case, user, desc):
+    """Descriptor write in traffic. A released terminal keeps sending its old pilots."""
+    for address, value in tororo.descriptor_writes(user, desc):
+        case.ring_write(address, value)
+    if (desc >> 49) & 1:
+        case.descriptors[user] = desc
+
+
+class ReuseCase(Case):
+    """The reused index must give exactly the coefficients of a fresh index."""
+
+    checked = [(0, 12), (0, 13), (1, 0), (1, 1), (1, 2), (1, 3)]
+    new_phase = -0.15
+
+    def build(self):
+        block, writes = super().build()
+        errors = {}
+        for slot, symbol in self.checked:
+            reused = block.coefficients[(slot, symbol, REUSED)]
+            fresh = block.coefficients[(slot, symbol, FRESH)]
+            if reused != fresh:
+                raise RuntimeError(f"{self.name}: slot {slot} symbol {symbol} gives {reused} for "
+                                   f"the reused index and {fresh} for the fresh one")
+            for user, value in ((REUSED, reused), (FRESH, fresh)):
+                errors.setdefault(user, wrap_turns(coefficient_turns(*value) - self.new_phase))
+        if abs(errors[REUSED]) > abs(errors[FRESH]) + FRESH_START_TURNS:
+            raise RuntimeError(f"{self.name}: first coefficient of the reused index is "
+                               f"{errors[REUSED]:+.4f} turn off, fresh start {errors[FRESH]:+.4f}")
+        self.figure = (f"first coefficient error {errors[REUSED]:+.4f} turn reused, "
+                       f"{errors[FRESH]:+.4f} fresh")
+        return block, writes
+
+
+def case_rc16_user_reuse():
+    case = ReuseCase("rc16_user_reuse", f"""
+User {REUSED} is tracked in slot 0 symbols 2 to 9 at a phase of 0.20 turn, then, 3,000
+cycles after the last pilot, its descriptor is written with the valid bit clear, and
+two pilot-less symbols follow 3,000 cycles later. A
+new terminal at -0.15 turn then gets a new descriptor on index {REUSED}, and the same
+terminal an unused index ({FRESH}). From slot 0 symbol 12 on, both indices must give
+exactly the same coefficients, which the generator asserts and the bench checks on
+every rotated beat of index {REUSED}.
+""", seed=0x5EED0F05)
+    old = descriptor(20, 700, ptrs=PTRS_K4)
+    new = descriptor(40, 900, ptrs=PTRS_K4)
+    case.user(REUSED, old, Channel(phase=0.20, amplitude=8000, noise=0))
+
+    # Old terminal
+    for symbol in range(2, 10):
+        case.symbol(0, symbol, [(REUSED, 4)])
+
+    # Release once every queued sweep has closed, then two symbols without the user
+    case.idle(3000)
+    release_writes(case, REUSED, descriptor(20, 700, ptrs=PTRS_K4, valid=False))
+    case.idle(3000)
+    case.strobe()
+    case.strobe()
+
+    # New terminal on the reused index and on an unused one
+    for user in (REUSED, FRESH):
+        release_writes(case, user, new)
+        case.channels[user] = Channel(phase=ReuseCase.new_phase, amplitude=8000, noise=0)
+    case.idle(3000)
+    for symbol in range(12, 14):
+        case.symbol(0, symbol, [(REUSED, 4), (FRESH, 4)])
+    for symbol in range(0, 6):
+        case.symbol(1, symbol, [(REUSED, 4), (FRESH, 4)])
+
+    for symbol in range(2, 12):
+        case.data_run(0, symbol, REUSED, 0, 12)
+        case.data_end()
+    for slot, symbol in ReuseCase.checked:
+        for user in (REUSED, FRESH):
+            case.data_run(slot, symbol, user, 0, 12)
+        case.data_end()
+    return case
+
+
+# User of each state of the release, and the users around them
+RELEASE_USERS = {
+    "opener": 1, "control": 10, "idle": 20, "rewrite": 30, "restart": 45,
+    "group": 60, "data": 100, "sweep": 250,
+}
+
+
+def case_rc17_release_states():
+    users = RELEASE_USERS
+    case = Case("rc17_release_states", f"""
+A descriptor written with the valid bit clear in each state of the interface
+datasheet's release table. User {users['idle']} is released 3,000 cycles after symbol 4,
+with no sweep open, and its group in symbol 7 is dropped. User {users['sweep']} is released
+right after the pilot_tlast beat of symbol 6, whose only group is user {users['opener']} and
+which starts 3,000 cycles after symbol 5, so the write waits while that sweep predicts
+users {users['opener'] + 1} to 255. User {users['group']} is
+released during its own 720-beat DM-RS group, the first group of symbol 8, so the
+sweep that takes the measurement opens after the write and finds it not valid. User
+{users['data']} is released 3,000 cycles after symbol 12, while its 3,000-beat run of data
+symbol 9 is rotated and its coefficients of data symbol 10 are held, and data symbol
+11 gets phase 0. After symbol 4 user {users['rewrite']} gets a new valid descriptor (another PT-RS
+offset) and keeps its filter, and user {users['restart']} is written invalid and then valid
+again, so it restarts at its group of symbol 5. User {users['control']} is never written.
+""", seed=0x5EEDC131)
+    plain = {}
+    for index, name in enumerate(("opener", "control", "idle", "rewrite", "restart", "data",
+                                  "sweep")):
+        user = users[name]
+        plain[user] = descriptor(30 * index, 1300 + user, 0, index, PTRS_K4, 0)
+        case.user(user, plain[user], case.random_channel(noise=200))
+    group_user = users["group"]
+    plain[group_user] = descriptor(212, 1300 + group_user, 0, 0, PTRS_K4, 0, (2, 8), layers=4)
+    case.user(group_user, plain[group_user], case.random_channel(noise=200))
+
+    def invalid(user):
+        return plain[user] & ~(1 << 49)
+
+    def groups(*names, exclude=()):
+        chosen = sorted(users[name] for name in names if name not in exclude)
+        return [(user, 60 if user == group_user else 16) for user in chosen]
+
+    everyone = tuple(users)
+    for symbol in (2, 3, 4):
+        case.symbol(0, symbol, groups(*everyone))
+
+    # Between sweeps: release, valid rewrite, and a release written valid again
+    case.idle(3000)
+    release_writes(case, users["idle"], invalid(users["idle"]))
+    release_writes(case, users["rewrite"], plain[users["rewrite"]] | (3 << 31))
+    release_writes(case, users["restart"], invalid(users["restart"]))
+    release_writes(case, users["restart"], plain[users["restart"]])
+    case.idle(3000)
+    case.symbol(0, 5, groups(*everyone, exclude=("idle",)))
+    case.idle(3000)
+
+    # While the sweep of symbol 6 is open, with no sweep queued before it
+    case.symbol(0, 6, groups("opener"))
+    release_writes(case, users["sweep"], invalid(users["sweep"]))
+    case.idle(3000)
+    case.symbol(0, 7, groups(*everyone))
+    case.idle(3000)
+
+    # While the user's own group is taken, first in its symbol
+    case.strobe()
+    beats = case.group_beats(group_user, 0, 8, 60)
+    case.events += beats[:2]
+    release_writes(case, group_user, invalid(group_user))
+    case.events += beats[2:]
+    case.symbol(0, 8, groups("data"), strobe=False)
+
+    case.symbol(0, 9, groups("opener", "control", "rewrite", "restart", "group", "data"))
+    for symbol in (10, 11, 12):
+        case.symbol(0, symbol, groups("opener", "control", "rewrite", "restart", "data"))
+
+    # While the user's data is rotated and its next coefficients are held
+    case.idle(3000)
+    release_writes(case, users["data"], invalid(users["data"]))
+    case.idle(2000)
+    case.symbol(0, 13, groups("opener", "control", "rewrite", "restart"))
+
+    data_users = sorted(users.values())
+    for symbol in range(2, 12):
+        if symbol == 9:
+            case.data_run(0, symbol, users["data"], 0, 3000)
+        for user in data_users:
+            if symbol != 9 or user != users["data"]:
+                case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rc18_release_core():
+    case = Case("rc18_release_core", """
+The users of r7_config after a core reset, with user 2 released by the first
+descriptor write of config.hex. Its groups of symbols 2 and 3 read the invalid
+descriptor and are dropped. After symbol 3 it gets its descriptor back and starts
+afresh at its group of symbol 4. The bench runs the case after r7_config twice: with
+the release written just before a core reset, and written as the first access
+after one.
+""", seed=0x5EED0701)
+    reference = case_r7_config()
+    case.config = dict(reference.config)
+    case.early_writes = list(reference.early_writes)
+    released = 2
+    for user in sorted(reference.descriptors):
+        desc = reference.descriptors[user]
+        if user == released:
+            case.early_writes = tororo.descriptor_writes(user, desc & ~(1 << 49)) + case.early_writes
+            case.descriptors[user] = desc
+            case.channels[user] = reference.channels[user]
+        else:
+            case.user(user, desc, reference.channels[user])
+    users = sorted(reference.descriptors)
+    for symbol in (2, 3):
+        case.symbol(0, symbol, [(user, 10) for user in users])
+    release_writes(case, released, reference.descriptors[released])
+    case.idle(3000)
+    for symbol in range(4, 8):
+        case.symbol(0, symbol, [(user, 10) for user in users])
+    for symbol in (2, 3, 4, 5):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rc19_release_ring():
+    case = Case("rc19_release_ring", """
+Users 8 and 9 are tracked in slot 0 symbols 2 to 5 with the reset values of the
+Kalman registers. After symbol 5, and 4,000 idle cycles, user 8 is released, and
+its groups of symbols 6 and 7 are dropped. After symbol 7 it gets a new descriptor
+and starts afresh at its group of symbol 8. The bench resets the ring alone just
+before the release, so that the release is the first access after the reset, and
+in a second pass just after the release has completed.
+""", seed=0x5EEDC151)
+    case.config = {}
+    old = descriptor(40, 1808, 0, 0, PTRS_K2, 1)
+    case.user(8, old, case.random_channel(noise=300))
+    case.user(9, descriptor(90, 1809, 0, 1, PTRS_K2, 1), case.random_channel(noise=300))
+    both = [(8, 10), (9, 10)]
+    for symbol in range(2, 6):
+        case.symbol(0, symbol, both)
+    case.idle(4000)
+    release_writes(case, 8, old & ~(1 << 49))
+    case.idle(3000)
+    for symbol in (6, 7):
+        case.symbol(0, symbol, both)
+    release_writes(case, 8, descriptor(140, 1818, 0, 2, PTRS_K2, 1))
+    case.idle(3000)
+    for symbol in range(8, 12):
+        case.symbol(0, symbol, both)
+    for symbol in range(2, 10):
+        for user in (8, 9):
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+# Strobe spacing (rise to rise) and pilot-less symbols in a row before each pilot symbol
+SPACING_ROWS = [(720, 6), (560, 3), (400, 3), (10, 1), (10, 2), (10, 4), (10, 5), (10, 6),
+                (10, 7)]
+
+
+def case_rc20_strobe_spacing():
+    case = Case("rc20_strobe_spacing", """
+Rows of pilot-less symbols in front of a pilot symbol, with the strobes of a row
+720, 560, 400 or 10 cycles apart (rise to rise), and rows of one, two and four to
+seven pilot-less symbols at the shortest spacing. Each pilot symbol carries three PT-RS groups and
+its row starts 4,000 idle cycles after the pilot symbol before. The data symbol two
+before each pilot symbol is offered early, so the update span after every row is
+measured, and judged where the queued sweeps allow it.
+""", seed=0x5EEDC161)
+    users = [7, 70, 140]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(60 * index, 1600 + user, 0, index, PTRS_K2, 3),
+                  case.random_channel())
+    groups = [(user, 6) for user in users]
+    index = 2
+    case.symbol(0, index, groups)
+    data_symbols = []
+    for spacing, count in SPACING_ROWS:
+        case.idle(4000)
+        for _ in range(count):
+            case.strobe()
+            case.idle(spacing - 10)
+        index += count + 1
+        case.symbol(index // 14, index % 14, groups)
+        data_symbols.append(index - 2)
+    for index in data_symbols:
+        for user in users:
+            case.data_run(index // 14, index % 14, user, 0, 6)
+        case.data_end()
+    return case
+
+
+# ------------------------------------------------------------------------------
 # Cases for the mutant survivors
 # ------------------------------------------------------------------------------
 
@@ -823,6 +1115,222 @@ on, so their noise saturates.
     return case
 
 
+# ------------------------------------------------------------------------------
+# Cases for the release of a user
+# ------------------------------------------------------------------------------
+
+OLD_TERMINAL = descriptor(20, 700, ptrs=PTRS_K4)
+NEW_TERMINAL = descriptor(40, 900, ptrs=PTRS_K4)
+RELEASED = descriptor(20, 700, ptrs=PTRS_K4, valid=False)
+
+
+def write_descriptor(case, user, desc):
+    for address, value in tororo.descriptor_writes(user, desc):
+        case.ring_write(address, value)
+
+
+def data_symbols(case, symbols, users):
+    for slot, symbol in symbols:
+        for user in users:
+            case.data_run(slot, symbol, user, 0, 6)
+        case.data_end()
+
+
+def open_group(case, symbol, first, waiting):
+    """The first group of a symbol, closed by the first beat of the next, so a sweep opens."""
+    case.strobe()
+    case.events += case.group_beats(first, 0, symbol, 4) + case.group_beats(waiting, 0, symbol, 4)[:1]
+
+
+def close_symbol(case, symbol, waiting, groups):
+    beats = case.group_beats(waiting, 0, symbol, 4)[1:]
+    for user in groups:
+        beats += case.group_beats(user, 0, symbol, 4)
+    final = beats[-1]
+    beats[-1] = tororo.Beat(final.user, final.symbol, final.slot, final.tdata, final.tkeep, True)
+    case.events += beats
+
+
+def same_coefficients(case, pairs, symbols):
+    """The reused index must get exactly the coefficients of the unused one."""
+    block, _ = case.build()
+    for reused, unused in pairs:
+        for slot, symbol in symbols:
+            if block.coefficients[(slot, symbol, reused)] != block.coefficients[(slot, symbol, unused)]:
+                raise RuntimeError(f"{case.name}: users {reused} and {unused} differ in slot {slot} "
+                                   f"symbol {symbol}")
+
+
+def case_rc12_release_restart():
+    case = Case("rc12_release_restart", """
+Users 3, 5 and 8 are tracked in slot 0 symbols 2 to 9, with 1,500 idle cycles after
+each symbol so that the sweeps keep up with the pilots. 3,000 idle cycles after the
+pilots of symbol 9, a margin over its sweep having closed and the first beat of data
+symbol 7 having been taken, user 5 is written with the valid bit clear and then with
+its own descriptor again (a restart in place), and user 8 is written invalid and
+then with a new terminal's descriptor. Users 7 and 9 are unused until then and get
+the descriptors of users 5 and 8. All these writes fall between the sweeps of
+symbols 9 and 10, and 8,000 idle cycles let every one merge before the strobe of
+symbol 10. From symbol 10 on users 5 and 7 send the same noiseless pilots, and so do
+users 8 and 9. The generator checks that each reused index gets the coefficients of
+its unused index for data symbols 8 to 13 of slot 0 and 0 to 1 of slot 1, so both
+writes of each user took effect in order.
+""", seed=0x5EEDCC01)
+    own = descriptor(20, 500, ptrs=PTRS_K4)
+    restarted = Channel(phase=0.20, frequency=0.004, amplitude=8000, noise=0)
+    case.user(3, descriptor(100, 300, ptrs=PTRS_K2), case.random_channel())
+    case.user(5, own, restarted)
+    case.user(8, OLD_TERMINAL, case.random_channel())
+    for symbol in range(2, 10):
+        case.symbol(0, symbol, [(3, 4), (5, 4), (8, 4)])
+        case.idle(1500)
+    case.idle(1500)
+
+    write_descriptor(case, 5, descriptor(20, 500, ptrs=PTRS_K4, valid=False))
+    write_descriptor(case, 5, own)
+    write_descriptor(case, 7, own)
+    write_descriptor(case, 8, RELEASED)
+    write_descriptor(case, 8, NEW_TERMINAL)
+    write_descriptor(case, 9, NEW_TERMINAL)
+    case.descriptors[7] = own
+    case.descriptors[8] = case.descriptors[9] = NEW_TERMINAL
+    case.channels[7] = restarted
+    case.channels[8] = case.channels[9] = Channel(phase=-0.15, amplitude=8000, noise=0)
+    case.idle(8000)
+
+    groups = [(user, 4) for user in (3, 5, 7, 8, 9)]
+    for slot, symbol in [(0, 10), (0, 11), (0, 12), (0, 13), (1, 0), (1, 1), (1, 2), (1, 3)]:
+        case.symbol(slot, symbol, groups)
+    data_symbols(case, [(0, 7)], (3, 5, 8))
+    checked = [(0, 8), (0, 9), (0, 10), (0, 11), (0, 12), (0, 13), (1, 0), (1, 1)]
+    data_symbols(case, checked, (3, 5, 7, 8, 9))
+    same_coefficients(case, [(5, 7), (8, 9)], checked)
+    return case
+
+
+def case_rc13_release_in_sweep():
+    case = Case("rc13_release_in_sweep", """
+Users 3, 4, 5 and 9 are tracked from slot 0 symbol 2, with 1,500 idle cycles after
+each symbol so that the sweeps keep up with the pilots. In symbol 10 the group of
+user 3 is closed by the beat of user 4, so the sweep of symbol 10 opens and waits at
+user 4, whose one-beat group stays open until the next beat. After 4,000 idle cycles
+user 5 is released, and the group of user 9 follows 4,000 cycles later. The merge
+waits for sweep 10 to close, so sweep 10 predicts user 5 with its old filter and
+data symbol 8 of user 5 gets the smoothed phase, while data symbol 9 gets phase 0.
+In symbol 11, which starts 4,000 cycles after the pilots of symbol 10 and so after
+the merge, a group of user 5 reads the invalid descriptor and is dropped. Symbol 12
+repeats the open sweep for user 9, whose group now starts after its release has
+arrived but before the merge, so it is measured with the old descriptor and updates
+the old filter in sweep 12 (data symbol 10 of user 9), and data symbol 11 of user 9
+gets phase 0. Each release is written after the first beat of data symbol 7 (user 5)
+or 9 (user 9) has been taken, and the data symbol after it is rotated with the old
+filter only because the open sweep holds the merge. The idle cycles are margins
+around each sweep's opening and each write, because the block opens a sweep later
+than the model.
+""", seed=0x5EEDCD01)
+    users = (3, 4, 5, 9)
+    for index, user in enumerate(users):
+        case.user(user, descriptor(30 * index, 610 + user, 0, index, PTRS_K4, 1),
+                  case.random_channel())
+    for symbol in range(2, 10):
+        case.symbol(0, symbol, [(user, 4) for user in users])
+        case.idle(1500)
+    case.idle(1500)
+
+    open_group(case, 10, 3, 4)
+    case.idle(4000)
+    write_descriptor(case, 5, descriptor(60, 615, 0, 2, PTRS_K4, 1, valid=False))
+    case.idle(4000)
+    close_symbol(case, 10, 4, (9,))
+    case.idle(4000)
+
+    case.symbol(0, 11, [(3, 4), (4, 4), (5, 4), (9, 4)])
+    case.idle(3000)
+
+    open_group(case, 12, 3, 4)
+    case.idle(4000)
+    write_descriptor(case, 9, descriptor(90, 619, 0, 3, PTRS_K4, 1, valid=False))
+    case.idle(4000)
+    close_symbol(case, 12, 4, (9,))
+    case.idle(4000)
+
+    case.symbol(0, 13, [(3, 4), (4, 4)])
+    case.symbol(1, 0, [(3, 4), (4, 4)])
+    data_symbols(case, [(0, 7), (0, 8), (0, 9), (0, 10), (0, 11)], users)
+    return case
+
+
+def case_rc14_release_locked_bank():
+    case = Case("rc14_release_locked_bank", """
+Users 3 and 5 are tracked from slot 0 symbol 2, with 3,000 idle cycles after each
+symbol. The testbench holds comb_tready low from the first beat of data symbol 6
+until 1,500 cycles after the first pilot beat of symbol 10, so sweep 10, which
+writes the bank that data symbol 6 holds, waits while the pilots of symbol 10 are
+taken. The last data symbol of user 5 is 8, and its release is written 12,000 cycles
+after the pilots of symbol 10, a margin over the first beat of data symbol 8 being
+taken (the testbench cannot wait for that beat itself). Sweep 10 has then closed, so
+data symbol 8 of user 5 is rotated with its smoothed phase, and data symbol 9, whose
+coefficients sweep 11 writes, gets phase 0.
+""", seed=0x5EEDCE01)
+    case.user(3, descriptor(100, 300, ptrs=PTRS_K2), case.random_channel())
+    case.user(5, OLD_TERMINAL, case.random_channel())
+    for symbol in range(2, 11):
+        case.symbol(0, symbol, [(3, 4), (5, 4)])
+        case.idle(3000)
+    case.idle(9000)
+    write_descriptor(case, 5, RELEASED)
+    case.idle(6000)
+    for symbol in (11, 12):
+        case.symbol(0, symbol, [(3, 4)])
+        case.idle(3000)
+    data_symbols(case, [(0, 6), (0, 7), (0, 8), (0, 9)], (3, 5))
+    return case
+
+
+def case_rc15_release_reuse_queued():
+    case = Case("rc15_release_reuse_queued", """
+Users 3 and 5 are tracked from slot 0 symbol 2, with 3,000 idle cycles after each
+symbol, and the last data symbol of user 5 is 8. The testbench holds comb_tready low
+from the first beat of data symbol 7 until 6,000 cycles after the first pilot beat
+of symbol 11, so sweep 11 waits on the bank that data symbol 7 holds, with the
+measurement of user 5 in symbol 11 in the FIFO. User 5 is released after the pilots
+of symbol 11, once sweep 10 has closed. The release merges before sweep 11 opens,
+and the new terminal's descriptor is written 14,000 cycles later, a margin over
+sweep 11 having closed, together with the same descriptor for the unused user 6.
+From symbol 12 on users 5 and 6 send the same noiseless pilots, and the generator
+checks that they get the same coefficients for data symbols 10 to 13 of slot 0 and 0
+to 1 of slot 1. The model runs sweep 11 before the release, so it updates the old
+filter there, where the block counts the waiting measurement as not valid. The two
+differ only in the state of user 5 after sweep 11, which no checked output shows,
+because data symbol 9 of user 5 is not sent and sweep 12 starts the new filter in
+both.
+""", seed=0x5EEDCF01)
+    case.user(3, descriptor(100, 300, ptrs=PTRS_K2), case.random_channel())
+    case.user(5, OLD_TERMINAL, case.random_channel())
+    for symbol in range(2, 12):
+        case.symbol(0, symbol, [(3, 4), (5, 4)])
+        if symbol < 11:
+            case.idle(3000)
+    write_descriptor(case, 5, RELEASED)
+    case.idle(14000)
+    write_descriptor(case, 5, NEW_TERMINAL)
+    write_descriptor(case, 6, NEW_TERMINAL)
+    case.descriptors[5] = case.descriptors[6] = NEW_TERMINAL
+    case.channels[5] = case.channels[6] = Channel(phase=-0.15, amplitude=8000, noise=0)
+    case.idle(8000)
+
+    groups = [(3, 4), (5, 4), (6, 4)]
+    for slot, symbol in [(0, 12), (0, 13), (1, 0), (1, 1), (1, 2), (1, 3)]:
+        case.symbol(slot, symbol, groups)
+        case.idle(3000)
+    data_symbols(case, [(0, 7), (0, 8)], (3, 5))
+    data_symbols(case, [(0, 9)], (3,))
+    checked = [(0, 10), (0, 11), (0, 12), (0, 13), (1, 0), (1, 1)]
+    data_symbols(case, checked, (3, 5, 6))
+    same_coefficients(case, [(5, 6)], checked)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "timeline": case_timeline,
@@ -844,12 +1352,26 @@ CASES = {
     "rc9_slot_edge": case_rc9_slot_edge,
     "rc10_config_bits": case_rc10_config_bits,
     "rc11_reciprocal_ties": case_rc11_reciprocal_ties,
+    "rc12_release_restart": case_rc12_release_restart,
+    "rc13_release_in_sweep": case_rc13_release_in_sweep,
+    "rc14_release_locked_bank": case_rc14_release_locked_bank,
+    "rc15_release_reuse_queued": case_rc15_release_reuse_queued,
 }
 
 
 # ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
+
+# The cases of the user release and of the strobe spacing
+CASES.update({
+    "rc16_user_reuse": case_rc16_user_reuse,
+    "rc17_release_states": case_rc17_release_states,
+    "rc18_release_core": case_rc18_release_core,
+    "rc19_release_ring": case_rc19_release_ring,
+    "rc20_strobe_spacing": case_rc20_strobe_spacing,
+})
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test case folders.")
@@ -866,6 +1388,8 @@ def main(argv=None):
         print(f"{name:20} events {figures['events']:6}  writes {figures['writes']:5}"
               f"  sweeps {figures['sweeps']:3}  coefficients {figures['coefficients']:5}"
               f"  data beats {figures['data_beats']:6}")
+        if figures.get("figure"):
+            print(f"{'':20} {figures['figure']}")
     return 0
 
 
