@@ -127,6 +127,13 @@ figure = "update_bound"             # 2,560 cycles at six multipliers, scaling i
 value  = "bench_max_update_cycles * bench_kalman_multipliers"
 max    = 15360
 
+# Pilot intake at two elements a cycle: 1000 x elements accepted over the cycles
+# from the first offered to the last accepted beat, the lowest over the timeline
+# run's pilot symbols of at least 4,096 beats
+[[goal]]
+figure = "bench_min_pilot_intake_milli"
+min    = 1900
+
 # ------------------------------------------------------------------------------
 # Outline, fixed at RTL freeze
 # ------------------------------------------------------------------------------
