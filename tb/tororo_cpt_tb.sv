@@ -313,6 +313,7 @@ module tororo_cpt_tb;
     logic        twin;
     logic [63:0] twin_data;
     longint      accepted;
+    int          index;
   } beat_t;
 
   beat_t  expected [$];
@@ -329,6 +330,10 @@ module tororo_cpt_tb;
   longint data_first_accept [int];
   longint data_last_accept  [int];
   int     data_beats        [int];
+  longint data_last_output  [int];
+  int     pilot_beats       [int];
+  int     pilot_elements    [int];
+  int     pilot_group_max   [int];
 
   longint update_cycles_max = 0;
   int     update_samples    = 0;
@@ -499,6 +504,7 @@ module tororo_cpt_tb;
       return;
     end
     want = expected.pop_front();
+    data_last_output[want.index] = cycle;
 
     if (comb_tdata !== want.data)
       fail($sformatf("output data %h, expected %h (user %0d layer %0d symbol %0d)",
@@ -945,12 +951,121 @@ module tororo_cpt_tb;
     strobe_cycle[symbol] = cycle;
   endtask
 
+  // ==========================================================================
+  // Source waits
+  // ==========================================================================
+
+  // An idle event of pilot.hex may carry a condition that the pilot source
+  // waits for first: the sweeps that the model has closed by then, every
+  // ring write so far taken by the core, or the first accepted beat of a data
+  // symbol. Each places the next event by what the block has done, not by
+  // when it accepted a beat.
+  localparam int WAIT_SWEEPS = 1;
+  localparam int WAIT_MERGED = 2;
+  localparam int WAIT_DATA   = 3;
+  localparam int WAIT_POLLS  = 2000;
+
+  task automatic wait_sweeps_closed(logic [7:0] count);
+    logic [15:0] status;
+    logic [7:0]  want;
+    int          polls;
+
+    want  = count + 8'(probe_symbols);
+    polls = 0;
+    forever begin
+      ring_read(REG_KALMAN_STATUS, status);
+      if (!$isunknown(status) && 8'(status[15:8] - want) < 8'd128)
+        break;
+      if (abort_traffic)
+        return;
+      if (++polls == WAIT_POLLS) begin
+        fail($sformatf("%s: sweep count stays at %0d, the source waits for %0d", case_name, status[15:8], want));
+        return;
+      end
+      repeat (8) @(negedge ring_clk);
+    end
+  endtask
+
+  // Every claimed ring write has been sent, the core holds the last
+  // descriptor and configuration, and a strobe after this is late enough
+  // for the values to be in use.
+  task automatic wait_writes_taken();
+    logic [15:0] status;
+    int          polls;
+
+    while (config_sent < config_next && !abort_traffic)
+      @(negedge ring_clk);
+    polls = 0;
+    forever begin
+      ring_read(REG_CONTROL_STATUS, status);
+      if (status[DESC_BUSY] === 1'b0 && status[CFG_PUBLISHING] === 1'b0)
+        break;
+      if (abort_traffic)
+        return;
+      if (++polls == WAIT_POLLS) begin
+        fail($sformatf("%s: desc_busy or cfg_publishing still set, the source waits for both to clear",
+                       case_name));
+        return;
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+    desc_pending = 1'b0;
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  task automatic source_wait(int condition, logic [31:0] argument, int reference);
+    int symbol;
+
+    case (condition)
+      0: ;
+      WAIT_SWEEPS:
+        wait_sweeps_closed(argument[7:0]);
+      WAIT_MERGED:
+        wait_writes_taken();
+      WAIT_DATA: begin
+        symbol = unwrap(symbol_index(argument[8:4], argument[3:0]), reference);
+        while (!data_first_accept.exists(symbol) && !abort_traffic)
+          @(negedge clk);
+      end
+      default:
+        fail($sformatf("%s pilot.hex event %0d waits on unknown condition %0d", case_name, pilot_event, condition));
+    endcase
+    bench_progress_cycle = cycle;
+  endtask
+
+  // In the timeline run the pilot_tlast beat of symbol s waits until the
+  // first beat of data symbol s-2 has been offered, where the case has that
+  // symbol, so that its update span is measured whatever the intake rate.
+  bit tlast_paced = 1'b0;
+  int tlast_held  [int];
+
+  task automatic tlast_pace(int symbol);
+    bit     found;
+    longint start;
+
+    found = 1'b0;
+    for (int i = 0; i < data_count; i++)
+      if (data_file[i][63:0] != DATA_LAST_MARK && data_line_symbol[i] == symbol - 2)
+        found = 1'b1;
+    start = cycle;
+    while (found && !data_first_offer.exists(symbol - 2) && !abort_traffic) begin
+      @(negedge clk);
+      bench_progress_cycle = cycle;
+    end
+    if (cycle > start) begin
+      tlast_held[symbol] = int'(cycle - start);
+      $display("HOLD %s symbol %0d: pilot_tlast held %0d cycles until data symbol %0d was offered", case_name,
+               symbol, cycle - start, symbol - 2);
+    end
+  endtask
+
   task automatic pilot_source();
     int open_symbol;
     int reference;
     bit opened;
     int group_user;
     int group_symbol;
+    int group_beats;
 
     opened    = 1'b0;
     reference = first_pilot_symbol;
@@ -977,6 +1092,8 @@ module tororo_cpt_tb;
             pilot_idle();
             @(negedge clk);
           end
+          if (event_word[123] && tlast_paced)
+            tlast_pace(tag);
           if (!pilot_first_offer.exists(tag))
             pilot_first_offer[tag] = cycle;
           pilot_tvalid = 1'b1;
@@ -991,13 +1108,23 @@ module tororo_cpt_tb;
           if (abort_traffic)
             break;
           pilot_beats_sent++;
-          if (!first_pilot_cycle.exists(tag))
+          if (!first_pilot_cycle.exists(tag)) begin
             first_pilot_cycle[tag] = cycle;
+            pilot_beats[tag]       = 0;
+            pilot_elements[tag]    = 0;
+            pilot_group_max[tag]   = 0;
+          end
+          pilot_beats[tag]++;
+          pilot_elements[tag] += int'(event_word[118:115] == 4'hF) + int'(event_word[122:119] == 4'hF);
           if (group_user != int'(event_word[105:98]) || group_symbol != tag) begin
             group_user   = int'(event_word[105:98]);
             group_symbol = tag;
+            group_beats  = 0;
             pilot_groups[tag] = pilot_groups.exists(tag) ? pilot_groups[tag] + 1 : 1;
           end
+          group_beats++;
+          if (group_beats > pilot_group_max[tag])
+            pilot_group_max[tag] = group_beats;
           if (event_word[123])
             last_pilot_cycle[tag] = cycle;
           @(negedge clk);
@@ -1015,6 +1142,7 @@ module tororo_cpt_tb;
         end
         4'd2: begin
           pilot_idle();
+          source_wait(int'(event_word[123:120]), event_word[47:16], reference);
           repeat (event_word[15:0]) begin
             @(negedge clk);
             bench_progress_cycle = cycle;
@@ -1155,6 +1283,7 @@ module tororo_cpt_tb;
           entry.twin_data = rotate_beat(data, coef_table[coef_key(line[63:59], line[58:55], FRESH_USER)]);
         end
         entry.accepted = cycle;
+        entry.index    = symbol;
         expected.push_back(entry);
         data_beats_sent++;
 
@@ -1506,6 +1635,11 @@ module tororo_cpt_tb;
     data_first_accept.delete();
     data_last_accept.delete();
     data_beats.delete();
+    data_last_output.delete();
+    pilot_beats.delete();
+    pilot_elements.delete();
+    pilot_group_max.delete();
+    tlast_held.delete();
     pilot_first_offer.delete();
     strobe_cycle.delete();
     update_span.delete();
@@ -1977,16 +2111,72 @@ module tororo_cpt_tb;
   // Intake runs from the first offered to the last accepted pilot beat, and
   // the coefficients of symbol k-2 are complete at the first accepted beat of
   // that data symbol, where the update span counts.
+  localparam int LONG_SYMBOL_BEATS = 4096;
+  localparam int SHORT_GROUPS      = 256;
+  localparam int SHORT_GROUP_BEATS = 3;
+
+  int intake_milli_min  = -1;
+  int short_group_max   = -1;
+  int serial_span_max   = -1;
+
   function automatic void intake_report();
     foreach (last_pilot_cycle[symbol]) begin
-      if (!pilot_first_offer.exists(symbol))
+      longint cycles;
+
+      if (!pilot_first_offer.exists(symbol) || !pilot_beats.exists(symbol))
         continue;
-      $display("INTAKE symbol=%0d cycles=%0d", symbol, last_pilot_cycle[symbol] - pilot_first_offer[symbol]);
+      cycles = last_pilot_cycle[symbol] - pilot_first_offer[symbol];
+      $display("INTAKE symbol=%0d beats=%0d groups=%0d cycles=%0d", symbol, pilot_beats[symbol],
+               pilot_groups[symbol], cycles);
       if (update_span.exists(symbol)) begin
         $display("UPDATE symbol=%0d data_symbol=%0d cycles=%0d", symbol, symbol - 2, update_span[symbol]);
         $display("COMPLETE symbol=%0d data_symbol=%0d cycles=%0d", symbol, symbol - 2,
                  data_first_accept[symbol - 2] - pilot_first_offer[symbol]);
       end
+
+      // Elements a kilocycle of every long symbol, the lowest is the figure
+      if (pilot_beats[symbol] >= LONG_SYMBOL_BEATS && cycles > 0) begin
+        int milli;
+
+        milli = int'(longint'(1000) * pilot_elements[symbol] / cycles);
+        $display("INTAKE_MILLI %s symbol=%0d elements=%0d cycles=%0d milli=%0d", case_name, symbol,
+                 pilot_elements[symbol], cycles, milli);
+        if (tlast_held.exists(symbol))
+          fail($sformatf("intake of long symbol %0d includes %0d cycles held for data", symbol, tlast_held[symbol]));
+        if (intake_milli_min < 0 || milli < intake_milli_min)
+          intake_milli_min = milli;
+      end
+
+      // Cycles a group of every symbol of 256 three-beat groups, rounded up
+      if (pilot_groups[symbol] == SHORT_GROUPS && pilot_group_max[symbol] == SHORT_GROUP_BEATS
+          && pilot_beats[symbol] == SHORT_GROUPS * SHORT_GROUP_BEATS) begin
+        int per_group;
+
+        per_group = int'((cycles + SHORT_GROUPS - 1) / SHORT_GROUPS);
+        $display("SHORT_GROUPS %s symbol=%0d cycles=%0d per_group=%0d", case_name, symbol, cycles, per_group);
+        if (per_group > short_group_max)
+          short_group_max = per_group;
+      end
+    end
+  endfunction
+
+  // Serial span of a full data symbol j: from the first offered pilot beat of
+  // symbol j+2 to the transfer of the last output beat of data symbol j
+  function automatic void span_report(int symbols [$]);
+    foreach (symbols[i]) begin
+      int     data_symbol;
+      longint span;
+
+      data_symbol = symbols[i];
+      if (!pilot_first_offer.exists(data_symbol + 2) || !data_last_output.exists(data_symbol)) begin
+        fail($sformatf("serial span of data symbol %0d has no start or end", data_symbol));
+        continue;
+      end
+      span = data_last_output[data_symbol] - pilot_first_offer[data_symbol + 2];
+      $display("SPAN %s data_symbol=%0d pilot_symbol=%0d cycles=%0d period=%0d", case_name, data_symbol,
+               data_symbol + 2, span, SYMBOL_PERIOD);
+      if (span > serial_span_max)
+        serial_span_max = int'(span);
     end
   endfunction
 
@@ -2048,17 +2238,18 @@ module tororo_cpt_tb;
   // Pilots and data at full rate into a combiner that takes every beat, with
   // the strobes after each full data symbol's first coefficient sweep held to
   // the symbol period
-  task automatic scenario_timeline();
+  task automatic timeline_case(string name, int least);
     int full [$];
 
     comb_mode         = 0;
     pilot_gap_percent = 0;
     data_gap_percent  = 0;
-    load_case("timeline");
+    tlast_paced       = 1'b1;
+    load_case(name);
     full_data_symbols(full);
-    if (full.size() < 3)
-      fail($sformatf("timeline has %0d full data symbols, at least 3 needed", full.size()));
-    else begin
+    if (full.size() < least)
+      fail($sformatf("%s has %0d full data symbols, at least %0d needed", name, full.size(), least));
+    if (full.size() > 0) begin
       period_first = full[0] + 3;
       period_last  = full[full.size() - 1] + 3;
     end
@@ -2068,7 +2259,28 @@ module tororo_cpt_tb;
     case_finish();
     intake_report();
     timeline_check(full);
+    span_report(full);
     period_last = 0;
+    tlast_paced = 1'b0;
+  endtask
+
+  task automatic scenario_timeline();
+    timeline_case("timeline", 3);
+    both_resets();
+    timeline_case("timeline_mixed", 1);
+
+    if (intake_milli_min < 0)
+      fail("timeline has no pilot symbol of 4096 beats or more");
+    else
+      $display("FIGURE pilot_intake_milli %0d", intake_milli_min);
+    if (short_group_max < 0)
+      fail("timeline has no symbol of 256 three-beat groups");
+    else
+      $display("FIGURE pilot_short_group_cycles %0d", short_group_max);
+    if (serial_span_max < 0)
+      fail("timeline has no serial span");
+    else
+      $display("FIGURE serial_span_max %0d", serial_span_max);
   endtask
 
   // ==========================================================================

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import sys
@@ -53,6 +54,36 @@ DEFAULT_CONFIG = {
 
 
 # ------------------------------------------------------------------------------
+# Waits of the pilot source
+# ------------------------------------------------------------------------------
+
+# An idle event with a condition in bits [123:120] makes the bench wait for that
+# condition before its idle cycles, so that a ring write or the next pilot is
+# placed by an event at the ports and not by a cycle count. The reference model
+# reads the event as plain idle cycles.
+WAIT_SWEEPS = 1
+WAIT_MERGED = 2
+WAIT_DATA = 3
+
+
+@dataclasses.dataclass(frozen=True)
+class Wait:
+    condition: int
+    argument: int = 0
+    cycles: int = 0
+
+
+def pack_wait(wait):
+    word = (tororo.KIND_IDLE << 124) | (wait.condition << 120)
+    word |= ((wait.argument & 0xFFFFFFFF) << 16) | (wait.cycles & 0xFFFF)
+    return f"{word:032x}"
+
+
+def pack_file_event(event):
+    return pack_wait(event) if isinstance(event, Wait) else tororo.pack_event(event)
+
+
+# ------------------------------------------------------------------------------
 # Case builder
 # ------------------------------------------------------------------------------
 
@@ -97,6 +128,18 @@ class Case:
 
     def ring_write(self, address, value):
         self.events.append(tororo.RingWrite(address, value))
+
+    def wait_sweeps(self, cycles=0):
+        """Until the block has closed every sweep that the model has run so far."""
+        self.events.append(Wait(WAIT_SWEEPS, None, cycles))
+
+    def wait_merged(self, cycles=0):
+        """Until every ring write so far has been sent and taken by the core."""
+        self.events.append(Wait(WAIT_MERGED, 0, cycles))
+
+    def wait_data(self, slot, symbol, cycles=0):
+        """Until the first beat of a data symbol has been accepted."""
+        self.events.append(Wait(WAIT_DATA, (slot << 4) | symbol, cycles))
 
     def group_beats(self, user, slot, symbol, resource_blocks, mixed_tail=False):
         reference = tororo.pilot_reference(self.descriptors[user], slot, symbol,
@@ -148,7 +191,10 @@ class Case:
             writes += tororo.descriptor_writes(user, self.initial_descriptors[user])
         for address, value in writes:
             block.ring_write(address, value)
-        block.run(self.events)
+        for index, event in enumerate(self.events):
+            if isinstance(event, Wait) and event.argument is None:
+                self.events[index] = Wait(WAIT_SWEEPS, len(block.sweeps) & 0xFF, event.cycles)
+            block.event(event)
         return block, writes
 
     def file_events(self, writes):
@@ -212,7 +258,7 @@ class Case:
         (folder / "config.hex").write_text(
             header + "".join(f"{address:04x}{value:04x}\n" for address, value in writes))
         (folder / "pilot.hex").write_text(
-            header + "".join(tororo.pack_event(event) + "\n" for event in events))
+            header + "".join(pack_file_event(event) + "\n" for event in events))
         for name, lines in (("coef.hex", coefficient_lines), ("data.hex", data_lines),
                             ("meas.hex", measurement_lines), ("status.hex", status_lines)):
             (folder / name).write_text(header + "".join(line + "\n" for line in lines))
@@ -309,6 +355,56 @@ coefficients.
         case.data_end()
     for user in range(0, USERS, 17):
         case.data_run(0, 9, user, user % 16, 6)
+    case.data_end()
+    return case
+
+
+# Users of the mixed DM-RS symbol: a run of one-resource-block users inside
+# two-layer users of 16 or 17 resource blocks
+MIXED_SHORT_USERS = range(64, 192)
+MIXED_LONG_USERS = [user for user in range(USERS) if user not in MIXED_SHORT_USERS]
+MIXED_SHORT_RB = 265
+
+
+def mixed_rb_group(group):
+    """The first 265 resource blocks in 16 groups, 17 in the first nine and 16 after."""
+    first = 17 * min(group, 9) + 16 * max(group - 9, 0)
+    return first, 17 if group < 9 else 16
+
+
+def case_timeline_mixed():
+    case = Case("timeline_mixed", """
+A full 16-layer DM-RS symbol of mixed group lengths in slot 0 symbol 2. Users 64 to
+191 have one resource block and one layer each, sixteen to a resource block on
+blocks 265 to 272, so their 128 groups of 3 beats stand next to each other in
+user order. Users 0 to 63 and 192 to 255 have two layers on 16 or 17 resource
+blocks, eight to a block group on blocks 0 to 264, with groups of 96 or 102
+beats. The symbol holds 13,104 beats like the uniform DM-RS symbol of the
+timeline case. Data symbol 0 is a full 16-layer symbol, and the strobe of the
+pilot-less symbol 3 is held to one symbol period after the strobe of symbol 2.
+""", seed=0x5EED0003)
+    for index, user in enumerate(MIXED_LONG_USERS):
+        group, pair = divmod(index, 8)
+        first, _ = mixed_rb_group(group)
+        case.user(user, descriptor(first, 1500 + group, pair // 4, 2 * (pair % 4), PTRS_NONE, 0, (2,),
+                                   layers=2),
+                  case.random_channel())
+    for index, user in enumerate(MIXED_SHORT_USERS):
+        block, layer = divmod(index, 16)
+        case.user(user, descriptor(MIXED_SHORT_RB + block, 1600 + block, layer // 8, layer % 8,
+                                   PTRS_NONE, 0, (2,)),
+                  case.random_channel())
+
+    groups = []
+    for user in range(USERS):
+        if user in MIXED_SHORT_USERS:
+            groups.append((user, 1))
+        else:
+            groups.append((user, mixed_rb_group(MIXED_LONG_USERS.index(user) // 8)[1]))
+    case.symbol(0, 2, groups)
+    case.strobe()
+
+    full_symbol(case, 0)
     case.data_end()
     return case
 
@@ -625,6 +721,7 @@ returns at the new position in symbol 6, after 4,000 idle cycles.
     others = [group for group in groups if group[0] != 33]
     case.symbol(0, 4, others)
     case.symbol(0, 5, others)
+    case.wait_merged()
     case.symbol(0, 6, groups)
     case.symbol(0, 7, groups)
     for symbol in (2, 3, 4, 5):
@@ -770,9 +867,10 @@ to 9. Users 33 and 180 start in symbol 6, so the second initial variances are us
         present = sorted(users + [33, 180]) if symbol >= 6 else users
         case.symbol(0, symbol, [(user, 10) for user in present])
         if symbol == 5:
+            case.wait_sweeps()
             for address, value in tororo.config_writes(second):
                 case.ring_write(address, value)
-            case.idle(4000)
+            case.wait_merged()
     users = sorted(users + [33, 180])
     for symbol in range(2, 8):
         for user in users:
@@ -851,9 +949,9 @@ every rotated beat of index {REUSED}.
         case.symbol(0, symbol, [(REUSED, 4)])
 
     # Release once every queued sweep has closed, then two symbols without the user
-    case.idle(3000)
+    case.wait_sweeps()
     release_writes(case, REUSED, descriptor(20, 700, ptrs=PTRS_K4, valid=False))
-    case.idle(3000)
+    case.wait_merged()
     case.strobe()
     case.strobe()
 
@@ -861,7 +959,7 @@ every rotated beat of index {REUSED}.
     for user in (REUSED, FRESH):
         release_writes(case, user, new)
         case.channels[user] = Channel(phase=ReuseCase.new_phase, amplitude=8000, noise=0)
-    case.idle(3000)
+    case.wait_merged()
     for symbol in range(12, 14):
         case.symbol(0, symbol, [(REUSED, 4), (FRESH, 4)])
     for symbol in range(0, 6):
@@ -923,27 +1021,29 @@ again, so it restarts at its group of symbol 5. User {users['control']} is never
         case.symbol(0, symbol, groups(*everyone))
 
     # Between sweeps: release, valid rewrite, and a release written valid again
-    case.idle(3000)
+    case.wait_sweeps()
     release_writes(case, users["idle"], invalid(users["idle"]))
     release_writes(case, users["rewrite"], plain[users["rewrite"]] | (3 << 31))
     release_writes(case, users["restart"], invalid(users["restart"]))
     release_writes(case, users["restart"], plain[users["restart"]])
-    case.idle(3000)
+    case.wait_merged()
     case.symbol(0, 5, groups(*everyone, exclude=("idle",)))
-    case.idle(3000)
+    case.wait_sweeps()
 
     # While the sweep of symbol 6 is open, with no sweep queued before it
     case.symbol(0, 6, groups("opener"))
     release_writes(case, users["sweep"], invalid(users["sweep"]))
-    case.idle(3000)
+    case.wait_merged()
     case.symbol(0, 7, groups(*everyone))
     case.idle(3000)
 
-    # While the user's own group is taken, first in its symbol
+    # While the user's own group is taken, first in its symbol. The rest of the
+    # group waits for the merge, so the sweep that takes it opens after the write.
     case.strobe()
     beats = case.group_beats(group_user, 0, 8, 60)
     case.events += beats[:2]
     release_writes(case, group_user, invalid(group_user))
+    case.wait_merged()
     case.events += beats[2:]
     case.symbol(0, 8, groups("data"), strobe=False)
 
@@ -952,9 +1052,10 @@ again, so it restarts at its group of symbol 5. User {users['control']} is never
         case.symbol(0, symbol, groups("opener", "control", "rewrite", "restart", "data"))
 
     # While the user's data is rotated and its next coefficients are held
-    case.idle(3000)
+    case.wait_sweeps()
+    case.wait_data(0, 9)
     release_writes(case, users["data"], invalid(users["data"]))
-    case.idle(2000)
+    case.wait_merged()
     case.symbol(0, 13, groups("opener", "control", "rewrite", "restart"))
 
     data_users = sorted(users.values())
@@ -993,7 +1094,7 @@ after one.
     for symbol in (2, 3):
         case.symbol(0, symbol, [(user, 10) for user in users])
     release_writes(case, released, reference.descriptors[released])
-    case.idle(3000)
+    case.wait_merged()
     for symbol in range(4, 8):
         case.symbol(0, symbol, [(user, 10) for user in users])
     for symbol in (2, 3, 4, 5):
@@ -1019,13 +1120,13 @@ in a second pass just after the release has completed.
     both = [(8, 10), (9, 10)]
     for symbol in range(2, 6):
         case.symbol(0, symbol, both)
-    case.idle(4000)
+    case.wait_sweeps()
     release_writes(case, 8, old & ~(1 << 49))
-    case.idle(3000)
+    case.wait_merged()
     for symbol in (6, 7):
         case.symbol(0, symbol, both)
     release_writes(case, 8, descriptor(140, 1818, 0, 2, PTRS_K2, 1))
-    case.idle(3000)
+    case.wait_merged()
     for symbol in range(8, 12):
         case.symbol(0, symbol, both)
     for symbol in range(2, 10):
@@ -1184,7 +1285,8 @@ writes of each user took effect in order.
     for symbol in range(2, 10):
         case.symbol(0, symbol, [(3, 4), (5, 4), (8, 4)])
         case.idle(1500)
-    case.idle(1500)
+    case.wait_sweeps()
+    case.wait_data(0, 7)
 
     write_descriptor(case, 5, descriptor(20, 500, ptrs=PTRS_K4, valid=False))
     write_descriptor(case, 5, own)
@@ -1196,7 +1298,7 @@ writes of each user took effect in order.
     case.descriptors[8] = case.descriptors[9] = NEW_TERMINAL
     case.channels[7] = restarted
     case.channels[8] = case.channels[9] = Channel(phase=-0.15, amplitude=8000, noise=0)
-    case.idle(8000)
+    case.wait_merged()
 
     groups = [(user, 4) for user in (3, 5, 7, 8, 9)]
     for slot, symbol in [(0, 10), (0, 11), (0, 12), (0, 13), (1, 0), (1, 1), (1, 2), (1, 3)]:
@@ -1242,17 +1344,17 @@ than the model.
     write_descriptor(case, 5, descriptor(60, 615, 0, 2, PTRS_K4, 1, valid=False))
     case.idle(4000)
     close_symbol(case, 10, 4, (9,))
-    case.idle(4000)
+    case.wait_merged()
 
     case.symbol(0, 11, [(3, 4), (4, 4), (5, 4), (9, 4)])
-    case.idle(3000)
+    case.wait_sweeps()
 
     open_group(case, 12, 3, 4)
     case.idle(4000)
     write_descriptor(case, 9, descriptor(90, 619, 0, 3, PTRS_K4, 1, valid=False))
     case.idle(4000)
     close_symbol(case, 12, 4, (9,))
-    case.idle(4000)
+    case.wait_merged()
 
     case.symbol(0, 13, [(3, 4), (4, 4)])
     case.symbol(1, 0, [(3, 4), (4, 4)])
@@ -1277,9 +1379,9 @@ coefficients sweep 11 writes, gets phase 0.
     for symbol in range(2, 11):
         case.symbol(0, symbol, [(3, 4), (5, 4)])
         case.idle(3000)
-    case.idle(9000)
+    case.wait_data(0, 8)
     write_descriptor(case, 5, RELEASED)
-    case.idle(6000)
+    case.wait_merged()
     for symbol in (11, 12):
         case.symbol(0, symbol, [(3, 4)])
         case.idle(3000)
@@ -1308,16 +1410,18 @@ both.
     case.user(3, descriptor(100, 300, ptrs=PTRS_K2), case.random_channel())
     case.user(5, OLD_TERMINAL, case.random_channel())
     for symbol in range(2, 12):
+        if symbol == 11:
+            case.wait_sweeps()
         case.symbol(0, symbol, [(3, 4), (5, 4)])
         if symbol < 11:
             case.idle(3000)
     write_descriptor(case, 5, RELEASED)
-    case.idle(14000)
+    case.wait_sweeps()
     write_descriptor(case, 5, NEW_TERMINAL)
     write_descriptor(case, 6, NEW_TERMINAL)
     case.descriptors[5] = case.descriptors[6] = NEW_TERMINAL
     case.channels[5] = case.channels[6] = Channel(phase=-0.15, amplitude=8000, noise=0)
-    case.idle(8000)
+    case.wait_merged()
 
     groups = [(3, 4), (5, 4), (6, 4)]
     for slot, symbol in [(0, 12), (0, 13), (1, 0), (1, 1), (1, 2), (1, 3)]:
@@ -1334,6 +1438,7 @@ both.
 CASES = {
     "workload": case_workload,
     "timeline": case_timeline,
+    "timeline_mixed": case_timeline_mixed,
     "r1_reference": case_r1_reference,
     "r2_pilotless": case_r2_pilotless,
     "r3_tail": case_r3_tail,
