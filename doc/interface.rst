@@ -534,7 +534,9 @@ Kind  Event        Fields
 0     Pilot beat   [123] tlast, [122:115] tkeep, [114:110] slot, [109:106] symbol,
                    [105:98] user, [63:0] tdata
 1     Strobe       None
-2     Idle         [15:0] number of idle cycles
+2     Idle         [15:0] number of idle cycles, [123:120] a condition that the
+                   bench waits for first (0 for none) and [47:16] its argument,
+                   as the top testbench document gives them (section 4.1)
 3     Ring writes  [15:0] number of the next ``config.hex`` lines to write now,
                    while the pilot stream goes on
 ===== ============ ==============================================================

@@ -2153,9 +2153,14 @@ module tororo_cpt_tb;
         int per_group;
 
         per_group = int'((cycles + SHORT_GROUPS - 1) / SHORT_GROUPS);
-        $display("SHORT_GROUPS %s symbol=%0d cycles=%0d per_group=%0d", case_name, symbol, cycles, per_group);
-        if (per_group > short_group_max)
-          short_group_max = per_group;
+        if (tlast_held.exists(symbol))
+          $display("SHORT_GROUPS %s symbol=%0d cycles=%0d per_group=%0d held %0d cycles, not counted", case_name,
+                   symbol, cycles, per_group, tlast_held[symbol]);
+        else begin
+          $display("SHORT_GROUPS %s symbol=%0d cycles=%0d per_group=%0d", case_name, symbol, cycles, per_group);
+          if (per_group > short_group_max)
+            short_group_max = per_group;
+        end
       end
     end
   endfunction
