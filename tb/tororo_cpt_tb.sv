@@ -957,12 +957,13 @@ module tororo_cpt_tb;
 
   // An idle event of pilot.hex may carry a condition that the pilot source
   // waits for first: the sweeps that the model has closed by then, every
-  // ring write so far taken by the core, or the first accepted beat of a data
-  // symbol. Each places the next event by what the block has done, not by
+  // ring write so far taken by the core, the first accepted beat of a data
+  // symbol, or the last word of every ring write so far sent. Each places the next event by what the block has done, not by
   // when it accepted a beat.
   localparam int WAIT_SWEEPS = 1;
   localparam int WAIT_MERGED = 2;
   localparam int WAIT_DATA   = 3;
+  localparam int WAIT_SENT   = 4;
   localparam int WAIT_POLLS  = 2000;
 
   task automatic wait_sweeps_closed(logic [7:0] count);
@@ -1027,6 +1028,9 @@ module tororo_cpt_tb;
         while (!data_first_accept.exists(symbol) && !abort_traffic)
           @(negedge clk);
       end
+      WAIT_SENT:
+        while (config_sent < config_next && !abort_traffic)
+          @(negedge ring_clk);
       default:
         fail($sformatf("%s pilot.hex event %0d waits on unknown condition %0d", case_name, pilot_event, condition));
     endcase
@@ -1791,6 +1795,11 @@ module tororo_cpt_tb;
     cases_in_turn(names);
   endtask
 
+  task automatic lookahead_cases(string names [$]);
+    both_resets();
+    scenario_cases(names);
+  endtask
+
   // The combiner stalls the first data symbol until the pilots of the sweep
   // that would overwrite its bank have begun
   task automatic scenario_stalled(string name, int extra_cycles);
@@ -1958,6 +1967,89 @@ module tororo_cpt_tb;
     release_ring_mode = mode;
     case_traffic();
     release_ring_mode = 0;
+    case_finish();
+  endtask
+
+  // The core reset pin falls in the cycle after a given pilot beat of the
+  // case was accepted, or after the first beat refused from then on. Beats
+  // inside the block are lost, and the first beat after the reset is the
+  // probe.
+  task automatic core_reset_at_beat(int beat, bit refused);
+    while (pilot_beats_sent < beat && !pilot_done)
+      @(negedge clk);
+    while (refused && !pilot_done && (pilot_tvalid !== 1'b1 || pilot_tready !== 1'b0))
+      @(negedge clk);
+    if (pilot_done) begin
+      fail($sformatf("%s: pilots ended before the reset after beat %0d", case_name, beat));
+      abort_traffic = 1'b1;
+      return;
+    end
+    $display("core reset after pilot beat %0d%s at cycle %0d: %0d data beats inside, pilot_tvalid %b pilot_tready %b",
+             pilot_beats_sent, refused ? ", first refused beat," : "", cycle, expected.size(), pilot_tvalid,
+             pilot_tready);
+    core_reset_assert();
+    core_hold(CORE_RESET_MIN * clk_period_ns);
+    abort_traffic = 1'b1;
+    @(negedge clk);
+    pilot_idle();
+    slot_idle();
+    fork
+      core_reset_release();
+      pilot_probe();
+    join
+    if (probe_cycle != core_live_cycle)
+      fail($sformatf("first pilot beat taken in cycle %0d, port back in cycle %0d", probe_cycle, core_live_cycle));
+  endtask
+
+  // Each pass is cut by a reset at its own point. The last reset falls inside
+  // a group of symbol 2, and the whole case follows with its first beat, of a
+  // lower user and the same tags, offered from the release. That beat must be
+  // taken at once and open a new symbol, and the case must match the
+  // reference from a core reset.
+  localparam int RESET_POINTS       = 9;
+  localparam int FINAL_RESET_BEAT   = 50;
+  localparam int RESET_BEATS   [RESET_POINTS] = '{1, 96, 97, 136, 139, 143, 160, 97, 136};
+  localparam bit RESET_REFUSED [RESET_POINTS] = '{0, 0, 0, 0, 0, 0, 0, 1, 1};
+
+  task automatic scenario_reset_points();
+    int first;
+
+    both_resets();
+    load_case("rl4_reset_points");
+    traffic_clear();
+    case_configure();
+    for (int i = 0; i < RESET_POINTS; i++) begin
+      fork
+        case_traffic();
+        core_reset_at_beat(RESET_BEATS[i], RESET_REFUSED[i]);
+      join
+      traffic_clear();
+    end
+
+    fork
+      case_traffic();
+      begin
+        while (pilot_beats_sent < FINAL_RESET_BEAT && !pilot_done)
+          @(negedge clk);
+        $display("core reset after pilot beat %0d at cycle %0d, the case follows from the release",
+                 pilot_beats_sent, cycle);
+        core_reset_assert();
+        core_hold(CORE_RESET_MIN * clk_period_ns);
+        abort_traffic = 1'b1;
+      end
+    join
+    @(negedge clk);
+    pilot_idle();
+    slot_idle();
+    traffic_clear();
+    first = first_pilot_symbol;
+    fork
+      core_reset_release();
+      case_traffic();
+    join
+    if (!first_pilot_cycle.exists(first) || first_pilot_cycle[first] != core_live_cycle)
+      fail($sformatf("first pilot beat after the reset taken in cycle %0d, port back in cycle %0d",
+                     first_pilot_cycle.exists(first) ? first_pilot_cycle[first] : -1, core_live_cycle));
     case_finish();
   endtask
 
@@ -2329,6 +2421,7 @@ module tororo_cpt_tb;
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
       "timeline":       scenario_timeline();
+      "known_merge":    scenario_cases('{"rl6_merge_at_close"});
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2341,6 +2434,16 @@ module tororo_cpt_tb;
       both_resets();
       scenario_cases('{"rc20_strobe_spacing"});
     end
+
+    // Look-ahead cases
+    case (test_name)
+      "strobes":   lookahead_cases('{"rl1_strobe_window"});
+      "reference": lookahead_cases('{"rl2_group_drops"});
+      "tail":      lookahead_cases('{"rl3_tlast_tags"});
+      "keep_busy": lookahead_cases('{"rl5_descriptor_race"});
+      "reset_traffic": scenario_reset_points();
+      default: ;
+    endcase
 
     $display("update spans judged %0d, largest %0d cycles, %0d spans behind more than %0d cycles of queued sweeps",
              update_judged, update_cycles_max, update_unjudged, QUEUE_LIMIT);

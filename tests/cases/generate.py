@@ -64,6 +64,7 @@ DEFAULT_CONFIG = {
 WAIT_SWEEPS = 1
 WAIT_MERGED = 2
 WAIT_DATA = 3
+WAIT_SENT = 4
 
 
 @dataclasses.dataclass(frozen=True)
@@ -140,6 +141,10 @@ class Case:
     def wait_data(self, slot, symbol, cycles=0):
         """Until the first beat of a data symbol has been accepted."""
         self.events.append(Wait(WAIT_DATA, (slot << 4) | symbol, cycles))
+
+    def wait_sent(self, cycles=0):
+        """Until the last word of every ring write so far has been sent."""
+        self.events.append(Wait(WAIT_SENT, 0, cycles))
 
     def group_beats(self, user, slot, symbol, resource_blocks, mixed_tail=False):
         reference = tororo.pilot_reference(self.descriptors[user], slot, symbol,
@@ -1435,10 +1440,382 @@ both.
     return case
 
 
+# ------------------------------------------------------------------------------
+# Cases of the look-ahead rules (release 2.0)
+# ------------------------------------------------------------------------------
+
+def ptrs_beats(case, user, slot, symbol, beats):
+    """A PT-RS group of exactly this many full beats, at K = 2."""
+    group = case.group_beats(user, slot, symbol, 4 * beats)
+    if len(group) != beats:
+        raise RuntimeError(f"{case.name}: user {user} gives {len(group)} beats, not {beats}")
+    return group
+
+
+def raw_beats(case, user, slot, symbol, beats):
+    """Beats of a group that is dropped, so its data is never correlated."""
+    return [tororo.Beat(user, symbol, slot, case.random.next() & ((1 << 64) - 1), 0xFF)
+            for _ in range(beats)]
+
+
+def mark_last(beats):
+    final = beats[-1]
+    beats[-1] = tororo.Beat(final.user, final.symbol, final.slot, final.tdata, final.tkeep, True)
+    return beats
+
+
+LOOKAHEAD_USERS = [2, 5, 9, 14, 20, 33, 47, 60, 81, 99, 120, 140, 163, 200, 231, 250]
+
+
+def lookahead_users(case, users, n_id_base):
+    for index, user in enumerate(users):
+        case.user(user, descriptor((13 * index) % 200, n_id_base + user, index % 2, index % 8,
+                                   PTRS_K2, index % 12, (2,)),
+                  case.random_channel())
+
+
+# Group lengths of each symbol and the cut strobe: after beat k of group g,
+# with the rest of the symbol sent after it as late beats or not
+STROBE_WINDOW = [
+    (3, [1, 2, 3, 14, 1, 2], (3, 1), True),
+    (4, [3, 3, 3, 3, 3, 3], (2, 2), True),
+    (5, [15, 1, 15, 2, 15, 3], (1, 0), False),
+    (6, [13, 13, 13, 13], (2, 12), True),
+    (7, [2, 2, 2, 2, 2, 16], (5, 15), True),
+    (8, [1, 1, 1, 1, 1, 1, 1, 1], (7, 1), False),
+    (9, [16, 3], (1, 1), True),
+    (10, [12, 14, 1, 2, 3, 12], None, False),
+    (11, [3, 2, 1, 17], (0, 1), True),
+]
+
+
+def case_rl1_strobe_window():
+    case = Case("rl1_strobe_window", """
+Strobes placed one accepted beat before, at and one beat after group boundaries,
+inside the set-up window of the group that follows. Sixteen users with PT-RS at
+K = 2 are measured in slot 0 symbol 2 (DM-RS). In symbols 3 to 11 the groups are
+1, 2, 3, 12 to 17 beats long, and each symbol but 10 is ended by a strobe after
+a chosen beat instead of pilot_tlast: after the first beat of a 14-beat, a 3-beat
+or a 17-beat group, one beat before the end of a 3-beat, a 13-beat or the last
+16-beat group, exactly between a 15-beat and a 1-beat group, after the last of
+eight one-beat groups, and after the first beat of the symbol. Where the rest of
+the symbol is still sent, its beats carry the tags of the ended symbol and are
+dropped, pilot_tlast included.
+""", seed=0x5EED2101)
+    users = LOOKAHEAD_USERS
+    lookahead_users(case, users, 1700)
+    case.symbol(0, 2, [(user, 2) for user in users])
+    strobe_due = True
+    for symbol, lengths, cut, late in STROBE_WINDOW:
+        if strobe_due:
+            case.strobe()
+        chosen = users[::len(users) // len(lengths)][:len(lengths)]
+        groups = [ptrs_beats(case, user, 0, symbol, beats) for user, beats in zip(chosen, lengths)]
+        beats = [beat for group in groups for beat in group]
+        if cut is None:
+            case.events += mark_last(beats)
+            strobe_due = True
+            continue
+        group, kept = cut
+        split = sum(lengths[:group]) + kept
+        case.events += beats[:split]
+        case.strobe()
+        if late:
+            case.events += mark_last(beats[split:]) if split < len(beats) else []
+        strobe_due = False
+    case.symbol(0, 12, [(user, 8) for user in users], strobe=False)
+    for symbol in range(2, 11):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rl2_group_drops():
+    case = Case("rl2_group_drops", """
+Dropped groups next to measured ones. Users 10, 50, 100, 150 and 250 have a
+descriptor with the valid bit clear, and users 30 and 70 have DM-RS in symbol 2
+only and no PT-RS, so their groups are dropped after the descriptor read. In
+symbols 3 to 7 groups out of user order, groups of untracked users and groups
+without a reference, of 1, 2, 3 and 13 to 15 beats, stand between measured
+groups of the same lengths, first in a symbol, last in a symbol with pilot_tlast,
+and several in a row. In symbol 7 the untracked user 150 is followed by user 128,
+which is out of order because a group dropped after its descriptor read counts as
+the previous user. Symbols 8 and 9 are plain, so tracking is seen to go on.
+""", seed=0x5EED2201)
+    valid = [4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 160, 192, 224, 240]
+    untracked = [10, 50, 100, 150, 250]
+    no_reference = [30, 70]
+    lookahead_users(case, valid, 1800)
+    for user in untracked:
+        case.user(user, descriptor(user % 200, 1800 + user, 0, 1, PTRS_K2, 3, (2,), valid=False),
+                  case.random_channel())
+    for user in no_reference:
+        case.user(user, descriptor(user, 1800 + user, 0, 2, PTRS_NONE, 0, (2,)), case.random_channel())
+    dropped = set(untracked) | set(no_reference)
+
+    def group(symbol, user, beats):
+        if user in untracked or (user in no_reference and symbol != 2):
+            return raw_beats(case, user, 0, symbol, beats)
+        if symbol == 2:
+            return case.group_beats(user, 0, symbol, beats)
+        return ptrs_beats(case, user, 0, symbol, beats)
+
+    orders = {
+        2: [(user, 1) for user in sorted(valid + untracked + no_reference)],
+        3: [(4, 1), (8, 2), (8, 1), (12, 3), (10, 2), (16, 14), (14, 3), (24, 13), (20, 1),
+            (32, 2), (48, 15), (40, 14), (64, 3)],
+        4: [(4, 2), (10, 1), (12, 3), (50, 2), (64, 14), (100, 3), (128, 1), (150, 13),
+            (160, 2), (250, 15)],
+        5: [(10, 3), (30, 1), (32, 2), (70, 14), (96, 3), (100, 13), (128, 15), (150, 1),
+            (160, 14), (192, 2)],
+        6: [(64, 3), (32, 1), (48, 2), (50, 1), (100, 2), (150, 1), (160, 3), (128, 14),
+            (224, 1), (200, 2)],
+        7: [(10, 3), (12, 1), (16, 2), (150, 1), (128, 2), (240, 3), (8, 2)],
+        8: [(user, 3) for user in valid],
+        9: [(user, 2) for user in valid],
+    }
+    for symbol, order in orders.items():
+        case.strobe()
+        beats = []
+        for user, length in order:
+            if user not in case.descriptors and user not in dropped:
+                case.user(user, descriptor(user, 1800 + user, 0, 0, PTRS_K2, 0, (2,)),
+                          case.random_channel())
+            beats += group(symbol, user, length)
+        case.events += mark_last(beats)
+    for symbol in range(2, 8):
+        for user in valid:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rl3_tlast_tags():
+    case = Case("rl3_tlast_tags", """
+pilot_tlast and tag changes on the beat after a group's last beat. In slot 0,
+pilot_tlast ends symbols on groups of 1, 2, 3 and 13 to 15 beats, a beat with the
+tags of the symbol just ended follows pilot_tlast and is dropped, symbols 5, 8
+and 10 open without a strobe by a beat of new tags (symbol 9 is never sent),
+symbols 5 and 7 are ended by a beat of the next symbol after groups of 13 and 3
+beats, the user of the last group of symbol 7 also opens symbol 8, so the tag
+alone splits the group, and a late beat of symbol 7 falls between two groups of
+symbol 8.
+""", seed=0x5EED2301)
+    users = LOOKAHEAD_USERS
+    lookahead_users(case, users, 1900)
+    u = users
+    case.symbol(0, 2, [(user, 2) for user in users])
+
+    def groups(symbol, layout):
+        beats = []
+        for user, length in layout:
+            beats += ptrs_beats(case, user, 0, symbol, length)
+        return beats
+
+    case.strobe()
+    case.events += mark_last(groups(3, [(u[0], 14), (u[3], 2), (u[5], 1)]))
+    case.events.append(raw_beats(case, u[6], 0, 3, 1)[0])
+    case.strobe()
+    case.events += mark_last(groups(4, [(u[0], 2), (u[1], 15), (u[2], 2), (u[9], 3)]))
+    case.events += groups(5, [(u[1], 3), (u[4], 13)])
+    case.events += mark_last(groups(6, [(u[0], 1), (u[1], 1), (u[7], 3), (u[8], 14)]))
+    case.strobe()
+    case.events += groups(7, [(u[2], 16), (u[10], 3)])
+    case.events += groups(8, [(u[10], 2)])
+    case.events.append(raw_beats(case, u[12], 0, 7, 1)[0])
+    case.events += mark_last(groups(8, [(u[11], 13)]))
+    case.events += mark_last(groups(10, [(u[0], 1), (u[13], 15)]))
+    case.strobe()
+    case.events += mark_last(groups(11, [(user, 8) for user in users[:-1]] + [(users[-1], 2)]))
+    for symbol in (2, 3, 4, 5, 6, 8, 9):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+RESET_LAYOUT = [(0, 40), (1, 1), (2, 2), (3, 3), (4, 1), (5, 2), (6, 3), (7, 30), (8, 3), (9, 3),
+                (10, 3), (11, 14)]
+
+
+def case_rl4_reset_points():
+    case = Case("rl4_reset_points", """
+Traffic for core resets at chosen accepted beats. Sixteen users are measured in
+slot 0 symbol 2 (DM-RS, 6 beats each, beats 1 to 96). Symbol 3 holds a 40-beat
+group (beats 97 to 136), six groups of 1, 2, 3, 1, 2 and 3 beats (137 to 148), a
+30-beat group, three 3-beat groups and a 14-beat group (to beat 201). Symbols 4
+to 7 hold 4-beat groups of every user. Symbol 2 opens with its first beat and no
+strobe. The bench resets the core after the first beat, after the pilot_tlast
+beat of symbol 2, after the first and the last beat of the 40-beat group, among
+the short groups, inside the 30-beat group behind them, and at the first refused
+beat after beats 97 and 136, each time followed by a probe beat. It then resets
+the core after beat 50, inside the group of user 81, and runs the whole case with
+its first beat (user 2, the same tags) offered from the release.
+""", seed=0x5EED2401)
+    users = LOOKAHEAD_USERS
+    lookahead_users(case, users, 2000)
+    case.symbol(0, 2, [(user, 2) for user in users], strobe=False)
+    case.strobe()
+    beats = []
+    for index, length in RESET_LAYOUT:
+        beats += ptrs_beats(case, users[index], 0, 3, length)
+    case.events += mark_last(beats)
+    for symbol in range(4, 8):
+        case.strobe()
+        beats = []
+        for user in users:
+            beats += ptrs_beats(case, user, 0, symbol, 4)
+        case.events += mark_last(beats)
+    for symbol in range(2, 6):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rl5_descriptor_race():
+    case = Case("rl5_descriptor_race", """
+Descriptor writes placed by accepted beats while the read of a group of the same
+user can still be made. Eight users have DM-RS in slot 0 symbols 1 to 8 and PT-RS
+at K = 2 in the others. One descriptor is written in each DM-RS symbol, sent in
+full right after a chosen beat of the symbol's first group, and the pilots go on
+once its last word has been sent. In symbols 2 to 6 only the PT-RS offset
+changes, which a DM-RS group does not use, so either order gives the same
+measurement: after beat 1, 2, 23 and 24 of the user's group, and for the user of
+the second group after the last beat of the first. In symbols 1, 7 and 8 the
+scrambling identity changes after the last beat of a 39-beat group and after
+beats 25 and 26 of 60-beat groups, where the group must use the old descriptor.
+Every symbol ends with pilot_tlast, and the next waits until the core has taken
+the write, so the PT-RS groups of symbols 9 and 10 use the new offsets and
+identities. Each DM-RS symbol also waits until the sweep of the symbol before has
+closed, so the write meets only the reads of the symbol's first groups and no
+open sweep. Before symbol 11 a user gets a new
+scrambling identity and another is released, each read back with desc_busy
+clear, so the first group uses the new descriptor and the second is dropped.
+""", seed=0x5EED2501)
+    users = [3, 17, 40, 66, 90, 130, 177, 222]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(25 * index, 2100 + user, index % 2, index % 8, PTRS_K2, index,
+                                   range(1, 9)),
+                  case.random_channel())
+
+    def moved(user, **change):
+        fields = pilot.decode_descriptor(case.descriptors[user])
+        fields.update(change)
+        fields["layers"] = fields.pop("layers_m1") + 1
+        return pilot.encode_descriptor(**{name: fields[name] for name in
+                                          ("first_rb", "n_id", "n_scid", "port", "ptrs_spacing",
+                                           "ptrs_offset", "dmrs_mask", "valid", "layers")})
+
+    # Symbol, DM-RS beats of each user in order, and the write: user, the user
+    # whose beat it follows, that beat, and the change
+    races = [
+        (1, [39, 6, 6], (0, 39, {"n_id": 2240})),
+        (2, [60, 6, 6], (0, 1, {"ptrs_offset": 5})),
+        (3, [30, 6, 6], (0, 2, {"ptrs_offset": 6})),
+        (4, [30, 6], (0, 23, {"ptrs_offset": 7})),
+        (5, [30, 6, 6, 6], (0, 24, {"ptrs_offset": 8})),
+        (6, [6, 6, 6, 6, 6, 6], (0, 6, {"ptrs_offset": 10})),
+        (7, [60, 6], (0, 25, {"n_id": 2200})),
+        (8, [60, 6, 6], (0, 26, {"n_id": 2201})),
+    ]
+    for symbol, lengths, (first, after_beat, change) in races:
+        chosen = users[first:first + len(lengths)]
+        target = after_user = chosen[0]
+        if symbol == 6:
+            target = chosen[1]
+        if target not in chosen:
+            raise RuntimeError(f"{case.name}: user {target} has no group in symbol {symbol}")
+        groups = [case.group_beats(user, 0, symbol, beats // 3) for user, beats in zip(chosen, lengths)]
+        new = moved(target, **change)
+        case.wait_sweeps()
+        case.strobe()
+        beats = [beat for group in groups for beat in group]
+        split = sum(lengths[:chosen.index(after_user)]) + after_beat
+        if split == len(beats):
+            raise RuntimeError(f"{case.name}: the write of symbol {symbol} follows pilot_tlast")
+        case.events += beats[:split]
+        release_writes(case, target, new)
+        case.wait_sent()
+        case.events += mark_last(beats[split:])
+        case.wait_merged()
+    for symbol in (9, 10):
+        case.symbol(0, symbol, [(user, 8) for user in users])
+
+    case.wait_sweeps()
+    release_writes(case, users[4], moved(users[4], n_id=2300))
+    case.wait_merged()
+    release_writes(case, users[7], case.descriptors[users[7]] & ~(1 << 49))
+    case.wait_merged()
+    case.symbol(0, 11, [(user, 8) for user in users])
+    case.symbol(0, 12, [(user, 8) for user in users])
+    for symbol in range(1, 11):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
+def case_rl6_merge_at_close():
+    case = Case("rl6_merge_at_close", """
+A descriptor written with its own value while the user's group is taken and the
+sweep of the symbol before is still running. Eight users are measured in slot 0
+symbol 1 (DM-RS, 6 beats each). Symbol 2 follows as soon as the core has taken
+the configuration, so the sweep of symbol 1 is still open when user 3's 60-beat
+DM-RS group starts, and user 3's descriptor is written again unchanged, sent in
+full after the first beat of that group. In symbol 3, once the sweep of symbol 2
+has closed, user 17's descriptor is written again unchanged after beat 23 of its
+30-beat group, the second of the symbol, while the sweep of symbol 3 is open.
+Each write can only keep the filter, and the reference model gives the same
+coefficients wherever it falls. Symbols 4 and 5 are plain. The testbench runs this case only on request (known
+miss of section 10).
+""", seed=0x5EED2601)
+    users = [3, 17, 40, 66, 90, 130, 177, 222]
+    for index, user in enumerate(users):
+        case.user(user, descriptor(25 * index, 2100 + user, index % 2, index % 8, PTRS_K2, index,
+                                   range(1, 9)),
+                  case.random_channel())
+    case.symbol(0, 1, [(user, 2) for user in users])
+    case.wait_merged()
+    case.strobe()
+    beats = []
+    for user, blocks in zip(users[:3], (20, 2, 2)):
+        beats += case.group_beats(user, 0, 2, blocks)
+    case.events.append(beats[0])
+    release_writes(case, users[0], case.descriptors[users[0]])
+    case.wait_sent()
+    case.events += mark_last(beats[1:])
+    case.wait_merged()
+
+    case.wait_sweeps()
+    case.strobe()
+    first = case.group_beats(users[0], 0, 3, 2)
+    second = case.group_beats(users[1], 0, 3, 10)
+    case.events += first + second[:23]
+    release_writes(case, users[1], case.descriptors[users[1]])
+    case.wait_sent()
+    case.events += mark_last(second[23:] + case.group_beats(users[2], 0, 3, 2))
+    case.wait_merged()
+    for symbol in range(4, 6):
+        case.symbol(0, symbol, [(user, 2) for user in users])
+    for symbol in range(1, 4):
+        for user in users:
+            case.data_run(0, symbol, user, 0, 6)
+        case.data_end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "timeline": case_timeline,
     "timeline_mixed": case_timeline_mixed,
+    "rl1_strobe_window": case_rl1_strobe_window,
+    "rl2_group_drops": case_rl2_group_drops,
+    "rl3_tlast_tags": case_rl3_tlast_tags,
+    "rl4_reset_points": case_rl4_reset_points,
+    "rl5_descriptor_race": case_rl5_descriptor_race,
+    "rl6_merge_at_close": case_rl6_merge_at_close,
     "r1_reference": case_r1_reference,
     "r2_pilotless": case_r2_pilotless,
     "r3_tail": case_r3_tail,
