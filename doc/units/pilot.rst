@@ -6,34 +6,52 @@ Pilot phase estimator
 =========
 
 The pilot phase estimator (u_pilot) turns the pilot elements of every user group
-into one phase, magnitude and element count for the Kalman engine. At the first
-beat of a group it reads the user's pilot descriptor from the state memory through
-the engine's arbiter, forms the Gold sequence's c_init for the group's slot and
-symbol, and moves the generator to the group's first sequence index. It then steps
-the generator with the beats, multiplies every present element by the conjugate of
-its QPSK reference with adds and subtracts only, and accumulates I and Q in 32
-bits. At the end of the group the sums enter an iterative vectoring CORDIC, and the
-result is written into the measurement FIFO, whose head the engine reads. One
-symbol-end entry follows the last group of every symbol.
+into one phase, magnitude and element count for the Kalman engine. As the first
+beat of a group enters the beat queue, the unit reads the user's pilot descriptor
+from the state memory through the engine's arbiter and forms the Gold sequence's
+c_init for the group's slot and symbol, while the groups ahead of it are still
+being taken. Two Gold generators take the groups in turn. One loads c_init, jumps
+to the group's first sequence index and then steps with the group's beats, while
+the other streams the group before. Every present element is multiplied by the
+conjugate of its QPSK reference with adds and subtracts only, and I and Q are
+accumulated in 32 bits. At the end of the group the sums go to one of three
+iterative vectoring CORDIC units, and the result is written into the measurement
+FIFO, whose head the engine reads. One symbol-end entry follows the last group of
+every symbol.
 
-The unit contains the modules given in the next table.
+This chapter describes the estimator of release 2.0, which the main line builds
+next, and release 1.1's estimator is kept only where its outcome at the ports
+stays the same.
 
-====================== ============ ==============================================
-Module                 Instance     Function
-====================== ============ ==============================================
-tororo_pilot           u_pilot      Port slice, beat queue, group sequencer,
-                                    c_init, correlation, accumulation, status
-tororo_pilot_gold      u_gold       Gold generator with jump-ahead and stepping
-tororo_pilot_cordic    u_cordic     Normalization and vectoring CORDIC
-tororo_pilot_fifo      u_fifo       Measurement FIFO and its head register
-tororo_clock_gate      u_corr_gate, Clock gates of the correlation register and of
-                       u_cordic/    the CORDIC
-                       u_gate
-====================== ============ ==============================================
+The unit contains the parts given in the next table.
+
+======================== ================================== ==========================
+Part                     Function                           Size or rate
+======================== ================================== ==========================
+Port slice               Registers the pilot ports          1 beat
+Group classifier         Places strobes among the beats,    1 beat a cycle
+                         finds group and symbol ends, late
+                         beats and the user order (section
+                         6), at the entry of the beat queue
+Beat queue               Beats with their group marks       24 entries
+Descriptor queue         Descriptor read and c_init of the  3 groups, 1 read
+                         groups behind the one streaming    outstanding
+Gold generators          Two, taking turns, each held for   J + 2 + n cycles a group
+                         its group's load, jump and beats
+Correlation and          Products and 32-bit sums (section  1 beat a cycle
+accumulation             4), the group's close travels with
+                         its last beat
+Vectoring CORDIC         Three iterative units, each with   1 vector every 8 cycles
+                         an input register                  together
+Measurement FIFO         Results in group order, credits    32 entries
+                         count every vector in flight
+Status                   Flags and drop counter (section 8) 16 bits
+======================== ================================== ==========================
 
 The model is ``model/pilot.py``. It is bit-exact against the RTL, including the
 grouping, drop and symbol-end rules of section 6 (class ``Stream``), and
-``python3 -m model.pilot`` runs its self-check.
+``python3 -m model.pilot`` runs its self-check. The model takes the events at the
+port in order and has no timing, so it holds for release 2.0 unchanged.
 
 2. Pilot descriptor
 ===================
@@ -177,10 +195,13 @@ transmitted pilot. The magnitude carries the CORDIC gain. It is about 1.6468 tim
 the magnitude of Σ x(a - jb), or 2.329 times that of the sum against a unit-power
 reference, and a sum wider than 24 bits loses its low s bits.
 
-The CORDIC takes one vector, spends one cycle on the pre-rotation and one on each
-iteration, and can take the next vector in its result cycle, so it handles one
-vector every 24 cycles. A vector waiting in front of it holds back the next
-group's close (section 7).
+Each CORDIC unit takes one vector, spends one cycle on the pre-rotation and one on
+each iteration, and can take the next vector in its result cycle, so it handles
+one vector every 24 cycles. The three units take the vectors in turn, one every
+8 cycles together, which is the Kalman engine's initiation interval at
+``KALMAN_MULTIPLIERS`` = 4. Each unit has an input register, so a vector can wait
+for its unit while the groups behind it are taken. The results can finish out of
+group order, and the FIFO passes them on in group order.
 
 6. Groups and symbols
 =====================
@@ -192,6 +213,12 @@ A group is a run of beats with the same user and the same ``pilot_slot`` and
 ``pilot_symbol`` tags. It ends at a beat of another user, at ``pilot_tlast``, at a
 strobe or at a beat of another symbol. Groups of a symbol must arrive in
 ascending user order, and each user sends at most one group a symbol.
+
+The group classifier applies the rules of this section at the entry of the beat
+queue, to the beats and strobes in the order in which the port accepted them.
+Release 1.1 applied the same rules at the queue head, and the order of the events
+is the same at both points, so every outcome of this section is that of release
+1.1. Only the descriptor read and the status updates move earlier (section 6.4).
 
 6.2 Symbol-end entries
 ----------------------
@@ -205,10 +232,9 @@ core reset the first tags are those of the first beat, or slot 0 and symbol 0 wh
 two strobes come first. The first strobe after a reset closes nothing.
 
 A strobe takes effect behind every beat that was accepted before ``strobe_pulse``
-reached the unit. Waiting strobes are kept as the number of beats accepted before
-each, together with the number of strobes that arrived after the same beat, so any
-number of strobes can wait. A strobe is lost only when more than 765 are waiting,
-and it then sets ``strobe_overrun``.
+reached the unit, and ahead of every later beat. Waiting strobes are kept in
+order with the beats, so any number of strobes can wait. A strobe is lost only
+when more than 765 are waiting, and it then sets ``strobe_overrun``.
 
 6.3 Drops
 ---------
@@ -226,64 +252,222 @@ Group of an untracked user (valid = 0)           Group dropped after the        
 Group in a symbol with neither DM-RS nor PT-RS   Group dropped after the          no_reference, dropped
 for the user, or with a symbol tag above 13      descriptor read
 Beat with the tags of the symbol that ended      Beat dropped, its ``tlast``      late_pilot
-last                                             ignored
+last                                             ignored, no descriptor read
 Beat of another symbol while one is open         Open symbol ended first          tag_change
 Element with a mixed ``pilot_tkeep`` nibble      Element absent                   mixed_keep
 First beat of a group without element 0          Group measured as it is          missing_first
 ================================================ ================================ ===========================
 
 An out-of-order group does not change the user against which the next group is
-checked. A dropped group still counts as a group of its symbol, so a symbol whose
-groups were all dropped still gets its symbol-end entry.
+checked, and a group dropped after its descriptor read does. A dropped group
+still counts as a group of its symbol, so a symbol whose groups were all dropped
+still gets its symbol-end entry. A dropped group writes nothing into the FIFO,
+its beats are taken from the queue at one a cycle without correlation, and the
+engine takes its user as not measured in that sweep.
+
+6.4 Look-ahead
+--------------
+
+The descriptor of a group is read as soon as its first beat enters the beat queue
+and the descriptor queue has room, which can be while up to 23 beats ahead of it
+are still queued. A group is held at the head of the queue until its generator
+has loaded and jumped, so the read of a group comes after its first beat is
+accepted and before the 24th beat after that one is accepted. It also comes
+before the sweep of the group's symbol closes. The rules that this moves are
+given in the next table as outcomes at the ports. Each holds for release 1.1 as
+well, whose read comes before the 4th beat after the first.
+
+================================== ===============================================
+Event                              Outcome
+================================== ===============================================
+Strobe while a group's first beat  The strobe is placed among the accepted beats
+is queued or its set-up has        (section 6.2). The group holds the beats
+started                            accepted before the strobe and is measured, or
+                                   dropped by its descriptor, and the symbol-end
+                                   entry follows it. A later beat of the same user
+                                   and tags is late (dropped, ``late_pilot``, not
+                                   counted). A later beat with other tags opens
+                                   the next symbol and a new group, checked
+                                   against no previous user
+Group dropped after its set-up     ``no_reference`` is set and ``dropped`` counts
+has started (descriptor invalid,   the group once. No FIFO entry is written, none
+or no reference in the symbol)     of its elements is correlated, and its user
+                                   counts as the previous user for the order check
+``pilot_tlast`` on the last beat   The group is measured and the symbol-end entry
+of a group, with the next beat     follows it. The next beat is judged after the
+already queued                     symbol end: with the same tags it is late
+                                   (dropped, its ``tlast`` ignored, no descriptor
+                                   read, so neither ``no_reference`` nor
+                                   ``dropped`` changes), and with other tags it
+                                   opens the next symbol without ``tag_change``
+Beat of another user or another    Another user of the open symbol starts a group
+symbol on the beat after a         checked against the previous user. Other tags
+group's last beat, without         end the open symbol behind the group's
+``pilot_tlast``                    measurement, set ``tag_change`` and open the
+                                   next symbol, unless they are the tags of the
+                                   symbol that ended last, which makes the beat
+                                   late and leaves the open symbol open
+Descriptor written over the ring   The group is measured against the descriptor
+while the read of a group of the   that its read finds, the old or the new one,
+same user can still be made        never a mix, and the order is free. The new one
+                                   is used when the group's first beat is accepted
+                                   after ``desc_busy`` has been read clear. The old
+                                   one is used when DESC_USER is written after the
+                                   24th beat that follows the group's first beat
+                                   has been accepted, or after the sweep of its
+                                   symbol has closed. A new descriptor that is not
+                                   valid drops the group (``no_reference``)
+================================== ===============================================
+
+A test can rely on the order of accepted beats, strobes that keep the 8-cycle
+distance of the interface datasheet (section 3.5), ring writes that follow a
+read of ``desc_busy`` or of the sweep count, and the count of accepted beats. It
+cannot rely on the number of cycles from a beat to its descriptor read.
 
 7. Pipeline and timing
 ======================
 
-The pilot ports are registered in a port slice next to the pins. The slice feeds a
-four-entry beat queue, and ``pilot_tready`` is a register that is high only while
-a beat accepted in the next cycle still finds a queue entry. The group sequencer
-works on the queue head.
+7.1 Set-up and streaming
+------------------------
 
-At a group start the sequencer reads the descriptor, forms c_init and runs the
-jump, and then takes one beat a cycle. The cycles from the group start to its
-first beat are given in the next table. L is the number of cycles from the first
-cycle of ``desc_req_valid`` to the cycle of ``desc_rsp_valid`` (0 when the response
-comes in the first request cycle), and J is the largest octal digit of 800 + m0.
+The pilot ports are registered in a port slice next to the pins. The slice feeds
+the group classifier and the 24-entry beat queue. ``pilot_tready`` is a register
+that is high only while a beat accepted in the next cycle still finds a queue
+entry, as in release 1.1.
 
-=================================== ==========================
+When the classifier marks a group's first beat, the group takes an entry of the
+descriptor queue. Its read is issued when no other read is outstanding, and c_init
+is formed from the response as in section 3.1. The cycles from the entry of the
+first beat to the cycle in which it can leave the queue are given in the next
+table. L is the number of cycles from the first cycle of ``desc_req_valid`` to the
+cycle of ``desc_rsp_valid`` (3 to 5 in a sweep of measured users, Kalman engine
+chapter, section 8.3), and J is the largest octal digit of 800 + m0 (2 to 7).
+
+=================================== ===========================
 Step                                Cycles
-=================================== ==========================
-Group start and request             2
+=================================== ===========================
+Classifier and request              1
 Descriptor response                 L
 c_init                              2
-Jump                                J + 1
-Total                               J + L + 5
-=================================== ==========================
+Generator load and jump             J + 2
+Total set-up S                      J + L + 5
+=================================== ===========================
 
-The close of the previous group is issued in the group start's cycle. It passes
-the correlation registers (two cycles) to the accumulators, and the measurement
-appears at ``meas_valid`` 29 cycles after the close. For a group that ends with
-``pilot_tlast``, ``meas_valid`` rises at the earliest 32 cycles after that beat was
-accepted. Groups shorter than the CORDIC's 24 cycles are paced by the CORDIC. A
-group of n beats takes max(n + J + L + 5, 24) cycles in steady state, so 256
-one-beat groups take about 6,000 cycles.
+A generator is free from the cycle after the last beat of its previous group, so
+it loads and jumps while the other generator streams the group before. A group
+of n beats therefore holds its generator for J + 2 + n cycles, and the next group
+follows its last beat with no gap when the group before is at least J + 2 beats
+long and the next group's first beat entered the queue at least S cycles earlier.
+The group's close travels with its last beat through the two correlation stages,
+and the accumulators start the next group in the following cycle. The result
+reaches ``meas_valid`` about 28 cycles after the last beat leaves the queue, or
+later when the three CORDIC units are busy.
 
-The measurement FIFO has 16 entries. An entry is reserved when the sequencer
-issues a close or a symbol-end, so the occupancy counts every vector in the CORDIC
-and in front of it as well as the stored results. The sequencer issues neither
-while all 16 are reserved, the beat queue then fills, and ``pilot_tready`` falls.
-No entry can be lost. At most two vectors are in flight, and the unit delivers at
-most one measurement every 24 cycles, which is slower than the engine's initiation
-interval, so the FIFO fills only while the engine stalls. A deeper FIFO would only hold back
-``pilot_tready`` later. The head of the FIFO is a register, so ``meas_valid`` and
-``meas_entry`` come straight from flops, one cycle after the head entry is
-complete.
+7.2 Credits
+-----------
+
+The measurement FIFO has 32 entries. An entry is reserved when a group's last
+beat leaves the queue, or when a symbol-end is issued, so the occupancy counts
+every vector in the correlation stages, in a CORDIC input register or in an
+iteration, as well as the stored results. A last beat or a symbol-end waits while
+all 32 entries are reserved or while every CORDIC input register is full, the
+beat queue then fills, and ``pilot_tready`` falls. No entry can be lost. The head
+of the FIFO is a register, so ``meas_valid`` and ``meas_entry`` come straight from
+flops, one cycle after the head entry is complete.
+
+7.3 Intake
+----------
+
+At the start of a symbol the first group's set-up holds the head for S cycles
+while the port goes on taking beats, so S beats are queued ahead of the second
+group's first beat when its set-up starts. The set-up of every later group then
+runs behind the beats queued ahead of it, and a group whose set-up is longer than
+the queue's lead widens the lead by the difference once. Groups of at least
+J + 2 beats are therefore taken at one beat a cycle with no gap at the group
+boundary. Shorter groups are paced by the CORDIC units and the Kalman engine at
+one group every 8 cycles, the engine's initiation interval at
+``KALMAN_MULTIPLIERS`` = 4. The two generators take a three-beat group in 12
+cycles at most, so they never pace it. A symbol of 256 three-beat groups needs at
+least 256 × 8 = 2,048 cycles of the engine, and more when it starts behind a
+sweep that is still running.
+
+7.4 Beat-queue and FIFO depth
+-----------------------------
+
+The beat queue must hold the set-up of the next group behind the beats queued
+ahead of it. S is at most 7 + 6 + 5 = 18 cycles with L up to 6, and the port slice
+and the registered ``pilot_tready`` take two more entries, so the queue needs 20
+entries. It has 24, so that a read delayed to L = 10 by the engine's own accesses
+still leaves no gap. With 16 entries every group whose S exceeds 14 cycles would
+leave a gap of the difference, 240 cycles over the uniform full DM-RS symbol at
+L = 4.
+
+The FIFO must hold every vector in flight, which is at most 8 (two correlation
+stages, three input registers and three iterations), and the engine keeps two
+more entries in its own registers. While the engine keeps pace, a run of short
+groups fills no more than that, because the CORDIC units take one vector every 8
+cycles, as the engine does. The FIFO fills further only when a symbol starts
+behind a sweep that is still running, such as the sweep of a pilot-less symbol
+(about 520 cycles), which opens at the strobe of the next symbol. Every entry then
+shortens the time that ``pilot_tready`` is held low by 8 cycles. With 32 entries,
+and 8 three-beat groups in the beat queue, a run of short groups behind that sweep
+is held back for about 520 - 8 × (32 + 8) = 200 cycles, against about 330 with 16
+entries. Hiding the sweep fully would take about 57 entries.
+
+The worked cases of the next table give the derived intake, from the first
+offered to the last accepted beat, with each symbol offered at one beat a cycle
+and S about 16 cycles. They are estimates from the rules above, not measurements.
+The mixed symbol holds 128 groups of one resource block and one layer (3 beats)
+next to each other in user order and 128 groups of 16 or 17 resource blocks and
+two layers (96 or 102 beats), 13,104 beats in all.
+
+===================================== ============================ ============= ===========
+Symbol                                Intake (cycles)              Figure        FIFO
+                                                                                 entries
+===================================== ============================ ============= ===========
+Uniform full 16-layer DM-RS, 256      13,104                       2,000         2
+groups of 51 or 54 beats                                           elements per
+                                                                   kilocycle
+Mixed full DM-RS, short groups first  12,720 + 128 × 8 + S - 24    1,907         8
+                                      ≈ 13,740
+Mixed full DM-RS, short groups in     12,720 + 128 × 8 + S - 24    1,907         8
+the middle of the long ones           ≈ 13,740
+Mixed full DM-RS, short groups last   12,720 + 128 × 8 + S - 64    1,913         8
+                                      ≈ 13,700
+256 three-beat groups, engine free    2,048 + 45 - 96 ≈ 2,000      7.8 cycles a  8
+                                                                   group
+256 three-beat groups behind a        520 + 2,048 + S - 320        8.8 cycles a  32
+pilot-less sweep                      ≈ 2,260                      group
+Mixed full DM-RS, short groups first, 13,740 + 200 ≈ 13,940        1,880         32
+behind a pilot-less sweep
+===================================== ============================ ============= ===========
+
+In the uniform symbol the queue's lead covers every set-up, so the port takes a
+beat in every cycle. In the mixed symbol the 384 short beats take 128 × 8 = 1,024
+cycles, less what the queue holds when the last beat is accepted (24 beats, or
+8 short groups), and 1,900 elements a kilocycle allow 13,793 cycles, which leaves
+a margin of about 55 to 95 cycles. A run of short groups inside a long symbol
+uses no more of the FIFO than the vectors in flight, because the long groups
+ahead of it let the engine catch up. In the engine-free case the engine starts
+about 45 cycles after the first beat and the intake ends about 12 groups (96
+cycles) before the engine's last update.
+
+The margin of the mixed symbol holds only when the engine is free at the start of
+the symbol, as it is at the symbol period behind a symbol with pilots. A run of
+short groups at the start of a symbol behind a pilot-less sweep is held back by
+that sweep (last row), while a run later in the symbol is not. A descriptor read
+must return within about 6 cycles (L), because one read is outstanding at a time
+and short groups need one read every 8 cycles.
 
 8. Status
 =========
 
 ``pilot_status`` holds the flags and the counter given in the next table. All
-are cleared by the core reset and are otherwise sticky.
+are cleared by the core reset and are otherwise sticky. The classifier sets a
+flag or counts a drop when the beat or group enters the beat queue, and a
+``no_reference`` drop is counted when its descriptor returns, which can be before
+the groups ahead of it have been taken. Each is therefore set after the beat
+that causes it is accepted and before the sweep of its symbol closes.
 
 ======== ================ ==================================================
 Bits     Name             Set by
@@ -335,10 +519,15 @@ user, phase, magnitude and count are zero.
 =========
 
 ``port_rst`` clears ``pilot_tready``, so no beat is accepted while the unit is in
-reset. ``rst`` clears the port slice, the beat queue, the strobe, the sequencer
-with its open symbol and tags, the accumulators, the CORDIC, the FIFO and the
-status. The first beat after a reset therefore starts a new symbol.
-``pilot_tready`` rises at the first edge that samples ``port_rst`` low, and a beat
-offered from the first cycle after the release is taken as soon as it rises. Descriptor responses that
-were outstanding when the reset began must not arrive after it, which holds when
-the arbiter is reset with the unit.
+reset. ``rst`` clears the port slice, the group classifier with its open symbol,
+tags, previous user and waiting strobes, the beat queue, the descriptor queue
+with a read in flight, both generators, the accumulators, the three CORDIC units,
+the FIFO and the status, whatever state each is in. Beats accepted before the
+reset give no measurement, no symbol-end entry and no count. The first beat after
+a reset therefore starts a new symbol and a new group, checked against no
+previous user, and its descriptor is read from the state memory, which the reset
+keeps. ``pilot_tready`` rises at the first edge that samples ``port_rst`` low,
+and a beat offered from the first cycle after the release is taken as soon as it
+rises, because the beat queue is empty. Descriptor responses that were
+outstanding when the reset began must not arrive after it, which holds when the
+arbiter is reset with the unit.
