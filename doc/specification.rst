@@ -100,32 +100,40 @@ says so explicitly where a step truncates instead.
 3.1 Pilot measurement
 ---------------------
 
+This section and section 6 give the pilot phase estimator of release 2.0, which
+the main line builds next. The figures of release 1.1's estimator are in the
+release notes (section 1.4).
+
 A rising edge of ``symbol_strobe`` starts pilot delivery for the next symbol.
-Pilots then arrive grouped by user, in ascending user order. At the first beat of
-a group the pilot phase estimator reads the user's pilot descriptor from the state
-memory. It forms c\ :sub:`init` from the slot, the symbol and the scrambling
-identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols taking the
-value of the first DM-RS symbol of the slot (TS 38.211 section 6.4.1.2.1.1). The
-Gold generator of TS 38.211 section 5.2.1 is moved to the group's first sequence
-index by constant GF(2) jump matrices and then steps two elements a cycle.
+Pilots then arrive grouped by user, in ascending user order. As the first beat of
+a group enters the pilot phase estimator's beat queue, the estimator reads the
+user's pilot descriptor from the state memory, while the groups ahead of it are
+still being taken. It forms c\ :sub:`init` from the slot, the symbol and the
+scrambling identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols
+taking the value of the first DM-RS symbol of the slot (TS 38.211 section
+6.4.1.2.1.1). Two Gold generators of TS 38.211 section 5.2.1 take the groups in
+turn. Each is moved to its group's first sequence index by constant GF(2) jump
+matrices while the other streams the group before, and then steps two elements a
+cycle.
 
 Each present element is multiplied by the conjugate of its QPSK reference, with
 the cover-code sign of its DM-RS port, by adds and subtracts only. The I and Q sums
 are accumulated in 32 bits, which holds 16 layers of a full-band user exactly. At
-the end of the group the sums pass through an iterative vectoring CORDIC, which
-takes one iteration a cycle and one vector every 24 cycles. The phase, the
-magnitude and the element count then enter the 16-entry measurement FIFO together
-with the user and the symbol tags. The descriptor fields, the sequence mapping
-and the CORDIC are given in the pilot phase estimator chapter.
+the end of the group the sums pass through one of three iterative vectoring
+CORDIC units, which together take one vector every 8 cycles. The phase, the
+magnitude and the element count then enter the 32-entry measurement FIFO together
+with the user and the symbol tags, in group order. The descriptor fields, the
+sequence mapping, the CORDIC and the look-ahead are given in the pilot phase
+estimator chapter.
 
-A group of n beats takes max(n + J + L + 5, 24) cycles, where L is the descriptor
-read latency and J (1 to 7) the length of the jump. Long groups are therefore
-taken at one beat a cycle after a set-up of about 14 cycles, and groups of up to
-about 12 beats at one every 24 cycles, so 256 groups of three beats take 6,191
-cycles (section 6). A pipelined CORDIC would leave only the set-up, at least nine
-cycles a group and about 14 for three beats, so the same symbol would take about
-3,600 cycles. Design review item D1 gives the reason for the iterative CORDIC,
-and section 6 shows that the symbol timeline holds with it.
+A group of at least J + 2 beats, where J (2 to 7) is the length of its
+generator's jump, is taken at one beat a cycle with no gap at the group boundary,
+because its set-up ran while the beats ahead of it were queued. Shorter groups are
+paced by the CORDIC units and the Kalman engine at one group every 8 cycles, the
+engine's initiation interval at ``KALMAN_MULTIPLIERS`` = 4. A symbol of 256
+three-beat groups therefore needs at least 2,048 cycles of the engine, and more
+when it starts behind a sweep that is still running. Section 6 gives the intake
+figures.
 
 One symbol-end entry follows the last group of every symbol. It is
 inserted at ``pilot_tlast``, or else at the next strobe or at a pilot beat whose
@@ -134,14 +142,25 @@ with no pilots since the previous strobe makes a pilot-less symbol whose tags ar
 those of the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to
 19). After a core reset the first strobe only starts pilot delivery. The first
 symbol takes its tags from its first pilot beat, or is slot 0 and symbol 0 when it
-has no pilots.
+has no pilots. These rules act on the beats and strobes in the order in which the
+port accepted them, however far the set-up of a group has gone, so their outcome
+is that of release 1.1.
 
 ``pilot_tready`` is driven by credits that count the FIFO entries and every
 vector in flight, and the FIFO cannot overflow or lose a pilot. An entry is
-reserved when its group closes. Since the estimator makes at most one measurement
-every 24 cycles, slower than the engine's initiation interval, the FIFO fills only
-while the engine stalls, and 16 entries are enough. A deeper FIFO would only
-delay the fall of ``pilot_tready``.
+reserved when its group's last beat is taken. While the engine keeps pace, the
+FIFO holds only the vectors in flight (at most 8), because the CORDIC units take
+vectors no faster than the engine. The other entries hold measurements while a
+sweep that is still running keeps the engine from the new symbol, as behind a
+pilot-less symbol.
+
+The revision is estimated at 8,000 to 10,000 synthesized cells more than release
+1.1's estimator, which synthesized to 12,338 cells in run F3 and is unchanged in
+release 1.1. It counts a second generator with its jump
+matrices, two more CORDIC units, 20 more beat-queue entries, the descriptor queue
+and 16 more FIFO entries of about 90 bits. The outline stays as frozen, and its
+utilization rises from 57.5% to about 61%. Both figures are estimates until the
+first synthesis of the revision.
 
 3.2 Sweeps
 ----------
@@ -364,8 +383,9 @@ Elements of a 16-layer symbol                3,276 subcarriers × 16 = 52,416
 Rotation at two elements a cycle             26,208 cycles (bound 26,208, of 40,180)
 Update bound after a symbol's last pilot     15,360 / N cycles (3,840 at N = 4)
 Rotator latency                              7 cycles (bound 8)
-Pilot input                                  Two elements a cycle in a group, at most
-                                             one group every 24 cycles
+Pilot input                                  One beat (two elements) a cycle in a group
+                                             of at least J + 2 beats, one group every 8
+                                             cycles for shorter groups
 ============================================ =========================================
 
 The update bound counts from the last accepted pilot beat of symbol k to the first
@@ -399,60 +419,57 @@ strobes are one symbol period apart. The rotation bound leaves no margin, so the
 must accept a beat in every cycle of a data symbol. The interlock costs two cycles
 between symbols, outside the counted span.
 
-The pilot phase estimator takes a group of n beats in max(n + J + L + 5, 24)
-cycles (section 3.1), so its intake rate depends on the group length, while a
-sender can offer one beat a cycle. The testbench's timeline run (commit 2e6276e,
-Verilator, seed 1) measured the symbols of the next table, each offered at full
-rate. Intake runs from the first offered to the last accepted pilot beat, the
-update span from the last accepted pilot beat of symbol k to the first accepted
-beat of data symbol k-2, and the complete span from the first offered pilot beat
-to that data beat, where the coefficients of symbol k-2 are complete.
+The pilot phase estimator takes groups longer than their set-up at one beat a
+cycle and short groups at one every 8 cycles (section 3.1), so its intake depends
+on the group lengths. The testbench's timeline run offers each pilot symbol at one
+beat a cycle and prints the figures of the next table. Intake runs from the first
+offered to the last accepted pilot beat of a symbol. The expected values are
+derived in the pilot phase estimator chapter (section 7.4) and are estimates
+until the revised estimator has been run.
 
-=============================================== ======== ======== ======== ========== ==============
-Pilot symbol                                    Beats    Intake   Update   Complete   Elements per
-                                                                                      cycle taken
-=============================================== ======== ======== ======== ========== ==============
-256 users of one resource block and one layer,  768      6,191    162      6,353      0.25
-after a symbol without pilots
-Full 16-layer DM-RS symbol, 256 groups of 51    13,104   16,817   114      16,931     1.56
-or 54 beats
-PT-RS symbol, 256 groups of 3 beats             768      6,085    162      6,247      0.25
-=============================================== ======== ======== ======== ========== ==============
+=========================== ================================================== ==================
+Figure                      Measured as                                        Expected
+=========================== ================================================== ==================
+pilot_intake_milli          1000 × pilot elements accepted / intake cycles,    About 2,000 for
+                            lowest over the run's pilot symbols of at least    the uniform and
+                            4,096 beats                                        1,907 to 1,913 for
+                                                                               the mixed full
+                                                                               DM-RS symbol,
+                                                                               bound 1,900
+pilot_short_group_cycles    Intake cycles / 256 for the symbol of 256          About 8.8 behind
+                            three-beat groups, in cycles a group               the pilot-less
+                                                                               sweep, 24.2 in
+                                                                               release 1.1
+=========================== ================================================== ==================
 
-A sender needs 768 cycles for the first symbol and 13,104 for the second, so the
-estimator, not the port, sets the intake time. The 24-cycle vector interval binds
-groups of up to about 12 beats, and the group set-up of about 14 cycles binds the
-longer ones.
+The uniform full 16-layer DM-RS symbol has 256 groups of 51 or 54 beats and is
+taken in 13,104 cycles, one beat a cycle. The mixed full DM-RS symbol has 128
+groups of one resource block and one layer (3 beats) next to each other in user
+order and 128 groups of 16 or 17 resource blocks and two layers. It is taken in
+about 13,700 to 13,740 cycles, because its short groups take 8 cycles each, which
+leaves 55 to 95 cycles of the 13,793 that the bound allows. Both figures need the
+Kalman engine to be free when the symbol starts, as it is at the symbol period
+behind a symbol with pilots. Behind a pilot-less symbol, whose sweep runs for the
+first 520 cycles or so, a run of short groups at the start of the symbol is held
+back by about 200 cycles, which gives about 1,880. The symbol of 256 three-beat
+groups follows a pilot-less symbol in the timeline run, so its intake is the
+sweep ahead of it plus 256 × 8 cycles, less the 40 groups that the FIFO and the
+beat queue hold when its last beat is accepted, about 2,260 cycles.
 
 The symbol timeline must keep pace with one symbol every 40,180 cycles. The pilot
 port, the Kalman engine and the rotator work side by side: the rotation of data
 symbol k-2 uses one coefficient bank while the pilots of symbol k+1 enter and
-their sweep writes the other. The timeline run sends strobes exactly 40,180 cycles
-apart with three full 16-layer data symbols, the first behind a full DM-RS
-symbol, and its measured timeline is given in the next table, in cycles after
-the strobe of symbol k.
-
-============ ============== ============== ================ ================= ===========================
-Data symbol  Pilot symbol   First data     Rotation         Last data beat    Rotator idle before the
-k-2          k              beat                                              next data symbol
-============ ============== ============== ================ ================= ===========================
-0            2, DM-RS       16,941         26,208           43,148            3,289
-1            3, PT-RS       6,257          26,208           32,464            13,969
-2            4, PT-RS       6,253          26,208           32,460            (last)
-============ ============== ============== ================ ================= ===========================
-
-Each data symbol waits only for its own coefficients, and the rotator is idle
-before the next one, so no backlog builds up over consecutive symbols, and the
-intake of every symbol fits in one symbol period. The serial span of pilot
-intake, update and rotation is 16,817 + 114 + 26,208 = 43,139 cycles for a full
-16-layer DM-RS symbol, which is 2,959 cycles longer than one symbol period. The
-last beat of that data symbol therefore leaves 2,968 cycles after the strobe of
-symbol k+1, while the pilots of k+1 enter. The slot buffer must keep data symbol
-k-2 until then, which the source rule of the interface datasheet (data symbol T
-offered before the pilots of symbol T+4) already allows. A pilot intake rate of
-two elements a cycle is not reached: 1.56 elements a cycle for the longest
-groups and 0.25 for one-resource-block groups, as departure D1 of the design
-review records.
+their sweep writes the other. The serial span of pilot intake, update and
+rotation behind the uniform full DM-RS symbol is about 13,104 + 130 + 26,208 =
+39,440 cycles, so the last data beat of symbol k-2 leaves about 700 cycles before
+the strobe of symbol k+1. Behind the mixed symbol the span is about 13,740 + 190
++ 26,208 = 40,140 cycles, within some 30 cycles of the strobe of symbol k+1 once
+the strobe-to-pilot distance is added. An overlap of that size is harmless, as it
+was in release 1.1, because the rotation of symbol k-2 and the pilots of symbol
+k+1 use different ports and coefficient banks. The update span after a full
+DM-RS symbol grows from release 1.1's 114 cycles to about 125 to 190, because the
+last beat waits behind the queued beats before it is taken. The source rule of
+the interface datasheet (data symbol T offered before the pilots of symbol T+4) holds with either span.
 
 7. Timing budget
 ================
