@@ -79,6 +79,55 @@ release 1.1.
        terminal's phase. Cases rc14_release_locked_bank and
        rc15_release_reuse_queued keep to these rules.
 
+1.4 Pilot intake and symbol timeline
+------------------------------------
+
+Release 1.1 keeps the pilot phase estimator of release 1.0, which takes a group
+of n beats in max(n + J + L + 5, 24) cycles, where L is the descriptor read
+latency and J (2 to 7) the length of the generator's jump. Long groups are taken
+at one beat a cycle after a set-up of about 14 cycles, and groups of up to about
+12 beats at one every 24 cycles, the interval of the single iterative CORDIC. The
+testbench's timeline run (commit 2e6276e, Verilator, seed 1) measured the symbols
+of the next table, each offered at one beat a cycle. Intake runs from the first
+offered to the last accepted pilot beat, the update span from the last accepted
+pilot beat of symbol k to the first accepted beat of data symbol k-2, and the
+complete span from the first offered pilot beat to that data beat.
+
+=============================================== ======== ======== ======== ========== ==============
+Pilot symbol                                    Beats    Intake   Update   Complete   Elements per
+                                                                                      cycle taken
+=============================================== ======== ======== ======== ========== ==============
+256 users of one resource block and one layer,  768      6,191    162      6,353      0.25
+after a symbol without pilots
+Full 16-layer DM-RS symbol, 256 groups of 51    13,104   16,817   114      16,931     1.56
+or 54 beats
+PT-RS symbol, 256 groups of 3 beats             768      6,085    162      6,247      0.25
+=============================================== ======== ======== ======== ========== ==============
+
+The same run sent strobes exactly 40,180 cycles apart with three full 16-layer
+data symbols, the first behind the full DM-RS symbol. Its timeline is given in the
+next table, in cycles after the strobe of symbol k.
+
+============ ============== ============== ================ ================= ===========================
+Data symbol  Pilot symbol   First data     Rotation         Last data beat    Rotator idle before the
+k-2          k              beat                                              next data symbol
+============ ============== ============== ================ ================= ===========================
+0            2, DM-RS       16,941         26,208           43,148            3,289
+1            3, PT-RS       6,257          26,208           32,464            13,969
+2            4, PT-RS       6,253          26,208           32,460            (last)
+============ ============== ============== ================ ================= ===========================
+
+Each data symbol waits only for its own coefficients, and the rotator is idle
+before the next one, so no backlog builds up. The serial span of pilot intake,
+update and rotation behind the full DM-RS symbol is 16,817 + 114 + 26,208 =
+43,139 cycles, 2,959 cycles longer than one symbol period, so the last beat of
+data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
+pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
+the source rule of the interface datasheet (data symbol T offered before the
+pilots of symbol T+4) allows. Limitation L9 (section 2.3) records that two
+elements a cycle are not reached, and release 2.0's estimator is specified to
+reach them (specification, sections 3.1 and 6).
+
 2. Release 1.0
 ==============
 
@@ -250,7 +299,7 @@ failed check of sign-off.
        symbol the serial span of intake, update and rotation is 43,139 cycles,
        so the last data beat of symbol k-2 leaves 2,968 cycles after the strobe
        of symbol k+1. The slot buffer must keep the data until then, which the
-       interface datasheet's source rule allows (specification, section 6).
+       interface datasheet's source rule allows (section 1.4).
    * - L10
      - The delay from a status change to its ring register (12 ``ring_clk``
        periods in the interface datasheet) is not measured by the testbench.
