@@ -136,6 +136,45 @@ First beat of a group without element 0        Measured, flag set
 Element with mixed ``pilot_tkeep`` bits        Element absent, flag set
 ============================================== ===================================
 
+A group's descriptor is read after its first beat is accepted and before the
+24th beat after that one is accepted, and before the sweep of its symbol closes.
+The flags and the drop count of ``pilot_status`` are set after the beat that
+causes them is accepted and before the sweep of its symbol closes. Every other
+rule of this section acts on the beats and strobes in the order in which they were
+accepted, so a group whose set-up has started when a strobe, ``pilot_tlast`` or a
+beat of another user or symbol arrives keeps the outcome given here. The outcomes
+that a test can place by accepted beats and events are given in the pilot phase
+estimator chapter (section 6.4).
+
+The pilot port takes one beat a cycle while the groups are at least J + 2 beats
+long (J of 2 to 7, pilot phase estimator chapter, section 7.1), with no gap at a
+group boundary. Shorter groups are taken at one every 8 cycles, the Kalman
+engine's initiation interval at ``KALMAN_MULTIPLIERS`` = 4, and later when a sweep
+that is still running holds the engine. The testbench's timeline run measures the
+intake as the lines ``FIGURE pilot_intake_milli`` and ``FIGURE
+pilot_short_group_cycles`` of the next table. Intake runs from the first offered
+to the last accepted beat of a symbol offered at one beat a cycle, and the
+expected values are estimates derived in the pilot phase estimator chapter
+(section 7.4).
+
+=========================== ================================== ======================
+Figure                      Measured as                        Expected
+=========================== ================================== ======================
+pilot_intake_milli          1000 × elements accepted / intake  At least 1,900 for the
+                            cycles, lowest over the symbols    uniform and the mixed
+                            of at least 4,096 beats            full DM-RS symbol
+                                                               (about 2,000 and 1,910)
+pilot_short_group_cycles    Intake cycles per three-beat       About 8.8 behind a
+                            group of the symbol of 256 such    pilot-less sweep (24.2
+                            groups                             in release 1.1)
+=========================== ================================== ======================
+
+The bound of 1,900 holds for a symbol that starts with the Kalman engine free,
+which the symbol period gives behind a symbol with pilots. Behind a pilot-less
+symbol, whose sweep opens at the strobe that starts the next symbol, a run of
+short groups at the start of that symbol waits for the sweep, and the mixed
+symbol then gives about 1,880.
+
 3.3 Data input
 --------------
 
@@ -176,7 +215,10 @@ and its rising edge is the event. The strobe must stay high for at least four
 seen once. No pilot beat may be transferred in the 8 cycles of
 ``clk`` that follow a rising edge of ``symbol_strobe``, because the pilot phase
 estimator sees the synchronized strobe about four cycles after the edge and the
-two must stay in order.
+two must stay in order. The strobe is placed among the accepted beats: every
+beat accepted before the edge belongs to the symbol that the strobe ends, even
+when the set-up of its group has begun or its group is still queued, and every
+beat accepted 8 or more cycles after the edge belongs to a later symbol.
 
 Every symbol is swept once, and the sweeps run one at a time in symbol order. A
 sweep predicts each user in 2 cycles and updates a measured user in 8 (Kalman
@@ -434,7 +476,12 @@ A transfer that completes at or before the 5th edge after the pin falls is
 discarded with the rest of the state. No transfer completes while the logic
 behind a port is in reset. A beat offered in the first cycle after the handshakes
 are released is accepted as soon as ``tready`` rises. Beats inside the block when
-the reset asserts are lost and are not repeated. The core stays in
+the reset asserts are lost and are not repeated. A core reset clears the pilot phase
+estimator whatever its state, with groups queued, a descriptor read in flight and
+both generators busy. The beats it holds give no measurement and no symbol-end
+entry, and ``pilot_status`` is cleared. The first pilot beat after the reset is taken
+in the first cycle that ``pilot_tready`` is high and opens a new symbol with its
+own tags, and its group is checked against no previous user. The core stays in
 reset while the ring is in reset, and a ring frame that is passing delays the
 core's release until its last word.
 
@@ -462,9 +509,15 @@ the next table.
 ================================= ===================================================
 Requests                          Outcome
 ================================= ===================================================
-Descriptor write and a group of   The group uses the old or the new descriptor (order
-the same user                     free). Software waits for the busy bit to clear
-                                  before that user's next group.
+Descriptor write and a group of   The group uses the old or the new descriptor, never
+the same user                     a mix (order free). It uses the new one when its
+                                  first beat is accepted after the busy bit has been
+                                  read clear, and the old one when DESC_USER is
+                                  written after the 24th beat that follows its first
+                                  beat has been accepted or after the sweep of its
+                                  symbol has closed. A new descriptor that is not
+                                  valid drops the group. Software waits for the busy
+                                  bit to clear before that user's next group.
 Descriptor write with the valid   The release takes effect between sweeps, from the
 bit clear and a sweep             first sweep that opens after the write (section 5.1).
 Descriptor command while one is   Refused, and the sticky refused-write bit is set.
@@ -472,9 +525,11 @@ pending (busy)                    The pending descriptor completes unchanged.
 Descriptor merge and a sweep      The merge waits until the engine has drained the
                                   sweep in progress, and the next sweep opens only
                                   after it.
-Descriptor read by the estimator  Arbitrated. The estimator holds ``pilot_tready`` low
-and a sweep                       at the group start until the descriptor returns. No
-                                  beat is lost.
+Descriptor read by the estimator  Arbitrated. The read is made as the group's first
+and a sweep                       beat enters the estimator's beat queue, and a late
+                                  response holds the group at the head of the queue,
+                                  so ``pilot_tready`` falls only once the queue is
+                                  full. No beat is lost.
 Coefficient write and rotator     The read has priority. A write that has waited 16
 read                              cycles takes one input cycle by holding
                                   ``slot_tready`` low. The two cannot address the same
@@ -487,6 +542,17 @@ Measurement FIFO full             ``pilot_tready`` is held low by credits. No
 Strobe during a sweep             No effect on the sweep.
 Strobe before ``pilot_tlast``     The open symbol ends at the strobe. Later beats with
                                   its tags are dropped (section 3.2).
+Strobe while a group is queued    The group holds the beats accepted before the
+or being set up                   strobe, is measured or dropped by its descriptor,
+                                  and the symbol ends behind it. Later beats with its
+                                  tags are dropped as late, and beats with other tags
+                                  open the next symbol.
+``pilot_tlast`` or another        The symbol ends behind the group's measurement. A
+symbol's tags on the beat after   beat with the tags of the symbol that ended is
+a group's last beat, which the    dropped as late, with no descriptor read and no
+estimator has already queued      drop counted. Other tags open the next symbol, and
+                                  ``tag_change`` is set only when ``pilot_tlast`` did
+                                  not end the symbol first.
 Data for a symbol whose           Held with ``slot_tready`` low until the bank is
 coefficients are incomplete       complete.
 Register write during traffic     Takes effect at the next strobe after the core has
@@ -494,7 +560,8 @@ Register write during traffic     Takes effect at the next strobe after the core
                                   from the first sweep that opens after that strobe.
 Core reset in mid-traffic         Beats inside the block are lost, every user restarts
                                   as new, and the configuration and descriptors are
-                                  kept.
+                                  kept. Queued groups, a descriptor read in flight and
+                                  busy generators are cleared (section 6).
 Ring reset in mid-traffic         Words inside the node are lost, the registers
                                   return to their reset values, and the core takes
                                   them over at the next strobe. A descriptor write
