@@ -12,17 +12,22 @@ design in the block specification.
 1. Views
 ========
 
-``make views`` builds the hand-off views of release 1.0 from its routed layout
-into ``build/tororo_cpt/views``, and those of release 1.1 from the ECO's layout
-into ``build/tororo_cpt_eco1/views``. The ECO adds one gate inside the block and
-keeps ports, pins, pin order, outline and clock tree, so the two releases have
-the same LEF, the same pins and the same clock insertion. Their netlists, SPEF
-and GDS differ by that gate and its three nets. In the timing models, which
-``make views`` wrote from the final DEF of runs F4 and E2, the area grows by
-the gate's 0.088 um2 and no arc or check moves by more than 0.06 ps, since the
-SDC view's reference register at the mean clock arrival is chosen again from a
-new extraction. The rest of this section holds for both releases. The views of release 1.0, built in run F4 (commit
-10d358b), are byte for byte those of run F3 (commit 21e4769), on which the
+The hand-off views of a release are built from that release's commit:
+``make release-signoff RELEASE=1.0`` or ``RELEASE=1.1`` extracts the commit into
+``build/release-1.0`` or ``build/release-1.1``, and its own ``make views`` then
+writes them under that folder's ``build/tororo_cpt/views`` (release 1.0) and
+``build/tororo_cpt_eco1/views`` (release 1.1). The main line's ``make views``
+writes the views of the main line's own layout, which is not a release. Release
+1.1 adds one gate inside the block and keeps ports, pins, pin order, outline and
+clock tree, so the two releases have the same LEF, the same pins and the same
+clock insertion. Their netlists, SPEF and GDS differ by that gate and its three
+nets. In the timing models, which ``make views`` wrote from the final DEF of runs
+F4 and E2, the area grows by the gate's 0.088 um2 and no arc or check moves by
+more than 0.06 ps, since the SDC view's reference register at the mean clock
+arrival is chosen again from a new extraction.
+
+The rest of this section holds for both releases. The views of release 1.0,
+built in run F4 (commit 10d358b), are byte for byte those of run F3 (commit 21e4769), on which the
 figures of these notes were measured, except for the time stamps of the GDS's
 library and cell headers. The LEF that the current scripts write differs from
 that of release 1.0 in the obstructions of M4 to M7 alone (section 3). The

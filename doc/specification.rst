@@ -679,9 +679,8 @@ rc11_reciprocal_ties 208      107        720       Pilot magnitudes that meet ex
                                                    saturates
 ==================== ======== ========== ========= ===================================================
 
-The cases of release 1.1 stand in the ECO's patches (``eco/04_p5_tests.patch`` and
-``eco/06_review_cases.patch``) and are written into the patched copy of the
-sources by the patched generator. They are listed in the next table.
+The cases added for release 1.1, which the main line carries with that release's
+model and testbench, are listed in the next table.
 
 =========================== ======== ========== ========= ============================================
 Case                        Events   Ring       Data      Covers
