@@ -260,6 +260,14 @@ module tororo_cpt_tb;
     return case_name == "rc16_user_reuse";
   endfunction
 
+  // Cases whose pilots are offered at one beat a cycle, with no source gaps
+  function automatic bit case_at_full_rate();
+    return case_name == "r9_one_beat" || case_name == "rc21_two_beat_groups"
+        || case_name == "rc22_one_beat_behind_long"
+        || case_name == "rc25_drop_pairs" || case_name == "rc26_drops_from_253"
+        || case_name == "rc27_drops_from_254";
+  endfunction
+
   // ==========================================================================
   // Symbol order
   // ==========================================================================
@@ -827,6 +835,7 @@ module tororo_cpt_tb;
     logic [15:0] kalman_status;
     logic [15:0] rotator_status;
     logic [7:0]  want_sweeps;
+    int          outcome;
 
     // Sweeps after the last data symbol's may still run, so the sweep count
     // is polled first, for up to 40 reads (about 9 us).
@@ -844,13 +853,23 @@ module tororo_cpt_tb;
     ring_read(REG_ROTATOR_STATUS, rotator_status);
     $display("case %s: CONTROL_STATUS %h PILOT_STATUS %h KALMAN_STATUS %h ROTATOR_STATUS %h",
              case_name, control_status, pilot_status, kalman_status, rotator_status);
+
+    // A second line of status.hex is the status of the other outcome of an
+    // order that the interface datasheet leaves free.
+    outcome = 0;
+    if (status_file[1][32] === 1'b0 && pilot_status === status_file[1][15:0]
+        && kalman_status[7:0] === status_file[1][23:16])
+      outcome = 1;
+    if (status_file[1][32] === 1'b0)
+      $display("case %s: status of outcome %0d of 2", case_name, outcome + 1);
+
     if (control_status[DESC_REFUSED] !== expect_refused)
       fail($sformatf("%s: desc_refused is %b", case_name, control_status[DESC_REFUSED]));
-    if (pilot_status !== status_file[0][15:0])
-      fail($sformatf("%s: PILOT_STATUS %h, expected %h", case_name, pilot_status, status_file[0][15:0]));
-    if (kalman_status[7:0] !== status_file[0][23:16])
+    if (pilot_status !== status_file[outcome][15:0])
+      fail($sformatf("%s: PILOT_STATUS %h, expected %h", case_name, pilot_status, status_file[outcome][15:0]));
+    if (kalman_status[7:0] !== status_file[outcome][23:16])
       fail($sformatf("%s: %0d measurements discarded, expected %0d", case_name, kalman_status[7:0],
-                     status_file[0][23:16]));
+                     status_file[outcome][23:16]));
     if (kalman_status[15:8] !== want_sweeps)
       fail($sformatf("%s: %0d sweeps closed, expected %0d", case_name, kalman_status[15:8], want_sweeps));
     if (waited_known && (rotator_status[7:0] < waited_least || rotator_status[7:0] > waited_most))
@@ -1590,11 +1609,17 @@ module tororo_cpt_tb;
   endtask
 
   task automatic run_case(string name);
+    int gap_percent;
+
     load_case(name);
+    gap_percent = pilot_gap_percent;
+    if (case_at_full_rate())
+      pilot_gap_percent = 0;
     traffic_clear();
     case_configure();
     case_traffic();
     case_finish();
+    pilot_gap_percent = gap_percent;
   endtask
 
   // ==========================================================================
@@ -2090,9 +2115,11 @@ module tororo_cpt_tb;
 
     case (test_name)
       "workload":       scenario_workload();
-      "reference":      scenario_cases('{"r1_reference", "rc7_order", "rc11_reciprocal_ties"});
+      "reference":      scenario_cases('{"r1_reference", "rc7_order", "rc11_reciprocal_ties", "rc25_drop_pairs",
+                                         "rc26_drops_from_253", "rc27_drops_from_254"});
       "pilotless":      scenario_cases('{"r2_pilotless", "rc1_gap_user100"});
-      "tail":           scenario_cases('{"r3_tail", "r9_one_beat"});
+      "tail":           scenario_cases('{"r3_tail", "r9_one_beat", "rc21_two_beat_groups",
+                                         "rc22_one_beat_behind_long"});
       "back_to_back": begin
         scenario_cases('{"r5_back_to_back"});
         both_resets();
@@ -2118,11 +2145,12 @@ module tororo_cpt_tb;
     // Release and strobe spacing cases
     if (test_name == "keep_busy") begin
       both_resets();
-      scenario_cases('{"rc16_user_reuse", "rc17_release_states"});
+      scenario_cases('{"rc16_user_reuse", "rc17_release_states", "rc23_late_beats_rewrite",
+                       "rc24_release_near_merge"});
     end
     if (test_name == "strobes") begin
       both_resets();
-      scenario_cases('{"rc20_strobe_spacing"});
+      scenario_cases('{"rc20_strobe_spacing", "rc28_first_strobe"});
     end
 
     $display("update spans judged %0d, largest %0d cycles, %0d spans behind more than %0d cycles of queued sweeps",
