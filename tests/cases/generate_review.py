@@ -60,6 +60,8 @@ class ReviewCase(Case):
                                        f"slot {key[0]} symbol {key[1]} user {key[2]}")
             if self.status_word(other) not in lines:
                 lines.append(self.status_word(other))
+        if len(lines) > 2:
+            raise RuntimeError(f"{self.name}: the testbench takes two outcomes, the case has {len(lines)}")
 
         # The files say which generator wrote them
         for path in folder.iterdir():
