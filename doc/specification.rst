@@ -148,9 +148,11 @@ is that of release 1.1.
 
 ``pilot_tready`` is driven by credits that count the FIFO entries and every
 vector in flight, and the FIFO cannot overflow or lose a pilot. An entry is
-reserved when its group's last beat is taken. While the engine keeps pace, the
-FIFO holds only the vectors in flight (at most 8), because the CORDIC units take
-vectors no faster than the engine. The other entries hold measurements while a
+reserved when its group's last beat is taken, and the last beat is taken only
+while the CORDIC unit in turn has a free place, counting the vectors still in the
+correlation stages (pilot phase estimator chapter, section 7.2). While the engine
+keeps pace, the FIFO holds only the vectors in flight (at most 6), because the
+CORDIC units take vectors no faster than the engine. The other entries hold measurements while a
 sweep that is still running keeps the engine from the new symbol, as behind a
 pilot-less symbol.
 

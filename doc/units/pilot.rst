@@ -369,11 +369,24 @@ later when the three CORDIC units are busy.
 The measurement FIFO has 32 entries. An entry is reserved when a group's last
 beat leaves the queue, or when a symbol-end is issued, so the occupancy counts
 every vector in the correlation stages, in a CORDIC input register or in an
-iteration, as well as the stored results. A last beat or a symbol-end waits while
-all 32 entries are reserved or while every CORDIC input register is full, the
-beat queue then fills, and ``pilot_tready`` falls. No entry can be lost. The head
-of the FIFO is a register, so ``meas_valid`` and ``meas_entry`` come straight from
-flops, one cycle after the head entry is complete.
+iteration, as well as the stored results. A symbol-end waits while all 32
+entries are reserved.
+
+A last beat also needs a place in the CORDIC path. Each unit has two places, its
+input register and its iteration, so the path has six. The units are given the
+vectors in turn, and a last beat leaves the queue only while the unit in turn has
+a free place. The place is taken as the beat leaves and given back when the unit
+delivers that vector's result. The vectors in the two correlation stages
+therefore hold places too. Counting only the full input registers is not enough,
+because a close that leaves the head while a register is free can be followed
+one cycle later by a second close before the first vector has reached that
+register, and the second vector would then find no place.
+
+While a last beat waits, the beat queue fills and ``pilot_tready`` falls. No
+entry or vector can be lost. The head of the FIFO is a register, so
+``meas_valid`` and ``meas_entry`` come straight from flops, one cycle after the
+head entry is complete. Release 1.1 holds back a close while the vector before it
+has not yet been taken by its single CORDIC unit.
 
 7.3 Intake
 ----------
@@ -402,9 +415,10 @@ still leaves no gap. With 16 entries every group whose S exceeds 14 cycles would
 leave a gap of the difference, 240 cycles over the uniform full DM-RS symbol at
 L = 4.
 
-The FIFO must hold every vector in flight, which is at most 8 (two correlation
-stages, three input registers and three iterations), and the engine keeps two
-more entries in its own registers. While the engine keeps pace, a run of short
+The FIFO must hold every vector in flight, which is at most 6 because every
+vector holds one of the six CORDIC places of section 7.2 from the moment its last
+beat leaves the queue, and the engine keeps two more entries in its own
+registers. While the engine keeps pace, a run of short
 groups fills no more than that, because the CORDIC units take one vector every 8
 cycles, as the engine does. The FIFO fills further only when a symbol starts
 behind a sweep that is still running, such as the sweep of a pilot-less symbol
