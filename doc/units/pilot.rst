@@ -229,7 +229,10 @@ at the first beat of another symbol, whichever comes first. A strobe that finds 
 symbol opened since the previous strobe closes a symbol without pilots, whose tags
 follow the last symbol's (symbol 0 to 13, carrying into slot 0 to 19). After a
 core reset the first tags are those of the first beat, or slot 0 and symbol 0 when
-two strobes come first. The first strobe after a reset closes nothing.
+two strobes come first. The first strobe after a reset never closes a symbol
+without pilots. When beats have been accepted since the reset and their symbol is
+still open, that strobe ends the symbol as any strobe does, so a later beat with
+the same tags is late.
 
 A strobe takes effect behind every beat that was accepted before ``strobe_pulse``
 reached the unit, and ahead of every later beat. Waiting strobes are kept in
@@ -270,10 +273,12 @@ engine takes its user as not measured in that sweep.
 
 The descriptor of a group is read as soon as its first beat enters the beat queue
 and the descriptor queue has room, which can be while up to 23 beats ahead of it
-are still queued. A group is held at the head of the queue until its generator
-has loaded and jumped, so the read of a group comes after its first beat is
-accepted and before the 24th beat after that one is accepted. It also comes
-before the sweep of the group's symbol closes. The rules that this moves are
+are still queued. Every accepted beat takes a queue entry and leaves it only at
+the head, a late beat too, which the head discards. A group is held at the head
+until its descriptor has returned and, when it is measured, until its generator
+has loaded and jumped. The read of a group therefore comes after its first beat
+is accepted and before the 24th beat after that one is accepted, whatever those
+beats are. It also comes before the sweep of the group's symbol closes. The rules that this moves are
 given in the next table as outcomes at the ports. Each holds for release 1.1 as
 well, whose read comes before the 4th beat after the first.
 
@@ -309,14 +314,17 @@ group's last beat, without         end the open symbol behind the group's
                                    late and leaves the open symbol open
 Descriptor written over the ring   The group is measured against the descriptor
 while the read of a group of the   that its read finds, the old or the new one,
-same user can still be made        never a mix, and the order is free. The new one
-                                   is used when the group's first beat is accepted
-                                   after ``desc_busy`` has been read clear. The old
-                                   one is used when DESC_USER is written after the
-                                   24th beat that follows the group's first beat
-                                   has been accepted, or after the sweep of its
-                                   symbol has closed. A new descriptor that is not
-                                   valid drops the group (``no_reference``)
+same user can still be made        never a mix, and the order is free, also for a
+                                   group that starts between the write and the
+                                   merge. The new one is used when the group's
+                                   first beat is accepted after ``desc_busy`` has
+                                   been read clear. The old one is used when
+                                   DESC_USER is written after the 24th beat that
+                                   follows the group's first beat has been
+                                   accepted, late beats included, or after the
+                                   sweep of its symbol has closed. A new
+                                   descriptor that is not valid drops the group
+                                   (``no_reference``)
 ================================== ===============================================
 
 A test can rely on the order of accepted beats, strobes that keep the 8-cycle
@@ -481,7 +489,11 @@ are cleared by the core reset and are otherwise sticky. The classifier sets a
 flag or counts a drop when the beat or group enters the beat queue, and a
 ``no_reference`` drop is counted when its descriptor returns, which can be before
 the groups ahead of it have been taken. Each is therefore set after the beat
-that causes it is accepted and before the sweep of its symbol closes.
+that causes it is accepted and before the sweep of its symbol closes. An
+out-of-order group can enter the queue in the cycle in which the descriptor of a
+group ahead of it returns invalid, and both drops are then counted in that
+cycle. ``dropped`` saturates at 255, so two drops from 254 give 255. Release 1.1
+counts the two drops in different cycles, which gives the same count.
 
 ======== ================ ==================================================
 Bits     Name             Set by
