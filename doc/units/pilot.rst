@@ -348,7 +348,8 @@ descriptor queue. Its read is issued when no other read is outstanding, and c_in
 is formed from the response as in section 3.1. The cycles from the entry of the
 first beat to the cycle in which it can leave the queue are given in the next
 table. L is the number of cycles from the first cycle of ``desc_req_valid`` to the
-cycle of ``desc_rsp_valid`` (3 to 5 in a sweep of measured users, Kalman engine
+cycle of ``desc_rsp_valid`` (4 when the engine is idle, because its offer of the
+port is registered, and up to 6 in a sweep of measured users, Kalman engine
 chapter, section 8.3), and J is the largest octal digit of 800 + m0 (2 to 7).
 
 =================================== ===========================
@@ -403,14 +404,45 @@ At the start of a symbol the first group's set-up holds the head for S cycles
 while the port goes on taking beats, so S beats are queued ahead of the second
 group's first beat when its set-up starts. The set-up of every later group then
 runs behind the beats queued ahead of it, and a group whose set-up is longer than
-the queue's lead widens the lead by the difference once. Groups of at least
-J + 2 beats are therefore taken at one beat a cycle with no gap at the group
-boundary. Shorter groups are paced by the CORDIC units and the Kalman engine at
-one group every 8 cycles, the engine's initiation interval at
-``KALMAN_MULTIPLIERS`` = 4. The two generators take a three-beat group in 12
-cycles at most, so they never pace it. A symbol of 256 three-beat groups needs at
-least 256 × 8 = 2,048 cycles of the engine, and more when it starts behind a
-sweep that is still running.
+the queue's lead widens the lead by the difference once. A group follows the
+group before it with no gap when that group has at least J + 2 beats, because
+the other generator has then loaded and jumped.
+
+Groups of fewer than 8 beats are paced by the CORDIC units and the Kalman engine,
+which take one group every 8 cycles, the engine's initiation interval at
+``KALMAN_MULTIPLIERS`` = 4. The six CORDIC places absorb a few of them, but a run
+of them is taken at one group every 8 cycles. The two generators take a
+three-beat group in 12 cycles at most, so a pair of them needs 6 cycles a group
+and never paces it. Groups of 9 beats or more are taken at one beat a cycle for
+every J. A DM-RS group has 3 beats for each resource block and layer, so its
+short groups have 3 or 6 beats. A symbol of 256 three-beat groups needs at least
+256 × 8 = 2,048 cycles of the engine, and more when it starts behind a sweep that
+is still running.
+
+A group of n beats shorter than 8 therefore holds the head for about 8 - n
+cycles more than its beats. The port falls behind only once the beat queue is
+full, and the queue still holds the symbol's last 24 beats when its last beat is
+accepted. With the engine free at the start of the symbol, a symbol of B beats
+offered at one beat a cycle is taken in about
+
+   B + max(0, S + Σ (8 - n) - 24) cycles,
+
+where the sum runs over the groups of fewer than 8 beats that lie ahead of the
+symbol's last 24 beats. A run of short groups at the start of a symbol behind a
+pilot-less symbol waits for that symbol's sweep and takes up to about 260 cycles
+more (section 7.4). A run later in the symbol is not held, because the long
+groups ahead of it let the engine catch up.
+
+A full 16-layer DM-RS symbol has 13,104 beats, so with the engine free it is
+taken at 1,900 elements a kilocycle or more while it holds no more than about 139
+three-beat groups, and at two elements a cycle only while S + Σ (8 - n) stays
+within 24. The worst case has as many three-beat groups as the 256 users allow.
+A user carries at most 8 layers, so at least two long groups remain, and 254
+three-beat groups give about 14,370 cycles, 1,824 elements a kilocycle. Within
+the engine's interval of 8 and the FIFO's 32 entries this cannot be hidden,
+because a run of k three-beat groups would need a CORDIC rate of one vector every
+3 cycles and about 5k/8 more FIFO entries. The specification (section 6) lists
+it as a limitation of release 2.0.
 
 7.4 Beat-queue and FIFO depth
 -----------------------------
@@ -430,18 +462,24 @@ registers. While the engine keeps pace, a run of short
 groups fills no more than that, because the CORDIC units take one vector every 8
 cycles, as the engine does. The FIFO fills further only when a symbol starts
 behind a sweep that is still running, such as the sweep of a pilot-less symbol
-(about 520 cycles), which opens at the strobe of the next symbol. Every entry then
-shortens the time that ``pilot_tready`` is held low by 8 cycles. With 32 entries,
-and 8 three-beat groups in the beat queue, a run of short groups behind that sweep
-is held back for about 520 - 8 × (32 + 8) = 200 cycles, against about 330 with 16
-entries. Hiding the sweep fully would take about 57 entries.
+(about 520 cycles), which opens at the strobe of the next symbol. The estimator
+then goes on taking a short group every 8 cycles, so its 32 entries are all
+reserved about 260 cycles after the strobe, and the head waits for the rest of
+the sweep. The beat queue's 8 three-beat groups and the vectors in flight are
+there in the engine-free case as well, so they hide none of the sweep. A run of
+short groups behind that sweep is therefore held back for about 520 - 260 = 260
+cycles, against about 390 with 16 entries. Hiding the sweep fully would take
+about 520 / 8 = 65 entries.
 
 The worked cases of the next table give the derived intake, from the first
 offered to the last accepted beat, with each symbol offered at one beat a cycle
 and S about 16 cycles. They are estimates from the rules above, not measurements.
 The mixed symbol holds 128 groups of one resource block and one layer (3 beats)
 next to each other in user order and 128 groups of 16 or 17 resource blocks and
-two layers (96 or 102 beats), 13,104 beats in all.
+two layers (96 or 102 beats), 13,104 beats in all. The short-heavy symbol holds
+252 groups of one resource block and one layer in user order, then three groups
+of 260 resource blocks and four layers (3,120 beats) and one of 249 (2,988
+beats), 13,104 beats in all.
 
 ===================================== ============================ ============= ===========
 Symbol                                Intake (cycles)              Figure        FIFO
@@ -450,18 +488,22 @@ Symbol                                Intake (cycles)              Figure       
 Uniform full 16-layer DM-RS, 256      13,104                       2,000         2
 groups of 51 or 54 beats                                           elements per
                                                                    kilocycle
-Mixed full DM-RS, short groups first  12,720 + 128 × 8 + S - 24    1,907         8
+Mixed full DM-RS, short groups first  12,720 + 128 × 8 + S - 24    1,907         6
                                       ≈ 13,740
-Mixed full DM-RS, short groups in     12,720 + 128 × 8 + S - 24    1,907         8
+Mixed full DM-RS, short groups in     12,720 + 128 × 8 + S - 24    1,907         6
 the middle of the long ones           ≈ 13,740
-Mixed full DM-RS, short groups last   12,720 + 128 × 8 + S - 64    1,913         8
+Mixed full DM-RS, short groups last   12,720 + 128 × 8 + S - 64    1,913         6
                                       ≈ 13,700
-256 three-beat groups, engine free    2,048 + 45 - 96 ≈ 2,000      7.8 cycles a  8
+256 three-beat groups, engine free    2,048 + 45 - 96 ≈ 2,000      7.8 cycles a  6
                                                                    group
 256 three-beat groups behind a        520 + 2,048 + S - 320        8.8 cycles a  32
 pilot-less sweep                      ≈ 2,260                      group
-Mixed full DM-RS, short groups first, 13,740 + 200 ≈ 13,940        1,880         32
+Mixed full DM-RS, short groups first, 13,740 + 260 ≈ 14,000        1,872         32
 behind a pilot-less sweep
+Short-heavy full DM-RS, engine free   12,348 + 252 × 8 + S - 24    1,825         6
+                                      ≈ 14,360
+Short-heavy full DM-RS, behind a      14,360 + 260 ≈ 14,620        1,793         32
+pilot-less sweep
 ===================================== ============================ ============= ===========
 
 In the uniform symbol the queue's lead covers every set-up, so the port takes a
@@ -477,7 +519,8 @@ cycles) before the engine's last update.
 The margin of the mixed symbol holds only when the engine is free at the start of
 the symbol, as it is at the symbol period behind a symbol with pilots. A run of
 short groups at the start of a symbol behind a pilot-less sweep is held back by
-that sweep (last row), while a run later in the symbol is not. A descriptor read
+that sweep (rows behind a pilot-less sweep), while a run later in the symbol is
+not. A descriptor read
 must return within about 6 cycles (L), because one read is outstanding at a time
 and short groups need one read every 8 cycles.
 
