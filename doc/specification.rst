@@ -126,23 +126,25 @@ with the user and the symbol tags, in group order. The descriptor fields, the
 sequence mapping, the CORDIC and the look-ahead are given in the pilot phase
 estimator chapter.
 
-A group of at least J + 2 beats, where J (2 to 7) is the length of its
-generator's jump, is taken at one beat a cycle with no gap at the group boundary,
-because its set-up ran while the beats ahead of it were queued. Shorter groups are
-paced by the CORDIC units and the Kalman engine at one group every 8 cycles, the
-engine's initiation interval at ``KALMAN_MULTIPLIERS`` = 4. A symbol of 256
-three-beat groups therefore needs at least 2,048 cycles of the engine, and more
-when it starts behind a sweep that is still running. Section 6 gives the intake
-figures.
+A group follows a group of at least J + 2 beats with no gap, where J (2 to 7) is
+the length of its generator's jump, because its set-up ran while the beats ahead
+of it were queued. Groups of fewer than 8 beats are paced by the CORDIC units and
+the Kalman engine at one group every 8 cycles, the engine's initiation interval
+at ``KALMAN_MULTIPLIERS`` = 4. Groups of 9 beats or more are therefore taken at
+one beat a cycle, and a run of shorter groups at one group every 8 cycles. A
+symbol of 256 three-beat groups needs at least 2,048 cycles of the engine, and
+more when it starts behind a sweep that is still running. Section 6 gives the
+intake rule and figures.
 
 One symbol-end entry follows the last group of every symbol. It is
 inserted at ``pilot_tlast``, or else at the next strobe or at a pilot beat whose
 slot and symbol tags differ from the open symbol, whichever comes first. A strobe
 with no pilots since the previous strobe makes a pilot-less symbol whose tags are
 those of the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to
-19). After a core reset the first strobe only starts pilot delivery. The first
-symbol takes its tags from its first pilot beat, or is slot 0 and symbol 0 when it
-has no pilots. These rules act on the beats and strobes in the order in which the
+19). After a core reset the first strobe never makes a pilot-less symbol, but it
+ends a symbol that beats accepted since the reset have opened, as any strobe
+does. The first symbol takes its tags from its first pilot beat, or is slot 0 and
+symbol 0 when it has no pilots. These rules act on the beats and strobes in the order in which the
 port accepted them, however far the set-up of a group has gone, so their outcome
 is that of release 1.1.
 
@@ -160,9 +162,16 @@ The revision is estimated at 8,000 to 10,000 synthesized cells more than release
 1.1's estimator, which synthesized to 12,338 cells in run F3 and is unchanged in
 release 1.1. It counts a second generator with its jump
 matrices, two more CORDIC units, 20 more beat-queue entries, the descriptor queue
-and 16 more FIFO entries of about 90 bits. The outline stays as frozen, and its
-utilization rises from 57.5% to about 61%. Both figures are estimates until the
-first synthesis of the revision.
+and 16 more FIFO entries of about 90 bits. The outline stays as frozen. Run F3
+placed 1.096 cells for each synthesized cell, at 9,471 um² for 60,379 cells, so
+the addition takes about 1,380 to 1,720 um² at the average cell area and raises
+the utilization from 57.5% to 61.2 to 62.1%. About 3,300 of the added cells are
+flops (20 queue entries of about 66 bits, 16 FIFO entries of 90 bits, two CORDIC
+units with their input registers, the descriptor queue and the second generator),
+35 to 40% of the addition against 22% across the design. A flop is larger than
+the average cell, so 62 to 64% is the more likely figure. All of these are
+estimates until the first synthesis of the revision and a placement in the frozen
+outline, which also shows its overflow.
 
 3.2 Sweeps
 ----------
@@ -385,9 +394,9 @@ Elements of a 16-layer symbol                3,276 subcarriers × 16 = 52,416
 Rotation at two elements a cycle             26,208 cycles (bound 26,208, of 40,180)
 Update bound after a symbol's last pilot     15,360 / N cycles (3,840 at N = 4)
 Rotator latency                              7 cycles (bound 8)
-Pilot input                                  One beat (two elements) a cycle in a group
-                                             of at least J + 2 beats, one group every 8
-                                             cycles for shorter groups
+Pilot input                                  One beat (two elements) a cycle, not
+                                             reached by release 2.0 for symbols of many
+                                             groups under 8 beats (below)
 ============================================ =========================================
 
 The update bound counts from the last accepted pilot beat of symbol k to the first
@@ -411,67 +420,111 @@ The worst case allowed at the ports stacks queued sweeps in front of the sweep o
 symbol k, because every sweep takes at least 512 cycles whatever the pilots. With
 one pilot-less sweep in front of a full sweep the span still fits every row. A
 pilot-less sweep takes about 520 cycles, so strobes 560 cycles or more apart never
-queue one pilot-less sweep behind another, and symbols 720 cycles or more apart
-never queue behind a sweep with pilots. Closer strobes queue one sweep for each
-pilot-less symbol, and the bound then holds while at most 3,200 cycles of sweeps
-are queued when symbol k starts, which is five pilot-less symbols in a row at the
-shortest strobe spacing. The interface datasheet (section 3.5) gives the rule and
-the spans that the testbench measured, and no minimum spacing binds the SoC, whose
-strobes are one symbol period apart. The rotation bound leaves no margin, so the rotator
-must accept a beat in every cycle of a data symbol. The interlock costs two cycles
-between symbols, outside the counted span.
+queue one pilot-less sweep behind another. A sweep with pilots closes only after
+its symbol's last measurement, which can be about 300 cycles after the last pilot
+when the symbol ends in a run of short groups (256 three-beat groups behind a
+pilot-less symbol are taken by about 2,260 cycles and swept by about 2,560), so
+the next symbol's first measurements can wait for it. The update span of that next
+symbol is estimated at about 1,000 cycles at most. Closer strobes queue one sweep
+for each pilot-less symbol, and the bound then holds while at most 3,200 cycles of
+sweeps are queued when symbol k starts, which is five pilot-less symbols in a row
+at the shortest strobe spacing. The interface datasheet (section 3.5) gives the
+rule and the spans that the testbench measured, and no minimum spacing binds the
+SoC, whose strobes are one symbol period apart. The rotation bound leaves no
+margin, so the rotator must accept a beat in every cycle of a data symbol. The
+interlock costs two cycles between symbols, outside the counted span.
 
-The pilot phase estimator takes groups longer than their set-up at one beat a
-cycle and short groups at one every 8 cycles (section 3.1), so its intake depends
-on the group lengths. The testbench's timeline run offers each pilot symbol at one
-beat a cycle and prints the figures of the next table. Intake runs from the first
-offered to the last accepted pilot beat of a symbol. The expected values are
-derived in the pilot phase estimator chapter (section 7.4) and are estimates
-until the revised estimator has been run.
+The pilot phase estimator takes groups of 9 beats or more at one beat a cycle and
+a run of shorter groups at one every 8 cycles (section 3.1), so its intake depends
+on the group lengths. With the Kalman engine free at the start of a symbol of B
+beats offered at one beat a cycle, the intake is about
 
-=========================== ================================================== ==================
-Figure                      Measured as                                        Expected
-=========================== ================================================== ==================
-pilot_intake_milli          1000 × pilot elements accepted / intake cycles,    About 2,000 for
-                            lowest over the run's pilot symbols of at least    the uniform and
-                            4,096 beats                                        1,907 to 1,913 for
-                                                                               the mixed full
-                                                                               DM-RS symbol,
-                                                                               bound 1,900
-pilot_short_group_cycles    Intake cycles / 256 for the symbol of 256          About 8.8 behind
-                            three-beat groups, in cycles a group               the pilot-less
-                                                                               sweep, 24.2 in
-                                                                               release 1.1
-=========================== ================================================== ==================
+   B + max(0, S + Σ (8 - n) - 24) cycles,
+
+where S (11 to 18 cycles) is the set-up of the symbol's first group and the sum
+runs over the groups of n < 8 beats that lie ahead of the symbol's last 24 beats
+(pilot phase estimator chapter, section 7.3). A run of short groups at the start
+of a symbol that follows a pilot-less symbol waits for that symbol's sweep, which
+adds up to about 260 cycles.
+
+The testbench offers each pilot symbol at one beat a cycle and prints the figures
+of the next table. Intake runs from the first offered to the last accepted pilot
+beat of a symbol, and a figure in elements per kilocycle is 1000 × the pilot
+elements accepted divided by the intake cycles. The expected values are derived
+in the pilot phase estimator chapter (section 7.4) and are estimates until the
+revised estimator has been run. The timeline run prints the first four. The last
+two are printed by another run, so that they stay out of the timeline run's
+lowest figure, and no bound is set on them.
+
+========================================= ===================================== =====================
+Figure                                    Symbol                                Expected
+========================================= ===================================== =====================
+pilot_intake_milli                        Lowest over the timeline run's pilot  About 1,910, bound
+                                          symbols of at least 4,096 beats       1,900
+pilot_intake_uniform_milli                Uniform full 16-layer DM-RS symbol    2,000 (13,104
+                                                                                cycles), bound 1,990
+pilot_intake_mixed_milli                  Mixed full DM-RS symbol, short        1,907 to 1,913
+                                          groups first, behind a symbol with
+                                          pilots
+pilot_short_group_cycles                  256 three-beat groups behind a        About 8.8 cycles a
+                                          pilot-less symbol, intake cycles      group, 24.2 in
+                                          / 256                                 release 1.1
+pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short        About 1,870
+                                          groups first, behind a pilot-less
+                                          symbol
+pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol, with   About 1,825, and
+                                          the engine free                       about 1,793 behind a
+                                                                                pilot-less symbol
+========================================= ===================================== =====================
 
 The uniform full 16-layer DM-RS symbol has 256 groups of 51 or 54 beats and is
-taken in 13,104 cycles, one beat a cycle. The mixed full DM-RS symbol has 128
-groups of one resource block and one layer (3 beats) next to each other in user
-order and 128 groups of 16 or 17 resource blocks and two layers. It is taken in
-about 13,700 to 13,740 cycles, because its short groups take 8 cycles each, which
-leaves 55 to 95 cycles of the 13,793 that the bound allows. Both figures need the
-Kalman engine to be free when the symbol starts, as it is at the symbol period
-behind a symbol with pilots. Behind a pilot-less symbol, whose sweep runs for the
-first 520 cycles or so, a run of short groups at the start of the symbol is held
-back by about 200 cycles, which gives about 1,880. The symbol of 256 three-beat
-groups follows a pilot-less symbol in the timeline run, so its intake is the
+taken in 13,104 cycles, one beat a cycle. It has no short group, so every lost
+cycle shows in its figure, and one lost cycle per group gives 1,962. Release 1.1
+took it in 16,817 cycles (release notes, section 1.4), which gives 1,558. The
+mixed full DM-RS symbol has 128 groups of one resource block and one layer (3
+beats) next to each other in user order and 128 groups of 16 or 17 resource blocks
+and two layers. It is taken in about 13,700 to 13,740 cycles, because its short
+groups take 8 cycles each, which leaves 55 to 95 cycles of the 13,793 that the
+bound allows. Both need the Kalman engine to be free when the symbol starts, as it
+is at the symbol period behind a symbol with pilots. Behind a pilot-less symbol
+the mixed symbol is held back by about 260 cycles, which gives about 1,870. The
+symbol of 256 three-beat groups follows a pilot-less symbol, so its intake is the
 sweep ahead of it plus 256 × 8 cycles, less the 40 groups that the FIFO and the
 beat queue hold when its last beat is accepted, about 2,260 cycles.
+
+Release 2.0 does not reach the statement of work's two elements a cycle for a
+symbol made mostly of groups shorter than 8 beats, and this is a limitation of
+the release. Each such group costs about 8 - n cycles, so a full 16-layer DM-RS
+symbol stays at 1,900 elements a kilocycle or more with the engine free only while
+it holds no more than about 139 three-beat groups. The short-heavy symbol (252
+users of one resource block and one layer in user order, then three users of 260
+resource blocks and four layers and one of 249) is taken in about 14,360 cycles,
+1,825 elements a kilocycle, and in about 14,620 cycles behind a pilot-less
+symbol, 1,793. The worst full symbol, with 254 three-beat groups, gives about
+1,824 with the engine free. The cause is the Kalman engine's initiation interval
+of 8 at ``KALMAN_MULTIPLIERS`` = 4, which the release keeps. Hiding a run of k
+three-beat groups would take a CORDIC rate of one vector every 3 cycles and about
+5k/8 more FIFO entries.
 
 The symbol timeline must keep pace with one symbol every 40,180 cycles. The pilot
 port, the Kalman engine and the rotator work side by side: the rotation of data
 symbol k-2 uses one coefficient bank while the pilots of symbol k+1 enter and
-their sweep writes the other. The serial span of pilot intake, update and
-rotation behind the uniform full DM-RS symbol is about 13,104 + 130 + 26,208 =
-39,440 cycles, so the last data beat of symbol k-2 leaves about 700 cycles before
-the strobe of symbol k+1. Behind the mixed symbol the span is about 13,740 + 190
-+ 26,208 = 40,140 cycles, within some 30 cycles of the strobe of symbol k+1 once
-the strobe-to-pilot distance is added. An overlap of that size is harmless, as it
-was in release 1.1, because the rotation of symbol k-2 and the pilots of symbol
-k+1 use different ports and coefficient banks. The update span after a full
-DM-RS symbol grows from release 1.1's 114 cycles to about 125 to 190, because the
-last beat waits behind the queued beats before it is taken. The source rule of
-the interface datasheet (data symbol T offered before the pilots of symbol T+4) holds with either span.
+their sweep writes the other. The serial span of pilot intake, update and rotation
+behind the uniform full DM-RS symbol is about 13,104 + 130 + 26,208 = 39,440
+cycles, so the last data beat of symbol k-2 leaves about 700 cycles before the
+strobe of symbol k+1. Behind the mixed symbol the span is about 13,740 + 190 +
+26,208 = 40,140 cycles, within some 30 cycles of the strobe of symbol k+1 once the
+strobe-to-pilot distance is added. The short-heavy symbol gives the longest span,
+about 14,360 + 190 + 26,208 = 40,760 cycles, so the last data beat of symbol k-2
+leaves about 590 cycles after the strobe of symbol k+1. An overlap of that size is
+harmless, as it was in release 1.1, because the rotation of symbol k-2 and the
+pilots of symbol k+1 use different ports and coefficient banks. It does not build
+up either, because data symbol k-1 waits for the sweep of symbol k+1, which ends
+about 14,500 cycles after its strobe. The update span after a full DM-RS symbol
+grows from release 1.1's 114 cycles to about 125 to 190, because the last beat
+waits behind the queued beats before it is taken. The source rule of the interface
+datasheet (data symbol T offered before the pilots of symbol T+4) holds with
+either span.
 
 7. Timing budget
 ================
