@@ -136,15 +136,15 @@ symbol of 256 three-beat groups needs at least 2,048 cycles of the engine, and
 more when it starts behind a sweep that is still running. Section 6 gives the
 intake rule and figures.
 
-One symbol-end entry follows the last group of every symbol. It is
-inserted at ``pilot_tlast``, or else at the next strobe or at a pilot beat whose
-slot and symbol tags differ from the open symbol, whichever comes first. A strobe
-with no pilots since the previous strobe makes a pilot-less symbol whose tags are
-those of the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to
-19). After a core reset the first strobe never makes a pilot-less symbol, but it
-ends a symbol that beats accepted since the reset have opened, as any strobe
-does. The first symbol takes its tags from its first pilot beat, or is slot 0 and
-symbol 0 when it has no pilots. These rules act on the beats and strobes in the order in which the
+One symbol-end entry follows the last group of every symbol. It is inserted at
+``pilot_tlast``, or else at the next strobe or at a pilot beat whose slot and
+symbol tags differ from the open symbol, whichever comes first. A strobe with no
+pilots since the previous strobe makes a pilot-less symbol whose tags are those of
+the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to 19). After a
+core reset the first strobe never makes a pilot-less symbol, but it ends a symbol
+that beats accepted since the reset have opened, as any strobe does. The first
+symbol takes its tags from its first pilot beat, or is slot 0 and symbol 0 when it
+has no pilots. These rules act on the beats and strobes in the order in which the
 port accepted them, however far the set-up of a group has gone, so their outcome
 is that of release 1.1.
 
