@@ -136,44 +136,30 @@ First beat of a group without element 0        Measured, flag set
 Element with mixed ``pilot_tkeep`` bits        Element absent, flag set
 ============================================== ===================================
 
-A group's descriptor is read after its first beat is accepted and before the
-24th beat after that one is accepted, and before the sweep of its symbol closes.
-The flags and the drop count of ``pilot_status`` are set after the beat that
-causes them is accepted and before the sweep of its symbol closes. Every other
-rule of this section acts on the beats and strobes in the order in which they were
-accepted, so a group whose set-up has started when a strobe, ``pilot_tlast`` or a
-beat of another user or symbol arrives keeps the outcome given here. The outcomes
-that a test can place by accepted beats and events are given in the pilot phase
-estimator chapter (section 6.4).
+A group's descriptor is read after its first beat is accepted and before the 24th
+beat after that one is accepted, and before the sweep of its symbol closes. Every
+accepted beat counts, a late one too, because each holds an entry of the
+estimator's beat queue until it reaches the head. The flags and the drop count of
+``pilot_status`` are set after the beat that causes them is accepted and before
+the sweep of its symbol closes. Every other rule of this section acts on the beats
+and strobes in the order in which they were accepted, so a group whose set-up has
+started when a strobe, ``pilot_tlast`` or a beat of another user or symbol arrives
+keeps the outcome given here. The outcomes that a test can place by accepted beats
+and events are given in the pilot phase estimator chapter (section 6.4).
 
-The pilot port takes one beat a cycle while the groups are at least J + 2 beats
-long (J of 2 to 7, pilot phase estimator chapter, section 7.1), with no gap at a
-group boundary. Shorter groups are taken at one every 8 cycles, the Kalman
-engine's initiation interval at ``KALMAN_MULTIPLIERS`` = 4, and later when a sweep
-that is still running holds the engine. The testbench's timeline run measures the
-intake as the lines ``FIGURE pilot_intake_milli`` and ``FIGURE
-pilot_short_group_cycles`` of the next table. Intake runs from the first offered
-to the last accepted beat of a symbol offered at one beat a cycle, and the
-expected values are estimates derived in the pilot phase estimator chapter
-(section 7.4).
-
-=========================== ================================== ======================
-Figure                      Measured as                        Expected
-=========================== ================================== ======================
-pilot_intake_milli          1000 × elements accepted / intake  At least 1,900 for the
-                            cycles, lowest over the symbols    uniform and the mixed
-                            of at least 4,096 beats            full DM-RS symbol
-                                                               (about 2,000 and 1,910)
-pilot_short_group_cycles    Intake cycles per three-beat       About 8.8 behind a
-                            group of the symbol of 256 such    pilot-less sweep (24.2
-                            groups                             in release 1.1)
-=========================== ================================== ======================
-
-The bound of 1,900 holds for a symbol that starts with the Kalman engine free,
-which the symbol period gives behind a symbol with pilots. Behind a pilot-less
-symbol, whose sweep opens at the strobe that starts the next symbol, a run of
-short groups at the start of that symbol waits for the sweep, and the mixed
-symbol then gives about 1,880.
+The pilot port takes groups of 9 beats or more at one beat a cycle, with no gap
+at a group boundary. A run of groups shorter than 8 beats is taken at one group
+every 8 cycles, the Kalman engine's initiation interval at
+``KALMAN_MULTIPLIERS`` = 4, and later when a sweep that is still running holds
+the engine. The specification (section 6) gives the intake of a symbol for any
+mix of group lengths and lists the symbols, made mostly of short groups, that
+stay below two elements a cycle. The testbench measures the intake of symbols
+offered at one beat a cycle and prints it as the lines ``FIGURE
+pilot_intake_milli``, ``pilot_intake_uniform_milli``,
+``pilot_intake_mixed_milli``, ``pilot_short_group_cycles``,
+``pilot_mixed_after_pilotless_intake_milli`` and
+``pilot_short_heavy_intake_milli``, whose symbols and expected values are given
+in the same section.
 
 3.3 Data input
 --------------
@@ -401,17 +387,22 @@ Tracked, no sweep open                      Sweep s finds the user untracked. It
                                             measurement start it again
 A sweep is open                             The open sweep updates or predicts the user with
                                             its old filter. The user is untracked from sweep s
-A pilot group of the user is being taken    The group was started with the old, valid
-                                            descriptor and is measured. If the sweep that
-                                            takes the measurement opened before the write, the
-                                            old filter is updated and the user is untracked
-                                            from sweep s. If it opens after the write, the
+A pilot group of the user is being taken    A group whose 24th beat after its first beat,
+                                            late beats included, was accepted before DESC_USER
+                                            is written has read the old, valid descriptor and
+                                            is measured. If the sweep that takes the
+                                            measurement opened before the write, the old
+                                            filter is updated and the user is untracked from
+                                            sweep s. If it opens after the write, the
                                             measurement counts as not valid and the user stays
-                                            idle. The order is free. A group that starts after
-                                            ``desc_busy`` has cleared reads the invalid
-                                            descriptor and is dropped (section 3.2). One that
-                                            starts between the write and the merge is measured
-                                            with the old descriptor
+                                            idle. The order is free. A group whose first beat
+                                            is accepted after ``desc_busy`` has been read
+                                            clear reads the invalid descriptor and is dropped
+                                            (section 3.2). A group in between, such as one
+                                            that starts between the write and the merge, may
+                                            read either descriptor (order free). With the old
+                                            one it is measured as above, and with the new one
+                                            it is dropped (``no_reference``, ``dropped`` + 1)
 A data symbol of the user is being rotated  No effect. Every beat up to ``slot_tlast`` is
                                             rotated with the bank chosen at the first beat
 Coefficients of the user are held for data  Kept. Data symbols T and T+1 whose coefficients
@@ -473,17 +464,19 @@ Core handshakes released                            One edge after the core logi
 =================================================== ==============================
 
 A transfer that completes at or before the 5th edge after the pin falls is
-discarded with the rest of the state. No transfer completes while the logic
-behind a port is in reset. A beat offered in the first cycle after the handshakes
-are released is accepted as soon as ``tready`` rises. Beats inside the block when
-the reset asserts are lost and are not repeated. A core reset clears the pilot phase
+discarded with the rest of the state. No transfer completes while the logic behind
+a port is in reset. A beat offered in the first cycle after the handshakes are
+released is accepted as soon as ``tready`` rises. Beats inside the block when the
+reset asserts are lost and are not repeated. A core reset clears the pilot phase
 estimator whatever its state, with groups queued, a descriptor read in flight and
 both generators busy. The beats it holds give no measurement and no symbol-end
-entry, and ``pilot_status`` is cleared. The first pilot beat after the reset is taken
-in the first cycle that ``pilot_tready`` is high and opens a new symbol with its
-own tags, and its group is checked against no previous user. The core stays in
-reset while the ring is in reset, and a ring frame that is passing delays the
-core's release until its last word.
+entry, and ``pilot_status`` is cleared. The first pilot beat after the reset is
+taken in the first cycle that ``pilot_tready`` is high and opens a new symbol with
+its own tags, and its group is checked against no previous user. The first strobe
+after the reset makes no pilot-less symbol. When beats accepted after the reset
+have opened a symbol, that strobe ends it as any strobe does, and a later beat
+with its tags is late. The core stays in reset while the ring is in reset, and a
+ring frame that is passing delays the core's release until its last word.
 
 The minimum length of each reset is given in the next table.
 
@@ -514,10 +507,11 @@ the same user                     a mix (order free). It uses the new one when i
                                   first beat is accepted after the busy bit has been
                                   read clear, and the old one when DESC_USER is
                                   written after the 24th beat that follows its first
-                                  beat has been accepted or after the sweep of its
-                                  symbol has closed. A new descriptor that is not
-                                  valid drops the group. Software waits for the busy
-                                  bit to clear before that user's next group.
+                                  beat has been accepted, late beats included, or
+                                  after the sweep of its symbol has closed. A new
+                                  descriptor that is not valid drops the group.
+                                  Software waits for the busy bit to clear before
+                                  that user's next group.
 Descriptor write with the valid   The release takes effect between sweeps, from the
 bit clear and a sweep             first sweep that opens after the write (section 5.1).
 Descriptor command while one is   Refused, and the sticky refused-write bit is set.
@@ -539,6 +533,12 @@ Sweep into a locked bank          The engine waits at the sweep's first FIFO ent
                                   accepted.
 Measurement FIFO full             ``pilot_tready`` is held low by credits. No
                                   measurement is lost.
+Two dropped groups found in one   An out-of-order group can enter the estimator in
+cycle                             the cycle in which the descriptor of a group ahead
+                                  of it returns and drops that group. Both are
+                                  counted, so ``dropped`` rises by two, and it
+                                  saturates at 255 (from 254 it reads 255).
+                                  ``out_of_order`` and ``no_reference`` are both set.
 Strobe during a sweep             No effect on the sweep.
 Strobe before ``pilot_tlast``     The open symbol ends at the strobe. Later beats with
                                   its tags are dropped (section 3.2).
