@@ -125,8 +125,10 @@ data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
 pilots of symbol T+4) allows. Limitation L9 (section 2.3) records that two
-elements a cycle are not reached, and release 2.0's estimator is specified to
-reach them (specification, sections 3.1 and 6).
+elements a cycle are not reached. Release 2.0's estimator is specified to reach
+them for groups of 9 beats or more, but not for a full symbol made mostly of
+shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
+behind a pilot-less symbol (specification, sections 3.1 and 6).
 
 2. Release 1.0
 ==============
