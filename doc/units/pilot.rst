@@ -404,9 +404,8 @@ At the start of a symbol the first group's set-up holds the head for S cycles
 while the port goes on taking beats, so S beats are queued ahead of the second
 group's first beat when its set-up starts. The set-up of every later group then
 runs behind the beats queued ahead of it, and a group whose set-up is longer than
-the queue's lead widens the lead by the difference once. A group follows the
-group before it with no gap when that group has at least J + 2 beats, because
-the other generator has then loaded and jumped.
+the queue's lead widens the lead by the difference once. A group then follows a
+group of at least J + 2 beats with no gap (section 7.1).
 
 Groups of fewer than 8 beats are paced by the CORDIC units and the Kalman engine,
 which take one group every 8 cycles, the engine's initiation interval at
@@ -455,21 +454,20 @@ still leaves no gap. With 16 entries every group whose S exceeds 14 cycles would
 leave a gap of the difference, 240 cycles over the uniform full DM-RS symbol at
 L = 4.
 
-The FIFO must hold every vector in flight, which is at most 6 because every
-vector holds one of the six CORDIC places of section 7.2 from the moment its last
-beat leaves the queue, and the engine keeps two more entries in its own
-registers. While the engine keeps pace, a run of short
-groups fills no more than that, because the CORDIC units take one vector every 8
-cycles, as the engine does. The FIFO fills further only when a symbol starts
-behind a sweep that is still running, such as the sweep of a pilot-less symbol
-(about 520 cycles), which opens at the strobe of the next symbol. The estimator
-then goes on taking a short group every 8 cycles, so its 32 entries are all
-reserved about 260 cycles after the strobe, and the head waits for the rest of
-the sweep. The beat queue's 8 three-beat groups and the vectors in flight are
+The FIFO must hold every vector in flight, which is at most 6 because every vector
+holds one of the six CORDIC places of section 7.2 from the moment its last beat
+leaves the queue, and the engine keeps two more entries in its own registers.
+While the engine keeps pace, a run of short groups fills no more than that,
+because the CORDIC units take one vector every 8 cycles, as the engine does. The
+FIFO fills further only when a symbol starts behind a sweep that is still running,
+such as the sweep of a pilot-less symbol (about 520 cycles), which opens at the
+strobe of the next symbol. The estimator then goes on taking a short group every 8
+cycles, so its 32 entries are all reserved about 260 cycles after the strobe, and
+the head waits for the rest of the sweep. The beat queue's 8 three-beat groups are
 there in the engine-free case as well, so they hide none of the sweep. A run of
 short groups behind that sweep is therefore held back for about 520 - 260 = 260
-cycles, against about 390 with 16 entries. Hiding the sweep fully would take
-about 520 / 8 = 65 entries.
+cycles, against about 390 with 16 entries. Hiding the sweep fully would take about
+520 / 8 = 65 entries.
 
 The worked cases of the next table give the derived intake, from the first
 offered to the last accepted beat, with each symbol offered at one beat a cycle
@@ -520,9 +518,8 @@ The margin of the mixed symbol holds only when the engine is free at the start o
 the symbol, as it is at the symbol period behind a symbol with pilots. A run of
 short groups at the start of a symbol behind a pilot-less sweep is held back by
 that sweep (rows behind a pilot-less sweep), while a run later in the symbol is
-not. A descriptor read
-must return within about 6 cycles (L), because one read is outstanding at a time
-and short groups need one read every 8 cycles.
+not. A descriptor read must return within about 6 cycles (L), because one read is
+outstanding at a time and short groups need one read every 8 cycles.
 
 8. Status
 =========
