@@ -276,11 +276,11 @@ and the descriptor queue has room, which can be while up to 23 beats ahead of it
 are still queued. Every accepted beat takes a queue entry and leaves it only at
 the head, a late beat too, which the head discards. A group is held at the head
 until its descriptor has returned and, when it is measured, until its generator
-has loaded and jumped. The read of a group therefore comes after its first beat
-is accepted and before the 24th beat after that one is accepted, whatever those
-beats are. It also comes before the sweep of the group's symbol closes. The rules that this moves are
-given in the next table as outcomes at the ports. Each holds for release 1.1 as
-well, whose read comes before the 4th beat after the first.
+has loaded and jumped. The read of a group therefore comes after its first beat is
+accepted and before the 24th beat after that one is accepted, whatever those beats
+are. It also comes before the sweep of the group's symbol closes. The rules that
+this moves are given in the next table as outcomes at the ports. Each holds for
+release 1.1 as well, whose read comes before the 4th beat after the first.
 
 ================================== ===============================================
 Event                              Outcome
@@ -531,8 +531,8 @@ flag or counts a drop when the beat or group enters the beat queue, and a
 the groups ahead of it have been taken. Each is therefore set after the beat
 that causes it is accepted and before the sweep of its symbol closes. An
 out-of-order group can enter the queue in the cycle in which the descriptor of a
-group ahead of it returns invalid, and both drops are then counted in that
-cycle. ``dropped`` saturates at 255, so two drops from 254 give 255. Release 1.1
+group ahead of it returns and drops that group, and both drops are then counted
+in that cycle. ``dropped`` saturates at 255, so two drops from 254 give 255. Release 1.1
 counts the two drops in different cycles, which gives the same count.
 
 ======== ================ ==================================================
