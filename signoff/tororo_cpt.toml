@@ -104,6 +104,18 @@ reason = "test-mode pin of the integration, unused because resets are synchronou
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
+# Pilot intake of the uniform DM-RS symbol
+# ------------------------------------------------------------------------------
+
+# The locked minimum over the timeline run also holds the mixed symbol, whose
+# short groups the Kalman engine paces, so it can't see a loss of a cycle at each
+# group boundary of the uniform symbol (1,962). The uniform symbol alone must come
+# within 0.5% of two elements a cycle (specification, section 6).
+[[goal]]
+figure = "bench_pilot_intake_uniform_milli"
+min    = 1990
+
+# ------------------------------------------------------------------------------
 # Faults of the project's own checks
 # ------------------------------------------------------------------------------
 
