@@ -63,7 +63,10 @@ module kalman_entry_miter (
 
 endmodule
 
-module kalman_copy (
+// MUTANT selects the renamed mutant copy of the engine
+module kalman_copy #(
+  parameter MUTANT = 0
+) (
   input           clk,
   input           port_rst,
   input           rst,
@@ -102,33 +105,63 @@ module kalman_copy (
   wire [1023:0] ram_wdata;
   wire [15:0]   kalman_status;
 
-  tororo_kalman u_kalman (
-    .clk (clk), .port_rst (port_rst), .rst (rst), .scan_en (1'b0),
-    .meas_valid (meas_valid), .meas_entry (meas_entry), .meas_pop (meas_pop),
-    .desc_req_valid (desc_req_valid), .desc_req_user (desc_req_user),
-    .desc_req_ready (desc_req_ready), .desc_rsp_valid (desc_rsp_valid),
-    .desc_rsp_data (desc_rsp_data),
-    .desc_wr_valid (desc_wr_valid), .desc_wr_user (desc_wr_user),
-    .desc_wr_data (desc_wr_data), .desc_wr_ready (desc_wr_ready),
-    .cfg_noise_scale (cfg[15:0]), .cfg_q_phase (cfg[31:16]), .cfg_q_freq (cfg[47:32]),
-    .cfg_q_rate (cfg[63:48]), .cfg_p0_phase (cfg[79:64]), .cfg_p0_freq (cfg[95:80]),
-    .cfg_p0_rate (cfg[111:96]),
-    .coef_bank_locked (coef_bank_locked),
-    .smoother_open (smoother_open), .smoother_open_slot (smoother_open_slot),
-    .smoother_open_symbol (smoother_open_symbol), .smoother_alloc (smoother_alloc),
-    .smoother_space (smoother_space), .smoother_fill_valid (smoother_fill_valid),
-    .smoother_fill_index (smoother_fill_index), .smoother_fill_enable (smoother_fill_enable),
-    .smoother_fill_base (smoother_fill_base), .smoother_fill_step (smoother_fill_step),
-    .state_ram_ce (ram_ce[0]), .state_ram_we (ram_we[0]), .state_ram_addr (ram_addr[7:0]),
-    .state_ram_wdata (ram_wdata[255:0]), .state_ram_rdata (state_ram_rdata),
-    .fwd_ram0_ce (ram_ce[1]), .fwd_ram0_we (ram_we[1]), .fwd_ram0_addr (ram_addr[15:8]),
-    .fwd_ram0_wdata (ram_wdata[511:256]), .fwd_ram0_rdata (fwd_ram_rdata[255:0]),
-    .fwd_ram1_ce (ram_ce[2]), .fwd_ram1_we (ram_we[2]), .fwd_ram1_addr (ram_addr[23:16]),
-    .fwd_ram1_wdata (ram_wdata[767:512]), .fwd_ram1_rdata (fwd_ram_rdata[511:256]),
-    .fwd_ram2_ce (ram_ce[3]), .fwd_ram2_we (ram_we[3]), .fwd_ram2_addr (ram_addr[31:24]),
-    .fwd_ram2_wdata (ram_wdata[1023:768]), .fwd_ram2_rdata (fwd_ram_rdata[767:512]),
-    .kalman_status (kalman_status)
-  );
+  if (MUTANT) begin : g_mutant
+    tororo_kalman_mutant u_kalman (
+      .clk (clk), .port_rst (port_rst), .rst (rst), .scan_en (1'b0),
+      .meas_valid (meas_valid), .meas_entry (meas_entry), .meas_pop (meas_pop),
+      .desc_req_valid (desc_req_valid), .desc_req_user (desc_req_user),
+      .desc_req_ready (desc_req_ready), .desc_rsp_valid (desc_rsp_valid),
+      .desc_rsp_data (desc_rsp_data),
+      .desc_wr_valid (desc_wr_valid), .desc_wr_user (desc_wr_user),
+      .desc_wr_data (desc_wr_data), .desc_wr_ready (desc_wr_ready),
+      .cfg_noise_scale (cfg[15:0]), .cfg_q_phase (cfg[31:16]), .cfg_q_freq (cfg[47:32]),
+      .cfg_q_rate (cfg[63:48]), .cfg_p0_phase (cfg[79:64]), .cfg_p0_freq (cfg[95:80]),
+      .cfg_p0_rate (cfg[111:96]),
+      .coef_bank_locked (coef_bank_locked),
+      .smoother_open (smoother_open), .smoother_open_slot (smoother_open_slot),
+      .smoother_open_symbol (smoother_open_symbol), .smoother_alloc (smoother_alloc),
+      .smoother_space (smoother_space), .smoother_fill_valid (smoother_fill_valid),
+      .smoother_fill_index (smoother_fill_index), .smoother_fill_enable (smoother_fill_enable),
+      .smoother_fill_base (smoother_fill_base), .smoother_fill_step (smoother_fill_step),
+      .state_ram_ce (ram_ce[0]), .state_ram_we (ram_we[0]), .state_ram_addr (ram_addr[7:0]),
+      .state_ram_wdata (ram_wdata[255:0]), .state_ram_rdata (state_ram_rdata),
+      .fwd_ram0_ce (ram_ce[1]), .fwd_ram0_we (ram_we[1]), .fwd_ram0_addr (ram_addr[15:8]),
+      .fwd_ram0_wdata (ram_wdata[511:256]), .fwd_ram0_rdata (fwd_ram_rdata[255:0]),
+      .fwd_ram1_ce (ram_ce[2]), .fwd_ram1_we (ram_we[2]), .fwd_ram1_addr (ram_addr[23:16]),
+      .fwd_ram1_wdata (ram_wdata[767:512]), .fwd_ram1_rdata (fwd_ram_rdata[511:256]),
+      .fwd_ram2_ce (ram_ce[3]), .fwd_ram2_we (ram_we[3]), .fwd_ram2_addr (ram_addr[31:24]),
+      .fwd_ram2_wdata (ram_wdata[1023:768]), .fwd_ram2_rdata (fwd_ram_rdata[767:512]),
+      .kalman_status (kalman_status)
+    );
+  end else begin : g_original
+    tororo_kalman u_kalman (
+      .clk (clk), .port_rst (port_rst), .rst (rst), .scan_en (1'b0),
+      .meas_valid (meas_valid), .meas_entry (meas_entry), .meas_pop (meas_pop),
+      .desc_req_valid (desc_req_valid), .desc_req_user (desc_req_user),
+      .desc_req_ready (desc_req_ready), .desc_rsp_valid (desc_rsp_valid),
+      .desc_rsp_data (desc_rsp_data),
+      .desc_wr_valid (desc_wr_valid), .desc_wr_user (desc_wr_user),
+      .desc_wr_data (desc_wr_data), .desc_wr_ready (desc_wr_ready),
+      .cfg_noise_scale (cfg[15:0]), .cfg_q_phase (cfg[31:16]), .cfg_q_freq (cfg[47:32]),
+      .cfg_q_rate (cfg[63:48]), .cfg_p0_phase (cfg[79:64]), .cfg_p0_freq (cfg[95:80]),
+      .cfg_p0_rate (cfg[111:96]),
+      .coef_bank_locked (coef_bank_locked),
+      .smoother_open (smoother_open), .smoother_open_slot (smoother_open_slot),
+      .smoother_open_symbol (smoother_open_symbol), .smoother_alloc (smoother_alloc),
+      .smoother_space (smoother_space), .smoother_fill_valid (smoother_fill_valid),
+      .smoother_fill_index (smoother_fill_index), .smoother_fill_enable (smoother_fill_enable),
+      .smoother_fill_base (smoother_fill_base), .smoother_fill_step (smoother_fill_step),
+      .state_ram_ce (ram_ce[0]), .state_ram_we (ram_we[0]), .state_ram_addr (ram_addr[7:0]),
+      .state_ram_wdata (ram_wdata[255:0]), .state_ram_rdata (state_ram_rdata),
+      .fwd_ram0_ce (ram_ce[1]), .fwd_ram0_we (ram_we[1]), .fwd_ram0_addr (ram_addr[15:8]),
+      .fwd_ram0_wdata (ram_wdata[511:256]), .fwd_ram0_rdata (fwd_ram_rdata[255:0]),
+      .fwd_ram1_ce (ram_ce[2]), .fwd_ram1_we (ram_we[2]), .fwd_ram1_addr (ram_addr[23:16]),
+      .fwd_ram1_wdata (ram_wdata[767:512]), .fwd_ram1_rdata (fwd_ram_rdata[511:256]),
+      .fwd_ram2_ce (ram_ce[3]), .fwd_ram2_we (ram_we[3]), .fwd_ram2_addr (ram_addr[31:24]),
+      .fwd_ram2_wdata (ram_wdata[1023:768]), .fwd_ram2_rdata (fwd_ram_rdata[767:512]),
+      .kalman_status (kalman_status)
+    );
+  end
 
   assign outputs = {meas_pop, desc_req_ready, desc_rsp_valid, desc_rsp_data, desc_wr_ready,
                     smoother_open, smoother_open_slot, smoother_open_symbol, smoother_alloc,
