@@ -12,7 +12,8 @@ ideal clocks until the clock tree exists, and sign-off's own extraction in runs
 that reached it. DRC counts the router's markers and the kit deck's judged ones.
 Area is the cell and macro area that the placer reports over the core. A record in this folder explains each run that
 decided something. Runs E1 and E2 are ECO 1 on the final database of run F4, judged by
-the ECO's sign-off configuration.
+the ECO's sign-off configuration. Run F6 rebuilt release 1.1 from its commit with
+``make release-signoff``.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -31,4 +32,6 @@ E1    F4 + ECO 1, commit 0bdf357  GDS, sign-off      +11.1      0           +11.
 E2    F4 + ECO 1, commit 5c3c0fe  GDS, sign-off      +11.1      0           +11.8      0         0      21,441 (57.5)   r10_eco1
 F5    commit b1a2730, 1.0         GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r12_release_1_1
 F5    commit b1a2730, ECO 1       GDS, release       +11.1      0           +11.8      0         0      21,441 (57.5)   r12_release_1_1
+F6    commit b1a2730, 1.0         GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r13_release_1_1_rebuild
+F6    commit b1a2730, ECO 1       GDS, release       +11.1      0           +11.8      0         0      21,441 (57.5)   r13_release_1_1_rebuild
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
