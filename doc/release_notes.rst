@@ -13,6 +13,18 @@ for the ECO (31 checks passed), and its release 1.0 layout is byte for byte that
 of run F4. Section 1 describes release 1.1 and section 2 release 1.0. Figures of
 release 1.1 come from run F5.
 
+The main line after release 1.1 carries release 1.1's function, reference model
+and cases in its own sources, and the files of the first ECO are no longer in it.
+A release is rebuilt from the main line with ``make release-signoff RELEASE=1.0``
+or ``RELEASE=1.1``, which extracts the release commit (10d358b or b1a2730) from
+the repository's history into ``build/release-1.0`` or ``build/release-1.1`` and
+runs that commit's own ``make signoff`` there with the release bars. Run F6 did so
+for release 1.1 in a fresh clone and gave SIGNOFF PASS for both configurations,
+with netlists, DEFs and views byte for byte those of run F5. The lock check reads
+no lock in the extracted tree and is not applicable there (runs record
+r13_release_1_1_rebuild). The targets of sections 1 and 2 are those of the release
+commit, run inside its extracted folder.
+
 1. Release 1.1
 ==============
 
