@@ -504,3 +504,156 @@ user. The last column breaks the rule of section 5.1 that the case keeps.
      - As with the release 1.0 model
      - New descriptor written right after the release: fails, user 5 differs
        from user 6 from data symbol 11 (E4)
+
+7. Review of the release 2.0 estimator
+======================================
+
+Release 2.0 revises the pilot phase estimator so that the pilot port takes two
+elements a cycle (pilot chapter, sections 1 and 7). The plan of the revision was
+checked against the statement of work and the specification of release 1.1 with
+cases worked through it (T1 to T3). The revised specification was then read
+against the statement of work alone, with cases worked in ordinary operation, at
+limits and against the budgets, and the search stopped at five serious faults
+(T4 to T8). A rough cycle model of the stated rules served both passes. Its
+figures are estimates, because the revised RTL does not exist yet. Every finding
+whose cover is a testbench case has that case in the testbench that judges
+release 2.0, and each such case passes on the release 1.1 RTL. The findings are
+listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Release 1.1 spends 14.5 cycles of set-up a group. With the set-up held
+       on the generator that then streams the group, a group of n beats costs
+       max(n, S) of the next group, so 256 three-beat groups take about 3,700
+       cycles, and a full DM-RS symbol of mixed lengths (128 users of one
+       resource block and one layer, 128 of 16 or 17 blocks and two layers)
+       takes about 14,580 cycles, 1,797 elements a kilocycle, with a serial
+       span of 40,902 cycles, longer than the symbol period. The timeline run's
+       only long symbol had uniform groups, so the bench could not see it.
+     - High
+     - The descriptor read and c_init happen when a group's first beat enters
+       the beat queue, into a descriptor queue three groups deep. Each Gold
+       generator is held only for its load, jump and beats, and the FIFO
+       absorbs a run of short groups (pilot chapter, section 7).
+     - The mixed full DM-RS symbol in the timeline run (case timeline_mixed),
+       with ``pilot_intake_mixed_milli`` and the short-group rate
+       ``pilot_short_group_cycles`` printed
+   * - T2
+     - With the P5 change in the RTL and the model of release 1.0, case
+       rc12_release_restart (user 5 written invalid, then valid, between two
+       sweeps) fails on data symbol 8 of user 5, because the model keeps the
+       old filter. Leaving the release cases out leaves the merge's gate
+       unexercised.
+     - Medium
+     - The main line takes every patch of release 1.1 together: RTL, model,
+       cases and testbench.
+     - rc12 to rc20 in the testbench of the main line, passing on its RTL
+   * - T3
+     - The pipelined CORDIC had cost about 6,700 cells more than the iterative
+       one (item D1), and hiding a set-up of 16 cycles behind a registered
+       ``pilot_tready`` needs a beat queue of about 18 entries of 90 bits, not
+       4. The first estimate of 3,000 to 6,000 more cells undercounted this.
+     - Medium
+     - Three iterative CORDIC units, the queues and the deeper FIFO are
+       counted: 8,000 to 10,000 more synthesized cells and about 62% to 64%
+       utilization in the frozen outline (specification, section 3.1).
+     - Open until the first synthesis of release 2.0 reports the estimator's
+       cells beside the estimate, and its placement is judged before routing
+   * - T4
+     - A group's last beat left the queue unless every CORDIC input register
+       was full, which ignored up to two vectors in the correlation stages.
+       In a run of one-beat groups at one beat a cycle, with all three units
+       busy, two closes one cycle apart both pass an empty input register, and
+       the second vector arrives with no place and is lost. Its FIFO entry never
+       completes, results leave in group order, the engine waits and
+       ``pilot_tready`` stays low for good. A cycle model lost 27 vectors over
+       256 one-beat groups and never drained.
+     - High
+     - A group's last beat leaves the queue only while the CORDIC unit in turn
+       has a free place (input register or iteration), taken at the close and
+       given back at the result, so at most six vectors are in flight (pilot
+       chapter, section 7.2).
+     - r9_one_beat, rc21_two_beat_groups and rc22_one_beat_behind_long, each
+       offered at one beat a cycle; every coefficient and the sweep count are
+       checked and a hang fails the run
+   * - T5
+     - A full 16-layer DM-RS symbol of 252 users of one resource block and one
+       layer and four 4-layer users takes about 14,360 cycles by the
+       specification's own rule, 1,825 elements a kilocycle, and about 1,795
+       behind a pilot-less symbol, against two elements a cycle in the statement
+       of work. The Kalman engine takes one user every 8 cycles, so a run of
+       three-beat groups is paced by the engine whatever the estimator does.
+     - High
+     - No fix inside the frozen engine and memories, which would need a CORDIC
+       vector every 3 cycles and about 160 more FIFO entries. The intake is
+       stated as a rule for any mix of group lengths, with the worst case (254
+       three-beat groups, about 1,824), and symbols made mostly of short groups
+       are listed as a limitation of release 2.0 (specification, section 6).
+     - Short-heavy symbols printed by the testbench outside the timeline run,
+       not judged; listed as a limitation
+   * - T6
+     - The locked figure is the lowest intake over the timeline run's long
+       symbols, held to 1,900. An estimator that loses a cycle at every group
+       boundary of the uniform symbol reads 1,962, and one that loses two
+       reads 1,925, so both pass while the mixed symbol sets the minimum. The
+       timeline case also held only one full DM-RS symbol.
+     - High
+     - The timeline run prints the figure of each symbol kind beside the
+       minimum, and the sign-off configuration bounds the uniform symbol's
+       figure at 1,990 as the project's own goal. Both full DM-RS symbols are in
+       the timeline run.
+     - Goal ``bench_pilot_intake_uniform_milli``, which fails on release 1.1
+       (pending while its estimator stands)
+   * - T7
+     - (a) A release written while a sweep is open waits for that sweep before
+       it merges, and a read that is only waiting does not hold the merge back.
+       A group that starts between the write and the merge could read the new,
+       invalid descriptor and be dropped, while the datasheet gave it the old
+       one. (b) A bound on the look-ahead read counted in accepted beats held
+       only if late beats took queue entries, which nothing stated.
+     - Medium
+     - A group whose first beat is accepted between a descriptor write and
+       ``desc_busy`` read clear may find either descriptor, and the old one is
+       certain only once the 24th beat after the group's first beat has been
+       accepted, late beats included, because every accepted beat holds a queue
+       entry until the head (interface datasheet, sections 3.2, 5.1 and 7).
+     - rc23_late_beats_rewrite (30 late beats, then the rewrite, old descriptor
+       expected) and rc24_release_near_merge (either outcome accepted)
+   * - T8
+     - An out-of-order drop, counted at the queue's entry, and a drop at a
+       descriptor's return can meet in one cycle. A counter that adds one a
+       cycle then reports 1 instead of 2, and the datasheet did not list the
+       meeting.
+     - Low
+     - Both drops are counted in the same cycle, saturating at 255 (pilot
+       chapter, section 8; interface datasheet, section 7).
+     - rc25_drop_pairs (eight pairs, 16 drops), rc26_drops_from_253 and
+       rc27_drops_from_254 (the counter reaching and holding 255)
+   * - T9
+     - After a core reset, a beat of user 3, a strobe and a beat of user 7 with
+       the same tags: "the first strobe closes nothing" and "a strobe ends the
+       open symbol" gave two outcomes for user 7.
+     - Low
+     - The first strobe after a reset ends a symbol that beats have opened,
+       like any strobe, and closes nothing otherwise (pilot chapter, section
+       6.2).
+     - rc28_first_strobe
+
+Four lesser points were corrected in the documents without a case: the
+utilization estimate (specification, section 3.1), the hold of about 260 cycles
+behind a pilot-less sweep and the 65 FIFO entries that would hide it, the range
+of the descriptor latency L (4 to 6 cycles), and a sentence of the specification
+(section 6) that said strobes 720 cycles apart never queue behind a sweep with
+pilots. The review found sound the uniform symbol at one beat a cycle with two
+queue entries to spare, the credit arithmetic once T4 is fixed, the update bound
+(about 420 cycles against 3,840), the serial span of the uniform symbol (about
+39,450 cycles), and the ordering and reset rules other than T7 and T9. The
+revised RTL has not been written, so no timing of it was checked.
