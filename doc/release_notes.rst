@@ -13,6 +13,18 @@ for the ECO (31 checks passed), and its release 1.0 layout is byte for byte that
 of run F4. Section 1 describes release 1.1 and section 2 release 1.0. Figures of
 release 1.1 come from run F5.
 
+The main line after release 1.1 carries release 1.1's function, reference model
+and cases in its own sources, and the files of the first ECO are no longer in it.
+A release is rebuilt from the main line with ``make release-signoff RELEASE=1.0``
+or ``RELEASE=1.1``, which extracts the release commit (10d358b or b1a2730) from
+the repository's history into ``build/release-1.0`` or ``build/release-1.1`` and
+runs that commit's own ``make signoff`` there with the release bars. Run F6 did so
+for release 1.1 in a fresh clone and gave SIGNOFF PASS for both configurations,
+with netlists, DEFs and views byte for byte those of run F5. The lock check reads
+no lock in the extracted tree and is not applicable there (runs record
+r13_release_1_1_rebuild). The targets of sections 1 and 2 are those of the release
+commit, run inside its extracted folder.
+
 1. Release 1.1
 ==============
 
@@ -125,8 +137,10 @@ data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
 pilots of symbol T+4) allows. Limitation L9 (section 2.3) records that two
-elements a cycle are not reached, and release 2.0's estimator is specified to
-reach them (specification, sections 3.1 and 6).
+elements a cycle are not reached. Release 2.0's estimator is specified to reach
+them for groups of 9 beats or more, but not for a full symbol made mostly of
+shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
+behind a pilot-less symbol (specification, sections 3.1 and 6).
 
 2. Release 1.0
 ==============

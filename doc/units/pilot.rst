@@ -229,7 +229,10 @@ at the first beat of another symbol, whichever comes first. A strobe that finds 
 symbol opened since the previous strobe closes a symbol without pilots, whose tags
 follow the last symbol's (symbol 0 to 13, carrying into slot 0 to 19). After a
 core reset the first tags are those of the first beat, or slot 0 and symbol 0 when
-two strobes come first. The first strobe after a reset closes nothing.
+two strobes come first. The first strobe after a reset never closes a symbol
+without pilots. When beats have been accepted since the reset and their symbol is
+still open, that strobe ends the symbol as any strobe does, so a later beat with
+the same tags is late.
 
 A strobe takes effect behind every beat that was accepted before ``strobe_pulse``
 reached the unit, and ahead of every later beat. Waiting strobes are kept in
@@ -270,12 +273,14 @@ engine takes its user as not measured in that sweep.
 
 The descriptor of a group is read as soon as its first beat enters the beat queue
 and the descriptor queue has room, which can be while up to 23 beats ahead of it
-are still queued. A group is held at the head of the queue until its generator
-has loaded and jumped, so the read of a group comes after its first beat is
-accepted and before the 24th beat after that one is accepted. It also comes
-before the sweep of the group's symbol closes. The rules that this moves are
-given in the next table as outcomes at the ports. Each holds for release 1.1 as
-well, whose read comes before the 4th beat after the first.
+are still queued. Every accepted beat takes a queue entry and leaves it only at
+the head, a late beat too, which the head discards. A group is held at the head
+until its descriptor has returned and, when it is measured, until its generator
+has loaded and jumped. The read of a group therefore comes after its first beat is
+accepted and before the 24th beat after that one is accepted, whatever those beats
+are. It also comes before the sweep of the group's symbol closes. The rules that
+this moves are given in the next table as outcomes at the ports. Each holds for
+release 1.1 as well, whose read comes before the 4th beat after the first.
 
 ================================== ===============================================
 Event                              Outcome
@@ -309,14 +314,17 @@ group's last beat, without         end the open symbol behind the group's
                                    late and leaves the open symbol open
 Descriptor written over the ring   The group is measured against the descriptor
 while the read of a group of the   that its read finds, the old or the new one,
-same user can still be made        never a mix, and the order is free. The new one
-                                   is used when the group's first beat is accepted
-                                   after ``desc_busy`` has been read clear. The old
-                                   one is used when DESC_USER is written after the
-                                   24th beat that follows the group's first beat
-                                   has been accepted, or after the sweep of its
-                                   symbol has closed. A new descriptor that is not
-                                   valid drops the group (``no_reference``)
+same user can still be made        never a mix, and the order is free, also for a
+                                   group that starts between the write and the
+                                   merge. The new one is used when the group's
+                                   first beat is accepted after ``desc_busy`` has
+                                   been read clear. The old one is used when
+                                   DESC_USER is written after the 24th beat that
+                                   follows the group's first beat has been
+                                   accepted, late beats included, or after the
+                                   sweep of its symbol has closed. A new
+                                   descriptor that is not valid drops the group
+                                   (``no_reference``)
 ================================== ===============================================
 
 A test can rely on the order of accepted beats, strobes that keep the 8-cycle
@@ -340,7 +348,8 @@ descriptor queue. Its read is issued when no other read is outstanding, and c_in
 is formed from the response as in section 3.1. The cycles from the entry of the
 first beat to the cycle in which it can leave the queue are given in the next
 table. L is the number of cycles from the first cycle of ``desc_req_valid`` to the
-cycle of ``desc_rsp_valid`` (3 to 5 in a sweep of measured users, Kalman engine
+cycle of ``desc_rsp_valid`` (4 when the engine is idle, because its offer of the
+port is registered, and up to 6 in a sweep of measured users, Kalman engine
 chapter, section 8.3), and J is the largest octal digit of 800 + m0 (2 to 7).
 
 =================================== ===========================
@@ -369,11 +378,24 @@ later when the three CORDIC units are busy.
 The measurement FIFO has 32 entries. An entry is reserved when a group's last
 beat leaves the queue, or when a symbol-end is issued, so the occupancy counts
 every vector in the correlation stages, in a CORDIC input register or in an
-iteration, as well as the stored results. A last beat or a symbol-end waits while
-all 32 entries are reserved or while every CORDIC input register is full, the
-beat queue then fills, and ``pilot_tready`` falls. No entry can be lost. The head
-of the FIFO is a register, so ``meas_valid`` and ``meas_entry`` come straight from
-flops, one cycle after the head entry is complete.
+iteration, as well as the stored results. A symbol-end waits while all 32
+entries are reserved.
+
+A last beat also needs a place in the CORDIC path. Each unit has two places, its
+input register and its iteration, so the path has six. The units are given the
+vectors in turn, and a last beat leaves the queue only while the unit in turn has
+a free place. The place is taken as the beat leaves and given back when the unit
+delivers that vector's result. The vectors in the two correlation stages
+therefore hold places too. Counting only the full input registers is not enough,
+because a close that leaves the head while a register is free can be followed
+one cycle later by a second close before the first vector has reached that
+register, and the second vector would then find no place.
+
+While a last beat waits, the beat queue fills and ``pilot_tready`` falls. No
+entry or vector can be lost. The head of the FIFO is a register, so
+``meas_valid`` and ``meas_entry`` come straight from flops, one cycle after the
+head entry is complete. Release 1.1 holds back a close while the vector before it
+has not yet been taken by its single CORDIC unit.
 
 7.3 Intake
 ----------
@@ -382,14 +404,44 @@ At the start of a symbol the first group's set-up holds the head for S cycles
 while the port goes on taking beats, so S beats are queued ahead of the second
 group's first beat when its set-up starts. The set-up of every later group then
 runs behind the beats queued ahead of it, and a group whose set-up is longer than
-the queue's lead widens the lead by the difference once. Groups of at least
-J + 2 beats are therefore taken at one beat a cycle with no gap at the group
-boundary. Shorter groups are paced by the CORDIC units and the Kalman engine at
-one group every 8 cycles, the engine's initiation interval at
-``KALMAN_MULTIPLIERS`` = 4. The two generators take a three-beat group in 12
-cycles at most, so they never pace it. A symbol of 256 three-beat groups needs at
-least 256 × 8 = 2,048 cycles of the engine, and more when it starts behind a
-sweep that is still running.
+the queue's lead widens the lead by the difference once. A group then follows a
+group of at least J + 2 beats with no gap (section 7.1).
+
+Groups of fewer than 8 beats are paced by the CORDIC units and the Kalman engine,
+which take one group every 8 cycles, the engine's initiation interval at
+``KALMAN_MULTIPLIERS`` = 4. The six CORDIC places absorb a few of them, but a run
+of them is taken at one group every 8 cycles. The two generators take a
+three-beat group in 12 cycles at most, so a pair of them needs 6 cycles a group
+and never paces it. Groups of 9 beats or more are taken at one beat a cycle for
+every J. A DM-RS group has 3 beats for each resource block and layer, so its
+short groups have 3 or 6 beats. A symbol of 256 three-beat groups needs at least
+256 × 8 = 2,048 cycles of the engine, and more when it starts behind a sweep that
+is still running.
+
+A group of n beats shorter than 8 therefore holds the head for about 8 - n
+cycles more than its beats. The port falls behind only once the beat queue is
+full, and the queue still holds the symbol's last 24 beats when its last beat is
+accepted. With the engine free at the start of the symbol, a symbol of B beats
+offered at one beat a cycle is taken in about
+
+   B + max(0, S + Σ (8 - n) - 24) cycles,
+
+where the sum runs over the groups of fewer than 8 beats that lie ahead of the
+symbol's last 24 beats. A run of short groups at the start of a symbol behind a
+pilot-less symbol waits for that symbol's sweep and takes up to about 260 cycles
+more (section 7.4). A run later in the symbol is not held, because the long
+groups ahead of it let the engine catch up.
+
+A full 16-layer DM-RS symbol has 13,104 beats, so with the engine free it is
+taken at 1,900 elements a kilocycle or more while it holds no more than about 139
+three-beat groups, and at two elements a cycle only while S + Σ (8 - n) stays
+within 24. The worst case has as many three-beat groups as the 256 users allow.
+A user carries at most 8 layers, so at least two long groups remain, and 254
+three-beat groups give about 14,370 cycles, 1,824 elements a kilocycle. Within
+the engine's interval of 8 and the FIFO's 32 entries this cannot be hidden,
+because a run of k three-beat groups would need a CORDIC rate of one vector every
+3 cycles and about 5k/8 more FIFO entries. The specification (section 6) lists
+it as a limitation of release 2.0.
 
 7.4 Beat-queue and FIFO depth
 -----------------------------
@@ -402,24 +454,30 @@ still leaves no gap. With 16 entries every group whose S exceeds 14 cycles would
 leave a gap of the difference, 240 cycles over the uniform full DM-RS symbol at
 L = 4.
 
-The FIFO must hold every vector in flight, which is at most 8 (two correlation
-stages, three input registers and three iterations), and the engine keeps two
-more entries in its own registers. While the engine keeps pace, a run of short
-groups fills no more than that, because the CORDIC units take one vector every 8
-cycles, as the engine does. The FIFO fills further only when a symbol starts
-behind a sweep that is still running, such as the sweep of a pilot-less symbol
-(about 520 cycles), which opens at the strobe of the next symbol. Every entry then
-shortens the time that ``pilot_tready`` is held low by 8 cycles. With 32 entries,
-and 8 three-beat groups in the beat queue, a run of short groups behind that sweep
-is held back for about 520 - 8 × (32 + 8) = 200 cycles, against about 330 with 16
-entries. Hiding the sweep fully would take about 57 entries.
+The FIFO must hold every vector in flight, which is at most 6 because every vector
+holds one of the six CORDIC places of section 7.2 from the moment its last beat
+leaves the queue, and the engine keeps two more entries in its own registers.
+While the engine keeps pace, a run of short groups fills no more than that,
+because the CORDIC units take one vector every 8 cycles, as the engine does. The
+FIFO fills further only when a symbol starts behind a sweep that is still running,
+such as the sweep of a pilot-less symbol (about 520 cycles), which opens at the
+strobe of the next symbol. The estimator then goes on taking a short group every 8
+cycles, so its 32 entries are all reserved about 260 cycles after the strobe, and
+the head waits for the rest of the sweep. The beat queue's 8 three-beat groups are
+there in the engine-free case as well, so they hide none of the sweep. A run of
+short groups behind that sweep is therefore held back for about 520 - 260 = 260
+cycles, against about 390 with 16 entries. Hiding the sweep fully would take about
+520 / 8 = 65 entries.
 
 The worked cases of the next table give the derived intake, from the first
 offered to the last accepted beat, with each symbol offered at one beat a cycle
 and S about 16 cycles. They are estimates from the rules above, not measurements.
 The mixed symbol holds 128 groups of one resource block and one layer (3 beats)
 next to each other in user order and 128 groups of 16 or 17 resource blocks and
-two layers (96 or 102 beats), 13,104 beats in all.
+two layers (96 or 102 beats), 13,104 beats in all. The short-heavy symbol holds
+252 groups of one resource block and one layer in user order, then three groups
+of 260 resource blocks and four layers (3,120 beats) and one of 249 (2,988
+beats), 13,104 beats in all.
 
 ===================================== ============================ ============= ===========
 Symbol                                Intake (cycles)              Figure        FIFO
@@ -428,18 +486,22 @@ Symbol                                Intake (cycles)              Figure       
 Uniform full 16-layer DM-RS, 256      13,104                       2,000         2
 groups of 51 or 54 beats                                           elements per
                                                                    kilocycle
-Mixed full DM-RS, short groups first  12,720 + 128 × 8 + S - 24    1,907         8
+Mixed full DM-RS, short groups first  12,720 + 128 × 8 + S - 24    1,907         6
                                       ≈ 13,740
-Mixed full DM-RS, short groups in     12,720 + 128 × 8 + S - 24    1,907         8
+Mixed full DM-RS, short groups in     12,720 + 128 × 8 + S - 24    1,907         6
 the middle of the long ones           ≈ 13,740
-Mixed full DM-RS, short groups last   12,720 + 128 × 8 + S - 64    1,913         8
+Mixed full DM-RS, short groups last   12,720 + 128 × 8 + S - 64    1,913         6
                                       ≈ 13,700
-256 three-beat groups, engine free    2,048 + 45 - 96 ≈ 2,000      7.8 cycles a  8
+256 three-beat groups, engine free    2,048 + 45 - 96 ≈ 2,000      7.8 cycles a  6
                                                                    group
 256 three-beat groups behind a        520 + 2,048 + S - 320        8.8 cycles a  32
 pilot-less sweep                      ≈ 2,260                      group
-Mixed full DM-RS, short groups first, 13,740 + 200 ≈ 13,940        1,880         32
+Mixed full DM-RS, short groups first, 13,740 + 260 ≈ 14,000        1,872         32
 behind a pilot-less sweep
+Short-heavy full DM-RS, engine free   12,348 + 252 × 8 + S - 24    1,825         6
+                                      ≈ 14,360
+Short-heavy full DM-RS, behind a      14,360 + 260 ≈ 14,620        1,793         32
+pilot-less sweep
 ===================================== ============================ ============= ===========
 
 In the uniform symbol the queue's lead covers every set-up, so the port takes a
@@ -455,9 +517,9 @@ cycles) before the engine's last update.
 The margin of the mixed symbol holds only when the engine is free at the start of
 the symbol, as it is at the symbol period behind a symbol with pilots. A run of
 short groups at the start of a symbol behind a pilot-less sweep is held back by
-that sweep (last row), while a run later in the symbol is not. A descriptor read
-must return within about 6 cycles (L), because one read is outstanding at a time
-and short groups need one read every 8 cycles.
+that sweep (rows behind a pilot-less sweep), while a run later in the symbol is
+not. A descriptor read must return within about 6 cycles (L), because one read is
+outstanding at a time and short groups need one read every 8 cycles.
 
 8. Status
 =========
@@ -467,7 +529,11 @@ are cleared by the core reset and are otherwise sticky. The classifier sets a
 flag or counts a drop when the beat or group enters the beat queue, and a
 ``no_reference`` drop is counted when its descriptor returns, which can be before
 the groups ahead of it have been taken. Each is therefore set after the beat
-that causes it is accepted and before the sweep of its symbol closes.
+that causes it is accepted and before the sweep of its symbol closes. An
+out-of-order group can enter the queue in the cycle in which the descriptor of a
+group ahead of it returns and drops that group, and both drops are then counted
+in that cycle. ``dropped`` saturates at 255, so two drops from 254 give 255. Release 1.1
+counts the two drops in different cycles, which gives the same count.
 
 ======== ================ ==================================================
 Bits     Name             Set by
