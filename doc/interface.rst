@@ -575,8 +575,10 @@ write                             twice with the same data.
 ==================
 
 Each folder under ``tests/cases`` holds one case, written with its expected results
-by ``tests/cases/generate.py``. Every file starts with a ``//`` comment line and
-then holds one hexadecimal word a line. The files are described in the next table.
+by ``tests/cases/generate.py``, or by ``tests/cases/generate_review.py`` for the
+cases of the release 2.0 estimator's review. Every file starts with a ``//``
+comment line and then holds one hexadecimal word a line. The files are described
+in the next table.
 
 =========== ============ =====================================================
 File        Digits       Contents
@@ -588,7 +590,10 @@ data.hex    16           Data runs for the bench to send and check
 meas.hex    23           Measurement FIFO entries in ``meas_entry_t`` order
                          (for unit testbenches)
 status.hex  8            Status at the end of the case: [31:24] sweeps closed,
-                         [23:16] measurements discarded, [15:0] PILOT_STATUS
+                         [23:16] measurements discarded, [15:0] PILOT_STATUS.
+                         A second line, where present, gives the status of
+                         the other outcome of an order left free, and the
+                         testbench accepts either line
 case.txt                 One paragraph describing the case
 =========== ============ =====================================================
 

@@ -761,6 +761,29 @@ rc20_strobe_spacing         176      22         162       Rows of pilot-less sym
                                                           and 10 cycles apart
 =========================== ======== ========== ========= ============================================
 
+The cases of the release 2.0 estimator's review are written by
+``tests/cases/generate_review.py`` with the same case builder and model, and are
+listed in the next table.
+
+=========================== ======== ========== ========= ============================================
+Case                        Events   Ring       Data      Covers
+                                     writes     beats
+=========================== ======== ========== ========= ============================================
+rc21_two_beat_groups        521      1,287      1,536     256 two-beat groups at one beat a cycle
+rc22_one_beat_behind_long   1,487    1,287      1,536     One-beat groups behind groups of 2 to 24
+                                                          beats at one beat a cycle
+rc23_late_beats_rewrite     301      217        96        Late beats ahead of a descriptor rewrite,
+                                                          old descriptor expected
+rc24_release_near_merge     76       27         90        Group between a release's write and its
+                                                          merge, either outcome accepted
+rc25_drop_pairs             180      97         72        Two drops that can meet in one cycle, eight
+                                                          pairs
+rc26_drops_from_253         324      32         24        Drop counter from 253 to 255
+rc27_drops_from_254         325      32         24        Drop counter saturating from 254
+rc28_first_strobe           11       17         24        First strobe after a reset ends the symbol
+                                                          of the beat before it
+=========================== ======== ========== ========= ============================================
+
 The model is checked by ``python3 -m model.selftest``, which tests known values
 (rounding ties, the Gold sequence for c\ :sub:`init` = 162, the DM-RS
 c\ :sub:`init`, phase recovery from a noiseless rotation, the coefficients, and
