@@ -136,6 +136,31 @@ First beat of a group without element 0        Measured, flag set
 Element with mixed ``pilot_tkeep`` bits        Element absent, flag set
 ============================================== ===================================
 
+A group's descriptor is read after its first beat is accepted and before the 24th
+beat after that one is accepted, and before the sweep of its symbol closes. Every
+accepted beat counts, a late one too, because each holds an entry of the
+estimator's beat queue until it reaches the head. The flags and the drop count of
+``pilot_status`` are set after the beat that causes them is accepted and before
+the sweep of its symbol closes. Every other rule of this section acts on the beats
+and strobes in the order in which they were accepted, so a group whose set-up has
+started when a strobe, ``pilot_tlast`` or a beat of another user or symbol arrives
+keeps the outcome given here. The outcomes that a test can place by accepted beats
+and events are given in the pilot phase estimator chapter (section 6.4).
+
+The pilot port takes groups of 9 beats or more at one beat a cycle, with no gap
+at a group boundary. A run of groups shorter than 8 beats is taken at one group
+every 8 cycles, the Kalman engine's initiation interval at
+``KALMAN_MULTIPLIERS`` = 4, and later when a sweep that is still running holds
+the engine. The specification (section 6) gives the intake of a symbol for any
+mix of group lengths and lists the symbols, made mostly of short groups, that
+stay below two elements a cycle. The testbench measures the intake of symbols
+offered at one beat a cycle and prints it as the lines ``FIGURE
+pilot_intake_milli``, ``pilot_intake_uniform_milli``,
+``pilot_intake_mixed_milli``, ``pilot_short_group_cycles``,
+``pilot_mixed_after_pilotless_intake_milli`` and
+``pilot_short_heavy_intake_milli``, whose symbols and expected values are given
+in the same section.
+
 3.3 Data input
 --------------
 
@@ -176,7 +201,10 @@ and its rising edge is the event. The strobe must stay high for at least four
 seen once. No pilot beat may be transferred in the 8 cycles of
 ``clk`` that follow a rising edge of ``symbol_strobe``, because the pilot phase
 estimator sees the synchronized strobe about four cycles after the edge and the
-two must stay in order.
+two must stay in order. The strobe is placed among the accepted beats: every
+beat accepted before the edge belongs to the symbol that the strobe ends, even
+when the set-up of its group has begun or its group is still queued, and every
+beat accepted 8 or more cycles after the edge belongs to a later symbol.
 
 Every symbol is swept once, and the sweeps run one at a time in symbol order. A
 sweep predicts each user in 2 cycles and updates a measured user in 8 (Kalman
@@ -359,17 +387,22 @@ Tracked, no sweep open                      Sweep s finds the user untracked. It
                                             measurement start it again
 A sweep is open                             The open sweep updates or predicts the user with
                                             its old filter. The user is untracked from sweep s
-A pilot group of the user is being taken    The group was started with the old, valid
-                                            descriptor and is measured. If the sweep that
-                                            takes the measurement opened before the write, the
-                                            old filter is updated and the user is untracked
-                                            from sweep s. If it opens after the write, the
+A pilot group of the user is being taken    A group whose 24th beat after its first beat,
+                                            late beats included, was accepted before DESC_USER
+                                            is written has read the old, valid descriptor and
+                                            is measured. If the sweep that takes the
+                                            measurement opened before the write, the old
+                                            filter is updated and the user is untracked from
+                                            sweep s. If it opens after the write, the
                                             measurement counts as not valid and the user stays
-                                            idle. The order is free. A group that starts after
-                                            ``desc_busy`` has cleared reads the invalid
-                                            descriptor and is dropped (section 3.2). One that
-                                            starts between the write and the merge is measured
-                                            with the old descriptor
+                                            idle. The order is free. A group whose first beat
+                                            is accepted after ``desc_busy`` has been read
+                                            clear reads the invalid descriptor and is dropped
+                                            (section 3.2). A group in between, such as one
+                                            that starts between the write and the merge, may
+                                            read either descriptor (order free). With the old
+                                            one it is measured as above, and with the new one
+                                            it is dropped (``no_reference``, ``dropped`` + 1)
 A data symbol of the user is being rotated  No effect. Every beat up to ``slot_tlast`` is
                                             rotated with the bank chosen at the first beat
 Coefficients of the user are held for data  Kept. Data symbols T and T+1 whose coefficients
@@ -431,12 +464,19 @@ Core handshakes released                            One edge after the core logi
 =================================================== ==============================
 
 A transfer that completes at or before the 5th edge after the pin falls is
-discarded with the rest of the state. No transfer completes while the logic
-behind a port is in reset. A beat offered in the first cycle after the handshakes
-are released is accepted as soon as ``tready`` rises. Beats inside the block when
-the reset asserts are lost and are not repeated. The core stays in
-reset while the ring is in reset, and a ring frame that is passing delays the
-core's release until its last word.
+discarded with the rest of the state. No transfer completes while the logic behind
+a port is in reset. A beat offered in the first cycle after the handshakes are
+released is accepted as soon as ``tready`` rises. Beats inside the block when the
+reset asserts are lost and are not repeated. A core reset clears the pilot phase
+estimator whatever its state, with groups queued, a descriptor read in flight and
+both generators busy. The beats it holds give no measurement and no symbol-end
+entry, and ``pilot_status`` is cleared. The first pilot beat after the reset is
+taken in the first cycle that ``pilot_tready`` is high and opens a new symbol with
+its own tags, and its group is checked against no previous user. The first strobe
+after the reset makes no pilot-less symbol. When beats accepted after the reset
+have opened a symbol, that strobe ends it as any strobe does, and a later beat
+with its tags is late. The core stays in reset while the ring is in reset, and a
+ring frame that is passing delays the core's release until its last word.
 
 The minimum length of each reset is given in the next table.
 
@@ -462,9 +502,16 @@ the next table.
 ================================= ===================================================
 Requests                          Outcome
 ================================= ===================================================
-Descriptor write and a group of   The group uses the old or the new descriptor (order
-the same user                     free). Software waits for the busy bit to clear
-                                  before that user's next group.
+Descriptor write and a group of   The group uses the old or the new descriptor, never
+the same user                     a mix (order free). It uses the new one when its
+                                  first beat is accepted after the busy bit has been
+                                  read clear, and the old one when DESC_USER is
+                                  written after the 24th beat that follows its first
+                                  beat has been accepted, late beats included, or
+                                  after the sweep of its symbol has closed. A new
+                                  descriptor that is not valid drops the group.
+                                  Software waits for the busy bit to clear before
+                                  that user's next group.
 Descriptor write with the valid   The release takes effect between sweeps, from the
 bit clear and a sweep             first sweep that opens after the write (section 5.1).
 Descriptor command while one is   Refused, and the sticky refused-write bit is set.
@@ -472,9 +519,11 @@ pending (busy)                    The pending descriptor completes unchanged.
 Descriptor merge and a sweep      The merge waits until the engine has drained the
                                   sweep in progress, and the next sweep opens only
                                   after it.
-Descriptor read by the estimator  Arbitrated. The estimator holds ``pilot_tready`` low
-and a sweep                       at the group start until the descriptor returns. No
-                                  beat is lost.
+Descriptor read by the estimator  Arbitrated. The read is made as the group's first
+and a sweep                       beat enters the estimator's beat queue, and a late
+                                  response holds the group at the head of the queue,
+                                  so ``pilot_tready`` falls only once the queue is
+                                  full. No beat is lost.
 Coefficient write and rotator     The read has priority. A write that has waited 16
 read                              cycles takes one input cycle by holding
                                   ``slot_tready`` low. The two cannot address the same
@@ -484,9 +533,26 @@ Sweep into a locked bank          The engine waits at the sweep's first FIFO ent
                                   accepted.
 Measurement FIFO full             ``pilot_tready`` is held low by credits. No
                                   measurement is lost.
+Two dropped groups found in one   An out-of-order group can enter the estimator in
+cycle                             the cycle in which the descriptor of a group ahead
+                                  of it returns and drops that group. Both are
+                                  counted, so ``dropped`` rises by two, and it
+                                  saturates at 255 (from 254 it reads 255).
+                                  ``out_of_order`` and ``no_reference`` are both set.
 Strobe during a sweep             No effect on the sweep.
 Strobe before ``pilot_tlast``     The open symbol ends at the strobe. Later beats with
                                   its tags are dropped (section 3.2).
+Strobe while a group is queued    The group holds the beats accepted before the
+or being set up                   strobe, is measured or dropped by its descriptor,
+                                  and the symbol ends behind it. Later beats with its
+                                  tags are dropped as late, and beats with other tags
+                                  open the next symbol.
+``pilot_tlast`` or another        The symbol ends behind the group's measurement. A
+symbol's tags on the beat after   beat with the tags of the symbol that ended is
+a group's last beat, which the    dropped as late, with no descriptor read and no
+estimator has already queued      drop counted. Other tags open the next symbol, and
+                                  ``tag_change`` is set only when ``pilot_tlast`` did
+                                  not end the symbol first.
 Data for a symbol whose           Held with ``slot_tready`` low until the bank is
 coefficients are incomplete       complete.
 Register write during traffic     Takes effect at the next strobe after the core has
@@ -494,7 +560,8 @@ Register write during traffic     Takes effect at the next strobe after the core
                                   from the first sweep that opens after that strobe.
 Core reset in mid-traffic         Beats inside the block are lost, every user restarts
                                   as new, and the configuration and descriptors are
-                                  kept.
+                                  kept. Queued groups, a descriptor read in flight and
+                                  busy generators are cleared (section 6).
 Ring reset in mid-traffic         Words inside the node are lost, the registers
                                   return to their reset values, and the core takes
                                   them over at the next strobe. A descriptor write
@@ -508,8 +575,10 @@ write                             twice with the same data.
 ==================
 
 Each folder under ``tests/cases`` holds one case, written with its expected results
-by ``tests/cases/generate.py``. Every file starts with a ``//`` comment line and
-then holds one hexadecimal word a line. The files are described in the next table.
+by ``tests/cases/generate.py``, or by ``tests/cases/generate_review.py`` for the
+cases of the release 2.0 estimator's review. Every file starts with a ``//``
+comment line and then holds one hexadecimal word a line. The files are described
+in the next table.
 
 =========== ============ =====================================================
 File        Digits       Contents
@@ -521,7 +590,10 @@ data.hex    16           Data runs for the bench to send and check
 meas.hex    23           Measurement FIFO entries in ``meas_entry_t`` order
                          (for unit testbenches)
 status.hex  8            Status at the end of the case: [31:24] sweeps closed,
-                         [23:16] measurements discarded, [15:0] PILOT_STATUS
+                         [23:16] measurements discarded, [15:0] PILOT_STATUS.
+                         A second line, where present, gives the status of
+                         the other outcome of an order left free, and the
+                         testbench accepts either line
 case.txt                 One paragraph describing the case
 =========== ============ =====================================================
 

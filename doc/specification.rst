@@ -100,48 +100,78 @@ says so explicitly where a step truncates instead.
 3.1 Pilot measurement
 ---------------------
 
+This section and section 6 give the pilot phase estimator of release 2.0, which
+the main line builds next. The figures of release 1.1's estimator are in the
+release notes (section 1.4).
+
 A rising edge of ``symbol_strobe`` starts pilot delivery for the next symbol.
-Pilots then arrive grouped by user, in ascending user order. At the first beat of
-a group the pilot phase estimator reads the user's pilot descriptor from the state
-memory. It forms c\ :sub:`init` from the slot, the symbol and the scrambling
-identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols taking the
-value of the first DM-RS symbol of the slot (TS 38.211 section 6.4.1.2.1.1). The
-Gold generator of TS 38.211 section 5.2.1 is moved to the group's first sequence
-index by constant GF(2) jump matrices and then steps two elements a cycle.
+Pilots then arrive grouped by user, in ascending user order. As the first beat of
+a group enters the pilot phase estimator's beat queue, the estimator reads the
+user's pilot descriptor from the state memory, while the groups ahead of it are
+still being taken. It forms c\ :sub:`init` from the slot, the symbol and the
+scrambling identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols
+taking the value of the first DM-RS symbol of the slot (TS 38.211 section
+6.4.1.2.1.1). Two Gold generators of TS 38.211 section 5.2.1 take the groups in
+turn. Each is moved to its group's first sequence index by constant GF(2) jump
+matrices while the other streams the group before, and then steps two elements a
+cycle.
 
 Each present element is multiplied by the conjugate of its QPSK reference, with
 the cover-code sign of its DM-RS port, by adds and subtracts only. The I and Q sums
 are accumulated in 32 bits, which holds 16 layers of a full-band user exactly. At
-the end of the group the sums pass through an iterative vectoring CORDIC, which
-takes one iteration a cycle and one vector every 24 cycles. The phase, the
-magnitude and the element count then enter the 16-entry measurement FIFO together
-with the user and the symbol tags. The descriptor fields, the sequence mapping
-and the CORDIC are given in the pilot phase estimator chapter.
+the end of the group the sums pass through one of three iterative vectoring
+CORDIC units, which together take one vector every 8 cycles. The phase, the
+magnitude and the element count then enter the 32-entry measurement FIFO together
+with the user and the symbol tags, in group order. The descriptor fields, the
+sequence mapping, the CORDIC and the look-ahead are given in the pilot phase
+estimator chapter.
 
-A group of n beats takes max(n + J + L + 5, 24) cycles, where L is the descriptor
-read latency and J (1 to 7) the length of the jump. Long groups are therefore
-taken at one beat a cycle after a set-up of about 14 cycles, and groups of up to
-about 12 beats at one every 24 cycles, so 256 groups of three beats take 6,191
-cycles (section 6). A pipelined CORDIC would leave only the set-up, at least nine
-cycles a group and about 14 for three beats, so the same symbol would take about
-3,600 cycles. Design review item D1 gives the reason for the iterative CORDIC,
-and section 6 shows that the symbol timeline holds with it.
+A group follows a group of at least J + 2 beats with no gap, where J (2 to 7) is
+the length of its generator's jump, because its set-up ran while the beats ahead
+of it were queued. Groups of fewer than 8 beats are paced by the CORDIC units and
+the Kalman engine at one group every 8 cycles, the engine's initiation interval
+at ``KALMAN_MULTIPLIERS`` = 4. Groups of 9 beats or more are therefore taken at
+one beat a cycle, and a run of shorter groups at one group every 8 cycles. A
+symbol of 256 three-beat groups needs at least 2,048 cycles of the engine, and
+more when it starts behind a sweep that is still running. Section 6 gives the
+intake rule and figures.
 
-One symbol-end entry follows the last group of every symbol. It is
-inserted at ``pilot_tlast``, or else at the next strobe or at a pilot beat whose
-slot and symbol tags differ from the open symbol, whichever comes first. A strobe
-with no pilots since the previous strobe makes a pilot-less symbol whose tags are
-those of the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to
-19). After a core reset the first strobe only starts pilot delivery. The first
+One symbol-end entry follows the last group of every symbol. It is inserted at
+``pilot_tlast``, or else at the next strobe or at a pilot beat whose slot and
+symbol tags differ from the open symbol, whichever comes first. A strobe with no
+pilots since the previous strobe makes a pilot-less symbol whose tags are those of
+the previous symbol plus one (symbol 0 to 13, carrying into slot 0 to 19). After a
+core reset the first strobe never makes a pilot-less symbol, but it ends a symbol
+that beats accepted since the reset have opened, as any strobe does. The first
 symbol takes its tags from its first pilot beat, or is slot 0 and symbol 0 when it
-has no pilots.
+has no pilots. These rules act on the beats and strobes in the order in which the
+port accepted them, however far the set-up of a group has gone, so their outcome
+is that of release 1.1.
 
 ``pilot_tready`` is driven by credits that count the FIFO entries and every
 vector in flight, and the FIFO cannot overflow or lose a pilot. An entry is
-reserved when its group closes. Since the estimator makes at most one measurement
-every 24 cycles, slower than the engine's initiation interval, the FIFO fills only
-while the engine stalls, and 16 entries are enough. A deeper FIFO would only
-delay the fall of ``pilot_tready``.
+reserved when its group's last beat is taken, and the last beat is taken only
+while the CORDIC unit in turn has a free place, counting the vectors still in the
+correlation stages (pilot phase estimator chapter, section 7.2). While the engine
+keeps pace, the FIFO holds only the vectors in flight (at most 6), because the
+CORDIC units take vectors no faster than the engine. The other entries hold measurements while a
+sweep that is still running keeps the engine from the new symbol, as behind a
+pilot-less symbol.
+
+The revision is estimated at 8,000 to 10,000 synthesized cells more than release
+1.1's estimator, which synthesized to 12,338 cells in run F3 and is unchanged in
+release 1.1. It counts a second generator with its jump
+matrices, two more CORDIC units, 20 more beat-queue entries, the descriptor queue
+and 16 more FIFO entries of about 90 bits. The outline stays as frozen. Run F3
+placed 1.096 cells for each synthesized cell, at 9,471 um² for 60,379 cells, so
+the addition takes about 1,380 to 1,720 um² at the average cell area and raises
+the utilization from 57.5% to 61.2 to 62.1%. About 3,300 of the added cells are
+flops (20 queue entries of about 66 bits, 16 FIFO entries of 90 bits, two CORDIC
+units with their input registers, the descriptor queue and the second generator),
+35 to 40% of the addition against 22% across the design. A flop is larger than
+the average cell, so 62 to 64% is the more likely figure. All of these are
+estimates until the first synthesis of the revision and a placement in the frozen
+outline, which also shows its overflow.
 
 3.2 Sweeps
 ----------
@@ -364,8 +394,9 @@ Elements of a 16-layer symbol                3,276 subcarriers × 16 = 52,416
 Rotation at two elements a cycle             26,208 cycles (bound 26,208, of 40,180)
 Update bound after a symbol's last pilot     15,360 / N cycles (3,840 at N = 4)
 Rotator latency                              7 cycles (bound 8)
-Pilot input                                  Two elements a cycle in a group, at most
-                                             one group every 24 cycles
+Pilot input                                  One beat (two elements) a cycle, not
+                                             reached by release 2.0 for symbols of many
+                                             groups under 8 beats (below)
 ============================================ =========================================
 
 The update bound counts from the last accepted pilot beat of symbol k to the first
@@ -389,70 +420,111 @@ The worst case allowed at the ports stacks queued sweeps in front of the sweep o
 symbol k, because every sweep takes at least 512 cycles whatever the pilots. With
 one pilot-less sweep in front of a full sweep the span still fits every row. A
 pilot-less sweep takes about 520 cycles, so strobes 560 cycles or more apart never
-queue one pilot-less sweep behind another, and symbols 720 cycles or more apart
-never queue behind a sweep with pilots. Closer strobes queue one sweep for each
-pilot-less symbol, and the bound then holds while at most 3,200 cycles of sweeps
-are queued when symbol k starts, which is five pilot-less symbols in a row at the
-shortest strobe spacing. The interface datasheet (section 3.5) gives the rule and
-the spans that the testbench measured, and no minimum spacing binds the SoC, whose
-strobes are one symbol period apart. The rotation bound leaves no margin, so the rotator
-must accept a beat in every cycle of a data symbol. The interlock costs two cycles
-between symbols, outside the counted span.
+queue one pilot-less sweep behind another. A sweep with pilots closes only after
+its symbol's last measurement, which can be about 300 cycles after the last pilot
+when the symbol ends in a run of short groups (256 three-beat groups behind a
+pilot-less symbol are taken by about 2,260 cycles and swept by about 2,560), so
+the next symbol's first measurements can wait for it. The update span of that next
+symbol is estimated at about 1,000 cycles at most. Closer strobes queue one sweep
+for each pilot-less symbol, and the bound then holds while at most 3,200 cycles of
+sweeps are queued when symbol k starts, which is five pilot-less symbols in a row
+at the shortest strobe spacing. The interface datasheet (section 3.5) gives the
+rule and the spans that the testbench measured, and no minimum spacing binds the
+SoC, whose strobes are one symbol period apart. The rotation bound leaves no
+margin, so the rotator must accept a beat in every cycle of a data symbol. The
+interlock costs two cycles between symbols, outside the counted span.
 
-The pilot phase estimator takes a group of n beats in max(n + J + L + 5, 24)
-cycles (section 3.1), so its intake rate depends on the group length, while a
-sender can offer one beat a cycle. The testbench's timeline run (commit 2e6276e,
-Verilator, seed 1) measured the symbols of the next table, each offered at full
-rate. Intake runs from the first offered to the last accepted pilot beat, the
-update span from the last accepted pilot beat of symbol k to the first accepted
-beat of data symbol k-2, and the complete span from the first offered pilot beat
-to that data beat, where the coefficients of symbol k-2 are complete.
+The pilot phase estimator takes groups of 9 beats or more at one beat a cycle and
+a run of shorter groups at one every 8 cycles (section 3.1), so its intake depends
+on the group lengths. With the Kalman engine free at the start of a symbol of B
+beats offered at one beat a cycle, the intake is about
 
-=============================================== ======== ======== ======== ========== ==============
-Pilot symbol                                    Beats    Intake   Update   Complete   Elements per
-                                                                                      cycle taken
-=============================================== ======== ======== ======== ========== ==============
-256 users of one resource block and one layer,  768      6,191    162      6,353      0.25
-after a symbol without pilots
-Full 16-layer DM-RS symbol, 256 groups of 51    13,104   16,817   114      16,931     1.56
-or 54 beats
-PT-RS symbol, 256 groups of 3 beats             768      6,085    162      6,247      0.25
-=============================================== ======== ======== ======== ========== ==============
+   B + max(0, S + Σ (8 - n) - 24) cycles,
 
-A sender needs 768 cycles for the first symbol and 13,104 for the second, so the
-estimator, not the port, sets the intake time. The 24-cycle vector interval binds
-groups of up to about 12 beats, and the group set-up of about 14 cycles binds the
-longer ones.
+where S (11 to 18 cycles) is the set-up of the symbol's first group and the sum
+runs over the groups of n < 8 beats that lie ahead of the symbol's last 24 beats
+(pilot phase estimator chapter, section 7.3). A run of short groups at the start
+of a symbol that follows a pilot-less symbol waits for that symbol's sweep, which
+adds up to about 260 cycles.
+
+The testbench offers each pilot symbol at one beat a cycle and prints the figures
+of the next table. Intake runs from the first offered to the last accepted pilot
+beat of a symbol, and a figure in elements per kilocycle is 1000 × the pilot
+elements accepted divided by the intake cycles. The expected values are derived
+in the pilot phase estimator chapter (section 7.4) and are estimates until the
+revised estimator has been run. The timeline run prints the first four. The last
+two are printed by another run, so that they stay out of the timeline run's
+lowest figure, and no bound is set on them.
+
+========================================= ===================================== =====================
+Figure                                    Symbol                                Expected
+========================================= ===================================== =====================
+pilot_intake_milli                        Lowest over the timeline run's pilot  About 1,910, bound
+                                          symbols of at least 4,096 beats       1,900
+pilot_intake_uniform_milli                Uniform full 16-layer DM-RS symbol    2,000 (13,104
+                                                                                cycles), bound 1,990
+pilot_intake_mixed_milli                  Mixed full DM-RS symbol, short        1,907 to 1,913
+                                          groups first, behind a symbol with
+                                          pilots
+pilot_short_group_cycles                  256 three-beat groups behind a        About 8.8 cycles a
+                                          pilot-less symbol, intake cycles      group, 24.2 in
+                                          / 256                                 release 1.1
+pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short        About 1,870
+                                          groups first, behind a pilot-less
+                                          symbol
+pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol, with   About 1,825, and
+                                          the engine free                       about 1,793 behind a
+                                                                                pilot-less symbol
+========================================= ===================================== =====================
+
+The uniform full 16-layer DM-RS symbol has 256 groups of 51 or 54 beats and is
+taken in 13,104 cycles, one beat a cycle. It has no short group, so every lost
+cycle shows in its figure, and one lost cycle per group gives 1,962. Release 1.1
+took it in 16,817 cycles (release notes, section 1.4), which gives 1,558. The
+mixed full DM-RS symbol has 128 groups of one resource block and one layer (3
+beats) next to each other in user order and 128 groups of 16 or 17 resource blocks
+and two layers. It is taken in about 13,700 to 13,740 cycles, because its short
+groups take 8 cycles each, which leaves 55 to 95 cycles of the 13,793 that the
+bound allows. Both need the Kalman engine to be free when the symbol starts, as it
+is at the symbol period behind a symbol with pilots. Behind a pilot-less symbol
+the mixed symbol is held back by about 260 cycles, which gives about 1,870. The
+symbol of 256 three-beat groups follows a pilot-less symbol, so its intake is the
+sweep ahead of it plus 256 × 8 cycles, less the 40 groups that the FIFO and the
+beat queue hold when its last beat is accepted, about 2,260 cycles.
+
+Release 2.0 does not reach the statement of work's two elements a cycle for a
+symbol made mostly of groups shorter than 8 beats, and this is a limitation of
+the release. Each such group costs about 8 - n cycles, so a full 16-layer DM-RS
+symbol stays at 1,900 elements a kilocycle or more with the engine free only while
+it holds no more than about 139 three-beat groups. The short-heavy symbol (252
+users of one resource block and one layer in user order, then three users of 260
+resource blocks and four layers and one of 249) is taken in about 14,360 cycles,
+1,825 elements a kilocycle, and in about 14,620 cycles behind a pilot-less
+symbol, 1,793. The worst full symbol, with 254 three-beat groups, gives about
+1,824 with the engine free. The cause is the Kalman engine's initiation interval
+of 8 at ``KALMAN_MULTIPLIERS`` = 4, which the release keeps. Hiding a run of k
+three-beat groups would take a CORDIC rate of one vector every 3 cycles and about
+5k/8 more FIFO entries.
 
 The symbol timeline must keep pace with one symbol every 40,180 cycles. The pilot
 port, the Kalman engine and the rotator work side by side: the rotation of data
 symbol k-2 uses one coefficient bank while the pilots of symbol k+1 enter and
-their sweep writes the other. The timeline run sends strobes exactly 40,180 cycles
-apart with three full 16-layer data symbols, the first behind a full DM-RS
-symbol, and its measured timeline is given in the next table, in cycles after
-the strobe of symbol k.
-
-============ ============== ============== ================ ================= ===========================
-Data symbol  Pilot symbol   First data     Rotation         Last data beat    Rotator idle before the
-k-2          k              beat                                              next data symbol
-============ ============== ============== ================ ================= ===========================
-0            2, DM-RS       16,941         26,208           43,148            3,289
-1            3, PT-RS       6,257          26,208           32,464            13,969
-2            4, PT-RS       6,253          26,208           32,460            (last)
-============ ============== ============== ================ ================= ===========================
-
-Each data symbol waits only for its own coefficients, and the rotator is idle
-before the next one, so no backlog builds up over consecutive symbols, and the
-intake of every symbol fits in one symbol period. The serial span of pilot
-intake, update and rotation is 16,817 + 114 + 26,208 = 43,139 cycles for a full
-16-layer DM-RS symbol, which is 2,959 cycles longer than one symbol period. The
-last beat of that data symbol therefore leaves 2,968 cycles after the strobe of
-symbol k+1, while the pilots of k+1 enter. The slot buffer must keep data symbol
-k-2 until then, which the source rule of the interface datasheet (data symbol T
-offered before the pilots of symbol T+4) already allows. A pilot intake rate of
-two elements a cycle is not reached: 1.56 elements a cycle for the longest
-groups and 0.25 for one-resource-block groups, as departure D1 of the design
-review records.
+their sweep writes the other. The serial span of pilot intake, update and rotation
+behind the uniform full DM-RS symbol is about 13,104 + 130 + 26,208 = 39,440
+cycles, so the last data beat of symbol k-2 leaves about 700 cycles before the
+strobe of symbol k+1. Behind the mixed symbol the span is about 13,740 + 190 +
+26,208 = 40,140 cycles, within some 30 cycles of the strobe of symbol k+1 once the
+strobe-to-pilot distance is added. The short-heavy symbol gives the longest span,
+about 14,360 + 190 + 26,208 = 40,760 cycles, so the last data beat of symbol k-2
+leaves about 590 cycles after the strobe of symbol k+1. An overlap of that size is
+harmless, as it was in release 1.1, because the rotation of symbol k-2 and the
+pilots of symbol k+1 use different ports and coefficient banks. It does not build
+up either, because data symbol k-1 waits for the sweep of symbol k+1, which ends
+about 14,500 cycles after its strobe. The update span after a full DM-RS symbol
+grows from release 1.1's 114 cycles to about 125 to 190, because the last beat
+waits behind the queued beats before it is taken. The source rule of the interface
+datasheet (data symbol T offered before the pilots of symbol T+4) holds with
+either span.
 
 7. Timing budget
 ================
@@ -662,9 +734,8 @@ rc11_reciprocal_ties 208      107        720       Pilot magnitudes that meet ex
                                                    saturates
 ==================== ======== ========== ========= ===================================================
 
-The cases of release 1.1 stand in the ECO's patches (``eco/04_p5_tests.patch`` and
-``eco/06_review_cases.patch``) and are written into the patched copy of the
-sources by the patched generator. They are listed in the next table.
+The cases added for release 1.1, which the main line carries with that release's
+model and testbench, are listed in the next table.
 
 =========================== ======== ========== ========= ============================================
 Case                        Events   Ring       Data      Covers
@@ -688,6 +759,29 @@ rc19_release_ring           129      20         96        Release just before an
                                                           reset
 rc20_strobe_spacing         176      22         162       Rows of pilot-less symbols at 720, 560, 400
                                                           and 10 cycles apart
+=========================== ======== ========== ========= ============================================
+
+The cases of the release 2.0 estimator's review are written by
+``tests/cases/generate_review.py`` with the same case builder and model, and are
+listed in the next table.
+
+=========================== ======== ========== ========= ============================================
+Case                        Events   Ring       Data      Covers
+                                     writes     beats
+=========================== ======== ========== ========= ============================================
+rc21_two_beat_groups        521      1,287      1,536     256 two-beat groups at one beat a cycle
+rc22_one_beat_behind_long   1,487    1,287      1,536     One-beat groups behind groups of 2 to 24
+                                                          beats at one beat a cycle
+rc23_late_beats_rewrite     301      217        96        Late beats ahead of a descriptor rewrite,
+                                                          old descriptor expected
+rc24_release_near_merge     76       27         90        Group between a release's write and its
+                                                          merge, either outcome accepted
+rc25_drop_pairs             180      97         72        Two drops that can meet in one cycle, eight
+                                                          pairs
+rc26_drops_from_253         324      32         24        Drop counter from 253 to 255
+rc27_drops_from_254         325      32         24        Drop counter saturating from 254
+rc28_first_strobe           11       17         24        First strobe after a reset ends the symbol
+                                                          of the beat before it
 =========================== ======== ========== ========= ============================================
 
 The model is checked by ``python3 -m model.selftest``, which tests known values
