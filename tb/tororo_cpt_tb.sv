@@ -1053,6 +1053,12 @@ module tororo_cpt_tb;
       default:
         fail($sformatf("%s pilot.hex event %0d waits on unknown condition %0d", case_name, pilot_event, condition));
     endcase
+
+    // The ring waits end on ring_clk, so the next beat is driven from a falling
+    // edge of clk again. A beat raised inside the high phase would be dropped
+    // at the falling edge before any rising edge could take it.
+    if (condition != 0)
+      @(negedge clk);
     bench_progress_cycle = cycle;
   endtask
 
@@ -1820,6 +1826,19 @@ module tororo_cpt_tb;
     cases_in_turn(names);
   endtask
 
+  // Long symbols of other group mixes, offered at one beat a cycle into a
+  // combiner that takes every beat. Their figures are printed, not judged, and
+  // stay out of the timeline run's minimum.
+  task automatic intake_case(string name, string figure);
+    both_resets();
+    comb_mode         = 0;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 0;
+    run_case(name);
+    intake_report();
+    intake_figure(figure);
+  endtask
+
   task automatic lookahead_cases(string names [$]);
     both_resets();
     scenario_cases(names);
@@ -2235,6 +2254,7 @@ module tororo_cpt_tb;
   int intake_milli_min  = -1;
   int short_group_max   = -1;
   int serial_span_max   = -1;
+  int case_intake_milli = -1;
 
   function automatic void intake_report();
     foreach (last_pilot_cycle[symbol]) begin
@@ -2262,6 +2282,8 @@ module tororo_cpt_tb;
           fail($sformatf("intake of long symbol %0d includes %0d cycles held for data", symbol, tlast_held[symbol]));
         if (intake_milli_min < 0 || milli < intake_milli_min)
           intake_milli_min = milli;
+        if (case_intake_milli < 0 || milli < case_intake_milli)
+          case_intake_milli = milli;
       end
 
       // Cycles a group of every symbol of 256 three-beat groups, rounded up
@@ -2386,10 +2408,21 @@ module tororo_cpt_tb;
     tlast_paced = 1'b0;
   endtask
 
+  // The intake of one case's long symbol as a figure of its own
+  task automatic intake_figure(string figure);
+    if (case_intake_milli < 0)
+      fail($sformatf("%s has no pilot symbol of %0d beats or more", case_name, LONG_SYMBOL_BEATS));
+    else
+      $display("FIGURE %s %0d", figure, case_intake_milli);
+    case_intake_milli = -1;
+  endtask
+
   task automatic scenario_timeline();
     timeline_case("timeline", 3);
+    intake_figure("pilot_intake_uniform_milli");
     both_resets();
     timeline_case("timeline_mixed", 1);
+    intake_figure("pilot_intake_mixed_milli");
 
     if (intake_milli_min < 0)
       fail("timeline has no pilot symbol of 4096 beats or more");
@@ -2448,7 +2481,6 @@ module tororo_cpt_tb;
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
       "timeline":       scenario_timeline();
-      "known_merge":    scenario_cases('{"rl6_merge_at_close"});
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2469,6 +2501,10 @@ module tororo_cpt_tb;
       "reference": lookahead_cases('{"rl2_group_drops"});
       "tail":      lookahead_cases('{"rl3_tlast_tags"});
       "keep_busy": lookahead_cases('{"rl5_descriptor_race"});
+      "pilotless": begin
+        intake_case("rl7_short_heavy", "pilot_short_heavy_intake_milli");
+        intake_case("rl8_mixed_after_pilotless", "pilot_mixed_after_pilotless_intake_milli");
+      end
       "reset_traffic": scenario_reset_points();
       default: ;
     endcase

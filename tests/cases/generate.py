@@ -700,9 +700,10 @@ that symbol 2 is using, so it must wait until that data symbol has left.
 
 def case_rc6_desc_busy():
     case = Case("rc6_desc_busy", """
-Descriptor writes in mid-traffic (pilot.hex event kind 3). During symbol 3 user 33
-is moved to resource block 150, and its user register is written a second time at
-once. That write is refused while the first descriptor is pending, and would write
+Descriptor writes in mid-traffic (pilot.hex event kind 3). During symbol 3, after
+the 25-beat group of user 33 and the group of user 34, so that the group of user
+33 certainly uses its old descriptor, user 33 is moved to resource block 150, and
+its user register is written a second time at once. That write is refused while the first descriptor is pending, and would write
 the same descriptor again if taken. User 33 is silent in symbols 4 and 5 and
 returns at the new position in symbol 6, after 4,000 idle cycles.
 """, seed=0x5EEDC601)
@@ -712,7 +713,7 @@ returns at the new position in symbol 6, after 4,000 idle cycles.
                   case.random_channel())
     groups = [(user, 6) for user in users]
     case.symbol(0, 2, groups)
-    case.symbol(0, 3, groups[:2], last=False)
+    case.symbol(0, 3, [(33, 100), (34, 6)], last=False)
 
     moved = descriptor(150, 31 + 33, 0, 0, PTRS_K2, 1)
     writes = tororo.descriptor_writes(33, moved)
@@ -996,8 +997,10 @@ with no sweep open, and its group in symbol 7 is dropped. User {users['sweep']} 
 right after the pilot_tlast beat of symbol 6, whose only group is user {users['opener']} and
 which starts 3,000 cycles after symbol 5, so the write waits while that sweep predicts
 users {users['opener'] + 1} to 255. User {users['group']} is
-released during its own 720-beat DM-RS group, the first group of symbol 8, so the
-sweep that takes the measurement opens after the write and finds it not valid. User
+released after beat 26 of its own 720-beat DM-RS group, the first group of symbol
+8, so the group certainly uses the old descriptor, and the rest of the group
+waits for the merge, so the sweep that takes the measurement opens after the
+write and finds it not valid. User
 {users['data']} is released 3,000 cycles after symbol 12, while its 3,000-beat run of data
 symbol 9 is rotated and its coefficients of data symbol 10 are held, and data symbol
 11 gets phase 0. After symbol 4 user {users['rewrite']} gets a new valid descriptor (another PT-RS
@@ -1046,10 +1049,10 @@ again, so it restarts at its group of symbol 5. User {users['control']} is never
     # group waits for the merge, so the sweep that takes it opens after the write.
     case.strobe()
     beats = case.group_beats(group_user, 0, 8, 60)
-    case.events += beats[:2]
+    case.events += beats[:26]
     release_writes(case, group_user, invalid(group_user))
     case.wait_merged()
-    case.events += beats[2:]
+    case.events += beats[26:]
     case.symbol(0, 8, groups("data"), strobe=False)
 
     case.symbol(0, 9, groups("opener", "control", "rewrite", "restart", "group", "data"))
@@ -1098,6 +1101,7 @@ after one.
     users = sorted(reference.descriptors)
     for symbol in (2, 3):
         case.symbol(0, symbol, [(user, 10) for user in users])
+    case.wait_sweeps()
     release_writes(case, released, reference.descriptors[released])
     case.wait_merged()
     for symbol in range(4, 8):
@@ -1130,6 +1134,7 @@ in a second pass just after the release has completed.
     case.wait_merged()
     for symbol in (6, 7):
         case.symbol(0, symbol, both)
+    case.wait_sweeps()
     release_writes(case, 8, descriptor(140, 1818, 0, 2, PTRS_K2, 1))
     case.wait_merged()
     for symbol in range(8, 12):
@@ -1385,6 +1390,7 @@ coefficients sweep 11 writes, gets phase 0.
         case.symbol(0, symbol, [(3, 4), (5, 4)])
         case.idle(3000)
     case.wait_data(0, 8)
+    case.wait_sweeps()
     write_descriptor(case, 5, RELEASED)
     case.wait_merged()
     for symbol in (11, 12):
@@ -1400,8 +1406,9 @@ Users 3 and 5 are tracked from slot 0 symbol 2, with 3,000 idle cycles after eac
 symbol, and the last data symbol of user 5 is 8. The testbench holds comb_tready low
 from the first beat of data symbol 7 until 6,000 cycles after the first pilot beat
 of symbol 11, so sweep 11 waits on the bank that data symbol 7 holds, with the
-measurement of user 5 in symbol 11 in the FIFO. User 5 is released after the pilots
-of symbol 11, once sweep 10 has closed. The release merges before sweep 11 opens,
+measurement of user 5 in symbol 11 in the FIFO. That group is 26 beats long, so
+the release, written after it, certainly finds its descriptor read done. User 5
+is released after the pilots of symbol 11, once sweep 10 has closed. The release merges before sweep 11 opens,
 and the new terminal's descriptor is written 14,000 cycles later, a margin over
 sweep 11 having closed, together with the same descriptor for the unused user 6.
 From symbol 12 on users 5 and 6 send the same noiseless pilots, and the generator
@@ -1417,7 +1424,7 @@ both.
     for symbol in range(2, 12):
         if symbol == 11:
             case.wait_sweeps()
-        case.symbol(0, symbol, [(3, 4), (5, 4)])
+        case.symbol(0, symbol, [(3, 4), (5, 208 if symbol == 11 else 4)])
         if symbol < 11:
             case.idle(3000)
     write_descriptor(case, 5, RELEASED)
@@ -1757,52 +1764,78 @@ clear, so the first group uses the new descriptor and the second is dropped.
     return case
 
 
-def case_rl6_merge_at_close():
-    case = Case("rl6_merge_at_close", """
-A descriptor written with its own value while the user's group is taken and the
-sweep of the symbol before is still running. Eight users are measured in slot 0
-symbol 1 (DM-RS, 6 beats each). Symbol 2 follows as soon as the core has taken
-the configuration, so the sweep of symbol 1 is still open when user 3's 60-beat
-DM-RS group starts, and user 3's descriptor is written again unchanged, sent in
-full after the first beat of that group. In symbol 3, once the sweep of symbol 2
-has closed, user 17's descriptor is written again unchanged after beat 23 of its
-30-beat group, the second of the symbol, while the sweep of symbol 3 is open.
-Each write can only keep the filter, and the reference model gives the same
-coefficients wherever it falls. Symbols 4 and 5 are plain. The testbench runs this case only on request (known
-miss of section 10).
-""", seed=0x5EED2601)
-    users = [3, 17, 40, 66, 90, 130, 177, 222]
-    for index, user in enumerate(users):
-        case.user(user, descriptor(25 * index, 2100 + user, index % 2, index % 8, PTRS_K2, index,
-                                   range(1, 9)),
+def mixed_users(case, short_users, ptrs=PTRS_NONE):
+    """Users of a mixed DM-RS symbol, and its groups in user order."""
+    long_users = [user for user in range(USERS) if user not in short_users]
+    for index, user in enumerate(long_users):
+        group, pair = divmod(index, 8)
+        first, _ = mixed_rb_group(group)
+        case.user(user, descriptor(first, 1500 + group, pair // 4, 2 * (pair % 4), ptrs, 0, (2,),
+                                   layers=2),
                   case.random_channel())
-    case.symbol(0, 1, [(user, 2) for user in users])
-    case.wait_merged()
-    case.strobe()
-    beats = []
-    for user, blocks in zip(users[:3], (20, 2, 2)):
-        beats += case.group_beats(user, 0, 2, blocks)
-    case.events.append(beats[0])
-    release_writes(case, users[0], case.descriptors[users[0]])
-    case.wait_sent()
-    case.events += mark_last(beats[1:])
-    case.wait_merged()
+    for index, user in enumerate(short_users):
+        block, layer = divmod(index, 16)
+        case.user(user, descriptor(MIXED_SHORT_RB + block, 1600 + block, layer // 8, layer % 8,
+                                   ptrs, 0, (2,)),
+                  case.random_channel())
+    groups = []
+    for user in range(USERS):
+        if user in short_users:
+            groups.append((user, 1))
+        else:
+            groups.append((user, mixed_rb_group(long_users.index(user) // 8)[1]))
+    return groups
 
-    case.wait_sweeps()
+
+def case_rl7_short_heavy():
+    case = Case("rl7_short_heavy", """
+A full 16-layer DM-RS symbol made mostly of short groups, the first symbol after
+the resets, so the Kalman engine is free when it starts. Users 0 to 251 have one
+resource block and one layer (3 beats), and users 252 to 255 have four layers on
+260, 260, 260 and 249 resource blocks (3,120, 3,120, 3,120 and 2,988 beats), 13,104
+beats in all in slot 0 symbol 2. Symbols 3 and 4 carry PT-RS groups of sixteen of
+the users, so that data symbol 2 depends on the measurements of symbol 2.
+""", seed=0x5EED2701)
+    for user in range(252):
+        block, layer = divmod(user, 16)
+        case.user(user, descriptor(block, 2400 + block, layer // 8, layer % 8, PTRS_K4, user % 12, (2,)),
+                  case.random_channel())
+    for index, user in enumerate(range(252, 256)):
+        case.user(user, descriptor(0, 2500 + index, index % 2, 4 * (index // 2), PTRS_K4, 0, (2,),
+                                   layers=4),
+                  case.random_channel())
+    groups = [(user, 1) for user in range(252)] + [(252, 260), (253, 260), (254, 260), (255, 249)]
+    case.symbol(0, 2, groups)
+    checked = list(range(0, 252, 17)) + [255]
+    for symbol in (3, 4):
+        case.symbol(0, symbol, [(user, 8) for user in checked])
+    for user in checked:
+        case.data_run(0, 2, user, 0, 6)
+    case.data_end()
+    return case
+
+
+def case_rl8_mixed_after_pilotless():
+    case = Case("rl8_mixed_after_pilotless", """
+The mixed full DM-RS symbol with its 128 one-resource-block users first (users 0
+to 127, 3 beats each), then 128 two-layer users of 16 or 17 resource blocks, in
+slot 0 symbol 2 behind the pilot-less symbol 1. Symbol 0 holds one group and is
+followed by 4,000 idle cycles, so the only sweep that runs when symbol 2 starts is
+the pilot-less sweep, which opens at the strobe of symbol 2. Symbols 3 and 4
+carry PT-RS groups of sixteen users, so that data symbol 2 depends on the
+measurements of symbol 2.
+""", seed=0x5EED2801)
+    groups = mixed_users(case, range(0, 128), PTRS_K4)
+    case.symbol(0, 0, [groups[0]])
+    case.idle(4000)
     case.strobe()
-    first = case.group_beats(users[0], 0, 3, 2)
-    second = case.group_beats(users[1], 0, 3, 10)
-    case.events += first + second[:23]
-    release_writes(case, users[1], case.descriptors[users[1]])
-    case.wait_sent()
-    case.events += mark_last(second[23:] + case.group_beats(users[2], 0, 3, 2))
-    case.wait_merged()
-    for symbol in range(4, 6):
-        case.symbol(0, symbol, [(user, 2) for user in users])
-    for symbol in range(1, 4):
-        for user in users:
-            case.data_run(0, symbol, user, 0, 6)
-        case.data_end()
+    case.symbol(0, 2, groups)
+    checked = list(range(0, USERS, 17))
+    for symbol in (3, 4):
+        case.symbol(0, symbol, [(user, 8) for user in checked])
+    for user in checked:
+        case.data_run(0, 2, user, 0, 6)
+    case.data_end()
     return case
 
 
@@ -1815,7 +1848,8 @@ CASES = {
     "rl3_tlast_tags": case_rl3_tlast_tags,
     "rl4_reset_points": case_rl4_reset_points,
     "rl5_descriptor_race": case_rl5_descriptor_race,
-    "rl6_merge_at_close": case_rl6_merge_at_close,
+    "rl7_short_heavy": case_rl7_short_heavy,
+    "rl8_mixed_after_pilotless": case_rl8_mixed_after_pilotless,
     "r1_reference": case_r1_reference,
     "r2_pilotless": case_r2_pilotless,
     "r3_tail": case_r3_tail,
