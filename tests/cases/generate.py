@@ -705,7 +705,7 @@ the 25-beat group of user 33 and the group of user 34, so that the group of user
 33 certainly uses its old descriptor, user 33 is moved to resource block 150, and
 its user register is written a second time at once. That write is refused while the first descriptor is pending, and would write
 the same descriptor again if taken. User 33 is silent in symbols 4 and 5 and
-returns at the new position in symbol 6, after 4,000 idle cycles.
+returns at the new position in symbol 6, once the descriptor has been merged.
 """, seed=0x5EEDC601)
     users = [33, 34, 35, 99]
     for index, user in enumerate(users):
@@ -855,7 +855,8 @@ Kalman registers with most of their bits set. The values written before traffic
 (noise_scale 0x2D6B, q_phase 0x5AD5, q_freq 0x36DB, q_rate 0x6DB6, p0_phase
 0x7BDE, p0_freq 0x3DEF, p0_rate 0x1EF7) serve the sweeps of symbols 2 to 5. After
 symbol 5 all seven registers are written again with values that have bit 15 set,
-4,000 idle cycles before the strobe of symbol 6, and serve the sweeps of symbols 6
+once the sweep of symbol 5 has closed, and are in use from the strobe of symbol 6,
+which waits until they have been published, and serve the sweeps of symbols 6
 to 9. Users 33 and 180 start in symbol 6, so the second initial variances are used.
 """, seed=0x5EEDCA01)
     names = ("noise_scale", "q_phase", "q_freq", "q_rate", "p0_phase", "p0_freq", "p0_rate")
@@ -938,9 +939,9 @@ class ReuseCase(Case):
 
 def case_rc16_user_reuse():
     case = ReuseCase("rc16_user_reuse", f"""
-User {REUSED} is tracked in slot 0 symbols 2 to 9 at a phase of 0.20 turn, then, 3,000
-cycles after the last pilot, its descriptor is written with the valid bit clear, and
-two pilot-less symbols follow 3,000 cycles later. A
+User {REUSED} is tracked in slot 0 symbols 2 to 9 at a phase of 0.20 turn, then, once
+the sweep of symbol 9 has closed, its descriptor is written with the valid bit clear,
+and two pilot-less symbols follow once it has been merged. A
 new terminal at -0.15 turn then gets a new descriptor on index {REUSED}, and the same
 terminal an unused index ({FRESH}). From slot 0 symbol 12 on, both indices must give
 exactly the same coefficients, which the generator asserts and the bench checks on
@@ -992,16 +993,17 @@ def case_rc17_release_states():
     users = RELEASE_USERS
     case = Case("rc17_release_states", f"""
 A descriptor written with the valid bit clear in each state of the interface
-datasheet's release table. User {users['idle']} is released 3,000 cycles after symbol 4,
-with no sweep open, and its group in symbol 7 is dropped. User {users['sweep']} is released
+datasheet's release table. User {users['idle']} is released once the sweep of symbol 4 has
+closed, with no sweep open, and its group in symbol 7 is dropped. User {users['sweep']} is released
 right after the pilot_tlast beat of symbol 6, whose only group is user {users['opener']} and
-which starts 3,000 cycles after symbol 5, so the write waits while that sweep predicts
+which starts once the sweep of symbol 5 has closed, so the write waits while that sweep predicts
 users {users['opener'] + 1} to 255. User {users['group']} is
 released after beat 26 of its own 720-beat DM-RS group, the first group of symbol
 8, so the group certainly uses the old descriptor, and the rest of the group
 waits for the merge, so the sweep that takes the measurement opens after the
 write and finds it not valid. User
-{users['data']} is released 3,000 cycles after symbol 12, while its 3,000-beat run of data
+{users['data']} is released once the sweep of symbol 12 has closed and data symbol 9 has been
+taken, while its 3,000-beat run of data
 symbol 9 is rotated and its coefficients of data symbol 10 are held, and data symbol
 11 gets phase 0. After symbol 4 user {users['rewrite']} gets a new valid descriptor (another PT-RS
 offset) and keeps its filter, and user {users['restart']} is written invalid and then valid
@@ -1116,7 +1118,7 @@ after one.
 def case_rc19_release_ring():
     case = Case("rc19_release_ring", """
 Users 8 and 9 are tracked in slot 0 symbols 2 to 5 with the reset values of the
-Kalman registers. After symbol 5, and 4,000 idle cycles, user 8 is released, and
+Kalman registers. Once the sweep of symbol 5 has closed, user 8 is released, and
 its groups of symbols 6 and 7 are dropped. After symbol 7 it gets a new descriptor
 and starts afresh at its group of symbol 8. The bench resets the ring alone just
 before the release, so that the release is the first access after the reset, and
@@ -1275,14 +1277,13 @@ def same_coefficients(case, pairs, symbols):
 def case_rc12_release_restart():
     case = Case("rc12_release_restart", """
 Users 3, 5 and 8 are tracked in slot 0 symbols 2 to 9, with 1,500 idle cycles after
-each symbol so that the sweeps keep up with the pilots. 3,000 idle cycles after the
-pilots of symbol 9, a margin over its sweep having closed and the first beat of data
-symbol 7 having been taken, user 5 is written with the valid bit clear and then with
-its own descriptor again (a restart in place), and user 8 is written invalid and
+each symbol so that the sweeps keep up with the pilots. Once the sweep of symbol 9
+has closed and the first beat of data symbol 7 has been taken, user 5 is written
+with the valid bit clear and then with its own descriptor again (a restart in place), and user 8 is written invalid and
 then with a new terminal's descriptor. Users 7 and 9 are unused until then and get
 the descriptors of users 5 and 8. All these writes fall between the sweeps of
-symbols 9 and 10, and 8,000 idle cycles let every one merge before the strobe of
-symbol 10. From symbol 10 on users 5 and 7 send the same noiseless pilots, and so do
+symbols 9 and 10, and the strobe of symbol 10 waits until every one has merged.
+From symbol 10 on users 5 and 7 send the same noiseless pilots, and so do
 users 8 and 9. The generator checks that each reused index gets the coefficients of
 its unused index for data symbols 8 to 13 of slot 0 and 0 to 1 of slot 1, so both
 writes of each user took effect in order.
@@ -1329,16 +1330,17 @@ user 4, whose one-beat group stays open until the next beat. After 4,000 idle cy
 user 5 is released, and the group of user 9 follows 4,000 cycles later. The merge
 waits for sweep 10 to close, so sweep 10 predicts user 5 with its old filter and
 data symbol 8 of user 5 gets the smoothed phase, while data symbol 9 gets phase 0.
-In symbol 11, which starts 4,000 cycles after the pilots of symbol 10 and so after
-the merge, a group of user 5 reads the invalid descriptor and is dropped. Symbol 12
+In symbol 11, which starts once the release has merged, a group of user 5 reads
+the invalid descriptor and is dropped. Symbol 12
 repeats the open sweep for user 9, whose group now starts after its release has
 arrived but before the merge, so it is measured with the old descriptor and updates
 the old filter in sweep 12 (data symbol 10 of user 9), and data symbol 11 of user 9
 gets phase 0. Each release is written after the first beat of data symbol 7 (user 5)
 or 9 (user 9) has been taken, and the data symbol after it is rotated with the old
-filter only because the open sweep holds the merge. The idle cycles are margins
-around each sweep's opening and each write, because the block opens a sweep later
-than the model.
+filter only because the open sweep holds the merge. The 4,000 idle cycles before
+each write are a margin for the sweep to open at the measurement of user 3, which
+no port shows. Symbol 12 starts once the sweep of symbol 11 has closed, and the
+symbols after a release once it has merged.
 """, seed=0x5EEDCD01)
     users = (3, 4, 5, 9)
     for index, user in enumerate(users):
@@ -1378,9 +1380,8 @@ Users 3 and 5 are tracked from slot 0 symbol 2, with 3,000 idle cycles after eac
 symbol. The testbench holds comb_tready low from the first beat of data symbol 6
 until 1,500 cycles after the first pilot beat of symbol 10, so sweep 10, which
 writes the bank that data symbol 6 holds, waits while the pilots of symbol 10 are
-taken. The last data symbol of user 5 is 8, and its release is written 12,000 cycles
-after the pilots of symbol 10, a margin over the first beat of data symbol 8 being
-taken (the testbench cannot wait for that beat itself). Sweep 10 has then closed, so
+taken. The last data symbol of user 5 is 8, and its release is written once the first
+beat of data symbol 8 has been taken and the sweep of symbol 10 has closed, so
 data symbol 8 of user 5 is rotated with its smoothed phase, and data symbol 9, whose
 coefficients sweep 11 writes, gets phase 0.
 """, seed=0x5EEDCE01)
@@ -1408,9 +1409,9 @@ from the first beat of data symbol 7 until 6,000 cycles after the first pilot be
 of symbol 11, so sweep 11 waits on the bank that data symbol 7 holds, with the
 measurement of user 5 in symbol 11 in the FIFO. That group is 26 beats long, so
 the release, written after it, certainly finds its descriptor read done. User 5
-is released after the pilots of symbol 11, once sweep 10 has closed. The release merges before sweep 11 opens,
-and the new terminal's descriptor is written 14,000 cycles later, a margin over
-sweep 11 having closed, together with the same descriptor for the unused user 6.
+is released after the pilots of symbol 11, which start once sweep 10 has closed. The
+release merges before sweep 11 opens, and the new terminal's descriptor is written
+once sweep 11 has closed, together with the same descriptor for the unused user 6.
 From symbol 12 on users 5 and 6 send the same noiseless pilots, and the generator
 checks that they get the same coefficients for data symbols 10 to 13 of slot 0 and 0
 to 1 of slot 1. The model runs sweep 11 before the release, so it updates the old
