@@ -2015,22 +2015,30 @@ module tororo_cpt_tb;
   endtask
 
   // The core reset pin falls in the cycle after a given pilot beat of the
-  // case was accepted, or after the first beat refused from then on. Beats
-  // inside the block are lost, and the first beat after the reset is the
-  // probe.
+  // case was accepted, or after the first beat refused from then on. A block
+  // that refuses none of the next REFUSAL_BEATS beats is reset after the last
+  // of them, since the point only varies the state that the reset meets.
+  // Beats inside the block are lost, and the first beat after the reset is
+  // the probe.
+  localparam int REFUSAL_BEATS = 40;
+
   task automatic core_reset_at_beat(int beat, bit refused);
+    string where;
+
     while (pilot_beats_sent < beat && !pilot_done)
       @(negedge clk);
-    while (refused && !pilot_done && (pilot_tvalid !== 1'b1 || pilot_tready !== 1'b0))
-      @(negedge clk);
-    if (pilot_done) begin
-      fail($sformatf("%s: pilots ended before the reset after beat %0d", case_name, beat));
-      abort_traffic = 1'b1;
-      return;
+    where = "";
+    if (refused) begin
+      while (!pilot_done && pilot_beats_sent < beat + REFUSAL_BEATS
+             && (pilot_tvalid !== 1'b1 || pilot_tready !== 1'b0))
+        @(negedge clk);
+      where = (pilot_tvalid === 1'b1 && pilot_tready === 1'b0) ? ", first refused beat,"
+                                                                : ", no beat refused,";
     end
+    if (pilot_done)
+      fail($sformatf("%s: pilots ended before the reset after beat %0d", case_name, beat));
     $display("core reset after pilot beat %0d%s at cycle %0d: %0d data beats inside, pilot_tvalid %b pilot_tready %b",
-             pilot_beats_sent, refused ? ", first refused beat," : "", cycle, expected.size(), pilot_tvalid,
-             pilot_tready);
+             pilot_beats_sent, where, cycle, expected.size(), pilot_tvalid, pilot_tready);
     core_reset_assert();
     core_hold(CORE_RESET_MIN * clk_period_ns);
     abort_traffic = 1'b1;
