@@ -16,20 +16,265 @@ SOURCE = ROOT
 WORK = ROOT / "build" / "proofs"
 
 # ------------------------------------------------------------------------------
+# Lane invariants of the Kalman engine pair
+# ------------------------------------------------------------------------------
+
+ORIGINAL = "u_original.g_original.u_kalman"
+MUTANT = "u_mutant.g_mutant.u_kalman"
+
+# Registers on the free-running clock, equal in both engines in every cycle
+CONTROL = [
+    "held_count", "head", "held_next", "sweep_open", "position", "write_bank",
+    "closed_once", "state_valid", "issue_index", "discard_count", "sweep_count",
+    "closed_last", "discarded_last", "noise_scale", "q_phase", "q_freq", "q_rate",
+    "p0_phase", "p0_freq", "p0_rate", "phase", "phase_hit", "reserved", "meas_stage",
+    "tail_stage", "merge_state", "desc_offer", "desc_pending", "state_data",
+    "bank_data[0]", "bank_data[1]", "bank_data[2]", "request_bank", "access_bank",
+    "previous_select", "older_select", "sum_p00", "sum_p00_rest", "sum_p01",
+    "sum_p01_rest", "sum_p02", "sum_p11", "sum_p12", "sum_p22", "sum_theta",
+    "theta_round_up", "sum_freq", "held_rate", "ahead", "tail_tag[1]", "tail_tag[2]",
+    "tail_tag[3]", "tail_tag[4]", "tail_tag[5]", "tail_pass[4]", "tail_pass[5]",
+    "held_user", "held_index", "held_bank", "held_pass", "held_ahead", "state_ram_ce",
+    "state_ram_we", "fwd_ram0_ce", "fwd_ram0_we", "fwd_ram1_ce", "fwd_ram1_we",
+    "fwd_ram2_ce", "fwd_ram2_we", "state_ram_addr", "fwd_ram0_addr", "fwd_ram1_addr",
+    "fwd_ram2_addr", "state_write_word", "forward_write_word", "smoother_fill_valid",
+    "smoother_fill_index", "smoother_fill_enable", "smoother_fill_base",
+    "smoother_fill_step", "u_meas_gate.u_icg.enable_latch",
+] + [f"g_multiplier[{unit}].select_phase_{side}" for unit in range(4) for side in "ab"]
+
+# Gated registers loaded only from registers that are always equal
+FREE_OF_PRODUCTS = [
+    "u_tag_hold.copies", "u_phase_hold.copies", "entry_magnitude", "entry_count",
+    "cross_raw", "u_cross_hold.copies", "u_row_hold.copies", "u_gain_hold.copies",
+    "u_base_hold.copies", "u_innovation_hold.copies",
+]
+
+NOISE_OPS = range(1, 6)
+OP_NS, OP_SC = 0, 6
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def round_sat(value, shift, width):
+    value = signed(value, 48)
+    quotient = value >> shift
+    half = 0 if shift == 0 else 1 << (shift - 1)
+    below_half = (1 << (shift - 1)) - 1
+    up = (value & half) != 0 and (value >= 0 or (value & below_half) != 0)
+    upper = quotient >> (width - 1)
+    high = (1 << (width - 1)) - 1
+    if value >= 0 and upper != 0:
+        return high
+    if value < 0 and upper != -1:
+        return -high - 1
+    if signed(quotient, 32) == high and up:
+        return high
+    return signed(quotient + int(up), 32)
+
+
+def normalize(value, forced=None):
+    exponent = 0
+    for index in range(32):
+        if (value >> index) & 1 or index == forced:
+            exponent = index
+    return exponent, ((value << 18) >> exponent) & ((1 << 19) - 1)
+
+
+def multiplier_stage(operand_a, operand_b):
+    # Registers of the two-stage multiplier once both operands have passed
+    a_low, b_low = operand_a & 1023, operand_b & 1023
+    a_high, b_high = signed(operand_a >> 10, 10), signed(operand_b >> 10, 10)
+    low_low = a_low * b_low
+    middle = a_low * b_high + a_high * b_low
+    high_high = a_high * b_high
+    product = signed(operand_a, 20) * signed(operand_b, 20)
+    return {"low_low": (low_low, 22), "middle": (middle, 22),
+            "high_high": (high_high, 20), "product": (product, 40)}
+
+
+def noise_chain(magnitude, seeds, forced=None):
+    # Values of the reciprocal chain for one magnitude, as the holds keep them
+    exponent, mantissa = normalize(magnitude, forced)
+    seed = seeds[(mantissa >> 13) & 31]
+    operands = {1: (mantissa, seed)}
+    results = {1: signed(524288 - round_sat(mantissa * seed, 18, 20), 20)}
+    operands[2] = (seed, results[1])
+    results[2] = signed(round_sat(seed * results[1], 18, 20), 20)
+    operands[3] = (mantissa, results[2])
+    results[3] = signed(524288 - round_sat(mantissa * results[2], 18, 20), 20)
+    operands[4] = (results[2], results[3])
+    results[4] = signed(round_sat(results[2] * results[3], 18, 20), 20)
+    operands[5] = (results[4], results[4])
+    results[5] = signed(round_sat(results[4] * results[4], 18, 20), 20)
+    return {"mantissa": ((exponent << 19) | mantissa, 24), "seed": (seed, 19),
+            "exponent": (exponent, 5),
+            "results": {op: (value, 20) for op, value in results.items()},
+            "stages": {op: multiplier_stage(*pair) for op, pair in operands.items()}}
+
+
+def kalman_schedule():
+    text = (SOURCE / "rtl/tororo_kalman.sv").read_text()
+    package = (SOURCE / "rtl/tororo_pkg.sv").read_text()
+    multipliers = int(re.search(r"KALMAN_MULTIPLIERS = (\d+);", package).group(1))
+    table = re.search(rf"TIMES_N{multipliers} = \{{(.*?)\}};", text, re.S).group(1)
+    times = [int(value) for value in re.findall(r"6'd(\d+)", table)][::-1]
+    interval = (len(times) + multipliers - 1) // multipliers
+    seeds = {int(index): int(value)
+             for index, value in re.findall(r"5'd(\d+)\s*: seed = 19'd(\d+);", text)}
+    seeds[31] = int(re.search(r"default: seed = 19'd(\d+);", text).group(1))
+    unit = [sum(1 for other in range(op) if times[other] % interval == times[op] % interval)
+            for op in range(len(times))]
+    return times, interval, unit, seeds
+
+
+def result_last_use(op, times):
+    # As the engine's own table: the last stage that reads each result
+    uses = {1: times[2], 2: times[4], 3: times[4], 4: times[5], 5: times[6],
+            6: times[6] + 3, 7: times[8], 8: times[10], 9: times[10],
+            10: max(times[14], times[11], times[12], times[13]),
+            14: max(times[24], times[28])}
+    for index in range(3):
+        uses[25 + index] = max(times[25:28]) + 3
+    return uses.get(op, 47)
+
+
+def lane_checks(forced):
+    times, interval, unit, seeds = kalman_schedule()
+    copy = lambda used, produced: (used - produced) // interval
+    checks = ["out_a == out_b"]
+    notes = ["every output"]
+    functions = []
+
+    def add(condition, note):
+        checks.append(condition)
+        notes.append(note)
+
+    def stage(number):
+        return f"{ORIGINAL}.meas_stage[{number}]"
+
+    # Tables of the chain for every magnitude below 2^forced
+    chains = [(noise_chain(magnitude, seeds), noise_chain(magnitude, seeds, forced))
+              for magnitude in range(1 << forced)]
+
+    def table(name, pick):
+        for side, label in ((0, "original"), (1, "mutant")):
+            width = pick(chains[0][side])[1]
+            lines = [f"  function automatic logic [{width - 1}:0] {name}_{label}"
+                     f"(input logic [LOW_W-1:0] low);", "    case (low)"]
+            for magnitude, pair in enumerate(chains):
+                value, _ = pick(pair[side])
+                lines.append(f"      {forced}'d{magnitude}: return {width}'h"
+                             f"{value & ((1 << width) - 1):x};")
+            lines += ["      default: return '0;", "    endcase", "  endfunction", ""]
+            functions.extend(lines)
+
+    def noise(signal_a, signal_b, name, lane):
+        return (f"(lane_small[{lane}] ? ({signal_a} == {name}_original(lane_low[{lane}])"
+                f" && {signal_b} == {name}_mutant(lane_low[{lane}]))"
+                f" : ({signal_a} == {signal_b}))")
+
+    # Control and ungated registers
+    for name in CONTROL:
+        add(f"{ORIGINAL}.{name} == {MUTANT}.{name}", f"{name} equal")
+    add(f"!started || {ORIGINAL}.phase_hit == 8'(1) << {ORIGINAL}.phase", "phase one-hot")
+    for name in (f"g_multiplier[{unit}].select_phase_{side}" for unit in range(4) for side in "ab"):
+        add(f"!started || {ORIGINAL}.{name} == {ORIGINAL}.phase_hit", f"{name} on the phase")
+    for number in range(1, 48):
+        add(f"!{stage(number)} || {ORIGINAL}.phase == 3'd{number % interval}",
+            f"stage {number} on phase {number % interval}")
+    add(f"!{stage(1)} || (lane_small[1] == ({ORIGINAL}.entry_magnitude < 32'(1 << LOW_W))"
+        f" && lane_low[1] == {ORIGINAL}.entry_magnitude[LOW_W-1:0])", "lane magnitude")
+    for name in FREE_OF_PRODUCTS:
+        add(f"{ORIGINAL}.{name} == {MUTANT}.{name}", f"{name} equal")
+
+    # Holds loaded from products: name, produced, last use, kind
+    holds = [("scale_count", 4, 4, "equal", False), ("u_scale_hold.copies", 5, 20, "scale", True),
+             ("variance_held", 22, 22, "equal", False),
+             ("u_variance_hold.copies", 23, max(times[11:15]) + 2, "equal", True),
+             ("u_variance_seed_hold.copies", 24, times[8], "equal", True),
+             ("reduced_held[0]", max(times[25:28]) + 4, max(times[25:28]) + 4, "equal", False),
+             ("reduced_held[1]", max(times[25:28]) + 4, max(times[25:28]) + 4, "equal", False),
+             ("reduced_held[2]", max(times[25:28]) + 4, max(times[25:28]) + 4, "equal", False),
+             ("u_lag2_gain_hold.copies", max(times[25:28]) + 5, times[28], "equal", True),
+             ("u_mantissa_hold.copies", 2, times[3], "mantissa", True),
+             ("u_seed_hold.copies", 3, times[2], "seed", True),
+             ("u_shift_hold.copies", 6, times[OP_SC] + 2, "shift", True)]
+    for op in range(1, len(times)):
+        kind = f"result_{op}" if op in NOISE_OPS else "equal"
+        holds.append((f"g_result[{op}].u_hold.copies", times[op] + 3,
+                      result_last_use(op, times), kind, True))
+
+    table("mantissa", lambda chain: chain["mantissa"])
+    table("seed", lambda chain: chain["seed"])
+    table("exponent", lambda chain: chain["exponent"])
+    for op in NOISE_OPS:
+        table(f"result_{op}", lambda chain, op=op: chain["results"][op])
+        for register in ("low_low", "middle", "high_high", "product"):
+            table(f"unit_{op}_{register}",
+                  lambda chain, op=op, register=register: chain["stages"][op][register])
+
+    for name, produced, last, kind, copies in holds:
+        for number in range(produced, last + 1):
+            index = f"[{copy(number, produced)}]" if copies else ""
+            signal_a, signal_b = f"{ORIGINAL}.{name}{index}", f"{MUTANT}.{name}{index}"
+            if kind == "equal":
+                check = f"{signal_a} == {signal_b}"
+            elif kind == "scale":
+                check = (f"{signal_a} == {signal_b} && ({signal_a}[18] || {signal_a} == '0)")
+            elif kind == "shift":
+                scale = f"{ORIGINAL}.u_scale_hold.copies[{copy(number, 5)}][23:19]"
+                check = (f"(lane_small[{number}] ? ({signal_a} == noise_shift("
+                         f"exponent_original(lane_low[{number}]), {scale}) && {signal_b} == "
+                         f"noise_shift(exponent_mutant(lane_low[{number}]), {scale}))"
+                         f" : ({signal_a} == {signal_b}))")
+            else:
+                check = noise(signal_a, signal_b, kind, number)
+            add(f"!{stage(number)} || {check}", f"{name}{index} at stage {number}")
+
+    # Multiplier registers behind each operation of a measured user
+    for op in range(len(times)):
+        base = f"g_multiplier[{unit[op]}].u_multiplier"
+        for register, offset in (("low_low", 1), ("middle", 1), ("high_high", 1), ("product", 2)):
+            number = times[op] + offset
+            signal_a, signal_b = f"{ORIGINAL}.{base}.{register}", f"{MUTANT}.{base}.{register}"
+            if op in NOISE_OPS:
+                check = noise(signal_a, signal_b, f"unit_{op}_{register}", number)
+            elif op == OP_SC:
+                check = f"lane_small[{number}] || {signal_a} == {signal_b}"
+            else:
+                check = f"{signal_a} == {signal_b}"
+            add(f"!{stage(number)} || {check}", f"op {op} {register} at stage {number}")
+
+    body = ["  // Noise shift as the engine forms it",
+            "  function automatic logic [5:0] noise_shift(input logic [4:0] exponent,",
+            "                                             input logic [4:0] scale);",
+            "    logic signed [7:0] raw;",
+            "    raw = 8'sd2 + 8'(exponent) * 8'sd2 - 8'(scale);",
+            "    return (raw < 8'sd14) ? 6'd14 : (raw > 8'sd39) ? 6'd39 : 6'(raw);",
+            "  endfunction", ""] + functions
+    body += [f"  assign checks[{index}] = {check};  // {note}"
+             for index, (check, note) in enumerate(zip(checks, notes))]
+    return "\n".join(body) + "\n", len(checks), notes
+
+
+# ------------------------------------------------------------------------------
 # Mutants
 # ------------------------------------------------------------------------------
 
 # Mutant 12 with the stuck bit of the leading-one search as a parameter
 def mutant_12(bit):
     return {
-        "miter": "kalman_normalize_miter",
-        "helpers": ["kalman_entry_miter.v"],
+        "miter": "kalman_lane_check",
+        "lanes": bit,
+        "helpers": ["kalman_entry_miter.v", "kalman_lane_miter.sv"],
         "files": ["rtl/tororo_pkg.sv", "rtl/lib/tororo_clock_gate.sv",
                   "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/tororo_kalman.sv",
                   "rtl/tororo_kalman_hold.sv", "rtl/tororo_kalman_multiplier.sv",
                   "rtl/tororo_kalman_normalize.sv"],
         "clock": 1306,
-        "design": "tororo_kalman tororo_kalman_mutant",
         "mutate": "rtl/tororo_kalman_normalize.sv",
         "rename": {"tororo_kalman_normalize": "tororo_kalman_normalize_mutant"},
         "old": "      if (value[index]) begin\n",
@@ -131,7 +376,20 @@ def write_job(name, spec, folder, mode, depth, engine, timeout, defines):
     options = " ".join(f"-D{define}" for define in defines)
     clock = HERE / "proof_clock.v"
     helpers = [HERE / name for name in spec.get("helpers", [])]
-    if "design" in spec:
+    if "lanes" in spec:
+        # The engines are read with their miter, whose checks name registers
+        # inside them, and a plain wrapper asserts each check
+        text, count, notes = lane_checks(spec["lanes"])
+        (folder / "kalman_lane_checks.svh").write_text(text)
+        (folder / "checks.txt").write_text(
+            "".join(f"{index:5d}  {note}\n" for index, note in enumerate(notes)))
+        helpers.append(folder / "kalman_lane_checks.svh")
+        miter = HERE / (spec["miter"] + ".v")
+        slang_files = " ".join(path.name for path in sources + mutant + helpers[:-1])
+        reads = (f"read_slang --top kalman_lane_miter --ignore-timing --ignore-assertions "
+                 f"-D CHECK_COUNT={count} -D FORCED_BIT={spec['lanes']} {slang_files}\n"
+                 f"read_verilog -formal -DCHECK_COUNT={count} {miter.name}")
+    elif "design" in spec:
         # The design's own assertions are left out and the miter is plain Verilog
         miter = HERE / (spec["miter"] + ".v")
         slang_files = " ".join(path.name for path in sources + mutant)
@@ -185,12 +443,18 @@ def main(argv=None):
     parser.add_argument("--depth", type=int, default=40)
     parser.add_argument("--engine", default="abc pdr")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--label", default="", help="suffix of the job folder")
+    parser.add_argument("--lanes", type=int,
+                        help="stuck bit that the lane checks assume, if not the mutant's own")
     parser.add_argument("--define", action="append", default=[],
                         help="miter define, e.g. FREE_ORDER for the failing check")
     arguments = parser.parse_args(argv)
 
     spec = PROOFS[arguments.name]
+    if arguments.lanes is not None:
+        spec = {**spec, "lanes": arguments.lanes}
     suffix = "".join(f"_{define.lower()}" for define in arguments.define)
+    suffix += f"_{arguments.label}" if arguments.label else ""
     folder = WORK / f"{arguments.name}_{arguments.mode}{suffix}"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
