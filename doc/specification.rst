@@ -702,8 +702,8 @@ Case                 Events   Ring       Data      Covers
 workload             18,496   1,287      26,622    All 256 users over 8 symbols, one full 16-layer
                                                    data symbol
 timeline             15,425   1,287      78,720    Three full 16-layer data symbols at the symbol
-                                                   period, a full DM-RS symbol, 256 three-beat
-                                                   groups after a pilot-less symbol
+                                                   period, a full uniform DM-RS symbol, 256
+                                                   three-beat groups after a pilot-less symbol
 r1_reference         286      37         954       Several first resource blocks, DM-RS and PT-RS,
                                                    four ports, a known rotation
 r2_pilotless         129      57         720       Pilot-less symbol before a one-user burst
@@ -782,6 +782,35 @@ rc26_drops_from_253         324      32         24        Drop counter from 253 
 rc27_drops_from_254         325      32         24        Drop counter saturating from 254
 rc28_first_strobe           11       17         24        First strobe after a reset ends the symbol
                                                           of the beat before it
+=========================== ======== ========== ========= ============================================
+
+The cases of the release 2.0 estimator's intake and look-ahead rules are written by
+``tests/cases/generate.py`` and listed in the next table. They pass on the
+estimator of release 1.1, whose outcomes at the ports are those of release 2.0
+except for timing, and their strobes and ring writes are placed by accepted beats
+and by events, not by cycle counts (testbench README).
+
+=========================== ======== ========== ========= ============================================
+Case                        Events   Ring       Data      Covers
+                                     writes     beats
+=========================== ======== ========== ========= ============================================
+timeline_mixed              13,106   1,287      26,208    Full DM-RS symbol of mixed group lengths,
+                                                          its 128 three-beat groups in the middle
+rl1_strobe_window           367      87         864       Strobes one accepted beat before, at and
+                                                          after group boundaries, inside the set-up
+                                                          of the next group
+rl2_group_drops             373      132        504       Dropped groups next to measured ones, out
+                                                          of order, untracked and without reference
+rl3_tlast_tags              349      87         672       ``pilot_tlast`` and tag changes on the beat
+                                                          after a group's last beat
+rl4_reset_points            462      87         384       Core resets at chosen accepted beats of
+                                                          long and short groups
+rl5_descriptor_race         536      97         480       Descriptor writes placed by accepted beats
+                                                          while the same user's read can be made
+rl7_short_heavy             13,139   1,287      96        Full DM-RS symbol of 252 three-beat groups
+                                                          and four 4-layer groups
+rl8_mixed_after_pilotless   13,143   1,287      96        Mixed symbol with its short groups first,
+                                                          behind a pilot-less symbol
 =========================== ======== ========== ========= ============================================
 
 The model is checked by ``python3 -m model.selftest``, which tests known values
