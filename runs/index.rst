@@ -13,7 +13,8 @@ that reached it. DRC counts the router's markers and the kit deck's judged ones.
 Area is the cell and macro area that the placer reports over the core. A record in this folder explains each run that
 decided something. Runs E1 and E2 are ECO 1 on the final database of run F4, judged by
 the ECO's sign-off configuration. Run F6 rebuilt release 1.1 from its commit with
-``make release-signoff``.
+``make release-signoff``. Run B1 ran the testbench of release 2.0 on the main
+line's RTL, with no layout.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -34,4 +35,5 @@ F5    commit b1a2730, 1.0         GDS, release       +11.0      0           +11.
 F5    commit b1a2730, ECO 1       GDS, release       +11.1      0           +11.8      0         0      21,441 (57.5)   r12_release_1_1
 F6    commit b1a2730, 1.0         GDS, release       +11.0      0           +11.8      0         0      21,441 (57.5)   r13_release_1_1_rebuild
 F6    commit b1a2730, ECO 1       GDS, release       +11.1      0           +11.8      0         0      21,441 (57.5)   r13_release_1_1_rebuild
+B1    commit e5391e4, bench       RTL bench only     n/a        n/a         n/a        n/a       n/a    n/a             r15_bench_intake, r14_main_mutants
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

@@ -1,7 +1,14 @@
 name,figure,value
 tororo_cpt,bench_kalman_multipliers,4
+tororo_cpt,bench_pilot_intake_milli,1484
+tororo_cpt,bench_pilot_intake_mixed_milli,1484
+tororo_cpt,bench_pilot_intake_uniform_milli,1558
+tororo_cpt,bench_pilot_mixed_after_pilotless_intake_milli,1476
+tororo_cpt,bench_pilot_short_group_cycles,25
+tororo_cpt,bench_pilot_short_heavy_intake_milli,1422
 tororo_cpt,bench_rotate_cycles,26208
 tororo_cpt,bench_rotator_latency,7
+tororo_cpt,bench_serial_span_max,43976
 tororo_cpt,bench_update_cycles,162
 tororo_cpt,cell_area_um2,9470.61
 tororo_cpt,core_area_um2,37301.5
@@ -15,5 +22,5 @@ tororo_cpt,power_mw,51.4203
 tororo_cpt,setup_slack_ns,0.011006
 tororo_cpt,synth_cells,55099
 tororo_cpt,timed_endpoints,49976
-tororo_cpt,update_bound,2472
+tororo_cpt,update_bound,12524
 tororo_cpt,wire_length_um,409455
