@@ -18,21 +18,20 @@ these:
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  goals        6 of 6 items passed, 0 s
     PASS  faults       2 of 2 items passed, 11 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tororo_cpt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tororo_cpt_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
     signoff: release 1.0 exit 0, ECO 1 exit 0
 
 The lock check read no lock. The extracted tree lies inside the build folder, and
-the sign-off command looks for the lock beside the project's root, where there is
-none, so the check was not applicable in both configurations. In run F5 the lock
+the sign-off command looks for the lock in a folder beside the project's root,
+where there is none, so it reported the check as not applicable, compared
+nothing, in both configurations (the verdict lines above name it). In run F5 the lock
 was compared and passed, so run F6 passes one check fewer in each. Every other
 check ran and passed as in run F5, and so did the project's own checks (clock
 report, scan shift with the broken chain caught, four-state netlist with the run
