@@ -597,8 +597,10 @@ listed in the next table.
        stated as a rule for any mix of group lengths, with the worst case (254
        three-beat groups, about 1,824), and symbols made mostly of short groups
        are listed as a limitation of release 2.0 (specification, section 6).
-     - Short-heavy symbols printed by the testbench outside the timeline run,
-       not judged; listed as a limitation
+     - rl7_short_heavy and rl8_mixed_after_pilotless in the pilotless run,
+       which print ``pilot_short_heavy_intake_milli`` and
+       ``pilot_mixed_after_pilotless_intake_milli`` (1,422 and 1,476 on release
+       1.1, run B1), not judged; listed as a limitation
    * - T6
      - The locked figure is the lowest intake over the timeline run's long
        symbols, held to 1,900. An estimator that loses a cycle at every group
@@ -610,8 +612,9 @@ listed in the next table.
        minimum, and the sign-off configuration bounds the uniform symbol's
        figure at 1,990 as the project's own goal. Both full DM-RS symbols are in
        the timeline run.
-     - Goal ``bench_pilot_intake_uniform_milli``, which fails on release 1.1
-       (pending while its estimator stands)
+     - Timeline run with cases timeline and timeline_mixed; goal
+       ``bench_pilot_intake_uniform_milli``, which fails on release 1.1 at
+       1,558 (run B1, pending while its estimator stands)
    * - T7
      - (a) A release written while a sweep is open waits for that sweep before
        it merges, and a read that is only waiting does not hold the merge back.
