@@ -165,7 +165,7 @@ release-signoff:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
 	git archive --format=tar $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
-	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_FLAGS=--release FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_FLAGS=--release FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=build
 
 # Failing cases of the known limitations of the main line; the target fails
 # while any stands. Release 1.1 closed design review item P5, so its case
