@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import pathlib
 import re
 import shutil
@@ -141,7 +142,7 @@ def result_last_use(op, times):
     return uses.get(op, 47)
 
 
-def lane_checks(forced):
+def lane_checks(forced, reduce=False):
     times, interval, unit, seeds = kalman_schedule()
     copy = lambda used, produced: (used - produced) // interval
     checks = ["out_a == out_b"]
@@ -234,19 +235,40 @@ def lane_checks(forced):
                 check = noise(signal_a, signal_b, kind, number)
             add(f"!{stage(number)} || {check}", f"{name}{index} at stage {number}")
 
-    # Multiplier registers behind each operation of a measured user
+    # Multiplier registers behind each operation of a measured user. With the
+    # reduction only the chain of a magnitude below 2^7 keeps them.
     for op in range(len(times)):
+        if reduce and op not in NOISE_OPS:
+            continue
         base = f"g_multiplier[{unit[op]}].u_multiplier"
         for register, offset in (("low_low", 1), ("middle", 1), ("high_high", 1), ("product", 2)):
             number = times[op] + offset
             signal_a, signal_b = f"{ORIGINAL}.{base}.{register}", f"{MUTANT}.{base}.{register}"
             if op in NOISE_OPS:
                 check = noise(signal_a, signal_b, f"unit_{op}_{register}", number)
+                if reduce:
+                    check = f"!lane_small[{number}] || {check}"
             elif op == OP_SC:
                 check = f"lane_small[{number}] || {signal_a} == {signal_b}"
             else:
                 check = f"{signal_a} == {signal_b}"
             add(f"!{stage(number)} || {check}", f"op {op} {register} at stage {number}")
+
+    # With the reduction, the operands of each multiplier are compared instead,
+    # and the mutant takes the original's product two edges later
+    if reduce:
+        for op in range(len(times)):
+            select = f"g_multiplier[{unit[op]}]"
+            operands = " && ".join(f"{ORIGINAL}.multiplier_{side}[{unit[op]}] == "
+                                   f"{MUTANT}.multiplier_{side}[{unit[op]}]" for side in "ab")
+            exempt = f"lane_small[{times[op]}] || " if op in NOISE_OPS or op == OP_SC else ""
+            add(f"!{stage(times[op])} || {exempt}({operands})",
+                f"op {op} operands at stage {times[op]}")
+            for offset in (1, 2):
+                number = times[op] + offset
+                exempt = f"lane_small[{number}] || " if op in NOISE_OPS or op == OP_SC else ""
+                add(f"!{stage(number)} || {exempt}{MUTANT}.{select}.take_{offset}",
+                    f"op {op} take_{offset} at stage {number}")
 
     body = ["  // Noise shift as the engine forms it",
             "  function automatic logic [5:0] noise_shift(input logic [4:0] exponent,",
@@ -264,11 +286,45 @@ def lane_checks(forced):
 # Mutants
 # ------------------------------------------------------------------------------
 
+# Speculative reduction of the mutant engine's multipliers. Two edges after
+# its operands equal the original's, a multiplier gives the original's product
+# (the lemma of job multiplier_pair), so the mutant takes that product instead.
+ORIGINAL_ABSOLUTE = "kalman_lane_miter." + ORIGINAL
+REDUCTION = (
+    """    tororo_kalman_multiplier u_multiplier (
+      .clk       (meas_clk),
+      .operand_a (multiplier_a[unit]),
+      .operand_b (multiplier_b[unit]),
+      .product   (product[unit])
+    );
+""",
+    f"""    logic signed [39:0] own_product;
+    logic take_1;
+    logic take_2;
+
+    tororo_kalman_multiplier u_multiplier (
+      .clk       (meas_clk),
+      .operand_a (multiplier_a[unit]),
+      .operand_b (multiplier_b[unit]),
+      .product   (own_product)
+    );
+
+    always_ff @(posedge meas_clk) begin
+      take_1 <= multiplier_a[unit] == {ORIGINAL_ABSOLUTE}.multiplier_a[unit]
+                && multiplier_b[unit] == {ORIGINAL_ABSOLUTE}.multiplier_b[unit];
+      take_2 <= take_1;
+    end
+
+    assign product[unit] = take_2 ? {ORIGINAL_ABSOLUTE}.product[unit] : own_product;
+""")
+
+
 # Mutant 12 with the stuck bit of the leading-one search as a parameter
 def mutant_12(bit):
     return {
         "miter": "kalman_lane_check",
         "lanes": bit,
+        "reduce": True,
         "helpers": ["kalman_entry_miter.v", "kalman_lane_miter.sv"],
         "files": ["rtl/tororo_pkg.sv", "rtl/lib/tororo_clock_gate.sv",
                   "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/tororo_kalman.sv",
@@ -326,6 +382,8 @@ PROOFS = {
     },
     # Mutant 12 forces bit 7 in the leading-one search of the pilot magnitude
     "mutant_12": mutant_12(7),
+    # Lemma of the reduction in mutant_12: equal operands, equal products
+    "multiplier_pair": {"lemma": True},
     # The same with bit 10, which does change the noise of small magnitudes
     "mutant_12_bit10": mutant_12(10),
     # A check that must fail: the mutant engine treats every magnitude below 128
@@ -367,19 +425,60 @@ def mutate(spec, folder):
 
 
 # ------------------------------------------------------------------------------
+# Multiplier lemma
+# ------------------------------------------------------------------------------
+
+# The pair is read as one AIG, in which the two copies share every node, and
+# ABC proves the output never asserted from the zero start and by induction
+def prove_lemma(name, folder, defines, timeout):
+    options = " ".join(f"-D {define}" for define in defines)
+    script = (f"read_slang --top multiplier_pair {options} "
+              f"{SOURCE / 'rtl/tororo_kalman_multiplier.sv'} {HERE / 'multiplier_pair.sv'}\n"
+              "proc\nflatten\nsetundef -undriven -init -zero\ntechmap\nopt -fast\n"
+              "dffunmap\naigmap\nopt_clean\nstat\nwrite_aiger -zinit pair.aig\n")
+    (folder / "pair.ys").write_text(script)
+    commands = [["yosys", "-q", "-l", "yosys.log", "pair.ys"],
+                ["yosys-abc", "-c", "read pair.aig; print_stats; strash; dprove -v"]]
+    output = ""
+    for command in commands:
+        print(" ".join(command), f"(in {folder})", flush=True)
+        try:
+            result = subprocess.run(command, cwd=folder, capture_output=True, text=True,
+                                    timeout=timeout, env={**os.environ, "TMPDIR": "/tmp"})
+        except subprocess.TimeoutExpired:
+            return "TIMEOUT"
+        output = result.stdout + result.stderr
+        if result.returncode != 0:
+            (folder / "abc.log").write_text(output)
+            return "ERROR"
+    (folder / "abc.log").write_text(output)
+    if re.search(r"\bUNSATISFIABLE\b", output):
+        return "PASS"
+    if re.search(r"asserted in frame|not equivalent|\bSATISFIABLE\b", output):
+        return "FAIL"
+    return "UNKNOWN"
+
+
+# ------------------------------------------------------------------------------
 # Proof job
 # ------------------------------------------------------------------------------
 
 def write_job(name, spec, folder, mode, depth, engine, timeout, defines):
     sources = [SOURCE / file for file in spec["files"]]
     mutant = mutate(spec, folder)
+    if spec.get("reduce"):
+        engine_copy = folder / "mutant_tororo_kalman.sv"
+        text = engine_copy.read_text()
+        if text.count(REDUCTION[0]) != 1:
+            sys.exit("rtl/tororo_kalman.sv: the multiplier instance does not occur exactly once")
+        engine_copy.write_text(text.replace(*REDUCTION))
     options = " ".join(f"-D{define}" for define in defines)
     clock = HERE / "proof_clock.v"
     helpers = [HERE / name for name in spec.get("helpers", [])]
     if "lanes" in spec:
         # The engines are read with their miter, whose checks name registers
         # inside them, and a plain wrapper asserts each check
-        text, count, notes = lane_checks(spec["lanes"])
+        text, count, notes = lane_checks(spec["lanes"], spec.get("reduce", False))
         (folder / "kalman_lane_checks.svh").write_text(text)
         (folder / "checks.txt").write_text(
             "".join(f"{index:5d}  {note}\n" for index, note in enumerate(notes)))
@@ -458,6 +557,10 @@ def main(argv=None):
     folder = WORK / f"{arguments.name}_{arguments.mode}{suffix}"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
+    if spec.get("lemma"):
+        verdict = prove_lemma(arguments.name, folder, arguments.define, arguments.timeout)
+        print(f"{arguments.name} {arguments.mode}: {verdict}")
+        return 0 if verdict == "PASS" else 1
     job_file = write_job(arguments.name, spec, folder, arguments.mode, arguments.depth,
                          arguments.engine, arguments.timeout, arguments.define)
 
