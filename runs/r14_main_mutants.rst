@@ -66,11 +66,24 @@ Ports with the 453 checks        smtbmc z3, induction 6   1,500     Base case pa
 Magnitudes below 128 taken as    abc pdr / bmc3           66 / 71   FAIL at step 5, as
 missing (``mutant_12_bad``)                                         it must
 Bit 10 forced, checks of bit 7   abc bmc3                 106       FAIL at step 21
+Ports, checks, reduced           abc pdr                  1,741     Time-out, no status
+multipliers
+Ports, checks, reduced           smtbmc z3, induction 6   1,741     Base case passed,
+multipliers                                                         step undecided
+Multiplier lemma                 abc dprove               2         PASS; fails with one
+(``multiplier_pair``)                                               operand bit flipped
 ================================ ======================== ========= =====================
 
-The induction step does not close because it must show that the two engines'
+The induction step did not close because it must show that the two engines'
 separate multipliers give the same product for equal operands, and a scratch job
-of two multipliers alone was not decided by any engine in five minutes. Mutant 12
+of two multipliers fed through a multiplexer was not decided by any engine in five
+minutes. A third attempt proved that lemma on its own (two multipliers with shared
+operands, equal products from a zero start) and let the mutant engine take the
+original's product two edges after equal operands, with the operand equality
+checked in the job. The port proof was still undecided after 29 minutes of each
+engine. That the multiplier's product depends only on its operands two edges
+earlier, which carries the lemma to operands that were not equal from the start,
+rests on reading its two stages. Mutant 12
 therefore stays a survivor. Its equivalence rests on the model comparison and the
 saturation argument (tests/proofs, README section 2), and the proof at the ports
 is undecided, not passed.
