@@ -12,10 +12,11 @@ module tororo_pilot_cordic
   input  logic               scan_en,
 
   input  logic               in_valid,
-  input  logic [31:0]        in_i,
-  input  logic [31:0]        in_q,
+  input  logic [23:0]        in_i,
+  input  logic [23:0]        in_q,
+  input  logic [3:0]         in_shift,
   input  logic [INDEX_W-1:0] in_index,
-  output logic               in_taken,
+  input  logic               start_slot,
 
   output logic               out_valid,
   output logic [INDEX_W-1:0] out_index,
@@ -59,9 +60,11 @@ module tororo_pilot_cordic
   logic              last_step;
   logic              gated_clk;
 
-  assign load      = held && !busy;
+  // A vector starts only in the unit's own start slot, one cycle in three.
+  // A vector takes 24 cycles, so every result of the unit also falls in its
+  // slot, and no two units deliver in the same cycle.
+  assign load      = held && !busy && start_slot;
   assign last_step = step == STEP_W'(ITERATIONS - 1);
-  assign in_taken  = load;
 
   tororo_clock_gate u_gate (
     .clk       (clk),
@@ -98,37 +101,19 @@ module tororo_pilot_cordic
   end
 
   // --------------------------------------------------------------------------
-  // Normalization
+  // Input register
   // --------------------------------------------------------------------------
 
-  // Both sums are shifted right by the smallest amount (0 to 8) that brings
-  // them into 24 signed bits, and the magnitude is shifted back at the end.
-  logic [3:0]         shift;
   logic [NORM_W-1:0]  held_i;
   logic [NORM_W-1:0]  held_q;
   logic [3:0]         held_shift;
   logic [INDEX_W-1:0] held_index;
 
-  function automatic logic fits(input logic [31:0] value, input int amount);
-    logic [31:0] upper;
-    upper = value >> (NORM_W - 1 + amount);
-    return (upper == '0) || (upper == ({32{1'b1}} >> (NORM_W - 1 + amount)));
-  endfunction
-
-  always_comb begin
-    shift = 4'd8;
-    for (int amount = 7; amount >= 0; amount--) begin
-      if (fits(in_i, amount) && fits(in_q, amount)) begin
-        shift = 4'(amount);
-      end
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
     if (in_valid) begin
-      held_i     <= NORM_W'($signed(in_i) >>> shift);
-      held_q     <= NORM_W'($signed(in_q) >>> shift);
-      held_shift <= shift;
+      held_i     <= in_i;
+      held_q     <= in_q;
+      held_shift <= in_shift;
       held_index <= in_index;
     end
   end

@@ -5,18 +5,18 @@
 module tororo_pilot_fifo
   import tororo_pkg::*;
 #(
-  parameter int DEPTH   = 16,
+  parameter int DEPTH   = 32,
   parameter int INDEX_W = $clog2(DEPTH)
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic                reserve,
-  output logic [INDEX_W-1:0]  reserve_index,
-  output logic                full,
+  output logic                space_next,
 
   input  logic                tag_write,
-  input  logic [INDEX_W-1:0]  tag_index,
+  output logic [INDEX_W-1:0]  tag_index,
   input  logic                tag_symbol_end,
   input  logic [USER_W-1:0]   tag_user,
   input  logic [SLOT_W-1:0]   tag_slot,
@@ -37,38 +37,49 @@ module tororo_pilot_fifo
   // Pointers and occupancy
   // --------------------------------------------------------------------------
 
-  // An entry is reserved when its token leaves the group sequencer, so the
-  // occupancy counts every vector still in the CORDIC as well as stored ones.
-  // It falls only when the head register is popped.
-  logic [INDEX_W-1:0] write_pointer;
+  // An entry is reserved when its take is made, so the occupancy counts every
+  // vector on its way to the FIFO as well as the stored entries. It falls only
+  // when the head register is popped. Tags arrive in reservation order, so the
+  // tag pointer trails the reserve pointer.
+  logic [INDEX_W-1:0] reserve_pointer;
+  logic [INDEX_W-1:0] tag_pointer;
   logic [INDEX_W-1:0] read_pointer;
   logic [INDEX_W:0]   occupancy;
+  logic [INDEX_W:0]   occupancy_next;
   logic [DEPTH-1:0]   done;
   logic               pop;
   logic               load;
 
-  assign pop           = meas_pop && meas_valid;
-  assign load          = done[read_pointer] && (!meas_valid || meas_pop);
-  assign reserve_index = write_pointer;
-  assign full          = occupancy == (INDEX_W+1)'(DEPTH);
+  assign pop            = meas_pop && meas_valid;
+  assign load           = done[read_pointer] && (!meas_valid || meas_pop);
+  assign tag_index      = tag_pointer;
+  assign occupancy_next = occupancy + (INDEX_W+1)'(reserve) - (INDEX_W+1)'(pop);
+  assign space_next     = occupancy_next != (INDEX_W+1)'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      occupancy     <= '0;
+      reserve_pointer <= '0;
+      tag_pointer     <= '0;
+      read_pointer    <= '0;
+      occupancy       <= '0;
     end else begin
       if (reserve) begin
-        write_pointer <= write_pointer + 1'b1;
+        reserve_pointer <= reserve_pointer + 1'b1;
+      end
+      if (tag_write) begin
+        tag_pointer <= tag_pointer + 1'b1;
       end
       if (load) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      occupancy <= occupancy + (INDEX_W+1)'(reserve) - (INDEX_W+1)'(pop);
+      occupancy <= occupancy_next;
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst) reserve |-> !full);
+  a_no_overflow:  assert property (@(posedge clk) disable iff (rst) reserve |-> occupancy != (INDEX_W+1)'(DEPTH));
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst) meas_pop |-> meas_valid);
+  a_tag_reserved: assert property (@(posedge clk) disable iff (rst) tag_write |-> tag_pointer != reserve_pointer || occupancy == (INDEX_W+1)'(DEPTH));
+  a_result_once:  assert property (@(posedge clk) disable iff (rst) result_write |-> !done[result_index]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,7 +89,7 @@ module tororo_pilot_fifo
         if (load && read_pointer == INDEX_W'(entry)) begin
           done[entry] <= 1'b0;
         end
-        if (tag_write && tag_symbol_end && tag_index == INDEX_W'(entry)) begin
+        if (tag_write && tag_symbol_end && tag_pointer == INDEX_W'(entry)) begin
           done[entry] <= 1'b1;
         end
         if (result_write && result_index == INDEX_W'(entry)) begin
@@ -100,28 +111,68 @@ module tororo_pilot_fifo
   logic [PHASE_W-1:0]  phase      [DEPTH];
   logic [MAG_W-1:0]    magnitude  [DEPTH];
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (tag_write && tag_index == INDEX_W'(entry)) begin
-        symbol_end[entry] <= tag_symbol_end;
-        user[entry]       <= tag_user;
-        slot[entry]       <= tag_slot;
-        symbol[entry]     <= tag_symbol;
-        count[entry]      <= tag_count;
-      end
-      if (result_write && result_index == INDEX_W'(entry)) begin
-        phase[entry]     <= result_phase;
-        magnitude[entry] <= result_magnitude;
-      end
+  // Each entry has its own pair of clock gates, one for the tags and one for
+  // the result, in place of enable multiplexers on every bit.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic                tag_clk;
+    logic                result_clk;
+    logic                stored_symbol_end;
+    logic [USER_W-1:0]   stored_user;
+    logic [SLOT_W-1:0]   stored_slot;
+    logic [SYMBOL_W-1:0] stored_symbol;
+    logic [COUNT_W-1:0]  stored_count;
+    logic [PHASE_W-1:0]  stored_phase;
+    logic [MAG_W-1:0]    stored_magnitude;
+
+    tororo_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (tag_write && tag_pointer == INDEX_W'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    tororo_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (result_write && result_index == INDEX_W'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      stored_symbol_end <= tag_symbol_end;
+      stored_user       <= tag_user;
+      stored_slot       <= tag_slot;
+      stored_symbol     <= tag_symbol;
+      stored_count      <= tag_count;
     end
+
+    always_ff @(posedge result_clk) begin
+      stored_phase     <= result_phase;
+      stored_magnitude <= result_magnitude;
+    end
+
+    assign symbol_end[entry] = stored_symbol_end;
+    assign user[entry]       = stored_user;
+    assign slot[entry]       = stored_slot;
+    assign symbol[entry]     = stored_symbol;
+    assign count[entry]      = stored_count;
+    assign phase[entry]      = stored_phase;
+    assign magnitude[entry]  = stored_magnitude;
   end
 
   // --------------------------------------------------------------------------
   // Head register
   // --------------------------------------------------------------------------
 
-  // A symbol-end entry never gets a result write, so its phase and magnitude
-  // are zeroed here to keep stale or unknown values away from the engine.
+  logic head_clk;
+
+  tororo_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       meas_valid <= 1'b0;
@@ -132,16 +183,16 @@ module tororo_pilot_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      meas_entry.symbol_end <= symbol_end[read_pointer];
-      meas_entry.user       <= user[read_pointer];
-      meas_entry.slot       <= slot[read_pointer];
-      meas_entry.symbol     <= symbol[read_pointer];
-      meas_entry.phase      <= symbol_end[read_pointer] ? '0 : phase[read_pointer];
-      meas_entry.magnitude  <= symbol_end[read_pointer] ? '0 : magnitude[read_pointer];
-      meas_entry.count      <= count[read_pointer];
-    end
+  // A symbol-end entry never gets a result write, so its phase and magnitude
+  // are zeroed here to keep stale or unknown values away from the engine.
+  always_ff @(posedge head_clk) begin
+    meas_entry.symbol_end <= symbol_end[read_pointer];
+    meas_entry.user       <= user[read_pointer];
+    meas_entry.slot       <= slot[read_pointer];
+    meas_entry.symbol     <= symbol[read_pointer];
+    meas_entry.phase      <= symbol_end[read_pointer] ? '0 : phase[read_pointer];
+    meas_entry.magnitude  <= symbol_end[read_pointer] ? '0 : magnitude[read_pointer];
+    meas_entry.count      <= count[read_pointer];
   end
 
 endmodule
