@@ -16,7 +16,6 @@ module tororo_pilot_cordic
   input  logic [23:0]        in_q,
   input  logic [3:0]         in_shift,
   input  logic [INDEX_W-1:0] in_index,
-  input  logic               start_slot,
 
   output logic               out_valid,
   output logic [INDEX_W-1:0] out_index,
@@ -60,10 +59,7 @@ module tororo_pilot_cordic
   logic              last_step;
   logic              gated_clk;
 
-  // A vector starts only in the unit's own start slot, one cycle in three.
-  // A vector takes 24 cycles, so every result of the unit also falls in its
-  // slot, and no two units deliver in the same cycle.
-  assign load      = held && !busy && start_slot;
+  assign load      = held && !busy;
   assign last_step = step == STEP_W'(ITERATIONS - 1);
 
   tororo_clock_gate u_gate (

@@ -52,7 +52,6 @@ module tororo_pilot_measure
   logic [UNITS-1:0] take_turn;
   logic [UNITS-1:0] take_turn_next;
   logic [UNITS-1:0] vector_turn;
-  logic [UNITS-1:0] start_turn;
   logic [1:0]       places      [UNITS];
   logic [1:0]       places_next [UNITS];
   logic [UNITS-1:0] unit_free_next;
@@ -72,7 +71,6 @@ module tororo_pilot_measure
     if (rst) begin
       take_turn   <= UNITS'(1);
       vector_turn <= UNITS'(1);
-      start_turn  <= UNITS'(1);
       for (int unit = 0; unit < UNITS; unit++) begin
         places[unit] <= '0;
       end
@@ -81,7 +79,6 @@ module tororo_pilot_measure
       if (vector_valid) begin
         vector_turn <= {vector_turn[UNITS-2:0], vector_turn[UNITS-1]};
       end
-      start_turn <= {start_turn[UNITS-2:0], start_turn[UNITS-1]};
       for (int unit = 0; unit < UNITS; unit++) begin
         places[unit] <= places_next[unit];
       end
@@ -160,7 +157,6 @@ module tororo_pilot_measure
       .in_q          (norm_q),
       .in_shift      (shift),
       .in_index      (tag_index),
-      .start_slot    (start_turn[unit]),
       .out_valid     (unit_result[unit]),
       .out_index     (unit_index[unit]),
       .out_phase     (unit_phase[unit]),
@@ -169,7 +165,9 @@ module tororo_pilot_measure
     );
   end
 
-  // Result select
+  // Vectors arrive one a cycle in take order and each unit spends 24 cycles
+  // on a vector, so the units start and finish in take order, never two in
+  // one cycle, and a single result port serves all three.
   logic               result_write;
   logic [INDEX_W-1:0] result_index;
   logic [PHASE_W-1:0] result_phase;
