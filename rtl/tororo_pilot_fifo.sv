@@ -13,7 +13,8 @@ module tororo_pilot_fifo
   input  logic                scan_en,
 
   input  logic                reserve,
-  output logic                space_next,
+  output logic                space_if_reserve,
+  output logic                space_if_idle,
 
   input  logic                tag_write,
   output logic [INDEX_W-1:0]  tag_index,
@@ -45,16 +46,21 @@ module tororo_pilot_fifo
   logic [INDEX_W-1:0] tag_pointer;
   logic [INDEX_W-1:0] read_pointer;
   logic [INDEX_W:0]   occupancy;
-  logic [INDEX_W:0]   occupancy_next;
+  logic               at_depth;
+  logic               below_depth;
   logic [DEPTH-1:0]   done;
   logic               pop;
   logic               load;
 
   assign pop            = meas_pop && meas_valid;
   assign load           = done[read_pointer] && (!meas_valid || meas_pop);
-  assign tag_index      = tag_pointer;
-  assign occupancy_next = occupancy + (INDEX_W+1)'(reserve) - (INDEX_W+1)'(pop);
-  assign space_next     = occupancy_next != (INDEX_W+1)'(DEPTH);
+  assign tag_index = tag_pointer;
+
+  // Free entries after this cycle, with and without a reservation in it
+  assign at_depth         = occupancy == (INDEX_W+1)'(DEPTH);
+  assign below_depth      = occupancy == (INDEX_W+1)'(DEPTH - 1);
+  assign space_if_idle    = !at_depth || pop;
+  assign space_if_reserve = !(below_depth && !pop) && !(at_depth && pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -72,11 +78,15 @@ module tororo_pilot_fifo
       if (load) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      occupancy <= occupancy_next;
+      if (reserve) begin
+        occupancy <= occupancy + 1'b1 - (INDEX_W+1)'(pop);
+      end else begin
+        occupancy <= occupancy - (INDEX_W+1)'(pop);
+      end
     end
   end
 
-  a_no_overflow:  assert property (@(posedge clk) disable iff (rst) reserve |-> occupancy != (INDEX_W+1)'(DEPTH));
+  a_no_overflow:  assert property (@(posedge clk) disable iff (rst) reserve |-> !at_depth);
   a_no_underflow: assert property (@(posedge clk) disable iff (rst) meas_pop |-> meas_valid);
   a_tag_reserved: assert property (@(posedge clk) disable iff (rst) tag_write |-> tag_pointer != reserve_pointer || occupancy == (INDEX_W+1)'(DEPTH));
   a_result_once:  assert property (@(posedge clk) disable iff (rst) result_write |-> !done[result_index]);

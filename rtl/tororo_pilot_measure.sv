@@ -52,18 +52,21 @@ module tororo_pilot_measure
   logic [UNITS-1:0] take_turn;
   logic [UNITS-1:0] take_turn_next;
   logic [UNITS-1:0] vector_turn;
+  logic [UNITS-1:0] following_turn;
   logic [1:0]       places      [UNITS];
   logic [1:0]       places_next [UNITS];
-  logic [UNITS-1:0] unit_free_next;
+  logic [UNITS-1:0] unit_full;
   logic [UNITS-1:0] unit_result;
-  logic             space_next;
 
-  assign take_turn_next = close_take ? {take_turn[UNITS-2:0], take_turn[UNITS-1]} : take_turn;
+  assign following_turn = {take_turn[UNITS-2:0], take_turn[UNITS-1]};
+  assign take_turn_next = close_take ? following_turn : take_turn;
 
+  // A unit stays full when it is full now and delivers nothing. A take never
+  // goes to the unit that has the next turn, so it does not enter this.
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      places_next[unit]    = places[unit] + 2'(close_take && take_turn[unit]) - 2'(unit_result[unit]);
-      unit_free_next[unit] = places_next[unit] != 2'(PLACES);
+      places_next[unit] = places[unit] + 2'(close_take && take_turn[unit]) - 2'(unit_result[unit]);
+      unit_full[unit]   = places[unit] == 2'(PLACES) && !unit_result[unit];
     end
   end
 
@@ -90,14 +93,30 @@ module tororo_pilot_measure
   // --------------------------------------------------------------------------
 
   // Both flags are formed from the state after this cycle's takes, pops and
-  // results, so a take in every cycle never overfills a unit or the FIFO.
+  // results, so a take in every cycle never overfills a unit or the FIFO. The
+  // takes only select between outcomes prepared from registers, because they
+  // arrive late from the beat queue.
+  logic space_if_reserve;
+  logic space_if_idle;
+  logic place_if_close;
+  logic place_if_idle;
+
+  assign place_if_close = (following_turn & ~unit_full) != '0;
+  assign place_if_idle  = (take_turn & ~unit_full) != '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       close_ready <= 1'b0;
       end_ready   <= 1'b0;
+    end else if (close_take) begin
+      close_ready <= space_if_reserve && place_if_close;
+      end_ready   <= space_if_reserve;
+    end else if (end_take) begin
+      close_ready <= space_if_reserve && place_if_idle;
+      end_ready   <= space_if_reserve;
     end else begin
-      close_ready <= space_next && (take_turn_next & unit_free_next) != '0;
-      end_ready   <= space_next;
+      close_ready <= space_if_idle && place_if_idle;
+      end_ready   <= space_if_idle;
     end
   end
 
@@ -165,36 +184,61 @@ module tororo_pilot_measure
     );
   end
 
+  // --------------------------------------------------------------------------
+  // Result register
+  // --------------------------------------------------------------------------
+
   // Vectors arrive one a cycle in take order and each unit spends 24 cycles
   // on a vector, so the units start and finish in take order, never two in
   // one cycle, and a single result port serves all three.
+  logic [INDEX_W-1:0] select_index;
+  logic [PHASE_W-1:0] select_phase;
+  logic [MAG_W-1:0]   select_magnitude;
+  logic               select_saturated;
+
+  always_comb begin
+    select_index     = '0;
+    select_phase     = '0;
+    select_magnitude = '0;
+    select_saturated = 1'b0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      select_index     |= unit_result[unit] ? unit_index[unit] : '0;
+      select_phase     |= unit_result[unit] ? unit_phase[unit] : '0;
+      select_magnitude |= unit_result[unit] ? unit_magnitude[unit] : '0;
+      select_saturated |= unit_result[unit] && unit_saturated[unit];
+    end
+  end
+
+  // The result is registered once ahead of the FIFO, because its write fans
+  // out to every entry. The place is given back as the unit delivers, and the
+  // entry stays reserved until the head is popped.
+  logic               result_clk;
   logic               result_write;
   logic [INDEX_W-1:0] result_index;
   logic [PHASE_W-1:0] result_phase;
   logic [MAG_W-1:0]   result_magnitude;
-  logic               result_saturated;
 
-  always_comb begin
-    result_index     = '0;
-    result_phase     = '0;
-    result_magnitude = '0;
-    result_saturated = 1'b0;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      result_index     |= unit_result[unit] ? unit_index[unit] : '0;
-      result_phase     |= unit_result[unit] ? unit_phase[unit] : '0;
-      result_magnitude |= unit_result[unit] ? unit_magnitude[unit] : '0;
-      result_saturated |= unit_result[unit] && unit_saturated[unit];
-    end
-  end
-
-  assign result_write = unit_result != '0;
+  tororo_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (unit_result != '0),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      result_write        <= 1'b0;
       magnitude_saturated <= 1'b0;
     end else begin
-      magnitude_saturated <= result_saturated;
+      result_write        <= unit_result != '0;
+      magnitude_saturated <= select_saturated;
     end
+  end
+
+  always_ff @(posedge result_clk) begin
+    result_index     <= select_index;
+    result_phase     <= select_phase;
+    result_magnitude <= select_magnitude;
   end
 
   // --------------------------------------------------------------------------
@@ -208,7 +252,8 @@ module tororo_pilot_measure
     .rst              (rst),
     .scan_en          (scan_en),
     .reserve          (close_take || end_take),
-    .space_next       (space_next),
+    .space_if_reserve (space_if_reserve),
+    .space_if_idle    (space_if_idle),
     .tag_write        (vector_valid || end_valid),
     .tag_index        (tag_index),
     .tag_symbol_end   (end_valid),
