@@ -60,7 +60,7 @@ module tororo_pilot_fifo
   assign at_depth         = occupancy == (INDEX_W+1)'(DEPTH);
   assign below_depth      = occupancy == (INDEX_W+1)'(DEPTH - 1);
   assign space_if_idle    = !at_depth || pop;
-  assign space_if_reserve = !(below_depth && !pop) && !(at_depth && pop);
+  assign space_if_reserve = !at_depth && !(below_depth && !pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
