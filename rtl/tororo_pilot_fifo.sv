@@ -52,11 +52,11 @@ module tororo_pilot_fifo
   logic               pop;
   logic               load;
 
-  assign pop            = meas_pop && meas_valid;
-  assign load           = done[read_pointer] && (!meas_valid || meas_pop);
+  assign pop       = meas_pop && meas_valid;
+  assign load      = done[read_pointer] && (!meas_valid || meas_pop);
   assign tag_index = tag_pointer;
 
-  // Free entries after this cycle, with and without a reservation in it
+  // Space after this cycle, with and without a reservation
   assign at_depth         = occupancy == (INDEX_W+1)'(DEPTH);
   assign below_depth      = occupancy == (INDEX_W+1)'(DEPTH - 1);
   assign space_if_idle    = !at_depth || pop;
@@ -88,7 +88,7 @@ module tororo_pilot_fifo
 
   a_no_overflow:  assert property (@(posedge clk) disable iff (rst) reserve |-> !at_depth);
   a_no_underflow: assert property (@(posedge clk) disable iff (rst) meas_pop |-> meas_valid);
-  a_tag_reserved: assert property (@(posedge clk) disable iff (rst) tag_write |-> tag_pointer != reserve_pointer || occupancy == (INDEX_W+1)'(DEPTH));
+  a_tag_reserved: assert property (@(posedge clk) disable iff (rst) tag_write |-> tag_pointer != reserve_pointer || at_depth);
   a_result_once:  assert property (@(posedge clk) disable iff (rst) result_write |-> !done[result_index]);
 
   always_ff @(posedge clk) begin
