@@ -186,7 +186,7 @@ module tororo_pilot_classify
   // event behind them, so they are marked on the newest beat that is not
   // late. The head holds that beat while the symbol is open.
   always_comb begin
-    mark_discard = beat_late || beat_out_of_order;
+    mark_discard = beat_late || (beat_live && !in_order_after);
     mark_first   = beat_start;
     mark_last    = beat_live && in_order_after && (slice_last || strobe_ends);
     mark_end     = beat_live && (slice_last || strobe_ends);
