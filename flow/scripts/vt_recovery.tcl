@@ -225,6 +225,75 @@ swap_pass L R $batch_size
 swap_pass L R [expr {$batch_size / 8}]
 
 # ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# A slower driver can push a long net past its slew limit, which the slack test
+# of a batch does not see. The driver of each new violation goes back toward
+# its original Vt, one step a round, until no more violations stand than before.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+proc net_driver_inst {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        regsub -all {\[} $pin_name {\\[} escaped
+        regsub -all {\]} $escaped {\\]} escaped
+        regsub {\\\[([0-9]+)\\\]$} $escaped {[\1]} escaped
+        set pin [sta::find_pin $escaped]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return ""
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+set slew_before [lindex $before_timing 3]
+set slew_returned 0
+while {[sta::max_slew_violation_count] > $slew_before} {
+    set back {}
+    foreach pin_name [slew_violators] {
+        set inst [net_driver_inst $pin_name]
+        if {$inst ne "" && [info exists ::original_vt($inst)]
+            && ![string match *_$::original_vt($inst) [[$inst getMaster] getName]]
+            && $inst ni $back} {
+            lappend back $inst
+        }
+    }
+    if {[llength $back] == 0} {
+        break
+    }
+    foreach inst $back {
+        step_back $inst
+    }
+    incr slew_returned [llength $back]
+}
+puts [format "Slew: %d drivers returned" $slew_returned]
+
+# ------------------------------------------------------------------------------
 # Final check
 # ------------------------------------------------------------------------------
 
