@@ -92,8 +92,6 @@ module tororo_pilot
   logic                pop;
   logic                empty_issue;
   logic                empty_here;
-  logic [SLOT_W-1:0]   empty_slot;
-  logic [SYMBOL_W-1:0] empty_symbol;
   logic                event_out_of_order;
   logic                event_mixed_keep;
   logic                event_tag_change;
@@ -127,8 +125,6 @@ module tororo_pilot
     .pop                 (pop),
     .empty_issue         (empty_issue),
     .empty_here          (empty_here),
-    .empty_slot          (empty_slot),
-    .empty_symbol        (empty_symbol),
     .event_out_of_order  (event_out_of_order),
     .event_mixed_keep    (event_mixed_keep),
     .event_tag_change    (event_tag_change),
@@ -266,8 +262,6 @@ module tororo_pilot
     .head_symbol       (head_symbol),
     .pop               (pop),
     .empty_here        (empty_here),
-    .empty_slot        (empty_slot),
-    .empty_symbol      (empty_symbol),
     .empty_issue       (empty_issue),
     .head_set_up       (head_set_up),
     .head_no_reference (head_no_reference),

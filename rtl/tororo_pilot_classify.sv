@@ -41,8 +41,6 @@ module tororo_pilot_classify
   input  logic                  pop,
   input  logic                  empty_issue,
   output logic                  empty_here,
-  output logic [SLOT_W-1:0]     empty_slot,
-  output logic [SYMBOL_W-1:0]   empty_symbol,
 
   // Status events
   output logic                  event_out_of_order,
@@ -57,7 +55,7 @@ module tororo_pilot_classify
   // Sizes and codes
   // --------------------------------------------------------------------------
 
-  localparam int PLACES  = 8;
+  localparam int PLACES  = 32;
   localparam int PLACE_W = $clog2(PLACES);
   localparam int WAIT_W  = 10;
 
@@ -276,14 +274,14 @@ module tororo_pilot_classify
   // Symbol-ends without pilots
   // --------------------------------------------------------------------------
 
-  // Each place holds a run of symbol-ends that wait at one beat position,
-  // with the tags of the first. The late beats between two of them are
-  // discarded at the head, so a run is kept until a beat that is not late.
+  // Each place holds a run of symbol-ends that wait at one beat position. The
+  // late beats between two of them are discarded at the head, so a run is kept
+  // until a beat that is not late. Runs are parted by such beats or by a full
+  // count, so 32 places hold any 765 waiting ends. Their tags follow those of
+  // the end before them, and the head forms them again.
   logic [POSITION_W-1:0] write_count;
   logic [POSITION_W-1:0] pop_count;
   logic [POSITION_W-1:0] place_position [PLACES];
-  logic [SLOT_W-1:0]     place_slot     [PLACES];
-  logic [SYMBOL_W-1:0]   place_symbol   [PLACES];
   logic [7:0]            place_count    [PLACES];
   logic [PLACE_W-1:0]    place_write;
   logic [PLACE_W-1:0]    place_read;
@@ -292,8 +290,6 @@ module tororo_pilot_classify
   logic [WAIT_W-1:0]     waiting;
   logic                  run_open;
   logic                  place_retire;
-  logic [SLOT_W-1:0]     issue_slot;
-  logic [SYMBOL_W-1:0]   issue_symbol;
 
   assign place_tail   = place_write - 1'b1;
   assign place_retire = empty_issue && place_count[place_read] == 8'd1
@@ -305,18 +301,6 @@ module tororo_pilot_classify
                      && place_fill != (PLACE_W+1)'(PLACES);
 
   assign empty_here   = place_fill != '0 && place_position[place_read] == pop_count;
-  assign empty_slot   = place_slot[place_read];
-  assign empty_symbol = place_symbol[place_read];
-
-  always_comb begin
-    if (place_symbol[place_read] == LAST_SYMBOL) begin
-      issue_slot   = (place_slot[place_read] == LAST_SLOT) ? '0 : place_slot[place_read] + 1'b1;
-      issue_symbol = '0;
-    end else begin
-      issue_slot   = place_slot[place_read];
-      issue_symbol = place_symbol[place_read] + 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -350,17 +334,11 @@ module tororo_pilot_classify
     for (int place = 0; place < PLACES; place++) begin
       if (empty_push && place_write == PLACE_W'(place)) begin
         place_position[place] <= write_count + POSITION_W'(slice_valid);
-        place_slot[place]     <= next_slot;
-        place_symbol[place]   <= next_symbol;
         place_count[place]    <= 8'd1;
       end else begin
         place_count[place] <= place_count[place]
                             + 8'(empty_merge && place_tail == PLACE_W'(place))
                             - 8'(empty_issue && place_read == PLACE_W'(place));
-        if (empty_issue && place_read == PLACE_W'(place)) begin
-          place_slot[place]   <= issue_slot;
-          place_symbol[place] <= issue_symbol;
-        end
       end
     end
   end

@@ -21,8 +21,6 @@ module tororo_pilot_sequence
 
   // Symbol-ends without pilots
   input  logic                empty_here,
-  input  logic [SLOT_W-1:0]   empty_slot,
-  input  logic [SYMBOL_W-1:0] empty_symbol,
   output logic                empty_issue,
 
   // Descriptor queue and generators
@@ -46,6 +44,34 @@ module tororo_pilot_sequence
   output logic [SLOT_W-1:0]   end_slot,
   output logic [SYMBOL_W-1:0] end_symbol
 );
+
+  // --------------------------------------------------------------------------
+  // Tags of symbols without pilots
+  // --------------------------------------------------------------------------
+
+  // They follow the tags of the symbol-end before, as at the classifier, which
+  // issues its ends in the same order.
+  localparam logic [SYMBOL_W-1:0] LAST_SYMBOL = 4'd13;
+  localparam logic [SLOT_W-1:0]   LAST_SLOT   = 5'd19;
+
+  logic                tags_known;
+  logic [SLOT_W-1:0]   last_slot;
+  logic [SYMBOL_W-1:0] last_symbol;
+  logic [SLOT_W-1:0]   empty_slot;
+  logic [SYMBOL_W-1:0] empty_symbol;
+
+  always_comb begin
+    empty_slot   = '0;
+    empty_symbol = '0;
+    if (tags_known) begin
+      if (last_symbol == LAST_SYMBOL) begin
+        empty_slot = (last_slot == LAST_SLOT) ? '0 : last_slot + 1'b1;
+      end else begin
+        empty_slot   = last_slot;
+        empty_symbol = last_symbol + 1'b1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Admission
@@ -107,7 +133,15 @@ module tororo_pilot_sequence
       end_waiting    <= 1'b0;
       group_dropped  <= 1'b0;
       head_generator <= 1'b0;
+      tags_known     <= 1'b0;
+      last_slot      <= '0;
+      last_symbol    <= '0;
     end else begin
+      if (end_take) begin
+        tags_known  <= 1'b1;
+        last_slot   <= end_slot;
+        last_symbol <= end_symbol;
+      end
       if (pop && head_end) begin
         end_waiting <= 1'b1;
       end else if (real_issue) begin
