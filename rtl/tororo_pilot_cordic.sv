@@ -69,7 +69,7 @@ module tororo_pilot_cordic
     .gated_clk (gated_clk)
   );
 
-  a_one_waiting: assert property (@(posedge clk) disable iff (rst) in_valid |-> !held || load);
+  a_one_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> !held || load);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -168,7 +168,7 @@ module tororo_pilot_descriptor
     end
   end
 
-  a_one_read: assert property (@(posedge clk) disable iff (rst)
+  a_one_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                issue |-> !request_waiting || response);
 
   // --------------------------------------------------------------------------

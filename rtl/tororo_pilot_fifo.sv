@@ -86,10 +86,10 @@ module tororo_pilot_fifo
     end
   end
 
-  a_no_overflow:  assert property (@(posedge clk) disable iff (rst) reserve |-> !at_depth);
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst) meas_pop |-> meas_valid);
-  a_tag_reserved: assert property (@(posedge clk) disable iff (rst) tag_write |-> tag_pointer != reserve_pointer || at_depth);
-  a_result_once:  assert property (@(posedge clk) disable iff (rst) result_write |-> !done[result_index]);
+  a_no_overflow:  assert property (@(posedge clk) disable iff (rst !== 1'b0) reserve |-> !at_depth);
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) meas_pop |-> meas_valid);
+  a_tag_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0) tag_write |-> tag_pointer != reserve_pointer || at_depth);
+  a_result_once:  assert property (@(posedge clk) disable iff (rst !== 1'b0) result_write |-> !done[result_index]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

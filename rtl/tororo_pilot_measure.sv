@@ -120,11 +120,11 @@ module tororo_pilot_measure
     end
   end
 
-  a_close_ready: assert property (@(posedge clk) disable iff (rst) close_take |-> close_ready);
-  a_end_ready:   assert property (@(posedge clk) disable iff (rst) end_take |-> end_ready);
-  a_one_take:    assert property (@(posedge clk) disable iff (rst) !(close_take && end_take));
-  a_one_write:   assert property (@(posedge clk) disable iff (rst) !(vector_valid && end_valid));
-  a_one_result:  assert property (@(posedge clk) disable iff (rst) $onehot0(unit_result));
+  a_close_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) close_take |-> close_ready);
+  a_end_ready:   assert property (@(posedge clk) disable iff (rst !== 1'b0) end_take |-> end_ready);
+  a_one_take:    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(close_take && end_take));
+  a_one_write:   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(vector_valid && end_valid));
+  a_one_result:  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(unit_result));
 
   // --------------------------------------------------------------------------
   // Normalization
@@ -303,13 +303,13 @@ module tororo_pilot_measure
   end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_check
-    a_vector_due: assert property (@(posedge clk) disable iff (rst) vector_valid && vector_turn[unit] |-> vectors_due[unit] != '0);
-    a_place_held: assert property (@(posedge clk) disable iff (rst) places[unit] <= 2'(PLACES));
+    a_vector_due: assert property (@(posedge clk) disable iff (rst !== 1'b0) vector_valid && vector_turn[unit] |-> vectors_due[unit] != '0);
+    a_place_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) places[unit] <= 2'(PLACES));
   end
 
-  a_end_due:      assert property (@(posedge clk) disable iff (rst) end_valid |-> ends_due != '0);
-  a_vector_order: assert property (@(posedge clk) disable iff (rst) vector_valid |-> !reserved_end[tag_index]);
-  a_end_order:    assert property (@(posedge clk) disable iff (rst) end_valid |-> reserved_end[tag_index]);
+  a_end_due:      assert property (@(posedge clk) disable iff (rst !== 1'b0) end_valid |-> ends_due != '0);
+  a_vector_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) vector_valid |-> !reserved_end[tag_index]);
+  a_end_order:    assert property (@(posedge clk) disable iff (rst !== 1'b0) end_valid |-> reserved_end[tag_index]);
 `endif
 
 endmodule

@@ -96,9 +96,9 @@ module tororo_pilot_queue
     end
   end
 
-  a_queue_room: assert property (@(posedge clk) disable iff (rst)
+  a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                  write |-> fill < (INDEX_W+1)'(DEPTH));
-  a_pop_valid:  assert property (@(posedge clk) disable iff (rst)
+  a_pop_valid:  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                  pop |-> fill != '0);
 
   always_ff @(posedge clk) begin

@@ -163,8 +163,8 @@ module tororo_pilot_sequence
     end
   end
 
-  a_close_credit: assert property (@(posedge clk) disable iff (rst) close_take |-> close_ready);
-  a_end_credit:   assert property (@(posedge clk) disable iff (rst) end_take |-> end_ready);
-  a_one_take:     assert property (@(posedge clk) disable iff (rst) !(close_take && end_take));
+  a_close_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) close_take |-> close_ready);
+  a_end_credit:   assert property (@(posedge clk) disable iff (rst !== 1'b0) end_take |-> end_ready);
+  a_one_take:     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(close_take && end_take));
 
 endmodule
