@@ -235,9 +235,11 @@ still open, that strobe ends the symbol as any strobe does, so a later beat with
 the same tags is late.
 
 A strobe takes effect behind every beat that was accepted before ``strobe_pulse``
-reached the unit, and ahead of every later beat. Waiting strobes are kept in
-order with the beats, so any number of strobes can wait. A strobe is lost only
-when more than 765 are waiting, and it then sets ``strobe_overrun``.
+reached the unit, and ahead of every later beat. A strobe that ends an open
+symbol, or closes nothing, is applied at once. Only the symbol-end entries of
+symbols without pilots wait, each at its place among the queued beats, until the
+head reaches it and the FIFO has room. Up to 765 of them can wait, and a strobe
+that would add one more is lost and sets ``strobe_overrun``.
 
 6.3 Drops
 ---------
@@ -345,7 +347,9 @@ entry, as in release 1.1.
 
 When the classifier marks a group's first beat, the group takes an entry of the
 descriptor queue. Its read is issued when no other read is outstanding, and c_init
-is formed from the response as in section 3.1. The cycles from the entry of the
+is formed from the response as in section 3.1. An entry is held until its group
+has been loaded into a generator, so the three entries count the group that waits
+in the idle generator as well as the groups behind it. The cycles from the entry of the
 first beat to the cycle in which it can leave the queue are given in the next
 table. L is the number of cycles from the first cycle of ``desc_req_valid`` to the
 cycle of ``desc_rsp_valid`` (4 when the engine is idle, because its offer of the
@@ -362,13 +366,22 @@ Generator load and jump             J + 2
 Total set-up S                      J + L + 5
 =================================== ===========================
 
+The RTL of release 2.0 lets the first beat leave one cycle earlier than the
+table gives (J + 1 cycles after the load), so the set-up figures derived from S
+in this section are bounds.
+
 A generator is free from the cycle after the last beat of its previous group, so
 it loads and jumps while the other generator streams the group before. A group
 of n beats therefore holds its generator for J + 2 + n cycles, and the next group
 follows its last beat with no gap when the group before is at least J + 2 beats
 long and the next group's first beat entered the queue at least S cycles earlier.
 The group's close travels with its last beat through the two correlation stages,
-and the accumulators start the next group in the following cycle. The result
+and the accumulators start the next group in the following cycle. The newest
+beat of a group therefore waits at the head until an event behind it (a beat of
+another group or symbol, ``pilot_tlast`` or a strobe) shows that the group has
+ended. Late beats show nothing, so 23 late beats in a row behind a beat of the
+open symbol fill the queue and hold ``pilot_tready`` low until the next strobe.
+No beat or entry is lost, and such a run breaks the rules of section 6.1. The result
 reaches ``meas_valid`` about 28 cycles after the last beat leaves the queue, or
 later when the three CORDIC units are busy.
 
@@ -545,7 +558,7 @@ Bits     Name             Set by
 4        no_reference     A group without a reference (section 6.3)
 5        missing_first    A group whose first beat lacked element 0
 6        saturated        Accumulator, count or magnitude saturation
-7        strobe_overrun   A strobe lost behind more than 765 waiting ones
+7        strobe_overrun   A strobe lost behind 765 waiting symbol-ends
 15:8     dropped          Dropped groups, saturating at 255
 ======== ================ ==================================================
 
