@@ -148,6 +148,41 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+
+# Each testbench is built once and run for every seed. A run passes only on its
+# own UNIT PASS line, so a crash or a time-out fails.
+UNIT_DIR      := $(BUILD_DIR)/units
+UNIT_THREADS  ?= 4
+UNIT_SEEDS    ?= 1 2 3
+UNIT_TIMEOUT  ?= 300
+UNIT_TESTS    := measure gold estimator
+UNIT_VERILATE  = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS)
+
+UNIT_COMMON        := rtl/tororo_pkg.sv rtl/lib/tororo_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv
+UNIT_FILES_measure := rtl/tororo_pilot_cordic.sv rtl/tororo_pilot_fifo.sv rtl/tororo_pilot_measure.sv
+UNIT_FILES_gold    := rtl/tororo_pilot_gold.sv
+UNIT_FILES_estimator := $(wildcard rtl/tororo_pilot*.sv)
+
+.PHONY: unit-tests $(UNIT_TESTS:%=unit-test-%)
+unit-tests: $(UNIT_TESTS:%=unit-test-%)
+	@echo "unit-tests: PASS"
+
+$(UNIT_TESTS:%=unit-test-%): unit-test-%:
+	@mkdir -p $(UNIT_DIR)/$*
+	@$(UNIT_VERILATE) -Mdir $(UNIT_DIR)/$* --top-module tororo_pilot_$*_tb -o tb \
+	    $(UNIT_COMMON) $(UNIT_FILES_$*) tests/units/tororo_pilot_$*_tb.sv \
+	    > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -n 20 $(UNIT_DIR)/$*/build.log; exit 1; }
+	@for seed in $(UNIT_SEEDS); do \
+	    log=$(UNIT_DIR)/$*/seed$$seed.log; \
+	    timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/$*/tb +seed=$$seed > $$log 2>&1; \
+	    grep '^UNIT FAIL' $$log | head -n 20; \
+	    grep '^UNIT PASS' $$log || { echo "unit-test-$*: seed $$seed failed, see $$log"; exit 1; }; \
+	    ! grep -q '^UNIT FAIL' $$log || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
 # Releases
 # ------------------------------------------------------------------------------
 

@@ -554,6 +554,7 @@ module tororo_pilot_measure_tb;
         $fatal(1, "unit list full");
       unit_unseen[take_unit[k]]++;
       takes++;
+      phase_takes++;
       closes++;
       idle_cycles = 0;
     end
@@ -564,6 +565,7 @@ module tororo_pilot_measure_tb;
       take_unit[k]  = -1;
       write_due[k]  = cycle + between(delay_low, delay_high);
       takes++;
+      phase_takes++;
       idle_cycles = 0;
     end
     if (takes >= MAX_TAKES)
@@ -659,9 +661,11 @@ module tororo_pilot_measure_tb;
   // Ends follow a close at end_percent, bursts alternate with gaps when
   // burst_percent is set, and pops are held off now and then.
   int phase_errors;
+  int phase_takes;
 
   task automatic begin_phase();
     phase_errors         = errors;
+    phase_takes          = 0;
     max_reserved         = 0;
     max_unwritten_closes = 0;
     t4_events            = 0;
@@ -752,7 +756,7 @@ module tororo_pilot_measure_tb;
     end
 
     $display("UNIT PHASE %-12s takes %6d  max reserved %2d  max unwritten closes %2d  t4 events %5d  saturated %4d/%4d  cycle %8d  %s",
-             phase_name, takes, max_reserved, max_unwritten_closes, t4_events,
+             phase_name, phase_takes, max_reserved, max_unwritten_closes, t4_events,
              saturated_pulses, saturated_expected, cycle, errors == phase_errors ? "pass" : "FAIL");
   endtask
 
