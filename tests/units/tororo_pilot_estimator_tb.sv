@@ -548,7 +548,7 @@ module tororo_pilot_estimator_tb;
       drain("fifo_held");
     end
 
-    // Core and port resets in every state of the traffic
+    // Core and port resets at random points of the traffic
     for (int n = 0; n < 60; n++) begin
       defaults();
       make_descriptors(10);
