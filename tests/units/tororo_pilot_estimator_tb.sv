@@ -142,7 +142,6 @@ module tororo_pilot_estimator_tb;
   logic [SLOT_W-1:0]   beat_slot   [MAX_BEATS];
   logic [SYMBOL_W-1:0] beat_symbol [MAX_BEATS];
   bit                  beat_last   [MAX_BEATS];
-  int                  beat_entry  [MAX_BEATS];
 
   meas_entry_t expected [MAX_ENTRIES];
   int          entry_last_beat [MAX_ENTRIES];
@@ -160,47 +159,62 @@ module tororo_pilot_estimator_tb;
     return keep;
   endfunction
 
-  // One symbol of the given number of groups, of low to high beats each
+  int pair_percent;
+
+  // One group; a dropped group gives no entry and one count.
+  task automatic add_group(int user, int beats, bit measured);
+    int present;
+
+    present = 0;
+    for (int b = 0; b < beats; b++) begin
+      int n;
+      n = beat_count;
+      if (n >= MAX_BEATS)
+        $fatal(1, "beat table full");
+      beat_data[n]   = {32'(next_random()), 32'(next_random())};
+      beat_keep[n]   = random_keep(b == 0);
+      beat_user[n]   = USER_W'(user);
+      beat_slot[n]   = SLOT_W'(next_slot);
+      beat_symbol[n] = SYMBOL_W'(next_symbol);
+      beat_last[n]   = 1'b0;
+      present += (beat_keep[n][3:0] == 4'hF) + (beat_keep[n][7:4] == 4'hF);
+      beat_count++;
+    end
+    if (measured) begin
+      expected[entry_count]        = '0;
+      expected[entry_count].user   = USER_W'(user);
+      expected[entry_count].slot   = SLOT_W'(next_slot);
+      expected[entry_count].symbol = SYMBOL_W'(next_symbol);
+      expected[entry_count].count  = COUNT_W'(present);
+      entry_last_beat[entry_count] = beat_count - 1;
+      entry_count++;
+    end else begin
+      drops_expected++;
+    end
+  endtask
+
+  // One symbol of the given number of groups, of low to high beats each. At
+  // pair_percent a group is replaced by a pair: an untracked user's group and
+  // a one-beat group of a lower user, dropped by the order check.
   task automatic add_symbol(int groups, int low, int high);
     int user;
     int room;
 
     user = below(8);
-    for (int g = 0; g < groups; g++) begin
-      int beats;
-      int present;
-      int first_beat;
+    for (int g = 0; g < groups && user <= 255; g++) begin
+      int untracked;
 
-      if (user > 255)
-        break;
-      beats      = between(low, high);
-      present    = 0;
-      first_beat = beat_count;
-      for (int b = 0; b < beats; b++) begin
-        int n;
-        n = beat_count;
-        if (n >= MAX_BEATS)
-          $fatal(1, "beat table full");
-        beat_data[n]   = {32'(next_random()), 32'(next_random())};
-        beat_keep[n]   = random_keep(b == 0);
-        beat_user[n]   = USER_W'(user);
-        beat_slot[n]   = SLOT_W'(next_slot);
-        beat_symbol[n] = SYMBOL_W'(next_symbol);
-        beat_last[n]   = 1'b0;
-        beat_entry[n]  = -1;
-        present += (beat_keep[n][3:0] == 4'hF) + (beat_keep[n][7:4] == 4'hF);
-        beat_count++;
-      end
-      if (tracked[user]) begin
-        expected[entry_count]            = '0;
-        expected[entry_count].user       = USER_W'(user);
-        expected[entry_count].slot       = SLOT_W'(next_slot);
-        expected[entry_count].symbol     = SYMBOL_W'(next_symbol);
-        expected[entry_count].count      = COUNT_W'(present);
-        entry_last_beat[entry_count]     = beat_count - 1;
-        entry_count++;
+      untracked = user;
+      while (untracked <= 255 && tracked[untracked])
+        untracked++;
+      // The lower user must differ from the untracked one, whose beats it
+      // would otherwise join.
+      if (chance(pair_percent) && untracked <= 255 && untracked > 0) begin
+        add_group(untracked, between(2, 12), 1'b0);
+        add_group(between(0, untracked - 1), 1, 1'b0);
+        user = untracked;
       end else begin
-        drops_expected++;
+        add_group(user, between(low, high), tracked[user]);
       end
       room = 255 - user;
       user += 1 + (room > 0 ? below(room < 4 ? room : 4) : 0);
@@ -234,6 +248,8 @@ module tororo_pilot_estimator_tb;
   int seen;
   int left_beats;
   bit first_after_reset;
+  logic [7:0] last_dropped;
+  int double_drops;
   bit offered_ready;
 
   task automatic fail(string message);
@@ -369,6 +385,11 @@ module tororo_pilot_estimator_tb;
     if (pilot_tready !== 1'b1 && ready_history.and() == 1'b1 && !rst && !port_rst)
       fail($sformatf("pilot_tready low with at most %0d beats queued", queued));
 
+    // Two drops counted in one cycle
+    if (pilot_status[15:8] == last_dropped + 8'd2)
+      double_drops++;
+    last_dropped = pilot_status[15:8];
+
     // Pilots, taken at the edge before this cycle with the ready of the cycle before
     accept_now = pilot_tvalid === 1'b1 && offered_ready;
     if (accept_now) begin
@@ -416,6 +437,7 @@ module tororo_pilot_estimator_tb;
     rst      <= 1'b0;
     port_rst <= 1'b0;
     offered_ready = 1'b0;
+    last_dropped  = '0;
     clear_counts();
     first_after_reset = 1'b1;
   endtask
@@ -432,6 +454,7 @@ module tororo_pilot_estimator_tb;
     req_ready_percent = 70;
     hold_responses    = 1'b0;
     valid_percent     = 100;
+    pair_percent      = 0;
     pop_percent       = 100;
     reset_percent     = 0;
   endtask
@@ -470,6 +493,8 @@ module tororo_pilot_estimator_tb;
 
     errors         = 0;
     cycle          = 0;
+    double_drops   = 0;
+    last_dropped   = '0;
     scan_en        = 1'b0;
     rst            = 1'b1;
     port_rst       = 1'b1;
@@ -547,6 +572,23 @@ module tororo_pilot_estimator_tb;
                        accepted, FIFO_DEPTH + BEAT_QUEUE, FIFO_DEPTH + BEAT_QUEUE + 1));
       drain("fifo_held");
     end
+
+    // Drop pairs: an untracked user's drop at its descriptor's return can
+    // meet the drop of the out-of-order group behind it in one cycle.
+    double_drops = 0;
+    for (int n = 0; n < 12; n++) begin
+      defaults();
+      make_descriptors(30);
+      apply_reset(between(1, 4));
+      pair_percent = 40;
+      // The last run takes the counter past 255.
+      for (int k = 0; k < (n == 11 ? 9 : 3); k++)
+        add_symbol(between(20, 80), 1, 6);
+      drain("drop_pairs");
+    end
+    $display("UNIT RUN drop_pairs       %0d cycles with two drops counted", double_drops);
+    if (double_drops == 0)
+      fail("no two drops were counted in one cycle");
 
     // Core and port resets at random points of the traffic
     for (int n = 0; n < 60; n++) begin
