@@ -11,16 +11,15 @@ module tororo_pilot_estimator_tb;
   // Sizes of the estimator
   // --------------------------------------------------------------------------
 
-  localparam int BEAT_QUEUE     = 24;
-  localparam int FIFO_DEPTH     = 32;
+  localparam int BEAT_QUEUE       = 24;
+  localparam int FIFO_DEPTH       = 32;
   localparam int DESCRIPTOR_QUEUE = 3;
-  localparam int LATENCY_HIGH   = 10;
-  localparam int MAX_BEATS      = 1 << 16;
-  localparam int MAX_ENTRIES    = 1 << 14;
-  localparam int STALL_CYCLES   = 3000;
+  localparam int LATENCY_HIGH     = 10;
+  localparam int MAX_BEATS        = 1 << 16;
+  localparam int MAX_ENTRIES      = 1 << 14;
 
   // Cycles that a free queue entry may take to show at pilot_tready
-  localparam int READY_LAG      = 3;
+  localparam int READY_LAG        = 3;
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -283,7 +282,6 @@ module tororo_pilot_estimator_tb;
 
   int  valid_percent;
   int  pop_percent;
-  int  reset_percent;
   bit  ready_history [READY_LAG + 1];
 
   task automatic clear_counts();
@@ -307,7 +305,6 @@ module tororo_pilot_estimator_tb;
   task automatic step(bit offer, bit pop_allowed);
     bit accept_now;
     bit pop_now;
-    bit respond_now;
     int queued;
 
     @(negedge clk);
@@ -327,7 +324,6 @@ module tororo_pilot_estimator_tb;
     desc_req_ready <= 1'b0;
     desc_rsp_valid <= 1'b0;
     desc_rsp_data  <= DESC_W'(next_random());
-    respond_now     = 1'b0;
     if (desc_req_valid === 1'b1 && !read_outstanding && chance(req_ready_percent)) begin
       int latency;
 
@@ -347,7 +343,6 @@ module tororo_pilot_estimator_tb;
       desc_rsp_valid  <= 1'b1;
       desc_rsp_data   <= descriptor[read_user];
       read_outstanding = 1'b0;
-      respond_now      = 1'b1;
     end
 
     // Measurement entries
@@ -446,8 +441,6 @@ module tororo_pilot_estimator_tb;
   // Runs
   // --------------------------------------------------------------------------
 
-  string run_name;
-
   task automatic defaults();
     latency_low       = 0;
     latency_high      = LATENCY_HIGH;
@@ -456,7 +449,6 @@ module tororo_pilot_estimator_tb;
     valid_percent     = 100;
     pair_percent      = 0;
     pop_percent       = 100;
-    reset_percent     = 0;
   endtask
 
   // Every entry must come out and the drop count must match.
@@ -482,8 +474,6 @@ module tororo_pilot_estimator_tb;
     $display("UNIT RUN %-16s beats %6d  entries %5d  drops %3d  cycle %8d",
              name, beat_count, entry_count, drops_expected, cycle);
   endtask
-
-  int head_hold_accepted;
 
   initial begin
     seed = 1;

@@ -16,7 +16,8 @@ module tororo_pilot_measure_tb;
   localparam int FIFO_DEPTH      = 32;
   localparam int CORDIC_CYCLES   = 24;
 
-  // A vector holds its place at least this close to its earliest result.
+  // A vector certainly holds its place until this many cycles before its
+  // earliest result.
   localparam int RESULT_MARGIN   = 4;
 
   // Cycles a free place or entry may take to show at the ready outputs
