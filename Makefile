@@ -74,6 +74,7 @@ ci:
 	$(call ci_step,model against the cases,python3 -m model.tororo tests/cases/*/)
 	$(call ci_step,signoff $(CI_CHECKS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci)
 	$(call ci_step,four-state simulation,$(MAKE) --no-print-directory four-state)
+	$(call ci_step,estimator unit tests,$(MAKE) --no-print-directory unit-tests)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,global placement,$(MAKE) --no-print-directory place-global)
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
