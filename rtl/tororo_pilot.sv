@@ -242,6 +242,8 @@ module tororo_pilot
   logic                head_generator;
   logic                beat_measured;
   logic                beat_first;
+  logic [1:0]          take_present;
+  logic [63:0]         take_data;
   logic                close_ready;
   logic                end_ready;
   logic                close_take;
@@ -252,6 +254,7 @@ module tororo_pilot
   tororo_pilot_sequence u_sequence (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_blocked      (head_blocked),
     .head_discard      (head_discard),
@@ -260,7 +263,13 @@ module tororo_pilot
     .head_end          (head_end),
     .head_slot         (head_slot),
     .head_symbol       (head_symbol),
+    .head_present      (head_present),
+    .head_data         (head_data),
     .pop               (pop),
+    .mark_tail         (mark_tail),
+    .patch_last        (patch_last),
+    .patch_end         (patch_end),
+    .open_next         (open_next),
     .empty_here        (empty_here),
     .empty_issue       (empty_issue),
     .head_set_up       (head_set_up),
@@ -272,6 +281,8 @@ module tororo_pilot
     .head_generator    (head_generator),
     .beat_measured     (beat_measured),
     .beat_first        (beat_first),
+    .take_present      (take_present),
+    .take_data         (take_data),
     .close_ready       (close_ready),
     .end_ready         (end_ready),
     .close_take        (close_take),
@@ -316,8 +327,8 @@ module tororo_pilot
     .beat_measured  (beat_measured),
     .beat_first     (beat_first),
     .close_take     (close_take),
-    .head_present   (head_present),
-    .head_data      (head_data),
+    .head_present   (take_present),
+    .head_data      (take_data),
     .end_take       (end_take),
     .end_slot_in    (take_slot),
     .end_symbol_in  (take_symbol),

@@ -182,7 +182,8 @@ module tororo_pilot_classify
 
   // A group's last beat and a symbol's last beat are known only from the
   // event behind them, so they are marked on the newest beat that is not
-  // late. The head holds that beat while the symbol is open.
+  // late. The head moves that beat to its hold register while the symbol is
+  // open, and the patches then go there.
   always_comb begin
     mark_discard = beat_late || (beat_live && !in_order_after);
     mark_first   = beat_start;

@@ -68,6 +68,8 @@ module tororo_pilot_queue
   logic [INDEX_W-1:0] step_index;
   logic [INDEX_W-1:0] tail_index;
   logic [INDEX_W-1:0] tail_next;
+  logic               tail_valid;
+  logic               tail_live;
   logic [INDEX_W:0]   fill;
   logic               data_clk;
 
@@ -77,12 +79,14 @@ module tororo_pilot_queue
 
   assign step_index = (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
   assign tail_next  = (write && write_tail) ? write_index : tail_index;
+  assign tail_live  = (write && write_tail) || tail_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
       read_index  <= '0;
       tail_index  <= '0;
+      tail_valid  <= 1'b0;
       fill        <= '0;
     end else begin
       if (write) begin
@@ -92,6 +96,15 @@ module tororo_pilot_queue
         read_index <= step_index;
       end
       tail_index <= tail_next;
+
+      // The newest beat that is not late can leave while its symbol is open,
+      // and its marks are then patched at the head's hold register. The entry
+      // that it left must take no more patches, since a late beat can reuse it.
+      if (write && write_tail) begin
+        tail_valid <= 1'b1;
+      end else if (pop && read_index == tail_index) begin
+        tail_valid <= 1'b0;
+      end
       fill       <= fill + (INDEX_W+1)'(write) - (INDEX_W+1)'(pop);
     end
   end
@@ -105,7 +118,7 @@ module tororo_pilot_queue
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (write && write_index == INDEX_W'(entry)) begin
         mark[entry] <= write_mark;
-      end else if (tail_index == INDEX_W'(entry)) begin
+      end else if (tail_valid && tail_index == INDEX_W'(entry)) begin
         if (patch_last) begin
           mark[entry].last <= 1'b1;
         end
@@ -143,7 +156,7 @@ module tororo_pilot_queue
     seen = mark[index];
     if (write && write_index == index) begin
       seen = write_mark;
-    end else if (tail_index == index) begin
+    end else if (tail_valid && tail_index == index) begin
       seen.last   = mark[index].last || patch_last;
       seen.finish = mark[index].finish || patch_end;
     end
@@ -158,8 +171,8 @@ module tororo_pilot_queue
 
   assign stay_mark    = look(read_index);
   assign step_mark    = look(step_index);
-  assign stay_blocked = open_next && tail_next == read_index;
-  assign step_blocked = open_next && tail_next == step_index;
+  assign stay_blocked = open_next && tail_live && tail_next == read_index;
+  assign step_blocked = open_next && tail_live && tail_next == step_index;
 
   always_ff @(posedge clk) begin
     head_mark <= pop ? step_mark : stay_mark;

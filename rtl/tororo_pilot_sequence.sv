@@ -7,6 +7,7 @@ module tororo_pilot_sequence
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // Beat queue head
   input  logic                head_valid,
@@ -17,7 +18,15 @@ module tororo_pilot_sequence
   input  logic                head_end,
   input  logic [SLOT_W-1:0]   head_slot,
   input  logic [SYMBOL_W-1:0] head_symbol,
+  input  logic [1:0]          head_present,
+  input  logic [63:0]         head_data,
   output logic                pop,
+
+  // Marks of the newest beat that is not late
+  input  logic                mark_tail,
+  input  logic                patch_last,
+  input  logic                patch_end,
+  input  logic                open_next,
 
   // Symbol-ends without pilots
   input  logic                empty_here,
@@ -35,6 +44,8 @@ module tororo_pilot_sequence
   // Correlation
   output logic                beat_measured,
   output logic                beat_first,
+  output logic [1:0]          take_present,
+  output logic [63:0]         take_data,
 
   // Measurement back end
   input  logic                close_ready,
@@ -86,40 +97,119 @@ module tororo_pilot_sequence
   logic [SYMBOL_W-1:0] end_wait_symbol;
   logic                group_dropped;
   logic                real_issue;
+  logic                head_turn;
   logic                beat_turn;
+  logic                move;
+  logic                queue_pop;
+  logic                queue_take;
   logic                generator_ready;
   logic                start_ready;
   logic                measured;
   logic                close_ok;
 
+  logic                hold_valid;
+  logic                hold_open;
+  logic                hold_first;
+  logic                hold_measured;
+  logic                hold_last;
+  logic                hold_end;
+  logic [1:0]          hold_present;
+  logic [SLOT_W-1:0]   hold_slot;
+  logic [SYMBOL_W-1:0] hold_symbol;
+  logic [63:0]         hold_data;
+  logic                hold_take;
+  logic                hold_clk;
+
+  // The newest beat that is not late can't be taken while its symbol is open,
+  // because its close or symbol-end is not known yet. It moves to the hold
+  // register instead, so that the late beats queued behind it are still
+  // discarded. Later beats that are not late wait until the held beat is
+  // taken with its marks. An out-of-order beat is held too, for its
+  // symbol-end, and is not correlated.
   assign real_issue      = end_waiting && end_ready;
-  assign empty_issue     = !end_waiting && empty_here && end_ready;
-  assign beat_turn       = !end_waiting && !empty_here && head_valid && !head_blocked;
+  assign empty_issue     = !end_waiting && !hold_valid && empty_here && end_ready;
+  assign head_turn       = !end_waiting && !empty_here && head_valid;
+  assign beat_turn       = head_turn && !head_blocked && (!hold_valid || (head_discard && !head_end));
   assign generator_ready = owned[head_generator] && !jumping[head_generator];
   assign start_ready     = head_set_up && (head_no_reference || generator_ready);
+  assign move            = head_turn && head_blocked && !hold_valid && (!head_first || start_ready);
   assign measured        = head_first ? !head_no_reference : !group_dropped;
   assign close_ok        = !measured || !head_last || close_ready;
+  assign hold_take       = hold_valid && !hold_open && (!hold_measured || !hold_last || close_ready);
 
   always_comb begin
-    pop = 1'b0;
+    queue_pop = 1'b0;
     if (beat_turn) begin
       if (head_discard) begin
-        pop = 1'b1;
+        queue_pop = 1'b1;
       end else if (head_first) begin
-        pop = start_ready && close_ok;
+        queue_pop = start_ready && close_ok;
       end else begin
-        pop = close_ok;
+        queue_pop = close_ok;
       end
     end
   end
 
+  assign pop           = queue_pop || move;
+  assign queue_take    = queue_pop && !head_discard;
   assign head_start    = pop && !head_discard && head_first;
-  assign beat_measured = pop && !head_discard && measured;
-  assign beat_first    = head_first;
-  assign close_take    = beat_measured && head_last;
+  assign beat_measured = (queue_take && measured) || (hold_take && hold_measured);
+  assign beat_first    = hold_valid ? hold_first : head_first;
+  assign take_present  = hold_valid ? hold_present : head_present;
+  assign take_data     = hold_valid ? hold_data : head_data;
+  assign close_take    = beat_measured && (hold_valid ? hold_last : head_last);
   assign end_take      = real_issue || empty_issue;
   assign end_slot      = end_waiting ? end_wait_slot : empty_slot;
   assign end_symbol    = end_waiting ? end_wait_symbol : empty_symbol;
+
+  // --------------------------------------------------------------------------
+  // Hold register
+  // --------------------------------------------------------------------------
+
+  // The held beat stays open until a beat that is not late is written behind
+  // it or a strobe ends its symbol. Until then the classifier's patches are
+  // its own, from the cycle in which it leaves the queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+      hold_open  <= 1'b0;
+    end else begin
+      if (move) begin
+        hold_valid <= 1'b1;
+      end else if (hold_take) begin
+        hold_valid <= 1'b0;
+      end
+      hold_open <= (move || hold_open) && open_next && !mark_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      hold_first    <= head_first;
+      hold_measured <= measured && !head_discard;
+      hold_last     <= head_last || patch_last;
+      hold_end      <= head_end || patch_end;
+      hold_present  <= head_present;
+      hold_slot     <= head_slot;
+      hold_symbol   <= head_symbol;
+    end else if (hold_open) begin
+      hold_last <= hold_last || patch_last;
+      hold_end  <= hold_end || patch_end;
+    end
+  end
+
+  tororo_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (move),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (move) begin
+      hold_data <= head_data;
+    end
+  end
 
   assign release_generator[0] = close_take && !head_generator;
   assign release_generator[1] = close_take && head_generator;
@@ -142,7 +232,7 @@ module tororo_pilot_sequence
         last_slot   <= end_slot;
         last_symbol <= end_symbol;
       end
-      if (pop && head_end) begin
+      if ((queue_pop && head_end) || (hold_take && hold_end)) begin
         end_waiting <= 1'b1;
       end else if (real_issue) begin
         end_waiting <= 1'b0;
@@ -157,7 +247,10 @@ module tororo_pilot_sequence
   end
 
   always_ff @(posedge clk) begin
-    if (pop && head_end) begin
+    if (hold_take) begin
+      end_wait_slot   <= hold_slot;
+      end_wait_symbol <= hold_symbol;
+    end else if (queue_pop && head_end) begin
       end_wait_slot   <= head_slot;
       end_wait_symbol <= head_symbol;
     end
@@ -166,5 +259,7 @@ module tororo_pilot_sequence
   a_close_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) close_take |-> close_ready);
   a_end_credit:   assert property (@(posedge clk) disable iff (rst !== 1'b0) end_take |-> end_ready);
   a_one_take:     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(close_take && end_take));
+  a_hold_first:   assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_valid |-> !end_waiting);
+  a_hold_blocked: assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> !head_last && !head_end);
 
 endmodule

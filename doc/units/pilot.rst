@@ -377,11 +377,15 @@ follows its last beat with no gap when the group before is at least J + 2 beats
 long and the next group's first beat entered the queue at least S cycles earlier.
 The group's close travels with its last beat through the two correlation stages,
 and the accumulators start the next group in the following cycle. The newest
-beat of a group therefore waits at the head until an event behind it (a beat of
-another group or symbol, ``pilot_tlast`` or a strobe) shows that the group has
-ended. Late beats show nothing, so 23 late beats in a row behind a beat of the
-open symbol fill the queue and hold ``pilot_tready`` low until the next strobe.
-No beat or entry is lost, and such a run breaks the rules of section 6.1. The result
+beat that is not late therefore can't be correlated while its symbol is open,
+until an event behind it (a beat of another group or symbol, ``pilot_tlast`` or
+a strobe) shows whether its group has ended. When that beat reaches the head, it
+moves to a hold register with its descriptor and generator conditions met, and
+the classifier's marks for it go there. The head goes on discarding the late
+beats behind it, so a run of late beats never holds ``pilot_tready`` low. Beats
+that are not late wait behind the held beat, which is correlated, with its close
+when the event ended its group, in the cycle after the event or once the back
+end has room for the vector (section 7.2). The result
 reaches ``meas_valid`` about 28 cycles after the last beat leaves the queue, or
 later when the three CORDIC units are busy.
 
