@@ -158,13 +158,14 @@ UNIT_DIR      := $(BUILD_DIR)/units
 UNIT_THREADS  ?= 4
 UNIT_SEEDS    ?= 1 2 3
 UNIT_TIMEOUT  ?= 300
-UNIT_TESTS    := measure gold estimator
+UNIT_TESTS    := measure gold estimator late_run
 UNIT_VERILATE  = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS)
 
 UNIT_COMMON        := rtl/tororo_pkg.sv rtl/lib/tororo_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv
 UNIT_FILES_measure := rtl/tororo_pilot_cordic.sv rtl/tororo_pilot_fifo.sv rtl/tororo_pilot_measure.sv
 UNIT_FILES_gold    := rtl/tororo_pilot_gold.sv
 UNIT_FILES_estimator := $(wildcard rtl/tororo_pilot*.sv)
+UNIT_FILES_late_run  := $(wildcard rtl/tororo_pilot*.sv)
 
 .PHONY: unit-tests $(UNIT_TESTS:%=unit-test-%)
 unit-tests: $(UNIT_TESTS:%=unit-test-%)
