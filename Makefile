@@ -154,17 +154,19 @@ signoff-run:
 
 # Each testbench is built once and run for every seed. A run passes only on its
 # own UNIT PASS line, so a crash or a time-out fails.
-UNIT_DIR      := $(BUILD_DIR)/units
+UNIT_DIR      ?= $(BUILD_DIR)/units
 UNIT_THREADS  ?= 4
 UNIT_SEEDS    ?= 1 2 3
 UNIT_TIMEOUT  ?= 300
-UNIT_TESTS    := measure gold estimator
+UNIT_TESTS    := measure gold estimator corners
 UNIT_VERILATE  = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS)
 
-UNIT_COMMON        := rtl/tororo_pkg.sv rtl/lib/tororo_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv
-UNIT_FILES_measure := rtl/tororo_pilot_cordic.sv rtl/tororo_pilot_fifo.sv rtl/tororo_pilot_measure.sv
-UNIT_FILES_gold    := rtl/tororo_pilot_gold.sv
-UNIT_FILES_estimator := $(wildcard rtl/tororo_pilot*.sv)
+UNIT_RTL             ?= rtl
+UNIT_COMMON          := $(UNIT_RTL)/tororo_pkg.sv $(UNIT_RTL)/lib/tororo_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv
+UNIT_FILES_measure   := $(addprefix $(UNIT_RTL)/,tororo_pilot_cordic.sv tororo_pilot_fifo.sv tororo_pilot_measure.sv)
+UNIT_FILES_gold      := $(UNIT_RTL)/tororo_pilot_gold.sv
+UNIT_FILES_estimator := $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
+UNIT_FILES_corners   := $(UNIT_FILES_estimator)
 
 .PHONY: unit-tests $(UNIT_TESTS:%=unit-test-%)
 unit-tests: $(UNIT_TESTS:%=unit-test-%)
