@@ -565,8 +565,10 @@ listed in the next table.
      - Three iterative CORDIC units, the queues and the deeper FIFO are
        counted: 8,000 to 10,000 more synthesized cells and about 62% to 64%
        utilization in the frozen outline (specification, section 3.1).
-     - Open until the first synthesis of release 2.0 reports the estimator's
-       cells beside the estimate, and its placement is judged before routing
+     - Closed by runs P6 and F7: the estimator synthesized to 25,131 cells,
+       12,793 more than release 1.1 and 28% above the estimate, so the
+       specification's size was corrected (section 3.1). Placement reached
+       64.4% utilization and global routing ended with no overflow
    * - T4
      - A group's last beat left the queue unless every CORDIC input register
        was full, which ignored up to two vectors in the correlation stages.

@@ -158,20 +158,17 @@ CORDIC units take vectors no faster than the engine. The other entries hold meas
 sweep that is still running keeps the engine from the new symbol, as behind a
 pilot-less symbol.
 
-The revision is estimated at 8,000 to 10,000 synthesized cells more than release
-1.1's estimator, which synthesized to 12,338 cells in run F3 and is unchanged in
-release 1.1. It counts a second generator with its jump
-matrices, two more CORDIC units, 20 more beat-queue entries, the descriptor queue
-and 16 more FIFO entries of about 90 bits. The outline stays as frozen. Run F3
-placed 1.096 cells for each synthesized cell, at 9,471 um² for 60,379 cells, so
-the addition takes about 1,380 to 1,720 um² at the average cell area and raises
-the utilization from 57.5% to 61.2 to 62.1%. About 3,300 of the added cells are
-flops (20 queue entries of about 66 bits, 16 FIFO entries of 90 bits, two CORDIC
-units with their input registers, the descriptor queue and the second generator),
-35 to 40% of the addition against 22% across the design. A flop is larger than
-the average cell, so 62 to 64% is the more likely figure. All of these are
-estimates until the first synthesis of the revision and a placement in the frozen
-outline, which also shows its overflow.
+The revision had been estimated at 8,000 to 10,000 synthesized cells more than
+release 1.1's estimator (12,338 cells in run F3) and at 62 to 64% utilization of
+the frozen outline. Its first synthesis (run P6) gave the estimator 25,131 cells
+and 6,822 registers, 12,793 cells more than release 1.1 and 28% above the top of
+the estimate. The measurement back end took 9,679 cells (the 32-entry FIFO
+5,056 of them), the beat queue 5,851, correlation with both generators 4,850 and
+the descriptor queue 2,466 (runs record r16_release_2_0_first_layout). The
+beat queue and the FIFO hold more bits an entry than the estimate counted,
+because each entry keeps its marks and tags beside the data. Detailed placement
+reached 64.4% utilization and the routed layout 65.2%, with no overflow at
+global routing, so the outline stays as frozen.
 
 3.2 Sweeps
 ----------
