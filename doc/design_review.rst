@@ -651,6 +651,39 @@ listed in the next table.
        like any strobe, and closes nothing otherwise (pilot chapter, section
        6.2).
      - rc28_first_strobe
+   * - T10
+     - RTL of commit f8c801f. User 1 (slot 0, symbol 1, ``pilot_tlast``), user
+       5 (symbol 2), 23 late beats of user 9 with the tags of symbol 1, then
+       user 6 (symbol 2, ``pilot_tlast``), with no strobe. The head could not
+       take user 5's beat while symbol 2 was open, because its close was not
+       yet known, and the late beats behind it filled the 24 entries, so
+       ``pilot_tready`` stayed low after 25 beats. One corrupted symbol tag in a
+       300-beat symbol held the port until the next strobe, and the rest of
+       the symbol was then taken as a second symbol.
+     - Medium
+     - The newest beat that is not late moves from the head into a hold
+       register while its symbol is open, so the head goes on discarding late
+       beats. Its marks follow it there, and it enters correlation, with its
+       close where it has one, once the next event decides it (commit
+       99610e5, pilot chapter, section 7.1).
+     - Unit testbench ``tororo_pilot_late_run_tb`` (runs of 22, 23 and 60 late
+       beats, the corrupted tag), which fails on the RTL before the fix. The
+       locked testbench has no such run
+   * - T11
+     - RTL of commit f8c801f. Nine one-beat symbols, each followed by two
+       strobes, behind a descriptor response held for 600 cycles. Symbol-ends
+       of pilot-less symbols waited in 8 places, one for each beat position,
+       so the ninth run was lost with 8 waiting and ``strobe_overrun`` set,
+       where the chapter allows 765. With the engine stalled for 3,000
+       cycles, 30 such runs lost 12 symbol-ends.
+     - Medium
+     - 32 places of position and count, with the tags formed again at the
+       head, so that a strobe is lost only with 765 symbol-ends waiting
+       (commit 0577f47, pilot chapter, section 6.2).
+     - The failing cases of nine and thirty runs, rerun on the fixed RTL in
+       the scratch testbench that found them; the corner unit testbench's
+       ``waiting_ends`` run passes symbol-ends waiting at every place. The
+       locked testbench has no such run
 
 Four lesser points were corrected in the documents without a case: the
 utilization estimate (specification, section 3.1), the hold of about 260 cycles
@@ -662,3 +695,15 @@ queue entries to spare, the credit arithmetic once T4 is fixed, the update bound
 (about 420 cycles against 3,840), the serial span of the uniform symbol (about
 39,450 cycles), and the ordering and reset rules other than T7 and T9. The
 revised RTL has not been written, so no timing of it was checked.
+
+The RTL of the revised estimator (commit f8c801f) was then read against the
+pilot chapter alone, part by part, and every suspected fault was run in a
+testbench of the estimator with a descriptor responder and a checker that
+replays the accepted order through the reference model. Two faults were shown
+(T10 and T11). The checker found no other difference in 680 random runs, with
+1,620 resets (among them resets with a read outstanding, a generator jumping and
+vectors in flight), 800 strobes behind a stalled head, saturating drop counts
+and back-to-back groups of every kind. The descriptor read came at least 3
+cycles before the 24th beat after the group's first beat in all 74,938 reads
+that had one. Ring writes racing the descriptor merge and the real engine's pop
+pattern were not part of that testbench.
