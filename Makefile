@@ -5,7 +5,9 @@
 DESIGN       := tororo_cpt
 BUILD_DIR    ?= build
 BUILD        := $(BUILD_DIR)/$(DESIGN)
-FLOW_THREADS ?= 4
+# The layout repeats exactly only at the thread count it was made with; release
+# 2.0 was laid out at 8, releases 1.0 and 1.1 at 4.
+FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -197,6 +199,7 @@ RELEASE_COMMIT_1.0 := 10d358ba1e06a3cd4b137f1507cf6e98ac09e179
 RELEASE_COMMIT_1.1 := b1a2730f9bd1dbb8272fbf1a99e76965f7d77665
 RELEASE            ?= 1.1
 RELEASE_DIR        := $(BUILD_DIR)/release-$(RELEASE)
+RELEASE_THREADS    := 4
 
 .PHONY: release-signoff
 release-signoff:
@@ -204,7 +207,7 @@ release-signoff:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
 	git archive --format=tar $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
-	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_FLAGS=--release FLOW_THREADS=$(FLOW_THREADS) BUILD_DIR=build
+	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_FLAGS=--release FLOW_THREADS=$(RELEASE_THREADS) BUILD_DIR=build
 
 # Failing cases of the known limitations of the main line; the target fails
 # while any stands. Release 1.1 closed design review item P5, so its case

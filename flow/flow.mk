@@ -7,7 +7,7 @@ DESIGN        ?= tororo_cpt
 SYNTH_NETLIST ?= $(BUILD_DIR)/$(DESIGN)/synth/$(DESIGN).v
 FLOW_SDC      ?= constraints/tororo_cpt_layout.sdc
 FUNC_SDC      ?= constraints/tororo_cpt_func.sdc
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 
 FLOW_WORK      := $(abspath $(BUILD_DIR))/$(DESIGN)/flow
