@@ -235,7 +235,10 @@ still open, that strobe ends the symbol as any strobe does, so a later beat with
 the same tags is late.
 
 A strobe takes effect behind every beat that was accepted before ``strobe_pulse``
-reached the unit, and ahead of every later beat. A strobe that ends an open
+reached the unit, and ahead of every later beat. A beat accepted in the cycle
+in which ``strobe_pulse`` reaches the unit is placed ahead of the strobe, which
+the 8-cycle distance of the interface datasheet (section 3.5) keeps from
+mattering at the chip. A strobe that ends an open
 symbol, or closes nothing, is applied at once. Only the symbol-end entries of
 symbols without pilots wait, each at its place among the queued beats, until the
 head reaches it and the FIFO has room. Up to 765 of them can wait, and a strobe
