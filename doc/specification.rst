@@ -448,31 +448,37 @@ The testbench offers each pilot symbol at one beat a cycle and prints the figure
 of the next table. Intake runs from the first offered to the last accepted pilot
 beat of a symbol, and a figure in elements per kilocycle is 1000 × the pilot
 elements accepted divided by the intake cycles. The expected values are derived
-in the pilot phase estimator chapter (section 7.4) and are estimates until the
-revised estimator has been run. The timeline run prints the first four. The last
+in the pilot phase estimator chapter (section 7.4), and the last column gives
+what the release 2.0 RTL printed in run F9. The timeline run prints the first four. The last
 two are printed by another run, so that they stay out of the timeline run's
 lowest figure, and no bound is set on them.
 
-========================================= ===================================== =====================
-Figure                                    Symbol                                Expected
-========================================= ===================================== =====================
-pilot_intake_milli                        Lowest over the timeline run's pilot  About 1,910, bound
+========================================= ===================================== ===================== =========
+Figure                                    Symbol                                Expected              Run F9
+========================================= ===================================== ===================== =========
+pilot_intake_milli                        Lowest over the timeline run's pilot  About 1,910, bound    1,911
                                           symbols of at least 4,096 beats       1,900
-pilot_intake_uniform_milli                Uniform full 16-layer DM-RS symbol    2,000 (13,104
+pilot_intake_uniform_milli                Uniform full 16-layer DM-RS symbol    2,000 (13,104         2,000
                                                                                 cycles), bound 1,990
-pilot_intake_mixed_milli                  Mixed full DM-RS symbol, short        1,907 to 1,913
+pilot_intake_mixed_milli                  Mixed full DM-RS symbol, short        1,907 to 1,913        1,911
                                           groups first, behind a symbol with
                                           pilots
-pilot_short_group_cycles                  256 three-beat groups behind a        About 8.8 cycles a
+pilot_short_group_cycles                  256 three-beat groups behind a        About 8.8 cycles a    9
                                           pilot-less symbol, intake cycles      group, 24.2 in
                                           / 256                                 release 1.1
-pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short        About 1,870
+pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short        About 1,870           1,872
                                           groups first, behind a pilot-less
                                           symbol
-pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol, with   About 1,825, and
+pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol, with   About 1,825, and      1,829
                                           the engine free                       about 1,793 behind a
                                                                                 pilot-less symbol
-========================================= ===================================== =====================
+========================================= ===================================== ===================== =========
+
+In run F9 the uniform symbol took 13,103 cycles, the mixed symbol 13,711 and the
+short-heavy symbol 14,324, and the 256 three-beat groups 2,262 cycles (8.8 a
+group, printed rounded up). Every figure lies within 0.3% of its estimate, so
+the estimates stand. The longest serial span of the timeline run was 40,056
+cycles, against the symbol period of 40,180.
 
 The uniform full 16-layer DM-RS symbol has 256 groups of 51 or 54 beats and is
 taken in 13,104 cycles, one beat a cycle. It has no short group, so every lost
