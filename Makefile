@@ -221,6 +221,22 @@ known-limitations:
 	@echo "No known limitation of the main line has a failing case."
 
 # ------------------------------------------------------------------------------
+# Layout picture of the README
+# ------------------------------------------------------------------------------
+
+# Drawn from the final DEF and reduced to 600 pixels wide for the README.
+FINAL_PICTURE := $(FINAL_DIR)/$(DESIGN)_final.png
+
+.PHONY: final-picture
+final-picture: $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(FINAL_DIR)/$(DESIGN)_final_full.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+	    > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 5 $(FINAL_DIR)/picture.log; exit 1; }
+	convert $(FINAL_DIR)/$(DESIGN)_final_full.png -resize 600x $@
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
