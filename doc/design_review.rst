@@ -515,7 +515,7 @@ cases worked through it (T1 to T3). The revised specification was then read
 against the statement of work alone, with cases worked in ordinary operation, at
 limits and against the budgets, and the search stopped at five serious faults
 (T4 to T8). A rough cycle model of the stated rules served both passes. Its
-figures are estimates, because the revised RTL does not exist yet. Every finding
+figures were estimates, because the revised RTL did not exist yet. Every finding
 whose cover is a testbench case has that case in the testbench that judges
 release 2.0, and each such case passes on the release 1.1 RTL. The findings are
 listed in the next table.
@@ -694,7 +694,7 @@ pilots. The review found sound the uniform symbol at one beat a cycle with two
 queue entries to spare, the credit arithmetic once T4 is fixed, the update bound
 (about 420 cycles against 3,840), the serial span of the uniform symbol (about
 39,450 cycles), and the ordering and reset rules other than T7 and T9. The
-revised RTL has not been written, so no timing of it was checked.
+revised RTL had not been written then, so no timing of it was checked.
 
 The RTL of the revised estimator (commit f8c801f) was then read against the
 pilot chapter alone, part by part, and every suspected fault was run in a

@@ -10,7 +10,7 @@ signed off, and release 1.0 stays buildable from the same commit. Run F5, ``make
 signoff`` with sign-off's ``--release`` option in a fresh clone of b1a2730 from
 an empty build folder, gave SIGNOFF PASS for release 1.0 (30 checks passed) and
 for the ECO (31 checks passed), and its release 1.0 layout is byte for byte that
-of run F4. Section 1 describes release 1.1 and section 2 release 1.0. Figures of
+of run F4. Section 2 describes release 1.1 and section 3 release 1.0. Figures of
 release 1.1 come from run F5.
 
 The main line after release 1.1 carries release 1.1's function, reference model
@@ -25,10 +25,10 @@ no lock in the extracted tree and is not applicable there (runs record
 r13_release_1_1_rebuild). The targets of sections 1 and 2 are those of the release
 commit, run inside its extracted folder.
 
-1. Release 1.1
+2. Release 1.1
 ==============
 
-1.1 Change
+2.1 Change
 ----------
 
 Release 1.1 closes design review item P5. A descriptor written with the valid
@@ -48,12 +48,12 @@ to the changed logic and routes its three nets again. Ports, pins, pin order,
 outline, clock tree and the placement of every other cell are kept, and the
 sign-off command compares them with release 1.0's layout (runs record r10_eco1).
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make views`` writes the views of both releases: release 1.0's into
 ``build/tororo_cpt/views`` and release 1.1's into ``build/tororo_cpt_eco1/views``.
-Each folder holds the files of section 2.1. In release 1.1 the Vt-mix report
+Each folder holds the files of section 3.1. In release 1.1 the Vt-mix report
 compares the layouts before and after the ECO instead of before and after the Vt
 recovery.
 
@@ -64,10 +64,10 @@ pin of the LEF from a pin on its own die edge with no violation (integration
 notes, section 6). The LEF delivered with release 1.0 obstructed M1 to M8 over
 the whole outline, pin shapes included.
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-Limitation L1 of release 1.0 is closed. The others of section 2.3 stand, with
+Limitation L1 of release 1.0 is closed. The others of section 3.3 stand, with
 the figures of release 1.1 where they differ, and the next table adds those of
 release 1.1.
 
@@ -91,7 +91,7 @@ release 1.1.
        terminal's phase. Cases rc14_release_locked_bank and
        rc15_release_reuse_queued keep to these rules.
 
-1.4 Pilot intake and symbol timeline
+2.4 Pilot intake and symbol timeline
 ------------------------------------
 
 Release 1.1 keeps the pilot phase estimator of release 1.0, which takes a group
@@ -136,13 +136,13 @@ update and rotation behind the full DM-RS symbol is 16,817 + 114 + 26,208 =
 data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
-pilots of symbol T+4) allows. Limitation L9 (section 2.3) records that two
+pilots of symbol T+4) allows. Limitation L9 (section 3.3) records that two
 elements a cycle are not reached. Release 2.0's estimator is specified to reach
 them for groups of 9 beats or more, but not for a full symbol made mostly of
 shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
 behind a pilot-less symbol (specification, sections 3.1 and 6).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit 10d358b. Its views are built from the routed layout of
@@ -154,7 +154,7 @@ another source. The layout of run F4 is the same as that of run F3 (commit
 byte equal. The targets and the measured results are tabled in the README, and
 the runs in the runs table.
 
-2.1 Delivered views and reports
+3.1 Delivered views and reports
 -------------------------------
 
 ``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
@@ -200,7 +200,7 @@ standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
 
-2.2 Rebuilding
+3.2 Rebuilding
 --------------
 
 The release rebuilds from a clean checkout of its commit. The build needs the
@@ -218,8 +218,8 @@ Target               Result
                      placement, early sign-off, floorplan check, equivalence
 ``make final``       Synthesis, layout to GDS and Vt recovery, into
                      ``build/tororo_cpt/final``
-``make views``       The views and the Vt-mix report of section 2.1, and those of
-                     release 1.1 (section 1.2)
+``make views``       The views and the Vt-mix report of section 3.1, and those of
+                     release 1.1 (section 2.2)
 ``make check-views`` Agreement of netlist, LEF and both timing models
 ``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
                      the views and their check among them, for release 1.0 and
@@ -229,7 +229,7 @@ Target               Result
 Every stage is redone when the content of its inputs changes, so ``make views``
 after ``make signoff`` reuses the layout.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed in the next table. None of them is a
@@ -262,7 +262,7 @@ failed check of sign-off.
        only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
        clears the tracked flag, and it restarts every user. Closed in release
-       1.1 (section 1.1), on whose patched model the case passes.
+       1.1 (section 2.1), on whose patched model the case passes.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'
@@ -313,7 +313,7 @@ failed check of sign-off.
        symbol the serial span of intake, update and rotation is 43,139 cycles,
        so the last data beat of symbol k-2 leaves 2,968 cycles after the strobe
        of symbol k+1. The slot buffer must keep the data until then, which the
-       interface datasheet's source rule allows (section 1.4).
+       interface datasheet's source rule allows (section 2.4).
    * - L10
      - The delay from a status change to its ring register (12 ``ring_clk``
        periods in the interface datasheet) is not measured by the testbench.

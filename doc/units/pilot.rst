@@ -19,9 +19,8 @@ iterative vectoring CORDIC units, and the result is written into the measurement
 FIFO, whose head the engine reads. One symbol-end entry follows the last group of
 every symbol.
 
-This chapter describes the estimator of release 2.0, which the main line builds
-next, and release 1.1's estimator is kept only where its outcome at the ports
-stays the same.
+This chapter describes the estimator of release 2.0. Every outcome at the ports
+that release 1.1 specifies stays the same.
 
 The unit contains the parts given in the next table.
 
