@@ -417,7 +417,7 @@ proc chain_step {net out_port} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             return $inst
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     set step [chain_step [$output getNet] $out_port]
