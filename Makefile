@@ -234,7 +234,7 @@ $(FINAL_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(FINAL_DIR)/$(DESIGN)_final_full.png FLOW_HOME=$(FLOW_HOME) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 	    > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 5 $(FINAL_DIR)/picture.log; exit 1; }
-	convert $(FINAL_DIR)/$(DESIGN)_final_full.png -resize 600x $@
+	convert $(FINAL_DIR)/$(DESIGN)_final_full.png -resize 600x -colors 256 PNG8:$@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

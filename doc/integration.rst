@@ -12,12 +12,14 @@ design in the block specification.
 1. Views
 ========
 
-The hand-off views of a release are built from that release's commit:
-``make release-signoff RELEASE=1.0`` or ``RELEASE=1.1`` extracts the commit into
-``build/release-1.0`` or ``build/release-1.1``, and its own ``make views`` then
-writes them under that folder's ``build/tororo_cpt/views`` (release 1.0) and
-``build/tororo_cpt_eco1/views`` (release 1.1). The main line's ``make views``
-writes the views of the main line's own layout, which is not a release. Release
+The hand-off views of release 2.0 are written by ``make views`` into
+``build/tororo_cpt/views`` from the layout of its commit, and section 7 gives what
+changed for the chip against release 1.1. The views of the earlier releases are
+built from their own commits: ``make release-signoff RELEASE=1.0`` or
+``RELEASE=1.1`` extracts the commit into ``build/release-1.0`` or
+``build/release-1.1``, and its own ``make views`` then writes them under that
+folder's ``build/tororo_cpt/views`` (release 1.0) and
+``build/tororo_cpt_eco1/views`` (release 1.1). Release
 1.1 adds one gate inside the block and keeps ports, pins, pin order, outline and
 clock tree, so the two releases have the same LEF, the same pins and the same
 clock insertion. Their netlists, SPEF and GDS differ by that gate and its three
@@ -293,3 +295,40 @@ of which the LEF took 3.3 s and each routing under 3 s. With one pin moved onto
 M8, above the routing layers, global routing stopped and all 333 pins counted
 as not reached, so the trial was also seen to fail on an unreachable pin. Only
 the project's router was run, and no other chip router was tried.
+
+7. Release 2.0
+==============
+
+Release 2.0 keeps the ports, pins, pin layers, pin order, outline, supply straps,
+clocks, modes, port budgets and memories of release 1.1, so its LEF places and
+connects as before, and its SDC views are written from the same constraints. The
+pilot port now takes one beat in every cycle of a group of 9 beats or more, so
+the pilot source must be able to offer a beat a cycle to reach two elements a
+cycle. Software keeps the ring-write rules of release 1.1 (interface datasheet,
+section 5.1). The figures of the earlier sections that changed are given in the
+next table. They come from the release run F10 and its views, and the rest of
+the figures of sections 2 to 6 stand as measured on release 1.0.
+
+================================================ ====================== ======================
+Figure                                           Release 1.0 (run F3)   Release 2.0 (run F10)
+================================================ ====================== ======================
+``clk`` register arrival at SS, mean (range)     444.8 ps (432.6 to     412.1 ps (380.2 to
+                                                 465.3)                 449.2)
+``clk`` register arrival at FF, mean (range)     238.2 ps (229.2 to     221.0 ps (202.8 to
+                                                 251.4)                 238.5)
+``clk`` max_clock_tree_path arc, SS and FF       448.4 ps, 245.7 ps     436.0 ps, 233.9 ps
+``clk`` min_clock_tree_path arc, SS and FF       323.8 ps, 179.1 ps     255.2 ps, 142.0 ps
+``ring_clk`` register arrival at SS, FF (mean)   227.7 ps, 117.5 ps     184.6 ps, 97.9 ps
+``ring_clk`` max_clock_tree_path arc, SS and FF  215.9 ps, 114.7 ps     198.4 ps, 105.1 ps
+Scan chains 0 to 14 on ``clk``                   776 or 777 flops       1,072 or 1,073 flops
+                                                 (11,645)               (16,093)
+Scan chain 15 on ``ring_clk``                    400 flops              400 flops
+Static IR drop, worse rail                       0.20%                  0.20%
+Power at the workload (memories)                 51.4 mW (33.3 mW)      50.4 mW (33.3 mW)
+TT leakage of the cells after Vt recovery        28.7 uW                29.1 uW
+================================================ ====================== ======================
+
+The arcs are taken at zero input transition for a rising edge. The scan chains
+are longer because the estimator adds about 4,400 flops, so a shift through a
+chain takes 1,073 cycles of the 10 ns shift clock.
+

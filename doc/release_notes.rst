@@ -4,26 +4,220 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 1.1, commit b1a2730, is the current release. It is release 1.0
-with its first functional ECO, made on the routed database that release 1.0
-signed off, and release 1.0 stays buildable from the same commit. Run F5, ``make
-signoff`` with sign-off's ``--release`` option in a fresh clone of b1a2730 from
-an empty build folder, gave SIGNOFF PASS for release 1.0 (30 checks passed) and
-for the ECO (31 checks passed), and its release 1.0 layout is byte for byte that
-of run F4. Section 2 describes release 1.1 and section 3 release 1.0. Figures of
-release 1.1 come from run F5.
+macros. Release 2.0, commit bd0425f, is the current design. It revises the pilot
+phase estimator so that the pilot port takes two elements a cycle, and keeps the
+ports, pins, outline and every other unit of release 1.1. Its release run F10,
+``make signoff`` with sign-off's ``--release`` option in a fresh clone of bd0425f
+from an empty build folder, passed every check but the mutant bar, so release
+2.0 is not signed off (section 1.3). Section 1 describes release 2.0, section 2
+release 1.1 and section 3 release 1.0.
 
-The main line after release 1.1 carries release 1.1's function, reference model
-and cases in its own sources, and the files of the first ECO are no longer in it.
-A release is rebuilt from the main line with ``make release-signoff RELEASE=1.0``
-or ``RELEASE=1.1``, which extracts the release commit (10d358b or b1a2730) from
-the repository's history into ``build/release-1.0`` or ``build/release-1.1`` and
-runs that commit's own ``make signoff`` there with the release bars. Run F6 did so
-for release 1.1 in a fresh clone and gave SIGNOFF PASS for both configurations,
-with netlists, DEFs and views byte for byte those of run F5. The lock check reads
-no lock in the extracted tree and is not applicable there (runs record
-r13_release_1_1_rebuild). The targets of sections 1 and 2 are those of the release
-commit, run inside its extracted folder.
+Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
+on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for
+release 1.0 (30 checks passed) and for the ECO (31 checks passed). Both are
+rebuilt with ``make release-signoff RELEASE=1.0`` or ``RELEASE=1.1``, which
+extracts the release commit (10d358b or b1a2730) from the repository's history
+into ``build/release-1.0`` or ``build/release-1.1`` and runs that commit's own
+``make signoff`` there with the release bars, at the 4 layout threads they were
+made with. Run F6 did so for release 1.1 in a fresh clone and gave SIGNOFF PASS
+for both configurations, with netlists, DEFs and views byte for byte those of
+run F5. The lock check reads no lock in the extracted tree and is not applicable
+there (runs record r13_release_1_1_rebuild). The targets of sections 2 and 3 are
+those of the release commits, run inside their extracted folders.
+
+1. Release 2.0
+==============
+
+1.1 Change
+----------
+
+Release 2.0 revises the pilot phase estimator so that the pilot port takes two
+elements a cycle, as the statement of work asks. Ports, pins, pin order, outline,
+clocks, modes, memories and every other unit stay as in release 1.1, and so does
+every outcome at the ports that release 1.1 specifies. The revised estimator is
+specified in the pilot phase estimator chapter (sections 1, 6 and 7), and its
+parts are given in the next table beside those of release 1.1.
+
+======================== ================================ ================================
+Part                     Release 1.1                      Release 2.0
+======================== ================================ ================================
+Beat queue               4 entries, rules at the head     24 entries, rules at the entry
+Descriptor read          after the previous group's last  when the group's first beat
+                         beat                             enters, 3 groups deep
+Gold generators          one, held from the set-up to     two, taking groups in turn
+                         the last beat
+Vectoring CORDIC         one, 24 cycles a vector          three, one vector every 8
+                                                          cycles together
+Measurement FIFO         16 entries                       32 entries, credits for every
+                                                          vector in flight
+======================== ================================ ================================
+
+A group that follows a group of at least J + 2 beats starts with no gap, so long
+groups are taken at one beat a cycle. Groups of fewer than 8 beats are paced by
+the Kalman engine, which takes one measured user every 8 cycles. The descriptor
+of a group is now read while up to 23 beats ahead of it are queued, so the rules
+that depend on when a group's descriptor is read and when its end is seen are
+restated as outcomes at the ports (interface datasheet, sections 3.2, 3.5, 5.1
+and 7). A descriptor written over the ring is certain to be used by a group
+only when the group's first beat is accepted after ``desc_busy`` reads clear,
+and the old one is certain only once 24 beats have followed the group's first
+beat. Both drops of one cycle are counted in ``pilot_status``. Software that
+keeps to the rules of release 1.1 for ring writes (read ``desc_busy`` or the
+sweep count before writing) needs no change.
+
+The design review of the revision (design review, section 7, items T1 to T11)
+found eleven faults in the plan, the specification and the first RTL, each with
+its failing case, fix and cover.
+
+1.2 Pilot intake and symbol timeline
+------------------------------------
+
+The testbench's timeline and pilotless runs printed the figures of the next
+table in run F10, beside the values that the specification estimated (section
+6). Intake counts 1,000 times the pilot elements accepted over the cycles from
+the first offered to the last accepted beat, with each symbol offered at one
+beat a cycle.
+
+==================================================== ============ ============= ==============
+Figure                                               Release 1.1  Release 2.0   Specified
+                                                     (run B1)     (run F10)
+==================================================== ============ ============= ==============
+Uniform full 16-layer DM-RS symbol (elements a       1,558        2,000         2,000, at
+kilocycle)                                                                      least 1,990
+Mixed full DM-RS symbol, 128 short and 128 long      1,484        1,911         about 1,907
+groups (the lowest of the timeline run)                                         to 1,913, at
+                                                                                least 1,900
+256 three-beat groups (cycles a group)               25           9             about 8.8
+Short-heavy full DM-RS symbol (252 short groups)     1,422        1,829         about 1,825
+Mixed symbol behind a pilot-less symbol              1,476        1,872         about 1,872
+Serial span of intake, update and rotation (cycles)  43,976       40,056        below 40,180
+==================================================== ============ ============= ==============
+
+The uniform symbol took 13,103 cycles for its 13,104 beats, so the port took a
+beat in every cycle, and the mixed symbol 13,711 cycles. Every figure lies
+within 0.3% of its estimate. The serial span behind the mixed symbol is 124
+cycles shorter than the symbol period, so the last data beat of symbol k-2
+leaves before the strobe of symbol k+1 (limitation L9 of release 1.0 is closed
+for these symbols).
+
+1.3 Layout and sign-off
+-----------------------
+
+Release 2.0 is laid out in the frozen outline of release 1.0 with the same
+floorplan, pins, grid and flow settings, at 8 layout threads. The first
+synthesis gave the estimator 25,131 cells, 28% above the estimate, and the
+layout holds 76,175 placed cells at 65.3% utilization, with no overflow at
+global routing (runs records r16_release_2_0_first_layout and
+r17_release_2_0_closure). No ECO stage was needed. Run F10 reported the checks
+of the next table.
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       27 of 27 items passed
+    SIGNOFF FAIL tororo_cpt (not signed off): 29 passed; failed: mutants; not
+    applicable: frozen, antenna, rebuilt, levels
+
+The figures of run F10 are given in the next table beside those of release 1.0
+(run F4).
+
+======================================  ==================  ==================
+Figure                                  Release 1.0 (F4)    Release 2.0 (F10)
+======================================  ==================  ==================
+Setup slack, ``func``, SS               +11.0 ps            +14.7 ps
+Hold slack, FF                          +11.8 ps            +7.0 ps
+Port skew                               20.4 ps             27.9 ps
+IR drop, worse rail                     0.20%               0.20%
+DRC (judged), router violations         0, 0                0, 0
+Power at the workload (memories)        51.4 mW (33.3 mW)   50.4 mW (33.3 mW)
+Synthesized cells                       55,099              69,325
+Placed cells                            60,379              76,175
+Utilization                             57.5%               65.3%
+SLVT, LVT, RVT after recovery           3.1, 13.8, 83.1%    2.1, 13.0, 84.9%
+TT leakage of the cells, before and     65.9, 28.7 uW       75.9, 29.1 uW
+after recovery
+Mutants caught, all and control         27 of 30, 18 of 20  23 of 30, 19 of 20
+======================================  ==================  ==================
+
+The mutant bar is missed because five of the drawn mutants lie in logic of the
+revised estimator that no case of the locked testbench reaches (limitation L12).
+Every other check passed, the lock check among them, and so did the project's
+own checks beside the command: the clock report at three corners in both modes,
+the scan shift through all sixteen chains with chain 7 broken on purpose caught
+alone, the four-state run of the routed netlist with its run without reset
+caught, the Vt mix, utilization, the views with the swapped views refused, and
+the pin access of the LEF with its wide-rule copy refused.
+
+1.4 Views
+---------
+
+``make views`` writes the views of release 2.0 into ``build/tororo_cpt/views``,
+with the files of section 3.1. The pins, their layers and the outline are those
+of release 1.0, so the LEF keeps its pin shapes and obstructions, and ``make
+check-pin-access`` routed all 333 pins with no violation in run F10. The
+timing models, the netlist, the SPEF, the GDS and the Vt-mix report are new.
+
+1.5 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 3.3) and release 1.1 (section 2.3) stand
+for release 2.0 with the figures of run F10, except L9, which release 2.0 closes
+for symbols whose groups are 9 beats or longer. The next table adds those of
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Id
+     - Limitation
+     - Consequence and handling
+   * - L12
+     - The sign-off command's mutant check catches 23 of 30 mutants against a
+       bar of 26 (control logic 19 of 20). Survivors 3, 5, 12, 15 and 26 lie in
+       the revised estimator and need stimulus that no case of the locked
+       testbench holds: symbol-ends of pilot-less symbols placed among accepted
+       beats, a PT-RS spacing code of 3, a correlation sum wider than 24 bits
+       and accumulator saturation. Survivors 2 and 18 are the Kalman engine's
+       survivors 3 and 12 of the main line (run B1), and 18 cannot change an
+       output by a model comparison, with its proof at the engine's ports
+       undecided.
+     - Release 2.0 is therefore not signed off under the release bars
+       (section 1.3). Each estimator survivor is caught by the unit testbenches
+       (``make unit-tests``) on a patched copy of the RTL, and the top-level
+       cases are listed for the next change of the locked testbench (unit
+       testbench README, section 8).
+   * - L13
+     - A full DM-RS symbol made mostly of groups shorter than 8 beats is paced
+       by the Kalman engine's initiation interval of 8 cycles (design review
+       item T5). The short-heavy symbol of the pilotless run is taken at 1,829
+       elements a kilocycle, and the mixed symbol behind a pilot-less symbol at
+       1,872.
+     - The statement of work's two elements a cycle holds for groups of 9
+       beats or more. A symbol with up to about 139 three-beat groups stays at
+       1,900 or more with the engine free (specification, section 6).
+   * - L14
+     - Release cases rc6, rc13, rc17 and rc24 of the locked testbench place a
+       ring write a number of cycles from an event that no port shows (a sweep
+       opening, a write reaching the engine), and the check that a held long
+       symbol fails the run was not seen to fail.
+     - The cases pass on release 1.1 and release 2.0. A change of the sweep's
+       timing by more than their margins would need the cases moved, not the
+       RTL.
+   * - L15
+     - The estimator takes 25,131 synthesized cells in its first synthesis,
+       28% above the estimate of 8,000 to 10,000 more than release 1.1, and
+       the layout holds 76,175 placed cells at 65.3% utilization.
+     - The outline stays frozen and routes with no overflow. The placed cells
+       are 52% above the statement of work's 50,000.
 
 2. Release 1.1
 ==============

@@ -11,121 +11,116 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F4 (release 1.0, commit 10d358b), drawn by
-`scripts/layout_picture.tcl` from the final DEF and reduced to 600 pixels wide.
-Release 1.1 adds one gate to this layout (runs record
-[r10_eco1](runs/r10_eco1.rst) shows it). The main line has not been laid out
-since.
-The four large memories stand in two columns with their pins facing the centre,
-the coefficient memory sits in the south band, inputs enter on the west and
-outputs leave on the east.
+Routed layout of run F10 (release 2.0, commit bd0425f), drawn by
+`scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
+reduced to 600 pixels wide. The four large memories stand in two columns with
+their pins facing the centre, the coefficient memory sits in the south band,
+inputs enter on the west and outputs leave on the east. The pilot phase
+estimator's beat queue lies beside the west pilot pins in the south band, and
+its other parts run up the central region toward the state memory.
 
-## Main line and releases
+## Releases
 
-The main line is not a release. It carries the function and the reference model
-of release 1.1: the RTL change, model, cases and testbench changes that release
-1.1 applied as patches of its first ECO are part of its own sources, and the
-ECO's patches, configuration, layout stage and CI steps have left it. It prepares
-release 2.0, which revises the pilot phase estimator so that the pilot port takes
-two elements a cycle, as the statement of work asks. The revised estimator is
-specified (pilot chapter, sections 6 to 8; specification, sections 3.1 and 6;
-interface datasheet, sections 3.2 and 7) and reviewed (design review, section 7),
-and the testbench judges the intake, but the estimator's RTL is still that of
-release 1.1. The intake goals therefore fail and stand in `signoff/pending`.
-
-Two releases stand at their commits:
+Release 2.0 is the current design. It revises the pilot phase estimator so that
+the pilot port takes two elements a cycle, as the statement of work asks, and
+keeps the ports, pins, outline, clocks, memories and every other unit of release
+1.1. It is laid out in the frozen outline of release 1.0. Its release run F10
+(`make signoff` with the release bars in a fresh clone of bd0425f, from an empty
+build folder) passed every check but one: the sign-off command's mutant bar,
+which the locked testbench misses at 23 of 30 against 26 because no locked case
+reaches five mutants of the new estimator. Release 2.0 is therefore not signed
+off, and the item stands in `signoff/pending` (section Status).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 1.0 | 10d358b | F4, SIGNOFF PASS | `make release-signoff RELEASE=1.0` |
+| 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar | `make signoff SIGNOFF_FLAGS=--release` in a clone of bd0425f |
 | 1.1 (1.0 with the P5 ECO) | b1a2730 | F5, SIGNOFF PASS for both configurations | `make release-signoff RELEASE=1.1` |
+| 1.0 | 10d358b | F4, SIGNOFF PASS | `make release-signoff RELEASE=1.0` |
 
-`make release-signoff` extracts the release commit from the repository's history
+`make release-signoff` extracts a release commit from the repository's history
 into `build/release-1.0` or `build/release-1.1` and runs that commit's own `make
-signoff` there with the release bars. Run F6 rebuilt release 1.1 this way from a
-fresh clone: SIGNOFF PASS for release 1.0 and its ECO, netlists, DEFs and views
-byte for byte those of run F5, the GDS equal apart from header dates, and the
-lock not applicable because the extracted tree has no lock beside it
-([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)). The
-release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe both
-releases, their views and known limitations, and the integration notes
+signoff` there with the release bars, at the 4 layout threads those releases
+were made with (run F6, [runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)).
+Release 2.0 is laid out at 8 threads, the default. The release notes
+([doc/release_notes.rst](doc/release_notes.rst)) describe every release, its
+views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
 
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. The layout figures are those of release 1.1 in
-runs F5 and F6; the bench figures are those of the main line's testbench on its
-RTL (run B1). Runs are listed in [runs/index.rst](runs/index.rst).
+`signoff/tororo_cpt.limits.toml`. Every figure is that of the release run F10
+unless another run is named. Runs are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Pilot intake, lowest over the timeline run's symbols of 4,096 beats or more | 1,900 elements a kilocycle at least (locked goal) | 1,484 in run B1 (mixed symbol; estimator of release 1.1): open |
-| Pilot intake of the uniform full DM-RS symbol | 1,990 at least (the project's own goal) | 1,558 in run B1 (16,817 cycles for 13,104 beats): open |
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +11.1 ps (func), +357.9 ps (shift); release 1.0 +11.0 ps |
-| Hold at FF, 8 ps uncertainty | slack not negative | +11.8 ps |
+| Pilot intake, lowest over the timeline run's symbols of 4,096 beats or more | 1,900 elements a kilocycle at least (locked goal) | 1,911 (mixed full DM-RS symbol) |
+| Pilot intake of the uniform full DM-RS symbol | 1,990 at least (the project's own goal) | 2,000 (13,103 cycles for 13,104 beats) |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +14.7 ps (func), +368.8 ps (shift) |
+| Hold at FF, 8 ps uncertainty | slack not negative | +7.0 ps |
 | Ring clock and scan shift | 10 ns | met in both modes |
-| Port registers against the mean clock arrival | 30 ps | 20.4 ps |
+| Port registers against the mean clock arrival | 30 ps | 27.9 ps |
 | Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
 | Rotator latency | 8 cycles at most | 7 |
-| Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,131 x 4 = 12,524 (run B1, as release 1.1; release 1.0 2,472) |
+| Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,140 x 4 = 12,560 |
+| Serial span of pilot intake, update and rotation | one symbol period, 40,180 cycles | 40,056 (timeline run) |
 | Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
-| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 55,099 in release 1.0; 55,537 for the RTL of release 1.1 |
-| Placed cells, without taps | about 50,000 in the statement of work | 60,380 in release 1.1 |
-| Die area, outline fixed at RTL freeze | 39,000 um2 at most | 177.012 x 220.320 um = 38,999 um2; core 172.692 x 216.000 um, 57.5% utilization |
+| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 69,325 (estimator 25,131 in its first synthesis, run P6) |
+| Placed cells, without taps | about 50,000 in the statement of work | 76,175 |
+| Die area, outline fixed at RTL freeze | 39,000 um2 at most | 177.012 x 220.320 um = 38,999 um2; core 172.692 x 216.000 um, 65.3% utilization |
 | Static IR drop per rail | 3% | 0.20% |
-| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 3.1%, LVT 13.8%, RVT 83.1% |
-| TT leakage of standard cells | recorded before and after recovery | 65.9 uW before the Vt recovery, 28.7 uW after it, 28.7 uW after the ECO |
+| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 2.1%, LVT 13.0%, RVT 84.9% |
+| TT leakage of standard cells | recorded before and after recovery | 75.9 uW before the Vt recovery, 29.1 uW after it |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
 | LVS, equivalence, RTL match | pass | pass |
-| Line and branch coverage | 90% | 99.3%, 97.5% (run B1) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (run B1) |
-| Scan | 16 chains, shift through every chain | 15 of 776 or 777 flops on clk, 1 of 400 on ring_clk; all shift |
+| Line and branch coverage | 90% | 99.6%, 97.9% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20: missed |
+| Scan | 16 chains, shift through every chain | 15 of 1,072 or 1,073 flops on clk, 1 of 400 on ring_clk; all shift |
 
-Power at the workload is 51.4 mW, of which 33.3 mW is in the memories. Memory
+Power at the workload is 50.4 mW, of which 33.3 mW is in the memories. Memory
 timing, power and leakage rest on typical-only views, so those parts are
 estimates. The static drop is measured with the block fed on all of its M9 strap
 pins, as the chip's mesh joins them, and leaves out the chip's own grid.
 
 ## Status
 
-The main line's function checks pass (`make ci`), and the two intake goals fail
-on the estimator of release 1.1, as they must until the revised estimator is
-built. Release 1.1 is the signed-off release (runs F5 and F6).
+Release 2.0 meets both intake goals and every locked limit but the mutant bar.
+`make ci` passes from a clean clone with an empty HOME. What stays open:
 
-Known limitations and weaknesses of the main line:
-
-- The estimator of release 1.1 takes a full 16-layer DM-RS symbol at about 1.56
-  elements a cycle (16,817 cycles for 13,104 beats), so the intake goals are
-  open and, behind such a symbol, the last data beat of symbol k-2 leaves about
-  3,000 cycles after the strobe of symbol k+1 (release notes, section 1.4).
-- Release 2.0 as specified reaches two elements a cycle for groups of 9 beats or
-  more. A full DM-RS symbol made mostly of one-resource-block groups is paced by
-  the Kalman engine's initiation interval and is expected at about 1,825
-  elements a kilocycle (specification, section 6; design review item T5).
+- The mutant bar (design review section 7; release notes, limitation L12):
+  23 of 30 caught, against 26. Survivors 3, 5, 12, 15 and 26 lie in the revised
+  estimator and need stimulus that the locked testbench does not hold
+  (symbol-ends of pilot-less symbols among accepted beats, a PT-RS spacing code
+  of 3, a correlation sum wider than 24 bits, accumulator saturation). The
+  estimator's unit testbenches (`make unit-tests`) catch each of them on a
+  patched copy of the RTL ([tests/units/README.rst](tests/units/README.rst),
+  section 8); the top-level cases wait for the next change of the locked
+  testbench. Survivors 2 and 18 are the Kalman engine's survivors 3 and 12 of the
+  main line: 18 cannot change an output by a model comparison over every
+  magnitude it affects, but its proof at the engine's ports was not decided
+  ([runs/r14_main_mutants.rst](runs/r14_main_mutants.rst)). Control survivor 97
+  is the register ring's 95 of earlier runs
+  ([runs/r11_eco_mutants.rst](runs/r11_eco_mutants.rst)).
+- A full DM-RS symbol made mostly of groups shorter than 8 beats is paced by the
+  Kalman engine's initiation interval (design review item T5): 1,829 elements a
+  kilocycle for the short-heavy symbol and 1,872 for the mixed symbol behind a
+  pilot-less symbol, against two elements a cycle in the statement of work.
 - Software must follow the release rules of the interface datasheet (section
   5.1), as in release 1.1 (design review items E3 and E4). A group whose first
   beat comes between a descriptor write and `desc_busy` read clear may find
   either descriptor.
 - The reference model has no bank lock and reads descriptors in event order, so
-  release cases keep margins around each release.
+  release cases keep margins around each release, and cases rc6, rc13, rc17 and
+  rc24 keep cycle margins where no port shows the state they wait for. The check
+  that a held long symbol fails the run was not seen to fail (testbench README,
+  section 10).
 - The update bound holds for strobes at least 720 cycles apart (560 for a
   pilot-less symbol), or with at most 3,200 cycles of sweeps queued (interface
   datasheet, section 3.5); spans behind longer queues are printed and not
   judged.
-- Five mutants survive the sign-off command's check (2, 3, 12 and control 95 and
-  106), as in release 1.1. Mutant 12 cannot change an output, by a model
-  comparison over every magnitude it affects, but its proof at the Kalman
-  engine's ports was not decided
-  ([runs/r14_main_mutants.rst](runs/r14_main_mutants.rst)). Mutant 106 is proved
-  at a cut under an assumed user order, and the others are argued
-  ([runs/r11_eco_mutants.rst](runs/r11_eco_mutants.rst)).
-- The testbench places strobes and ring writes by accepted beats and events, but
-  a few release cases still keep cycle margins where no port shows the state
-  they wait for (a sweep opening, a write reaching the engine), and the check
-  that a held long symbol fails the run was not seen to fail (testbench README,
-  section 10).
-- Placed cells are 21% above the statement of work's 50,000.
+- The estimator took 28% more cells than estimated, and placed cells are 52%
+  above the statement of work's 50,000. The frozen outline routes with no
+  overflow at 65.3% utilization.
 - Sign-off's DRC deck ran on 83 of the die's 414 windows, and the memories are
   checked as their LEF pins only.
 - The delay from a status change to its ring register is not measured by the
@@ -148,8 +143,8 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's self-test and its check against the test cases, the sign-off
 function checks on the RTL (`signoff run signoff/tororo_cpt.toml --only
-lock,design,bench,coverage,mutants`), the four-state simulation of the RTL,
-synthesis, the floorplan and global placement with their own checks, the early
+lock,design,bench,coverage,mutants`), the four-state simulation of the RTL, the
+estimator's unit testbenches, synthesis, the floorplan and global placement with their own checks, the early
 sign-off on the placed layout, the floorplan check and the equivalence proof of
 the placed netlist against the RTL. Other targets:
 
@@ -159,11 +154,13 @@ the placed netlist against the RTL. Other targets:
 | `make place` | Floorplan, grid, scan, global and detailed placement under `build/tororo_cpt/flow` |
 | `make four-state` | Four-state simulation: no control output unknown after reset |
 | `make final` | Clock trees, routing, fill and GDS under `build/tororo_cpt/final` |
-| `make signoff` | Rebuilds the main line's layout and runs `signoff run` with the project's own checks |
-| `make views` | Hand-off views of the main line's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
+| `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make views` | Hand-off views of the layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
 | `make release-signoff RELEASE=1.1` | Release 1.0 or 1.1 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
-| `make known-limitations` | Failing cases of the known limitations of the main line; fails while one stands |
+| `make known-limitations` | Failing cases of the known limitations; fails while one stands |
+| `make unit-tests` | Unit testbenches of the pilot phase estimator's parts in Verilator |
+| `make final-picture` | The README's layout picture from the final DEF |
 
 `build/` may be a plain folder or a link to a cache; every stage is redone when the
 content of its inputs changes.
@@ -176,7 +173,8 @@ content of its inputs changes.
 | `tb/` | Self-checking top-level testbench and the memory models for simulation |
 | `model/` | Bit-exact reference model of the block |
 | `tests/cases/` | Test cases written by `tests/cases/generate.py` and `tests/cases/generate_review.py` from the model |
-| `tests/proofs/`, `tests/probes/` | Mutant proofs, and the probe that slows the pilot port to show that the testbench does not depend on when a beat is accepted |
+| `tests/units/` | Unit testbenches of the pilot phase estimator's parts |
+| `tests/proofs/`, `tests/probes/` | Mutant proofs, mutant copies for the unit testbenches, and the probes that slow or deepen the pilot port to show that the testbench does not depend on when a beat is accepted |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | Layout settings by stage and the floorplan, grid, scan, clock and routing scripts |
 | `scripts/` | The project's own checks and reports |
