@@ -4,6 +4,7 @@
 # ==============================================================================
 #
 # Usage: tests/units/run_mutants.sh [N ...]   (default: every mutant_N.patch)
+# N is the part of the patch name after mutant_, for example 5 or f9_3.
 # Each patch is applied to its own copy of rtl/ under build/mutants/N, and
 # make -k unit-tests runs there. A mutant passes this script only when at
 # least one testbench fails on it.
@@ -13,7 +14,7 @@ cd "$(dirname "$0")/../.."
 
 numbers=$*
 if [ -z "$numbers" ]; then
-    numbers=$(ls tests/probes/mutant_*.patch | sed 's/.*mutant_\([0-9]*\)\.patch/\1/' | sort -n)
+    numbers=$(ls tests/probes/mutant_*.patch | sed 's/.*mutant_\(.*\)\.patch/\1/' | sort -V)
 fi
 
 status=0

@@ -811,6 +811,61 @@ module tororo_pilot_corners_tb;
     finish_run("waiting_ends");
   endtask
 
+  // Symbol-ends without pilots with no beat behind them: a symbol of a few
+  // groups, ended at pilot_tlast or by a strobe, then strobes that close one
+  // to four symbols without pilots. Every end must leave before the next
+  // symbol is offered, because a later beat would hide one that waits too long.
+  task automatic run_trailing_ends(int symbols);
+    int user;
+    int limit;
+
+    apply_reset();
+    tag_slot   = below(20);
+    tag_symbol = below(14);
+    for (int u = 0; u < 256; u++) begin
+      fields_t f;
+
+      f           = random_fields();
+      f.dmrs_mask = 14'h3FFF;
+      f.layers_m1 = 3'(below(2));
+      set_descriptor(u, f);
+    end
+    amplitude = between(1000, 30000);
+    noise     = 500;
+
+    for (int s = 0; s < symbols; s++) begin
+      int groups;
+      int empties;
+      bit by_strobe;
+
+      groups    = between(1, 3);
+      by_strobe = chance(50);
+      user      = below(50);
+      for (int g = 0; g < groups; g++) begin
+        rotation = below(4);
+        add_group(user, tag_slot, tag_symbol, between(2, 20), !by_strobe && g == groups - 1);
+        user += between(1, 60);
+      end
+      add_symbol_end(tag_slot, tag_symbol);
+      add_strobe();
+      empties = between(1, 4);
+      for (int k = 0; k < empties; k++) begin
+        add_strobe();
+        next_tags();
+        add_symbol_end(tag_slot, tag_symbol);
+      end
+      next_tags();
+
+      limit = cycle + 2000;
+      while ((next_event < events.size() || popped < expected.size()) && cycle < limit)
+        step();
+      if (popped < expected.size())
+        fail($sformatf("trailing_ends: %0d of %0d entries out with no beat behind the last strobe",
+                       popped, expected.size()));
+    end
+    finish_run("trailing_ends");
+  endtask
+
   // Uniform groups of 51 and 54 beats at one beat a cycle with the engine
   // free: the port takes a beat in every cycle (pilot chapter, section 7.4).
   task automatic run_intake(int groups);
@@ -886,6 +941,7 @@ module tororo_pilot_corners_tb;
       run_plans();
     run_long_groups(6);
     run_intake(40);
+    run_trailing_ends(12);
     run_waiting_ends(8);
 
     // I, Q and the count past their ranges, one at a time
