@@ -707,3 +707,12 @@ and back-to-back groups of every kind. The descriptor read came at least 3
 cycles before the 24th beat after the group's first beat in all 74,938 reads
 that had one. Ring writes racing the descriptor merge and the real engine's pop
 pattern were not part of that testbench.
+
+The mutants that items T4 and T8 name were tried on the release 2.0 RTL as
+copies with a probe patch (unit testbench README, section 7). The T4 mutant,
+which admits a close while any CORDIC input register is free, fails the
+measurement unit testbench on every seed, and in the locked testbench it hangs
+r9_one_beat, rc21 and rc22, as the item's cover expects. The T8 mutant, which
+counts at most one drop a cycle, fails the estimator unit testbench and, in the
+locked testbench, rc25_drop_pairs and rc26_drops_from_253. rc27_drops_from_254
+passes on it, because a pair of drops from 254 saturates at 255 either way.
