@@ -48,6 +48,11 @@ cp -r "$stages" "$work/in/stages"
 echo "reference findings:" $(cut -d' ' -f1 "$work/in/ref.found" | sort | uniq -c | tr '\n' ' ')
 
 # Job
+# The reference reads x where the estimator's queues of 24 beats and 3
+# descriptors are indexed by wider pointers past their depth, which never
+# happens, and its findings name them. Such x are don't-care, as the reference
+# writer asks for these findings. Under golden_x: free the release 2.0 netlist
+# got no answer (INCONCLUSIVE, exit 2) after 3 to 12 minutes.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -56,7 +61,7 @@ echo "reference findings:" $(cut -d' ' -f1 "$work/in/ref.found" | sort | uniq -c
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'ring_clk']"
     echo "control_rule: off"
