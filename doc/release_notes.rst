@@ -9,8 +9,10 @@ phase estimator so that the pilot port takes two elements a cycle, and keeps the
 ports, pins, outline and every other unit of release 1.1. Its release run F10,
 ``make signoff`` with sign-off's ``--release`` option in a fresh clone of bd0425f
 from an empty build folder, passed every check but the mutant bar, so release
-2.0 is not signed off (section 1.3). Section 1 describes release 2.0, section 2
-release 1.1 and section 3 release 1.0.
+2.0 is not signed off (section 1.3). Later commits change documents, unit
+testbenches and two of the project's own CI checks, and no design, constraint,
+layout or sign-off file. Section 1 describes release 2.0, section 2 release 1.1
+and section 3 release 1.0.
 
 Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
 on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for

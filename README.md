@@ -41,7 +41,11 @@ off, and the item stands in `signoff/pending` (section Status).
 into `build/release-1.0` or `build/release-1.1` and runs that commit's own `make
 signoff` there with the release bars, at the 4 layout threads those releases
 were made with (run F6, [runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)).
-Release 2.0 is laid out at 8 threads, the default. The release notes
+Release 2.0 is laid out at 8 threads, the default. The commits after bd0425f
+change documents, the unit testbenches and two of the project's own CI checks
+(the floorplan check's walk along the chains and the equivalence job's treatment
+of x), and no RTL, constraint, layout script or sign-off setting, so `make
+signoff` rebuilds the release 2.0 layout from them too. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) describe every release, its
 views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
