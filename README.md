@@ -44,8 +44,8 @@ were made with (run F6, [runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_
 Release 2.0 is laid out at 8 threads, the default. The commits after bd0425f
 change documents, the unit testbenches and two of the project's own CI checks
 (the floorplan check's walk along the chains and the equivalence job's treatment
-of x), and no RTL, constraint, layout script or sign-off setting, so `make
-signoff` rebuilds the release 2.0 layout from them too. The release notes
+of x), and no RTL, constraint, layout script or sign-off setting, so the
+layout's inputs are those of bd0425f. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) describe every release, its
 views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
