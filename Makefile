@@ -197,9 +197,10 @@ $(UNIT_TESTS:%=unit-test-%): unit-test-%:
 # there, with the release bars. The main line's files take no part.
 RELEASE_COMMIT_1.0 := 10d358ba1e06a3cd4b137f1507cf6e98ac09e179
 RELEASE_COMMIT_1.1 := b1a2730f9bd1dbb8272fbf1a99e76965f7d77665
+RELEASE_COMMIT_2.0 := bd0425fcfb25fce1813015d84bdf1cfac39f8565
 RELEASE            ?= 1.1
 RELEASE_DIR        := $(BUILD_DIR)/release-$(RELEASE)
-RELEASE_THREADS    := 4
+RELEASE_THREADS    := $(if $(filter 2.0,$(RELEASE)),8,4)
 
 .PHONY: release-signoff
 release-signoff:

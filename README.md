@@ -33,14 +33,14 @@ off, and the item stands in `signoff/pending` (section Status).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar | `make signoff SIGNOFF_FLAGS=--release` in a clone of bd0425f |
+| 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar | `make release-signoff RELEASE=2.0` (not yet run; run F10 ran `make signoff SIGNOFF_FLAGS=--release` in a clone of bd0425f) |
 | 1.1 (1.0 with the P5 ECO) | b1a2730 | F5, SIGNOFF PASS for both configurations | `make release-signoff RELEASE=1.1` |
 | 1.0 | 10d358b | F4, SIGNOFF PASS | `make release-signoff RELEASE=1.0` |
 
 `make release-signoff` extracts a release commit from the repository's history
-into `build/release-1.0` or `build/release-1.1` and runs that commit's own `make
-signoff` there with the release bars, at the 4 layout threads those releases
-were made with (run F6, [runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)).
+into `build/release-1.0`, `build/release-1.1` or `build/release-2.0` and runs that
+commit's own `make signoff` there with the release bars, at the layout threads
+the release was made with (4 for 1.0 and 1.1, 8 for 2.0) (run F6, [runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)).
 Release 2.0 is laid out at 8 threads, the default. The commits after bd0425f
 change documents, the unit testbenches and two of the project's own CI checks
 (the floorplan check's walk along the chains and the equivalence job's treatment
@@ -161,7 +161,7 @@ the placed netlist against the RTL. Other targets:
 | `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make views` | Hand-off views of the layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
-| `make release-signoff RELEASE=1.1` | Release 1.0 or 1.1 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
+| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1 or 2.0 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
 | `make known-limitations` | Failing cases of the known limitations; fails while one stands |
 | `make unit-tests` | Unit testbenches of the pilot phase estimator's parts in Verilator |
 | `make final-picture` | The README's layout picture from the final DEF |
