@@ -40,8 +40,9 @@ off, and the item stands in `signoff/pending` (section Status).
 `make release-signoff` extracts a release commit from the repository's history
 into `build/release-1.0`, `build/release-1.1` or `build/release-2.0` and runs that
 commit's own `make signoff` there with the release bars, at the layout threads
-the release was made with (4 for 1.0 and 1.1, 8 for 2.0) (run F6, [runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)).
-Release 2.0 is laid out at 8 threads, the default. The commits after bd0425f
+the release was made with: 4 for 1.0 and 1.1, and 8, the default, for 2.0. Run
+F6 rebuilt release 1.1 this way
+([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)). The commits after bd0425f
 change documents, the unit testbenches and two of the project's own CI checks
 (the floorplan check's walk along the chains and the equivalence job's treatment
 of x), and no RTL, constraint, layout script or sign-off setting, so the
