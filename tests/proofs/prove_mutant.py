@@ -10,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
@@ -344,6 +345,39 @@ def mutant_12(bit):
     }
 
 
+KALMAN_FILES = ["rtl/tororo_pkg.sv", "rtl/lib/tororo_clock_gate.sv",
+                "tb/models/ICGx1_ASAP7_75t_R.sv", "rtl/tororo_kalman.sv",
+                "rtl/tororo_kalman_hold.sv", "rtl/tororo_kalman_multiplier.sv",
+                "rtl/tororo_kalman_normalize.sv"]
+
+
+# A change of the engine's descriptor port logic, in a renamed copy
+def kalman_change(old, new, **rest):
+    return {"mutate": "rtl/tororo_kalman.sv", "rename": {"tororo_kalman": "tororo_kalman_mutant"},
+            "old": old, "new": new, **rest}
+
+
+# Mutant 2 of run F9: the merge ignores bit 1 of desc_pending
+MUTANT_2 = kalman_change(
+    "&& (meas_stage[STAGE_FINAL:1] == '0) && !desc_offer && (desc_pending == '0);\n",
+    "&& (meas_stage[STAGE_FINAL:1] == '0) && !desc_offer"
+    " && ({desc_pending[2], 1'b0, desc_pending[0]} == '0);\n")
+
+# Descriptor reads and merges of one engine on the state memory, with the
+# control unit's reset staging in front of it
+DESCRIPTOR_PORT = {
+    "miter": "kalman_descriptor_check",
+    "files": KALMAN_FILES + ["rtl/lib/tororo_reset_sync.sv"],
+    "clock": 1306,
+    "design": "tororo_kalman tororo_reset_sync",
+}
+
+
+def descriptor_port_mutant(change):
+    return {**DESCRIPTOR_PORT, **change, "design": "tororo_kalman_mutant tororo_reset_sync",
+            "verilog_defines": ["MUTANT_COPY"]}
+
+
 # Each mutant is written as a text change of one RTL file, applied to a renamed
 # copy of its module. The original text must occur exactly once. A mutant of a
 # submodule also lists, under "also", the change that makes a renamed copy of
@@ -396,6 +430,30 @@ PROOFS = {
         "new": "  assign head_bad   = (head.magnitude < 32'd128) || (head.count == '0);\n",
         "also": None,
     },
+    # Mutant 18 of run F9 (mutant 12 above) on the noise chain of one lane,
+    # and with bits 8 and 10 forced, which change the noise
+    "noise_chain": {"chain": True, "forced": 7},
+    "noise_bit8": {"chain": True, "forced": 8},
+    "noise_bit10": {"chain": True, "forced": 10},
+    # Mutant 2 of run F9 at every port of the engine, which it changes
+    "merge_ports": {
+        "miter": "kalman_port_miter",
+        "files": KALMAN_FILES,
+        "clock": 1306,
+        "design": "tororo_kalman tororo_kalman_mutant",
+        "helpers": ["kalman_entry_miter.v"],
+        **MUTANT_2,
+    },
+    # What mutant 2 must keep: each read answers its grant, and each merge
+    # writes back the word it read. Two changes that break it must fail.
+    "desc_port": DESCRIPTOR_PORT,
+    "desc_port_m2": descriptor_port_mutant(MUTANT_2),
+    "desc_port_early": descriptor_port_mutant(kalman_change(
+        "  assign desc_rsp_valid = desc_pending[2];\n",
+        "  assign desc_rsp_valid = desc_pending[1];\n")),
+    "desc_port_short": descriptor_port_mutant(kalman_change(
+        "        MERGE_READ:  merge_state <= MERGE_WAIT;\n",
+        "        MERGE_READ:  merge_state <= MERGE_LOAD;\n")),
     # The order that mutant_106 assumes at its cut, from the order at the input
     "coefgen_order": {
         "miter": "coefgen_order_check",
@@ -460,6 +518,173 @@ def prove_lemma(name, folder, defines, timeout):
 
 
 # ------------------------------------------------------------------------------
+# Noise chain of one lane
+# ------------------------------------------------------------------------------
+
+CHAIN_OPS = ["N1A", "N1B", "N2A", "N2B", "SQ", "SC"]
+CHAIN_SETTLE = 30
+
+# Lines of the engine that kalman_noise_chain.sv restates by hand. Each must
+# occur exactly once, so that a change of the engine stops the job.
+CHAIN_RESTATED = [
+    "tororo_kalman_normalize #(.WIDTH(MAG_W)) u_magnitude_normalize (",
+    ".value ({magnitude_exponent, magnitude_mantissa}), .copies (mantissa_copy)",
+    "tororo_kalman_normalize #(.WIDTH(32)) u_scale_normalize (",
+    ".value ({scale_exponent, scale_mantissa}), .copies (scale_copy)",
+    ".value (noise_shift), .copies (shift_copy)",
+    "localparam int WIDTH = (op == OP_KU0 || op == OP_L1 || op == OP_L2) ? 24 : 20;",
+    ".value  (result_value[op][WIDTH-1:0]),",
+    "assign result_copy[op][index] = 24'($signed(copies[index]));",
+    "assign op_product[op] = 48'(product[op_multiplier(op)]);",
+]
+
+# Names of the chain and the only lines outside it that may read them
+CHAIN_NAMES = {
+    "magnitude_mantissa": [], "magnitude_exponent": [], "mantissa_copy": [],
+    "seed_copy": [], "scale_copy": [], "shift_copy": [], "noise_shift": [],
+    "noise_shift_used": [],
+    **{f"result_copy[OP_{name}]": [] for name in CHAIN_OPS[:-1]},
+    "result_copy[OP_SC]": ["variance_sum = 22'(ahead.p00) + 22'(result_copy[OP_SC]"],
+}
+
+
+def once(pattern, text, what):
+    found = re.findall(pattern, text, re.S | re.M)
+    if len(found) != 1:
+        sys.exit(f"rtl/tororo_kalman.sv: {what} found {len(found)} times, not once")
+    return found[0]
+
+
+def chain_lines():
+    # The engine's functions, operands, results and noise shift, as its text
+    text = (SOURCE / "rtl/tororo_kalman.sv").read_text()
+    for line in CHAIN_RESTATED:
+        if text.count(line) != 1:
+            sys.exit(f"rtl/tororo_kalman.sv: '{line}' does not occur exactly once")
+    taken = []
+    for name in ("round_sat", "seed"):
+        taken.append(once(rf"^  function automatic [^\n]* {name}\(.*?^  endfunction\n", text,
+                          f"function {name}"))
+    operands = [once(rf"^ *operand_{side}\[OP_{name}\] *= [^\n]*;\n", text,
+                     f"operand {side} of OP_{name}")
+                for name in CHAIN_OPS for side in "ab"]
+    results = [once(rf"^ *result_value\[OP_{name}\] *= [^\n]*;\n", text, f"result of OP_{name}")
+               for name in CHAIN_OPS]
+    shift = once(r"^  always_comb begin\n    noise_shift_raw = .*?^  end\n", text, "noise shift")
+    used = once(r"^ *noise_shift_used = [^\n]*;\n", text, "noise shift used")
+    seed = once(r"\.value \((seed\(mantissa_copy[^\n]*?)\), \.copies \(seed_copy\)", text,
+                "seed hold")
+    chain = "".join(operands + results) + shift + used + seed
+
+    # Every other line that reads a value of the chain. Declarations and the
+    # outputs of holds and normalizers write it.
+    for name, allowed in CHAIN_NAMES.items():
+        pattern = r"(?<!\w)" + re.escape(name) + r"(?![\w\]])"
+        written = r"\.(copies|mantissa|exponent) \(" + re.escape(name) + r"\)"
+        for line in text.splitlines():
+            stripped = line.strip()
+            if not re.search(pattern, stripped) or stripped in chain or seed in stripped:
+                continue
+            if stripped.startswith("logic ") or re.search(written, stripped):
+                continue
+            if any(stripped.startswith(prefix) for prefix in allowed):
+                continue
+            if any(part in stripped for part in CHAIN_RESTATED):
+                continue
+            sys.exit(f"rtl/tororo_kalman.sv: {name} is read outside the chain: {stripped}")
+
+    body = taken + ["  always_comb begin\n"] + operands + ["  end\n\n", "  always_comb begin\n"]
+    body += results + ["  end\n\n", shift, "\n  always_comb begin\n", used, "  end\n\n",
+                       f"  assign seed_value = {seed};\n"]
+    return "".join(body)
+
+
+def write_chain_job(name, folder, forced, low, high, normalizer, engine, timeout):
+    spec = mutant_12(forced)
+    mutate({key: spec[key] for key in ("mutate", "rename", "old", "new")}, folder)
+    (folder / "kalman_noise_lines.svh").write_text(chain_lines())
+    sources = [SOURCE / file for file in ("rtl/tororo_pkg.sv", "rtl/tororo_kalman_normalize.sv",
+                                          "rtl/tororo_kalman_multiplier.sv")]
+    sources += [folder / "mutant_tororo_kalman_normalize.sv", HERE / "kalman_noise_chain.sv"]
+    check = HERE / "kalman_noise_check.v"
+    defines = f"-DLOW={low} -DHIGH={high}" + (" -DNORMALIZER" if normalizer else "")
+    slang_files = " ".join(path.name for path in sources)
+    files = "\n".join(str(path) for path in sources + [folder / "kalman_noise_lines.svh", check])
+    job = f"""[options]
+mode bmc
+depth {CHAIN_SETTLE + 2}
+timeout {timeout}
+
+[engines]
+{engine}
+
+[script]
+read_slang --top kalman_noise_pair --ignore-timing {slang_files}
+read_verilog -formal {defines} {check.name}
+hierarchy -top kalman_noise_check
+proc
+flatten
+memory
+setundef -undriven -init -zero
+opt
+stat
+
+[files]
+{files}
+"""
+    job_file = folder / f"{name}.sby"
+    job_file.write_text(job)
+    return job_file
+
+
+def run_sby(name, folder, job_file):
+    result = subprocess.run(["sby", "-f", job_file.name], cwd=folder, capture_output=True,
+                            text=True)
+    log = result.stdout + result.stderr
+    (folder / "sby.log").write_text(log)
+    # A bit that the front end leaves undriven would be free in the proof
+    undriven = [line for line in log.splitlines() if "Treating undriven bit" in line
+                and not line.endswith("\\clk like $anyseq.")]
+    status = folder / name / "status"
+    if undriven or not status.exists():
+        return "ERROR"
+    return status.read_text().split()[0]
+
+
+# The normalizers agree from 2^forced up, and below it each magnitude is one
+# bounded job. Magnitude 0 is never measured (head_bad).
+def prove_chain(name, spec, arguments):
+    forced = spec["forced"]
+    parts = [("normalizer", 1 << forced, (1 << 32) - 1, True)]
+    magnitudes = arguments.magnitude or list(range(1, 1 << forced))
+    parts += [(f"magnitude_{value}", value, value, False) for value in magnitudes]
+    if arguments.magnitude:
+        parts = parts[1:]
+    if arguments.normalizer_low is not None:
+        parts = [("normalizer", arguments.normalizer_low, (1 << 32) - 1, True)]
+
+    def run(part):
+        label, low, high, normalizer = part
+        folder = WORK / f"{name}_{label}"
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        job_file = write_chain_job(name, folder, forced, low, high, normalizer,
+                                   arguments.engine, arguments.timeout)
+        verdict = run_sby(name, folder, job_file)
+        print(f"{name} {label}: {verdict}", flush=True)
+        return label, verdict
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        verdicts = list(pool.map(run, parts))
+    failed = [label for label, verdict in verdicts if verdict != "PASS"]
+    summary = WORK / f"{name}_summary.txt"
+    summary.write_text("".join(f"{label} {verdict}\n" for label, verdict in verdicts))
+    print(f"{name}: {len(verdicts) - len(failed)} of {len(verdicts)} parts PASS"
+          + (f", not passed: {' '.join(failed[:20])}" if failed else ""))
+    return "PASS" if not failed else "FAIL"
+
+
+# ------------------------------------------------------------------------------
 # Proof job
 # ------------------------------------------------------------------------------
 
@@ -494,8 +719,9 @@ def write_job(name, spec, folder, mode, depth, engine, timeout, defines):
         slang_files = " ".join(path.name for path in sources + mutant)
         tops = " ".join(f"--top {top}" for top in spec["design"].split())
         miter_files = " ".join(path.name for path in helpers + [miter])
+        verilog_defines = "".join(f" -D{define}" for define in spec.get("verilog_defines", []))
         reads = (f"read_slang {tops} --ignore-timing --ignore-assertions "
-                 f"{slang_files}\nread_verilog -formal -sv {miter_files}")
+                 f"{slang_files}\nread_verilog -formal -sv{verilog_defines} {miter_files}")
     else:
         miter = HERE / (spec["miter"] + ".sv")
         slang_files = " ".join(path.name for path in sources + mutant + [miter])
@@ -547,13 +773,27 @@ def main(argv=None):
                         help="stuck bit that the lane checks assume, if not the mutant's own")
     parser.add_argument("--define", action="append", default=[],
                         help="miter define, e.g. FREE_ORDER for the failing check")
+    parser.add_argument("--magnitude", type=int, action="append",
+                        help="noise chain: this magnitude alone (repeatable)")
+    parser.add_argument("--jobs", type=int, default=3, help="noise chain: jobs at a time")
+    parser.add_argument("--normalizer-low", type=int,
+                        help="noise chain: only the normalizer job, from this magnitude up")
+    parser.add_argument("--source", type=pathlib.Path,
+                        help="checkout to take the sources from, if not this one")
     arguments = parser.parse_args(argv)
 
+    global SOURCE
+    if arguments.source:
+        SOURCE = arguments.source.resolve()
     spec = PROOFS[arguments.name]
     if arguments.lanes is not None:
         spec = {**spec, "lanes": arguments.lanes}
     suffix = "".join(f"_{define.lower()}" for define in arguments.define)
     suffix += f"_{arguments.label}" if arguments.label else ""
+    if spec.get("chain"):
+        verdict = prove_chain(arguments.name, spec, arguments)
+        print(f"{arguments.name}: {verdict}")
+        return 0 if verdict == "PASS" else 1
     folder = WORK / f"{arguments.name}_{arguments.mode}{suffix}"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
