@@ -544,6 +544,7 @@ CHAIN_NAMES = {
     "seed_copy": [], "scale_copy": [], "shift_copy": [], "noise_shift": [],
     "noise_shift_used": [],
     **{f"result_copy[OP_{name}]": [] for name in CHAIN_OPS[:-1]},
+    **{f"result_value[OP_{name}]": [] for name in CHAIN_OPS},
     "result_copy[OP_SC]": ["variance_sum = 22'(ahead.p00) + 22'(result_copy[OP_SC]"],
 }
 
@@ -661,7 +662,9 @@ def prove_chain(name, spec, arguments):
     if arguments.magnitude:
         parts = parts[1:]
     if arguments.normalizer_low is not None:
-        parts = [("normalizer", arguments.normalizer_low, (1 << 32) - 1, True)]
+        parts = [(f"normalizer_from_{arguments.normalizer_low}", arguments.normalizer_low,
+                  (1 << 32) - 1, True)]
+    subset = bool(arguments.magnitude) or arguments.normalizer_low is not None
 
     def run(part):
         label, low, high, normalizer = part
@@ -677,8 +680,9 @@ def prove_chain(name, spec, arguments):
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         verdicts = list(pool.map(run, parts))
     failed = [label for label, verdict in verdicts if verdict != "PASS"]
-    summary = WORK / f"{name}_summary.txt"
-    summary.write_text("".join(f"{label} {verdict}\n" for label, verdict in verdicts))
+    if not subset:
+        summary = WORK / f"{name}_summary.txt"
+        summary.write_text("".join(f"{label} {verdict}\n" for label, verdict in verdicts))
     print(f"{name}: {len(verdicts) - len(failed)} of {len(verdicts)} parts PASS"
           + (f", not passed: {' '.join(failed[:20])}" if failed else ""))
     return "PASS" if not failed else "FAIL"
