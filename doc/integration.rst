@@ -13,28 +13,31 @@ design in the block specification.
 ========
 
 The hand-off views of release 2.0 are written by ``make views`` into
-``build/tororo_cpt/views`` from the layout of its commit, and section 7 gives what
-changed for the chip against release 1.1. The views of the earlier releases are
-built from their own commits: ``make release-signoff RELEASE=1.0`` or
-``RELEASE=1.1`` extracts the commit into ``build/release-1.0`` or
-``build/release-1.1``, and its own ``make views`` then writes them under that
-folder's ``build/tororo_cpt/views`` (release 1.0) and
-``build/tororo_cpt_eco1/views`` (release 1.1). Release
-1.1 adds one gate inside the block and keeps ports, pins, pin order, outline and
-clock tree, so the two releases have the same LEF, the same pins and the same
-clock insertion. Their netlists, SPEF and GDS differ by that gate and its three
-nets. In the timing models, which ``make views`` wrote from the final DEF of runs
-F4 and E2, the area grows by the gate's 0.088 um2 and no arc or check moves by
-more than 0.06 ps, since the SDC view's reference register at the mean clock
-arrival is chosen again from a new extraction.
+``build/tororo_cpt/views`` from the layout of its commit, bd0425f. Unless another
+run is named, the figures of these notes were measured on the views and reports
+of its release run F10, which built them in a fresh clone of bd0425f. Section 7
+gives what changed for the chip against release 1.1.
 
-The rest of this section holds for both releases. The views of release 1.0,
-built in run F4 (commit 10d358b), are byte for byte those of run F3 (commit 21e4769), on which the
-figures of these notes were measured, except for the time stamps of the GDS's
-library and cell headers. The LEF that the current scripts write differs from
-that of release 1.0 in the obstructions of M4 to M7 alone (section 3). The
-other views, rebuilt by ``make views`` at commit aad7fa6 from the final DEF of
-run F4, equal those of release 1.0. The views are listed in the next table.
+The views of the earlier releases are built from their own commits:
+``make release-signoff RELEASE=1.0`` or ``RELEASE=1.1`` extracts the commit into
+``build/release-1.0`` or ``build/release-1.1``, and its own ``make views`` then
+writes them under that folder's ``build/tororo_cpt/views`` (release 1.0) and
+``build/tororo_cpt_eco1/views`` (release 1.1). Release 1.1 adds one gate inside
+the block and keeps ports, pins, pin order, outline and clock tree of release
+1.0, so the two releases have the same pins and the same clock insertion. Their
+netlists, SPEF and GDS differ by that gate and its three nets. In the timing
+models, which ``make views`` wrote from the final DEF of runs F4 and E2, the area
+grows by the gate's 0.088 um2 and no arc or check moves by more than 0.06 ps,
+since the SDC view's reference register at the mean clock arrival is chosen again
+from a new extraction. Release 1.0's figures were measured on the views of run F3
+(commit 21e4769), which run F4 (commit 10d358b) rebuilt byte for byte except for
+the time stamps of the GDS's library and cell headers. The LEF of release 1.0
+obstructs its own pins, and the scripts of releases 1.1 and 2.0 cut them out
+(section 3). The views that ``make views`` wrote at commit aad7fa6 from the final
+DEF of run F4 differed from those of release 1.0 in the LEF's obstructions of M4
+to M7 alone.
+
+The views are listed in the next table.
 
 =========================== ======================================================
 File                        Contents
@@ -92,7 +95,8 @@ netlist, the LEF and both models have the same signal pins, bit for bit and with
 the same directions. It also checks that VDD and VSS are supply pins on M9 in the
 LEF and in both models, and that every clock-to-output delay of the FF model is
 below that of the SS model. It then gives the SS model in place of the FF model,
-which must be refused. It does not read the SDC view back. The LEF's
+which must be refused. In run F10 the views agreed and the swapped pair was
+refused on both counts. The check does not read the SDC view back. The LEF's
 obstructions are compared with the layout when the LEF is written (section 3),
 and ``make check-pin-access`` routes a trial top to its pins (section 6).
 
@@ -102,15 +106,15 @@ and ``make check-pin-access`` routes a trial top to its pins (section 6).
 The outline is the LEF's SIZE, 177.012 × 220.320 um, and the core is inset by
 2.16 um on every side. Every pin lies on the outline edge. The pin groups are
 given in the next table, with positions as pin centres from the lower left
-corner of the outline. They were measured on the views of run F3, where the LEF
-and the final DEF agree.
+corner of the outline. They were measured on the LEF of run F10, which agrees
+with its final DEF at every signal pin.
 
 ============================== ====== ======== ============ =======================
 Interface                      Pins   Edge     Layers       Position (um)
 ============================== ====== ======== ============ =======================
 Data input (``slot_*``)        83     West     M4 and M6    y = 2.3 to 24.5
 Pilot input (``pilot_*``)      92     West     M4 and M6    y = 37.1 to 47.1
-Data output (``comb_*``)       83     East     M4 and M6    y = 11.9 to 45.7
+Data output (``comb_*``)       83     East     M4 and M6    y = 2.3 to 20.1
 Register ring, strobe, resets  40     North    M5 and M7    x = 82.1 to 86.5
 clk                            1      North    M5           x = 89.4
 Scan                           34     North    M5 and M7    x = 90.6 to 137.4
@@ -126,9 +130,9 @@ y = 2.151 to 218.169 um, over the full height of the core, and are 1.6 um wide.
 Every 10.8 um of width holds a VSS and a VDD strap 1.2 um apart, the first VSS
 strap at x = 2.36 to 3.96 um and the first VDD strap at x = 5.16 to 6.76 um.
 Under them the block's own M8 mesh runs horizontally, 1.6 um wide at the same
-10.8 um pitch. These figures were measured on the views of run F3. The chip's
-M9 mesh must run over the block on exactly these straps, because M9 is the top
-routing layer and there is no metal above it to reach them from.
+10.8 um pitch. These figures were measured on the LEF and final DEF of run F10.
+The chip's M9 mesh must run over the block on exactly these straps, because M9
+is the top routing layer and there is no metal above it to reach them from.
 
 The abstract obstructs M1 to M8 and the implant layers over the whole outline,
 except around the signal pins, so no chip wire or cell may lie inside it. On M9
@@ -139,15 +143,16 @@ pin grown by the layer's minimum spacing on its three inner sides and runs to
 the outline edge, so a chip wire reaches the pin along the pin's track from
 outside the block. The layers above and below a pin stay obstructed, so a via to
 a pin must be placed outside the outline. The pins and cuts are given in the
-next table, as width along the edge by depth into the block.
+next table, as width along the edge by depth into the block, from the LEF of run
+F10.
 
 ======  =====  ==================  ==================  =======================
 Layer   Pins   Pin (um)            Cut (um)            Obstruction rectangles
 ======  =====  ==================  ==================  =======================
-M4      153    0.024 by 0.084      0.072 by 0.108      251
-M5      47     0.024 by 0.084      0.072 by 0.108      49
-M6      105    0.032 by 0.069      0.096 by 0.101      173
-M7      28     0.032 by 0.069      0.096 by 0.101      30
+M4      151    0.024 by 0.084      0.072 by 0.108      223
+M5      44     0.024 by 0.084      0.072 by 0.108      46
+M6      107    0.032 by 0.069      0.096 by 0.101      153
+M7      31     0.032 by 0.069      0.096 by 0.101      33
 ======  =====  ==================  ==================  =======================
 
 The obstruction of M4 to M7 carries the layer's minimum width as its design rule
@@ -159,15 +164,15 @@ them. ``scripts/views_abstract.tcl`` therefore compares every instance, wire,
 via and supply shape near the edges with the cuts, and writes no LEF if a shape
 of another net lies in a cut, or if a shape wider than the minimum width lies
 within 0.072 um of one, where the design rule width would understate it. On the
-final DEF of run F4 neither occurs. A cut grown by 0.072 um instead of the
-minimum spacing was seen to stop the script on 90 shapes of neighbouring nets,
-and a width limit of half the minimum width on 263 shapes.
+final DEF of run F10 neither occurs. On the final DEF of run F4, a cut grown by
+0.072 um instead of the minimum spacing was seen to stop the script on 90 shapes
+of neighbouring nets, and a width limit of half the minimum width on 263 shapes.
 
 The block's static IR drop, at most 3% per rail, is measured from its M9 straps
 with 4 mW for each 256×256 memory and 1.5 mW for the 256×64 memory. Sign-off of
-run F3 read 0.19% on VDD and 0.20% on VSS (1.35 and 1.37 mV), with the block fed on all
-of its M9 straps. The drop of the chip's grid up to the straps adds to it, so
-the two levels must share the SoC's budget.
+run F10 read 0.19% on VDD and 0.20% on VSS (1.35 and 1.37 mV), with the block
+fed on all of its M9 straps. The drop of the chip's grid up to the straps adds to
+it, so the two levels must share the SoC's budget.
 
 4. Clocks, resets and modes
 ===========================
@@ -198,28 +203,28 @@ The timing models carry the block's clock tree as the min_clock_tree_path and
 max_clock_tree_path arcs of ``clk`` and ``ring_clk``. The chip's clock tree must
 treat each clock pin as a sink with that insertion delay. Otherwise the port
 budgets of section 5 do not hold. The insertion delays are given in the next
-table. The register arrivals come from the clock reports of run F3, which time
+table. The register arrivals come from the clock reports of run F10, which time
 the tree with the block's input drive on the clock pin. The arc is the models'
-max_clock_tree_path for a rising edge at zero input transition, measured on the
-views of run F3.
+max_clock_tree_path for a rising edge at zero input transition, read from the
+timing models of run F10.
 
 ========== ====== ================================= ==============
 Clock      Corner Register arrival, mean (range)    Model arc
 ========== ====== ================================= ==============
-clk        SS     444.8 ps (432.6 to 465.3)         448.4 ps
-clk        FF     238.2 ps (229.2 to 251.4)         245.7 ps
-ring_clk   SS     227.7 ps (225.0 to 231.8)         215.9 ps
-ring_clk   FF     117.5 ps (114.7 to 121.0)         114.7 ps
+clk        SS     412.1 ps (380.2 to 449.2)         436.0 ps
+clk        FF     221.0 ps (202.8 to 238.5)         233.9 ps
+ring_clk   SS     184.6 ps (170.1 to 203.8)         198.4 ps
+ring_clk   FF     97.9 ps (89.1 to 107.6)           105.1 ps
 ========== ====== ================================= ==============
 
-The min_clock_tree_path arc of ``clk`` is lower (323.8 ps at SS and 179.1 ps at FF
+The min_clock_tree_path arc of ``clk`` is lower (255.2 ps at SS and 142.0 ps at FF
 for a rising edge at zero input transition), because it includes the memory clock
 pins, which are tapped early from the tree (specification, section 7).
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
-Chains 0 to 14 run on ``clk`` with 776 or 777 flops each (11,645 in all), and
-chain 15 runs on ``ring_clk`` with 400 flops, as the scan chain view of run F3
-lists them. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` through the
+Chains 0 to 14 run on ``clk`` with 1,072 or 1,073 flops each (16,093 in all),
+and chain 15 runs on ``ring_clk`` with 400 flops, as the scan chain view of run
+F10 lists them. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` through the
 flops that the scan chain view lists. No cell reads ``scan_mode``, which only
 marks the mode.
 
@@ -249,7 +254,8 @@ Every port, in scan shift      clk, or      4 ns (40% of the shift period)
                                chain 15
 ============================== ============ ============================================
 
-The combiner sits across the die, so the data output has the largest budget.
+The combiner sits across the die, so the data output has the largest budget. The
+SDC view of run F10 holds every budget of the table.
 Paths between instances on the register ring are timed at the chip with the
 timing models. The resets and ``symbol_strobe`` enter synchronizers, so they have
 no budget outside the block and no hold check. Inside the block each is bounded
@@ -272,16 +278,15 @@ obstruction and no violation. It then runs the same LEF without the design rule
 width, which must fail.
 
 The results are given in the next table. The first two rows come from ``make
-check-pin-access`` at commit aad7fa6 on the final DEF of run F4, and the last
-row from the trial script run by hand with ``ACCESS_LEF`` naming the LEF of
-release 1.0.
+check-pin-access`` in run F10, and the last row from the trial script run by hand
+at commit aad7fa6 with ``ACCESS_LEF`` naming the LEF of release 1.0.
 
 ===============================  ===========  ===========  ============  ==========  ======
 LEF                              Nets routed  Pins not     Nets in       DRC         Result
                                               reached      obstructions  violations
 ===============================  ===========  ===========  ============  ==========  ======
 Current abstract                 333 of 333   0            0             0           pass
-Without the design rule width    333 of 333   0            4             771         fail
+Without the design rule width    333 of 333   0            3             775         fail
 Release 1.0                      333 of 333   0            333           0           fail
 ===============================  ===========  ===========  ============  ==========  ======
 
@@ -290,28 +295,44 @@ no violation there, because it takes a pin on the outline edge as open where the
 block's own obstruction covers it. All 333 of those wires lie inside the
 obstruction, which a router or checker that keeps to the LEF's definition
 refuses. Without the design rule width, the wires in the cuts break the
-wide-metal spacing to the obstruction (Metal Spacing). The target took 10 s,
-of which the LEF took 3.3 s and each routing under 3 s. With one pin moved onto
-M8, above the routing layers, global routing stopped and all 333 pins counted
-as not reached, so the trial was also seen to fail on an unreachable pin. Only
-the project's router was run, and no other chip router was tried.
+wide-metal spacing to the obstruction (760 of the 775 violations are Metal
+Spacing). In run F10 the routing took 0.1 s on the abstract and 1.6 s on its
+copy without the design rule width. The whole target's time was not recorded.
+At commit aad7fa6, with one pin of the release 1.0 abstract moved onto M8, above
+the routing layers, global routing stopped and all 333 pins counted as not
+reached, so the trial was also seen to fail on an unreachable pin. Only the
+project's router was run, and no other chip router was tried.
 
 7. Release 2.0
 ==============
 
-Release 2.0 keeps the ports, pins, pin layers, pin order, outline, supply straps,
-clocks, modes, port budgets and memories of release 1.1, so its LEF places and
-connects as before, and its SDC views are written from the same constraints. The
-pilot port now takes one beat in every cycle of a group of 9 beats or more, so
-the pilot source must be able to offer a beat a cycle to reach two elements a
+Release 2.0 keeps the ports, outline, pin edges and layer pairs, supply straps,
+clocks, modes, port budgets and memories of release 1.1, and its SDC views are
+written from the same constraints. The pins were placed again on the new layout,
+so many of them moved along their edge. Against the LEF that ``make views`` wrote
+at commit aad7fa6 from the final DEF of run F4, which has the pins of releases
+1.0 and 1.1, every data input and data output pin and 24 of the 34 scan pins lie
+at new positions. Of these, 34 data input, 34 data output and 15 scan pins are
+also on the other layer of their pair. The data output pins now span y = 2.3 to
+20.1 um instead of 11.9 to 45.7 um. The pilot, register ring, strobe, reset and
+clock pins keep their positions and layers. The chip must therefore route to the
+LEF of release 2.0 and cannot reuse the pin connections of release 1.1. Its scan
+patterns must follow the scan chain view of release 2.0, whose chains are longer.
+
+The pilot port now takes one beat in every cycle of a group of 9 beats or more,
+so the pilot source must be able to offer a beat a cycle to reach two elements a
 cycle. Software keeps the ring-write rules of release 1.1 (interface datasheet,
-section 5.1). The figures of the earlier sections that changed are given in the
-next table. They come from the release run F10 and its views, and the rest of
-the figures of sections 2 to 6 stand as measured on release 1.0.
+section 5.1).
+
+The figures of the earlier sections that changed are given in the next table.
+The release 1.0 values are those of run F3, and release 1.1 keeps the pins, clock
+tree and scan chains of release 1.0 (section 1).
 
 ================================================ ====================== ======================
 Figure                                           Release 1.0 (run F3)   Release 2.0 (run F10)
 ================================================ ====================== ======================
+Data output pins (``comb_*``), span on the east  y = 11.9 to 45.7 um    y = 2.3 to 20.1 um
+Signal pins on M4, M5, M6 and M7                 153, 47, 105, 28       151, 44, 107, 31
 ``clk`` register arrival at SS, mean (range)     444.8 ps (432.6 to     412.1 ps (380.2 to
                                                  465.3)                 449.2)
 ``clk`` register arrival at FF, mean (range)     238.2 ps (229.2 to     221.0 ps (202.8 to
@@ -322,13 +343,10 @@ Figure                                           Release 1.0 (run F3)   Release 
 ``ring_clk`` max_clock_tree_path arc, SS and FF  215.9 ps, 114.7 ps     198.4 ps, 105.1 ps
 Scan chains 0 to 14 on ``clk``                   776 or 777 flops       1,072 or 1,073 flops
                                                  (11,645)               (16,093)
-Scan chain 15 on ``ring_clk``                    400 flops              400 flops
-Static IR drop, worse rail                       0.20%                  0.20%
 Power at the workload (memories)                 51.4 mW (33.3 mW)      50.4 mW (33.3 mW)
 TT leakage of the cells after Vt recovery        28.7 uW                29.1 uW
 ================================================ ====================== ======================
 
-The arcs are taken at zero input transition for a rising edge. The scan chains
-are longer because the estimator adds about 4,400 flops, so a shift through a
-chain takes 1,073 cycles of the 10 ns shift clock.
-
+The scan chains are longer because the estimator adds about 4,400 flops, so a
+shift through a chain takes 1,073 cycles of the 10 ns shift clock. The static IR
+drop, the supply straps and the pin cuts are unchanged.
