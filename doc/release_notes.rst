@@ -6,7 +6,7 @@ Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
 macros. Release 2.0, commit bd0425f, is the current design. It revises the pilot
 phase estimator so that the pilot port takes two elements a cycle, and keeps the
-ports, pins, outline and every other unit of release 1.1. Its release run F10,
+ports, pin edges, outline and every other unit of release 1.1. Its release run F10,
 ``make signoff`` with sign-off's ``--release`` option in a fresh clone of bd0425f
 from an empty build folder, passed every check but the mutant bar, so release
 2.0 is not signed off (section 1.3). Later commits change documents, unit
@@ -34,9 +34,10 @@ those of the release commits, run inside their extracted folders.
 ----------
 
 Release 2.0 revises the pilot phase estimator so that the pilot port takes two
-elements a cycle, as the statement of work asks. Ports, pins, pin order, outline,
+elements a cycle, as the statement of work asks. Ports, pin edges, outline,
 clocks, modes, memories and every other unit stay as in release 1.1, and so does
-every outcome at the ports that release 1.1 specifies. The revised estimator is
+every outcome at the ports that release 1.1 specifies. The pins were placed again
+along their edges (section 1.4). The revised estimator is
 specified in the pilot phase estimator chapter (sections 1, 6 and 7), and its
 parts are given in the next table beside those of release 1.1.
 
@@ -106,7 +107,7 @@ for these symbols).
 -----------------------
 
 Release 2.0 is laid out in the frozen outline of release 1.0 with the same
-floorplan, pins, grid and flow settings, at 8 layout threads. The first
+floorplan, pin edges, grid and flow settings, at 8 layout threads. The first
 synthesis gave the estimator 25,131 cells, 28% above the estimate, and the
 layout holds 76,175 placed cells at 65.3% utilization, with no overflow at
 global routing (runs records r16_release_2_0_first_layout and
@@ -162,10 +163,12 @@ the pin access of the LEF with its wide-rule copy refused.
 ---------
 
 ``make views`` writes the views of release 2.0 into ``build/tororo_cpt/views``,
-with the files of section 3.1. The pins, their layers and the outline are those
-of release 1.0, so the LEF keeps its pin shapes and obstructions, and ``make
-check-pin-access`` routed all 333 pins with no violation in run F10. The
-timing models, the netlist, the SPEF, the GDS and the Vt-mix report are new.
+with the files of section 3.1. The outline, the pin edges and the pin shapes are
+those of release 1.0, but the pins were placed again on the new layout, so every
+data input and data output pin and 24 of the 34 scan pins lie at new positions
+(integration notes, section 7). ``make check-pin-access`` routed all 333 pins
+with no violation in run F10. The LEF, the timing models, the netlist, the SPEF,
+the GDS, the scan chain view and the Vt-mix report are new.
 
 1.5 Known limitations
 ---------------------

@@ -23,8 +23,9 @@ its other parts run up the central region toward the state memory.
 
 Release 2.0 is the current design. It revises the pilot phase estimator so that
 the pilot port takes two elements a cycle, as the statement of work asks, and
-keeps the ports, pins, outline, clocks, memories and every other unit of release
-1.1. It is laid out in the frozen outline of release 1.0. Its release run F10
+keeps the ports, pin edges, outline, clocks, memories and every other unit of
+release 1.1, with the pins placed again along their edges. It is laid out in the
+frozen outline of release 1.0. Its release run F10
 (`make signoff` with the release bars in a fresh clone of bd0425f, from an empty
 build folder) passed every check but one: the sign-off command's mutant bar,
 which the locked testbench misses at 23 of 30 against 26 because no locked case
