@@ -15,7 +15,8 @@ decided something. Runs E1 and E2 are ECO 1 on the final database of run F4, jud
 the ECO's sign-off configuration. Run F6 rebuilt release 1.1 from its commit with
 ``make release-signoff``. Run B1 ran the testbench of release 2.0 on the main
 line's RTL, with no layout. Runs P6 to F10 laid out the release 2.0 estimator in
-the frozen outline at 8 threads, and run F10 is its release run.
+the frozen outline at 8 threads, and run F10 is its release run. Run F11 rebuilt
+release 2.0 from its commit with ``make release-signoff``.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -42,4 +43,5 @@ F7    f8c801f + 8c4802c           GDS, sign-off      +14.8      0           +11.
 F8    commit 3670a91              GDS, sign-off      +15.3      0           +12.6      0         0      24,436 (65.5)   r17_release_2_0_closure
 F9    commit bd0425f              GDS, sign-off      +14.7      0           +7.0       0         0      24,351 (65.3)   r17_release_2_0_closure
 F10   commit bd0425f              GDS, release       +14.7      0           +7.0       0         0      24,351 (65.3)   r18_release_2_0
+F11   commit bd0425f, rebuilt     GDS, release       +14.7      0           +7.0       0         0      24,351 (65.3)   r19_release_2_0_rebuild
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
