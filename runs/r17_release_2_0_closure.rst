@@ -89,7 +89,8 @@ caught, the Vt mix, utilization 65.3%, the views and the pin access.
 
 The draw of run F9 differs from run F7's, because the estimator's text changed.
 Survivors 3, 5, 12, 15 and 26 lie in the estimator, and 2 and 18 are the Kalman
-engine's survivors 3 and 12 of run B1. Control logic caught 19 of 20, with
+engine's survivors 2 and 12 of run B1 (the merge that ignores ``desc_pending[1]``
+and bit 7 forced in the magnitude normalizer). Control logic caught 19 of 20, with
 survivor 97 in the register ring as before. The estimator's survivors need
 stimulus that the locked cases do not hold, and each is caught by the unit
 testbenches of ``tests/units`` on a patched copy of the RTL (unit testbench
