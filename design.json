@@ -41,6 +41,7 @@
       "+test=reset_traffic",
       "+test=reset_random",
       "+test=reset_crossing",
+      "+test=corners",
       "+test=timeline"
     ]
   },

@@ -2447,6 +2447,274 @@ module tororo_cpt_tb;
   endtask
 
   // ==========================================================================
+  // Estimator corner cases
+  // ==========================================================================
+
+  // An idle event of no cycles, with no condition and this argument, marks
+  // the place in pilot.hex where the testbench itself raises the strobe pin,
+  // while the pilot source goes on offering beats.
+  localparam logic [31:0] BENCH_STROBE_MARK = 32'h0000_5742;
+  localparam int          STROBE_WINDOW     = 8;
+
+  int   corner_strobes  = 0;
+  int   corner_accepted = 0;
+  real  corner_accept_ns [$];
+  bit   corner_counting = 1'b0;
+  real  corner_rise_ns  = 0.0;
+  event corner_taken;
+
+  always @(posedge symbol_strobe)
+    corner_strobes++;
+
+  always @(posedge clk)
+    corner_rise_ns = $realtime;
+
+  // A beat seen with both handshakes high is taken at the next rising edge
+  always @(core_sample)
+    if (corner_counting && (pilot_tvalid && pilot_tready) === 1'b1) begin
+      corner_accepted++;
+      corner_accept_ns.push_back(corner_rise_ns + clk_period_ns);
+      -> corner_taken;
+    end
+
+  function automatic int strobe_events();
+    int count;
+
+    count = 0;
+    for (int i = 0; i < pilot_count; i++)
+      if (pilot_file[i][127:124] == 4'd1)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int beats_before_last_strobe();
+    int beats;
+    int count;
+
+    beats = 0;
+    count = 0;
+    for (int i = 0; i < pilot_count; i++) begin
+      if (pilot_file[i][127:124] == 4'd0)
+        count++;
+      if (pilot_file[i][127:124] == 4'd1)
+        beats = count;
+    end
+    return beats;
+  endfunction
+
+  function automatic int beats_before_mark();
+    int count;
+
+    count = 0;
+    for (int i = 0; i < pilot_count; i++) begin
+      if (pilot_file[i][127:124] == 4'd2 && pilot_file[i][123:120] == 4'd0
+          && pilot_file[i][47:16] == BENCH_STROBE_MARK && pilot_file[i][15:0] == 16'd0)
+        return count;
+      if (pilot_file[i][127:124] == 4'd0)
+        count++;
+    end
+    return -1;
+  endfunction
+
+  task automatic read_overrun(int first_strobe, int strobes, bit expect_set);
+    logic [15:0] status;
+
+    repeat (16) @(negedge ring_clk);
+    ring_read(REG_PILOT_STATUS, status);
+    $display("case %s: PILOT_STATUS %h after %0d strobes at cycle %0d", case_name, status, strobes, cycle);
+    if (corner_strobes - first_strobe != strobes)
+      fail($sformatf("%s: PILOT_STATUS read after strobe %0d instead of %0d", case_name,
+                     corner_strobes - first_strobe, strobes));
+    if (status[7] !== expect_set)
+      fail($sformatf("%s: strobe_overrun is %b after %0d strobes, expected %b", case_name, status[7], strobes,
+                     expect_set));
+  endtask
+
+  // The combiner holds the first data symbol from its first accepted beat,
+  // so the sweep that overwrites its bank waits, until the first beat after
+  // the last strobe has been accepted. PILOT_STATUS is read after the last
+  // strobe that must still wait and after the one that is lost.
+  task automatic overrun_watch(int first_strobe, int held_symbol, int release_beats);
+    int last;
+
+    last = first_strobe + strobe_events();
+    while (!data_first_accept.exists(held_symbol) && !abort_traffic)
+      @(negedge clk);
+    comb_mode = 2;
+
+    wait (corner_strobes == last - 1 || abort_traffic);
+    read_overrun(first_strobe, last - 1 - first_strobe, 1'b0);
+    wait (corner_strobes == last || abort_traffic);
+    read_overrun(first_strobe, last - first_strobe, 1'b1);
+
+    while (pilot_beats_sent < release_beats && !abort_traffic)
+      @(negedge clk);
+    comb_mode = 0;
+  endtask
+
+  // Draining the waiting symbol-ends takes one pilot-less sweep each, about
+  // 400,000 cycles, so by default the core is reset once the beats after
+  // the lost strobe are in, and +overrun_drain runs the case to its end.
+  task automatic overrun_cut(int beats);
+    logic [15:0] status;
+
+    while (pilot_beats_sent < beats && !abort_traffic)
+      @(negedge clk);
+    repeat (16) @(negedge ring_clk);
+    ring_read(REG_PILOT_STATUS, status);
+    $display("case %s: PILOT_STATUS %h with the beats after the lost strobe taken at cycle %0d", case_name,
+             status, cycle);
+    if (status !== 16'h0080)
+      fail($sformatf("%s: PILOT_STATUS %h after the lost strobe, expected 0080", case_name, status));
+    $display("core reset behind the lost strobe at cycle %0d", cycle);
+    core_reset_assert();
+    core_hold(CORE_RESET_MIN * clk_period_ns);
+    abort_traffic = 1'b1;
+    @(negedge clk);
+    pilot_idle();
+    slot_idle();
+    fork
+      core_reset_release();
+      pilot_probe();
+    join
+    if (probe_cycle != core_live_cycle)
+      fail($sformatf("first pilot beat taken in cycle %0d, port back in cycle %0d", probe_cycle, core_live_cycle));
+  endtask
+
+  task automatic overrun_case(string name);
+    int first_strobe;
+    int beats;
+
+    comb_mode         = 0;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 0;
+    load_case(name);
+    beats = 0;
+    for (int i = 0; i < pilot_count; i++)
+      if (pilot_file[i][127:124] == 4'd0)
+        beats++;
+    waited_known = 1'b0;
+    traffic_clear();
+    case_configure();
+    first_strobe = corner_strobes;
+    fork
+      overrun_watch(first_strobe, data_line_symbol[0], beats_before_last_strobe() + 1);
+    join_none
+    if ($test$plusargs("overrun_drain")) begin
+      case_traffic();
+      case_finish();
+    end else begin
+      fork
+        case_traffic();
+        overrun_cut(beats);
+      join
+      comb_mode = 0;
+      traffic_clear();
+    end
+    waited_known = 1'b1;
+  endtask
+
+  // The strobe pin rises a fraction of a period after the rising edge that
+  // takes the marked beat, while the beats behind it are offered at one a
+  // cycle. Every beat taken before the pin rises must be ahead of the strobe
+  // and every beat taken 8 or more cycles after it behind, and the drop
+  // count shows where the strobe fell, because each beat ahead of it is an
+  // out-of-order group and each behind it is late.
+  real bench_strobe_ns;
+
+  task automatic bench_strobe(int marked_beats, real fraction);
+    while (corner_accepted < marked_beats && !abort_traffic)
+      @(corner_taken);
+    #(corner_accept_ns[marked_beats - 1] + clk_period_ns * fraction - $realtime);
+    bench_strobe_ns = $realtime;
+    symbol_strobe = 1'b1;
+    repeat (5) @(negedge clk);
+    symbol_strobe = 1'b0;
+    repeat (5) @(negedge clk);
+    bench_progress_cycle = cycle;
+  endtask
+
+  task automatic strobe_beat_case(string name, real fraction);
+    int          marked;
+    int          earliest;
+    int          latest;
+    int          placed;
+    logic [15:0] status;
+
+    comb_mode         = 1;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 10;
+    load_case(name);
+    marked = beats_before_mark();
+    if (marked < 0)
+      fail($sformatf("%s: pilot.hex has no bench strobe mark", name));
+    traffic_clear();
+    case_configure();
+    corner_accepted = 0;
+    corner_accept_ns = {};
+    corner_counting = 1'b1;
+    fork
+      bench_strobe(marked, fraction);
+    join_none
+    case_traffic();
+    case_drain();
+    corner_counting = 1'b0;
+
+    earliest = 0;
+    latest   = 0;
+    foreach (corner_accept_ns[i]) begin
+      if (corner_accept_ns[i] < bench_strobe_ns)
+        earliest++;
+      if (corner_accept_ns[i] < bench_strobe_ns + STROBE_WINDOW * clk_period_ns)
+        latest++;
+    end
+
+    // Sweeps first, since the drops of the last symbol are counted before
+    // its sweep closes
+    for (int poll = 0; poll < 40; poll++) begin
+      logic [15:0] kalman;
+
+      repeat (16) @(negedge ring_clk);
+      ring_read(REG_KALMAN_STATUS, kalman);
+      if (kalman[15:8] === status_file[0][31:24])
+        break;
+    end
+    ring_read(REG_PILOT_STATUS, status);
+    placed = marked + int'(status[15:8]) - int'(status_file[0][15:8]);
+    $display("case %s: strobe behind %0d beats, %0d taken before the pin rose and %0d within %0d cycles of it",
+             name, placed, earliest, latest, STROBE_WINDOW);
+    if (placed < earliest || placed > latest)
+      fail($sformatf("%s: strobe behind %0d beats, outside %0d to %0d", name, placed, earliest, latest));
+    else if (placed > 0 && placed < corner_accept_ns.size())
+      $display("case %s: the beats on either side of the strobe were taken %0.2f and %0.2f cycles after the pin rose",
+               name, (corner_accept_ns[placed - 1] - bench_strobe_ns) / clk_period_ns,
+               (corner_accept_ns[placed] - bench_strobe_ns) / clk_period_ns);
+
+    // The status of the place found is the second outcome of status.hex
+    status_file[1] = status_file[0];
+    status_file[1][15:8] = status_file[0][15:8] + 8'(placed - marked);
+    status_check(1'b0);
+  endtask
+
+  task automatic scenario_corners();
+    comb_mode         = 1;
+    pilot_gap_percent = 0;
+    data_gap_percent  = 10;
+    run_case("re1_ends_one_beat");
+    both_resets();
+    run_case("re2_ends_trailing");
+    both_resets();
+    pilot_gap_percent = 10;
+    run_case("re3_ptrs_code3");
+    both_resets();
+    strobe_beat_case("re5_strobe_beat", 0.25);
+    both_resets();
+    strobe_beat_case("re5_strobe_beat", 0.9);
+    both_resets();
+    overrun_case("re4_strobe_overrun");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2489,6 +2757,7 @@ module tororo_cpt_tb;
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
       "timeline":       scenario_timeline();
+      "corners":        scenario_corners();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
