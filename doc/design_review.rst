@@ -682,8 +682,10 @@ listed in the next table.
        (commit 0577f47, pilot chapter, section 6.2).
      - The failing cases of nine and thirty runs, rerun on the fixed RTL in
        the scratch testbench that found them; the corner unit testbench's
-       ``waiting_ends`` run passes symbol-ends waiting at every place. The
-       locked testbench has no such run
+       ``waiting_ends`` run passes symbol-ends waiting at every place. In the
+       top testbench, re4_strobe_overrun of the corners run holds 765
+       symbol-ends waiting behind a stalled engine with ``strobe_overrun``
+       clear, and loses the next strobe with it set
 
 Four lesser points were corrected in the documents without a case: the
 utilization estimate (specification, section 3.1), the hold of about 260 cycles
@@ -716,3 +718,11 @@ r9_one_beat, rc21 and rc22, as the item's cover expects. The T8 mutant, which
 counts at most one drop a cycle, fails the estimator unit testbench and, in the
 locked testbench, rc25_drop_pairs and rc26_drops_from_253. rc27_drops_from_254
 passes on it, because a pair of drops from 254 saturates at 255 either way.
+
+The top testbench's corners run (top testbench README, section 12) adds cases
+for the estimator corners that no top-level case reached in the mutant check
+of sign-off run F9. re1_ends_one_beat and re2_ends_trailing place symbol-ends of
+pilot-less symbols among queued beats, with a one-beat group behind them or no
+beat at all, and fail on mutant 3 (``mutant_f9_3.patch``). re3_ptrs_code3 drops
+groups of PT-RS spacing code 3 outside the DM-RS symbols and fails on mutant 5
+(``mutant_5.patch``).
