@@ -575,9 +575,11 @@ write                             twice with the same data.
 ==================
 
 Each folder under ``tests/cases`` holds one case, written with its expected results
-by ``tests/cases/generate.py``, or by ``tests/cases/generate_review.py`` for the
-cases of the release 2.0 estimator's review. Every file starts with a ``//``
-comment line and then holds one hexadecimal word a line. The files are described
+by ``tests/cases/generate.py``, by ``tests/cases/generate_review.py`` for the
+cases of the release 2.0 estimator's review, or by
+``tests/cases/generate_corners.py`` for the cases of the estimator corners.
+Every file starts with a ``//`` comment line and then holds one hexadecimal word
+a line. The files are described
 in the next table.
 
 =========== ============ =====================================================
