@@ -305,8 +305,9 @@ testbench reads PILOT_STATUS with strobe_overrun clear before the next strobe,
 which would add one more and is lost, so strobe_overrun is set. The pilots of
 symbol 772 (slot 15 symbol 2) follow, one resource block of DM-RS of users 0 and 1,
 few enough beats to fit in the beat queue behind the waiting symbol-ends. The
-testbench releases comb_tready once their first beat has been accepted, and the
-source then waits for the sweeps in steps of {SWEEP_STEP}. Since the strobe was lost, symbol
+testbench releases comb_tready once their first beat has been accepted. It then
+resets the core, or with +overrun_drain the source waits for the sweeps in steps
+of {SWEEP_STEP}. Since the strobe was lost, symbol
 771 is the last pilot-less one and the beats of symbol 772 open a new symbol, which
 is measured, so late_pilot stays clear and {WAITING_LIMIT} pilot-less sweeps close.
 """, seed=0x5EEDE401)
