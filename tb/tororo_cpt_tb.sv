@@ -2234,6 +2234,17 @@ module tororo_cpt_tb;
   endtask
 
   // ==========================================================================
+  // Saturation cases
+  // ==========================================================================
+
+  // Groups far longer than the pilot format allows, so that the correlation
+  // sums need the widest normalising shifts or saturate. Each case starts
+  // from both resets, and PILOT_STATUS bit 6 is judged by the status check.
+  task automatic scenario_saturation();
+    scenario_cases('{"rs1_wide_sums", "rs2_clip_q", "rs3_clip_i"});
+  endtask
+
+  // ==========================================================================
   // Symbol timeline
   // ==========================================================================
 
@@ -2489,6 +2500,7 @@ module tororo_cpt_tb;
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
       "timeline":       scenario_timeline();
+      "saturation":     scenario_saturation();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
