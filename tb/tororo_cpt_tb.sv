@@ -2436,8 +2436,19 @@ module tororo_cpt_tb;
     case_intake_milli = -1;
   endtask
 
+  // Intake bounds of the specification. The sign-off limits hold the printed
+  // figures as well, but the mutant check sees only the bench's verdict.
+  localparam int INTAKE_BOUND_MILLI         = 1900;
+  localparam int UNIFORM_INTAKE_BOUND_MILLI = 1990;
+
+  function automatic void intake_bound(string figure, int milli, int bound);
+    if (milli >= 0 && milli < bound)
+      fail($sformatf("%s is %0d elements a kilocycle, below the bound of %0d", figure, milli, bound));
+  endfunction
+
   task automatic scenario_timeline();
     timeline_case("timeline", 3);
+    intake_bound("pilot_intake_uniform_milli", case_intake_milli, UNIFORM_INTAKE_BOUND_MILLI);
     intake_figure("pilot_intake_uniform_milli");
     both_resets();
     timeline_case("timeline_mixed", 1);
@@ -2447,6 +2458,7 @@ module tororo_cpt_tb;
       fail("timeline has no pilot symbol of 4096 beats or more");
     else
       $display("FIGURE pilot_intake_milli %0d", intake_milli_min);
+    intake_bound("pilot_intake_milli", intake_milli_min, INTAKE_BOUND_MILLI);
     if (short_group_max < 0)
       fail("timeline has no symbol of 256 three-beat groups");
     else
