@@ -2237,9 +2237,9 @@ module tororo_cpt_tb;
   // Saturation cases
   // ==========================================================================
 
-  // Groups far longer than the pilot format allows, so that the correlation
-  // sums need the widest normalising shifts or saturate. Each case starts
-  // from both resets, and PILOT_STATUS bit 6 is judged by the status check.
+  // Full-amplitude groups, most of them longer than the pilot format allows,
+  // so that the correlation sums need every normalising shift or saturate.
+  // PILOT_STATUS bit 6 is judged by the status check of each case.
   task automatic scenario_saturation();
     scenario_cases('{"rs1_wide_sums", "rs2_clip_q", "rs3_clip_i"});
   endtask
