@@ -545,7 +545,8 @@ listed in the next table.
        absorbs a run of short groups (pilot chapter, section 7).
      - The mixed full DM-RS symbol in the timeline run (case timeline_mixed),
        with ``pilot_intake_mixed_milli`` and the short-group rate
-       ``pilot_short_group_cycles`` printed
+       ``pilot_short_group_cycles`` printed. The timeline run fails when its
+       lowest intake is below 1,900 (top testbench document, section 12.3)
    * - T2
      - With the P5 change in the RTL and the model of release 1.0, case
        rc12_release_restart (user 5 written invalid, then valid, between two
@@ -616,7 +617,9 @@ listed in the next table.
        the timeline run.
      - Timeline run with cases timeline and timeline_mixed; goal
        ``bench_pilot_intake_uniform_milli``, which fails on release 1.1 at
-       1,558 (run B1, pending while its estimator stands)
+       1,558 (run B1, pending while its estimator stands). The timeline run
+       itself fails below 1,990 for the uniform symbol and below 1,900 for the
+       lowest (top testbench document, section 12.3)
    * - T7
      - (a) A release written while a sweep is open waits for that sweep before
        it merges, and a read that is only waiting does not hold the merge back.
