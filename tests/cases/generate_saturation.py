@@ -91,7 +91,7 @@ def raw_sums(case, user, slot, symbol, beats):
 
 
 def note_group(case, user, slot, symbol, beats):
-    """Model measurement of one group, kept for the printed table."""
+    """Model measurement of one group, for the checks and the printed table."""
     plan = pilot.plan_of(case.descriptors[user], slot, symbol)
     acc_i, acc_q, count, sum_saturated = pilot.accumulate(plan, [(b.tdata, b.tkeep) for b in beats])
     phase, magnitude, magnitude_saturated = pilot.cordic_vector(acc_i, acc_q)
@@ -114,7 +114,7 @@ def clipped_group(case, user, component):
     """A group of slot 0 symbol 2 cut a few beats after one sum first saturates."""
     group = case.group_beats(user, 0, 2, 1000)
     sums = raw_sums(case, user, 0, 2, group)
-    index = component == "q"
+    index = 1 if component == "q" else 0
     first = next(beat for beat, pair in enumerate(sums) if saturate(pair[index], 32) != pair[index])
     if any(saturate(pair[1 - index], 32) != pair[1 - index] for pair in sums[:first + CLIP_MARGIN + 1]):
         raise RuntimeError(f"{case.name}: user {user} saturates both sums")
