@@ -31,7 +31,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
       "+test=reference",
       "+test=pilotless",
       "+test=tail",

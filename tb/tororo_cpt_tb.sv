@@ -2512,7 +2512,6 @@ module tororo_cpt_tb;
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
       "timeline":       scenario_timeline();
-      "saturation":     scenario_saturation();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2540,6 +2539,13 @@ module tororo_cpt_tb;
       "reset_traffic": scenario_reset_points();
       default: ;
     endcase
+
+    // Saturation cases, at the end of the reference run, because the sign-off
+    // command takes twelve runs at most
+    if (test_name == "reference") begin
+      both_resets();
+      scenario_saturation();
+    end
 
     $display("update spans judged %0d, largest %0d cycles, %0d spans behind more than %0d cycles of queued sweeps",
              update_judged, update_cycles_max, update_unjudged, QUEUE_LIMIT);
