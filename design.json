@@ -41,7 +41,6 @@
       "+test=reset_traffic",
       "+test=reset_random",
       "+test=reset_crossing",
-      "+test=corners",
       "+test=timeline"
     ]
   },

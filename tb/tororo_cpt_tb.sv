@@ -2234,6 +2234,17 @@ module tororo_cpt_tb;
   endtask
 
   // ==========================================================================
+  // Saturation cases
+  // ==========================================================================
+
+  // Full-amplitude groups, most of them longer than the pilot format allows,
+  // so that the correlation sums need every normalising shift or saturate.
+  // PILOT_STATUS bit 6 is judged by the status check of each case.
+  task automatic scenario_saturation();
+    scenario_cases('{"rs1_wide_sums", "rs2_clip_q", "rs3_clip_i"});
+  endtask
+
+  // ==========================================================================
   // Symbol timeline
   // ==========================================================================
 
@@ -2425,8 +2436,19 @@ module tororo_cpt_tb;
     case_intake_milli = -1;
   endtask
 
+  // Intake bounds of the specification. The sign-off limits hold the printed
+  // figures as well, but the mutant check sees only the bench's verdict.
+  localparam int INTAKE_BOUND_MILLI         = 1900;
+  localparam int UNIFORM_INTAKE_BOUND_MILLI = 1990;
+
+  function automatic void intake_bound(string figure, int milli, int bound);
+    if (milli >= 0 && milli < bound)
+      fail($sformatf("%s is %0d elements a kilocycle, below the bound of %0d", figure, milli, bound));
+  endfunction
+
   task automatic scenario_timeline();
     timeline_case("timeline", 3);
+    intake_bound("pilot_intake_uniform_milli", case_intake_milli, UNIFORM_INTAKE_BOUND_MILLI);
     intake_figure("pilot_intake_uniform_milli");
     both_resets();
     timeline_case("timeline_mixed", 1);
@@ -2436,6 +2458,7 @@ module tororo_cpt_tb;
       fail("timeline has no pilot symbol of 4096 beats or more");
     else
       $display("FIGURE pilot_intake_milli %0d", intake_milli_min);
+    intake_bound("pilot_intake_milli", intake_milli_min, INTAKE_BOUND_MILLI);
     if (short_group_max < 0)
       fail("timeline has no symbol of 256 three-beat groups");
     else
@@ -2757,7 +2780,6 @@ module tororo_cpt_tb;
       "reset_random":   scenario_reset_random();
       "reset_crossing": scenario_reset_crossing();
       "timeline":       scenario_timeline();
-      "corners":        scenario_corners();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2785,6 +2807,19 @@ module tororo_cpt_tb;
       "reset_traffic": scenario_reset_points();
       default: ;
     endcase
+
+    // Saturation cases, at the end of the reference run, because the sign-off
+    // command takes twelve runs at most
+    if (test_name == "reference") begin
+      both_resets();
+      scenario_saturation();
+    end
+
+    // Estimator corner cases, at the end of the strobes run, for the same reason
+    if (test_name == "strobes") begin
+      both_resets();
+      scenario_corners();
+    end
 
     $display("update spans judged %0d, largest %0d cycles, %0d spans behind more than %0d cycles of queued sweeps",
              update_judged, update_cycles_max, update_unjudged, QUEUE_LIMIT);
