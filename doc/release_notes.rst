@@ -9,7 +9,7 @@ phase estimator so that the pilot port takes two elements a cycle, and keeps the
 ports, pin edges, outline and every other unit of release 1.1. Its release run F10,
 ``make signoff`` with sign-off's ``--release`` option in a fresh clone of bd0425f
 from an empty build folder, passed every check but the mutant bar, so release
-2.0 is not signed off (section 1.3). Later commits change documents, unit
+2.0 is not signed off (section 2.3). Later commits change documents, unit
 testbenches and two of the project's own CI checks, and no design, constraint,
 layout or sign-off file. Section 1 describes release 2.0, section 2 release 1.1
 and section 3 release 1.0.
@@ -27,17 +27,17 @@ run F5. The lock check reads no lock in the extracted tree and is not applicable
 there (runs record r13_release_1_1_rebuild). The targets of sections 2 and 3 are
 those of the release commits, run inside their extracted folders.
 
-1. Release 2.0
+2. Release 2.0
 ==============
 
-1.1 Change
+2.1 Change
 ----------
 
 Release 2.0 revises the pilot phase estimator so that the pilot port takes two
 elements a cycle, as the statement of work asks. Ports, pin edges, outline,
 clocks, modes, memories and every other unit stay as in release 1.1, and so does
 every outcome at the ports that release 1.1 specifies. The pins were placed again
-along their edges (section 1.4). The revised estimator is
+along their edges (section 2.4). The revised estimator is
 specified in the pilot phase estimator chapter (sections 1, 6 and 7), and its
 parts are given in the next table beside those of release 1.1.
 
@@ -72,7 +72,7 @@ The design review of the revision (design review, section 7, items T1 to T11)
 found eleven faults in the plan, the specification and the first RTL, each with
 its failing case, fix and cover.
 
-1.2 Pilot intake and symbol timeline
+2.2 Pilot intake and symbol timeline
 ------------------------------------
 
 The testbench's timeline and pilotless runs printed the figures of the next
@@ -103,7 +103,7 @@ cycles shorter than the symbol period, so the last data beat of symbol k-2
 leaves before the strobe of symbol k+1 (limitation L9 of release 1.0 is closed
 for these symbols).
 
-1.3 Layout and sign-off
+2.3 Layout and sign-off
 -----------------------
 
 Release 2.0 is laid out in the frozen outline of release 1.0 with the same
@@ -159,21 +159,21 @@ alone, the four-state run of the routed netlist with its run without reset
 caught, the Vt mix, utilization, the views with the swapped views refused, and
 the pin access of the LEF with its wide-rule copy refused.
 
-1.4 Views
+2.4 Views
 ---------
 
 ``make views`` writes the views of release 2.0 into ``build/tororo_cpt/views``,
-with the files of section 3.1. The outline, the pin edges and the pin shapes are
+with the files of section 4.1. The outline, the pin edges and the pin shapes are
 those of release 1.0, but the pins were placed again on the new layout, so every
 data input and data output pin and 24 of the 34 scan pins lie at new positions
 (integration notes, section 7). ``make check-pin-access`` routed all 333 pins
 with no violation in run F10. The LEF, the timing models, the netlist, the SPEF,
 the GDS, the scan chain view and the Vt-mix report are new.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 3.3) and release 1.1 (section 2.3) stand
+The limitations of release 1.0 (section 4.3) and release 1.1 (section 3.3) stand
 for release 2.0 with the figures of run F10, except L9, which release 2.0 closes
 for symbols whose groups are 9 beats or longer. The next table adds those of
 release 2.0.
@@ -196,7 +196,7 @@ release 2.0.
        output by a model comparison, with its proof at the engine's ports
        undecided.
      - Release 2.0 is therefore not signed off under the release bars
-       (section 1.3). Each estimator survivor is caught by the unit testbenches
+       (section 2.3). Each estimator survivor is caught by the unit testbenches
        (``make unit-tests``) on a patched copy of the RTL, and the top-level
        cases are listed for the next change of the locked testbench (unit
        testbench README, section 8).
@@ -224,10 +224,10 @@ release 2.0.
      - The outline stays frozen and routes with no overflow. The placed cells
        are 52% above the statement of work's 50,000.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 closes design review item P5. A descriptor written with the valid
@@ -247,12 +247,12 @@ to the changed logic and routes its three nets again. Ports, pins, pin order,
 outline, clock tree and the placement of every other cell are kept, and the
 sign-off command compares them with release 1.0's layout (runs record r10_eco1).
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make views`` writes the views of both releases: release 1.0's into
 ``build/tororo_cpt/views`` and release 1.1's into ``build/tororo_cpt_eco1/views``.
-Each folder holds the files of section 3.1. In release 1.1 the Vt-mix report
+Each folder holds the files of section 4.1. In release 1.1 the Vt-mix report
 compares the layouts before and after the ECO instead of before and after the Vt
 recovery.
 
@@ -263,10 +263,10 @@ pin of the LEF from a pin on its own die edge with no violation (integration
 notes, section 6). The LEF delivered with release 1.0 obstructed M1 to M8 over
 the whole outline, pin shapes included.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-Limitation L1 of release 1.0 is closed. The others of section 3.3 stand, with
+Limitation L1 of release 1.0 is closed. The others of section 4.3 stand, with
 the figures of release 1.1 where they differ, and the next table adds those of
 release 1.1.
 
@@ -290,7 +290,7 @@ release 1.1.
        terminal's phase. Cases rc14_release_locked_bank and
        rc15_release_reuse_queued keep to these rules.
 
-2.4 Pilot intake and symbol timeline
+3.4 Pilot intake and symbol timeline
 ------------------------------------
 
 Release 1.1 keeps the pilot phase estimator of release 1.0, which takes a group
@@ -335,13 +335,13 @@ update and rotation behind the full DM-RS symbol is 16,817 + 114 + 26,208 =
 data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
-pilots of symbol T+4) allows. Limitation L9 (section 3.3) records that two
+pilots of symbol T+4) allows. Limitation L9 (section 4.3) records that two
 elements a cycle are not reached. Release 2.0's estimator is specified to reach
 them for groups of 9 beats or more, but not for a full symbol made mostly of
 shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
 behind a pilot-less symbol (specification, sections 3.1 and 6).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit 10d358b. Its views are built from the routed layout of
@@ -353,7 +353,7 @@ another source. The layout of run F4 is the same as that of run F3 (commit
 byte equal. The targets and the measured results are tabled in the README, and
 the runs in the runs table.
 
-3.1 Delivered views and reports
+4.1 Delivered views and reports
 -------------------------------
 
 ``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
@@ -399,7 +399,7 @@ standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
 
-3.2 Rebuilding
+4.2 Rebuilding
 --------------
 
 The release rebuilds from a clean checkout of its commit. The build needs the
@@ -417,8 +417,8 @@ Target               Result
                      placement, early sign-off, floorplan check, equivalence
 ``make final``       Synthesis, layout to GDS and Vt recovery, into
                      ``build/tororo_cpt/final``
-``make views``       The views and the Vt-mix report of section 3.1, and those of
-                     release 1.1 (section 2.2)
+``make views``       The views and the Vt-mix report of section 4.1, and those of
+                     release 1.1 (section 3.2)
 ``make check-views`` Agreement of netlist, LEF and both timing models
 ``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
                      the views and their check among them, for release 1.0 and
@@ -428,7 +428,7 @@ Target               Result
 Every stage is redone when the content of its inputs changes, so ``make views``
 after ``make signoff`` reuses the layout.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed in the next table. None of them is a
@@ -461,7 +461,7 @@ failed check of sign-off.
        only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
        clears the tracked flag, and it restarts every user. Closed in release
-       1.1 (section 2.1), on whose patched model the case passes.
+       1.1 (section 3.1), on whose patched model the case passes.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'
@@ -512,7 +512,7 @@ failed check of sign-off.
        symbol the serial span of intake, update and rotation is 43,139 cycles,
        so the last data beat of symbol k-2 leaves 2,968 cycles after the strobe
        of symbol k+1. The slot buffer must keep the data until then, which the
-       interface datasheet's source rule allows (section 2.4).
+       interface datasheet's source rule allows (section 3.4).
    * - L10
      - The delay from a status change to its ring register (12 ``ring_clk``
        periods in the interface datasheet) is not measured by the testbench.
