@@ -686,9 +686,24 @@ listed in the next table.
      - The failing cases of nine and thirty runs, rerun on the fixed RTL in
        the scratch testbench that found them; the corner unit testbench's
        ``waiting_ends`` run passes symbol-ends waiting at every place. In the
-       top testbench, re4_strobe_overrun of the corners run holds 765
-       symbol-ends waiting behind a stalled engine with ``strobe_overrun``
+       top testbench, re4_strobe_overrun at the end of the strobes run holds
+       765 symbol-ends waiting behind a stalled engine with ``strobe_overrun``
        clear, and loses the next strobe with it set
+   * - T12
+     - Release 2.0's LEF against release 1.0's (run F10 against run F4). 190
+       of the 333 signal pins lie at other positions: all 83 data input and
+       83 data output pins and 24 of the 34 scan pins, 83 of them on the other
+       layer of their pair, and the data outputs now span y = 2.3 to 20.1 um
+       instead of 11.9 to 45.7. The plan of the revision kept the pins so that
+       the chip's integration does not change, but the pin script fixes only
+       each group's edge range, and the new layout placed the pins again.
+     - Medium
+     - None in release 2.1, whose layout is that of release 2.0. The move is
+       stated in the integration notes (section 7) and the release notes
+       (limitation L16), and the chip routes to the new LEF. A later layout can
+       hold the pins at release 1.0's positions.
+     - Pin-by-pin comparison of the two LEFs; the views check and the
+       pin-access trial pass on the new LEF
 
 Four lesser points were corrected in the documents without a case: the
 utilization estimate (specification, section 3.1), the hold of about 260 cycles

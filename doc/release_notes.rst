@@ -4,15 +4,14 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 2.0, commit bd0425f, is the current design. It revises the pilot
-phase estimator so that the pilot port takes two elements a cycle, and keeps the
-ports, pin edges, outline and every other unit of release 1.1. Its release run F10,
-``make signoff`` with sign-off's ``--release`` option in a fresh clone of bd0425f
-from an empty build folder, passed every check but the mutant bar, so release
-2.0 is not signed off (section 2.3). Later commits change documents, unit
-testbenches and two of the project's own CI checks, and no design, constraint,
-layout or sign-off file. Section 1 describes release 2.0, section 2 release 1.1
-and section 3 release 1.0.
+macros. Release 2.1 is the current design and is signed off.
+It has the RTL, constraints, layout and views of release 2.0 (commit bd0425f)
+and adds top-level testbench cases for the corners of the revised pilot phase
+estimator, with which the sign-off command's mutant bar is met. Release 2.0
+revised the estimator so that the pilot port takes two elements a cycle, and its
+release run F10 passed every check but the mutant bar, so release 2.0 itself is
+not signed off. Section 1 describes release 2.1, section 2 release 2.0, section
+3 release 1.1 and section 4 release 1.0.
 
 Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
 on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for
@@ -24,8 +23,126 @@ into ``build/release-1.0`` or ``build/release-1.1`` and runs that commit's own
 made with. Run F6 did so for release 1.1 in a fresh clone and gave SIGNOFF PASS
 for both configurations, with netlists, DEFs and views byte for byte those of
 run F5. The lock check reads no lock in the extracted tree and is not applicable
-there (runs record r13_release_1_1_rebuild). The targets of sections 2 and 3 are
-those of the release commits, run inside their extracted folders.
+there (runs record r13_release_1_1_rebuild). Release 2.0 is rebuilt the same way
+with ``make release-signoff RELEASE=2.0`` at its 8 layout threads. Run F11 did
+so and repeated run F10's verdict, with netlists, DEF and views byte for byte
+those of run F10 (runs record r19_release_2_0_rebuild). The targets of sections
+2 to 4 are those of the release commits, run inside their extracted folders.
+
+1. Release 2.1
+==============
+
+1.1 Change
+----------
+
+Release 2.1 changes nothing at the ports, pins or registers. Its RTL,
+constraints, layout scripts and sign-off settings are those of release 2.0, and
+its layout is that of release 2.0 byte for byte (section 1.3). What changes is
+the top-level testbench, which gains cases for corners of the revised pilot
+phase estimator that none of its cases reached, so that the sign-off command's
+mutant check reaches 26 of 30. Every run, case, check and figure of release 2.0's
+testbench stays as it was, and the sign-off command still takes its twelve runs.
+The additions are given in the next table.
+
+======================== ================== ==================================================
+Addition                 Run                What it judges
+======================== ================== ==================================================
+re1_ends_one_beat,       strobes, at the    Symbol-ends of pilot-less symbols among queued
+re2_ends_trailing        end                beats, followed by a one-beat group or by no beat
+re3_ptrs_code3           strobes            PT-RS spacing code 3 outside the DM-RS symbols,
+                                            dropped with ``no_reference``
+re4_strobe_overrun       strobes            765 waiting symbol-ends, then a lost strobe with
+                                            ``strobe_overrun`` read over the ring
+re5_strobe_beat          strobes            A strobe raised among a stream of beats, placed
+                                            within the 8-cycle window
+rs1_wide_sums            reference, at the  Correlation sums at every normalizing shift, wider
+                         end                than 24 bits
+rs2_clip_q, rs3_clip_i   reference          Sums clipped at both ends, with ``saturated``
+                                            (``pilot_status`` bit 6) read over the ring
+Intake bounds            timeline           The run fails when ``pilot_intake_milli`` is below
+                                            1,900 or ``pilot_intake_uniform_milli`` below 1,990
+======================== ================== ==================================================
+
+The cases are written from the pilot phase estimator chapter and the interface
+datasheet by ``tests/cases/generate_corners.py`` and
+``tests/cases/generate_saturation.py``, with expected results from the reference
+model, and their stimulus does not depend on when the estimator accepts a beat.
+The testbench README (sections 12 and 13) gives each case, its runs on the RTL,
+on the slowed-port copy and on the mutant copies, and the probe that shows the
+check on a held long symbol failing. The Kalman engine's survivors 2 and 18 got a
+proof each (mutant proofs README, sections 3 and 4): 18 is equivalent on the
+noise chain of one lane, and 2 is not equivalent at the engine's ports, since it
+moves a descriptor merge two cycles earlier, which the interface datasheet
+leaves free.
+
+1.2 Sign-off
+------------
+
+The release run F13 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of the release commit from an empty build folder (runs record
+r21_release_2_1). It reported the checks of the next excerpt.
+
+::
+
+@F13_EXCERPT@
+
+The mutant check caught @MUT_ALL@ of 30 and @MUT_CONTROL@ of 20 in control
+logic (runs record r20_mutants_2_1 gives every mutant of the draw). The other
+figures are those of release 2.0 (section 2.3), because the layout is the same.
+The final DEF, the final and synthesized netlists and the views of run F13 are
+byte for byte those of run F10, and the GDS files differ only in the dates of
+their headers.
+
+1.3 Views
+---------
+
+The views of release 2.1 are those of release 2.0 (section 2.4): ``make views``
+gives the same LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and
+Vt-mix report, and the GDS differs from release 2.0's only in its header dates.
+Release 2.0 and 2.1 place the pins at other positions along the same edges than
+release 1.1, so a chip that integrated release 1.1 must route to the new LEF
+(integration notes, section 7).
+
+1.4 Known limitations
+---------------------
+
+Limitation L12 of release 2.0 is closed. The other limitations of release 2.0
+(section 2.5), release 1.1 (section 3.3) and release 1.0 (section 4.3) stand with
+the figures of run F13. Among them are the short-group intake of L13 (1,829
+elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
+behind a pilot-less symbol, paced by the Kalman engine's initiation interval),
+the release rules for software of L11 (design review items E3 and E4), the
+cycle margins of release cases rc6, rc13, rc17 and rc24 of L14, and the DRC
+windows of L3 (the deck ran on 83 of the die's 414 windows). The check on a held
+long symbol that L14 names has now been seen to fail on a probe (testbench
+README, section 13.4). The next table adds the limitations found for release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Id
+     - Limitation
+     - Consequence and handling
+   * - L16
+     - The pins of release 2.0 and 2.1 lie at other positions than those of
+       release 1.1 along the same edges: every data input and data output pin
+       and 24 of the 34 scan pins moved, because the pin script fixes each
+       group's edge range and the layout of release 2.0 placed them again.
+     - The chip must route to the LEF of release 2.0 or 2.1. Holding the pins
+       of release 1.1 would need a new layout, which release 2.1 does not make.
+   * - L17
+     - Hold slack at FF is +7.0 ps, below release 1.0's +11.8 ps, because the
+       flow's hold repair stops at its own margin of 10 ps before the final
+       extraction.
+     - Sign-off's hold check passes at every corner. A chip that times the
+       block flat may see a few picoseconds less.
+   * - L18
+     - The mutant check leaves @SURVIVORS@ alive in the draw of run F13, and
+       control survivor 97 in the register ring.
+     - The bar is met. Survivor 18 is proved equivalent on a reduced proof and
+       survivor 2 changes only an order that the interface datasheet leaves
+       free (mutant proofs README, sections 3 and 4).
 
 2. Release 2.0
 ==============
