@@ -193,27 +193,55 @@ accepted before its strobe, so data symbols 2 to 12 carry runs of users 100, 120
 
 
 TRAILING_USERS = (30, 60, 90, 120)
+STEP_USERS = (150, 170, 190, 210)
+STEP_PLACES = 32
+STEP_TARGET = 9
+STEPS = STEP_PLACES + STEP_TARGET
 
 
 def case_re2_ends_trailing():
-    case = CornerCase("re2_ends_trailing", """
+    case = CornerCase("re2_ends_trailing", f"""
 Users 30, 60, 90 and 120 are measured in slot 3 symbols 2 and 3 (PT-RS at K = 2 in
 symbol 3), and the source waits until both sweeps have closed, so the beat queue is
-empty. Three strobes follow with no beat behind them: the first opens symbol 4, the
-second closes it without pilots, and the third closes symbol 5. Both symbol-ends
-must leave, and data symbols 0 to 3 carry runs of every user, whose coefficients
-of data symbols 2 and 3 come from the two pilot-less sweeps.
+empty. {STEPS} steps follow, each of two strobes and one beat: the first strobe opens
+a symbol, the second closes it without pilots, and one of users
+{", ".join(str(user) for user in STEP_USERS)} in turn then sends a one-beat group with pilot_tlast in the
+next symbol. The symbol-ends of these {STEPS} pilot-less symbols are parted by accepted
+beats, so they take the {STEP_PLACES} places of waiting symbol-ends in turn from place 0,
+whatever the acceptance rate, and each is followed by a one-beat group. Three
+strobes follow with no beat behind them: the first opens a symbol, the second
+closes it without pilots, and its symbol-end is number {STEPS + 1} since the reset and
+takes place {STEP_TARGET} again, and the third closes one more symbol. Every symbol-end
+must leave ahead of the beat behind it, and data symbols 0 to 3 of slot 3 and
+every data symbol of the steps carry runs of every user.
 """, seed=0x5EEDE201)
     for index, user in enumerate(TRAILING_USERS):
         case.user(user, descriptor(40 * index, 4300 + user, index % 2, 2 * index, PTRS_K2, index, (2,)),
                   case.random_channel())
+    for index, user in enumerate(STEP_USERS):
+        case.user(user, descriptor(20 + 50 * index, 4320 + user, index % 2, 7 - index, PTRS_K4, 3 * index, (2,)),
+                  case.random_channel())
     for symbol in (2, 3):
         case.symbol(3, symbol, [(user, 4 if symbol == 2 else 12) for user in TRAILING_USERS])
     case.wait_sweeps()
+
+    # Pilot-less symbol-ends parted by one-beat groups
+    index = 14 * 3 + 4
+    for step in range(STEPS):
+        case.strobe()
+        case.strobe()
+        slot, symbol = divmod(index + 1, 14)
+        beats = single(case, STEP_USERS[step % len(STEP_USERS)], slot, symbol, ONE_BEAT_BLOCKS, last=True)
+        if len(beats) != 1:
+            raise RuntimeError(f"re2_ends_trailing: {len(beats)} beats in step {step}")
+        case.events += beats
+        index += 2
+
     case.strobe()
     case.strobe()
     case.strobe()
-    data_symbols(case, [(3, symbol) for symbol in range(0, 4)], TRAILING_USERS)
+    symbols = [divmod(number, 14) for number in range(14 * 3, index)]
+    data_symbols(case, symbols, TRAILING_USERS + STEP_USERS)
     return case
 
 
