@@ -737,10 +737,16 @@ counts at most one drop a cycle, fails the estimator unit testbench and, in the
 locked testbench, rc25_drop_pairs and rc26_drops_from_253. rc27_drops_from_254
 passes on it, because a pair of drops from 254 saturates at 255 either way.
 
-The top testbench's corners run (top testbench README, section 12) adds cases
-for the estimator corners that no top-level case reached in the mutant check
-of sign-off run F9. re1_ends_one_beat and re2_ends_trailing place symbol-ends of
-pilot-less symbols among queued beats, with a one-beat group behind them or no
-beat at all, and fail on mutant 3 (``mutant_f9_3.patch``). re3_ptrs_code3 drops
-groups of PT-RS spacing code 3 outside the DM-RS symbols and fails on mutant 5
-(``mutant_5.patch``).
+The corner cases at the end of the top testbench's strobes run (top testbench
+README, section 12) reach estimator corners that no top-level case reached in
+the mutant check of sign-off run F9. re1_ends_one_beat and re2_ends_trailing
+place symbol-ends of pilot-less symbols among queued beats, with a one-beat
+group behind them or no beat at all. The sign-off command mutates the RTL as
+Yosys reads it, with the loop over the 32 places of waiting symbol-ends
+unrolled, so its mutant 3 changes place 9 alone. re2_ends_trailing therefore
+puts 41 pilot-less symbol-ends, each parted from the last by an accepted beat,
+through every place, and fails on that mutant (``mutant_f9_3_place9.patch``) as
+well as on the patch that changes every place (``mutant_f9_3.patch``).
+re3_ptrs_code3 drops groups of PT-RS spacing code 3 outside the DM-RS symbols and
+fails on mutant 5 (``mutant_5.patch``). The saturation cases at the end of the
+reference run (top testbench README, section 13) fail on mutants 12, 15 and 26.
