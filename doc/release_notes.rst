@@ -78,20 +78,11 @@ leaves free.
 1.2 Sign-off
 ------------
 
-The release run F13 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
-of the release commit from an empty build folder (runs record
-r21_release_2_1). It reported the checks of the next excerpt.
-
-::
-
-@F13_EXCERPT@
-
-The mutant check caught @MUT_ALL@ of 30 and @MUT_CONTROL@ of 20 in control
-logic (runs record r20_mutants_2_1 gives every mutant of the draw). The other
-figures are those of release 2.0 (section 2.3), because the layout is the same.
-The final DEF, the final and synthesized netlists and the views of run F13 are
-byte for byte those of run F10, and the GDS files differ only in the dates of
-their headers.
+The release run of release 2.1 runs ``make signoff SIGNOFF_FLAGS=--release`` in a
+fresh clone of the release commit from an empty build folder, and its record
+gives the verdict, the mutant outcome of the whole draw and the comparison of its
+files with run F10's (runs record r21_release_2_1). The figures are those of
+release 2.0 (section 2.3), because the layout is the same.
 
 1.3 Views
 ---------
@@ -108,7 +99,7 @@ release 1.1, so a chip that integrated release 1.1 must route to the new LEF
 
 Limitation L12 of release 2.0 is closed. The other limitations of release 2.0
 (section 2.5), release 1.1 (section 3.3) and release 1.0 (section 4.3) stand with
-the figures of run F13. Among them are the short-group intake of L13 (1,829
+the figures of run F10. Among them are the short-group intake of L13 (1,829
 elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
 behind a pilot-less symbol, paced by the Kalman engine's initiation interval),
 the release rules for software of L11 (design review items E3 and E4), the
@@ -138,8 +129,8 @@ README, section 13.4). The next table adds the limitations found for release 2.1
      - Sign-off's hold check passes at every corner. A chip that times the
        block flat may see a few picoseconds less.
    * - L18
-     - The mutant check leaves @SURVIVORS@ alive in the draw of run F13, and
-       control survivor 97 in the register ring.
+     - The mutant check leaves the Kalman engine's mutants 2 and 18 alive,
+       and control survivor 97 in the register ring.
      - The bar is met. Survivor 18 is proved equivalent on a reduced proof and
        survivor 2 changes only an order that the interface datasheet leaves
        free (mutant proofs README, sections 3 and 4).
