@@ -21,16 +21,15 @@ its other parts run up the central region toward the state memory.
 
 ## Releases
 
-Release 2.0 is the current design. It revises the pilot phase estimator so that
-the pilot port takes two elements a cycle, as the statement of work asks, and
+Release 2.1 is the current design. It has the RTL, constraints, layout and views
+of release 2.0, which revised the pilot phase estimator so that the pilot port
+takes two elements a cycle, and adds top-level testbench cases for the
+estimator's corners, with which the sign-off command's mutant check catches 28
+of 30 (sign-off run F12) against the bar of 26 (release notes, section 1). Release 2.0
 keeps the ports, pin edges, outline, clocks, memories and every other unit of
-release 1.1, with the pins placed again along their edges. It is laid out in the
-frozen outline of release 1.0. Its release run F10
-(`make signoff` with the release bars in a fresh clone of bd0425f, from an empty
-build folder) passed every check but one: the sign-off command's mutant bar,
-which the locked testbench misses at 23 of 30 against 26 because no locked case
-reaches five mutants of the new estimator. Release 2.0 is therefore not signed
-off, and the item stands in `signoff/pending` (section Status).
+release 1.1, with the pins placed again along their edges, in the frozen outline
+of release 1.0. Its release run F10 passed every check but the mutant bar (23 of
+30), so release 2.0 is not signed off.
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
