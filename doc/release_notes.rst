@@ -4,7 +4,8 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 2.1 is the current design and is signed off.
+macros. Release 2.1, commit 96754e3, is the current design and is signed off by
+its release run F13.
 It has the RTL, constraints, layout and views of release 2.0 (commit bd0425f)
 and adds top-level testbench cases for the corners of the revised pilot phase
 estimator, with which the sign-off command's mutant bar is met. Release 2.0
@@ -78,11 +79,32 @@ leaves free.
 1.2 Sign-off
 ------------
 
-The release run of release 2.1 runs ``make signoff SIGNOFF_FLAGS=--release`` in a
-fresh clone of the release commit from an empty build folder, and its record
-gives the verdict, the mutant outcome of the whole draw and the comparison of its
-files with run F10's (runs record r21_release_2_1). The figures are those of
-release 2.0 (section 2.3), because the layout is the same.
+The release run F13 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of the release commit 96754e3, beside the lock, from an empty build folder, at 8
+layout threads, in 38 minutes 26 seconds (runs record r21_release_2_1). It
+reported these lines, among others:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       27 of 27 items passed
+    SIGNOFF PASS tororo_cpt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The mutant check caught 28 of 30 and 19 of 20 in control logic, and line and
+branch coverage rose to 99.8% and 99.0% (runs record r20_mutants_2_1 gives every
+mutant of the draw). The project's own checks beside the command passed as in
+run F10. Of the report's 122 figures, 118 equal those of run F10, and the other
+four are the two coverage figures, the share of mutants caught and the bench's
+simulation time, so the targets are those of release 2.0 (section 2.3). The synthesized netlist, the final DEF, the final netlist and every view
+of run F13 are byte for byte those of run F10, and the GDS files differ only in
+the dates of their 262 library and structure headers.
 
 1.3 Views
 ---------

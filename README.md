@@ -11,51 +11,54 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F10 (release 2.0, commit bd0425f), drawn by
-`scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
-reduced to 600 pixels wide. The four large memories stand in two columns with
-their pins facing the centre, the coefficient memory sits in the south band,
-inputs enter on the west and outputs leave on the east. The pilot phase
-estimator's beat queue lies beside the west pilot pins in the south band, and
-its other parts run up the central region toward the state memory.
+Routed layout of release run F13 (release 2.1, commit 96754e3, the layout of
+release 2.0 byte for byte), drawn by `scripts/layout_picture.tcl` from the final
+DEF (`make final-picture`) and reduced to 600 pixels wide. The four large
+memories stand in two columns with their pins facing the centre, the
+coefficient memory sits in the south band, inputs enter on the west and outputs
+leave on the east. The pilot phase estimator's beat queue lies beside the west
+pilot pins in the south band, and its other parts run up the central region
+toward the state memory.
 
 ## Releases
 
-Release 2.1 is the current design. It has the RTL, constraints, layout and views
-of release 2.0, which revised the pilot phase estimator so that the pilot port
-takes two elements a cycle, and adds top-level testbench cases for the
-estimator's corners, with which the sign-off command's mutant check catches 28
-of 30 (sign-off run F12) against the bar of 26 (release notes, section 1). Release 2.0
-keeps the ports, pin edges, outline, clocks, memories and every other unit of
-release 1.1, with the pins placed again along their edges, in the frozen outline
-of release 1.0. Its release run F10 passed every check but the mutant bar (23 of
-30), so release 2.0 is not signed off.
+Release 2.1 is the current design and is signed off: its release run F13 gave
+SIGNOFF PASS with 30 checks passed and none failed, and every own check of
+the project passed beside it. It has the RTL,
+constraints, layout and views of release 2.0, which revised the pilot phase
+estimator so that the pilot port takes two elements a cycle, and adds top-level
+testbench cases for the estimator's corners, with which the sign-off command's
+mutant check catches 28 of 30 against the bar of 26 (release notes, section
+1). Release 2.0 keeps the ports, pin edges, outline, clocks, memories and every
+other unit of release 1.1, with the pins placed again along their edges, in the
+frozen outline of release 1.0. Its release run F10 passed every check but the
+mutant bar (23 of 30), so release 2.0 is not signed off.
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar | `make release-signoff RELEASE=2.0` (not yet run; run F10 ran `make signoff SIGNOFF_FLAGS=--release` in a clone of bd0425f) |
-| 1.1 (1.0 with the P5 ECO) | b1a2730 | F5, SIGNOFF PASS for both configurations | `make release-signoff RELEASE=1.1` |
+| 2.1 (2.0 with the added cases) | 96754e3 | F13, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (not yet run; run F13 ran `make signoff SIGNOFF_FLAGS=--release` in a clone of 96754e3) |
+| 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar; F11 repeated it | `make release-signoff RELEASE=2.0` (run F11) |
+| 1.1 (1.0 with the P5 ECO) | b1a2730 | F5, SIGNOFF PASS for both configurations | `make release-signoff RELEASE=1.1` (run F6) |
 | 1.0 | 10d358b | F4, SIGNOFF PASS | `make release-signoff RELEASE=1.0` |
 
 `make release-signoff` extracts a release commit from the repository's history
-into `build/release-1.0`, `build/release-1.1` or `build/release-2.0` and runs that
-commit's own `make signoff` there with the release bars, at the layout threads
-the release was made with: 4 for 1.0 and 1.1, and 8, the default, for 2.0. Run
-F6 rebuilt release 1.1 this way
-([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)). The commits after bd0425f
-change documents, the unit testbenches and two of the project's own CI checks
-(the floorplan check's walk along the chains and the equivalence job's treatment
-of x), and no RTL, constraint, layout script or sign-off setting, so the
-layout's inputs are those of bd0425f. The release notes
-([doc/release_notes.rst](doc/release_notes.rst)) describe every release, its
-views and known limitations, and the integration notes
+into `build/release-<release>` and runs that commit's own `make signoff` there
+with the release bars, at the layout threads the release was made with: 4 for
+1.0 and 1.1, and 8, the default, for 2.0 and 2.1. Run F6 rebuilt release 1.1
+this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
+and run F11 release 2.0, with its netlists, DEF and views byte for byte those of
+run F10 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)).
+The commits after 96754e3 change documents and the Makefile's list of release
+commits, and no RTL, testbench, constraint, layout script or sign-off setting.
+The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
+every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
 
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Every figure is that of the release run F10
-unless another run is named. Runs are listed in [runs/index.rst](runs/index.rst).
+`signoff/tororo_cpt.limits.toml`. Every figure is that of the release run F13
+of release 2.1 unless another run is named. Runs are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -78,8 +81,8 @@ unless another run is named. Runs are listed in [runs/index.rst](runs/index.rst)
 | TT leakage of standard cells | recorded before and after recovery | 75.9 uW before the Vt recovery, 29.1 uW after it |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
 | LVS, equivalence, RTL match | pass | pass |
-| Line and branch coverage | 90% | 99.6%, 97.9% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20: missed |
+| Line and branch coverage | 90% | 99.8%, 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 |
 | Scan | 16 chains, shift through every chain | 15 of 1,072 or 1,073 flops on clk, 1 of 400 on ring_clk; all shift |
 
 Power at the workload is 50.4 mW, of which 33.3 mW is in the memories. Memory
@@ -89,36 +92,38 @@ pins, as the chip's mesh joins them, and leaves out the chip's own grid.
 
 ## Status
 
-Release 2.0 meets both intake goals and every locked limit but the mutant bar.
-`make ci` passes from a clean clone with an empty HOME. What stays open:
+Release 2.1 meets both intake goals and every locked limit, and its release run
+F13 signed it off. `make ci` passes from a clean clone with an empty HOME. What
+stays open, with its figure and cause:
 
-- The mutant bar (design review section 7; release notes, limitation L12):
-  23 of 30 caught, against 26. Survivors 3, 5, 12, 15 and 26 lie in the revised
-  estimator and need stimulus that the locked testbench does not hold
-  (symbol-ends of pilot-less symbols among accepted beats, a PT-RS spacing code
-  of 3, a correlation sum wider than 24 bits, accumulator saturation). The
-  estimator's unit testbenches (`make unit-tests`) catch each of them on a
-  patched copy of the RTL ([tests/units/README.rst](tests/units/README.rst),
-  section 8); the top-level cases wait for the next change of the locked
-  testbench. Survivors 2 and 18 are the Kalman engine's survivors 3 and 12 of the
-  main line: 18 cannot change an output by a model comparison over every
-  magnitude it affects, but its proof at the engine's ports was not decided
-  ([runs/r14_main_mutants.rst](runs/r14_main_mutants.rst)). Control survivor 97
-  is the register ring's 95 of earlier runs
-  ([runs/r11_eco_mutants.rst](runs/r11_eco_mutants.rst)).
+- The mutant check leaves the Kalman engine's mutants 2 and 18 and the register
+  ring's control mutant 97 alive. Mutant 18 is proved equivalent on the noise
+  chain of one lane, and mutant 2 moves a descriptor merge two cycles earlier,
+  an order that the interface datasheet leaves free, so no case at the ports
+  can catch it ([tests/proofs/README.rst](tests/proofs/README.rst), sections 3
+  and 4). The reduction of the proof of 18 to one lane is argued, not proved.
 - A full DM-RS symbol made mostly of groups shorter than 8 beats is paced by the
-  Kalman engine's initiation interval (design review item T5): 1,829 elements a
-  kilocycle for the short-heavy symbol and 1,872 for the mixed symbol behind a
-  pilot-less symbol, against two elements a cycle in the statement of work.
+  Kalman engine's initiation interval of 8 cycles (design review item T5): 1,829
+  elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
+  behind a pilot-less symbol, against two elements a cycle in the statement of
+  work (release notes, limitation L13).
 - Software must follow the release rules of the interface datasheet (section
   5.1), as in release 1.1 (design review items E3 and E4). A group whose first
   beat comes between a descriptor write and `desc_busy` read clear may find
   either descriptor.
 - The reference model has no bank lock and reads descriptors in event order, so
   release cases keep margins around each release, and cases rc6, rc13, rc17 and
-  rc24 keep cycle margins where no port shows the state they wait for. The check
-  that a held long symbol fails the run was not seen to fail (testbench README,
-  section 10).
+  rc24 keep cycle margins where no port shows the state they wait for (release
+  notes, limitation L14).
+- Hold slack at FF is +7.0 ps, below release 1.0's +11.8 ps, because the flow's
+  hold repair stops at its own margin of 10 ps (release notes, limitation L17).
+- Sign-off's DRC deck ran on 83 of the die's 414 windows, leaving 158,866
+  markers of 14 stock rules unjudged, and the memories are checked as their LEF
+  pins only.
+- Release 2.0 and 2.1 place 190 of the 333 signal pins at other positions than
+  release 1.1 along the same edges, because the pin script fixes only each
+  group's edge range (design review item T12, release notes limitation L16).
+  A chip that integrated release 1.1 must route to the new LEF.
 - The update bound holds for strobes at least 720 cycles apart (560 for a
   pilot-less symbol), or with at most 3,200 cycles of sweeps queued (interface
   datasheet, section 3.5); spans behind longer queues are printed and not
@@ -126,8 +131,11 @@ Release 2.0 meets both intake goals and every locked limit but the mutant bar.
 - The estimator took 28% more cells than estimated, and placed cells are 52%
   above the statement of work's 50,000. The frozen outline routes with no
   overflow at 65.3% utilization.
-- Sign-off's DRC deck ran on 83 of the die's 414 windows, and the memories are
-  checked as their LEF pins only.
+- The strobe in the same cycle as a beat is judged within the 8-cycle window of
+  the interface datasheet only, since the strobe's distance to the estimator
+  is not given exactly (testbench README, section 12.3), and the full outcome of
+  the strobe overrun after the 765 pilot-less sweeps is run only with the
+  `+overrun_drain` plusarg, outside the sign-off runs.
 - The delay from a status change to its ring register is not measured by the
   testbench.
 
@@ -162,7 +170,7 @@ the placed netlist against the RTL. Other targets:
 | `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make views` | Hand-off views of the layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
-| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1 or 2.0 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
+| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0 or 2.1 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
 | `make known-limitations` | Failing cases of the known limitations; fails while one stands |
 | `make unit-tests` | Unit testbenches of the pilot phase estimator's parts in Verilator |
 | `make final-picture` | The README's layout picture from the final DEF |
@@ -177,7 +185,7 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog of the block, one module per file; `rtl/lib/` holds the wrappers |
 | `tb/` | Self-checking top-level testbench and the memory models for simulation |
 | `model/` | Bit-exact reference model of the block |
-| `tests/cases/` | Test cases written by `tests/cases/generate.py` and `tests/cases/generate_review.py` from the model |
+| `tests/cases/` | Test cases written from the model by `tests/cases/generate.py`, `generate_review.py`, `generate_corners.py` and `generate_saturation.py` |
 | `tests/units/` | Unit testbenches of the pilot phase estimator's parts |
 | `tests/proofs/`, `tests/probes/` | Mutant proofs, mutant copies for the unit testbenches, and the probes that slow or deepen the pilot port to show that the testbench does not depend on when a beat is accepted |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
