@@ -70,10 +70,17 @@ define ci_step
 	    [ $$status -eq 0 ] || echo "$(1)" >> $(CI_FAILED)
 endef
 
+# The model has no timing, so it cannot lose the strobe that re4_strobe_overrun
+# overruns, and it keeps the last coefficient of tags that later frames repeat.
+# That case is left out of the model step and judged by writing the corner cases
+# again with their generator, which models both, and comparing the folders.
+MODEL_CASES := $(filter-out tests/cases/re4_strobe_overrun/,$(sort $(wildcard tests/cases/*/)))
+
 ci:
 	@mkdir -p $(BUILD) && rm -f $(CI_FAILED)
 	$(call ci_step,model self-test,python3 -m model.selftest)
-	$(call ci_step,model against the cases,python3 -m model.tororo tests/cases/*/)
+	$(call ci_step,model against the cases,python3 -m model.tororo $(MODEL_CASES))
+	$(call ci_step,corner cases against their generator,$(MAKE) --no-print-directory check-corner-cases)
 	$(call ci_step,signoff $(CI_CHECKS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci)
 	$(call ci_step,four-state simulation,$(MAKE) --no-print-directory four-state)
 	$(call ci_step,estimator unit tests,$(MAKE) --no-print-directory unit-tests)
@@ -84,6 +91,23 @@ ci:
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@if [ -s $(CI_FAILED) ]; then echo "==== ci: FAIL in" $$(paste -sd, $(CI_FAILED)); exit 1; fi
 	@echo "==== ci: PASS"
+
+CORNER_CASES_DIR := $(BUILD)/corner_cases
+
+.PHONY: check-corner-cases
+check-corner-cases:
+	rm -rf $(CORNER_CASES_DIR) && mkdir -p $(CORNER_CASES_DIR)
+	python3 tests/cases/generate_corners.py --out $(abspath $(CORNER_CASES_DIR)) > $(CORNER_CASES_DIR)/generate.log
+	@written=$$(ls -d $(CORNER_CASES_DIR)/*/ 2>/dev/null | wc -l); \
+	    committed=$$(ls -d tests/cases/re[0-9]*_*/ | wc -l); \
+	    [ $$written -eq $$committed ] \
+	        || { echo "check-corner-cases: $$written folders written, $$committed committed"; exit 1; }; \
+	    for folder in $(CORNER_CASES_DIR)/*/; do \
+	        name=$$(basename $$folder); \
+	        diff -r $$folder tests/cases/$$name > /dev/null \
+	            || { echo "check-corner-cases: $$name differs from its generator"; exit 1; }; \
+	    done; \
+	    echo "check-corner-cases: $$written cases equal to their generator's"
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -154,7 +154,10 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's self-test and its check against the test cases, the sign-off
+It runs the model's self-test and its check against the test cases, the
+comparison of the estimator corner cases with a fresh run of their generator
+(`make check-corner-cases`; the model alone cannot judge re4_strobe_overrun,
+whose lost strobe and repeated frame tags only the generator models), the sign-off
 function checks on the RTL (`signoff run signoff/tororo_cpt.toml --only
 lock,design,bench,coverage,mutants`), the four-state simulation of the RTL, the
 estimator's unit testbenches, synthesis, the floorplan and global placement with their own checks, the early
