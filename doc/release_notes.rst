@@ -4,8 +4,8 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 2.1, commit 96754e3, is the current design and is signed off by
-its release run F13.
+macros. Release 2.1, commit e3fd7f7, is the current design and is signed off by
+its release run F14.
 It has the RTL, constraints, layout and views of release 2.0 (commit bd0425f)
 and adds top-level testbench cases for the corners of the revised pilot phase
 estimator, with which the sign-off command's mutant bar is met. Release 2.0
@@ -79,10 +79,10 @@ leaves free.
 1.2 Sign-off
 ------------
 
-The release run F13 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
-of the release commit 96754e3, beside the lock, from an empty build folder, at 8
-layout threads, in 38 minutes 26 seconds (runs record r21_release_2_1). It
-reported these lines, among others:
+The release run F14 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of the release commit e3fd7f7, beside the lock, from an empty build folder, at 8
+layout threads, in 39 minutes 50 seconds (runs record r21_release_2_1). It reported these
+lines, among others:
 
 ::
 
@@ -102,9 +102,18 @@ branch coverage rose to 99.8% and 99.0% (runs record r20_mutants_2_1 gives every
 mutant of the draw). The project's own checks beside the command passed as in
 run F10. Of the report's 122 figures, 118 equal those of run F10, and the other
 four are the two coverage figures, the share of mutants caught and the bench's
-simulation time, so the targets are those of release 2.0 (section 2.3). The synthesized netlist, the final DEF, the final netlist and every view
-of run F13 are byte for byte those of run F10, and the GDS files differ only in
-the dates of their 262 library and structure headers.
+simulation time, so the targets are those of release 2.0 (section 2.3). The
+synthesized netlist, the final DEF, the final netlist and every view of run F14
+are byte for byte those of run F10, and the GDS files differ only in the dates of
+their 262 library and structure headers.
+
+An earlier candidate, commit 96754e3, held the same RTL, testbench and layout
+and passed its release run F13 in the same way, but its ``make ci`` failed in the
+reference model's check against the cases on re4_strobe_overrun, because the
+model has no timing and cannot lose that case's strobe. Release 2.1 was
+therefore cut again at e3fd7f7, whose CI leaves that case to ``make
+check-corner-cases``, a comparison of the corner cases with a fresh run of
+their generator (testbench README, section 12.1).
 
 1.3 Views
 ---------

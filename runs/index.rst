@@ -16,10 +16,10 @@ the ECO's sign-off configuration. Run F6 rebuilt release 1.1 from its commit wit
 ``make release-signoff``. Run B1 ran the testbench of release 2.0 on the main
 line's RTL, with no layout. Runs P6 to F10 laid out the release 2.0 estimator in
 the frozen outline at 8 threads, and run F10 is its release run. Run F11 rebuilt
-release 2.0 from its commit with ``make release-signoff``. Runs B2, F12 and F13
+release 2.0 from its commit with ``make release-signoff``. Runs B2 to F14
 judged release 2.1, which adds testbench cases to release 2.0 and keeps its
-layout: B2 ran the function checks alone, F12 recorded the figures, and F13 is
-its release run.
+layout: B2 ran the function checks alone, F12 recorded the figures, F13 was the
+release run of a first candidate commit, and F14 is the release run.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -50,4 +50,5 @@ F11   commit bd0425f, rebuilt     GDS, release       +14.7      0           +7.0
 B2    commit 6661251, bench       RTL bench only     n/a        n/a         n/a        n/a       n/a    n/a             r20_mutants_2_1
 F12   commit 2ff9c6d, --record    GDS, sign-off      +14.7      0           +7.0       0         0      24,351 (65.3)   r21_release_2_1
 F13   commit 96754e3              GDS, release       +14.7      0           +7.0       0         0      24,351 (65.3)   r21_release_2_1
+F14   commit e3fd7f7              GDS, release       +14.7      0           +7.0       0         0      24,351 (65.3)   r21_release_2_1
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================
-Runs B2 and F13: mutants of the release 2.1 testbench
+Runs B2 and F14: mutants of the release 2.1 testbench
 =====================================================
 
 1. Runs
@@ -43,12 +43,12 @@ behind it (commit ae67c35). The same mutant bench then failed with ``watchdog:
 no transfer for 30000 cycles`` in re2_ends_trailing for seeds 1 to 3 and passed
 without a mutant (top testbench README, section 12.4).
 
-The release run F13, on the release commit 96754e3, ran the whole mutant check
+The release run F14, on the release commit e3fd7f7, ran the whole mutant check
 again with the final cases and passed:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 1541 s
+    PASS  mutants      2 of 2 items passed, 1616 s
             note: survivor 2 (all): rtl/tororo_kalman.sv:581: u_kalman.desc_pending[1] stuck at 0 ...
             note: survivor 18 (all): rtl/tororo_kalman_normalize.sv:19: u_kalman.entry_magnitude[7] stuck at 1 ...
             note: survivor 97 (control): rtl/tororo_ring.sv:286: u_control.u_ring.status_load inverted ...
@@ -61,11 +61,11 @@ check ran, so its figure belongs to no single commit.
 2. Former survivors
 ===================
 
-The survivors of run F9 and the cases that catch them in run F13 are given in
+The survivors of run F9 and the cases that catch them in run F14 are given in
 the next table, with the first error that the sign-off command's run printed.
 
 ======  ============================  ==============================  =============================================
-Mutant  Change                        Case that catches it            First error in run F13
+Mutant  Change                        Case that catches it            First error in run F14
 ======  ============================  ==============================  =============================================
 3       ``slice_valid`` inverted in   re2_ends_trailing (strobes)     ``watchdog: no transfer for 30000 cycles``
         the position of place 9
@@ -94,7 +94,8 @@ README, sections 3 and 4). Control mutant 97, in the register ring, is survivor
 =======
 
 Every mutant of the draw is given in the next table, with the run that the
-report's ``mutants/mutants.csv`` names for it in run F13.
+report's ``mutants/mutants.csv`` names for it in run F14. Run F13, the release run
+of the first candidate commit 96754e3, gave the same verdict for every mutant.
 
 ======  =======  ========  ============  ============================================
 Mutant  Draw     Verdict   Caught by     Place
