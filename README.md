@@ -23,13 +23,12 @@ toward the state memory.
 ## Releases
 
 Release 2.1 is the current design and is signed off: its release run F14 gave
-SIGNOFF PASS with 30 checks passed and none failed, and every own check of
-the project passed beside it. It has the RTL,
-constraints, layout and views of release 2.0, which revised the pilot phase
-estimator so that the pilot port takes two elements a cycle, and adds top-level
-testbench cases for the estimator's corners, with which the sign-off command's
-mutant check catches 28 of 30 against the bar of 26 (release notes, section
-1). Release 2.0 keeps the ports, pin edges, outline, clocks, memories and every
+SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
+project passed beside it. It has the RTL, constraints, layout and views of
+release 2.0, which revised the pilot phase estimator so that the pilot port
+takes two elements a cycle, and adds top-level testbench cases for the
+estimator's corners, with which the sign-off command's mutant check catches 28
+of 30 against the bar of 26 (release notes, section 1). Release 2.0 keeps the ports, pin edges, outline, clocks, memories and every
 other unit of release 1.1, with the pins placed again along their edges, in the
 frozen outline of release 1.0. Its release run F10 passed every check but the
 mutant bar (23 of 30), so release 2.0 is not signed off.
