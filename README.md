@@ -96,8 +96,8 @@ pins, as the chip's mesh joins them, and leaves out the chip's own grid.
 ## Status
 
 Release 2.1 meets both intake goals and every locked limit, and its release run
-F14 signed it off. `make ci` passes from a clean clone with an empty HOME. What
-stays open, with its figure and cause:
+F14 signed it off. `make ci` passes from a clean clone with an empty HOME (14
+minutes 16 seconds on 5bd90d7). What stays open, with its figure and cause:
 
 - The mutant check leaves the Kalman engine's mutants 2 and 18 and the register
   ring's control mutant 97 alive. Mutant 18 is proved equivalent on the noise
