@@ -27,7 +27,9 @@ run F5. The lock check reads no lock in the extracted tree and is not applicable
 there (runs record r13_release_1_1_rebuild). Release 2.0 is rebuilt the same way
 with ``make release-signoff RELEASE=2.0`` at its 8 layout threads. Run F11 did
 so and repeated run F10's verdict, with netlists, DEF and views byte for byte
-those of run F10 (runs record r19_release_2_0_rebuild). The targets of sections
+those of run F10 (runs record r19_release_2_0_rebuild). Release 2.1 is rebuilt
+with ``RELEASE=2.1``, and run F15 did so with SIGNOFF PASS and the same files
+(runs record r21_release_2_1). The targets of sections
 2 to 4 are those of the release commits, run inside their extracted folders.
 
 1. Release 2.1

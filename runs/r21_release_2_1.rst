@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Runs F12 to F14: release 2.1 signed off
+Runs F12 to F15: release 2.1 signed off
 ============================================
 
 1. Release run
@@ -98,3 +98,18 @@ to those recorded from run F9. The new case files of re2_ends_trailing (commit
 ae67c35) were merged at 15:18 while its mutant check ran, and that check read
 them for mutant 3, so its mutant figure (28 of 30) belongs to no single commit.
 Run F14 is the run of record for the verdict and the mutants.
+
+4. Rebuild from history
+=======================
+
+Run F15 ran ``make release-signoff RELEASE=2.1`` once on the main line at commit
+7ec1d01, from an empty ``build/release-2.1``. The target extracts commit e3fd7f7
+with ``git archive`` and runs its own ``make signoff SIGNOFF_FLAGS=--release``
+there at 8 layout threads. It took 38 minutes 42 seconds and ended with
+``SIGNOFF PASS tororo_cpt: 29 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels``, one check fewer than run F14, because the extracted tree lies
+inside the build folder, where the sign-off command finds no lock to compare, as
+in runs F6 and F11. The mutant check passed as in run F14, and so did every
+project check beside the command. The synthesized netlist, the final DEF, the
+final netlist and every view are byte for byte those of run F10, and the GDS
+differs only in its header dates.

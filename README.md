@@ -35,7 +35,7 @@ mutant bar (23 of 30), so release 2.0 is not signed off.
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (not yet run; run F14 ran `make signoff SIGNOFF_FLAGS=--release` in a clone of e3fd7f7) |
+| 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
 | 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar; F11 repeated it | `make release-signoff RELEASE=2.0` (run F11) |
 | 1.1 (1.0 with the P5 ECO) | b1a2730 | F5, SIGNOFF PASS for both configurations | `make release-signoff RELEASE=1.1` (run F6) |
 | 1.0 | 10d358b | F4, SIGNOFF PASS | `make release-signoff RELEASE=1.0` |
@@ -45,8 +45,10 @@ into `build/release-<release>` and runs that commit's own `make signoff` there
 with the release bars, at the layout threads the release was made with: 4 for
 1.0 and 1.1, and 8, the default, for 2.0 and 2.1. Run F6 rebuilt release 1.1
 this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
-and run F11 release 2.0, with its netlists, DEF and views byte for byte those of
-run F10 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)).
+run F11 release 2.0, with its netlists, DEF and views byte for byte those of
+run F10 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
+and run F15 release 2.1, with the same files again
+([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)).
 The commits after e3fd7f7 change documents and the Makefile's list of release
 commits, and no RTL, testbench, constraint, layout script or sign-off setting.
 An earlier candidate, commit 96754e3, had the same RTL, testbench and layout and
