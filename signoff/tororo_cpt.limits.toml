@@ -128,11 +128,24 @@ value  = "bench_max_update_cycles * bench_kalman_multipliers"
 max    = 15360
 
 # Pilot intake at two elements a cycle: 1000 x elements accepted over the cycles
-# from the first offered to the last accepted beat, the lowest over the timeline
-# run's pilot symbols of at least 4,096 beats
+# from the first offered to the last accepted beat of a symbol. Every full DM-RS
+# symbol is held to it whatever its group lengths, with the Kalman engine free
+# and behind a pilot-less symbol.
 [[goal]]
-figure = "bench_min_pilot_intake_milli"
-min    = 1900
+figure = "bench_min_pilot_intake_milli"                    # lowest over the timeline run's symbols of 4,096 beats or more
+min    = 1990
+
+[[goal]]
+figure = "bench_pilot_short_heavy_intake_milli"            # 252 one-block groups and four large users, engine free
+min    = 1990
+
+[[goal]]
+figure = "bench_pilot_mixed_after_pilotless_intake_milli"  # 128 three-beat groups first, behind a pilot-less symbol
+min    = 1990
+
+[[goal]]
+figure = "bench_max_pilot_short_group_cycles"              # 256 three-beat groups behind a pilot-less symbol, cycles a group rounded up
+max    = 4
 
 # ------------------------------------------------------------------------------
 # Outline, recovered in release 3.0
