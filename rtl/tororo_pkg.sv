@@ -62,4 +62,37 @@ package tororo_pkg;
     logic [COUNT_W-1:0]  count;
   } meas_entry_t;
 
+  // --------------------------------------------------------------------------
+  // Measurement store entry
+  // --------------------------------------------------------------------------
+
+  // What the estimator hands to the measurement store for each measured group
+  // (raw sums and element count) and for each symbol end (tags only). The
+  // sums and the count of a group are kept in bits 224:145 of forward bank k's
+  // word u until the sweep of symbol k reads them.
+  localparam int SUM_W = 32;
+
+  typedef struct packed {
+    logic                symbol_end;
+    logic [USER_W-1:0]   user;
+    logic [SLOT_W-1:0]   slot;
+    logic [SYMBOL_W-1:0] symbol;
+    logic [SUM_W-1:0]    sum_i;
+    logic [SUM_W-1:0]    sum_q;
+    logic [COUNT_W-1:0]  count;
+  } store_entry_t;
+
+  // The stored fields of a group, in the order of their bits in the word
+  typedef struct packed {
+    logic [SUM_W-1:0]    sum_i;
+    logic [SUM_W-1:0]    sum_q;
+    logic [COUNT_W-1:0]  count;
+  } store_word_t;
+
+  localparam int STORE_W     = $bits(store_word_t);   // 80
+  localparam int STORE_LSB   = 145;                    // first bit in the forward word
+
+  // Places of the store's write buffer, which the estimator holds as credits
+  localparam int STORE_PLACES = 4;
+
 endpackage
