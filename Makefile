@@ -252,14 +252,21 @@ UNIT_FILES_estimator := $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
 UNIT_FILES_corners   := $(UNIT_FILES_estimator)
 UNIT_FILES_late_run  := $(UNIT_FILES_estimator)
 
+# Testbenches of the release 4.0 parts, named by their own top modules
+UNIT_TESTS           += store
+UNIT_TOP_store       := tororo_kalman_store_tb
+UNIT_FILES_store     := $(UNIT_RTL)/tororo_pilot_cordic.sv $(wildcard $(UNIT_RTL)/tororo_kalman_store*.sv)
+
+unit_top = $(or $(UNIT_TOP_$(1)),tororo_pilot_$(1)_tb)
+
 .PHONY: unit-tests $(UNIT_TESTS:%=unit-test-%)
 unit-tests: $(UNIT_TESTS:%=unit-test-%)
 	@echo "unit-tests: PASS"
 
 $(UNIT_TESTS:%=unit-test-%): unit-test-%:
 	@mkdir -p $(UNIT_DIR)/$*
-	@$(UNIT_VERILATE) -Mdir $(UNIT_DIR)/$* --top-module tororo_pilot_$*_tb -o tb \
-	    $(UNIT_COMMON) $(UNIT_FILES_$*) tests/units/tororo_pilot_$*_tb.sv \
+	@$(UNIT_VERILATE) -Mdir $(UNIT_DIR)/$* --top-module $(call unit_top,$*) -o tb \
+	    $(UNIT_COMMON) $(UNIT_FILES_$*) tests/units/$(call unit_top,$*).sv \
 	    > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -n 20 $(UNIT_DIR)/$*/build.log; exit 1; }
 	@for seed in $(UNIT_SEEDS); do \
 	    log=$(UNIT_DIR)/$*/seed$$seed.log; \
