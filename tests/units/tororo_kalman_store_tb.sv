@@ -30,12 +30,13 @@ module tororo_kalman_store_tb;
   localparam int USER_WORK      = 6;
   localparam int HOLD_LAG       = 3;
 
-  // Cycles from a store read taken to its rd_valid, set by the engine's
-  // read registers; the plusarg read_latency overrides it.
-  int read_latency = 3;
+  // The hold-back threshold is lowered, because the work of two slots stays
+  // below the design's value of 3,400 and the rule would only be seen low.
+  localparam int HOLD_WORK = 2000;
 
-  // Work at which the store holds a group's last beat back
-  int hold_work = 3400;
+  // Cycles from a store read taken to its rd_valid, fixed within a run and
+  // chosen by the seed (2 to 5) unless the plusarg read_latency sets it
+  int read_latency;
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -73,7 +74,9 @@ module tororo_kalman_store_tb;
 
   always #0.5 clk = ~clk;
 
-  tororo_kalman_store dut (
+  tororo_kalman_store #(
+    .HOLD_WORK   (HOLD_WORK)
+  ) dut (
     .clk         (clk),
     .rst         (rst),
     .port_rst    (port_rst),
@@ -265,7 +268,7 @@ module tororo_kalman_store_tb;
   int      read_pointer;
   int      read_done_history [32];
   int      discards;
-  bit      closing;
+  int      last_close_cycle;
 
   // Engine settings of a phase
   int      pop_percent;
@@ -321,6 +324,7 @@ module tororo_kalman_store_tb;
 
   bit          head_held;
   bit          skip_wait;
+  bit          next_wrong;
   meas_entry_t head_seen;
   int          last_pop_cycle;
 
@@ -442,7 +446,7 @@ module tororo_kalman_store_tb;
     engine_position  = 0;
     held_count       = 0;
     read_pointer     = USERS;
-    closing          = 1'b0;
+    last_close_cycle = -10;
     head_held        = 1'b0;
     last_pop_cycle   = -10;
     for (int n = 0; n < RING; n++) begin
@@ -703,7 +707,7 @@ module tororo_kalman_store_tb;
     stalled   = chance(stall_percent);
 
     // Sweep open: from the held entry, or from next_* while nothing is held
-    if (open_sweep < 0 && !stalled && sweep_written_back(sweeps_opened - 1) &&
+    if (open_sweep < 0 && !stalled && sweep_written_back(sweeps_opened - 1) && cycle > last_close_cycle + 1 &&
         (held_count > 0 || sampled_next_valid)) begin
       int index;
       int tags_slot;
@@ -778,6 +782,7 @@ module tororo_kalman_store_tb;
           fail($sformatf("sweep %0d closed by %s", open_sweep, describe(index)));
         close_now  = 1'b1;
         open_sweep = -1;
+        last_close_cycle = cycle;
       end
       held_index[0] = held_index[1];
       held_count--;
@@ -840,10 +845,15 @@ module tororo_kalman_store_tb;
                      (sampled_next_end || sampled_next_user == int'(entry_in[oldest - 1].user)) &&
                      sampled_next_slot == int'(entry_in[oldest - 1].slot) &&
                      sampled_next_symbol == int'(entry_in[oldest - 1].symbol);
-      if (!match_now && !match_before)
+      // A wrong identity is reported once for each run of cycles that
+      // show it.
+      if (!match_now && !match_before && !next_wrong)
         fail($sformatf("next shows end %0b user %0d slot %0d symbol %0d, the oldest entry not popped is %s",
                        sampled_next_end, sampled_next_user, sampled_next_slot, sampled_next_symbol,
                        describe(oldest)));
+      next_wrong = !match_now && !match_before;
+    end else begin
+      next_wrong = 1'b0;
     end
     if (sampled_head_valid && !sampled_next_valid)
       fail("head valid while next_valid is low");
@@ -990,7 +1000,7 @@ module tororo_kalman_store_tb;
       for (int n = 0; n <= HOLD_LAG; n++)
         if (work_high_history[n] > highest)
           highest = work_high_history[n];
-      if (highest < hold_work)
+      if (highest < HOLD_WORK)
         fail($sformatf("hold high with the work at most %0d", highest));
     end else begin
       int lowest;
@@ -998,7 +1008,7 @@ module tororo_kalman_store_tb;
       for (int n = 1; n <= HOLD_LAG; n++)
         if (work_low_history[n] < lowest)
           lowest = work_low_history[n];
-      if (lowest >= hold_work)
+      if (lowest >= HOLD_WORK)
         fail($sformatf("hold low with the work at least %0d", lowest));
       if ($isunknown(hold))
         fail("hold unknown");
@@ -1137,8 +1147,8 @@ module tororo_kalman_store_tb;
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    read_latency = 2 + seed % 4;
     void'($value$plusargs("read_latency=%d", read_latency));
-    void'($value$plusargs("hold_work=%d", hold_work));
     random_state ^= word_t'(seed) * 64'hD1B5_4A32_D192_ED03;
     repeat (4) void'(next_random());
 
