@@ -27,9 +27,11 @@ module tororo_pilot
   input  logic                desc_rsp_valid,
   input  logic [DESC_W-1:0]   desc_rsp_data,
 
-  output logic                meas_valid,
-  output meas_entry_t         meas_entry,
-  input  logic                meas_pop,
+  output logic                store_valid,
+  output store_entry_t        store_entry,
+  input  logic                store_credit,
+  input  logic                store_hold,
+  input  logic                store_saturated,
 
   output logic [STATUS_W-1:0] pilot_status
 );
@@ -185,13 +187,16 @@ module tororo_pilot
   // Descriptor queue
   // --------------------------------------------------------------------------
 
+  localparam int GENERATORS  = 4;
+  localparam int GENERATOR_W = $clog2(GENERATORS);
+
   logic                head_start;
   logic                head_set_up;
   logic                head_no_reference;
   logic                drop_no_reference;
-  logic [1:0]          release_generator;
-  logic [1:0]          owned;
-  logic [1:0]          load;
+  logic [GENERATORS-1:0] release_generator;
+  logic [GENERATORS-1:0] owned;
+  logic [GENERATORS-1:0] load;
   logic [30:0]         c_init;
   logic [11:0]         distance;
   logic                load_ptrs;
@@ -203,7 +208,9 @@ module tororo_pilot
   logic [SLOT_W-1:0]   load_slot;
   logic [SYMBOL_W-1:0] load_symbol;
 
-  tororo_pilot_descriptor u_descriptor (
+  tororo_pilot_descriptor #(
+    .GENERATORS (GENERATORS)
+  ) u_descriptor (
     .clk               (clk),
     .rst               (rst),
     .group_push        (group_push),
@@ -238,8 +245,8 @@ module tororo_pilot
   // Head
   // --------------------------------------------------------------------------
 
-  logic [1:0]          jumping;
-  logic                head_generator;
+  logic [GENERATORS-1:0]  jumping;
+  logic [GENERATOR_W-1:0] head_generator;
   logic                beat_measured;
   logic                beat_first;
   logic [1:0]          take_present;
@@ -251,7 +258,9 @@ module tororo_pilot
   logic [SLOT_W-1:0]   take_slot;
   logic [SYMBOL_W-1:0] take_symbol;
 
-  tororo_pilot_sequence u_sequence (
+  tororo_pilot_sequence #(
+    .GENERATORS (GENERATORS)
+  ) u_sequence (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -295,19 +304,11 @@ module tororo_pilot
   // Correlation and accumulation
   // --------------------------------------------------------------------------
 
-  logic                vector_valid;
-  logic [31:0]         vector_i;
-  logic [31:0]         vector_q;
-  logic [COUNT_W-1:0]  vector_count;
-  logic [USER_W-1:0]   vector_user;
-  logic [SLOT_W-1:0]   vector_slot;
-  logic [SYMBOL_W-1:0] vector_symbol;
-  logic                end_valid;
-  logic [SLOT_W-1:0]   end_slot;
-  logic [SYMBOL_W-1:0] end_symbol;
   logic                sum_saturated;
 
-  tororo_pilot_correlate u_correlate (
+  tororo_pilot_correlate #(
+    .GENERATORS (GENERATORS)
+  ) u_correlate (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -332,47 +333,24 @@ module tororo_pilot
     .end_take       (end_take),
     .end_slot_in    (take_slot),
     .end_symbol_in  (take_symbol),
-    .vector_valid   (vector_valid),
-    .vector_i       (vector_i),
-    .vector_q       (vector_q),
-    .vector_count   (vector_count),
-    .vector_user    (vector_user),
-    .vector_slot    (vector_slot),
-    .vector_symbol  (vector_symbol),
-    .end_valid      (end_valid),
-    .end_slot       (end_slot),
-    .end_symbol     (end_symbol),
+    .store_valid    (store_valid),
+    .store_entry    (store_entry),
     .saturated      (sum_saturated)
   );
 
   // --------------------------------------------------------------------------
-  // Measurement back end
+  // Store credits
   // --------------------------------------------------------------------------
 
-  logic magnitude_saturated;
-
-  tororo_pilot_measure u_measure (
-    .clk                 (clk),
-    .rst                 (rst),
-    .scan_en             (scan_en),
-    .close_ready         (close_ready),
-    .end_ready           (end_ready),
-    .close_take          (close_take),
-    .end_take            (end_take),
-    .vector_valid        (vector_valid),
-    .vector_i            (vector_i),
-    .vector_q            (vector_q),
-    .vector_count        (vector_count),
-    .vector_user         (vector_user),
-    .vector_slot         (vector_slot),
-    .vector_symbol       (vector_symbol),
-    .end_valid           (end_valid),
-    .end_slot            (end_slot),
-    .end_symbol          (end_symbol),
-    .meas_valid          (meas_valid),
-    .meas_entry          (meas_entry),
-    .meas_pop            (meas_pop),
-    .magnitude_saturated (magnitude_saturated)
+  tororo_pilot_credit u_credit (
+    .clk          (clk),
+    .rst          (rst),
+    .close_take   (close_take),
+    .end_take     (end_take),
+    .close_ready  (close_ready),
+    .end_ready    (end_ready),
+    .store_credit (store_credit),
+    .store_hold   (store_hold)
   );
 
   // --------------------------------------------------------------------------
@@ -388,7 +366,7 @@ module tororo_pilot
     .event_late          (event_late),
     .event_no_reference  (drop_no_reference),
     .event_missing_first (event_missing_first),
-    .event_saturated     (sum_saturated || magnitude_saturated),
+    .event_saturated     (sum_saturated || store_saturated),
     .event_overrun       (event_overrun),
     .pilot_status        (pilot_status)
   );

@@ -4,13 +4,16 @@
 
 module tororo_pilot_correlate
   import tororo_pkg::*;
-(
+#(
+  parameter int GENERATORS  = 4,
+  parameter int GENERATOR_W = $clog2(GENERATORS)
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
 
   // Generator loads
-  input  logic [1:0]          load,
+  input  logic [GENERATORS-1:0] load,
   input  logic [30:0]         c_init,
   input  logic [11:0]         distance,
   input  logic                load_ptrs,
@@ -21,10 +24,10 @@ module tororo_pilot_correlate
   input  logic [USER_W-1:0]   load_user,
   input  logic [SLOT_W-1:0]   load_slot,
   input  logic [SYMBOL_W-1:0] load_symbol,
-  output logic [1:0]          jumping,
+  output logic [GENERATORS-1:0] jumping,
 
   // Head beat
-  input  logic                head_generator,
+  input  logic [GENERATOR_W-1:0] head_generator,
   input  logic                beat_measured,
   input  logic                beat_first,
   input  logic                close_take,
@@ -36,17 +39,9 @@ module tororo_pilot_correlate
   input  logic [SLOT_W-1:0]   end_slot_in,
   input  logic [SYMBOL_W-1:0] end_symbol_in,
 
-  // Vectors and symbol-end tags
-  output logic                vector_valid,
-  output logic [31:0]         vector_i,
-  output logic [31:0]         vector_q,
-  output logic [COUNT_W-1:0]  vector_count,
-  output logic [USER_W-1:0]   vector_user,
-  output logic [SLOT_W-1:0]   vector_slot,
-  output logic [SYMBOL_W-1:0] vector_symbol,
-  output logic                end_valid,
-  output logic [SLOT_W-1:0]   end_slot,
-  output logic [SYMBOL_W-1:0] end_symbol,
+  // Entries for the measurement store
+  output logic                store_valid,
+  output store_entry_t        store_entry,
   output logic                saturated
 );
 
@@ -67,23 +62,23 @@ module tororo_pilot_correlate
   // Generators and their groups
   // --------------------------------------------------------------------------
 
-  logic                plan_ptrs      [2];
-  logic                plan_k4        [2];
-  logic                plan_second    [2];
-  logic [2:0]          plan_port      [2];
-  logic [2:0]          plan_layers_m1 [2];
-  logic [USER_W-1:0]   plan_user      [2];
-  logic [SLOT_W-1:0]   plan_slot      [2];
-  logic [SYMBOL_W-1:0] plan_symbol    [2];
-  logic [2:0]          layer          [2];
-  logic                m_odd          [2];
-  logic [3:0]          near_bits      [2];
-  logic [1:0]          ptrs2_bits     [2];
-  logic [1:0]          ptrs4_bits     [2];
-  logic [1:0]          gold_advance;
-  logic [2:0]          gold_select;
+  logic                  plan_ptrs      [GENERATORS];
+  logic                  plan_k4        [GENERATORS];
+  logic                  plan_second    [GENERATORS];
+  logic [2:0]            plan_port      [GENERATORS];
+  logic [2:0]            plan_layers_m1 [GENERATORS];
+  logic [USER_W-1:0]     plan_user      [GENERATORS];
+  logic [SLOT_W-1:0]     plan_slot      [GENERATORS];
+  logic [SYMBOL_W-1:0]   plan_symbol    [GENERATORS];
+  logic [2:0]            layer          [GENERATORS];
+  logic                  m_odd          [GENERATORS];
+  logic [3:0]            near_bits      [GENERATORS];
+  logic [1:0]            ptrs2_bits     [GENERATORS];
+  logic [1:0]            ptrs4_bits     [GENERATORS];
+  logic [GENERATORS-1:0] gold_advance;
+  logic [2:0]            gold_select;
 
-  for (genvar g = 0; g < 2; g++) begin : g_generator
+  for (genvar g = 0; g < GENERATORS; g++) begin : g_generator
     tororo_pilot_gold u_gold (
       .clk            (clk),
       .rst            (rst),
@@ -99,11 +94,14 @@ module tororo_pilot_correlate
     );
   end
 
-  assign gold_advance[0] = beat_measured && !head_generator;
-  assign gold_advance[1] = beat_measured && head_generator;
+  always_comb begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      gold_advance[g] = beat_measured && head_generator == GENERATOR_W'(g);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < GENERATORS; g++) begin
       if (load[g]) begin
         plan_ptrs[g]      <= load_ptrs;
         plan_k4[g]        <= load_k4;
@@ -187,7 +185,7 @@ module tororo_pilot_correlate
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < GENERATORS; g++) begin
       if (load[g]) begin
         layer[g] <= '0;
         m_odd[g] <= distance[0];
@@ -229,6 +227,7 @@ module tororo_pilot_correlate
   logic signed [TERM_W-1:0] s2_term_i [2];
   logic signed [TERM_W-1:0] s2_term_q [2];
   logic [1:0]               s2_present_count;
+  logic                     entry_end;
 
   assign token = beat_measured || end_take;
 
@@ -247,8 +246,8 @@ module tororo_pilot_correlate
       s2_beat      <= 1'b0;
       s2_close     <= 1'b0;
       s2_end       <= 1'b0;
-      vector_valid <= 1'b0;
-      end_valid    <= 1'b0;
+      store_valid  <= 1'b0;
+      entry_end    <= 1'b0;
     end else begin
       s1_beat      <= beat_measured;
       s1_close     <= close_take;
@@ -256,8 +255,8 @@ module tororo_pilot_correlate
       s2_beat      <= s1_beat;
       s2_close     <= s1_close;
       s2_end       <= s1_end;
-      vector_valid <= s2_close;
-      end_valid    <= s2_end;
+      store_valid  <= s2_close || s2_end;
+      entry_end    <= s2_end;
     end
   end
 
@@ -385,19 +384,27 @@ module tororo_pilot_correlate
   assign saturated = s2_beat && (clip_i || clip_q || clip_count);
 
   // --------------------------------------------------------------------------
-  // Vectors and symbol-end tags
+  // Store entry
   // --------------------------------------------------------------------------
 
+  // The sums of a symbol-end entry are forced to zero, since the accumulators
+  // still hold the group before.
+  logic [USER_W-1:0]   entry_user;
+  logic [SLOT_W-1:0]   entry_slot;
+  logic [SYMBOL_W-1:0] entry_symbol;
+
   always_ff @(posedge corr_clk) begin
-    vector_user   <= s2_user;
-    vector_slot   <= s2_slot;
-    vector_symbol <= s2_symbol;
+    entry_user   <= s2_user;
+    entry_slot   <= s2_slot;
+    entry_symbol <= s2_symbol;
   end
 
-  assign vector_i     = acc_i;
-  assign vector_q     = acc_q;
-  assign vector_count = acc_count;
-  assign end_slot     = vector_slot;
-  assign end_symbol   = vector_symbol;
+  assign store_entry.symbol_end = entry_end;
+  assign store_entry.user       = entry_user;
+  assign store_entry.slot       = entry_slot;
+  assign store_entry.symbol     = entry_symbol;
+  assign store_entry.sum_i      = entry_end ? '0 : acc_i;
+  assign store_entry.sum_q      = entry_end ? '0 : acc_q;
+  assign store_entry.count      = entry_end ? '0 : acc_count;
 
 endmodule

@@ -5,8 +5,10 @@
 module tororo_pilot_descriptor
   import tororo_pkg::*;
 #(
-  parameter int GROUPS = 24,
-  parameter int M0_W   = 12
+  parameter int GROUPS     = 24,
+  parameter int ENTRIES    = 8,
+  parameter int GENERATORS = 4,
+  parameter int M0_W       = 12
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -31,9 +33,9 @@ module tororo_pilot_descriptor
   output logic                drop_no_reference,
 
   // Generator loads
-  input  logic [1:0]          release_generator,
-  output logic [1:0]          owned,
-  output logic [1:0]          load,
+  input  logic [GENERATORS-1:0] release_generator,
+  output logic [GENERATORS-1:0] owned,
+  output logic [GENERATORS-1:0] load,
   output logic [30:0]         c_init,
   output logic [11:0]         distance,
   output logic                load_ptrs,
@@ -50,15 +52,12 @@ module tororo_pilot_descriptor
   // Sizes and codes
   // --------------------------------------------------------------------------
 
-  localparam int GROUP_W = $clog2(GROUPS);
-  localparam int ENTRIES = 3;
+  localparam int GROUP_W     = $clog2(GROUPS);
+  localparam int ENTRY_W     = $clog2(ENTRIES);
+  localparam int GENERATOR_W = $clog2(GENERATORS);
 
   localparam logic [GROUP_W-1:0]  LAST_GROUP  = GROUP_W'(GROUPS - 1);
   localparam logic [SYMBOL_W-1:0] LAST_SYMBOL = 4'd13;
-
-  function automatic logic [1:0] next_entry(input logic [1:0] entry);
-    return (entry == 2'd2) ? 2'd0 : entry + 1'b1;
-  endfunction
 
   // --------------------------------------------------------------------------
   // Group starts waiting for a read
@@ -87,29 +86,30 @@ module tororo_pilot_descriptor
   // Read requests
   // --------------------------------------------------------------------------
 
-  // One read is outstanding at a time. The next one is issued in the cycle
-  // of a response, from the oldest group start, while an entry is free.
-  logic                request_waiting;
+  // Reads are pipelined. A request is loaded from the oldest group start in
+  // the cycle after the one before was accepted, or in the same cycle, while
+  // an entry is free. Responses come back in request order, so each one fills
+  // the oldest entry that is still waiting for its descriptor.
+  logic                grant;
   logic                response;
-  logic                request_ok;
-  logic                request_has_group;
   logic                issue;
   logic [USER_W-1:0]   issue_user;
   logic [SLOT_W-1:0]   issue_slot;
   logic [SYMBOL_W-1:0] issue_symbol;
   logic [SLOT_W-1:0]   request_slot;
   logic [SYMBOL_W-1:0] request_symbol;
-  logic [1:0]          request_entry;
-  logic [1:0]          alloc_entry;
-  logic [1:0]          head_entry;
-  logic [1:0]          entry_count;
+  logic [ENTRY_W-1:0]  alloc_entry;
+  logic [ENTRY_W-1:0]  response_entry;
+  logic [ENTRY_W-1:0]  head_entry;
+  logic [ENTRY_W:0]    entry_count;
+  logic [ENTRY_W:0]    outstanding;
   logic                head_free;
 
-  assign response          = desc_rsp_valid && ((desc_req_valid && desc_req_ready) || request_waiting);
-  assign request_ok        = (!desc_req_valid && !request_waiting) || response;
-  assign request_has_group = !wait_empty || group_push;
-  assign issue             = request_ok && request_has_group && entry_count != 2'(ENTRIES);
-  assign head_free         = head_start;
+  assign grant     = desc_req_valid && desc_req_ready;
+  assign response  = desc_rsp_valid && (outstanding != '0 || grant);
+  assign issue     = (!desc_req_valid || desc_req_ready) && (!wait_empty || group_push)
+                  && entry_count != (ENTRY_W+1)'(ENTRIES);
+  assign head_free = head_start;
 
   always_comb begin
     if (wait_empty) begin
@@ -125,51 +125,49 @@ module tororo_pilot_descriptor
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wait_write      <= '0;
-      wait_read       <= '0;
-      desc_req_valid  <= 1'b0;
-      request_waiting <= 1'b0;
-      alloc_entry     <= '0;
-      head_entry      <= '0;
-      request_entry   <= '0;
-      entry_count     <= '0;
+      wait_write     <= '0;
+      wait_read      <= '0;
+      desc_req_valid <= 1'b0;
+      alloc_entry    <= '0;
+      response_entry <= '0;
+      head_entry     <= '0;
+      entry_count    <= '0;
+      outstanding    <= '0;
     end else begin
       if (group_push) begin
         wait_write <= (wait_write == LAST_GROUP) ? '0 : wait_write + 1'b1;
       end
       if (issue) begin
-        wait_read     <= (wait_read == LAST_GROUP) ? '0 : wait_read + 1'b1;
-        alloc_entry   <= next_entry(alloc_entry);
-        request_entry <= alloc_entry;
+        wait_read   <= (wait_read == LAST_GROUP) ? '0 : wait_read + 1'b1;
+        alloc_entry <= alloc_entry + 1'b1;
+      end
+      if (response) begin
+        response_entry <= response_entry + 1'b1;
       end
       if (head_free) begin
-        head_entry <= next_entry(head_entry);
+        head_entry <= head_entry + 1'b1;
       end
-      entry_count <= entry_count + 2'(issue) - 2'(head_free);
+      entry_count <= entry_count + (ENTRY_W+1)'(issue) - (ENTRY_W+1)'(head_free);
+      outstanding <= outstanding + (ENTRY_W+1)'(grant) - (ENTRY_W+1)'(response);
 
       if (issue) begin
         desc_req_valid <= 1'b1;
       end else if (desc_req_ready) begin
         desc_req_valid <= 1'b0;
       end
-      if (response) begin
-        request_waiting <= 1'b0;
-      end else if (desc_req_valid && desc_req_ready) begin
-        request_waiting <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      desc_req_user  <= issue_user;
-      request_slot   <= issue_slot;
-      request_symbol <= issue_symbol;
+      desc_req_user <= issue_user;
     end
   end
 
-  a_one_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                               issue |-> !request_waiting || response);
+  a_response_due: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                   desc_rsp_valid |-> outstanding != '0 || grant);
+  a_entry_room:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                   entry_count <= (ENTRY_W+1)'(ENTRIES));
 
   // --------------------------------------------------------------------------
   // Descriptor fields and group plan
@@ -247,12 +245,15 @@ module tororo_pilot_descriptor
   logic [SLOT_W-1:0]   entry_slot      [ENTRIES];
   logic [SYMBOL_W-1:0] entry_symbol    [ENTRIES];
 
-  logic [1:0] load_entry;
-  logic       load_candidate;
-  logic       load_skip;
-  logic       load_now;
-  logic       product_valid;
-  logic       load_generator;
+  assign request_slot   = entry_slot[response_entry];
+  assign request_symbol = entry_symbol[response_entry];
+
+  logic [ENTRY_W-1:0]     load_entry;
+  logic                   load_candidate;
+  logic                   load_skip;
+  logic                   load_now;
+  logic                   product_valid;
+  logic [GENERATOR_W-1:0] load_generator;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -262,14 +263,14 @@ module tororo_pilot_descriptor
       end
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (issue && alloc_entry == 2'(entry)) begin
+        if (issue && alloc_entry == ENTRY_W'(entry)) begin
           entry_returned[entry] <= 1'b0;
           entry_passed[entry]   <= 1'b0;
         end else begin
-          if (response && request_entry == 2'(entry)) begin
+          if (response && response_entry == ENTRY_W'(entry)) begin
             entry_returned[entry] <= 1'b1;
           end
-          if ((load_skip || load_now) && load_entry == 2'(entry)) begin
+          if ((load_skip || load_now) && load_entry == ENTRY_W'(entry)) begin
             entry_passed[entry] <= 1'b1;
           end
         end
@@ -279,12 +280,12 @@ module tororo_pilot_descriptor
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (issue && alloc_entry == 2'(entry)) begin
+      if (issue && alloc_entry == ENTRY_W'(entry)) begin
         entry_user[entry]   <= issue_user;
         entry_slot[entry]   <= issue_slot;
         entry_symbol[entry] <= issue_symbol;
       end
-      if (response && request_entry == 2'(entry)) begin
+      if (response && response_entry == ENTRY_W'(entry)) begin
         entry_no_ref[entry]    <= plan_no_reference;
         entry_ptrs[entry]      <= plan_is_ptrs;
         entry_k4[entry]        <= desc_ptrs_spacing == 2'd2;
@@ -314,8 +315,9 @@ module tororo_pilot_descriptor
   // modulo 2**31, and the product is registered a cycle ahead of the load.
   logic [13:0] cinit_product;
 
-  assign load_candidate = entry_returned[load_entry] && !entry_passed[load_entry]
-                       && !(issue && alloc_entry == load_entry);
+  // An entry is given back only once passed, so a free entry is never a
+  // candidate.
+  assign load_candidate = entry_returned[load_entry] && !entry_passed[load_entry];
   assign load_skip      = load_candidate && entry_no_ref[load_entry];
   assign load_now       = load_candidate && product_valid && !owned[load_generator];
 
@@ -323,11 +325,11 @@ module tororo_pilot_descriptor
     if (rst) begin
       load_entry     <= '0;
       product_valid  <= 1'b0;
-      load_generator <= 1'b0;
+      load_generator <= '0;
       owned          <= '0;
     end else begin
       if (load_skip || load_now) begin
-        load_entry <= next_entry(load_entry);
+        load_entry <= load_entry + 1'b1;
       end
       if (load_now) begin
         product_valid <= 1'b0;
@@ -335,10 +337,10 @@ module tororo_pilot_descriptor
         product_valid <= 1'b1;
       end
       if (load_now) begin
-        load_generator <= !load_generator;
+        load_generator <= load_generator + 1'b1;
       end
-      for (int g = 0; g < 2; g++) begin
-        if (load_now && load_generator == 1'(g)) begin
+      for (int g = 0; g < GENERATORS; g++) begin
+        if (load_now && load_generator == GENERATOR_W'(g)) begin
           owned[g] <= 1'b1;
         end else if (release_generator[g]) begin
           owned[g] <= 1'b0;
@@ -353,8 +355,12 @@ module tororo_pilot_descriptor
     end
   end
 
-  assign load[0]         = load_now && !load_generator;
-  assign load[1]         = load_now && load_generator;
+  always_comb begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      load[g] = load_now && load_generator == GENERATOR_W'(g);
+    end
+  end
+
   assign c_init          = {cinit_product, entry_n_id[load_entry], entry_n_scid[load_entry]};
   assign distance        = 12'd800 + entry_m0[load_entry];
   assign load_ptrs       = entry_ptrs[load_entry];

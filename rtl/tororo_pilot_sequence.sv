@@ -4,7 +4,10 @@
 
 module tororo_pilot_sequence
   import tororo_pkg::*;
-(
+#(
+  parameter int GENERATORS  = 4,
+  parameter int GENERATOR_W = $clog2(GENERATORS)
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
@@ -35,11 +38,11 @@ module tororo_pilot_sequence
   // Descriptor queue and generators
   input  logic                head_set_up,
   input  logic                head_no_reference,
-  input  logic [1:0]          owned,
-  input  logic [1:0]          jumping,
-  output logic                head_start,
-  output logic [1:0]          release_generator,
-  output logic                head_generator,
+  input  logic [GENERATORS-1:0]  owned,
+  input  logic [GENERATORS-1:0]  jumping,
+  output logic                   head_start,
+  output logic [GENERATORS-1:0]  release_generator,
+  output logic [GENERATOR_W-1:0] head_generator,
 
   // Correlation
   output logic                beat_measured,
@@ -47,7 +50,7 @@ module tororo_pilot_sequence
   output logic [1:0]          take_present,
   output logic [63:0]         take_data,
 
-  // Measurement back end
+  // Store credits
   input  logic                close_ready,
   input  logic                end_ready,
   output logic                close_take,
@@ -90,8 +93,8 @@ module tororo_pilot_sequence
 
   // A symbol-end follows the beat that carries its mark, ahead of anything
   // else. A group's first beat waits for its descriptor and, when measured,
-  // for its generator. A measured group's last beat leaves only while the
-  // back end has a FIFO entry and a CORDIC place for its vector.
+  // for its generator. A measured group's last beat leaves only with a store
+  // credit and while the store does not hold it back.
   logic                end_waiting;
   logic [SLOT_W-1:0]   end_wait_slot;
   logic [SYMBOL_W-1:0] end_wait_symbol;
@@ -211,8 +214,11 @@ module tororo_pilot_sequence
     end
   end
 
-  assign release_generator[0] = close_take && !head_generator;
-  assign release_generator[1] = close_take && head_generator;
+  always_comb begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      release_generator[g] = close_take && head_generator == GENERATOR_W'(g);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Head registers
@@ -222,7 +228,7 @@ module tororo_pilot_sequence
     if (rst) begin
       end_waiting    <= 1'b0;
       group_dropped  <= 1'b0;
-      head_generator <= 1'b0;
+      head_generator <= '0;
       tags_known     <= 1'b0;
       last_slot      <= '0;
       last_symbol    <= '0;
@@ -241,7 +247,7 @@ module tororo_pilot_sequence
         group_dropped <= head_no_reference;
       end
       if (close_take) begin
-        head_generator <= !head_generator;
+        head_generator <= head_generator + 1'b1;
       end
     end
   end
