@@ -241,14 +241,13 @@ UNIT_DIR      ?= $(BUILD_DIR)/units
 UNIT_THREADS  ?= 4
 UNIT_SEEDS    ?= 1 2 3
 UNIT_TIMEOUT  ?= 300
-UNIT_TESTS    := measure gold estimator corners late_run
+UNIT_TESTS    := gold estimator corners late_run
 UNIT_VERILATE  = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS)
 
 UNIT_RTL             ?= rtl
 UNIT_COMMON          := $(UNIT_RTL)/tororo_pkg.sv $(UNIT_RTL)/lib/tororo_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv
-UNIT_FILES_measure   := $(addprefix $(UNIT_RTL)/,tororo_pilot_cordic.sv tororo_pilot_fifo.sv tororo_pilot_measure.sv)
 UNIT_FILES_gold      := $(UNIT_RTL)/tororo_pilot_gold.sv
-UNIT_FILES_estimator := $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
+UNIT_FILES_estimator := $(wildcard $(UNIT_RTL)/tororo_pilot*.sv) tests/units/tororo_pilot_store_model.sv
 UNIT_FILES_corners   := $(UNIT_FILES_estimator)
 UNIT_FILES_late_run  := $(UNIT_FILES_estimator)
 

@@ -31,6 +31,11 @@ module tororo_pilot_corners_tb;
   logic                desc_req_ready;
   logic                desc_rsp_valid;
   logic [DESC_W-1:0]   desc_rsp_data;
+  logic                store_valid;
+  store_entry_t        store_entry;
+  logic                store_credit;
+  logic                store_hold;
+  logic                store_saturated;
   logic                meas_valid;
   meas_entry_t         meas_entry;
   logic                meas_pop;
@@ -57,10 +62,27 @@ module tororo_pilot_corners_tb;
     .desc_req_ready (desc_req_ready),
     .desc_rsp_valid (desc_rsp_valid),
     .desc_rsp_data  (desc_rsp_data),
-    .meas_valid     (meas_valid),
-    .meas_entry     (meas_entry),
-    .meas_pop       (meas_pop),
-    .pilot_status   (pilot_status)
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .pilot_status    (pilot_status)
+  );
+
+  // The store gives credits back and hands the entries on in order, with
+  // phase and magnitude formed from the sums.
+  tororo_pilot_store_model u_store (
+    .clk             (clk),
+    .rst             (rst),
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .meas_valid      (meas_valid),
+    .meas_entry      (meas_entry),
+    .meas_pop        (meas_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -463,9 +485,12 @@ module tororo_pilot_corners_tb;
   int  latency_low;
   int  latency_high;
   bit  hold_responses;
-  bit  read_outstanding;
-  int  read_user;
-  int  read_due;
+  bit  engine_offers;
+  int  offer_phase;
+  bit  offer_history [8];
+  bit  valid_before;
+  int  read_user [$];
+  int  read_due  [$];
   int  pop_percent;
 
   int  next_event;
@@ -480,24 +505,50 @@ module tororo_pilot_corners_tb;
   task automatic step();
     bit accept_now;
     bit pop_now;
+    bit offer;
 
     @(negedge clk);
     cycle++;
 
-    // Descriptor port
+    // Descriptor port: reads are accepted back to back and answered in
+    // order. With engine_offers the port is offered as behind back-to-back
+    // updates: never at residues 0, 1 and 7 of 8, at most three offers in any
+    // eight cycles, each from the request of the cycle before, and every
+    // answer exactly 3 cycles after its acceptance.
     desc_req_ready <= 1'b0;
     desc_rsp_valid <= 1'b0;
     desc_rsp_data  <= DESC_W'(next_random());
-    if (desc_req_valid === 1'b1 && !read_outstanding) begin
-      desc_req_ready  <= 1'b1;
-      read_outstanding = 1'b1;
-      read_user        = desc_req_user;
-      read_due         = cycle + between(latency_low, latency_high);
+    if (engine_offers) begin
+      int offers;
+      int residue;
+
+      offers = 0;
+      for (int h = 0; h < 7; h++)
+        offers += offer_history[h];
+      residue = (cycle + offer_phase) % 8;
+      offer   = valid_before && residue != 0 && residue != 1 && residue != 7 && offers < 3;
+    end else begin
+      offer = desc_req_valid === 1'b1;
     end
-    if (read_outstanding && !hold_responses && cycle >= read_due) begin
-      desc_rsp_valid  <= 1'b1;
-      desc_rsp_data   <= descriptor[read_user];
-      read_outstanding = 1'b0;
+    for (int h = 7; h > 0; h--)
+      offer_history[h] = offer_history[h-1];
+    offer_history[0] = offer;
+    valid_before     = desc_req_valid === 1'b1;
+    if (offer)
+      desc_req_ready <= 1'b1;
+    if (offer && desc_req_valid === 1'b1) begin
+      int due;
+
+      due = cycle + (engine_offers ? 3 : between(latency_low, latency_high));
+      if (read_due.size() != 0 && due <= read_due[$])
+        due = read_due[$] + 1;
+      read_user.push_back(desc_req_user);
+      read_due.push_back(due);
+    end
+    if (read_due.size() != 0 && !hold_responses && cycle >= read_due[0]) begin
+      desc_rsp_valid <= 1'b1;
+      desc_rsp_data  <= descriptor[read_user.pop_front()];
+      void'(read_due.pop_front());
     end
 
     // Measurement entries, compared in full
@@ -588,7 +639,13 @@ module tororo_pilot_corners_tb;
     accepted            = 0;
     beat_offered        = 1'b0;
     offered_ready       = 1'b0;
-    read_outstanding    = 1'b0;
+    valid_before        = 1'b0;
+    engine_offers       = 1'b0;
+    offer_phase         = below(8);
+    read_user.delete();
+    read_due.delete();
+    for (int h = 0; h < 8; h++)
+      offer_history[h] = 1'b0;
     last_strobe         = -100;
     last_accept         = -100;
     first_offer         = -1;
@@ -910,6 +967,7 @@ module tororo_pilot_corners_tb;
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    u_store.reseed(seed);
     random_state ^= word_t'(seed) * 64'hD1B5_4A32_D192_ED03;
     repeat (4) void'(next_random());
 
@@ -959,6 +1017,7 @@ module tororo_pilot_corners_tb;
     if (saturated_runs != 5)
       fail($sformatf("%0d runs saturated, expected 5", saturated_runs));
 
+    errors += u_store.faults;
     if (errors == 0)
       $display("UNIT PASS tororo_pilot_corners seed %0d, %0d cycles", seed, cycle);
     else

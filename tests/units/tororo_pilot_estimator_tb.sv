@@ -12,8 +12,9 @@ module tororo_pilot_estimator_tb;
   // --------------------------------------------------------------------------
 
   localparam int BEAT_QUEUE       = 24;
-  localparam int FIFO_DEPTH       = 32;
-  localparam int DESCRIPTOR_QUEUE = 3;
+  localparam int STORE_DEPTH      = 32;
+  localparam int STORE_HELD       = STORE_DEPTH + STORE_PLACES;
+  localparam int DESCRIPTOR_QUEUE = 8;
   localparam int LATENCY_HIGH     = 10;
   localparam int MAX_BEATS        = 1 << 16;
   localparam int MAX_ENTRIES      = 1 << 14;
@@ -43,6 +44,11 @@ module tororo_pilot_estimator_tb;
   logic                desc_req_ready;
   logic                desc_rsp_valid;
   logic [DESC_W-1:0]   desc_rsp_data;
+  logic                store_valid;
+  store_entry_t        store_entry;
+  logic                store_credit;
+  logic                store_hold;
+  logic                store_saturated;
   logic                meas_valid;
   meas_entry_t         meas_entry;
   logic                meas_pop;
@@ -69,10 +75,27 @@ module tororo_pilot_estimator_tb;
     .desc_req_ready (desc_req_ready),
     .desc_rsp_valid (desc_rsp_valid),
     .desc_rsp_data  (desc_rsp_data),
-    .meas_valid     (meas_valid),
-    .meas_entry     (meas_entry),
-    .meas_pop       (meas_pop),
-    .pilot_status   (pilot_status)
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .pilot_status    (pilot_status)
+  );
+
+  // The store gives credits back and hands the entries on in order, with
+  // phase and magnitude formed from the sums.
+  tororo_pilot_store_model u_store (
+    .clk             (clk),
+    .rst             (rst),
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .meas_valid      (meas_valid),
+    .meas_entry      (meas_entry),
+    .meas_pop        (meas_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -268,13 +291,73 @@ module tororo_pilot_estimator_tb;
   int  latency_high;
   int  req_ready_percent;
   bit  hold_responses;
-  bit  read_outstanding;
-  int  read_user;
-  int  read_due;
+  bit  engine_offers;
+  int  offer_phase;
+  bit  offer_history [8];
+  bit  valid_before;
+  int  read_user [$];
+  int  read_due  [$];
   int  reads;
   int  latency_seen [LATENCY_HIGH + 1];
   bit  request_held;
   int  request_user;
+
+  // Reads are accepted back to back and answered in order, each after its
+  // own latency but never in the cycle of the answer before. With
+  // engine_offers the port is offered as the engine offers it behind
+  // back-to-back updates: never at residues 0, 1 and 7 of 8, at most three
+  // offers in any eight cycles, each decided from the request of the cycle
+  // before, and every answer exactly 3 cycles after its acceptance.
+  task automatic answer_reads();
+    bit offer;
+    int offers;
+    int residue;
+    int due;
+
+    desc_req_ready <= 1'b0;
+    desc_rsp_valid <= 1'b0;
+    desc_rsp_data  <= DESC_W'(next_random());
+
+    if (engine_offers) begin
+      offers = 0;
+      for (int h = 0; h < 7; h++)
+        offers += offer_history[h];
+      residue = (cycle + offer_phase) % 8;
+      offer   = valid_before && residue != 0 && residue != 1 && residue != 7 && offers < 3;
+    end else begin
+      offer = desc_req_valid === 1'b1 && chance(req_ready_percent);
+    end
+    for (int h = 7; h > 0; h--)
+      offer_history[h] = offer_history[h-1];
+    offer_history[0] = offer;
+    valid_before     = desc_req_valid === 1'b1;
+
+    request_held = 1'b0;
+    if (offer)
+      desc_req_ready <= 1'b1;
+    if (offer && desc_req_valid === 1'b1) begin
+      due = cycle + (engine_offers ? 3 : between(latency_low, latency_high));
+      if (read_due.size() != 0 && due <= read_due[$])
+        due = read_due[$] + 1;
+      if (due - cycle <= LATENCY_HIGH)
+        latency_seen[due - cycle]++;
+      read_user.push_back(desc_req_user);
+      read_due.push_back(due);
+      reads++;
+      if (read_due.size() > DESCRIPTOR_QUEUE)
+        fail($sformatf("%0d descriptor reads outstanding, more than the %0d entries",
+                       read_due.size(), DESCRIPTOR_QUEUE));
+    end else begin
+      request_held = desc_req_valid === 1'b1;
+      request_user = desc_req_user;
+    end
+
+    if (read_due.size() != 0 && !hold_responses && cycle >= read_due[0]) begin
+      desc_rsp_valid <= 1'b1;
+      desc_rsp_data  <= descriptor[read_user.pop_front()];
+      void'(read_due.pop_front());
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Traffic settings
@@ -293,8 +376,12 @@ module tororo_pilot_estimator_tb;
     seen             = 0;
     left_beats       = 0;
     reads            = 0;
-    read_outstanding = 1'b0;
     request_held     = 1'b0;
+    valid_before     = 1'b0;
+    read_user.delete();
+    read_due.delete();
+    for (int h = 0; h < 8; h++)
+      offer_history[h] = 1'b0;
     next_slot        = below(20);
     next_symbol      = below(14);
     for (int h = 0; h <= READY_LAG; h++)
@@ -317,33 +404,7 @@ module tororo_pilot_estimator_tb;
     // Descriptor requests
     if (request_held && (desc_req_valid !== 1'b1 || desc_req_user !== USER_W'(request_user)))
       fail("desc_req_valid or desc_req_user changed before desc_req_ready");
-    if (desc_req_valid === 1'b1 && read_outstanding)
-      fail($sformatf("second descriptor read (user %0d) while the read of user %0d is outstanding",
-                     desc_req_user, read_user));
-
-    desc_req_ready <= 1'b0;
-    desc_rsp_valid <= 1'b0;
-    desc_rsp_data  <= DESC_W'(next_random());
-    if (desc_req_valid === 1'b1 && !read_outstanding && chance(req_ready_percent)) begin
-      int latency;
-
-      latency          = between(latency_low, latency_high);
-      desc_req_ready  <= 1'b1;
-      read_outstanding = 1'b1;
-      read_user        = desc_req_user;
-      read_due         = cycle + latency;
-      latency_seen[latency]++;
-      reads++;
-      request_held     = 1'b0;
-    end else begin
-      request_held = desc_req_valid === 1'b1;
-      request_user = desc_req_user;
-    end
-    if (read_outstanding && !hold_responses && cycle >= read_due) begin
-      desc_rsp_valid  <= 1'b1;
-      desc_rsp_data   <= descriptor[read_user];
-      read_outstanding = 1'b0;
-    end
+    answer_reads();
 
     // Measurement entries
     pop_now  = pop_allowed && meas_valid === 1'b1;
@@ -446,6 +507,8 @@ module tororo_pilot_estimator_tb;
     latency_high      = LATENCY_HIGH;
     req_ready_percent = 70;
     hold_responses    = 1'b0;
+    engine_offers     = 1'b0;
+    offer_phase       = below(8);
     valid_percent     = 100;
     pair_percent      = 0;
     pop_percent       = 100;
@@ -478,6 +541,7 @@ module tororo_pilot_estimator_tb;
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    u_store.reseed(seed);
     random_state ^= word_t'(seed) * 64'hD1B5_4A32_D192_ED03;
     repeat (4) void'(next_random());
 
@@ -540,8 +604,9 @@ module tororo_pilot_estimator_tb;
       drain("latencies");
     end
 
-    // FIFO held: one-beat groups stop at the FIFO's entries, and the
-    // descriptor queue fills behind the waiting head.
+    // Store held: with no entry handed on, one-beat groups stop at the
+    // store's output entries and its buffer places, and the descriptor queue
+    // fills behind the waiting head.
     for (int n = 0; n < 4; n++) begin
       int groups;
 
@@ -553,14 +618,14 @@ module tororo_pilot_estimator_tb;
       repeat (2000)
         step(1'b1, 1'b0);
       groups = reads;
-      $display("UNIT RUN fifo_held        %0d reads, %0d beats accepted with the FIFO held", groups, accepted);
-      if (groups < FIFO_DEPTH + DESCRIPTOR_QUEUE || groups > FIFO_DEPTH + DESCRIPTOR_QUEUE + 1)
-        fail($sformatf("%0d descriptor reads with %0d FIFO entries held, expected %0d or %0d",
-                       groups, FIFO_DEPTH, FIFO_DEPTH + DESCRIPTOR_QUEUE, FIFO_DEPTH + DESCRIPTOR_QUEUE + 1));
-      if (accepted != FIFO_DEPTH + BEAT_QUEUE && accepted != FIFO_DEPTH + BEAT_QUEUE + 1)
-        fail($sformatf("%0d beats accepted with the FIFO held, expected %0d or %0d",
-                       accepted, FIFO_DEPTH + BEAT_QUEUE, FIFO_DEPTH + BEAT_QUEUE + 1));
-      drain("fifo_held");
+      $display("UNIT RUN store_held       %0d reads, %0d beats accepted with the store held", groups, accepted);
+      if (groups < STORE_HELD + DESCRIPTOR_QUEUE || groups > STORE_HELD + DESCRIPTOR_QUEUE + 1)
+        fail($sformatf("%0d descriptor reads with %0d store entries held, expected %0d or %0d",
+                       groups, STORE_HELD, STORE_HELD + DESCRIPTOR_QUEUE, STORE_HELD + DESCRIPTOR_QUEUE + 1));
+      if (accepted != STORE_HELD + BEAT_QUEUE && accepted != STORE_HELD + BEAT_QUEUE + 1)
+        fail($sformatf("%0d beats accepted with the store held, expected %0d or %0d",
+                       accepted, STORE_HELD + BEAT_QUEUE, STORE_HELD + BEAT_QUEUE + 1));
+      drain("store_held");
     end
 
     // Drop pairs: an untracked user's drop at its descriptor's return can
@@ -609,6 +674,7 @@ module tororo_pilot_estimator_tb;
       if (latency_seen[l] == 0)
         fail($sformatf("no descriptor response at latency %0d", l));
 
+    errors += u_store.faults;
     if (errors == 0)
       $display("UNIT PASS tororo_pilot_estimator seed %0d, %0d cycles", seed, cycle);
     else

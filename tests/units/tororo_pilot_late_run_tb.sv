@@ -44,6 +44,11 @@ module tororo_pilot_late_run_tb;
   logic                desc_req_ready;
   logic                desc_rsp_valid;
   logic [DESC_W-1:0]   desc_rsp_data;
+  logic                store_valid;
+  store_entry_t        store_entry;
+  logic                store_credit;
+  logic                store_hold;
+  logic                store_saturated;
   logic                meas_valid;
   meas_entry_t         meas_entry;
   logic                meas_pop;
@@ -70,10 +75,27 @@ module tororo_pilot_late_run_tb;
     .desc_req_ready (desc_req_ready),
     .desc_rsp_valid (desc_rsp_valid),
     .desc_rsp_data  (desc_rsp_data),
-    .meas_valid     (meas_valid),
-    .meas_entry     (meas_entry),
-    .meas_pop       (meas_pop),
-    .pilot_status   (pilot_status)
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .pilot_status    (pilot_status)
+  );
+
+  // The store gives credits back and hands the entries on in order, with
+  // phase and magnitude formed from the sums.
+  tororo_pilot_store_model u_store (
+    .clk             (clk),
+    .rst             (rst),
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .meas_valid      (meas_valid),
+    .meas_entry      (meas_entry),
+    .meas_pop        (meas_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -204,9 +226,8 @@ module tororo_pilot_late_run_tb;
   int  latency_high;
   int  pop_percent;
   bit  offered_ready;
-  bit  read_outstanding;
-  int  read_user;
-  int  read_due;
+  int  read_user [$];
+  int  read_due  [$];
 
   task automatic step();
     bit accept_now;
@@ -246,19 +267,23 @@ module tororo_pilot_late_run_tb;
     end
     offered_ready = pilot_tready === 1'b1;
 
-    // Descriptor port
+    // Descriptor port: every read is accepted and answered in order
     desc_req_ready <= 1'b0;
     desc_rsp_valid <= 1'b0;
-    if (desc_req_valid === 1'b1 && !read_outstanding) begin
-      desc_req_ready  <= 1'b1;
-      read_outstanding = 1'b1;
-      read_user        = desc_req_user;
-      read_due         = cycle + between(0, latency_high);
+    if (desc_req_valid === 1'b1) begin
+      int due;
+
+      due = cycle + between(0, latency_high);
+      if (read_due.size() != 0 && due <= read_due[$])
+        due = read_due[$] + 1;
+      desc_req_ready <= 1'b1;
+      read_user.push_back(desc_req_user);
+      read_due.push_back(due);
     end
-    if (read_outstanding && cycle >= read_due) begin
-      desc_rsp_valid  <= 1'b1;
-      desc_rsp_data   <= descriptor[read_user];
-      read_outstanding = 1'b0;
+    if (read_due.size() != 0 && cycle >= read_due[0]) begin
+      desc_rsp_valid <= 1'b1;
+      desc_rsp_data  <= descriptor[read_user.pop_front()];
+      void'(read_due.pop_front());
     end
 
     // Measurement entries
@@ -309,7 +334,8 @@ module tororo_pilot_late_run_tb;
     popped           = 0;
     ready_low        = 0;
     offered_ready    = 1'b0;
-    read_outstanding = 1'b0;
+    read_user.delete();
+    read_due.delete();
 
     // Every beat must be taken at once, none waits for a strobe
     limit = 4 * event_count + 200;
@@ -426,6 +452,7 @@ module tororo_pilot_late_run_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    u_store.reseed(seed);
     random_state ^= word_t'(seed) * 64'h9E37_79B9_7F4A_7C15;
     void'(next_random());
 
@@ -445,6 +472,7 @@ module tororo_pilot_late_run_tb;
     late_run_out_of_order(30, 1'b1);
     corrupted_tag();
 
+    errors += u_store.faults;
     if (errors == 0)
       $display("UNIT PASS tororo_pilot_late_run seed %0d, %0d cycles", seed, cycle);
     else
