@@ -255,6 +255,8 @@ UNIT_FILES_late_run  := $(UNIT_FILES_estimator)
 UNIT_TESTS           += store
 UNIT_TOP_store       := tororo_kalman_store_tb
 UNIT_FILES_store     := $(UNIT_RTL)/tororo_pilot_cordic.sv $(wildcard $(UNIT_RTL)/tororo_kalman_store*.sv)
+UNIT_TESTS           += generators
+UNIT_FILES_generators = $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
 
 unit_top = $(or $(UNIT_TOP_$(1)),tororo_pilot_$(1)_tb)
 
