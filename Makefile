@@ -257,6 +257,13 @@ UNIT_TOP_store       := tororo_kalman_store_tb
 UNIT_FILES_store     := $(UNIT_RTL)/tororo_pilot_cordic.sv $(wildcard $(UNIT_RTL)/tororo_kalman_store*.sv)
 UNIT_TESTS           += generators
 UNIT_FILES_generators = $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
+UNIT_TESTS           += descriptor span
+UNIT_TOP_descriptor  := tororo_kalman_descriptor_tb
+UNIT_TOP_span        := tororo_kalman_span_tb
+UNIT_FILES_engine     = tb/models/fakeram7_256x256.sv $(UNIT_RTL)/lib/tororo_ram_256x256.sv \
+                        $(wildcard $(UNIT_RTL)/tororo_kalman*.sv) $(UNIT_RTL)/tororo_smoother.sv
+UNIT_FILES_descriptor = $(UNIT_FILES_engine) $(UNIT_RTL)/tororo_pilot_cordic.sv
+UNIT_FILES_span       = $(UNIT_FILES_engine) $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
 
 unit_top = $(or $(UNIT_TOP_$(1)),tororo_pilot_$(1)_tb)
 

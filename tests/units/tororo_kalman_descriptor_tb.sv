@@ -1,0 +1,671 @@
+// ============================================================================
+// tororo_kalman_descriptor_tb.sv : descriptor reads against the engine's cycles
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tororo_kalman_descriptor_tb;
+  import tororo_pkg::*;
+
+  localparam int USERS         = 256;
+  localparam int II            = KALMAN_II;
+  localparam int RESPONSE      = 3;
+  localparam int WINDOW        = 8;
+  localparam int READS_WINDOW  = 3;
+  localparam int MAX_CYCLES    = 1 << 17;
+  localparam int MAX_SWEEPS    = 64;
+
+  // State-port accesses of a user after its first read, Kalman engine
+  // chapter section 7.2: reads at issue + 17 and + 39, write at + 48 for an
+  // update, read at + 1 and write at + 6 for a prediction.
+  localparam int UPDATE_SECOND = 39 - 17;
+  localparam int UPDATE_WRITE  = 48 - 17;
+  localparam int PREDICT_WRITE = 6 - 1;
+
+  // A pilot-less sweep with three reads waiting in every eight cycles, a
+  // user every 3.2 cycles (engine chapter, section 8.3)
+  localparam int PILOTLESS_SWEEP = 820;
+
+  // --------------------------------------------------------------------------
+  // Device under test: engine, smoother and the four 256x256 memories
+  // --------------------------------------------------------------------------
+
+  logic                clk = 1'b0;
+  logic                port_rst;
+  logic                rst;
+  logic                scan_en;
+  logic                store_valid;
+  store_entry_t        store_entry;
+  logic                store_credit;
+  logic                store_hold;
+  logic                store_saturated;
+  logic                desc_req_valid;
+  logic [USER_W-1:0]   desc_req_user;
+  logic                desc_req_ready;
+  logic                desc_rsp_valid;
+  logic [DESC_W-1:0]   desc_rsp_data;
+  logic                desc_wr_valid;
+  logic [USER_W-1:0]   desc_wr_user;
+  logic [DESC_W-1:0]   desc_wr_data;
+  logic                desc_wr_ready;
+  logic                smoother_open;
+  logic [SLOT_W-1:0]   smoother_open_slot;
+  logic [SYMBOL_W-1:0] smoother_open_symbol;
+  logic                smoother_alloc;
+  logic                smoother_space;
+  logic                smoother_fill_valid;
+  logic [3:0]          smoother_fill_index;
+  logic                smoother_fill_enable;
+  logic [PHASE_W-1:0]  smoother_fill_base;
+  logic [PHASE_W-1:0]  smoother_fill_step;
+  logic                smooth_valid;
+  logic [USER_W-1:0]   smooth_user;
+  logic [SYMBOL_W-1:0] smooth_symbol;
+  logic [SLOT_W-1:0]   smooth_slot;
+  logic [PHASE_W-1:0]  smooth_phase;
+  logic [STATUS_W-1:0] kalman_status;
+
+  logic                state_ram_ce;
+  logic                state_ram_we;
+  logic [7:0]          state_ram_addr;
+  logic [255:0]        state_ram_wdata;
+  logic [255:0]        state_ram_rdata;
+  logic                fwd_ram_ce    [3];
+  logic                fwd_ram_we    [3];
+  logic [7:0]          fwd_ram_addr  [3];
+  logic [255:0]        fwd_ram_wdata [3];
+  logic [255:0]        fwd_ram_rdata [3];
+
+  always #0.5 clk = ~clk;
+
+  tororo_kalman u_kalman (
+    .clk                  (clk),
+    .port_rst             (port_rst),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .store_valid          (store_valid),
+    .store_entry          (store_entry),
+    .store_credit         (store_credit),
+    .store_hold           (store_hold),
+    .store_saturated      (store_saturated),
+    .desc_req_valid       (desc_req_valid),
+    .desc_req_user        (desc_req_user),
+    .desc_req_ready       (desc_req_ready),
+    .desc_rsp_valid       (desc_rsp_valid),
+    .desc_rsp_data        (desc_rsp_data),
+    .desc_wr_valid        (desc_wr_valid),
+    .desc_wr_user         (desc_wr_user),
+    .desc_wr_data         (desc_wr_data),
+    .desc_wr_ready        (desc_wr_ready),
+    .cfg_noise_scale      (CFG_NOISE_SCALE_RESET),
+    .cfg_q_phase          (CFG_Q_PHASE_RESET),
+    .cfg_q_freq           (CFG_Q_FREQ_RESET),
+    .cfg_q_rate           (CFG_Q_RATE_RESET),
+    .cfg_p0_phase         (CFG_P0_PHASE_RESET),
+    .cfg_p0_freq          (CFG_P0_FREQ_RESET),
+    .cfg_p0_rate          (CFG_P0_RATE_RESET),
+    .coef_bank_locked     (2'b00),
+    .smoother_open        (smoother_open),
+    .smoother_open_slot   (smoother_open_slot),
+    .smoother_open_symbol (smoother_open_symbol),
+    .smoother_alloc       (smoother_alloc),
+    .smoother_space       (smoother_space),
+    .smoother_fill_valid  (smoother_fill_valid),
+    .smoother_fill_index  (smoother_fill_index),
+    .smoother_fill_enable (smoother_fill_enable),
+    .smoother_fill_base   (smoother_fill_base),
+    .smoother_fill_step   (smoother_fill_step),
+    .state_ram_ce         (state_ram_ce),
+    .state_ram_we         (state_ram_we),
+    .state_ram_addr       (state_ram_addr),
+    .state_ram_wdata      (state_ram_wdata),
+    .state_ram_rdata      (state_ram_rdata),
+    .fwd_ram0_ce          (fwd_ram_ce[0]),
+    .fwd_ram0_we          (fwd_ram_we[0]),
+    .fwd_ram0_addr        (fwd_ram_addr[0]),
+    .fwd_ram0_wdata       (fwd_ram_wdata[0]),
+    .fwd_ram0_rdata       (fwd_ram_rdata[0]),
+    .fwd_ram1_ce          (fwd_ram_ce[1]),
+    .fwd_ram1_we          (fwd_ram_we[1]),
+    .fwd_ram1_addr        (fwd_ram_addr[1]),
+    .fwd_ram1_wdata       (fwd_ram_wdata[1]),
+    .fwd_ram1_rdata       (fwd_ram_rdata[1]),
+    .fwd_ram2_ce          (fwd_ram_ce[2]),
+    .fwd_ram2_we          (fwd_ram_we[2]),
+    .fwd_ram2_addr        (fwd_ram_addr[2]),
+    .fwd_ram2_wdata       (fwd_ram_wdata[2]),
+    .fwd_ram2_rdata       (fwd_ram_rdata[2]),
+    .kalman_status        (kalman_status)
+  );
+
+  tororo_smoother u_smoother (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .smoother_open        (smoother_open),
+    .smoother_open_slot   (smoother_open_slot),
+    .smoother_open_symbol (smoother_open_symbol),
+    .smoother_alloc       (smoother_alloc),
+    .smoother_space       (smoother_space),
+    .smoother_fill_valid  (smoother_fill_valid),
+    .smoother_fill_index  (smoother_fill_index),
+    .smoother_fill_enable (smoother_fill_enable),
+    .smoother_fill_base   (smoother_fill_base),
+    .smoother_fill_step   (smoother_fill_step),
+    .smooth_valid         (smooth_valid),
+    .smooth_user          (smooth_user),
+    .smooth_symbol        (smooth_symbol),
+    .smooth_slot          (smooth_slot),
+    .smooth_phase         (smooth_phase),
+    .smooth_ready         (1'b1)
+  );
+
+  tororo_ram_256x256 u_state_ram (
+    .clk   (clk),
+    .ce    (state_ram_ce),
+    .we    (state_ram_we),
+    .addr  (state_ram_addr),
+    .wdata (state_ram_wdata),
+    .rdata (state_ram_rdata)
+  );
+
+  for (genvar b = 0; b < 3; b++) begin : g_fwd_ram
+    tororo_ram_256x256 u_fwd_ram (
+      .clk   (clk),
+      .ce    (fwd_ram_ce[b]),
+      .we    (fwd_ram_we[b]),
+      .addr  (fwd_ram_addr[b]),
+      .wdata (fwd_ram_wdata[b]),
+      .rdata (fwd_ram_rdata[b])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Random numbers
+  // --------------------------------------------------------------------------
+
+  typedef longint unsigned word_t;
+
+  // xorshift64, so that a seed gives the same run in every simulator
+  word_t random_state = 64'h3C6E_F372_FE94_F82B;
+
+  function automatic word_t next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(next_random() % word_t'(limit));
+  endfunction
+
+  function automatic int between(int low, int high);
+    return low + below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  int seed;
+  int cycle;
+  int errors;
+
+  task automatic fail(string message);
+    errors++;
+    $display("UNIT FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("UNIT FAIL tororo_kalman_descriptor seed %0d, stopped after %0d errors", seed, errors);
+      $finish;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Descriptors
+  // --------------------------------------------------------------------------
+
+  // Every user tracked with DM-RS in every symbol; the other fields differ
+  // from user to user, so a read of the wrong word shows.
+  logic [DESC_W-1:0] descriptor [USERS];
+
+  function automatic logic [DESC_W-1:0] random_descriptor();
+    logic [DESC_W-1:0] word;
+
+    word        = DESC_W'(next_random());
+    word[48:35] = '1;
+    word[49]    = 1'b1;
+    word[55:53] = '0;
+    return word;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Requester
+  // --------------------------------------------------------------------------
+
+  int  request_percent;
+  bit  request_valid;
+  int  request_user;
+  int  response_due  [$];
+  int  response_user [$];
+  int  read_offset;
+  int  accepted_total;
+
+  // Offer, accepted read and waiting request of every cycle
+  bit  offer_at     [MAX_CYCLES];
+  bit  accept_at    [MAX_CYCLES];
+  bit  waiting_at   [MAX_CYCLES];
+
+  int  min_reads_waiting;
+  int  min_reads_cycle;
+  int  max_offers;
+  int  max_reads;
+
+  // --------------------------------------------------------------------------
+  // Estimator: store entries as credits allow
+  // --------------------------------------------------------------------------
+
+  store_entry_t plan [$];
+  int           credits;
+  int           entry_gap;
+
+  int tag_slot;
+  int tag_symbol;
+
+  task automatic plan_symbol(int percent);
+    store_entry_t entry;
+
+    for (int user = 0; user < USERS; user++) begin
+      if (!chance(percent))
+        continue;
+      entry        = '0;
+      entry.user   = USER_W'(user);
+      entry.slot   = SLOT_W'(tag_slot);
+      entry.symbol = SYMBOL_W'(tag_symbol);
+      entry.sum_i  = SUM_W'($signed(32'(next_random())) >>> between(0, 12));
+      entry.sum_q  = SUM_W'($signed(32'(next_random())) >>> between(0, 12));
+      entry.count  = COUNT_W'(between(1, 65535));
+      plan.push_back(entry);
+    end
+    entry            = '0;
+    entry.symbol_end = 1'b1;
+    entry.slot       = SLOT_W'(tag_slot);
+    entry.symbol     = SYMBOL_W'(tag_symbol);
+    plan.push_back(entry);
+    tag_symbol++;
+    if (tag_symbol == 14) begin
+      tag_symbol = 0;
+      tag_slot   = (tag_slot + 1) % 20;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // State-port accesses of the engine, by sweep and user
+  // --------------------------------------------------------------------------
+
+  int sweeps;
+  int sweep_open_cycle [MAX_SWEEPS];
+  int sweep_last_alloc [MAX_SWEEPS];
+  int sweep_allocs     [MAX_SWEEPS];
+  int sweep_measured   [MAX_SWEEPS];
+  int access_count     [USERS];
+  int access_cycle     [USERS][4];
+  bit access_write     [USERS][4];
+  int judged;
+  int updates_seen;
+  int predictions_seen;
+  int longest_pilotless;
+
+  // Each user of a closed sweep must show exactly one update or one
+  // prediction at the state port.
+  task automatic judge_sweep_accesses(int sweep);
+    judged = sweep + 1;
+    for (int u = 0; u < USERS; u++) begin
+      bit update;
+      bit prediction;
+
+      update = access_count[u] == 3 && !access_write[u][0] && !access_write[u][1] && access_write[u][2] &&
+               access_cycle[u][1] - access_cycle[u][0] == UPDATE_SECOND &&
+               access_cycle[u][2] - access_cycle[u][0] == UPDATE_WRITE;
+      prediction = access_count[u] == 2 && !access_write[u][0] && access_write[u][1] &&
+                   access_cycle[u][1] - access_cycle[u][0] == PREDICT_WRITE;
+      if (update)
+        updates_seen++;
+      else if (prediction)
+        predictions_seen++;
+      else
+        fail($sformatf("sweep %0d user %0d: %0d state-port accesses at cycles %0d %0d %0d %0d (writes %b), neither an update nor a prediction",
+                       sweep, u, access_count[u], access_cycle[u][0], access_cycle[u][1], access_cycle[u][2],
+                       access_cycle[u][3], {access_write[u][0], access_write[u][1], access_write[u][2]}));
+      access_count[u] = 0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One cycle
+  // --------------------------------------------------------------------------
+
+  bit merging;
+
+  task automatic step();
+    int at;
+
+    @(negedge clk);
+    cycle++;
+    if (cycle >= MAX_CYCLES)
+      $fatal(1, "cycle table full");
+    at = cycle;
+
+    // Responses, exactly 3 cycles after acceptance and in order
+    if (desc_rsp_valid === 1'b1) begin
+      if (response_due.size() == 0 || response_due[0] != cycle) begin
+        fail($sformatf("desc_rsp_valid with %0s", response_due.size() == 0 ? "no read in flight" :
+                       $sformatf("the oldest read due at cycle %0d", response_due[0])));
+      end else begin
+        if (desc_rsp_data !== descriptor[response_user[0]])
+          fail($sformatf("descriptor of user %0d: got %014h, expected %014h", response_user[0], desc_rsp_data,
+                         descriptor[response_user[0]]));
+      end
+    end
+    if (response_due.size() > 0 && response_due[0] <= cycle) begin
+      if (desc_rsp_valid !== 1'b1)
+        fail($sformatf("no response for user %0d, 3 cycles after its acceptance", response_user[0]));
+      void'(response_due.pop_front());
+      void'(response_user.pop_front());
+    end
+
+    // Request: held until accepted, a new one on the next cycle
+    if (!request_valid && chance(request_percent)) begin
+      request_valid = 1'b1;
+      request_user  = below(USERS);
+    end
+    desc_req_valid <= request_valid;
+    desc_req_user  <= USER_W'(request_user);
+    offer_at[at]     = desc_req_ready === 1'b1;
+    waiting_at[at]   = request_valid;
+    accept_at[at]    = request_valid && desc_req_ready === 1'b1;
+    if (accept_at[at]) begin
+      response_due.push_back(cycle + RESPONSE);
+      response_user.push_back(request_user);
+      accepted_total++;
+      request_valid = 1'b0;
+    end
+
+    // Shares of the port in the last 8 cycles
+    if (cycle > 2 * WINDOW + 2) begin
+      int offers;
+      int reads;
+      bit waited;
+
+      offers = 0;
+      reads  = 0;
+      waited = !merging;
+      for (int n = 0; n < WINDOW; n++) begin
+        offers += offer_at[at - n];
+        reads  += accept_at[at - n];
+      end
+      for (int n = 0; n < WINDOW + 2; n++)
+        waited &= waiting_at[at - n] || accept_at[at - n];
+      if (offers > max_offers)
+        max_offers = offers;
+      if (reads > max_reads)
+        max_reads = reads;
+      if (offers > READS_WINDOW)
+        fail($sformatf("%0d reads offered in 8 cycles", offers));
+      if (waited && reads < min_reads_waiting) begin
+        min_reads_waiting = reads;
+        min_reads_cycle   = cycle;
+      end
+    end
+
+    // State port: a read of the accepted user read_offset cycles after its
+    // acceptance, every other access the engine's
+    if (state_ram_ce === 1'b1) begin
+      int user;
+      int due;
+
+      user = int'(state_ram_addr);
+      due  = at - read_offset;
+      if (read_offset >= 0 && due > 0 && accept_at[due]) begin
+        if (state_ram_we !== 1'b0 || user != response_user_of(due))
+          fail($sformatf("state port in the read cycle of the request accepted at cycle %0d: %s of word %0d",
+                         due, state_ram_we ? "write" : "read", user));
+      end else if (sweeps > 0) begin
+        if (access_count[user] < 4) begin
+          access_cycle[user][access_count[user]] = cycle;
+          access_write[user][access_count[user]] = state_ram_we === 1'b1;
+        end
+        access_count[user]++;
+      end
+    end else if (read_offset >= 0 && at - read_offset > 0 && accept_at[at - read_offset]) begin
+      fail($sformatf("no state-port read for the request accepted at cycle %0d", at - read_offset));
+    end
+
+    // Sweeps
+    if (smoother_open === 1'b1) begin
+      if (sweeps > judged)
+        judge_sweep_accesses(sweeps - 1);
+      if (sweeps >= MAX_SWEEPS)
+        $fatal(1, "sweep table full");
+      sweep_open_cycle[sweeps] = cycle;
+      sweep_allocs[sweeps]     = 0;
+      sweeps++;
+    end
+    if (smoother_alloc === 1'b1 && sweeps > 0) begin
+      sweep_allocs[sweeps - 1]++;
+      sweep_last_alloc[sweeps - 1] = cycle;
+    end
+
+    // Estimator
+    if (store_credit === 1'b1)
+      credits++;
+    store_valid <= 1'b0;
+    store_entry <= store_entry_t'({next_random(), next_random()});
+    if (entry_gap > 0) begin
+      entry_gap--;
+    end else if (plan.size() > 0 && credits > 0) begin
+      store_valid <= 1'b1;
+      store_entry <= plan[0];
+      void'(plan.pop_front());
+      credits--;
+    end
+  endtask
+
+  // The user of the read accepted at a cycle, from the responses in flight
+  function automatic int response_user_of(int accepted);
+    for (int n = 0; n < response_due.size(); n++)
+      if (response_due[n] == accepted + RESPONSE)
+        return response_user[n];
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset, descriptor writes and phases
+  // --------------------------------------------------------------------------
+
+  task automatic apply_reset();
+    @(negedge clk);
+    cycle++;
+    rst            <= 1'b1;
+    port_rst       <= 1'b1;
+    store_valid    <= 1'b0;
+    desc_req_valid <= 1'b0;
+    desc_wr_valid  <= 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      cycle++;
+    end
+    rst      <= 1'b0;
+    port_rst <= 1'b0;
+    plan.delete();
+    response_due.delete();
+    response_user.delete();
+    credits       = STORE_PLACES;
+    entry_gap     = 0;
+    request_valid = 1'b0;
+    sweeps        = 0;
+    judged        = 0;
+    merging       = 1'b0;
+    for (int u = 0; u < USERS; u++)
+      access_count[u] = 0;
+  endtask
+
+  // Every descriptor written over the merge port, one at a time
+  task automatic write_descriptors();
+    merging = 1'b1;
+    for (int u = 0; u < USERS; u++) begin
+      descriptor[u]  = random_descriptor();
+      desc_wr_valid <= 1'b1;
+      desc_wr_user  <= USER_W'(u);
+      desc_wr_data  <= descriptor[u];
+      do
+        step();
+      while (desc_wr_ready !== 1'b1);
+
+      // User and data stay until the edge that ends the cycle of
+      // desc_wr_ready.
+      desc_wr_valid <= 1'b0;
+      step();
+    end
+    repeat (20)
+      step();
+    merging = 1'b0;
+  endtask
+
+  // The first read with the engine idle fixes the cycle of the state-port
+  // read after acceptance.
+  task automatic find_read_offset();
+    int accepted_at;
+    int user;
+
+    read_offset     = -1;
+    request_percent = 100;
+    accepted_at     = -1;
+    while (accepted_at < 0) begin
+      step();
+      if (accept_at[cycle]) begin
+        accepted_at = cycle;
+        user        = response_user[response_user.size() - 1];
+      end
+    end
+    request_percent = 0;
+    for (int n = 0; n < 4 && read_offset < 0; n++) begin
+      if (n > 0)
+        step();
+      if (state_ram_ce === 1'b1 && state_ram_we === 1'b0 && int'(state_ram_addr) == user)
+        read_offset = cycle - accepted_at;
+    end
+    if (read_offset < 0)
+      fail("no state-port read within 3 cycles of an accepted request");
+    repeat (10)
+      step();
+  endtask
+
+  int phase_errors;
+
+  task automatic run_phase(string name, int symbols, int percent, int requests, int gap);
+    int first_sweep;
+    int limit;
+
+    phase_errors      = errors;
+    min_reads_waiting = WINDOW;
+    max_offers        = 0;
+    max_reads         = 0;
+    updates_seen      = 0;
+    predictions_seen  = 0;
+    longest_pilotless = 0;
+    request_percent   = requests;
+    first_sweep       = sweeps;
+    for (int s = 0; s < symbols; s++) begin
+      plan_symbol(percent);
+      if (gap > 0) begin
+        limit = cycle + gap;
+        while (cycle < limit)
+          step();
+      end
+    end
+    limit = cycle + 4000 * symbols + 4000;
+    while ((plan.size() > 0 || sweeps < first_sweep + symbols ||
+            (symbols > 0 && sweep_allocs[sweeps - 1] < USERS)) && cycle < limit)
+      step();
+    repeat (80)
+      step();
+    request_percent = 0;
+    while (request_valid || response_due.size() > 0)
+      step();
+    if (sweeps > judged)
+      judge_sweep_accesses(sweeps - 1);
+    if (requests == 100 && min_reads_waiting < READS_WINDOW)
+      fail($sformatf("%s: a waiting read got %0d cycles in the 8 up to cycle %0d", name, min_reads_waiting,
+                     min_reads_cycle));
+    if (sweeps < first_sweep + symbols || (symbols > 0 && sweep_allocs[sweeps - 1] < USERS))
+      fail($sformatf("%s: %0d of %0d sweeps opened, the last with %0d users", name, sweeps - first_sweep,
+                     symbols, sweep_allocs[sweeps - 1]));
+    for (int s = first_sweep; s < sweeps; s++)
+      if (percent == 0 && sweep_last_alloc[s] - sweep_open_cycle[s] + 1 > longest_pilotless)
+        longest_pilotless = sweep_last_alloc[s] - sweep_open_cycle[s] + 1;
+    $display("UNIT PHASE %-12s sweeps %2d  updates %4d  predictions %4d  reads %5d  reads in 8 waiting %0d to %0d  offers in 8 at most %0d  longest pilot-less sweep %4d  cycle %7d  %s",
+             name, sweeps - first_sweep, updates_seen, predictions_seen, accepted_total, min_reads_waiting,
+             max_reads, max_offers, longest_pilotless, cycle, errors == phase_errors ? "pass" : "FAIL");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= word_t'(seed) * 64'hD1B5_4A32_D192_ED03;
+    repeat (4) void'(next_random());
+
+    errors          = 0;
+    cycle           = 0;
+    tag_slot        = 0;
+    tag_symbol      = 0;
+    accepted_total  = 0;
+    scan_en         = 1'b0;
+    rst             = 1'b1;
+    port_rst        = 1'b1;
+    store_valid     = 1'b0;
+    store_entry     = '0;
+    desc_req_valid  = 1'b0;
+    desc_req_user   = '0;
+    desc_wr_valid   = 1'b0;
+    desc_wr_user    = '0;
+    desc_wr_data    = '0;
+    request_percent = 0;
+    read_offset     = -1;
+    apply_reset();
+
+    write_descriptors();
+    find_read_offset();
+
+    // Reads with the engine idle
+    run_phase("idle", 0, 0, 100, 0);
+
+    // Back-to-back updates of every user, a read always waiting; the first
+    // sweep starts the users, the others update them
+    run_phase("updates", 3, 100, 100, 0);
+
+    // Pilot-less sweeps of predictions with a read always waiting
+    run_phase("pilotless", 3, 0, 100, 1200);
+    if (longest_pilotless > PILOTLESS_SWEEP)
+      fail($sformatf("a pilot-less sweep took %0d cycles with reads waiting, more than %0d",
+                     longest_pilotless, PILOTLESS_SWEEP));
+
+    // Random density and requests
+    run_phase("random", 4, between(20, 90), 40, 0);
+
+    if (errors == 0)
+      $display("UNIT PASS tororo_kalman_descriptor seed %0d, %0d cycles", seed, cycle);
+    else
+      $display("UNIT FAIL tororo_kalman_descriptor seed %0d, %0d errors", seed, errors);
+    $finish;
+  end
+
+endmodule
