@@ -76,7 +76,7 @@ module tororo_pilot_correlate
   logic [1:0]            ptrs2_bits     [GENERATORS];
   logic [1:0]            ptrs4_bits     [GENERATORS];
   logic [GENERATORS-1:0] gold_advance;
-  logic [2:0]            gold_select;
+  logic [2:0]            gold_select    [GENERATORS];
 
   for (genvar g = 0; g < GENERATORS; g++) begin : g_generator
     tororo_pilot_gold u_gold (
@@ -87,7 +87,7 @@ module tororo_pilot_correlate
       .distance       (distance),
       .busy           (jumping[g]),
       .advance        (gold_advance[g]),
-      .advance_select (gold_select),
+      .advance_select (gold_select[g]),
       .near_bits      (near_bits[g]),
       .ptrs2_bits     (ptrs2_bits[g]),
       .ptrs4_bits     (ptrs4_bits[g])
@@ -119,32 +119,67 @@ module tororo_pilot_correlate
   // Element references
   // --------------------------------------------------------------------------
 
+  // Each generator steps its own layer and chooses its own advance, so the
+  // head's generator index selects only the element references.
+  logic       wrap_first   [GENERATORS];
+  logic       wrap_second  [GENERATORS];
+  logic [2:0] layer_second [GENERATORS];
+  logic [2:0] layer_next   [GENERATORS];
+
+  always_comb begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      wrap_first[g]   = layer[g] == plan_layers_m1[g];
+      layer_second[g] = wrap_first[g] ? '0 : layer[g] + 1'b1;
+      wrap_second[g]  = layer_second[g] == plan_layers_m1[g];
+      layer_next[g]   = wrap_second[g] ? '0 : layer_second[g] + 1'b1;
+      if (plan_ptrs[g]) begin
+        gold_select[g] = plan_k4[g] ? ADVANCE_96 : ADVANCE_48;
+      end else if (wrap_first[g] && wrap_second[g]) begin
+        gold_select[g] = ADVANCE_4;
+      end else if (wrap_first[g] || wrap_second[g]) begin
+        gold_select[g] = ADVANCE_2;
+      end else begin
+        gold_select[g] = ADVANCE_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      if (load[g]) begin
+        layer[g] <= '0;
+        m_odd[g] <= distance[0];
+      end else if (gold_advance[g]) begin
+        layer[g] <= layer_next[g];
+        m_odd[g] <= m_odd[g] ^ wrap_first[g] ^ wrap_second[g];
+      end
+    end
+  end
+
   logic       head_ptrs;
   logic       head_k4;
   logic       head_second;
   logic [2:0] head_port;
-  logic [2:0] head_layers_m1;
   logic [2:0] head_layer;
+  logic [2:0] head_layer_second;
+  logic       head_wrap_first;
   logic       head_m_odd;
   logic [3:0] head_near;
   logic [1:0] head_ptrs2;
   logic [1:0] head_ptrs4;
 
-  assign head_ptrs      = plan_ptrs[head_generator];
-  assign head_k4        = plan_k4[head_generator];
-  assign head_second    = plan_second[head_generator];
-  assign head_port      = plan_port[head_generator];
-  assign head_layers_m1 = plan_layers_m1[head_generator];
-  assign head_layer     = layer[head_generator];
-  assign head_m_odd     = m_odd[head_generator];
-  assign head_near      = near_bits[head_generator];
-  assign head_ptrs2     = ptrs2_bits[head_generator];
-  assign head_ptrs4     = ptrs4_bits[head_generator];
+  assign head_ptrs         = plan_ptrs[head_generator];
+  assign head_k4           = plan_k4[head_generator];
+  assign head_second       = plan_second[head_generator];
+  assign head_port         = plan_port[head_generator];
+  assign head_layer        = layer[head_generator];
+  assign head_layer_second = layer_second[head_generator];
+  assign head_wrap_first   = wrap_first[head_generator];
+  assign head_m_odd        = m_odd[head_generator];
+  assign head_near         = near_bits[head_generator];
+  assign head_ptrs2        = ptrs2_bits[head_generator];
+  assign head_ptrs4        = ptrs4_bits[head_generator];
 
-  logic       wrap_first;
-  logic       wrap_second;
-  logic [2:0] layer_second;
-  logic [2:0] layer_next;
   logic [2:0] port_first;
   logic [2:0] port_second;
   logic [1:0] sequence_first;
@@ -154,46 +189,22 @@ module tororo_pilot_correlate
   logic [1:0] negate_b;
 
   always_comb begin
-    wrap_first   = head_layer == head_layers_m1;
-    layer_second = wrap_first ? '0 : head_layer + 1'b1;
-    wrap_second  = layer_second == head_layers_m1;
-    layer_next   = wrap_second ? '0 : layer_second + 1'b1;
-    port_first   = head_port + head_layer;
-    port_second  = head_port + layer_second;
+    port_first  = head_port + head_layer;
+    port_second = head_port + head_layer_second;
 
     if (head_ptrs) begin
       sequence_first  = head_near[1:0];
       sequence_second = head_k4 ? head_ptrs4 : head_ptrs2;
       cover_sign      = 2'b00;
-      gold_select     = head_k4 ? ADVANCE_96 : ADVANCE_48;
     end else begin
       sequence_first  = head_near[1:0];
-      sequence_second = wrap_first ? head_near[3:2] : head_near[1:0];
+      sequence_second = head_wrap_first ? head_near[3:2] : head_near[1:0];
       cover_sign[0]   = (head_m_odd & port_first[0]) ^ (head_second & port_first[2]);
-      cover_sign[1]   = ((head_m_odd ^ wrap_first) & port_second[0]) ^ (head_second & port_second[2]);
-      if (wrap_first && wrap_second) begin
-        gold_select = ADVANCE_4;
-      end else if (wrap_first || wrap_second) begin
-        gold_select = ADVANCE_2;
-      end else begin
-        gold_select = ADVANCE_NONE;
-      end
+      cover_sign[1]   = ((head_m_odd ^ head_wrap_first) & port_second[0]) ^ (head_second & port_second[2]);
     end
 
     negate_a = {sequence_second[0], sequence_first[0]} ^ cover_sign;
     negate_b = {sequence_second[1], sequence_first[1]} ^ cover_sign;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GENERATORS; g++) begin
-      if (load[g]) begin
-        layer[g] <= '0;
-        m_odd[g] <= distance[0];
-      end else if (gold_advance[g]) begin
-        layer[g] <= layer_next;
-        m_odd[g] <= m_odd[g] ^ wrap_first ^ wrap_second;
-      end
-    end
   end
 
   // --------------------------------------------------------------------------

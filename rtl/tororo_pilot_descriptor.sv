@@ -57,6 +57,11 @@ module tororo_pilot_descriptor
   localparam int GENERATOR_W = $clog2(GENERATORS);
 
   localparam logic [GROUP_W-1:0]  LAST_GROUP  = GROUP_W'(GROUPS - 1);
+  localparam logic [ENTRY_W-1:0]  LAST_ENTRY  = ENTRY_W'(ENTRIES - 1);
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    return (entry == LAST_ENTRY) ? '0 : entry + 1'b1;
+  endfunction
   localparam logic [SYMBOL_W-1:0] LAST_SYMBOL = 4'd13;
 
   // --------------------------------------------------------------------------
@@ -139,13 +144,13 @@ module tororo_pilot_descriptor
       end
       if (issue) begin
         wait_read   <= (wait_read == LAST_GROUP) ? '0 : wait_read + 1'b1;
-        alloc_entry <= alloc_entry + 1'b1;
+        alloc_entry <= next_entry(alloc_entry);
       end
       if (response) begin
-        response_entry <= response_entry + 1'b1;
+        response_entry <= next_entry(response_entry);
       end
       if (head_free) begin
-        head_entry <= head_entry + 1'b1;
+        head_entry <= next_entry(head_entry);
       end
       entry_count <= entry_count + (ENTRY_W+1)'(issue) - (ENTRY_W+1)'(head_free);
       outstanding <= outstanding + (ENTRY_W+1)'(grant) - (ENTRY_W+1)'(response);
@@ -237,7 +242,7 @@ module tororo_pilot_descriptor
   logic                entry_second    [ENTRIES];
   logic [2:0]          entry_port      [ENTRIES];
   logic [2:0]          entry_layers_m1 [ENTRIES];
-  logic [8:0]          entry_factor    [ENTRIES];
+  logic [13:0]         entry_product   [ENTRIES];
   logic [15:0]         entry_n_id      [ENTRIES];
   logic                entry_n_scid    [ENTRIES];
   logic [M0_W-1:0]     entry_m0        [ENTRIES];
@@ -245,15 +250,52 @@ module tororo_pilot_descriptor
   logic [SLOT_W-1:0]   entry_slot      [ENTRIES];
   logic [SYMBOL_W-1:0] entry_symbol    [ENTRIES];
 
-  assign request_slot   = entry_slot[response_entry];
-  assign request_symbol = entry_symbol[response_entry];
+  // The tags of the entry that the next response fills are held in their own
+  // registers, so no entry mux stands ahead of the plan decode.
+  logic [ENTRY_W-1:0] response_after;
+
+  assign response_after = next_entry(response_entry);
+
+  always_ff @(posedge clk) begin
+    if (issue && alloc_entry == (response ? response_after : response_entry)) begin
+      request_slot   <= issue_slot;
+      request_symbol <= issue_symbol;
+    end else if (response) begin
+      request_slot   <= entry_slot[response_after];
+      request_symbol <= entry_symbol[response_after];
+    end
+  end
 
   logic [ENTRY_W-1:0]     load_entry;
   logic                   load_candidate;
   logic                   load_skip;
   logic                   load_now;
-  logic                   product_valid;
   logic [GENERATOR_W-1:0] load_generator;
+
+  // Only the low 14 bits of (14 n_s + l + 1) (2 N_ID + 1) reach c_init, since
+  // the product is scaled by 2**17 and taken modulo 2**31. It is formed in the
+  // cycle after the response from registered operands, and the entry counts
+  // as returned from then on.
+  logic                   product_due;
+  logic [ENTRY_W-1:0]     product_entry;
+  logic [8:0]             product_factor;
+  logic [12:0]            product_n_id;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_due <= 1'b0;
+    end else begin
+      product_due <= response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response) begin
+      product_entry  <= response_entry;
+      product_factor <= factor_next;
+      product_n_id   <= desc_n_id[12:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,7 +309,7 @@ module tororo_pilot_descriptor
           entry_returned[entry] <= 1'b0;
           entry_passed[entry]   <= 1'b0;
         end else begin
-          if (response && response_entry == ENTRY_W'(entry)) begin
+          if (product_due && product_entry == ENTRY_W'(entry)) begin
             entry_returned[entry] <= 1'b1;
           end
           if ((load_skip || load_now) && load_entry == ENTRY_W'(entry)) begin
@@ -293,10 +335,12 @@ module tororo_pilot_descriptor
                                   && mask_wide[request_symbol - 1'b1];
         entry_port[entry]      <= desc_port;
         entry_layers_m1[entry] <= desc_layers_m1;
-        entry_factor[entry]    <= factor_next;
         entry_n_id[entry]      <= desc_n_id;
         entry_n_scid[entry]    <= desc_n_scid;
         entry_m0[entry]        <= m0_next;
+      end
+      if (product_due && product_entry == ENTRY_W'(entry)) begin
+        entry_product[entry] <= 14'(product_factor * {product_n_id, 1'b1});
       end
     end
   end
@@ -310,31 +354,20 @@ module tororo_pilot_descriptor
 
   // Groups are loaded in order, each into the generator after the one before,
   // once that generator has given up its previous group. A group without a
-  // reference is passed over. Only the low 14 bits of (14 n_s + l + 1)
-  // (2 N_ID + 1) reach c_init, since the product is scaled by 2**17 and taken
-  // modulo 2**31, and the product is registered a cycle ahead of the load.
-  logic [13:0] cinit_product;
-
-  // An entry is given back only once passed, so a free entry is never a
-  // candidate.
+  // reference is passed over. An entry is given back only once passed, so a
+  // free entry is never a candidate.
   assign load_candidate = entry_returned[load_entry] && !entry_passed[load_entry];
   assign load_skip      = load_candidate && entry_no_ref[load_entry];
-  assign load_now       = load_candidate && product_valid && !owned[load_generator];
+  assign load_now       = load_candidate && !entry_no_ref[load_entry] && !owned[load_generator];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_entry     <= '0;
-      product_valid  <= 1'b0;
       load_generator <= '0;
       owned          <= '0;
     end else begin
       if (load_skip || load_now) begin
-        load_entry <= load_entry + 1'b1;
-      end
-      if (load_now) begin
-        product_valid <= 1'b0;
-      end else if (load_candidate && !entry_no_ref[load_entry]) begin
-        product_valid <= 1'b1;
+        load_entry <= next_entry(load_entry);
       end
       if (load_now) begin
         load_generator <= load_generator + 1'b1;
@@ -349,19 +382,13 @@ module tororo_pilot_descriptor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_candidate && !product_valid) begin
-      cinit_product <= 14'(entry_factor[load_entry] * {entry_n_id[load_entry][12:0], 1'b1});
-    end
-  end
-
   always_comb begin
     for (int g = 0; g < GENERATORS; g++) begin
       load[g] = load_now && load_generator == GENERATOR_W'(g);
     end
   end
 
-  assign c_init          = {cinit_product, entry_n_id[load_entry], entry_n_scid[load_entry]};
+  assign c_init          = {entry_product[load_entry], entry_n_id[load_entry], entry_n_scid[load_entry]};
   assign distance        = 12'd800 + entry_m0[load_entry];
   assign load_ptrs       = entry_ptrs[load_entry];
   assign load_k4         = entry_k4[load_entry];
