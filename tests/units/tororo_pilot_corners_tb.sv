@@ -964,6 +964,72 @@ module tororo_pilot_corners_tb;
     finish_run("intake");
   endtask
 
+  // A first resource block whose jump has the largest octal digit 7
+  // (800 + 6 first_rb), so that every set-up takes the longest jump.
+  function automatic int slow_first_rb();
+    int rb;
+    int distance;
+    int digit;
+
+    do begin
+      rb       = below(500);
+      distance = 800 + 6 * rb;
+      digit    = 0;
+      for (int d = 0; d < 4; d++)
+        if (((distance >> (3 * d)) & 7) > digit)
+          digit = (distance >> (3 * d)) & 7;
+    end while (digit != 7);
+    return rb;
+  endfunction
+
+  // Full DM-RS symbols offered at one beat a cycle with the store free and
+  // the descriptor port offered as behind back-to-back updates. short_groups
+  // one-layer groups of one resource block (3 beats) at J = 7 come first, and
+  // long groups of four layers make up 13,104 beats when long_groups is set.
+  task automatic run_short_groups(string name, int short_groups, bit long_groups, int beats_allowed);
+    int slot;
+    int symbol;
+    int intake;
+    int users;
+
+    apply_reset();
+    engine_offers = 1'b1;
+    slot      = below(20);
+    symbol    = below(14);
+    amplitude = between(1000, 30000);
+    noise     = 200;
+    users     = long_groups ? short_groups + 4 : short_groups;
+    for (int g = 0; g < users; g++) begin
+      fields_t f;
+      int      beats;
+
+      f                   = random_fields();
+      f.dmrs_mask[symbol] = 1'b1;
+      if (g < short_groups) begin
+        f.first_rb  = 9'(slow_first_rb());
+        f.layers_m1 = 3'd0;
+        beats       = 3;
+      end else begin
+        f.first_rb  = 9'(below(250));
+        f.layers_m1 = 3'd3;
+        beats       = g == users - 1 ? 2988 : 3120;
+      end
+      set_descriptor(g, f);
+      rotation = below(4);
+      add_group(g, slot, symbol, beats, g == users - 1);
+    end
+    add_symbol_end(slot, symbol);
+    while (accepted < beats_total && cycle < 200000)
+      step();
+    intake = last_accept - first_offer + 1;
+    $display("UNIT RUN %-14s %0d beats taken in %0d cycles, %0d elements a kilocycle, %0d.%02d cycles a short group, pilot_tready low in %0d",
+             name, beats_total, intake, 2000 * beats_total / intake,
+             intake / users, (100 * intake / users) % 100, ready_low_cycles);
+    if (intake > beats_allowed)
+      fail($sformatf("%s: %0d beats took %0d cycles, more than %0d", name, beats_total, intake, beats_allowed));
+    finish_run(name);
+  endtask
+
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -999,6 +1065,8 @@ module tororo_pilot_corners_tb;
       run_plans();
     run_long_groups(6);
     run_intake(40);
+    run_short_groups("three_beat", 256, 1'b0, 768 + 8);
+    run_short_groups("short_heavy", 252, 1'b1, 13104 + 8);
     run_trailing_ends(12);
     run_waiting_ends(8);
 

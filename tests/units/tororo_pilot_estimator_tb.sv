@@ -365,6 +365,15 @@ module tororo_pilot_estimator_tb;
 
   int  valid_percent;
   int  pop_percent;
+
+  // The store's hold-back: a close taken in the cycle in which store_hold
+  // rises still reaches the store three cycles later, and none after that.
+  localparam int HOLD_LAG = 4;
+
+  int  hold_percent;
+  int  hold_since;
+  int  held_cycles;
+  int  held_groups;
   bit  ready_history [READY_LAG + 1];
 
   task automatic clear_counts();
@@ -400,6 +409,21 @@ module tororo_pilot_estimator_tb;
     if (first_after_reset && pilot_tready !== 1'b1)
       fail("pilot_tready low in the first cycle after the resets");
     first_after_reset = 1'b0;
+
+    // Hold-back of closes
+    if (store_valid === 1'b1 && store_entry.symbol_end === 1'b0 && u_store.hold
+        && cycle - hold_since >= HOLD_LAG)
+      fail($sformatf("entry of user %0d reached the store %0d cycles into store_hold",
+                     store_entry.user, cycle - hold_since));
+    if (u_store.hold) begin
+      held_cycles++;
+      if (popped < entry_count && accepted > left_beats)
+        held_groups++;
+    end
+    if (hold_percent > 0 && chance(u_store.hold ? 3 : hold_percent)) begin
+      u_store.hold = !u_store.hold;
+      hold_since   = cycle;
+    end
 
     // Descriptor requests
     if (request_held && (desc_req_valid !== 1'b1 || desc_req_user !== USER_W'(request_user)))
@@ -512,6 +536,10 @@ module tororo_pilot_estimator_tb;
     valid_percent     = 100;
     pair_percent      = 0;
     pop_percent       = 100;
+    hold_percent      = 0;
+    u_store.min_wait        = 2;
+    u_store.release_percent = 100;
+    u_store.hold            = 1'b0;
   endtask
 
   // Every entry must come out and the drop count must match.
@@ -626,6 +654,54 @@ module tororo_pilot_estimator_tb;
         fail($sformatf("%0d beats accepted with the store held, expected %0d or %0d",
                        accepted, STORE_HELD + BEAT_QUEUE, STORE_HELD + BEAT_QUEUE + 1));
       drain("store_held");
+    end
+
+    // Slow store: credits come back late and at random, so closes and
+    // symbol-ends wait at the head for a place.
+    for (int n = 0; n < 6; n++) begin
+      defaults();
+      make_descriptors(10);
+      apply_reset(between(1, 4));
+      u_store.min_wait        = between(1, 40);
+      u_store.release_percent = between(5, 60);
+      add_symbol(between(20, 120), 1, 3);
+      add_symbol(between(5, 40), 1, 40);
+      pop_percent = 70;
+      drain("slow_store");
+    end
+
+    // Store hold-back: store_hold rises and falls at random, and no close
+    // may reach the store once it has been high for the lag.
+    held_cycles = 0;
+    held_groups = 0;
+    for (int n = 0; n < 6; n++) begin
+      defaults();
+      make_descriptors(10);
+      apply_reset(between(1, 4));
+      hold_percent = between(1, 4);
+      hold_since   = cycle;
+      add_symbol(between(20, 120), 1, 4);
+      add_symbol(between(5, 40), 1, 40);
+      drain("store_hold");
+      u_store.hold = 1'b0;
+    end
+    $display("UNIT RUN store_hold       %0d cycles held, %0d of them with a group waiting", held_cycles, held_groups);
+    if (held_groups < 200)
+      fail($sformatf("store_hold met a waiting group in only %0d cycles", held_groups));
+
+    // The engine's offers behind back-to-back updates, with a slow store
+    for (int n = 0; n < 4; n++) begin
+      defaults();
+      make_descriptors(10);
+      apply_reset(between(1, 4));
+      engine_offers = 1'b1;
+      if (n >= 2) begin
+        u_store.min_wait        = between(1, 20);
+        u_store.release_percent = between(20, 80);
+      end
+      add_symbol(between(50, 200), 1, 3);
+      add_symbol(between(5, 40), 1, 40);
+      drain("engine_offers");
     end
 
     // Drop pairs: an untracked user's drop at its descriptor's return can
