@@ -51,7 +51,7 @@ module tororo_kalman_store
   localparam int BUFFER_W     = $clog2(STORE_PLACES);
   localparam int UNITS        = 3;
   localparam int PLACES       = 2;
-  localparam int RESULTS      = UNITS * PLACES;
+  localparam int RESULTS      = 5;
   localparam int RESULT_W     = $clog2(RESULTS);
   localparam int TICKETS      = 8;
   localparam int TICKET_W     = $clog2(TICKETS);
@@ -118,9 +118,11 @@ module tororo_kalman_store
 
   // Slots are created, read and freed in the same alternating order, so one
   // pointer each names the slot to create next, the slot being read and the
-  // oldest slot (A). The other slot is B.
+  // oldest slot (A). The other slot is B. The read pointer can come round to
+  // A again while A's sweep still runs, so a slot also flags its issued end.
   logic [1:0]          slot_valid;
   logic [1:0]          slot_ended;
+  logic [1:0]          slot_issued;
   logic [SLOT_W-1:0]   slot_tag   [2];
   logic [SYMBOL_W-1:0] symbol_tag [2];
   logic [1:0]          slot_bank  [2];
@@ -178,6 +180,7 @@ module tororo_kalman_store
     if (rst) begin
       slot_valid  <= '0;
       slot_ended  <= '0;
+      slot_issued <= '0;
       create_slot <= 1'b0;
       oldest_slot <= 1'b0;
       read_slot   <= 1'b0;
@@ -187,15 +190,17 @@ module tororo_kalman_store
     end else begin
       if (create) begin
         slot_valid[create_slot] <= 1'b1;
-        slot_ended[create_slot] <= 1'b0;
-        create_slot             <= !create_slot;
+        slot_ended[create_slot]  <= 1'b0;
+        slot_issued[create_slot] <= 1'b0;
+        create_slot              <= !create_slot;
         last_bank               <= new_bank;
       end
       if (record_end) begin
         slot_ended[filling_slot] <= 1'b1;
       end
       if (end_issue) begin
-        read_slot <= !read_slot;
+        slot_issued[read_slot] <= 1'b1;
+        read_slot              <= !read_slot;
       end
       if (sweep_close) begin
         slot_valid[oldest_slot] <= 1'b0;
@@ -230,8 +235,13 @@ module tororo_kalman_store
   logic              taken_read;
   logic              taken_slot;
   logic [USER_W-1:0] taken_user;
+  logic              settle_write;
+  logic              settle_read;
+  logic              settle_slot;
   logic              first_valid;
   logic [USER_W-1:0] first_user;
+  logic              first_fresh;
+  logic              write_settling;
   logic [TICKET_W:0] ticket_count;
   logic [RESULT_W:0] measures;
   logic [UNITS-1:0]  issue_turn;
@@ -244,8 +254,9 @@ module tororo_kalman_store
     end
   end
 
-  assign read_ready  = first_valid && !taken_read && ticket_count < (TICKET_W+1)'(TICKETS - 1)
-                       && measures < (RESULT_W+1)'(RESULTS) && (issue_turn & ~unit_full) != '0;
+  assign read_ready  = first_valid && first_fresh && !taken_read && !settle_read
+                       && ticket_count < (TICKET_W+1)'(TICKETS - 1) && measures < (RESULT_W+1)'(RESULTS)
+                       && (issue_turn & ~unit_full) != '0;
   assign offer_write = write_ready;
   assign offer_valid = write_ready || read_ready;
 
@@ -259,17 +270,22 @@ module tororo_kalman_store
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_write <= 1'b0;
-      taken_read  <= 1'b0;
+      taken_write  <= 1'b0;
+      taken_read   <= 1'b0;
+      settle_write <= 1'b0;
+      settle_read  <= 1'b0;
     end else begin
-      taken_write <= acc_valid && offer_write;
-      taken_read  <= acc_valid && !offer_write;
+      taken_write  <= acc_valid && offer_write;
+      taken_read   <= acc_valid && !offer_write;
+      settle_write <= taken_write;
+      settle_read  <= taken_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    taken_slot <= offer_write ? filling_slot : read_slot;
-    taken_user <= acc_user;
+    taken_slot  <= offer_write ? filling_slot : read_slot;
+    taken_user  <= acc_user;
+    settle_slot <= taken_slot;
   end
 
   // --------------------------------------------------------------------------
@@ -304,7 +320,7 @@ module tororo_kalman_store
     end
   end
 
-  // Lowest stored user of the slot read after this edge, by a binary tree
+  // Lowest stored user of the slot being read, by a binary tree
   function automatic logic [USER_W:0] lowest(input logic [USERS-1:0] bits);
     logic [USERS-1:0]  found;
     logic [USER_W-1:0] index [USERS];
@@ -321,28 +337,31 @@ module tororo_kalman_store
     return {found[0], index[0]};
   endfunction
 
-  logic read_slot_next;
-
-  assign read_slot_next = read_slot ^ end_issue;
-
+  // The search runs on the map's flops, so it trails the accesses by three
+  // cycles. Reads wait for it to settle, and so does the end of a slot that
+  // has just been written. It is stale for one cycle after the read pointer
+  // moves on.
   always_ff @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
       first_user  <= '0;
+      first_fresh <= 1'b0;
     end else begin
-      {first_valid, first_user} <= lowest(stored_next[read_slot_next]);
+      {first_valid, first_user} <= lowest(stored[read_slot]);
+      first_fresh <= !end_issue;
     end
   end
+
+  assign write_settling = (taken_write && taken_slot == read_slot) || (settle_write && settle_slot == read_slot);
 
   // --------------------------------------------------------------------------
   // Symbol end of the slot being read
   // --------------------------------------------------------------------------
 
-  // The end follows the slot's last stored user. A write taken two cycles
-  // ago already shows in the first-user register when the end flag it
-  // precedes is set, and a read taken last cycle still shows there.
+  // The end follows the slot's last stored user
   assign ticket_room = ticket_count < (TICKET_W+1)'(TICKETS) && !taken_read;
-  assign end_issue   = slot_valid[read_slot] && slot_ended[read_slot] && !first_valid && ticket_room;
+  assign end_issue   = slot_valid[read_slot] && slot_ended[read_slot] && !slot_issued[read_slot]
+                       && !first_valid && first_fresh && !write_settling && ticket_room;
 
   // ==========================================================================
   // Tickets
@@ -350,12 +369,12 @@ module tororo_kalman_store
 
   // Every entry passed to the engine takes a ticket in stream order: a stored
   // user as its read is taken, a symbol end, or a discard.
+  // A ticket names its record slot, which stays until its sweep closes.
   typedef struct packed {
     logic                symbol_end;
     logic                measured;
     logic [USER_W-1:0]   user;
-    logic [SLOT_W-1:0]   slot;
-    logic [SYMBOL_W-1:0] symbol;
+    logic                record;
   } ticket_t;
 
   ticket_t              tickets [TICKETS];
@@ -371,16 +390,13 @@ module tororo_kalman_store
     if (taken_read) begin
       ticket_in.measured = 1'b1;
       ticket_in.user     = taken_user;
-      ticket_in.slot     = slot_tag[taken_slot];
-      ticket_in.symbol   = symbol_tag[taken_slot];
+      ticket_in.record   = taken_slot;
     end else if (end_issue) begin
       ticket_in.symbol_end = 1'b1;
-      ticket_in.slot       = slot_tag[read_slot];
-      ticket_in.symbol     = symbol_tag[read_slot];
+      ticket_in.record     = read_slot;
     end else begin
       ticket_in.user   = front.user;
-      ticket_in.slot   = slot_tag[filling_slot];
-      ticket_in.symbol = symbol_tag[filling_slot];
+      ticket_in.record = filling_slot;
     end
   end
 
@@ -486,14 +502,13 @@ module tororo_kalman_store
   // place (input register or iteration), counted from the issue.
   logic [UNITS-1:0]   vector_turn;
   logic [UNITS-1:0]   unit_result;
-  logic [COUNT_W-1:0] unit_count     [UNITS];
   logic [PHASE_W-1:0] unit_phase     [UNITS];
   logic [MAG_W-1:0]   unit_magnitude [UNITS];
   logic [UNITS-1:0]   unit_saturated;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     tororo_pilot_cordic #(
-      .INDEX_W (COUNT_W)
+      .INDEX_W (1)
     ) u_cordic (
       .clk           (clk),
       .rst           (rst),
@@ -502,9 +517,9 @@ module tororo_kalman_store
       .in_i          (norm_i),
       .in_q          (norm_q),
       .in_shift      (shift),
-      .in_index      (word.count),
+      .in_index      (1'b0),
       .out_valid     (unit_result[unit]),
-      .out_index     (unit_count[unit]),
+      .out_index     (),
       .out_phase     (unit_phase[unit]),
       .out_magnitude (unit_magnitude[unit]),
       .out_saturated (unit_saturated[unit])
@@ -532,17 +547,21 @@ module tororo_kalman_store
   end
 
   // --------------------------------------------------------------------------
-  // Result register and queue
+  // Result queue
   // --------------------------------------------------------------------------
 
+  // An entry takes the count when the word enters a unit and the phase and
+  // magnitude when the unit delivers, both in issue order. Every measured
+  // ticket not yet in the head register is counted, so the queue can't
+  // overflow however long the engine waits.
   typedef struct packed {
     logic [PHASE_W-1:0] phase;
     logic [MAG_W-1:0]   magnitude;
-    logic [COUNT_W-1:0] count;
   } result_t;
 
   result_t select_result;
   logic    select_saturated;
+  logic    result_write;
 
   always_comb begin
     select_result    = '0;
@@ -550,67 +569,59 @@ module tororo_kalman_store
     for (int unit = 0; unit < UNITS; unit++) begin
       select_result.phase     |= unit_result[unit] ? unit_phase[unit] : '0;
       select_result.magnitude |= unit_result[unit] ? unit_magnitude[unit] : '0;
-      select_result.count     |= unit_result[unit] ? unit_count[unit] : '0;
       select_saturated        |= unit_result[unit] && unit_saturated[unit];
     end
   end
 
-  // The selected result is registered once ahead of the queue, whose write
-  // fans out to every entry.
-  result_t result;
-  logic    result_write;
-  logic    result_clk;
-
-  tororo_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (unit_result != '0),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result <= select_result;
-  end
+  assign result_write = unit_result != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_write <= 1'b0;
-      saturated    <= 1'b0;
+      saturated <= 1'b0;
     end else begin
-      result_write <= unit_result != '0;
-      saturated    <= select_saturated;
+      saturated <= select_saturated;
     end
   end
 
-  // Every measured ticket not yet in the head register is counted, so the
-  // queue can't overflow however long the engine waits.
   result_t              results [RESULTS];
-  result_t              result_front;
+  logic [COUNT_W-1:0]   counts  [RESULTS];
+  logic [RESULT_W-1:0]  count_index;
   logic [RESULT_W-1:0]  result_write_index;
   logic [RESULT_W-1:0]  result_read_index;
   logic [RESULT_W:0]    result_count;
   logic                 result_pop;
 
   for (genvar entry = 0; entry < RESULTS; entry++) begin : g_result
-    logic entry_clk;
+    logic               count_clk;
+    logic               result_clk;
+    logic [COUNT_W-1:0] held_count;
+    result_t            held_result;
 
-    tororo_clock_gate u_entry_gate (
+    tororo_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (word_valid && count_index == RESULT_W'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    tororo_clock_gate u_result_gate (
       .clk       (clk),
       .enable    (result_write && result_write_index == RESULT_W'(entry)),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+      .gated_clk (result_clk)
     );
 
-    result_t held_result;
-
-    always_ff @(posedge entry_clk) begin
-      held_result <= result;
+    always_ff @(posedge count_clk) begin
+      held_count <= word.count;
     end
 
+    always_ff @(posedge result_clk) begin
+      held_result <= select_result;
+    end
+
+    assign counts[entry]  = held_count;
     assign results[entry] = held_result;
   end
-
-  assign result_front = results[result_read_index];
 
   function automatic logic [RESULT_W-1:0] following(input logic [RESULT_W-1:0] index);
     return (index == RESULT_W'(RESULTS - 1)) ? '0 : index + 1'b1;
@@ -618,10 +629,14 @@ module tororo_kalman_store
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      count_index        <= '0;
       result_write_index <= '0;
       result_read_index  <= '0;
       result_count       <= '0;
     end else begin
+      if (word_valid) begin
+        count_index <= following(count_index);
+      end
       if (result_write) begin
         result_write_index <= following(result_write_index);
       end
@@ -674,11 +689,11 @@ module tororo_kalman_store
   always_ff @(posedge head_clk) begin
     head_entry.symbol_end <= ticket_front.symbol_end;
     head_entry.user       <= ticket_front.user;
-    head_entry.slot       <= ticket_front.slot;
-    head_entry.symbol     <= ticket_front.symbol;
-    head_entry.phase      <= ticket_front.measured ? result_front.phase : '0;
-    head_entry.magnitude  <= ticket_front.measured ? result_front.magnitude : '0;
-    head_entry.count      <= ticket_front.measured ? result_front.count : '0;
+    head_entry.slot       <= slot_tag[ticket_front.record];
+    head_entry.symbol     <= symbol_tag[ticket_front.record];
+    head_entry.phase      <= ticket_front.measured ? results[result_read_index].phase : '0;
+    head_entry.magnitude  <= ticket_front.measured ? results[result_read_index].magnitude : '0;
+    head_entry.count      <= ticket_front.measured ? counts[result_read_index] : '0;
   end
 
   // ==========================================================================
@@ -705,9 +720,10 @@ module tororo_kalman_store
       next_valid  <= 1'b1;
       next_end    <= ticket_front.symbol_end;
       next_user   <= ticket_front.user;
-      next_slot   <= ticket_front.slot;
-      next_symbol <= ticket_front.symbol;
-    end else if (slot_valid[read_slot] && (first_valid || slot_ended[read_slot])) begin
+      next_slot   <= slot_tag[ticket_front.record];
+      next_symbol <= symbol_tag[ticket_front.record];
+    end else if (slot_valid[read_slot] && !slot_issued[read_slot] && first_fresh
+                 && (first_valid || (slot_ended[read_slot] && !write_settling))) begin
       next_valid  <= 1'b1;
       next_end    <= !first_valid;
       next_user   <= first_valid ? first_user : '0;
@@ -780,7 +796,7 @@ module tororo_kalman_store
   a_one_push:     assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({taken_read, end_issue, discard}));
   a_open_slot:    assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_open |-> slot_valid[oldest_slot]);
   a_close_slot:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                    sweep_close |-> a_opened && read_slot != oldest_slot && stored[oldest_slot] == '0);
+                    sweep_close |-> a_opened && slot_issued[oldest_slot] && stored[oldest_slot] == '0);
   a_pending:      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pending == '0 && head_pop && head_stored));
 
   // A store for B, or for A before its sweep opens, follows the reads of the
