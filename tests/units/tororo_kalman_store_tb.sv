@@ -30,6 +30,11 @@ module tororo_kalman_store_tb;
   localparam int USER_WORK      = 6;
   localparam int HOLD_LAG       = 3;
 
+  // The store's count sees a write or a pop a cycle after this testbench
+  // does, so the rule is judged only where the bounds clear the threshold
+  // by two measured users.
+  localparam int HOLD_MARGIN    = 2 * USER_WORK;
+
   // The hold-back threshold is lowered, because the work of two slots stays
   // below the design's value of 3,400 and the rule would only be seen low.
   localparam int HOLD_WORK = 2000;
@@ -1000,7 +1005,7 @@ module tororo_kalman_store_tb;
       for (int n = 0; n <= HOLD_LAG; n++)
         if (work_high_history[n] > highest)
           highest = work_high_history[n];
-      if (highest < HOLD_WORK)
+      if (highest < HOLD_WORK - HOLD_MARGIN)
         fail($sformatf("hold high with the work at most %0d", highest));
     end else begin
       int lowest;
@@ -1008,7 +1013,7 @@ module tororo_kalman_store_tb;
       for (int n = 1; n <= HOLD_LAG; n++)
         if (work_low_history[n] < lowest)
           lowest = work_low_history[n];
-      if (lowest >= HOLD_WORK)
+      if (lowest >= HOLD_WORK + HOLD_MARGIN)
         fail($sformatf("hold low with the work at least %0d", lowest));
       if ($isunknown(hold))
         fail("hold unknown");
