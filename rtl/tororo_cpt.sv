@@ -122,33 +122,37 @@ module tororo_cpt
   logic                desc_rsp_valid;
   logic [DESC_W-1:0]   desc_rsp_data;
 
-  logic                meas_valid;
-  meas_entry_t         meas_entry;
-  logic                meas_pop;
+  logic                store_valid;
+  store_entry_t        store_entry;
+  logic                store_credit;
+  logic                store_hold;
+  logic                store_saturated;
 
   tororo_pilot u_pilot (
-    .clk            (clk),
-    .port_rst       (core_port_rst),
-    .rst            (core_rst),
-    .scan_en        (scan_en),
-    .pilot_tvalid   (pilot_tvalid),
-    .pilot_tready   (pilot_tready),
-    .pilot_tlast    (pilot_tlast),
-    .pilot_tdata    (pilot_tdata),
-    .pilot_tkeep    (pilot_tkeep),
-    .pilot_user     (pilot_user),
-    .pilot_symbol   (pilot_symbol),
-    .pilot_slot     (pilot_slot),
-    .strobe_pulse   (strobe_pulse),
-    .desc_req_valid (desc_req_valid),
-    .desc_req_user  (desc_req_user),
-    .desc_req_ready (desc_req_ready),
-    .desc_rsp_valid (desc_rsp_valid),
-    .desc_rsp_data  (desc_rsp_data),
-    .meas_valid     (meas_valid),
-    .meas_entry     (meas_entry),
-    .meas_pop       (meas_pop),
-    .pilot_status   (pilot_status)
+    .clk             (clk),
+    .port_rst        (core_port_rst),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .pilot_tvalid    (pilot_tvalid),
+    .pilot_tready    (pilot_tready),
+    .pilot_tlast     (pilot_tlast),
+    .pilot_tdata     (pilot_tdata),
+    .pilot_tkeep     (pilot_tkeep),
+    .pilot_user      (pilot_user),
+    .pilot_symbol    (pilot_symbol),
+    .pilot_slot      (pilot_slot),
+    .strobe_pulse    (strobe_pulse),
+    .desc_req_valid  (desc_req_valid),
+    .desc_req_user   (desc_req_user),
+    .desc_req_ready  (desc_req_ready),
+    .desc_rsp_valid  (desc_rsp_valid),
+    .desc_rsp_data   (desc_rsp_data),
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .pilot_status    (pilot_status)
   );
 
   // --------------------------------------------------------------------------
@@ -201,9 +205,11 @@ module tororo_cpt
     .port_rst             (core_port_rst),
     .rst                  (core_rst),
     .scan_en              (scan_en),
-    .meas_valid           (meas_valid),
-    .meas_entry           (meas_entry),
-    .meas_pop             (meas_pop),
+    .store_valid          (store_valid),
+    .store_entry          (store_entry),
+    .store_credit         (store_credit),
+    .store_hold           (store_hold),
+    .store_saturated      (store_saturated),
     .desc_req_valid       (desc_req_valid),
     .desc_req_user        (desc_req_user),
     .desc_req_ready       (desc_req_ready),

@@ -10,10 +10,12 @@ module tororo_kalman
   input  logic                rst,
   input  logic                scan_en,
 
-  // Measurement FIFO head
-  input  logic                meas_valid,
-  input  meas_entry_t         meas_entry,
-  output logic                meas_pop,
+  // Measurement store, fed by the pilot estimator
+  input  logic                store_valid,
+  input  store_entry_t        store_entry,
+  output logic                store_credit,
+  output logic                store_hold,
+  output logic                store_saturated,
 
   // Descriptor read by the pilot estimator
   input  logic                desc_req_valid,
@@ -378,6 +380,10 @@ module tororo_kalman
   logic                  head_bad;
   logic                  head_below;
   logic                  head_match;
+  logic                  front_valid;
+  logic [SLOT_W-1:0]     front_slot;
+  logic [SYMBOL_W-1:0]   front_symbol;
+  logic                  next_above;
   logic                  can_predict;
   logic                  can_measure;
   logic                  meas_issue;
@@ -390,34 +396,103 @@ module tororo_kalman
   logic                  desc_grant;
   logic                  desc_offer;
 
-  // Two FIFO entries are taken into registers ahead of use, so that neither
-  // the decisions nor meas_pop hang on the other unit's logic.
+  // Store stream and record
+  logic                  stored_valid;
+  meas_entry_t           stored_entry;
+  logic                  stored_pop;
+  logic                  next_valid;
+  logic                  next_end;
+  logic [USER_W-1:0]     next_user;
+  logic [SLOT_W-1:0]     next_slot;
+  logic [SYMBOL_W-1:0]   next_symbol;
+  logic [8:0]            read_done;
+
+  // Store accesses of the forward banks
+  logic [2:0]            bank_free;
+  logic                  acc_valid;
+  logic [1:0]            acc_bank;
+  logic                  acc_write;
+  logic [USER_W-1:0]     acc_user;
+  logic [STORE_W-1:0]    acc_wdata;
+  logic                  rd_valid;
+  logic [STORE_W-1:0]    rd_data;
+
+  // ==========================================================================
+  // Measurement store
+  // ==========================================================================
+
+  tororo_kalman_store u_store (
+    .clk         (clk),
+    .rst         (rst),
+    .port_rst    (port_rst),
+    .scan_en     (scan_en),
+    .in_valid    (store_valid),
+    .in_entry    (store_entry),
+    .in_credit   (store_credit),
+    .hold        (store_hold),
+    .saturated   (store_saturated),
+    .head_valid  (stored_valid),
+    .head_entry  (stored_entry),
+    .head_pop    (stored_pop),
+    .next_valid  (next_valid),
+    .next_end    (next_end),
+    .next_user   (next_user),
+    .next_slot   (next_slot),
+    .next_symbol (next_symbol),
+    .sweep_open  (sweep_open),
+    .sweep_close (close_sweep),
+    .position    (position),
+    .read_done   (read_done),
+    .bank_free   (bank_free),
+    .acc_valid   (acc_valid),
+    .acc_bank    (acc_bank),
+    .acc_write   (acc_write),
+    .acc_user    (acc_user),
+    .acc_wdata   (acc_wdata),
+    .rd_valid    (rd_valid),
+    .rd_data     (rd_data)
+  );
+
+  // ==========================================================================
+  // Sweep decisions
+  // ==========================================================================
+
+  // Two store entries are taken into registers ahead of use, so that neither
+  // the decisions nor the pop hang on the store's logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_count <= '0;
     end else begin
-      held_count <= held_count + 2'(meas_pop) - 2'(head_take);
+      held_count <= held_count + 2'(stored_pop) - 2'(head_take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_take) begin
-      head <= (held_count == 2'd2) ? held_next : meas_entry;
-    end else if (meas_pop && held_count == 2'd0) begin
-      head <= meas_entry;
+      head <= (held_count == 2'd2) ? held_next : stored_entry;
+    end else if (stored_pop && held_count == 2'd0) begin
+      head <= stored_entry;
     end
-    if (meas_pop && held_count == 2'd1 && !head_take) begin
-      held_next <= meas_entry;
+    if (stored_pop && held_count == 2'd1 && !head_take) begin
+      held_next <= stored_entry;
     end
   end
 
   assign head_valid = held_count != 2'd0;
-  assign meas_pop = meas_valid && !port_rst && held_count != 2'd2;
+  assign stored_pop = stored_valid && !port_rst && held_count != 2'd2;
 
   assign head_end   = head.symbol_end;
   assign head_bad   = (head.magnitude == '0) || (head.count == '0);
   assign head_below = {1'b0, head.user} < position;
   assign head_match = {1'b0, head.user} == position;
+
+  // With both registers empty the oldest recorded entry stands in for the
+  // head, although its measurement may still be on its way. It can open a
+  // sweep and let lower users be predicted, but a take waits for the data.
+  assign front_valid  = head_valid || next_valid;
+  assign front_slot   = head_valid ? head.slot : next_slot;
+  assign front_symbol = head_valid ? head.symbol : next_symbol;
+  assign next_above   = next_end ? !position[8] : {1'b0, next_user} > position;
 
   // Users of the previous sweep must be written back before the configuration
   // and the tracked qualifier change.
@@ -452,13 +527,16 @@ module tororo_kalman
       end else begin
         pred_issue = can_predict;
       end
+    end else if (sweep_open && next_valid && !port_rst) begin
+      pred_issue = can_predict && next_above;
     end
   end
 
-  assign head_take = discard || close_sweep || meas_issue || (pred_issue && head_match && !head_end);
+  assign head_take = discard || close_sweep || meas_issue
+                     || (pred_issue && head_valid && head_match && !head_end);
 
-  assign open_sweep = !sweep_open && head_valid && !port_rst && !desc_wr_valid && !merge_busy
-                      && pipeline_clear && !coef_bank_locked[head.symbol[0]];
+  assign open_sweep = !sweep_open && front_valid && !port_rst && !desc_wr_valid && !merge_busy
+                      && pipeline_clear && !coef_bank_locked[front_symbol[0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -512,8 +590,8 @@ module tororo_kalman
   end
 
   assign smoother_open = open_sweep;
-  assign smoother_open_slot = head.slot;
-  assign smoother_open_symbol = head.symbol;
+  assign smoother_open_slot = front_slot;
+  assign smoother_open_symbol = front_symbol;
   assign smoother_alloc = meas_issue || pred_issue;
 
   assign kalman_status = {sweep_count, discard_count};
@@ -569,11 +647,16 @@ module tororo_kalman
   merge_state_t        merge_state;
   logic                merge_start;
   logic [2:0]          desc_pending;
+  logic [5:0]          offer_history;
+  logic                offer_room;
 
   // The port is offered to a waiting descriptor read one cycle ahead, so the
-  // engine's issue does not hang on the request, and at most every other cycle.
+  // engine's issue does not hang on the request. Offers go to every cycle that
+  // the engine has not reserved, back to back, but to at most three in any
+  // eight, so that a sweep of predictions keeps the rest.
   assign desc_req_ready = desc_offer && !port_rst;
   assign desc_grant = desc_req_valid && desc_req_ready;
+  assign offer_room = $countones({offer_history, desc_offer}) < 3;
 
   assign merge_busy = merge_state != MERGE_IDLE;
   assign merge_start = desc_wr_valid && !port_rst && !sweep_open && !merge_busy
@@ -587,9 +670,11 @@ module tororo_kalman
     if (rst) begin
       merge_state <= MERGE_IDLE;
       desc_offer <= 1'b0;
+      offer_history <= '0;
       desc_pending <= '0;
     end else begin
-      desc_offer <= desc_req_valid && !desc_offer && !reserved[2] && !merge_start && !merge_busy;
+      desc_offer <= desc_req_valid && offer_room && !reserved[2] && !merge_start && !merge_busy;
+      offer_history <= {offer_history[4:0], desc_offer};
       desc_pending <= {desc_pending[1:0], desc_grant};
       case (merge_state)
         MERGE_IDLE:  merge_state <= merge_start ? MERGE_READ : MERGE_IDLE;
@@ -1548,11 +1633,20 @@ module tororo_kalman
     end
   end
 
-  // A read touches the banks of symbols k-1 and k-2, a write the bank of k
+  // An update's first read touches the banks of symbols k-1 and k-2, every
+  // other read only the bank of k-1, and a write the bank of k. Only the first
+  // read uses the forward word of k-2, so the others leave that bank to the
+  // store.
+  logic older_read;
+
+  assign older_read = meas_stage[STAGE_READ];
+
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
       bank_write[bank] = forward_access && state_write && (forward_bank == 2'(bank));
-      bank_read[bank] = forward_access && state_read && (forward_bank != 2'(bank));
+      bank_read[bank] = forward_access && state_read
+                        && (previous_bank(forward_bank) == 2'(bank)
+                            || (older_read && older_bank(forward_bank) == 2'(bank)));
     end
   end
 
@@ -1560,21 +1654,9 @@ module tororo_kalman
     if (port_rst) begin
       state_ram_ce <= 1'b0;
       state_ram_we <= 1'b0;
-      fwd_ram0_ce <= 1'b0;
-      fwd_ram0_we <= 1'b0;
-      fwd_ram1_ce <= 1'b0;
-      fwd_ram1_we <= 1'b0;
-      fwd_ram2_ce <= 1'b0;
-      fwd_ram2_we <= 1'b0;
     end else begin
       state_ram_ce <= state_read || state_write;
       state_ram_we <= state_write;
-      fwd_ram0_ce <= bank_read[0] || bank_write[0];
-      fwd_ram0_we <= bank_write[0];
-      fwd_ram1_ce <= bank_read[1] || bank_write[1];
-      fwd_ram1_we <= bank_write[1];
-      fwd_ram2_ce <= bank_read[2] || bank_write[2];
-      fwd_ram2_we <= bank_write[2];
     end
   end
 
@@ -1583,9 +1665,6 @@ module tororo_kalman
 
   always_ff @(posedge clk) begin
     state_ram_addr <= state_address;
-    fwd_ram0_addr <= state_address;
-    fwd_ram1_addr <= state_address;
-    fwd_ram2_addr <= state_address;
     if (tail_write) begin
       state_write_word <= pred_state_word;
       forward_write_word <= pred_forward_word;
@@ -1598,9 +1677,180 @@ module tororo_kalman
   end
 
   assign state_ram_wdata = 256'(state_write_word);
-  assign fwd_ram0_wdata = 256'(forward_write_word);
-  assign fwd_ram1_wdata = 256'(forward_write_word);
-  assign fwd_ram2_wdata = 256'(forward_write_word);
+
+  // ==========================================================================
+  // Store accesses of the forward banks
+  // ==========================================================================
+
+  // bank_free tells the store which banks the engine leaves alone in the next
+  // cycle's memory decision, and a store access is registered once before it
+  // joins that decision, because it crosses between the bank columns. Every
+  // engine access of the next cycle is known from the stages, except a
+  // prediction's read of the bank of k-1, which the store never uses, so that
+  // bank is never offered.
+  logic [2:0]         bank_busy;
+  logic [1:0]         busy_read_bank;
+  logic [1:0]         busy_tail_bank;
+
+  assign busy_read_bank = tag_stage[copy_at(STAGE_READ - 1, STAGE_ENTRY)].bank;
+  assign busy_tail_bank = tag_stage[copy_at(STAGE_TAIL - 1, STAGE_ENTRY)].bank;
+
+  always_comb begin
+    bank_busy = '0;
+    bank_busy[previous_bank(write_bank)] = 1'b1;
+    if (meas_stage[STAGE_READ - 1]) begin
+      bank_busy[previous_bank(busy_read_bank)] = 1'b1;
+      bank_busy[older_bank(busy_read_bank)] = 1'b1;
+    end
+    if (meas_stage[STAGE_TAIL - 1]) begin
+      bank_busy[previous_bank(busy_tail_bank)] = 1'b1;
+    end
+    if (tail_stage[TAIL_FINAL - 1] && !tail_tag[TAIL_FINAL - 1].measured) begin
+      bank_busy[tail_tag[TAIL_FINAL - 1].bank] = 1'b1;
+    end
+    if (meas_stage[STAGE_FINAL - 1]) begin
+      bank_busy[held_bank] = 1'b1;
+    end
+  end
+
+  assign bank_free = ~bank_busy;
+
+  logic               taken_valid;
+  logic [1:0]         taken_bank;
+  logic               taken_write;
+  logic [USER_W-1:0]  taken_user;
+  logic [STORE_W-1:0] taken_wdata;
+  logic [2:0]         store_read;
+  logic [2:0]         store_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      taken_bank <= acc_bank;
+      taken_write <= acc_write;
+      taken_user <= acc_user;
+    end
+    if (acc_valid && acc_write) begin
+      taken_wdata <= acc_wdata;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      store_read[bank] = taken_valid && !taken_write && taken_bank == 2'(bank);
+      store_write[bank] = taken_valid && taken_write && taken_bank == 2'(bank);
+    end
+  end
+
+  // ==========================================================================
+  // Forward-bank registers
+  // ==========================================================================
+
+  // Each bank has its own address and stored-field registers, because the
+  // store can use one bank while the engine uses another. Bits 144:0 of the
+  // write data are shared, and a store write leaves them as they are, since
+  // no sweep reads them before the sweep of the same symbol writes the word.
+  logic [2:0]               bank_ce;
+  logic [2:0]               bank_we;
+  logic [2:0][USER_W-1:0]   bank_addr;
+  logic [2:0][STORE_W-1:0]  bank_stored;
+  logic [2:0][255:0]        bank_rdata;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 3; bank++) begin
+      if (port_rst) begin
+        bank_ce[bank] <= 1'b0;
+        bank_we[bank] <= 1'b0;
+      end else begin
+        bank_ce[bank] <= bank_read[bank] || bank_write[bank] || store_read[bank] || store_write[bank];
+        bank_we[bank] <= bank_write[bank] || store_write[bank];
+      end
+      bank_addr[bank] <= (store_read[bank] || store_write[bank]) ? taken_user : state_address;
+      if (store_write[bank]) begin
+        bank_stored[bank] <= taken_wdata;
+      end else if (bank_write[bank]) begin
+        bank_stored[bank] <= '0;
+      end
+    end
+  end
+
+  assign fwd_ram0_ce = bank_ce[0];
+  assign fwd_ram0_we = bank_we[0];
+  assign fwd_ram0_addr = bank_addr[0];
+  assign fwd_ram0_wdata = {(255 - STORE_LSB - STORE_W + 1)'(0), bank_stored[0], FORWARD_BITS'(forward_write_word)};
+  assign fwd_ram1_ce = bank_ce[1];
+  assign fwd_ram1_we = bank_we[1];
+  assign fwd_ram1_addr = bank_addr[1];
+  assign fwd_ram1_wdata = {(255 - STORE_LSB - STORE_W + 1)'(0), bank_stored[1], FORWARD_BITS'(forward_write_word)};
+  assign fwd_ram2_ce = bank_ce[2];
+  assign fwd_ram2_we = bank_we[2];
+  assign fwd_ram2_addr = bank_addr[2];
+  assign fwd_ram2_wdata = {(255 - STORE_LSB - STORE_W + 1)'(0), bank_stored[2], FORWARD_BITS'(forward_write_word)};
+
+  assign bank_rdata[0] = fwd_ram0_rdata;
+  assign bank_rdata[1] = fwd_ram1_rdata;
+  assign bank_rdata[2] = fwd_ram2_rdata;
+
+  // Store reads come back five cycles after the store takes them: the access
+  // register, the bank's own registers, the macro, a capture register at each
+  // bank and one beside the store.
+  logic [2:0]               read_macro;
+  logic [2:0]               read_data;
+  logic [2:0]               read_capture;
+  logic [2:0][STORE_W-1:0]  capture;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_macro <= '0;
+      read_data <= '0;
+      read_capture <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      read_macro <= port_rst ? '0 : store_read;
+      read_data <= read_macro;
+      read_capture <= read_data;
+      rd_valid <= read_capture != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 3; bank++) begin
+      if (read_data[bank]) begin
+        capture[bank] <= bank_rdata[bank][STORE_LSB +: STORE_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_capture != '0) begin
+      rd_data <= (read_capture[0] ? capture[0] : '0) | (read_capture[1] ? capture[1] : '0)
+                 | (read_capture[2] ? capture[2] : '0);
+    end
+  end
+
+  // ==========================================================================
+  // Read progress of the sweep
+  // ==========================================================================
+
+  // Users below the position have been issued, and a predicted user reads in
+  // its issue cycle. An updated user reads STAGE_READ cycles after its issue,
+  // so the oldest one still on its way bounds the progress. After a close the
+  // last users' reads finish, and the value rises to 256.
+  always_comb begin
+    read_done = sweep_open ? position : 9'd256;
+    for (int stage = 1; stage <= STAGE_READ; stage++) begin
+      if (meas_stage[stage]) begin
+        read_done = {1'b0, tag_stage[copy_at(stage, STAGE_ENTRY)].user};
+      end
+    end
+  end
 
   // ==========================================================================
   // Smoothed phase hand-off
@@ -1637,13 +1887,55 @@ module tororo_kalman
     $onehot0({meas_stage[STAGE_READ], tail_stage[0], tail_write, meas_stage[STAGE_FINAL], desc_grant,
               merge_read, merge_write}));
 
-  // The bank written by a sweep is never read by that sweep
+  // A sweep reads the banks of k-1 and k-2 and never its own bank of k, which
+  // it only writes; the store alone reads that bank.
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_read[bank] && forward_bank == 2'(bank)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !((store_read[bank] || store_write[bank]) && (bank_read[bank] || bank_write[bank])));
   end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) acc_valid |-> bank_free[acc_bank]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    forward_access && state_read |-> $countones(bank_read) == 2);
+    forward_access && state_read |-> $countones(bank_read) == (older_read ? 2 : 1));
+
+`ifndef SYNTHESIS
+  // Words of each bank that the sweep reading it as k-2 has read, for the
+  // check that a store write never overwrites a forward word still to be
+  // read. A bank's flags clear when that sweep opens and when the sweep that
+  // writes the bank closes.
+  logic [2:0][255:0] word_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_read <= '0;
+      word_read[0] <= '1;
+    end else begin
+      if (open_sweep) begin
+        word_read[older_bank(write_bank)] <= '0;
+      end
+      if (pred_issue) begin
+        word_read[older_bank(write_bank)][position[USER_W-1:0]] <= 1'b1;
+      end
+      if (older_read && state_read) begin
+        word_read[older_bank(forward_bank)][state_address] <= 1'b1;
+      end
+      if (close_sweep) begin
+        word_read[write_bank] <= '0;
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_store_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      store_write[bank] |-> word_read[bank][taken_user])
+      else $error("tororo_kalman: store write of user %0d in bank %0d before its read as k-2", taken_user, bank);
+  end
+
+  // A store write into the open sweep's bank is for a user not yet issued
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    acc_valid && acc_write && sweep_open && acc_bank == write_bank |-> {1'b0, acc_user} >= position);
+`endif
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) write_bank != 2'd3);
 
