@@ -743,15 +743,19 @@ module tororo_kalman_store
   // ==========================================================================
 
   // Each recorded symbol is a sweep ahead of about 545 cycles, less two a
-  // user already issued, and each stored user not yet popped adds six.
+  // user already issued, and each stored user not yet popped adds six. The
+  // position is registered, so that every term of the estimate is as old.
   logic [9:0]        pending;
+  logic [8:0]        work_position;
   logic [WORK_W-1:0] work;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= '0;
+      pending       <= '0;
+      work_position <= '0;
     end else begin
-      pending <= pending + 10'(taken_write) - 10'(head_pop && head_stored);
+      pending       <= pending + 10'(acc_valid && offer_write) - 10'(head_pop && head_stored);
+      work_position <= position;
     end
   end
 
@@ -759,7 +763,7 @@ module tororo_kalman_store
     work = WORK_W'(SWEEP_WORK) * WORK_W'(slot_valid[0]) + WORK_W'(SWEEP_WORK) * WORK_W'(slot_valid[1])
            + WORK_W'(MEASURE_WORK) * WORK_W'(pending);
     if (a_opened) begin
-      work = work - WORK_W'({position, 1'b0});
+      work = work - WORK_W'({work_position, 1'b0});
     end
   end
 
