@@ -443,13 +443,30 @@ module tororo_kalman_store
   // Read data and normalization
   // ==========================================================================
 
-  // The read data comes from the engine's register behind the bank capture
-  // registers, so it goes straight into the normalization.
+  // The read word is registered here first, because it comes from the bank
+  // registers in either column.
   store_word_t word;
   logic        word_valid;
+  logic        word_clk;
 
-  assign word       = store_word_t'(rd_data);
-  assign word_valid = rd_valid;
+  tororo_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (rd_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= store_word_t'(rd_data);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= rd_valid;
+    end
+  end
 
   // Both sums are shifted right by the smallest amount (0 to 8) that brings
   // them into 24 signed bits, and the magnitude is shifted back at the end.
