@@ -73,7 +73,8 @@ module tororo_kalman_store
   logic                 buffer_pop;
 
   for (genvar place = 0; place < STORE_PLACES; place++) begin : g_buffer
-    logic place_clk;
+    logic         place_clk;
+    store_entry_t held_entry;
 
     tororo_clock_gate u_place_gate (
       .clk       (clk),
@@ -81,8 +82,6 @@ module tororo_kalman_store
       .scan_en   (scan_en),
       .gated_clk (place_clk)
     );
-
-    store_entry_t held_entry;
 
     always_ff @(posedge place_clk) begin
       held_entry <= in_entry;
@@ -134,7 +133,7 @@ module tororo_kalman_store
   logic                filling_slot;
   logic [1:0]          last_bank;
   logic [1:0]          new_bank;
-  logic                a_opened;
+  logic                oldest_opened;
   logic                closed_last;
 
   assign filling_slot = !create_slot;
@@ -159,7 +158,7 @@ module tororo_kalman_store
   assign front_read  = {1'b0, front.user} < read_done;
 
   assign record_end  = front_valid && !need_slot && front.symbol_end;
-  assign discard     = front_valid && !need_slot && !front.symbol_end && front_in_a && a_opened
+  assign discard     = front_valid && !need_slot && !front.symbol_end && front_in_a && oldest_opened
                        && front_below && ticket_room && !end_issue;
 
   // A store of user u waits until the sweep before its symbol has read word u
@@ -167,15 +166,15 @@ module tororo_kalman_store
     write_ready = 1'b0;
     if (front_valid && !need_slot && !front.symbol_end) begin
       if (front_in_a) begin
-        write_ready = a_opened ? !front_below : front_read;
+        write_ready = oldest_opened ? !front_below : front_read;
       end else begin
-        write_ready = a_opened && front_read;
+        write_ready = oldest_opened && front_read;
       end
     end
   end
 
-  // The engine can't open the next sweep within a cycle of a close, so the
-  // open level seen here after a close always belongs to the new oldest slot.
+  // The open level is ignored in the cycle after a close, when it may still
+  // show the closed sweep. The engine never opens the next one that early.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid  <= '0;
@@ -185,15 +184,15 @@ module tororo_kalman_store
       oldest_slot <= 1'b0;
       read_slot   <= 1'b0;
       last_bank   <= 2'd2;
-      a_opened    <= 1'b0;
+      oldest_opened    <= 1'b0;
       closed_last <= 1'b0;
     end else begin
       if (create) begin
-        slot_valid[create_slot] <= 1'b1;
+        slot_valid[create_slot]  <= 1'b1;
         slot_ended[create_slot]  <= 1'b0;
         slot_issued[create_slot] <= 1'b0;
         create_slot              <= !create_slot;
-        last_bank               <= new_bank;
+        last_bank                <= new_bank;
       end
       if (record_end) begin
         slot_ended[filling_slot] <= 1'b1;
@@ -205,9 +204,9 @@ module tororo_kalman_store
       if (sweep_close) begin
         slot_valid[oldest_slot] <= 1'b0;
         oldest_slot             <= !oldest_slot;
-        a_opened                <= 1'b0;
+        oldest_opened                <= 1'b0;
       end else if (sweep_open && !closed_last) begin
-        a_opened <= 1'b1;
+        oldest_opened <= 1'b1;
       end
       closed_last <= sweep_close;
     end
@@ -352,7 +351,8 @@ module tororo_kalman_store
     end
   end
 
-  assign write_settling = (taken_write && taken_slot == read_slot) || (settle_write && settle_slot == read_slot);
+  assign write_settling = (taken_write && taken_slot == read_slot)
+                          || (settle_write && settle_slot == read_slot);
 
   // --------------------------------------------------------------------------
   // Symbol end of the slot being read
@@ -368,8 +368,8 @@ module tororo_kalman_store
   // ==========================================================================
 
   // Every entry passed to the engine takes a ticket in stream order: a stored
-  // user as its read is taken, a symbol end, or a discard.
-  // A ticket names its record slot, which stays until its sweep closes.
+  // user as its read is taken, a symbol end, or a discard. A ticket names its
+  // record slot, which stays until its sweep closes.
   typedef struct packed {
     logic                symbol_end;
     logic                measured;
@@ -403,7 +403,8 @@ module tororo_kalman_store
   assign ticket_push = taken_read || end_issue || discard;
 
   for (genvar entry = 0; entry < TICKETS; entry++) begin : g_ticket
-    logic entry_clk;
+    logic    entry_clk;
+    ticket_t held_ticket;
 
     tororo_clock_gate u_entry_gate (
       .clk       (clk),
@@ -411,8 +412,6 @@ module tororo_kalman_store
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
-
-    ticket_t held_ticket;
 
     always_ff @(posedge entry_clk) begin
       held_ticket <= ticket_in;
@@ -762,7 +761,7 @@ module tororo_kalman_store
   always_comb begin
     work = WORK_W'(SWEEP_WORK) * WORK_W'(slot_valid[0]) + WORK_W'(SWEEP_WORK) * WORK_W'(slot_valid[1])
            + WORK_W'(MEASURE_WORK) * WORK_W'(pending);
-    if (a_opened) begin
+    if (oldest_opened) begin
       work = work - WORK_W'({work_position, 1'b0});
     end
   end
@@ -800,13 +799,13 @@ module tororo_kalman_store
   a_one_push:     assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({taken_read, end_issue, discard}));
   a_open_slot:    assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_open |-> slot_valid[oldest_slot]);
   a_close_slot:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                    sweep_close |-> a_opened && slot_issued[oldest_slot] && stored[oldest_slot] == '0);
+                    sweep_close |-> oldest_opened && slot_issued[oldest_slot] && stored[oldest_slot] == '0);
   a_pending:      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pending == '0 && head_pop && head_stored));
 
   // A store for B, or for A before its sweep opens, follows the reads of the
   // sweep before it
   a_write_rule:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                    acc_valid && acc_write && !(front_in_a && a_opened) |-> {1'b0, acc_user} < read_done);
+                    acc_valid && acc_write && !(front_in_a && oldest_opened) |-> {1'b0, acc_user} < read_done);
 `endif
 
 endmodule
