@@ -619,6 +619,24 @@ module tororo_pilot_estimator_tb;
       drain("queue_full");
     end
 
+    // Descriptor queue full: one-beat groups with every response held back,
+    // so exactly the queue's entries are read while the beat queue fills.
+    for (int n = 0; n < 6; n++) begin
+      defaults();
+      make_descriptors(0);
+      apply_reset(between(1, 8));
+      add_symbol(between(40, 80), 1, 1);
+      hold_responses = 1'b1;
+      repeat (between(60, 200))
+        step(1'b1, 1'b1);
+      if (reads != DESCRIPTOR_QUEUE)
+        fail($sformatf("%0d descriptor reads with every response held, not %0d", reads, DESCRIPTOR_QUEUE));
+      if (accepted != BEAT_QUEUE)
+        fail($sformatf("%0d beats accepted with every response held, not %0d", accepted, BEAT_QUEUE));
+      hold_responses = 1'b0;
+      drain("reads_held");
+    end
+
     // Descriptor latencies from 0 to 10, one-beat to long groups
     for (int n = 0; n < 6; n++) begin
       defaults();
