@@ -11,6 +11,15 @@ module tororo_kalman_span_tb;
   localparam int UPDATE_BOUND = 15360 / KALMAN_MULTIPLIERS;
   localparam int MAX_SYMBOLS  = 64;
 
+  // Queue count of the interface datasheet, section 3.5: a sweep counts 545
+  // cycles and 6 for each measured group, ends no earlier than 620 cycles
+  // after its symbol's last pilot, and the bound holds for a symbol that
+  // starts with at most 3,200 cycles queued.
+  localparam int SWEEP_COUNT  = 545;
+  localparam int GROUP_COUNT  = 6;
+  localparam int PILOT_TAIL   = 620;
+  localparam int QUEUE_LIMIT  = 3200;
+
   // Strobe distances at the estimator's strobe_pulse: a strobe two cycles
   // after the beat before it, and a beat eight cycles after the strobe
   localparam int STROBE_AFTER_BEAT = 2;
@@ -272,6 +281,8 @@ module tororo_kalman_span_tb;
   int     symbol_groups [MAX_SYMBOLS];
   int     symbol_end    [MAX_SYMBOLS];
   int     symbol_done   [MAX_SYMBOLS];
+  int     symbol_start  [MAX_SYMBOLS];
+  int     symbol_open   [MAX_SYMBOLS];
 
   int tag_slot;
   int tag_symbol;
@@ -318,6 +329,8 @@ module tororo_kalman_span_tb;
     symbol_groups[symbols] = groups;
     symbol_end[symbols]    = -1;
     symbol_done[symbols]   = -1;
+    symbol_start[symbols]  = -1;
+    symbol_open[symbols]   = -1;
     symbols++;
     next_tags();
   endtask
@@ -333,6 +346,8 @@ module tororo_kalman_span_tb;
     symbol_groups[symbols] = 0;
     symbol_end[symbols]    = -1;
     symbol_done[symbols]   = -1;
+    symbol_start[symbols]  = -1;
+    symbol_open[symbols]   = -1;
     symbols++;
     next_tags();
   endtask
@@ -349,6 +364,8 @@ module tororo_kalman_span_tb;
   int  late_strobes;
   int  sweeps_done;
   int  span_max;
+  int  busy_end;
+  int  judged;
 
   task automatic step();
     bit accept_now;
@@ -370,6 +387,10 @@ module tororo_kalman_span_tb;
     strobe_pulse <= 1'b0;
     accept_now = pilot_tvalid === 1'b1 && offered_ready;
     if (accept_now) begin
+      if (symbol_end[events[next_event].symbol_index] < 0) begin
+        symbol_start[events[next_event].symbol_index] = last_strobe;
+        symbol_open[events[next_event].symbol_index]  = last_strobe;
+      end
       symbol_end[events[next_event].symbol_index] = cycle;
       last_accept  = cycle;
       beat_offered = 1'b0;
@@ -383,9 +404,12 @@ module tororo_kalman_span_tb;
           if (cycle - last_strobe > events[next_event].spacing && last_strobe >= 0)
             late_strobes++;
           strobe_pulse <= 1'b1;
+          if (events[next_event].symbol_index >= 0 && !symbol_pilots[events[next_event].symbol_index]) begin
+            symbol_start[events[next_event].symbol_index] = last_strobe;
+            symbol_open[events[next_event].symbol_index]  = cycle;
+            symbol_end[events[next_event].symbol_index]   = cycle;
+          end
           last_strobe   = cycle;
-          if (events[next_event].symbol_index >= 0 && !symbol_pilots[events[next_event].symbol_index])
-            symbol_end[events[next_event].symbol_index] = cycle;
           next_event++;
         end
       end else if (cycle - last_strobe >= BEAT_AFTER_STROBE) begin
@@ -481,17 +505,31 @@ module tororo_kalman_span_tb;
     if (late_strobes > 0)
       $display("UNIT NOTE %s: %0d strobes came later than their spacing, behind beats held by the port",
                name, late_strobes);
+    busy_end = -1;
     for (int s = 0; s < sweeps_done; s++) begin
       int span;
+      int queue;
+      int sweep_end;
+
+      queue     = busy_end > symbol_start[s] ? busy_end - symbol_start[s] : 0;
+      sweep_end = (busy_end > symbol_open[s] ? busy_end : symbol_open[s]) + SWEEP_COUNT
+                  + GROUP_COUNT * symbol_groups[s];
+      if (symbol_pilots[s] && sweep_end < symbol_end[s] + PILOT_TAIL)
+        sweep_end = symbol_end[s] + PILOT_TAIL;
+      busy_end  = sweep_end;
 
       span = symbol_done[s] - symbol_end[s];
-      $display("UNIT SPAN %-14s symbol %2d  %-9s %3d groups  end %6d  last user out %6d  span %5d",
-               name, s, symbol_pilots[s] ? "pilots" : "pilotless", symbol_groups[s], symbol_end[s],
-               symbol_done[s], span);
+      $display("UNIT SPAN %-14s symbol %2d  %-9s %3d groups  start %6d  end %6d  queued %5d  last user out %6d  span %5d%s",
+               name, s, symbol_pilots[s] ? "pilots" : "pilotless", symbol_groups[s], symbol_start[s],
+               symbol_end[s], queue, symbol_done[s], span, queue > QUEUE_LIMIT ? "  not judged" : "");
+      if (queue > QUEUE_LIMIT)
+        continue;
+      judged++;
       if (span > span_max)
         span_max = span;
       if (span > UPDATE_BOUND)
-        fail($sformatf("%s: update span of symbol %0d is %0d cycles, bound %0d", name, s, span, UPDATE_BOUND));
+        fail($sformatf("%s: update span of symbol %0d is %0d cycles behind %0d queued, bound %0d", name, s, span,
+                       queue, UPDATE_BOUND));
     end
   endtask
 
@@ -518,14 +556,17 @@ module tororo_kalman_span_tb;
     finish_run("spacing_560");
   endtask
 
-  // Pilot-less symbols at the shortest spacing queue their sweeps ahead of
-  // a full symbol of three-beat groups.
-  task automatic run_queued(string name, int pilotless, int spacing);
+  // Pilot-less symbols queue their sweeps behind a symbol of three-beat
+  // groups (or behind none) and ahead of a full symbol of three-beat groups,
+  // whose stores wait for the last of those sweeps.
+  task automatic run_queued(string name, int groups, int pilotless, int spacing);
     apply_reset();
     write_descriptors();
     add_strobe(0);
-    add_symbol(between(100, 256), 3);
-    add_strobe(spacing);
+    if (groups > 0) begin
+      add_symbol(groups, 3);
+      add_strobe(spacing);
+    end
     for (int n = 0; n < pilotless; n++)
       add_pilotless(spacing);
     add_symbol(256, 3);
@@ -547,6 +588,7 @@ module tororo_kalman_span_tb;
     errors        = 0;
     cycle         = 0;
     span_max      = 0;
+    judged        = 0;
     scan_en       = 1'b0;
     rst           = 1'b1;
     port_rst      = 1'b1;
@@ -563,10 +605,13 @@ module tororo_kalman_span_tb;
     desc_wr_data  = '0;
 
     run_spacing_560();
-    run_queued("queued_400", 3, 400);
-    run_queued("queued_10x5", 5, 10);
+    run_queued("queued_400", between(100, 256), 3, 400);
+    run_queued("queued_10x3", between(60, 120), 3, 10);
+    run_queued("queued_10x5", 0, 5, 10);
 
-    $display("UNIT FIGURE largest update span %0d cycles, bound %0d", span_max, UPDATE_BOUND);
+    $display("UNIT FIGURE largest update span %0d cycles of %0d judged, bound %0d", span_max, judged, UPDATE_BOUND);
+    if (judged == 0)
+      fail("no update span judged");
     if (errors == 0)
       $display("UNIT PASS tororo_kalman_span seed %0d, %0d cycles", seed, cycle);
     else
