@@ -260,6 +260,7 @@ module tororo_kalman_descriptor_tb;
   bit  accept_at    [MAX_CYCLES];
   bit  waiting_at   [MAX_CYCLES];
 
+  int  withheld;
   int  min_reads_waiting;
   int  min_reads_cycle;
   int  max_offers;
@@ -445,6 +446,26 @@ module tororo_kalman_descriptor_tb;
       fail($sformatf("no state-port read for the request accepted at cycle %0d", at - read_offset));
     end
 
+    // An offer is due in every cycle whose read cycle at the state port the
+    // engine leaves free, while a read waits and the last 7 cycles hold fewer
+    // than 3 offers. Judged once the read cycle has passed.
+    if (read_offset >= 0 && at - read_offset > WINDOW && !merging) begin
+      int due;
+      int offers;
+
+      due    = at - read_offset;
+      offers = 0;
+      for (int n = 1; n < WINDOW; n++)
+        offers += offer_at[due - n];
+      if (!offer_at[due] && waiting_at[due - 1] && waiting_at[due] && offers < READS_WINDOW &&
+          state_ram_ce !== 1'b1) begin
+        withheld++;
+        if (withheld <= 5)
+          fail($sformatf("no offer in cycle %0d, with a read waiting, %0d offers in the 7 cycles before and the state port free in its read cycle",
+                         due, offers));
+      end
+    end
+
     // Sweeps
     if (smoother_open === 1'b1) begin
       if (sweeps > judged)
@@ -628,6 +649,7 @@ module tororo_kalman_descriptor_tb;
     tag_slot        = 0;
     tag_symbol      = 0;
     accepted_total  = 0;
+    withheld        = 0;
     scan_en         = 1'b0;
     rst             = 1'b1;
     port_rst        = 1'b1;
