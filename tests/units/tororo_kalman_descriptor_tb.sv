@@ -8,7 +8,6 @@ module tororo_kalman_descriptor_tb;
   import tororo_pkg::*;
 
   localparam int USERS         = 256;
-  localparam int II            = KALMAN_II;
   localparam int RESPONSE      = 3;
   localparam int WINDOW        = 8;
   localparam int READS_WINDOW  = 3;
@@ -312,7 +311,6 @@ module tororo_kalman_descriptor_tb;
   int sweep_open_cycle [MAX_SWEEPS];
   int sweep_last_alloc [MAX_SWEEPS];
   int sweep_allocs     [MAX_SWEEPS];
-  int sweep_measured   [MAX_SWEEPS];
   int access_count     [USERS];
   int access_cycle     [USERS][4];
   bit access_write     [USERS][4];
@@ -620,6 +618,8 @@ module tororo_kalman_descriptor_tb;
       step();
     if (sweeps > judged)
       judge_sweep_accesses(sweeps - 1);
+    if (kalman_status !== {8'(sweeps), 8'd0})
+      fail($sformatf("%s: kalman_status %04h after %0d sweeps with no discard", name, kalman_status, sweeps));
     if (requests == 100 && min_reads_waiting < READS_WINDOW)
       fail($sformatf("%s: a waiting read got %0d cycles in the 8 up to cycle %0d", name, min_reads_waiting,
                      min_reads_cycle));

@@ -502,6 +502,9 @@ module tororo_kalman_span_tb;
                      next_event, events.size()));
     repeat (20)
       step();
+    if (pilot_status !== '0 || kalman_status !== {8'(symbols), 8'd0})
+      fail($sformatf("%s: pilot_status %04h and kalman_status %04h after %0d symbols, expected 0000 and %02h00",
+                     name, pilot_status, kalman_status, symbols, 8'(symbols)));
     if (late_strobes > 0)
       $display("UNIT NOTE %s: %0d strobes came later than their spacing, behind beats held by the port",
                name, late_strobes);

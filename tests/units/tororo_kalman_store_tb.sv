@@ -221,7 +221,6 @@ module tororo_kalman_store_tb;
   meas_entry_t  entry_out      [MAX_ENTRIES];
   int           entry_sweep    [MAX_ENTRIES];
   bit           entry_written  [MAX_ENTRIES];
-  bit           entry_saturates[MAX_ENTRIES];
   int           entry_push_cycle[MAX_ENTRIES];
 
   int pushed;
@@ -262,7 +261,6 @@ module tororo_kalman_store_tb;
   // Per sweep since the reset: cycle of each user's issue, last read and write
   int      user_issued [MAX_SWEEPS][USERS];
   int      user_read   [MAX_SWEEPS][USERS];
-  int      user_write  [MAX_SWEEPS][USERS];
   int      sweep_writes[MAX_SWEEPS];
 
   int      sweeps_opened;
@@ -316,7 +314,6 @@ module tororo_kalman_store_tb;
   int cycle;
   int errors;
   int last_progress;
-  int in_reset;
 
   int max_outstanding;
   int saturated_expected;
@@ -335,7 +332,6 @@ module tororo_kalman_store_tb;
 
   string phase_name;
   int    phase_errors;
-  bit    phase_resets;
   bit    check_saturation;
 
   task automatic fail(string message);
@@ -472,7 +468,6 @@ module tororo_kalman_store_tb;
     for (int u = 0; u < USERS; u++) begin
       user_issued[sweep][u] = -1;
       user_read[sweep][u]   = -1;
-      user_write[sweep][u]  = -1;
     end
     sweep_writes[sweep] = 0;
   endtask
@@ -675,7 +670,6 @@ module tororo_kalman_store_tb;
       bank_kind[sweep % 3][user]  = WORD_FORWARD;
       bank_epoch[sweep % 3][user] = epoch;
       bank_sweep[sweep % 3][user] = sweep;
-      user_write[sweep][user]     = cycle;
       sweep_writes[sweep]++;
       return;
     end
@@ -703,11 +697,10 @@ module tororo_kalman_store_tb;
   int sampled_next_slot;
   int sampled_next_symbol;
 
-  task automatic engine_decide(output bit pop_now, output bit open_now, output bit close_now);
+  task automatic engine_decide(output bit pop_now, output bit close_now);
     bit stalled;
 
     pop_now   = 1'b0;
-    open_now  = 1'b0;
     close_now = 1'b0;
     stalled   = chance(stall_percent);
 
@@ -735,7 +728,6 @@ module tororo_kalman_store_tb;
       read_pointer    = 0;
       for (int n = 0; n < 32; n++)
         read_done_history[n] = 0;
-      open_now = 1'b1;
     end else if (open_sweep >= 0 && engine_position < USERS && !stalled) begin
       bit known;
       bit measured_here;
@@ -807,7 +799,6 @@ module tororo_kalman_store_tb;
 
   task automatic step();
     bit       pop_now;
-    bit       open_now;
     bit       close_now;
     bit       push_now;
     bit [2:0] free_now;
@@ -865,7 +856,7 @@ module tororo_kalman_store_tb;
 
     // Engine
     engine_access();
-    engine_decide(pop_now, open_now, close_now);
+    engine_decide(pop_now, close_now);
 
     if (pop_now) begin
       if (popped >= pushed) begin
@@ -903,7 +894,6 @@ module tororo_kalman_store_tb;
         entry_out[pushed].symbol_end = 1'b1;
         entry_out[pushed].slot       = plan_entry[plan_next].slot;
         entry_out[pushed].symbol     = plan_entry[plan_next].symbol;
-        entry_saturates[pushed]      = 1'b0;
         ends_pushed++;
       end else begin
         logic [PHASE_W-1:0] phase;
@@ -919,7 +909,6 @@ module tororo_kalman_store_tb;
         entry_out[pushed].phase      = phase;
         entry_out[pushed].magnitude  = magnitude;
         entry_out[pushed].count      = plan_entry[plan_next].count;
-        entry_saturates[pushed]      = saturates;
         if (saturates)
           saturated_expected++;
       end

@@ -144,7 +144,6 @@ module tororo_pilot_generators_tb;
   // --------------------------------------------------------------------------
 
   logic [DESC_W-1:0] descriptor [USERS];
-  int                jump       [USERS];
 
   // A DM-RS user of the given layers in every symbol, with first_rb drawn so
   // that the jump takes exactly the wanted number of cycles.
@@ -167,7 +166,6 @@ module tororo_pilot_generators_tb;
     word[49]    = 1'b1;
     word[52:50] = 3'(layers - 1);
     descriptor[user] = word;
-    jump[user]       = jump_digit(6 * first_rb);
   endtask
 
   // --------------------------------------------------------------------------
