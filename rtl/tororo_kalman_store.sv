@@ -125,8 +125,7 @@ module tororo_kalman_store
   logic [SLOT_W-1:0]   slot_tag   [2];
   logic [SYMBOL_W-1:0] symbol_tag [2];
   logic [1:0]          slot_bank  [2];
-  logic [USERS-1:0]    stored     [2];
-  logic [USERS-1:0]    stored_next [2];
+  logic [USERS-1:0]    stored;
   logic                create_slot;
   logic                read_slot;
   logic                oldest_slot;
@@ -294,32 +293,26 @@ module tororo_kalman_store
   // A bit is set when its user's word has been written and cleared when the
   // word's read is issued. Only these flops say what is stored, so nothing
   // left in a bank by an earlier symbol or before a reset is ever read.
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      stored_next[slot] = stored[slot];
-      if (create && create_slot == 1'(slot)) begin
-        stored_next[slot] = '0;
-      end
-      if (taken_write && taken_slot == 1'(slot)) begin
-        stored_next[slot][taken_user] = 1'b1;
-      end
-      if (taken_read && taken_slot == 1'(slot)) begin
-        stored_next[slot][taken_user] = 1'b0;
-      end
-    end
-  end
-
+  //
+  // One map serves both slots. B is written only below read_done, which
+  // never passes the position of A's open sweep, and the sweep never passes
+  // a user of A that is stored and not yet read. While A's sweep is open, A's
+  // bits therefore lie at or above the position and B's below it. Before it
+  // opens only A is written, and once A's end has gone only B is left.
   always_ff @(posedge clk) begin
     if (rst) begin
-      stored[0] <= '0;
-      stored[1] <= '0;
+      stored <= '0;
     end else begin
-      stored[0] <= stored_next[0];
-      stored[1] <= stored_next[1];
+      if (taken_write) begin
+        stored[taken_user] <= 1'b1;
+      end
+      if (taken_read) begin
+        stored[taken_user] <= 1'b0;
+      end
     end
   end
 
-  // Lowest stored user of the slot being read, by a binary tree
+  // Lowest stored user, by a binary tree
   function automatic logic [USER_W:0] lowest(input logic [USERS-1:0] bits);
     logic [USERS-1:0]  found;
     logic [USER_W-1:0] index [USERS];
@@ -339,14 +332,26 @@ module tororo_kalman_store
   // The search runs on the map's flops, so it trails the accesses by three
   // cycles. Reads wait for it to settle, and so does the end of a slot that
   // has just been written. It is stale for one cycle after the read pointer
-  // moves on.
+  // moves on. While A is read in its open sweep, B's bits below the position
+  // are masked.
+  logic [USERS-1:0] search_mask;
+
+  always_comb begin
+    search_mask = '1;
+    if (read_slot == oldest_slot && oldest_opened) begin
+      for (int user = 0; user < USERS; user++) begin
+        search_mask[user] = 9'(user) >= position;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
       first_user  <= '0;
       first_fresh <= 1'b0;
     end else begin
-      {first_valid, first_user} <= lowest(stored[read_slot]);
+      {first_valid, first_user} <= lowest(stored & search_mask);
       first_fresh <= !end_issue;
     end
   end
@@ -799,7 +804,14 @@ module tororo_kalman_store
   a_one_push:     assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({taken_read, end_issue, discard}));
   a_open_slot:    assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_open |-> slot_valid[oldest_slot]);
   a_close_slot:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                    sweep_close |-> oldest_opened && slot_issued[oldest_slot] && stored[oldest_slot] == '0);
+                    sweep_close |-> oldest_opened && slot_issued[oldest_slot]);
+  a_map_set:      assert property (@(posedge clk) disable iff (rst !== 1'b0) taken_write |-> !stored[taken_user]);
+  a_map_clear:    assert property (@(posedge clk) disable iff (rst !== 1'b0) taken_read |-> stored[taken_user]);
+
+  // The two slots' stored users lie on either side of the open sweep's
+  // position
+  a_map_split:    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                    taken_write && oldest_opened && taken_slot != oldest_slot |-> {1'b0, taken_user} < position);
   a_pending:      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pending == '0 && head_pop && head_stored));
 
   // A store for B, or for A before its sweep opens, follows the reads of the
