@@ -332,6 +332,9 @@ module tororo_kalman_store_tb;
 
   string phase_name;
   int    phase_errors;
+  int    phase_resets;
+  int    entries_before;
+  int    sweeps_before;
   bit    check_saturation;
 
   task automatic fail(string message);
@@ -1065,6 +1068,9 @@ module tororo_kalman_store_tb;
     // after it without waiting.
     rst      <= 1'b0;
     port_rst <= 1'b0;
+    phase_resets++;
+    entries_before += pushed;
+    sweeps_before  += sweeps_opened;
     clear_state();
     last_progress = cycle;
     skip_wait     = 1'b1;
@@ -1095,6 +1101,9 @@ module tororo_kalman_store_tb;
     max_work           = 0;
     longest_wait       = 0;
     discards           = 0;
+    phase_resets       = 0;
+    entries_before     = -pushed;
+    sweeps_before      = -sweeps_opened;
   endtask
 
   // Every planned entry goes in and out, and every sweep closes.
@@ -1115,8 +1124,9 @@ module tororo_kalman_store_tb;
       if (saturated_expected > 0 && (saturated_pulses == 0 || saturated_pulses > saturated_expected))
         fail($sformatf("%0d saturated pulses for %0d saturated results", saturated_pulses, saturated_expected));
     end
-    $display("UNIT PHASE %-16s entries %6d  sweeps %4d  max outstanding %0d  longest write wait %5d  max work %5d  hold cycles %6d  saturated %4d/%4d  cycle %8d  %s",
-             phase_name, pushed, sweeps_opened, max_outstanding, longest_wait, max_work, hold_cycles,
+    $display("UNIT PHASE %-17s entries %6d  sweeps %4d  resets %3d  max outstanding %0d  longest write wait %5d  max work %5d  hold cycles %6d  saturated %4d/%4d  cycle %8d  %s",
+             phase_name, entries_before + pushed, sweeps_before + sweeps_opened, phase_resets, max_outstanding,
+             longest_wait, max_work, hold_cycles,
              saturated_pulses, saturated_expected, cycle, errors == phase_errors ? "pass" : "FAIL");
   endtask
 
