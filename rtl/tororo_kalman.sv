@@ -395,6 +395,8 @@ module tororo_kalman
   logic                  merge_busy;
   logic                  desc_grant;
   logic                  desc_offer;
+  logic                  read_waiting;
+  logic                  offer_repeat;
 
   // Store stream and record
   logic                  stored_valid;
@@ -499,7 +501,7 @@ module tororo_kalman
   assign pipeline_clear = (meas_stage[STAGE_FINAL:1] == '0) && (tail_stage[TAIL_FINAL:1] == '0);
 
   assign can_predict = sweep_open && !reserved[1] && !reserved[RESERVE_PRED_WRITE]
-                       && !desc_offer && smoother_space;
+                       && !desc_offer && !offer_repeat && smoother_space;
   assign can_measure = sweep_open && (phase == '0) && !reserved[RESERVE_MEAS_READ]
                        && !reserved[RESERVE_MEAS_TAIL] && !reserved[RESERVE_MEAS_WRITE]
                        && smoother_space;
@@ -653,10 +655,17 @@ module tororo_kalman
   // The port is offered to a waiting descriptor read one cycle ahead, so the
   // engine's issue does not hang on the request. Offers go to every cycle that
   // the engine has not reserved, back to back, but to at most three in any
-  // eight, so that a sweep of predictions keeps the rest.
+  // eight, so that a sweep of predictions keeps the rest. While reads wait,
+  // a prediction also keeps its write off a cycle that was offered eight
+  // cycles earlier. Without that, predictions taken while the offers are
+  // spent would write back just as they may start again, and reads would
+  // fall to three in thirteen cycles.
+  localparam int OFFER_WINDOW = 8;
+
   assign desc_req_ready = desc_offer && !port_rst;
   assign desc_grant = desc_req_valid && desc_req_ready;
   assign offer_room = $countones({offer_history, desc_offer}) < 3;
+  assign offer_repeat = read_waiting && offer_history[OFFER_WINDOW - RESERVE_PRED_WRITE];
 
   assign merge_busy = merge_state != MERGE_IDLE;
   assign merge_start = desc_wr_valid && !port_rst && !sweep_open && !merge_busy
@@ -671,8 +680,10 @@ module tororo_kalman
       merge_state <= MERGE_IDLE;
       desc_offer <= 1'b0;
       offer_history <= '0;
+      read_waiting <= 1'b0;
       desc_pending <= '0;
     end else begin
+      read_waiting <= desc_req_valid;
       desc_offer <= desc_req_valid && offer_room && !reserved[2] && !merge_start && !merge_busy;
       offer_history <= {offer_history[4:0], desc_offer};
       desc_pending <= {desc_pending[1:0], desc_grant};
