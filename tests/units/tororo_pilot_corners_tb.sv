@@ -1022,9 +1022,9 @@ module tororo_pilot_corners_tb;
     while (accepted < beats_total && cycle < 200000)
       step();
     intake = last_accept - first_offer + 1;
-    $display("UNIT RUN %-14s %0d beats taken in %0d cycles, %0d elements a kilocycle, %0d.%02d cycles a short group, pilot_tready low in %0d",
+    $display("UNIT RUN %-14s %0d beats taken in %0d cycles, %0d elements a kilocycle, %0.2f cycles a group, pilot_tready low in %0d",
              name, beats_total, intake, 2000 * beats_total / intake,
-             intake / users, (100 * intake / users) % 100, ready_low_cycles);
+             real'(intake) / real'(users), ready_low_cycles);
     if (intake > beats_allowed)
       fail($sformatf("%s: %0d beats took %0d cycles, more than %0d", name, beats_total, intake, beats_allowed));
     finish_run(name);
