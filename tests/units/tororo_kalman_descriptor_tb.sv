@@ -21,9 +21,16 @@ module tororo_kalman_descriptor_tb;
   localparam int UPDATE_WRITE  = 48 - 17;
   localparam int PREDICT_WRITE = 6 - 1;
 
-  // A pilot-less sweep with three reads waiting in every eight cycles, a
-  // user every 3.2 cycles (engine chapter, section 8.3)
-  localparam int PILOTLESS_SWEEP = 820;
+  // With a read waiting in every cycle, reads take exactly 3 of every 8
+  // cycles on fixed residues, and a prediction's read and write 5 cycles apart
+  // fit at most twice into the other 5, so a pilot-less sweep takes up to
+  // 4 cycles a user.
+  localparam int PILOTLESS_SWEEP = 4 * USERS + 16;
+
+  // Reads in any 64 cycles while one waits: 3 in 8, less the one read that
+  // the first engine access of a sweep can move into the next window
+  localparam int LONG_WINDOW     = 64;
+  localparam int LONG_READS      = 3 * LONG_WINDOW / WINDOW - 1;
 
   // --------------------------------------------------------------------------
   // Device under test: engine, smoother and the four 256x256 memories
@@ -260,6 +267,9 @@ module tororo_kalman_descriptor_tb;
   bit  waiting_at   [MAX_CYCLES];
 
   int  withheld;
+  int  min_reads_long;
+  int  first_access_offer;
+  bit  awaiting_first_access;
   int  min_reads_waiting;
   int  min_reads_cycle;
   int  max_offers;
@@ -394,33 +404,6 @@ module tororo_kalman_descriptor_tb;
       request_valid = 1'b0;
     end
 
-    // Shares of the port in the last 8 cycles
-    if (cycle > 2 * WINDOW + 2) begin
-      int offers;
-      int reads;
-      bit waited;
-
-      offers = 0;
-      reads  = 0;
-      waited = !merging;
-      for (int n = 0; n < WINDOW; n++) begin
-        offers += offer_at[at - n];
-        reads  += accept_at[at - n];
-      end
-      for (int n = 0; n < WINDOW + 2; n++)
-        waited &= waiting_at[at - n] || accept_at[at - n];
-      if (offers > max_offers)
-        max_offers = offers;
-      if (reads > max_reads)
-        max_reads = reads;
-      if (offers > READS_WINDOW)
-        fail($sformatf("%0d reads offered in 8 cycles", offers));
-      if (waited && reads < min_reads_waiting) begin
-        min_reads_waiting = reads;
-        min_reads_cycle   = cycle;
-      end
-    end
-
     // State port: a read of the accepted user read_offset cycles after its
     // acceptance, every other access the engine's
     if (state_ram_ce === 1'b1) begin
@@ -434,6 +417,10 @@ module tororo_kalman_descriptor_tb;
           fail($sformatf("state port in the read cycle of the request accepted at cycle %0d: %s of word %0d",
                          due, state_ram_we ? "write" : "read", user));
       end else if (sweeps > 0) begin
+        if (awaiting_first_access) begin
+          first_access_offer    = at - read_offset;
+          awaiting_first_access = 1'b0;
+        end
         if (access_count[user] < 4) begin
           access_cycle[user][access_count[user]] = cycle;
           access_write[user][access_count[user]] = state_ram_we === 1'b1;
@@ -442,6 +429,46 @@ module tororo_kalman_descriptor_tb;
       end
     end else if (read_offset >= 0 && at - read_offset > 0 && accept_at[at - read_offset]) begin
       fail($sformatf("no state-port read for the request accepted at cycle %0d", at - read_offset));
+    end
+
+    // Shares of the port, judged 2 cycles late so that the first engine
+    // access of a sweep is known for the windows that hold its offer cycle
+    if (cycle > LONG_WINDOW + 4) begin
+      int last;
+      int offers;
+      int reads;
+      bit waited;
+
+      last   = at - 2;
+      offers = 0;
+      reads  = 0;
+      waited = !merging;
+      for (int n = 0; n < WINDOW; n++) begin
+        offers += offer_at[last - n];
+        reads  += accept_at[last - n];
+      end
+      for (int n = 0; n < WINDOW + 2; n++)
+        waited &= waiting_at[last - n] || accept_at[last - n];
+      if (offers > max_offers)
+        max_offers = offers;
+      if (reads > max_reads)
+        max_reads = reads;
+      if (offers > READS_WINDOW)
+        fail($sformatf("%0d reads offered in the 8 cycles up to cycle %0d", offers, last));
+      if (waited && reads < min_reads_waiting &&
+          !(first_access_offer > last - WINDOW && first_access_offer <= last)) begin
+        min_reads_waiting = reads;
+        min_reads_cycle   = last;
+      end
+
+      reads  = 0;
+      waited = !merging;
+      for (int n = 0; n < LONG_WINDOW; n++)
+        reads += accept_at[last - n];
+      for (int n = 0; n < LONG_WINDOW + 2; n++)
+        waited &= waiting_at[last - n] || accept_at[last - n];
+      if (waited && reads < min_reads_long)
+        min_reads_long = reads;
     end
 
     // An offer is due in every cycle whose read cycle at the state port the
@@ -471,6 +498,7 @@ module tororo_kalman_descriptor_tb;
       if (sweeps >= MAX_SWEEPS)
         $fatal(1, "sweep table full");
       sweep_open_cycle[sweeps] = cycle;
+      awaiting_first_access    = 1'b1;
       sweep_allocs[sweeps]     = 0;
       sweeps++;
     end
@@ -528,6 +556,8 @@ module tororo_kalman_descriptor_tb;
     request_valid = 1'b0;
     sweeps        = 0;
     judged        = 0;
+    first_access_offer    = -100;
+    awaiting_first_access = 1'b0;
     merging       = 1'b0;
     for (int u = 0; u < USERS; u++)
       access_count[u] = 0;
@@ -592,6 +622,7 @@ module tororo_kalman_descriptor_tb;
 
     phase_errors      = errors;
     min_reads_waiting = WINDOW;
+    min_reads_long    = LONG_WINDOW;
     max_offers        = 0;
     max_reads         = 0;
     updates_seen      = 0;
@@ -623,15 +654,17 @@ module tororo_kalman_descriptor_tb;
     if (requests == 100 && min_reads_waiting < READS_WINDOW)
       fail($sformatf("%s: a waiting read got %0d cycles in the 8 up to cycle %0d", name, min_reads_waiting,
                      min_reads_cycle));
+    if (requests == 100 && min_reads_long < LONG_READS)
+      fail($sformatf("%s: a waiting read got %0d cycles in %0d", name, min_reads_long, LONG_WINDOW));
     if (sweeps < first_sweep + symbols || (symbols > 0 && sweep_allocs[sweeps - 1] < USERS))
       fail($sformatf("%s: %0d of %0d sweeps opened, the last with %0d users", name, sweeps - first_sweep,
                      symbols, sweep_allocs[sweeps - 1]));
     for (int s = first_sweep; s < sweeps; s++)
       if (percent == 0 && sweep_last_alloc[s] - sweep_open_cycle[s] + 1 > longest_pilotless)
         longest_pilotless = sweep_last_alloc[s] - sweep_open_cycle[s] + 1;
-    $display("UNIT PHASE %-12s sweeps %2d  updates %4d  predictions %4d  reads %5d  reads in 8 waiting %0d to %0d  offers in 8 at most %0d  longest pilot-less sweep %4d  cycle %7d  %s",
+    $display("UNIT PHASE %-12s sweeps %2d  updates %4d  predictions %4d  reads %5d  reads in 8 waiting %0d to %0d  in 64 at least %0d  offers in 8 at most %0d  longest pilot-less sweep %4d  cycle %7d  %s",
              name, sweeps - first_sweep, updates_seen, predictions_seen, accepted_total, min_reads_waiting,
-             max_reads, max_offers, longest_pilotless, cycle, errors == phase_errors ? "pass" : "FAIL");
+             max_reads, min_reads_long, max_offers, longest_pilotless, cycle, errors == phase_errors ? "pass" : "FAIL");
   endtask
 
   // --------------------------------------------------------------------------
