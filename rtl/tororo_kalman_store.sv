@@ -747,8 +747,9 @@ module tororo_kalman_store
   // ==========================================================================
 
   // Each recorded symbol is a sweep ahead of about 545 cycles, less two a
-  // user already issued, and each stored user not yet popped adds six. The
-  // position is registered, so that every term of the estimate is as old.
+  // user already issued, and each stored user not yet popped adds six. A
+  // store is counted in the cycle after its access and the position is
+  // registered, so that no access decision reaches the counter.
   logic [9:0]        pending;
   logic [8:0]        work_position;
   logic [WORK_W-1:0] work;
@@ -758,7 +759,7 @@ module tororo_kalman_store
       pending       <= '0;
       work_position <= '0;
     end else begin
-      pending       <= pending + 10'(acc_valid && offer_write) - 10'(head_pop && head_stored);
+      pending       <= pending + 10'(taken_write) - 10'(head_pop && head_stored);
       work_position <= position;
     end
   end
