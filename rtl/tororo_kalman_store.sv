@@ -17,6 +17,7 @@ module tororo_kalman_store
   output logic                in_credit,
   output logic                hold,
   output logic                saturated,
+  output logic                end_opened,
 
   output logic                head_valid,
   output meas_entry_t         head_entry,
@@ -122,6 +123,7 @@ module tororo_kalman_store
   logic [1:0]          slot_valid;
   logic [1:0]          slot_ended;
   logic [1:0]          slot_issued;
+  logic [1:0]          slot_pilotless;
   logic [SLOT_W-1:0]   slot_tag   [2];
   logic [SYMBOL_W-1:0] symbol_tag [2];
   logic [1:0]          slot_bank  [2];
@@ -174,27 +176,33 @@ module tororo_kalman_store
 
   // The open level is ignored in the cycle after a close, when it may still
   // show the closed sweep. The engine never opens the next one that early.
+  // end_opened marks the opening of a pilot-less symbol's sweep, up to which
+  // the estimator counts its end as waiting.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid  <= '0;
-      slot_ended  <= '0;
-      slot_issued <= '0;
-      create_slot <= 1'b0;
-      oldest_slot <= 1'b0;
-      read_slot   <= 1'b0;
-      last_bank   <= 2'd2;
-      oldest_opened    <= 1'b0;
-      closed_last <= 1'b0;
+      slot_valid     <= '0;
+      slot_ended     <= '0;
+      slot_issued    <= '0;
+      slot_pilotless <= '0;
+      create_slot    <= 1'b0;
+      oldest_slot    <= 1'b0;
+      read_slot      <= 1'b0;
+      last_bank      <= 2'd2;
+      oldest_opened  <= 1'b0;
+      closed_last    <= 1'b0;
+      end_opened     <= 1'b0;
     end else begin
       if (create) begin
-        slot_valid[create_slot]  <= 1'b1;
-        slot_ended[create_slot]  <= 1'b0;
-        slot_issued[create_slot] <= 1'b0;
-        create_slot              <= !create_slot;
-        last_bank                <= new_bank;
+        slot_valid[create_slot]     <= 1'b1;
+        slot_ended[create_slot]     <= 1'b0;
+        slot_issued[create_slot]    <= 1'b0;
+        slot_pilotless[create_slot] <= 1'b0;
+        create_slot                 <= !create_slot;
+        last_bank                   <= new_bank;
       end
       if (record_end) begin
-        slot_ended[filling_slot] <= 1'b1;
+        slot_ended[filling_slot]     <= 1'b1;
+        slot_pilotless[filling_slot] <= front.pilotless;
       end
       if (end_issue) begin
         slot_issued[read_slot] <= 1'b1;
@@ -203,11 +211,13 @@ module tororo_kalman_store
       if (sweep_close) begin
         slot_valid[oldest_slot] <= 1'b0;
         oldest_slot             <= !oldest_slot;
-        oldest_opened                <= 1'b0;
+        oldest_opened           <= 1'b0;
       end else if (sweep_open && !closed_last) begin
         oldest_opened <= 1'b1;
       end
       closed_last <= sweep_close;
+      end_opened  <= sweep_open && !closed_last && !sweep_close && !oldest_opened
+                     && slot_pilotless[oldest_slot];
     end
   end
 

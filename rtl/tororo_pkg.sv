@@ -67,13 +67,15 @@ package tororo_pkg;
   // --------------------------------------------------------------------------
 
   // What the estimator hands to the measurement store for each measured group
-  // (raw sums and element count) and for each symbol end (tags only). The
-  // sums and the count of a group are kept in bits 224:145 of forward bank k's
-  // word u until the sweep of symbol k reads them.
+  // (raw sums and element count) and for each symbol end (tags only, and
+  // whether the symbol had no pilots). The sums and the count of a group are
+  // kept in bits 224:145 of forward bank k's word u until the sweep of symbol
+  // k reads them.
   localparam int SUM_W = 32;
 
   typedef struct packed {
     logic                symbol_end;
+    logic                pilotless;
     logic [USER_W-1:0]   user;
     logic [SLOT_W-1:0]   slot;
     logic [SYMBOL_W-1:0] symbol;
