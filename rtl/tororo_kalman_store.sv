@@ -94,6 +94,10 @@ module tororo_kalman_store
   assign front       = buffer[buffer_read];
   assign front_valid = buffer_count != '0;
 
+  function automatic logic [BUFFER_W-1:0] next_place(input logic [BUFFER_W-1:0] place);
+    return (place == BUFFER_W'(STORE_PLACES - 1)) ? '0 : place + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write <= '0;
@@ -102,10 +106,10 @@ module tororo_kalman_store
       in_credit    <= 1'b0;
     end else begin
       if (in_valid) begin
-        buffer_write <= buffer_write + 1'b1;
+        buffer_write <= next_place(buffer_write);
       end
       if (buffer_pop) begin
-        buffer_read <= buffer_read + 1'b1;
+        buffer_read <= next_place(buffer_read);
       end
       buffer_count <= buffer_count + (BUFFER_W+1)'(in_valid) - (BUFFER_W+1)'(buffer_pop);
       in_credit    <= buffer_pop;
