@@ -666,52 +666,34 @@ module tororo_kalman_store
   end
 
   // ==========================================================================
-  // Head register
+  // Head
   // ==========================================================================
 
-  logic head_load;
+  // The head is the front ticket with its result, and the engine's own
+  // registers take it.
+  always_comb begin
+    head_valid = (ticket_count != '0) && (!ticket_front.measured || result_count != '0);
+    head_entry.symbol_end = ticket_front.symbol_end;
+    head_entry.user       = ticket_front.user;
+    head_entry.slot       = slot_tag[ticket_front.record];
+    head_entry.symbol     = symbol_tag[ticket_front.record];
+    head_entry.phase      = ticket_front.measured ? results[result_read_index].phase : '0;
+    head_entry.magnitude  = ticket_front.measured ? results[result_read_index].magnitude : '0;
+    head_entry.count      = ticket_front.measured ? counts[result_read_index] : '0;
+  end
+
   logic head_stored;
-  logic head_clk;
 
-  assign head_load  = (ticket_count != '0) && (!head_valid || head_pop)
-                      && (!ticket_front.measured || result_count != '0);
-  assign ticket_pop = head_load;
-  assign result_pop = head_load && ticket_front.measured;
-
-  tororo_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  assign head_stored = ticket_front.measured;
+  assign ticket_pop  = head_pop;
+  assign result_pop  = head_pop && ticket_front.measured;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid  <= 1'b0;
-      head_stored <= 1'b0;
-      measures    <= '0;
+      measures <= '0;
     end else begin
-      if (head_load) begin
-        head_valid  <= 1'b1;
-        head_stored <= ticket_front.measured;
-      end else if (head_pop) begin
-        head_valid  <= 1'b0;
-        head_stored <= 1'b0;
-      end
       measures <= measures + (RESULT_W+1)'(taken_read) - (RESULT_W+1)'(result_pop);
     end
-  end
-
-  // A symbol end or a discard carries no result, so its phase, magnitude and
-  // count are zero as in the FIFO of release 3.0.
-  always_ff @(posedge head_clk) begin
-    head_entry.symbol_end <= ticket_front.symbol_end;
-    head_entry.user       <= ticket_front.user;
-    head_entry.slot       <= slot_tag[ticket_front.record];
-    head_entry.symbol     <= symbol_tag[ticket_front.record];
-    head_entry.phase      <= ticket_front.measured ? results[result_read_index].phase : '0;
-    head_entry.magnitude  <= ticket_front.measured ? results[result_read_index].magnitude : '0;
-    head_entry.count      <= ticket_front.measured ? counts[result_read_index] : '0;
   end
 
   // ==========================================================================
@@ -728,12 +710,6 @@ module tororo_kalman_store
       next_user   <= '0;
       next_slot   <= '0;
       next_symbol <= '0;
-    end else if (head_valid) begin
-      next_valid  <= 1'b1;
-      next_end    <= head_entry.symbol_end;
-      next_user   <= head_entry.user;
-      next_slot   <= head_entry.slot;
-      next_symbol <= head_entry.symbol;
     end else if (ticket_count != '0) begin
       next_valid  <= 1'b1;
       next_end    <= ticket_front.symbol_end;
