@@ -17,6 +17,7 @@ module tororo_kalman_store
   output logic                in_credit,
   output logic                hold,
   output logic                saturated,
+  output logic                end_opened,
 
   output logic                head_valid,
   output meas_entry_t         head_entry,
@@ -93,6 +94,10 @@ module tororo_kalman_store
   assign front       = buffer[buffer_read];
   assign front_valid = buffer_count != '0;
 
+  function automatic logic [BUFFER_W-1:0] next_place(input logic [BUFFER_W-1:0] place);
+    return (place == BUFFER_W'(STORE_PLACES - 1)) ? '0 : place + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write <= '0;
@@ -101,10 +106,10 @@ module tororo_kalman_store
       in_credit    <= 1'b0;
     end else begin
       if (in_valid) begin
-        buffer_write <= buffer_write + 1'b1;
+        buffer_write <= next_place(buffer_write);
       end
       if (buffer_pop) begin
-        buffer_read <= buffer_read + 1'b1;
+        buffer_read <= next_place(buffer_read);
       end
       buffer_count <= buffer_count + (BUFFER_W+1)'(in_valid) - (BUFFER_W+1)'(buffer_pop);
       in_credit    <= buffer_pop;
@@ -122,6 +127,7 @@ module tororo_kalman_store
   logic [1:0]          slot_valid;
   logic [1:0]          slot_ended;
   logic [1:0]          slot_issued;
+  logic [1:0]          slot_pilotless;
   logic [SLOT_W-1:0]   slot_tag   [2];
   logic [SYMBOL_W-1:0] symbol_tag [2];
   logic [1:0]          slot_bank  [2];
@@ -174,27 +180,33 @@ module tororo_kalman_store
 
   // The open level is ignored in the cycle after a close, when it may still
   // show the closed sweep. The engine never opens the next one that early.
+  // end_opened marks the opening of a pilot-less symbol's sweep, up to which
+  // the estimator counts its end as waiting.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid  <= '0;
-      slot_ended  <= '0;
-      slot_issued <= '0;
-      create_slot <= 1'b0;
-      oldest_slot <= 1'b0;
-      read_slot   <= 1'b0;
-      last_bank   <= 2'd2;
-      oldest_opened    <= 1'b0;
-      closed_last <= 1'b0;
+      slot_valid     <= '0;
+      slot_ended     <= '0;
+      slot_issued    <= '0;
+      slot_pilotless <= '0;
+      create_slot    <= 1'b0;
+      oldest_slot    <= 1'b0;
+      read_slot      <= 1'b0;
+      last_bank      <= 2'd2;
+      oldest_opened  <= 1'b0;
+      closed_last    <= 1'b0;
+      end_opened     <= 1'b0;
     end else begin
       if (create) begin
-        slot_valid[create_slot]  <= 1'b1;
-        slot_ended[create_slot]  <= 1'b0;
-        slot_issued[create_slot] <= 1'b0;
-        create_slot              <= !create_slot;
-        last_bank                <= new_bank;
+        slot_valid[create_slot]     <= 1'b1;
+        slot_ended[create_slot]     <= 1'b0;
+        slot_issued[create_slot]    <= 1'b0;
+        slot_pilotless[create_slot] <= 1'b0;
+        create_slot                 <= !create_slot;
+        last_bank                   <= new_bank;
       end
       if (record_end) begin
-        slot_ended[filling_slot] <= 1'b1;
+        slot_ended[filling_slot]     <= 1'b1;
+        slot_pilotless[filling_slot] <= front.pilotless;
       end
       if (end_issue) begin
         slot_issued[read_slot] <= 1'b1;
@@ -203,11 +215,13 @@ module tororo_kalman_store
       if (sweep_close) begin
         slot_valid[oldest_slot] <= 1'b0;
         oldest_slot             <= !oldest_slot;
-        oldest_opened                <= 1'b0;
+        oldest_opened           <= 1'b0;
       end else if (sweep_open && !closed_last) begin
         oldest_opened <= 1'b1;
       end
       closed_last <= sweep_close;
+      end_opened  <= sweep_open && !closed_last && !sweep_close && !oldest_opened
+                     && slot_pilotless[oldest_slot];
     end
   end
 
@@ -652,52 +666,34 @@ module tororo_kalman_store
   end
 
   // ==========================================================================
-  // Head register
+  // Head
   // ==========================================================================
 
-  logic head_load;
+  // The head is the front ticket with its result, and the engine's own
+  // registers take it.
+  always_comb begin
+    head_valid = (ticket_count != '0) && (!ticket_front.measured || result_count != '0);
+    head_entry.symbol_end = ticket_front.symbol_end;
+    head_entry.user       = ticket_front.user;
+    head_entry.slot       = slot_tag[ticket_front.record];
+    head_entry.symbol     = symbol_tag[ticket_front.record];
+    head_entry.phase      = ticket_front.measured ? results[result_read_index].phase : '0;
+    head_entry.magnitude  = ticket_front.measured ? results[result_read_index].magnitude : '0;
+    head_entry.count      = ticket_front.measured ? counts[result_read_index] : '0;
+  end
+
   logic head_stored;
-  logic head_clk;
 
-  assign head_load  = (ticket_count != '0) && (!head_valid || head_pop)
-                      && (!ticket_front.measured || result_count != '0);
-  assign ticket_pop = head_load;
-  assign result_pop = head_load && ticket_front.measured;
-
-  tororo_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  assign head_stored = ticket_front.measured;
+  assign ticket_pop  = head_pop;
+  assign result_pop  = head_pop && ticket_front.measured;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid  <= 1'b0;
-      head_stored <= 1'b0;
-      measures    <= '0;
+      measures <= '0;
     end else begin
-      if (head_load) begin
-        head_valid  <= 1'b1;
-        head_stored <= ticket_front.measured;
-      end else if (head_pop) begin
-        head_valid  <= 1'b0;
-        head_stored <= 1'b0;
-      end
       measures <= measures + (RESULT_W+1)'(taken_read) - (RESULT_W+1)'(result_pop);
     end
-  end
-
-  // A symbol end or a discard carries no result, so its phase, magnitude and
-  // count are zero as in the FIFO of release 3.0.
-  always_ff @(posedge head_clk) begin
-    head_entry.symbol_end <= ticket_front.symbol_end;
-    head_entry.user       <= ticket_front.user;
-    head_entry.slot       <= slot_tag[ticket_front.record];
-    head_entry.symbol     <= symbol_tag[ticket_front.record];
-    head_entry.phase      <= ticket_front.measured ? results[result_read_index].phase : '0;
-    head_entry.magnitude  <= ticket_front.measured ? results[result_read_index].magnitude : '0;
-    head_entry.count      <= ticket_front.measured ? counts[result_read_index] : '0;
   end
 
   // ==========================================================================
@@ -714,12 +710,6 @@ module tororo_kalman_store
       next_user   <= '0;
       next_slot   <= '0;
       next_symbol <= '0;
-    end else if (head_valid) begin
-      next_valid  <= 1'b1;
-      next_end    <= head_entry.symbol_end;
-      next_user   <= head_entry.user;
-      next_slot   <= head_entry.slot;
-      next_symbol <= head_entry.symbol;
     end else if (ticket_count != '0) begin
       next_valid  <= 1'b1;
       next_end    <= ticket_front.symbol_end;
@@ -747,8 +737,9 @@ module tororo_kalman_store
   // ==========================================================================
 
   // Each recorded symbol is a sweep ahead of about 545 cycles, less two a
-  // user already issued, and each stored user not yet popped adds six. The
-  // position is registered, so that every term of the estimate is as old.
+  // user already issued, and each stored user not yet popped adds six. A
+  // store is counted in the cycle after its access and the position is
+  // registered, so that no access decision reaches the counter.
   logic [9:0]        pending;
   logic [8:0]        work_position;
   logic [WORK_W-1:0] work;
@@ -758,7 +749,7 @@ module tororo_kalman_store
       pending       <= '0;
       work_position <= '0;
     end else begin
-      pending       <= pending + 10'(acc_valid && offer_write) - 10'(head_pop && head_stored);
+      pending       <= pending + 10'(taken_write) - 10'(head_pop && head_stored);
       work_position <= position;
     end
   end
