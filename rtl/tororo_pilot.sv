@@ -32,6 +32,7 @@ module tororo_pilot
   input  logic                store_credit,
   input  logic                store_hold,
   input  logic                store_saturated,
+  input  logic                store_end_opened,
 
   output logic [STATUS_W-1:0] pilot_status
 );
@@ -127,6 +128,7 @@ module tororo_pilot
     .pop                 (pop),
     .empty_issue         (empty_issue),
     .empty_here          (empty_here),
+    .end_opened          (store_end_opened),
     .event_out_of_order  (event_out_of_order),
     .event_mixed_keep    (event_mixed_keep),
     .event_tag_change    (event_tag_change),
@@ -331,6 +333,7 @@ module tororo_pilot
     .head_present   (take_present),
     .head_data      (take_data),
     .end_take       (end_take),
+    .end_pilotless  (empty_issue),
     .end_slot_in    (take_slot),
     .end_symbol_in  (take_symbol),
     .store_valid    (store_valid),

@@ -41,6 +41,7 @@ module tororo_pilot_classify
   input  logic                  pop,
   input  logic                  empty_issue,
   output logic                  empty_here,
+  input  logic                  end_opened,
 
   // Status events
   output logic                  event_out_of_order,
@@ -279,7 +280,10 @@ module tororo_pilot_classify
   // late beats between two of them are discarded at the head, so a run is kept
   // until a beat that is not late. Runs are parted by such beats or by a full
   // count, so 32 places hold any 765 waiting ends. Their tags follow those of
-  // the end before them, and the head forms them again.
+  // the end before them, and the head forms them again. An end counts against
+  // the limit until the engine opens its sweep, not only while it has a place,
+  // because the store can take ends behind a stalled sweep that a full FIFO
+  // held back in release 3.0.
   logic [POSITION_W-1:0] write_count;
   logic [POSITION_W-1:0] pop_count;
   logic [POSITION_W-1:0] place_position [PLACES];
@@ -322,7 +326,7 @@ module tororo_pilot_classify
         place_read <= place_read + 1'b1;
       end
       place_fill <= place_fill + (PLACE_W+1)'(empty_push) - (PLACE_W+1)'(place_retire);
-      waiting    <= waiting + WAIT_W'(empty_push || empty_merge) - WAIT_W'(empty_issue);
+      waiting    <= waiting + WAIT_W'(empty_push || empty_merge) - WAIT_W'(end_opened);
       if (empty_push) begin
         run_open <= 1'b1;
       end else if (beat_live) begin

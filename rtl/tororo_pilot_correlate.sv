@@ -36,6 +36,7 @@ module tororo_pilot_correlate
 
   // Symbol-end
   input  logic                end_take,
+  input  logic                end_pilotless,
   input  logic [SLOT_W-1:0]   end_slot_in,
   input  logic [SYMBOL_W-1:0] end_symbol_in,
 
@@ -217,6 +218,7 @@ module tororo_pilot_correlate
   logic                     s1_first;
   logic                     s1_close;
   logic                     s1_end;
+  logic                     s1_pilotless;
   logic [USER_W-1:0]        s1_user;
   logic [SLOT_W-1:0]        s1_slot;
   logic [SYMBOL_W-1:0]      s1_symbol;
@@ -232,6 +234,7 @@ module tororo_pilot_correlate
   logic                     s2_first;
   logic                     s2_close;
   logic                     s2_end;
+  logic                     s2_pilotless;
   logic [USER_W-1:0]        s2_user;
   logic [SLOT_W-1:0]        s2_slot;
   logic [SYMBOL_W-1:0]      s2_symbol;
@@ -285,8 +288,9 @@ module tororo_pilot_correlate
   end
 
   always_ff @(posedge corr_clk) begin
-    s1_first   <= beat_first;
-    s1_present <= head_present;
+    s1_first     <= beat_first;
+    s1_pilotless <= end_pilotless;
+    s1_present   <= head_present;
     if (end_take) begin
       s1_user   <= '0;
       s1_slot   <= end_slot_in;
@@ -327,6 +331,7 @@ module tororo_pilot_correlate
 
   always_ff @(posedge corr_clk) begin
     s2_first         <= s1_first;
+    s2_pilotless     <= s1_pilotless;
     s2_user          <= s1_user;
     s2_slot          <= s1_slot;
     s2_symbol        <= s1_symbol;
@@ -400,17 +405,20 @@ module tororo_pilot_correlate
 
   // The sums of a symbol-end entry are forced to zero, since the accumulators
   // still hold the group before.
+  logic                entry_pilotless;
   logic [USER_W-1:0]   entry_user;
   logic [SLOT_W-1:0]   entry_slot;
   logic [SYMBOL_W-1:0] entry_symbol;
 
   always_ff @(posedge corr_clk) begin
-    entry_user   <= s2_user;
-    entry_slot   <= s2_slot;
-    entry_symbol <= s2_symbol;
+    entry_pilotless <= s2_pilotless;
+    entry_user      <= s2_user;
+    entry_slot      <= s2_slot;
+    entry_symbol    <= s2_symbol;
   end
 
   assign store_entry.symbol_end = entry_end;
+  assign store_entry.pilotless  = entry_end && entry_pilotless;
   assign store_entry.user       = entry_user;
   assign store_entry.slot       = entry_slot;
   assign store_entry.symbol     = entry_symbol;
