@@ -36,8 +36,10 @@ module tororo_pilot_corners_tb;
   logic                store_credit;
   logic                store_hold;
   logic                store_saturated;
+  logic                store_end_opened;
   logic                meas_valid;
   meas_entry_t         meas_entry;
+  logic                meas_pilotless;
   logic                meas_pop;
   logic [STATUS_W-1:0] pilot_status;
 
@@ -66,8 +68,9 @@ module tororo_pilot_corners_tb;
     .store_entry     (store_entry),
     .store_credit    (store_credit),
     .store_hold      (store_hold),
-    .store_saturated (store_saturated),
-    .pilot_status    (pilot_status)
+    .store_saturated  (store_saturated),
+    .store_end_opened (store_end_opened),
+    .pilot_status     (pilot_status)
   );
 
   // The store gives credits back and hands the entries on in order, with
@@ -79,10 +82,12 @@ module tororo_pilot_corners_tb;
     .store_entry     (store_entry),
     .store_credit    (store_credit),
     .store_hold      (store_hold),
-    .store_saturated (store_saturated),
-    .meas_valid      (meas_valid),
-    .meas_entry      (meas_entry),
-    .meas_pop        (meas_pop)
+    .store_saturated  (store_saturated),
+    .store_end_opened (store_end_opened),
+    .meas_valid       (meas_valid),
+    .meas_entry       (meas_entry),
+    .meas_pilotless   (meas_pilotless),
+    .meas_pop         (meas_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -276,6 +281,7 @@ module tororo_pilot_corners_tb;
   int          drops_expected;
   bit          saturation_expected;
   bit          late_expected;
+  bit          overrun_expected;
   int          shift_seen [9];
   int          deep_negative_sums;
 
@@ -425,13 +431,17 @@ module tororo_pilot_corners_tb;
     end
   endtask
 
-  task automatic add_symbol_end(int slot, int symbol);
+  // The end of a symbol without pilots carries pilotless to the store.
+  bit pilotless_at [int];
+
+  task automatic add_symbol_end(int slot, int symbol, bit pilotless = 1'b0);
     meas_entry_t entry;
 
     entry            = '0;
     entry.symbol_end = 1'b1;
     entry.slot       = SLOT_W'(slot);
     entry.symbol     = SYMBOL_W'(symbol);
+    pilotless_at[expected.size()] = pilotless;
     expected.push_back(entry);
   endtask
 
@@ -565,6 +575,10 @@ module tororo_pilot_corners_tb;
                        expected[popped].symbol_end, expected[popped].user, expected[popped].slot,
                        expected[popped].symbol, expected[popped].phase, expected[popped].magnitude,
                        expected[popped].count));
+      else if (meas_pilotless !== (pilotless_at.exists(popped) && pilotless_at[popped]))
+        fail($sformatf("entry %0d (end %0b slot %0d symbol %0d): pilotless %0b, expected %0b",
+                       popped, meas_entry.symbol_end, meas_entry.slot, meas_entry.symbol, meas_pilotless,
+                       pilotless_at.exists(popped) && pilotless_at[popped]));
       popped++;
     end
 
@@ -634,6 +648,8 @@ module tororo_pilot_corners_tb;
     drops_expected      = 0;
     saturation_expected = 1'b0;
     late_expected       = 1'b0;
+    overrun_expected    = 1'b0;
+    pilotless_at.delete();
     popped              = 0;
     next_event          = 0;
     accepted            = 0;
@@ -676,6 +692,7 @@ module tororo_pilot_corners_tb;
 
     status_expected       = '0;
     status_expected[3]    = late_expected;
+    status_expected[7]    = overrun_expected;
     status_expected[4]    = drops_expected > 0;
     status_expected[6]    = saturation_expected;
     status_expected[15:8] = 8'(drops_expected > 255 ? 255 : drops_expected);
@@ -842,7 +859,7 @@ module tororo_pilot_corners_tb;
         for (int k = 0; k < empties; k++) begin
           add_strobe();
           next_tags();
-          add_symbol_end(tag_slot, tag_symbol);
+          add_symbol_end(tag_slot, tag_symbol, 1'b1);
           if (k < empties - 1 && !late_added && chance(30)) begin
             add_late_beat(below(256), tag_slot, tag_symbol);
             late_added = 1'b1;
@@ -909,7 +926,7 @@ module tororo_pilot_corners_tb;
       for (int k = 0; k < empties; k++) begin
         add_strobe();
         next_tags();
-        add_symbol_end(tag_slot, tag_symbol);
+        add_symbol_end(tag_slot, tag_symbol, 1'b1);
       end
       next_tags();
 
@@ -921,6 +938,58 @@ module tororo_pilot_corners_tb;
                        popped, expected.size()));
     end
     finish_run("trailing_ends");
+  endtask
+
+  // Strobe overrun: the store's entries are not taken, so no sweep opens and
+  // every end of a symbol without pilots stays counted, in the estimator or
+  // in the store. 765 are kept, and the strobe that would add one more is
+  // lost. The first strobe after the group closes nothing, since it is the
+  // first after a reset.
+  task automatic run_overrun();
+    int limit;
+
+    apply_reset();
+    pop_percent = 0;
+    tag_slot    = below(20);
+    tag_symbol  = below(14);
+    for (int u = 0; u < 256; u++) begin
+      fields_t f;
+
+      f           = random_fields();
+      f.dmrs_mask = 14'h3FFF;
+      set_descriptor(u, f);
+    end
+    amplitude = between(1000, 30000);
+    noise     = 500;
+    rotation  = below(4);
+    add_group(below(256), tag_slot, tag_symbol, 2, 1'b1);
+    add_symbol_end(tag_slot, tag_symbol);
+    add_strobe();
+    for (int k = 0; k < 765; k++) begin
+      add_strobe();
+      next_tags();
+      add_symbol_end(tag_slot, tag_symbol, 1'b1);
+    end
+
+    limit = cycle + 20000;
+    while (next_event < events.size() && cycle < limit)
+      step();
+    repeat (20)
+      step();
+    if (pilot_status[7] !== 1'b0)
+      fail("overrun: strobe_overrun set with 765 symbol-ends counted");
+
+    add_strobe();
+    overrun_expected = 1'b1;
+    while (next_event < events.size() && cycle < limit)
+      step();
+    repeat (20)
+      step();
+    if (pilot_status[7] !== 1'b1)
+      fail($sformatf("overrun: strobe_overrun %0b after the strobe beyond 765 symbol-ends, expected 1",
+                     pilot_status[7]));
+    pop_percent = 100;
+    finish_run("overrun");
   endtask
 
   // Uniform groups of 51 and 54 beats at one beat a cycle with the engine
@@ -1069,6 +1138,7 @@ module tororo_pilot_corners_tb;
     run_short_groups("short_heavy", 252, 1'b1, 13104 + 8);
     run_trailing_ends(12);
     run_waiting_ends(8);
+    run_overrun();
 
     // I, Q and the count past their ranges, one at a time
     run_saturation("saturate_i", 20000, 0, 32767, 0);

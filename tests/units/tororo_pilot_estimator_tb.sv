@@ -49,8 +49,10 @@ module tororo_pilot_estimator_tb;
   logic                store_credit;
   logic                store_hold;
   logic                store_saturated;
+  logic                store_end_opened;
   logic                meas_valid;
   meas_entry_t         meas_entry;
+  logic                meas_pilotless;
   logic                meas_pop;
   logic [STATUS_W-1:0] pilot_status;
 
@@ -79,8 +81,9 @@ module tororo_pilot_estimator_tb;
     .store_entry     (store_entry),
     .store_credit    (store_credit),
     .store_hold      (store_hold),
-    .store_saturated (store_saturated),
-    .pilot_status    (pilot_status)
+    .store_saturated  (store_saturated),
+    .store_end_opened (store_end_opened),
+    .pilot_status     (pilot_status)
   );
 
   // The store gives credits back and hands the entries on in order, with
@@ -92,10 +95,12 @@ module tororo_pilot_estimator_tb;
     .store_entry     (store_entry),
     .store_credit    (store_credit),
     .store_hold      (store_hold),
-    .store_saturated (store_saturated),
-    .meas_valid      (meas_valid),
-    .meas_entry      (meas_entry),
-    .meas_pop        (meas_pop)
+    .store_saturated  (store_saturated),
+    .store_end_opened (store_end_opened),
+    .meas_valid       (meas_valid),
+    .meas_entry       (meas_entry),
+    .meas_pilotless   (meas_pilotless),
+    .meas_pop         (meas_pop)
   );
 
   // --------------------------------------------------------------------------

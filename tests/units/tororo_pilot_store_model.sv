@@ -18,10 +18,13 @@ module tororo_pilot_store_model
   output logic         store_credit,
   output logic         store_hold,
   output logic         store_saturated,
+  output logic         store_end_opened,
 
-  // Bench side, in estimator order, with phase and magnitude formed
+  // Bench side, in estimator order, with phase and magnitude formed. Taking
+  // the end of a symbol without pilots stands for the opening of its sweep.
   output logic         meas_valid,
   output meas_entry_t  meas_entry,
+  output logic         meas_pilotless,
   input  logic         meas_pop
 );
 
@@ -146,6 +149,7 @@ module tororo_pilot_store_model
   store_entry_t buffer     [$];
   longint       arrived    [$];
   meas_entry_t  out_queue  [$];
+  bit           out_pilotless [$];
   longint       cycle = 0;
 
   assign store_hold = hold;
@@ -156,16 +160,22 @@ module tororo_pilot_store_model
       buffer.delete();
       arrived.delete();
       out_queue.delete();
-      store_credit    <= 1'b0;
-      store_saturated <= 1'b0;
-      meas_valid      <= 1'b0;
-      meas_entry      <= '0;
+      out_pilotless.delete();
+      store_credit     <= 1'b0;
+      store_saturated  <= 1'b0;
+      store_end_opened <= 1'b0;
+      meas_valid       <= 1'b0;
+      meas_entry       <= '0;
+      meas_pilotless   <= 1'b0;
     end else begin
       bit leave;
       bit saturated;
 
-      if (meas_pop && meas_valid)
+      store_end_opened <= 1'b0;
+      if (meas_pop && meas_valid) begin
         void'(out_queue.pop_front());
+        store_end_opened <= out_pilotless.pop_front();
+      end
 
       if (store_valid) begin
         entries_in++;
@@ -173,6 +183,11 @@ module tororo_pilot_store_model
           faults++;
           $display("UNIT FAIL store model cycle %0d: entry (end %0b user %0d) with all %0d places taken",
                    cycle, store_entry.symbol_end, store_entry.user, STORE_PLACES);
+        end
+        if (store_entry.pilotless && !store_entry.symbol_end) begin
+          faults++;
+          $display("UNIT FAIL store model cycle %0d: pilotless set on the entry of user %0d",
+                   cycle, store_entry.user);
         end
         buffer.push_back(store_entry);
         arrived.push_back(cycle);
@@ -185,13 +200,15 @@ module tororo_pilot_store_model
       store_credit    <= leave;
       store_saturated <= 1'b0;
       if (leave) begin
+        out_pilotless.push_back(buffer[0].pilotless);
         out_queue.push_back(vector(buffer.pop_front(), saturated));
         void'(arrived.pop_front());
         store_saturated <= saturated;
       end
 
-      meas_valid <= out_queue.size() != 0;
-      meas_entry <= out_queue.size() != 0 ? out_queue[0] : '0;
+      meas_valid     <= out_queue.size() != 0;
+      meas_entry     <= out_queue.size() != 0 ? out_queue[0] : '0;
+      meas_pilotless <= out_queue.size() != 0 && out_pilotless[0];
     end
   end
 
