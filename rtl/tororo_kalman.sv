@@ -1742,15 +1742,13 @@ module tororo_kalman
     end
   end
 
+  // Loaded in every cycle, because an enable from acc_valid would wait on the
+  // store's whole decision.
   always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      taken_bank <= acc_bank;
-      taken_write <= acc_write;
-      taken_user <= acc_user;
-    end
-    if (acc_valid && acc_write) begin
-      taken_wdata <= acc_wdata;
-    end
+    taken_bank <= acc_bank;
+    taken_write <= acc_write;
+    taken_user <= acc_user;
+    taken_wdata <= acc_wdata;
   end
 
   always_comb begin
@@ -1774,6 +1772,18 @@ module tororo_kalman
   logic [2:0][STORE_W-1:0]  bank_stored;
   logic [2:0][255:0]        bank_rdata;
 
+  // The stored fields are cleared from the write stages directly, which the
+  // reservations keep apart from every read, so that the enable of these
+  // registers does not wait on a prediction's issue.
+  logic [2:0] engine_write;
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      engine_write[bank] = (tail_write && tail_tag[TAIL_FINAL].bank == 2'(bank))
+                           || (meas_stage[STAGE_FINAL] && held_bank == 2'(bank));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 3; bank++) begin
       if (port_rst) begin
@@ -1786,7 +1796,7 @@ module tororo_kalman
       bank_addr[bank] <= (store_read[bank] || store_write[bank]) ? taken_user : state_address;
       if (store_write[bank]) begin
         bank_stored[bank] <= taken_wdata;
-      end else if (bank_write[bank]) begin
+      end else if (engine_write[bank]) begin
         bank_stored[bank] <= '0;
       end
     end
@@ -1907,6 +1917,7 @@ module tororo_kalman
       !((store_read[bank] || store_write[bank]) && (bank_read[bank] || bank_write[bank])));
   end
   assert property (@(posedge clk) disable iff (rst !== 1'b0) acc_valid |-> bank_free[acc_bank]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) engine_write == bank_write);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     forward_access && state_read |-> $countones(bank_read) == (older_read ? 2 : 1));
 
