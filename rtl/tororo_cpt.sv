@@ -127,32 +127,34 @@ module tororo_cpt
   logic                store_credit;
   logic                store_hold;
   logic                store_saturated;
+  logic                store_end_opened;
 
   tororo_pilot u_pilot (
-    .clk             (clk),
-    .port_rst        (core_port_rst),
-    .rst             (core_rst),
-    .scan_en         (scan_en),
-    .pilot_tvalid    (pilot_tvalid),
-    .pilot_tready    (pilot_tready),
-    .pilot_tlast     (pilot_tlast),
-    .pilot_tdata     (pilot_tdata),
-    .pilot_tkeep     (pilot_tkeep),
-    .pilot_user      (pilot_user),
-    .pilot_symbol    (pilot_symbol),
-    .pilot_slot      (pilot_slot),
-    .strobe_pulse    (strobe_pulse),
-    .desc_req_valid  (desc_req_valid),
-    .desc_req_user   (desc_req_user),
-    .desc_req_ready  (desc_req_ready),
-    .desc_rsp_valid  (desc_rsp_valid),
-    .desc_rsp_data   (desc_rsp_data),
-    .store_valid     (store_valid),
-    .store_entry     (store_entry),
-    .store_credit    (store_credit),
-    .store_hold      (store_hold),
-    .store_saturated (store_saturated),
-    .pilot_status    (pilot_status)
+    .clk              (clk),
+    .port_rst         (core_port_rst),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .pilot_tvalid     (pilot_tvalid),
+    .pilot_tready     (pilot_tready),
+    .pilot_tlast      (pilot_tlast),
+    .pilot_tdata      (pilot_tdata),
+    .pilot_tkeep      (pilot_tkeep),
+    .pilot_user       (pilot_user),
+    .pilot_symbol     (pilot_symbol),
+    .pilot_slot       (pilot_slot),
+    .strobe_pulse     (strobe_pulse),
+    .desc_req_valid   (desc_req_valid),
+    .desc_req_user    (desc_req_user),
+    .desc_req_ready   (desc_req_ready),
+    .desc_rsp_valid   (desc_rsp_valid),
+    .desc_rsp_data    (desc_rsp_data),
+    .store_valid      (store_valid),
+    .store_entry      (store_entry),
+    .store_credit     (store_credit),
+    .store_hold       (store_hold),
+    .store_saturated  (store_saturated),
+    .store_end_opened (store_end_opened),
+    .pilot_status     (pilot_status)
   );
 
   // --------------------------------------------------------------------------
@@ -210,6 +212,7 @@ module tororo_cpt
     .store_credit         (store_credit),
     .store_hold           (store_hold),
     .store_saturated      (store_saturated),
+    .store_end_opened     (store_end_opened),
     .desc_req_valid       (desc_req_valid),
     .desc_req_user        (desc_req_user),
     .desc_req_ready       (desc_req_ready),

@@ -16,6 +16,7 @@ module tororo_kalman
   output logic                store_credit,
   output logic                store_hold,
   output logic                store_saturated,
+  output logic                store_end_opened,
 
   // Descriptor read by the pilot estimator
   input  logic                desc_req_valid,
@@ -433,6 +434,7 @@ module tororo_kalman
     .in_credit   (store_credit),
     .hold        (store_hold),
     .saturated   (store_saturated),
+    .end_opened  (store_end_opened),
     .head_valid  (stored_valid),
     .head_entry  (stored_entry),
     .head_pop    (stored_pop),
