@@ -17,6 +17,7 @@ module tororo_kalman_store
   output logic                in_credit,
   output logic                hold,
   output logic                saturated,
+  output logic                end_opened,
 
   output logic                head_valid,
   output meas_entry_t         head_entry,
@@ -93,6 +94,10 @@ module tororo_kalman_store
   assign front       = buffer[buffer_read];
   assign front_valid = buffer_count != '0;
 
+  function automatic logic [BUFFER_W-1:0] next_place(input logic [BUFFER_W-1:0] place);
+    return (place == BUFFER_W'(STORE_PLACES - 1)) ? '0 : place + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write <= '0;
@@ -101,10 +106,10 @@ module tororo_kalman_store
       in_credit    <= 1'b0;
     end else begin
       if (in_valid) begin
-        buffer_write <= buffer_write + 1'b1;
+        buffer_write <= next_place(buffer_write);
       end
       if (buffer_pop) begin
-        buffer_read <= buffer_read + 1'b1;
+        buffer_read <= next_place(buffer_read);
       end
       buffer_count <= buffer_count + (BUFFER_W+1)'(in_valid) - (BUFFER_W+1)'(buffer_pop);
       in_credit    <= buffer_pop;
@@ -122,11 +127,11 @@ module tororo_kalman_store
   logic [1:0]          slot_valid;
   logic [1:0]          slot_ended;
   logic [1:0]          slot_issued;
+  logic [1:0]          slot_pilotless;
   logic [SLOT_W-1:0]   slot_tag   [2];
   logic [SYMBOL_W-1:0] symbol_tag [2];
   logic [1:0]          slot_bank  [2];
-  logic [USERS-1:0]    stored     [2];
-  logic [USERS-1:0]    stored_next [2];
+  logic [USERS-1:0]    stored;
   logic                create_slot;
   logic                read_slot;
   logic                oldest_slot;
@@ -175,27 +180,33 @@ module tororo_kalman_store
 
   // The open level is ignored in the cycle after a close, when it may still
   // show the closed sweep. The engine never opens the next one that early.
+  // end_opened marks the opening of a pilot-less symbol's sweep, up to which
+  // the estimator counts its end as waiting.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid  <= '0;
-      slot_ended  <= '0;
-      slot_issued <= '0;
-      create_slot <= 1'b0;
-      oldest_slot <= 1'b0;
-      read_slot   <= 1'b0;
-      last_bank   <= 2'd2;
-      oldest_opened    <= 1'b0;
-      closed_last <= 1'b0;
+      slot_valid     <= '0;
+      slot_ended     <= '0;
+      slot_issued    <= '0;
+      slot_pilotless <= '0;
+      create_slot    <= 1'b0;
+      oldest_slot    <= 1'b0;
+      read_slot      <= 1'b0;
+      last_bank      <= 2'd2;
+      oldest_opened  <= 1'b0;
+      closed_last    <= 1'b0;
+      end_opened     <= 1'b0;
     end else begin
       if (create) begin
-        slot_valid[create_slot]  <= 1'b1;
-        slot_ended[create_slot]  <= 1'b0;
-        slot_issued[create_slot] <= 1'b0;
-        create_slot              <= !create_slot;
-        last_bank                <= new_bank;
+        slot_valid[create_slot]     <= 1'b1;
+        slot_ended[create_slot]     <= 1'b0;
+        slot_issued[create_slot]    <= 1'b0;
+        slot_pilotless[create_slot] <= 1'b0;
+        create_slot                 <= !create_slot;
+        last_bank                   <= new_bank;
       end
       if (record_end) begin
-        slot_ended[filling_slot] <= 1'b1;
+        slot_ended[filling_slot]     <= 1'b1;
+        slot_pilotless[filling_slot] <= front.pilotless;
       end
       if (end_issue) begin
         slot_issued[read_slot] <= 1'b1;
@@ -204,11 +215,13 @@ module tororo_kalman_store
       if (sweep_close) begin
         slot_valid[oldest_slot] <= 1'b0;
         oldest_slot             <= !oldest_slot;
-        oldest_opened                <= 1'b0;
+        oldest_opened           <= 1'b0;
       end else if (sweep_open && !closed_last) begin
         oldest_opened <= 1'b1;
       end
       closed_last <= sweep_close;
+      end_opened  <= sweep_open && !closed_last && !sweep_close && !oldest_opened
+                     && slot_pilotless[oldest_slot];
     end
   end
 
@@ -294,32 +307,26 @@ module tororo_kalman_store
   // A bit is set when its user's word has been written and cleared when the
   // word's read is issued. Only these flops say what is stored, so nothing
   // left in a bank by an earlier symbol or before a reset is ever read.
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      stored_next[slot] = stored[slot];
-      if (create && create_slot == 1'(slot)) begin
-        stored_next[slot] = '0;
-      end
-      if (taken_write && taken_slot == 1'(slot)) begin
-        stored_next[slot][taken_user] = 1'b1;
-      end
-      if (taken_read && taken_slot == 1'(slot)) begin
-        stored_next[slot][taken_user] = 1'b0;
-      end
-    end
-  end
-
+  //
+  // One map serves both slots. B is written only below read_done, which
+  // never passes the position of A's open sweep, and the sweep never passes
+  // a user of A that is stored and not yet read. While A's sweep is open, A's
+  // bits therefore lie at or above the position and B's below it. Before it
+  // opens only A is written, and once A's end has gone only B is left.
   always_ff @(posedge clk) begin
     if (rst) begin
-      stored[0] <= '0;
-      stored[1] <= '0;
+      stored <= '0;
     end else begin
-      stored[0] <= stored_next[0];
-      stored[1] <= stored_next[1];
+      if (taken_write) begin
+        stored[taken_user] <= 1'b1;
+      end
+      if (taken_read) begin
+        stored[taken_user] <= 1'b0;
+      end
     end
   end
 
-  // Lowest stored user of the slot being read, by a binary tree
+  // Lowest stored user, by a binary tree
   function automatic logic [USER_W:0] lowest(input logic [USERS-1:0] bits);
     logic [USERS-1:0]  found;
     logic [USER_W-1:0] index [USERS];
@@ -339,14 +346,26 @@ module tororo_kalman_store
   // The search runs on the map's flops, so it trails the accesses by three
   // cycles. Reads wait for it to settle, and so does the end of a slot that
   // has just been written. It is stale for one cycle after the read pointer
-  // moves on.
+  // moves on. While A is read in its open sweep, B's bits below the position
+  // are masked.
+  logic [USERS-1:0] search_mask;
+
+  always_comb begin
+    search_mask = '1;
+    if (read_slot == oldest_slot && oldest_opened) begin
+      for (int user = 0; user < USERS; user++) begin
+        search_mask[user] = 9'(user) >= position;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
       first_user  <= '0;
       first_fresh <= 1'b0;
     end else begin
-      {first_valid, first_user} <= lowest(stored[read_slot]);
+      {first_valid, first_user} <= lowest(stored & search_mask);
       first_fresh <= !end_issue;
     end
   end
@@ -742,8 +761,9 @@ module tororo_kalman_store
   // ==========================================================================
 
   // Each recorded symbol is a sweep ahead of about 545 cycles, less two a
-  // user already issued, and each stored user not yet popped adds six. The
-  // position is registered, so that every term of the estimate is as old.
+  // user already issued, and each stored user not yet popped adds six. A
+  // store is counted in the cycle after its access and the position is
+  // registered, so that no access decision reaches the counter.
   logic [9:0]        pending;
   logic [8:0]        work_position;
   logic [WORK_W-1:0] work;
@@ -753,7 +773,7 @@ module tororo_kalman_store
       pending       <= '0;
       work_position <= '0;
     end else begin
-      pending       <= pending + 10'(acc_valid && offer_write) - 10'(head_pop && head_stored);
+      pending       <= pending + 10'(taken_write) - 10'(head_pop && head_stored);
       work_position <= position;
     end
   end
@@ -799,7 +819,14 @@ module tororo_kalman_store
   a_one_push:     assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({taken_read, end_issue, discard}));
   a_open_slot:    assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_open |-> slot_valid[oldest_slot]);
   a_close_slot:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                    sweep_close |-> oldest_opened && slot_issued[oldest_slot] && stored[oldest_slot] == '0);
+                    sweep_close |-> oldest_opened && slot_issued[oldest_slot]);
+  a_map_set:      assert property (@(posedge clk) disable iff (rst !== 1'b0) taken_write |-> !stored[taken_user]);
+  a_map_clear:    assert property (@(posedge clk) disable iff (rst !== 1'b0) taken_read |-> stored[taken_user]);
+
+  // The two slots' stored users lie on either side of the open sweep's
+  // position
+  a_map_split:    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                    taken_write && oldest_opened && taken_slot != oldest_slot |-> {1'b0, taken_user} < position);
   a_pending:      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pending == '0 && head_pop && head_stored));
 
   // A store for B, or for A before its sweep opens, follows the reads of the
