@@ -16,6 +16,7 @@ module tororo_kalman
   output logic                store_credit,
   output logic                store_hold,
   output logic                store_saturated,
+  output logic                store_end_opened,
 
   // Descriptor read by the pilot estimator
   input  logic                desc_req_valid,
@@ -395,6 +396,8 @@ module tororo_kalman
   logic                  merge_busy;
   logic                  desc_grant;
   logic                  desc_offer;
+  logic                  read_waiting;
+  logic                  offer_repeat;
 
   // Store stream and record
   logic                  stored_valid;
@@ -431,6 +434,7 @@ module tororo_kalman
     .in_credit   (store_credit),
     .hold        (store_hold),
     .saturated   (store_saturated),
+    .end_opened  (store_end_opened),
     .head_valid  (stored_valid),
     .head_entry  (stored_entry),
     .head_pop    (stored_pop),
@@ -499,7 +503,7 @@ module tororo_kalman
   assign pipeline_clear = (meas_stage[STAGE_FINAL:1] == '0) && (tail_stage[TAIL_FINAL:1] == '0);
 
   assign can_predict = sweep_open && !reserved[1] && !reserved[RESERVE_PRED_WRITE]
-                       && !desc_offer && smoother_space;
+                       && !desc_offer && !offer_repeat && smoother_space;
   assign can_measure = sweep_open && (phase == '0) && !reserved[RESERVE_MEAS_READ]
                        && !reserved[RESERVE_MEAS_TAIL] && !reserved[RESERVE_MEAS_WRITE]
                        && smoother_space;
@@ -653,10 +657,17 @@ module tororo_kalman
   // The port is offered to a waiting descriptor read one cycle ahead, so the
   // engine's issue does not hang on the request. Offers go to every cycle that
   // the engine has not reserved, back to back, but to at most three in any
-  // eight, so that a sweep of predictions keeps the rest.
+  // eight, so that a sweep of predictions keeps the rest. While reads wait,
+  // a prediction also keeps its write off a cycle that was offered eight
+  // cycles earlier. Without that, predictions taken while the offers are
+  // spent would write back just as they may start again, and reads would
+  // fall to three in thirteen cycles.
+  localparam int OFFER_WINDOW = 8;
+
   assign desc_req_ready = desc_offer && !port_rst;
   assign desc_grant = desc_req_valid && desc_req_ready;
   assign offer_room = $countones({offer_history, desc_offer}) < 3;
+  assign offer_repeat = read_waiting && offer_history[OFFER_WINDOW - RESERVE_PRED_WRITE];
 
   assign merge_busy = merge_state != MERGE_IDLE;
   assign merge_start = desc_wr_valid && !port_rst && !sweep_open && !merge_busy
@@ -671,8 +682,10 @@ module tororo_kalman
       merge_state <= MERGE_IDLE;
       desc_offer <= 1'b0;
       offer_history <= '0;
+      read_waiting <= 1'b0;
       desc_pending <= '0;
     end else begin
+      read_waiting <= desc_req_valid;
       desc_offer <= desc_req_valid && offer_room && !reserved[2] && !merge_start && !merge_busy;
       offer_history <= {offer_history[4:0], desc_offer};
       desc_pending <= {desc_pending[1:0], desc_grant};
@@ -1731,15 +1744,13 @@ module tororo_kalman
     end
   end
 
+  // Loaded in every cycle, because an enable from acc_valid would wait on the
+  // store's whole decision.
   always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      taken_bank <= acc_bank;
-      taken_write <= acc_write;
-      taken_user <= acc_user;
-    end
-    if (acc_valid && acc_write) begin
-      taken_wdata <= acc_wdata;
-    end
+    taken_bank <= acc_bank;
+    taken_write <= acc_write;
+    taken_user <= acc_user;
+    taken_wdata <= acc_wdata;
   end
 
   always_comb begin
@@ -1763,6 +1774,18 @@ module tororo_kalman
   logic [2:0][STORE_W-1:0]  bank_stored;
   logic [2:0][255:0]        bank_rdata;
 
+  // The stored fields are cleared from the write stages directly, which the
+  // reservations keep apart from every read, so that the enable of these
+  // registers does not wait on a prediction's issue.
+  logic [2:0] engine_write;
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      engine_write[bank] = (tail_write && tail_tag[TAIL_FINAL].bank == 2'(bank))
+                           || (meas_stage[STAGE_FINAL] && held_bank == 2'(bank));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 3; bank++) begin
       if (port_rst) begin
@@ -1775,7 +1798,7 @@ module tororo_kalman
       bank_addr[bank] <= (store_read[bank] || store_write[bank]) ? taken_user : state_address;
       if (store_write[bank]) begin
         bank_stored[bank] <= taken_wdata;
-      end else if (bank_write[bank]) begin
+      end else if (engine_write[bank]) begin
         bank_stored[bank] <= '0;
       end
     end
@@ -1896,6 +1919,7 @@ module tororo_kalman
       !((store_read[bank] || store_write[bank]) && (bank_read[bank] || bank_write[bank])));
   end
   assert property (@(posedge clk) disable iff (rst !== 1'b0) acc_valid |-> bank_free[acc_bank]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) engine_write == bank_write);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     forward_access && state_read |-> $countones(bank_read) == (older_read ? 2 : 1));
 
