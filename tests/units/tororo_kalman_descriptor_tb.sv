@@ -45,6 +45,7 @@ module tororo_kalman_descriptor_tb;
   logic                store_credit;
   logic                store_hold;
   logic                store_saturated;
+  logic                store_end_opened;
   logic                desc_req_valid;
   logic [USER_W-1:0]   desc_req_user;
   logic                desc_req_ready;
@@ -94,6 +95,7 @@ module tororo_kalman_descriptor_tb;
     .store_credit         (store_credit),
     .store_hold           (store_hold),
     .store_saturated      (store_saturated),
+    .store_end_opened     (store_end_opened),
     .desc_req_valid       (desc_req_valid),
     .desc_req_user        (desc_req_user),
     .desc_req_ready       (desc_req_ready),
@@ -281,6 +283,7 @@ module tororo_kalman_descriptor_tb;
 
   store_entry_t plan [$];
   int           credits;
+  int           end_pulses;
   int           entry_gap;
 
   int tag_slot;
@@ -303,6 +306,7 @@ module tororo_kalman_descriptor_tb;
     end
     entry            = '0;
     entry.symbol_end = 1'b1;
+    entry.pilotless  = percent == 0;
     entry.slot       = SLOT_W'(tag_slot);
     entry.symbol     = SYMBOL_W'(tag_symbol);
     plan.push_back(entry);
@@ -510,6 +514,8 @@ module tororo_kalman_descriptor_tb;
     // Estimator
     if (store_credit === 1'b1)
       credits++;
+    if (store_end_opened === 1'b1)
+      end_pulses++;
     store_valid <= 1'b0;
     store_entry <= store_entry_t'({next_random(), next_random()});
     if (entry_gap > 0) begin
@@ -552,6 +558,7 @@ module tororo_kalman_descriptor_tb;
     response_due.delete();
     response_user.delete();
     credits       = STORE_PLACES;
+    end_pulses    = 0;
     entry_gap     = 0;
     request_valid = 1'b0;
     sweeps        = 0;
@@ -630,6 +637,7 @@ module tororo_kalman_descriptor_tb;
     longest_pilotless = 0;
     request_percent   = requests;
     first_sweep       = sweeps;
+    end_pulses        = 0;
     for (int s = 0; s < symbols; s++) begin
       plan_symbol(percent);
       if (gap > 0) begin
@@ -649,6 +657,9 @@ module tororo_kalman_descriptor_tb;
       step();
     if (sweeps > judged)
       judge_sweep_accesses(sweeps - 1);
+    if (end_pulses != (percent == 0 ? symbols : 0))
+      fail($sformatf("%s: %0d store_end_opened pulses for %0d pilot-less sweeps", name, end_pulses,
+                     percent == 0 ? symbols : 0));
     if (kalman_status !== {8'(sweeps), 8'd0})
       fail($sformatf("%s: kalman_status %04h after %0d sweeps with no discard", name, kalman_status, sweeps));
     if (requests == 100 && min_reads_waiting < READS_WINDOW)

@@ -52,6 +52,7 @@ module tororo_kalman_span_tb;
   logic                store_credit;
   logic                store_hold;
   logic                store_saturated;
+  logic                store_end_opened;
   logic [STATUS_W-1:0] pilot_status;
   logic                desc_wr_valid;
   logic [USER_W-1:0]   desc_wr_user;
@@ -111,6 +112,7 @@ module tororo_kalman_span_tb;
     .store_credit    (store_credit),
     .store_hold      (store_hold),
     .store_saturated (store_saturated),
+    .store_end_opened(store_end_opened),
     .pilot_status    (pilot_status)
   );
 
@@ -124,6 +126,7 @@ module tororo_kalman_span_tb;
     .store_credit         (store_credit),
     .store_hold           (store_hold),
     .store_saturated      (store_saturated),
+    .store_end_opened     (store_end_opened),
     .desc_req_valid       (desc_req_valid),
     .desc_req_user        (desc_req_user),
     .desc_req_ready       (desc_req_ready),

@@ -30,6 +30,9 @@ module tororo_kalman_store_tb;
   localparam int USER_WORK      = 6;
   localparam int HOLD_LAG       = 3;
 
+  // Cycles from a sweep's opening to the store's end_opened pulse
+  localparam int END_OPENED_LAG = 2;
+
   // The store's count sees a write or a pop a cycle after this testbench
   // does, so the rule is judged only where the bounds clear the threshold
   // by two measured users.
@@ -56,6 +59,7 @@ module tororo_kalman_store_tb;
   logic                 in_credit;
   logic                 hold;
   logic                 saturated;
+  logic                 end_opened;
   logic                 head_valid;
   meas_entry_t          head_entry;
   logic                 head_pop;
@@ -91,6 +95,7 @@ module tororo_kalman_store_tb;
     .in_credit   (in_credit),
     .hold        (hold),
     .saturated   (saturated),
+    .end_opened  (end_opened),
     .head_valid  (head_valid),
     .head_entry  (head_entry),
     .head_pop    (head_pop),
@@ -262,6 +267,10 @@ module tororo_kalman_store_tb;
   int      user_issued [MAX_SWEEPS][USERS];
   int      user_read   [MAX_SWEEPS][USERS];
   int      sweep_writes[MAX_SWEEPS];
+  bit      sweep_pilotless [MAX_SWEEPS];
+  int      sweep_open_at   [MAX_SWEEPS];
+  int      end_pulses;
+  int      pilotless_opened;
 
   int      sweeps_opened;
   int      open_sweep;
@@ -334,6 +343,7 @@ module tororo_kalman_store_tb;
   int    phase_errors;
   int    phase_resets;
   int    entries_before;
+  int    pilotless_before;
   int    sweeps_before;
   bit    check_saturation;
 
@@ -402,13 +412,18 @@ module tororo_kalman_store_tb;
     planned++;
   endtask
 
-  // One symbol: a store for each chosen user in ascending order, then its end.
+  // One symbol: a store for each chosen user in ascending order, then its
+  // end. A symbol planned without pilots, or one whose chosen users are none
+  // and which draws it, ends with the pilotless flag.
   task automatic plan_symbol(int percent, int gap_fixed);
     store_entry_t entry;
+    int           stores;
 
+    stores = 0;
     for (int user = 0; user < USERS; user++) begin
       if (!chance(percent))
         continue;
+      stores++;
       entry            = '0;
       entry.user       = USER_W'(user);
       entry.slot       = SLOT_W'(tag_slot);
@@ -420,6 +435,7 @@ module tororo_kalman_store_tb;
     end
     entry            = '0;
     entry.symbol_end = 1'b1;
+    entry.pilotless  = stores == 0 && (percent == 0 || chance(50));
     entry.slot       = SLOT_W'(tag_slot);
     entry.symbol     = SYMBOL_W'(tag_symbol);
     plan(entry, gap_fixed >= 0 ? gap_fixed : between(gap_low, gap_high));
@@ -451,6 +467,8 @@ module tororo_kalman_store_tb;
     held_count       = 0;
     read_pointer     = USERS;
     last_close_cycle = -10;
+    end_pulses       = 0;
+    pilotless_opened = 0;
     head_held        = 1'b0;
     last_pop_cycle   = -10;
     for (int n = 0; n < RING; n++) begin
@@ -485,6 +503,14 @@ module tororo_kalman_store_tb;
     ring_sweep[at % RING] = sweep;
     ring_user[at % RING]  = user;
   endtask
+
+  // The end entry of a sweep carries the pilotless flag, once it is pushed
+  function automatic bit pilotless_end(int sweep);
+    for (int n = 0; n < pushed; n++)
+      if (entry_sweep[n] == sweep && entry_in[n].symbol_end)
+        return entry_in[n].pilotless;
+    return 1'b0;
+  endfunction
 
   function automatic bit sweep_written_back(int sweep);
     return sweep < 0 || sweep_writes[sweep] == USERS;
@@ -725,6 +751,8 @@ module tororo_kalman_store_tb;
         fail($sformatf("sweep %0d opens with tags slot %0d symbol %0d, expected those of %s",
                        sweeps_opened, tags_slot, tags_symbol, describe(index)));
       clear_sweep(sweeps_opened);
+      sweep_pilotless[sweeps_opened] = pilotless_end(sweeps_opened);
+      sweep_open_at[sweeps_opened]   = cycle;
       open_sweep      = sweeps_opened;
       sweeps_opened++;
       engine_position = 0;
@@ -970,6 +998,7 @@ module tororo_kalman_store_tb;
     end
     if (saturated === 1'b1)
       saturated_pulses++;
+    judge_end_opened();
     store_access(free_now);
 
     // A credit comes back only for an entry that left the buffer. Every plan
@@ -1021,6 +1050,28 @@ module tororo_kalman_store_tb;
     end
   endtask
 
+  // end_opened pulses once for each opened sweep of a pilot-less symbol,
+  // within END_OPENED_LAG cycles of its opening, and never for another.
+  task automatic judge_end_opened();
+    int last;
+
+    last = sweeps_opened - 1;
+    if (last >= 0 && sweep_pilotless[last] && cycle == sweep_open_at[last] + END_OPENED_LAG + 1)
+      pilotless_opened++;
+    if (end_opened === 1'b1) begin
+      end_pulses++;
+      if (last < 0 || !sweep_pilotless[last] || cycle > sweep_open_at[last] + END_OPENED_LAG ||
+          end_pulses > pilotless_opened + 1)
+        fail($sformatf("end_opened with %s", last < 0 ? "no sweep opened" :
+                       $sformatf("sweep %0d opened at cycle %0d, pilotless %0b, %0d pulses for %0d such sweeps",
+                                 last, sweep_open_at[last], sweep_pilotless[last], end_pulses, pilotless_opened)));
+    end
+    if (last >= 0 && sweep_pilotless[last] && cycle == sweep_open_at[last] + END_OPENED_LAG + 1 &&
+        end_pulses != pilotless_opened)
+      fail($sformatf("%0d end_opened pulses by %0d cycles after sweep %0d of a pilot-less symbol opened, expected %0d",
+                     end_pulses, END_OPENED_LAG, last, pilotless_opened));
+  endtask
+
   function automatic bit traffic_left();
     return plan_next < planned || popped < pushed || open_sweep >= 0 || held_count > 0;
   endfunction
@@ -1069,8 +1120,9 @@ module tororo_kalman_store_tb;
     rst      <= 1'b0;
     port_rst <= 1'b0;
     phase_resets++;
-    entries_before += pushed;
-    sweeps_before  += sweeps_opened;
+    entries_before   += pushed;
+    sweeps_before    += sweeps_opened;
+    pilotless_before += pilotless_opened;
     clear_state();
     last_progress = cycle;
     skip_wait     = 1'b1;
@@ -1104,6 +1156,7 @@ module tororo_kalman_store_tb;
     phase_resets       = 0;
     entries_before     = -pushed;
     sweeps_before      = -sweeps_opened;
+    pilotless_before   = -pilotless_opened;
   endtask
 
   // Every planned entry goes in and out, and every sweep closes.
@@ -1124,16 +1177,16 @@ module tororo_kalman_store_tb;
       if (saturated_expected > 0 && (saturated_pulses == 0 || saturated_pulses > saturated_expected))
         fail($sformatf("%0d saturated pulses for %0d saturated results", saturated_pulses, saturated_expected));
     end
-    $display("UNIT PHASE %-17s entries %6d  sweeps %4d  resets %3d  max outstanding %0d  longest write wait %5d  max work %5d  hold cycles %6d  saturated %4d/%4d  cycle %8d  %s",
-             phase_name, entries_before + pushed, sweeps_before + sweeps_opened, phase_resets, max_outstanding,
-             longest_wait, max_work, hold_cycles,
+    $display("UNIT PHASE %-17s entries %6d  sweeps %4d  pilot-less %3d  resets %3d  max outstanding %0d  longest write wait %5d  max work %5d  hold cycles %6d  saturated %4d/%4d  cycle %8d  %s",
+             phase_name, entries_before + pushed, sweeps_before + sweeps_opened, pilotless_before + pilotless_opened,
+             phase_resets, max_outstanding, longest_wait, max_work, hold_cycles,
              saturated_pulses, saturated_expected, cycle, errors == phase_errors ? "pass" : "FAIL");
   endtask
 
   // Resets at random points, each followed by a plan of its own
   task automatic run_with_resets(int symbols, int reset_percent_mille);
     for (int n = 0; n < symbols; n++)
-      plan_symbol(between(0, 100), -1);
+      plan_symbol(chance(25) ? 0 : between(0, 100), -1);
     while (traffic_left()) begin
       if (below(1000) < reset_percent_mille) begin
         apply_reset(between(1, 4));
@@ -1211,7 +1264,7 @@ module tororo_kalman_store_tb;
     busy_percent  = 20;
     read_done_lag = between(0, 20);
     for (int n = 0; n < 24; n++)
-      plan_symbol(between(0, 100), -1);
+      plan_symbol(chance(25) ? 0 : between(0, 100), -1);
     end_phase();
 
     // Engine held back so that measurements pile up in both slots

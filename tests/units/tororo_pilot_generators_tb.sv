@@ -72,6 +72,7 @@ module tororo_pilot_generators_tb;
     .store_credit    (store_credit),
     .store_hold      (store_hold),
     .store_saturated (store_saturated),
+    .store_end_opened(1'b0),
     .pilot_status    (pilot_status)
   );
 
