@@ -285,6 +285,8 @@ module tororo_kalman_span_tb;
   int     symbol_end    [MAX_SYMBOLS];
   int     symbol_done   [MAX_SYMBOLS];
   int     symbol_start  [MAX_SYMBOLS];
+  int     symbol_first  [MAX_SYMBOLS];
+  int     symbol_beats  [MAX_SYMBOLS];
   int     symbol_open   [MAX_SYMBOLS];
 
   int tag_slot;
@@ -330,6 +332,7 @@ module tororo_kalman_span_tb;
     end
     symbol_pilots[symbols] = 1'b1;
     symbol_groups[symbols] = groups;
+    symbol_beats[symbols]  = groups * beats;
     symbol_end[symbols]    = -1;
     symbol_done[symbols]   = -1;
     symbol_start[symbols]  = -1;
@@ -393,6 +396,7 @@ module tororo_kalman_span_tb;
       if (symbol_end[events[next_event].symbol_index] < 0) begin
         symbol_start[events[next_event].symbol_index] = last_strobe;
         symbol_open[events[next_event].symbol_index]  = last_strobe;
+        symbol_first[events[next_event].symbol_index] = cycle;
       end
       symbol_end[events[next_event].symbol_index] = cycle;
       last_accept  = cycle;
@@ -516,6 +520,7 @@ module tororo_kalman_span_tb;
       int span;
       int queue;
       int sweep_end;
+      int intake;
 
       queue     = busy_end > symbol_start[s] ? busy_end - symbol_start[s] : 0;
       sweep_end = (busy_end > symbol_open[s] ? busy_end : symbol_open[s]) + SWEEP_COUNT
@@ -524,9 +529,16 @@ module tororo_kalman_span_tb;
         sweep_end = symbol_end[s] + PILOT_TAIL;
       busy_end  = sweep_end;
 
+      // With the engine free, a symbol of B beats at one a cycle is taken
+      // in B - 1 cycles (estimator chapter, section 7.3).
+      intake = symbol_pilots[s] ? symbol_end[s] - symbol_first[s] : 0;
+      if (symbol_pilots[s] && queue == 0 && intake > symbol_beats[s] - 1)
+        fail($sformatf("%s: %0d beats of symbol %0d taken in %0d cycles with the engine free, not %0d", name,
+                       symbol_beats[s], s, intake, symbol_beats[s] - 1));
+
       span = symbol_done[s] - symbol_end[s];
-      $display("UNIT SPAN %-14s symbol %2d  %-9s %3d groups  start %6d  end %6d  queued %5d  last user out %6d  span %5d%s",
-               name, s, symbol_pilots[s] ? "pilots" : "pilotless", symbol_groups[s], symbol_start[s],
+      $display("UNIT SPAN %-14s symbol %2d  %-9s %3d groups  start %6d  intake %5d  end %6d  queued %5d  last user out %6d  span %5d%s",
+               name, s, symbol_pilots[s] ? "pilots" : "pilotless", symbol_groups[s], symbol_start[s], intake,
                symbol_end[s], queue, symbol_done[s], span, queue > QUEUE_LIMIT ? "  not judged" : "");
       if (queue > QUEUE_LIMIT)
         continue;
