@@ -95,6 +95,6 @@ package tororo_pkg;
   localparam int STORE_LSB   = 145;                    // first bit in the forward word
 
   // Places of the store's write buffer, which the estimator holds as credits
-  localparam int STORE_PLACES = 4;
+  localparam int STORE_PLACES = 3;
 
 endpackage
