@@ -650,6 +650,7 @@ module tororo_kalman
 
   merge_state_t        merge_state;
   logic                merge_start;
+  logic                merge_wait;
   logic [2:0]          desc_pending;
   logic [5:0]          offer_history;
   logic                offer_room;
@@ -669,6 +670,9 @@ module tororo_kalman
   assign offer_room = $countones({offer_history, desc_offer}) < 3;
   assign offer_repeat = read_waiting && offer_history[OFFER_WINDOW - RESERVE_PRED_WRITE];
 
+  // A write waiting between sweeps stops new offers, so that it waits only for
+  // the reads in flight and the last write-backs, however busy the reads are.
+  assign merge_wait = desc_wr_valid && !sweep_open;
   assign merge_busy = merge_state != MERGE_IDLE;
   assign merge_start = desc_wr_valid && !port_rst && !sweep_open && !merge_busy
                        && (reserved == '0) && (tail_stage[TAIL_FINAL:1] == '0)
@@ -686,7 +690,7 @@ module tororo_kalman
       desc_pending <= '0;
     end else begin
       read_waiting <= desc_req_valid;
-      desc_offer <= desc_req_valid && offer_room && !reserved[2] && !merge_start && !merge_busy;
+      desc_offer <= desc_req_valid && offer_room && !reserved[2] && !merge_wait && !merge_busy;
       offer_history <= {offer_history[4:0], desc_offer};
       desc_pending <= {desc_pending[1:0], desc_grant};
       case (merge_state)
@@ -1821,9 +1825,10 @@ module tororo_kalman
   assign bank_rdata[1] = fwd_ram1_rdata;
   assign bank_rdata[2] = fwd_ram2_rdata;
 
-  // Store reads come back five cycles after the store takes them: the access
-  // register, the bank's own registers, the macro, a capture register at each
-  // bank and one beside the store.
+  // Store reads come back four cycles after the store takes them: the access
+  // register, the bank's own registers, the macro and a capture register at
+  // each bank. The store registers the data again on arrival, so the wire
+  // from either column has a cycle of its own.
   logic [2:0]               read_macro;
   logic [2:0]               read_data;
   logic [2:0]               read_capture;
@@ -1834,12 +1839,10 @@ module tororo_kalman
       read_macro <= '0;
       read_data <= '0;
       read_capture <= '0;
-      rd_valid <= 1'b0;
     end else begin
       read_macro <= port_rst ? '0 : store_read;
       read_data <= read_macro;
       read_capture <= read_data;
-      rd_valid <= read_capture != '0;
     end
   end
 
@@ -1851,12 +1854,9 @@ module tororo_kalman
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_capture != '0) begin
-      rd_data <= (read_capture[0] ? capture[0] : '0) | (read_capture[1] ? capture[1] : '0)
-                 | (read_capture[2] ? capture[2] : '0);
-    end
-  end
+  assign rd_valid = read_capture != '0;
+  assign rd_data = (read_capture[0] ? capture[0] : '0) | (read_capture[1] ? capture[1] : '0)
+                   | (read_capture[2] ? capture[2] : '0);
 
   // ==========================================================================
   // Read progress of the sweep
