@@ -1910,8 +1910,8 @@ module tororo_kalman
     $onehot0({meas_stage[STAGE_READ], tail_stage[0], tail_write, meas_stage[STAGE_FINAL], desc_grant,
               merge_read, merge_write}));
 
-  // A sweep reads the banks of k-1 and k-2 and never its own bank of k, which
-  // it only writes; the store alone reads that bank.
+  // A sweep reads the banks of k-1 and k-2 and only writes its own bank of k,
+  // which the store alone reads. Store and engine never share a bank's cycle.
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_read[bank] && forward_bank == 2'(bank)));
