@@ -273,19 +273,27 @@ module tororo_pilot_descriptor
   logic [GENERATOR_W-1:0] load_generator;
 
   // Only the low 14 bits of (14 n_s + l + 1) (2 N_ID + 1) reach c_init, since
-  // the product is scaled by 2**17 and taken modulo 2**31. It is formed in the
-  // cycle after the response from registered operands, and the entry counts
-  // as returned from then on.
+  // the product is scaled by 2**17 and taken modulo 2**31. The operands are
+  // registered at the response, the partial products of the factor's low 5
+  // and high 4 bits in the cycle after, and their sum is written into the
+  // entry in the cycle after that, which then counts as returned. Split so,
+  // no cycle holds more than half the multiply.
   logic                   product_due;
+  logic                   product_done;
   logic [ENTRY_W-1:0]     product_entry;
+  logic [ENTRY_W-1:0]     product_target;
   logic [8:0]             product_factor;
-  logic [12:0]            product_n_id;
+  logic [13:0]            product_odd;
+  logic [13:0]            product_low;
+  logic [8:0]             product_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_due <= 1'b0;
+      product_due  <= 1'b0;
+      product_done <= 1'b0;
     end else begin
-      product_due <= response;
+      product_due  <= response;
+      product_done <= product_due;
     end
   end
 
@@ -293,7 +301,12 @@ module tororo_pilot_descriptor
     if (response) begin
       product_entry  <= response_entry;
       product_factor <= factor_next;
-      product_n_id   <= desc_n_id[12:0];
+      product_odd    <= {desc_n_id[12:0], 1'b1};
+    end
+    if (product_due) begin
+      product_target <= product_entry;
+      product_low    <= 14'(product_factor[4:0] * product_odd);
+      product_high   <= 9'(product_factor[8:5] * product_odd[8:0]);
     end
   end
 
@@ -309,7 +322,7 @@ module tororo_pilot_descriptor
           entry_returned[entry] <= 1'b0;
           entry_passed[entry]   <= 1'b0;
         end else begin
-          if (product_due && product_entry == ENTRY_W'(entry)) begin
+          if (product_done && product_target == ENTRY_W'(entry)) begin
             entry_returned[entry] <= 1'b1;
           end
           if ((load_skip || load_now) && load_entry == ENTRY_W'(entry)) begin
@@ -339,8 +352,8 @@ module tororo_pilot_descriptor
         entry_n_scid[entry]    <= desc_n_scid;
         entry_m0[entry]        <= m0_next;
       end
-      if (product_due && product_entry == ENTRY_W'(entry)) begin
-        entry_product[entry] <= 14'(product_factor * {product_n_id, 1'b1});
+      if (product_done && product_target == ENTRY_W'(entry)) begin
+        entry_product[entry] <= product_low + {product_high, 5'b00000};
       end
     end
   end
