@@ -1768,27 +1768,20 @@ module tororo_kalman
   // Forward-bank registers
   // ==========================================================================
 
-  // Each bank has its own address and stored-field registers, because the
-  // store can use one bank while the engine uses another. Bits 144:0 of the
-  // write data are shared, and a store write leaves them as they are, since
-  // no sweep reads them before the sweep of the same symbol writes the word.
+  // Each bank has its own address register, because the store can use one
+  // bank while the engine uses another. The write data are shared by the
+  // three banks. A store write leaves bits 144:0 as they are, since no sweep
+  // reads them before the sweep of the same symbol writes the word, and a
+  // bank that the store does not write in that cycle sees zero in the stored
+  // fields.
+  localparam int UNUSED_W = 256 - STORE_LSB - STORE_W;
+
   logic [2:0]               bank_ce;
   logic [2:0]               bank_we;
   logic [2:0][USER_W-1:0]   bank_addr;
-  logic [2:0][STORE_W-1:0]  bank_stored;
+  logic [2:0]               stored_select;
+  logic [STORE_W-1:0]       stored_wdata;
   logic [2:0][255:0]        bank_rdata;
-
-  // The stored fields are cleared from the write stages directly, which the
-  // reservations keep apart from every read, so that the enable of these
-  // registers does not wait on a prediction's issue.
-  logic [2:0] engine_write;
-
-  always_comb begin
-    for (int bank = 0; bank < 3; bank++) begin
-      engine_write[bank] = (tail_write && tail_tag[TAIL_FINAL].bank == 2'(bank))
-                           || (meas_stage[STAGE_FINAL] && held_bank == 2'(bank));
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 3; bank++) begin
@@ -1800,26 +1793,25 @@ module tororo_kalman
         bank_we[bank] <= bank_write[bank] || store_write[bank];
       end
       bank_addr[bank] <= (store_read[bank] || store_write[bank]) ? taken_user : state_address;
-      if (store_write[bank]) begin
-        bank_stored[bank] <= taken_wdata;
-      end else if (engine_write[bank]) begin
-        bank_stored[bank] <= '0;
-      end
+    end
+    stored_select <= store_write;
+    if (store_write != '0) begin
+      stored_wdata <= taken_wdata;
     end
   end
 
   assign fwd_ram0_ce = bank_ce[0];
   assign fwd_ram0_we = bank_we[0];
   assign fwd_ram0_addr = bank_addr[0];
-  assign fwd_ram0_wdata = {(255 - STORE_LSB - STORE_W + 1)'(0), bank_stored[0], FORWARD_BITS'(forward_write_word)};
+  assign fwd_ram0_wdata = {UNUSED_W'(0), stored_select[0] ? stored_wdata : '0, FORWARD_BITS'(forward_write_word)};
   assign fwd_ram1_ce = bank_ce[1];
   assign fwd_ram1_we = bank_we[1];
   assign fwd_ram1_addr = bank_addr[1];
-  assign fwd_ram1_wdata = {(255 - STORE_LSB - STORE_W + 1)'(0), bank_stored[1], FORWARD_BITS'(forward_write_word)};
+  assign fwd_ram1_wdata = {UNUSED_W'(0), stored_select[1] ? stored_wdata : '0, FORWARD_BITS'(forward_write_word)};
   assign fwd_ram2_ce = bank_ce[2];
   assign fwd_ram2_we = bank_we[2];
   assign fwd_ram2_addr = bank_addr[2];
-  assign fwd_ram2_wdata = {(255 - STORE_LSB - STORE_W + 1)'(0), bank_stored[2], FORWARD_BITS'(forward_write_word)};
+  assign fwd_ram2_wdata = {UNUSED_W'(0), stored_select[2] ? stored_wdata : '0, FORWARD_BITS'(forward_write_word)};
 
   assign bank_rdata[0] = fwd_ram0_rdata;
   assign bank_rdata[1] = fwd_ram1_rdata;
@@ -1919,7 +1911,6 @@ module tororo_kalman
       !((store_read[bank] || store_write[bank]) && (bank_read[bank] || bank_write[bank])));
   end
   assert property (@(posedge clk) disable iff (rst !== 1'b0) acc_valid |-> bank_free[acc_bank]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) engine_write == bank_write);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     forward_access && state_read |-> $countones(bank_read) == (older_read ? 2 : 1));
 
