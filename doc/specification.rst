@@ -27,8 +27,9 @@ The block contains the six units of the next table, in the order of the data flo
 Unit                  Instance    Function
 ===================== =========== ==========================================================
 Pilot phase estimator u_pilot     Descriptor fetch, Gold reference, correlation,
-                                  accumulation, vectoring CORDIC, measurement FIFO
-Kalman engine         u_kalman    Prediction, measurement noise, gain and update on
+                                  accumulation
+Kalman engine         u_kalman    Measurement store and vectoring CORDIC, prediction,
+                                  measurement noise, gain and update on
                                   ``KALMAN_MULTIPLIERS`` shared 20-bit multipliers
 Fixed-lag smoother    u_smoother  Lag-1 and lag-2 phase refinement from stored forward
                                   estimates
@@ -100,40 +101,43 @@ says so explicitly where a step truncates instead.
 3.1 Pilot measurement
 ---------------------
 
-This section and section 6 give the pilot phase estimator of release 2.0. The
-figures of release 1.1's estimator are in the release notes (section 4.4).
+This section and section 6 give the pilot phase estimator and the measurement
+store of release 4.0. The figures of release 1.1's estimator are in the release
+notes (section 4.4), and those of releases 2.0 to 3.0 in section 6.
 
 A rising edge of ``symbol_strobe`` starts pilot delivery for the next symbol.
 Pilots then arrive grouped by user, in ascending user order. As the first beat of
-a group enters the pilot phase estimator's beat queue, the estimator reads the
+a group enters the pilot phase estimator's beat queue, the estimator requests the
 user's pilot descriptor from the state memory, while the groups ahead of it are
-still being taken. It forms c\ :sub:`init` from the slot, the symbol and the
-scrambling identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols
-taking the value of the first DM-RS symbol of the slot (TS 38.211 section
-6.4.1.2.1.1). Two Gold generators of TS 38.211 section 5.2.1 take the groups in
-turn. Each is moved to its group's first sequence index by constant GF(2) jump
-matrices while the other streams the group before, and then steps two elements a
-cycle.
+still being taken. The reads are pipelined, so several can be in flight. The
+estimator forms c\ :sub:`init` from the slot, the symbol and the scrambling
+identity as TS 38.211 section 6.4.1.1.1.1 gives it, with PT-RS symbols taking the
+value of the first DM-RS symbol of the slot (TS 38.211 section 6.4.1.2.1.1). Four
+Gold generators of TS 38.211 section 5.2.1 take the groups in turn. Each is moved
+to its group's first sequence index by constant GF(2) jump matrices while the
+others stream the groups before, and then steps two elements a cycle.
 
 Each present element is multiplied by the conjugate of its QPSK reference, with
 the cover-code sign of its DM-RS port, by adds and subtracts only. The I and Q sums
 are accumulated in 32 bits, which holds 16 layers of a full-band user exactly. At
-the end of the group the sums pass through one of three iterative vectoring
-CORDIC units, which together take one vector every 8 cycles. The phase, the
-magnitude and the element count then enter the 32-entry measurement FIFO together
-with the user and the symbol tags, in group order. The descriptor fields, the
-sequence mapping, the CORDIC and the look-ahead are given in the pilot phase
-estimator chapter.
+the end of the group the two sums and the element count enter the Kalman engine's
+measurement store together with the user and the symbol tags, in group order. The
+store writes them into word u of forward bank k (section 4), the bank that the
+sweep of symbol k writes. Ahead of the sweep it reads them back in user order,
+and one of three iterative vectoring CORDIC units forms the phase and the
+magnitude. The engine therefore receives the same measurement entries, in the
+same order, as from release 3.0's measurement FIFO. The descriptor fields, the
+sequence mapping, the CORDIC arithmetic and the look-ahead are given in the pilot
+phase estimator chapter, and the store in the Kalman engine chapter.
 
-A group follows a group of at least J + 2 beats with no gap, where J (2 to 7) is
-the length of its generator's jump, because its set-up ran while the beats ahead
-of it were queued. Groups of fewer than 8 beats are paced by the CORDIC units and
-the Kalman engine at one group every 8 cycles, the engine's initiation interval
-at ``KALMAN_MULTIPLIERS`` = 4. Groups of 9 beats or more are therefore taken at
-one beat a cycle, and a run of shorter groups at one group every 8 cycles. A
-symbol of 256 three-beat groups needs at least 2,048 cycles of the engine, and
-more when it starts behind a sweep that is still running. Section 6 gives the
-intake rule and figures.
+A group follows the group before it with no gap when the three groups ahead of it
+hold at least J + 2 beats together, where J (2 to 7) is the length of its
+generator's jump, because its set-up ran while the beats ahead of it were queued.
+Three-beat groups are therefore taken at one beat a cycle for every J, and so is
+every longer group. The Kalman engine still takes a measured user every 8 cycles
+at ``KALMAN_MULTIPLIERS`` = 4, but it no longer paces the port, because the
+measurements wait in the forward bank until the sweep reaches them. Section 6
+gives the cycle arithmetic of every stage and the intake figures.
 
 One symbol-end entry follows the last group of every symbol. It is inserted at
 ``pilot_tlast``, or else at the next strobe or at a pilot beat whose slot and
@@ -147,38 +151,42 @@ has no pilots. These rules act on the beats and strobes in the order in which th
 port accepted them, however far the set-up of a group has gone, so their outcome
 is that of release 1.1.
 
-``pilot_tready`` is driven by credits that count the FIFO entries and every
-vector in flight, and the FIFO cannot overflow or lose a pilot. An entry is
-reserved when its group's last beat is taken, and the last beat is taken only
-while the CORDIC unit in turn has a free place, counting the vectors still in the
-correlation stages (pilot phase estimator chapter, section 7.2). While the engine
-keeps pace, the FIFO holds only the vectors in flight (at most 6), because the
-CORDIC units take vectors no faster than the engine. The other entries hold measurements while a
-sweep that is still running keeps the engine from the new symbol, as behind a
-pilot-less symbol.
+``pilot_tready`` is high while the beat queue has room, as in release 3.0. A
+group's last beat and a symbol-end entry leave the head of the beat queue only
+with a credit for one of the 4 places of the store's write buffer. The credit is
+taken as the entry leaves, so the sums still in the correlation stages hold one,
+and it comes back when the entry leaves the buffer, which is when its word is
+written or, for a symbol end, when it is recorded. A write for user u of symbol k
+waits until the sweep of symbol k-1 has read word u of the same bank. Behind
+queued pilot-less sweeps that can take about 2,000 cycles, and the credits then
+stop the head and, once the beat queue is full, the port, so no depth can
+overflow (design review item M1). A group's last beat also waits while the
+store's hold-back is raised, which keeps the engine's outstanding work within the
+update bound (pilot phase estimator chapter, section 7.2).
 
-The revision had been estimated at 8,000 to 10,000 synthesized cells more than
-release 1.1's estimator (12,338 cells in run F3) and at 62 to 64% utilization of
-the frozen outline. Its first synthesis (run P6) gave the estimator 25,131 cells
-and 6,822 registers, 12,793 cells more than release 1.1 and 28% above the top of
-the estimate. The measurement back end took 9,679 cells (the 32-entry FIFO
-5,056 of them), the beat queue 5,851, correlation with both generators 4,850 and
-the descriptor queue 2,466 (runs record r16_release_2_0_first_layout). The
-beat queue and the FIFO hold more bits an entry than the estimate counted,
-because each entry keeps its marks and tags beside the data. Detailed placement
-reached 64.4% utilization and the routed layout 65.2%, with no overflow at
-global routing, so the outline stayed as frozen until release 3.0 shrank it
-(section 8.1).
+Release 2.0's estimator was synthesized at 25,131 cells and 6,822 registers (run
+P6), of which the measurement back end took 9,679 cells and its 32-entry FIFO
+5,056. Release 4.0 removes the FIFO (about 1,300 um\ :sup:`2`, 2,985 of its
+cells flops) and moves the three CORDIC units into the engine. The store's
+control, record and write buffer, two more generators and the pipelined
+descriptor reads add about 550 um\ :sup:`2`, and the pin-edge registers of bits
+224:145 of the forward banks (three read words and the write data, about 500
+flops) about 180 um\ :sup:`2`. The standard-cell area therefore falls by about
+500 um\ :sup:`2`, and the placed utilization of release 3.0's outline from 70.0%
+to about 68.5%, inside the floorplan window of 68 to 73% (section 8.5). The first
+synthesis of release 4.0 is compared with this estimate.
 
 3.2 Sweeps
 ----------
 
 The Kalman engine sweeps users 0 to 255 once for every symbol and decides only
-from the head of the measurement FIFO, never from the strobe. When the head holds
-user u, user u gets a full update. When the head holds a higher user or the
-symbol-end entry, user u is predicted only. The symbol-end entry closes the sweep
-after the remaining users are predicted. A measurement for a user below the sweep
-position, or a second one for the same user, is discarded and counted.
+from the next entry of the measurement store, never from the strobe. The store
+hands on its entries in the order in which the estimator delivered them, as the
+measurement FIFO of release 3.0 did. When the next entry holds user u, user u
+gets a full update. When it holds a higher user or the symbol-end entry, user u
+is predicted only. The symbol-end entry closes the sweep after the remaining users
+are predicted. A measurement for a user below the sweep position, or a second one
+for the same user, is discarded and counted.
 
 Each user takes one of the four paths of the next table in a sweep.
 
@@ -213,10 +221,15 @@ shorten II. The block is built with N = 4 (II = 8), the smallest of these, becau
 the first placements held 64,573 cells at N = 4 and 66,876 at N = 5 (runs P2 and
 P3) against the planned 50,000.
 
-Each sweep writes one of the three forward-estimate memories and reads the
-other two. The memory being written is named by a two-bit modulo-3 pointer that
-advances with each sweep and resets with the core, and the bank of symbol k
-cannot alias k-1 or k-2.
+The sweep of symbol k writes its forward words into bank k and reads the forward
+words of symbols k-1 and k-2 from the other two banks. The measurement store also
+uses bank k. It writes the sums of symbol k there and reads them back ahead of
+the sweep, so sweep k reads and writes bank k and never reads it for a forward
+word. Until sweep k-1 has read user u, word u of bank k still holds the forward
+word of symbol k-3, which that sweep needs for its lag-2 term, so a store write
+for user u of symbol k waits until sweep k-1 has read user u. The bank of the
+open sweep is named by a two-bit modulo-3 pointer that advances with each sweep
+and resets with the core, so the bank of symbol k cannot alias k-1 or k-2.
 
 3.3 Smoothing and coefficients
 ------------------------------
@@ -277,19 +290,32 @@ Instance        Macro              Size (um)    Contents                        
 =============== ================== ============ =================================== ==========================================
 u_state_ram     fakeram7_256x256   33.25 × 84   θ, f, r, six P terms, descriptor,   1 read and 1 write by the engine,
                                                 tracked flag                        1 descriptor read by the estimator
-u_fwd_ram0..2   fakeram7_256x256   33.25 × 84   P row 0, K, θ(k-1 | k), flags       Bank of symbol k written, other two read
+u_fwd_ram0..2   fakeram7_256x256   33.25 × 84   P row 0, K, θ(k-1 | k), flags,      Bank of symbol k: 1 store write and 1 store
+                                                stored sums and count               read of a measured user, 1 write by the
+                                                                                    sweep. Other two banks read by the sweep
 u_coef_ram      fakeram_256x64     16.72 × 42   cos and sin of users 2i and 2i+1    1 write per user pair, reads on user change
 =============== ================== ============ =================================== ==========================================
 
 The word layouts of the state and forward-estimate memories are given in the
-Kalman engine chapter. The forward word keeps only what later sweeps read (row 0
-of P, the gain K and θ(k-1 | k)). The macros have no bit mask, so a descriptor
-written over the ring is merged into the state word by a read-modify-write. The
-engine makes it between two sweeps, with its pipeline drained, and a pending merge
-holds back the next sweep, so a descriptor waits at most one sweep.
+Kalman engine chapter. In bits 144:0 the forward word keeps only what later
+sweeps read (row 0 of P, the gain K and θ(k-1 | k)). Bits 224:145 of word u in
+bank k hold the I and Q sums and the element count of user u of symbol k from
+the store's write until the sweep of symbol k rewrites the word, and bits 255:225
+are always written as zero. The store writes the whole word, because the macros
+have no bit mask, and it does so only once sweep k-1 has read the word (section
+3.2), so nothing that a sweep still needs is lost.
+
+A descriptor written over the ring is merged into the state word by a
+read-modify-write. The engine makes it between two sweeps, with its pipeline
+drained and no descriptor read in flight, and a pending merge holds back the next
+sweep, so a descriptor waits at most one sweep. The store's writes and reads go
+on during the merge, because they use the forward banks only.
+
 Memories are not cleared by reset. The pilot descriptors in the state memory
 survive a reset of either domain, and every other field is ignored until the user
-is started again.
+is started again. Which words hold stored sums is known only from the store's
+record in flops, which the core reset clears, so sums left in a bank are never
+taken after a reset or for a later symbol.
 
 The macros have a typical-only timing view (218 ps read access, 50 ps setup and
 hold). Their timing carries a 10% derate, and every figure that rests on it is an
@@ -340,8 +366,9 @@ the edge-by-edge timing at the ports are given in the interface datasheet
 =========== ==================================================================
 Reset       Effect
 =========== ==================================================================
-rst_n       Clears the core: FIFO, sweep state, tracked flags, bank pointer,
-            coefficient bank state, rotator pipeline and stream slices. Keeps
+rst_n       Clears the core: measurement store record and write buffer, sweep
+            state, tracked flags, bank pointer, coefficient bank state, rotator
+            pipeline and stream slices. Keeps
             the configuration (ring domain) and every memory, including the
             descriptors. The core units stay in reset until the configuration
             has been reloaded from the ring.
@@ -381,6 +408,9 @@ take ``scan_en``, the RTL reads ``scan_mode`` nowhere.
 6. Throughput and latency
 =========================
 
+6.1 Targets and sweeps
+----------------------
+
 The throughput targets are derived in the next table. A symbol lasts 1/14 of a
 0.5 ms slot, which is 35.7 us or about 40,180 cycles of ``clk``.
 
@@ -391,9 +421,8 @@ Elements of a 16-layer symbol                3,276 subcarriers × 16 = 52,416
 Rotation at two elements a cycle             26,208 cycles (bound 26,208, of 40,180)
 Update bound after a symbol's last pilot     15,360 / N cycles (3,840 at N = 4)
 Rotator latency                              7 cycles (bound 8)
-Pilot input                                  One beat (two elements) a cycle, not
-                                             reached by release 2.0 for symbols of many
-                                             groups under 8 beats (below)
+Pilot input                                  One beat (two elements) a cycle for
+                                             every full DM-RS symbol (section 6.3)
 ============================================ =========================================
 
 The update bound counts from the last accepted pilot beat of symbol k to the first
@@ -413,121 +442,206 @@ N    II   Sweep, all users measured    Bound        Margin
 8    4    256 × 4 + 80 = 1,104         1,920        816
 ==== ==== ============================ ============ ================
 
-The worst case allowed at the ports stacks queued sweeps in front of the sweep of
-symbol k, because every sweep takes at least 512 cycles whatever the pilots. With
-one pilot-less sweep in front of a full sweep the span still fits every row. A
-pilot-less sweep takes about 520 cycles, so strobes 560 cycles or more apart never
-queue one pilot-less sweep behind another. A sweep with pilots closes only after
-its symbol's last measurement, which can be about 300 cycles after the last pilot
-when the symbol ends in a run of short groups (256 three-beat groups behind a
-pilot-less symbol are taken by about 2,260 cycles and swept by about 2,560), so
-the next symbol's first measurements can wait for it. The update span of that next
-symbol is estimated at about 1,000 cycles at most. Closer strobes queue one sweep
-for each pilot-less symbol, and the bound then holds while at most 3,200 cycles of
-sweeps are queued when symbol k starts, which is five pilot-less symbols in a row
-at the shortest strobe spacing. The interface datasheet (section 3.5) gives the
-rule and the spans that the testbench measured, and no minimum spacing binds the
-SoC, whose strobes are one symbol period apart. The rotation bound leaves no
-margin, so the rotator must accept a beat in every cycle of a data symbol. The
-interlock costs two cycles between symbols, outside the counted span.
+Every sweep takes at least 512 cycles whatever the pilots, so the worst case
+allowed at the ports stacks queued sweeps in front of the sweep of symbol k. The
+engine's work is counted as about 545 cycles for each sweep and 6 more for each
+measured group, because an update holds the engine for 8 cycles where a
+prediction holds it for 2. The port takes up to one three-beat group every 3
+cycles while the engine updates one measured user every 8, so the sweep of a
+symbol of many short groups runs well past its last pilot. 256 three-beat groups
+are taken in about 770 cycles and swept in about 2,130. Later symbols then queue
+behind that sweep. 184 three-beat groups in the first 560 cycles give a sweep of
+about 1,650 cycles, so pilot-less symbols whose strobes are 560 cycles apart queue
+one behind another (design review item M2), which release 3.0, at one short group
+every 8 cycles, never did. A pilot-less sweep takes about 520 cycles, and up to
+about 820 while the next symbol's descriptor reads take their share of the state
+memory (section 6.2).
 
-The pilot phase estimator takes groups of 9 beats or more at one beat a cycle and
-a run of shorter groups at one every 8 cycles (section 3.1), so its intake depends
-on the group lengths. With the Kalman engine free at the start of a symbol of B
-beats offered at one beat a cycle, the intake is about
+The bound holds for symbol k while at most 3,200 cycles of sweeps, counted as
+above, are queued when it starts. This allows five pilot-less symbols in a row at
+the shortest strobe spacing. Within it, the estimator's hold-back keeps the
+measurements that the store has taken in from pushing the span past the bound
+(pilot phase estimator chapter, section 7.2). The interface datasheet (section
+3.5) gives the rule and the spans that the testbench measured, and no minimum
+spacing binds the SoC, whose strobes are one symbol period apart. The rotation
+bound leaves no margin, so the rotator must accept a beat in every cycle of a
+data symbol. The interlock costs two cycles between symbols, outside the counted
+span.
 
-   B + max(0, S + Σ (8 - n) - 24) cycles,
+6.2 Pace of the pilot path
+--------------------------
 
-where S (11 to 18 cycles) is the set-up of the symbol's first group and the sum
-runs over the groups of n < 8 beats that lie ahead of the symbol's last 24 beats
-(pilot phase estimator chapter, section 7.3). A run of short groups at the start
-of a symbol that follows a pilot-less symbol waits for that symbol's sweep, which
-adds up to about 260 cycles.
+A full DM-RS symbol is taken at two elements a cycle only if every stage up to
+the measurement store takes a three-beat group every 3 cycles, because groups of
+one resource block and one layer are the shortest that a full symbol can hold.
+Release 3.0 took such a group in about 8 cycles, and five stages paced it. The
+next table gives each stage in both releases and its load at one three-beat group
+every 3 cycles.
+
+==================== ================================ ================================ ==============================
+Stage                Release 3.0                      Release 4.0                      One three-beat group every 3
+                                                                                       cycles
+==================== ================================ ================================ ==============================
+Beat queue           24 entries, 1 beat a cycle       Unchanged                        1 beat a cycle
+Descriptor reads     One outstanding, 4 to 6 cycles,  Pipelined, at most 3 in any 8    1 read in 3 cycles against 3
+                     held off by a pilot-less sweep's cycles, response 3 cycles after  in 8
+                     predictions                      acceptance
+Gold generators      Two in turn, up to 6 cycles a    Four in turn                     J + 2 + n = 12 cycles each at
+                     three-beat group                                                  J = 7, 3 cycles for four
+Correlation          1 beat a cycle                   Unchanged                        1 beat a cycle
+Measurement storage  32-entry FIFO, 1 vector every 8  4-place write buffer, 1 write    1 write in 3 cycles against
+                     cycles through the CORDIC units  of bank k a group                at least 5 free in 8
+Vectoring CORDIC     Three units ahead of the FIFO    The same units behind the store  Not on the port's path
+Kalman engine        1 measured user every 8 cycles   Unchanged, trails the port       Not on the port's path
+==================== ================================ ================================ ==============================
+
+The beat queue and the correlation stages take one beat a cycle, as before.
+
+A descriptor read is needed for every group, one every 3 cycles, which is 2.67 in
+every 8. At N = 4, back-to-back updates hold the state memory 17, 39 and 48 cycles
+after issue, at residues 1, 7 and 0 of the interval of 8, so five consecutive
+cycles in every eight are free. The engine offers the port to reads in every free
+cycle, back to back, but to at most three in any eight consecutive cycles, so
+that predictions keep the rest (design review item M3). A read then returns 4
+cycles after its request when the port is free and at most 9 cycles after it when
+it waits for the next free run. A sweep of predictions leaves reads three cycles
+in eight and takes the others itself, so while the next symbol's three-beat
+groups ask for a read every 3 cycles, a pilot-less sweep predicts a user every 3.0
+to 3.2 cycles and takes about 770 to 820 cycles instead of 512. At N = 8 the
+residues would be 1, 3 and 0 of 4, one cycle in four would stay free and
+three-beat groups would be paced at 4 cycles, so N stays 4.
+
+A generator is held by a group for J + 2 + n cycles, its load, its jump of J
+cycles (2 to 7) and its n beats. A three-beat group at J = 7 holds it for 12
+cycles, so four generators in turn take one every 3 cycles, with no cycle to
+spare. The generator of group i last streamed group i-4, whose last beat leaves
+the head 9 cycles before the first beat of group i, the J + 2 cycles of its load
+and jump.
+
+The store writes one word of bank k for every group. The busiest bank is bank k
+while the pilot-less sweep of symbol k-1 runs, because that sweep reads word u of
+bank k (symbol k-3's forward word) for every predicted user, at most once in
+every 3 cycles. In sweep k at back-to-back updates the engine writes bank k once
+in 8 cycles and the store reads it once, and sweep k reads bank k+1, where
+symbol k+1 is stored, once in 8 cycles. Every bank therefore keeps at least 5
+free cycles in 8 for the store's writes, against 2.67 needed.
+
+The three CORDIC units take one vector every 8 cycles together, the engine's
+initiation interval, and the store reads stored users into them ahead of the
+engine's issue. The Kalman engine takes one measured user every 8 cycles as in
+release 3.0. Both trail the port, and the measurements of a run of short groups
+wait in bank k, so a symbol of 256 three-beat groups leaves up to about 165
+measurements stored when its last beat is accepted with the engine free.
+
+6.3 Pilot intake
+----------------
+
+With every stage up to the store at one three-beat group every 3 cycles or
+faster, the port takes a beat in every cycle whatever the group lengths, once the
+first group's set-up has run. The set-up S of a group is J + L + 5 cycles, at
+most 21 with L up to 9 (pilot phase estimator chapter, section 7.1), and the beat
+queue holds 22 beats ahead of a waiting group, so the first set-up is hidden too.
+A symbol of B beats offered at one beat a cycle with the Kalman engine free is
+therefore taken in B - 1 cycles, counted from the first offered to the last
+accepted beat.
+
+Behind a pilot-less symbol the stores of the new symbol wait for the pilot-less
+sweep, which opens at the strobe. That sweep reads user u about 20 cycles before
+the same user's store is ready and then predicts a user every 3.0 to 3.2 cycles
+(section 6.2). The port keeps its pace while the sweep does, and otherwise falls
+behind by up to 0.2 cycles a group once the lead of about 20 cycles is used up,
+which is after about 100 three-beat groups. Long groups give the sweep time to
+pull ahead again.
 
 The testbench offers each pilot symbol at one beat a cycle and prints the figures
-of the next table. Intake runs from the first offered to the last accepted pilot
-beat of a symbol, and a figure in elements per kilocycle is 1000 × the pilot
-elements accepted divided by the intake cycles. The expected values are derived
-in the pilot phase estimator chapter (section 7.4), and the last column gives
-what the release 2.0 RTL printed in run F9. The timeline run prints the first four. The last
-two are printed by another run, so that they stay out of the timeline run's
-lowest figure, and no bound is set on them.
+of the next table. A figure in elements per kilocycle is 1000 × the pilot
+elements accepted divided by the intake cycles. The full 16-layer DM-RS symbol
+holds 13,104 beats (26,208 elements), so B - 1 = 13,103 cycles give 2,000, and the
+goal of 1,990 allows 13,169 cycles, 66 more. The timeline run prints the first
+four and the pilotless run the last two. The release 3.0 column gives run F18,
+and the last column is filled from the runs of release 4.0.
 
-========================================= ===================================== ===================== =========
-Figure                                    Symbol                                Expected              Run F9
-========================================= ===================================== ===================== =========
-pilot_intake_milli                        Lowest over the timeline run's pilot  About 1,910, bound    1,911
-                                          symbols of at least 4,096 beats       1,900
-pilot_intake_uniform_milli                Uniform full 16-layer DM-RS symbol    2,000 (13,104         2,000
-                                                                                cycles), bound 1,990
-pilot_intake_mixed_milli                  Mixed full DM-RS symbol, short        1,907 to 1,913        1,911
-                                          groups first, behind a symbol with
-                                          pilots
-pilot_short_group_cycles                  256 three-beat groups behind a        About 8.8 cycles a    9
-                                          pilot-less symbol, intake cycles      group, 24.2 in
-                                          / 256                                 release 1.1
-pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short        About 1,870           1,872
-                                          groups first, behind a pilot-less
-                                          symbol
-pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol, with   About 1,825, and      1,829
-                                          the engine free                       about 1,793 behind a
-                                                                                pilot-less symbol
-========================================= ===================================== ===================== =========
+========================================= ================================ ========= ===================== ================
+Figure                                    Symbol                           Release   Release 4.0 estimate  Release 4.0
+                                                                           3.0                             measured
+========================================= ================================ ========= ===================== ================
+pilot_intake_uniform_milli                Uniform full 16-layer DM-RS      2,000     13,103 cycles, 2,000  To be measured
+                                          symbol, engine free
+pilot_intake_mixed_milli                  Mixed full DM-RS symbol, its     1,911     13,103 to 13,110      To be measured
+                                          short groups in the middle,                cycles, 2,000
+                                          engine free
+pilot_intake_milli                        Lowest of the timeline run's     1,911     1,999 to 2,000, goal  To be measured
+                                          symbols of 4,096 beats or more             1,990
+pilot_short_group_cycles                  256 three-beat groups behind a   9         770 to 820 cycles,    To be measured
+                                          pilot-less symbol, intake                  3.0 to 3.2, printed
+                                          cycles / 256 rounded up                    4, goal 4
+pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short   1,872     13,103 to 13,110      To be measured
+                                          groups first, behind a                     cycles, 1,999 to
+                                          pilot-less symbol                          2,000, goal 1,990
+pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol,   1,829     13,103 cycles, 2,000, To be measured
+                                          engine free                                goal 1,990
+========================================= ================================ ========= ===================== ================
 
-In run F9 the uniform symbol took 13,103 cycles, the mixed symbol 13,711 and the
-short-heavy symbol 14,324, and the 256 three-beat groups 2,262 cycles (8.8 a
-group, printed rounded up). Every figure lies within 0.3% of its estimate, so
-the estimates stand. The longest serial span of the timeline run was 40,056
-cycles, against the symbol period of 40,180.
-
-The uniform full 16-layer DM-RS symbol has 256 groups of 51 or 54 beats and is
-taken in 13,104 cycles, one beat a cycle. It has no short group, so every lost
-cycle shows in its figure, and one lost cycle per group gives 1,962. Release 1.1
-took it in 16,817 cycles (release notes, section 4.4), which gives 1,558. The
-mixed full DM-RS symbol has 128 groups of one resource block and one layer (3
-beats) next to each other in user order and 128 groups of 16 or 17 resource blocks
-and two layers. It is taken in about 13,700 to 13,740 cycles, because its short
-groups take 8 cycles each, which leaves 55 to 95 cycles of the 13,793 that the
-bound allows. Both need the Kalman engine to be free when the symbol starts, as it
-is at the symbol period behind a symbol with pilots. Behind a pilot-less symbol
-the mixed symbol is held back by about 260 cycles, which gives about 1,870. The
-symbol of 256 three-beat groups follows a pilot-less symbol, so its intake is the
-sweep ahead of it plus 256 × 8 cycles, less the 40 groups that the FIFO and the
-beat queue hold when its last beat is accepted, about 2,260 cycles.
-
-Release 2.0 does not reach the statement of work's two elements a cycle for a
-symbol made mostly of groups shorter than 8 beats, and this is a limitation of
-the release. Each such group costs about 8 - n cycles, so a full 16-layer DM-RS
-symbol stays at 1,900 elements a kilocycle or more with the engine free only while
-it holds no more than about 139 three-beat groups. The short-heavy symbol (252
+The uniform symbol has 256 groups of 51 or 54 beats and was already taken at one
+beat a cycle. The mixed symbol holds 128 groups of one resource block and one
+layer (3 beats) next to each other in user order and 128 groups of 16 or 17
+resource blocks and two layers (96 or 102 beats). Its 128 short groups cost
+nothing more than their beats, and the engine, which falls about 640 cycles
+behind the port in the short run, catches up within the next eight long groups.
+Behind a pilot-less symbol its short groups come first. They take 384 cycles
+against about 390 to 410 for the sweep's first 128 users, so at most the last few
+wait, and the long groups behind them are not held. The short-heavy symbol (252
 users of one resource block and one layer in user order, then three users of 260
-resource blocks and four layers and one of 249) is taken in about 14,360 cycles,
-1,825 elements a kilocycle, and in about 14,620 cycles behind a pilot-less
-symbol, 1,793. The worst full symbol, with 254 three-beat groups, gives about
-1,824 with the engine free. The cause is the Kalman engine's initiation interval
-of 8 at ``KALMAN_MULTIPLIERS`` = 4, which the release keeps. Hiding a run of k
-three-beat groups would take a CORDIC rate of one vector every 3 cycles and about
-5k/8 more FIFO entries.
+resource blocks and four layers and one of 249) is taken like the uniform one.
+The symbol of 256 three-beat groups follows a pilot-less symbol, so its intake is
+that of the pilot-less sweep, less the 13 groups that the beat queue, the
+correlation stages and the write buffer hold when its last beat is accepted,
+about 770 to 820 cycles. The figure is printed as 3 only if no cycle is lost.
+
+The figures of the next table are not printed by the testbench. The worst full
+symbol has as many three-beat groups as 256 users allow, since a user carries at
+most 8 layers and two long groups remain.
+
+============================================== =================== ==========================
+Symbol                                         Release 3.0         Release 4.0 estimate
+                                               estimate
+============================================== =================== ==========================
+254 three-beat groups and two long groups,     14,370 cycles,      13,103 cycles, 2,000
+engine free                                    1,824
+Short-heavy or worst symbol behind a           14,620 cycles,      13,103 to about 13,135
+pilot-less symbol                              1,793               cycles, 1,995 to 2,000
+256 three-beat groups, engine free             2,000 cycles, 7.8   767 cycles, 3.0 a group
+                                               a group
+============================================== =================== ==========================
+
+Behind a pilot-less symbol the short-heavy symbol's run of 252 three-beat groups
+can lose up to 0.2 cycles a group after its first 100 or so, about 30 cycles,
+which is within the 66 that the goal allows.
+
+6.4 Update span and symbol timeline
+-----------------------------------
+
+The engine still needs about 2,128 cycles for a symbol of 256 measured users, and
+the store changes only when it starts. After a full DM-RS symbol with the engine
+free, the engine catches up within the symbol's long groups, so the update span is
+the last group's path from its last beat (store write, read, CORDIC and update)
+plus the 80 cycles of pipeline, about 140 to 200 cycles. The 256 three-beat groups
+behind a pilot-less symbol are swept once the pilot-less sweep has closed, so their
+span is about 2,150 cycles, against the bound of 3,840. The largest span that the
+testbench judges stays that of five pilot-less symbols at the shortest strobe
+spacing in front of a symbol with pilots, about 3,140 cycles (3,140 in run F18).
 
 The symbol timeline must keep pace with one symbol every 40,180 cycles. The pilot
 port, the Kalman engine and the rotator work side by side: the rotation of data
 symbol k-2 uses one coefficient bank while the pilots of symbol k+1 enter and
 their sweep writes the other. The serial span of pilot intake, update and rotation
-behind the uniform full DM-RS symbol is about 13,104 + 130 + 26,208 = 39,440
-cycles, so the last data beat of symbol k-2 leaves about 700 cycles before the
-strobe of symbol k+1. Behind the mixed symbol the span is about 13,740 + 190 +
-26,208 = 40,140 cycles, within some 30 cycles of the strobe of symbol k+1 once the
-strobe-to-pilot distance is added. The short-heavy symbol gives the longest span,
-about 14,360 + 190 + 26,208 = 40,760 cycles, so the last data beat of symbol k-2
-leaves about 590 cycles after the strobe of symbol k+1. An overlap of that size is
-harmless, as it was in release 1.1, because the rotation of symbol k-2 and the
-pilots of symbol k+1 use different ports and coefficient banks. It does not build
-up either, because data symbol k-1 waits for the sweep of symbol k+1, which ends
-about 14,500 cycles after its strobe. The update span after a full DM-RS symbol
-grows from release 1.1's 114 cycles to about 125 to 190, because the last beat
-waits behind the queued beats before it is taken. The source rule of the interface
-datasheet (data symbol T offered before the pilots of symbol T+4) holds with
-either span.
+behind a full DM-RS symbol is about 13,103 + 200 + 26,208 = 39,511 cycles
+whatever its group lengths, so the last data beat of symbol k-2 leaves about 630
+cycles before the strobe of symbol k+1 once the strobe-to-pilot distance is
+added. Release 3.0 measured 40,056 cycles behind
+the mixed symbol in run F18 and estimated 40,760 behind the short-heavy symbol.
+The source rule of the interface datasheet (data symbol T offered before the
+pilots of symbol T+4) holds with either span.
 
 7. Timing budget
 ================
@@ -621,7 +735,10 @@ band below them is 38.4 um high.
 
 The central region holds the memory interface registers along both pin edges, the
 Kalman engine and smoother between them, the control unit under the north pins
-and the pilot phase estimator. The south band holds the rotator from the west data
+and the pilot phase estimator. The measurement store and its CORDIC units stand
+between the columns near the engine, because the store writes and reads the
+forward banks of both columns, and those paths carry a register stage at each
+end for the 889 ps period. The south band holds the rotator from the west data
 pins to the east output pins and the coefficient generator. The band is lower than
 u_coef_ram (42 um), so that macro stands on the south core edge 12 um east of the
 core's middle in R0, with its pins facing west, and reaches 3.6 um into the central
@@ -815,6 +932,8 @@ Data symbol tag matching no complete bank        Held with ``slot_tready`` low u
 Register write during a sweep                    Used from the first sweep that opens after the
                                                  next strobe
 Descriptor write during a sweep                  Merged between two sweeps
+Measurement stored in a forward bank when a      Never taken, because the store's record is
+core reset asserts                               cleared (section 4)
 Reset of one domain in mid-traffic               Section 5.2
 ================================================ ==================================================
 
@@ -825,9 +944,11 @@ The block is specified bit for bit by a Python model (standard library only)
 that chains the unit models: ``model/pilot.py``, ``model/kalman.py``,
 ``model/coefgen.py`` and ``model/rotator.py``, with the shared rounding helpers in
 ``model/fixed.py``. ``model/tororo.py`` takes the events at the pilot port in
-order (beats, strobes and ring writes) and returns the FIFO entries, the sweeps
-and every coefficient by slot, symbol and user. Because sweeps are driven only
-by FIFO entries, the results do not depend on cycle timing.
+order (beats, strobes and ring writes) and returns the measurement entries, the
+sweeps and every coefficient by slot, symbol and user. The measurement entries are
+those that the measurement store hands to the engine, as release 3.0's FIFO did.
+Because sweeps are driven only by these entries, the results do not depend on
+cycle timing.
 
 The test cases are written by ``tests/cases/generate.py`` into
 ``tests/cases/<name>/``. Each user has a channel of its own (phase, frequency and
