@@ -6,21 +6,24 @@ Pilot phase estimator
 =========
 
 The pilot phase estimator (u_pilot) turns the pilot elements of every user group
-into one phase, magnitude and element count for the Kalman engine. As the first
-beat of a group enters the beat queue, the unit reads the user's pilot descriptor
-from the state memory through the engine's arbiter and forms the Gold sequence's
-c_init for the group's slot and symbol, while the groups ahead of it are still
-being taken. Two Gold generators take the groups in turn. One loads c_init, jumps
-to the group's first sequence index and then steps with the group's beats, while
-the other streams the group before. Every present element is multiplied by the
+into the I and Q correlation sums and the element count that the Kalman engine's
+measurement store keeps. As the first beat of a group enters the beat queue, the
+unit requests the user's pilot descriptor from the state memory and forms the
+Gold sequence's c_init for the group's slot and symbol, while the groups ahead of
+it are still being taken. Reads are pipelined, so several groups can have theirs
+in flight. Four Gold generators take the groups in turn. Each loads c_init, jumps
+to its group's first sequence index and then steps with the group's beats, while
+the others stream the groups before. Every present element is multiplied by the
 conjugate of its QPSK reference with adds and subtracts only, and I and Q are
-accumulated in 32 bits. At the end of the group the sums go to one of three
-iterative vectoring CORDIC units, and the result is written into the measurement
-FIFO, whose head the engine reads. One symbol-end entry follows the last group of
-every symbol.
+accumulated in 32 bits. At the end of the group the sums, the count and the tags
+go to the store as one entry (``store_valid``), and one symbol-end entry follows
+the last group of every symbol. The store writes the sums into the forward bank
+of the group's symbol, and its three vectoring CORDIC units form the phase and
+the magnitude ahead of the engine's sweep (Kalman engine chapter, section 9).
 
-This chapter describes the estimator of release 2.0. Every outcome at the ports
-that release 1.1 specifies stays the same.
+This chapter describes the estimator of release 4.0. Every outcome at the ports
+that release 1.1 specifies stays the same, and so does every measurement, because
+the store applies the arithmetic of section 5 to the same sums.
 
 The unit contains the parts given in the next table.
 
@@ -33,24 +36,26 @@ Group classifier         Places strobes among the beats,    1 beat a cycle
                          beats and the user order (section
                          6), at the entry of the beat queue
 Beat queue               Beats with their group marks       24 entries
-Descriptor queue         Descriptor read and c_init of the  3 groups, 1 read
-                         groups behind the one streaming    outstanding
-Gold generators          Two, taking turns, each held for   J + 2 + n cycles a group
+Descriptor queue         Pipelined descriptor reads and     8 groups, reads in order,
+                         c_init of the groups behind the    at most 3 in any 8 cycles
+                         ones streaming
+Gold generators          Four, taking turns, each held for  J + 2 + n cycles a group
                          its group's load, jump and beats
 Correlation and          Products and 32-bit sums (section  1 beat a cycle
 accumulation             4), the group's close travels with
                          its last beat
-Vectoring CORDIC         Three iterative units, each with   1 vector every 8 cycles
-                         an input register                  together
-Measurement FIFO         Results in group order, credits    32 entries
-                         count every vector in flight
+Store credits            Places of the store's write buffer 4 credits
+                         held by closes and symbol ends,
+                         and the hold-back of closes
 Status                   Flags and drop counter (section 8) 16 bits
 ======================== ================================== ==========================
 
-The model is ``model/pilot.py``. It is bit-exact against the RTL, including the
-grouping, drop and symbol-end rules of section 6 (class ``Stream``), and
-``python3 -m model.pilot`` runs its self-check. The model takes the events at the
-port in order and has no timing, so it holds for release 2.0 unchanged.
+Release 3.0's measurement FIFO and the CORDIC units ahead of it are no longer part
+of the unit. The model is ``model/pilot.py``. It is bit-exact against the RTL,
+including the grouping, drop and symbol-end rules of section 6 (class
+``Stream``), and ``python3 -m model.pilot`` runs its self-check. The model takes
+the events at the port in order, has no timing and forms the phase and magnitude
+of section 5 itself, so it holds for release 4.0 unchanged.
 
 2. Pilot descriptor
 ===================
@@ -167,6 +172,12 @@ elements saturates at 65,535. Every saturation sets the flag of section 8.
 5. Vectoring CORDIC
 ===================
 
+The phase and magnitude of a group are formed from its sums by the rules of this
+section. Since release 4.0 the normalizer and the three CORDIC units stand in the
+Kalman engine's measurement store, which applies them to the sums that it reads
+back from the forward bank (Kalman engine chapter, section 9.4). The arithmetic is
+that of release 3.0.
+
 At the end of a group the accumulators (I, Q) are shifted right by the smallest
 amount s (0 to 8) that brings both into 24 signed bits. The CORDIC then works on
 26-bit x and y and a 24-bit angle z in turns, and every shift truncates (arithmetic
@@ -198,9 +209,7 @@ Each CORDIC unit takes one vector, spends one cycle on the pre-rotation and one 
 each iteration, and can take the next vector in its result cycle, so it handles
 one vector every 24 cycles. The three units take the vectors in turn, one every
 8 cycles together, which is the Kalman engine's initiation interval at
-``KALMAN_MULTIPLIERS`` = 4. Each unit has an input register, so a vector can wait
-for its unit while the groups behind it are taken. The results can finish out of
-group order, and the FIFO passes them on in group order.
+``KALMAN_MULTIPLIERS`` = 4, and the store hands the results on in group order.
 
 6. Groups and symbols
 =====================
@@ -237,11 +246,11 @@ A strobe takes effect behind every beat that was accepted before ``strobe_pulse`
 reached the unit, and ahead of every later beat. A beat accepted in the cycle
 in which ``strobe_pulse`` reaches the unit is placed ahead of the strobe, which
 the 8-cycle distance of the interface datasheet (section 3.5) keeps from
-mattering at the chip. A strobe that ends an open
-symbol, or closes nothing, is applied at once. Only the symbol-end entries of
-symbols without pilots wait, each at its place among the queued beats, until the
-head reaches it and the FIFO has room. Up to 765 of them can wait, and a strobe
-that would add one more is lost and sets ``strobe_overrun``.
+mattering at the chip. A strobe that ends an open symbol, or closes nothing, is
+applied at once. Only the symbol-end entries of symbols without pilots wait, each
+at its place among the queued beats, until the head reaches it and a store credit
+is free. Up to 765 of them can wait, and a strobe that would add one more is lost
+and sets ``strobe_overrun``.
 
 6.3 Drops
 ---------
@@ -268,7 +277,7 @@ First beat of a group without element 0          Group measured as it is        
 An out-of-order group does not change the user against which the next group is
 checked, and a group dropped after its descriptor read does. A dropped group
 still counts as a group of its symbol, so a symbol whose groups were all dropped
-still gets its symbol-end entry. A dropped group writes nothing into the FIFO,
+still gets its symbol-end entry. A dropped group hands nothing to the store,
 its beats are taken from the queue at one a cycle without correlation, and the
 engine takes its user as not measured in that sweep.
 
@@ -299,7 +308,7 @@ started                            accepted before the strobe and is measured, o
                                    the next symbol and a new group, checked
                                    against no previous user
 Group dropped after its set-up     ``no_reference`` is set and ``dropped`` counts
-has started (descriptor invalid,   the group once. No FIFO entry is written, none
+has started (descriptor invalid,   the group once. No store entry is made, none
 or no reference in the symbol)     of its elements is correlated, and its user
                                    counts as the previous user for the order check
 ``pilot_tlast`` on the last beat   The group is measured and the symbol-end entry
@@ -347,16 +356,19 @@ the group classifier and the 24-entry beat queue. ``pilot_tready`` is a register
 that is high only while a beat accepted in the next cycle still finds a queue
 entry, as in release 1.1.
 
-When the classifier marks a group's first beat, the group takes an entry of the
-descriptor queue. Its read is issued when no other read is outstanding, and c_init
-is formed from the response as in section 3.1. An entry is held until its group
-has been loaded into a generator, so the three entries count the group that waits
-in the idle generator as well as the groups behind it. The cycles from the entry of the
-first beat to the cycle in which it can leave the queue are given in the next
-table. L is the number of cycles from the first cycle of ``desc_req_valid`` to the
-cycle of ``desc_rsp_valid`` (4 when the engine is idle, because its offer of the
-port is registered, and up to 6 in a sweep of measured users, Kalman engine
-chapter, section 8.3), and J is the largest octal digit of 800 + m0 (2 to 7).
+When the classifier marks a group's first beat, the group's start is queued for a
+descriptor read. A read is requested as soon as one of the 8 entries of the
+descriptor queue is free, whatever reads are already in flight, and each response
+comes exactly 3 cycles after the engine accepts the request, in request order.
+The response fills the oldest entry that waits for its descriptor, and c_init is
+formed from it as in section 3.1. An entry is held until its group's first beat
+leaves the head. The cycles from the entry of the first beat to the cycle in which
+it can leave the queue are given in the next table. L is the number of cycles from
+the first cycle of ``desc_req_valid`` to the cycle of ``desc_rsp_valid``. It is 4
+when the state memory's port is free, because the engine's offer is registered,
+and at most 9 when the request waits for the next free run of the port between
+back-to-back updates (Kalman engine chapter, section 8.3). J is the largest octal
+digit of 800 + m0 (2 to 7).
 
 =================================== ===========================
 Step                                Cycles
@@ -365,18 +377,21 @@ Classifier and request              1
 Descriptor response                 L
 c_init                              2
 Generator load and jump             J + 2
-Total set-up S                      J + L + 5
+Total set-up S                      J + L + 5, 11 to 21
 =================================== ===========================
 
-The RTL of release 2.0 lets the first beat leave one cycle earlier than the
-table gives (J + 1 cycles after the load), so the set-up figures derived from S
-in this section are bounds.
+Where the RTL lets the first beat leave one cycle earlier than the table gives
+(J + 1 cycles after the load), the set-up figures derived from S are bounds.
 
-A generator is free from the cycle after the last beat of its previous group, so
-it loads and jumps while the other generator streams the group before. A group
-of n beats therefore holds its generator for J + 2 + n cycles, and the next group
-follows its last beat with no gap when the group before is at least J + 2 beats
-long and the next group's first beat entered the queue at least S cycles earlier.
+A generator is free from the cycle after the last beat of its previous group.
+The four generators take the groups in turn, so each loads and jumps while the
+other three stream the groups before. A group of n beats holds its generator for
+J + 2 + n cycles, and it follows the group before with no gap when the three
+groups before it hold at least J + 2 beats together and its first beat entered
+the queue at least S cycles earlier. Three three-beat groups hold 9 beats, which
+is J + 2 at J = 7, so a run of three-beat groups is taken at one beat a cycle for
+every J.
+
 The group's close travels with its last beat through the two correlation stages,
 and the accumulators start the next group in the following cycle. The newest
 beat that is not late therefore can't be correlated while its symbol is open,
@@ -386,159 +401,103 @@ moves to a hold register with its descriptor and generator conditions met, and
 the classifier's marks for it go there. The head goes on discarding the late
 beats behind it, so a run of late beats never holds ``pilot_tready`` low. Beats
 that are not late wait behind the held beat, which is correlated, with its close
-when the event ended its group, in the cycle after the event or once the back
-end has room for the vector (section 7.2). The result
-reaches ``meas_valid`` about 28 cycles after the last beat leaves the queue, or
-later when the three CORDIC units are busy.
+when the event ended its group, in the cycle after the event or once a store
+credit is free and the hold-back allows (section 7.2). The group's entry leaves
+the correlation stages on ``store_valid`` with its sums, count and tags.
 
-7.2 Credits
------------
+7.2 Credits and hold-back
+-------------------------
 
-The measurement FIFO has 32 entries. An entry is reserved when a group's last
-beat leaves the queue, or when a symbol-end is issued, so the occupancy counts
-every vector in the correlation stages, in a CORDIC input register or in an
-iteration, as well as the stored results. A symbol-end waits while all 32
-entries are reserved.
+The store's write buffer has ``STORE_PLACES`` = 4 places, and the estimator holds
+one credit for each. A group's last beat and a symbol-end entry leave the head of
+the beat queue only with a credit, which is taken as they leave, so the sums still
+in the correlation stages hold a place. Each cycle of ``store_credit`` returns one
+credit, when an entry has left the buffer. A dropped group takes none, because it
+makes no entry. The credits are the only bound on the buffer, and the estimator
+keeps no other count of the store.
 
-A last beat also needs a place in the CORDIC path. Each unit has two places, its
-input register and its iteration, so the path has six. The units are given the
-vectors in turn, and a last beat leaves the queue only while the unit in turn has
-a free place. The place is taken as the beat leaves and given back when the unit
-delivers that vector's result. The vectors in the two correlation stages
-therefore hold places too. Counting only the full input registers is not enough,
-because a close that leaves the head while a register is free can be followed
-one cycle later by a second close before the first vector has reached that
-register, and the second vector would then find no place.
+A credit comes back about 7 cycles after it is taken when the bank is free (the
+correlation stages, the registered entry, the buffer, the bank's write register
+and the registered return). One close every 3 cycles therefore keeps about 3
+credits out, and the fourth covers a write that waits for a busy bank cycle. A
+write for user u of symbol k also waits until the sweep of symbol k-1 has read
+word u of the bank (Kalman engine chapter, section 9.3). The credits then run
+out, the head waits with a group's last beat or a symbol end, the beat queue fills
+and ``pilot_tready`` falls. No entry can be lost however long the wait, which
+behind five queued pilot-less sweeps lasts about 2,070 cycles (design review item
+M1).
 
-While a last beat waits, the beat queue fills and ``pilot_tready`` falls. No
-entry or vector can be lost. The head of the FIFO is a register, so
-``meas_valid`` and ``meas_entry`` come straight from flops, one cycle after the
-head entry is complete. Release 1.1 holds back a close while the vector before it
-has not yet been taken by its single CORDIC unit.
+A group's last beat also waits while ``store_hold`` is high, and a symbol-end
+entry does not. The store raises ``store_hold`` while its count W of the engine's
+outstanding work is ``HOLD_WORK`` or more (Kalman engine chapter, section 9.6). W
+counts 545 cycles for each symbol in the store's record, less 2 for each user
+that its open sweep has issued, and 6 for every stored measurement that the
+engine has not yet taken. ``HOLD_WORK`` is derived from the update bound in the
+next table.
+
+=============================================================== ============
+Item                                                            Cycles
+=============================================================== ============
+Update bound, 15,360 / N at N = 4                               3,840
+Pipeline after the last user's issue (update write, smoother,   -80
+coefficient generator, interlock)
+Groups that W does not count yet when the last pilot is         -78
+accepted: 4 holding credits, 8 three-beat groups in the beat
+queue and 1 past the registered hold, 6 cycles each
+Predictions slowed by descriptor reads: at most 127             -152
+unmeasured users, 1.2 cycles each
+Margin                                                          -130
+``HOLD_WORK``                                                   3,400
+=============================================================== ============
+
+The update span of symbol k runs from its last accepted pilot to the end of its
+sweep's coefficients, so it is the work left to the engine when that beat is
+accepted plus the pipeline after the last user. While no close waits, that work
+is W plus the groups that W does not count yet. Pilot-less symbols further back
+wait in the estimator ahead of symbol k's beats and are not in W, and the rule of
+at most 3,200 queued cycles covers them (specification, section 6.1). The store
+records two symbols at most, and one symbol gives at most W = 545 + 6 × 256 =
+2,081, and a pilot-less symbol in front of a full one 2,626. W reaches 3,400 only
+when both recorded symbols hold at least 385 measurements together, and then at
+most 127 users are left to predict. So the hold-back never acts on a symbol that
+starts with the engine free or behind a pilot-less symbol, and none of the
+testbench's intake figures depends on it.
 
 7.3 Intake
 ----------
 
-At the start of a symbol the first group's set-up holds the head for S cycles
-while the port goes on taking beats, so S beats are queued ahead of the second
-group's first beat when its set-up starts. The set-up of every later group then
-runs behind the beats queued ahead of it, and a group whose set-up is longer than
-the queue's lead widens the lead by the difference once. A group then follows a
-group of at least J + 2 beats with no gap (section 7.1).
+At one three-beat group every 3 cycles every stage up to the store keeps pace
+(specification, section 6.2), so the port takes a beat in every cycle whatever
+the group lengths once the first group's set-up has run. With S at most 21 cycles
+and 22 beats of lead in the beat queue, the first set-up is hidden as well. A
+symbol of B beats offered at one beat a cycle is therefore taken in B - 1 cycles
+while the store writes at once. The port falls behind only while the store's
+writes wait: behind a pilot-less sweep, which the stores follow user by user, by
+up to 0.2 cycles a group after the first hundred or so three-beat groups, behind
+queued sweeps until the last of them has read each user, and while the hold-back
+acts. In release 3.0 a group of n < 8 beats held the head for about 8 - n cycles
+more than its beats, which the store removes. The figures of the testbench's
+symbols are derived in the specification (section 6.3).
 
-Groups of fewer than 8 beats are paced by the CORDIC units and the Kalman engine,
-which take one group every 8 cycles, the engine's initiation interval at
-``KALMAN_MULTIPLIERS`` = 4. The six CORDIC places absorb a few of them, but a run
-of them is taken at one group every 8 cycles. The two generators take a
-three-beat group in 12 cycles at most, so a pair of them needs 6 cycles a group
-and never paces it. Groups of 9 beats or more are taken at one beat a cycle for
-every J. A DM-RS group has 3 beats for each resource block and layer, so its
-short groups have 3 or 6 beats. A symbol of 256 three-beat groups needs at least
-256 × 8 = 2,048 cycles of the engine, and more when it starts behind a sweep that
-is still running.
-
-A group of n beats shorter than 8 therefore holds the head for about 8 - n
-cycles more than its beats. The port falls behind only once the beat queue is
-full, and the queue still holds the symbol's last 24 beats when its last beat is
-accepted. With the engine free at the start of the symbol, a symbol of B beats
-offered at one beat a cycle is taken in about
-
-   B + max(0, S + Σ (8 - n) - 24) cycles,
-
-where the sum runs over the groups of fewer than 8 beats that lie ahead of the
-symbol's last 24 beats. A run of short groups at the start of a symbol behind a
-pilot-less symbol waits for that symbol's sweep and takes up to about 260 cycles
-more (section 7.4). A run later in the symbol is not held, because the long
-groups ahead of it let the engine catch up.
-
-A full 16-layer DM-RS symbol has 13,104 beats, so with the engine free it is
-taken at 1,900 elements a kilocycle or more while it holds no more than about 139
-three-beat groups, and at two elements a cycle only while S + Σ (8 - n) stays
-within 24. The worst case has as many three-beat groups as the 256 users allow.
-A user carries at most 8 layers, so at least two long groups remain, and 254
-three-beat groups give about 14,370 cycles, 1,824 elements a kilocycle. Within
-the engine's interval of 8 and the FIFO's 32 entries this cannot be hidden,
-because a run of k three-beat groups would need a CORDIC rate of one vector every
-3 cycles and about 5k/8 more FIFO entries. The specification (section 6) lists
-it as a limitation of release 2.0.
-
-7.4 Beat-queue and FIFO depth
------------------------------
+7.4 Queue depths
+----------------
 
 The beat queue must hold the set-up of the next group behind the beats queued
-ahead of it. S is at most 7 + 6 + 5 = 18 cycles with L up to 6, and the port slice
-and the registered ``pilot_tready`` take two more entries, so the queue needs 20
-entries. It has 24, so that a read delayed to L = 10 by the engine's own accesses
-still leaves no gap. With 16 entries every group whose S exceeds 14 cycles would
-leave a gap of the difference, 240 cycles over the uniform full DM-RS symbol at
-L = 4.
+ahead of it. S is at most 7 + 9 + 5 = 21 cycles, and the port slice and the
+registered ``pilot_tready`` take two more entries, so the queue needs 23 entries.
+It keeps the 24 of release 3.0.
 
-The FIFO must hold every vector in flight, which is at most 6 because every vector
-holds one of the six CORDIC places of section 7.2 from the moment its last beat
-leaves the queue, and the engine keeps two more entries in its own registers.
-While the engine keeps pace, a run of short groups fills no more than that,
-because the CORDIC units take one vector every 8 cycles, as the engine does. The
-FIFO fills further only when a symbol starts behind a sweep that is still running,
-such as the sweep of a pilot-less symbol (about 520 cycles), which opens at the
-strobe of the next symbol. The estimator then goes on taking a short group every 8
-cycles, so its 32 entries are all reserved about 260 cycles after the strobe, and
-the head waits for the rest of the sweep. The beat queue's 8 three-beat groups are
-there in the engine-free case as well, so they hide none of the sweep. A run of
-short groups behind that sweep is therefore held back for about 520 - 260 = 260
-cycles, against about 390 with 16 entries. Hiding the sweep fully would take about
-520 / 8 = 65 entries.
+The descriptor queue holds a group from its read request until the group's first
+beat leaves the head, which is at most the 22 beats of lead, or 8 three-beat
+groups, so it has 8 entries. Group starts beyond them wait in order for an entry,
+with one place for each of the 24 beats that the beat queue can hold. Reads in
+flight need no place of their own, because a response fills the oldest entry
+that waits for its descriptor.
 
-The worked cases of the next table give the derived intake, from the first
-offered to the last accepted beat, with each symbol offered at one beat a cycle
-and S about 16 cycles. They are estimates from the rules above, not measurements.
-The mixed symbol holds 128 groups of one resource block and one layer (3 beats)
-next to each other in user order and 128 groups of 16 or 17 resource blocks and
-two layers (96 or 102 beats), 13,104 beats in all. The short-heavy symbol holds
-252 groups of one resource block and one layer in user order, then three groups
-of 260 resource blocks and four layers (3,120 beats) and one of 249 (2,988
-beats), 13,104 beats in all.
-
-===================================== ============================ ============= ===========
-Symbol                                Intake (cycles)              Figure        FIFO
-                                                                                 entries
-===================================== ============================ ============= ===========
-Uniform full 16-layer DM-RS, 256      13,104                       2,000         2
-groups of 51 or 54 beats                                           elements per
-                                                                   kilocycle
-Mixed full DM-RS, short groups first  12,720 + 128 × 8 + S - 24    1,907         6
-                                      ≈ 13,740
-Mixed full DM-RS, short groups in     12,720 + 128 × 8 + S - 24    1,907         6
-the middle of the long ones           ≈ 13,740
-Mixed full DM-RS, short groups last   12,720 + 128 × 8 + S - 64    1,913         6
-                                      ≈ 13,700
-256 three-beat groups, engine free    2,048 + 45 - 96 ≈ 2,000      7.8 cycles a  6
-                                                                   group
-256 three-beat groups behind a        520 + 2,048 + S - 320        8.8 cycles a  32
-pilot-less sweep                      ≈ 2,260                      group
-Mixed full DM-RS, short groups first, 13,740 + 260 ≈ 14,000        1,872         32
-behind a pilot-less sweep
-Short-heavy full DM-RS, engine free   12,348 + 252 × 8 + S - 24    1,825         6
-                                      ≈ 14,360
-Short-heavy full DM-RS, behind a      14,360 + 260 ≈ 14,620        1,793         32
-pilot-less sweep
-===================================== ============================ ============= ===========
-
-In the uniform symbol the queue's lead covers every set-up, so the port takes a
-beat in every cycle. In the mixed symbol the 384 short beats take 128 × 8 = 1,024
-cycles, less what the queue holds when the last beat is accepted (24 beats, or
-8 short groups), and 1,900 elements a kilocycle allow 13,793 cycles, which leaves
-a margin of about 55 to 95 cycles. A run of short groups inside a long symbol
-uses no more of the FIFO than the vectors in flight, because the long groups
-ahead of it let the engine catch up. In the engine-free case the engine starts
-about 45 cycles after the first beat and the intake ends about 12 groups (96
-cycles) before the engine's last update.
-
-The margin of the mixed symbol holds only when the engine is free at the start of
-the symbol, as it is at the symbol period behind a symbol with pilots. A run of
-short groups at the start of a symbol behind a pilot-less sweep is held back by
-that sweep (rows behind a pilot-less sweep), while a run later in the symbol is
-not. A descriptor read must return within about 6 cycles (L), because one read is
-outstanding at a time and short groups need one read every 8 cycles.
+The credits need about 3 places at one close every 3 cycles, and the write buffer
+has 4. A deeper buffer would not help behind queued sweeps, since a write waits
+there for sweep k-1 for as long as that sweep takes. Pilot-less symbol ends wait
+among the beats, up to 765 of them, each for a credit when it reaches the head.
 
 8. Status
 =========
@@ -554,6 +513,11 @@ group ahead of it returns and drops that group, and both drops are then counted
 in that cycle. ``dropped`` saturates at 255, so two drops from 254 give 255. Release 1.1
 counts the two drops in different cycles, which gives the same count.
 
+``saturated`` is set by the correlation stages for a saturated sum or count and by
+a ``store_saturated`` pulse from the store for a saturated magnitude. The store
+forms the magnitude when it reads the group back ahead of the sweep, which can be
+long after the group's beats but is always before the sweep of its symbol closes.
+
 ======== ================ ==================================================
 Bits     Name             Set by
 ======== ================ ==================================================
@@ -563,7 +527,8 @@ Bits     Name             Set by
 3        late_pilot       A beat with the tags of the symbol that ended last
 4        no_reference     A group without a reference (section 6.3)
 5        missing_first    A group whose first beat lacked element 0
-6        saturated        Accumulator, count or magnitude saturation
+6        saturated        Accumulator or count saturation, or
+                          ``store_saturated``
 7        strobe_overrun   A strobe lost behind 765 waiting symbol-ends
 15:8     dropped          Dropped groups, saturating at 255
 ======== ================ ==================================================
@@ -586,19 +551,23 @@ strobe_pulse         in    1        One cycle for each synchronized strobe edge
 desc_req_valid       out   1        Descriptor read, held until ``desc_req_ready``
 desc_req_user        out   8        User whose descriptor is read
 desc_req_ready       in    1        Read accepted
-desc_rsp_valid       in    1        Descriptor valid, one cycle, any latency
+desc_rsp_valid       in    1        Descriptor valid, one cycle, exactly 3 cycles
+                                    after the accepting cycle
 desc_rsp_data        in    56       Descriptor (section 2)
-meas_valid           out   1        FIFO head valid
-meas_entry           out   90       FIFO head (``meas_entry_t``)
-meas_pop             in    1        Head taken
+store_valid          out   1        One cycle: a group's entry or a symbol end enters
+                                    the store's write buffer
+store_entry          out   98       The entry (``store_entry_t``)
+store_credit         in    1        One cycle: one place of the buffer freed
+store_hold           in    1        Level: a group's last beat waits at the head
+store_saturated      in    1        One cycle: a magnitude saturated in the store
 pilot_status         out   16       Flags and counter (section 8)
 ==================== ===== ======== ==================================================
 
-The unit has one descriptor read outstanding at a time, and the response may come
-in the cycle of ``desc_req_ready`` or any number of cycles later. A measurement
-entry carries the user, the symbol's tags, the phase, the magnitude and the count.
-A symbol-end entry carries ``symbol_end`` and the slot and symbol tags, and its
-user, phase, magnitude and count are zero.
+Reads are pipelined. A new request may follow an accepted one in the next cycle,
+and the responses come in request order, each exactly 3 cycles after its
+acceptance. A group's entry carries the user, the symbol's tags, the I and Q sums
+and the element count. A symbol-end entry carries ``symbol_end`` and the slot and
+symbol tags, and its user, sums and count are zero.
 
 10. Reset
 =========
@@ -606,13 +575,15 @@ user, phase, magnitude and count are zero.
 ``port_rst`` clears ``pilot_tready``, so no beat is accepted while the unit is in
 reset. ``rst`` clears the port slice, the group classifier with its open symbol,
 tags, previous user and waiting strobes, the beat queue, the descriptor queue
-with a read in flight, both generators, the accumulators, the three CORDIC units,
-the FIFO and the status, whatever state each is in. Beats accepted before the
-reset give no measurement, no symbol-end entry and no count. The first beat after
-a reset therefore starts a new symbol and a new group, checked against no
-previous user, and its descriptor is read from the state memory, which the reset
-keeps. ``pilot_tready`` rises at the first edge that samples ``port_rst`` low,
-and a beat offered from the first cycle after the release is taken as soon as it
-rises, because the beat queue is empty. Descriptor responses that were
-outstanding when the reset began must not arrive after it, which holds when the
-arbiter is reset with the unit.
+with its reads in flight, the four generators, the accumulators, the credits
+(back to 4) and the status, whatever state each is in. Beats accepted before the
+reset give no measurement, no symbol-end entry and no count. The store is reset
+with the unit by the same core reset, so its buffer is empty when the credits
+return to 4, and nothing that it stored before the reset is taken after it. The
+first beat after a reset therefore starts a new symbol and a new group, checked
+against no previous user, and its descriptor is read from the state memory, which
+the reset keeps. ``pilot_tready`` rises at the first edge that samples
+``port_rst`` low, and a beat offered from the first cycle after the release is
+taken as soon as it rises, because the beat queue is empty. Descriptor responses
+that were in flight when the reset began must not arrive after it, which holds
+because the engine's read pipeline is reset with the unit.
