@@ -7,18 +7,22 @@ Kalman engine and fixed-lag smoother
 
 The Kalman engine (u_kalman) keeps a three-state filter for every user: phase θ,
 frequency f and rate r, with a scalar phase measurement from the pilot phase
-estimator. It sweeps users 0 to 255 once for every symbol, in ascending order,
-and decides what to do with each user only from the head of the measurement FIFO.
-A user with a valid measurement gets a full update on the shared multipliers. Any
+estimator. Its measurement store (u_store) keeps the estimator's correlation sums
+in the forward bank of their symbol until the sweep needs them, reads them back
+ahead of the sweep and forms the phase and magnitude with three vectoring CORDIC
+units. The engine sweeps users 0 to 255 once for every symbol, in ascending
+order, and decides what to do with each user only from the store's next entry. A
+user with a valid measurement gets a full update on the shared multipliers. Any
 other user is predicted with adds and shifts alone in two memory cycles. The
 fixed-lag smoother refines each user's phase one and two symbols back with the
 innovation of the current symbol, and the phase of symbol k-2 goes to the
 coefficient generator.
 
-The engine owns the state memory and the three forward-estimate memories, and
+The engine owns the state memory and the three forward-estimate memories. It
 arbitrates the state memory between its own sweeps, the estimator's descriptor
-reads and the descriptor writes from the ring. The smoother (u_smoother) restores
-user order, adds the last lag-2 term and hands the phases on.
+reads and the descriptor writes from the ring, and it lends the store the forward
+banks' cycles that its sweeps leave free. The smoother (u_smoother) restores user
+order, adds the last lag-2 term and hands the phases on.
 
 The unit contains the modules given in the next table.
 
@@ -33,6 +37,11 @@ tororo_kalman_multiplier   g_multiplier[i].u_multiplier   Two-stage signed 20 ×
 tororo_kalman_normalize    u_*_normalize                  Leading-one normalizer
 tororo_kalman_hold         u_*_hold                       Value chain that advances once
                                                           per initiation interval
+tororo_kalman_store        u_store                        Write buffer, record, read-ahead,
+                                                          normalizer, in-order head and
+                                                          hold-back
+tororo_pilot_cordic        three units in u_store         Iterative vectoring CORDIC of the
+                                                          estimator chapter, section 5
 tororo_smoother            u_smoother                     Reorder buffer, lag-2 sum,
                                                           output register, symbol tags
 tororo_clock_gate          u_*_gate                       Clock gates of the datapath and
@@ -86,8 +95,8 @@ p0_rate         Starting P22 = p0_rate × 8                          0x0001
 
 R is the phase variance of one measurement in the units of P00. For a group of n
 elements with complex noise power σ² per element, measured in the squared units of
-the FIFO magnitude (that is, after correlation and with the estimator's CORDIC
-gain), noise_scale = σ² / (128 π²).
+the measured magnitude (that is, after correlation and with the CORDIC gain),
+noise_scale = σ² / (128 π²).
 
 4. Filter
 =========
@@ -200,25 +209,42 @@ the sweeps of k-1 and k began, that is, tracked since symbol k-2 or earlier.
 7.1 Rules
 ---------
 
-The engine takes up to two FIFO entries into its own registers ahead of use, so
-``meas_pop`` depends only on ``meas_valid`` and registers, and the rules below act
-on the first of them (the head entry). A sweep opens when a head entry is held and
-all of the following hold: no descriptor write is pending, every user of the
-previous sweep has been written back, and the coefficient bank of the head entry's
-symbol parity is not locked by the rotator. No user of the sweep issues before it
-opens. The sweep takes its symbol and slot tags from the head entry and latches the
-configuration.
+The engine takes up to two complete entries from the store's head into its own
+registers ahead of use, so ``head_pop`` depends only on ``head_valid`` and
+registers, and the rules below act on the first of them (the head entry). While
+both registers are empty, the rules act on the store's next entry instead
+(``next_valid`` with ``next_end``, ``next_user``, ``next_slot`` and
+``next_symbol``). That is the identity of the oldest entry not yet taken, which
+the store gives as soon as the entry is recorded, before its sums have been read
+back and vectored (section 9.5). It is the entry that becomes the head entry, so
+it decides as the head entry would. It can open a sweep and let users below it be
+predicted, while an update, a discard and the close wait until the entry itself
+is held.
 
-While the sweep is open, with u the next user, the head entry decides as follows.
+A sweep opens when a head entry is held or a next entry is valid, and all of the
+following hold: no descriptor write is pending, every user of the previous sweep
+has been written back, and the coefficient bank of that entry's symbol parity is
+not locked by the rotator. No user of the sweep issues before it opens. The sweep
+takes its symbol and slot tags from that entry and latches the configuration.
+
+While the sweep is open, with u the next user, the head entry (or the next entry)
+decides as follows.
 
 - A measurement of user u is taken, and u is updated, or predicted if the
   measurement is not valid.
 - A measurement of a higher user, or the symbol-end entry, leaves u predicted. The
-  entry stays at the head.
+  entry stays where it is.
 - A measurement of a user below u is taken and discarded, and the discard counter
   of ``kalman_status`` counts it. After user 255 every measurement is below u.
 - The symbol-end entry, once user 255 has been issued, is taken and closes the
-  sweep. The forward-bank pointer then advances.
+  sweep (``sweep_close``). The forward-bank pointer then advances.
+
+These are the rules of release 3.0, which acted on the measurement FIFO's head.
+The store hands on its entries in the order in which the estimator delivered
+them, and an entry of the open sweep's symbol for a user below the position is
+passed on without being stored (section 9.3). Every outcome, the discards and
+the discard counter included, is therefore that of release 3.0. Only the time at
+which a user is decided can differ.
 
 The strobe does not act on the engine. The phases of symbol k-2 leave in user
 order, tagged with the sweep's tags moved back by two symbols (symbol 0 to 13,
@@ -325,8 +351,10 @@ Bits        Field               Meaning
 240         tracked             The user is tracked
 =========== =================== =====================================================
 
-The forward word of a user in the bank of symbol k is given in the next table. It
-holds only what later sweeps read, and bits 255 to 145 are written as zero.
+The forward word of user u in the bank of symbol k is given in the next table.
+Bits 144:0 hold only what later sweeps read. Bits 224:145 hold the stored sums and
+count of user u of symbol k (``store_word_t``) from the store's write until the
+sweep of symbol k writes the word, and the sweep writes bits 255:145 as zero.
 
 =========== =================== =====================================================
 Bits        Field               Meaning
@@ -335,7 +363,17 @@ Bits        Field               Meaning
 119:60      k0, k1, k2          K(k), zero unless the user was updated
 143:120     lag1                θ(k-1|k)
 144         continued           The filter ran on from symbol k-1
+160:145     count               Stored element count of the group
+192:161     sum_q               Stored Q correlation sum
+224:193     sum_i               Stored I correlation sum
+255:225                         Zero
 =========== =================== =====================================================
+
+A store write replaces the whole word, because the macros have no bit mask. Its
+bits 144:0 carry no meaning, which is safe because sweep k-1 has already read the
+old forward word and sweep k writes the new one only after the sums have been read
+back. Whether a word holds stored sums is known only from the store's record
+(section 9.2), never from the word.
 
 The state word of a user is valid only after one sweep has closed since the core
 reset. The engine keeps one flag for this, so every user of the first sweep after
@@ -347,33 +385,220 @@ a reset starts untracked and the memories need no clearing.
 A two-bit modulo-3 pointer names the bank of the open sweep's symbol k. It
 advances when a sweep closes and returns to 0 at a core reset. Bank pointer + 2
 (modulo 3) then holds k-1 and pointer + 1 holds k-2. Every user reads k-1 and k-2
-with its state word and writes k with its state word, so a bank is never read and
-written by one sweep. An assertion in the RTL checks this.
+with its state word and writes k with its state word. The store reads bank k for
+the users that it vectors ahead of the sweep, and it writes the sums of symbol k
+into bank k and those of symbol k+1 into bank k+1, which is the bank of k-2. Sweep
+k therefore reads and writes bank k, and the rule on the banks is as follows.
+
+- The sweep's forward reads never hit bank k.
+- A store write for user u of symbol k waits until sweep k-1 has read user u,
+  because until then word u of bank k holds the forward word of symbol k-3, which
+  sweep k-1 reads for its lag-2 term. For symbol k+1 the same rule makes the write
+  wait until sweep k has read user u from bank k+1.
+- The store reads word u of bank k after writing it and before sweep k writes it,
+  because the sweep takes user u only from the vectored entry.
+
+Assertions in the RTL check the first two rules: no forward read of the sweep hits
+the bank of the open sweep, and no store write hits a word that the sweep before
+its symbol's sweep has not read.
+
+The engine keeps its fixed memory cycles, and the store takes the free ones. In
+each cycle ``bank_free`` tells the store which banks the engine leaves alone in
+its memory decision, and the store's access (``acc_valid``, ``acc_bank``,
+``acc_write``, ``acc_user``, ``acc_wdata``) goes only to such a bank. The engine
+multiplexes it into that bank's registered chip enable, write enable, address and
+write data. Bits 224:145 of every bank's read data are registered at the bank's
+pin edge and returned to the store on ``rd_valid`` and ``rd_data``, in order and
+at a fixed latency, through one more register stage, because the banks stand in
+both columns and the store between them.
+
+``read_done`` tells the store how far the most recently opened sweep has read. It
+holds u when every forward-bank read of that sweep for users below u has been
+made, and 256 after a reset and once a closed sweep's users have all been written
+back.
 
 8.3 Descriptor reads and writes
 -------------------------------
 
-A waiting descriptor read is offered the port one cycle ahead, in a cycle in
-which no engine access is reserved, and at most every other cycle, so that the
-engine's predictions go on between reads. ``desc_req_ready`` is that registered
-offer. ``desc_rsp_valid`` follows the accepted request by exactly three cycles,
-with the descriptor in ``desc_rsp_data``.
+A waiting descriptor read is offered the state memory's port one cycle ahead, in
+every cycle in which no engine access is reserved, back to back, but to at most
+three reads in any eight consecutive cycles, so that predictions keep the other
+free cycles. A prediction never takes a cycle offered to a read. ``desc_req_ready``
+is the registered offer. ``desc_rsp_valid`` follows each accepted request by
+exactly three cycles, in request order, with the descriptor in
+``desc_rsp_data``.
+
+At N = 4 an update holds the state port 17, 39 and 48 cycles after its issue,
+which fall on residues 1, 7 and 0 of the interval of 8, so back-to-back updates
+leave five consecutive cycles in every eight and reads take three of them (design
+review item M3). The share of the port in each state of the engine is given in
+the next table.
+
+=============================== ============ ============ ===========================
+Engine                          Free cycles  Reads        Rest
+                                in 8         in 8         
+=============================== ============ ============ ===========================
+Idle                            8            3 at most    Free
+Back-to-back updates            5            3 at most    2
+Sweep of predictions            8            3 at most    Predictions, a user every
+                                                          3.2 cycles when 3 reads
+                                                          wait, every 2 without reads
+=============================== ============ ============ ===========================
+
+A read therefore returns 4 cycles after its request when the port is free and at
+most 9 cycles after it between back-to-back updates. At N = 8 the three accesses
+fall on residues 1, 3 and 0 of 4 and leave one cycle in four, which would pace
+three-beat groups at 4 cycles, so N stays 4.
 
 A descriptor write is merged into the state word by a read and a write. The merge
-starts only between sweeps, with no engine access pending and no descriptor read in
-flight, and a pending write holds back the next sweep. ``desc_wr_ready`` is asserted
-in the cycle that issues the write, so the source must hold ``desc_wr_user`` and
-``desc_wr_data`` until then. The write takes effect in the engine from the first
-sweep that opens after it, and a descriptor read returns either the old or the new
-descriptor, never a mix. The merge keeps the rest of the state word, except that
-from release 1.1 on the tracked flag is cleared when the new descriptor's valid
-bit is clear.
+starts only between sweeps, with no engine access pending and no descriptor read
+in flight, and once it is pending no new read is offered, so it waits at most the
+3 cycles of the reads in flight. The store's writes and reads of the forward banks
+go on during the merge, because they do not use the state port. A pending write
+holds back the next sweep. ``desc_wr_ready`` is asserted in the cycle that issues
+the write, so the source must hold ``desc_wr_user`` and ``desc_wr_data`` until
+then. The write takes effect in the engine from the first sweep that opens after
+it, and a descriptor read returns either the old or the new descriptor, never a
+mix. The merge keeps the rest of the state word, except that from release 1.1 on
+the tracked flag is cleared when the new descriptor's valid bit is clear.
 
-9. Ports
-========
+9. Measurement store
+====================
 
-9.1 Kalman engine
------------------
+9.1 Entries and write buffer
+----------------------------
+
+The estimator hands the store one entry (``store_entry_t``) for every measured
+group and every symbol end, in the order of its beat queue's head. The fields are
+given in the next table.
+
+=========== ====== ==============================================================
+Field       Bits   Meaning
+=========== ====== ==============================================================
+symbol_end  1      The entry ends its symbol, and only the tags below are valid
+user        8      User of the group
+slot        5      Slot tag
+symbol      4      Symbol tag
+sum_i       32     I correlation sum (estimator chapter, section 4)
+sum_q       32     Q correlation sum
+count       16     Present elements of the group
+=========== ====== ==============================================================
+
+Each entry enters a write buffer of ``STORE_PLACES`` = 4 places, which is read in
+order. The estimator holds one credit for each place and takes one for every entry
+it sends (estimator chapter, section 7.2), and ``in_credit`` returns it for one
+cycle when the entry leaves the buffer. A group's entry leaves when its word is
+written, or when it is passed on as a discard, and a symbol end when it is
+recorded. The front of the buffer waits while the store cannot take it, and the
+credit is then the only thing that stops the estimator (design review item M1).
+
+9.2 Record
+----------
+
+The record keeps, in flops, what the store holds for up to two symbols. Slot A is
+the oldest, the symbol of the open sweep or of the next sweep to open, and slot B
+the one after it. The fields of each slot are given in the next table.
+
+=========== ====== ==============================================================
+Field       Bits   Meaning
+=========== ====== ==============================================================
+valid       1      The slot holds a symbol
+slot        5      Slot tag of the symbol
+symbol      4      Symbol tag of the symbol
+bank        2      Forward bank of the symbol
+stored      256    Bit u set when word u of the bank holds user u's sums
+ended       1      The symbol's end entry has been recorded
+opened      1      The symbol's sweep has opened
+=========== ====== ==============================================================
+
+Entries enter the filling slot, the newest valid one. A symbol-end entry sets its
+ended flag, and the next entry after it makes a new slot with the tags of that
+entry, so the front of the buffer waits while both slots are in use. A new slot
+takes the bank after the previous slot's, modulo 3, and the first slot after a
+reset takes bank 0. The engine's bank pointer also starts at 0 and advances once
+for every sweep, and every symbol end is one sweep, so the two always name the
+same bank. A slot's opened flag is set when the engine opens the sweep of its
+symbol (``sweep_open``), and the slot is freed when that sweep closes
+(``sweep_close``), which makes B the new A. A stored bit is set when the word is
+written and cleared when the slot is freed.
+
+9.3 Write rule
+--------------
+
+An entry of user u for slot S at the front of the buffer is written into word u,
+bits 224:145, of S's bank when one of the conditions of the next table holds and
+``bank_free`` shows the bank free in that cycle.
+
+=============================================== ===================================
+Slot                                            Condition
+=============================================== ===================================
+A, its sweep open                               At once
+A, its sweep not yet opened                     u < ``read_done``
+B                                               A's sweep opened and u < ``read_done``
+=============================================== ===================================
+
+``read_done`` belongs to the most recently opened sweep, which is the sweep of the
+symbol before S in each row, so a store for user u of symbol k waits until sweep
+k-1 has read user u (section 8.2). An entry of A whose sweep is open and whose
+user is below the sweep's ``position`` is not written. It is recorded in order as
+a discard and reaches the head as an entry of its user, which the engine takes and
+counts as in release 3.0. A symbol-end entry is never written. Nothing else bounds
+the wait: behind five queued pilot-less sweeps a write can wait about 2,070
+cycles, while the buffer and the credits hold the estimator.
+
+9.4 Read-ahead and vectoring
+----------------------------
+
+The store reads the stored users of slot A back in user order, and those of slot
+B once A's end entry has gone to the engine. A read takes a cycle in which
+``bank_free`` shows A's bank free, and its data come back on ``rd_data`` at a fixed
+latency. Each read goes to one of three iterative vectoring CORDIC units in turn,
+through the normalizer, with the arithmetic of the estimator chapter (section 5),
+so the phase, magnitude and count are those of release 3.0 for the same sums. Up
+to three reads are in flight, one for each unit, and each unit takes 24 cycles, so
+the three together vector one user every 8 cycles, the engine's initiation
+interval. A magnitude that saturates pulses ``saturated`` for one cycle, which the
+estimator keeps as bit 6 of ``pilot_status``.
+
+The head presents the complete entries (``meas_entry_t``) in the order in which
+they entered the store, on ``head_valid`` and ``head_entry``, and the engine takes
+one with ``head_pop``. A slot's symbol-end entry follows its last stored user, and
+a discard takes its place in the order without a read. The read of user u of
+symbol k always comes before sweep k writes word u, because the sweep takes user
+u only from the complete entry.
+
+9.5 Next entry
+--------------
+
+``next_valid``, ``next_end``, ``next_user``, ``next_slot`` and ``next_symbol``
+give the identity of the oldest entry that the engine has not yet taken, as soon
+as it is recorded and before its sums have been read back. The engine uses them
+only while its own held registers are empty, to predict the users below that
+entry and to open a sweep (section 7.1). A stored user's read and vectoring then
+overlap the predictions of the users below it.
+
+9.6 Hold-back
+-------------
+
+The store counts the engine's outstanding work as
+
+   W = 545 × V - 2 × position + 6 × M,
+
+where 545 is the counted length of a sweep, V is the number of valid slots,
+position is the next user of the open sweep (0 while no sweep of a recorded symbol
+is open), and M is the number of stored users that the engine has not yet taken. ``hold`` is registered and high while W is ``HOLD_WORK`` or more, and
+the estimator then keeps a group's last beat at the head. ``HOLD_WORK`` is a
+parameter of the package, 3,400 cycles, derived from the update bound in the
+estimator chapter (section 7.2). One recorded symbol gives W of at most 545 + 6 ×
+256 = 2,081, so the hold-back acts only when two recorded symbols together hold
+many measurements.
+
+
+10. Ports
+=========
+
+10.1 Kalman engine
+------------------
 
 The ports of ``tororo_kalman`` are listed in the next table. All run on ``clk``,
 and the valid and ready pairs follow the handshake of the specification.
@@ -384,13 +609,18 @@ Port                       Dir   Width Function
 clk                        in    1     Core clock
 port_rst, rst              in    1     Staged synchronous resets of the core domain
 scan_en                    in    1     Test enable of the clock gates
-meas_valid                 in    1     FIFO holds an entry
-meas_entry                 in    90    Head entry (``meas_entry_t``)
-meas_pop                   out   1     Entry taken into the engine's buffer
+store_valid                in    1     One cycle: an entry from the estimator enters the
+                                       store's write buffer
+store_entry                in    98    The entry (``store_entry_t``)
+store_credit               out   1     One cycle: one buffer place freed
+store_hold                 out   1     Level: the estimator holds a group's last beat
+store_saturated            out   1     One cycle: a magnitude saturated in the store
 desc_req_valid             in    1     Descriptor read request
 desc_req_user              in    8     User of the request
-desc_req_ready             out   1     Port offered to a read, registered
-desc_rsp_valid             out   1     Descriptor valid, three cycles after acceptance
+desc_req_ready             out   1     Port offered to a read, registered, back to back,
+                                       at most 3 in any 8 cycles
+desc_rsp_valid             out   1     Descriptor valid, three cycles after acceptance,
+                                       in request order
 desc_rsp_data              out   56    Descriptor
 desc_wr_valid              in    1     Descriptor write pending
 desc_wr_user               in    8     User of the write
@@ -411,11 +641,11 @@ smoother_fill_step         out   24    Lag-2 term
 state_ram_*                -     -     Wrapper ports of u_state_ram
 fwd_ram0_* to fwd_ram2_*   -     -     Wrapper ports of u_fwd_ram0 to u_fwd_ram2 (banks 0
                                        to 2)
-kalman_status              out   16    Status of section 10
+kalman_status              out   16    Status of section 11
 ========================== ===== ===== ===================================================
 
-9.2 Smoother
-------------
+10.2 Smoother
+-------------
 
 The ports of ``tororo_smoother`` beyond those shared with the engine are listed in
 the next table.
@@ -433,7 +663,49 @@ smooth_phase     out   24    θ(k-2|k), 0 for a user not tracked through k-2
 smooth_ready     in    1     Coefficient generator takes the phase
 ================ ===== ===== =========================================================
 
-10. Status
+10.3 Measurement store
+----------------------
+
+The ports of ``tororo_kalman_store`` (u_store) are listed in the next table. All
+run on ``clk``. The engine drives the sweep and bank ports, and its own
+``store_*`` ports connect the estimator to ``in_valid``, ``in_entry``,
+``in_credit``, ``hold`` and ``saturated``.
+
+============== ===== ===== ===========================================================
+Port           Dir   Width Function
+============== ===== ===== ===========================================================
+clk            in    1     Core clock
+rst, port_rst  in    1     Staged synchronous resets of the core domain
+scan_en        in    1     Test enable of the clock gates
+in_valid       in    1     An entry enters the write buffer
+in_entry       in    98    The entry (``store_entry_t``)
+in_credit      out   1     One cycle: one buffer place freed
+hold           out   1     Level: the hold-back of section 9.6
+saturated      out   1     One cycle: a magnitude saturated
+head_valid     out   1     A complete entry is at the head
+head_entry     out   90    The head entry (``meas_entry_t``)
+head_pop       in    1     The engine takes the head entry
+next_valid     out   1     The oldest entry not yet taken is recorded
+next_end       out   1     That entry is a symbol end
+next_user      out   8     Its user
+next_slot      out   5     Its slot tag
+next_symbol    out   4     Its symbol tag
+sweep_open     in    1     Level: a sweep is open
+sweep_close    in    1     One cycle: the engine takes a symbol end and closes the sweep
+position       in    9     Next user of the open sweep
+read_done      in    9     Users below this value have had every forward-bank read of
+                           the most recently opened sweep (section 8.2)
+bank_free      in    3     The engine makes no access to bank b in this cycle
+acc_valid      out   1     The store makes an access in this cycle
+acc_bank       out   2     Its bank, free in ``bank_free``
+acc_write      out   1     1 for a write, 0 for a read
+acc_user       out   8     Word of the access
+acc_wdata      out   80    Bits 224:145 of a write (``store_word_t``)
+rd_valid       in    1     Read data of the store's oldest read in flight
+rd_data        in    80    Bits 224:145 of that word
+============== ===== ===== ===========================================================
+
+11. Status
 ==========
 
 The status vector is given in the next table. Both fields return to zero at a
@@ -446,18 +718,28 @@ Bits       Field
 15:8       Sweeps closed, wrapping
 ========== ====================================================================
 
-11. Reset
+12. Reset
 =========
 
 A core reset (``rst``, with ``port_rst`` around it) stops the engine at once. The
-users in flight, the FIFO entries held by the engine and the smoother's buffer are
-dropped, and a descriptor merge in progress is abandoned before its write, so the
-write stays pending at its source. ``port_rst`` holds the memory enables low, so
-no memory is written during the reset.
+users in flight, the entries held by the engine and the smoother's buffer are
+dropped, the descriptor reads in flight are lost, and a descriptor merge in
+progress is abandoned before its write, so the write stays pending at its source.
+``port_rst`` holds the memory enables low, so no memory is written during the
+reset.
+
+The same reset clears the whole store: the write buffer, both slots of the record
+with their stored bits, the reads in flight, the CORDIC units and the head. The
+estimator's credits return to 4 with it. The sums that the banks still hold in
+bits 224:145 are never read again, because what is stored is known only from the
+record, and a slot's stored bits are also cleared when its sweep closes. A stored
+measurement is therefore never taken after a core reset or for a later symbol
+that uses the same bank.
 
 The memories keep their contents, the pilot descriptors included. The tracked
 qualifier, the bank pointer, the sweep position and both status fields return to
-0. Every user of the first sweep after the reset therefore starts untracked and
+0, ``read_done`` returns to 256, and the store's first slot takes bank 0 again.
+Every user of the first sweep after the reset therefore starts untracked and
 hands on a phase of 0 for symbol k-2, whatever its words held, and that sweep
 rewrites every state word and every word of its forward bank. The configuration
 is latched again when the first sweep opens.
