@@ -115,9 +115,10 @@ mixed is treated as absent and sets a sticky error flag. The sender must keep or
 drop the four bytes of an element together.
 
 A group ends at the next beat of another user, at ``pilot_tlast``, or at the
-next strobe. Its measurement (phase, magnitude and element count) enters the
-measurement FIFO, and one symbol-end entry follows the last group of every
-symbol. A beat whose slot or symbol tag differs from the open symbol ends that
+next strobe. Its correlation sums and element count are kept in the forward
+memory of its symbol until the sweep of that symbol forms its measurement (phase,
+magnitude and element count), and one symbol-end entry follows the last group of
+every symbol. A beat whose slot or symbol tag differs from the open symbol ends that
 symbol and opens a new one.
 
 Pilots that break these rules are handled as the next table gives. Each case sets
@@ -147,14 +148,18 @@ started when a strobe, ``pilot_tlast`` or a beat of another user or symbol arriv
 keeps the outcome given here. The outcomes that a test can place by accepted beats
 and events are given in the pilot phase estimator chapter (section 6.4).
 
-The pilot port takes groups of 9 beats or more at one beat a cycle, with no gap
-at a group boundary. A run of groups shorter than 8 beats is taken at one group
-every 8 cycles, the Kalman engine's initiation interval at
-``KALMAN_MULTIPLIERS`` = 4, and later when a sweep that is still running holds
-the engine. The specification (section 6) gives the intake of a symbol for any
-mix of group lengths and lists the symbols, made mostly of short groups, that
-stay below two elements a cycle. The testbench measures the intake of symbols
-offered at one beat a cycle and prints it as the lines ``FIGURE
+``pilot_tready`` is registered and high while a beat accepted in the next cycle
+still finds an entry of the estimator's 24-beat queue, as in release 3.0. Once
+the first group of a symbol has been set up, the port takes every group at one
+beat a cycle, with no gap at a group boundary, whatever the group lengths,
+because the measurements wait in the forward memory until the Kalman engine
+reaches them. The port falls behind only
+while the measurements of a symbol cannot yet be stored, because the sweep of the
+symbol before has not read the users concerned, as behind a pilot-less symbol or
+behind queued sweeps (section 3.5), or while the engine's outstanding work would
+push the update span past its bound. The specification (section 6) gives the
+intake of a symbol for any mix of group lengths. The testbench measures the
+intake of symbols offered at one beat a cycle and prints it as the lines ``FIGURE
 pilot_intake_milli``, ``pilot_intake_uniform_milli``,
 ``pilot_intake_mixed_milli``, ``pilot_short_group_cycles``,
 ``pilot_mixed_after_pilotless_intake_milli`` and
@@ -209,49 +214,70 @@ beat accepted 8 or more cycles after the edge belongs to a later symbol.
 Every symbol is swept once, and the sweeps run one at a time in symbol order. A
 sweep predicts each user in 2 cycles and updates a measured user in 8 (Kalman
 engine chapter, section 7.2), so it takes about 520 cycles with no measured user
-and 6 cycles more for each measured one. The sweep of a pilot-less symbol opens at
-the strobe that ends the symbol, and the sweep of a symbol with pilots at its
-first measurement. Symbols that start faster than their sweeps close leave the
-sweeps queued. Nothing is lost: the measurements wait in the measurement FIFO,
-``pilot_tready`` is held low by credits once it is full, and data symbol k-2 waits
-with ``slot_tready`` low until its bank is complete. The update span of the
-specification (section 6) then includes the queued sweeps.
+and 6 cycles more for each measured one. A pilot-less sweep can take up to about
+820 cycles while the next symbol's short groups arrive, because their descriptor
+reads take three of every eight cycles of the state memory. The sweep of a
+pilot-less symbol opens at the strobe that ends the symbol, and the sweep of a
+symbol with pilots at its first measurement. The port takes up to one three-beat
+group every 3 cycles, while the engine updates a measured user every 8, so the
+sweep of a symbol with many measured groups can run past the next strobes.
+Symbols that start faster than their sweeps close leave the sweeps queued.
+Nothing is lost: the measurements wait in the forward memory, ``pilot_tready`` is
+held low by the estimator's credits while a measurement cannot be stored, and
+data symbol k-2 waits with ``slot_tready`` low until its bank is complete. The
+update span of the specification (section 6) then includes the queued sweeps.
 
-The update bound of the specification holds after any sequence of symbols when
-each symbol starts (at its strobe, or at its first pilot beat where it has no
-strobe) at least 720 cycles after the previous one, and a pilot-less symbol may
-start 560 cycles after the previous one. At a shorter spacing every pilot-less
-symbol in a row queues its sweep less the spacing. The bound still holds for
-symbol k while no more than 3,200 cycles of sweeps are queued when it starts,
-counted as 545 cycles for each pilot-less sweep and 545 plus 6 per group for each
-other, which allows five pilot-less symbols in a row at the shortest strobe
-spacing. In the SoC the strobes are one symbol period (about 40,180 cycles)
-apart, so no sweep waits.
+The update bound of the specification holds for symbol k when at most 3,200
+cycles of sweeps are queued at its start (its strobe, or its first pilot beat
+where it has no strobe). The queue is counted sweep by sweep in symbol order. A
+sweep ahead counts 545 cycles, and 6 more for each measured group of its symbol.
+It starts at the later of the end of the sweep before it and its own opening
+point, which is the strobe that ends the symbol for a pilot-less sweep and the
+symbol's start otherwise, and a sweep with pilots ends no earlier than 620 cycles
+after its symbol's last pilot. What is left of the counted sweeps when symbol k
+starts is its queue.
 
-The testbench measured the update spans of the next table after rows of
-pilot-less symbols in front of a symbol of three PT-RS groups (case
+The queue stays within the bound after any sequence in which each symbol starts
+at least 545 + 6g cycles after the start of the symbol before, where g is the
+number of measured groups of that symbol. This is 545 cycles after a pilot-less
+symbol and up to 2,081 after a symbol of 256 measured groups, because the port now
+takes a symbol of short groups much faster than the engine updates it. Closer
+symbols keep the bound while the count stays within 3,200. Each pilot-less symbol
+in a row at a spacing s adds 545 - s cycles, which allows five of them at the
+shortest strobe spacing. Strobes 560 cycles apart can queue one pilot-less sweep
+behind another: 184 three-beat groups taken in the first 560 cycles count about
+1,650 cycles, so the sweep of a pilot-less symbol that starts 560 cycles later
+opens only when that sweep closes, and the next pilot-less sweep waits behind it.
+The queue is then about 1,090 cycles at the first pilot-less symbol's start and
+15 cycles less at each further one. In the SoC the strobes are one symbol
+period (about 40,180 cycles) apart, so no sweep waits.
+
+The testbench measured the update spans of the next table on release 3.0 after
+rows of pilot-less symbols in front of a symbol of three PT-RS groups (case
 rc20_strobe_spacing of the strobes run, Verilator, seed 1). The spacing is from
 rising edge to rising edge, and the queue is the testbench's count by the rule
-above.
+above. The last column is filled from the runs of release 4.0.
 
-========= ========== ============ ============ ===========
-Spacing   Pilot-less Queued       Update span  Bound 3,840
-(cycles)  in a row   (cycles)     (cycles)
-========= ========== ============ ============ ===========
-720       6          545          1,102        met
-560       3          545          1,098        met
-400       3          835          1,334        met
-10        1          545          1,104        met
-10        2          1,080        1,606        met
-10        4          2,150        2,618        met
-10        5          2,685        3,131        met
-10        6          3,220        3,633        met
-10        7          3,755        4,143        missed
-========= ========== ============ ============ ===========
+========= ========== ============ ============ =========== ==============
+Spacing   Pilot-less Queued       Update span  Bound 3,840 Release 4.0
+(cycles)  in a row   (cycles)     (cycles)                 span
+========= ========== ============ ============ =========== ==============
+720       6          545          1,102        met         To be measured
+560       3          545          1,098        met         To be measured
+400       3          835          1,334        met         To be measured
+10        1          545          1,104        met         To be measured
+10        2          1,080        1,606        met         To be measured
+10        4          2,150        2,618        met         To be measured
+10        5          2,685        3,131        met         To be measured
+10        6          3,220        3,633        met         To be measured
+10        7          3,755        4,143        missed      To be measured
+========= ========== ============ ============ =========== ==============
 
 At the shortest spacing each further pilot-less symbol adds about 507 cycles, so
 a pilot-less sweep takes about 517 cycles. Six in a row still met the bound, but
-the rule above allows five, since it counts each sweep at 545 cycles.
+the rule above allows five, since it counts each sweep at 545 cycles. These rows
+hold only pilot-less symbols and a short symbol with pilots, so release 4.0 is
+expected to give the same spans.
 
 4. Register ring
 ================
@@ -422,7 +448,7 @@ is once the first beat of data symbol T has been accepted at the slot port, or
 once the sweep count of KALMAN_STATUS shows the sweep of T+2 closed. A release
 that merges earlier leaves data symbol T of the user unrotated.
 
-Measurements of the old terminal can still wait in the measurement FIFO when the
+Measurements of the old terminal can still wait in the measurement store when the
 release merges, and the engine judges a measurement by the descriptor that it
 finds when it reaches the user. Software therefore writes the new terminal's
 descriptor only after every sweep that can take such a measurement has closed,
@@ -468,15 +494,16 @@ discarded with the rest of the state. No transfer completes while the logic behi
 a port is in reset. A beat offered in the first cycle after the handshakes are
 released is accepted as soon as ``tready`` rises. Beats inside the block when the
 reset asserts are lost and are not repeated. A core reset clears the pilot phase
-estimator whatever its state, with groups queued, a descriptor read in flight and
-both generators busy. The beats it holds give no measurement and no symbol-end
-entry, and ``pilot_status`` is cleared. The first pilot beat after the reset is
-taken in the first cycle that ``pilot_tready`` is high and opens a new symbol with
-its own tags, and its group is checked against no previous user. The first strobe
-after the reset makes no pilot-less symbol. When beats accepted after the reset
-have opened a symbol, that strobe ends it as any strobe does, and a later beat
-with its tags is late. The core stays in reset while the ring is in reset, and a
-ring frame that is passing delays the core's release until its last word.
+estimator whatever its state, with groups queued, descriptor reads in flight and
+the generators busy, and it clears the measurement store, so no measurement stored
+before the reset is taken after it. The beats it holds give no measurement and no
+symbol-end entry, and ``pilot_status`` is cleared. The first pilot beat after the
+reset is taken in the first cycle that ``pilot_tready`` is high and opens a new
+symbol with its own tags, and its group is checked against no previous user. The
+first strobe after the reset makes no pilot-less symbol. When beats accepted after
+the reset have opened a symbol, that strobe ends it as any strobe does, and a later
+beat with its tags is late. The core stays in reset while the ring is in reset, and
+a ring frame that is passing delays the core's release until its last word.
 
 The minimum length of each reset is given in the next table.
 
@@ -519,20 +546,30 @@ pending (busy)                    The pending descriptor completes unchanged.
 Descriptor merge and a sweep      The merge waits until the engine has drained the
                                   sweep in progress, and the next sweep opens only
                                   after it.
-Descriptor read by the estimator  Arbitrated. The read is made as the group's first
-and a sweep                       beat enters the estimator's beat queue, and a late
-                                  response holds the group at the head of the queue,
-                                  so ``pilot_tready`` falls only once the queue is
-                                  full. No beat is lost.
+Descriptor read by the estimator  Arbitrated. The read is requested as the group's
+and a sweep                       first beat enters the estimator's beat queue and
+                                  takes a cycle of the state memory that the sweep
+                                  leaves free, at most three in any eight cycles,
+                                  with several reads in flight. A late response holds
+                                  the group at the head of the queue, so
+                                  ``pilot_tready`` falls only once the queue is full.
+                                  No beat is lost.
 Coefficient write and rotator     The read has priority. A write that has waited 16
 read                              cycles takes one input cycle by holding
                                   ``slot_tready`` low. The two cannot address the same
                                   bank, because the bank being read is locked.
-Sweep into a locked bank          The engine waits at the sweep's first FIFO entry
+Sweep into a locked bank          The engine waits at the sweep's first entry
                                   until the data symbol's ``slot_tlast`` beat is
                                   accepted.
-Measurement FIFO full             ``pilot_tready`` is held low by credits. No
-                                  measurement is lost.
+Store of a group's sums and the   The store waits until the previous sweep has read
+previous sweep's read of the same the word. Its write buffer then fills,
+forward word                      ``pilot_tready`` is held low by credits once the
+                                  beat queue is full, and no measurement is lost.
+Measurement store and the update  A group's last beat waits in the estimator while
+bound                             the engine's counted work reaches the hold-back
+                                  level (pilot phase estimator chapter, section
+                                  7.2), which needs two symbols of many measured
+                                  groups.
 Two dropped groups found in one   An out-of-order group can enter the estimator in
 cycle                             the cycle in which the descriptor of a group ahead
                                   of it returns and drops that group. Both are
@@ -560,8 +597,9 @@ Register write during traffic     Takes effect at the next strobe after the core
                                   from the first sweep that opens after that strobe.
 Core reset in mid-traffic         Beats inside the block are lost, every user restarts
                                   as new, and the configuration and descriptors are
-                                  kept. Queued groups, a descriptor read in flight and
-                                  busy generators are cleared (section 6).
+                                  kept. Queued groups, descriptor reads in flight,
+                                  busy generators and stored measurements are cleared
+                                  (section 6).
 Ring reset in mid-traffic         Words inside the node are lost, the registers
                                   return to their reset values, and the core takes
                                   them over at the next strobe. A descriptor write
@@ -589,8 +627,8 @@ pilot.hex   32           Events at the pilot port, in order
 config.hex  8            Ring writes: [31:16] register address, [15:0] value
 coef.hex    16           Expected coefficient of each checked symbol and user
 data.hex    16           Data runs for the bench to send and check
-meas.hex    23           Measurement FIFO entries in ``meas_entry_t`` order
-                         (for unit testbenches)
+meas.hex    23           Measurement entries in ``meas_entry_t`` order, as the
+                         store's head gives them (for unit testbenches)
 status.hex  8            Status at the end of the case: [31:24] sweeps closed,
                          [23:16] measurements discarded, [15:0] PILOT_STATUS.
                          A second line, where present, gives the status of
