@@ -572,8 +572,8 @@ pilot_intake_mixed_milli                  Mixed full DM-RS symbol, its     1,911
                                           engine free
 pilot_intake_milli                        Lowest of the timeline run's     1,911     1,999 to 2,000, goal  To be measured
                                           symbols of 4,096 beats or more             1,990
-pilot_short_group_cycles                  256 three-beat groups behind a   9         770 to 820 cycles,    To be measured
-                                          pilot-less symbol, intake                  3.0 to 3.2, printed
+pilot_short_group_cycles                  256 three-beat groups behind a   9         767 to about 800      To be measured
+                                          pilot-less symbol, intake                  cycles, printed 3 or
                                           cycles / 256 rounded up                    4, goal 4
 pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short   1,872     13,103 to 13,110      To be measured
                                           groups first, behind a                     cycles, 1,999 to
@@ -593,10 +593,12 @@ against about 390 to 410 for the sweep's first 128 users, so at most the last fe
 wait, and the long groups behind them are not held. The short-heavy symbol (252
 users of one resource block and one layer in user order, then three users of 260
 resource blocks and four layers and one of 249) is taken like the uniform one.
-The symbol of 256 three-beat groups follows a pilot-less symbol, so its intake is
-that of the pilot-less sweep, less the 13 groups that the beat queue, the
-correlation stages and the write buffer hold when its last beat is accepted,
-about 770 to 820 cycles. The figure is printed as 3 only if no cycle is lost.
+The symbol of 256 three-beat groups follows a pilot-less symbol. While that
+sweep keeps pace with the port it is taken in B - 1 = 767 cycles. Where the sweep
+falls behind, the intake is the sweep's time less the 13 groups that the beat
+queue, the correlation stages and the write buffer hold when the last beat is
+accepted, about 800 cycles at 3.2 cycles a user. The figure is printed as 3 only
+if no cycle is lost, and as 4 otherwise.
 
 The figures of the next table are not printed by the testbench. The worst full
 symbol has as many three-beat groups as 256 users allow, since a user carries at
