@@ -495,7 +495,12 @@ Vectoring CORDIC     Three units ahead of the FIFO    The same units behind the 
 Kalman engine        1 measured user every 8 cycles   Unchanged, trails the port       Not on the port's path
 ==================== ================================ ================================ ==============================
 
-The beat queue and the correlation stages take one beat a cycle, as before.
+In release 4.0 the generators at J = 7 and the descriptor reads come closest to
+pacing the port, with no cycle and one read in every eight to spare. What paces
+the port now is the store's wait for the previous sweep, behind a pilot-less
+symbol or behind queued sweeps, and the hold-back of section 6.1, never the group
+lengths. The beat queue and the correlation stages take one beat a cycle, as
+before.
 
 A descriptor read is needed for every group, one every 3 cycles, which is 2.67 in
 every 8. At N = 4, back-to-back updates hold the state memory 17, 39 and 48 cycles
