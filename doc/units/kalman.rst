@@ -586,13 +586,12 @@ The store counts the engine's outstanding work as
 
 where 545 is the counted length of a sweep, V is the number of valid slots,
 position is the next user of the open sweep (0 while no sweep of a recorded symbol
-is open), and M is the number of stored users that the engine has not yet taken. ``hold`` is registered and high while W is ``HOLD_WORK`` or more, and
-the estimator then keeps a group's last beat at the head. ``HOLD_WORK`` is a
-parameter of the package, 3,400 cycles, derived from the update bound in the
-estimator chapter (section 7.2). One recorded symbol gives W of at most 545 + 6 ×
-256 = 2,081, so the hold-back acts only when two recorded symbols together hold
-many measurements.
-
+is open), and M is the number of stored users that the engine has not yet taken.
+``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the
+estimator then keeps a group's last beat at the head. ``HOLD_WORK`` is 3,400
+cycles, derived from the update bound in the estimator chapter (section 7.2). One
+recorded symbol gives W of at most 545 + 6 × 256 = 2,081, so the hold-back acts
+only when two recorded symbols together hold many measurements.
 
 10. Ports
 =========
