@@ -479,15 +479,16 @@ symbol_end  1      The entry ends its symbol, and only the tags below are valid
 user        8      User of the group
 slot        5      Slot tag
 symbol      4      Symbol tag
-sum_i       32     I correlation sum (estimator chapter, section 4)
+sum_i       32     I correlation sum (pilot phase estimator chapter,
+                   section 4)
 sum_q       32     Q correlation sum
 count       16     Present elements of the group
 =========== ====== ==============================================================
 
 Each entry enters a write buffer of ``STORE_PLACES`` = 4 places, which is read in
 order. The estimator holds one credit for each place and takes one for every entry
-it sends (estimator chapter, section 7.2), and ``in_credit`` returns it for one
-cycle when the entry leaves the buffer. A group's entry leaves when its word is
+it sends (pilot phase estimator chapter, section 7.2), and ``in_credit`` returns
+it for one cycle when the entry leaves the buffer. A group's entry leaves when its word is
 written, or when it is passed on as a discard, and a symbol end when it is
 recorded. The front of the buffer waits while the store cannot take it, and the
 credit is then the only thing that stops the estimator (design review item M1).
@@ -549,16 +550,16 @@ cycles, while the buffer and the credits hold the estimator.
 9.4 Read-ahead and vectoring
 ----------------------------
 
-The store reads the stored users of slot A back in user order, and those of slot
-B once A's end entry has gone to the engine. A read takes a cycle in which
+The store reads the stored users of slot A back in user order, and those of slot B
+once A's end entry has gone to the engine. A read takes a cycle in which
 ``bank_free`` shows A's bank free, and its data come back on ``rd_data`` at a fixed
 latency. Each read goes to one of three iterative vectoring CORDIC units in turn,
-through the normalizer, with the arithmetic of the estimator chapter (section 5),
-so the phase, magnitude and count are those of release 3.0 for the same sums. Up
-to three reads are in flight, one for each unit, and each unit takes 24 cycles, so
-the three together vector one user every 8 cycles, the engine's initiation
-interval. A magnitude that saturates pulses ``saturated`` for one cycle, which the
-estimator keeps as bit 6 of ``pilot_status``.
+through the normalizer, with the arithmetic of the pilot phase estimator chapter
+(section 5), so the phase, magnitude and count are those of release 3.0 for the
+same sums. Up to three reads are in flight, one for each unit, and each unit takes
+24 cycles, so the three together vector one user every 8 cycles, the engine's
+initiation interval. A magnitude that saturates pulses ``saturated`` for one cycle,
+which the estimator keeps as bit 6 of ``pilot_status``.
 
 The head presents the complete entries (``meas_entry_t``) in the order in which
 they entered the store, on ``head_valid`` and ``head_entry``, and the engine takes
@@ -587,9 +588,9 @@ The store counts the engine's outstanding work as
 where 545 is the counted length of a sweep, V is the number of valid slots,
 position is the next user of the open sweep (0 while no sweep of a recorded symbol
 is open), and M is the number of stored users that the engine has not yet taken.
-``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the
-estimator then keeps a group's last beat at the head. ``HOLD_WORK`` is 3,400
-cycles, derived from the update bound in the estimator chapter (section 7.2). One
+``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the estimator
+then keeps a group's last beat at the head. ``HOLD_WORK`` is 3,400 cycles, derived
+from the update bound in the pilot phase estimator chapter (section 7.2). One
 recorded symbol gives W of at most 545 + 6 × 256 = 2,081, so the hold-back acts
 only when two recorded symbols together hold many measurements.
 
