@@ -487,9 +487,9 @@ count       16     Present elements of the group
 
 Each entry enters a write buffer of ``STORE_PLACES`` = 4 places, which is read in
 order. The estimator holds one credit for each place and takes one for every entry
-it sends (pilot phase estimator chapter, section 7.2), and ``in_credit`` returns
-it for one cycle when the entry leaves the buffer. A group's entry leaves when its word is
-written, or when it is passed on as a discard, and a symbol end when it is
+it sends (pilot phase estimator chapter, section 7.2), and ``in_credit`` returns it
+for one cycle when the entry leaves the buffer. A group's entry leaves when its
+word is written, or when it is passed on as a discard, and a symbol end when it is
 recorded. The front of the buffer waits while the store cannot take it, and the
 credit is then the only thing that stops the estimator (design review item M1).
 
