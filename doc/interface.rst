@@ -565,11 +565,6 @@ Store of a group's sums and the   The store waits until the previous sweep has r
 previous sweep's read of the same the word. Its write buffer then fills,
 forward word                      ``pilot_tready`` is held low by credits once the
                                   beat queue is full, and no measurement is lost.
-Measurement store and the update  A group's last beat waits in the estimator while
-bound                             the engine's counted work reaches the hold-back
-                                  level (pilot phase estimator chapter, section
-                                  7.2), which needs two symbols of many measured
-                                  groups.
 Two dropped groups found in one   An out-of-order group can enter the estimator in
 cycle                             the cycle in which the descriptor of a group ahead
                                   of it returns and drops that group. Both are

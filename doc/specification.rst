@@ -161,8 +161,10 @@ waits until the sweep of symbol k-1 has read word u of the same bank. Behind
 queued pilot-less sweeps that can take about 2,000 cycles, and the credits then
 stop the head and, once the beat queue is full, the port, so no depth can
 overflow (design review item M1). A group's last beat also waits while the
-store's hold-back is raised, which keeps the engine's outstanding work within the
-update bound (pilot phase estimator chapter, section 7.2).
+store's hold-back is raised. The hold-back guards the update bound, but the
+store's record and write rule already keep the engine's outstanding work below
+its level, so it does not act in operation (pilot phase estimator chapter,
+section 7.2).
 
 Release 2.0's estimator was synthesized at 25,131 cells and 6,822 registers (run
 P6), of which the measurement back end took 9,679 cells and its 32-entry FIFO
@@ -459,14 +461,14 @@ memory (section 6.2).
 
 The bound holds for symbol k while at most 3,200 cycles of sweeps, counted as
 above, are queued when it starts. This allows five pilot-less symbols in a row at
-the shortest strobe spacing. Within it, the estimator's hold-back keeps the
-measurements that the store has taken in from pushing the span past the bound
-(pilot phase estimator chapter, section 7.2). The interface datasheet (section
-3.5) gives the rule and the spans that the testbench measured, and no minimum
-spacing binds the SoC, whose strobes are one symbol period apart. The rotation
-bound leaves no margin, so the rotator must accept a beat in every cycle of a
-data symbol. The interlock costs two cycles between symbols, outside the counted
-span.
+the shortest strobe spacing. Within it, the store's record of two symbols and its
+write rule keep the measurements that it has taken in from pushing the span past
+the bound, and the estimator's hold-back guards the same bound (pilot phase
+estimator chapter, section 7.2). The interface datasheet (section 3.5) gives the
+rule and the spans that the testbench measured, and no minimum spacing binds the
+SoC, whose strobes are one symbol period apart. The rotation bound leaves no
+margin, so the rotator must accept a beat in every cycle of a data symbol. The
+interlock costs two cycles between symbols, outside the counted span.
 
 6.2 Pace of the pilot path
 --------------------------
@@ -496,11 +498,10 @@ Kalman engine        1 measured user every 8 cycles   Unchanged, trails the port
 ==================== ================================ ================================ ==============================
 
 In release 4.0 the generators at J = 7 and the descriptor reads come closest to
-pacing the port, with no cycle and one read in every eight to spare. What paces
-the port now is the store's wait for the previous sweep, behind a pilot-less
-symbol or behind queued sweeps, and the hold-back of section 6.1, never the group
-lengths. The beat queue and the correlation stages take one beat a cycle, as
-before.
+pacing the port, with no cycle and one read in every eight to spare. What paces the
+port now is only the store's wait for the previous sweep, behind a pilot-less
+symbol or behind queued sweeps, never the group lengths. The beat queue and the
+correlation stages take one beat a cycle, as before.
 
 A descriptor read is needed for every group, one every 3 cycles, which is 2.67 in
 every 8. At N = 4, back-to-back updates hold the state memory 17, 39 and 48 cycles

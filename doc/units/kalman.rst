@@ -591,8 +591,9 @@ is open), and M is the number of stored users that the engine has not yet taken.
 ``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the estimator
 then keeps a group's last beat at the head. ``HOLD_WORK`` is 3,400 cycles, derived
 from the update bound in the pilot phase estimator chapter (section 7.2). One
-recorded symbol gives W of at most 545 + 6 × 256 = 2,081, so the hold-back acts
-only when two recorded symbols together hold many measurements.
+recorded symbol gives W of at most 545 + 6 × 256 = 2,081, and two give at most
+2 × 545 + 6 × 256 = 2,626, because a store of the second waits for the first
+sweep's reads (section 9.3). The hold-back therefore does not act in operation.
 
 10. Ports
 =========

@@ -452,16 +452,22 @@ Margin                                                          -130
 
 The update span of symbol k runs from its last accepted pilot to the end of its
 sweep's coefficients, so it is the work left to the engine when that beat is
-accepted plus the pipeline after the last user. While no close waits, that work
-is W plus the groups that W does not count yet. Pilot-less symbols further back
-wait in the estimator ahead of symbol k's beats and are not in W, and the rule of
-at most 3,200 queued cycles covers them (specification, section 6.1). The store
-records two symbols at most, and one symbol gives at most W = 545 + 6 × 256 =
-2,081, and a pilot-less symbol in front of a full one 2,626. W reaches 3,400 only
-when both recorded symbols hold at least 385 measurements together, and then at
-most 127 users are left to predict. So the hold-back never acts on a symbol that
-starts with the engine free or behind a pilot-less symbol, and none of the
-testbench's intake figures depends on it.
+accepted plus the pipeline after the last user. That work is W, the groups that W
+does not count yet and the cycles that descriptor reads take from predictions.
+Pilot-less symbols further back wait in the estimator ahead of symbol k's beats
+and are not in W, and the rule of at most 3,200 queued cycles covers them
+(specification, section 6.1).
+
+The record and the write rule of the store already keep W well below
+``HOLD_WORK``. The store records two symbols at most. A store for user u of the
+second waits until the sweep of the first has read user u, and the users of the
+first below its sweep's position have been taken, so the two symbols hold at most
+256 stored measurements that the engine has not yet taken. W is therefore at most
+2 × 545 + 6 × 256 = 2,626, with the first sweep at user 0, and the work left at
+the last pilot at most about 2,626 + 78 + 1.2 × 256 + 80 = 3,091 cycles, within
+the bound without any hold. The hold-back never acts in operation and cannot be
+raised from the block's ports. A test of the rule itself needs the store alone
+with a lower ``HOLD_WORK``, and none of the testbench's figures depends on it.
 
 7.3 Intake
 ----------
