@@ -444,8 +444,8 @@ coefficient generator, interlock)
 Groups that W does not count yet when the last pilot is         -78
 accepted: 4 holding credits, 8 three-beat groups in the beat
 queue and 1 past the registered hold, 6 cycles each
-Predictions slowed by descriptor reads: at most 127             -152
-unmeasured users, 1.2 cycles each
+Predictions slowed by descriptor reads at W = ``HOLD_WORK``:      -152
+at most 127 unmeasured users, 1.2 cycles each
 Margin                                                          -130
 ``HOLD_WORK``                                                   3,400
 =============================================================== ============
