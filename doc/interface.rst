@@ -235,9 +235,9 @@ symbol's start otherwise, and a sweep with pilots ends no earlier than 620 cycle
 after its symbol's last pilot. What is left of the counted sweeps when symbol k
 starts is its queue.
 
-The queue stays within the bound after any sequence in which each symbol starts
-at least 545 + 6g cycles after the start of the symbol before, where g is the
-number of measured groups of that symbol. This is 545 cycles after a pilot-less
+The queue stays at 620 cycles or less after any sequence in which each symbol
+starts at least 545 + 6g cycles after the start of the symbol before, where g is
+the number of measured groups of that symbol. This is 545 cycles after a pilot-less
 symbol and up to 2,081 after a symbol of 256 measured groups, because the port now
 takes a symbol of short groups much faster than the engine updates it. Closer
 symbols keep the bound while the count stays within 3,200. Each pilot-less symbol
@@ -246,9 +246,9 @@ shortest strobe spacing. Strobes 560 cycles apart can queue one pilot-less sweep
 behind another: 184 three-beat groups taken in the first 560 cycles count about
 1,650 cycles, so the sweep of a pilot-less symbol that starts 560 cycles later
 opens only when that sweep closes, and the next pilot-less sweep waits behind it.
-The queue is then about 1,090 cycles at the first pilot-less symbol's start and
-15 cycles less at each further one. In the SoC the strobes are one symbol
-period (about 40,180 cycles) apart, so no sweep waits.
+The queue is then about 1,090 cycles at the first pilot-less symbol's start and 15
+cycles less at each further one. In the SoC the strobes are one symbol period
+(about 40,180 cycles) apart, so no sweep waits.
 
 The testbench measured the update spans of the next table on release 3.0 after
 rows of pilot-less symbols in front of a symbol of three PT-RS groups (case
