@@ -415,7 +415,9 @@ both columns and the store between them.
 ``read_done`` tells the store how far the most recently opened sweep has read. It
 holds u when every forward-bank read of that sweep for users below u has been
 made, and 256 after a reset and once a closed sweep's users have all been written
-back.
+back. The store takes a sweep as opened from the cycle after ``sweep_open`` rises,
+so ``read_done`` describes the new sweep from that cycle on, and ``sweep_open``
+is low in the cycle after ``sweep_close``.
 
 8.3 Descriptor reads and writes
 -------------------------------
@@ -508,6 +510,7 @@ slot        5      Slot tag of the symbol
 symbol      4      Symbol tag of the symbol
 bank        2      Forward bank of the symbol
 stored      256    Bit u set when word u of the bank holds user u's sums
+                   and they have not yet been read back
 ended       1      The symbol's end entry has been recorded
 opened      1      The symbol's sweep has opened
 =========== ====== ==============================================================
@@ -521,7 +524,9 @@ for every sweep, and every symbol end is one sweep, so the two always name the
 same bank. A slot's opened flag is set when the engine opens the sweep of its
 symbol (``sweep_open``), and the slot is freed when that sweep closes
 (``sweep_close``), which makes B the new A. A stored bit is set when the word is
-written and cleared when the slot is freed.
+written and cleared when the store reads the word back, so all bits of a slot are
+clear when its end entry goes to the engine, and a new slot starts with its bits
+clear.
 
 9.3 Write rule
 --------------
@@ -540,12 +545,17 @@ B                                               A's sweep opened and u < ``read_
 
 ``read_done`` belongs to the most recently opened sweep, which is the sweep of the
 symbol before S in each row, so a store for user u of symbol k waits until sweep
-k-1 has read user u (section 8.2). An entry of A whose sweep is open and whose
-user is below the sweep's ``position`` is not written. It is recorded in order as
-a discard and reaches the head as an entry of its user, which the engine takes and
-counts as in release 3.0. A symbol-end entry is never written. Nothing else bounds
-the wait: behind five queued pilot-less sweeps a write can wait about 2,070
-cycles, while the buffer and the credits hold the estimator.
+k-1 has read user u (section 8.2). An entry of A whose sweep is open and whose user
+is below the sweep's ``position`` is not written. It is placed in the order at once
+as a discard and reaches the head as an entry of its user and tags, with phase,
+magnitude and count zero, which the engine takes and counts as in release 3.0. No
+stored user of the slot can be ahead of it, because the estimator delivers a
+symbol's groups in ascending user order and every user below the position has been
+taken. A discard is not vectored, so it never sets ``saturated``. The estimator's
+order rules and the engine's use of the next entry leave no case at the ports in
+which a discard occurs. A symbol-end entry is never written. Nothing else bounds
+the wait: behind five queued pilot-less sweeps a write can wait about 2,070 cycles,
+while the buffer and the credits hold the estimator.
 
 9.4 Read-ahead and vectoring
 ----------------------------
@@ -553,13 +563,19 @@ cycles, while the buffer and the credits hold the estimator.
 The store reads the stored users of slot A back in user order, and those of slot B
 once A's end entry has gone to the engine. A read takes a cycle in which
 ``bank_free`` shows A's bank free, and its data come back on ``rd_data`` at a fixed
-latency. Each read goes to one of three iterative vectoring CORDIC units in turn,
-through the normalizer, with the arithmetic of the pilot phase estimator chapter
-(section 5), so the phase, magnitude and count are those of release 3.0 for the
-same sums. Up to three reads are in flight, one for each unit, and each unit takes
-24 cycles, so the three together vector one user every 8 cycles, the engine's
-initiation interval. A magnitude that saturates pulses ``saturated`` for one cycle,
-which the estimator keeps as bit 6 of ``pilot_status``.
+latency into a register of the store. Each read goes to one of three iterative
+vectoring CORDIC units in turn, through the normalizer, with the arithmetic of the
+pilot phase estimator chapter (section 5), so the phase, magnitude and count are
+those of release 3.0 for the same sums. Each unit has two places, its input
+register and its iteration, as in release 3.0. A read is issued only while the
+unit in turn has a free place, at most one every 3 cycles, and while fewer than
+five measured entries stand between their read and the head, which a result queue
+of five entries holds. From a read to its complete entry takes about 30 cycles
+(the read latency and 25 cycles of normalization and CORDIC), so five entries in
+flight keep one user every 8 cycles, the engine's initiation interval, and a
+sweep of 256 measured users takes about 2,050 cycles. A magnitude that saturates
+pulses ``saturated`` for one cycle, which the estimator keeps as bit 6 of
+``pilot_status``.
 
 The head presents the complete entries (``meas_entry_t``) in the order in which
 they entered the store, on ``head_valid`` and ``head_entry``, and the engine takes
@@ -572,9 +588,12 @@ u only from the complete entry.
 --------------
 
 ``next_valid``, ``next_end``, ``next_user``, ``next_slot`` and ``next_symbol``
-give the identity of the oldest entry that the engine has not yet taken, as soon
-as it is recorded and before its sums have been read back. The engine uses them
-only while its own held registers are empty, to predict the users below that
+give the identity of the oldest entry that the engine has not yet taken, once it
+is recorded and before its sums have been read back. They are registered, so they
+show the record of the cycle before. A store shows there about three cycles after
+its write, and a slot's end entry only once the slot's last write shows. The
+engine uses them only while its own held registers are empty and never in the
+cycle after a pop, which makes the lag harmless, to predict the users below that
 entry and to open a sweep (section 7.1). A stored user's read and vectoring then
 overlap the predictions of the users below it.
 
@@ -589,11 +608,13 @@ where 545 is the counted length of a sweep, V is the number of valid slots,
 position is the next user of the open sweep (0 while no sweep of a recorded symbol
 is open), and M is the number of stored users that the engine has not yet taken.
 ``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the estimator
-then keeps a group's last beat at the head. ``HOLD_WORK`` is 3,400 cycles, derived
-from the update bound in the pilot phase estimator chapter (section 7.2). One
-recorded symbol gives W of at most 545 + 6 × 256 = 2,081, and two give at most
-2 × 545 + 6 × 256 = 2,626, because a store of the second waits for the first
-sweep's reads (section 9.3). The hold-back therefore does not act in operation.
+then keeps a group's last beat at the head. W counts a store as it is written and
+the position as registered once, so ``hold`` follows the work by two to three
+cycles. ``HOLD_WORK`` is a parameter of the store, 3,400 cycles, derived from the
+update bound in the pilot phase estimator chapter (section 7.2). One recorded
+symbol gives W of at most 545 + 6 × 256 = 2,081, and two give at most 2 × 545 + 6 ×
+256 = 2,626, because a store of the second waits for the first sweep's reads
+(section 9.3). The hold-back therefore does not act in operation.
 
 10. Ports
 =========
@@ -733,7 +754,7 @@ The same reset clears the whole store: the write buffer, both slots of the recor
 with their stored bits, the reads in flight, the CORDIC units and the head. The
 estimator's credits return to 4 with it. The sums that the banks still hold in
 bits 224:145 are never read again, because what is stored is known only from the
-record, and a slot's stored bits are also cleared when its sweep closes. A stored
+record, and a slot's stored bits are cleared as its words are read back. A stored
 measurement is therefore never taken after a core reset or for a later symbol
 that uses the same bank.
 
