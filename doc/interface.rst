@@ -150,17 +150,18 @@ and events are given in the pilot phase estimator chapter (section 6.4).
 
 ``pilot_tready`` is registered and high while a beat accepted in the next cycle
 still finds an entry of the estimator's 24-beat queue, as in release 3.0. Once the
-first group of a symbol has been set up, the port takes every group at one beat a
-cycle, with no gap at a group boundary, whatever the group lengths, because the
-measurements wait in the forward memory until the Kalman engine reaches them. The
-port falls behind only while the measurements of a symbol cannot yet be stored,
-because the sweep of the symbol before has not read the users concerned, as behind
-a pilot-less symbol or behind queued sweeps (section 3.5). The specification
-(section 6) gives the intake of a symbol for any mix of group lengths. The
-testbench measures the intake of symbols offered at one beat a cycle and prints it
-as the lines ``FIGURE pilot_intake_milli``, ``pilot_intake_uniform_milli``,
-``pilot_intake_mixed_milli``, ``pilot_short_group_cycles``,
-``pilot_mixed_after_pilotless_intake_milli`` and
+first group of a symbol has been set up, the port takes every group of three beats
+or more at one beat a cycle, with no gap at a group boundary, because the
+measurements wait in the forward memory until the Kalman engine reaches them. Every
+DM-RS group has at least three beats. A run of PT-RS groups of one or two beats is
+taken at one group about every 2.7 cycles. The port falls behind only while the
+measurements of a symbol cannot yet be stored, because the sweep of the symbol
+before has not read the users concerned, as behind a pilot-less symbol or behind
+queued sweeps (section 3.5). The specification (section 6) gives the intake of a
+symbol for any mix of group lengths. The testbench measures the intake of symbols
+offered at one beat a cycle and prints it as the lines ``FIGURE
+pilot_intake_milli``, ``pilot_intake_uniform_milli``, ``pilot_intake_mixed_milli``,
+``pilot_short_group_cycles``, ``pilot_mixed_after_pilotless_intake_milli`` and
 ``pilot_short_heavy_intake_milli``, whose symbols and expected values are given in
 the same section.
 

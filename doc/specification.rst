@@ -132,12 +132,14 @@ phase estimator chapter, and the store in the Kalman engine chapter.
 
 A group follows the group before it with no gap when the three groups ahead of it
 hold at least J + 2 beats together, where J (2 to 7) is the length of its
-generator's jump, because its set-up ran while the beats ahead of it were queued.
-Three-beat groups are therefore taken at one beat a cycle for every J, and so is
-every longer group. The Kalman engine still takes a measured user every 8 cycles
+generator's jump, because its set-up ran while the beats ahead of it were queued. A
+run of groups of three beats or more, which includes every DM-RS group, is
+therefore taken at one beat a cycle for every J. Groups of one or two beats, which
+only PT-RS symbols have, are taken at one group about every 2.7 cycles, the rate of
+the descriptor reads. The Kalman engine still takes a measured user every 8 cycles
 at ``KALMAN_MULTIPLIERS`` = 4, but it no longer paces the port, because the
-measurements wait in the forward bank until the sweep reaches them. Section 6
-gives the cycle arithmetic of every stage and the intake figures.
+measurements wait in the forward bank until the sweep reaches them. Section 6 gives
+the cycle arithmetic of every stage and the intake figures.
 
 One symbol-end entry follows the last group of every symbol. It is inserted at
 ``pilot_tlast``, or else at the next strobe or at a pilot beat whose slot and
@@ -542,13 +544,13 @@ measurements stored when its last beat is accepted with the engine free.
 6.3 Pilot intake
 ----------------
 
-With every stage up to the store at one three-beat group every 3 cycles or
-faster, the port takes a beat in every cycle whatever the group lengths, once the
-first group's set-up has run. The set-up S of a group is J + L + 5 cycles, at
-most 21 with L up to 9 (pilot phase estimator chapter, section 7.1), and the beat
-queue holds 22 beats ahead of a waiting group, so the first set-up is hidden too.
-A symbol of B beats offered at one beat a cycle with the Kalman engine free is
-therefore taken in B - 1 cycles, counted from the first offered to the last
+With every stage up to the store at one three-beat group every 3 cycles or faster,
+the port takes a beat in every cycle for groups of three beats or more, whatever
+their mix, once the first group's set-up has run. The set-up S of a group is J + L
++ 5 cycles, at most 21 with L up to 9 (pilot phase estimator chapter, section 7.1),
+and the beat queue holds 22 beats ahead of a waiting group, so the first set-up is
+hidden too. A symbol of B beats offered at one beat a cycle with the Kalman engine
+free is therefore taken in B - 1 cycles, counted from the first offered to the last
 accepted beat.
 
 Behind a pilot-less symbol the stores of the new symbol wait for the pilot-less
