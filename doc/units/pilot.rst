@@ -476,16 +476,17 @@ At one three-beat group every 3 cycles every stage up to the store keeps pace
 (specification, section 6.2), so the port takes a beat in every cycle for groups of
 three beats or more, whatever their mix, once the first group's set-up has run.
 Groups of one or two beats, which only PT-RS symbols have, are paced by the
-descriptor reads at one group every 8 / 3 = 2.7 cycles and by the generators at (J
-+ 2 + n) / 4, at most 2.75 cycles. With S at most 21 cycles and 22 beats of lead in
-the beat queue, the first set-up is hidden as well. A symbol of B beats offered at
-one beat a cycle is therefore taken in B - 1 cycles while the store writes at once.
-The port falls behind only while the store's writes wait: behind a pilot-less
-sweep, which the stores follow user by user, by up to 0.2 cycles a group after the
-first hundred or so three-beat groups, behind queued sweeps until the last of them
-has read each user. In release 3.0 a group of n < 8 beats held the head for about 8
-- n cycles more than its beats, which the store removes. The figures of the
-testbench's symbols are derived in the specification (section 6.3).
+descriptor reads at one group every 8 / 3 = 2.7 cycles and by the generators at
+(J + 2 + n) / 4 cycles, at most 2.75. With S at most 21 cycles and 22 beats of
+lead in the beat queue, the first set-up is hidden as well. A symbol of B beats
+offered at one beat a cycle is therefore taken in B - 1 cycles while the store
+writes at once. The port falls behind only while the store's writes wait. Behind
+a pilot-less sweep, which the stores follow user by user, it loses up to 0.2
+cycles a group after the first hundred or so three-beat groups, and behind queued
+sweeps it waits until the last of them has read each user. In release 3.0 a group
+of n < 8 beats held the head for about 8 - n cycles more than its beats, which the
+store removes. The figures of the testbench's symbols are derived in the
+specification (section 6.3).
 
 7.4 Queue depths
 ----------------
