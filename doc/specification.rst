@@ -544,14 +544,14 @@ measurements stored when its last beat is accepted with the engine free.
 6.3 Pilot intake
 ----------------
 
-With every stage up to the store at one three-beat group every 3 cycles or faster,
-the port takes a beat in every cycle for groups of three beats or more, whatever
-their mix, once the first group's set-up has run. The set-up S of a group is J + L
-+ 5 cycles, at most 21 with L up to 9 (pilot phase estimator chapter, section 7.1),
-and the beat queue holds 22 beats ahead of a waiting group, so the first set-up is
-hidden too. A symbol of B beats offered at one beat a cycle with the Kalman engine
-free is therefore taken in B - 1 cycles, counted from the first offered to the last
-accepted beat.
+With every stage up to the store at one three-beat group every 3 cycles or
+faster, the port takes a beat in every cycle for groups of three beats or more,
+whatever their mix, once the first group's set-up has run. The set-up S of a
+group is J + L + 5 cycles, at most 21 with L up to 9 (pilot phase estimator
+chapter, section 7.1), and the beat queue holds 22 beats ahead of a waiting group,
+so the first set-up is hidden too. A symbol of B beats offered at one beat a cycle
+with the Kalman engine free is therefore taken in B - 1 cycles, counted from the
+first offered to the last accepted beat.
 
 Behind a pilot-less symbol the stores of the new symbol wait for the pilot-less
 sweep, which opens at the strobe. That sweep reads user u about 20 cycles before
