@@ -607,14 +607,14 @@ The store counts the engine's outstanding work as
 where 545 is the counted length of a sweep, V is the number of valid slots,
 position is the next user of the open sweep (0 while no sweep of a recorded symbol
 is open), and M is the number of stored users that the engine has not yet taken.
-``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the estimator
-then keeps a group's last beat at the head. W counts a store as it is written and
-the position as registered once, so ``hold`` follows the work by two to three
-cycles. ``HOLD_WORK`` is a parameter of the store, 3,400 cycles, derived from the
-update bound in the pilot phase estimator chapter (section 7.2). One recorded
-symbol gives W of at most 545 + 6 × 256 = 2,081, and two give at most 2 × 545 + 6 ×
-256 = 2,626, because a store of the second waits for the first sweep's reads
-(section 9.3). The hold-back therefore does not act in operation.
+``hold`` is registered and high while W is ``HOLD_WORK`` or more, and the
+estimator then keeps a group's last beat at the head. W counts a store as it is
+written and the position as registered once, so ``hold`` follows the work by two
+to three cycles. ``HOLD_WORK`` is a parameter of the store, 3,400 cycles, derived
+from the update bound in the pilot phase estimator chapter (section 7.2). One
+recorded symbol gives W of at most 545 + 6 × 256 = 2,081, and two give at most
+2 × 545 + 6 × 256 = 2,626, because a store of the second waits for the first
+sweep's reads (section 9.3). The hold-back therefore does not act in operation.
 
 10. Ports
 =========
