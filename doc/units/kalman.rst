@@ -478,6 +478,7 @@ given in the next table.
 Field       Bits   Meaning
 =========== ====== ==============================================================
 symbol_end  1      The entry ends its symbol, and only the tags below are valid
+pilotless   1      The entry ends a symbol without pilots
 user        8      User of the group
 slot        5      Slot tag
 symbol      4      Symbol tag
@@ -509,11 +510,19 @@ valid       1      The slot holds a symbol
 slot        5      Slot tag of the symbol
 symbol      4      Symbol tag of the symbol
 bank        2      Forward bank of the symbol
-stored      256    Bit u set when word u of the bank holds user u's sums
-                   and they have not yet been read back
 ended       1      The symbol's end entry has been recorded
+pilotless   1      That end entry was of a symbol without pilots
 opened      1      The symbol's sweep has opened
 =========== ====== ==============================================================
+
+Beside the slots, one stored map of 256 bits serves both. Bit u is set when word u
+of its slot's bank holds user u's sums and they have not yet been read back. The
+two slots cannot meet in the map. Slot B is written only below ``read_done``,
+which never passes the open sweep's position, and the sweep never passes a stored
+user of A that has not been read, so A's bits lie at or above the position and
+B's below it. Before A opens only A is written, and once A's end entry has gone
+to the engine only B is left. While A's sweep is open, the search for A's next
+stored user ignores the bits below the position.
 
 Entries enter the filling slot, the newest valid one. A symbol-end entry sets its
 ended flag, and the next entry after it makes a new slot with the tags of that
@@ -523,10 +532,12 @@ reset takes bank 0. The engine's bank pointer also starts at 0 and advances once
 for every sweep, and every symbol end is one sweep, so the two always name the
 same bank. A slot's opened flag is set when the engine opens the sweep of its
 symbol (``sweep_open``), and the slot is freed when that sweep closes
-(``sweep_close``), which makes B the new A. A stored bit is set when the word is
-written and cleared when the store reads the word back, so all bits of a slot are
-clear when its end entry goes to the engine, and a new slot starts with its bits
-clear.
+(``sweep_close``), which makes B the new A. When the opened slot's end entry is
+``pilotless``, ``end_opened`` pulses for one cycle, and the estimator stops
+counting that end as waiting (pilot phase estimator chapter, section 6.2). A
+stored bit is set when the word is written and cleared when the store reads the
+word back. A slot's end entry goes to the engine only when none of its bits is
+left, so a new slot starts with its bits clear.
 
 9.3 Write rule
 --------------
@@ -633,10 +644,11 @@ port_rst, rst              in    1     Staged synchronous resets of the core dom
 scan_en                    in    1     Test enable of the clock gates
 store_valid                in    1     One cycle: an entry from the estimator enters the
                                        store's write buffer
-store_entry                in    98    The entry (``store_entry_t``)
+store_entry                in    99    The entry (``store_entry_t``)
 store_credit               out   1     One cycle: one buffer place freed
 store_hold                 out   1     Level: the estimator holds a group's last beat
 store_saturated            out   1     One cycle: a magnitude saturated in the store
+store_end_opened           out   1     One cycle: a sweep of a pilot-less symbol opens
 desc_req_valid             in    1     Descriptor read request
 desc_req_user              in    8     User of the request
 desc_req_ready             out   1     Port offered to a read, registered, back to back,
@@ -691,7 +703,7 @@ smooth_ready     in    1     Coefficient generator takes the phase
 The ports of ``tororo_kalman_store`` (u_store) are listed in the next table. All
 run on ``clk``. The engine drives the sweep and bank ports, and its own
 ``store_*`` ports connect the estimator to ``in_valid``, ``in_entry``,
-``in_credit``, ``hold`` and ``saturated``.
+``in_credit``, ``hold``, ``saturated`` and ``end_opened``.
 
 ============== ===== ===== ===========================================================
 Port           Dir   Width Function
@@ -700,10 +712,12 @@ clk            in    1     Core clock
 rst, port_rst  in    1     Staged synchronous resets of the core domain
 scan_en        in    1     Test enable of the clock gates
 in_valid       in    1     An entry enters the write buffer
-in_entry       in    98    The entry (``store_entry_t``)
+in_entry       in    99    The entry (``store_entry_t``)
 in_credit      out   1     One cycle: one buffer place freed
 hold           out   1     Level: the hold-back of section 9.6
 saturated      out   1     One cycle: a magnitude saturated
+end_opened     out   1     One cycle: the sweep of a slot whose end entry is
+                           ``pilotless`` opens
 head_valid     out   1     A complete entry is at the head
 head_entry     out   90    The head entry (``meas_entry_t``)
 head_pop       in    1     The engine takes the head entry
@@ -750,13 +764,13 @@ progress is abandoned before its write, so the write stays pending at its source
 ``port_rst`` holds the memory enables low, so no memory is written during the
 reset.
 
-The same reset clears the whole store: the write buffer, both slots of the record
-with their stored bits, the reads in flight, the CORDIC units and the head. The
-estimator's credits return to 4 with it. The sums that the banks still hold in
-bits 224:145 are never read again, because what is stored is known only from the
-record, and a slot's stored bits are cleared as its words are read back. A stored
-measurement is therefore never taken after a core reset or for a later symbol
-that uses the same bank.
+The same reset clears the whole store: the write buffer, both slots of the record,
+the stored map, the reads in flight, the CORDIC units and the head. The estimator's
+credits return to 4 with it. The sums that the banks still hold in bits 224:145 are
+never read again, because what is stored is known only from the record, and the
+stored bits are cleared as the words are read back. A stored measurement is
+therefore never taken after a core reset or for a later symbol that uses the same
+bank.
 
 The memories keep their contents, the pilot descriptors included. The tracked
 qualifier, the bank pointer, the sweep position and both status fields return to

@@ -249,8 +249,14 @@ the 8-cycle distance of the interface datasheet (section 3.5) keeps from
 mattering at the chip. A strobe that ends an open symbol, or closes nothing, is
 applied at once. Only the symbol-end entries of symbols without pilots wait, each
 at its place among the queued beats, until the head reaches it and a store credit
-is free. Up to 765 of them can wait, and a strobe that would add one more is lost
-and sets ``strobe_overrun``.
+is free. A pilot-less symbol's end counts as waiting from the strobe that closes
+it until the engine opens that symbol's sweep, which the store reports on
+``store_end_opened``, so the ends that the store's write buffer and record hold
+still count. Up to 765 can wait, and a strobe that would add one more is lost and
+sets ``strobe_overrun``. Release 3.0 stopped counting an end when it entered the
+measurement FIFO. When that FIFO was full, as in the testbench's case of the
+overrun, every end waited at the head, so both rules lose the same strobe
+there.
 
 6.3 Drops
 ---------
@@ -506,7 +512,8 @@ that waits for its descriptor.
 The credits need about 3 places at one close every 3 cycles, and the write buffer
 has 4. A deeper buffer would not help behind queued sweeps, since a write waits
 there for sweep k-1 for as long as that sweep takes. Pilot-less symbol ends wait
-among the beats, up to 765 of them, each for a credit when it reaches the head.
+among the beats, each for a credit when it reaches the head, and up to 765 of
+them count as waiting until their sweeps open (section 6.2).
 
 8. Status
 =========
@@ -565,10 +572,12 @@ desc_rsp_valid       in    1        Descriptor valid, one cycle, exactly 3 cycle
 desc_rsp_data        in    56       Descriptor (section 2)
 store_valid          out   1        One cycle: a group's entry or a symbol end enters
                                     the store's write buffer
-store_entry          out   98       The entry (``store_entry_t``)
+store_entry          out   99       The entry (``store_entry_t``)
 store_credit         in    1        One cycle: one place of the buffer freed
 store_hold           in    1        Level: a group's last beat waits at the head
 store_saturated      in    1        One cycle: a magnitude saturated in the store
+store_end_opened     in    1        One cycle: the engine opens the sweep of a
+                                    pilot-less symbol
 pilot_status         out   16       Flags and counter (section 8)
 ==================== ===== ======== ==================================================
 
@@ -576,7 +585,8 @@ Reads are pipelined. A new request may follow an accepted one in the next cycle,
 and the responses come in request order, each exactly 3 cycles after its
 acceptance. A group's entry carries the user, the symbol's tags, the I and Q sums
 and the element count. A symbol-end entry carries ``symbol_end`` and the slot and
-symbol tags, and its user, sums and count are zero.
+symbol tags, and ``pilotless`` when its symbol had no pilots, and its user, sums
+and count are zero.
 
 10. Reset
 =========
