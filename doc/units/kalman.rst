@@ -400,7 +400,9 @@ k therefore reads and writes bank k, and the rule on the banks is as follows.
 
 Assertions in the RTL check the first two rules: no forward read of the sweep hits
 the bank of the open sweep, and no store write hits a word that the sweep before
-its symbol's sweep has not read.
+its symbol's sweep has not read. Further assertions check that a store access
+never meets an engine access on the same bank and that no store write to the open
+sweep's bank falls below the sweep's position.
 
 The engine keeps its fixed memory cycles, and the store takes the free ones. In
 each cycle ``bank_free`` tells the store which banks the engine leaves alone in
