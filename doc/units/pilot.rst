@@ -423,15 +423,15 @@ makes no entry. The credits are the only bound on the buffer, and the estimator
 keeps no other count of the store.
 
 A credit comes back about 7 cycles after it is taken when the bank is free (the
-correlation stages, the registered entry, the buffer, the bank's write register
-and the registered return). One close every 3 cycles therefore keeps about 3
-credits out, and the fourth covers a write that waits for a busy bank cycle. A
-write for user u of symbol k also waits until the sweep of symbol k-1 has read
-word u of the bank (Kalman engine chapter, section 9.3). The credits then run
-out, the head waits with a group's last beat or a symbol end, the beat queue fills
-and ``pilot_tready`` falls. No entry can be lost however long the wait, which
-behind five queued pilot-less sweeps lasts about 2,070 cycles (design review item
-M1).
+correlation stages, the registered entry, the buffer, the bank's write register and
+the registered return). One close every 3 cycles therefore keeps 7 / 3 = 2.3
+credits out on average. Three places keep that rate while every credit comes back
+within 9 cycles, and the fourth covers a write that waits for busy bank cycles. A
+write for user u of symbol k also waits until the sweep of symbol k-1 has read word
+u of the bank (Kalman engine chapter, section 9.3). The credits then run out, the
+head waits with a group's last beat or a symbol end, the beat queue fills and
+``pilot_tready`` falls. No entry can be lost however long the wait, which behind
+five queued pilot-less sweeps lasts about 2,070 cycles (design review item M1).
 
 A group's last beat also waits while ``store_hold`` is high, and a symbol-end
 entry does not. The store raises ``store_hold`` while its count W of the engine's
@@ -509,8 +509,8 @@ with one place for each of the 24 beats that the beat queue can hold. Reads in
 flight need no place of their own, because a response fills the oldest entry
 that waits for its descriptor.
 
-The credits need about 3 places at one close every 3 cycles, and the write buffer
-has 4. A deeper buffer would not help behind queued sweeps, since a write waits
+The credits need 3 places at one close every 3 cycles while a credit comes back
+within 9 cycles, and the write buffer has 4. A deeper buffer would not help behind queued sweeps, since a write waits
 there for sweep k-1 for as long as that sweep takes. Pilot-less symbol ends wait
 among the beats, each for a credit when it reaches the head, and up to 765 of
 them count as waiting until their sweeps open (section 6.2).
