@@ -118,17 +118,18 @@ to its group's first sequence index by constant GF(2) jump matrices while the
 others stream the groups before, and then steps two elements a cycle.
 
 Each present element is multiplied by the conjugate of its QPSK reference, with
-the cover-code sign of its DM-RS port, by adds and subtracts only. The I and Q sums
-are accumulated in 32 bits, which holds 16 layers of a full-band user exactly. At
-the end of the group the two sums and the element count enter the Kalman engine's
-measurement store together with the user and the symbol tags, in group order. The
-store writes them into word u of forward bank k (section 4), the bank that the
-sweep of symbol k writes. Ahead of the sweep it reads them back in user order,
-and one of three iterative vectoring CORDIC units forms the phase and the
-magnitude. The engine therefore receives the same measurement entries, in the
-same order, as from release 3.0's measurement FIFO. The descriptor fields, the
-sequence mapping, the CORDIC arithmetic and the look-ahead are given in the pilot
-phase estimator chapter, and the store in the Kalman engine chapter.
+the cover-code sign of its DM-RS port, by adds and subtracts only. The I and Q
+sums are accumulated in 32 bits, which holds 16 layers of a full-band user
+exactly. At the end of the group the two sums and the element count enter the
+Kalman engine's measurement store together with the user and the symbol tags, in
+group order. The store writes them into word u of forward bank k (section 4), the
+bank that the sweep of symbol k writes. Ahead of the sweep it reads them back in
+user order, and one of three iterative vectoring CORDIC units forms the phase and
+the magnitude. Up to five results wait between their read and the engine. The
+engine therefore receives the same measurement entries, in the same order, as from
+release 3.0's measurement FIFO. The descriptor fields, the sequence mapping, the
+CORDIC arithmetic and the look-ahead are given in the pilot phase estimator
+chapter, and the store in the Kalman engine chapter.
 
 A group follows the group before it with no gap when the three groups ahead of it
 hold at least J + 2 beats together, where J (2 to 7) is the length of its
@@ -155,18 +156,21 @@ is that of release 1.1.
 
 ``pilot_tready`` is high while the beat queue has room, as in release 3.0. A
 group's last beat and a symbol-end entry leave the head of the beat queue only
-with a credit for one of the 4 places of the store's write buffer. The credit is
+with a credit for one of the 3 places of the store's write buffer. The credit is
 taken as the entry leaves, so the sums still in the correlation stages hold one,
 and it comes back when the entry leaves the buffer, which is when its word is
 written or, for a symbol end, when it is recorded. A write for user u of symbol k
-waits until the sweep of symbol k-1 has read word u of the same bank. Behind
-queued pilot-less sweeps that can take about 2,000 cycles, and the credits then
-stop the head and, once the beat queue is full, the port, so no depth can
-overflow (design review item M1). A group's last beat also waits while the
-store's hold-back is raised. The hold-back guards the update bound, but the
-store's record and write rule already keep the engine's outstanding work below
-its level, so it does not act in operation (pilot phase estimator chapter,
-section 7.2).
+waits until the sweep of symbol k-1 has passed user u. Behind queued pilot-less
+sweeps that can take about 2,000 cycles, and the credits then stop the head and,
+once the beat queue is full, the port, so no depth can overflow (design review
+item M1).
+
+A group's last beat also waits while the store's hold-back is raised. The
+hold-back never acts. It compares the engine's outstanding work with
+``HOLD_WORK`` (3,400 cycles), and the store's record of two symbols and its write
+rule bound that work at 2,626 cycles (design review item U4). It stays as a guard
+of the update bound, and its derivation is given in the pilot phase estimator
+chapter (section 7.2).
 
 Release 2.0's estimator was synthesized at 25,131 cells and 6,822 registers (run
 P6), of which the measurement back end took 9,679 cells and its 32-entry FIFO
@@ -229,9 +233,11 @@ The sweep of symbol k writes its forward words into bank k and reads the forward
 words of symbols k-1 and k-2 from the other two banks. The measurement store also
 uses bank k. It writes the sums of symbol k there and reads them back ahead of
 the sweep, so sweep k reads and writes bank k and never reads it for a forward
-word. Until sweep k-1 has read user u, word u of bank k still holds the forward
-word of symbol k-3, which that sweep needs for its lag-2 term, so a store write
-for user u of symbol k waits until sweep k-1 has read user u. The bank of the
+word. Until sweep k-1 has passed user u, word u of bank k still holds the forward
+word of symbol k-3, which that sweep reads for the lag-2 term of an updated user,
+so a store write for user u of symbol k waits until sweep k-1 has passed user u.
+The write waits for a predicted user too, although a prediction reads only the
+bank of k-1 (design review item U3). The bank of the
 open sweep is named by a two-bit modulo-3 pointer that advances with each sweep
 and resets with the core, so the bank of symbol k cannot alias k-1 or k-2.
 
@@ -306,13 +312,15 @@ sweeps read (row 0 of P, the gain K and θ(k-1 | k)). Bits 224:145 of word u in
 bank k hold the I and Q sums and the element count of user u of symbol k from
 the store's write until the sweep of symbol k rewrites the word, and bits 255:225
 are always written as zero. The store writes the whole word, because the macros
-have no bit mask, and it does so only once sweep k-1 has read the word (section
+have no bit mask, and it does so only once sweep k-1 has passed the user (section
 3.2), so nothing that a sweep still needs is lost.
 
 A descriptor written over the ring is merged into the state word by a
 read-modify-write. The engine makes it between two sweeps, with its pipeline
 drained and no descriptor read in flight, and a pending merge holds back the next
-sweep, so a descriptor waits at most one sweep. The store's writes and reads go
+sweep, so a descriptor waits at most one sweep. No new descriptor read is offered
+while the write waits, so the merge waits only for the reads already in flight
+(design review item U2). The store's writes and reads go
 on during the merge, because they use the forward banks only.
 
 Memories are not cleared by reset. The pilot descriptors in the state memory
@@ -458,14 +466,15 @@ behind that sweep. 184 three-beat groups in the first 560 cycles give a sweep of
 about 1,650 cycles, so pilot-less symbols whose strobes are 560 cycles apart queue
 one behind another (design review item M2), which release 3.0, at one short group
 every 8 cycles, never did. A pilot-less sweep takes about 520 cycles, and up to
-about 820 while the next symbol's descriptor reads take their share of the state
+about 1,024 while the next symbol's descriptor reads take their share of the state
 memory (section 6.2).
 
 The bound holds for symbol k while at most 3,200 cycles of sweeps, counted as
 above, are queued when it starts. This allows five pilot-less symbols in a row at
 the shortest strobe spacing. Within it, the store's record of two symbols and its
 write rule keep the measurements that it has taken in from pushing the span past
-the bound, and the estimator's hold-back guards the same bound (pilot phase
+the bound. The estimator's hold-back guards the same bound but never acts,
+because that record bounds the work it counts at 2,626 cycles (pilot phase
 estimator chapter, section 7.2). The interface datasheet (section 3.5) gives the
 rule and the spans that the testbench measured, and no minimum spacing binds the
 SoC, whose strobes are one symbol period apart. The rotation bound leaves no
@@ -493,17 +502,17 @@ Descriptor reads     One outstanding, 4 to 6 cycles,  Pipelined, at most 3 in an
 Gold generators      Two in turn, up to 6 cycles a    Four in turn                     J + 2 + n = 12 cycles each at
                      three-beat group                                                  J = 7, 3 cycles for four
 Correlation          1 beat a cycle                   Unchanged                        1 beat a cycle
-Measurement storage  32-entry FIFO, 1 vector every 8  4-place write buffer, 1 write    1 write in 3 cycles against
-                     cycles through the CORDIC units  of bank k a group                at least 5 free in 8
+Measurement storage  32-entry FIFO, 1 vector every 8  3-place write buffer, 1 write    1 write in 3 cycles against
+                     cycles through the CORDIC units  of bank k a group                at least 4 free in 8
 Vectoring CORDIC     Three units ahead of the FIFO    The same units behind the store  Not on the port's path
 Kalman engine        1 measured user every 8 cycles   Unchanged, trails the port       Not on the port's path
 ==================== ================================ ================================ ==============================
 
 In release 4.0 the generators at J = 7 and the descriptor reads come closest to
-pacing the port, with no cycle and one read in every eight to spare. What paces the
-port now is only the store's wait for the previous sweep, behind a pilot-less
-symbol or behind queued sweeps, never the group lengths. The beat queue and the
-correlation stages take one beat a cycle, as before.
+pacing the port, with no cycle and a third of a read in every eight to spare. What
+paces the port now is only the store's wait for the previous sweep, behind a
+pilot-less symbol or behind queued sweeps, never the group lengths. The beat queue
+and the correlation stages take one beat a cycle, as before.
 
 A descriptor read is needed for every group, one every 3 cycles, which is 2.67 in
 every 8. At N = 4, back-to-back updates hold the state memory 17, 39 and 48 cycles
@@ -512,10 +521,13 @@ cycles in every eight are free. The engine offers the port to reads in every fre
 cycle, back to back, but to at most three in any eight consecutive cycles, so
 that predictions keep the rest (design review item M3). A read then returns 4
 cycles after its request when the port is free and at most 9 cycles after it when
-it waits for the next free run. A sweep of predictions leaves reads three cycles
-in eight and takes the others itself, so while the next symbol's three-beat
-groups ask for a read every 3 cycles, a pilot-less sweep predicts a user every 3.0
-to 3.2 cycles and takes about 770 to 820 cycles instead of 512. At N = 8 the
+it waits for the next free run. No new read is offered while a descriptor write
+waits between sweeps. A sweep of predictions leaves reads three cycles in eight
+and takes the others itself. A prediction reads and writes the state port 5
+cycles apart, and while a read waits in every cycle the reads settle on three
+fixed residues of 8 and only two predictions fit into the other five (design
+review item U5). A pilot-less sweep then predicts a user every 3 to 4 cycles and
+takes up to about 1,024 cycles instead of 512. At N = 8 the
 residues would be 1, 3 and 0 of 4, one cycle in four would stay free and
 three-beat groups would be paced at 4 cycles, so N stays 4.
 
@@ -526,20 +538,24 @@ spare. The generator of group i last streamed group i-4, whose last beat leaves
 the head 9 cycles before the first beat of group i, the J + 2 cycles of its load
 and jump.
 
-The store writes one word of bank k for every group. The busiest bank is bank k
-while the pilot-less sweep of symbol k-1 runs, because that sweep reads word u of
-bank k (symbol k-3's forward word) for every predicted user, at most once in
-every 3 cycles. In sweep k at back-to-back updates the engine writes bank k once
-in 8 cycles and the store reads it once, and sweep k reads bank k+1, where
-symbol k+1 is stored, once in 8 cycles. Every bank therefore keeps at least 5
-free cycles in 8 for the store's writes, against 2.67 needed.
+The store writes one word of bank k for every group. A prediction reads only the
+bank of k-1, and only an update's first read, 17 cycles after issue, reads the
+bank of k-2, so a pilot-less sweep of symbol k-1 leaves bank k to the store. In
+sweep k at back-to-back updates the engine writes bank k once in 8 cycles and the
+store reads it once, and the updates of sweep k read bank k+1, where symbol k+1
+is stored, once in 8 cycles. A prediction of sweep k writes bank k 6 cycles after
+its issue, so predictions every 2 cycles leave bank k 4 free cycles in 8, and 5
+or more while descriptor reads slow them to one every 3 to 4 cycles. Every bank
+that the store writes therefore keeps at least 4 free cycles in 8 for its
+writes, against 2.67 needed.
 
 The three CORDIC units take one vector every 8 cycles together, the engine's
 initiation interval, and the store reads stored users into them ahead of the
-engine's issue. The Kalman engine takes one measured user every 8 cycles as in
-release 3.0. Both trail the port, and the measurements of a run of short groups
-wait in bank k, so a symbol of 256 three-beat groups leaves up to about 165
-measurements stored when its last beat is accepted with the engine free.
+engine's issue, with up to five results between a read and the engine. The Kalman
+engine takes one measured user every 8 cycles as in release 3.0. Both trail the
+port, and the measurements of a run of short groups wait in bank k, so a symbol of
+256 three-beat groups leaves up to about 165 measurements stored when its last
+beat is accepted with the engine free.
 
 6.3 Pilot intake
 ----------------
@@ -554,11 +570,12 @@ with the Kalman engine free is therefore taken in B - 1 cycles, counted from the
 first offered to the last accepted beat.
 
 Behind a pilot-less symbol the stores of the new symbol wait for the pilot-less
-sweep, which opens at the strobe. That sweep reads user u about 20 cycles before
-the same user's store is ready and then predicts a user every 3.0 to 3.2 cycles
-(section 6.2). The port keeps its pace while the sweep does, and otherwise falls
-behind by up to 0.2 cycles a group once the lead of about 20 cycles is used up,
-which is after about 100 three-beat groups. Long groups give the sweep time to
+sweep, which opens at the strobe. That sweep passes user u about 20 cycles before
+the same user's store is ready and then predicts a user about every 3.2 cycles
+while the groups ask for a descriptor read every 3 cycles (section 6.2). The port
+keeps its pace while the sweep does, and otherwise falls behind by up to 0.2
+cycles a group once the lead of about 20 cycles is used up, which is after about
+100 three-beat groups. Long groups give the sweep time to
 pull ahead again.
 
 The testbench offers each pilot symbol at one beat a cycle and prints the figures
@@ -567,26 +584,26 @@ elements accepted divided by the intake cycles. The full 16-layer DM-RS symbol
 holds 13,104 beats (26,208 elements), so B - 1 = 13,103 cycles give 2,000, and the
 goal of 1,990 allows 13,169 cycles, 66 more. The timeline run prints the first
 four and the pilotless run the last two. The release 3.0 column gives run F18,
-and the last column is filled from the runs of release 4.0.
+and the last column run B3 of release 4.0.
 
 ========================================= ================================ ========= ===================== ================
 Figure                                    Symbol                           Release   Release 4.0 estimate  Release 4.0
                                                                            3.0                             measured
 ========================================= ================================ ========= ===================== ================
-pilot_intake_uniform_milli                Uniform full 16-layer DM-RS      2,000     13,103 cycles, 2,000  To be measured
+pilot_intake_uniform_milli                Uniform full 16-layer DM-RS      2,000     13,103 cycles, 2,000  2,000
                                           symbol, engine free
-pilot_intake_mixed_milli                  Mixed full DM-RS symbol, its     1,911     13,103 to 13,110      To be measured
+pilot_intake_mixed_milli                  Mixed full DM-RS symbol, its     1,911     13,103 to 13,110      2,000
                                           short groups in the middle,                cycles, 2,000
                                           engine free
-pilot_intake_milli                        Lowest of the timeline run's     1,911     1,999 to 2,000, goal  To be measured
+pilot_intake_milli                        Lowest of the timeline run's     1,911     1,999 to 2,000, goal  2,000
                                           symbols of 4,096 beats or more             1,990
-pilot_short_group_cycles                  256 three-beat groups behind a   9         767 to about 800      To be measured
+pilot_short_group_cycles                  256 three-beat groups behind a   9         767 to about 800      4 (810 cycles)
                                           pilot-less symbol, intake                  cycles, printed 3 or
                                           cycles / 256 rounded up                    4, goal 4
-pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short   1,872     13,103 to 13,110      To be measured
-                                          groups first, behind a                     cycles, 1,999 to
-                                          pilot-less symbol                          2,000, goal 1,990
-pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol,   1,829     13,103 cycles, 2,000, To be measured
+pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short   1,872     13,103 to about       1,997 (13,118
+                                          groups first, behind a                     13,120 cycles, 1,997  cycles)
+                                          pilot-less symbol                          to 2,000, goal 1,990
+pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol,   1,829     13,103 cycles, 2,000, 2,000
                                           engine free                                goal 1,990
 ========================================= ================================ ========= ===================== ================
 
@@ -594,19 +611,20 @@ The uniform symbol has 256 groups of 51 or 54 beats and was already taken at one
 beat a cycle. The mixed symbol holds 128 groups of one resource block and one
 layer (3 beats) next to each other in user order and 128 groups of 16 or 17
 resource blocks and two layers (96 or 102 beats). Its 128 short groups cost
-nothing more than their beats, and the engine, which falls about 640 cycles
-behind the port in the short run, catches up within the next eight long groups.
-Behind a pilot-less symbol its short groups come first. They take 384 cycles
-against about 390 to 410 for the sweep's first 128 users, so at most the last few
-wait, and the long groups behind them are not held. The short-heavy symbol (252
-users of one resource block and one layer in user order, then three users of 260
-resource blocks and four layers and one of 249) is taken like the uniform one.
-The symbol of 256 three-beat groups follows a pilot-less symbol. While that
-sweep keeps pace with the port it is taken in B - 1 = 767 cycles. Where the sweep
-falls behind, the intake is the sweep's time less the 13 groups that the beat
-queue, the correlation stages and the write buffer hold when the last beat is
-accepted, about 800 cycles at 3.2 cycles a user. The figure is printed as 3 only
-if no cycle is lost, and as 4 otherwise.
+nothing more than their beats, and the engine, which falls about 640 cycles behind
+the port in the short run, catches up within the next eight long groups. Behind a
+pilot-less symbol its short groups come first. They take 384 cycles against about
+390 to 410 for the sweep's first 128 users, so the last of them can wait up to
+about 25 cycles for the sweep, and the long groups behind them are not held. Run
+B3 took this symbol in 13,118 cycles, 15 more than B - 1. The short-heavy symbol
+(252 users of one resource block and one layer in user order, then three users of
+260 resource blocks and four layers and one of 249) is taken like the uniform one.
+The symbol of 256 three-beat groups follows a pilot-less symbol. While that sweep
+keeps pace with the port it is taken in B - 1 = 767 cycles. Where the sweep falls
+behind, the intake is the sweep's time less the 12 groups that the beat queue, the
+correlation stages and the write buffer hold when the last beat is accepted, about
+800 cycles at 3.2 cycles a user. The figure is printed as 3 only if no cycle is
+lost, and as 4 otherwise. Run B3 took the symbol in 810 cycles and printed 4.
 
 The figures of the next table are not printed by the testbench. The worst full
 symbol has as many three-beat groups as 256 users allow, since a user carries at
@@ -635,11 +653,13 @@ The engine still needs about 2,128 cycles for a symbol of 256 measured users, an
 the store changes only when it starts. After a full DM-RS symbol with the engine
 free, the engine catches up within the symbol's long groups, so the update span is
 the last group's path from its last beat (store write, read, CORDIC and update)
-plus the 80 cycles of pipeline, about 140 to 200 cycles. The 256 three-beat groups
+plus the 80 cycles of pipeline, about 130 to 200 cycles. The 256 three-beat groups
 behind a pilot-less symbol are swept once the pilot-less sweep has closed, so their
 span is about 2,150 cycles, against the bound of 3,840. The largest span that the
 testbench judges stays that of five pilot-less symbols at the shortest strobe
 spacing in front of a symbol with pilots, about 3,140 cycles (3,140 in run F18).
+Run B3 printed ``update_cycles`` as 1,408, and its largest judged span was 3,144
+cycles, in the strobes run.
 
 The symbol timeline must keep pace with one symbol every 40,180 cycles. The pilot
 port, the Kalman engine and the rotator work side by side: the rotation of data
@@ -650,6 +670,8 @@ whatever its group lengths, so the last data beat of symbol k-2 leaves about 630
 cycles before the strobe of symbol k+1 once the strobe-to-pilot distance is
 added. Release 3.0 measured 40,056 cycles behind
 the mixed symbol in run F18 and estimated 40,760 behind the short-heavy symbol.
+Run B3 of release 4.0 measured a serial span of at most 39,456 cycles
+(``serial_span_max``).
 The source rule of the interface datasheet (data symbol T offered before the
 pilots of symbol T+4) holds with either span.
 
