@@ -194,7 +194,10 @@ measurement FIFO of release 3.0 did. When the next entry holds user u, user u
 gets a full update. When it holds a higher user or the symbol-end entry, user u
 is predicted only. The symbol-end entry closes the sweep after the remaining users
 are predicted. A measurement for a user below the sweep position, or a second one
-for the same user, is discarded and counted.
+for the same user, is discarded and counted. The store passes such a measurement
+on without vectoring it, so it never sets the saturated flag, and the estimator's
+order rules keep every sequence at the ports from making one (Kalman engine
+chapter, section 9.3).
 
 Each user takes one of the four paths of the next table in a sweep.
 
@@ -956,6 +959,10 @@ or no DM-RS or PT-RS in that symbol)             predicted
 Pilot beat with tags other than the open symbol  Open symbol ended, new symbol opened
 Strobe during a sweep                            No effect on the sweep
 Strobe before ``pilot_tlast``                    Open symbol ended at the strobe
+Strobe while 765 pilot-less symbol ends wait     Strobe lost, ``strobe_overrun`` in
+                                                 ``pilot_status``. An end waits from its
+                                                 strobe until its sweep opens (pilot phase
+                                                 estimator chapter, section 6.2)
 New user                                         Start path of section 3.2
 User with magnitude or count zero                Predicted only
 Saturation of any quantity                       Saturated value used, flag in the unit's status
