@@ -384,42 +384,49 @@ a reset starts untracked and the memories need no clearing.
 
 A two-bit modulo-3 pointer names the bank of the open sweep's symbol k. It
 advances when a sweep closes and returns to 0 at a core reset. Bank pointer + 2
-(modulo 3) then holds k-1 and pointer + 1 holds k-2. Every user reads k-1 and k-2
-with its state word and writes k with its state word. The store reads bank k for
-the users that it vectors ahead of the sweep, and it writes the sums of symbol k
-into bank k and those of symbol k+1 into bank k+1, which is the bank of k-2. Sweep
-k therefore reads and writes bank k, and the rule on the banks is as follows.
+(modulo 3) then holds k-1 and pointer + 1 holds k-2. Every user reads the bank of
+k-1 with its state word and writes bank k with it, and an updated user also reads
+the bank of k-2 at its first read. The store reads bank k for the users that it
+vectors ahead of the sweep, and it writes the sums of symbol k into bank k and
+those of symbol k+1 into bank k+1, which is the bank of k-2. Sweep k therefore
+reads and writes bank k, and the rule on the banks is as follows.
 
 - The sweep's forward reads never hit bank k.
-- A store write for user u of symbol k waits until sweep k-1 has read user u,
+- A store write for user u of symbol k waits until sweep k-1 has passed user u,
   because until then word u of bank k holds the forward word of symbol k-3, which
-  sweep k-1 reads for its lag-2 term. For symbol k+1 the same rule makes the write
-  wait until sweep k has read user u from bank k+1.
+  sweep k-1 reads for the lag-2 term of an updated user. A user that sweep k-1
+  only predicts never reads that word, and the write still waits until the sweep
+  has passed the user (design review item U3). For symbol k+1 the same rule makes
+  the write wait until sweep k has passed user u.
 - The store reads word u of bank k after writing it and before sweep k writes it,
   because the sweep takes user u only from the vectored entry.
 
 Assertions in the RTL check the first two rules: no forward read of the sweep hits
 the bank of the open sweep, and no store write hits a word that the sweep before
-its symbol's sweep has not read. Further assertions check that a store access
+its symbol's sweep has not passed. Further assertions check that a store access
 never meets an engine access on the same bank and that no store write to the open
 sweep's bank falls below the sweep's position.
 
 The engine keeps its fixed memory cycles, and the store takes the free ones. In
 each cycle ``bank_free`` tells the store which banks the engine leaves alone in
-its memory decision, and the store's access (``acc_valid``, ``acc_bank``,
-``acc_write``, ``acc_user``, ``acc_wdata``) goes only to such a bank. The engine
-multiplexes it into that bank's registered chip enable, write enable, address and
-write data. Bits 224:145 of every bank's read data are registered at the bank's
-pin edge and returned to the store on ``rd_valid`` and ``rd_data``, in order and
-at a fixed latency, through one more register stage, because the banks stand in
-both columns and the store between them.
+its memory decision of the next cycle, and the store's access (``acc_valid``,
+``acc_bank``, ``acc_write``, ``acc_user``, ``acc_wdata``) goes only to such a
+bank. The bank of k-1 is never offered, because a prediction's read of it is not
+known a cycle ahead and the store never uses that bank. The engine registers the
+access once, because it crosses between the bank columns, and multiplexes it into
+that bank's registered chip enable, write enable, address and write data. Bits
+224:145 of every bank's read data are registered at the bank's pin edge and
+returned to the store on ``rd_valid`` and ``rd_data``, in order, 4 cycles after
+the access. The store registers them again on arrival, so the wire from either
+column has a cycle of its own.
 
 ``read_done`` tells the store how far the most recently opened sweep has read. It
 holds u when every forward-bank read of that sweep for users below u has been
-made, and 256 after a reset and once a closed sweep's users have all been written
-back. The store takes a sweep as opened from the cycle after ``sweep_open`` rises,
-so ``read_done`` describes the new sweep from that cycle on, and ``sweep_open``
-is low in the cycle after ``sweep_close``.
+made, and 256 after a reset and, after a sweep has closed, once every forward-bank
+read of its users has been made, while its write-backs can still be in the
+pipeline. The store takes a sweep as opened from the cycle after ``sweep_open``
+rises, so ``read_done`` describes the new sweep from that cycle on, and
+``sweep_open`` is low in the cycle after ``sweep_close``.
 
 8.3 Descriptor reads and writes
 -------------------------------
@@ -445,26 +452,31 @@ Engine                          Free cycles  Reads        Rest
 Idle                            8            3 at most    Free
 Back-to-back updates            5            3 at most    2
 Sweep of predictions            8            3 at most    Predictions, a user every
-                                                          3.2 cycles when 3 reads
-                                                          wait, every 2 without reads
+                                                          4 cycles when a read waits
+                                                          in every cycle, every 2
+                                                          without reads
 =============================== ============ ============ ===========================
 
 A read therefore returns 4 cycles after its request when the port is free and at
-most 9 cycles after it between back-to-back updates. At N = 8 the three accesses
-fall on residues 1, 3 and 0 of 4 and leave one cycle in four, which would pace
-three-beat groups at 4 cycles, so N stays 4.
+most 9 cycles after it between back-to-back updates. A prediction reads and writes
+the state port 5 cycles apart. While a read waits in every cycle, the reads settle
+on three fixed residues of 8, and only two predictions fit into the other five, so
+a sweep of predictions takes up to about 1,024 cycles (design review item U5). At
+N = 8 the three accesses fall on residues 1, 3 and 0 of 4 and leave one cycle in
+four, which would pace three-beat groups at 4 cycles, so N stays 4.
 
 A descriptor write is merged into the state word by a read and a write. The merge
 starts only between sweeps, with no engine access pending and no descriptor read
-in flight, and once it is pending no new read is offered, so it waits at most the
-3 cycles of the reads in flight. The store's writes and reads of the forward banks
-go on during the merge, because they do not use the state port. A pending write
-holds back the next sweep. ``desc_wr_ready`` is asserted in the cycle that issues
-the write, so the source must hold ``desc_wr_user`` and ``desc_wr_data`` until
-then. The write takes effect in the engine from the first sweep that opens after
-it, and a descriptor read returns either the old or the new descriptor, never a
-mix. The merge keeps the rest of the state word, except that from release 1.1 on
-the tracked flag is cleared when the new descriptor's valid bit is clear.
+in flight. Once the write waits between sweeps no new read is offered, so it waits
+only for the reads in flight and the last write-backs (design review item U2). The
+store's writes and reads of the forward banks go on during the merge, because they
+do not use the state port. A pending write holds back the next sweep.
+``desc_wr_ready`` is asserted in the cycle that issues the write, so the source
+must hold ``desc_wr_user`` and ``desc_wr_data`` until then. The write takes effect
+in the engine from the first sweep that opens after it, and a descriptor read
+returns either the old or the new descriptor, never a mix. The merge keeps the
+rest of the state word, except that from release 1.1 on the tracked flag is
+cleared when the new descriptor's valid bit is clear.
 
 9. Measurement store
 ====================
@@ -490,7 +502,7 @@ sum_q       32     Q correlation sum
 count       16     Present elements of the group
 =========== ====== ==============================================================
 
-Each entry enters a write buffer of ``STORE_PLACES`` = 4 places, which is read in
+Each entry enters a write buffer of ``STORE_PLACES`` = 3 places, which is read in
 order. The estimator holds one credit for each place and takes one for every entry
 it sends (pilot phase estimator chapter, section 7.2), and ``in_credit`` returns it
 for one cycle when the entry leaves the buffer. A group's entry leaves when its
@@ -558,44 +570,51 @@ B                                               A's sweep opened and u < ``read_
 
 ``read_done`` belongs to the most recently opened sweep, which is the sweep of the
 symbol before S in each row, so a store for user u of symbol k waits until sweep
-k-1 has read user u (section 8.2). An entry of A whose sweep is open and whose user
-is below the sweep's ``position`` is not written. It is placed in the order at once
-as a discard and reaches the head as an entry of its user and tags, with phase,
-magnitude and count zero, which the engine takes and counts as in release 3.0. No
-stored user of the slot can be ahead of it, because the estimator delivers a
-symbol's groups in ascending user order and every user below the position has been
-taken. A discard is not vectored, so it never sets ``saturated``. The estimator's
+k-1 has read user u (section 8.2). An entry of A whose sweep is open and whose
+user is below the sweep's ``position`` is not written. It is placed in the order
+at once as a discard and reaches the head as an entry of its user and tags, with
+phase, magnitude and count zero, which the engine takes and counts as in release
+3.0. No stored user of the slot can be ahead of it, because the estimator delivers
+a symbol's groups in ascending user order and every user below the position has
+been taken. A discard is not vectored, so it never sets ``saturated``, where
+release 3.0 vectored such a group before the engine discarded it. The estimator's
 order rules and the engine's use of the next entry leave no case at the ports in
-which a discard occurs. A symbol-end entry is never written. Nothing else bounds
-the wait: behind five queued pilot-less sweeps a write can wait about 2,070 cycles,
-while the buffer and the credits hold the estimator.
+which a discard occurs (design review item U4). A symbol-end entry is never
+written. Nothing else bounds the wait: behind five queued pilot-less sweeps a
+write can wait about 2,070 cycles, while the buffer and the credits hold the
+estimator.
 
 9.4 Read-ahead and vectoring
 ----------------------------
 
 The store reads the stored users of slot A back in user order, and those of slot B
 once A's end entry has gone to the engine. A read takes a cycle in which
-``bank_free`` shows A's bank free, and its data come back on ``rd_data`` at a fixed
-latency into a register of the store. Each read goes to one of three iterative
-vectoring CORDIC units in turn, through the normalizer, with the arithmetic of the
-pilot phase estimator chapter (section 5), so the phase, magnitude and count are
-those of release 3.0 for the same sums. Each unit has two places, its input
-register and its iteration, as in release 3.0. A read is issued only while the
-unit in turn has a free place, at most one every 3 cycles, and while fewer than
-five measured entries stand between their read and the head, which a result queue
-of five entries holds. From a read to its complete entry takes about 30 cycles
-(the read latency and 25 cycles of normalization and CORDIC), so five entries in
-flight keep one user every 8 cycles, the engine's initiation interval, and a
-sweep of 256 measured users takes about 2,050 cycles. A magnitude that saturates
-pulses ``saturated`` for one cycle, which the estimator keeps as bit 6 of
-``pilot_status``.
+``bank_free`` shows A's bank free, and its data come back on ``rd_data`` at a
+fixed latency into a register of the store. Each read goes to one of three
+iterative vectoring CORDIC units in turn, through the normalizer, with the
+arithmetic of the pilot phase estimator chapter (section 5), so the phase,
+magnitude and count are those of release 3.0 for the same sums. Each unit has two
+places, its input register and its iteration, as in release 3.0. A read is issued
+only while the unit in turn has a free place, at most one every 3 cycles, and
+while fewer than five measured entries stand between their read and the engine's
+pop, which a result queue of five entries holds. The count of a read word is
+written beside its result as the word enters its unit. From a read to its complete
+entry takes about 30 cycles (the 4 cycles of the read, the store's register and 25
+cycles of normalization and CORDIC), so five entries in flight keep one user every
+8 cycles, the engine's initiation interval, and a sweep of 256 measured users
+takes about 2,050 cycles. A magnitude that saturates pulses ``saturated`` for one
+cycle, which the estimator keeps as bit 6 of ``pilot_status``.
 
 The head presents the complete entries (``meas_entry_t``) in the order in which
 they entered the store, on ``head_valid`` and ``head_entry``, and the engine takes
-one with ``head_pop``. A slot's symbol-end entry follows its last stored user, and
-a discard takes its place in the order without a read. The read of user u of
-symbol k always comes before sweep k writes word u, because the sweep takes user
-u only from the complete entry.
+one with ``head_pop``. Every entry takes a ticket in that order, a stored user as
+its read is issued, a symbol end or a discard, and eight tickets are kept. The
+head has no register of its own. It is formed from the front ticket and the front
+of the result queue, and the engine's two held registers are the only copy of it.
+A slot's symbol-end entry follows its last stored user, and a discard takes its
+place in the order without a read. The read of user u of symbol k always comes
+before sweep k writes word u, because the sweep takes user u only from the
+complete entry.
 
 9.5 Next entry
 --------------
@@ -627,7 +646,8 @@ to three cycles. ``HOLD_WORK`` is a parameter of the store, 3,400 cycles, derive
 from the update bound in the pilot phase estimator chapter (section 7.2). One
 recorded symbol gives W of at most 545 + 6 × 256 = 2,081, and two give at most
 2 × 545 + 6 × 256 = 2,626, because a store of the second waits for the first
-sweep's reads (section 9.3). The hold-back therefore does not act in operation.
+sweep's reads (section 9.3). The hold-back therefore never acts (design review
+item U4). It stays as a guard of the update bound.
 
 10. Ports
 =========
@@ -767,12 +787,12 @@ progress is abandoned before its write, so the write stays pending at its source
 reset.
 
 The same reset clears the whole store: the write buffer, both slots of the record,
-the stored map, the reads in flight, the CORDIC units and the head. The estimator's
-credits return to 4 with it. The sums that the banks still hold in bits 224:145 are
-never read again, because what is stored is known only from the record, and the
-stored bits are cleared as the words are read back. A stored measurement is
-therefore never taken after a core reset or for a later symbol that uses the same
-bank.
+the stored map, the reads in flight, the CORDIC units, the result queue and the
+tickets. The estimator's credits return to 3 with it. The sums that the banks
+still hold in bits 224:145 are never read again, because what is stored is known
+only from the record, and the stored bits are cleared as the words are read back.
+A stored measurement is therefore never taken after a core reset or for a later
+symbol that uses the same bank.
 
 The memories keep their contents, the pilot descriptors included. The tracked
 qualifier, the bank pointer, the sweep position and both status fields return to
