@@ -44,7 +44,7 @@ Gold generators          Four, taking turns, each held for  J + 2 + n cycles a g
 Correlation and          Products and 32-bit sums (section  1 beat a cycle
 accumulation             4), the group's close travels with
                          its last beat
-Store credits            Places of the store's write buffer 4 credits
+Store credits            Places of the store's write buffer 3 credits
                          held by closes and symbol ends,
                          and the hold-back of closes
 Status                   Flags and drop counter (section 8) 16 bits
@@ -414,7 +414,7 @@ the correlation stages on ``store_valid`` with its sums, count and tags.
 7.2 Credits and hold-back
 -------------------------
 
-The store's write buffer has ``STORE_PLACES`` = 4 places, and the estimator holds
+The store's write buffer has ``STORE_PLACES`` = 3 places, and the estimator holds
 one credit for each. A group's last beat and a symbol-end entry leave the head of
 the beat queue only with a credit, which is taken as they leave, so the sums still
 in the correlation stages hold a place. Each cycle of ``store_credit`` returns one
@@ -423,13 +423,13 @@ makes no entry. The credits are the only bound on the buffer, and the estimator
 keeps no other count of the store.
 
 A credit comes back about 7 cycles after it is taken when the bank is free (the
-correlation stages, the registered entry, the buffer, the bank's write register and
-the registered return). One close every 3 cycles therefore keeps 7 / 3 = 2.3
+correlation stages, the registered entry, the buffer, the bank's write register
+and the registered return). One close every 3 cycles therefore keeps 7 / 3 = 2.3
 credits out on average. Three places keep that rate while every credit comes back
-within 9 cycles, and the fourth covers a write that waits for busy bank cycles. A
-write for user u of symbol k also waits until the sweep of symbol k-1 has read word
-u of the bank (Kalman engine chapter, section 9.3). The credits then run out, the
-head waits with a group's last beat or a symbol end, the beat queue fills and
+within 9 cycles, which leaves 2 cycles for a write that waits for a free cycle of
+its bank. A write for user u of symbol k also waits until the sweep of symbol k-1
+has passed user u (Kalman engine chapter, section 9.3). The credits then run out,
+the head waits with a group's last beat or a symbol end, the beat queue fills and
 ``pilot_tready`` falls. No entry can be lost however long the wait, which behind
 five queued pilot-less sweeps lasts about 2,070 cycles (design review item M1).
 
@@ -438,8 +438,9 @@ entry does not. The store raises ``store_hold`` while its count W of the engine'
 outstanding work is ``HOLD_WORK`` or more (Kalman engine chapter, section 9.6). W
 counts 545 cycles for each symbol in the store's record, less 2 for each user
 that its open sweep has issued, and 6 for every stored measurement that the
-engine has not yet taken. ``HOLD_WORK`` is derived from the update bound in the
-next table.
+engine has not yet taken. The hold-back is kept as a guard of the update bound
+and never acts, as shown below. ``HOLD_WORK`` is derived from the update bound in
+the next table.
 
 =============================================================== ============
 Item                                                            Cycles
@@ -447,12 +448,12 @@ Item                                                            Cycles
 Update bound, 15,360 / N at N = 4                               3,840
 Pipeline after the last user's issue (update write, smoother,   -80
 coefficient generator, interlock)
-Groups that W does not count yet when the last pilot is         -78
-accepted: 4 holding credits, 8 three-beat groups in the beat
+Groups that W does not count yet when the last pilot is         -72
+accepted: 3 holding credits, 8 three-beat groups in the beat
 queue and 1 past the registered hold, 6 cycles each
-Predictions slowed by descriptor reads at W = ``HOLD_WORK``:      -152
-at most 127 unmeasured users, 1.2 cycles each
-Margin                                                          -130
+Predictions slowed by descriptor reads at W = ``HOLD_WORK``:      -254
+at most 127 unmeasured users, 2.0 cycles each
+Margin                                                          -34
 ``HOLD_WORK``                                                   3,400
 =============================================================== ============
 
@@ -464,16 +465,16 @@ Pilot-less symbols further back wait in the estimator ahead of symbol k's beats
 and are not in W, and the rule of at most 3,200 queued cycles covers them
 (specification, section 6.1).
 
-The record and the write rule of the store already keep W well below
-``HOLD_WORK``. The store records two symbols at most. A store for user u of the
-second waits until the sweep of the first has read user u, and the users of the
+The record and the write rule of the store keep W well below ``HOLD_WORK`` (design
+review item U4). The store records two symbols at most. A store for user u of the
+second waits until the sweep of the first has passed user u, and the users of the
 first below its sweep's position have been taken, so the two symbols hold at most
 256 stored measurements that the engine has not yet taken. W is therefore at most
 2 × 545 + 6 × 256 = 2,626, with the first sweep at user 0, and the work left at
-the last pilot at most about 2,626 + 78 + 1.2 × 256 + 80 = 3,091 cycles, within
-the bound without any hold. The hold-back never acts in operation and cannot be
-raised from the block's ports. A test of the rule itself needs the store alone
-with a lower ``HOLD_WORK``, and none of the testbench's figures depends on it.
+the last pilot at most about 2,626 + 72 + 2.0 × 256 + 80 = 3,290 cycles, within
+the bound without any hold. No sequence at the block's ports raises
+``store_hold``. A test of the rule itself needs the store alone with a lower
+``HOLD_WORK``, and none of the testbench's figures depends on it.
 
 7.3 Intake
 ----------
@@ -489,7 +490,7 @@ offered at one beat a cycle is therefore taken in B - 1 cycles while the store
 writes at once. The port falls behind only while the store's writes wait. Behind
 a pilot-less sweep, which the stores follow user by user, it loses up to 0.2
 cycles a group after the first hundred or so three-beat groups, and behind queued
-sweeps it waits until the last of them has read each user. In release 3.0 a group
+sweeps it waits until the last of them has passed each user. In release 3.0 a group
 of n < 8 beats held the head for about 8 - n cycles more than its beats, which the
 store removes. The figures of the testbench's symbols are derived in the
 specification (section 6.3).
@@ -510,10 +511,11 @@ flight need no place of their own, because a response fills the oldest entry
 that waits for its descriptor.
 
 The credits need 3 places at one close every 3 cycles while a credit comes back
-within 9 cycles, and the write buffer has 4. A deeper buffer would not help behind queued sweeps, since a write waits
-there for sweep k-1 for as long as that sweep takes. Pilot-less symbol ends wait
-among the beats, each for a credit when it reaches the head, and up to 765 of
-them count as waiting until their sweeps open (section 6.2).
+within 9 cycles, and the write buffer has 3. A deeper buffer would not help behind
+queued sweeps, since a write waits there for sweep k-1 for as long as that sweep
+takes. Pilot-less symbol ends wait among the beats, each for a credit when it
+reaches the head, and up to 765 of them count as waiting until their sweeps open
+(section 6.2).
 
 8. Status
 =========
@@ -595,10 +597,10 @@ and count are zero.
 reset. ``rst`` clears the port slice, the group classifier with its open symbol,
 tags, previous user and waiting strobes, the beat queue, the descriptor queue
 with its reads in flight, the four generators, the accumulators, the credits
-(back to 4) and the status, whatever state each is in. Beats accepted before the
+(back to 3) and the status, whatever state each is in. Beats accepted before the
 reset give no measurement, no symbol-end entry and no count. The store is reset
 with the unit by the same core reset, so its buffer is empty when the credits
-return to 4, and nothing that it stored before the reset is taken after it. The
+return to 3, and nothing that it stored before the reset is taken after it. The
 first beat after a reset therefore starts a new symbol and a new group, checked
 against no previous user, and its descriptor is read from the state memory, which
 the reset keeps. ``pilot_tready`` rises at the first edge that samples
