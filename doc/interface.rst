@@ -156,7 +156,7 @@ measurements wait in the forward memory until the Kalman engine reaches them. Ev
 DM-RS group has at least three beats. A run of PT-RS groups of one or two beats is
 taken at one group about every 2.7 cycles. The port falls behind only while the
 measurements of a symbol cannot yet be stored, because the sweep of the symbol
-before has not read the users concerned, as behind a pilot-less symbol or behind
+before has not passed the users concerned, as behind a pilot-less symbol or behind
 queued sweeps (section 3.5). The specification (section 6) gives the intake of a
 symbol for any mix of group lengths. The testbench measures the intake of symbols
 offered at one beat a cycle and prints it as the lines ``FIGURE
@@ -214,7 +214,7 @@ Every symbol is swept once, and the sweeps run one at a time in symbol order. A
 sweep predicts each user in 2 cycles and updates a measured user in 8 (Kalman
 engine chapter, section 7.2), so it takes about 520 cycles with no measured user
 and 6 cycles more for each measured one. A pilot-less sweep can take up to about
-820 cycles while the next symbol's short groups arrive, because their descriptor
+1,024 cycles while the next symbol's short groups arrive, because their descriptor
 reads take three of every eight cycles of the state memory. The sweep of a
 pilot-less symbol opens at the strobe that ends the symbol, and the sweep of a
 symbol with pilots at its first measurement. The port takes up to one three-beat
@@ -255,28 +255,30 @@ The testbench measured the update spans of the next table on release 3.0 after
 rows of pilot-less symbols in front of a symbol of three PT-RS groups (case
 rc20_strobe_spacing of the strobes run, Verilator, seed 1). The spacing is from
 rising edge to rising edge, and the queue is the testbench's count by the rule
-above. The last column is filled from the runs of release 4.0.
+above. The last column gives run B3 of release 4.0, which is listed for its
+largest judged span only.
 
 ========= ========== ============ ============ =========== ==============
 Spacing   Pilot-less Queued       Update span  Bound 3,840 Release 4.0
 (cycles)  in a row   (cycles)     (cycles)                 span
 ========= ========== ============ ============ =========== ==============
-720       6          545          1,102        met         To be measured
-560       3          545          1,098        met         To be measured
-400       3          835          1,334        met         To be measured
-10        1          545          1,104        met         To be measured
-10        2          1,080        1,606        met         To be measured
-10        4          2,150        2,618        met         To be measured
-10        5          2,685        3,131        met         To be measured
-10        6          3,220        3,633        met         To be measured
-10        7          3,755        4,143        missed      To be measured
+720       6          545          1,102        met         Not measured
+560       3          545          1,098        met         Not measured
+400       3          835          1,334        met         Not measured
+10        1          545          1,104        met         Not measured
+10        2          1,080        1,606        met         Not measured
+10        4          2,150        2,618        met         Not measured
+10        5          2,685        3,131        met         3,144
+10        6          3,220        3,633        met         Not measured
+10        7          3,755        4,143        missed      Not measured
 ========= ========== ============ ============ =========== ==============
 
 At the shortest spacing each further pilot-less symbol adds about 507 cycles, so
 a pilot-less sweep takes about 517 cycles. Six in a row still met the bound, but
 the rule above allows five, since it counts each sweep at 545 cycles. These rows
 hold only pilot-less symbols and a short symbol with pilots, so release 4.0 is
-expected to give the same spans.
+expected to give the same spans, and run B3 gave 3,144 cycles for five in a row,
+13 more than release 3.0.
 
 4. Register ring
 ================
@@ -560,9 +562,9 @@ read                              cycles takes one input cycle by holding
 Sweep into a locked bank          The engine waits at the sweep's first entry
                                   until the data symbol's ``slot_tlast`` beat is
                                   accepted.
-Store of a group's sums and the   The store waits until the previous sweep has read
-previous sweep's read of the same the word. Its write buffer then fills,
-forward word                      ``pilot_tready`` is held low by credits once the
+Store of a group's sums before    The store waits until the previous sweep has passed
+the previous sweep has passed     the user. Its write buffer then fills,
+the user                          ``pilot_tready`` is held low by credits once the
                                   beat queue is full, and no measurement is lost.
 Two dropped groups found in one   An out-of-order group can enter the estimator in
 cycle                             the cycle in which the descriptor of a group ahead
