@@ -178,10 +178,11 @@ P6), of which the measurement back end took 9,679 cells and its 32-entry FIFO
 cells flops) and moves the three CORDIC units into the engine. The store's
 control, record and write buffer, two more generators and the pipelined
 descriptor reads add about 550 um\ :sup:`2`, and the pin-edge registers of bits
-224:145 of the forward banks (three read words and the write data, about 500
-flops) about 180 um\ :sup:`2`. The standard-cell area therefore falls by about
-500 um\ :sup:`2`, and the placed utilization of release 3.0's outline from 70.0%
-to about 68.5%, inside the floorplan window of 68 to 73% (section 8.5). The first
+224:145 of the forward banks (three read words and one write word that the banks
+share, about 320 flops) about 120 um\ :sup:`2`. The standard-cell area therefore
+falls by about 600 um\ :sup:`2`, and the placed utilization of release 3.0's
+outline from 70.0% to about 68.2%, inside the floorplan window of 68 to 73%
+(section 8.5). The first
 synthesis of release 4.0 is compared with this estimate.
 
 3.2 Sweeps
@@ -566,7 +567,7 @@ beat is accepted with the engine free.
 With every stage up to the store at one three-beat group every 3 cycles or
 faster, the port takes a beat in every cycle for groups of three beats or more,
 whatever their mix, once the first group's set-up has run. The set-up S of a
-group is J + L + 5 cycles, at most 21 with L up to 9 (pilot phase estimator
+group is J + L + 6 cycles, at most 22 with L up to 9 (pilot phase estimator
 chapter, section 7.1), and the beat queue holds 22 beats ahead of a waiting group,
 so the first set-up is hidden too. A symbol of B beats offered at one beat a cycle
 with the Kalman engine free is therefore taken in B - 1 cycles, counted from the

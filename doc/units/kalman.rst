@@ -414,8 +414,11 @@ its memory decision of the next cycle, and the store's access (``acc_valid``,
 bank. The bank of k-1 is never offered, because a prediction's read of it is not
 known a cycle ahead and the store never uses that bank. The engine registers the
 access once, because it crosses between the bank columns, and multiplexes it into
-that bank's registered chip enable, write enable, address and write data. Bits
-224:145 of every bank's read data are registered at the bank's pin edge and
+that bank's registered chip enable, write enable and address. Bits 224:145 of the
+write data come from one register that the three banks share, and a bank sees the
+store's sums there only in the cycle of the store's write to it and zero in every
+other cycle, so every forward write of the sweep clears them. Bits 224:145 of
+every bank's read data are registered at the bank's pin edge and
 returned to the store on ``rd_valid`` and ``rd_data``, in order, 4 cycles after
 the access. The store registers them again on arrival, so the wire from either
 column has a cycle of its own.

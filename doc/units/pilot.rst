@@ -100,8 +100,10 @@ Here n_s is ``pilot_slot`` and l is the OFDM symbol in the slot. A DM-RS group
 takes l from ``pilot_symbol``. A PT-RS group takes the first symbol set in
 ``dmrs_mask``, because PT-RS is built from the DM-RS sequence of the slot (TS
 38.211 section 6.4.1.2.1.1). Only the low 14 bits of the product reach c_init, so
-the unit forms them with a 9 × 14-bit multiply, registered a cycle ahead of the
-generator's load, and the low 17 bits of c_init are ``{n_id, n_scid}``.
+the unit forms them with a 9 × 14-bit multiply, and the low 17 bits of c_init
+are ``{n_id, n_scid}``. The multiply is split into the partial products of the
+factor's low 5 and high 4 bits, registered in the cycle after the response and
+summed into the descriptor queue's entry in the cycle after that.
 
 The element at sequence index m uses c(2m) and c(2m + 1). Its reference is
 (a + jb)/√2 with a = 1 - 2c(2m) and b = 1 - 2c(2m + 1), multiplied by the cover
@@ -381,9 +383,9 @@ Step                                Cycles
 =================================== ===========================
 Classifier and request              1
 Descriptor response                 L
-c_init                              2
+c_init                              3
 Generator load and jump             J + 2
-Total set-up S                      J + L + 5, 11 to 21
+Total set-up S                      J + L + 6, 12 to 22
 =================================== ===========================
 
 Where the RTL lets the first beat leave one cycle earlier than the table gives
@@ -484,7 +486,7 @@ At one three-beat group every 3 cycles every stage up to the store keeps pace
 three beats or more, whatever their mix, once the first group's set-up has run.
 Groups of one or two beats, which only PT-RS symbols have, are paced by the
 descriptor reads at one group every 8 / 3 = 2.7 cycles and by the generators at
-(J + 2 + n) / 4 cycles, at most 2.75. With S at most 21 cycles and 22 beats of
+(J + 2 + n) / 4 cycles, at most 2.75. With S at most 22 cycles and 22 beats of
 lead in the beat queue, the first set-up is hidden as well. A symbol of B beats
 offered at one beat a cycle is therefore taken in B - 1 cycles while the store
 writes at once. The port falls behind only while the store's writes wait. Behind
@@ -499,8 +501,8 @@ specification (section 6.3).
 ----------------
 
 The beat queue must hold the set-up of the next group behind the beats queued
-ahead of it. S is at most 7 + 9 + 5 = 21 cycles, and the port slice and the
-registered ``pilot_tready`` take two more entries, so the queue needs 23 entries.
+ahead of it. S is at most 7 + 9 + 6 = 22 cycles, and the port slice and the
+registered ``pilot_tready`` take two more entries, so the queue needs 24 entries.
 It keeps the 24 of release 3.0.
 
 The descriptor queue holds a group from its read request until the group's first
