@@ -258,7 +258,7 @@ still count. Up to 765 can wait, and a strobe that would add one more is lost an
 sets ``strobe_overrun``. Release 3.0 stopped counting an end when it entered the
 measurement FIFO. When that FIFO was full, as in the testbench's case of the
 overrun, every end waited at the head, so both rules lose the same strobe
-there.
+there (design review item U1).
 
 6.3 Drops
 ---------
