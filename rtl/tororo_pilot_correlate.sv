@@ -4,13 +4,16 @@
 
 module tororo_pilot_correlate
   import tororo_pkg::*;
-(
+#(
+  parameter int GENERATORS  = 4,
+  parameter int GENERATOR_W = $clog2(GENERATORS)
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
 
   // Generator loads
-  input  logic [1:0]          load,
+  input  logic [GENERATORS-1:0] load,
   input  logic [30:0]         c_init,
   input  logic [11:0]         distance,
   input  logic                load_ptrs,
@@ -21,10 +24,10 @@ module tororo_pilot_correlate
   input  logic [USER_W-1:0]   load_user,
   input  logic [SLOT_W-1:0]   load_slot,
   input  logic [SYMBOL_W-1:0] load_symbol,
-  output logic [1:0]          jumping,
+  output logic [GENERATORS-1:0] jumping,
 
   // Head beat
-  input  logic                head_generator,
+  input  logic [GENERATOR_W-1:0] head_generator,
   input  logic                beat_measured,
   input  logic                beat_first,
   input  logic                close_take,
@@ -36,17 +39,9 @@ module tororo_pilot_correlate
   input  logic [SLOT_W-1:0]   end_slot_in,
   input  logic [SYMBOL_W-1:0] end_symbol_in,
 
-  // Vectors and symbol-end tags
-  output logic                vector_valid,
-  output logic [31:0]         vector_i,
-  output logic [31:0]         vector_q,
-  output logic [COUNT_W-1:0]  vector_count,
-  output logic [USER_W-1:0]   vector_user,
-  output logic [SLOT_W-1:0]   vector_slot,
-  output logic [SYMBOL_W-1:0] vector_symbol,
-  output logic                end_valid,
-  output logic [SLOT_W-1:0]   end_slot,
-  output logic [SYMBOL_W-1:0] end_symbol,
+  // Entries for the measurement store
+  output logic                store_valid,
+  output store_entry_t        store_entry,
   output logic                saturated
 );
 
@@ -67,23 +62,23 @@ module tororo_pilot_correlate
   // Generators and their groups
   // --------------------------------------------------------------------------
 
-  logic                plan_ptrs      [2];
-  logic                plan_k4        [2];
-  logic                plan_second    [2];
-  logic [2:0]          plan_port      [2];
-  logic [2:0]          plan_layers_m1 [2];
-  logic [USER_W-1:0]   plan_user      [2];
-  logic [SLOT_W-1:0]   plan_slot      [2];
-  logic [SYMBOL_W-1:0] plan_symbol    [2];
-  logic [2:0]          layer          [2];
-  logic                m_odd          [2];
-  logic [3:0]          near_bits      [2];
-  logic [1:0]          ptrs2_bits     [2];
-  logic [1:0]          ptrs4_bits     [2];
-  logic [1:0]          gold_advance;
-  logic [2:0]          gold_select;
+  logic                  plan_ptrs      [GENERATORS];
+  logic                  plan_k4        [GENERATORS];
+  logic                  plan_second    [GENERATORS];
+  logic [2:0]            plan_port      [GENERATORS];
+  logic [2:0]            plan_layers_m1 [GENERATORS];
+  logic [USER_W-1:0]     plan_user      [GENERATORS];
+  logic [SLOT_W-1:0]     plan_slot      [GENERATORS];
+  logic [SYMBOL_W-1:0]   plan_symbol    [GENERATORS];
+  logic [2:0]            layer          [GENERATORS];
+  logic                  m_odd          [GENERATORS];
+  logic [3:0]            near_bits      [GENERATORS];
+  logic [1:0]            ptrs2_bits     [GENERATORS];
+  logic [1:0]            ptrs4_bits     [GENERATORS];
+  logic [GENERATORS-1:0] gold_advance;
+  logic [2:0]            gold_select    [GENERATORS];
 
-  for (genvar g = 0; g < 2; g++) begin : g_generator
+  for (genvar g = 0; g < GENERATORS; g++) begin : g_generator
     tororo_pilot_gold u_gold (
       .clk            (clk),
       .rst            (rst),
@@ -92,18 +87,21 @@ module tororo_pilot_correlate
       .distance       (distance),
       .busy           (jumping[g]),
       .advance        (gold_advance[g]),
-      .advance_select (gold_select),
+      .advance_select (gold_select[g]),
       .near_bits      (near_bits[g]),
       .ptrs2_bits     (ptrs2_bits[g]),
       .ptrs4_bits     (ptrs4_bits[g])
     );
   end
 
-  assign gold_advance[0] = beat_measured && !head_generator;
-  assign gold_advance[1] = beat_measured && head_generator;
+  always_comb begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      gold_advance[g] = beat_measured && head_generator == GENERATOR_W'(g);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < GENERATORS; g++) begin
       if (load[g]) begin
         plan_ptrs[g]      <= load_ptrs;
         plan_k4[g]        <= load_k4;
@@ -121,32 +119,67 @@ module tororo_pilot_correlate
   // Element references
   // --------------------------------------------------------------------------
 
+  // Each generator steps its own layer and chooses its own advance, so the
+  // head's generator index selects only the element references.
+  logic       wrap_first   [GENERATORS];
+  logic       wrap_second  [GENERATORS];
+  logic [2:0] layer_second [GENERATORS];
+  logic [2:0] layer_next   [GENERATORS];
+
+  always_comb begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      wrap_first[g]   = layer[g] == plan_layers_m1[g];
+      layer_second[g] = wrap_first[g] ? '0 : layer[g] + 1'b1;
+      wrap_second[g]  = layer_second[g] == plan_layers_m1[g];
+      layer_next[g]   = wrap_second[g] ? '0 : layer_second[g] + 1'b1;
+      if (plan_ptrs[g]) begin
+        gold_select[g] = plan_k4[g] ? ADVANCE_96 : ADVANCE_48;
+      end else if (wrap_first[g] && wrap_second[g]) begin
+        gold_select[g] = ADVANCE_4;
+      end else if (wrap_first[g] || wrap_second[g]) begin
+        gold_select[g] = ADVANCE_2;
+      end else begin
+        gold_select[g] = ADVANCE_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GENERATORS; g++) begin
+      if (load[g]) begin
+        layer[g] <= '0;
+        m_odd[g] <= distance[0];
+      end else if (gold_advance[g]) begin
+        layer[g] <= layer_next[g];
+        m_odd[g] <= m_odd[g] ^ wrap_first[g] ^ wrap_second[g];
+      end
+    end
+  end
+
   logic       head_ptrs;
   logic       head_k4;
   logic       head_second;
   logic [2:0] head_port;
-  logic [2:0] head_layers_m1;
   logic [2:0] head_layer;
+  logic [2:0] head_layer_second;
+  logic       head_wrap_first;
   logic       head_m_odd;
   logic [3:0] head_near;
   logic [1:0] head_ptrs2;
   logic [1:0] head_ptrs4;
 
-  assign head_ptrs      = plan_ptrs[head_generator];
-  assign head_k4        = plan_k4[head_generator];
-  assign head_second    = plan_second[head_generator];
-  assign head_port      = plan_port[head_generator];
-  assign head_layers_m1 = plan_layers_m1[head_generator];
-  assign head_layer     = layer[head_generator];
-  assign head_m_odd     = m_odd[head_generator];
-  assign head_near      = near_bits[head_generator];
-  assign head_ptrs2     = ptrs2_bits[head_generator];
-  assign head_ptrs4     = ptrs4_bits[head_generator];
+  assign head_ptrs         = plan_ptrs[head_generator];
+  assign head_k4           = plan_k4[head_generator];
+  assign head_second       = plan_second[head_generator];
+  assign head_port         = plan_port[head_generator];
+  assign head_layer        = layer[head_generator];
+  assign head_layer_second = layer_second[head_generator];
+  assign head_wrap_first   = wrap_first[head_generator];
+  assign head_m_odd        = m_odd[head_generator];
+  assign head_near         = near_bits[head_generator];
+  assign head_ptrs2        = ptrs2_bits[head_generator];
+  assign head_ptrs4        = ptrs4_bits[head_generator];
 
-  logic       wrap_first;
-  logic       wrap_second;
-  logic [2:0] layer_second;
-  logic [2:0] layer_next;
   logic [2:0] port_first;
   logic [2:0] port_second;
   logic [1:0] sequence_first;
@@ -156,46 +189,22 @@ module tororo_pilot_correlate
   logic [1:0] negate_b;
 
   always_comb begin
-    wrap_first   = head_layer == head_layers_m1;
-    layer_second = wrap_first ? '0 : head_layer + 1'b1;
-    wrap_second  = layer_second == head_layers_m1;
-    layer_next   = wrap_second ? '0 : layer_second + 1'b1;
-    port_first   = head_port + head_layer;
-    port_second  = head_port + layer_second;
+    port_first  = head_port + head_layer;
+    port_second = head_port + head_layer_second;
 
     if (head_ptrs) begin
       sequence_first  = head_near[1:0];
       sequence_second = head_k4 ? head_ptrs4 : head_ptrs2;
       cover_sign      = 2'b00;
-      gold_select     = head_k4 ? ADVANCE_96 : ADVANCE_48;
     end else begin
       sequence_first  = head_near[1:0];
-      sequence_second = wrap_first ? head_near[3:2] : head_near[1:0];
+      sequence_second = head_wrap_first ? head_near[3:2] : head_near[1:0];
       cover_sign[0]   = (head_m_odd & port_first[0]) ^ (head_second & port_first[2]);
-      cover_sign[1]   = ((head_m_odd ^ wrap_first) & port_second[0]) ^ (head_second & port_second[2]);
-      if (wrap_first && wrap_second) begin
-        gold_select = ADVANCE_4;
-      end else if (wrap_first || wrap_second) begin
-        gold_select = ADVANCE_2;
-      end else begin
-        gold_select = ADVANCE_NONE;
-      end
+      cover_sign[1]   = ((head_m_odd ^ head_wrap_first) & port_second[0]) ^ (head_second & port_second[2]);
     end
 
     negate_a = {sequence_second[0], sequence_first[0]} ^ cover_sign;
     negate_b = {sequence_second[1], sequence_first[1]} ^ cover_sign;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      if (load[g]) begin
-        layer[g] <= '0;
-        m_odd[g] <= distance[0];
-      end else if (gold_advance[g]) begin
-        layer[g] <= layer_next;
-        m_odd[g] <= m_odd[g] ^ wrap_first ^ wrap_second;
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -229,6 +238,7 @@ module tororo_pilot_correlate
   logic signed [TERM_W-1:0] s2_term_i [2];
   logic signed [TERM_W-1:0] s2_term_q [2];
   logic [1:0]               s2_present_count;
+  logic                     entry_end;
 
   assign token = beat_measured || end_take;
 
@@ -247,8 +257,8 @@ module tororo_pilot_correlate
       s2_beat      <= 1'b0;
       s2_close     <= 1'b0;
       s2_end       <= 1'b0;
-      vector_valid <= 1'b0;
-      end_valid    <= 1'b0;
+      store_valid  <= 1'b0;
+      entry_end    <= 1'b0;
     end else begin
       s1_beat      <= beat_measured;
       s1_close     <= close_take;
@@ -256,8 +266,8 @@ module tororo_pilot_correlate
       s2_beat      <= s1_beat;
       s2_close     <= s1_close;
       s2_end       <= s1_end;
-      vector_valid <= s2_close;
-      end_valid    <= s2_end;
+      store_valid  <= s2_close || s2_end;
+      entry_end    <= s2_end;
     end
   end
 
@@ -385,19 +395,27 @@ module tororo_pilot_correlate
   assign saturated = s2_beat && (clip_i || clip_q || clip_count);
 
   // --------------------------------------------------------------------------
-  // Vectors and symbol-end tags
+  // Store entry
   // --------------------------------------------------------------------------
 
+  // The sums of a symbol-end entry are forced to zero, since the accumulators
+  // still hold the group before.
+  logic [USER_W-1:0]   entry_user;
+  logic [SLOT_W-1:0]   entry_slot;
+  logic [SYMBOL_W-1:0] entry_symbol;
+
   always_ff @(posedge corr_clk) begin
-    vector_user   <= s2_user;
-    vector_slot   <= s2_slot;
-    vector_symbol <= s2_symbol;
+    entry_user   <= s2_user;
+    entry_slot   <= s2_slot;
+    entry_symbol <= s2_symbol;
   end
 
-  assign vector_i     = acc_i;
-  assign vector_q     = acc_q;
-  assign vector_count = acc_count;
-  assign end_slot     = vector_slot;
-  assign end_symbol   = vector_symbol;
+  assign store_entry.symbol_end = entry_end;
+  assign store_entry.user       = entry_user;
+  assign store_entry.slot       = entry_slot;
+  assign store_entry.symbol     = entry_symbol;
+  assign store_entry.sum_i      = entry_end ? '0 : acc_i;
+  assign store_entry.sum_q      = entry_end ? '0 : acc_q;
+  assign store_entry.count      = entry_end ? '0 : acc_count;
 
 endmodule

@@ -31,6 +31,11 @@ module tororo_pilot_corners_tb;
   logic                desc_req_ready;
   logic                desc_rsp_valid;
   logic [DESC_W-1:0]   desc_rsp_data;
+  logic                store_valid;
+  store_entry_t        store_entry;
+  logic                store_credit;
+  logic                store_hold;
+  logic                store_saturated;
   logic                meas_valid;
   meas_entry_t         meas_entry;
   logic                meas_pop;
@@ -57,10 +62,27 @@ module tororo_pilot_corners_tb;
     .desc_req_ready (desc_req_ready),
     .desc_rsp_valid (desc_rsp_valid),
     .desc_rsp_data  (desc_rsp_data),
-    .meas_valid     (meas_valid),
-    .meas_entry     (meas_entry),
-    .meas_pop       (meas_pop),
-    .pilot_status   (pilot_status)
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .pilot_status    (pilot_status)
+  );
+
+  // The store gives credits back and hands the entries on in order, with
+  // phase and magnitude formed from the sums.
+  tororo_pilot_store_model u_store (
+    .clk             (clk),
+    .rst             (rst),
+    .store_valid     (store_valid),
+    .store_entry     (store_entry),
+    .store_credit    (store_credit),
+    .store_hold      (store_hold),
+    .store_saturated (store_saturated),
+    .meas_valid      (meas_valid),
+    .meas_entry      (meas_entry),
+    .meas_pop        (meas_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -463,9 +485,12 @@ module tororo_pilot_corners_tb;
   int  latency_low;
   int  latency_high;
   bit  hold_responses;
-  bit  read_outstanding;
-  int  read_user;
-  int  read_due;
+  bit  engine_offers;
+  int  offer_phase;
+  bit  offer_history [8];
+  bit  valid_before;
+  int  read_user [$];
+  int  read_due  [$];
   int  pop_percent;
 
   int  next_event;
@@ -480,24 +505,50 @@ module tororo_pilot_corners_tb;
   task automatic step();
     bit accept_now;
     bit pop_now;
+    bit offer;
 
     @(negedge clk);
     cycle++;
 
-    // Descriptor port
+    // Descriptor port: reads are accepted back to back and answered in
+    // order. With engine_offers the port is offered as behind back-to-back
+    // updates: never at residues 0, 1 and 7 of 8, at most three offers in any
+    // eight cycles, each from the request of the cycle before, and every
+    // answer exactly 3 cycles after its acceptance.
     desc_req_ready <= 1'b0;
     desc_rsp_valid <= 1'b0;
     desc_rsp_data  <= DESC_W'(next_random());
-    if (desc_req_valid === 1'b1 && !read_outstanding) begin
-      desc_req_ready  <= 1'b1;
-      read_outstanding = 1'b1;
-      read_user        = desc_req_user;
-      read_due         = cycle + between(latency_low, latency_high);
+    if (engine_offers) begin
+      int offers;
+      int residue;
+
+      offers = 0;
+      for (int h = 0; h < 7; h++)
+        offers += offer_history[h];
+      residue = (cycle + offer_phase) % 8;
+      offer   = valid_before && residue != 0 && residue != 1 && residue != 7 && offers < 3;
+    end else begin
+      offer = desc_req_valid === 1'b1;
     end
-    if (read_outstanding && !hold_responses && cycle >= read_due) begin
-      desc_rsp_valid  <= 1'b1;
-      desc_rsp_data   <= descriptor[read_user];
-      read_outstanding = 1'b0;
+    for (int h = 7; h > 0; h--)
+      offer_history[h] = offer_history[h-1];
+    offer_history[0] = offer;
+    valid_before     = desc_req_valid === 1'b1;
+    if (offer)
+      desc_req_ready <= 1'b1;
+    if (offer && desc_req_valid === 1'b1) begin
+      int due;
+
+      due = cycle + (engine_offers ? 3 : between(latency_low, latency_high));
+      if (read_due.size() != 0 && due <= read_due[$])
+        due = read_due[$] + 1;
+      read_user.push_back(desc_req_user);
+      read_due.push_back(due);
+    end
+    if (read_due.size() != 0 && !hold_responses && cycle >= read_due[0]) begin
+      desc_rsp_valid <= 1'b1;
+      desc_rsp_data  <= descriptor[read_user.pop_front()];
+      void'(read_due.pop_front());
     end
 
     // Measurement entries, compared in full
@@ -588,7 +639,13 @@ module tororo_pilot_corners_tb;
     accepted            = 0;
     beat_offered        = 1'b0;
     offered_ready       = 1'b0;
-    read_outstanding    = 1'b0;
+    valid_before        = 1'b0;
+    engine_offers       = 1'b0;
+    offer_phase         = below(8);
+    read_user.delete();
+    read_due.delete();
+    for (int h = 0; h < 8; h++)
+      offer_history[h] = 1'b0;
     last_strobe         = -100;
     last_accept         = -100;
     first_offer         = -1;
@@ -907,9 +964,76 @@ module tororo_pilot_corners_tb;
     finish_run("intake");
   endtask
 
+  // A first resource block whose jump has the largest octal digit 7
+  // (800 + 6 first_rb), so that every set-up takes the longest jump.
+  function automatic int slow_first_rb();
+    int rb;
+    int distance;
+    int digit;
+
+    do begin
+      rb       = below(500);
+      distance = 800 + 6 * rb;
+      digit    = 0;
+      for (int d = 0; d < 4; d++)
+        if (((distance >> (3 * d)) & 7) > digit)
+          digit = (distance >> (3 * d)) & 7;
+    end while (digit != 7);
+    return rb;
+  endfunction
+
+  // Full DM-RS symbols offered at one beat a cycle with the store free and
+  // the descriptor port offered as behind back-to-back updates. short_groups
+  // one-layer groups of one resource block (3 beats) at J = 7 come first, and
+  // long groups of four layers make up 13,104 beats when long_groups is set.
+  task automatic run_short_groups(string name, int short_groups, bit long_groups, int beats_allowed);
+    int slot;
+    int symbol;
+    int intake;
+    int users;
+
+    apply_reset();
+    engine_offers = 1'b1;
+    slot      = below(20);
+    symbol    = below(14);
+    amplitude = between(1000, 30000);
+    noise     = 200;
+    users     = long_groups ? short_groups + 4 : short_groups;
+    for (int g = 0; g < users; g++) begin
+      fields_t f;
+      int      beats;
+
+      f                   = random_fields();
+      f.dmrs_mask[symbol] = 1'b1;
+      if (g < short_groups) begin
+        f.first_rb  = 9'(slow_first_rb());
+        f.layers_m1 = 3'd0;
+        beats       = 3;
+      end else begin
+        f.first_rb  = 9'(below(250));
+        f.layers_m1 = 3'd3;
+        beats       = g == users - 1 ? 2988 : 3120;
+      end
+      set_descriptor(g, f);
+      rotation = below(4);
+      add_group(g, slot, symbol, beats, g == users - 1);
+    end
+    add_symbol_end(slot, symbol);
+    while (accepted < beats_total && cycle < 200000)
+      step();
+    intake = last_accept - first_offer + 1;
+    $display("UNIT RUN %-14s %0d beats taken in %0d cycles, %0d elements a kilocycle, %0d.%02d cycles a short group, pilot_tready low in %0d",
+             name, beats_total, intake, 2000 * beats_total / intake,
+             intake / users, (100 * intake / users) % 100, ready_low_cycles);
+    if (intake > beats_allowed)
+      fail($sformatf("%s: %0d beats took %0d cycles, more than %0d", name, beats_total, intake, beats_allowed));
+    finish_run(name);
+  endtask
+
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    u_store.reseed(seed);
     random_state ^= word_t'(seed) * 64'hD1B5_4A32_D192_ED03;
     repeat (4) void'(next_random());
 
@@ -941,6 +1065,8 @@ module tororo_pilot_corners_tb;
       run_plans();
     run_long_groups(6);
     run_intake(40);
+    run_short_groups("three_beat", 256, 1'b0, 768 + 8);
+    run_short_groups("short_heavy", 252, 1'b1, 13104 + 8);
     run_trailing_ends(12);
     run_waiting_ends(8);
 
@@ -959,6 +1085,7 @@ module tororo_pilot_corners_tb;
     if (saturated_runs != 5)
       fail($sformatf("%0d runs saturated, expected 5", saturated_runs));
 
+    errors += u_store.faults;
     if (errors == 0)
       $display("UNIT PASS tororo_pilot_corners seed %0d, %0d cycles", seed, cycle);
     else
