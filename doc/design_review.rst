@@ -818,3 +818,181 @@ list and the outline give, not by the pin placer, and ``make check-pins`` in CI
 recomputes each pin of the placed DEF by that rule. A relayout of the same
 outline keeps every pin, but the outline change of release 3.0 moves all of them
 once against release 2.1's LEF.
+
+9. Review of the release 4.0 estimator and store
+================================================
+
+Release 4.0 keeps the pilot measurements in the forward banks behind a write
+buffer, so that the pilot port takes every full DM-RS symbol at two elements a
+cycle (specification, sections 3.1 and 6). The revised chapters were read
+against the statement of work and the plan of the change: the specification's
+sections on operation, memories and throughput, the pilot phase estimator
+chapter, the Kalman engine chapter and the strobe rule of the interface
+datasheet (section 3.5), all at commit 4164571. The RTL of commit f904659, which
+joins the estimator, the store and the engine, was read against them. Cases were
+worked through the stated rules and the RTL: a run of three-beat groups stage by
+stage, a dense symbol behind a pilot-less symbol, five queued pilot-less sweeps
+in front of a dense symbol, a dense symbol followed by pilot-less symbols at the
+spacing rule, a core reset with stores buffered and written, and a descriptor
+write between sweeps while the port streams. Every figure that the chapters
+derive was recomputed. The locked testbench (``signoff run --only
+design,bench``), ``make unit-tests`` and the unit testbenches of the release 4.0
+parts (unit testbench README, section 11) were run on that RTL, and two probes
+were built outside the repository.
+
+The locked testbench passed 15 of its 16 items. The intake figures were 2,000
+for the uniform, mixed and short-heavy symbols, 1,998 (13,114 cycles) for the
+mixed symbol behind a pilot-less symbol and 4 cycles a group (794 cycles) for
+the 256 three-beat groups behind a pilot-less symbol, so every goal of the plan
+is met. Items M1 to M3 come from the review of the plan (section 5 of the
+design review of the plan), and R1 to R4 are new. They are listed in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Sized for one-beat groups at one a cycle, the write buffer needed about
+       60 entries, and nothing stopped the port while a store waited for the
+       sweep before its symbol. Five pilot-less symbols 10 cycles apart and
+       then a dense symbol hold every store for about 2,070 cycles, in which
+       the port could deliver about 690 groups.
+     - Medium
+     - The buffer has four places (``STORE_PLACES``). A group's last beat and
+       a symbol end leave the head of the beat queue only with a credit, taken
+       as they leave, and the store returns it when the entry leaves the
+       buffer (pilot phase estimator chapter, section 7.2, Kalman engine
+       chapter, sections 9.1 to 9.3). The record of two symbols and the write
+       rule hold the stores, so the credits stop the port and nothing
+       overflows.
+     - Store unit testbench, where a write waited 2,072 cycles behind five
+       queued pilot-less sweeps with exactly four entries out, and which fails
+       on ``store_without_read_done.patch`` and
+       ``store_map_kept_through_reset.patch``. The estimator testbench's slow
+       store runs (``store_credit_extra.patch``). The pilotless run passes on
+       commit f904659
+   * - M2
+     - Strobes 560 cycles apart can queue one pilot-less sweep behind another,
+       which the strobe-spacing rule said could not happen.
+     - Medium
+     - A sweep ahead counts 545 cycles and 6 more for each measured group
+       (interface datasheet, section 3.5). Recomputed: 184 three-beat groups
+       count 1,649 cycles, and the queue is 1,089 cycles at the first
+       pilot-less symbol and 15 less at each further one.
+     - Span unit testbench, whose ``spacing_560`` sequence queued 1,087 and
+       1,072 cycles, with the largest judged span 2,720 of 3,840 cycles for
+       seeds 1 to 3 (fails on ``predictions_every_interval.patch``). In
+       rc20_strobe_spacing the spans were 1,111 to 3,650 cycles, 9 to 17
+       cycles above release 3.0. The top-level dense-then-pilot-less case
+       waits for the next change of the testbench
+   * - M3
+     - At N = 4 updates hold the state port at residues 1, 7 and 0 of 8, so
+       "one read in three cycles" conflicted with the engine's fixed cycles,
+       and at N = 8 one cycle in four is free.
+     - Low
+     - Reads are offered back to back in free cycles, at most three in any
+       eight, each answered exactly 3 cycles after acceptance, and N stays 4
+       (Kalman engine chapter, section 8.3). On commit f904659 the share is
+       not yet met. The cap counts the offer made in the cycle after a grant,
+       which no read uses, so a waiting read got 2 cycles in 8 as the first
+       sweep began, and four predictions in a row at a pilot-less sweep's
+       opening left it 1 cycle in 8 (19 reads in 64 cycles). The engine is to
+       be corrected.
+     - Descriptor unit testbench, whose share check fails on commit f904659
+       while its other checks pass (probe ``four_reads_in_eight.patch``). The
+       locked figures hold meanwhile (short-heavy 2,000, mixed behind a
+       pilot-less symbol 1,998). Run F20 onward
+   * - R1
+     - RTL of commit f904659, case re4_strobe_overrun. Sweep 6 cannot open
+       while its coefficient bank is locked, slot A of the record holds symbol
+       6, slot B holds the end of pilot-less symbol 7 and the write buffer four
+       more ends. The estimator stops counting an end as it leaves the head, so
+       only 760 of the 765 ends count as waiting, and the strobe that release
+       3.0 loses is taken: ``strobe_overrun is 0 after 772 strobes, expected
+       1``.
+     - Medium
+     - An end counts as waiting until the engine opens its sweep, which the
+       store reports on ``store_end_opened``, and the entry and the record
+       carry a ``pilotless`` flag (pilot phase estimator chapter, section 6.2,
+       Kalman engine chapter, section 9.2). The chapters state it, and the RTL
+       is to follow.
+     - re4_strobe_overrun in the strobes run, the only failing item of the
+       locked testbench on commit f904659. Run F20 onward
+   * - R2
+     - RTL of commit f904659. The engine waits between sweeps, a descriptor
+       read is requested every 4 cycles (PT-RS groups of four beats at one beat
+       a cycle) and a descriptor write arrives. The merge needs a cycle with
+       no offer and no read in flight, but a waiting write does not stop the
+       offers, and every cycle holds one or the other. The write was taken
+       1,806 cycles after it arrived, when the requests stopped, and it held
+       the next sweep back all that time, while the port streamed on because
+       the stores of a symbol whose sweep has not opened are written at once.
+       With requests every 2, 3 or 5 to 40 cycles it was taken within 18
+       cycles.
+     - Medium
+     - No read is offered while a descriptor write waits between sweeps, so
+       the merge waits at most for the 3 cycles of the reads in flight, as the
+       Kalman engine chapter (section 8.3) states. To be built in the engine.
+     - A run of the descriptor unit testbench with a write pending while reads
+       are requested every 4 cycles. The probe that found the case (the
+       engine, the smoother and the memories with a requester) was run in
+       ``build/`` and is not kept
+   * - R3
+     - RTL of commit f904659, 256 three-beat groups behind a pilot-less symbol
+       (symbol 11 of the timeline run). A prediction reads only the bank of
+       k-1, so the pilot-less sweep of symbol k-1 never reads bank k, yet every
+       store of symbol k waits until that sweep has passed its user. The
+       stores follow the sweep's predictions at about 3.1 cycles a user, and
+       the 768 beats take 794 cycles (printed 4) instead of 767. The
+       specification said that this sweep reads word u of bank k for every
+       predicted user.
+     - Low
+     - None in the RTL, whose write rule is the plan's and whose figures meet
+       the goals. The chapters are to state which reads touch which bank
+       (specification, section 6.2, Kalman engine chapter, section 8.2).
+     - ``pilot_short_group_cycles`` and
+       ``pilot_mixed_after_pilotless_intake_milli`` in the timeline and
+       pilotless runs
+   * - R4
+     - The store counts at most 2 × 545 + 6 × 256 = 2,626 cycles of work,
+       because the second recorded symbol is stored only below the first
+       sweep's reads, so ``store_hold`` never reaches ``HOLD_WORK`` = 3,400.
+       The order rules of the estimator likewise keep a discard from the
+       store. A mutant of the hold-back, of the estimator's response to it or
+       of the store's discard path therefore survives the locked testbench.
+     - Low
+     - None. The hold-back stays as the guard that the plan asks for, and the
+       estimator chapter (section 7.2) says that it does not act in
+       operation.
+     - Store unit testbench built with ``HOLD_WORK`` = 2,000, and the
+       estimator testbench's hold-back runs (``store_hold_ignored.patch``,
+       ``bench_hold_lag_3.patch``, ``bench_hold_never.patch``)
+
+Four lesser points of the chapters were found without a failing case. The
+descriptor reads leave a third of a read in every eight cycles to spare, not one
+read. A bank that the store writes keeps 4 free cycles in 8 while its own sweep
+predicts a user every 2 cycles, not 5, which still exceeds the 2.67 that the
+writes need. ``read_done`` rises to 256 once the closed sweep's reads have been
+made, before its users are written back. The mixed symbol behind a pilot-less
+symbol took 13,114 cycles against an estimate of 13,103 to 13,110, and the
+update span after a full symbol with the engine free was 132 and 139 cycles
+against an estimate of 140 to 200.
+
+The review found sound the four generators at J = 7 (12 cycles a three-beat
+group, 3 cycles for four), the credit arithmetic (a credit back in about 7
+cycles, 2.3 out on average), the beat queue of 23 entries and the descriptor
+queue of 8, the count of 545 cycles for a sweep and 6 for a measured group, the
+bound of 2,626 on the store's count and the span of about 3,091 cycles that it
+leaves without a hold, and the derivation of ``HOLD_WORK``. The reset of the
+store clears its buffer, record and stored map with the estimator's credits, so
+sums left in a bank are never read again. The bank rule holds in the RTL, and
+its assertions (no forward read of the open sweep's bank, no store write to a
+word before the sweep before has passed it) stayed quiet in every run. The
+single stored map of the store's later commit, the timing of the new paths and
+the area estimate were not checked.
