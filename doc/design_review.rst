@@ -844,9 +844,8 @@ The locked testbench passed 15 of its 16 items. The intake figures were 2,000
 for the uniform, mixed and short-heavy symbols, 1,998 (13,114 cycles) for the
 mixed symbol behind a pilot-less symbol and 4 cycles a group (794 cycles) for
 the 256 three-beat groups behind a pilot-less symbol, so every goal of the plan
-is met. Items M1 to M3 come from the review of the plan (section 5 of the
-design review of the plan), and R1 to R4 are new. They are listed in the next
-table.
+is met. Items M1 to M3 were found when the plan of the change was reviewed, and
+R1 to R4 are new. They are listed in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -899,11 +898,12 @@ table.
      - Reads are offered back to back in free cycles, at most three in any
        eight, each answered exactly 3 cycles after acceptance, and N stays 4
        (Kalman engine chapter, section 8.3). On commit f904659 the share is
-       not yet met. The cap counts the offer made in the cycle after a grant,
-       which no read uses, so a waiting read got 2 cycles in 8 as the first
-       sweep began, and four predictions in a row at a pilot-less sweep's
-       opening left it 1 cycle in 8 (19 reads in 64 cycles). The engine is to
-       be corrected.
+       not yet met. A waiting read got 2 cycles in 8 where the first sweep's
+       first access took the state port, and four predictions in a row at a
+       pilot-less sweep's opening left it 1 cycle in 8 (19 reads in 64
+       cycles). The short groups behind a pilot-less symbol are paced at about
+       3.1 cycles a group by the reads, not by the write rule (item R3). The
+       engine is to be corrected.
      - Descriptor unit testbench, whose share check fails on commit f904659
        while its other checks pass (probe ``four_reads_in_eight.patch``). The
        locked figures hold meanwhile (short-heavy 2,000, mixed behind a
@@ -938,20 +938,25 @@ table.
      - Medium
      - No read is offered while a descriptor write waits between sweeps, so
        the merge waits at most for the 3 cycles of the reads in flight, as the
-       Kalman engine chapter (section 8.3) states. To be built in the engine.
+       Kalman engine chapter (section 8.3) states. The engine is to be
+       changed.
      - A run of the descriptor unit testbench with a write pending while reads
        are requested every 4 cycles. The probe that found the case (the
        engine, the smoother and the memories with a requester) was run in
        ``build/`` and is not kept
    * - R3
-     - RTL of commit f904659, 256 three-beat groups behind a pilot-less symbol
-       (symbol 11 of the timeline run). A prediction reads only the bank of
-       k-1, so the pilot-less sweep of symbol k-1 never reads bank k, yet every
-       store of symbol k waits until that sweep has passed its user. The
-       stores follow the sweep's predictions at about 3.1 cycles a user, and
-       the 768 beats take 794 cycles (printed 4) instead of 767. The
+     - RTL of commit f904659. A prediction reads only the bank of k-1, so the
+       pilot-less sweep of symbol k-1 never reads bank k, yet every store of
+       symbol k waits until that sweep has passed its user, and the
        specification said that this sweep reads word u of bank k for every
-       predicted user.
+       predicted user. Once the descriptor reads get their three cycles in
+       eight (item M3), the stores of 256 three-beat groups behind a pilot-less
+       symbol follow its predictions at 3.0 to 3.2 cycles a user (specification,
+       section 6.3), where the reads alone would allow one every 3 cycles. On
+       this RTL the wait costs nothing yet: a copy of the store that writes at
+       once behind a symbol that stored nothing took the same 794 cycles for
+       those groups and 13,114 for the mixed symbol behind a pilot-less symbol,
+       so the reads pace both.
      - Low
      - None in the RTL, whose write rule is the plan's and whose figures meet
        the goals. The chapters are to state which reads touch which bank
