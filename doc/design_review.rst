@@ -824,28 +824,29 @@ once against release 2.1's LEF.
 
 Release 4.0 keeps the pilot measurements in the forward banks behind a write
 buffer, so that the pilot port takes every full DM-RS symbol at two elements a
-cycle (specification, sections 3.1 and 6). The revised chapters were read
-against the statement of work and the plan of the change: the specification's
-sections on operation, memories and throughput, the pilot phase estimator
-chapter, the Kalman engine chapter and the strobe rule of the interface
-datasheet (section 3.5), all at commit 4164571. The RTL of commit f904659, which
-joins the estimator, the store and the engine, was read against them. Cases were
-worked through the stated rules and the RTL: a run of three-beat groups stage by
-stage, a dense symbol behind a pilot-less symbol, five queued pilot-less sweeps
-in front of a dense symbol, a dense symbol followed by pilot-less symbols at the
-spacing rule, a core reset with stores buffered and written, and a descriptor
-write between sweeps while the port streams. Every figure that the chapters
-derive was recomputed. The locked testbench (``signoff run --only
-design,bench``), ``make unit-tests`` and the unit testbenches of the release 4.0
-parts (unit testbench README, section 11) were run on that RTL, and two probes
-were built outside the repository.
+cycle (specification, sections 3.1 and 6). The revised chapters (the
+specification's sections on operation, memories and throughput, the pilot phase
+estimator chapter, the Kalman engine chapter and the strobe rule of the
+interface datasheet, section 3.5, all at commit 4164571) were read against the
+statement of work and the plan of the change. The RTL that joins the
+estimator, the store and the engine was read against them at commit f904659 and
+checked again at commit b9de49b. Cases were worked through the stated rules and
+the RTL: a run of three-beat groups stage by stage, a dense symbol behind a
+pilot-less symbol, five queued pilot-less sweeps in front of a dense symbol, a
+dense symbol followed by pilot-less symbols at the spacing rule, a core reset
+with stores buffered and written, and a descriptor write between sweeps while
+the port streams. The figures that the chapters derive were recomputed. The
+locked testbench (``signoff run --only design,bench``) and ``make unit-tests``
+with the eight unit testbenches of unit testbench README section 11 were run on
+both commits, and two probes were built in ``build/`` and are not kept.
 
-The locked testbench passed 15 of its 16 items. The intake figures were 2,000
-for the uniform, mixed and short-heavy symbols, 1,998 (13,114 cycles) for the
-mixed symbol behind a pilot-less symbol and 4 cycles a group (794 cycles) for
+On commit b9de49b the locked testbench passed all 16 items and every unit
+testbench passed seeds 1 to 3. The intake figures were 2,000 for the uniform,
+mixed and short-heavy symbols (13,103 cycles), 1,997 (13,118 cycles) for the
+mixed symbol behind a pilot-less symbol and 4 cycles a group (810 cycles) for
 the 256 three-beat groups behind a pilot-less symbol, so every goal of the plan
 is met. Items M1 to M3 were found when the plan of the change was reviewed, and
-R1 to R4 are new. They are listed in the next table.
+R1 to R5 are new. They are listed in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +875,7 @@ R1 to R4 are new. They are listed in the next table.
        queued pilot-less sweeps with exactly four entries out, and which fails
        on ``store_without_read_done.patch`` and
        ``store_map_kept_through_reset.patch``. The estimator testbench's slow
-       store runs (``store_credit_extra.patch``). The pilotless run passes on
-       commit f904659
+       store runs (``store_credit_extra.patch``). The pilotless run
    * - M2
      - Strobes 560 cycles apart can queue one pilot-less sweep behind another,
        which the strobe-spacing rule said could not happen.
@@ -884,12 +884,12 @@ R1 to R4 are new. They are listed in the next table.
        (interface datasheet, section 3.5). Recomputed: 184 three-beat groups
        count 1,649 cycles, and the queue is 1,089 cycles at the first
        pilot-less symbol and 15 less at each further one.
-     - Span unit testbench, whose ``spacing_560`` sequence queued 1,087 and
-       1,072 cycles, with the largest judged span 2,720 of 3,840 cycles for
-       seeds 1 to 3 (fails on ``predictions_every_interval.patch``). In
-       rc20_strobe_spacing the spans were 1,111 to 3,650 cycles, 9 to 17
-       cycles above release 3.0. The top-level dense-then-pilot-less case
-       waits for the next change of the testbench
+     - Span unit testbench, whose largest judged span was 2,865 of 3,840
+       cycles for seeds 1 to 3 (fails on
+       ``predictions_every_interval.patch``). In rc20_strobe_spacing the spans
+       were 1,110 to 3,650 cycles, up to 17 cycles above release 3.0. The
+       top-level dense-then-pilot-less case waits for the next change of the
+       testbench
    * - M3
      - At N = 4 updates hold the state port at residues 1, 7 and 0 of 8, so
        "one read in three cycles" conflicted with the engine's fixed cycles,
@@ -897,70 +897,69 @@ R1 to R4 are new. They are listed in the next table.
      - Low
      - Reads are offered back to back in free cycles, at most three in any
        eight, each answered exactly 3 cycles after acceptance, and N stays 4
-       (Kalman engine chapter, section 8.3). On commit f904659 the share is
-       not yet met. A waiting read got 2 cycles in 8 where the first sweep's
-       first access took the state port, and four predictions in a row at a
-       pilot-less sweep's opening left it 1 cycle in 8 (19 reads in 64
-       cycles). The short groups behind a pilot-less symbol are paced at about
-       3.1 cycles a group by the reads, not by the write rule (item R3). The
-       engine is to be corrected.
-     - Descriptor unit testbench, whose share check fails on commit f904659
-       while its other checks pass (probe ``four_reads_in_eight.patch``). The
-       locked figures hold meanwhile (short-heavy 2,000, mixed behind a
-       pilot-less symbol 1,998). Run F20 onward
+       (Kalman engine chapter, section 8.3). On commit f904659 a waiting read
+       got only 1 cycle in 8 at a pilot-less sweep's opening (19 reads in 64
+       cycles), where four predictions in a row reserved the port. From commit
+       596f3a5 a prediction keeps its write off a cycle offered 8 cycles
+       earlier while a read waits.
+     - Descriptor unit testbench, which failed its share check on commit
+       f904659 and passes on b9de49b with 3 reads in every judged window of 8
+       (fails on ``predictions_over_read_cycles.patch`` and
+       ``four_reads_in_eight.patch``). The short-heavy and
+       mixed-after-pilot-less figures of the pilotless run
    * - R1
      - RTL of commit f904659, case re4_strobe_overrun. Sweep 6 cannot open
        while its coefficient bank is locked, slot A of the record holds symbol
        6, slot B holds the end of pilot-less symbol 7 and the write buffer four
-       more ends. The estimator stops counting an end as it leaves the head, so
-       only 760 of the 765 ends count as waiting, and the strobe that release
-       3.0 loses is taken: ``strobe_overrun is 0 after 772 strobes, expected
-       1``.
+       more ends. The estimator stopped counting an end as it left the head,
+       so only 760 of the 765 ends counted as waiting, and the strobe that
+       release 3.0 loses was taken: ``strobe_overrun is 0 after 772 strobes,
+       expected 1``.
      - Medium
      - An end counts as waiting until the engine opens its sweep, which the
        store reports on ``store_end_opened``, and the entry and the record
        carry a ``pilotless`` flag (pilot phase estimator chapter, section 6.2,
-       Kalman engine chapter, section 9.2). The chapters state it, and the RTL
-       is to follow.
-     - re4_strobe_overrun in the strobes run, the only failing item of the
-       locked testbench on commit f904659. Run F20 onward
+       Kalman engine chapter, section 9.2). Built in commits 30bab54, 0577f9e
+       and d14c2f7.
+     - re4_strobe_overrun in the strobes run, which passes on commit b9de49b
+       (``PILOT_STATUS 0080 after 772 strobes``)
    * - R2
      - RTL of commit f904659. The engine waits between sweeps, a descriptor
        read is requested every 4 cycles (PT-RS groups of four beats at one beat
        a cycle) and a descriptor write arrives. The merge needs a cycle with
-       no offer and no read in flight, but a waiting write does not stop the
-       offers, and every cycle holds one or the other. The write was taken
+       no offer and no read in flight, but a waiting write did not stop the
+       offers, and every cycle held one or the other. The write was taken
        1,806 cycles after it arrived, when the requests stopped, and it held
        the next sweep back all that time, while the port streamed on because
        the stores of a symbol whose sweep has not opened are written at once.
-       With requests every 2, 3 or 5 to 40 cycles it was taken within 18
-       cycles.
      - Medium
      - No read is offered while a descriptor write waits between sweeps, so
-       the merge waits at most for the 3 cycles of the reads in flight, as the
-       Kalman engine chapter (section 8.3) states. The engine is to be
-       changed.
-     - A run of the descriptor unit testbench with a write pending while reads
-       are requested every 4 cycles. The probe that found the case (the
-       engine, the smoother and the memories with a requester) was run in
-       ``build/`` and is not kept
+       the merge waits only for the reads in flight, as the Kalman engine
+       chapter (section 8.3) states. Built in commit b9de49b.
+     - The probe that found the case (the engine, the smoother and the
+       memories, a request every 2 to 40 cycles and a write from cycle 200).
+       On commit b9de49b the write was taken within 8 cycles for every period
+       from 2 to 12. A run of the descriptor unit testbench with a write
+       pending is to be added
    * - R3
-     - RTL of commit f904659. A prediction reads only the bank of k-1, so the
-       pilot-less sweep of symbol k-1 never reads bank k, yet every store of
-       symbol k waits until that sweep has passed its user, and the
-       specification said that this sweep reads word u of bank k for every
-       predicted user. Once the descriptor reads get their three cycles in
-       eight (item M3), the stores of 256 three-beat groups behind a pilot-less
-       symbol follow its predictions at 3.0 to 3.2 cycles a user (specification,
-       section 6.3), where the reads alone would allow one every 3 cycles. On
-       this RTL the wait costs nothing yet: a copy of the store that writes at
-       once behind a symbol that stored nothing took the same 794 cycles for
-       those groups and 13,114 for the mixed symbol behind a pilot-less symbol,
-       so the reads pace both.
+     - A prediction reads only the bank of k-1, so the pilot-less sweep of
+       symbol k-1 never reads bank k, yet every store of symbol k waits until
+       that sweep has passed its user. The specification said that this sweep
+       reads word u of bank k for every predicted user. The stores of 256
+       three-beat groups behind a pilot-less symbol follow the sweep's
+       predictions, which descriptor reads slow to 3 or more cycles a user,
+       where the reads alone would allow a group every 3 cycles. On commit
+       b9de49b a copy of the store that writes at once when the symbol ahead
+       had no pilots took those groups in 767 cycles (printed 3, against 810
+       and 4) and the mixed symbol behind a pilot-less symbol in 13,103 cycles
+       (2,000, against 13,118 and 1,997), and both runs passed. On commit
+       f904659 the same copy changed nothing, because the reads paced both.
      - Low
      - None in the RTL, whose write rule is the plan's and whose figures meet
-       the goals. The chapters are to state which reads touch which bank
-       (specification, section 6.2, Kalman engine chapter, section 8.2).
+       the goals. Writing at once behind a pilot-less symbol would need the
+       bank assertions restated. The chapters are to state which reads touch
+       which bank (specification, section 6.2, Kalman engine chapter, section
+       8.2).
      - ``pilot_short_group_cycles`` and
        ``pilot_mixed_after_pilotless_intake_milli`` in the timeline and
        pilotless runs
@@ -978,6 +977,24 @@ R1 to R4 are new. They are listed in the next table.
      - Store unit testbench built with ``HOLD_WORK`` = 2,000, and the
        estimator testbench's hold-back runs (``store_hold_ignored.patch``,
        ``bench_hold_lag_3.patch``, ``bench_hold_never.patch``)
+   * - R5
+     - With a descriptor read waiting in every cycle, the reads settle on three
+       fixed residues of 8. A prediction reads and writes the state port 5
+       cycles apart, and only two such pairs fit into the other five residues,
+       so a pilot-less sweep takes up to 4 cycles a user, 1,024 cycles, and
+       not the 3.2 cycles and 820 of the chapters. The descriptor unit
+       testbench measured 1,021 cycles. The derivation of ``HOLD_WORK`` then
+       loses 2.0 cycles, not 1.2, for each of up to 127 predicted users (254
+       cycles, not 152), which leaves a margin of 28 cycles, and the work left
+       at the last pilot without a hold is at most about 3,296 cycles, not
+       3,091, still within 3,840.
+     - Low
+     - The figures are corrected in the chapters (specification, section 6.2,
+       pilot phase estimator chapter, section 7.2, Kalman engine chapter,
+       section 8.3, interface datasheet, section 3.5). ``HOLD_WORK`` stays
+       3,400, and no result changes.
+     - Descriptor unit testbench, whose pilot-less check allows 4 × 256 + 16
+       = 1,040 cycles
 
 Four lesser points of the chapters were found without a failing case. The
 descriptor reads leave a third of a read in every eight cycles to spare, not one
@@ -985,19 +1002,18 @@ read. A bank that the store writes keeps 4 free cycles in 8 while its own sweep
 predicts a user every 2 cycles, not 5, which still exceeds the 2.67 that the
 writes need. ``read_done`` rises to 256 once the closed sweep's reads have been
 made, before its users are written back. The mixed symbol behind a pilot-less
-symbol took 13,114 cycles against an estimate of 13,103 to 13,110, and the
+symbol took 13,118 cycles against an estimate of 13,103 to 13,110, and the
 update span after a full symbol with the engine free was 132 and 139 cycles
 against an estimate of 140 to 200.
 
 The review found sound the four generators at J = 7 (12 cycles a three-beat
 group, 3 cycles for four), the credit arithmetic (a credit back in about 7
 cycles, 2.3 out on average), the beat queue of 23 entries and the descriptor
-queue of 8, the count of 545 cycles for a sweep and 6 for a measured group, the
-bound of 2,626 on the store's count and the span of about 3,091 cycles that it
-leaves without a hold, and the derivation of ``HOLD_WORK``. The reset of the
-store clears its buffer, record and stored map with the estimator's credits, so
-sums left in a bank are never read again. The bank rule holds in the RTL, and
-its assertions (no forward read of the open sweep's bank, no store write to a
-word before the sweep before has passed it) stayed quiet in every run. The
-single stored map of the store's later commit, the timing of the new paths and
-the area estimate were not checked.
+queue of 8, the count of 545 cycles for a sweep and 6 for a measured group, and
+the bound of 2,626 on the store's count. The reset of the store clears its
+buffer, record and stored map with the estimator's credits, so sums left in a
+bank are never read again. The bank rule holds in the RTL, and its assertions
+(no forward read of the open sweep's bank, no store write to a word before the
+sweep ahead has passed it) were compiled into every locked run and stayed quiet.
+The timing of the new paths, the area estimate and a store of three places were
+not checked.
