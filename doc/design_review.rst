@@ -846,7 +846,7 @@ mixed and short-heavy symbols (13,103 cycles), 1,997 (13,118 cycles) for the
 mixed symbol behind a pilot-less symbol and 4 cycles a group (810 cycles) for
 the 256 three-beat groups behind a pilot-less symbol, so every goal of the plan
 is met. Items M1 to M3 were found when the plan of the change was reviewed, and
-R1 to R5 are new. They are listed in the next table.
+U1 to U5 are new. They are listed in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -907,7 +907,7 @@ R1 to R5 are new. They are listed in the next table.
        (fails on ``predictions_over_read_cycles.patch`` and
        ``four_reads_in_eight.patch``). The short-heavy and
        mixed-after-pilot-less figures of the pilotless run
-   * - R1
+   * - U1
      - RTL of commit f904659, case re4_strobe_overrun. Sweep 6 cannot open
        while its coefficient bank is locked, slot A of the record holds symbol
        6, slot B holds the end of pilot-less symbol 7 and the write buffer four
@@ -923,7 +923,7 @@ R1 to R5 are new. They are listed in the next table.
        and d14c2f7.
      - re4_strobe_overrun in the strobes run, which passes on commit b9de49b
        (``PILOT_STATUS 0080 after 772 strobes``)
-   * - R2
+   * - U2
      - RTL of commit f904659. The engine waits between sweeps, a descriptor
        read is requested every 4 cycles (PT-RS groups of four beats at one beat
        a cycle) and a descriptor write arrives. The merge needs a cycle with
@@ -941,7 +941,7 @@ R1 to R5 are new. They are listed in the next table.
        On commit b9de49b the write was taken within 8 cycles for every period
        from 2 to 12. A run of the descriptor unit testbench with a write
        pending is to be added
-   * - R3
+   * - U3
      - A prediction reads only the bank of k-1, so the pilot-less sweep of
        symbol k-1 never reads bank k, yet every store of symbol k waits until
        that sweep has passed its user. The specification said that this sweep
@@ -963,7 +963,7 @@ R1 to R5 are new. They are listed in the next table.
      - ``pilot_short_group_cycles`` and
        ``pilot_mixed_after_pilotless_intake_milli`` in the timeline and
        pilotless runs
-   * - R4
+   * - U4
      - The store counts at most 2 × 545 + 6 × 256 = 2,626 cycles of work,
        because the second recorded symbol is stored only below the first
        sweep's reads, so ``store_hold`` never reaches ``HOLD_WORK`` = 3,400.
@@ -977,7 +977,7 @@ R1 to R5 are new. They are listed in the next table.
      - Store unit testbench built with ``HOLD_WORK`` = 2,000, and the
        estimator testbench's hold-back runs (``store_hold_ignored.patch``,
        ``bench_hold_lag_3.patch``, ``bench_hold_never.patch``)
-   * - R5
+   * - U5
      - With a descriptor read waiting in every cycle, the reads settle on three
        fixed residues of 8. A prediction reads and writes the state port 5
        cycles apart, and only two such pairs fit into the other five residues,
