@@ -32,6 +32,18 @@ module tororo_kalman_descriptor_tb;
   localparam int LONG_WINDOW     = 64;
   localparam int LONG_READS      = 3 * LONG_WINDOW / WINDOW - 1;
 
+  // A prediction reads the state port 1 cycle and writes it 6 cycles after
+  // its issue. While reads wait it also keeps its write off a cycle that was
+  // offered 8 cycles earlier.
+  localparam int PREDICT_READ_AFTER  = 1;
+  localparam int PREDICT_WRITE_AFTER = 6;
+  localparam int REPEAT_DISTANCE     = 8;
+
+  // A descriptor write waiting between sweeps stops new offers, so the last
+  // read is accepted in its first cycle, answered 3 cycles later, and the
+  // merge reads, waits, loads and writes in the 4 cycles after that.
+  localparam int WRITE_WAIT = 1 + RESPONSE + 4;
+
   // --------------------------------------------------------------------------
   // Device under test: engine, smoother and the four 256x256 memories
   // --------------------------------------------------------------------------
@@ -241,6 +253,11 @@ module tororo_kalman_descriptor_tb;
   // from user to user, so a read of the wrong word shows.
   logic [DESC_W-1:0] descriptor [USERS];
 
+  // A read that meets a merge may return the descriptor it replaces
+  int                replaced_user = -1;
+  int                replaced_until;
+  logic [DESC_W-1:0] replaced_word;
+
   function automatic logic [DESC_W-1:0] random_descriptor();
     logic [DESC_W-1:0] word;
 
@@ -256,6 +273,7 @@ module tororo_kalman_descriptor_tb;
   // --------------------------------------------------------------------------
 
   int  request_percent;
+  int  request_period;
   bit  request_valid;
   int  request_user;
   int  response_due  [$];
@@ -267,6 +285,15 @@ module tororo_kalman_descriptor_tb;
   bit  offer_at     [MAX_CYCLES];
   bit  accept_at    [MAX_CYCLES];
   bit  waiting_at   [MAX_CYCLES];
+
+  // Issues, smoother space and state-port use of every cycle, and whether a
+  // sweep of predictions had users left in it
+  bit  alloc_at      [MAX_CYCLES];
+  bit  space_at      [MAX_CYCLES];
+  bit  port_at       [MAX_CYCLES];
+  bit  predicting_at [MAX_CYCLES];
+  bit  judge_predictions;
+  int  predictions_withheld;
 
   int  withheld;
   int  min_reads_long;
@@ -358,6 +385,24 @@ module tororo_kalman_descriptor_tb;
     end
   endtask
 
+  // Takes the access of a user at a cycle out of its sweep's record
+  function automatic bit drop_access(int user, int at);
+    for (int n = 0; n < access_count[user] && n < 4; n++) begin
+      if (access_cycle[user][n] == at && !access_write[user][n]) begin
+        for (int m = n; m < 3; m++) begin
+          access_cycle[user][m] = access_cycle[user][m + 1];
+          access_write[user][m] = access_write[user][m + 1];
+        end
+        access_count[user]--;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int merge_user;
+  int merge_write_due = -1;
+
   // --------------------------------------------------------------------------
   // One cycle
   // --------------------------------------------------------------------------
@@ -379,7 +424,8 @@ module tororo_kalman_descriptor_tb;
         fail($sformatf("desc_rsp_valid with %0s", response_due.size() == 0 ? "no read in flight" :
                        $sformatf("the oldest read due at cycle %0d", response_due[0])));
       end else begin
-        if (desc_rsp_data !== descriptor[response_user[0]])
+        if (desc_rsp_data !== descriptor[response_user[0]] &&
+            !(response_user[0] == replaced_user && cycle <= replaced_until && desc_rsp_data === replaced_word))
           fail($sformatf("descriptor of user %0d: got %014h, expected %014h", response_user[0], desc_rsp_data,
                          descriptor[response_user[0]]));
       end
@@ -392,7 +438,7 @@ module tororo_kalman_descriptor_tb;
     end
 
     // Request: held until accepted, a new one on the next cycle
-    if (!request_valid && chance(request_percent)) begin
+    if (!request_valid && (chance(request_percent) || (request_period > 0 && cycle % request_period == 0))) begin
       request_valid = 1'b1;
       request_user  = below(USERS);
     end
@@ -408,9 +454,24 @@ module tororo_kalman_descriptor_tb;
       request_valid = 1'b0;
     end
 
+    // A merge reads its user 2 cycles before desc_wr_ready and writes it in
+    // the cycle after. Neither belongs to a sweep.
+    if (desc_wr_ready === 1'b1) begin
+      merge_user      = int'(desc_wr_user);
+      merge_write_due = at + 1;
+      if (sweeps > 0 && !drop_access(merge_user, at - 2))
+        fail($sformatf("no state-port read of user %0d 2 cycles before desc_wr_ready", merge_user));
+    end
+    if (at == merge_write_due) begin
+      if (state_ram_ce !== 1'b1 || state_ram_we !== 1'b1 || int'(state_ram_addr) != merge_user)
+        fail($sformatf("no state-port write of user %0d in the cycle after desc_wr_ready", merge_user));
+    end
+
     // State port: a read of the accepted user read_offset cycles after its
     // acceptance, every other access the engine's
-    if (state_ram_ce === 1'b1) begin
+    if (state_ram_ce === 1'b1 && at == merge_write_due) begin
+      // merge write, checked above
+    end else if (state_ram_ce === 1'b1) begin
       int user;
       int due;
 
@@ -492,6 +553,34 @@ module tororo_kalman_descriptor_tb;
         if (withheld <= 5)
           fail($sformatf("no offer in cycle %0d, with a read waiting, %0d offers in the 7 cycles before and the state port free in its read cycle",
                          due, offers));
+      end
+    end
+
+    // A prediction is due in every cycle of a sweep of predictions in which
+    // the smoother has space, no read is offered, the state port is free in
+    // the prediction's read and write cycles, and the write cycle is not one
+    // that was offered 8 cycles earlier while a read waits. Judged once the
+    // write cycle has passed.
+    alloc_at[at]      = smoother_alloc === 1'b1;
+    space_at[at]      = smoother_space === 1'b1;
+    port_at[at]       = state_ram_ce === 1'b1;
+    predicting_at[at] = judge_predictions && !merging && sweeps > 0 && sweep_allocs[sweeps - 1] < USERS &&
+                        at > sweep_open_cycle[sweeps - 1] + 1;
+    if (read_offset >= 0 && at > PREDICT_WRITE_AFTER + REPEAT_DISTANCE) begin
+      int issue;
+      int write;
+      bit repeat_cycle;
+
+      issue        = at - PREDICT_WRITE_AFTER;
+      write        = issue + PREDICT_WRITE_AFTER;
+      repeat_cycle = waiting_at[issue - 1] && offer_at[write - REPEAT_DISTANCE - read_offset];
+      if (predicting_at[issue] && !alloc_at[issue] && space_at[issue] &&
+          !offer_at[issue] && !repeat_cycle && !port_at[issue + PREDICT_READ_AFTER] && !port_at[write]) begin
+        predictions_withheld++;
+        if (predictions_withheld <= 5)
+          fail($sformatf("no prediction issued in cycle %0d of a sweep of predictions, with smoother space, no offer, the state port free in cycles %0d and %0d, and %0s",
+                         issue, issue + PREDICT_READ_AFTER, write,
+                         waiting_at[issue - 1] ? "no offer 8 cycles before the write" : "no read waiting"));
       end
     end
 
@@ -621,6 +710,97 @@ module tororo_kalman_descriptor_tb;
       step();
   endtask
 
+  // A descriptor write arrives with reads requested every period cycles,
+  // once with the engine idle and once during a sweep of predictions with the
+  // next symbol queued behind it. It must be taken within WRITE_WAIT cycles
+  // of its arrival or of the last state-port write of the sweep, whichever is
+  // later, and no sweep may open while it waits.
+  int write_waits [2];
+  int longest_write_wait;
+
+  task automatic write_between_sweeps(int period);
+    for (int during_sweep = 0; during_sweep < 2; during_sweep++) begin
+      int user;
+      int arrival;
+      int limit;
+      int ready;
+      int last_write;
+      int wait_cycles;
+      int first_sweep;
+      logic [DESC_W-1:0] word;
+
+      request_period = period;
+      first_sweep    = sweeps;
+      if (during_sweep) begin
+        plan_symbol(0);
+        plan_symbol(between(30, 100));
+        limit = cycle + 4000;
+        while ((sweeps == first_sweep || sweep_allocs[sweeps - 1] < between(20, 200)) && cycle < limit)
+          step();
+      end else begin
+        repeat (between(20, 60))
+          step();
+      end
+
+      user          = below(USERS);
+      word          = random_descriptor();
+      merging        = 1'b1;
+      arrival        = cycle;
+      replaced_user  = user;
+      replaced_word  = descriptor[user];
+      replaced_until = MAX_CYCLES;
+      descriptor[user] = word;
+      desc_wr_valid <= 1'b1;
+      desc_wr_user  <= USER_W'(user);
+      desc_wr_data  <= word;
+      ready         = -1;
+      last_write    = -1;
+      limit         = cycle + 4000;
+      while (ready < 0 && cycle < limit) begin
+        step();
+        if (state_ram_ce === 1'b1 && state_ram_we === 1'b1)
+          last_write = cycle;
+        if (smoother_open === 1'b1 && cycle > arrival + 1)
+          fail($sformatf("period %0d: a sweep opened in cycle %0d while the descriptor write of cycle %0d waited",
+                         period, cycle, arrival));
+        if (desc_wr_ready === 1'b1)
+          ready = cycle;
+      end
+      desc_wr_valid <= 1'b0;
+      step();
+
+      if (ready < 0) begin
+        fail($sformatf("period %0d%0s: descriptor write of cycle %0d not taken in 4000 cycles", period,
+                       during_sweep ? " during a sweep" : "", arrival));
+      end else begin
+        wait_cycles = ready - (last_write >= arrival && last_write < ready ? last_write : arrival);
+        if (wait_cycles > write_waits[during_sweep])
+          write_waits[during_sweep] = wait_cycles;
+        if (wait_cycles > WRITE_WAIT)
+          fail($sformatf("period %0d%0s: descriptor write of cycle %0d taken in cycle %0d, %0d cycles after %0s, more than %0d",
+                         period, during_sweep ? " during a sweep" : "", arrival, ready, wait_cycles,
+                         last_write >= arrival && last_write < ready ? "the sweep's last write" : "its arrival",
+                         WRITE_WAIT));
+      end
+
+      replaced_until = cycle + 2 * RESPONSE;
+      repeat (8)
+        step();
+      merging = 1'b0;
+
+      limit = cycle + 8000;
+      while ((plan.size() > 0 || (sweeps > first_sweep && sweep_allocs[sweeps - 1] < USERS)) && cycle < limit)
+        step();
+      repeat (80)
+        step();
+      request_period = 0;
+      while (request_valid || response_due.size() > 0)
+        step();
+      if (plan.size() > 0)
+        fail($sformatf("period %0d: %0d store entries left after the write", period, plan.size()));
+    end
+  endtask
+
   int phase_errors;
 
   task automatic run_phase(string name, int symbols, int percent, int requests, int gap);
@@ -636,6 +816,7 @@ module tororo_kalman_descriptor_tb;
     predictions_seen  = 0;
     longest_pilotless = 0;
     request_percent   = requests;
+    judge_predictions = percent == 0;
     first_sweep       = sweeps;
     end_pulses        = 0;
     for (int s = 0; s < symbols; s++) begin
@@ -652,7 +833,8 @@ module tororo_kalman_descriptor_tb;
       step();
     repeat (80)
       step();
-    request_percent = 0;
+    request_percent   = 0;
+    judge_predictions = 1'b0;
     while (request_valid || response_due.size() > 0)
       step();
     if (sweeps > judged)
@@ -705,7 +887,10 @@ module tororo_kalman_descriptor_tb;
     desc_wr_user    = '0;
     desc_wr_data    = '0;
     request_percent = 0;
+    request_period  = 0;
     read_offset     = -1;
+    judge_predictions    = 1'b0;
+    predictions_withheld = 0;
     apply_reset();
 
     write_descriptors();
@@ -726,6 +911,18 @@ module tororo_kalman_descriptor_tb;
 
     // Random density and requests
     run_phase("random", 4, between(20, 90), 40, 0);
+
+    // Pilot-less sweeps with a read now and then, so that reads often stop
+    // waiting just before an offer's repeat cycle
+    run_phase("sparse", 2, 0, 20, 1200);
+
+    // Descriptor writes between sweeps, reads one every 2 to 12 cycles
+    phase_errors = errors;
+    for (int period = 2; period <= 12; period++)
+      write_between_sweeps(period);
+
+    $display("UNIT PHASE %-12s longest wait of a descriptor write %0d cycles idle, %0d cycles behind a sweep  %s",
+             "writes", write_waits[0], write_waits[1], errors == phase_errors ? "pass" : "FAIL");
 
     if (errors == 0)
       $display("UNIT PASS tororo_kalman_descriptor seed %0d, %0d cycles", seed, cycle);
