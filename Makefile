@@ -83,7 +83,7 @@ ci:
 	$(call ci_step,corner cases against their generator,$(MAKE) --no-print-directory check-corner-cases)
 	$(call ci_step,signoff $(CI_CHECKS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci)
 	$(call ci_step,four-state simulation,$(MAKE) --no-print-directory four-state)
-	$(call ci_step,estimator unit tests,$(MAKE) --no-print-directory unit-tests)
+	$(call ci_step,unit tests,$(MAKE) --no-print-directory unit-tests)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,global placement,$(MAKE) --no-print-directory place-global)
 	$(call ci_step,early sign-off,$(MAKE) --no-print-directory early)
