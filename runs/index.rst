@@ -29,6 +29,12 @@ router's after the stage's last repair. Run F16 took release 3.0 to GDS and ran
 the sign-off command's layout and timing checks alone (``--only``), and run F17
 is ``make signoff SIGNOFF_FLAGS=--record`` on the same commit. Run F18 is
 release 3.0's release run, and run F19 rebuilt it with ``make release-signoff``.
+Runs S1 and S2 synthesized the release 4.0 RTL with no layout, and run B3 ran its
+function checks in ``make ci``. Runs G7, P7 and P8 laid out intermediate
+commits of release 4.0 in release 3.0's outline: G7 up to global routing, P7
+and P8 to GDS with no sign-off, so their DRC counts the router's markers only.
+Run F20 is ``make signoff SIGNOFF_FLAGS=--record`` on release 4.0, run C2
+accounted for its standard-cell area, and run F21 is release 4.0's release run.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -72,4 +78,13 @@ F16   commit 8dd9f7b              GDS, partial       +13.5      0           +12.
 F17   commit 8dd9f7b, --record    GDS, sign-off      +13.5      0           +12.1      0         0      24,372 (70.9)   r24_release_3_0
 F18   commit b656efc              GDS, release       +13.5      0           +12.1      0         0      24,372 (70.9)   r24_release_3_0
 F19   commit b656efc, rebuilt     GDS, release       +13.5      0           +12.1      0         0      24,372 (70.9)   r24_release_3_0
+S1    commit f904659              synthesis          n/a        n/a         n/a        n/a       n/a    n/a             r25_release_4_0_rtl
+S2    commit 54e41bd              synthesis          n/a        n/a         n/a        n/a       n/a    n/a             r25_release_4_0_rtl
+G7    commit f904659              global route       +12.3      0           +13.1      0         n/a    24,917 (72.5)   r25_release_4_0_rtl
+P7    commit f904659              GDS, no sign-off   +10.0      0           +10.9      0         0      24,917 (72.5)   r25_release_4_0_rtl
+P8    b64a78b, 7fcc417, fb917c5   GDS, no sign-off   +9.2       0           +9.2       0         0      24,641 (71.7)   r25_release_4_0_rtl
+B3    commit 54e41bd, bench       RTL bench only     n/a        n/a         n/a        n/a       n/a    n/a             r25_release_4_0_rtl
+F20   commit c27bb21, --record    GDS, sign-off      F20_WNS    0           F20_HOLD   0         0      24,489 (71.3)   r26_release_4_0
+C2    F20, commit c27bb21         area account       n/a        n/a         n/a        n/a       n/a    24,489 (71.3)   r26_release_4_0
+F21   commit RELEASE_COMMIT       GDS, release       F21_WNS    F21_TNS     F21_HOLD   F21_OF    F21    F21_AREA        r26_release_4_0
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
