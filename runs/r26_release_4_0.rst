@@ -18,20 +18,83 @@ commit c27bb21 on.
 ===============
 
 Run F20 was ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
-c27bb21, at 8 layout threads, in F20_TIME. Make found the layout of the same RTL
-and settings up to date and reused it. The run reported these lines, among
-others:
+c27bb21 with ``signoff/pending`` empty, at 8 layout threads, in 25 minutes 56
+seconds. Make found the layout of the same RTL and settings up to date and
+reused it. The run reported these lines, among others:
 
 ::
 
-    F20_VERDICT
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 255 s
+    PASS  slack        36 of 36 items passed, 382 s
+    PASS  lvs          7 of 7 items passed, 411 s
+    PASS  bench        16 of 16 items passed, 632 s
+    PASS  coverage     3 of 3 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 1138 s
+    PASS  ir           2 of 2 items passed, 1327 s
+    PASS  mutants      2 of 2 items passed, 1404 s
+    PASS  gatesim      24 of 24 items passed, 1413 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tororo_cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-F20_NOTES
+The goals check read the four intake goals as met (lowest intake 2,000,
+short-heavy 2,000 and mixed behind a pilot-less symbol 1,997 elements a
+kilocycle, against at least 1,990, and 4 cycles a three-beat group against at
+most 4), the update bound at 3,262 × 4 = 13,048 against 15,360 and the die at
+35,995 um² against 36,000 um². With ``--record`` the record check compares
+nothing, so it is not applicable in run F20.
 
-The figures of run F20 are given in the next table beside those of release
-3.0's record run F17, which equal those of its release run F18.
+Every project check beside the command passed. The clock report ran at three
+corners in both modes. The scan shift passed through all sixteen chains and
+caught chain 7 broken on purpose alone. The four-state run of the routed netlist
+found ``pilot_tready``, ``slot_tready``, ``comb_tvalid`` and ``ring_out_valid``
+known throughout, and its run without reset was caught. The Vt-mix report and
+the utilization report (71.3%) were written, the views agreed and the SS model
+given as the FF model was refused, and the pin access trial routed all 333 pins
+of the LEF and refused its copy without the design rule width (1,093
+violations). The figures of run F20 are given in the next table beside those of
+release 3.0's record run F17, which equal those of its release run F18.
 
-F20_TABLE
+=============================================  ===================  ===================
+Figure                                         F17 (release 3.0)    F20 (release 4.0)
+=============================================  ===================  ===================
+Synthesized cells, registers                   69,325, 16,493       72,382, 15,821
+Placed cells                                   76,365               78,784
+Utilization (cells, taps and macros)           70.9%                71.3%
+Standard cells, without taps and fill          12,406.3 um²         12,522.7 um²
+Setup slack at SS, func / shift                +13.5 / +402.8 ps    +11.6 / +345.1 ps
+Hold slack at FF                               +12.1 ps             +12.5 ps
+Port registers against the mean arrival        18.7 ps              9.9 ps
+Clock insertion at SS, skew                    402 ps, 56 ps        433 ps, 46 ps
+Static IR drop, VDD and VSS                    0.20%, 0.19%         0.20%, 0.19%
+Power at the workload (memories)               50.7 mW (33.3 mW)    53.1 mW (33.3 mW)
+TT leakage of standard cells, before / after   78.3 / 35.5 uW       90.1 / 45.2 uW
+Vt mix after recovery (SLVT, LVT, RVT)         3.1%, 12.4%, 84.5%   4.5%, 12.2%, 83.4%
+Wire length                                    516,994 um           520,409 um
+Timed endpoints                                67,910               65,614
+DRC (router, deck)                             0, 0                 0, 0
+Line and branch coverage                       99.8%, 99.0%         99.7%, 99.0%
+Mutants caught, all / control                  28 of 30, 19 of 20   29 of 30, 17 of 20
+Update bound (worst judged span × N)           3,140 × 4            3,262 × 4
+Serial span of the timeline run                40,056 cycles        39,455 cycles
+=============================================  ===================  ===================
+
+The port-register figure is the project's clock report, the largest distance of
+a port register's arrival from the mean of its clock's registers. The sign-off
+command's own port skew of run F20 is 13.0 ps. Its ``clk`` registers arrive at
+434.0 ps on average at SS (420.1 to 466.6 ps), and those of ``ring_clk`` at 250.9
+ps (247.1 to 253.5 ps), 68 ps earlier than in release 3.0.
+
+The cells leak 9.7 uW more after the Vt recovery than in release 3.0, and 11.8
+uW more before it. The flow's own timing read 13.3 ps of setup slack before the
+recovery and 10.0 ps after it, and 3,508 cells stay SLVT against 2,354. Power at
+the workload rose by 2.5 mW, all of it outside the memories, whose estimate is
+unchanged. The causes of both rises were not traced by unit. Every path met
+setup, those of the store's new read and write registers included, with the
+CORDIC units and the store placed without a region (section 3). The bench,
+coverage and mutant figures equal those of run B3, and the mutant check left
+mutants 16, 97, 101 and 109 alive (runs record r25_release_4_0_rtl, section 3).
 
 2. Area account before and after
 ================================
@@ -144,12 +207,41 @@ beside the rest of the store, which reaches north toward the estimator. The
 paths from the banks of both columns to the units met timing without a region
 of their own (section 1).
 
-4. Release run
+4. Pins against release 3.0
+===========================
+
+The pin list, the scripts of the floorplan and the pins, and the constraints are
+unchanged since release 3.0's commit b656efc. The pin check
+(``scripts/check_pins.py`` with ``flow/pins.tsv``), run by hand on the final DEF
+of run F20, found all 333 pins at their computed places, with every range and
+every group's first and last pin as on release 3.0 (integration notes, section
+8). The LEF of run F20 agrees with its final DEF at every signal pin, in layer
+and centre. Its pin groups have the counts, edges, layer split, first and last
+pin centres and pin sizes that the integration notes give for the LEF of run F17
+(sections 2 and 3), with the same 255, 40, 249 and 39 obstruction rectangles on
+M4 to M7 and the same 15 VDD and 16 VSS straps on M9. Release 3.0's LEF itself
+was not at hand, so the two files were not compared pin by pin. Both layouts
+place every pin by the same rule from the same outline, memory columns and pin
+list, and both pass the pin check, so every pin keeps its position and layer.
+
+5. Release run
 ==============
 
-F21_SECTION
+Run F21 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of the release commit RELEASE_COMMIT beside the lock, with an empty build
+folder and 8 layout threads. F21_RESULT
 
-5. Not checked
+6. Not checked
 ==============
 
-F20_NOT_CHECKED
+The DRC deck ran on 80 of the die's 396 windows and left 149,688 markers of 15
+stock rules unjudged, and the memories were checked as their LEF pins only.
+Among the unjudged markers are 11 of GATE.S.1 at one cell abutment at x = 117.6
+um, y = 46.2 to 46.5 um, which were not traced to their cause, as release 3.0's
+11 at x = 133.7 um were not. The ``rtl`` check rests 789 of its 48,707 compare
+points on 20,000 random cycles. The static drop is taken with the block fed on
+all of its M9 strap pins. The causes of the higher leakage and power and of the
+larger repair after the clock tree were not traced by path or unit, and release
+3.0's routed layout was not accounted by unit. The CORDIC units' positions are
+percentiles of cell origins, and no path from a bank to a unit was reported on
+its own.
