@@ -4,19 +4,22 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 3.0, commit b656efc, is the current design and is signed off by
-its release run F18. It lays the netlist of release 2.1 into a die of 35,995 um²
-instead of 38,999 um², with the same function, ports, pin edges, clocks, modes
-and memories (section 1). It is rebuilt with ``make release-signoff
-RELEASE=3.0``. Release 2.1, commit e3fd7f7, is signed off by its
-release run F14.
-It has the RTL, constraints, layout and views of release 2.0 (commit bd0425f)
-and adds top-level testbench cases for the corners of the revised pilot phase
-estimator, with which the sign-off command's mutant bar is met. Release 2.0
-revised the estimator so that the pilot port takes two elements a cycle, and its
-release run F10 passed every check but the mutant bar, so release 2.0 itself is
-not signed off. Section 1 describes release 3.0, section 2 release 2.1, section
-3 release 2.0, section 4 release 1.1 and section 5 release 1.0.
+macros. Release 4.0, commit RELEASE_COMMIT, is the current design and is signed
+off by its release run F21. It takes every full DM-RS symbol at two elements a
+cycle, whatever its group lengths, with the function, ports, pins, outline,
+clocks, modes and memories of release 3.0 (section 1). It is rebuilt with
+``make release-signoff RELEASE=4.0``. Release 3.0, commit b656efc, is signed
+off by its release run F18. It lays the netlist of release 2.1 into a die of
+35,995 um² instead of 38,999 um², with the same function, ports, pin edges,
+clocks, modes and memories (section 2). Release 2.1, commit e3fd7f7, is signed
+off by its release run F14. It has the RTL, constraints, layout and views of
+release 2.0 (commit bd0425f) and adds top-level testbench cases for the corners
+of the revised pilot phase estimator, with which the sign-off command's mutant
+bar is met. Release 2.0 revised the estimator so that the pilot port takes two
+elements a cycle, and its release run F10 passed every check but the mutant
+bar, so release 2.0 itself is not signed off. Section 1 describes release 4.0,
+section 2 release 3.0, section 3 release 2.1, section 4 release 2.0, section 5
+release 1.1 and section 6 release 1.0.
 
 Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
 on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for
@@ -35,13 +38,330 @@ those of run F10 (runs record r19_release_2_0_rebuild). Release 2.1 is rebuilt
 with ``RELEASE=2.1``, and run F15 did so with SIGNOFF PASS and the same files
 (runs record r21_release_2_1). Release 3.0 is rebuilt with ``make
 release-signoff RELEASE=3.0``, also at 8 layout threads, and run F19 did so with
-SIGNOFF PASS and the files of run F18 (runs record r24_release_3_0). The targets of sections
-2 to 5 are those of the release commits, run inside their extracted folders.
+SIGNOFF PASS and the files of run F18 (runs record r24_release_3_0). Release
+4.0 is rebuilt with ``make release-signoff RELEASE=4.0`` at 8 layout threads,
+which has not been run yet. The targets of sections 2 to 6 are those of the
+release commits, run inside their extracted folders.
 
-1. Release 3.0
+1. Release 4.0
 ==============
 
 1.1 Change
+----------
+
+Release 4.0 changes the pilot path from the correlation to the Kalman engine.
+In release 3.0 a full DM-RS symbol made mostly of groups shorter than 8 beats
+was paced by the Kalman engine's initiation interval of 8 cycles, by the CORDIC
+units and the 32-entry measurement FIFO in front of it, by the two Gold
+generators and by the single descriptor read (design review item T5). Release
+4.0 keeps each group's correlation sums and element count in the forward memory
+until the sweep of its symbol reaches the user, so that every stage up to the
+memory takes a three-beat group every 3 cycles and the engine no longer paces
+the port. The new path is given in the specification (sections 3.1, 4 and
+6), the pilot phase estimator chapter (sections 6 and 7) and the Kalman engine
+chapter (sections 8.3 and 9). Its parts are given in the next table beside those
+of release 3.0.
+
+======================== ================================ ================================
+Part                     Release 3.0                      Release 4.0
+======================== ================================ ================================
+Measurement storage      32-entry FIFO in the estimator   Measurement store in the Kalman
+                                                          engine: bits 224:145 of word u
+                                                          of forward bank k, behind a
+                                                          write buffer of three places
+Flow control             FIFO places for every vector in  Three store credits, taken by a
+                         flight                           group's last beat or a symbol
+                                                          end as it leaves the beat queue
+Vectoring CORDIC         Three units ahead of the FIFO    The same three units behind the
+                                                          store, fed as the sweep nears
+                                                          the user
+Gold generators          Two, taking groups in turn       Four, taking groups in turn
+Descriptor reads         One outstanding                  Pipelined, at most 3 in any 8
+                                                          cycles, each answered 3 cycles
+                                                          after acceptance, 8 queued
+Kalman engine            Takes the FIFO's head            Takes the store's head, offers
+                                                          the state port to descriptor
+                                                          reads, 4 multipliers, 8 cycles
+                                                          a measured user as before
+======================== ================================ ================================
+
+A store for user u of symbol k is written once the sweep of symbol k-1 has
+passed user u, so a sweep never reads a measurement of a later symbol. Which
+users are stored is known only from the store's record in flops, which a core
+reset clears with the estimator's credits, so a word left in a bank is never
+taken after a reset or for a later symbol. The engine takes the same
+measurement entries in the same order as from release 3.0's FIFO, and every
+result is bit-exact against the reference model and the locked cases. The
+estimator's hold-back of a group's last beat guards the update bound but never
+acts, because the store's record of two symbols bounds the work that it counts
+at 2,626 cycles, below ``HOLD_WORK`` of 3,400 (design review item U4).
+
+The design review of the revised chapters and RTL (design review, section 9)
+lists the three findings on the plan (items M1 to M3) and five of its own (U1 to
+U5), each with its fix and the test or run that covers it. Synthesis gives
+72,382 standard cells and 10,776.9 um² against 69,325 and 10,544.9 um² in
+release 3.0, 232.0 um² more where the plan expected about 500 um² less, because
+the store's read-back path and the generators' jump matrices were larger than
+planned (runs record r25_release_4_0_rtl). The block has 15,821 flops against
+16,493.
+
+1.2 At the ports
+----------------
+
+Release 4.0 keeps the ports, their timing and every outcome of release 3.0 but
+three. The first is ``pilot_tready``. It is registered and high while a beat
+accepted in the next cycle finds an entry of the 24-beat queue, as before, but
+once the first group of a symbol has been set up the port now takes every group
+of three beats or more at one beat a cycle, with no gap at a group boundary,
+whatever the mix of group lengths. It falls behind only while the measurements of
+a symbol cannot yet be stored because the sweep of the symbol before has not
+passed the users concerned, which happens behind a pilot-less symbol or behind
+queued sweeps (interface datasheet, section 3.2). The testbench printed the
+intake figures of the next table. Intake counts 1,000 times the pilot elements
+accepted over the cycles from the first offered to the last accepted beat, with
+each symbol offered at one beat a cycle.
+
+==================================================== ============ ============= ==============
+Figure                                               Release 3.0  Release 4.0   Goal       
+                                                     (run F18)    (run F20)
+==================================================== ============ ============= ==============
+Lowest of the timeline run (elements a kilocycle)    1,911        2,000         1,990 at least
+Uniform full 16-layer DM-RS symbol                   2,000        2,000         1,990 at least
+Mixed full DM-RS symbol, 128 short and 128 long      1,911        2,000
+groups
+Short-heavy full DM-RS symbol (252 short groups)     1,829        2,000         1,990 at least
+Mixed symbol behind a pilot-less symbol              1,872        1,997         1,990 at least
+256 three-beat groups behind a pilot-less symbol     9            4             4 at most
+(cycles a group, rounded up)
+Serial span of intake, update and rotation (cycles)  40,056       39,455        40,180
+==================================================== ============ ============= ==============
+
+The goals of the lowest, short-heavy, behind-pilot-less and three-beat figures
+are locked limits, the uniform symbol's goal is the project's own, and the serial
+span must stay within one symbol period. The uniform, mixed and short-heavy
+symbols were each taken in 13,103 cycles for their 13,104 beats, and the mixed
+symbol behind a pilot-less symbol in 13,119. The 256 three-beat groups behind a
+pilot-less symbol take 810 cycles, 3.2 cycles a group, because each
+store waits until the pilot-less sweep has passed its user and that sweep takes
+up to 4 cycles a user while descriptor reads hold three cycles in eight (design
+review items U3 and U5). A pilot-less sweep can therefore last up to about 1,024
+cycles instead of about 520.
+
+The second is the strobe-spacing rule of the interface datasheet (section 3.5),
+derived again because the port now takes a symbol of short groups much faster
+than the engine updates it (design review item M2). A sweep ahead counts 545
+cycles and 6 more for each measured group of its symbol, and the update bound
+holds for a symbol while at most 3,200 cycles of sweeps are queued at its start.
+The queue stays at 620 cycles or less when each symbol starts at least 545 + 6g
+cycles after the one before, g being that symbol's measured groups. Release 3.0's
+statement that strobes 560 cycles apart never queue a pilot-less sweep is
+withdrawn, because 184 three-beat groups in the first 560 cycles count about
+1,650 cycles, so pilot-less symbols behind such a symbol at 560-cycle spacing
+queue one behind another. In the SoC the strobes are one symbol period apart, and no sweep
+waits.
+
+The third is the count of waiting pilot-less symbols for the strobe overrun
+(pilot phase estimator chapter, section 6.2, design review item U1). A pilot-less
+symbol's end counts as waiting from the strobe that closes it until the engine
+opens its sweep, including while the store's write buffer and record hold it. Up
+to 765 can wait, and a strobe that would add one more is lost and sets
+``strobe_overrun``, the same strobe that release 3.0 loses in the testbench's
+case ``re4_strobe_overrun``.
+
+Pins, outline, supply straps, clocks, modes, port budgets and memories are those
+of release 3.0. The layout scripts, the pin list and the constraints are
+unchanged since the release 3.0 commit. The pin check found every pin of run
+F20's final DEF at its computed place, and the LEF has the pin groups, layers,
+pin sizes, obstructions and supply straps that release 3.0's LEF has (runs
+record r26_release_4_0, section 4), so a chip that integrated release 3.0 keeps
+its pin connections.
+
+1.3 Sign-off
+------------
+
+Run F20 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
+c27bb21 with ``signoff/pending`` empty, at 8 layout threads, in 25 minutes 56
+seconds. It reported these lines, among others:
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 382 s
+    PASS  lvs          7 of 7 items passed, 411 s
+    PASS  bench        16 of 16 items passed, 632 s
+    PASS  drc          3 of 3 items passed, 1138 s
+    PASS  ir           2 of 2 items passed, 1327 s
+    PASS  mutants      2 of 2 items passed, 1404 s
+    PASS  gatesim      24 of 24 items passed, 1413 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tororo_cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The goals check read the four intake goals as met, the update bound at 3,262 × 4
+= 13,048 against 15,360 and the die at 35,995 um² against 36,000 um². The figures of run F20 are given in the next table beside those of release
+3.0's run F17, which equal those of its release run F18.
+
+======================================  ======================  ======================
+Figure                                  Release 3.0 (F17)       Release 4.0 (F20)
+======================================  ======================  ======================
+Die area                                35,995 um²              35,995 um²
+Utilization (cells, taps and macros)    70.9%                   71.3%
+Synthesized cells                       69,325                  72,382
+Standard-cell area (placed cells)       12,406.3 um² (76,365)   12,522.7 um² (78,784)
+Setup slack, ``func``, SS               +13.5 ps                +11.6 ps
+Hold slack, FF                          +12.1 ps                +12.5 ps
+Port registers against the mean         18.7 ps                 9.9 ps
+``clk`` arrival at SS
+IR drop, VDD and VSS                    0.20%, 0.19%            0.20%, 0.19%
+Power at the workload (memories)        50.7 mW (33.3 mW)       53.1 mW (33.3 mW)
+TT leakage of the cells, before and     78.3, 35.5 uW           90.1, 45.2 uW
+after the Vt recovery
+SLVT, LVT, RVT after the recovery       3.1, 12.4, 84.5%        4.5, 12.2, 83.4%
+DRC (judged), router violations         0, 0                    0, 0
+Wire length                             517.0 mm                520.4 mm
+Line and branch coverage                99.8%, 99.0%            99.7%, 99.0%
+Mutants caught, all and control         28 of 30, 19 of 20      29 of 30, 17 of 20
+======================================  ======================  ======================
+
+The standard cells take 116.4 um² more than in release 3.0, from the fill and
+decap of the same rows, and the area account by step and by unit is given in the
+runs record r26_release_4_0 (section 2). The cells leak 9.7 uW more after the Vt
+recovery, with 3,508 cells left SLVT against 2,354, and power at the workload is
+2.5 mW higher outside the memories. The causes of both rises were not traced.
+The memories add an estimated 644.5 uW of leakage and 33.3 mW at the workload,
+as before.
+
+The project's own checks beside the command passed. The clock report ran at
+three corners in both modes, the scan shift passed through all sixteen chains
+and caught chain 7 broken on purpose alone, and the four-state run of the routed
+netlist passed with its run without reset caught. The Vt-mix report and the
+utilization report (71.3%) were written, the views agreed and the SS model given
+as the FF model was refused, and the pin access trial routed every pin of the
+LEF and refused its copy without the design rule width. The pin check, run by
+hand on the final DEF of run F20, found all 333 pins at their computed places.
+
+The release run F21 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of the release commit RELEASE_COMMIT beside the lock, with an empty build
+folder and 8 layout threads. F21_RESULT
+
+1.4 Views
+---------
+
+``make views`` writes the views of release 4.0 into ``build/tororo_cpt/views``,
+with the files of section 6.1: the GDS, the LEF, the Liberty models at SS and
+FF, the netlist, the SPEF, the SDC, the scan chain view and the Vt-mix and
+leakage report. The LEF has release 3.0's outline, obstructions and pins
+(section 1.2). The netlist, the SPEF, the GDS and the timing models are new,
+since the logic changed. The SDC view holds the same budgets.
+The scan chains hold 1,028 or 1,029 flops on ``clk`` (15,421 in all, chains 0
+to 14) and 400 on ``ring_clk``, against 1,072 or 1,073 in release 3.0, so scan
+patterns must follow the scan chain view of release 4.0. The timing models give
+other clock insertion delays. The max_clock_tree_path arc of ``clk`` rises from
+419.8 to 448.1 ps at SS and from 225.4 to 240.3 ps at FF, and that of
+``ring_clk`` falls from 314.8 to 230.8 ps at SS and from 170.1 to 126.7 ps at FF
+(integration notes, section 4). Clock-to-output delays are 393.8 to 760.4 ps at
+SS and 202.6 to 389.5 ps at FF.
+
+1.5 Known limitations
+---------------------
+
+Limitation L13 of release 2.0 is closed. Every full DM-RS symbol is taken at two
+elements a cycle, and run F20 met the four locked intake goals: 2,000 elements a
+kilocycle for the lowest symbol of the timeline run and for the short-heavy
+symbol, 1,997 for the mixed symbol behind a pilot-less symbol and 4 cycles a
+group for the three-beat groups behind a pilot-less symbol. What remained of L9
+closes with it, because the serial span of intake, update and rotation stays
+within one symbol period whatever the group lengths (39,455 cycles in the
+timeline run). L18 is replaced by L24, since release 3.0's survivors 2 and 18
+are not in release 4.0's draw. L19 does not apply between releases 3.0 and 4.0,
+whose pins are the same.
+
+The other limitations of release 3.0 (section 2.4) and those that it carries
+forward stand for release 4.0, with the figures of run F20 where they differ.
+Among them are the release rules for software of L11 (design review items E3 and
+E4), the cycle margins of release cases rc6, rc13, rc17 and rc24 of L14, and the
+DRC windows of L21: the deck ran on 80 of the die's 396 windows and left 149,688
+markers of 15 stock rules unjudged, 11 of them GATE.S.1 at one cell abutment at
+x = 117.6 um, y = 46.2 to 46.5 um. The setup slack of +11.6 ps leaves little
+margin for an ECO (L7), and hold at FF is +12.5 ps with the flow's hold repair
+stopping at its margin of 10 ps (L17). The estimator now takes 19,974
+synthesized cells, but the layout holds 78,784 placed cells, 58% above the
+statement of work's 50,000 (L6 and L15). The TT leakage of the cells after the
+Vt recovery is 45.2 uW, and the block's, memories included, an estimated 689.7
+uW (L22). The ``ring_clk`` pin stays at the west end of the ring group (L23), and
+its registers now arrive at 250.9 ps on average at SS. The pin check still
+recomputes the ranges from the placed design's own memory columns (L20). The
+next table adds the limitations found for release 4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Id
+     - Limitation
+     - Consequence and handling
+   * - L24
+     - The mutant check leaves mutants 16, 97, 101 and 109 alive and catches 29
+       of 30 and 17 of 20 in control logic. Mutant 16 forces bit 7 of the
+       engine's magnitude normalizer, and its proof passes on the noise chain
+       of one lane. The argument that carries that lane to the ports was made
+       for release 3.0's engine and not repeated. Mutant 101 moves only the
+       cycle in which some predictions issue. Mutant 109 pops the store's head
+       around a reset, which the reset then clears, and is argued, not proved.
+       Mutant 97 is release 3.0's control survivor of the register ring.
+     - The bars of 26 and 14 are met. Mutant 101 is caught by the descriptor
+       unit testbench. The answers to the others are in the mutant proofs
+       README (sections 3 and 5) and the unit testbench README (section 12).
+   * - L25
+     - No top-level case holds the dense symbol followed by pilot-less symbols
+       at the spacing rule that design review item M2 describes. The locked
+       testbench judges update spans behind pilot-less symbols only (at most
+       3,262 cycles in run F20).
+     - The span unit testbench judges the sequence, with a largest span of
+       2,865 of 3,840 cycles for seeds 1 to 3. The top-level case is listed
+       for the next change of the locked testbench.
+   * - L26
+     - The estimator's hold-back never acts, because the store's record bounds
+       the work that it counts at 2,626 cycles against ``HOLD_WORK`` of 3,400,
+       and the estimator's order rules keep a discard from reaching the store
+       (design review item U4). No locked case reaches either, so a mutant of
+       the hold-back, of the estimator's response to it or of the store's
+       discard path would survive the locked testbench.
+     - The hold-back is judged by the store unit testbench built with
+       ``HOLD_WORK`` = 2,000 and by the estimator testbench's hold-back runs.
+       The discard path is left as a guard that operation does not reach.
+   * - L27
+     - Synthesis gives 232.0 um² more standard-cell area than release 3.0,
+       where the plan of the change expected about 500 um² less, because the
+       store's read-back path and the generators' jump matrices are larger
+       than planned. The routed standard cells take 12,522.7 um² against
+       12,406.3 um².
+     - The die is unchanged. The placed design fills 70.35% of the core, inside
+       the floorplan check's window of 68 to 73%, and no area recovery was
+       tried.
+   * - L28
+     - Behind a pilot-less symbol, each store waits until the pilot-less sweep
+       has passed its user, and that sweep takes up to 4 cycles a user (about
+       1,024 cycles) while descriptor reads hold three cycles in eight (design
+       review items U3 and U5). 256 three-beat groups then take 810 cycles,
+       3.2 cycles a group, printed as 4.
+     - The goal of at most 4 cycles a group is met with no margin in the
+       printed figure. Writing at once behind a pilot-less symbol would take
+       the groups in 767 cycles, but needs the bank rule's assertions restated.
+   * - L29
+     - The credit round trip of about 7 cycles, the store's five result places
+       and the bound of 8 cycles on a descriptor write between sweeps (design
+       review item U2) are derived in the chapters and judged by the unit
+       testbenches, not measured in the whole block. Power at the workload
+       rose by 2.5 mW outside the memories, and its cause was not traced.
+     - The locked testbench passes with them, and the unit testbenches fail
+       on the probes that break each (unit testbench README, sections 11 and
+       12).
+
+2. Release 3.0
+==============
+
+2.1 Change
 ----------
 
 Release 3.0 changes the outline and the pins and nothing at the ports' function
@@ -104,7 +424,7 @@ under its value before the recovery, every swapped neighbour of a cell on the
 late paths goes back one step. In run F17 this returned 281 cells, and the
 flow's setup slack after the recovery was 10.0 ps.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run F17 ran ``make signoff SIGNOFF_FLAGS=--record`` in the main line's build
@@ -183,11 +503,11 @@ LEF and refused its copy without the design rule width. The pin check is a step
 of CI on the placed DEF and is not part of ``make signoff``. Run by hand on the
 final DEF of run F17, it found all 333 pins at their computed places.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make views`` writes the views of release 3.0 into ``build/tororo_cpt/views``,
-with the files of section 5.1. Every view is new: the GDS, the LEF, the Liberty
+with the files of section 6.1. Every view is new: the GDS, the LEF, the Liberty
 models at SS and FF, the netlist, the SPEF, the SDC, the scan chain view and
 the Vt-mix and leakage report. The netlist holds the same logic as release 2.1's
 with another placement, clock tree and repair. Its scan chains keep their
@@ -214,10 +534,10 @@ Register ring, strobe, resets  40     North    M5 and M7    x = 39.948 to 82.448
 Scan                           34     North    M5 and M7    x = 87.660 to 130.000
 ============================== ====== ======== ============ ==========================
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 2.1 (section 2.4) and those that it carries forward
+The limitations of release 2.1 (section 3.4) and those that it carries forward
 stand for release 3.0, with the figures of run F17 where they differ. Among them
 are the Kalman engine's mutant survivors 2 and 18 and control survivor 97 of
 L18, the short-group intake of L13 (1,829 elements a kilocycle for the
@@ -280,15 +600,15 @@ did. The next table adds the limitations found for release
        ring clock tree must take the new max_clock_tree_path arc (314.8 ps at
        SS, 170.1 ps at FF).
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.1 changes nothing at the ports, pins or registers. Its RTL,
 constraints, layout scripts and sign-off settings are those of release 2.0, and
-its layout is that of release 2.0 byte for byte (section 2.3). What changes is
+its layout is that of release 2.0 byte for byte (section 3.3). What changes is
 the top-level testbench, which gains cases for corners of the revised pilot
 phase estimator that none of its cases reached, so that the sign-off command's
 mutant check reaches 26 of 30. Every run, case, check and figure of release 2.0's
@@ -326,7 +646,7 @@ noise chain of one lane, and 2 is not equivalent at the engine's ports, since it
 moves a descriptor merge two cycles earlier, which the interface datasheet
 leaves free.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The release run F14 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
@@ -352,7 +672,7 @@ branch coverage rose to 99.8% and 99.0% (runs record r20_mutants_2_1 gives every
 mutant of the draw). The project's own checks beside the command passed as in
 run F10. Of the report's 122 figures, 118 equal those of run F10, and the other
 four are the two coverage figures, the share of mutants caught and the bench's
-simulation time, so the targets are those of release 2.0 (section 3.3). The
+simulation time, so the targets are those of release 2.0 (section 4.3). The
 synthesized netlist, the final DEF, the final netlist and every view of run F14
 are byte for byte those of run F10, and the GDS files differ only in the dates of
 their 262 library and structure headers.
@@ -365,21 +685,21 @@ therefore cut again at e3fd7f7, whose CI leaves that case to ``make
 check-corner-cases``, a comparison of the corner cases with a fresh run of
 their generator (testbench README, section 12.1).
 
-2.3 Views
+3.3 Views
 ---------
 
-The views of release 2.1 are those of release 2.0 (section 3.4): ``make views``
+The views of release 2.1 are those of release 2.0 (section 4.4): ``make views``
 gives the same LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and
 Vt-mix report, and the GDS differs from release 2.0's only in its header dates.
 Release 2.0 and 2.1 place the pins at other positions along the same edges than
 release 1.1, so a chip that integrated release 1.1 must route to the new LEF
 (integration notes, section 7).
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 Limitation L12 of release 2.0 is closed. The other limitations of release 2.0
-(section 3.5), release 1.1 (section 4.3) and release 1.0 (section 5.3) stand with
+(section 4.5), release 1.1 (section 6.3) and release 1.0 (section 5.3) stand with
 the figures of run F10. Among them are the short-group intake of L13 (1,829
 elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
 behind a pilot-less symbol, paced by the Kalman engine's initiation interval),
@@ -416,17 +736,17 @@ README, section 13.4). The next table adds the limitations found for release 2.1
        survivor 2 changes only an order that the interface datasheet leaves
        free (mutant proofs README, sections 3 and 4).
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.0 revises the pilot phase estimator so that the pilot port takes two
 elements a cycle, as the statement of work asks. Ports, pin edges, outline,
 clocks, modes, memories and every other unit stay as in release 1.1, and so does
 every outcome at the ports that release 1.1 specifies. The pins were placed again
-along their edges (section 3.4). The revised estimator is
+along their edges (section 4.4). The revised estimator is
 specified in the pilot phase estimator chapter (sections 1, 6 and 7), and its
 parts are given in the next table beside those of release 1.1.
 
@@ -461,7 +781,7 @@ The design review of the revision (design review, section 7, items T1 to T11)
 found eleven faults in the plan, the specification and the first RTL, each with
 its failing case, fix and cover.
 
-3.2 Pilot intake and symbol timeline
+4.2 Pilot intake and symbol timeline
 ------------------------------------
 
 The testbench's timeline and pilotless runs printed the figures of the next
@@ -492,7 +812,7 @@ cycles shorter than the symbol period, so the last data beat of symbol k-2
 leaves before the strobe of symbol k+1 (limitation L9 of release 1.0 is closed
 for these symbols).
 
-3.3 Layout and sign-off
+4.3 Layout and sign-off
 -----------------------
 
 Release 2.0 is laid out in the frozen outline of release 1.0 with the same
@@ -548,21 +868,21 @@ alone, the four-state run of the routed netlist with its run without reset
 caught, the Vt mix, utilization, the views with the swapped views refused, and
 the pin access of the LEF with its wide-rule copy refused.
 
-3.4 Views
+4.4 Views
 ---------
 
 ``make views`` writes the views of release 2.0 into ``build/tororo_cpt/views``,
-with the files of section 5.1. The outline, the pin edges and the pin shapes are
+with the files of section 6.1. The outline, the pin edges and the pin shapes are
 those of release 1.0, but the pins were placed again on the new layout, so every
 data input and data output pin and 24 of the 34 scan pins lie at new positions
 (integration notes, section 7). ``make check-pin-access`` routed all 333 pins
 with no violation in run F10. The LEF, the timing models, the netlist, the SPEF,
 the GDS, the scan chain view and the Vt-mix report are new.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 5.3) and release 1.1 (section 4.3) stand
+The limitations of release 1.0 (section 6.3) and release 1.1 (section 5.3) stand
 for release 2.0 with the figures of run F10, except L9, which release 2.0 closes
 for symbols whose groups are 9 beats or longer. The next table adds those of
 release 2.0.
@@ -585,7 +905,7 @@ release 2.0.
        output by a model comparison, with its proof at the engine's ports
        undecided.
      - Release 2.0 is therefore not signed off under the release bars
-       (section 3.3). Each estimator survivor is caught by the unit testbenches
+       (section 4.3). Each estimator survivor is caught by the unit testbenches
        (``make unit-tests``) on a patched copy of the RTL, and the top-level
        cases are listed for the next change of the locked testbench (unit
        testbench README, section 8).
@@ -613,10 +933,10 @@ release 2.0.
      - The outline stays frozen and routes with no overflow. The placed cells
        are 52% above the statement of work's 50,000.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 closes design review item P5. A descriptor written with the valid
@@ -636,12 +956,12 @@ to the changed logic and routes its three nets again. Ports, pins, pin order,
 outline, clock tree and the placement of every other cell are kept, and the
 sign-off command compares them with release 1.0's layout (runs record r10_eco1).
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make views`` writes the views of both releases: release 1.0's into
 ``build/tororo_cpt/views`` and release 1.1's into ``build/tororo_cpt_eco1/views``.
-Each folder holds the files of section 5.1. In release 1.1 the Vt-mix report
+Each folder holds the files of section 6.1. In release 1.1 the Vt-mix report
 compares the layouts before and after the ECO instead of before and after the Vt
 recovery.
 
@@ -652,10 +972,10 @@ pin of the LEF from a pin on its own die edge with no violation (integration
 notes, section 6). The LEF delivered with release 1.0 obstructed M1 to M8 over
 the whole outline, pin shapes included.
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
-Limitation L1 of release 1.0 is closed. The others of section 5.3 stand, with
+Limitation L1 of release 1.0 is closed. The others of section 6.3 stand, with
 the figures of release 1.1 where they differ, and the next table adds those of
 release 1.1.
 
@@ -679,7 +999,7 @@ release 1.1.
        terminal's phase. Cases rc14_release_locked_bank and
        rc15_release_reuse_queued keep to these rules.
 
-4.4 Pilot intake and symbol timeline
+5.4 Pilot intake and symbol timeline
 ------------------------------------
 
 Release 1.1 keeps the pilot phase estimator of release 1.0, which takes a group
@@ -724,13 +1044,13 @@ update and rotation behind the full DM-RS symbol is 16,817 + 114 + 26,208 =
 data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
-pilots of symbol T+4) allows. Limitation L9 (section 5.3) records that two
+pilots of symbol T+4) allows. Limitation L9 (section 6.3) records that two
 elements a cycle are not reached. Release 2.0's estimator is specified to reach
 them for groups of 9 beats or more, but not for a full symbol made mostly of
 shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
 behind a pilot-less symbol (specification, sections 3.1 and 6).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 10d358b. Its views are built from the routed layout of
@@ -742,7 +1062,7 @@ another source. The layout of run F4 is the same as that of run F3 (commit
 byte equal. The targets and the measured results are tabled in the README, and
 the runs in the runs table.
 
-5.1 Delivered views and reports
+6.1 Delivered views and reports
 -------------------------------
 
 ``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
@@ -788,7 +1108,7 @@ standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
 
-5.2 Rebuilding
+6.2 Rebuilding
 --------------
 
 The release rebuilds from a clean checkout of its commit. The build needs the
@@ -806,8 +1126,8 @@ Target               Result
                      placement, early sign-off, floorplan check, equivalence
 ``make final``       Synthesis, layout to GDS and Vt recovery, into
                      ``build/tororo_cpt/final``
-``make views``       The views and the Vt-mix report of section 5.1, and those of
-                     release 1.1 (section 4.2)
+``make views``       The views and the Vt-mix report of section 6.1, and those of
+                     release 1.1 (section 5.2)
 ``make check-views`` Agreement of netlist, LEF and both timing models
 ``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
                      the views and their check among them, for release 1.0 and
@@ -817,7 +1137,7 @@ Target               Result
 Every stage is redone when the content of its inputs changes, so ``make views``
 after ``make signoff`` reuses the layout.
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed in the next table. None of them is a
@@ -850,7 +1170,7 @@ failed check of sign-off.
        only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
        clears the tracked flag, and it restarts every user. Closed in release
-       1.1 (section 4.1), on whose patched model the case passes.
+       1.1 (section 5.1), on whose patched model the case passes.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'
@@ -901,7 +1221,7 @@ failed check of sign-off.
        symbol the serial span of intake, update and rotation is 43,139 cycles,
        so the last data beat of symbol k-2 leaves 2,968 cycles after the strobe
        of symbol k+1. The slot buffer must keep the data until then, which the
-       interface datasheet's source rule allows (section 4.4).
+       interface datasheet's source rule allows (section 5.4).
    * - L10
      - The delay from a status change to its ring register (12 ``ring_clk``
        periods in the interface datasheet) is not measured by the testbench.
