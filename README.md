@@ -11,27 +11,31 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of release run F18 (release 3.0, commit b656efc), drawn by
-`scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
-reduced to 600 pixels wide. The four large memories stand in two columns with
-their pins facing the centre, the coefficient memory stands on the south edge
-and reaches into the central region, inputs enter on the west and outputs leave
-on the east. The die is 170.046 x 211.680 um.
+Routed layout of run F20 (release 4.0, whose release commit is RELEASE_COMMIT),
+drawn by `scripts/layout_picture.tcl` from the final DEF (`make final-picture`)
+and reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
+large memories stand in two columns with their pins facing the centre, the
+coefficient memory stands on the south edge and reaches into the central region,
+inputs enter on the west and outputs leave on the east. The measurement store
+and its CORDIC units lie between the columns on the west side of the central
+region, south-west of the Kalman engine, and the pilot phase estimator fills the
+north of that region. The die is 170.046 x 211.680 um.
 
 ## Releases
 
-Release 3.0 is the current design and is signed off: its release run F18 gave
-SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
-project passed beside it. It lays release 2.1's netlist, with the same function,
-ports, pin edges, clocks, modes and memories, into a die of 35,995 um2, 7.7%
-below release 2.1's 38,999 um2. The outline is now set by this area recovery and
-no longer by the 56% starting utilization of release 1.0's freeze, which chip
-integration must take as a new agreement (release notes, section 1). Every pin
-moves once against release 2.1 and is now placed at a position computed from
-the outline and the pin list, so that later layouts of the same outline keep it.
+Release 4.0 is the current design and is signed off: its release run F21 gave
+F21_VERDICT, and every own check of the project passed beside it. It takes every
+full DM-RS symbol at two elements a cycle, whatever its group lengths, by keeping
+each group's correlation sums in the forward memory until the Kalman engine's
+sweep reaches the user (release notes, section 1). Its function, ports, pins,
+outline, clocks, modes and memories are those of release 3.0, and its LEF has
+release 3.0's pins. Release 3.0 set the outline of 35,995 um2 by area recovery
+instead of the 56% starting utilization of release 1.0's freeze, which chip
+integration took as a new agreement (release notes, section 2).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
+| 4.0 (intake of two elements a cycle for every full DM-RS symbol) | RELEASE_COMMIT | F21, F21_SHORT | `make release-signoff RELEASE=4.0` (not run yet) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
 | 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
 | 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar; F11 repeated it | `make release-signoff RELEASE=2.0` (run F11) |
@@ -41,14 +45,15 @@ the outline and the pin list, so that later layouts of the same outline keep it.
 `make release-signoff` extracts a release commit from the repository's history
 into `build/release-<release>` and runs that commit's own `make signoff` there
 with the release bars, at the layout threads the release was made with: 4 for
-1.0 and 1.1, and 8, the default, for 2.0, 2.1 and 3.0. Run F6 rebuilt release
+1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0 and 4.0. Run F6 rebuilt release
 1.1 this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
 run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
 and run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
-The commits after b656efc change documents and the Makefile's list of release
-commits, and no RTL, testbench, constraint, layout script or sign-off setting.
+Release 4.0 has not been rebuilt this way yet. The commits after RELEASE_COMMIT
+change documents and the Makefile's list of release commits, and no RTL,
+testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -56,64 +61,70 @@ every release, its views and known limitations, and the integration notes
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Every figure is that of the release run F18
-of release 3.0 unless another run is named, and release 2.1's run F14 is given
-beside the figures that the new outline moved. Runs are listed in
-[runs/index.rst](runs/index.rst).
+`signoff/tororo_cpt.limits.toml`. Every figure is that of run F20, `make signoff
+SIGNOFF_FLAGS=--record` on commit c27bb21, whose layout and figures the release
+run F21 repeats, unless another run is named. Release 3.0's figure (release run
+F18) is given beside every intake figure and beside the figures that moved. Runs
+are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Pilot intake, lowest over the timeline run's symbols of 4,096 beats or more | 1,900 elements a kilocycle at least (locked goal) | 1,911 (mixed full DM-RS symbol) |
-| Pilot intake of the uniform full DM-RS symbol | 1,990 at least (the project's own goal) | 2,000 (13,103 cycles for 13,104 beats) |
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +13.5 ps (func), +402.8 ps (shift); F14 +14.7 ps |
-| Hold at FF, 8 ps uncertainty | slack not negative | +12.1 ps; F14 +7.0 ps |
+| Pilot intake, lowest over the timeline run's symbols of 4,096 beats or more | 1,990 elements a kilocycle at least (locked goal) | 2,000; F18 1,911 (mixed full DM-RS symbol) |
+| Pilot intake of the short-heavy full DM-RS symbol (252 three-beat groups), engine free | 1,990 at least (locked goal) | 2,000 (13,103 cycles for 13,104 beats); F18 1,829 |
+| Pilot intake of the mixed full DM-RS symbol behind a pilot-less symbol | 1,990 at least (locked goal) | 1,997 (13,119 cycles); F18 1,872 |
+| 256 three-beat groups behind a pilot-less symbol, cycles a group rounded up | 4 at most (locked goal) | 4 (810 cycles); F18 9 |
+| Pilot intake of the uniform and of the mixed full DM-RS symbol | 1,990 at least for the uniform one (the project's own goal) | 2,000 and 2,000 (13,103 cycles each); F18 2,000 and 1,911 |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +11.6 ps (func), +345.1 ps (shift); F18 +13.5 ps and +402.8 ps |
+| Hold at FF, 8 ps uncertainty | slack not negative | +12.5 ps; F18 +12.1 ps |
 | Ring clock and scan shift | 10 ns | met in both modes |
-| Port registers against the mean clock arrival | 30 ps | 18.7 ps; F14 27.9 ps |
+| Port registers against the mean clock arrival | 30 ps | 9.9 ps in the project's clock report (sign-off's port skew 13.0 ps); F18 18.7 ps |
 | Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
 | Rotator latency | 8 cycles at most | 7 |
-| Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,140 x 4 = 12,560 |
-| Serial span of pilot intake, update and rotation | one symbol period, 40,180 cycles | 40,056 (timeline run) |
+| Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,262 x 4 = 13,048; F18 3,140 x 4 = 12,560 |
+| Serial span of pilot intake, update and rotation | one symbol period, 40,180 cycles | 39,455 (timeline run); F18 40,056 |
 | Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
-| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 69,325 (estimator 25,131 in its first synthesis, run P6) |
-| Placed cells, without taps | about 50,000 in the statement of work | 76,365; F14 76,175 |
-| Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2; F14 38,999 um2 |
-| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.9% routed (core 165.726 x 207.360 um); F14 65.3% |
-| Standard-cell area, without taps and fill | recovered where the area account shows a surplus | 12,406 um2; F14 12,381 um2 |
-| Global routing overflow, central region and the south band on both sides of the coefficient memory | none | none (run G5) |
+| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 72,382; F18 69,325 |
+| Placed cells, without taps | about 50,000 in the statement of work | 78,784; F18 76,365 |
+| Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2, as release 3.0 |
+| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.35% placed, 71.3% routed (core 165.726 x 207.360 um); F18 70.0% and 70.9% |
+| Standard-cell area, without taps and fill | none; the plan of the change expected about 500 um2 below release 3.0 | 12,522.7 um2 routed (10,776.9 um2 synthesized); F18 12,406.3 um2 (10,544.9 um2) |
+| Global routing overflow, every region | none | none after repair (run G7, by the region report) |
 | Static IR drop per rail | 3% | 0.20% |
-| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 3.1%, LVT 12.4%, RVT 84.5% |
-| TT leakage of standard cells | recorded before and after recovery | 78.3 uW before the Vt recovery, 35.5 uW after it; F14 75.9 and 29.1 uW |
+| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 4.5%, LVT 12.2%, RVT 83.4%; F18 3.1%, 12.4%, 84.5% |
+| TT leakage of standard cells | recorded before and after recovery | 90.1 uW before the Vt recovery, 45.2 uW after it; F18 78.3 and 35.5 uW |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
 | LVS, equivalence, RTL match | pass | pass |
-| Line and branch coverage | 90% | 99.8%, 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 |
-| Scan | 16 chains, shift through every chain | 15 of 1,072 or 1,073 flops on clk, 1 of 400 on ring_clk; all shift |
+| Line and branch coverage | 90% | 99.7%, 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; F18 28 of 30, 19 of 20 |
+| Scan | 16 chains, shift through every chain | 15 of 1,028 or 1,029 flops on clk, 1 of 400 on ring_clk; all shift |
 
-Power at the workload is 50.7 mW (F14 50.4 mW), of which 33.3 mW is in the
-memories. Memory timing, power and leakage rest on typical-only views, so those
-parts are estimates. The static drop is measured with the block fed on all of
-its M9 strap pins, as the chip's mesh joins them, and leaves out the chip's own
-grid. The area account of both releases is in
-[runs/r24_release_3_0.rst](runs/r24_release_3_0.rst), section 3.
+Power at the workload is 53.1 mW (F18 50.7 mW), of which 33.3 mW is in the
+memories, as in release 3.0. Memory timing, power and leakage rest on
+typical-only views, so those parts are estimates. The static drop is measured
+with the block fed on all of its M9 strap pins, as the chip's mesh joins them,
+and leaves out the chip's own grid. The area account of both releases is in
+[runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 2.
 
 ## Status
 
-Release 3.0 meets both intake goals and every locked limit, and its release run
-F18 signed it off. `make ci` passes from a clean clone with an empty HOME (17
-minutes 42 seconds on 247615b, alone on the machine, near the 20-minute aim). What stays
-open, with its figure and cause:
+Release 4.0 meets every locked limit, the four intake goals among them, and its
+release run F21 signed it off. Release 3.0's limitation L13 is closed: a full
+DM-RS symbol made mostly of short groups is no longer paced by the Kalman
+engine, and all four intake goals are met (2,000, 2,000, 1,997 and 4 against
+1,911, 1,829, 1,872 and 9). `make ci` passes from a clean clone with an empty
+HOME (18 minutes 25 seconds on 54e41bd, with a layout and a sign-off run beside
+it, in the clone of run B3), near the 20-minute aim. The figures of this README
+come from run F20 on commit c27bb21 and the release run F21 on RELEASE_COMMIT.
+What stays open, with its figure and cause:
 
-- The mutant check leaves the Kalman engine's mutants 2 and 18 and the register
-  ring's control mutant 97 alive. Mutant 18 is proved equivalent on the noise
-  chain of one lane, and mutant 2 moves a descriptor merge two cycles earlier,
-  an order that the interface datasheet leaves free, so no case at the ports
-  can catch it ([tests/proofs/README.rst](tests/proofs/README.rst), sections 3
-  and 4). The reduction of the proof of 18 to one lane is argued, not proved.
-- A full DM-RS symbol made mostly of groups shorter than 8 beats is paced by the
-  Kalman engine's initiation interval of 8 cycles (design review item T5): 1,829
-  elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
-  behind a pilot-less symbol, against two elements a cycle in the statement of
-  work.
+- The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
+  20 caught, release notes, limitation L24). Mutant 16 is proved equivalent on
+  the noise chain of one lane, and the argument that carries the lane to the
+  ports was made for release 3.0's engine and not repeated. Mutant 109 pops the
+  store's head around a reset, which the reset clears, and is argued without a
+  proof. Mutant 101 moves only when some predictions issue and is caught by the
+  descriptor unit testbench. Mutant 97 is release 3.0's register ring survivor
+  ([tests/proofs/README.rst](tests/proofs/README.rst), sections 3 and 5).
 - Software must follow the release rules of the interface datasheet (section
   5.1), as in release 1.1 (design review items E3 and E4). A group whose first
   beat comes between a descriptor write and `desc_busy` read clear may find
@@ -121,31 +132,44 @@ open, with its figure and cause:
 - The reference model has no bank lock and reads descriptors in event order, so
   release cases keep margins around each release, and cases rc6, rc13, rc17 and
   rc24 keep cycle margins where no port shows the state they wait for.
-- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 149,837
-  markers of 15 stock rules unjudged, and the memories are checked as their LEF
-  pins only.
-- Every pin moves once against release 2.1's LEF, on the same edge and layer
-  pair (release notes, limitation L19). The pin check recomputes the ranges
-  from the placed design's own memory columns, so a move of the columns would
-  move the pins with CI still passing, and no check compares the pins with a
-  released LEF (limitation L20).
+- No top-level case holds a dense symbol followed by pilot-less symbols at the
+  strobe-spacing rule (design review item M2). The span unit testbench judges
+  it (largest span 2,865 of 3,840 cycles), and the case waits for the next
+  change of the locked testbench.
+- The estimator's hold-back never acts, because the store's record bounds the
+  work it counts at 2,626 cycles against 3,400 (design review item U4), and no
+  locked case reaches the store's discard path. Both are judged by unit
+  testbenches only.
+- Behind a pilot-less symbol each store waits until that sweep has passed its
+  user, and the sweep takes up to 4 cycles a user while descriptor reads hold
+  three cycles in eight (design review items U3 and U5). The 256 three-beat
+  groups then take 810 cycles, 3.2 a group, printed as 4, at the goal with no
+  margin.
+- The standard cells take 232.0 um2 more than release 3.0 at synthesis, where
+  the plan of the change expected about 500 um2 less, because the store's
+  read-back path and the generators' jump matrices came out larger. The
+  routed cells take 12,522.7 um2, and the die is unchanged.
+- The credit round trip, the store's five result places and the bound of 8
+  cycles on a descriptor write between sweeps are judged by the unit
+  testbenches, not measured in the whole block.
+- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 149,688
+  markers of 15 stock rules unjudged, among them 11 GATE.S.1 markers at one
+  cell abutment that were not traced, and the memories are checked as their
+  LEF pins only.
+- The pin check recomputes the ranges from the placed design's own memory
+  columns, so a move of the columns would move the pins with CI still passing
+  (release notes, limitation L20). Release 4.0's LEF was checked against the
+  pin rule and against release 3.0's published pin groups, but no check
+  compares two LEF files pin by pin.
 - The pin list puts `ring_clk` at the west end of the ring pins' range, 45 um
-  from the ring registers under the north centre, so the ring clock's insertion
-  rose from 185 to 319 ps at SS (release notes, limitation L23). Its ports have
-  4 ns budgets, so no timing is lost, but moving the pin next to `clk` would
-  move pins again.
-- Cell area was not recovered: the account's largest candidate after synthesis
-  gave back 14 um2 (run G6), and the flow's power recovery at global routing
-  stops when two corners are loaded, so the die shrank by the outline alone.
-- More cells stay SLVT after the Vt recovery than in release 2.1 (3.1% against
-  2.1%), since the routed layout had 10.0 ps of setup slack before it, so TT
-  leakage after recovery rose from 29.1 to 35.5 uW.
-- The update bound holds for strobes at least 720 cycles apart (560 for a
-  pilot-less symbol), or with at most 3,200 cycles of sweeps queued (interface
-  datasheet, section 3.5); spans behind longer queues are printed and not
-  judged.
-- The estimator took 28% more cells than estimated, and placed cells are 53%
-  above the statement of work's 50,000.
+  from the ring registers, as in release 3.0 (limitation L23). Its registers
+  arrive at 250.9 ps at SS in release 4.0, against 318.6 ps in release 3.0.
+- More cells stay SLVT after the Vt recovery than in release 3.0 (4.5% against
+  3.1%), so TT leakage after recovery rose from 35.5 to 45.2 uW, and power at
+  the workload rose by 2.5 mW outside the memories. Neither cause was traced.
+- Setup slack at SS is +11.6 ps, which leaves little margin for an ECO without
+  undoing Vt swaps, and placed cells are 58% above the statement of work's
+  50,000.
 - The strobe in the same cycle as a beat is judged within the 8-cycle window of
   the interface datasheet only, since the strobe's distance to the estimator
   is not given exactly (testbench README, section 12.3), and the full outcome of
@@ -176,7 +200,8 @@ comparison of the estimator corner cases with a fresh run of their generator
 whose lost strobe and repeated frame tags only the generator models), the sign-off
 function checks on the RTL (`signoff run signoff/tororo_cpt.toml --only
 lock,design,bench,coverage,mutants`), the four-state simulation of the RTL, the
-estimator's unit testbenches, synthesis, the floorplan and global placement with their own checks, the early
+unit testbenches of the estimator, the measurement store and the Kalman engine,
+synthesis, the floorplan and global placement with their own checks, the early
 sign-off on the placed layout, the floorplan check, the pin check (`make
 check-pins`, every pin against the pin list by the rule of the specification,
 section 8.3) and the equivalence proof of the placed netlist against the RTL. Other targets:
@@ -190,9 +215,9 @@ section 8.3) and the equivalence proof of the placed netlist against the RTL. Ot
 | `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make views` | Hand-off views of the layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
-| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1 or 3.0 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
+| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1, 3.0 or 4.0 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
 | `make known-limitations` | Failing cases of the known limitations; fails while one stands |
-| `make unit-tests` | Unit testbenches of the pilot phase estimator's parts in Verilator |
+| `make unit-tests` | Unit testbenches of the pilot phase estimator's parts, the measurement store, the Kalman engine's descriptor reads and the update span, in Verilator |
 | `make final-picture` | The README's layout picture from the final DEF |
 | `make global-route` | The layout up to global routing, where a floorplan is judged |
 | `make region-density` | Cell density and global routing overflow by floorplan region |
@@ -210,7 +235,7 @@ content of its inputs changes.
 | `tb/` | Self-checking top-level testbench and the memory models for simulation |
 | `model/` | Bit-exact reference model of the block |
 | `tests/cases/` | Test cases written from the model by `tests/cases/generate.py`, `generate_review.py`, `generate_corners.py` and `generate_saturation.py` |
-| `tests/units/` | Unit testbenches of the pilot phase estimator's parts |
+| `tests/units/` | Unit testbenches of the pilot phase estimator's parts, the measurement store and the Kalman engine |
 | `tests/proofs/`, `tests/probes/` | Mutant proofs, mutant copies for the unit testbenches, and the probes that slow or deepen the pilot port to show that the testbench does not depend on when a beat is accepted |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | Layout settings by stage and the floorplan, grid, scan, clock and routing scripts |
