@@ -12,23 +12,24 @@ design in the block specification.
 1. Views
 ========
 
-The hand-off views of release 3.0 are written by ``make views`` into
-``build/tororo_cpt/views`` from the layout of the release 3.0 commit (b656efc).
-Unless another run is named, the figures of these notes were measured on the
-views and reports of run F17, which built them at commit 8dd9f7b. The release run
-F18 built every view again from a fresh clone of b656efc, equal to run F17's by
-SHA-256 but for the GDS header dates, and ``make release-signoff RELEASE=3.0``
-rebuilds them from that commit. Release 3.0 keeps the
-function, ports, pin edges, clocks, modes and memories of release 2.1 in a
-smaller outline, so the outline, the supply straps and every pin position are
-new (sections 2, 3 and 8). Section 7 gives what changed for the chip in release
-2.0 against release 1.1.
+The hand-off views of release 4.0 are written by ``make views`` into
+``build/tororo_cpt/views`` from the layout of the release 4.0 commit
+(RELEASE_COMMIT). Unless another run is named, the figures of these notes were
+measured on the views and reports of run F20, which built them at commit
+c27bb21. The release run F21 built every view again from a fresh clone of the
+release commit, F21_VIEWS, and ``make release-signoff RELEASE=4.0`` rebuilds
+them from that commit. Release 4.0 keeps the ports, pins, outline, supply
+straps, clocks, modes, port budgets and memories of release 3.0 and changes the
+logic behind the pilot port, so the netlist, the timing models, the scan chains,
+power and leakage are new (section 9). Section 7 gives what changed for the chip
+in release 2.0 against release 1.1, and section 8 the pins that release 3.0
+placed in its smaller outline, which release 4.0 keeps.
 
 The views of the earlier releases are built from their own commits:
-``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0`` or ``2.1`` extracts the
+``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1`` or ``3.0`` extracts the
 commit into ``build/release-1.0`` and so on, and its own ``make views`` then
-writes them under that folder's ``build/tororo_cpt/views`` (releases 1.0, 2.0
-and 2.1) or ``build/tororo_cpt_eco1/views`` (release 1.1). The views of release
+writes them under that folder's ``build/tororo_cpt/views`` (releases 1.0, 2.0,
+2.1 and 3.0) or ``build/tororo_cpt_eco1/views`` (release 1.1). The views of release
 2.1 are those of release 2.0, whose release run F10 built them, and its GDS
 differs only in its header dates. Release 1.1 adds one gate inside
 the block and keeps ports, pins, pin order, outline and clock tree of release
@@ -103,9 +104,10 @@ netlist, the LEF and both models have the same signal pins, bit for bit and with
 the same directions. It also checks that VDD and VSS are supply pins on M9 in the
 LEF and in both models, and that every clock-to-output delay of the FF model is
 below that of the SS model. It then gives the SS model in place of the FF model,
-which must be refused. In run F17 the views agreed, with clock-to-output delays
-of 455.3 to 815.8 ps at SS and 234.3 to 409.0 ps at FF, and the swapped pair was
-refused on both counts. The check does not read the SDC view back. The LEF's
+which must be refused. In run F20 the views agreed, with clock-to-output delays
+of 393.8 to 760.4 ps at SS and 202.6 to 389.5 ps at FF (455.3 to 815.8 ps and
+234.3 to 409.0 ps in release 3.0), and the swapped pair was refused on both
+counts. The check does not read the SDC view back. The LEF's
 obstructions are compared with the layout when the LEF is written (section 3),
 and ``make check-pin-access`` routes a trial top to its pins (section 6).
 
@@ -116,16 +118,15 @@ The outline is the LEF's SIZE, 170.046 × 211.680 um (35,995 um²), and the core
 is inset by 2.16 um on every side. Releases 1.0 to 2.1 had an outline of
 177.012 × 220.320 um (38,999 um²), fixed at RTL freeze from the statement of
 work's 56% starting utilization. The outline of release 3.0 is set by area
-recovery instead and no longer by the 56% rule (specification, section 8.1).
-This is a change that chip integration must take. At 56% the core of release
-3.0 would hold less than the cells that the block already has, and in run F17
-cells, taps and macros fill 70.9% of it. A later layout of this outline keeps it
-and every pin.
+recovery instead and no longer by the 56% rule (specification, section 8.1),
+and release 4.0 keeps it. At 56% the core would hold less than the cells that
+the block already has, and in run F20 cells, taps and macros fill 71.3% of it
+(70.9% in release 3.0). A later layout of this outline keeps it and every pin.
 
 Every pin lies on the outline edge. The pin groups are given in the next table,
 with positions as pin centres from the lower left corner of the outline. They
-were measured on the LEF of run F17, which agrees with its final DEF at every
-signal pin.
+were measured on the LEF of run F20, which agrees with its final DEF at every
+signal pin, and are those of release 3.0's LEF of run F17.
 
 ============================== ====== ======== ==================== =======================
 Interface                      Pins   Edge     Layers (pins)        Position (um)
@@ -153,7 +154,7 @@ last VDD strap at x = 156.36 to 157.96 um, because the next VDD strap would
 reach past the core's east edge at x = 167.886 um. Release 2.1 had 16 of each,
 up to y = 218.169 um. Under the straps the block's own M8 mesh runs
 horizontally, 1.6 um wide at the same 10.8 um pitch. These figures were measured
-on the LEF and final DEF of run F17.
+on the LEF and final DEF of run F17, and the LEF of run F20 has the same straps.
 The chip's M9 mesh must run over the block on exactly these straps, because M9
 is the top routing layer and there is no metal above it to reach them from.
 
@@ -167,7 +168,7 @@ the outline edge, so a chip wire reaches the pin along the pin's track from
 outside the block. The layers above and below a pin stay obstructed, so a via to
 a pin must be placed outside the outline. The pins and cuts are given in the
 next table, as width along the edge by depth into the block, from the LEF of run
-F17.
+F17. The LEF of run F20 has the same pins and obstruction rectangles.
 
 ======  =====  ==================  ==================  =======================
 Layer   Pins   Pin (um)            Cut (um)            Obstruction rectangles
@@ -187,13 +188,15 @@ them. ``scripts/views_abstract.tcl`` therefore compares every instance, wire,
 via and supply shape near the edges with the cuts, and writes no LEF if a shape
 of another net lies in a cut, or if a shape wider than the minimum width lies
 within 0.072 um of one, where the design rule width would understate it. On the
-final DEF of run F17 neither occurs. On the final DEF of run F4, a cut grown by
-0.072 um instead of the minimum spacing was seen to stop the script on 90 shapes
-of neighbouring nets, and a width limit of half the minimum width on 263 shapes.
+final DEFs of runs F17 and F20 neither occurs. On the final DEF of run F4, a cut
+grown by 0.072 um instead of the minimum spacing was seen to stop the script on
+90 shapes of neighbouring nets, and a width limit of half the minimum width on
+263 shapes.
 
 The block's static IR drop, at most 3% per rail, is measured from its M9 straps
 with 4 mW for each 256×256 memory and 1.5 mW for the 256×64 memory. Sign-off of
-run F17 read 0.20% on VDD and 0.19% on VSS (1.41 and 1.35 mV), with the block
+run F20 read 0.20% on VDD and 0.19% on VSS (1.41 and 1.35 mV), as in release
+3.0, with the block
 fed on all of its M9 straps. The drop of the chip's grid up to the straps adds to
 it, so the two levels must share the SoC's budget.
 
@@ -226,36 +229,36 @@ The timing models carry the block's clock tree as the min_clock_tree_path and
 max_clock_tree_path arcs of ``clk`` and ``ring_clk``. The chip's clock tree must
 treat each clock pin as a sink with that insertion delay. Otherwise the port
 budgets of section 5 do not hold. The insertion delays are given in the next
-table. The register arrivals come from the clock reports of run F17, which time
+table. The register arrivals come from the clock reports of run F20, which time
 the tree with the block's input drive on the clock pin. The arc is the models'
 max_clock_tree_path for a rising edge at zero input transition, read from the
-timing models of run F17.
+timing models of run F20.
 
 ========== ====== ================================= ==============
 Clock      Corner Register arrival, mean (range)    Model arc
 ========== ====== ================================= ==============
-clk        SS     404.4 ps (381.6 to 438.0)         419.8 ps
-clk        FF     216.9 ps (203.5 to 231.9)         225.4 ps
-ring_clk   SS     318.6 ps (315.8 to 320.8)         314.8 ps
-ring_clk   FF     171.0 ps (169.2 to 173.2)         170.1 ps
+clk        SS     434.0 ps (420.1 to 466.6)         448.1 ps
+clk        FF     233.5 ps (223.1 to 246.7)         240.3 ps
+ring_clk   SS     250.9 ps (247.1 to 253.5)         230.8 ps
+ring_clk   FF     133.0 ps (130.5 to 134.2)         126.7 ps
 ========== ====== ================================= ==============
 
-The min_clock_tree_path arc of ``clk`` is lower (276.8 ps at SS and 151.6 ps at
+The min_clock_tree_path arc of ``clk`` is lower (322.7 ps at SS and 180.4 ps at
 FF for a rising edge at zero input transition), because it includes the memory
-clock pins, which are tapped early from the tree (specification, section 7). The
-insertion of ``ring_clk`` is new for the chip. In release 2.1 (run F14) its
-registers arrived at 184.6 ps on average at SS (170.1 to 203.8) with a model arc
-of 198.4 ps, and release 3.0's tree arrives 134 ps later with a skew of 5.0 ps
-instead of 33.7 ps, because the ``ring_clk`` pin now stands at the west end of
-the ring group's range (section 8), 45 um west of its release 2.1 place next to
-``clk``. Its ports have budgets of 4 ns, so the change costs no timing, but the
-chip's ring clock tree must use the new arcs.
+clock pins, which are tapped early from the tree (specification, section 7).
+Every arc differs from release 3.0's, whose tree was built for another netlist
+(section 9), so the chip's clock trees must use the arcs of release 4.0. The
+``ring_clk`` pin stands at the west end of the ring group's range (section 8),
+45 um west of its release 2.1 place next to ``clk``. In release 2.1 (run F14)
+its registers arrived at 184.6 ps on average at SS, and in release 3.0 (run
+F17) at 318.6 ps with a model arc of 314.8 ps. Its ports have budgets of 4 ns,
+so these changes cost no timing.
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
-Chains 0 to 14 run on ``clk`` with 1,072 or 1,073 flops each (16,093 in all),
+Chains 0 to 14 run on ``clk`` with 1,028 or 1,029 flops each (15,421 in all),
 and chain 15 runs on ``ring_clk`` with 400 flops, as the scan chain view of run
-F17 lists them. The chains hold the flops of release 2.1 in another order, so
-scan patterns must follow the scan chain view of release 3.0. Each chain runs
+F20 lists them. Release 3.0's chains held 1,072 or 1,073 flops on ``clk``, so
+scan patterns must follow the scan chain view of release 4.0. Each chain runs
 from ``scan_in[i]`` to ``scan_out[i]`` through the flops that the scan chain
 view lists. No cell reads ``scan_mode``, which only marks the mode.
 
@@ -286,7 +289,7 @@ Every port, in scan shift      clk, or      4 ns (40% of the shift period)
 ============================== ============ ============================================
 
 The combiner sits across the die, so the data output has the largest budget. The
-SDC view of run F17 holds every budget of the table.
+SDC view of run F20 holds every budget of the table, as in release 3.0.
 Paths between instances on the register ring are timed at the chip with the
 timing models. The resets and ``symbol_strobe`` enter synchronizers, so they have
 no budget outside the block and no hold check. Inside the block each is bounded
@@ -309,9 +312,10 @@ obstruction and no violation. It then runs the same LEF without the design rule
 width, which must fail.
 
 The results are given in the next table. The first two rows come from ``make
-check-pin-access`` in run F17, and the last row from the trial script run by
-hand at commit aad7fa6 with ``ACCESS_LEF`` naming the LEF of release 1.0, in the
-trial top of that outline (194.292 × 237.600 um).
+check-pin-access`` in run F20, which gave the same counts as run F17, and the
+last row from the trial script run by hand at commit aad7fa6 with
+``ACCESS_LEF`` naming the LEF of release 1.0, in the trial top of that outline
+(194.292 × 237.600 um).
 
 ===============================  ===========  ===========  ============  ==========  ======
 LEF                              Nets routed  Pins not     Nets in       DRC         Result
@@ -328,8 +332,8 @@ block's own obstruction covers it. All 333 of those wires lie inside the
 obstruction, which a router or checker that keeps to the LEF's definition
 refuses. Without the design rule width, the wires in the cuts break the
 wide-metal spacing to the obstruction (793 of the 1,093 violations are Metal
-Spacing, and 293 are end-of-line rules). In run F17 the routing took 0.2 s on
-the abstract and 1.9 s on its copy without the design rule width. The whole
+Spacing, and 293 are end-of-line rules, in run F17). In run F20 the routing took
+0.4 s on the abstract and 1.4 s on its copy without the design rule width. The whole
 target's time was not recorded. At commit aad7fa6, with one pin of the release
 1.0 abstract moved onto M8, above the routing layers, global routing stopped and
 all 333 pins counted as not reached, so the trial was also seen to fail on an
@@ -418,4 +422,60 @@ other layer of their pair. In release 2.1 (LEF of run F14) the data input pins
 lay at y = 2.3 to 24.5 um, the pilot pins at y = 37.1 to 47.1 um, the data
 output pins at y = 2.3 to 20.1 um, the register ring pins next to ``clk`` (x =
 82.1 to 86.5 um), ``clk`` at x = 89.4 um and the scan pins at x = 90.6 to 137.4
-um. The M6 and M7 pins are now 0.070 um long instead of 0.069 um.
+um. The M6 and M7 pins are now 0.070 um long instead of 0.069 um. Release 4.0 keeps
+every pin of this table (section 9).
+
+9. Release 4.0
+==============
+
+Release 4.0 changes nothing at the pins. The LEF of run F20 has release 3.0's
+outline, pin groups, layers, pin sizes, obstruction rectangles and M9 straps,
+the pin check found every pin of its final DEF at the place that the rule of
+section 8 gives, and the LEF agrees with that DEF at every signal pin (runs
+record r26_release_4_0, section 4). A chip that integrated release 3.0 keeps
+its pin connections, supply mesh and port budgets, and takes the new netlist,
+SPEF, GDS, timing models and scan chain view.
+
+Three outcomes at the ports change, and the interface datasheet gives each. The
+pilot port now takes every group of three beats or more at one beat a cycle once
+the first group of a symbol has been set up, so every full DM-RS symbol, a
+symbol of short groups included, is taken at two elements a cycle when the pilot
+source offers a beat in every cycle (section 3.2). ``pilot_tready`` stays
+registered and is held low only while the measurements of a symbol wait for the
+sweep of the symbol before, as behind a pilot-less symbol. The strobe-spacing
+rule is derived again (section 3.5). A sweep ahead counts 545 cycles and 6 more
+for each measured group, and strobes 560 cycles apart can now queue one
+pilot-less sweep behind another. The SoC's strobes are one symbol period apart,
+so no sweep waits there. A pilot-less symbol's end counts toward the 765 that
+may wait until the engine opens its sweep, and the strobe that release 3.0 loses
+in the overrun case is still lost (pilot phase estimator chapter, section 6.2).
+
+The figures that changed from release 3.0 to release 4.0 are given in the next
+table. The release 3.0 values are those of run F17.
+
+================================================ ====================== ======================
+Figure                                           Release 3.0 (run F17)  Release 4.0 (run F20)
+================================================ ====================== ======================
+``clk`` register arrival at SS, mean (range)     404.4 ps (381.6 to     434.0 ps (420.1 to
+                                                 438.0)                 466.6)
+``clk`` register arrival at FF, mean (range)     216.9 ps (203.5 to     233.5 ps (223.1 to
+                                                 231.9)                 246.7)
+``clk`` max_clock_tree_path arc, SS and FF       419.8 ps, 225.4 ps     448.1 ps, 240.3 ps
+``clk`` min_clock_tree_path arc, SS and FF       276.8 ps, 151.6 ps     322.7 ps, 180.4 ps
+``ring_clk`` register arrival at SS, FF (mean)   318.6 ps, 171.0 ps     250.9 ps, 133.0 ps
+``ring_clk`` max_clock_tree_path arc, SS and FF  314.8 ps, 170.1 ps     230.8 ps, 126.7 ps
+Clock-to-output delay at SS                      455.3 to 815.8 ps      393.8 to 760.4 ps
+Clock-to-output delay at FF                      234.3 to 409.0 ps      202.6 to 389.5 ps
+Scan chains 0 to 14 on ``clk``                   1,072 or 1,073 flops   1,028 or 1,029 flops
+                                                 (16,093)               (15,421)
+Power at the workload (memories)                 50.7 mW (33.3 mW)      53.1 mW (33.3 mW)
+TT leakage of the cells after Vt recovery        35.5 uW                45.2 uW
+TT leakage of the block, memories included       680.0 uW               689.7 uW
+(estimate)
+Utilization (cells, taps and macros)             70.9%                  71.3%
+================================================ ====================== ======================
+
+The chip's power budget for each instance rises by 2.5 mW at the workload and
+its leakage by 9.7 uW, and the memories' share is unchanged. The chip's clock
+trees must take the new insertion arcs. The supply straps, the static IR drop,
+the pin cuts, the port budgets and the SDC view's constraints are unchanged.
