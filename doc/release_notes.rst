@@ -223,8 +223,9 @@ Line and branch coverage                99.8%, 99.0%            99.7%, 99.0%
 Mutants caught, all and control         28 of 30, 19 of 20      29 of 30, 17 of 20
 ======================================  ======================  ======================
 
-The standard cells take 116.4 um² more than in release 3.0, from the fill and
-decap of the same rows, and the area account by step and by unit is given in the
+The port-register figure is that of the project's clock report, and the
+sign-off command's own port skew reads 13.0 ps. The standard cells take 116.4
+um² more than in release 3.0, from the fill and decap of the same rows, and the area account by step and by unit is given in the
 runs record r26_release_4_0 (section 2). The cells leak 9.7 uW more after the Vt
 recovery, with 3,508 cells left SLVT against 2,354, and power at the workload is
 2.5 mW higher outside the memories. The causes of both rises were not traced.

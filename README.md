@@ -16,10 +16,12 @@ drawn by `scripts/layout_picture.tcl` from the final DEF (`make final-picture`)
 and reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
 large memories stand in two columns with their pins facing the centre, the
 coefficient memory stands on the south edge and reaches into the central region,
-inputs enter on the west and outputs leave on the east. The measurement store
-and its CORDIC units lie between the columns on the west side of the central
-region, south-west of the Kalman engine, and the pilot phase estimator fills the
-north of that region. The die is 170.046 x 211.680 um.
+inputs enter on the west and outputs leave on the east. The picture marks no
+unit. The measurement store and its CORDIC units were placed between the
+columns on the west side of the central region, south-west of the Kalman
+engine, and the pilot phase estimator in the north of that region
+([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 3). The die is
+170.046 x 211.680 um.
 
 ## Releases
 
