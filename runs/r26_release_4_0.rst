@@ -6,21 +6,22 @@
 Runs C2, F20 and F21: release 4.0 signed off
 ==============================================
 
-Release 4.0 lays the RTL of the measurement store (runs record r25, commit
-54e41bd) into release 3.0's outline of 170.046 × 211.680 um with release 3.0's
-floorplan, pins, channels, placement density and flow settings. The layout
-scripts, the constraints and the pin list are those of release 3.0, and only the
-synthesized netlist is new (72,382 cells against 69,325). The four intake goals
-were met in the function checks of run B3, so ``signoff/pending`` is empty from
-commit c27bb21 on.
+Release 4.0 lays the RTL of the measurement store (runs record
+r25_release_4_0_rtl, commit 54e41bd) into release 3.0's outline of 170.046 ×
+211.680 um with release 3.0's floorplan, pins, channels, placement density and
+flow settings. The layout scripts, the constraints and the pin list are those of
+release 3.0, and only the synthesized netlist is new (72,382 cells against
+69,325). The four intake goals were met in the function checks of run B3, so
+``signoff/pending`` is empty from commit c27bb21 on.
 
 1. Sign-off run
 ===============
 
 Run F20 was ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
 c27bb21 with ``signoff/pending`` empty, at 8 layout threads, in 25 minutes 56
-seconds. Make found the layout of the same RTL and settings up to date and
-reused it. The run reported these lines, among others:
+seconds. Make found the layout up to date and reused it, since ``make final``
+had made it from the same RTL and settings just before (10 minutes 3 seconds at
+8 threads). The run reported these lines, among others:
 
 ::
 
@@ -82,9 +83,10 @@ Serial span of the timeline run                40,056 cycles        39,455 cycle
 
 The port-register figure is the project's clock report, the largest distance of
 a port register's arrival from the mean of its clock's registers. The sign-off
-command's own port skew of run F20 is 13.0 ps. Its ``clk`` registers arrive at
-434.0 ps on average at SS (420.1 to 466.6 ps), and those of ``ring_clk`` at 250.9
-ps (247.1 to 253.5 ps), 68 ps earlier than in release 3.0.
+command's own port skew of run F20 is 13.0 ps. In the clock report of run F20
+the ``clk`` registers arrive at 434.0 ps on average at SS (420.1 to 466.6 ps),
+and those of ``ring_clk`` at 250.9 ps (247.1 to 253.5 ps), 68 ps earlier than in
+release 3.0.
 
 The cells leak 9.7 uW more after the Vt recovery than in release 3.0, and 11.8
 uW more before it. The flow's own timing read 13.3 ps of setup slack before the
