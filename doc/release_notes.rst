@@ -85,9 +85,9 @@ Kalman engine            Takes the FIFO's head            Takes the store's head
                                                           a measured user as before
 ======================== ================================ ================================
 
-A store for user u of symbol k is written once the sweep of symbol k-1 has
-passed user u, so a sweep never reads a measurement of a later symbol. Which
-users are stored is known only from the store's record in flops, which a core
+A store for user u of symbol k is written into bank k only once the sweep of
+symbol k-1 has passed user u, by the bank rule of the Kalman engine chapter
+(section 8.2), which assertions in the RTL check. Which users are stored is known only from the store's record in flops, which a core
 reset clears with the estimator's credits, so a word left in a bank is never
 taken after a reset or for a later symbol. The engine takes the same
 measurement entries in the same order as from release 3.0's FIFO, and every
@@ -122,7 +122,7 @@ accepted over the cycles from the first offered to the last accepted beat, with
 each symbol offered at one beat a cycle.
 
 ==================================================== ============ ============= ==============
-Figure                                               Release 3.0  Release 4.0   Goal       
+Figure                                               Release 3.0  Release 4.0   Goal
                                                      (run F18)    (run F20)
 ==================================================== ============ ============= ==============
 Lowest of the timeline run (elements a kilocycle)    1,911        2,000         1,990 at least
