@@ -14,10 +14,10 @@ design in the block specification.
 
 The hand-off views of release 4.0 are written by ``make views`` into
 ``build/tororo_cpt/views`` from the layout of the release 4.0 commit
-(RELEASE_COMMIT). Unless another run is named, the figures of these notes were
+(e497331). Unless another run is named, the figures of these notes were
 measured on the views and reports of run F20, which built them at commit
 c27bb21. The release run F21 built every view again from a fresh clone of the
-release commit, F21_VIEWS, and ``make release-signoff RELEASE=4.0`` rebuilds
+release commit, equal to run F20's by SHA-256 but for the GDS header dates, and ``make release-signoff RELEASE=4.0`` rebuilds
 them from that commit. Release 4.0 keeps the ports, pins, outline, supply
 straps, clocks, modes, port budgets and memories of release 3.0 and changes the
 logic behind the pilot port, so the netlist, the timing models, the scan chains,

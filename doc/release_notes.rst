@@ -4,7 +4,7 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 4.0, commit RELEASE_COMMIT, is the current design and is signed
+macros. Release 4.0, commit e497331, is the current design and is signed
 off by its release run F21. It takes every full DM-RS symbol at two elements a
 cycle, whatever its group lengths, with the function, ports, pins, outline,
 clocks, modes and memories of release 3.0 (section 1). It is rebuilt with
@@ -242,8 +242,15 @@ LEF and refused its copy without the design rule width. The pin check, run by
 hand on the final DEF of run F20, found all 333 pins at their computed places.
 
 The release run F21 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-clone of the release commit RELEASE_COMMIT beside the lock, with an empty build
-folder and 8 layout threads. F21_RESULT
+clone of the release commit e497331 beside the lock, with an empty build
+folder and 8 layout threads. The run took 32 minutes 20 seconds and ended ``SIGNOFF PASS tororo_cpt: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``, with the record
+check comparing its figures with run F20's (27 of 27 items passed), and every
+project check beside it passed. Of its 122 figures, 121 equal those of run F20,
+and the other is the RTL simulation time. Its synthesized netlist, final DEF,
+netlist and SPEF and every view equal run F20's by SHA-256, and its GDS differs
+from run F20's only in the dates of its 277 library and structure headers, so
+every figure of this section holds for the release run.
 
 1.4 Views
 ---------

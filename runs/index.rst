@@ -84,7 +84,7 @@ G7    commit f904659              global route       +12.3      0           +13.
 P7    commit f904659              GDS, no sign-off   +10.0      0           +10.9      0         0      24,917 (72.5)   r25_release_4_0_rtl
 P8    b64a78b, 7fcc417, fb917c5   GDS, no sign-off   +9.2       0           +9.2       0         0      24,641 (71.7)   r25_release_4_0_rtl
 B3    commit 54e41bd, bench       RTL bench only     n/a        n/a         n/a        n/a       n/a    n/a             r25_release_4_0_rtl
-F20   commit c27bb21, --record    GDS, sign-off      F20_WNS    0           F20_HOLD   0         0      24,489 (71.3)   r26_release_4_0
+F20   commit c27bb21, --record    GDS, sign-off      +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
 C2    F20, commit c27bb21         area account       n/a        n/a         n/a        n/a       n/a    24,489 (71.3)   r26_release_4_0
-F21   commit RELEASE_COMMIT       GDS, release       F21_WNS    F21_TNS     F21_HOLD   F21_OF    F21    F21_AREA        r26_release_4_0
+F21   commit e497331              GDS, release       +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

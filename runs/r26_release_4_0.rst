@@ -230,8 +230,27 @@ list, and both pass the pin check, so every pin keeps its position and layer.
 ==============
 
 Run F21 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-clone of the release commit RELEASE_COMMIT beside the lock, with an empty build
-folder and 8 layout threads. F21_RESULT
+clone of the release commit e497331 beside the lock, with an empty build
+folder and 8 layout threads. The run took 32 minutes 20 seconds. Its verdict was this:
+
+::
+
+    PASS  bench        16 of 16 items passed, 704 s
+    PASS  drc          3 of 3 items passed, 1092 s
+    PASS  mutants      2 of 2 items passed, 1317 s
+    PASS  ir           2 of 2 items passed, 1322 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS tororo_cpt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every project check beside it passed, as in run F20. Of the report's 122
+figures, 121 equal those of run F20, and the other is the RTL simulation time
+(15.1 s against 15.2 s). The synthesized netlist, the final DEF, netlist and
+SPEF and every view of run F21 equal run F20's by SHA-256. The GDS files differ
+only in the dates of their 277 library and structure headers and are equal
+record by record otherwise (13,107,568 records), so every figure of this record
+holds for the release run. ``make release-signoff RELEASE=4.0`` has not been
+run.
 
 6. Not checked
 ==============

@@ -11,7 +11,7 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F20 (release 4.0, whose release commit is RELEASE_COMMIT),
+Routed layout of run F20 (release 4.0, whose release commit is e497331),
 drawn by `scripts/layout_picture.tcl` from the final DEF (`make final-picture`)
 and reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
 large memories stand in two columns with their pins facing the centre, the
@@ -26,7 +26,7 @@ engine, and the pilot phase estimator in the north of that region
 ## Releases
 
 Release 4.0 is the current design and is signed off: its release run F21 gave
-F21_VERDICT, and every own check of the project passed beside it. It takes every
+SIGNOFF PASS with 30 checks passed and none failed, and every own check of the project passed beside it. It takes every
 full DM-RS symbol at two elements a cycle, whatever its group lengths, by keeping
 each group's correlation sums in the forward memory until the Kalman engine's
 sweep reaches the user (release notes, section 1). Its function, ports, pins,
@@ -37,7 +37,7 @@ integration took as a new agreement (release notes, section 2).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.0 (intake of two elements a cycle for every full DM-RS symbol) | RELEASE_COMMIT | F21, F21_SHORT | `make release-signoff RELEASE=4.0` (not run yet) |
+| 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (not run yet) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
 | 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
 | 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar; F11 repeated it | `make release-signoff RELEASE=2.0` (run F11) |
@@ -53,7 +53,7 @@ run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_reb
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
 and run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
-Release 4.0 has not been rebuilt this way yet. The commits after RELEASE_COMMIT
+Release 4.0 has not been rebuilt this way yet. The commits after e497331
 change documents and the Makefile's list of release commits, and no RTL,
 testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
@@ -116,7 +116,7 @@ engine, and all four intake goals are met (2,000, 2,000, 1,997 and 4 against
 1,911, 1,829, 1,872 and 9). `make ci` passes from a clean clone with an empty
 HOME (18 minutes 25 seconds on 54e41bd, with a layout and a sign-off run beside
 it, in the clone of run B3), near the 20-minute aim. The figures of this README
-come from run F20 on commit c27bb21 and the release run F21 on RELEASE_COMMIT.
+come from run F20 on commit c27bb21 and the release run F21 on e497331.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
