@@ -13,17 +13,17 @@ design in the block specification.
 ========
 
 The hand-off views of release 4.0 are written by ``make views`` into
-``build/tororo_cpt/views`` from the layout of the release 4.0 commit
-(e497331). Unless another run is named, the figures of these notes were
-measured on the views and reports of run F20, which built them at commit
-c27bb21. The release run F21 built every view again from a fresh clone of the
-release commit, equal to run F20's by SHA-256 but for the GDS header dates, and ``make release-signoff RELEASE=4.0`` rebuilds
-them from that commit. Release 4.0 keeps the ports, pins, outline, supply
-straps, clocks, modes, port budgets and memories of release 3.0 and changes the
-logic behind the pilot port, so the netlist, the timing models, the scan chains,
-power and leakage are new (section 9). Section 7 gives what changed for the chip
-in release 2.0 against release 1.1, and section 8 the pins that release 3.0
-placed in its smaller outline, which release 4.0 keeps.
+``build/tororo_cpt/views`` from the layout of the release 4.0 commit (e497331).
+Unless another run is named, the figures of these notes were measured on the
+views and reports of run F20, which built them at commit c27bb21. The release
+run F21 built every view again from a fresh clone of the release commit, equal
+to run F20's by SHA-256 but for the GDS header dates, and ``make release-signoff
+RELEASE=4.0`` rebuilds them from that commit. Release 4.0 keeps the ports, pins,
+outline, supply straps, clocks, modes, port budgets and memories of release 3.0
+and changes the logic behind the pilot port, so the netlist, the timing models,
+the scan chains, power and leakage are new (section 9). Section 7 gives what
+changed for the chip in release 2.0 against release 1.1, and section 8 the pins
+that release 3.0 placed in its smaller outline, which release 4.0 keeps.
 
 The views of the earlier releases are built from their own commits:
 ``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1`` or ``3.0`` extracts the

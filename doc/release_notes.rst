@@ -87,14 +87,15 @@ Kalman engine            Takes the FIFO's head            Takes the store's head
 
 A store for user u of symbol k is written into bank k only once the sweep of
 symbol k-1 has passed user u, by the bank rule of the Kalman engine chapter
-(section 8.2), which assertions in the RTL check. Which users are stored is known only from the store's record in flops, which a core
-reset clears with the estimator's credits, so a word left in a bank is never
-taken after a reset or for a later symbol. The engine takes the same
-measurement entries in the same order as from release 3.0's FIFO, and every
-result is bit-exact against the reference model and the locked cases. The
-estimator's hold-back of a group's last beat guards the update bound but never
-acts, because the store's record of two symbols bounds the work that it counts
-at 2,626 cycles, below ``HOLD_WORK`` of 3,400 (design review item U4).
+(section 8.2), which assertions in the RTL check. Which users are stored is
+known only from the store's record in flops, which a core reset clears with the
+estimator's credits, so a word left in a bank is never taken after a reset or
+for a later symbol. The engine takes the same measurement entries in the same
+order as from release 3.0's FIFO, and every result is bit-exact against the
+reference model and the locked cases. The estimator's hold-back of a group's
+last beat guards the update bound but never acts, because the store's record of
+two symbols bounds the work that it counts at 2,626 cycles, below ``HOLD_WORK``
+of 3,400 (design review item U4).
 
 The design review of the revised chapters and RTL (design review, section 9)
 lists the three findings on the plan (items M1 to M3) and five of its own (U1 to
@@ -198,8 +199,9 @@ seconds. It reported these lines, among others:
     SIGNOFF PASS tororo_cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 The goals check read the four intake goals as met, the update bound at 3,262 × 4
-= 13,048 against 15,360 and the die at 35,995 um² against 36,000 um². The figures of run F20 are given in the next table beside those of release
-3.0's run F17, which equal those of its release run F18.
+= 13,048 against 15,360 and the die at 35,995 um² against 36,000 um². The
+figures of run F20 are given in the next table beside those of release 3.0's run
+F17, which equal those of its release run F18.
 
 ======================================  ======================  ======================
 Figure                                  Release 3.0 (F17)       Release 4.0 (F20)
@@ -223,14 +225,14 @@ Line and branch coverage                99.8%, 99.0%            99.7%, 99.0%
 Mutants caught, all and control         28 of 30, 19 of 20      29 of 30, 17 of 20
 ======================================  ======================  ======================
 
-The port-register figure is that of the project's clock report, and the
-sign-off command's own port skew reads 13.0 ps. The standard cells take 116.4
-um² more than in release 3.0, from the fill and decap of the same rows, and the area account by step and by unit is given in the
-runs record r26_release_4_0 (section 2). The cells leak 9.7 uW more after the Vt
-recovery, with 3,508 cells left SLVT against 2,354, and power at the workload is
-2.5 mW higher outside the memories. The causes of both rises were not traced.
-The memories add an estimated 644.5 uW of leakage and 33.3 mW at the workload,
-as before.
+The port-register figure is that of the project's clock report, and the sign-off
+command's own port skew reads 13.0 ps. The standard cells take 116.4 um² more
+than in release 3.0, from the fill and decap of the same rows, and the area
+account by step and by unit is given in the runs record r26_release_4_0 (section
+2). The cells leak 9.7 uW more after the Vt recovery, with 3,508 cells left SLVT
+against 2,354, and power at the workload is 2.5 mW higher outside the memories.
+The causes of both rises were not traced. The memories add an estimated 644.5 uW
+of leakage and 33.3 mW at the workload, as before.
 
 The project's own checks beside the command passed. The clock report ran at
 three corners in both modes, the scan shift passed through all sixteen chains
@@ -242,15 +244,15 @@ LEF and refused its copy without the design rule width. The pin check, run by
 hand on the final DEF of run F20, found all 333 pins at their computed places.
 
 The release run F21 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-clone of the release commit e497331 beside the lock, with an empty build
-folder and 8 layout threads. The run took 32 minutes 20 seconds and ended ``SIGNOFF PASS tororo_cpt: 30
-passed; not applicable: frozen, antenna, rebuilt, levels``, with the record
-check comparing its figures with run F20's (27 of 27 items passed), and every
-project check beside it passed. Of its 122 figures, 121 equal those of run F20,
-and the other is the RTL simulation time. Its synthesized netlist, final DEF,
-netlist and SPEF and every view equal run F20's by SHA-256, and its GDS differs
-from run F20's only in the dates of its 277 library and structure headers, so
-every figure of this section holds for the release run.
+clone of the release commit e497331 beside the lock, with an empty build folder
+and 8 layout threads. The run took 32 minutes 20 seconds and ended ``SIGNOFF
+PASS tororo_cpt: 30 passed; not applicable: frozen, antenna, rebuilt, levels``,
+with the record check comparing its figures with run F20's (27 of 27 items
+passed), and every project check beside it passed. Of its 122 figures, 121 equal
+those of run F20, and the other is the RTL simulation time. Its synthesized
+netlist, final DEF, netlist and SPEF and every view equal run F20's by SHA-256,
+and its GDS differs from run F20's only in the dates of its 277 library and
+structure headers, so every figure of this section holds for the release run.
 
 1.4 Views
 ---------
