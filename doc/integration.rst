@@ -25,26 +25,26 @@ the scan chains, power and leakage are new (section 9). Section 7 gives what
 changed for the chip in release 2.0 against release 1.1, and section 8 the pins
 that release 3.0 placed in its smaller outline, which release 4.0 keeps.
 
-The views of the earlier releases are built from their own commits:
-``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1`` or ``3.0`` extracts the
+The views of the earlier releases are built from their own commits: ``make
+release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1`` or ``3.0`` extracts the
 commit into ``build/release-1.0`` and so on, and its own ``make views`` then
 writes them under that folder's ``build/tororo_cpt/views`` (releases 1.0, 2.0,
-2.1 and 3.0) or ``build/tororo_cpt_eco1/views`` (release 1.1). The views of release
-2.1 are those of release 2.0, whose release run F10 built them, and its GDS
-differs only in its header dates. Release 1.1 adds one gate inside
-the block and keeps ports, pins, pin order, outline and clock tree of release
-1.0, so the two releases have the same pins and the same clock insertion. Their
-netlists, SPEF and GDS differ by that gate and its three nets. In the timing
-models, which ``make views`` wrote from the final DEF of runs F4 and E2, the area
-grows by the gate's 0.088 um2 and no arc or check moves by more than 0.06 ps,
-since the SDC view's reference register at the mean clock arrival is chosen again
-from a new extraction. Release 1.0's figures were measured on the views of run F3
-(commit 21e4769), which run F4 (commit 10d358b) rebuilt byte for byte except for
-the time stamps of the GDS's library and cell headers. The LEF of release 1.0
+2.1 and 3.0) or ``build/tororo_cpt_eco1/views`` (release 1.1). The views of
+release 2.1 are those of release 2.0, whose release run F10 built them, and its
+GDS differs only in its header dates. Release 1.1 adds one gate inside the block
+and keeps ports, pins, pin order, outline and clock tree of release 1.0, so the
+two releases have the same pins and the same clock insertion. Their netlists,
+SPEF and GDS differ by that gate and its three nets. In the timing models, which
+``make views`` wrote from the final DEF of runs F4 and E2, the area grows by the
+gate's 0.088 um2 and no arc or check moves by more than 0.06 ps, since the SDC
+view's reference register at the mean clock arrival is chosen again from a new
+extraction. Release 1.0's figures were measured on the views of run F3 (commit
+21e4769), which run F4 (commit 10d358b) rebuilt byte for byte except for the
+time stamps of the GDS's library and cell headers. The LEF of release 1.0
 obstructs its own pins, and the scripts of release 1.1 and later cut them out
-(section 3). The views that ``make views`` wrote at commit aad7fa6 from the final
-DEF of run F4 differed from those of release 1.0 in the LEF's obstructions of M4
-to M7 alone.
+(section 3). The views that ``make views`` wrote at commit aad7fa6 from the
+final DEF of run F4 differed from those of release 1.0 in the LEF's obstructions
+of M4 to M7 alone.
 
 The views are listed in the next table.
 

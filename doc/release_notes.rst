@@ -154,12 +154,12 @@ than the engine updates it (design review item M2). A sweep ahead counts 545
 cycles and 6 more for each measured group of its symbol, and the update bound
 holds for a symbol while at most 3,200 cycles of sweeps are queued at its start.
 The queue stays at 620 cycles or less when each symbol starts at least 545 + 6g
-cycles after the one before, g being that symbol's measured groups. Release 3.0's
-statement that strobes 560 cycles apart never queue a pilot-less sweep is
+cycles after the one before, g being that symbol's measured groups. Release
+3.0's statement that strobes 560 cycles apart never queue a pilot-less sweep is
 withdrawn, because 184 three-beat groups in the first 560 cycles count about
 1,650 cycles, so pilot-less symbols behind such a symbol at 560-cycle spacing
-queue one behind another. In the SoC the strobes are one symbol period apart, and no sweep
-waits.
+queue one behind another. In the SoC the strobes are one symbol period apart,
+and no sweep waits.
 
 The third is the count of waiting pilot-less symbols for the strobe overrun
 (pilot phase estimator chapter, section 6.2, design review item U1). A pilot-less

@@ -149,9 +149,9 @@ removed or rebuilt part), and the scan swap 49.0 um² less, because release 4.0
 has 15,821 flops against 16,493. Global placement, placement repair and the
 repair at global routing added 117.1 um² less than in release 3.0, and the
 timing and hold repair after the clock tree 123.3 um² more, most of it as
-rebuilt logic (114.3 um²) and upsizing (77.9 um²). The paths that this repair served were not traced. The
-placed design fills 70.35% of the core, within the floorplan check's window of
-68 to 73%.
+rebuilt logic (114.3 um²) and upsizing (77.9 um²). The paths that this repair
+served were not traced. The placed design fills 70.35% of the core, within the
+floorplan check's window of 68 to 73%.
 
 The standard cells of each unit are given in the next table. Release 3.0's
 synthesized netlist is release 2.1's, so its column is that of run C1 (runs
@@ -230,8 +230,8 @@ list, and both pass the pin check, so every pin keeps its position and layer.
 ==============
 
 Run F21 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-clone of the release commit e497331 beside the lock, with an empty build
-folder and 8 layout threads. The run took 32 minutes 20 seconds. Its verdict was this:
+clone of the release commit e497331 beside the lock, with an empty build folder
+and 8 layout threads, in 32 minutes 20 seconds. Its verdict was this:
 
 ::
 
