@@ -103,7 +103,7 @@ says so explicitly where a step truncates instead.
 
 This section and section 6 give the pilot phase estimator and the measurement
 store of release 4.0. The figures of release 1.1's estimator are in the release
-notes (section 4.4), and those of releases 2.0 to 3.0 in section 6.
+notes (section 5.4), and those of releases 2.0 to 3.0 in section 6.
 
 A rising edge of ``symbol_strobe`` starts pilot delivery for the next symbol.
 Pilots then arrive grouped by user, in ascending user order. As the first beat of
@@ -604,7 +604,7 @@ pilot_intake_milli                        Lowest of the timeline run's     1,911
 pilot_short_group_cycles                  256 three-beat groups behind a   9         767 to about 800      4 (810 cycles)
                                           pilot-less symbol, intake                  cycles, printed 3 or
                                           cycles / 256 rounded up                    4, goal 4
-pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short   1,872     13,103 to about       1,997 (13,118
+pilot_mixed_after_pilotless_intake_milli  Mixed full DM-RS symbol, short   1,872     13,103 to about       1,997 (13,119
                                           groups first, behind a                     13,120 cycles, 1,997  cycles)
                                           pilot-less symbol                          to 2,000, goal 1,990
 pilot_short_heavy_intake_milli            Short-heavy full DM-RS symbol,   1,829     13,103 cycles, 2,000, 2,000
@@ -620,7 +620,7 @@ the port in the short run, catches up within the next eight long groups. Behind 
 pilot-less symbol its short groups come first. They take 384 cycles against about
 390 to 410 for the sweep's first 128 users, so the last of them can wait up to
 about 25 cycles for the sweep, and the long groups behind them are not held. Run
-B3 took this symbol in 13,118 cycles, 15 more than B - 1. The short-heavy symbol
+B3 took this symbol in 13,119 cycles, 16 more than B - 1. The short-heavy symbol
 (252 users of one resource block and one layer in user order, then three users of
 260 resource blocks and four layers and one of 249) is taken like the uniform one.
 The symbol of 256 three-beat groups follows a pilot-less symbol. While that sweep
@@ -674,7 +674,7 @@ whatever its group lengths, so the last data beat of symbol k-2 leaves about 630
 cycles before the strobe of symbol k+1 once the strobe-to-pilot distance is
 added. Release 3.0 measured 40,056 cycles behind
 the mixed symbol in run F18 and estimated 40,760 behind the short-heavy symbol.
-Run B3 of release 4.0 measured a serial span of at most 39,456 cycles
+Run B3 of release 4.0 measured a serial span of at most 39,455 cycles
 (``serial_span_max``).
 The source rule of the interface datasheet (data symbol T offered before the
 pilots of symbol T+4) holds with either span.

@@ -222,9 +222,11 @@ and centre. Its pin groups have the counts, edges, layer split, first and last
 pin centres and pin sizes that the integration notes give for the LEF of run F17
 (sections 2 and 3), with the same 255, 40, 249 and 39 obstruction rectangles on
 M4 to M7 and the same 15 VDD and 16 VSS straps on M9. Release 3.0's LEF itself
-was not at hand, so the two files were not compared pin by pin. Both layouts
-place every pin by the same rule from the same outline, memory columns and pin
-list, and both pass the pin check, so every pin keeps its position and layer.
+was not at hand, so the two LEF files were not compared. The PINS section of
+run F20's final DEF was compared once, pin by pin, with that of release 3.0's
+placed DEF (commit b656efc built to global placement in a clone): all 333
+signal pins have the same layer, shape, position and orientation. The
+comparison's script was not kept.
 
 5. Release run
 ==============

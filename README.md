@@ -160,9 +160,10 @@ What stays open, with its figure and cause:
   LEF pins only.
 - The pin check recomputes the ranges from the placed design's own memory
   columns, so a move of the columns would move the pins with CI still passing
-  (release notes, limitation L20). Release 4.0's LEF was checked against the
-  pin rule and against release 3.0's published pin groups, but no check
-  compares two LEF files pin by pin.
+  (release notes, limitation L20). The 333 signal pins of run F20's final DEF
+  were compared once with those of release 3.0's placed DEF (commit b656efc),
+  and every one has the same layer, shape, position and orientation, but that
+  comparison is not a committed check, and no check compares two LEF files.
 - The pin list puts `ring_clk` at the west end of the ring pins' range, 45 um
   from the ring registers, as in release 3.0 (limitation L23). Its registers
   arrive at 250.9 ps at SS in release 4.0, against 318.6 ps in release 3.0.
