@@ -40,7 +40,8 @@ with ``RELEASE=2.1``, and run F15 did so with SIGNOFF PASS and the same files
 release-signoff RELEASE=3.0``, also at 8 layout threads, and run F19 did so with
 SIGNOFF PASS and the files of run F18 (runs record r24_release_3_0). Release
 4.0 is rebuilt with ``make release-signoff RELEASE=4.0`` at 8 layout threads,
-which has not been run yet. The targets of sections 2 to 6 are those of the
+and run F22 did so with SIGNOFF PASS and the files of run F21 (runs record
+r26_release_4_0). The targets of sections 2 to 6 are those of the
 release commits, run inside their extracted folders.
 
 1. Release 4.0

@@ -87,4 +87,5 @@ B3    commit 54e41bd, bench       RTL bench only     n/a        n/a         n/a 
 F20   commit c27bb21, --record    GDS, sign-off      +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
 C2    F20, commit c27bb21         area account       n/a        n/a         n/a        n/a       n/a    24,489 (71.3)   r26_release_4_0
 F21   commit e497331              GDS, release       +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
+F22   commit e497331, rebuilt     GDS, release       +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

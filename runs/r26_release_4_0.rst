@@ -254,7 +254,27 @@ record by record otherwise (13,107,568 records), so every figure of this record
 holds for the release run. ``make release-signoff RELEASE=4.0`` has not been
 run.
 
-6. Not checked
+6. Rebuild of the release
+=========================
+
+Run F22 was ``make release-signoff RELEASE=4.0`` on the main line at commit
+c29b3f4, which extracts the release commit e497331 into
+``build/release-4.0`` and runs its own ``make signoff`` there with the release
+bars at 8 layout threads, in 33 minutes 10 seconds, with a CI run beside it for
+its first 20 minutes. It ended this way:
+
+::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS tororo_cpt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock check reads no lock in the extracted tree and is not applicable there,
+as in the rebuilds of the earlier releases. Every project check beside it
+passed. Its synthesized netlist, final DEF, final netlist, SPEF, LEF, Liberty
+views at SS and FF and SDC equal run F21's by SHA-256, and its GDS equals run
+F21's record by record apart from the 277 date records.
+
+7. Not checked
 ==============
 
 The DRC deck ran on 80 of the die's 396 windows and left 149,688 markers of 15

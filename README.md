@@ -37,7 +37,7 @@ integration took as a new agreement (release notes, section 2).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (not run yet) |
+| 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
 | 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
 | 2.0 | bd0425f | F10, SIGNOFF FAIL: every check passed but the mutant bar; F11 repeated it | `make release-signoff RELEASE=2.0` (run F11) |
@@ -51,9 +51,10 @@ with the release bars, at the layout threads the release was made with: 4 for
 1.1 this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
 run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
-and run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
+run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
+and run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
-Release 4.0 has not been rebuilt this way yet. The commits after e497331
+The commits after e497331
 change documents and the Makefile's list of release commits, and no RTL,
 testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
@@ -114,8 +115,9 @@ release run F21 signed it off. Release 3.0's limitation L13 is closed: a full
 DM-RS symbol made mostly of short groups is no longer paced by the Kalman
 engine, and all four intake goals are met (2,000, 2,000, 1,997 and 4 against
 1,911, 1,829, 1,872 and 9). `make ci` passes from a clean clone with an empty
-HOME (18 minutes 25 seconds on 54e41bd, with a layout and a sign-off run beside
-it, in the clone of run B3), near the 20-minute aim. The figures of this README
+HOME: 16 minutes 31 seconds on the release commit e497331 with the release run
+beside it, and 19 minutes 34 seconds on 0083dd3 with run F22 beside it, near
+the 20-minute aim. The figures of this README
 come from run F20 on commit c27bb21 and the release run F21 on e497331.
 What stays open, with its figure and cause:
 
