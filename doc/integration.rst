@@ -432,7 +432,7 @@ Release 4.0 changes nothing at the pins. The LEF of run F20 has release 3.0's
 outline, pin groups, layers, pin sizes, obstruction rectangles and M9 straps,
 the pin check found every pin of its final DEF at the place that the rule of
 section 8 gives, and the LEF agrees with that DEF at every signal pin (runs
-record r26_release_4_0, section 4). A chip that integrated release 3.0 keeps
+record r26_release_4_0, section 5). A chip that integrated release 3.0 keeps
 its pin connections, supply mesh and port budgets, and takes the new netlist,
 SPEF, GDS, timing models and scan chain view.
 

@@ -175,7 +175,7 @@ of release 3.0. The layout scripts, the pin list and the constraints are
 unchanged since the release 3.0 commit. The pin check found every pin of run
 F20's final DEF at its computed place, and the LEF has the pin groups, layers,
 pin sizes, obstructions and supply straps that release 3.0's LEF has (runs
-record r26_release_4_0, section 4), so a chip that integrated release 3.0 keeps
+record r26_release_4_0, section 5), so a chip that integrated release 3.0 keeps
 its pin connections.
 
 1.3 Sign-off

@@ -97,7 +97,7 @@ enough), and its head register (90) went.
 
 The layout holds this comfortably: the placed design fills 70.35% of the core
 (floorplan check window 68 to 73%), against 69.9% planned for release 3.0 and
-the plan's 68.5% for release 4.0 (section 3 of the next record).
+the plan's 68.5% for release 4.0 (section 2 of the next record).
 
 3. Function checks
 ==================
@@ -138,7 +138,7 @@ placement density of 0.67.
 
 The CORDIC units were not fenced. The placer put them between the memory
 columns on the west side of the central region, beside the rest of the store and
-south-west of the engine (section 3 of the next record gives their positions in
+south-west of the engine (section 4 of the next record gives their positions in
 the signed-off layout). The new paths from the banks' read registers and the
 write register met timing without a region of their own.
 

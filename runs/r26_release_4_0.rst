@@ -94,7 +94,7 @@ recovery and 10.0 ps after it, and 3,508 cells stay SLVT against 2,354. Power at
 the workload rose by 2.5 mW, all of it outside the memories, whose estimate is
 unchanged. The causes of both rises were not traced by unit. Every path met
 setup, those of the store's new read and write registers included, with the
-CORDIC units and the store placed without a region (section 3). The bench,
+CORDIC units and the store placed without a region (section 4). The bench,
 coverage and mutant figures equal those of run B3, and the mutant check left
 mutants 16, 97, 101 and 109 alive (runs record r25_release_4_0_rtl, section 3).
 
@@ -184,7 +184,34 @@ r25, section 2). The routed top level holds the fill, decap, taps and the repair
 buffers, which are named at the top level whatever unit they serve, so its
 change follows the fill.
 
-3. Placement of the CORDIC units
+3. Global routing
+=================
+
+Global routing of run F20's layout was judged with ``make region-density`` on
+its ``5_1_grt`` database after the run. The regions' densities are given in the
+next table beside those of run G7, the global route of the first integration
+(runs record r25, section 4).
+
+===============================================  ===============  ===============
+Region                                           Run G7           Run F20
+===============================================  ===============  ===============
+South band, west of the coefficient memory       65.6%, 0         62.0%, 0
+Coefficient memory, halo and channel             18.2%, 0         15.1%, 0
+South band, east of the coefficient memory       64.9%, 0         61.5%, 0
+West column halo and channel                     7.6%, 0          10.4%, 0
+East column halo and channel                     9.4%, 0          8.0%, 0
+Central region                                   65.7%, 0         64.0%, 1
+===============================================  ===============  ===============
+
+Each entry gives the cell density and the overflow in tracks. In run F20 the
+global router's last pass left one GCell edge of the central region one track
+over its adjusted capacity, with free tracks on the edge (``GRT-9010 1 gcell
+edges exceed the adjusted capacity by 1 tracks; all have free tracks``), and the
+detailed router routed it with no violation. The layout was not made again for
+it, so release 4.0 misses the plan's judgement of no overflow in any region by
+this one track, and the edge was not traced to the nets that cross it.
+
+4. Placement of the CORDIC units
 ================================
 
 The CORDIC units were not fenced. Their positions were measured on the final
@@ -209,7 +236,7 @@ beside the rest of the store, which reaches north toward the estimator. The
 paths from the banks of both columns to the units met timing without a region
 of their own (section 1).
 
-4. Pins against release 3.0
+5. Pins against release 3.0
 ===========================
 
 The pin list, the scripts of the floorplan and the pins, and the constraints are
@@ -228,7 +255,7 @@ placed DEF (commit b656efc built to global placement in a clone): all 333
 signal pins have the same layer, shape, position and orientation. The
 comparison's script was not kept.
 
-5. Release run
+6. Release run
 ==============
 
 Run F21 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
@@ -254,7 +281,7 @@ record by record otherwise (13,107,568 records), so every figure of this record
 holds for the release run. ``make release-signoff RELEASE=4.0`` has not been
 run.
 
-6. Rebuild of the release
+7. Rebuild of the release
 =========================
 
 Run F22 was ``make release-signoff RELEASE=4.0`` on the main line at commit
@@ -274,7 +301,7 @@ passed. Its synthesized netlist, final DEF, final netlist, SPEF, LEF, Liberty
 views at SS and FF and SDC equal run F21's by SHA-256, and its GDS equals run
 F21's record by record apart from the 277 date records.
 
-7. Not checked
+8. Not checked
 ==============
 
 The DRC deck ran on 80 of the die's 396 windows and left 149,688 markers of 15

@@ -20,7 +20,7 @@ inputs enter on the west and outputs leave on the east. The picture marks no
 unit. The measurement store and its CORDIC units were placed between the
 columns on the west side of the central region, south-west of the Kalman
 engine, and the pilot phase estimator in the north of that region
-([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 3). The die is
+([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 4). The die is
 170.046 x 211.680 um.
 
 ## Releases
@@ -91,7 +91,7 @@ are listed in [runs/index.rst](runs/index.rst).
 | Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2, as release 3.0 |
 | Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.35% placed, 71.3% routed (core 165.726 x 207.360 um); F18 70.0% and 70.9% |
 | Standard-cell area, without taps and fill | none; the plan of the change expected about 500 um2 below release 3.0 | 12,522.7 um2 routed (10,776.9 um2 synthesized); F18 12,406.3 um2 (10,544.9 um2) |
-| Global routing overflow, every region | none | none after repair (run G7, by the region report) |
+| Global routing overflow, every region | none | run G7 (first integration): none after repair; run F20's netlist: 1 track over the adjusted capacity at one GCell edge of the central region, with free tracks, which detailed routing took with no violation (region report) |
 | Static IR drop per rail | 3% | 0.20% |
 | Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 4.5%, LVT 12.2%, RVT 83.4%; F18 3.1%, 12.4%, 84.5% |
 | TT leakage of standard cells | recorded before and after recovery | 90.1 uW before the Vt recovery, 45.2 uW after it; F18 78.3 and 35.5 uW |
@@ -153,6 +153,10 @@ What stays open, with its figure and cause:
   the plan of the change expected about 500 um2 less, because the store's
   read-back path and the generators' jump matrices came out larger. The
   routed cells take 12,522.7 um2, and the die is unchanged.
+- Global routing of the signed-off netlist left one GCell edge of the central
+  region one track over its adjusted capacity, with free tracks on the edge,
+  which detailed routing took with no violation; the plan asked for no overflow
+  in any region (runs record r26, section 3). The layout was not made again.
 - The credit round trip, the store's five result places and the bound of 8
   cycles on a descriptor write between sweeps are judged by the unit
   testbenches, not measured in the whole block.
