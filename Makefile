@@ -264,6 +264,10 @@ UNIT_FILES_engine     = tb/models/fakeram7_256x256.sv $(UNIT_RTL)/lib/tororo_ram
                         $(wildcard $(UNIT_RTL)/tororo_kalman*.sv) $(UNIT_RTL)/tororo_smoother.sv
 UNIT_FILES_descriptor = $(UNIT_FILES_engine) $(UNIT_RTL)/tororo_pilot_cordic.sv
 UNIT_FILES_span       = $(UNIT_FILES_engine) $(wildcard $(UNIT_RTL)/tororo_pilot*.sv)
+UNIT_TESTS           += control
+UNIT_TOP_control     := tororo_control_tb
+UNIT_FILES_control   := $(UNIT_RTL)/tororo_control.sv $(UNIT_RTL)/tororo_ring.sv \
+                        $(UNIT_RTL)/lib/tororo_sync.sv $(UNIT_RTL)/lib/tororo_reset_sync.sv
 
 unit_top = $(or $(UNIT_TOP_$(1)),tororo_pilot_$(1)_tb)
 
