@@ -100,6 +100,21 @@ module tororo_control
   assign core_rst      = rst || config_wait;
   assign core_port_rst = port_rst || config_wait || config_wait_delayed;
 
+  // Reload request to the ring, raised only once rst has fallen, so that the
+  // ring publishes what it holds at the release and after any passing frame.
+  logic       cfg_reload;
+  logic [1:0] released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_reload <= 1'b0;
+      released   <= 2'b00;
+    end else begin
+      cfg_reload <= config_wait;
+      released   <= {released[0], 1'b1};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Symbol strobe
   // --------------------------------------------------------------------------
@@ -159,7 +174,7 @@ module tororo_control
     .cfg_request    (cfg_request),
     .cfg_held       (cfg_held),
     .cfg_ack        (cfg_ack),
-    .config_wait    (config_wait),
+    .cfg_reload     (cfg_reload),
     .desc_request   (desc_request),
     .desc_user      (desc_user),
     .desc_data      (desc_data),
@@ -175,6 +190,7 @@ module tororo_control
 
   logic             cfg_request_sync;
   logic             cfg_capture;
+  logic             cfg_armed;
   logic             cfg_fresh;
   logic             cfg_next_clk;
   logic             cfg_bank_clk;
@@ -192,20 +208,32 @@ module tororo_control
   assign cfg_capture = cfg_request_sync && !cfg_ack;
   assign cfg_apply   = cfg_fresh && (strobe_pulse || config_wait);
 
+  // The acknowledge has no reset, so it falls only after the request and the
+  // handshake keeps its order through a core reset. The ring's reset holds the
+  // request low, which clears it at power-up.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_ack <= 1'b0;
-    end else if (cfg_capture) begin
+    if (cfg_capture) begin
       cfg_ack <= 1'b1;
     end else if (!cfg_request_sync) begin
       cfg_ack <= 1'b0;
     end
   end
 
+  // A bank counts only from a publication that began after rst fell. The
+  // request must first be seen low from the second cycle out of rst, when the
+  // synchronizer shows a level sampled after the release.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_armed <= 1'b0;
+    end else if (released[1] && !cfg_request_sync) begin
+      cfg_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_fresh <= 1'b0;
-    end else if (cfg_capture) begin
+    end else if (cfg_capture && cfg_armed) begin
       cfg_fresh <= 1'b1;
     end else if (cfg_apply) begin
       cfg_fresh <= 1'b0;
@@ -268,10 +296,9 @@ module tororo_control
     end
   end
 
+  // No reset, as for the configuration acknowledge
   always_ff @(posedge clk) begin
-    if (rst) begin
-      desc_ack <= 1'b0;
-    end else if (desc_wr_valid && desc_wr_ready) begin
+    if (desc_wr_valid && desc_wr_ready) begin
       desc_ack <= 1'b1;
     end else if (!desc_request_sync) begin
       desc_ack <= 1'b0;
@@ -306,10 +333,10 @@ module tororo_control
 
   assign status_capture = status_request_sync && !status_ack;
 
+  // No reset, as for the configuration acknowledge, so the held bank changes
+  // only at a capture and stays stable while the ring loads it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      status_ack <= 1'b0;
-    end else if (status_capture) begin
+    if (status_capture) begin
       status_ack <= 1'b1;
     end else if (!status_request_sync) begin
       status_ack <= 1'b0;

@@ -23,7 +23,7 @@ module tororo_ring
   output logic                             cfg_request,
   output logic [6:0][15:0]                 cfg_held,
   input  logic                             cfg_ack,
-  input  logic                             config_wait,
+  input  logic                             cfg_reload,
 
   // Descriptor crossing
   output logic                             desc_request,
@@ -66,7 +66,7 @@ module tororo_ring
   // --------------------------------------------------------------------------
 
   logic cfg_ack_sync;
-  logic config_wait_sync;
+  logic cfg_reload_sync;
   logic desc_ack_sync;
   logic status_ack_sync;
 
@@ -76,10 +76,10 @@ module tororo_ring
     .sync_out (cfg_ack_sync)
   );
 
-  tororo_sync u_config_wait_sync (
+  tororo_sync u_cfg_reload_sync (
     .clk      (ring_clk),
-    .async_in (config_wait),
-    .sync_out (config_wait_sync)
+    .async_in (cfg_reload),
+    .sync_out (cfg_reload_sync)
   );
 
   tororo_sync u_desc_ack_sync (
@@ -182,8 +182,8 @@ module tororo_ring
 
   // A publication starts between frames, so that the registers written by one
   // frame reach the core together. It needs both handshake levels low, and a
-  // write or a reload request from the core after its own reset.
-  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) && (cfg_dirty || config_wait_sync);
+  // write or a reload request from the core once it is out of its own reset.
+  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) && (cfg_dirty || cfg_reload_sync);
   assign cfg_pending = cfg_dirty || cfg_request || cfg_ack_sync;
 
   always_ff @(posedge ring_clk) begin

@@ -65,10 +65,10 @@ reason = "four-phase request levels from the ring to the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.cfg_ack", "u_control.config_wait", "u_control.desc_ack",
+from   = ["u_control.cfg_ack", "u_control.cfg_reload", "u_control.desc_ack",
           "u_control.status_ack"]
 stages = 2
-reason = "four-phase acknowledge and wait levels from the core to the ring"
+reason = "four-phase acknowledge and reload request levels from the core to the ring"
 
 [[crossing]]
 scheme = "qualified"
