@@ -485,8 +485,8 @@ Pin falls: ``*_tready``, ``comb_tvalid`` and        Low from the 5th
 ``ring_out_valid`` forced low
 Pin falls: logic held in reset                      From the 6th
 Ring pin rises: ``ring_out_valid`` released         After the 5th
-Core pin rises: configuration reloaded from the     After the 6th at the earliest,
-ring, then the core logic released                  within 6 ``ring_clk`` periods
+Core pin rises: configuration reloaded from the     Within 6 ``ring_clk`` periods
+ring, then the core logic released                  after the 4th
 Core handshakes released                            One edge after the core logic
 =================================================== ==============================
 
@@ -504,7 +504,9 @@ symbol with its own tags, and its group is checked against no previous user. The
 first strobe after the reset makes no pilot-less symbol. When beats accepted after
 the reset have opened a symbol, that strobe ends it as any strobe does, and a later
 beat with its tags is late. The core stays in reset while the ring is in reset, and
-a ring frame that is passing delays the core's release until its last word.
+a ring frame that is passing delays the core's release until its last word. The
+core leaves reset on the registers as the ring holds them at its release, those
+written during the reset included.
 
 The minimum length of each reset is given in the next table.
 

@@ -400,9 +400,13 @@ survives a reset of the other side.
 
 Whenever either domain leaves reset, the ring publishes the configuration bank
 again and holds it until the core acknowledges. The core therefore runs only on
-the values that the ring reads back. The crossings use a four-phase request and
-acknowledge on levels, so a reset of one side can repeat a transfer but never
-lose or forge one.
+the values that the ring reads back. After a core reset the control unit asks for
+this publication only once its own ``rst`` has fallen and applies no bank whose
+publication began earlier, so registers written during the reset, or by a frame
+that passes at the release, are in use from the release. The crossings use a
+four-phase request and acknowledge on levels, and a core reset leaves the
+acknowledges to their handshakes, so a reset of one side can repeat a transfer but
+never lose or forge one, and no held bank changes while it is captured.
 
 5.3 Modes
 ---------

@@ -59,16 +59,20 @@ Pin falls, ``port_rst`` rises                       after the 4th
 Logic held in reset                                 from the 6th
 Pin rises, ``rst`` falls                            after the 4th
 ``port_rst`` falls                                  after the 5th
-Core only: ``core_rst`` falls, units released       after the 6th at the earliest
+Core only: ``core_rst`` falls, units released       once the reload is applied
 Core only: ``core_port_rst`` falls                  one edge after ``core_rst``
 =================================================== ==============================
 
 A transfer that completes at or before the 5th edge after the pin falls is
-discarded with the rest of the state. The core units are released once the
-configuration has been reloaded, which takes at most 6 ``ring_clk`` periods after
-``rst`` falls when the ring is out of reset and no frame is passing. A frame that is
-passing delays the reload until its last word. While the ring is in reset the core
-units stay in reset.
+discarded with the rest of the state. The unit asks the ring for the reload only
+once ``rst`` has fallen, and it takes as the reload only a bank whose publication
+began after that (section 5). The reload therefore carries the values that the
+ring holds at the release, including those written during the reset. It takes at
+most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
+no frame or publication is passing. A frame that is passing delays the reload
+until its last word, and a publication that began before the release is first
+acknowledged and then published again. While the ring is in reset the core units
+stay in reset.
 
 2.2 Minimum lengths
 -------------------
@@ -102,12 +106,15 @@ table.
 =============== ==================================================================
 Reset           Effect
 =============== ==================================================================
-``rst_n``       Clears the strobe detector and the core side of every handshake.
-                Holds the other units in reset until the configuration copy is
-                reloaded with the values that the ring reads back. A strobe edge
-                during the reset is ignored, and a strobe held high through the
-                reset gives no event. A descriptor write in progress is completed
-                after the reset, and can then be written twice with the same data.
+``rst_n``       Clears the strobe detector and the descriptor write to the
+                engine, but not the acknowledges, so every handshake that is
+                under way finishes in its four-phase order (section 8). Holds
+                the other units in reset until the configuration copy is
+                reloaded with the values that the ring reads back after the
+                reset. A strobe edge during the reset is ignored, and a strobe
+                held high through the reset gives no event. A descriptor write
+                in progress is completed after the reset, and can then be
+                written twice with the same data.
 ``ring_rst_n``  Returns the ring registers to their reset values and clears the
                 descriptor staging registers and the refused-write flag. Words on
                 the ring inside the node are lost. The reset values are published
@@ -188,19 +195,24 @@ Bit   Name             Access  Meaning
 ================
 
 The ring publishes its configuration registers after every frame that wrote one of
-them, after its own reset, and whenever the core asks for a reload after a core
-reset. A publication starts only between frames, so the registers written by one
-frame reach the core together. The ring copies the registers into a held bank and
-raises a request level. The core captures the held bank into its ``next`` copy
-and raises its acknowledge, and the ring then lowers the request. The round trip
-takes about 5 ``ring_clk`` periods, and writes made meanwhile are published in the
-next round.
+them, after its own reset, and whenever the core asks for a reload, which it does
+from the fall of its ``rst`` until the reload is applied. A publication starts
+only between frames, so the registers written by one frame reach the core
+together. The ring copies the registers into a held bank and raises a request
+level. The core captures the held bank into its ``next`` copy and raises its
+acknowledge, and the ring then lowers the request. The round trip takes about 5
+``ring_clk`` periods, and writes made meanwhile are published in the next round.
 
-The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``, or
-at once while the units wait in reset. Values written by a frame whose last word
-enters the block at least 8 ``ring_clk`` periods before a rising edge of
+The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``,
+or at once while the units wait in reset. Values written by a frame whose last
+word enters the block at least 8 ``ring_clk`` periods before a rising edge of
 ``symbol_strobe`` are therefore in use from that strobe's event on. The ``cfg_*``
 outputs change only at a ``strobe_pulse`` or while the units are in reset.
+
+After a core reset a captured bank counts only once the core has seen the request
+low from the second cycle after ``rst`` fell. A bank whose publication began
+before the release is acknowledged but not applied, so registers written during
+the reset are in use from the release.
 
 6. Descriptor write
 ===================
@@ -225,7 +237,8 @@ The ring requests a capture of the three status vectors without pause. The core
 captures them into a held bank, and the ring copies that bank into the snapshot
 that it reads. A change of a status vector is seen in its register within
 12 ``ring_clk`` periods. The flags in the status vectors are sticky in their units
-until a core reset.
+until a core reset. The captures go on through a core reset and take the units'
+status as the reset clears it.
 
 8. Crossings
 ============
@@ -241,7 +254,7 @@ u_ring/cfg_request              u_cfg_request_sync                    Synchroniz
 u_ring/desc_request             u_desc_request_sync                   Synchronizer
 u_ring/status_request           u_status_request_sync                 Synchronizer
 cfg_ack                         u_ring/u_cfg_ack_sync                 Synchronizer
-config_wait                     u_ring/u_config_wait_sync             Synchronizer
+cfg_reload                      u_ring/u_cfg_reload_sync              Synchronizer
 desc_ack                        u_ring/u_desc_ack_sync                Synchronizer
 status_ack                      u_ring/u_status_ack_sync              Synchronizer
 u_ring/cfg_held                 cfg_next, gate u_cfg_next_gate        Held data
@@ -255,7 +268,13 @@ status_held                     u_ring/status_snapshot,               Held data
 =============================== ===================================== =================
 
 Names are relative to u_control. Every handshake is a level, so a reset of one
-side can cause a repeated transfer but never a lost or forged one.
+side can cause a repeated transfer but never a lost or forged one. The core reset
+leaves ``cfg_ack``, ``desc_ack`` and ``status_ack`` alone. Each rises only at a
+capture or transfer and falls only once its synchronized request is low, so the
+four-phase order holds through a reset of either side. Each held bank changes only
+when its transfer starts, at least two cycles of the receiving clock before it is
+captured. The ring's reset holds every request low, which clears the acknowledges
+at power-up.
 
 9. Wrappers
 ===========
