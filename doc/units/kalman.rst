@@ -51,29 +51,32 @@ tororo_clock_gate          u_*_gate                       Clock gates of the dat
 2. Number formats
 =================
 
-Every quantity of the filter is a two's complement integer. The formats are given
-in the next table, where s is the phase step 2\ :sup:`-24` turn and one symbol
-is the time unit. Rounding is round_sat of the specification (to nearest, ties
-away from zero, then saturation) unless the table says otherwise.
+Every quantity of the filter is a two's complement integer except S, the
+mantissas, the reciprocals and the configuration values (section 3), which are
+unsigned. The formats are given in the next table, where s is the phase step
+2\ :sup:`-24` turn and one symbol is the time unit. Rounding is round_sat of the
+specification (to nearest, ties away from zero, then saturation) unless the
+table says otherwise.
 
-================= ====== ==================================== ========================
-Quantity          Bits   Unit of one LSB                      Overflow
-================= ====== ==================================== ========================
-θ                 24     s                                    wraps
-f                 20     s per symbol                         saturates
-r                 20     s per symbol²                        saturates
-P00 to P22        20     2\ :sup:`-30` in the square of the   saturates, diagonal
-                         units of the two states (turn², ...)  terms not below 0
-Measured phase z  24     s                                    wraps
-Innovation ν      20     2\ :sup:`-20` turn                   saturates
-R and S           20     2\ :sup:`-30` turn²                  saturate, S at least 1
-Gain K0 to K2     20     2\ :sup:`-18` (per symbol for K1,    saturates
-                         per symbol² for K2)
-Weight w          20     ν / S × 2\ :sup:`12` (per turn)      saturates
-Mantissa          19     2\ :sup:`-18`, in [1, 2)             truncated below 2\ :sup:`-18`
-Reciprocal        19     2\ :sup:`-18`, in (1/2, 1]
-Lag terms         24     s                                    saturate, then add with wrap
-================= ====== ==================================== ========================
+================= ============ ==================================== ========================
+Quantity          Bits         Unit of one LSB                      Overflow
+================= ============ ==================================== ========================
+θ                 24           s                                    wraps
+f                 20           s per symbol                         saturates
+r                 20           s per symbol²                        saturates
+P00 to P22        20           2\ :sup:`-30` in the square of the   saturates, diagonal
+                               units of the two states (turn², ...)  terms not below 0
+Measured phase z  24           s                                    wraps
+Innovation ν      20           2\ :sup:`-20` turn                   saturates
+R                 20           2\ :sup:`-30` turn²                  saturates
+S                 20, unsigned 2\ :sup:`-30` turn²                  exact sum, at least 1
+Gain K0 to K2     20           2\ :sup:`-18` (per symbol for K1,    saturates
+                               per symbol² for K2)
+Weight w          20           ν / S × 2\ :sup:`12` (per turn)      saturates
+Mantissa          19, unsigned 2\ :sup:`-18`, in [1, 2)             truncated below 2\ :sup:`-18`
+Reciprocal        19, unsigned 2\ :sup:`-18`, in (1/2, 1]
+Lag terms         24           s                                    saturate, then add with wrap
+================= ============ ==================================== ========================
 
 3. Configuration
 ================
@@ -131,8 +134,8 @@ where the shift is clamped to 14 to 39. Every nonzero product lies in
 [2\ :sup:`34`, 2\ :sup:`37`), so the clamp changes no result. A zero product
 gives R = 0.
 
-S = max(P00⁻ + R, 1) is normalized to a mantissa s and an exponent e_S, and 1/s is
-formed the same way.
+S = max(P00⁻ + R, 1), exact and unsigned, is normalized to a mantissa s and an
+exponent e_S, and 1/s is formed the same way.
 
 4.3 Gain and update
 -------------------
