@@ -133,7 +133,8 @@ Beat with the tags of the symbol that has      Dropped
 just ended
 Group whose descriptor is not valid, or whose  Dropped, user not measured
 user has no DM-RS or PT-RS in that symbol
-First beat of a group without element 0        Measured, flag set
+First beat of a group in user order without    Measured, or dropped by its
+element 0                                      descriptor, flag set
 Element with mixed ``pilot_tkeep`` bits        Element absent, flag set
 ============================================== ===================================
 

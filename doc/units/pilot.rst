@@ -279,7 +279,8 @@ Beat with the tags of the symbol that ended      Beat dropped, its ``tlast``    
 last                                             ignored, no descriptor read
 Beat of another symbol while one is open         Open symbol ended first          tag_change
 Element with a mixed ``pilot_tkeep`` nibble      Element absent                   mixed_keep
-First beat of a group without element 0          Group measured as it is          missing_first
+First beat of a group in user order without      Group measured as it is, or      missing_first
+element 0                                        dropped by its descriptor
 ================================================ ================================ ===========================
 
 An out-of-order group does not change the user against which the next group is
@@ -546,7 +547,8 @@ Bits     Name             Set by
 2        tag_change       A symbol ended by a beat of another symbol
 3        late_pilot       A beat with the tags of the symbol that ended last
 4        no_reference     A group without a reference (section 6.3)
-5        missing_first    A group whose first beat lacked element 0
+5        missing_first    A group, not out of order, whose first beat lacked
+                          element 0
 6        saturated        Accumulator or count saturation, or
                           ``store_saturated``
 7        strobe_overrun   A strobe lost behind 765 waiting symbol-ends
