@@ -64,8 +64,8 @@ Quantity          Bits         Unit of one LSB                      Overflow
 θ                 24           s                                    wraps
 f                 20           s per symbol                         saturates
 r                 20           s per symbol²                        saturates
-P00 to P22        20           2\ :sup:`-30` in the square of the   saturates, diagonal
-                               units of the two states (turn², ...)  terms not below 0
+P00 to P22        20           2\ :sup:`-30` in the square of the   saturates
+                               units of the two states (turn², ...)
 Measured phase z  24           s                                    wraps
 Innovation ν      20           2\ :sup:`-20` turn                   saturates
 R                 20           2\ :sup:`-30` turn²                  saturates
@@ -81,8 +81,8 @@ Lag terms         24           s                                    saturate, th
 3. Configuration
 ================
 
-The engine takes seven 16-bit values from the control unit, latched when a sweep
-opens and held until it closes. Their meaning is given in the next table.
+The engine takes seven unsigned 16-bit values from the control unit, latched when
+a sweep opens and held until it closes. Their meaning is given in the next table.
 
 =============== =================================================== ==========
 Value           Use                                                 Reset
@@ -108,10 +108,11 @@ noise_scale = σ² / (128 π²).
 --------------
 
 The transition is F = [[1, 1, 1/2], [0, 1, 1], [0, 0, 1]] and Q is diagonal, so
-the prediction needs adds and shifts only. Each sum below is formed exactly and
-rounded once.
+the prediction needs adds and shifts only. Each sum below is formed exactly,
+rounded once and saturated to 20 bits, except θ⁻, which wraps to 24 bits. The
+diagonal terms are not clamped here. Only the update clamps them (section 4.3).
 
-- θ⁻ = θ + f + round(r / 2), wrapped to 24 bits
+- θ⁻ = θ + f + round(r / 2)
 - f⁻ = f + r, r⁻ = r
 - P00⁻ = round((4P00 + 8P01 + 4P02 + 4P11 + 4P12 + P22 + 4q_phase) / 4)
 - P01⁻ = round((2P01 + 2P02 + 2P11 + 3P12 + P22) / 2)
