@@ -171,16 +171,22 @@ Smoother: w, lag 1, cross term d, lag 2               6
 5. Smoother
 ===========
 
-The smoother uses the cross-covariance form, which needs no matrix inverse. With
-a = P00 + P01 + P02/2 of P(k-1|k-1), c the first row of P(k-2|k-2) F', and
-d = c - c0 × K(k-1), the refined phases are as follows.
+The smoother uses the cross-covariance form, which needs no matrix inverse. Its
+terms are given below, every one in 20 bits, where c is the first row of
+P(k-2|k-2) F' and a the first element of that row for P(k-1|k-1).
+
+- a = round_sat(2P00 + 2P01 + P02, 1, 20) of P(k-1|k-1), and c0 the same of
+  P(k-2|k-2)
+- c1 = sat(P01 + P02) and c2 = P02, both of P(k-2|k-2)
+- d_i = sat(c_i - round_sat(c0 × K_i(k-1), 18, 20)) for i = 0, 1, 2
+- d0 + d1 + d2/2 = round_sat(2d0 + 2d1 + d2, 1, 20)
+
+The refined phases are as follows.
 
 - θ(k-1|k) = wrap(θ(k-1|k-1) + round_sat(a × w, 8, 24))
 - θ(k-2|k) = wrap(θ(k-2|k-1) + round_sat((d0 + d1 + d2/2) × w, 8, 24))
 
-Here c = (round((2P00 + 2P01 + P02) / 2), P01 + P02, P02), each d_i is saturated to
-20 bits, and d0 + d1 + d2/2 is rounded like a. A predicted user has w = 0, so its
-phases of k-1 and k-2 are passed on unchanged.
+A predicted user has w = 0, so its phases of k-1 and k-2 are passed on unchanged.
 
 6. User outcomes
 ================
