@@ -221,8 +221,8 @@ one vector every 24 cycles. The three units take the vectors in turn, one every
 
 A group is a run of beats with the same user and the same ``pilot_slot`` and
 ``pilot_symbol`` tags. It ends at a beat of another user, at ``pilot_tlast``, at a
-strobe or at a beat of another symbol. Groups of a symbol must arrive in
-ascending user order, and each user sends at most one group a symbol.
+strobe or at a beat of another symbol that is not late. Groups of a symbol must
+arrive in ascending user order, and each user sends at most one group a symbol.
 
 The group classifier applies the rules of this section at the entry of the beat
 queue, to the beats and strobes in the order in which the port accepted them.
@@ -275,8 +275,10 @@ Group of an untracked user (valid = 0)           Group dropped after the        
                                                  descriptor read
 Group in a symbol with neither DM-RS nor PT-RS   Group dropped after the          no_reference, dropped
 for the user, or with a symbol tag above 13      descriptor read
-Beat with the tags of the symbol that ended      Beat dropped, its ``tlast``      late_pilot
-last                                             ignored, no descriptor read
+Beat with the tags of the symbol that ended      Beat dropped as if it had not    late_pilot
+last                                             come, its ``tlast`` ignored, no
+                                                 descriptor read. The open group
+                                                 and symbol go on
 Beat of another symbol while one is open         Open symbol ended first          tag_change
 Element with a mixed ``pilot_tkeep`` nibble      Element absent                   mixed_keep
 First beat of a group in user order without      Group measured as it is, or      missing_first
