@@ -106,7 +106,9 @@ port (port + j) mod 8. A PT-RS group carries one element for each PT-RS resource
 block. An absent element keeps its place in this order. The first beat of a user
 group must have element 0 present. ``pilot_tlast`` is set on the last beat of the
 symbol. Every beat of a symbol carries the same ``pilot_symbol`` and
-``pilot_slot``.
+``pilot_slot``. From each symbol to the next the tags advance by one symbol
+(symbol 0 to 13, carrying into slot 0 to 19), as those of a pilot-less symbol do,
+except at the first symbol after a core reset.
 
 An element is present when its four bytes of ``pilot_tkeep`` are all set
 (``pilot_tkeep[3:0]`` for element 0 and ``pilot_tkeep[7:4]`` for element 1).
@@ -183,10 +185,13 @@ later beat carries another symbol tag, which sets a sticky flag in
 
 The coefficients of data symbol T are written by the sweep of symbol T+2 and
 overwritten by the sweep of symbol T+4. The slot buffer must therefore offer the
-first beat of data symbol T before the first pilot event (strobe or beat) of the
-fourth symbol after T. In the SoC the symbol period of about 40,000 cycles
-ensures this. Data symbols must arrive in ascending order, each at most once, and
-a data symbol may be skipped.
+first beat of data symbol T after the first pilot event of symbol T and before
+the first pilot event (strobe or beat) of the fourth symbol after T. In the SoC
+the symbol period of about 40,000 cycles ensures this. The data port carries no
+slot tag, so a data symbol offered earlier, or after pilot tags that do not
+advance as section 3.2 gives, can match a complete bank of an older slot with the
+same symbol tag that was never used. Data symbols must arrive in ascending order,
+each at most once, and a data symbol may be skipped.
 
 3.4 Data output
 ---------------
