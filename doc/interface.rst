@@ -200,7 +200,9 @@ Every accepted data beat leaves on ``comb_*`` in the order of arrival, with its
 user, layer, symbol and ``tlast`` unchanged and both elements rotated by that
 user's coefficient for that symbol. With ``comb_tready`` held high the output
 beat appears 7 cycles after the input transfer (``comb_tvalid`` high at the
-seventh rising edge after the edge that accepted the beat). The bound is 8.
+seventh rising edge after the edge that accepted the beat). The bound is 8. A
+beat that enters while beats held by a stall are still in the rotator can take 8,
+also with ``comb_tready`` high since its own transfer.
 
 3.5 Symbol strobe
 -----------------
