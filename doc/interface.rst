@@ -309,10 +309,11 @@ Bits   Field
 5:0    Address of the first register
 ====== ==================================================================
 
-The data words address consecutive registers, starting at the header's address. A
-write loads each data word into its register. A read is sent with any value in its
-data words, and the addressed node replaces each with the contents of its
-register. Headers, and frames for another node, pass unchanged. A word sampled on
+The data words address consecutive registers, starting at the header's address.
+The address wraps from 0x3F to 0x00 within a frame. A write loads each data word
+into its register. A read is sent with any value in its data words, and the
+addressed node replaces each with the contents of its register. Headers, the data
+words of a write, and frames for another node pass unchanged. A word sampled on
 ``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
 sampled by the next node two edges later. Idle cycles may fall between the words
 of a frame, but a frame should be sent without gaps, because a configuration

@@ -144,10 +144,11 @@ Bits   Field
 5:0    Address of the first register
 ====== ==================================================================
 
-The data words address consecutive registers from the header's address. A write
-loads each data word into its register. A read is sent with any value in its data
-words, and the addressed node replaces each with the contents of its register.
-Frames for another node, and headers, pass unchanged.
+The data words address consecutive registers from the header's address. The
+address wraps from 0x3F to 0x00 within a frame. A write loads each data word into
+its register. A read is sent with any value in its data words, and the addressed
+node replaces each with the contents of its register. Headers, the data words of a
+write, and frames for another node pass unchanged.
 
 Every valid word is sampled into an input register and leaves through an output
 register, so a word sampled on ``ring_in_data`` at one edge of ``ring_clk`` is
