@@ -354,7 +354,9 @@ Every other address reads as zero and ignores writes. The scaling of the Kalman
 registers (0x08 to 0x0E) is given in the Kalman engine chapter, and the fields of
 the status registers in the chapters of their units.
 A status register shows a change of its unit's flags within 12 ``ring_clk``
-periods. The flags stay set until a core reset.
+periods. The flags stay set until a core reset. During a core reset a status
+register reads its value from before the reset, or zero. From 12 ``ring_clk``
+periods after the core leaves reset it shows only what happened since.
 
 4.3 Configuration and descriptor writes
 ---------------------------------------
