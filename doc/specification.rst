@@ -421,6 +421,10 @@ No chain mixes the two clocks. Chains 0 to 14 hold the core registers and chain
 test enable on ``scan_en``. Because every reset is synchronous and the clock gates
 take ``scan_en``, the RTL reads ``scan_mode`` nowhere.
 
+The RTL has no scan function. Shift mode leaves its state undefined until both
+resets are applied as at power-up. Its assertions hold only in func mode, and
+after a shift only once those resets have been applied.
+
 6. Throughput and latency
 =========================
 
