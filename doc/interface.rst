@@ -106,7 +106,9 @@ port (port + j) mod 8. A PT-RS group carries one element for each PT-RS resource
 block. An absent element keeps its place in this order. The first beat of a user
 group must have element 0 present. ``pilot_tlast`` is set on the last beat of the
 symbol. Every beat of a symbol carries the same ``pilot_symbol`` and
-``pilot_slot``.
+``pilot_slot``. From each symbol to the next the tags advance by one symbol
+(symbol 0 to 13, carrying into slot 0 to 19), as those of a pilot-less symbol do,
+except at the first symbol after a core reset.
 
 An element is present when its four bytes of ``pilot_tkeep`` are all set
 (``pilot_tkeep[3:0]`` for element 0 and ``pilot_tkeep[7:4]`` for element 1).
@@ -133,7 +135,8 @@ Beat with the tags of the symbol that has      Dropped
 just ended
 Group whose descriptor is not valid, or whose  Dropped, user not measured
 user has no DM-RS or PT-RS in that symbol
-First beat of a group without element 0        Measured, flag set
+First beat of a group in user order without    Measured, or dropped by its
+element 0                                      descriptor, flag set
 Element with mixed ``pilot_tkeep`` bits        Element absent, flag set
 ============================================== ===================================
 
@@ -182,10 +185,13 @@ later beat carries another symbol tag, which sets a sticky flag in
 
 The coefficients of data symbol T are written by the sweep of symbol T+2 and
 overwritten by the sweep of symbol T+4. The slot buffer must therefore offer the
-first beat of data symbol T before the first pilot event (strobe or beat) of the
-fourth symbol after T. In the SoC the symbol period of about 40,000 cycles
-ensures this. Data symbols must arrive in ascending order, each at most once, and
-a data symbol may be skipped.
+first beat of data symbol T after the first pilot event of symbol T and before
+the first pilot event (strobe or beat) of the fourth symbol after T. In the SoC
+the symbol period of about 40,000 cycles ensures this. The data port carries no
+slot tag, so a data symbol offered earlier, or after pilot tags that do not
+advance as section 3.2 gives, can match a complete bank of an older slot with the
+same symbol tag that was never used. Data symbols must arrive in ascending order,
+each at most once, and a data symbol may be skipped.
 
 3.4 Data output
 ---------------
@@ -194,7 +200,9 @@ Every accepted data beat leaves on ``comb_*`` in the order of arrival, with its
 user, layer, symbol and ``tlast`` unchanged and both elements rotated by that
 user's coefficient for that symbol. With ``comb_tready`` held high the output
 beat appears 7 cycles after the input transfer (``comb_tvalid`` high at the
-seventh rising edge after the edge that accepted the beat). The bound is 8.
+seventh rising edge after the edge that accepted the beat). The bound is 8. A
+beat that enters while beats held by a stall are still in the rotator can take 8,
+also with ``comb_tready`` high since its own transfer.
 
 3.5 Symbol strobe
 -----------------
@@ -301,10 +309,11 @@ Bits   Field
 5:0    Address of the first register
 ====== ==================================================================
 
-The data words address consecutive registers, starting at the header's address. A
-write loads each data word into its register. A read is sent with any value in its
-data words, and the addressed node replaces each with the contents of its
-register. Headers, and frames for another node, pass unchanged. A word sampled on
+The data words address consecutive registers, starting at the header's address.
+The address wraps from 0x3F to 0x00 within a frame. A write loads each data word
+into its register. A read is sent with any value in its data words, and the
+addressed node replaces each with the contents of its register. Headers, the data
+words of a write, and frames for another node pass unchanged. A word sampled on
 ``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
 sampled by the next node two edges later. Idle cycles may fall between the words
 of a frame, but a frame should be sent without gaps, because a configuration
@@ -345,7 +354,9 @@ Every other address reads as zero and ignores writes. The scaling of the Kalman
 registers (0x08 to 0x0E) is given in the Kalman engine chapter, and the fields of
 the status registers in the chapters of their units.
 A status register shows a change of its unit's flags within 12 ``ring_clk``
-periods. The flags stay set until a core reset.
+periods. The flags stay set until a core reset. During a core reset a status
+register reads its value from before the reset, or zero. From 12 ``ring_clk``
+periods after the core leaves reset it shows only what happened since.
 
 4.3 Configuration and descriptor writes
 ---------------------------------------
