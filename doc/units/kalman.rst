@@ -51,35 +51,38 @@ tororo_clock_gate          u_*_gate                       Clock gates of the dat
 2. Number formats
 =================
 
-Every quantity of the filter is a two's complement integer. The formats are given
-in the next table, where s is the phase step 2\ :sup:`-24` turn and one symbol
-is the time unit. Rounding is round_sat of the specification (to nearest, ties
-away from zero, then saturation) unless the table says otherwise.
+Every quantity of the filter is a two's complement integer except S, the
+mantissas, the reciprocals and the configuration values (section 3), which are
+unsigned. The formats are given in the next table, where s is the phase step
+2\ :sup:`-24` turn and one symbol is the time unit. Rounding is round_sat of the
+specification (to nearest, ties away from zero, then saturation) unless the
+table says otherwise.
 
-================= ====== ==================================== ========================
-Quantity          Bits   Unit of one LSB                      Overflow
-================= ====== ==================================== ========================
-θ                 24     s                                    wraps
-f                 20     s per symbol                         saturates
-r                 20     s per symbol²                        saturates
-P00 to P22        20     2\ :sup:`-30` in the square of the   saturates, diagonal
-                         units of the two states (turn², ...)  terms not below 0
-Measured phase z  24     s                                    wraps
-Innovation ν      20     2\ :sup:`-20` turn                   saturates
-R and S           20     2\ :sup:`-30` turn²                  saturate, S at least 1
-Gain K0 to K2     20     2\ :sup:`-18` (per symbol for K1,    saturates
-                         per symbol² for K2)
-Weight w          20     ν / S × 2\ :sup:`12` (per turn)      saturates
-Mantissa          19     2\ :sup:`-18`, in [1, 2)             truncated below 2\ :sup:`-18`
-Reciprocal        19     2\ :sup:`-18`, in (1/2, 1]
-Lag terms         24     s                                    saturate, then add with wrap
-================= ====== ==================================== ========================
+================= ============ ==================================== ========================
+Quantity          Bits         Unit of one LSB                      Overflow
+================= ============ ==================================== ========================
+θ                 24           s                                    wraps
+f                 20           s per symbol                         saturates
+r                 20           s per symbol²                        saturates
+P00 to P22        20           2\ :sup:`-30` in the square of the   saturates
+                               units of the two states (turn², ...)
+Measured phase z  24           s                                    wraps
+Innovation ν      20           2\ :sup:`-20` turn                   saturates
+R                 20           2\ :sup:`-30` turn²                  saturates
+S                 20, unsigned 2\ :sup:`-30` turn²                  exact sum, at least 1
+Gain K0 to K2     20           2\ :sup:`-18` (per symbol for K1,    saturates
+                               per symbol² for K2)
+Weight w          20           ν / S × 2\ :sup:`12` (per turn)      saturates
+Mantissa          19, unsigned 2\ :sup:`-18`, in [1, 2)             truncated below 2\ :sup:`-18`
+Reciprocal        19, unsigned 2\ :sup:`-18`, in (1/2, 1]
+Lag terms         24           s                                    saturate, then add with wrap
+================= ============ ==================================== ========================
 
 3. Configuration
 ================
 
-The engine takes seven 16-bit values from the control unit, latched when a sweep
-opens and held until it closes. Their meaning is given in the next table.
+The engine takes seven unsigned 16-bit values from the control unit, latched when
+a sweep opens and held until it closes. Their meaning is given in the next table.
 
 =============== =================================================== ==========
 Value           Use                                                 Reset
@@ -105,10 +108,11 @@ noise_scale = σ² / (128 π²).
 --------------
 
 The transition is F = [[1, 1, 1/2], [0, 1, 1], [0, 0, 1]] and Q is diagonal, so
-the prediction needs adds and shifts only. Each sum below is formed exactly and
-rounded once.
+the prediction needs adds and shifts only. Each sum below is formed exactly,
+rounded once and saturated to 20 bits, except θ⁻, which wraps to 24 bits. The
+diagonal terms are not clamped here. Only the update clamps them (section 4.3).
 
-- θ⁻ = θ + f + round(r / 2), wrapped to 24 bits
+- θ⁻ = θ + f + round(r / 2)
 - f⁻ = f + r, r⁻ = r
 - P00⁻ = round((4P00 + 8P01 + 4P02 + 4P11 + 4P12 + P22 + 4q_phase) / 4)
 - P01⁻ = round((2P01 + 2P02 + 2P11 + 3P12 + P22) / 2)
@@ -131,8 +135,8 @@ where the shift is clamped to 14 to 39. Every nonzero product lies in
 [2\ :sup:`34`, 2\ :sup:`37`), so the clamp changes no result. A zero product
 gives R = 0.
 
-S = max(P00⁻ + R, 1) is normalized to a mantissa s and an exponent e_S, and 1/s is
-formed the same way.
+S = max(P00⁻ + R, 1), exact and unsigned, is normalized to a mantissa s and an
+exponent e_S, and 1/s is formed the same way.
 
 4.3 Gain and update
 -------------------
@@ -167,16 +171,22 @@ Smoother: w, lag 1, cross term d, lag 2               6
 5. Smoother
 ===========
 
-The smoother uses the cross-covariance form, which needs no matrix inverse. With
-a = P00 + P01 + P02/2 of P(k-1|k-1), c the first row of P(k-2|k-2) F', and
-d = c - c0 × K(k-1), the refined phases are as follows.
+The smoother uses the cross-covariance form, which needs no matrix inverse. Its
+terms are given below, every one in 20 bits, where c is the first row of
+P(k-2|k-2) F' and a the first element of that row for P(k-1|k-1).
+
+- a = round_sat(2P00 + 2P01 + P02, 1, 20) of P(k-1|k-1), and c0 the same of
+  P(k-2|k-2)
+- c1 = sat(P01 + P02) and c2 = P02, both of P(k-2|k-2)
+- d_i = sat(c_i - round_sat(c0 × K_i(k-1), 18, 20)) for i = 0, 1, 2
+- d0 + d1 + d2/2 = round_sat(2d0 + 2d1 + d2, 1, 20)
+
+The refined phases are as follows.
 
 - θ(k-1|k) = wrap(θ(k-1|k-1) + round_sat(a × w, 8, 24))
 - θ(k-2|k) = wrap(θ(k-2|k-1) + round_sat((d0 + d1 + d2/2) × w, 8, 24))
 
-Here c = (round((2P00 + 2P01 + P02) / 2), P01 + P02, P02), each d_i is saturated to
-20 bits, and d0 + d1 + d2/2 is rounded like a. A predicted user has w = 0, so its
-phases of k-1 and k-2 are passed on unchanged.
+A predicted user has w = 0, so its phases of k-1 and k-2 are passed on unchanged.
 
 6. User outcomes
 ================
