@@ -210,10 +210,14 @@ module tororo_control_tb;
     $finish;
   endtask
 
+  // The run ends with the time step of the last allowed failure, so later
+  // failures of that step are counted but not shown.
   function automatic void fail(string message);
     errors++;
+    if (errors > max_errors)
+      return;
     $display("UNIT FAIL %.3f ns: %s", $realtime, message);
-    if (errors >= max_errors) begin
+    if (errors == max_errors) begin
       $display("UNIT FAIL tororo_control seed %0d, stopped after %0d errors", seed, errors);
       $finish;
     end
@@ -717,7 +721,7 @@ module tororo_control_tb;
     repeat (6) @(negedge clk);
     while (core_rst !== 1'b0 || core_port_rst !== 1'b0) begin
       @(negedge clk);
-      if (++waited > 2000 * 12)
+      if (++waited > int'(2000.0 * ring_period / clk_period))
         stall($sformatf("core_rst %b core_port_rst %b 2000 ring_clk periods after rst_n rose",
                         core_rst, core_port_rst));
     end
@@ -803,55 +807,85 @@ module tororo_control_tb;
   always @(dut.u_ring.status_request) judge_order(HS_STATUS, 1'b0);
   always @(dut.status_ack)            judge_order(HS_STATUS, 1'b1);
 
-  // Held banks: time of the last change, and stability before each capture
+  // Held banks: time of the last change, and stability before each capture.
+  // Each bank changes only at an edge of its own clock, so a change is found
+  // by comparing it with its value at the last opposite edge, and it is dated
+  // to the last rising edge of that clock.
+  typedef logic [USER_W+DESC_W-1:0] staged_t;
+
+  realtime ring_edge_time;
+  realtime clk_edge_time;
   realtime cfg_held_time;
   realtime desc_held_time;
   realtime status_held_time;
+  bank_t   cfg_held_last;
+  staged_t desc_held_last;
+  logic [STATUS_UNITS-1:0][STATUS_W-1:0] status_held_last;
+  logic    load_at_clk_edge;
   int      cfg_captures;
   int      desc_captures;
   int      status_loads;
   int      stability_errors [3];
 
-  always @(dut.cfg_held) cfg_held_time = $realtime;
+  function automatic realtime cfg_held_changed();
+    return dut.cfg_held !== cfg_held_last ? ring_edge_time : cfg_held_time;
+  endfunction
 
-  always @(dut.desc_user or dut.desc_data) desc_held_time = $realtime;
+  function automatic realtime desc_held_changed();
+    return {dut.desc_user, dut.desc_data} !== desc_held_last ? ring_edge_time : desc_held_time;
+  endfunction
 
-  always @(dut.status_held) begin
-    status_held_time = $realtime;
-    if (checking && dut.u_ring.status_load === 1'b1) begin
+  function automatic realtime status_held_changed();
+    return dut.status_held !== status_held_last ? clk_edge_time : status_held_time;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    cfg_held_time  = cfg_held_changed();
+    desc_held_time = desc_held_changed();
+    cfg_held_last  = dut.cfg_held;
+    desc_held_last = {dut.desc_user, dut.desc_data};
+  end
+
+  always @(negedge clk) begin
+    if (dut.status_held !== status_held_last && checking && load_at_clk_edge === 1'b1) begin
       stability_errors[HS_STATUS]++;
       fail("status_held changed while status_load is high");
     end
+    status_held_time = status_held_changed();
+    status_held_last = dut.status_held;
   end
 
   always @(posedge clk) begin
+    load_at_clk_edge = dut.u_ring.status_load;
     if (checking && dut.cfg_capture === 1'b1) begin
       cfg_captures++;
-      if ($realtime - cfg_held_time < 2.0 * clk_period) begin
+      if ($realtime - cfg_held_changed() < 2.0 * clk_period) begin
         stability_errors[HS_CONFIG]++;
         fail($sformatf("cfg_held captured %.3f ns after it changed, less than two clk periods",
-                       $realtime - cfg_held_time));
+                       $realtime - cfg_held_changed()));
       end
     end
     if (checking && dut.desc_capture === 1'b1) begin
       desc_captures++;
-      if ($realtime - desc_held_time < 2.0 * clk_period) begin
+      if ($realtime - desc_held_changed() < 2.0 * clk_period) begin
         stability_errors[HS_DESCRIPTOR]++;
         fail($sformatf("desc_user or desc_data captured %.3f ns after it changed, less than two clk periods",
-                       $realtime - desc_held_time));
+                       $realtime - desc_held_changed()));
       end
     end
+    clk_edge_time = $realtime;
   end
 
   always @(posedge ring_clk) begin
     if (checking && dut.u_ring.status_load === 1'b1 && dut.u_ring.rst === 1'b0) begin
       status_loads++;
-      if ($realtime - status_held_time < 2.0 * ring_period) begin
+      if ($realtime - status_held_changed() < 2.0 * ring_period) begin
         stability_errors[HS_STATUS]++;
         fail($sformatf("status snapshot loaded %.3f ns after status_held changed, less than two ring_clk periods",
-                       $realtime - status_held_time));
+                       $realtime - status_held_changed()));
       end
     end
+    ring_edge_time = $realtime;
   end
 
   // Phase of every handshake at the edge where rst rises
