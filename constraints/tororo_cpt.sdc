@@ -155,13 +155,15 @@ foreach port [concat $core_async_ports $ring_async_ports] {
 # Crossings between clk and ring_clk
 # ------------------------------------------------------------------------------
 
-# The clocks are asynchronous. Every path between them is a request or
-# acknowledge level into a synchronizer, or a bank that is held while the level
-# passes one, so it gets a delay bound of one core period and no hold check.
+# The clocks are asynchronous. Every path between them is a request,
+# acknowledge or reload level into a synchronizer, or a bank that is held while
+# the level passes one, also through a core reset, so it gets a delay bound of
+# one core period and no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Acknowledge levels and status back to the ring, bounded like the above.
+# Acknowledge and reload levels and the status bank back to the ring, bounded
+# like the above.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

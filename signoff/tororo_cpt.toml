@@ -74,12 +74,12 @@ reason = "four-phase acknowledge and reload request levels from the core to the 
 scheme = "qualified"
 from   = ["u_control.u_ring.cfg_held*", "u_control.u_ring.desc_user*",
           "u_control.u_ring.desc_data*"]
-reason = "configuration and descriptor banks, held from before the request rises until the acknowledge is seen"
+reason = "configuration and descriptor banks, loaded no later than the edge that raises the request and held until the acknowledge has fallen again"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_control.status_held*"]
-reason = "status snapshot, held from before the request rises until the acknowledge is seen"
+reason = "status bank, loaded at the edge that raises the acknowledge and held until the request rises again, also through a core reset"
 
 # ------------------------------------------------------------------------------
 # Scan
