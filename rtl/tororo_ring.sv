@@ -180,10 +180,12 @@ module tororo_ring
     end
   end
 
-  // A publication starts between frames, so that the registers written by one
-  // frame reach the core together. It needs both handshake levels low, and a
+  // A publication starts only in a cycle with no word in the node, so that the
+  // registers written by one frame reach the core together and a frame whose
+  // header has entered is waited for. It needs both handshake levels low, and a
   // write or a reload request from the core once it is out of its own reset.
-  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) && (cfg_dirty || cfg_reload_sync);
+  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) && !word_valid &&
+                       (cfg_dirty || cfg_reload_sync);
   assign cfg_pending = cfg_dirty || cfg_request || cfg_ack_sync;
 
   always_ff @(posedge ring_clk) begin
