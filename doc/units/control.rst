@@ -162,7 +162,8 @@ register, so a word sampled on ``ring_in_data`` at one edge of ``ring_clk`` is
 sampled by the next node two edges later. Cycles with ``ring_in_valid`` low may
 fall between the words of a frame, and the node counts only valid words. A frame
 should still be sent without gaps, because a configuration publication waits for
-the frame to end. An unmapped address reads as zero and ignores writes.
+the frame to end and for a cycle with no word in the node (section 5). An
+unmapped address reads as zero and ignores writes.
 
 The node finds headers by counting words, so it has no way to find its place
 again in a frame that a reset has cut. No word may reach ``ring_in_valid`` from
@@ -198,8 +199,9 @@ Bit   Name             Access  Meaning
 The ring publishes its configuration registers after every frame that wrote one of
 them, after its own reset, and whenever the core asks for a reload, which it does
 from the fall of its ``rst`` until the reload is applied. A publication starts
-only between frames, so the registers written by one frame reach the core
-together. The ring copies the registers into a held bank and raises a request
+only between frames, in a ``ring_clk`` cycle with no word in the node, so the
+registers written by one frame reach the core together and a frame whose header
+has entered the node is waited for. The ring copies the registers into a held bank and raises a request
 level. The core captures the held bank into its ``next`` copy and raises its
 acknowledge, and the ring then lowers the request. The round trip takes about 5
 ``ring_clk`` periods, and writes made meanwhile are published in the next round.
