@@ -4,22 +4,27 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 4.0, commit e497331, is the current design and is signed
-off by its release run F21. It takes every full DM-RS symbol at two elements a
-cycle, whatever its group lengths, with the function, ports, pins, outline,
-clocks, modes and memories of release 3.0 (section 1). It is rebuilt with
-``make release-signoff RELEASE=4.0``. Release 3.0, commit b656efc, is signed
-off by its release run F18. It lays the netlist of release 2.1 into a die of
-35,995 um² instead of 38,999 um², with the same function, ports, pin edges,
-clocks, modes and memories (section 2). Release 2.1, commit e3fd7f7, is signed
+macros. Release 4.1 is the current design. It is release 4.0 with the control
+unit's handling of a core reset mended: the configuration that the core leaves
+reset on is the one that the ring holds at the release, and the status,
+configuration and descriptor handshakes keep their order through the reset
+(section 1). Its ports, pins, outline, clocks, modes and memories are those of
+release 4.0, and its block was laid out again. Release 4.0, commit e497331, is
+signed off by its release run F21. It takes every full DM-RS symbol at two
+elements a cycle, whatever its group lengths, with the function, ports, pins,
+outline, clocks, modes and memories of release 3.0 (section 2). It is rebuilt
+with ``make release-signoff RELEASE=4.0``. Release 3.0, commit b656efc, is
+signed off by its release run F18. It lays the netlist of release 2.1 into a die
+of 35,995 um² instead of 38,999 um², with the same function, ports, pin edges,
+clocks, modes and memories (section 3). Release 2.1, commit e3fd7f7, is signed
 off by its release run F14. It has the RTL, constraints, layout and views of
 release 2.0 (commit bd0425f) and adds top-level testbench cases for the corners
 of the revised pilot phase estimator, with which the sign-off command's mutant
 bar is met. Release 2.0 revised the estimator so that the pilot port takes two
-elements a cycle, and its release run F10 passed every check but the mutant
-bar, so release 2.0 itself is not signed off. Section 1 describes release 4.0,
-section 2 release 3.0, section 3 release 2.1, section 4 release 2.0, section 5
-release 1.1 and section 6 release 1.0.
+elements a cycle, and its release run F10 passed every check but the mutant bar,
+so release 2.0 itself is not signed off. Section 1 describes release 4.1,
+section 2 release 4.0, section 3 release 3.0, section 4 release 2.1, section 5
+release 2.0, section 6 release 1.1 and section 7 release 1.0.
 
 Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
 on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for
@@ -41,13 +46,140 @@ release-signoff RELEASE=3.0``, also at 8 layout threads, and run F19 did so with
 SIGNOFF PASS and the files of run F18 (runs record r24_release_3_0). Release
 4.0 is rebuilt with ``make release-signoff RELEASE=4.0`` at 8 layout threads,
 and run F22 did so with SIGNOFF PASS and the files of run F21 (runs record
-r26_release_4_0). The targets of sections 2 to 6 are those of the
+r26_release_4_0). The targets of sections 3 to 7 are those of the
 release commits, run inside their extracted folders.
 
-1. Release 4.0
+1. Release 4.1
 ==============
 
 1.1 Change
+----------
+
+Release 4.1 changes the control unit alone (runs record r27_release_4_1). The
+core asks the ring for the reload of its configuration copy only once its own
+``rst`` has fallen, and takes as the reload only a bank whose publication began
+after that. A publication starts only in a ``ring_clk`` cycle with no word in the
+node. Registers written during a core reset, and those of a frame that is
+passing at the release, are therefore in use from the release, and the release
+waits for that frame's last word (control chapter, sections 2 and 5). The core
+reset no longer clears ``cfg_ack``, ``desc_ack`` or ``status_ack``, so each
+falls only after its request and every held bank is stable while it is
+captured. A status register read during a core reset shows its value from
+before the reset or zero (interface datasheet, section 4.2). The release of the
+core units stays within 6 ``ring_clk`` periods of ``rst`` when the ring is idle
+(at most 3.38 periods in the control unit testbench).
+
+In release 4.0 the core left reset on the configuration published as the reset
+began, a frame passing at the release did not delay it, and a status read
+around a core reset could return a word mixed from before and after the reset.
+A new unit testbench of the control unit judges both at the unit's ports and
+crossings, with the internal levels of the crossings (unit testbench README,
+section 13). The locked testbench gives release 4.0's figures.
+
+1.2 Sign-off
+------------
+
+Run F24 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
+0a61390, from an empty build folder at 8 layout threads, in 28 minutes 55
+seconds, and ended ``SIGNOFF PASS tororo_cpt: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record``. Every project check beside the command
+passed. The figures that moved are given in the next table beside those of
+release 4.0's run F20.
+
+======================================  ======================  ======================
+Figure                                  Release 4.0 (F20)       Release 4.1 (F24)
+======================================  ======================  ======================
+Synthesized cells, registers            72,382, 15,821          73,312, 15,825
+Standard-cell area (placed cells)       12,522.7 um² (78,784)   12,589.6 um² (79,702)
+Utilization, placed and routed          70.35%, 71.3%           70.4%, 71.5%
+Setup slack, ``func`` and ``shift``,    +11.6 ps, +345.1 ps     +13.8 ps, +357.7 ps
+SS
+Hold slack, FF                          +12.5 ps                +10.6 ps
+Port registers against the mean         9.9 ps                  16.9 ps
+``clk`` arrival at SS
+Power at the workload (memories)        53.1 mW (33.3 mW)       53.2 mW (33.3 mW)
+TT leakage of the cells, before and     90.1, 45.2 uW           83.3, 43.9 uW
+after the Vt recovery
+SLVT, LVT, RVT after the recovery       4.5, 12.2, 83.4%        4.1, 12.3, 83.5%
+Wire length                             520.4 mm                527.5 mm
+======================================  ======================  ======================
+
+Die, IR drop (0.20% and 0.19%), DRC (0 judged, 0 router violations), coverage
+(99.7% and 99.0%), mutants (29 of 30 and 17 of 20, the same four survivors), the
+goals and the bench figures equal release 4.0's. The control unit takes 18
+synthesized cells and four flops more, and the other units moved by up to 1.5%
+with the same RTL, because synthesis maps the flat design differently (runs
+record r27_release_4_1, section 4). The port-register figure is that of the
+project's clock report, and the sign-off command's own port skew reads 18.2 ps
+against its bar of 44.5 ps.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+the release commit beside the lock, with an empty build folder and 8 layout
+threads, and its record check compares its figures with run F24's.
+
+1.3 Views
+---------
+
+``make views`` writes the views of release 4.1 into ``build/tororo_cpt/views``,
+with the files of section 7.1. The LEF has release 4.0's outline, obstructions
+and pins, and the pin check found all 333 pins of run F24's final DEF at their
+computed places. The netlist, the SPEF, the GDS, the timing models and the scan
+chain view are new. The scan chains hold 1,028 or 1,029 flops on ``clk`` (15,425
+in all, chains 0 to 14) and 400 on ``ring_clk``, against 15,421 on ``clk`` in
+release 4.0. The max_clock_tree_path arc of ``clk`` is 428.0 ps at SS and 236.3
+ps at FF (448.1 and 240.3 ps in release 4.0), and that of ``ring_clk`` 228.0 and
+127.7 ps (230.8 and 126.7 ps) (integration notes, section 4). Clock-to-output
+delays are 363.9 to 797.1 ps at SS and 188.0 to 402.3 ps at FF. The SDC view
+holds the same budgets.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 4.0 (section 2.5) and those that it carries forward
+stand for release 4.1, with the figures of run F24 where they differ. The
+setup slack is +13.8 ps and hold at FF +10.6 ps (L7 and L17). The layout holds
+79,702 placed cells (L6 and L15). The TT leakage of the cells after the Vt
+recovery is 43.9 uW, and the block's, memories included, an estimated 688.4 uW
+(L22). The ``ring_clk`` registers arrive at 244.6 ps on average at SS (L23). The
+DRC deck ran on 80 of the die's 396 windows and left 150,896 markers of 15
+stock rules unjudged, 11 of them GATE.S.1 at x = 133.9 um, y = 38.1 to 38.3 um
+(L21). Mutant 97 of L24 is now caught by the control unit testbench, which the
+sign-off command does not count (unit testbench README, section 13.4). The next
+table adds the limitations found for release 4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Id
+     - Limitation
+     - Consequence and handling
+   * - L30
+     - A configuration publication starts only in a ``ring_clk`` cycle with no
+       word in the node, so frames sent back to back hold it off, and with it
+       the core's release after a reset, until the ring is idle for one cycle.
+     - Software leaves one idle ring cycle after a frame that writes a
+       configuration register, and after the frames that pass while a core
+       reset ends. A ring that is never idle keeps the core in reset.
+   * - L31
+     - Global routing of run F24 left 3 GCell edges one track each over their
+       adjusted capacity, with free tracks: 2 in the west column's halo and
+       channel and 1 in the central region. The plan asks for no overflow in
+       any region.
+     - Detailed routing took them with no violation, and the layout was not
+       made again for them (runs record r27_release_4_1, section 4).
+   * - L32
+     - The control unit testbench reads the crossings' internal levels and
+       runs in two-state simulation, so its unknown-value checks cannot fire.
+     - The crossing rules of the control chapter (section 8) are judged there
+       at every load and capture over about 32,000 core resets a seed. The
+       four-state simulation of the top, with its reset and crossing runs,
+       passes on release 4.1.
+
+2. Release 4.0
+==============
+
+2.1 Change
 ----------
 
 Release 4.0 changes the pilot path from the correlation to the Kalman engine.
@@ -107,7 +239,7 @@ the store's read-back path and the generators' jump matrices were larger than
 planned (runs record r25_release_4_0_rtl). The block has 15,821 flops against
 16,493.
 
-1.2 At the ports
+2.2 At the ports
 ----------------
 
 Release 4.0 keeps the ports, their timing and every outcome of release 3.0 but
@@ -178,7 +310,7 @@ pin sizes, obstructions and supply straps that release 3.0's LEF has (runs
 record r26_release_4_0, section 5), so a chip that integrated release 3.0 keeps
 its pin connections.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Run F20 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
@@ -255,14 +387,14 @@ netlist, final DEF, netlist and SPEF and every view equal run F20's by SHA-256,
 and its GDS differs from run F20's only in the dates of its 277 library and
 structure headers, so every figure of this section holds for the release run.
 
-1.4 Views
+2.4 Views
 ---------
 
 ``make views`` writes the views of release 4.0 into ``build/tororo_cpt/views``,
-with the files of section 6.1: the GDS, the LEF, the Liberty models at SS and
+with the files of section 7.1: the GDS, the LEF, the Liberty models at SS and
 FF, the netlist, the SPEF, the SDC, the scan chain view and the Vt-mix and
 leakage report. The LEF has release 3.0's outline, obstructions and pins
-(section 1.2). The netlist, the SPEF, the GDS and the timing models are new,
+(section 2.2). The netlist, the SPEF, the GDS and the timing models are new,
 since the logic changed. The SDC view holds the same budgets.
 The scan chains hold 1,028 or 1,029 flops on ``clk`` (15,421 in all, chains 0
 to 14) and 400 on ``ring_clk``, against 1,072 or 1,073 in release 3.0, so scan
@@ -273,7 +405,7 @@ other clock insertion delays. The max_clock_tree_path arc of ``clk`` rises from
 (integration notes, section 4). Clock-to-output delays are 393.8 to 760.4 ps at
 SS and 202.6 to 389.5 ps at FF.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 Limitation L13 of release 2.0 is closed. Every full DM-RS symbol is taken at two
@@ -287,7 +419,7 @@ timeline run). L18 is replaced by L24, since release 3.0's survivors 2 and 18
 are not in release 4.0's draw. L19 does not apply between releases 3.0 and 4.0,
 whose pins are the same.
 
-The other limitations of release 3.0 (section 2.4) and those that it carries
+The other limitations of release 3.0 (section 3.4) and those that it carries
 forward stand for release 4.0, with the figures of run F20 where they differ.
 Among them are the release rules for software of L11 (design review items E3 and
 E4), the cycle margins of release cases rc6, rc13, rc17 and rc24 of L14, and the
@@ -369,10 +501,10 @@ next table adds the limitations found for release 4.0.
        on the probes that break each (unit testbench README, sections 11 and
        12).
 
-2. Release 3.0
+3. Release 3.0
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 3.0 changes the outline and the pins and nothing at the ports' function
@@ -435,7 +567,7 @@ under its value before the recovery, every swapped neighbour of a cell on the
 late paths goes back one step. In run F17 this returned 281 cells, and the
 flow's setup slack after the recovery was 10.0 ps.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run F17 ran ``make signoff SIGNOFF_FLAGS=--record`` in the main line's build
@@ -514,11 +646,11 @@ LEF and refused its copy without the design rule width. The pin check is a step
 of CI on the placed DEF and is not part of ``make signoff``. Run by hand on the
 final DEF of run F17, it found all 333 pins at their computed places.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` writes the views of release 3.0 into ``build/tororo_cpt/views``,
-with the files of section 6.1. Every view is new: the GDS, the LEF, the Liberty
+with the files of section 7.1. Every view is new: the GDS, the LEF, the Liberty
 models at SS and FF, the netlist, the SPEF, the SDC, the scan chain view and
 the Vt-mix and leakage report. The netlist holds the same logic as release 2.1's
 with another placement, clock tree and repair. Its scan chains keep their
@@ -545,10 +677,10 @@ Register ring, strobe, resets  40     North    M5 and M7    x = 39.948 to 82.448
 Scan                           34     North    M5 and M7    x = 87.660 to 130.000
 ============================== ====== ======== ============ ==========================
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations of release 2.1 (section 3.4) and those that it carries forward
+The limitations of release 2.1 (section 4.4) and those that it carries forward
 stand for release 3.0, with the figures of run F17 where they differ. Among them
 are the Kalman engine's mutant survivors 2 and 18 and control survivor 97 of
 L18, the short-group intake of L13 (1,829 elements a kilocycle for the
@@ -611,15 +743,15 @@ did. The next table adds the limitations found for release
        ring clock tree must take the new max_clock_tree_path arc (314.8 ps at
        SS, 170.1 ps at FF).
 
-3. Release 2.1
+4. Release 2.1
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.1 changes nothing at the ports, pins or registers. Its RTL,
 constraints, layout scripts and sign-off settings are those of release 2.0, and
-its layout is that of release 2.0 byte for byte (section 3.3). What changes is
+its layout is that of release 2.0 byte for byte (section 4.3). What changes is
 the top-level testbench, which gains cases for corners of the revised pilot
 phase estimator that none of its cases reached, so that the sign-off command's
 mutant check reaches 26 of 30. Every run, case, check and figure of release 2.0's
@@ -657,7 +789,7 @@ noise chain of one lane, and 2 is not equivalent at the engine's ports, since it
 moves a descriptor merge two cycles earlier, which the interface datasheet
 leaves free.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The release run F14 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
@@ -683,7 +815,7 @@ branch coverage rose to 99.8% and 99.0% (runs record r20_mutants_2_1 gives every
 mutant of the draw). The project's own checks beside the command passed as in
 run F10. Of the report's 122 figures, 118 equal those of run F10, and the other
 four are the two coverage figures, the share of mutants caught and the bench's
-simulation time, so the targets are those of release 2.0 (section 4.3). The
+simulation time, so the targets are those of release 2.0 (section 5.3). The
 synthesized netlist, the final DEF, the final netlist and every view of run F14
 are byte for byte those of run F10, and the GDS files differ only in the dates of
 their 262 library and structure headers.
@@ -696,21 +828,21 @@ therefore cut again at e3fd7f7, whose CI leaves that case to ``make
 check-corner-cases``, a comparison of the corner cases with a fresh run of
 their generator (testbench README, section 12.1).
 
-3.3 Views
+4.3 Views
 ---------
 
-The views of release 2.1 are those of release 2.0 (section 4.4): ``make views``
+The views of release 2.1 are those of release 2.0 (section 5.4): ``make views``
 gives the same LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and
 Vt-mix report, and the GDS differs from release 2.0's only in its header dates.
 Release 2.0 and 2.1 place the pins at other positions along the same edges than
 release 1.1, so a chip that integrated release 1.1 must route to the new LEF
 (integration notes, section 7).
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 Limitation L12 of release 2.0 is closed. The other limitations of release 2.0
-(section 4.5), release 1.1 (section 6.3) and release 1.0 (section 5.3) stand with
+(section 5.5), release 1.1 (section 6.3) and release 1.0 (section 7.3) stand with
 the figures of run F10. Among them are the short-group intake of L13 (1,829
 elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
 behind a pilot-less symbol, paced by the Kalman engine's initiation interval),
@@ -747,17 +879,17 @@ README, section 13.4). The next table adds the limitations found for release 2.1
        survivor 2 changes only an order that the interface datasheet leaves
        free (mutant proofs README, sections 3 and 4).
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.0 revises the pilot phase estimator so that the pilot port takes two
 elements a cycle, as the statement of work asks. Ports, pin edges, outline,
 clocks, modes, memories and every other unit stay as in release 1.1, and so does
 every outcome at the ports that release 1.1 specifies. The pins were placed again
-along their edges (section 4.4). The revised estimator is
+along their edges (section 5.4). The revised estimator is
 specified in the pilot phase estimator chapter (sections 1, 6 and 7), and its
 parts are given in the next table beside those of release 1.1.
 
@@ -792,7 +924,7 @@ The design review of the revision (design review, section 7, items T1 to T11)
 found eleven faults in the plan, the specification and the first RTL, each with
 its failing case, fix and cover.
 
-4.2 Pilot intake and symbol timeline
+5.2 Pilot intake and symbol timeline
 ------------------------------------
 
 The testbench's timeline and pilotless runs printed the figures of the next
@@ -823,7 +955,7 @@ cycles shorter than the symbol period, so the last data beat of symbol k-2
 leaves before the strobe of symbol k+1 (limitation L9 of release 1.0 is closed
 for these symbols).
 
-4.3 Layout and sign-off
+5.3 Layout and sign-off
 -----------------------
 
 Release 2.0 is laid out in the frozen outline of release 1.0 with the same
@@ -879,21 +1011,21 @@ alone, the four-state run of the routed netlist with its run without reset
 caught, the Vt mix, utilization, the views with the swapped views refused, and
 the pin access of the LEF with its wide-rule copy refused.
 
-4.4 Views
+5.4 Views
 ---------
 
 ``make views`` writes the views of release 2.0 into ``build/tororo_cpt/views``,
-with the files of section 6.1. The outline, the pin edges and the pin shapes are
+with the files of section 7.1. The outline, the pin edges and the pin shapes are
 those of release 1.0, but the pins were placed again on the new layout, so every
 data input and data output pin and 24 of the 34 scan pins lie at new positions
 (integration notes, section 7). ``make check-pin-access`` routed all 333 pins
 with no violation in run F10. The LEF, the timing models, the netlist, the SPEF,
 the GDS, the scan chain view and the Vt-mix report are new.
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 6.3) and release 1.1 (section 5.3) stand
+The limitations of release 1.0 (section 7.3) and release 1.1 (section 6.3) stand
 for release 2.0 with the figures of run F10, except L9, which release 2.0 closes
 for symbols whose groups are 9 beats or longer. The next table adds those of
 release 2.0.
@@ -916,7 +1048,7 @@ release 2.0.
        output by a model comparison, with its proof at the engine's ports
        undecided.
      - Release 2.0 is therefore not signed off under the release bars
-       (section 4.3). Each estimator survivor is caught by the unit testbenches
+       (section 5.3). Each estimator survivor is caught by the unit testbenches
        (``make unit-tests``) on a patched copy of the RTL, and the top-level
        cases are listed for the next change of the locked testbench (unit
        testbench README, section 8).
@@ -944,10 +1076,10 @@ release 2.0.
      - The outline stays frozen and routes with no overflow. The placed cells
        are 52% above the statement of work's 50,000.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 closes design review item P5. A descriptor written with the valid
@@ -967,12 +1099,12 @@ to the changed logic and routes its three nets again. Ports, pins, pin order,
 outline, clock tree and the placement of every other cell are kept, and the
 sign-off command compares them with release 1.0's layout (runs record r10_eco1).
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make views`` writes the views of both releases: release 1.0's into
 ``build/tororo_cpt/views`` and release 1.1's into ``build/tororo_cpt_eco1/views``.
-Each folder holds the files of section 6.1. In release 1.1 the Vt-mix report
+Each folder holds the files of section 7.1. In release 1.1 the Vt-mix report
 compares the layouts before and after the ECO instead of before and after the Vt
 recovery.
 
@@ -983,10 +1115,10 @@ pin of the LEF from a pin on its own die edge with no violation (integration
 notes, section 6). The LEF delivered with release 1.0 obstructed M1 to M8 over
 the whole outline, pin shapes included.
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
-Limitation L1 of release 1.0 is closed. The others of section 6.3 stand, with
+Limitation L1 of release 1.0 is closed. The others of section 7.3 stand, with
 the figures of release 1.1 where they differ, and the next table adds those of
 release 1.1.
 
@@ -1010,7 +1142,7 @@ release 1.1.
        terminal's phase. Cases rc14_release_locked_bank and
        rc15_release_reuse_queued keep to these rules.
 
-5.4 Pilot intake and symbol timeline
+6.4 Pilot intake and symbol timeline
 ------------------------------------
 
 Release 1.1 keeps the pilot phase estimator of release 1.0, which takes a group
@@ -1055,13 +1187,13 @@ update and rotation behind the full DM-RS symbol is 16,817 + 114 + 26,208 =
 data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
-pilots of symbol T+4) allows. Limitation L9 (section 6.3) records that two
+pilots of symbol T+4) allows. Limitation L9 (section 7.3) records that two
 elements a cycle are not reached. Release 2.0's estimator is specified to reach
 them for groups of 9 beats or more, but not for a full symbol made mostly of
 shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
 behind a pilot-less symbol (specification, sections 3.1 and 6).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 10d358b. Its views are built from the routed layout of
@@ -1073,7 +1205,7 @@ another source. The layout of run F4 is the same as that of run F3 (commit
 byte equal. The targets and the measured results are tabled in the README, and
 the runs in the runs table.
 
-6.1 Delivered views and reports
+7.1 Delivered views and reports
 -------------------------------
 
 ``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
@@ -1119,7 +1251,7 @@ standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
 
-6.2 Rebuilding
+7.2 Rebuilding
 --------------
 
 The release rebuilds from a clean checkout of its commit. The build needs the
@@ -1137,8 +1269,8 @@ Target               Result
                      placement, early sign-off, floorplan check, equivalence
 ``make final``       Synthesis, layout to GDS and Vt recovery, into
                      ``build/tororo_cpt/final``
-``make views``       The views and the Vt-mix report of section 6.1, and those of
-                     release 1.1 (section 5.2)
+``make views``       The views and the Vt-mix report of section 7.1, and those of
+                     release 1.1 (section 6.2)
 ``make check-views`` Agreement of netlist, LEF and both timing models
 ``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
                      the views and their check among them, for release 1.0 and
@@ -1148,7 +1280,7 @@ Target               Result
 Every stage is redone when the content of its inputs changes, so ``make views``
 after ``make signoff`` reuses the layout.
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed in the next table. None of them is a
@@ -1181,7 +1313,7 @@ failed check of sign-off.
        only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
        clears the tracked flag, and it restarts every user. Closed in release
-       1.1 (section 5.1), on whose patched model the case passes.
+       1.1 (section 6.1), on whose patched model the case passes.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'

@@ -35,6 +35,9 @@ commits of release 4.0 in release 3.0's outline: G7 up to global routing, P7
 and P8 to GDS with no sign-off, so their DRC counts the router's markers only.
 Run F20 is ``make signoff SIGNOFF_FLAGS=--record`` on release 4.0, run C2
 accounted for its standard-cell area, and run F21 is release 4.0's release run.
+Runs F23 and F24 are ``make signoff SIGNOFF_FLAGS=--record`` on two commits of
+release 4.1's control unit from an empty build folder, and run F24's commit is
+the RTL of release 4.1.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -84,8 +87,10 @@ G7    commit f904659              global route       +12.3      0           +13.
 P7    commit f904659              GDS, no sign-off   +10.0      0           +10.9      0         0      24,917 (72.5)   r25_release_4_0_rtl
 P8    b64a78b, 7fcc417, fb917c5   GDS, no sign-off   +9.2       0           +9.2       0         0      24,641 (71.7)   r25_release_4_0_rtl
 B3    commit 54e41bd, bench       RTL bench only     n/a        n/a         n/a        n/a       n/a    n/a             r25_release_4_0_rtl
-F20   commit c27bb21, --record    GDS, sign-off      +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
+F20   commit c27bb21, --record    GDS, sign-off      +11.6      0           +12.5      1         0      24,489 (71.3)   r26_release_4_0
 C2    F20, commit c27bb21         area account       n/a        n/a         n/a        n/a       n/a    24,489 (71.3)   r26_release_4_0
-F21   commit e497331              GDS, release       +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
-F22   commit e497331, rebuilt     GDS, release       +11.6      0           +12.5      0         0      24,489 (71.3)   r26_release_4_0
+F21   commit e497331              GDS, release       +11.6      0           +12.5      1         0      24,489 (71.3)   r26_release_4_0
+F22   commit e497331, rebuilt     GDS, release       +11.6      0           +12.5      1         0      24,489 (71.3)   r26_release_4_0
+F23   commit 80c8fa7, --record    GDS, sign-off      +12.5      0           +6.7       3         0      24,600 (71.6)   r27_release_4_1
+F24   commit 0a61390, --record    GDS, sign-off      +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

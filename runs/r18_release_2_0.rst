@@ -43,7 +43,7 @@ SLVT, 13.0% LVT, 84.9% RVT, TT leakage 75.9 uW before the recovery and 29.1 uW
 after it), utilization 65.3%, the views with the swapped views refused, and the
 pin access of the LEF with its wide-rule copy refused. The figures of the run
 are those of run F9 and are tabled in the README and the release notes (section
-4.3, release 2.0).
+5.3, release 2.0).
 
 Release 2.0 is therefore not signed off. The layout picture of the README was
 drawn from the final DEF of this run.

@@ -11,32 +11,38 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F20 (release 4.0, whose release commit is e497331),
-drawn by `scripts/layout_picture.tcl` from the final DEF (`make final-picture`)
-and reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
+Routed layout of run F24 (release 4.1, commit 0a61390), drawn by
+`scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
+reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
 large memories stand in two columns with their pins facing the centre, the
 coefficient memory stands on the south edge and reaches into the central region,
 inputs enter on the west and outputs leave on the east. The picture marks no
 unit. The measurement store and its CORDIC units were placed between the
 columns on the west side of the central region, south-west of the Kalman
-engine, and the pilot phase estimator in the north of that region
-([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 4). The die is
-170.046 x 211.680 um.
+engine, and the pilot phase estimator in the north of that region, in release
+4.0 as in release 4.1 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst),
+section 4). The die is 170.046 x 211.680 um.
 
 ## Releases
 
-Release 4.0 is the current design and is signed off: its release run F21 gave
-SIGNOFF PASS with 30 checks passed and none failed, and every own check of the project passed beside it. It takes every
-full DM-RS symbol at two elements a cycle, whatever its group lengths, by keeping
-each group's correlation sums in the forward memory until the Kalman engine's
-sweep reaches the user (release notes, section 1). Its function, ports, pins,
-outline, clocks, modes and memories are those of release 3.0, and its LEF has
-release 3.0's pins. Release 3.0 set the outline of 35,995 um2 by area recovery
-instead of the 56% starting utilization of release 1.0's freeze, which chip
-integration took as a new agreement (release notes, section 2).
+Release 4.1 is the current design. Run F24, `make signoff SIGNOFF_FLAGS=--record`
+on commit 0a61390, gave SIGNOFF PASS with 29 checks passed and none failed, and
+every own check of the project passed beside it. It is
+release 4.0 with the control unit's handling of a core reset mended. The core
+now leaves reset on the configuration that the ring holds at its release,
+including registers written during the reset and by a frame that is passing,
+and the status, configuration and descriptor handshakes keep their four-phase
+order through the reset, so a status read around a core reset returns a whole
+word (release notes, section 1). Its function otherwise, ports, pins, outline,
+clocks, modes and memories are those of release 4.0, whose release notes
+section 2 describes the intake of two elements a cycle for every full DM-RS
+symbol. Release 3.0 set the outline of 35,995 um2 by area recovery instead of
+the 56% starting utilization of release 1.0's freeze, which chip integration
+took as a new agreement (release notes, section 3).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
+| 4.1 (4.0 with the core reset of the control unit mended) | the release commit of this README | F24 on 0a61390, SIGNOFF PASS | release run from the release commit |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
 | 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
@@ -47,16 +53,16 @@ integration took as a new agreement (release notes, section 2).
 `make release-signoff` extracts a release commit from the repository's history
 into `build/release-<release>` and runs that commit's own `make signoff` there
 with the release bars, at the layout threads the release was made with: 4 for
-1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0 and 4.0. Run F6 rebuilt release
+1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0, 4.0 and 4.1. Run F6 rebuilt release
 1.1 this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
 run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
 run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
 and run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
-The commits after e497331
-change documents and the Makefile's list of release commits, and no RTL,
-testbench, constraint, layout script or sign-off setting.
+The layout ECO of release 1.1
+is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
+b1a2730 ([eco/README.rst](eco/README.rst)).
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -64,10 +70,11 @@ every release, its views and known limitations, and the integration notes
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Every figure is that of run F20, `make signoff
-SIGNOFF_FLAGS=--record` on commit c27bb21, whose layout and figures the release
-run F21 repeats, unless another run is named. Release 3.0's figure (release run
-F18) is given beside every intake figure and beside the figures that moved. Runs
+`signoff/tororo_cpt.limits.toml`. Every figure is that of run F24, `make signoff
+SIGNOFF_FLAGS=--record` on commit 0a61390, unless another run is named. Release
+4.0's figure (run F20, whose figures its release run F21 repeats) is given
+beside the figures that moved, and release 3.0's (release run F18) beside every
+intake figure. Runs
 are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Limit | Measured |
@@ -77,58 +84,59 @@ are listed in [runs/index.rst](runs/index.rst).
 | Pilot intake of the mixed full DM-RS symbol behind a pilot-less symbol | 1,990 at least (locked goal) | 1,997 (13,119 cycles); F18 1,872 |
 | 256 three-beat groups behind a pilot-less symbol, cycles a group rounded up | 4 at most (locked goal) | 4 (810 cycles); F18 9 |
 | Pilot intake of the uniform and of the mixed full DM-RS symbol | 1,990 at least for the uniform one (the project's own goal) | 2,000 and 2,000 (13,103 cycles each); F18 2,000 and 1,911 |
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +11.6 ps (func), +345.1 ps (shift); F18 +13.5 ps and +402.8 ps |
-| Hold at FF, 8 ps uncertainty | slack not negative | +12.5 ps; F18 +12.1 ps |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +13.8 ps (func), +357.7 ps (shift); F20 +11.6 ps and +345.1 ps |
+| Hold at FF, 8 ps uncertainty | slack not negative | +10.6 ps; F20 +12.5 ps |
 | Ring clock and scan shift | 10 ns | met in both modes |
-| Port registers against the mean clock arrival | 30 ps | 9.9 ps in the project's clock report (sign-off's port skew 13.0 ps); F18 18.7 ps |
+| Port registers against the mean clock arrival | 30 ps | 16.9 ps in the project's clock report (sign-off's port skew 18.2 ps); F20 9.9 ps |
 | Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
 | Rotator latency | 8 cycles at most | 7 |
 | Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,262 x 4 = 13,048; F18 3,140 x 4 = 12,560 |
 | Serial span of pilot intake, update and rotation | one symbol period, 40,180 cycles | 39,455 (timeline run); F18 40,056 |
 | Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
-| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 72,382; F18 69,325 |
-| Placed cells, without taps | about 50,000 in the statement of work | 78,784; F18 76,365 |
-| Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2, as release 3.0 |
-| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.35% placed, 71.3% routed (core 165.726 x 207.360 um); F18 70.0% and 70.9% |
-| Standard-cell area, without taps and fill | none; the plan of the change expected about 500 um2 below release 3.0 | 12,522.7 um2 routed (10,776.9 um2 synthesized); F18 12,406.3 um2 (10,544.9 um2) |
-| Global routing overflow, every region | none | run G7 (first integration): none after repair; run F20's netlist: 1 track over the adjusted capacity at one GCell edge of the central region, with free tracks, which detailed routing took with no violation (region report) |
+| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 73,312; F20 72,382 |
+| Placed cells, without taps | about 50,000 in the statement of work | 79,702; F20 78,784 |
+| Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2, as releases 3.0 and 4.0 |
+| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.4% placed, 71.5% routed (core 165.726 x 207.360 um); F20 70.35% and 71.3% |
+| Standard-cell area, without taps and fill | none | 12,589.6 um2 routed (10,837.0 um2 synthesized); F20 12,522.7 um2 (10,776.9 um2) |
+| Global routing overflow, every region | none | 3 GCell edges one track each over the adjusted capacity, 2 in the west column's halo and channel and 1 in the central region, with free tracks, which detailed routing took with no violation (region report); F20 1 edge |
 | Static IR drop per rail | 3% | 0.20% |
-| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 4.5%, LVT 12.2%, RVT 83.4%; F18 3.1%, 12.4%, 84.5% |
-| TT leakage of standard cells | recorded before and after recovery | 90.1 uW before the Vt recovery, 45.2 uW after it; F18 78.3 and 35.5 uW |
+| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 4.1%, LVT 12.3%, RVT 83.5%; F20 4.5%, 12.2%, 83.4% |
+| TT leakage of standard cells | recorded before and after recovery | 83.3 uW before the Vt recovery, 43.9 uW after it; F20 90.1 and 45.2 uW |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
 | LVS, equivalence, RTL match | pass | pass |
 | Line and branch coverage | 90% | 99.7%, 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; F18 28 of 30, 19 of 20 |
-| Scan | 16 chains, shift through every chain | 15 of 1,028 or 1,029 flops on clk, 1 of 400 on ring_clk; all shift |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, as F20 |
+| Scan | 16 chains, shift through every chain | 15 of 1,028 or 1,029 flops on clk (15,425), 1 of 400 on ring_clk; all shift |
 
-Power at the workload is 53.1 mW (F18 50.7 mW), of which 33.3 mW is in the
-memories, as in release 3.0. Memory timing, power and leakage rest on
+Power at the workload is 53.2 mW (F20 53.1 mW), of which 33.3 mW is in the
+memories, as in release 4.0. Memory timing, power and leakage rest on
 typical-only views, so those parts are estimates. The static drop is measured
 with the block fed on all of its M9 strap pins, as the chip's mesh joins them,
-and leaves out the chip's own grid. The area account of both releases is in
-[runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 2.
+and leaves out the chip's own grid. The area account of releases 3.0 and 4.0
+is in [runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 2, and
+the cell counts of release 4.1 by unit in
+[runs/r27_release_4_1.rst](runs/r27_release_4_1.rst), section 4.
 
 ## Status
 
-Release 4.0 meets every locked limit, the four intake goals among them, and its
-release run F21 signed it off. Release 3.0's limitation L13 is closed: a full
-DM-RS symbol made mostly of short groups is no longer paced by the Kalman
-engine, and all four intake goals are met (2,000, 2,000, 1,997 and 4 against
-1,911, 1,829, 1,872 and 9). `make ci` passes from a clean clone with an empty
-HOME: 16 minutes 31 seconds on the release commit e497331 with the release run
-beside it, and 19 minutes 34 seconds on 0083dd3 with run F22 beside it, near
-the 20-minute aim. The figures of this README
-come from run F20 on commit c27bb21 and the release run F21 on e497331.
+Release 4.1 meets every locked limit, the four intake goals among them, and run
+F24 gave SIGNOFF PASS on it. Its control unit testbench fails on release 4.0's
+RTL in the cases of a core reset that release 4.1 mends and passes on release
+4.1 (unit testbench README, section 13). `make ci` passes from a clean clone
+with an empty HOME. The figures of this README come from run F24 on commit
+0a61390.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
-  20 caught, release notes, limitation L24). Mutant 16 is proved equivalent on
-  the noise chain of one lane, and the argument that carries the lane to the
+  20 caught, release notes, limitation L24), as in release 4.0. Mutant 16 is
+  proved equivalent on the noise chain of one lane, and the argument that carries the lane to the
   ports was made for release 3.0's engine and not repeated. Mutant 109 pops the
   store's head around a reset, which the reset clears, and is argued without a
   proof. Mutant 101 moves only when some predictions issue and is caught by the
-  descriptor unit testbench. Mutant 97 is release 3.0's register ring survivor
-  ([tests/proofs/README.rst](tests/proofs/README.rst), sections 3 and 5).
+  descriptor unit testbench. Mutant 97, in the register ring's status request,
+  is caught by the control unit testbench
+  ([tests/units/README.rst](tests/units/README.rst), section 13.4). The
+  sign-off command counts the locked testbench only.
 - Software must follow the release rules of the interface datasheet (section
   5.1), as in release 1.1 (design review items E3 and E4). A group whose first
   beat comes between a descriptor write and `desc_busy` read clear may find
@@ -149,36 +157,45 @@ What stays open, with its figure and cause:
   three cycles in eight (design review items U3 and U5). The 256 three-beat
   groups then take 810 cycles, 3.2 a group, printed as 4, at the goal with no
   margin.
-- The standard cells take 232.0 um2 more than release 3.0 at synthesis, where
-  the plan of the change expected about 500 um2 less, because the store's
-  read-back path and the generators' jump matrices came out larger. The
-  routed cells take 12,522.7 um2, and the die is unchanged.
-- Global routing of the signed-off netlist left one GCell edge of the central
-  region one track over its adjusted capacity, with free tracks on the edge,
-  which detailed routing took with no violation; the plan asked for no overflow
-  in any region (runs record r26, section 3). The layout was not made again.
+- Release 4.0's standard cells took 232.0 um2 more than release 3.0 at
+  synthesis, where the plan of that change expected about 500 um2 less. In
+  release 4.1 synthesis gives 60 um2 more again, from 18 cells of the control
+  unit and a different mapping of the unchanged units (runs record r27,
+  section 4). The routed cells take 12,589.6 um2, and the die is unchanged.
+- Global routing of the signed-off netlist left 3 GCell edges one track each
+  over their adjusted capacity, with free tracks, which detailed routing took
+  with no violation; the plan asked for no overflow in any region (release
+  notes, limitation L31). The layout was not made again for them.
+- A configuration publication starts only in a ring cycle with no word in the
+  node, so frames sent back to back hold it off, and the core's release after a
+  reset with it (limitation L30).
+- The control unit testbench reads the crossings' internal levels and runs in
+  two-state simulation, so its unknown-value checks cannot fire (limitation
+  L32).
 - The credit round trip, the store's five result places and the bound of 8
   cycles on a descriptor write between sweeps are judged by the unit
   testbenches, not measured in the whole block.
-- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 149,688
+- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 150,896
   markers of 15 stock rules unjudged, among them 11 GATE.S.1 markers at one
   cell abutment that were not traced, and the memories are checked as their
   LEF pins only.
 - The pin check recomputes the ranges from the placed design's own memory
   columns, so a move of the columns would move the pins with CI still passing
-  (release notes, limitation L20). The 333 signal pins of run F20's final DEF
-  were compared once with those of release 3.0's placed DEF (commit b656efc),
-  and every one has the same layer, shape, position and orientation, but that
-  comparison is not a committed check, and no check compares two LEF files.
+  (release notes, limitation L20). The 333 signal pins of release 4.0's final
+  DEF were compared once with those of release 3.0's placed DEF (commit
+  b656efc), and every one has the same layer, shape, position and orientation.
+  Those of run F24 come from the same pin list and pass the pin check, but were
+  not compared with release 4.0's, no such comparison is a committed check, and
+  no check compares two LEF files.
 - The pin list puts `ring_clk` at the west end of the ring pins' range, 45 um
   from the ring registers, as in release 3.0 (limitation L23). Its registers
-  arrive at 250.9 ps at SS in release 4.0, against 318.6 ps in release 3.0.
-- More cells stay SLVT after the Vt recovery than in release 3.0 (4.5% against
-  3.1%), so TT leakage after recovery rose from 35.5 to 45.2 uW, and power at
-  the workload rose by 2.5 mW outside the memories. Neither cause was traced.
-- Setup slack at SS is +11.6 ps, which leaves little margin for an ECO without
-  undoing Vt swaps, and placed cells are 58% above the statement of work's
-  50,000.
+  arrive at 244.6 ps at SS, against 250.9 ps in release 4.0.
+- More cells stay SLVT after the Vt recovery than in release 3.0 (4.1% against
+  3.1%), so TT leakage after recovery is 43.9 uW against 35.5 uW, and power at
+  the workload is 2.5 mW higher outside the memories. Neither cause was traced.
+- Setup slack at SS is +13.8 ps and hold at FF +10.6 ps, which leaves little
+  margin for an ECO without undoing Vt swaps, and placed cells are 59% above the
+  statement of work's 50,000.
 - The strobe in the same cycle as a beat is judged within the 8-cycle window of
   the interface datasheet only, since the strobe's distance to the estimator
   is not given exactly (testbench README, section 12.3), and the full outcome of
@@ -209,7 +226,8 @@ comparison of the estimator corner cases with a fresh run of their generator
 whose lost strobe and repeated frame tags only the generator models), the sign-off
 function checks on the RTL (`signoff run signoff/tororo_cpt.toml --only
 lock,design,bench,coverage,mutants`), the four-state simulation of the RTL, the
-unit testbenches of the estimator, the measurement store and the Kalman engine,
+unit testbenches of the estimator, the measurement store, the Kalman engine and
+the control unit,
 synthesis, the floorplan and global placement with their own checks, the early
 sign-off on the placed layout, the floorplan check, the pin check (`make
 check-pins`, every pin against the pin list by the rule of the specification,
@@ -226,7 +244,7 @@ section 8.3) and the equivalence proof of the placed netlist against the RTL. Ot
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
 | `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1, 3.0 or 4.0 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
 | `make known-limitations` | Failing cases of the known limitations; fails while one stands |
-| `make unit-tests` | Unit testbenches of the pilot phase estimator's parts, the measurement store, the Kalman engine's descriptor reads and the update span, in Verilator |
+| `make unit-tests` | Unit testbenches of the pilot phase estimator's parts, the measurement store, the Kalman engine's descriptor reads and the update span, and the control unit's core reset and crossings, in Verilator |
 | `make final-picture` | The README's layout picture from the final DEF |
 | `make global-route` | The layout up to global routing, where a floorplan is judged |
 | `make region-density` | Cell density and global routing overflow by floorplan region |
@@ -244,7 +262,7 @@ content of its inputs changes.
 | `tb/` | Self-checking top-level testbench and the memory models for simulation |
 | `model/` | Bit-exact reference model of the block |
 | `tests/cases/` | Test cases written from the model by `tests/cases/generate.py`, `generate_review.py`, `generate_corners.py` and `generate_saturation.py` |
-| `tests/units/` | Unit testbenches of the pilot phase estimator's parts, the measurement store and the Kalman engine |
+| `tests/units/` | Unit testbenches of the pilot phase estimator's parts, the measurement store, the Kalman engine and the control unit |
 | `tests/proofs/`, `tests/probes/` | Mutant proofs, mutant copies for the unit testbenches, and the probes that slow or deepen the pilot port to show that the testbench does not depend on when a beat is accepted |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | Layout settings by stage and the floorplan, grid, scan, clock and routing scripts |
@@ -252,4 +270,5 @@ content of its inputs changes.
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, design review and unit chapters |
 | `runs/` | Table of layout runs and records of the runs that decided something |
+| `eco/` | Layout ECOs that later layouts no longer need, kept outside the build and CI with the commit at which each runs |
 | `tools/` | Everything that names the team's tools |
