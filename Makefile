@@ -6,7 +6,7 @@ DESIGN       := tororo_cpt
 BUILD_DIR    ?= build
 BUILD        := $(BUILD_DIR)/$(DESIGN)
 # The layout repeats exactly only at the thread count it was made with; releases
-# 2.0, 2.1, 3.0 and 4.0 were laid out at 8, releases 1.0 and 1.1 at 4.
+# 2.0, 2.1, 3.0, 4.0 and 4.1 were laid out at 8, releases 1.0 and 1.1 at 4.
 FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
@@ -301,9 +301,10 @@ RELEASE_COMMIT_2.0 := bd0425fcfb25fce1813015d84bdf1cfac39f8565
 RELEASE_COMMIT_2.1 := e3fd7f776a002031781f5ffae72d1b1fa6dd123f
 RELEASE_COMMIT_3.0 := b656efcc9fbcea26da48aaed0b9bbdf98b28d8a8
 RELEASE_COMMIT_4.0 := e497331dce2e0718d9db3d6deb2e91e9fd263ee6
+RELEASE_COMMIT_4.1 := d99528d7d0186b1bbe6bcdc26d40cd57229133a7
 RELEASE            ?= 1.1
 RELEASE_DIR        := $(BUILD_DIR)/release-$(RELEASE)
-RELEASE_THREADS    := $(if $(filter 2.0 2.1 3.0 4.0,$(RELEASE)),8,4)
+RELEASE_THREADS    := $(if $(filter 2.0 2.1 3.0 4.0 4.1,$(RELEASE)),8,4)
 
 .PHONY: release-signoff
 release-signoff:
