@@ -13,9 +13,12 @@ design in the block specification.
 ========
 
 The hand-off views of release 4.1 are written by ``make views`` into
-``build/tororo_cpt/views`` from the layout of the release 4.1 commit. Unless
-another run is named, the figures of these notes were measured on the views and
-reports of run F24, which built them at commit 0a61390. Release 4.1 keeps the
+``build/tororo_cpt/views`` from the layout of the release 4.1 commit (d99528d).
+Unless another run is named, the figures of these notes were measured on the
+views and reports of run F24, which built them at commit 0a61390. The release
+run F25 built every view again from a fresh clone of the release commit, equal
+to run F24's by SHA-256 but for the GDS header dates, and ``make release-signoff
+RELEASE=4.1`` rebuilds them from that commit. Release 4.1 keeps the
 ports, pins, outline, supply straps, clocks, modes, port budgets and memories
 of release 4.0 and mends the control unit's handling of a core reset, so the
 netlist, the timing models, the scan chains, power and leakage are new (section

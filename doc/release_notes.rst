@@ -4,7 +4,8 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 4.1 is the current design. It is release 4.0 with the control
+macros. Release 4.1, commit d99528d, is the current design and is signed off by
+its release run F25. It is release 4.0 with the control
 unit's handling of a core reset mended: the configuration that the core leaves
 reset on is the one that the ring holds at the release, and the status,
 configuration and descriptor handshakes keep their order through the reset
@@ -113,9 +114,17 @@ record r27_release_4_1, section 4). The port-register figure is that of the
 project's clock report, and the sign-off command's own port skew reads 18.2 ps
 against its bar of 44.5 ps.
 
-The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
-the release commit beside the lock, with an empty build folder and 8 layout
-threads, and its record check compares its figures with run F24's.
+The release run F25 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of the release commit d99528d beside the lock, with an empty build folder
+and 8 layout threads. The run took 28 minutes 5 seconds and ended ``SIGNOFF PASS
+tororo_cpt: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with
+the record check comparing its figures with run F24's (27 of 27 items passed),
+and every project check beside it passed. Of its 122 figures, 121 equal those of
+run F24, and the other is the RTL simulation time. Its synthesized netlist,
+final DEF, netlist and SPEF and every view equal run F24's by SHA-256, and its
+GDS differs from run F24's only in the dates of its 274 library and structure
+headers, so every figure of this section holds for the release run. Release 4.1
+is rebuilt with ``make release-signoff RELEASE=4.1`` at 8 layout threads.
 
 1.3 Views
 ---------

@@ -2,9 +2,9 @@
 .. r27_release_4_1.rst : core reset of the control unit, release 4.1
 .. ============================================================================
 
-================================================================
-Runs F23 and F24: configuration reload and status across a reset
-================================================================
+=======================================================================
+Runs F23, F24 and F25: configuration reload and status across a reset
+=======================================================================
 
 Release 4.1 mends two faults of the control unit's crossings, both in what a
 core reset does, and lays the block out again in release 4.0's outline with
@@ -211,6 +211,23 @@ rules unjudged, 11 of them GATE.S.1 at x = 133.9 um, y = 38.1 to 38.3 um.
 5. Release run
 ==============
 
-The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
-the release commit beside the lock, with an empty build folder and 8 layout
-threads.
+Run F25 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the
+release commit d99528d beside the lock, with an empty build folder and 8 layout
+threads, in 28 minutes 5 seconds. Its last lines were these:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 7 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS tororo_cpt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Of its 122 figures, 121 equal run F24's, and the other is the RTL simulation
+time (15.2 s against 14.4 s). The synthesized netlist, the final DEF, netlist
+and SPEF, and the LEF, both Liberty models, the SDC, the netlist, the SPEF and
+the scan chain view of ``make views`` equal run F24's by SHA-256. The GDS has
+the same 13,244,745 records, and differs only in its 274 library and structure
+headers, which carry dates. Every project check beside the command passed, as
+in run F24. ``make ci`` in a clean clone of d99528d with an empty HOME passed
+in 12 minutes 30 seconds with run F25 beside it.

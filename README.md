@@ -25,9 +25,9 @@ section 4). The die is 170.046 x 211.680 um.
 
 ## Releases
 
-Release 4.1 is the current design. Run F24, `make signoff SIGNOFF_FLAGS=--record`
-on commit 0a61390, gave SIGNOFF PASS with 29 checks passed and none failed, and
-every own check of the project passed beside it. It is
+Release 4.1 is the current design and is signed off: its release run F25 gave
+SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
+project passed beside it. It is
 release 4.0 with the control unit's handling of a core reset mended. The core
 now leaves reset on the configuration that the ring holds at its release,
 including registers written during the reset and by a frame that is passing,
@@ -42,7 +42,7 @@ took as a new agreement (release notes, section 3).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.1 (4.0 with the core reset of the control unit mended) | the release commit of this README | F24 on 0a61390, SIGNOFF PASS | release run from the release commit |
+| 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
 | 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
@@ -62,7 +62,9 @@ and run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
-b1a2730 ([eco/README.rst](eco/README.rst)).
+b1a2730 ([eco/README.rst](eco/README.rst)). The commits after d99528d change
+documents, the Makefile's list of release commits and the tools' step times,
+and no RTL, testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -71,7 +73,8 @@ every release, its views and known limitations, and the integration notes
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
 `signoff/tororo_cpt.limits.toml`. Every figure is that of run F24, `make signoff
-SIGNOFF_FLAGS=--record` on commit 0a61390, unless another run is named. Release
+SIGNOFF_FLAGS=--record` on commit 0a61390, whose layout and figures the release
+run F25 repeats, unless another run is named. Release
 4.0's figure (run F20, whose figures its release run F21 repeats) is given
 beside the figures that moved, and release 3.0's (release run F18) beside every
 intake figure. Runs
@@ -119,12 +122,13 @@ the cell counts of release 4.1 by unit in
 
 ## Status
 
-Release 4.1 meets every locked limit, the four intake goals among them, and run
-F24 gave SIGNOFF PASS on it. Its control unit testbench fails on release 4.0's
+Release 4.1 meets every locked limit, the four intake goals among them, and its
+release run F25 signed it off. Its control unit testbench fails on release 4.0's
 RTL in the cases of a core reset that release 4.1 mends and passes on release
 4.1 (unit testbench README, section 13). `make ci` passes from a clean clone
-with an empty HOME. The figures of this README come from run F24 on commit
-0a61390.
+with an empty HOME: 12 minutes 30 seconds on the release commit d99528d with
+the release run beside it. The figures of this README come from run F24 on
+commit 0a61390 and the release run F25 on d99528d.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
@@ -242,7 +246,7 @@ section 8.3) and the equivalence proof of the placed netlist against the RTL. Ot
 | `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make views` | Hand-off views of the layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
-| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1, 3.0 or 4.0 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
+| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 or 4.1 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
 | `make known-limitations` | Failing cases of the known limitations; fails while one stands |
 | `make unit-tests` | Unit testbenches of the pilot phase estimator's parts, the measurement store, the Kalman engine's descriptor reads and the update span, and the control unit's core reset and crossings, in Verilator |
 | `make final-picture` | The README's layout picture from the final DEF |
