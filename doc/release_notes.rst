@@ -108,7 +108,7 @@ Wire length                             520.4 mm                527.5 mm
 Die, IR drop (0.20% and 0.19%), DRC (0 judged, 0 router violations), coverage
 (99.7% and 99.0%), mutants (29 of 30 and 17 of 20, the same four survivors), the
 goals and the bench figures equal release 4.0's. The control unit takes 18
-synthesized cells and four flops more, and the other units moved by up to 1.5%
+synthesized cells and four flops more, and the other units moved by up to 1.8%
 with the same RTL, because synthesis maps the flat design differently (runs
 record r27_release_4_1, section 4). The port-register figure is that of the
 project's clock report, and the sign-off command's own port skew reads 18.2 ps

@@ -181,9 +181,9 @@ at 425.5 ps on average at SS (405.5 to 442.5 ps) and 227.3 ps at FF, and those
 of ``ring_clk`` at 244.6 ps and 132.3 ps.
 
 Synthesis changed by more than the control unit. The control unit takes 18
-cells more than in release 4.0, and every other unit moved by up to about 1.5%
-with the same RTL, because synthesis maps the flat design differently when any
-part of its input changes. The cell counts by unit are given in the next table.
+cells more than in release 4.0, and every other unit moved with the same RTL, by
+up to 1.8% in run F24 and 5.5% in run F23, because synthesis maps the flat
+design differently when any part of its input changes. The cell counts by unit are given in the next table.
 
 ==================  ===================  ===============  ===============
 Unit                F20 (release 4.0)    F23 (80c8fa7)    F24 (0a61390)
@@ -198,8 +198,9 @@ Top and memories    1,203                1,217            1,189
 ==================  ===================  ===============  ===============
 
 Synthesis of commit 77b0cc9 on this machine gave release 4.0's 72,382 cells
-again, so the spread comes from the changed input, not from the machine. No
-unit's RTL but the control unit's differs between the three columns.
+again, so the spread comes from the changed input, not from the machine. Only
+the control unit's RTL differs between the three columns. The cause inside
+synthesis was not traced.
 
 Global routing of run F24 left 3 GCell edges one track each over their adjusted
 capacity, all with free tracks, as the region report shows: 2 in the west
