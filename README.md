@@ -11,7 +11,7 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F24 (release 4.1, commit 0a61390), drawn by
+Routed layout of run F24 (commit 0a61390, the layout of release 4.1), drawn by
 `scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
 reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
 large memories stand in two columns with their pins facing the centre, the
@@ -27,18 +27,18 @@ section 4). The die is 170.046 x 211.680 um.
 
 Release 4.1 is the current design and is signed off: its release run F25 gave
 SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
-project passed beside it. It is
-release 4.0 with the control unit's handling of a core reset mended. The core
-now leaves reset on the configuration that the ring holds at its release,
-including registers written during the reset and by a frame that is passing,
-and the status, configuration and descriptor handshakes keep their four-phase
-order through the reset, so a status read around a core reset returns a whole
-word (release notes, section 1). Its function otherwise, ports, pins, outline,
-clocks, modes and memories are those of release 4.0, whose release notes
-section 2 describes the intake of two elements a cycle for every full DM-RS
-symbol. Release 3.0 set the outline of 35,995 um2 by area recovery instead of
-the 56% starting utilization of release 1.0's freeze, which chip integration
-took as a new agreement (release notes, section 3).
+project passed beside it. It is release 4.0 with the control unit's handling of
+a core reset mended. The core now leaves reset on the configuration that the
+ring holds at its release, including registers written during the reset and by
+a frame that is passing, and the status, configuration and descriptor
+handshakes keep their four-phase order through the reset, so a status read
+around a core reset returns a whole word (release notes, section 1). Its other
+function, ports, pins, outline, clocks, modes and memories are those of release
+4.0, whose intake of two elements a cycle for every full DM-RS symbol the
+release notes describe in section 2. Release 3.0 set the outline of 35,995 um2
+by area recovery instead of the 56% starting utilization of release 1.0's
+freeze, which chip integration took as a new agreement (release notes, section
+3).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
