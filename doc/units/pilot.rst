@@ -275,10 +275,13 @@ Group of an untracked user (valid = 0)           Group dropped after the        
                                                  descriptor read
 Group in a symbol with neither DM-RS nor PT-RS   Group dropped after the          no_reference, dropped
 for the user, or with a symbol tag above 13      descriptor read
-Beat with the tags of the symbol that ended      Beat dropped as if it had not    late_pilot
-last                                             come, its ``tlast`` ignored, no
-                                                 descriptor read. The open group
-                                                 and symbol go on
+Beat with the tags of the symbol that ended      Beat dropped, its ``tlast``      late_pilot
+last                                             ignored, no descriptor read. The
+                                                 open group and symbol go on as
+                                                 if it had not come. Its nibbles
+                                                 still count for mixed_keep, and
+                                                 it takes a beat queue entry
+                                                 (section 6.4)
 Beat of another symbol while one is open         Open symbol ended first          tag_change
 Element with a mixed ``pilot_tkeep`` nibble      Element absent                   mixed_keep
 First beat of a group in user order without      Group measured as it is, or      missing_first
