@@ -499,7 +499,8 @@ Pin falls: ``*_tready``, ``comb_tvalid`` and        Low from the 5th
 Pin falls: logic held in reset                      From the 6th
 Ring pin rises: ``ring_out_valid`` released         After the 5th
 Core pin rises: configuration reloaded from the     Within 6 ``ring_clk`` periods
-ring, then the core logic released                  after the 4th
+ring, then the core logic released                  after the 4th, with the ring
+                                                    idle
 Core handshakes released                            One edge after the core logic
 =================================================== ==============================
 
