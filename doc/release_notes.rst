@@ -124,7 +124,10 @@ run F24, and the other is the RTL simulation time. Its synthesized netlist,
 final DEF, netlist and SPEF and every view equal run F24's by SHA-256, and its
 GDS differs from run F24's only in the dates of its 274 library and structure
 headers, so every figure of this section holds for the release run. Release 4.1
-is rebuilt with ``make release-signoff RELEASE=4.1`` at 8 layout threads.
+is rebuilt with ``make release-signoff RELEASE=4.1`` at 8 layout threads. Run
+F26 did so on the main line and gave SIGNOFF PASS with 29 checks passed and the
+lock check not applicable in the extracted tree, with the netlists, DEF, SPEF
+and views of run F25 byte for byte and its GDS but for the header dates.
 
 1.3 Views
 ---------

@@ -37,7 +37,8 @@ Run F20 is ``make signoff SIGNOFF_FLAGS=--record`` on release 4.0, run C2
 accounted for its standard-cell area, and run F21 is release 4.0's release run.
 Runs F23 and F24 are ``make signoff SIGNOFF_FLAGS=--record`` on two commits of
 release 4.1's control unit from an empty build folder, run F24's commit is the
-RTL of release 4.1, and run F25 is release 4.1's release run.
+RTL of release 4.1, run F25 is release 4.1's release run, and run F26 rebuilt
+it from its commit with ``make release-signoff``.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -94,4 +95,5 @@ F22   commit e497331, rebuilt     GDS, release       +11.6      0           +12.
 F23   commit 80c8fa7, --record    GDS, sign-off      +12.5      0           +6.7       3         0      24,600 (71.6)   r27_release_4_1
 F24   commit 0a61390, --record    GDS, sign-off      +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
 F25   commit d99528d              GDS, release       +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
+F26   commit d99528d, rebuilt     GDS, release       +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

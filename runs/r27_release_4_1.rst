@@ -2,9 +2,9 @@
 .. r27_release_4_1.rst : core reset of the control unit, release 4.1
 .. ============================================================================
 
-=======================================================================
-Runs F23, F24 and F25: configuration reload and status across a reset
-=======================================================================
+===============================================================
+Runs F23 to F26: configuration reload and status across a reset
+===============================================================
 
 Release 4.1 mends two faults of the control unit's crossings, both in what a
 core reset does, and lays the block out again in release 4.0's outline with
@@ -232,3 +232,15 @@ the same 13,244,745 records, and differs only in its 274 library and structure
 headers, which carry dates. Every project check beside the command passed, as
 in run F24. ``make ci`` in a clean clone of d99528d with an empty HOME passed
 in 12 minutes 30 seconds with run F25 beside it.
+
+6. Rebuild
+==========
+
+Run F26 was ``make release-signoff RELEASE=4.1`` on the main line at commit
+c277a34, which extracted d99528d into ``build/release-4.1`` and ran its own
+``make signoff`` there with the release bars at 8 layout threads, in 25 minutes
+33 seconds. It ended ``SIGNOFF PASS tororo_cpt: 29 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels``, with the record check 27 of 27 and the lock
+check not applicable in the extracted tree. Its synthesized netlist, final DEF,
+netlist and SPEF and every view equal run F25's by SHA-256, and its GDS differs
+only in the 274 date records.

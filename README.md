@@ -42,7 +42,7 @@ freeze, which chip integration took as a new agreement (release notes, section
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` |
+| 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
 | 2.1 (2.0 with the added cases) | e3fd7f7 | F14, SIGNOFF PASS | `make release-signoff RELEASE=2.1` (run F15, SIGNOFF PASS with the lock not applicable) |
@@ -58,7 +58,8 @@ with the release bars, at the layout threads the release was made with: 4 for
 run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
 run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
-and run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
+run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
+and run F26 release 4.1 ([runs/r27_release_4_1.rst](runs/r27_release_4_1.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
