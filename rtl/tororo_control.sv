@@ -100,18 +100,40 @@ module tororo_control
   assign core_rst      = rst || config_wait;
   assign core_port_rst = port_rst || config_wait || config_wait_delayed;
 
-  // Reload request to the ring, raised only once rst has fallen, so that the
-  // ring publishes what it holds at the release and after any passing frame.
+  // Reload request to the ring. It rises once rst has fallen and the node's
+  // copy of it (cfg_reload_seen) has been seen low since, so the node sees it
+  // rise after the release. The copy seen high after that (reload_echoed)
+  // shows that a ring_clk edge has passed since the release: the first stage
+  // of each synchronizer takes a level sampled after the release from the
+  // second cycle out of rst (released[1]).
   logic       cfg_reload;
+  logic       cfg_reload_seen;
+  logic       cfg_reload_seen_sync;
+  logic       reload_cleared;
+  logic       reload_echoed;
   logic [1:0] released;
+
+  tororo_sync u_cfg_reload_seen_sync (
+    .clk      (clk),
+    .async_in (cfg_reload_seen),
+    .sync_out (cfg_reload_seen_sync)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_reload <= 1'b0;
-      released   <= 2'b00;
+      cfg_reload     <= 1'b0;
+      reload_cleared <= 1'b0;
+      reload_echoed  <= 1'b0;
+      released       <= 2'b00;
     end else begin
-      cfg_reload <= config_wait;
+      cfg_reload <= config_wait && reload_cleared;
       released   <= {released[0], 1'b1};
+      if (released[1] && !cfg_reload_seen_sync) begin
+        reload_cleared <= 1'b1;
+      end
+      if (reload_cleared && cfg_reload_seen_sync) begin
+        reload_echoed <= 1'b1;
+      end
     end
   end
 
@@ -175,6 +197,7 @@ module tororo_control
     .cfg_held       (cfg_held),
     .cfg_ack        (cfg_ack),
     .cfg_reload     (cfg_reload),
+    .cfg_reload_seen(cfg_reload_seen),
     .desc_request   (desc_request),
     .desc_user      (desc_user),
     .desc_data      (desc_data),
@@ -219,13 +242,15 @@ module tororo_control
     end
   end
 
-  // A bank counts only from a publication that began after rst fell. The
-  // request must first be seen low from the second cycle out of rst, when the
-  // synchronizer shows a level sampled after the release.
+  // A bank counts only from a publication whose request rose after the ring_clk
+  // edge that reload_echoed shows, so that it started in a ring cycle whose word,
+  // if any, entered after rst fell: a frame passing at the release has ended
+  // before it. The request must be seen low in a cycle after reload_echoed is
+  // set, that is, sampled later than the copy of the reload request.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_armed <= 1'b0;
-    end else if (released[1] && !cfg_request_sync) begin
+    end else if (reload_echoed && !cfg_request_sync) begin
       cfg_armed <= 1'b1;
     end
   end

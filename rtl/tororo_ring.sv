@@ -24,6 +24,7 @@ module tororo_ring
   output logic [6:0][15:0]                 cfg_held,
   input  logic                             cfg_ack,
   input  logic                             cfg_reload,
+  output logic                             cfg_reload_seen,
 
   // Descriptor crossing
   output logic                             desc_request,
@@ -81,6 +82,9 @@ module tororo_ring
     .async_in (cfg_reload),
     .sync_out (cfg_reload_sync)
   );
+
+  // The reload request as the node sees it, returned to the core
+  assign cfg_reload_seen = cfg_reload_sync;
 
   tororo_sync u_desc_ack_sync (
     .clk      (ring_clk),
@@ -180,11 +184,11 @@ module tororo_ring
     end
   end
 
-  // A publication starts only in a cycle with no word in the node, so that the
-  // registers written by one frame reach the core together and a frame whose
-  // header has entered is waited for. It needs both handshake levels low, and a
-  // write or a reload request from the core once it is out of its own reset.
-  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) && !word_valid &&
+  // A publication starts between frames, in a cycle with no word or with a
+  // header, so that the registers written by one frame reach the core together.
+  // It needs both handshake levels low, and a write or a reload request from
+  // the core.
+  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) &&
                        (cfg_dirty || cfg_reload_sync);
   assign cfg_pending = cfg_dirty || cfg_request || cfg_ack_sync;
 
