@@ -102,10 +102,10 @@ module tororo_control
 
   // Reload request to the ring. It rises once rst has fallen and the node's
   // copy of it (cfg_reload_seen) has been seen low since, so the node sees it
-  // rise after the release. The copy seen high after that (reload_echoed)
-  // shows that a ring_clk edge has passed since the release: the first stage
-  // of each synchronizer takes a level sampled after the release from the
-  // second cycle out of rst (released[1]).
+  // rise after the release, also after a reset too short for the node to see
+  // it fall. The copy seen high after that (reload_echoed) shows a ring_clk
+  // edge later than the release. From the second cycle out of rst
+  // (released[1]) every synchronizer shows a level sampled after the release.
   logic       cfg_reload;
   logic       cfg_reload_seen;
   logic       cfg_reload_seen_sync;
@@ -172,6 +172,7 @@ module tororo_control
 
   logic                                  cfg_request;
   logic [6:0][15:0]                      cfg_held;
+  logic                                  cfg_held_header;
   logic                                  cfg_ack;
   logic                                  desc_request;
   logic [USER_W-1:0]                     desc_user;
@@ -195,6 +196,7 @@ module tororo_control
     .out_data       (ring_out_data),
     .cfg_request    (cfg_request),
     .cfg_held       (cfg_held),
+    .cfg_held_header(cfg_held_header),
     .cfg_ack        (cfg_ack),
     .cfg_reload     (cfg_reload),
     .cfg_reload_seen(cfg_reload_seen),
@@ -214,6 +216,7 @@ module tororo_control
   logic             cfg_request_sync;
   logic             cfg_capture;
   logic             cfg_armed;
+  logic             cfg_armed_header;
   logic             cfg_fresh;
   logic             cfg_next_clk;
   logic             cfg_bank_clk;
@@ -242,23 +245,28 @@ module tororo_control
     end
   end
 
-  // A bank counts only from a publication whose request rose after the ring_clk
-  // edge that reload_echoed shows, so that it started in a ring cycle whose word,
-  // if any, entered after rst fell: a frame passing at the release has ended
-  // before it. The request must be seen low in a cycle after reload_echoed is
-  // set, that is, sampled later than the copy of the reload request.
+  // A bank counts only from a publication that began after rst fell, and a
+  // frame passing at the release must have ended before it. The request must
+  // first be seen low from the second cycle out of rst (cfg_armed). That is
+  // enough for a publication begun with no word in the node. One begun with a
+  // header in the node needs the request seen low in a cycle after
+  // reload_echoed is set (cfg_armed_header), so it rose at a later ring_clk
+  // edge than the copy of the reload request and the header entered after rst
+  // fell.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_armed <= 1'b0;
-    end else if (reload_echoed && !cfg_request_sync) begin
-      cfg_armed <= 1'b1;
+      cfg_armed        <= 1'b0;
+      cfg_armed_header <= 1'b0;
+    end else if (!cfg_request_sync) begin
+      cfg_armed        <= cfg_armed || released[1];
+      cfg_armed_header <= cfg_armed_header || reload_echoed;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_fresh <= 1'b0;
-    end else if (cfg_capture && cfg_armed) begin
+    end else if (cfg_capture && (cfg_held_header ? cfg_armed_header : cfg_armed)) begin
       cfg_fresh <= 1'b1;
     end else if (cfg_apply) begin
       cfg_fresh <= 1'b0;

@@ -22,6 +22,7 @@ module tororo_ring
   // Configuration crossing
   output logic                             cfg_request,
   output logic [6:0][15:0]                 cfg_held,
+  output logic                             cfg_held_header,
   input  logic                             cfg_ack,
   input  logic                             cfg_reload,
   output logic                             cfg_reload_seen,
@@ -219,9 +220,11 @@ module tororo_ring
     .gated_clk (cfg_held_clk)
   );
 
-  // Held for the core until the request falls
+  // Held for the core until the request falls, with whether a header was in
+  // the node when the publication started
   always_ff @(posedge cfg_held_clk) begin
-    cfg_held <= cfg_register;
+    cfg_held        <= cfg_register;
+    cfg_held_header <= word_valid;
   end
 
   // --------------------------------------------------------------------------
