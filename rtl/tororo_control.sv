@@ -100,40 +100,18 @@ module tororo_control
   assign core_rst      = rst || config_wait;
   assign core_port_rst = port_rst || config_wait || config_wait_delayed;
 
-  // Reload request to the ring. It rises once rst has fallen and the node's
-  // copy of it (cfg_reload_seen) has been seen low since, so the node sees it
-  // rise after the release, also after a reset too short for the node to see
-  // it fall. The copy seen high after that (reload_echoed) shows a ring_clk
-  // edge later than the release. From the second cycle out of rst
-  // (released[1]) every synchronizer shows a level sampled after the release.
+  // Reload request to the ring, raised only once rst has fallen, so that the
+  // ring publishes what it holds at the release and after any passing frame.
   logic       cfg_reload;
-  logic       cfg_reload_seen;
-  logic       cfg_reload_seen_sync;
-  logic       reload_cleared;
-  logic       reload_echoed;
-  logic [1:0] released;
-
-  tororo_sync u_cfg_reload_seen_sync (
-    .clk      (clk),
-    .async_in (cfg_reload_seen),
-    .sync_out (cfg_reload_seen_sync)
-  );
+  logic [2:0] released;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_reload     <= 1'b0;
-      reload_cleared <= 1'b0;
-      reload_echoed  <= 1'b0;
-      released       <= 2'b00;
+      cfg_reload <= 1'b0;
+      released   <= 3'b000;
     end else begin
-      cfg_reload <= config_wait && reload_cleared;
-      released   <= {released[0], 1'b1};
-      if (released[1] && !cfg_reload_seen_sync) begin
-        reload_cleared <= 1'b1;
-      end
-      if (reload_cleared && cfg_reload_seen_sync) begin
-        reload_echoed <= 1'b1;
-      end
+      cfg_reload <= config_wait;
+      released   <= {released[1:0], 1'b1};
     end
   end
 
@@ -173,6 +151,8 @@ module tororo_control
   logic                                  cfg_request;
   logic [6:0][15:0]                      cfg_held;
   logic                                  cfg_held_header;
+  logic                                  cfg_held_parity;
+  logic                                  header_parity;
   logic                                  cfg_ack;
   logic                                  desc_request;
   logic [USER_W-1:0]                     desc_user;
@@ -197,9 +177,10 @@ module tororo_control
     .cfg_request    (cfg_request),
     .cfg_held       (cfg_held),
     .cfg_held_header(cfg_held_header),
+    .cfg_held_parity(cfg_held_parity),
     .cfg_ack        (cfg_ack),
     .cfg_reload     (cfg_reload),
-    .cfg_reload_seen(cfg_reload_seen),
+    .header_parity  (header_parity),
     .desc_request   (desc_request),
     .desc_user      (desc_user),
     .desc_data      (desc_data),
@@ -217,6 +198,7 @@ module tororo_control
   logic             cfg_capture;
   logic             cfg_armed;
   logic             cfg_armed_header;
+  logic             cfg_counts;
   logic             cfg_fresh;
   logic             cfg_next_clk;
   logic             cfg_bank_clk;
@@ -245,28 +227,55 @@ module tororo_control
     end
   end
 
-  // A bank counts only from a publication that began after rst fell, and a
-  // frame passing at the release must have ended before it. The request must
-  // first be seen low from the second cycle out of rst (cfg_armed). That is
-  // enough for a publication begun with no word in the node. One begun with a
-  // header in the node needs the request seen low in a cycle after
-  // reload_echoed is set (cfg_armed_header), so it rose at a later ring_clk
-  // edge than the copy of the reload request and the header entered after rst
-  // fell.
+  // Header parity of the node, sampled once every header that entered before
+  // rst fell shows in it, one cycle of margin included
+  logic header_parity_sync;
+  logic parity_at_release;
+  logic header_since_release;
+
+  tororo_sync u_header_parity_sync (
+    .clk      (clk),
+    .async_in (header_parity),
+    .sync_out (header_parity_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!released[2]) begin
+      parity_at_release <= header_parity_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_since_release <= 1'b0;
+    end else if (released[2] && (header_parity_sync != parity_at_release)) begin
+      header_since_release <= 1'b1;
+    end
+  end
+
+  // A bank counts only from a publication that began after rst fell, once the
+  // request has been seen low from the second cycle out of rst. One begun in a
+  // cycle with a header in the node also needs that header to have entered
+  // after the release: either its parity differs from the one sampled at the
+  // release, or the request was seen low after a header that entered since
+  // had shown.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_armed        <= 1'b0;
       cfg_armed_header <= 1'b0;
     end else if (!cfg_request_sync) begin
       cfg_armed        <= cfg_armed || released[1];
-      cfg_armed_header <= cfg_armed_header || reload_echoed;
+      cfg_armed_header <= cfg_armed_header || header_since_release;
     end
   end
+
+  assign cfg_counts = cfg_armed && (!cfg_held_header || cfg_armed_header ||
+                                    (cfg_held_parity != parity_at_release));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_fresh <= 1'b0;
-    end else if (cfg_capture && (cfg_held_header ? cfg_armed_header : cfg_armed)) begin
+    end else if (cfg_capture && cfg_counts) begin
       cfg_fresh <= 1'b1;
     end else if (cfg_apply) begin
       cfg_fresh <= 1'b0;

@@ -23,9 +23,10 @@ module tororo_ring
   output logic                             cfg_request,
   output logic [6:0][15:0]                 cfg_held,
   output logic                             cfg_held_header,
+  output logic                             cfg_held_parity,
+  output logic                             header_parity,
   input  logic                             cfg_ack,
   input  logic                             cfg_reload,
-  output logic                             cfg_reload_seen,
 
   // Descriptor crossing
   output logic                             desc_request,
@@ -84,9 +85,6 @@ module tororo_ring
     .sync_out (cfg_reload_sync)
   );
 
-  // The reload request as the node sees it, returned to the core
-  assign cfg_reload_seen = cfg_reload_sync;
-
   tororo_sync u_desc_ack_sync (
     .clk      (ring_clk),
     .async_in (desc_ack),
@@ -143,6 +141,21 @@ module tororo_ring
       words_left <= {1'b0, word[12:10]} + 4'd1;
     end else if (payload) begin
       words_left <= words_left - 4'd1;
+    end
+  end
+
+  // Parity of the headers that have entered, flipped at the edge that samples
+  // each header, so the core can order a header against its own release
+  logic header_next;
+
+  assign header_next = in_valid && !port_rst && !header &&
+                       (payload ? (words_left == 4'd1) : (words_left == 4'd0));
+
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      header_parity <= 1'b0;
+    end else if (header_next) begin
+      header_parity <= !header_parity;
     end
   end
 
@@ -221,10 +234,11 @@ module tororo_ring
   );
 
   // Held for the core until the request falls, with whether a header was in
-  // the node when the publication started
+  // the node when the publication started and the parity of that header
   always_ff @(posedge cfg_held_clk) begin
     cfg_held        <= cfg_register;
     cfg_held_header <= word_valid;
+    cfg_held_parity <= header_parity;
   end
 
   // --------------------------------------------------------------------------

@@ -58,13 +58,10 @@ reason = "strobe pin, three-flop synchronizer ahead of the edge detector"
 
 [[crossing]]
 scheme = "synchroniser"
-# The last stage of the node's reload synchronizer is also the copy of the
-# reload request that the core watches.
 from   = ["u_control.u_ring.cfg_request", "u_control.u_ring.desc_request",
-          "u_control.u_ring.status_request",
-          "u_control.u_ring.u_cfg_reload_sync.sync_stage*"]
+          "u_control.u_ring.status_request", "u_control.u_ring.header_parity"]
 stages = 2
-reason = "four-phase request levels, and the node's copy of the reload request, from the ring to the core"
+reason = "four-phase request levels, and the parity of the headers that have entered the node, from the ring to the core"
 
 [[crossing]]
 scheme = "synchroniser"
