@@ -162,7 +162,7 @@ register, so a word sampled on ``ring_in_data`` at one edge of ``ring_clk`` is
 sampled by the next node two edges later. Cycles with ``ring_in_valid`` low may
 fall between the words of a frame, and the node counts only valid words. A frame
 should still be sent without gaps, because a configuration publication waits for
-the frame to end and for a cycle with no word in the node (section 5). An
+the frame to end (section 5). Frames may follow each other back to back. An
 unmapped address reads as zero and ignores writes.
 
 The node finds headers by counting words, so it has no way to find its place
