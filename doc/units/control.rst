@@ -198,13 +198,14 @@ Bit   Name             Access  Meaning
 
 The ring publishes its configuration registers after every frame that wrote one of
 them, after its own reset, and whenever the core asks for a reload, which it does
-from the fall of its ``rst`` until the reload is applied. A publication starts
-only between frames, in a ``ring_clk`` cycle with no word in the node, so the
-registers written by one frame reach the core together and a frame whose header
-has entered the node is waited for. The ring copies the registers into a held bank and raises a request
-level. The core captures the held bank into its ``next`` copy and raises its
-acknowledge, and the ring then lowers the request. The round trip takes about 5
-``ring_clk`` periods, and writes made meanwhile are published in the next round.
+after a core reset until the reload is applied. A publication starts only between
+frames, in a ``ring_clk`` cycle with no word in the node or with a header in it, so
+the registers written by one frame reach the core together. The ring copies the
+registers into a held bank, notes with them whether a header was in the node
+(``cfg_held_header``), and raises a request level (``cfg_request``). The core
+captures the held bank into its ``next`` copy and raises its acknowledge, and the
+ring then lowers the request. The round trip takes about 5 ``ring_clk`` periods,
+and writes made meanwhile are published in the next round.
 
 The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``,
 or at once while the units wait in reset. Values written by a frame whose last
@@ -212,10 +213,26 @@ word enters the block at least 8 ``ring_clk`` periods before a rising edge of
 ``symbol_strobe`` are therefore in use from that strobe's event on. The ``cfg_*``
 outputs change only at a ``strobe_pulse`` or while the units are in reset.
 
-After a core reset a captured bank counts only once the core has seen the request
-low from the second cycle after ``rst`` fell. A bank whose publication began
-before the release is acknowledged but not applied, so registers written during
-the reset are in use from the release.
+After a core reset the unit raises the reload request (``cfg_reload``) once
+``rst`` has fallen and the node's copy of it has been seen low since, so the node
+sees the request rise after the release, also after a reset too short for the node
+to see it fall. The node returns that copy (``cfg_reload_seen``, the last stage of
+u_ring/u_cfg_reload_sync) to the core through the synchronizer
+u_cfg_reload_seen_sync. A captured bank counts only once the core has seen
+``cfg_request`` low at the point given in the next table.
+
+============================ ======================================================
+Publication began with       ``cfg_request`` seen low
+============================ ======================================================
+No word in the node          From the second cycle after ``rst`` fell
+                             (``cfg_armed``)
+A header in the node         After the copy of the reload request has been seen to
+                             rise (``cfg_armed_header``), so the header entered
+                             after ``rst`` fell
+============================ ======================================================
+
+A bank that does not count is acknowledged but not applied, and the ring publishes
+again.
 
 6. Descriptor write
 ===================
