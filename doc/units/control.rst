@@ -64,15 +64,17 @@ Core only: ``core_port_rst`` falls                  one edge after ``core_rst``
 =================================================== ==============================
 
 A transfer that completes at or before the 5th edge after the pin falls is
-discarded with the rest of the state. The unit asks the ring for the reload only
-once ``rst`` has fallen, and it takes as the reload only a bank whose publication
-began after that (section 5). The reload therefore carries the values that the
+discarded with the rest of the state. The unit asks the ring for the reload once
+``rst`` has fallen and the node's copy of the request has been seen low since, and
+it takes as the reload only a bank whose publication began after the release
+(section 5). The reload therefore carries the values that the
 ring holds at the release, including those written during the reset. It takes at
 most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
 no frame or publication is passing. A frame that is passing delays the reload
-until its last word, and a publication that began before the release is first
-acknowledged and then published again. While the ring is in reset the core units
-stay in reset.
+until its last word, and frames that follow it back to back do not. A publication
+that began before the release, or one begun with a header in the node before the
+copy of the request rose, is acknowledged and then published again between
+frames. While the ring is in reset the core units stay in reset.
 
 2.2 Minimum lengths
 -------------------
