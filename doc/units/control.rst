@@ -269,25 +269,27 @@ Every crossing and its scheme are given in the next table. A held bank is stable
 for at least two cycles of the receiving clock before its capture enable rises, so
 a bound of one ``clk`` period on its data paths is enough.
 
-=============================== ===================================== =================
-Source                          Destination                           Scheme
-=============================== ===================================== =================
-u_ring/cfg_request              u_cfg_request_sync                    Synchronizer
-u_ring/desc_request             u_desc_request_sync                   Synchronizer
-u_ring/status_request           u_status_request_sync                 Synchronizer
-cfg_ack                         u_ring/u_cfg_ack_sync                 Synchronizer
-cfg_reload                      u_ring/u_cfg_reload_sync              Synchronizer
-desc_ack                        u_ring/u_desc_ack_sync                Synchronizer
-status_ack                      u_ring/u_status_ack_sync              Synchronizer
-u_ring/cfg_held                 cfg_next, gate u_cfg_next_gate        Held data
-u_ring/desc_user, desc_data     desc_wr_user, desc_wr_data,           Held data
-                                gate u_desc_gate
-status_held                     u_ring/status_snapshot,               Held data
-                                gate u_ring/u_status_gate
-``symbol_strobe``               u_strobe_sync (three flops)           Synchronizer
-``rst_n``                       u_core_reset_sync                     Reset
-``ring_rst_n``                  u_ring_reset_sync                     Reset
-=============================== ===================================== =================
+====================================== ===================================== =================
+Source                                 Destination                           Scheme
+====================================== ===================================== =================
+u_ring/cfg_request                     u_cfg_request_sync                    Synchronizer
+u_ring/desc_request                    u_desc_request_sync                   Synchronizer
+u_ring/status_request                  u_status_request_sync                 Synchronizer
+u_ring/u_cfg_reload_sync (last stage)  u_cfg_reload_seen_sync                Synchronizer
+cfg_ack                                u_ring/u_cfg_ack_sync                 Synchronizer
+cfg_reload                             u_ring/u_cfg_reload_sync              Synchronizer
+desc_ack                               u_ring/u_desc_ack_sync                Synchronizer
+status_ack                             u_ring/u_status_ack_sync              Synchronizer
+u_ring/cfg_held, cfg_held_header       cfg_next, gate u_cfg_next_gate,       Held data
+                                       and cfg_fresh
+u_ring/desc_user, desc_data            desc_wr_user, desc_wr_data,           Held data
+                                       gate u_desc_gate
+status_held                            u_ring/status_snapshot,               Held data
+                                       gate u_ring/u_status_gate
+``symbol_strobe``                      u_strobe_sync (three flops)           Synchronizer
+``rst_n``                              u_core_reset_sync                     Reset
+``ring_rst_n``                         u_ring_reset_sync                     Reset
+====================================== ===================================== =================
 
 Names are relative to u_control. Every handshake is a level, so a reset of one
 side can cause a repeated transfer but never a lost or forged one. The core reset
