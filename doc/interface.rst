@@ -317,9 +317,7 @@ words of a write, and frames for another node pass unchanged. A word sampled on
 ``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
 sampled by the next node two edges later. Idle cycles may fall between the words
 of a frame, but a frame should be sent without gaps, because a configuration
-publication waits for the frame to end. A publication starts only in a
-``ring_clk`` cycle with no word in the node, so frames sent back to back hold it
-off until the ring is idle for one cycle.
+publication waits for the frame to end. Frames may be sent back to back.
 
 4.2 Register map
 ----------------
