@@ -120,8 +120,8 @@ A group ends at the next beat of another user, at ``pilot_tlast``, or at the
 next strobe. Its correlation sums and element count are kept in the forward
 memory of its symbol until the sweep of that symbol forms its measurement (phase,
 magnitude and element count), and one symbol-end entry follows the last group of
-every symbol. A beat whose slot or symbol tag differs from the open symbol ends that
-symbol and opens a new one.
+every symbol. A beat whose slot or symbol tag differs from the open symbol, and that
+is not late, ends that symbol and opens a new one.
 
 Pilots that break these rules are handled as the next table gives. Each case sets
 a sticky flag in ``pilot_status``, and dropped groups are counted.

@@ -235,14 +235,14 @@ is the same at both points, so every outcome of this section is that of release
 
 Every symbol gets exactly one symbol-end entry, behind its last measurement. It is
 inserted after the beat that carries ``pilot_tlast``, or else at the next strobe or
-at the first beat of another symbol, whichever comes first. A strobe that finds no
-symbol opened since the previous strobe closes a symbol without pilots, whose tags
-follow the last symbol's (symbol 0 to 13, carrying into slot 0 to 19). After a
-core reset the first tags are those of the first beat, or slot 0 and symbol 0 when
-two strobes come first. The first strobe after a reset never closes a symbol
-without pilots. When beats have been accepted since the reset and their symbol is
-still open, that strobe ends the symbol as any strobe does, so a later beat with
-the same tags is late.
+at the first beat of another symbol that is not late, whichever comes first. A
+strobe that finds no symbol opened since the previous strobe closes a symbol
+without pilots, whose tags follow the last symbol's (symbol 0 to 13, carrying into
+slot 0 to 19). After a core reset the first tags are those of the first beat, or
+slot 0 and symbol 0 when two strobes come first. The first strobe after a reset
+never closes a symbol without pilots. When beats have been accepted since the reset
+and their symbol is still open, that strobe ends the symbol as any strobe does, so
+a later beat with the same tags is late.
 
 A strobe takes effect behind every beat that was accepted before ``strobe_pulse``
 reached the unit, and ahead of every later beat. A beat accepted in the cycle
@@ -266,27 +266,27 @@ there (design review item U1).
 Some groups and beats give no measurement. They are given in the next table,
 together with their flags (section 8).
 
-================================================ ================================ ===========================
-Input                                            Outcome                          Status
-================================================ ================================ ===========================
-Group whose user is not above the previous       Group dropped, no descriptor     out_of_order, dropped
-user of the open symbol                          read
-Group of an untracked user (valid = 0)           Group dropped after the          no_reference, dropped
-                                                 descriptor read
-Group in a symbol with neither DM-RS nor PT-RS   Group dropped after the          no_reference, dropped
-for the user, or with a symbol tag above 13      descriptor read
-Beat with the tags of the symbol that ended      Beat dropped, its ``tlast``      late_pilot
-last                                             ignored, no descriptor read. The
-                                                 open group and symbol go on as
-                                                 if it had not come. Its nibbles
-                                                 still count for mixed_keep, and
-                                                 it takes a beat queue entry
-                                                 (section 6.4)
-Beat of another symbol while one is open         Open symbol ended first          tag_change
-Element with a mixed ``pilot_tkeep`` nibble      Element absent                   mixed_keep
-First beat of a group in user order without      Group measured as it is, or      missing_first
-element 0                                        dropped by its descriptor
-================================================ ================================ ===========================
+=================================================== ================================ ===========================
+Input                                               Outcome                          Status
+=================================================== ================================ ===========================
+Group whose user is not above the previous          Group dropped, no descriptor     out_of_order, dropped
+user of the open symbol                             read
+Group of an untracked user (valid = 0)              Group dropped after the          no_reference, dropped
+                                                    descriptor read
+Group in a symbol with neither DM-RS nor PT-RS      Group dropped after the          no_reference, dropped
+for the user, or with a symbol tag above 13         descriptor read
+Beat with the tags of the symbol that ended         Beat dropped, its ``tlast``      late_pilot
+last                                                ignored, no descriptor read. The
+                                                    open group and symbol go on as
+                                                    if it had not come. Its nibbles
+                                                    still count for mixed_keep, and
+                                                    it takes a beat queue entry
+                                                    (section 6.4)
+Beat of another symbol, not late, while one is open Open symbol ended first          tag_change
+Element with a mixed ``pilot_tkeep`` nibble         Element absent                   mixed_keep
+First beat of a group in user order without         Group measured as it is, or      missing_first
+element 0                                           dropped by its descriptor
+=================================================== ================================ ===========================
 
 An out-of-order group does not change the user against which the next group is
 checked, and a group dropped after its descriptor read does. A dropped group
