@@ -11,9 +11,9 @@ and 2i+1 into one 64-bit word and writes it into the coefficient memory u_coef_r
 (fakeram_256x64), which holds one bank for each parity of the symbol tag. The
 rotator (u_rotator) multiplies every element of a user's data symbol by that user's
 coefficient in two lanes, one element per lane and cycle, and passes the result to
-the combiner 7 cycles after the input transfer. A bank tracker inside the rotator
-(u_coef_bank) keeps the state of both banks, arbitrates the single memory port and
-locks the bank that a data symbol is using.
+the combiner with the latency given in the interface datasheet, section 3.4. A bank
+tracker inside the rotator (u_coef_bank) keeps the state of both banks, arbitrates
+the single memory port and locks the bank that a data symbol is using.
 
 The models are ``model/coefgen.py`` and ``model/rotator.py``. They are bit-exact
 against the RTL, and the rounding is that of the rest of the block: round to
