@@ -120,8 +120,8 @@ A group ends at the next beat of another user, at ``pilot_tlast``, or at the
 next strobe. Its correlation sums and element count are kept in the forward
 memory of its symbol until the sweep of that symbol forms its measurement (phase,
 magnitude and element count), and one symbol-end entry follows the last group of
-every symbol. A beat whose slot or symbol tag differs from the open symbol ends that
-symbol and opens a new one.
+every symbol. A beat whose slot or symbol tag differs from the open symbol, and that
+is not late, ends that symbol and opens a new one.
 
 Pilots that break these rules are handled as the next table gives. Each case sets
 a sticky flag in ``pilot_status``, and dropped groups are counted.
@@ -317,9 +317,7 @@ words of a write, and frames for another node pass unchanged. A word sampled on
 ``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
 sampled by the next node two edges later. Idle cycles may fall between the words
 of a frame, but a frame should be sent without gaps, because a configuration
-publication waits for the frame to end. A publication starts only in a
-``ring_clk`` cycle with no word in the node, so frames sent back to back hold it
-off until the ring is idle for one cycle.
+publication waits for the frame to end. Frames may be sent back to back.
 
 4.2 Register map
 ----------------

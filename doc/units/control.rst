@@ -64,15 +64,17 @@ Core only: ``core_port_rst`` falls                  one edge after ``core_rst``
 =================================================== ==============================
 
 A transfer that completes at or before the 5th edge after the pin falls is
-discarded with the rest of the state. The unit asks the ring for the reload only
-once ``rst`` has fallen, and it takes as the reload only a bank whose publication
-began after that (section 5). The reload therefore carries the values that the
+discarded with the rest of the state. The unit asks the ring for the reload once
+``rst`` has fallen and the node's copy of the request has been seen low since, and
+it takes as the reload only a bank whose publication began after the release
+(section 5). The reload therefore carries the values that the
 ring holds at the release, including those written during the reset. It takes at
 most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
 no frame or publication is passing. A frame that is passing delays the reload
-until its last word, and a publication that began before the release is first
-acknowledged and then published again. While the ring is in reset the core units
-stay in reset.
+until its last word, and frames that follow it back to back do not. A publication
+that began before the release, or one begun with a header in the node before the
+copy of the request rose, is acknowledged and then published again between
+frames. While the ring is in reset the core units stay in reset.
 
 2.2 Minimum lengths
 -------------------
@@ -162,7 +164,7 @@ register, so a word sampled on ``ring_in_data`` at one edge of ``ring_clk`` is
 sampled by the next node two edges later. Cycles with ``ring_in_valid`` low may
 fall between the words of a frame, and the node counts only valid words. A frame
 should still be sent without gaps, because a configuration publication waits for
-the frame to end and for a cycle with no word in the node (section 5). An
+the frame to end (section 5). Frames may follow each other back to back. An
 unmapped address reads as zero and ignores writes.
 
 The node finds headers by counting words, so it has no way to find its place
@@ -198,13 +200,14 @@ Bit   Name             Access  Meaning
 
 The ring publishes its configuration registers after every frame that wrote one of
 them, after its own reset, and whenever the core asks for a reload, which it does
-from the fall of its ``rst`` until the reload is applied. A publication starts
-only between frames, in a ``ring_clk`` cycle with no word in the node, so the
-registers written by one frame reach the core together and a frame whose header
-has entered the node is waited for. The ring copies the registers into a held bank and raises a request
-level. The core captures the held bank into its ``next`` copy and raises its
-acknowledge, and the ring then lowers the request. The round trip takes about 5
-``ring_clk`` periods, and writes made meanwhile are published in the next round.
+after a core reset until the reload is applied. A publication starts only between
+frames, in a ``ring_clk`` cycle with no word in the node or with a header in it, so
+the registers written by one frame reach the core together. The ring copies the
+registers into a held bank, notes with them whether a header was in the node
+(``cfg_held_header``), and raises a request level (``cfg_request``). The core
+captures the held bank into its ``next`` copy and raises its acknowledge, and the
+ring then lowers the request. The round trip takes about 5 ``ring_clk`` periods,
+and writes made meanwhile are published in the next round.
 
 The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``,
 or at once while the units wait in reset. Values written by a frame whose last
@@ -212,10 +215,26 @@ word enters the block at least 8 ``ring_clk`` periods before a rising edge of
 ``symbol_strobe`` are therefore in use from that strobe's event on. The ``cfg_*``
 outputs change only at a ``strobe_pulse`` or while the units are in reset.
 
-After a core reset a captured bank counts only once the core has seen the request
-low from the second cycle after ``rst`` fell. A bank whose publication began
-before the release is acknowledged but not applied, so registers written during
-the reset are in use from the release.
+After a core reset the unit raises the reload request (``cfg_reload``) once
+``rst`` has fallen and the node's copy of it has been seen low since, so the node
+sees the request rise after the release, also after a reset too short for the node
+to see it fall. The node returns that copy (``cfg_reload_seen``, the last stage of
+u_ring/u_cfg_reload_sync) to the core through the synchronizer
+u_cfg_reload_seen_sync. A captured bank counts only once the core has seen
+``cfg_request`` low at the point given in the next table.
+
+============================ ======================================================
+Publication began with       ``cfg_request`` seen low
+============================ ======================================================
+No word in the node          From the second cycle after ``rst`` fell
+                             (``cfg_armed``)
+A header in the node         After the copy of the reload request has been seen to
+                             rise (``cfg_armed_header``), so the header entered
+                             after ``rst`` fell
+============================ ======================================================
+
+A bank that does not count is acknowledged but not applied, and the ring publishes
+again.
 
 6. Descriptor write
 ===================
@@ -250,25 +269,27 @@ Every crossing and its scheme are given in the next table. A held bank is stable
 for at least two cycles of the receiving clock before its capture enable rises, so
 a bound of one ``clk`` period on its data paths is enough.
 
-=============================== ===================================== =================
-Source                          Destination                           Scheme
-=============================== ===================================== =================
-u_ring/cfg_request              u_cfg_request_sync                    Synchronizer
-u_ring/desc_request             u_desc_request_sync                   Synchronizer
-u_ring/status_request           u_status_request_sync                 Synchronizer
-cfg_ack                         u_ring/u_cfg_ack_sync                 Synchronizer
-cfg_reload                      u_ring/u_cfg_reload_sync              Synchronizer
-desc_ack                        u_ring/u_desc_ack_sync                Synchronizer
-status_ack                      u_ring/u_status_ack_sync              Synchronizer
-u_ring/cfg_held                 cfg_next, gate u_cfg_next_gate        Held data
-u_ring/desc_user, desc_data     desc_wr_user, desc_wr_data,           Held data
-                                gate u_desc_gate
-status_held                     u_ring/status_snapshot,               Held data
-                                gate u_ring/u_status_gate
-``symbol_strobe``               u_strobe_sync (three flops)           Synchronizer
-``rst_n``                       u_core_reset_sync                     Reset
-``ring_rst_n``                  u_ring_reset_sync                     Reset
-=============================== ===================================== =================
+====================================== ===================================== =================
+Source                                 Destination                           Scheme
+====================================== ===================================== =================
+u_ring/cfg_request                     u_cfg_request_sync                    Synchronizer
+u_ring/desc_request                    u_desc_request_sync                   Synchronizer
+u_ring/status_request                  u_status_request_sync                 Synchronizer
+u_ring/u_cfg_reload_sync (last stage)  u_cfg_reload_seen_sync                Synchronizer
+cfg_ack                                u_ring/u_cfg_ack_sync                 Synchronizer
+cfg_reload                             u_ring/u_cfg_reload_sync              Synchronizer
+desc_ack                               u_ring/u_desc_ack_sync                Synchronizer
+status_ack                             u_ring/u_status_ack_sync              Synchronizer
+u_ring/cfg_held, cfg_held_header       cfg_next, gate u_cfg_next_gate,       Held data
+                                       and cfg_fresh
+u_ring/desc_user, desc_data            desc_wr_user, desc_wr_data,           Held data
+                                       gate u_desc_gate
+status_held                            u_ring/status_snapshot,               Held data
+                                       gate u_ring/u_status_gate
+``symbol_strobe``                      u_strobe_sync (three flops)           Synchronizer
+``rst_n``                              u_core_reset_sync                     Reset
+``ring_rst_n``                         u_ring_reset_sync                     Reset
+====================================== ===================================== =================
 
 Names are relative to u_control. Every handshake is a level, so a reset of one
 side can cause a repeated transfer but never a lost or forged one. The core reset
