@@ -64,17 +64,18 @@ Core only: ``core_port_rst`` falls                  one edge after ``core_rst``
 =================================================== ==============================
 
 A transfer that completes at or before the 5th edge after the pin falls is
-discarded with the rest of the state. The unit asks the ring for the reload once
-``rst`` has fallen and the node's copy of the request has been seen low since, and
-it takes as the reload only a bank whose publication began after the release
-(section 5). The reload therefore carries the values that the
+discarded with the rest of the state. The unit asks the ring for the reload only
+once ``rst`` has fallen, and it takes as the reload only a bank whose publication
+began after that (section 5). The reload therefore carries the values that the
 ring holds at the release, including those written during the reset. It takes at
 most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
-no frame or publication is passing. A frame that is passing delays the reload
-until its last word, and frames that follow it back to back do not. A publication
-that began before the release, or one begun with a header in the node before the
-copy of the request rose, is acknowledged and then published again between
-frames. While the ring is in reset the core units stay in reset.
+no frame or publication is passing, and at most 7 with a publication under way
+(interface datasheet, section 6). A frame that is passing delays the reload
+until its last word, and frames that follow it back to back do not. A frame whose
+header enters within one ``clk`` period after ``rst`` falls can be taken as
+passing. A publication that began before the release, or one begun with the
+header of a passing frame in the node, is acknowledged and then published again.
+While the ring is in reset the core units stay in reset.
 
 2.2 Minimum lengths
 -------------------
@@ -216,24 +217,28 @@ word enters the block at least 8 ``ring_clk`` periods before a rising edge of
 outputs change only at a ``strobe_pulse`` or while the units are in reset.
 
 After a core reset the unit raises the reload request (``cfg_reload``) once
-``rst`` has fallen and the node's copy of it has been seen low since, so the node
-sees the request rise after the release, also after a reset too short for the node
-to see it fall. The node returns that copy (``cfg_reload_seen``, the last stage of
-u_ring/u_cfg_reload_sync) to the core through the synchronizer
-u_cfg_reload_seen_sync. A captured bank counts only once the core has seen
-``cfg_request`` low at the point given in the next table.
+``rst`` has fallen. The node flips a header parity (``header_parity``) at the
+``ring_clk`` edge that samples each header, and the bank holds the parity of the
+header in the node when its publication started (``cfg_held_parity``). The core
+synchronizes the parity and samples it in the third cycle after ``rst`` fell,
+when every header that entered before the fall shows in it. A captured bank counts
+only under the conditions given in the next table.
 
 ============================ ======================================================
-Publication began with       ``cfg_request`` seen low
+Publication began with       Condition
 ============================ ======================================================
-No word in the node          From the second cycle after ``rst`` fell
-                             (``cfg_armed``)
-A header in the node         After the copy of the reload request has been seen to
-                             rise (``cfg_armed_header``), so the header entered
-                             after ``rst`` fell
+No word in the node          ``cfg_request`` seen low from the second cycle after
+                             ``rst`` fell (``cfg_armed``)
+A header in the node         As above, and the header's parity differs from the
+                             sample, or ``cfg_request`` was seen low after the
+                             parity had changed from the sample
+                             (``cfg_armed_header``)
 ============================ ======================================================
 
-A bank that does not count is acknowledged but not applied, and the ring publishes
+Either condition on a header shows that it entered after the sample. Headers are
+at least two ``ring_clk`` periods apart, and the request of a counted bank rose
+after the sample, so no other header falls between the bank's and the sample. A
+bank that does not count is acknowledged but not applied, and the ring publishes
 again.
 
 6. Descriptor write
@@ -275,13 +280,13 @@ Source                                 Destination                           Sch
 u_ring/cfg_request                     u_cfg_request_sync                    Synchronizer
 u_ring/desc_request                    u_desc_request_sync                   Synchronizer
 u_ring/status_request                  u_status_request_sync                 Synchronizer
-u_ring/u_cfg_reload_sync (last stage)  u_cfg_reload_seen_sync                Synchronizer
+u_ring/header_parity                   u_header_parity_sync                  Synchronizer
 cfg_ack                                u_ring/u_cfg_ack_sync                 Synchronizer
 cfg_reload                             u_ring/u_cfg_reload_sync              Synchronizer
 desc_ack                               u_ring/u_desc_ack_sync                Synchronizer
 status_ack                             u_ring/u_status_ack_sync              Synchronizer
-u_ring/cfg_held, cfg_held_header       cfg_next, gate u_cfg_next_gate,       Held data
-                                       and cfg_fresh
+u_ring/cfg_held, cfg_held_header,      cfg_next, gate u_cfg_next_gate,       Held data
+cfg_held_parity                        and cfg_fresh
 u_ring/desc_user, desc_data            desc_wr_user, desc_wr_data,           Held data
                                        gate u_desc_gate
 status_held                            u_ring/status_snapshot,               Held data
