@@ -497,8 +497,8 @@ Pin falls: ``*_tready``, ``comb_tvalid`` and        Low from the 5th
 Pin falls: logic held in reset                      From the 6th
 Ring pin rises: ``ring_out_valid`` released         After the 5th
 Core pin rises: configuration reloaded from the     Within 6 ``ring_clk`` periods
-ring, then the core logic released                  after the 4th, with the ring
-                                                    idle
+ring, then the core logic released                  after the 4th, or 7 with a
+                                                    publication under way
 Core handshakes released                            One edge after the core logic
 =================================================== ==============================
 
@@ -515,10 +515,19 @@ reset is taken in the first cycle that ``pilot_tready`` is high and opens a new
 symbol with its own tags, and its group is checked against no previous user. The
 first strobe after the reset makes no pilot-less symbol. When beats accepted after
 the reset have opened a symbol, that strobe ends it as any strobe does, and a later
-beat with its tags is late. The core stays in reset while the ring is in reset, and
-a ring frame that is passing delays the core's release until its last word. The
-core leaves reset on the registers as the ring holds them at its release, those
+beat with its tags is late. The core stays in reset while the ring is in reset.
+The core leaves reset on the registers as the ring holds them at its release, those
 written during the reset included.
+
+A configuration publication is under way from 2 to 7 ``ring_clk`` periods after the
+last word of a frame that writes a Kalman register enters the block, from the 5th
+to the 10th ``ring_clk`` edge after ``ring_rst_n`` rises, power-up included, and for
+5 ``ring_clk`` periods after the core logic is released. A
+ring frame whose header enters before the 4th ``clk`` edge after ``rst_n`` rises is
+passing at the release, and the release then comes within 6 ``ring_clk`` periods
+after its last word, or 7 with a publication under way. The frames behind it do not
+delay the release. A frame whose header enters between the 4th and the 5th edge can
+be taken as passing.
 
 The minimum length of each reset is given in the next table.
 
