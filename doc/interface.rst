@@ -497,8 +497,9 @@ Pin falls: ``*_tready``, ``comb_tvalid`` and        Low from the 5th
 Pin falls: logic held in reset                      From the 6th
 Ring pin rises: ``ring_out_valid`` released         After the 5th
 Core pin rises: configuration reloaded from the     Within 6 ``ring_clk`` periods
-ring, then the core logic released                  after the 4th, or 7 with a
-                                                    publication under way
+ring, then the core logic released                  after the 4th, with the ring
+                                                    idle and no publication under
+                                                    way (next table)
 Core handshakes released                            One edge after the core logic
 =================================================== ==============================
 
@@ -522,12 +523,25 @@ written during the reset included.
 A configuration publication is under way from 2 to 7 ``ring_clk`` periods after the
 last word of a frame that writes a Kalman register enters the block, from the 5th
 to the 10th ``ring_clk`` edge after ``ring_rst_n`` rises, power-up included, and for
-5 ``ring_clk`` periods after the core logic is released. A
-ring frame whose header enters before the 4th ``clk`` edge after ``rst_n`` rises is
-passing at the release, and the release then comes within 6 ``ring_clk`` periods
-after its last word, or 7 with a publication under way. The frames behind it do not
-delay the release. A frame whose header enters between the 4th and the 5th edge can
-be taken as passing.
+5 ``ring_clk`` periods after the core logic is released. One under way at the
+release is acknowledged without being applied and published again. A ring frame
+whose header enters before the 4th ``clk`` edge after ``rst_n`` rises is passing at
+the release and delays it until its last word. One whose header enters between the
+4th and the 5th edge can be taken as passing, and a later one is not. The bounds on
+the release of the core logic are given in the next table, in ``ring_clk`` periods
+from the 4th edge or from the last word of the passing frame, whichever is later.
+
+=============================================== =============
+Ring at the release                             Within
+=============================================== =============
+No publication under way                        6
+Publication under way, ring idle                7
+Publication under way, frames in the node       16
+=============================================== =============
+
+With frames in the node, the publication that is sent again waits for the next
+header or idle cycle after its handshake has closed, which can be the end of a
+frame that was not passing.
 
 The minimum length of each reset is given in the next table.
 

@@ -69,13 +69,14 @@ once ``rst`` has fallen, and it takes as the reload only a bank whose publicatio
 began after that (section 5). The reload therefore carries the values that the
 ring holds at the release, including those written during the reset. It takes at
 most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
-no frame or publication is passing, and at most 7 with a publication under way
-(interface datasheet, section 6). A frame that is passing delays the reload
-until its last word, and frames that follow it back to back do not. A frame whose
-header enters within one ``clk`` period after ``rst`` falls can be taken as
-passing. A publication that began before the release, or one begun with the
-header of a passing frame in the node, is acknowledged and then published again.
-While the ring is in reset the core units stay in reset.
+no frame or publication is passing, and at most 7 with a publication under way and
+the ring idle (interface datasheet, section 6, gives the other bounds). A frame
+that is passing delays the reload until its last word, and frames that follow it
+back to back do not, unless a publication under way at the release is sent again
+behind them. A frame whose header enters within one ``clk`` period after ``rst``
+falls can be taken as passing. A publication that began before the release, or one
+begun with the header of a passing frame in the node, is acknowledged and then
+published again. While the ring is in reset the core units stay in reset.
 
 2.2 Minimum lengths
 -------------------
