@@ -11,6 +11,7 @@ module tororo_control_tb;
   localparam int CONFIG_WORDS  = 7;
   localparam int STATUS_UNITS  = 3;
   localparam int RELEASE_BOUND = 6;
+  localparam int BUSY_BOUND    = 7;
   localparam int STATUS_FRESH  = 12;
 
   // Register map, interface datasheet section 4.2
@@ -181,6 +182,7 @@ module tororo_control_tb;
   realtime    release_time = -1.0;
   realtime    reset_time;
   realtime    port_release_time;
+  realtime    pin_rise_time;
   int         release_lower;
   int         release_version;
   int         releases;
@@ -646,6 +648,60 @@ module tororo_control_tb;
 
   always @(negedge core_port_rst) port_release_time = $realtime;
 
+  always @(posedge rst_n) pin_rise_time = $realtime;
+
+  // A ring reset returns the registers to their reset values
+  always @(posedge dut.u_ring.rst) begin
+    if (checking) begin
+      cfg_model = CONFIG_RESET;
+      desc_model = '0;
+      versions.push_back(cfg_model);
+      version_time.push_back($realtime);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Symbol strobe
+  // --------------------------------------------------------------------------
+
+  realtime strobe_rise_time = -1.0;
+  longint  strobe_rise_edge;
+  bit      strobe_due;
+  logic    strobe_before = 1'b0;
+  int      strobe_pulses;
+  bank_t   applied_bank;
+  realtime applied_time;
+
+  always @(posedge symbol_strobe) begin
+    strobe_rise_time = $realtime;
+    strobe_rise_edge = clk_edge;
+    strobe_due       = 1'b1;
+  end
+
+  // The pulse follows the rise after the three synchronizer flops and the
+  // edge detector, at the fourth edge of clk
+  function automatic bit strobe_expected();
+    longint edges;
+    edges = clk_edge - strobe_rise_edge;
+    return strobe_due && edges >= 3 && edges <= 5;
+  endfunction
+
+  // symbol_strobe rises at the given time and stays high for 6 to 10 clk
+  // periods. The bank applied by its pulse is left in applied_bank.
+  task automatic strobe_at(realtime at);
+    int pulses_before;
+    if (at > $realtime)
+      #(at - $realtime);
+    pulses_before = strobe_pulses;
+    symbol_strobe = 1'b1;
+    #(real'(between(6, 10)) * clk_period);
+    symbol_strobe = 1'b0;
+    wait_clk(2);
+    if (strobe_pulses != pulses_before + 1)
+      fail($sformatf("%0d strobe pulses for one rise of symbol_strobe", strobe_pulses - pulses_before));
+    #(real'(between(4, 8)) * clk_period);
+  endtask
+
   function automatic int matching_version(bank_t bank, int low, int high);
     for (int v = high; v >= low; v--)
       if (v >= 0 && v < versions.size() && versions[v] == bank)
@@ -695,15 +751,28 @@ module tororo_control_tb;
         judge_release();
       if (core_port_before === 1'b1 && core_port_rst === 1'b0 && clk_edge != release_edge + 1)
         fail($sformatf("core_port_rst fell %0d edges after core_rst, not 1", clk_edge - release_edge));
-      if (core_rst_before === 1'b0 && cfg_outputs() !== cfg_before)
+      if (core_rst_before === 1'b0 && strobe_before !== 1'b1 && cfg_outputs() !== cfg_before)
         fail($sformatf("cfg_* changed with core_rst low and no strobe (noise scale %04h to %04h)",
                        cfg_before[0], cfg_outputs()[0]));
-      if (strobe_pulse !== 1'b0)
+      if (strobe_before === 1'b1) begin
+        applied_bank = cfg_outputs();
+        applied_time = $realtime;
+      end
+      if (strobe_pulse === 1'b1 && strobe_expected()) begin
+        strobe_due = 1'b0;
+        strobe_pulses++;
+      end else if (strobe_pulse !== 1'b0) begin
         fail("strobe_pulse without a strobe");
+      end
+      if (strobe_due && clk_edge - strobe_rise_edge > 5 && dut.rst === 1'b0) begin
+        strobe_due = 1'b0;
+        fail($sformatf("no strobe_pulse for the rise of symbol_strobe at %.3f ns", strobe_rise_time));
+      end
     end
     core_rst_before  = core_rst;
     core_port_before = core_port_rst;
     cfg_before       = cfg_outputs();
+    strobe_before    = strobe_pulse;
   end
 
   task automatic pulse_reset(int periods);
@@ -774,6 +843,10 @@ module tororo_control_tb;
     string      against;
     phase = handshake_phase(hs);
     if (!checking || $isunknown(phase))
+      return;
+
+    // A ring reset clears the requests in any phase
+    if (!acknowledge_moved && dut.u_ring.rst === 1'b1)
       return;
     if (acknowledge_moved) begin
       moved   = phase[0];
@@ -1425,6 +1498,571 @@ module tororo_control_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Frame trains
+  // --------------------------------------------------------------------------
+
+  // Frames sent back to back in one call of send_frame. A train started at a
+  // falling edge of ring_clk has its first word enter 1.5 periods later.
+  logic [15:0] train_words [$];
+  int          train_gaps [$];
+  int          train_heads [$];
+  realtime     train_entry;
+
+  function automatic void train_clear();
+    train_words = {};
+    train_gaps  = {};
+    train_heads = {};
+  endfunction
+
+  function automatic void train_frame(logic [1:0] node, bit write, logic [5:0] address, logic [15:0] values [$]);
+    train_heads.push_back(train_words.size());
+    train_words.push_back(header_word(node, write, values.size(), address));
+    train_gaps.push_back(0);
+    foreach (values[i]) begin
+      train_words.push_back(values[i]);
+      train_gaps.push_back(0);
+    end
+  endfunction
+
+  function automatic int train_last(int frame);
+    return (frame + 1 < train_heads.size() ? train_heads[frame + 1] : train_words.size()) - 1;
+  endfunction
+
+  function automatic void train_config(bank_t bank, int count);
+    logic [15:0] values [$];
+    for (int i = 0; i < count; i++)
+      values.push_back(i < CONFIG_WORDS ? bank[i] : 16'(next_random()));
+    train_frame(ring_node_id, 1'b1, ADDR_CONFIG, values);
+  endfunction
+
+  // A read of this node, or a read or write for the next node
+  function automatic void train_random(bit own, int count);
+    logic [15:0] values [$];
+    for (int i = 0; i < count; i++)
+      values.push_back(16'(next_random()));
+    if (own)
+      train_frame(ring_node_id, 1'b0, 6'(next_random()), values);
+    else
+      train_frame(ring_node_id + 2'd1, chance(50), 6'(next_random()), values);
+  endfunction
+
+  task automatic train_start();
+    @(negedge ring_clk);
+    entry_time  = {};
+    train_entry = $realtime + 1.5 * ring_period;
+  endtask
+
+  task automatic train_send();
+    int ids [$];
+    send_frame(train_words, train_gaps, ids);
+    if (entry_time[0] - train_entry > 0.001 || train_entry - entry_time[0] > 0.001)
+      $fatal(1, "train entered at %.3f ns, not %.3f ns", entry_time[0], train_entry);
+  endtask
+
+  function automatic realtime word_entry(int index);
+    return train_entry + real'(index) * ring_period;
+  endfunction
+
+  // Index of the frame whose header entered before the time and whose last
+  // word entered after it, or -1
+  function automatic int frame_passing(realtime at);
+    for (int f = 0; f < train_heads.size(); f++)
+      if (word_entry(train_heads[f]) < at && at < word_entry(train_last(f)))
+        return f;
+    return -1;
+  endfunction
+
+  // rst falls at the fourth rising edge of clk after rst_n rises
+  task automatic rst_fall_at(realtime target);
+    @(negedge clk);
+    while ($realtime + 3.5 * clk_period < target)
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic real uniform(real low, real high);
+    return low + (high - low) * real'(below(1000000)) / 1000000.0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Configuration written under ring traffic
+  // --------------------------------------------------------------------------
+
+  int traffic_fourth;
+
+  // Applies what the ring has published, so that the values in use are known
+  task automatic settle_strobe();
+    wait_publication();
+    wait_ring(2);
+    strobe_at($realtime + uniform(0.0, ring_period));
+    if (applied_bank != cfg_model)
+      fail($sformatf("write_traffic: noise scale %04h in use after an idle strobe, not %04h",
+                     applied_bank[0], cfg_model[0]));
+  endtask
+
+  // A write of the Kalman registers followed back to back by frames for the
+  // next node, or five writes back to back. symbol_strobe rises 8 to 14
+  // ring_clk periods after the last word of the first write, or of the third.
+  task automatic traffic_trial(bit own, bit full_frames);
+    bank_t   bank;
+    int      base;
+    int      last;
+    int      version;
+    real     offset;
+    realtime strobe_time;
+
+    settle_strobe();
+    offset = uniform(8.0, 14.0);
+    bank   = other_bank(cfg_outputs());
+    base   = versions.size();
+    train_clear();
+    train_config(bank, CONFIG_WORDS);
+    if (own) begin
+      for (int f = 1; f < 5; f++) begin
+        bank = other_bank(bank);
+        train_config(bank, CONFIG_WORDS);
+      end
+      last = train_last(2);
+    end else if (full_frames) begin
+      last = train_last(0);
+      for (int f = between(3, 4); f > 0; f--)
+        train_random(1'b0, 8);
+    end else begin
+      last = train_last(0);
+      while (real'(train_words.size() - 1 - last) < offset + 12.0)
+        train_random(1'b0, between(1, 8));
+    end
+
+    train_start();
+    strobe_time = word_entry(last) + offset * ring_period;
+    fork
+      train_send();
+      strobe_at(strobe_time);
+    join
+
+    version = matching_version(applied_bank, base, versions.size() - 1);
+    if (!own) begin
+      if (version != base)
+        fail($sformatf("write_traffic, next node: noise scale %04h in use from the strobe %.1f ring_clk periods after the write, not %04h",
+                       applied_bank[0], offset, versions[base][0]));
+    end else if (version < base + 2 || version_time[version] > strobe_time) begin
+      fail($sformatf("write_traffic, own node: noise scale %04h in use from the strobe %.1f ring_clk periods after the third write, not %04h",
+                     applied_bank[0], offset, versions[base + 2][0]));
+    end else if (version > base + 2) begin
+      traffic_fourth++;
+    end
+    wait_ring(4);
+  endtask
+
+  task automatic test_write_traffic(int trials);
+    int errors_before;
+    int words_before;
+    int pulses_before;
+    int failed [2];
+    int error_mark;
+
+    errors_before  = errors;
+    words_before   = ring_words_out;
+    pulses_before  = strobe_pulses;
+    traffic_fourth = 0;
+    failed         = '{0, 0};
+    for (int trial = 0; trial < trials; trial++) begin
+      error_mark = errors;
+      traffic_trial(1'b0, chance(50));
+      if (errors != error_mark)
+        failed[0]++;
+      error_mark = errors;
+      traffic_trial(1'b1, 1'b1);
+      if (errors != error_mark)
+        failed[1]++;
+    end
+    if (strobe_pulses - pulses_before != 4 * trials)
+      fail($sformatf("write_traffic: %0d strobe pulses, not %0d", strobe_pulses - pulses_before, 4 * trials));
+    $display("write_traffic: %0d trials of 2 kinds, %0d failed with frames for the next node, %0d with five writes (%0d on the fourth write's values)",
+             trials, failed[0], failed[1], traffic_fourth);
+    $display("write_traffic: %0d ring words out, %0d strobe pulses, %0d errors",
+             ring_words_out - words_before, strobe_pulses - pulses_before, errors - errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Release with frames back to back
+  // --------------------------------------------------------------------------
+
+  real traffic_largest;
+  int  traffic_judged;
+  int  traffic_late;
+
+  // rst_n is low for 12 clk periods and rises after the given word (1 for the
+  // header) of a read frame of 8 data words for this node. Three frames follow
+  // it back to back, or frames run back to back for 200 ring_clk periods.
+  task automatic release_traffic_trial(bit own, int word, bit endless);
+    int      target;
+    int      last;
+    int      ahead;
+    real     periods;
+    realtime rise_time;
+    string   behind;
+
+    wait_publication();
+    wait_clk(between(0, 30));
+    train_clear();
+    ahead = endless ? between(20, 80) : 0;
+    while (train_words.size() < ahead)
+      train_random(chance(50), between(1, 8));
+    target = train_heads.size();
+    train_random(1'b1, 8);
+    if (endless) begin
+      while (train_words.size() < 200)
+        train_random(chance(50), between(1, 8));
+    end else begin
+      for (int f = 0; f < 3; f++)
+        train_random(own, 8);
+    end
+    last = train_last(target);
+    if (endless)
+      behind = "frames for 200 periods";
+    else if (own)
+      behind = "own frames behind";
+    else
+      behind = "next node's frames behind";
+
+    train_start();
+    rise_time = word_entry(train_heads[target] + word - 1) + uniform(0.05, 0.95) * ring_period;
+    fork
+      train_send();
+      begin
+        while ($realtime < rise_time - 12.0 * clk_period)
+          @(negedge clk);
+        pulse_reset(12);
+        wait_release();
+      end
+    join
+
+    traffic_judged++;
+    periods = (release_time - word_entry(last)) / ring_period;
+    if (periods > traffic_largest)
+      traffic_largest = periods;
+    if (frame_passing(rst_fall_time) != target)
+      fail($sformatf("release_traffic: rst fell at %.3f ns, outside the read frame", rst_fall_time));
+    if (release_time <= word_entry(last) || port_release_time <= word_entry(last)) begin
+      traffic_late++;
+      fail($sformatf("release_traffic: core_rst fell %.2f ring_clk periods before the read frame's last word",
+                     -periods));
+    end else if (periods > real'(RELEASE_BOUND)) begin
+      traffic_late++;
+      fail($sformatf("release_traffic: core_rst fell %.2f ring_clk periods after the read frame's last word, more than %0d (rst_n rose after word %0d, %s)",
+                     periods, RELEASE_BOUND, word, behind));
+    end
+    if (endless && release_time >= word_entry(train_words.size() - 1))
+      fail("release_traffic: core released only after the ring went idle");
+    wait_ring(4);
+  endtask
+
+  task automatic test_release_traffic(int trials);
+    int errors_before;
+    errors_before   = errors;
+    traffic_largest = 0.0;
+    traffic_judged  = 0;
+    traffic_late    = 0;
+    for (int trial = 0; trial < trials; trial++)
+      for (int word = 1; word <= 7; word++) begin
+        release_traffic_trial(1'b0, word, 1'b0);
+        release_traffic_trial(1'b1, word, 1'b0);
+      end
+    for (int trial = 0; trial < trials / 2; trial++)
+      release_traffic_trial(1'b0, between(1, 7), 1'b1);
+    if (traffic_judged != 14 * trials + trials / 2)
+      fail($sformatf("release_traffic: %0d releases judged, not %0d", traffic_judged, 14 * trials + trials / 2));
+    $display("release_traffic: %0d releases, %0d late or early, largest %.2f ring_clk periods after the read frame's last word, bound %0d, %0d errors",
+             traffic_judged, traffic_late, traffic_largest, RELEASE_BOUND, errors - errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fall of rst across a frame boundary
+  // --------------------------------------------------------------------------
+
+  int boundary_kind [3];
+  int boundary_second [3];
+
+  // A write of the Kalman registers (B) and a second write (C) back to back,
+  // with rst falling at the given offset from the second header's entry
+  task automatic boundary_trial(real offset);
+    bank_t   first;
+    bank_t   second;
+    int      count;
+    int      base;
+    int      kind;
+    bank_t   bank;
+    realtime first_last;
+    realtime second_head;
+    realtime second_last;
+
+    wait_publication();
+    wait_clk(between(0, 30));
+    first  = other_bank(cfg_model);
+    second = other_bank(first);
+    count  = between(1, 8);
+    base   = versions.size();
+    train_clear();
+    train_config(first, CONFIG_WORDS);
+    train_config(second, count);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    resets++;
+    wait_ring(between(1, 3));
+    train_start();
+    first_last  = word_entry(train_last(0));
+    second_head = word_entry(train_heads[1]);
+    second_last = word_entry(train_last(1));
+    fork
+      train_send();
+      begin
+        rst_fall_at(second_head + offset * ring_period);
+        wait_release();
+      end
+    join
+
+    bank = cfg_outputs();
+    kind = rst_fall_time < first_last ? 0 : rst_fall_time < second_head ? 1 : 2;
+    boundary_kind[kind]++;
+    if (bank == versions[base + 1])
+      boundary_second[kind]++;
+    else if (bank != versions[base])
+      fail($sformatf("reset_boundary: released on noise scale %04h, neither the first frame's %04h nor the second's %04h",
+                     bank[0], versions[base][0], versions[base + 1][0]));
+    if (release_time <= first_last)
+      fail($sformatf("reset_boundary: core_rst fell %.2f ring_clk periods before the first frame's last word",
+                     (first_last - release_time) / ring_period));
+    if (kind == 2) begin
+      if (release_time <= second_last)
+        fail($sformatf("reset_boundary: rst fell %.2f ring_clk periods after the second header, core_rst %.2f periods before the second frame's last word",
+                       (rst_fall_time - second_head) / ring_period, (second_last - release_time) / ring_period));
+      if (bank != versions[base + 1])
+        fail($sformatf("reset_boundary: rst fell %.2f ring_clk periods after the second header, released on the first frame's noise scale %04h",
+                       (rst_fall_time - second_head) / ring_period, bank[0]));
+    end
+    wait_ring(4);
+  endtask
+
+  // rst falls from 2 ring_clk periods before the first frame's last word to
+  // 3 after the second header, in steps of 1/16 period
+  task automatic test_reset_boundary(int passes);
+    int errors_before;
+    errors_before = errors;
+    for (int kind = 0; kind < 3; kind++) begin
+      boundary_kind[kind]   = 0;
+      boundary_second[kind] = 0;
+    end
+    for (int pass = 0; pass < passes; pass++)
+      for (int step = 0; step < 96; step++)
+        boundary_trial(-3.0 + (real'(step) + uniform(0.0, 1.0)) / 16.0);
+    for (int kind = 0; kind < 3; kind++)
+      if (boundary_kind[kind] < 10 * passes)
+        fail($sformatf("reset_boundary: %0d trials of kind %0d, fewer than %0d", boundary_kind[kind], kind, 10 * passes));
+    $display("reset_boundary: rst fell in the first frame in %0d trials (%0d on the second frame's values), between the frames in %0d (%0d), after the second header in %0d (%0d)",
+             boundary_kind[0], boundary_second[0], boundary_kind[1], boundary_second[1],
+             boundary_kind[2], boundary_second[2]);
+    $display("reset_boundary: %0d trials, %0d errors", 96 * passes, errors - errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short second reset
+  // --------------------------------------------------------------------------
+
+  int  short_kind [2];
+  int  short_passing;
+  real short_largest;
+
+  // A first reset falls inside a write of 6 to 8 words with frames back to
+  // back behind it. A second reset of 5 clk periods follows while the core
+  // waits for its reload, or 0 to 4 ring_clk periods after the release, and
+  // the sweep moves its end across the frames behind.
+  task automatic short_reset_trial(bit after_release, real sweep);
+    int      frame;
+    int      kind;
+    realtime first_fall;
+    realtime first_release;
+    realtime second_fall;
+    realtime idle_from;
+    real     periods;
+
+    wait_publication();
+    wait_clk(between(0, 30));
+    train_clear();
+    train_config(other_bank(cfg_model), between(5, 7));
+    while (train_words.size() < 60) begin
+      if (chance(50))
+        train_config(other_bank(cfg_model), between(1, CONFIG_WORDS));
+      else
+        train_random(chance(30), between(1, 8));
+    end
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    resets++;
+    wait_ring(between(1, 3));
+    train_start();
+    first_release = -1.0;
+    fork
+      train_send();
+      begin
+        rst_fall_at(word_entry(0) + uniform(0.2, 2.5) * ring_period);
+        while (dut.rst !== 1'b0)
+          @(negedge clk);
+        first_fall = rst_fall_time;
+        if (after_release) begin
+          wait_release();
+          first_release = release_time;
+          if (release_time <= word_entry(train_last(0)))
+            fail($sformatf("short_reset: first release %.2f ring_clk periods before the frame's last word",
+                           (word_entry(train_last(0)) - release_time) / ring_period));
+          while ($realtime < first_release + sweep * 4.0 * ring_period)
+            @(negedge clk);
+        end else begin
+          second_fall = first_fall + 10.0 * clk_period +
+                        sweep * (word_entry(train_last(0)) + 2.0 * ring_period - first_fall - 10.0 * clk_period);
+          while ($realtime + 8.5 * clk_period < second_fall)
+            @(negedge clk);
+        end
+        kind = core_rst === 1'b1 ? 0 : 1;
+        pulse_reset(5);
+        wait_release();
+      end
+    join
+
+    short_kind[kind]++;
+    second_fall = rst_fall_time;
+    frame = frame_passing(second_fall);
+    if (frame >= 0) begin
+      short_passing++;
+      if (release_time <= word_entry(train_last(frame)))
+        fail($sformatf("short_reset: rst fell in frame %0d, core_rst %.2f ring_clk periods before its last word (second reset %0s)",
+                       frame, (word_entry(train_last(frame)) - release_time) / ring_period,
+                       kind == 0 ? "while waiting" : "after a release"));
+    end
+    idle_from = word_entry(train_words.size() - 1);
+    if (second_fall > idle_from)
+      idle_from = second_fall;
+    periods = (release_time - idle_from) / ring_period;
+    if (periods > short_largest)
+      short_largest = periods;
+    if (periods > real'(BUSY_BOUND))
+      fail($sformatf("short_reset: core_rst fell %.2f ring_clk periods after rst and the ring's last word, more than %0d",
+                     periods, BUSY_BOUND));
+    wait_ring(4);
+  endtask
+
+  task automatic test_short_reset(int passes);
+    int errors_before;
+    errors_before = errors;
+    short_kind    = '{0, 0};
+    short_passing = 0;
+    short_largest = -1000.0;
+    for (int pass = 0; pass < passes; pass++)
+      for (int step = 0; step < 64; step++) begin
+        short_reset_trial(1'b0, (real'(step) + uniform(0.0, 1.0)) / 64.0);
+        short_reset_trial(1'b1, (real'(step) + uniform(0.0, 1.0)) / 64.0);
+      end
+    if (short_kind[0] < 32 * passes || short_kind[1] < 32 * passes)
+      fail($sformatf("short_reset: %0d second resets while waiting and %0d after a release, fewer than %0d",
+                     short_kind[0], short_kind[1], 32 * passes));
+    $display("short_reset: %0d second resets while the core waits, %0d after a release, %0d with rst falling inside a frame",
+             short_kind[0], short_kind[1], short_passing);
+    $display("short_reset: largest release %.2f ring_clk periods after rst and the ring's last word, bound %0d, %0d errors",
+             short_largest, BUSY_BOUND, errors - errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Release with a publication under way
+  // --------------------------------------------------------------------------
+
+  real busy_core [2];
+  real busy_port [2];
+  real busy_after_rst [2];
+
+  function automatic void busy_measure(int kind, string name);
+    real periods;
+    if (release_time - pin_rise_time > busy_core[kind])
+      busy_core[kind] = release_time - pin_rise_time;
+    if (port_release_time - pin_rise_time > busy_port[kind])
+      busy_port[kind] = port_release_time - pin_rise_time;
+    periods = (release_time - rst_fall_time) / ring_period;
+    if (periods > busy_after_rst[kind])
+      busy_after_rst[kind] = periods;
+    if (periods > real'(BUSY_BOUND))
+      fail($sformatf("release_busy, %s: core_rst fell %.2f ring_clk periods after rst, more than %0d",
+                     name, periods, BUSY_BOUND));
+  endfunction
+
+  // Both resets as at power-up: ring_rst_n low for 5 to 8 ring_clk periods
+  // and rst_n rising 2 to 5 periods after it
+  task automatic busy_power_trial();
+    wait_control_clear(16'h0003, "desc_busy or cfg_publishing");
+    wait_ring(between(2, 6));
+    #(uniform(0.0, ring_period));
+    ring_rst_n = 1'b0;
+    #(uniform(0.0, ring_period));
+    rst_n = 1'b0;
+    resets++;
+    #(uniform(5.0, 8.0) * ring_period);
+    ring_rst_n = 1'b1;
+    #(uniform(2.0, 5.0) * ring_period);
+    rst_n = 1'b1;
+    wait_release();
+    busy_measure(0, "both resets");
+    if (cfg_outputs() != CONFIG_RESET)
+      fail($sformatf("release_busy: noise scale %04h after both resets, not the reset value", cfg_outputs()[0]));
+    wait_ring(6);
+  endtask
+
+  // A core reset of 5 to 40 clk periods whose pin rises the given number of
+  // ring_clk periods after the last word of a write of the Kalman registers
+  task automatic busy_frame_trial(real after);
+    int      low;
+    realtime rise_time;
+
+    wait_publication();
+    wait_clk(between(0, 30));
+    train_clear();
+    train_config(other_bank(cfg_model), CONFIG_WORDS);
+    low = between(5, 40);
+    train_start();
+    rise_time = word_entry(train_last(0)) + after * ring_period;
+    fork
+      train_send();
+      begin
+        while ($realtime + real'(low) * clk_period < rise_time)
+          @(negedge clk);
+        pulse_reset(low);
+        wait_release();
+      end
+    join
+    busy_measure(1, "after a write");
+    wait_ring(4);
+  endtask
+
+  task automatic test_release_busy(int trials, int passes);
+    int errors_before;
+    errors_before = errors;
+    for (int kind = 0; kind < 2; kind++) begin
+      busy_core[kind]      = 0.0;
+      busy_port[kind]      = 0.0;
+      busy_after_rst[kind] = 0.0;
+    end
+    for (int trial = 0; trial < trials; trial++)
+      busy_power_trial();
+    for (int pass = 0; pass < passes; pass++)
+      for (int step = 0; step < 128; step++)
+        busy_frame_trial(8.0 * (real'(step) + uniform(0.0, 1.0)) / 128.0);
+    $display("release_busy: both resets, %0d trials, rst_n to core_rst %.3f ns (%.2f ring_clk periods), to core_port_rst %.3f ns (%.2f), rst to core_rst %.2f periods",
+             trials, busy_core[0], busy_core[0] / ring_period, busy_port[0], busy_port[0] / ring_period, busy_after_rst[0]);
+    $display("release_busy: after a write, %0d trials, rst_n to core_rst %.3f ns (%.2f ring_clk periods), to core_port_rst %.3f ns (%.2f), rst to core_rst %.2f periods",
+             128 * passes, busy_core[1], busy_core[1] / ring_period, busy_port[1], busy_port[1] / ring_period, busy_after_rst[1]);
+    $display("release_busy: bound %0d ring_clk periods after rst, %0d errors", BUSY_BOUND, errors - errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1499,6 +2137,16 @@ module tororo_control_tb;
       test_handshakes(3000 * scale, 50);
     if (selected("publication"))
       test_publication(40 * scale);
+    if (selected("write_traffic"))
+      test_write_traffic(150 * scale);
+    if (selected("release_traffic"))
+      test_release_traffic(30 * scale);
+    if (selected("reset_boundary"))
+      test_reset_boundary(6 * scale);
+    if (selected("short_reset"))
+      test_short_reset(4 * scale);
+    if (selected("release_busy"))
+      test_release_busy(200 * scale, 2 * scale);
 
     wait_ring(20);
     if (expected.size() != 0)
