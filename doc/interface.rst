@@ -120,8 +120,8 @@ A group ends at the next beat of another user, at ``pilot_tlast``, or at the
 next strobe. Its correlation sums and element count are kept in the forward
 memory of its symbol until the sweep of that symbol forms its measurement (phase,
 magnitude and element count), and one symbol-end entry follows the last group of
-every symbol. A beat whose slot or symbol tag differs from the open symbol ends that
-symbol and opens a new one.
+every symbol. A beat whose slot or symbol tag differs from the open symbol, and that
+is not late, ends that symbol and opens a new one.
 
 Pilots that break these rules are handled as the next table gives. Each case sets
 a sticky flag in ``pilot_status``, and dropped groups are counted.
@@ -317,9 +317,7 @@ words of a write, and frames for another node pass unchanged. A word sampled on
 ``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
 sampled by the next node two edges later. Idle cycles may fall between the words
 of a frame, but a frame should be sent without gaps, because a configuration
-publication waits for the frame to end. A publication starts only in a
-``ring_clk`` cycle with no word in the node, so frames sent back to back hold it
-off until the ring is idle for one cycle.
+publication waits for the frame to end. Frames may be sent back to back.
 
 4.2 Register map
 ----------------
@@ -499,8 +497,8 @@ Pin falls: ``*_tready``, ``comb_tvalid`` and        Low from the 5th
 Pin falls: logic held in reset                      From the 6th
 Ring pin rises: ``ring_out_valid`` released         After the 5th
 Core pin rises: configuration reloaded from the     Within 6 ``ring_clk`` periods
-ring, then the core logic released                  after the 4th, with the ring
-                                                    idle
+ring, then the core logic released                  after the 4th, or 7 with a
+                                                    publication under way
 Core handshakes released                            One edge after the core logic
 =================================================== ==============================
 
@@ -517,10 +515,19 @@ reset is taken in the first cycle that ``pilot_tready`` is high and opens a new
 symbol with its own tags, and its group is checked against no previous user. The
 first strobe after the reset makes no pilot-less symbol. When beats accepted after
 the reset have opened a symbol, that strobe ends it as any strobe does, and a later
-beat with its tags is late. The core stays in reset while the ring is in reset, and
-a ring frame that is passing delays the core's release until its last word. The
-core leaves reset on the registers as the ring holds them at its release, those
+beat with its tags is late. The core stays in reset while the ring is in reset.
+The core leaves reset on the registers as the ring holds them at its release, those
 written during the reset included.
+
+A configuration publication is under way from 2 to 7 ``ring_clk`` periods after the
+last word of a frame that writes a Kalman register enters the block, from the 5th
+to the 10th ``ring_clk`` edge after ``ring_rst_n`` rises, power-up included, and for
+5 ``ring_clk`` periods after the core logic is released. A
+ring frame whose header enters before the 4th ``clk`` edge after ``rst_n`` rises is
+passing at the release, and the release then comes within 6 ``ring_clk`` periods
+after its last word, or 7 with a publication under way. The frames behind it do not
+delay the release. A frame whose header enters between the 4th and the 5th edge can
+be taken as passing.
 
 The minimum length of each reset is given in the next table.
 

@@ -103,15 +103,15 @@ module tororo_control
   // Reload request to the ring, raised only once rst has fallen, so that the
   // ring publishes what it holds at the release and after any passing frame.
   logic       cfg_reload;
-  logic [1:0] released;
+  logic [2:0] released;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_reload <= 1'b0;
-      released   <= 2'b00;
+      released   <= 3'b000;
     end else begin
       cfg_reload <= config_wait;
-      released   <= {released[0], 1'b1};
+      released   <= {released[1:0], 1'b1};
     end
   end
 
@@ -150,6 +150,9 @@ module tororo_control
 
   logic                                  cfg_request;
   logic [6:0][15:0]                      cfg_held;
+  logic                                  cfg_held_header;
+  logic                                  cfg_held_parity;
+  logic                                  header_parity;
   logic                                  cfg_ack;
   logic                                  desc_request;
   logic [USER_W-1:0]                     desc_user;
@@ -173,8 +176,11 @@ module tororo_control
     .out_data       (ring_out_data),
     .cfg_request    (cfg_request),
     .cfg_held       (cfg_held),
+    .cfg_held_header(cfg_held_header),
+    .cfg_held_parity(cfg_held_parity),
     .cfg_ack        (cfg_ack),
     .cfg_reload     (cfg_reload),
+    .header_parity  (header_parity),
     .desc_request   (desc_request),
     .desc_user      (desc_user),
     .desc_data      (desc_data),
@@ -191,6 +197,8 @@ module tororo_control
   logic             cfg_request_sync;
   logic             cfg_capture;
   logic             cfg_armed;
+  logic             cfg_armed_header;
+  logic             cfg_counts;
   logic             cfg_fresh;
   logic             cfg_next_clk;
   logic             cfg_bank_clk;
@@ -219,21 +227,55 @@ module tororo_control
     end
   end
 
-  // A bank counts only from a publication that began after rst fell. The
-  // request must first be seen low from the second cycle out of rst, when the
-  // synchronizer shows a level sampled after the release.
+  // Header parity of the node, sampled once every header that entered before
+  // rst fell shows in it, one cycle of margin included
+  logic header_parity_sync;
+  logic parity_at_release;
+  logic header_since_release;
+
+  tororo_sync u_header_parity_sync (
+    .clk      (clk),
+    .async_in (header_parity),
+    .sync_out (header_parity_sync)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_armed <= 1'b0;
-    end else if (released[1] && !cfg_request_sync) begin
-      cfg_armed <= 1'b1;
+    if (!released[2]) begin
+      parity_at_release <= header_parity_sync;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      header_since_release <= 1'b0;
+    end else if (released[2] && (header_parity_sync != parity_at_release)) begin
+      header_since_release <= 1'b1;
+    end
+  end
+
+  // A bank counts only from a publication that began after rst fell, once the
+  // request has been seen low from the second cycle out of rst. One begun in a
+  // cycle with a header in the node also needs that header to have entered
+  // after the release: either its parity differs from the one sampled at the
+  // release, or the request was seen low after a header that entered since
+  // had shown.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_armed        <= 1'b0;
+      cfg_armed_header <= 1'b0;
+    end else if (!cfg_request_sync) begin
+      cfg_armed        <= cfg_armed || released[1];
+      cfg_armed_header <= cfg_armed_header || header_since_release;
+    end
+  end
+
+  assign cfg_counts = cfg_armed && (!cfg_held_header || cfg_armed_header ||
+                                    (cfg_held_parity != parity_at_release));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       cfg_fresh <= 1'b0;
-    end else if (cfg_capture && cfg_armed) begin
+    end else if (cfg_capture && cfg_counts) begin
       cfg_fresh <= 1'b1;
     end else if (cfg_apply) begin
       cfg_fresh <= 1'b0;

@@ -22,6 +22,9 @@ module tororo_ring
   // Configuration crossing
   output logic                             cfg_request,
   output logic [6:0][15:0]                 cfg_held,
+  output logic                             cfg_held_header,
+  output logic                             cfg_held_parity,
+  output logic                             header_parity,
   input  logic                             cfg_ack,
   input  logic                             cfg_reload,
 
@@ -141,6 +144,21 @@ module tororo_ring
     end
   end
 
+  // Parity of the headers that have entered, flipped at the edge that samples
+  // each header, so the core can order a header against its own release
+  logic header_next;
+
+  assign header_next = in_valid && !port_rst && !header &&
+                       (payload ? (words_left == 4'd1) : (words_left == 4'd0));
+
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      header_parity <= 1'b0;
+    end else if (header_next) begin
+      header_parity <= !header_parity;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (header) begin
       access_hit     <= (word[15:14] == node_id);
@@ -180,11 +198,11 @@ module tororo_ring
     end
   end
 
-  // A publication starts only in a cycle with no word in the node, so that the
-  // registers written by one frame reach the core together and a frame whose
-  // header has entered is waited for. It needs both handshake levels low, and a
-  // write or a reload request from the core once it is out of its own reset.
-  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) && !word_valid &&
+  // A publication starts between frames, in a cycle with no word or with a
+  // header, so that the registers written by one frame reach the core together.
+  // It needs both handshake levels low, and a write or a reload request from
+  // the core.
+  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) &&
                        (cfg_dirty || cfg_reload_sync);
   assign cfg_pending = cfg_dirty || cfg_request || cfg_ack_sync;
 
@@ -215,9 +233,12 @@ module tororo_ring
     .gated_clk (cfg_held_clk)
   );
 
-  // Held for the core until the request falls
+  // Held for the core until the request falls, with whether a header was in
+  // the node when the publication started and the parity of that header
   always_ff @(posedge cfg_held_clk) begin
-    cfg_held <= cfg_register;
+    cfg_held        <= cfg_register;
+    cfg_held_header <= word_valid;
+    cfg_held_parity <= header_parity;
   end
 
   // --------------------------------------------------------------------------

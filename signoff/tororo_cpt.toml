@@ -59,9 +59,9 @@ reason = "strobe pin, three-flop synchronizer ahead of the edge detector"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control.u_ring.cfg_request", "u_control.u_ring.desc_request",
-          "u_control.u_ring.status_request"]
+          "u_control.u_ring.status_request", "u_control.u_ring.header_parity"]
 stages = 2
-reason = "four-phase request levels from the ring to the core"
+reason = "four-phase request levels, and the parity of the headers that have entered the node, from the ring to the core"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -69,10 +69,13 @@ once ``rst`` has fallen, and it takes as the reload only a bank whose publicatio
 began after that (section 5). The reload therefore carries the values that the
 ring holds at the release, including those written during the reset. It takes at
 most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
-no frame or publication is passing. A frame that is passing delays the reload
-until its last word, and a publication that began before the release is first
-acknowledged and then published again. While the ring is in reset the core units
-stay in reset.
+no frame or publication is passing, and at most 7 with a publication under way
+(interface datasheet, section 6). A frame that is passing delays the reload
+until its last word, and frames that follow it back to back do not. A frame whose
+header enters within one ``clk`` period after ``rst`` falls can be taken as
+passing. A publication that began before the release, or one begun with the
+header of a passing frame in the node, is acknowledged and then published again.
+While the ring is in reset the core units stay in reset.
 
 2.2 Minimum lengths
 -------------------
@@ -162,7 +165,7 @@ register, so a word sampled on ``ring_in_data`` at one edge of ``ring_clk`` is
 sampled by the next node two edges later. Cycles with ``ring_in_valid`` low may
 fall between the words of a frame, and the node counts only valid words. A frame
 should still be sent without gaps, because a configuration publication waits for
-the frame to end and for a cycle with no word in the node (section 5). An
+the frame to end (section 5). Frames may follow each other back to back. An
 unmapped address reads as zero and ignores writes.
 
 The node finds headers by counting words, so it has no way to find its place
@@ -198,13 +201,14 @@ Bit   Name             Access  Meaning
 
 The ring publishes its configuration registers after every frame that wrote one of
 them, after its own reset, and whenever the core asks for a reload, which it does
-from the fall of its ``rst`` until the reload is applied. A publication starts
-only between frames, in a ``ring_clk`` cycle with no word in the node, so the
-registers written by one frame reach the core together and a frame whose header
-has entered the node is waited for. The ring copies the registers into a held bank and raises a request
-level. The core captures the held bank into its ``next`` copy and raises its
-acknowledge, and the ring then lowers the request. The round trip takes about 5
-``ring_clk`` periods, and writes made meanwhile are published in the next round.
+after a core reset until the reload is applied. A publication starts only between
+frames, in a ``ring_clk`` cycle with no word in the node or with a header in it, so
+the registers written by one frame reach the core together. The ring copies the
+registers into a held bank, notes with them whether a header was in the node
+(``cfg_held_header``), and raises a request level (``cfg_request``). The core
+captures the held bank into its ``next`` copy and raises its acknowledge, and the
+ring then lowers the request. The round trip takes about 5 ``ring_clk`` periods,
+and writes made meanwhile are published in the next round.
 
 The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``,
 or at once while the units wait in reset. Values written by a frame whose last
@@ -212,10 +216,30 @@ word enters the block at least 8 ``ring_clk`` periods before a rising edge of
 ``symbol_strobe`` are therefore in use from that strobe's event on. The ``cfg_*``
 outputs change only at a ``strobe_pulse`` or while the units are in reset.
 
-After a core reset a captured bank counts only once the core has seen the request
-low from the second cycle after ``rst`` fell. A bank whose publication began
-before the release is acknowledged but not applied, so registers written during
-the reset are in use from the release.
+After a core reset the unit raises the reload request (``cfg_reload``) once
+``rst`` has fallen. The node flips a header parity (``header_parity``) at the
+``ring_clk`` edge that samples each header, and the bank holds the parity of the
+header in the node when its publication started (``cfg_held_parity``). The core
+synchronizes the parity and samples it in the third cycle after ``rst`` fell,
+when every header that entered before the fall shows in it. A captured bank counts
+only under the conditions given in the next table.
+
+============================ ======================================================
+Publication began with       Condition
+============================ ======================================================
+No word in the node          ``cfg_request`` seen low from the second cycle after
+                             ``rst`` fell (``cfg_armed``)
+A header in the node         As above, and the header's parity differs from the
+                             sample, or ``cfg_request`` was seen low after the
+                             parity had changed from the sample
+                             (``cfg_armed_header``)
+============================ ======================================================
+
+Either condition on a header shows that it entered after the sample. Headers are
+at least two ``ring_clk`` periods apart, and the request of a counted bank rose
+after the sample, so no other header falls between the bank's and the sample. A
+bank that does not count is acknowledged but not applied, and the ring publishes
+again.
 
 6. Descriptor write
 ===================
@@ -250,25 +274,27 @@ Every crossing and its scheme are given in the next table. A held bank is stable
 for at least two cycles of the receiving clock before its capture enable rises, so
 a bound of one ``clk`` period on its data paths is enough.
 
-=============================== ===================================== =================
-Source                          Destination                           Scheme
-=============================== ===================================== =================
-u_ring/cfg_request              u_cfg_request_sync                    Synchronizer
-u_ring/desc_request             u_desc_request_sync                   Synchronizer
-u_ring/status_request           u_status_request_sync                 Synchronizer
-cfg_ack                         u_ring/u_cfg_ack_sync                 Synchronizer
-cfg_reload                      u_ring/u_cfg_reload_sync              Synchronizer
-desc_ack                        u_ring/u_desc_ack_sync                Synchronizer
-status_ack                      u_ring/u_status_ack_sync              Synchronizer
-u_ring/cfg_held                 cfg_next, gate u_cfg_next_gate        Held data
-u_ring/desc_user, desc_data     desc_wr_user, desc_wr_data,           Held data
-                                gate u_desc_gate
-status_held                     u_ring/status_snapshot,               Held data
-                                gate u_ring/u_status_gate
-``symbol_strobe``               u_strobe_sync (three flops)           Synchronizer
-``rst_n``                       u_core_reset_sync                     Reset
-``ring_rst_n``                  u_ring_reset_sync                     Reset
-=============================== ===================================== =================
+====================================== ===================================== =================
+Source                                 Destination                           Scheme
+====================================== ===================================== =================
+u_ring/cfg_request                     u_cfg_request_sync                    Synchronizer
+u_ring/desc_request                    u_desc_request_sync                   Synchronizer
+u_ring/status_request                  u_status_request_sync                 Synchronizer
+u_ring/header_parity                   u_header_parity_sync                  Synchronizer
+cfg_ack                                u_ring/u_cfg_ack_sync                 Synchronizer
+cfg_reload                             u_ring/u_cfg_reload_sync              Synchronizer
+desc_ack                               u_ring/u_desc_ack_sync                Synchronizer
+status_ack                             u_ring/u_status_ack_sync              Synchronizer
+u_ring/cfg_held, cfg_held_header,      cfg_next, gate u_cfg_next_gate,       Held data
+cfg_held_parity                        and cfg_fresh
+u_ring/desc_user, desc_data            desc_wr_user, desc_wr_data,           Held data
+                                       gate u_desc_gate
+status_held                            u_ring/status_snapshot,               Held data
+                                       gate u_ring/u_status_gate
+``symbol_strobe``                      u_strobe_sync (three flops)           Synchronizer
+``rst_n``                              u_core_reset_sync                     Reset
+``ring_rst_n``                         u_ring_reset_sync                     Reset
+====================================== ===================================== =================
 
 Names are relative to u_control. Every handshake is a level, so a reset of one
 side can cause a repeated transfer but never a lost or forged one. The core reset
