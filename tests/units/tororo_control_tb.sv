@@ -1572,6 +1572,29 @@ module tororo_control_tb;
     return -1;
   endfunction
 
+  // Start of the release bound after rst falls: the fall, or the last word of
+  // a frame passing at it. A frame whose header enters within one clk period
+  // after the fall can be taken as passing.
+  function automatic realtime release_from(realtime fall);
+    realtime from;
+    from = fall;
+    for (int f = 0; f < train_heads.size(); f++)
+      if (word_entry(train_heads[f]) < fall + clk_period && word_entry(train_last(f)) > from)
+        from = word_entry(train_last(f));
+    return from;
+  endfunction
+
+  // Judges the release against BUSY_BOUND and returns its time in ring_clk
+  // periods after the start of the bound
+  function automatic real judge_release_bound(string test);
+    real periods;
+    periods = (release_time - release_from(rst_fall_time)) / ring_period;
+    if (periods > real'(BUSY_BOUND))
+      fail($sformatf("%s: core_rst fell %.2f ring_clk periods after rst or the passing frame's last word, more than %0d",
+                     test, periods, BUSY_BOUND));
+    return periods;
+  endfunction
+
   // rst falls at the fourth rising edge of clk after rst_n rises
   task automatic rst_fall_at(realtime target);
     @(negedge clk);
@@ -1781,8 +1804,9 @@ module tororo_control_tb;
   // Fall of rst across a frame boundary
   // --------------------------------------------------------------------------
 
-  int boundary_kind [3];
-  int boundary_second [3];
+  int  boundary_kind [3];
+  int  boundary_second [3];
+  real boundary_largest;
 
   // A write of the Kalman registers (B) and a second write (C) back to back,
   // with rst falling at the given offset from the second header's entry
@@ -1792,6 +1816,7 @@ module tororo_control_tb;
     int      count;
     int      base;
     int      kind;
+    real     periods;
     bank_t   bank;
     realtime first_last;
     realtime second_head;
@@ -1834,6 +1859,9 @@ module tororo_control_tb;
     if (release_time <= first_last)
       fail($sformatf("reset_boundary: core_rst fell %.2f ring_clk periods before the first frame's last word",
                      (first_last - release_time) / ring_period));
+    periods = judge_release_bound("reset_boundary");
+    if (periods > boundary_largest)
+      boundary_largest = periods;
     if (kind == 2) begin
       if (release_time <= second_last)
         fail($sformatf("reset_boundary: rst fell %.2f ring_clk periods after the second header, core_rst %.2f periods before the second frame's last word",
@@ -1850,6 +1878,7 @@ module tororo_control_tb;
   task automatic test_reset_boundary(int passes);
     int errors_before;
     errors_before = errors;
+    boundary_largest = -1000.0;
     for (int kind = 0; kind < 3; kind++) begin
       boundary_kind[kind]   = 0;
       boundary_second[kind] = 0;
@@ -1863,7 +1892,8 @@ module tororo_control_tb;
     $display("reset_boundary: rst fell in the first frame in %0d trials (%0d on the second frame's values), between the frames in %0d (%0d), after the second header in %0d (%0d)",
              boundary_kind[0], boundary_second[0], boundary_kind[1], boundary_second[1],
              boundary_kind[2], boundary_second[2]);
-    $display("reset_boundary: %0d trials, %0d errors", 96 * passes, errors - errors_before);
+    $display("reset_boundary: %0d trials, largest release %.2f ring_clk periods after rst or the passing frame's last word, bound %0d, %0d errors",
+             96 * passes, boundary_largest, BUSY_BOUND, errors - errors_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1872,6 +1902,8 @@ module tororo_control_tb;
 
   int  short_kind [2];
   int  short_passing;
+  int  short_early;
+  int  short_slow;
   real short_largest;
 
   // A first reset falls inside a write of 6 to 8 words with frames back to
@@ -1884,7 +1916,6 @@ module tororo_control_tb;
     realtime first_fall;
     realtime first_release;
     realtime second_fall;
-    realtime idle_from;
     real     periods;
 
     wait_publication();
@@ -1917,6 +1948,11 @@ module tororo_control_tb;
           if (release_time <= word_entry(train_last(0)))
             fail($sformatf("short_reset: first release %.2f ring_clk periods before the frame's last word",
                            (word_entry(train_last(0)) - release_time) / ring_period));
+          periods = judge_release_bound("short_reset, first release");
+          if (periods > short_largest)
+            short_largest = periods;
+          if (periods > real'(BUSY_BOUND))
+            short_slow++;
           while ($realtime < first_release + sweep * 4.0 * ring_period)
             @(negedge clk);
         end else begin
@@ -1937,19 +1973,17 @@ module tororo_control_tb;
     if (frame >= 0) begin
       short_passing++;
       if (release_time <= word_entry(train_last(frame)))
+        short_early++;
+      if (release_time <= word_entry(train_last(frame)))
         fail($sformatf("short_reset: rst fell in frame %0d, core_rst %.2f ring_clk periods before its last word (second reset %0s)",
                        frame, (word_entry(train_last(frame)) - release_time) / ring_period,
                        kind == 0 ? "while waiting" : "after a release"));
     end
-    idle_from = word_entry(train_words.size() - 1);
-    if (second_fall > idle_from)
-      idle_from = second_fall;
-    periods = (release_time - idle_from) / ring_period;
+    periods = judge_release_bound("short_reset");
     if (periods > short_largest)
       short_largest = periods;
     if (periods > real'(BUSY_BOUND))
-      fail($sformatf("short_reset: core_rst fell %.2f ring_clk periods after rst and the ring's last word, more than %0d",
-                     periods, BUSY_BOUND));
+      short_slow++;
     wait_ring(4);
   endtask
 
@@ -1958,6 +1992,8 @@ module tororo_control_tb;
     errors_before = errors;
     short_kind    = '{0, 0};
     short_passing = 0;
+    short_early   = 0;
+    short_slow    = 0;
     short_largest = -1000.0;
     for (int pass = 0; pass < passes; pass++)
       for (int step = 0; step < 64; step++) begin
@@ -1967,10 +2003,10 @@ module tororo_control_tb;
     if (short_kind[0] < 32 * passes || short_kind[1] < 32 * passes)
       fail($sformatf("short_reset: %0d second resets while waiting and %0d after a release, fewer than %0d",
                      short_kind[0], short_kind[1], 32 * passes));
-    $display("short_reset: %0d second resets while the core waits, %0d after a release, %0d with rst falling inside a frame",
-             short_kind[0], short_kind[1], short_passing);
-    $display("short_reset: largest release %.2f ring_clk periods after rst and the ring's last word, bound %0d, %0d errors",
-             short_largest, BUSY_BOUND, errors - errors_before);
+    $display("short_reset: %0d second resets while the core waits, %0d after a release, %0d with rst falling inside a frame, %0d released before its last word",
+             short_kind[0], short_kind[1], short_passing, short_early);
+    $display("short_reset: largest release %.2f ring_clk periods after rst or the passing frame's last word, %0d later than the bound %0d, %0d errors",
+             short_largest, short_slow, BUSY_BOUND, errors - errors_before);
   endtask
 
   // --------------------------------------------------------------------------
