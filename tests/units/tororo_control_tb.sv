@@ -1714,6 +1714,7 @@ module tororo_control_tb;
   real traffic_largest;
   int  traffic_judged;
   int  traffic_late;
+  int  traffic_idle;
 
   // rst_n is low for 12 clk periods and rises after the given word (1 for the
   // header) of a read frame of 8 data words for this node. Three frames follow
@@ -1776,8 +1777,10 @@ module tororo_control_tb;
       fail($sformatf("release_traffic: core_rst fell %.2f ring_clk periods after the read frame's last word, more than %0d (rst_n rose after word %0d, %s)",
                      periods, RELEASE_BOUND, word, behind));
     end
-    if (endless && release_time >= word_entry(train_words.size() - 1))
+    if (endless && release_time >= word_entry(train_words.size() - 1)) begin
+      traffic_idle++;
       fail("release_traffic: core released only after the ring went idle");
+    end
     wait_ring(4);
   endtask
 
@@ -1787,6 +1790,7 @@ module tororo_control_tb;
     traffic_largest = 0.0;
     traffic_judged  = 0;
     traffic_late    = 0;
+    traffic_idle    = 0;
     for (int trial = 0; trial < trials; trial++)
       for (int word = 1; word <= 7; word++) begin
         release_traffic_trial(1'b0, word, 1'b0);
@@ -1796,8 +1800,10 @@ module tororo_control_tb;
       release_traffic_trial(1'b0, between(1, 7), 1'b1);
     if (traffic_judged != 14 * trials + trials / 2)
       fail($sformatf("release_traffic: %0d releases judged, not %0d", traffic_judged, 14 * trials + trials / 2));
-    $display("release_traffic: %0d releases, %0d late or early, largest %.2f ring_clk periods after the read frame's last word, bound %0d, %0d errors",
-             traffic_judged, traffic_late, traffic_largest, RELEASE_BOUND, errors - errors_before);
+    $display("release_traffic: %0d releases, %0d late or early, largest %.2f ring_clk periods after the read frame's last word, bound %0d",
+             traffic_judged, traffic_late, traffic_largest, RELEASE_BOUND);
+    $display("release_traffic: %0d of %0d releases under 200 periods of frames came once the ring was idle, %0d errors",
+             traffic_idle, trials / 2, errors - errors_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2178,7 +2184,7 @@ module tororo_control_tb;
     if (selected("release_traffic"))
       test_release_traffic(30 * scale);
     if (selected("reset_boundary"))
-      test_reset_boundary(6 * scale);
+      test_reset_boundary(12 * scale);
     if (selected("short_reset"))
       test_short_reset(4 * scale);
     if (selected("release_busy"))
