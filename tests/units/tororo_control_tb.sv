@@ -670,7 +670,6 @@ module tororo_control_tb;
   logic    strobe_before = 1'b0;
   int      strobe_pulses;
   bank_t   applied_bank;
-  realtime applied_time;
 
   always @(posedge symbol_strobe) begin
     strobe_rise_time = $realtime;
@@ -754,10 +753,8 @@ module tororo_control_tb;
       if (core_rst_before === 1'b0 && strobe_before !== 1'b1 && cfg_outputs() !== cfg_before)
         fail($sformatf("cfg_* changed with core_rst low and no strobe (noise scale %04h to %04h)",
                        cfg_before[0], cfg_outputs()[0]));
-      if (strobe_before === 1'b1) begin
+      if (strobe_before === 1'b1)
         applied_bank = cfg_outputs();
-        applied_time = $realtime;
-      end
       if (strobe_pulse === 1'b1 && strobe_expected()) begin
         strobe_due = 1'b0;
         strobe_pulses++;
