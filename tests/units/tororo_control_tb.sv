@@ -12,6 +12,7 @@ module tororo_control_tb;
   localparam int STATUS_UNITS  = 3;
   localparam int RELEASE_BOUND = 6;
   localparam int BUSY_BOUND    = 7;
+  localparam int FRAMES_BOUND  = 16;
   localparam int STATUS_FRESH  = 12;
 
   // Register map, interface datasheet section 4.2
@@ -180,6 +181,7 @@ module tororo_control_tb;
   longint     release_edge;
   realtime    rst_fall_time;
   realtime    release_time = -1.0;
+  realtime    release_before = -1.0e9;
   realtime    reset_time;
   realtime    port_release_time;
   realtime    pin_rise_time;
@@ -367,6 +369,11 @@ module tororo_control_tb;
   bit          frame_open;
   bit          frame_config;
   realtime     entry_time [$];
+  realtime     config_end [$];
+  realtime     word_last_time      = -1.0e9;
+  realtime     word_before_release = -1.0e9;
+  realtime     ring_publish_from   = -1.0e9;
+  int          ring_edges_out      = 5;
 
   function automatic logic [15:0] header_word(logic [1:0] node, bit write, int count, logic [5:0] address);
     return {node, write, 3'(count - 1), 4'b0000, address};
@@ -479,6 +486,7 @@ module tororo_control_tb;
           if (frame_config) begin
             versions.push_back(cfg_model);
             version_time.push_back($realtime);
+            config_end.push_back($realtime);
           end
           frame_open   = 1'b0;
           frame_config = 1'b0;
@@ -492,6 +500,19 @@ module tororo_control_tb;
     ring_in_valid = 1'b0;
     ring_busy     = 1'b0;
   endtask
+
+  // Last word into the node, and the 5th ring_clk edge out of a ring reset
+  always @(posedge ring_rst_n) ring_edges_out = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_edges_out < 5) begin
+      ring_edges_out++;
+      if (ring_edges_out == 5)
+        ring_publish_from = $realtime;
+    end
+    if (ring_in_valid === 1'b1)
+      word_last_time = $realtime;
+  end
 
   // Output words are compared in order with the words sent
   always @(posedge ring_clk) begin
@@ -634,7 +655,11 @@ module tororo_control_tb;
     cfg_phase_at_fall = phase_at_edge[HS_CONFIG];
   end
 
-  always @(negedge core_rst) release_time = $realtime;
+  always @(negedge core_rst) begin
+    release_before      = release_time;
+    release_time        = $realtime;
+    word_before_release = word_last_time;
+  end
 
   always @(posedge core_rst) reset_time = $realtime;
 
@@ -737,7 +762,18 @@ module tororo_control_tb;
         bound_largest = periods;
       if (periods > real'(RELEASE_BOUND))
         fail($sformatf("core_rst fell %.2f ring_clk periods after rst, more than %0d", periods, RELEASE_BOUND));
+      judge_quiet("release_bound", rst_fall_time);
     end
+  endfunction
+
+  // The tests bound by RELEASE_BOUND alone must have no publication under way
+  function automatic void judge_quiet(string test, realtime from);
+    int kind;
+    kind = release_class(from);
+    class_count[kind]++;
+    if (kind != CLASS_QUIET)
+      fail($sformatf("%s: release with %s, outside the test's bound of %0d (rst fell at %.3f ns)",
+                     test, class_name(kind), RELEASE_BOUND, rst_fall_time));
   endfunction
 
   always @(negedge clk) begin
@@ -797,6 +833,122 @@ module tororo_control_tb;
     pulse_reset(periods);
     wait_release();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Release classes
+  // --------------------------------------------------------------------------
+
+  localparam int CLASS_QUIET  = 0;
+  localparam int CLASS_IDLE   = 1;
+  localparam int CLASS_FRAMES = 2;
+
+  int  class_count [3];
+  real class_largest [3];
+
+  // Under way, as the interface datasheet gives it: 2 to 7 ring_clk periods
+  // after the last word of a Kalman write, from the 5th to the 10th ring_clk
+  // edge out of a ring reset, and for 5 periods after a release. A release
+  // has one under way when such a time holds the start of its bound. That
+  // start can lie on a ring_clk edge, so it is compared with a margin far
+  // below one period.
+  function automatic bit under_way_at(realtime from, realtime to, realtime at);
+    realtime margin;
+    margin = 0.01 * ring_period;
+    return from <= at + margin && at - margin <= to;
+  endfunction
+
+  function automatic bit publication_under_way(realtime at);
+    if (under_way_at(release_before, release_before + 5.0 * ring_period, at))
+      return 1'b1;
+    if (under_way_at(ring_publish_from, ring_publish_from + 5.0 * ring_period, at))
+      return 1'b1;
+    for (int i = config_end.size() - 1; i >= 0; i--) begin
+      if (config_end[i] + 7.0 * ring_period < at - ring_period)
+        break;
+      if (under_way_at(config_end[i] + 2.0 * ring_period, config_end[i] + 7.0 * ring_period, at))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Start of the first publication under way after the time, for the report
+  // of a late release
+  function automatic realtime next_under_way(realtime at);
+    realtime next;
+    next = 1.0e18;
+    if (release_before > at)
+      next = release_before;
+    if (ring_publish_from > at && ring_publish_from < next)
+      next = ring_publish_from;
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 7.0 * ring_period >= at; i--)
+      if (config_end[i] + 2.0 * ring_period > at && config_end[i] + 2.0 * ring_period < next)
+        next = config_end[i] + 2.0 * ring_period;
+    return next;
+  endfunction
+
+  // Frames in the node: a word entered after the start of the bound and
+  // before the release
+  function automatic int release_class(realtime from);
+    if (!publication_under_way(from))
+      return CLASS_QUIET;
+    if (word_before_release > from + 0.5 * ring_period)
+      return CLASS_FRAMES;
+    return CLASS_IDLE;
+  endfunction
+
+  function automatic int class_bound(int kind);
+    case (kind)
+      CLASS_QUIET: return RELEASE_BOUND;
+      CLASS_IDLE:  return BUSY_BOUND;
+      default:     return FRAMES_BOUND;
+    endcase
+  endfunction
+
+  function automatic string class_name(int kind);
+    case (kind)
+      CLASS_QUIET: return "no publication under way";
+      CLASS_IDLE:  return "a publication under way and the ring idle";
+      default:     return "a publication under way and frames in the node";
+    endcase
+  endfunction
+
+  function automatic void class_clear();
+    for (int kind = 0; kind < 3; kind++) begin
+      class_count[kind]   = 0;
+      class_largest[kind] = -1000.0;
+    end
+  endfunction
+
+  // Counts the release in its class and fails it past the class's bound
+  function automatic bit judge_class(string test, int kind, real periods, realtime from, string start);
+    string next;
+    class_count[kind]++;
+    if (periods > class_largest[kind])
+      class_largest[kind] = periods;
+    if (periods <= real'(class_bound(kind)))
+      return 1'b0;
+    next = "";
+    if (kind == CLASS_QUIET && next_under_way(from) < release_time)
+      next = $sformatf(", the next under way from %.3f ns", next_under_way(from));
+    fail($sformatf("%s: core_rst fell %.2f ring_clk periods after %s, more than %0d with %s (rst fell at %.3f ns%s)",
+                   test, periods, start, class_bound(kind), class_name(kind), rst_fall_time, next));
+    return 1'b1;
+  endfunction
+
+  function automatic string class_summary();
+    string text;
+    text = "";
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind > 0)
+        text = {text, ", "};
+      if (class_count[kind] == 0)
+        text = {text, $sformatf("none with %s", class_name(kind))};
+      else
+        text = {text, $sformatf("%0d with %s (largest %.2f, bound %0d)", class_count[kind],
+                                class_name(kind), class_largest[kind], class_bound(kind))};
+    end
+    return text;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Crossings
@@ -1283,6 +1435,7 @@ module tororo_control_tb;
     wait_ring(20);
     bound_largest = 0.0;
     bound_checked = 0;
+    class_clear();
     for (int n = 0; n < count; n++) begin
       wait_clk(between(0, 11));
       bound_armed = 1'b1;
@@ -1294,6 +1447,7 @@ module tororo_control_tb;
       fail($sformatf("release bound judged at %0d of %0d releases", bound_checked, count));
     $display("release_bound: %0d resets, largest release %.2f ring_clk periods after rst, bound %0d, %0d errors",
              count, bound_largest, RELEASE_BOUND, errors - errors_before);
+    $display("release_bound: %0d of %0d releases with no publication under way", class_count[CLASS_QUIET], count);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1581,15 +1735,15 @@ module tororo_control_tb;
     return from;
   endfunction
 
-  // Judges the release against BUSY_BOUND and returns its time in ring_clk
-  // periods after the start of the bound
-  function automatic real judge_release_bound(string test);
-    real periods;
-    periods = (release_time - release_from(rst_fall_time)) / ring_period;
-    if (periods > real'(BUSY_BOUND))
-      fail($sformatf("%s: core_rst fell %.2f ring_clk periods after rst or the passing frame's last word, more than %0d",
-                     test, periods, BUSY_BOUND));
-    return periods;
+  // Judges the release against the bound of its class, gives its time in
+  // ring_clk periods after the start of the bound and returns whether it
+  // came later
+  function automatic bit judge_release_bound(string test, output real periods);
+    realtime from;
+    from    = release_from(rst_fall_time);
+    periods = (release_time - from) / ring_period;
+    return judge_class(test, release_class(from), periods, from,
+                       "rst or the passing frame's last word");
   endfunction
 
   // rst falls at the fourth rising edge of clk after rst_n rises
@@ -1760,6 +1914,7 @@ module tororo_control_tb;
     join
 
     traffic_judged++;
+    judge_quiet("release_traffic", release_from(rst_fall_time));
     periods = (release_time - word_entry(last)) / ring_period;
     if (periods > traffic_largest)
       traffic_largest = periods;
@@ -1788,6 +1943,7 @@ module tororo_control_tb;
     traffic_judged  = 0;
     traffic_late    = 0;
     traffic_idle    = 0;
+    class_clear();
     for (int trial = 0; trial < trials; trial++)
       for (int word = 1; word <= 7; word++) begin
         release_traffic_trial(1'b0, word, 1'b0);
@@ -1799,6 +1955,7 @@ module tororo_control_tb;
       fail($sformatf("release_traffic: %0d releases judged, not %0d", traffic_judged, 14 * trials + trials / 2));
     $display("release_traffic: %0d releases, %0d late or early, largest %.2f ring_clk periods after the read frame's last word, bound %0d",
              traffic_judged, traffic_late, traffic_largest, RELEASE_BOUND);
+    $display("release_traffic: %0d of %0d releases with no publication under way", class_count[CLASS_QUIET], traffic_judged);
     $display("release_traffic: %0d of %0d releases under 200 periods of frames came once the ring was idle, %0d errors",
              traffic_idle, trials / 2, errors - errors_before);
   endtask
@@ -1862,7 +2019,7 @@ module tororo_control_tb;
     if (release_time <= first_last)
       fail($sformatf("reset_boundary: core_rst fell %.2f ring_clk periods before the first frame's last word",
                      (first_last - release_time) / ring_period));
-    periods = judge_release_bound("reset_boundary");
+    void'(judge_release_bound("reset_boundary", periods));
     if (periods > boundary_largest)
       boundary_largest = periods;
     if (kind == 2) begin
@@ -1882,6 +2039,7 @@ module tororo_control_tb;
     int errors_before;
     errors_before = errors;
     boundary_largest = -1000.0;
+    class_clear();
     for (int kind = 0; kind < 3; kind++) begin
       boundary_kind[kind]   = 0;
       boundary_second[kind] = 0;
@@ -1895,8 +2053,9 @@ module tororo_control_tb;
     $display("reset_boundary: rst fell in the first frame in %0d trials (%0d on the second frame's values), between the frames in %0d (%0d), after the second header in %0d (%0d)",
              boundary_kind[0], boundary_second[0], boundary_kind[1], boundary_second[1],
              boundary_kind[2], boundary_second[2]);
-    $display("reset_boundary: %0d trials, largest release %.2f ring_clk periods after rst or the passing frame's last word, bound %0d, %0d errors",
-             96 * passes, boundary_largest, BUSY_BOUND, errors - errors_before);
+    $display("reset_boundary: %0d trials, largest release %.2f ring_clk periods after rst or the passing frame's last word, %0d errors",
+             96 * passes, boundary_largest, errors - errors_before);
+    $display("reset_boundary: releases by class, %s", class_summary());
   endtask
 
   // --------------------------------------------------------------------------
@@ -1951,11 +2110,10 @@ module tororo_control_tb;
           if (release_time <= word_entry(train_last(0)))
             fail($sformatf("short_reset: first release %.2f ring_clk periods before the frame's last word",
                            (word_entry(train_last(0)) - release_time) / ring_period));
-          periods = judge_release_bound("short_reset, first release");
+          if (judge_release_bound("short_reset, first release", periods))
+            short_slow++;
           if (periods > short_largest)
             short_largest = periods;
-          if (periods > real'(BUSY_BOUND))
-            short_slow++;
           while ($realtime < first_release + sweep * 4.0 * ring_period)
             @(negedge clk);
         end else begin
@@ -1982,11 +2140,10 @@ module tororo_control_tb;
                        frame, (word_entry(train_last(frame)) - release_time) / ring_period,
                        kind == 0 ? "while waiting" : "after a release"));
     end
-    periods = judge_release_bound("short_reset");
+    if (judge_release_bound("short_reset", periods))
+      short_slow++;
     if (periods > short_largest)
       short_largest = periods;
-    if (periods > real'(BUSY_BOUND))
-      short_slow++;
     wait_ring(4);
   endtask
 
@@ -1998,6 +2155,7 @@ module tororo_control_tb;
     short_early   = 0;
     short_slow    = 0;
     short_largest = -1000.0;
+    class_clear();
     for (int pass = 0; pass < passes; pass++)
       for (int step = 0; step < 64; step++) begin
         short_reset_trial(1'b0, (real'(step) + uniform(0.0, 1.0)) / 64.0);
@@ -2008,8 +2166,9 @@ module tororo_control_tb;
                      short_kind[0], short_kind[1], 32 * passes));
     $display("short_reset: %0d second resets while the core waits, %0d after a release, %0d with rst falling inside a frame, %0d released before its last word",
              short_kind[0], short_kind[1], short_passing, short_early);
-    $display("short_reset: largest release %.2f ring_clk periods after rst or the passing frame's last word, %0d later than the bound %0d, %0d errors",
-             short_largest, short_slow, BUSY_BOUND, errors - errors_before);
+    $display("short_reset: largest release %.2f ring_clk periods after rst or the passing frame's last word, %0d later than the bound of their class, %0d errors",
+             short_largest, short_slow, errors - errors_before);
+    $display("short_reset: releases by class, %s", class_summary());
   endtask
 
   // --------------------------------------------------------------------------
@@ -2029,9 +2188,7 @@ module tororo_control_tb;
     periods = (release_time - rst_fall_time) / ring_period;
     if (periods > busy_after_rst[kind])
       busy_after_rst[kind] = periods;
-    if (periods > real'(BUSY_BOUND))
-      fail($sformatf("release_busy, %s: core_rst fell %.2f ring_clk periods after rst, more than %0d",
-                     name, periods, BUSY_BOUND));
+    void'(judge_class({"release_busy, ", name}, release_class(rst_fall_time), periods, rst_fall_time, "rst"));
   endfunction
 
   // Both resets as at power-up: ring_rst_n low for 5 to 8 ring_clk periods
@@ -2084,6 +2241,7 @@ module tororo_control_tb;
   task automatic test_release_busy(int trials, int passes);
     int errors_before;
     errors_before = errors;
+    class_clear();
     for (int kind = 0; kind < 2; kind++) begin
       busy_core[kind]      = 0.0;
       busy_port[kind]      = 0.0;
@@ -2098,7 +2256,8 @@ module tororo_control_tb;
              trials, busy_core[0], busy_core[0] / ring_period, busy_port[0], busy_port[0] / ring_period, busy_after_rst[0]);
     $display("release_busy: after a write, %0d trials, rst_n to core_rst %.3f ns (%.2f ring_clk periods), to core_port_rst %.3f ns (%.2f), rst to core_rst %.2f periods",
              128 * passes, busy_core[1], busy_core[1] / ring_period, busy_port[1], busy_port[1] / ring_period, busy_after_rst[1]);
-    $display("release_busy: bound %0d ring_clk periods after rst, %0d errors", BUSY_BOUND, errors - errors_before);
+    $display("release_busy: releases by class, %s", class_summary());
+    $display("release_busy: %0d errors", errors - errors_before);
   endtask
 
   // --------------------------------------------------------------------------
