@@ -848,13 +848,14 @@ module tororo_control_tb;
   // Under way, as the interface datasheet gives it: 2 to 7 ring_clk periods
   // after the last word of a Kalman write, from the 5th to the 10th ring_clk
   // edge out of a ring reset, and for 5 periods after a release. A release
-  // has one under way when such a time holds the start of its bound. That
-  // start can lie on a ring_clk edge, so it is compared with a margin far
-  // below one period.
+  // has one under way when such a time holds the start of its bound, or when
+  // one starts less than one clk period after that start, which the core can
+  // take as under way. The start of the bound can lie on a ring_clk edge, so
+  // the end is compared with a margin far below one period.
   function automatic bit under_way_at(realtime from, realtime to, realtime at);
     realtime margin;
     margin = 0.01 * ring_period;
-    return from <= at + margin && at - margin <= to;
+    return from < at + clk_period && at - margin <= to;
   endfunction
 
   function automatic bit publication_under_way(realtime at);
