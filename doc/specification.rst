@@ -103,7 +103,7 @@ says so explicitly where a step truncates instead.
 
 This section and section 6 give the pilot phase estimator and the measurement
 store of release 4.0. The figures of release 1.1's estimator are in the release
-notes (section 5.4), and those of releases 2.0 to 3.0 in section 6.
+notes (section 7.4), and those of releases 2.0 to 3.0 in section 6.
 
 A rising edge of ``symbol_strobe`` starts pilot delivery for the next symbol.
 Pilots then arrive grouped by user, in ascending user order. As the first beat of

@@ -38,7 +38,10 @@ accounted for its standard-cell area, and run F21 is release 4.0's release run.
 Runs F23 and F24 are ``make signoff SIGNOFF_FLAGS=--record`` on two commits of
 release 4.1's control unit from an empty build folder, run F24's commit is the
 RTL of release 4.1, run F25 is release 4.1's release run, and run F26 rebuilt
-it from its commit with ``make release-signoff``.
+it from its commit with ``make release-signoff``. Runs P9 and P10 laid out two
+intermediate commits of release 4.2's control unit and were stopped before
+their figures were read, and run F27 is ``make signoff SIGNOFF_FLAGS=--record``
+on the RTL of release 4.2.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -96,4 +99,7 @@ F23   commit 80c8fa7, --record    GDS, sign-off      +12.5      0           +6.7
 F24   commit 0a61390, --record    GDS, sign-off      +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
 F25   commit d99528d              GDS, release       +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
 F26   commit d99528d, rebuilt     GDS, release       +13.8      0           +10.6      3         0      24,555 (71.5)   r27_release_4_1
+P9    commit 2ad67a9, --record    GDS, stopped       n/a        n/a         n/a        n/a       n/a    n/a             r28_release_4_2
+P10   commit 9efefa6, --record    GDS, stopped       n/a        n/a         n/a        n/a       n/a    n/a             r28_release_4_2
+F27   commit a2384a4, --record    GDS, sign-off      +13.6      0           +12.0      6         0      24,597 (71.6)   r28_release_4_2
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

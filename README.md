@@ -11,7 +11,7 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F24 (commit 0a61390, the layout of release 4.1), drawn by
+Routed layout of run F27 (commit a2384a4, the layout of release 4.2), drawn by
 `scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
 reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
 large memories stand in two columns with their pins facing the centre, the
@@ -21,27 +21,33 @@ unit. The measurement store and its CORDIC units were placed between the
 columns on the west side of the central region, south-west of the Kalman
 engine, and the pilot phase estimator in the north of that region, in release
 4.0 as in release 4.1 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst),
-section 4). The die is 170.046 x 211.680 um.
+section 4); the unit placement of run F27 was not looked at. The die is 170.046
+x 211.680 um.
 
 ## Releases
 
-Release 4.1 is the current design and is signed off: its release run F25 gave
-SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
-project passed beside it. It is release 4.0 with the control unit's handling of
-a core reset mended. The core now leaves reset on the configuration that the
-ring holds at its release, including registers written during the reset and by
-a frame that is passing, and the status, configuration and descriptor
-handshakes keep their four-phase order through the reset, so a status read
-around a core reset returns a whole word (release notes, section 1). Its other
-function, ports, pins, outline, clocks, modes and memories are those of release
-4.0, whose intake of two elements a cycle for every full DM-RS symbol the
-release notes describe in section 2. Release 3.0 set the outline of 35,995 um2
-by area recovery instead of the 56% starting utilization of release 1.0's
-freeze, which chip integration took as a new agreement (release notes, section
-3).
+Release 4.2 is the current design. Run F27, `make signoff
+SIGNOFF_FLAGS=--record` on commit a2384a4, gave SIGNOFF PASS with 29 checks
+passed and none failed, and every own check of the project passed beside it. It
+is release 4.1 with the control unit's configuration publication mended: a
+publication starts between frames again, also when frames are sent back to back,
+so values written over a busy ring are in use from the strobe that the interface
+datasheet gives (section 4.3), and after a core reset only a frame that is
+passing at the release delays it, and the frames behind it do not unless a
+publication under way is sent again behind them (interface datasheet, section 6;
+limitation L33). Its other function, ports, pins, outline, clocks, modes and
+memories are those of release 4.1 (release notes, section 1). Release 4.1 mended
+the control unit's handling of a core reset: the core leaves reset on the
+configuration that the ring holds at its release, and the status, configuration
+and descriptor handshakes keep their four-phase order through the reset (release
+notes, section 2). Release 4.0 takes every full DM-RS symbol at two elements a
+cycle (release notes, section 3). Release 3.0 set the outline of 35,995 um2 by
+area recovery instead of the 56% starting utilization of release 1.0's freeze,
+which chip integration took as a new agreement (release notes, section 4).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
+| 4.2 (4.1 with the configuration publication mended for back-to-back frames) | the release commit of this README | F27 on a2384a4, SIGNOFF PASS | release run from the release commit |
 | 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
@@ -53,7 +59,7 @@ freeze, which chip integration took as a new agreement (release notes, section
 `make release-signoff` extracts a release commit from the repository's history
 into `build/release-<release>` and runs that commit's own `make signoff` there
 with the release bars, at the layout threads the release was made with: 4 for
-1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0, 4.0 and 4.1. Run F6 rebuilt release
+1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0, 4.0, 4.1 and 4.2. Run F6 rebuilt release
 1.1 this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
 run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
@@ -63,9 +69,9 @@ and run F26 release 4.1 ([runs/r27_release_4_1.rst](runs/r27_release_4_1.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
-b1a2730 ([eco/README.rst](eco/README.rst)). The commits after d99528d change
-documents, the Makefile's list of release commits and the tools' step times,
-and no RTL, testbench, constraint, layout script or sign-off setting.
+b1a2730 ([eco/README.rst](eco/README.rst)). The commits after a2384a4 change
+documents, run records, the control unit testbench and its probes, and no RTL,
+locked testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -73,10 +79,9 @@ every release, its views and known limitations, and the integration notes
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Every figure is that of run F24, `make signoff
-SIGNOFF_FLAGS=--record` on commit 0a61390, whose layout and figures the release
-run F25 repeats, unless another run is named. Release
-4.0's figure (run F20, whose figures its release run F21 repeats) is given
+`signoff/tororo_cpt.limits.toml`. Every figure is that of run F27, `make signoff
+SIGNOFF_FLAGS=--record` on commit a2384a4, unless another run is named. Release
+4.1's figure (run F24, whose figures its release run F25 repeats) is given
 beside the figures that moved, and release 3.0's (release run F18) beside every
 intake figure. Runs
 are listed in [runs/index.rst](runs/index.rst).
@@ -88,48 +93,47 @@ are listed in [runs/index.rst](runs/index.rst).
 | Pilot intake of the mixed full DM-RS symbol behind a pilot-less symbol | 1,990 at least (locked goal) | 1,997 (13,119 cycles); F18 1,872 |
 | 256 three-beat groups behind a pilot-less symbol, cycles a group rounded up | 4 at most (locked goal) | 4 (810 cycles); F18 9 |
 | Pilot intake of the uniform and of the mixed full DM-RS symbol | 1,990 at least for the uniform one (the project's own goal) | 2,000 and 2,000 (13,103 cycles each); F18 2,000 and 1,911 |
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +13.8 ps (func), +357.7 ps (shift); F20 +11.6 ps and +345.1 ps |
-| Hold at FF, 8 ps uncertainty | slack not negative | +10.6 ps; F20 +12.5 ps |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +13.6 ps (func), +370.0 ps (shift); F24 +13.8 ps and +357.7 ps |
+| Hold at FF, 8 ps uncertainty | slack not negative | +12.0 ps; F24 +10.6 ps |
 | Ring clock and scan shift | 10 ns | met in both modes |
-| Port registers against the mean clock arrival | 30 ps | 16.9 ps in the project's clock report (sign-off's port skew 18.2 ps); F20 9.9 ps |
+| Port registers against the mean clock arrival | 30 ps | 13.5 ps in the project's clock report (sign-off's port skew 15.8 ps); F24 16.9 ps (18.2 ps) |
 | Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
 | Rotator latency | 8 cycles at most | 7 |
 | Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,262 x 4 = 13,048; F18 3,140 x 4 = 12,560 |
 | Serial span of pilot intake, update and rotation | one symbol period, 40,180 cycles | 39,455 (timeline run); F18 40,056 |
 | Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
-| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 73,312; F20 72,382 |
-| Placed cells, without taps | about 50,000 in the statement of work | 79,702; F20 78,784 |
+| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 73,568; F24 73,312 |
+| Placed cells, without taps | about 50,000 in the statement of work | 79,910; F24 79,702 |
 | Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2, as releases 3.0 and 4.0 |
-| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.4% placed, 71.5% routed (core 165.726 x 207.360 um); F20 70.35% and 71.3% |
-| Standard-cell area, without taps and fill | none | 12,589.6 um2 routed (10,837.0 um2 synthesized); F20 12,522.7 um2 (10,776.9 um2) |
-| Global routing overflow, every region | none | 3 GCell edges one track each over the adjusted capacity, 2 in the west column's halo and channel and 1 in the central region, with free tracks, which detailed routing took with no violation (region report); F20 1 edge |
+| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.5% placed, 71.6% routed (core 165.726 x 207.360 um); F24 70.4% and 71.5% |
+| Standard-cell area, without taps and fill | none | 12,631.5 um2 routed (10,869.4 um2 synthesized); F24 12,589.6 um2 (10,837.0 um2) |
+| Global routing overflow, every region | none | 6 tracks on 6 GCells over the adjusted capacity, 1 in the west column's halo and channel and 5 in the central region, with free tracks, which detailed routing took with no violation (region report); F24 3 |
 | Static IR drop per rail | 3% | 0.20% |
-| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 4.1%, LVT 12.3%, RVT 83.5%; F20 4.5%, 12.2%, 83.4% |
-| TT leakage of standard cells | recorded before and after recovery | 83.3 uW before the Vt recovery, 43.9 uW after it; F20 90.1 and 45.2 uW |
+| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 3.9%, LVT 12.3%, RVT 83.8%; F24 4.1%, 12.3%, 83.5% |
+| TT leakage of standard cells | recorded before and after recovery | 95.7 uW before the Vt recovery, 43.4 uW after it; F24 83.3 and 43.9 uW |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
 | LVS, equivalence, RTL match | pass | pass |
-| Line and branch coverage | 90% | 99.7%, 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, as F20 |
-| Scan | 16 chains, shift through every chain | 15 of 1,028 or 1,029 flops on clk (15,425), 1 of 400 on ring_clk; all shift |
+| Line and branch coverage | 90% | 99.7%, 99.1% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, as F24 |
+| Scan | 16 chains, shift through every chain | 15 of 1,028 or 1,029 flops on clk (15,431), 1 of 403 on ring_clk; all shift |
 
-Power at the workload is 53.2 mW (F20 53.1 mW), of which 33.3 mW is in the
-memories, as in release 4.0. Memory timing, power and leakage rest on
+Power at the workload is 53.2 mW, as in release 4.1, of which 33.3 mW is in
+the memories. Memory timing, power and leakage rest on
 typical-only views, so those parts are estimates. The static drop is measured
 with the block fed on all of its M9 strap pins, as the chip's mesh joins them,
 and leaves out the chip's own grid. The area account of releases 3.0 and 4.0
 is in [runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 2, and
-the cell counts of release 4.1 by unit in
-[runs/r27_release_4_1.rst](runs/r27_release_4_1.rst), section 4.
+the cell counts of releases 4.1 and 4.2 by unit in
+[runs/r27_release_4_1.rst](runs/r27_release_4_1.rst), section 4, and
+[runs/r28_release_4_2.rst](runs/r28_release_4_2.rst), section 4.
 
 ## Status
 
-Release 4.1 meets every locked limit, the four intake goals among them, and its
-release run F25 signed it off. Its control unit testbench fails on release 4.0's
-RTL in the cases of a core reset that release 4.1 mends and passes on release
-4.1 (unit testbench README, section 13). `make ci` passes from a clean clone
-with an empty HOME: 12 minutes 30 seconds on the release commit d99528d with
-the release run beside it. The figures of this README come from run F24 on
-commit 0a61390 and the release run F25 on d99528d.
+Release 4.2 meets every locked limit, the four intake goals among them, and run
+F27 gave SIGNOFF PASS on its RTL at commit a2384a4. Its control unit testbench
+fails on release 4.1's RTL in the cases of ring traffic that release 4.2 mends
+and passes on release 4.2 (unit testbench README, section 13). The figures of
+this README come from run F27 on commit a2384a4.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
@@ -164,41 +168,44 @@ What stays open, with its figure and cause:
   margin.
 - Release 4.0's standard cells took 232.0 um2 more than release 3.0 at
   synthesis, where the plan of that change expected about 500 um2 less. In
-  release 4.1 synthesis gives 60 um2 more again, from 18 cells of the control
-  unit and a different mapping of the unchanged units (runs record r27,
-  section 4). The routed cells take 12,589.6 um2, and the die is unchanged.
-- Global routing of the signed-off netlist left 3 GCell edges one track each
-  over their adjusted capacity, with free tracks, which detailed routing took
-  with no violation; the plan asked for no overflow in any region (release
-  notes, limitation L31). The layout was not made again for them.
-- A configuration publication starts only in a ring cycle with no word in the
-  node, so frames sent back to back hold it off, and the core's release after a
-  reset with it (limitation L30).
+  releases 4.1 and 4.2 synthesis gives 60 and 32 um2 more again, from the
+  control unit's added logic and a different mapping of the unchanged units
+  (runs records r27 and r28, section 4). The routed cells take 12,631.5 um2,
+  and the die is unchanged.
+- Global routing of the signed-off netlist left 6 tracks over the adjusted
+  capacity on 6 GCells, with free tracks, which detailed routing took with no
+  violation; the plan asked for no overflow in any region (release notes,
+  limitation L31). The layout was not made again for them.
+- With a configuration publication under way at a core release and frames in
+  the node, the publication sent again waits for the next header or idle cycle
+  after its handshake has closed, so a frame that was not passing can delay
+  the release, up to 16 ring_clk periods in all (interface datasheet, section
+  6; limitation L33). A frame whose header enters within one clk period after
+  the control unit's rst falls can be taken as passing.
 - The control unit testbench reads the crossings' internal levels and runs in
   two-state simulation, so its unknown-value checks cannot fire (limitation
   L32).
 - The credit round trip, the store's five result places and the bound of 8
   cycles on a descriptor write between sweeps are judged by the unit
   testbenches, not measured in the whole block.
-- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 150,896
-  markers of 15 stock rules unjudged, among them 11 GATE.S.1 markers at one
-  cell abutment that were not traced, and the memories are checked as their
+- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 147,395
+  markers of 14 stock rules unjudged, and the memories are checked as their
   LEF pins only.
 - The pin check recomputes the ranges from the placed design's own memory
   columns, so a move of the columns would move the pins with CI still passing
   (release notes, limitation L20). The 333 signal pins of release 4.0's final
   DEF were compared once with those of release 3.0's placed DEF (commit
   b656efc), and every one has the same layer, shape, position and orientation.
-  Those of run F24 come from the same pin list and pass the pin check, but were
-  not compared with release 4.0's, no such comparison is a committed check, and
-  no check compares two LEF files.
+  Those of runs F24 and F27 come from the same pin list and pass the pin check, but were
+  not compared with release 4.0's, nor those of run F27, no such comparison is a
+  committed check, and no check compares two LEF files.
 - The pin list puts `ring_clk` at the west end of the ring pins' range, 45 um
   from the ring registers, as in release 3.0 (limitation L23). Its registers
-  arrive at 244.6 ps at SS, against 250.9 ps in release 4.0.
-- More cells stay SLVT after the Vt recovery than in release 3.0 (4.1% against
-  3.1%), so TT leakage after recovery is 43.9 uW against 35.5 uW, and power at
+  arrive at 240.4 ps at SS, against 244.6 ps in release 4.1.
+- More cells stay SLVT after the Vt recovery than in release 3.0 (3.9% against
+  3.1%), so TT leakage after recovery is 43.4 uW against 35.5 uW, and power at
   the workload is 2.5 mW higher outside the memories. Neither cause was traced.
-- Setup slack at SS is +13.8 ps and hold at FF +10.6 ps, which leaves little
+- Setup slack at SS is +13.6 ps and hold at FF +12.0 ps, which leaves little
   margin for an ECO without undoing Vt swaps, and placed cells are 59% above the
   statement of work's 50,000.
 - The strobe in the same cycle as a beat is judged within the 8-cycle window of
