@@ -4,33 +4,33 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 4.2 is the current design. It is release 4.1 with the control
-unit's configuration publication and its reload after a core reset changed, so
-that frames sent back to back no longer hold off a publication or the core's
-release (section 1). Its ports, pins, outline, clocks, modes and memories are
-those of release 4.1, and its block was laid out again. Release 4.1, commit
-d99528d, is signed off by its release run F25. It is release 4.0 with the
-control unit's handling of a core reset mended: the configuration that the core
-leaves reset on is the one that the ring holds at the release, and the status,
-configuration and descriptor handshakes keep their order through the reset
-(section 2). Its ports, pins, outline, clocks, modes and memories are those of
-release 4.0, and its block was laid out again. Release 4.0, commit e497331, is
-signed off by its release run F21. It takes every full DM-RS symbol at two
-elements a cycle, whatever its group lengths, with the function, ports, pins,
-outline, clocks, modes and memories of release 3.0 (section 3). It is rebuilt
-with ``make release-signoff RELEASE=4.0``. Release 3.0, commit b656efc, is
-signed off by its release run F18. It lays the netlist of release 2.1 into a die
-of 35,995 um² instead of 38,999 um², with the same function, ports, pin edges,
-clocks, modes and memories (section 4). Release 2.1, commit e3fd7f7, is signed
-off by its release run F14. It has the RTL, constraints, layout and views of
-release 2.0 (commit bd0425f) and adds top-level testbench cases for the corners
-of the revised pilot phase estimator, with which the sign-off command's mutant
-bar is met. Release 2.0 revised the estimator so that the pilot port takes two
-elements a cycle, and its release run F10 passed every check but the mutant bar,
-so release 2.0 itself is not signed off. Section 1 describes release 4.2,
-section 2 release 4.1, section 3 release 4.0, section 4 release 3.0, section 5
-release 2.1, section 6 release 2.0, section 7 release 1.1 and section 8 release
-1.0.
+macros. Release 4.2, commit 91b09dc, is the current design and is signed off by
+its release run F28. It is release 4.1 with the control unit's configuration
+publication and its reload after a core reset changed, so that frames sent back
+to back no longer hold off a publication or the core's release (section 1). Its
+ports, pins, outline, clocks, modes and memories are those of release 4.1, and
+its block was laid out again. Release 4.1, commit d99528d, is signed off by its
+release run F25. It is release 4.0 with the control unit's handling of a core
+reset mended: the configuration that the core leaves reset on is the one that
+the ring holds at the release, and the status, configuration and descriptor
+handshakes keep their order through the reset (section 2). Its ports, pins,
+outline, clocks, modes and memories are those of release 4.0, and its block was
+laid out again. Release 4.0, commit e497331, is signed off by its release run
+F21. It takes every full DM-RS symbol at two elements a cycle, whatever its
+group lengths, with the function, ports, pins, outline, clocks, modes and
+memories of release 3.0 (section 3). It is rebuilt with ``make release-signoff
+RELEASE=4.0``. Release 3.0, commit b656efc, is signed off by its release run
+F18. It lays the netlist of release 2.1 into a die of 35,995 um² instead of
+38,999 um², with the same function, ports, pin edges, clocks, modes and memories
+(section 4). Release 2.1, commit e3fd7f7, is signed off by its release run F14.
+It has the RTL, constraints, layout and views of release 2.0 (commit bd0425f)
+and adds top-level testbench cases for the corners of the revised pilot phase
+estimator, with which the sign-off command's mutant bar is met. Release 2.0
+revised the estimator so that the pilot port takes two elements a cycle, and its
+release run F10 passed every check but the mutant bar, so release 2.0 itself is
+not signed off. Section 1 describes release 4.2, section 2 release 4.1, section
+3 release 4.0, section 4 release 3.0, section 5 release 2.1, section 6 release
+2.0, section 7 release 1.1 and section 8 release 1.0.
 
 Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
 on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for
@@ -120,6 +120,19 @@ F24). Die, IR drop (0.20% and 0.19%), DRC (0 judged, 0 router violations),
 mutants (29 of 30 and 17 of 20, with the same survivors 16, 97, 101 and 109), the
 goals and the bench figures equal release 4.1's. The control unit takes nine
 flops more than in release 4.1, three in the ring node and six on the core side.
+
+The release run F28 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of the release commit 91b09dc beside the lock, with an empty build folder
+and 8 layout threads. The run took 38 minutes 48 seconds with ``make ci`` beside
+it and ended ``SIGNOFF PASS tororo_cpt: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``, with the record check comparing its figures with run
+F27's (27 of 27 items passed), and every project check beside it passed. Of its
+122 figures, 121 equal those of run F27, and the other is the RTL simulation
+time. Its synthesized netlist, final DEF, netlist and SPEF and every view equal
+run F27's by SHA-256, and its GDS differs from run F27's only in the dates of its
+280 library and structure headers, so every figure of this section holds for the
+release run. Release 4.2 is rebuilt with ``make release-signoff RELEASE=4.2`` at
+8 layout threads.
 
 1.3 Views
 ---------

@@ -26,28 +26,28 @@ x 211.680 um.
 
 ## Releases
 
-Release 4.2 is the current design. Run F27, `make signoff
-SIGNOFF_FLAGS=--record` on commit a2384a4, gave SIGNOFF PASS with 29 checks
-passed and none failed, and every own check of the project passed beside it. It
-is release 4.1 with the control unit's configuration publication mended: a
-publication starts between frames again, also when frames are sent back to back,
-so values written over a busy ring are in use from the strobe that the interface
-datasheet gives (section 4.3), and after a core reset only a frame that is
-passing at the release delays it, and the frames behind it do not unless a
-publication under way is sent again behind them (interface datasheet, section 6;
-limitation L33). Its other function, ports, pins, outline, clocks, modes and
-memories are those of release 4.1 (release notes, section 1). Release 4.1 mended
-the control unit's handling of a core reset: the core leaves reset on the
-configuration that the ring holds at its release, and the status, configuration
-and descriptor handshakes keep their four-phase order through the reset (release
-notes, section 2). Release 4.0 takes every full DM-RS symbol at two elements a
-cycle (release notes, section 3). Release 3.0 set the outline of 35,995 um2 by
-area recovery instead of the 56% starting utilization of release 1.0's freeze,
-which chip integration took as a new agreement (release notes, section 4).
+Release 4.2 is the current design and is signed off: its release run F28 gave
+SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
+project passed beside it. It is release 4.1 with the control unit's
+configuration publication mended: a publication starts between frames again,
+also when frames are sent back to back, so values written over a busy ring are
+in use from the strobe that the interface datasheet gives (section 4.3), and
+after a core reset a frame that is passing at the release delays it, and the
+frames behind it do not unless a publication under way is sent again behind
+them (interface datasheet, section 6; limitation L33). Its other function,
+ports, pins, outline, clocks, modes and memories are those of release 4.1
+(release notes, section 1). Release 4.1 mended the control unit's handling of a
+core reset: the core leaves reset on the configuration that the ring holds at
+its release, and the status, configuration and descriptor handshakes keep their
+four-phase order through the reset (release notes, section 2). Release 4.0 takes
+every full DM-RS symbol at two elements a cycle (release notes, section 3).
+Release 3.0 set the outline of 35,995 um2 by area recovery instead of the 56%
+starting utilization of release 1.0's freeze, which chip integration took as a
+new agreement (release notes, section 4).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.2 (4.1 with the configuration publication mended for back-to-back frames) | the release commit of this README | F27 on a2384a4, SIGNOFF PASS | release run from the release commit |
+| 4.2 (4.1 with the configuration publication mended for back-to-back frames) | 91b09dc | F28, SIGNOFF PASS | `make release-signoff RELEASE=4.2` |
 | 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
@@ -69,9 +69,9 @@ and run F26 release 4.1 ([runs/r27_release_4_1.rst](runs/r27_release_4_1.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
-b1a2730 ([eco/README.rst](eco/README.rst)). The commits after a2384a4 change
-documents, run records, the control unit testbench and its probes, and no RTL,
-locked testbench, constraint, layout script or sign-off setting.
+b1a2730 ([eco/README.rst](eco/README.rst)). The commits after 91b09dc change
+documents, the Makefile's list of release commits and the tools' step times,
+and no RTL, testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -80,7 +80,8 @@ every release, its views and known limitations, and the integration notes
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
 `signoff/tororo_cpt.limits.toml`. Every figure is that of run F27, `make signoff
-SIGNOFF_FLAGS=--record` on commit a2384a4, unless another run is named. Release
+SIGNOFF_FLAGS=--record` on commit a2384a4, whose layout and figures the release
+run F28 repeats, unless another run is named. Release
 4.1's figure (run F24, whose figures its release run F25 repeats) is given
 beside the figures that moved, and release 3.0's (release run F18) beside every
 intake figure. Runs
@@ -129,11 +130,14 @@ the cell counts of releases 4.1 and 4.2 by unit in
 
 ## Status
 
-Release 4.2 meets every locked limit, the four intake goals among them, and run
-F27 gave SIGNOFF PASS on its RTL at commit a2384a4. Its control unit testbench
-fails on release 4.1's RTL in the cases of ring traffic that release 4.2 mends
-and passes on release 4.2 (unit testbench README, section 13). The figures of
-this README come from run F27 on commit a2384a4.
+Release 4.2 meets every locked limit, the four intake goals among them, and its
+release run F28 signed it off. Its control unit testbench fails on release 4.1's
+RTL in the cases of ring traffic that release 4.2 mends and passes on release
+4.2 (unit testbench README, section 13). `make ci` passes from a clean clone
+with an empty HOME: 18 minutes 37 seconds on the release commit 91b09dc with the
+release run beside it. The figures of this README come from run F27 on commit
+a2384a4, whose layout, files and figures the release run F28 on 91b09dc
+repeats.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
@@ -254,7 +258,7 @@ section 8.3) and the equivalence proof of the placed netlist against the RTL. Ot
 | `make signoff` | Rebuilds the layout and runs `signoff run` with the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make views` | Hand-off views of the layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and the Vt-mix and leakage report |
 | `make check-pin-access` | Trial top that routes every signal pin of the LEF; a LEF without its design rule width must fail |
-| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 or 4.1 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
+| `make release-signoff RELEASE=1.1` | Release 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 4.1 or 4.2 rebuilt from its commit under `build/release-1.1`, with that commit's `make signoff` and views |
 | `make known-limitations` | Failing cases of the known limitations; fails while one stands |
 | `make unit-tests` | Unit testbenches of the pilot phase estimator's parts, the measurement store, the Kalman engine's descriptor reads and the update span, and the control unit's core reset and crossings, in Verilator |
 | `make final-picture` | The README's layout picture from the final DEF |
