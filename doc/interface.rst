@@ -522,16 +522,16 @@ written during the reset included.
 
 A configuration publication is under way from 2 to 7 ``ring_clk`` periods after the
 last word of a frame that writes a Kalman register enters the block, from the 5th
-to the 10th ``ring_clk`` edge after ``ring_rst_n`` rises, power-up included, and for
-5 ``ring_clk`` periods after the core logic is released. One that starts between
-the 4th and the 5th ``clk`` edge after ``rst_n`` rises can be taken as under way at
-the release. One under way at the release is acknowledged without being applied
-and published again. A ring frame
-whose header enters before the 4th ``clk`` edge after ``rst_n`` rises is passing at
-the release and delays it until its last word. One whose header enters between the
-4th and the 5th edge can be taken as passing, and a later one is not. The bounds on
-the release of the core logic are given in the next table, in ``ring_clk`` periods
-from the 4th edge or from the last word of the passing frame, whichever is later.
+to the 10th ``ring_clk`` edge after ``ring_rst_n`` rises, power-up included, and
+for 5 ``ring_clk`` periods after the core logic is released. One that starts
+between the 4th and the 5th ``clk`` edge after ``rst_n`` rises can be taken as
+under way at the release. One under way at the release is acknowledged without
+being applied and published again. A ring frame whose header enters before the 4th
+``clk`` edge after ``rst_n`` rises is passing at the release and delays it until
+its last word. One whose header enters between the 4th and the 5th edge can be
+taken as passing, and a later one is not. The bounds on the release of the core
+logic are given in the next table, in ``ring_clk`` periods from the 4th edge or
+from the last word of the passing frame, whichever is later.
 
 =============================================== =============
 Ring at the release                             Within
