@@ -1766,13 +1766,13 @@ module tororo_control_tb;
   int traffic_fourth;
 
   // Applies what the ring has published, so that the values in use are known
-  task automatic settle_strobe();
+  task automatic settle_strobe(string test);
     wait_publication();
     wait_ring(2);
     strobe_at($realtime + uniform(0.0, ring_period));
     if (applied_bank != cfg_model)
-      fail($sformatf("write_traffic: noise scale %04h in use after an idle strobe, not %04h",
-                     applied_bank[0], cfg_model[0]));
+      fail($sformatf("%s: noise scale %04h in use after an idle strobe, not %04h",
+                     test, applied_bank[0], cfg_model[0]));
   endtask
 
   // A write of the Kalman registers followed back to back by frames for the
@@ -1786,7 +1786,7 @@ module tororo_control_tb;
     real     offset;
     realtime strobe_time;
 
-    settle_strobe();
+    settle_strobe("write_traffic");
     offset = uniform(8.0, 14.0);
     bank   = other_bank(cfg_outputs());
     base   = versions.size();
@@ -1857,6 +1857,188 @@ module tororo_control_tb;
              trials, failed[0], failed[1], traffic_fourth);
     $display("write_traffic: %0d ring words out, %0d strobe pulses, %0d errors",
              ring_words_out - words_before, strobe_pulses - pulses_before, errors - errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short write behind a publication
+  // --------------------------------------------------------------------------
+
+  localparam int BEHIND_FRAMES = 0;
+  localparam int BEHIND_IDLE   = 1;
+  localparam int BEHIND_ALONE  = 2;
+  localparam int STROBE_LEAD   = 8;
+  localparam int BEHIND_LEAD   = 16;
+
+  typedef struct {
+    int  kind;
+    int  count;
+    real lead;
+    bit  hit;
+  } behind_t;
+
+  behind_t behind_results [$];
+  int      behind_open [3];
+
+  function automatic string behind_name(int kind);
+    case (kind)
+      BEHIND_FRAMES: return "publication under way, frames behind";
+      BEHIND_IDLE:   return "publication under way, ring idle";
+      default:       return "no publication under way, frames behind";
+    endcase
+  endfunction
+
+  // A write that ends while an earlier publication is under way is published
+  // at the first header or idle cycle after that handshake closes. With frames
+  // behind it, a miss at 8 periods or more is only counted, and one at 16 or
+  // more fails.
+  function automatic int behind_bound(int kind);
+    return kind == BEHIND_FRAMES ? BEHIND_LEAD : STROBE_LEAD;
+  endfunction
+
+  // A Kalman write of 1 or 2 data words (values C) follows a write of the 7
+  // Kalman registers (values B) back to back, so that the publication of B
+  // starts in the header cycle of C, or it is sent alone. Frames of 8 data
+  // words follow C back to back for 27 ring_clk periods, or the ring stays
+  // idle. symbol_strobe rises the given number of periods after the last
+  // word of C enters.
+  task automatic behind_trial(int kind, real lead);
+    bank_t   first;
+    bank_t   second;
+    behind_t result;
+    int      last;
+    int      version;
+    bit      handshake_open;
+    bit      under_way;
+    realtime strobe_time;
+
+    settle_strobe("write_behind");
+    train_clear();
+    first = cfg_model;
+    if (kind != BEHIND_ALONE) begin
+      first = other_bank(cfg_model);
+      train_config(first, CONFIG_WORDS);
+    end
+    second = other_bank(first);
+    result = '{kind, between(1, 2), lead, 1'b0};
+    train_config(second, result.count);
+    last = train_words.size() - 1;
+    if (kind != BEHIND_IDLE)
+      while (train_words.size() - 1 - last < 20)
+        train_random(chance(30), 8);
+
+    train_start();
+    strobe_time    = word_entry(last) + lead * ring_period;
+    handshake_open = 1'b0;
+    fork
+      train_send();
+      strobe_at(strobe_time);
+
+      // Handshake in the cycle after the last word of C
+      begin
+        while ($realtime < word_entry(last) + 1.25 * ring_period)
+          @(negedge ring_clk);
+        handshake_open = dut.u_ring.cfg_request === 1'b1 || dut.u_ring.cfg_ack_sync === 1'b1;
+      end
+    join
+
+    version   = versions.size() - 1;
+    under_way = publication_under_way(word_entry(last));
+    if (handshake_open)
+      behind_open[kind]++;
+    if (under_way != (kind != BEHIND_ALONE) || handshake_open != (kind != BEHIND_ALONE))
+      fail($sformatf("write_behind, %s: publication %0s under way and handshake %0s as the short write ended",
+                     behind_name(kind), under_way ? "was" : "was not", handshake_open ? "open" : "closed"));
+
+    result.hit = applied_bank == versions[version];
+    behind_results.push_back(result);
+    if (!result.hit && matching_version(applied_bank, kind == BEHIND_ALONE ? version - 1 : version - 2,
+                                        version - 1) < 0)
+      fail($sformatf("write_behind, %s: noise scale %04h in use from the strobe, a configuration not written last",
+                     behind_name(kind), applied_bank[0]));
+    else if (!result.hit && lead >= real'(behind_bound(kind)))
+      fail($sformatf("write_behind, %s: noise scale %04h in use from the strobe %.2f ring_clk periods after a write of %0d data word%s, not %04h",
+                     behind_name(kind), applied_bank[0], lead, result.count, plural(result.count),
+                     versions[version][0]));
+    wait_ring(4);
+  endtask
+
+  function automatic string plural(int count);
+    string ending;
+    ending = "";
+    if (count != 1)
+      ending = "s";
+    return ending;
+  endfunction
+
+  // Largest lead of a strobe that missed C, and the lead from which every
+  // strobe had it
+  function automatic string behind_summary(int kind);
+    int  trials;
+    int  missed;
+    int  missed_rule;
+    real largest [3];
+    real every;
+    string text;
+
+    trials      = 0;
+    missed      = 0;
+    missed_rule = 0;
+    largest     = '{-1.0, -1.0, -1.0};
+    foreach (behind_results[i]) begin
+      if (behind_results[i].kind != kind)
+        continue;
+      trials++;
+      if (!behind_results[i].hit) begin
+        missed++;
+        if (behind_results[i].lead >= real'(STROBE_LEAD))
+          missed_rule++;
+        if (behind_results[i].lead > largest[0])
+          largest[0] = behind_results[i].lead;
+        if (behind_results[i].lead > largest[behind_results[i].count])
+          largest[behind_results[i].count] = behind_results[i].lead;
+      end
+    end
+    every = 1.0e9;
+    foreach (behind_results[i])
+      if (behind_results[i].kind == kind && behind_results[i].hit &&
+          behind_results[i].lead > largest[0] && behind_results[i].lead < every)
+        every = behind_results[i].lead;
+
+    text = $sformatf("%s, %0d trials, %0d missed C", behind_name(kind), trials, missed);
+    if (missed > 0)
+      text = {text, $sformatf(", largest missed lead %.2f (1 data word %.2f, 2 data words %.2f)",
+                              largest[0], largest[1], largest[2])};
+    if (every < 1.0e8)
+      text = {text, $sformatf(", every trial on C from %.2f", every)};
+    else
+      text = {text, ", no trial on C above the largest missed lead"};
+    return {text, $sformatf(", %0d missed at %0d or more, bound %0d", missed_rule, STROBE_LEAD, behind_bound(kind))};
+  endfunction
+
+  // The lead is swept from 4 to 18 ring_clk periods in steps of 1/16
+  task automatic test_write_behind(int passes);
+    int errors_before;
+    int pulses_before;
+    int trials;
+
+    errors_before  = errors;
+    pulses_before  = strobe_pulses;
+    behind_results = {};
+    behind_open    = '{0, 0, 0};
+    for (int pass = 0; pass < passes; pass++)
+      for (int step = 0; step < 224; step++)
+        for (int kind = 0; kind < 3; kind++)
+          behind_trial(kind, 4.0 + (real'(step) + uniform(0.0, 1.0)) / 16.0);
+    trials = 224 * passes;
+    if (behind_results.size() != 3 * trials)
+      fail($sformatf("write_behind: %0d trials judged, not %0d", behind_results.size(), 3 * trials));
+    if (strobe_pulses - pulses_before != 6 * trials)
+      fail($sformatf("write_behind: %0d strobe pulses, not %0d", strobe_pulses - pulses_before, 6 * trials));
+    for (int kind = 0; kind < 3; kind++)
+      $display("write_behind: %s", behind_summary(kind));
+    $display("write_behind: handshake open as the short write ended in %0d, %0d and %0d of %0d trials of each kind, %0d errors",
+             behind_open[BEHIND_FRAMES], behind_open[BEHIND_IDLE], behind_open[BEHIND_ALONE], trials,
+             errors - errors_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2346,6 +2528,8 @@ module tororo_control_tb;
       test_short_reset(4 * scale);
     if (selected("release_busy"))
       test_release_busy(200 * scale, 2 * scale);
+    if (selected("write_behind"))
+      test_write_behind(scale);
 
     wait_ring(20);
     if (expected.size() != 0)
