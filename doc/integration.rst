@@ -557,7 +557,9 @@ A configuration publication starts between frames, in a cycle with no word in
 the node or with a header in it, so the ring master may send frames back to
 back. Values written by a frame whose last word enters the block at least 8
 ``ring_clk`` periods before a rising edge of ``symbol_strobe`` are in use from
-that strobe on, with the ring busy as well (section 4.3). After a core reset
+that strobe on, with the ring busy as well, except that a frame ending while an
+earlier publication is under way, with frames back to back behind it, needs 16
+periods (section 4.3). After a core reset
 the frame passing at the release delays it until its last word, and the frames
 behind it delay it only when a publication under way at the release is sent
 again behind them. The bounds on the release are given in the interface

@@ -365,7 +365,10 @@ A frame that writes Kalman registers is published to the core after it ends
 (``cfg_publishing`` is set meanwhile), and the core applies the new values at the
 next strobe. Values written by a frame whose last word enters the block at least 8
 ``ring_clk`` periods before a rising edge of ``symbol_strobe`` are in use from that
-strobe on.
+strobe on. When the frame ends while the publication of an earlier frame is still
+under way (section 6) and frames follow it back to back, its own publication waits
+for the next header or idle cycle after that handshake has closed, and the frame
+must end at least 16 periods before the strobe.
 
 A descriptor is written into DESC_DATA0 to DESC_DATA3, and the write of DESC_USER
 starts its transfer to the state memory, so one frame of six words carries it.

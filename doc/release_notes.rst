@@ -66,8 +66,10 @@ in the reload after a core reset. A publication starts between frames again, in
 a ``ring_clk`` cycle with no word in the node or with a header in it, as in
 release 4.0. Frames sent back to back therefore no longer hold it off, and
 values written by a frame whose last word enters at least 8 ``ring_clk`` periods
-before a strobe are in use from that strobe on, also while the ring is busy
-(interface datasheet, section 4.3). A frame that is passing at the release of a
+before a strobe are in use from that strobe on, also while the ring is busy,
+except for a frame that ends while an earlier publication is under way with
+frames back to back behind it, which needs 16 (interface datasheet, section
+4.3). A frame that is passing at the release of a
 core reset delays the release until its last word. The frames behind it do not,
 unless a publication under way at the release is sent again behind them. The
 release follows within 6 ``ring_clk`` periods with no publication under way,
@@ -163,7 +165,7 @@ ran on 80 of the die's 396 windows and left 147,395 markers of 14 stock rules
 unjudged, none of them GATE.S.1 (L21). Global routing left 6 tracks of overflow
 on 6 GCells, 1 in the west column's halo and channel and 5 in the central
 region. Detailed routing took them with no violation, and the layout was not
-made again for them (L31). The next table adds the limitation found for release
+made again for them (L31). The next table adds the limitations found for release
 4.2.
 
 .. list-table::
@@ -183,6 +185,16 @@ made again for them (L31). The next table adds the limitation found for release
      - Software that releases the core while it writes Kalman registers, or
        just after a ring reset, leaves the ring idle around the release or
        allows for the bound of 16 periods.
+   * - L34
+     - A Kalman write that ends while the publication of an earlier frame is
+       still under way, with frames back to back behind it, is published only
+       at the next header or idle cycle after that handshake has closed, so a
+       strobe 8 ``ring_clk`` periods after its last word can miss its values
+       (interface datasheet, section 4.3). The control unit testbench saw
+       misses at up to 10.9 periods with frames of eight data words behind a
+       short write.
+     - Software leaves 16 periods between such a write and the strobe that
+       must use it, or an idle ring cycle behind the write.
 
 2. Release 4.1
 ==============

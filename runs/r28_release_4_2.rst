@@ -131,6 +131,19 @@ resets as at power-up and with a publication under way took at most 67.47 ns
 from the rise of ``rst_n`` to the fall of ``core_rst`` (6.40 periods from the
 fall of ``rst``), and 68.36 ns to ``core_port_rst``.
 
+A sixth test, ``write_behind``, was added for a weakness found by reasoning after
+the release run: a short Kalman write sent right behind another ends while the
+first write's publication is still under way, and its own publication then
+waits for the next header or idle cycle after that handshake has closed. With
+frames of eight data words back to back behind it, strobes up to 10.84, 10.77
+and 10.87 periods after its last word (seeds 1 to 3) missed its values, against
+the 8 periods of the interface datasheet's section 4.3, which now asks for 16 in
+that case (limitation L34). With the ring idle behind it the largest miss was
+5.94 periods, and a short write with no publication under way was in use from
+4.06 periods. The test judges 8 periods in those two kinds and 16 in the first,
+and the probe ``control_publication_after_idle`` fails it. The RTL and the
+layout are those of the release; only the testbench and the documents changed.
+
 Three probes under ``tests/probes/`` put back a fault of the mend each, and
 each fails its tests for seeds 1 to 3: ``control_publication_no_word`` (release
 4.1's rule) fails ``write_traffic`` and ``release_traffic``,
@@ -272,4 +285,7 @@ internal levels (limitation L32). The windows of section 6 in which a
 publication is under way, and the bound of 16 periods, rest on the derivation
 of section 2 and on these tests; the worst case with frames in
 the node was not driven on purpose, and the largest release seen in that class
-is 12.33 periods. The unit placement of run F27 was not looked at.
+is 12.33 periods. The 16 periods that section 4.3 asks of a write behind a
+publication under way also rest on that derivation; the largest lead missed in
+the testbench is 10.87 periods. The unit placement of run F27 was not looked
+at.

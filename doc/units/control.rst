@@ -214,7 +214,9 @@ and writes made meanwhile are published in the next round.
 The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``,
 or at once while the units wait in reset. Values written by a frame whose last
 word enters the block at least 8 ``ring_clk`` periods before a rising edge of
-``symbol_strobe`` are therefore in use from that strobe's event on. The ``cfg_*``
+``symbol_strobe`` are therefore in use from that strobe's event on, or 16 periods
+when the frame ends while an earlier publication is under way and frames follow it
+back to back (interface datasheet, section 4.3). The ``cfg_*``
 outputs change only at a ``strobe_pulse`` or while the units are in reset.
 
 After a core reset the unit raises the reload request (``cfg_reload``) once

@@ -70,8 +70,9 @@ each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
 b1a2730 ([eco/README.rst](eco/README.rst)). The commits after 91b09dc change
-documents, the Makefile's list of release commits and the tools' step times,
-and no RTL, testbench, constraint, layout script or sign-off setting.
+documents, the Makefile's list of release commits, the tools' step times and
+the control unit testbench (its test `write_behind` and a probe), and no RTL,
+locked testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -185,7 +186,11 @@ What stays open, with its figure and cause:
   after its handshake has closed, so a frame that was not passing can delay
   the release, up to 16 ring_clk periods in all (interface datasheet, section
   6; limitation L33). A frame whose header enters within one clk period after
-  the control unit's rst falls can be taken as passing.
+  the control unit's rst falls can be taken as passing. A Kalman write that
+  ends while an earlier publication is under way, with frames back to back
+  behind it, needs 16 ring_clk periods before the strobe instead of 8; the
+  control unit testbench saw its values miss strobes up to 10.9 periods after
+  its last word (interface datasheet, section 4.3; limitation L34).
 - The control unit testbench reads the crossings' internal levels and runs in
   two-state simulation, so its unknown-value checks cannot fire (limitation
   L32).
