@@ -80,6 +80,13 @@ header, at most 8T later for frames of nine words, and the first may have
 begun with a header taken as passing, one T later, so the release comes within
 15T + 8t, under 16T.
 
+The same count gives the 16 periods that the interface datasheet's section 4.3
+asks of a Kalman write that ends while an earlier publication is still under
+way with frames back to back behind it. The earlier request rose at most one T
+after the write's last word, the handshake closes within 6T of it, and the next
+header is at most 8T later, so the write's own request rises within 15T of its
+last word, and its capture and the strobe's synchronizer add under 8t.
+
 3. Control unit testbench
 =========================
 
