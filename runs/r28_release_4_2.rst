@@ -282,7 +282,21 @@ library and structure headers, which carry dates. Every project check beside the
 command passed, as in run F27. ``make ci`` in a clean clone of 91b09dc with an
 empty HOME passed in 18 minutes 37 seconds with run F28 beside it.
 
-6. Not checked
+6. Rebuild
+==========
+
+Run F29 was ``make release-signoff RELEASE=4.2`` on the main line at commit
+cd5eb73, which extracted 91b09dc into ``build/release-4.2`` and ran its own
+``make signoff`` there with the release bars at 8 layout threads, in 38 minutes
+15 seconds with ``make ci`` beside it. It ended ``SIGNOFF PASS tororo_cpt: 29
+passed; not applicable: lock, frozen, antenna, rebuilt, levels``, with the
+record check 27 of 27 and the lock check not applicable in the extracted tree.
+Its synthesized netlist, final DEF, netlist and SPEF and every view equal run
+F28's by SHA-256, and its GDS differs only in the 280 date records. ``make ci``
+in a clean clone of commit 9827768 with an empty HOME passed in 18 minutes 5
+seconds beside it.
+
+7. Not checked
 ==============
 
 No top-level case of the locked testbench drives frames back to back, and it

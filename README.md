@@ -47,7 +47,7 @@ new agreement (release notes, section 4).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.2 (4.1 with the configuration publication mended for back-to-back frames) | 91b09dc | F28, SIGNOFF PASS | `make release-signoff RELEASE=4.2` |
+| 4.2 (4.1 with the configuration publication mended for back-to-back frames) | 91b09dc | F28, SIGNOFF PASS | `make release-signoff RELEASE=4.2` (run F29, SIGNOFF PASS with the lock not applicable) |
 | 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
 | 3.0 (2.1 in a die of 35,995 um2) | b656efc | F18, SIGNOFF PASS | `make release-signoff RELEASE=3.0` (run F19, SIGNOFF PASS with the lock not applicable) |
@@ -65,7 +65,8 @@ run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_reb
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
 run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
 run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
-and run F26 release 4.1 ([runs/r27_release_4_1.rst](runs/r27_release_4_1.rst)),
+run F26 release 4.1 ([runs/r27_release_4_1.rst](runs/r27_release_4_1.rst)),
+and run F29 release 4.2 ([runs/r28_release_4_2.rst](runs/r28_release_4_2.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
@@ -136,7 +137,8 @@ release run F28 signed it off. Its control unit testbench fails on release 4.1's
 RTL in the cases of ring traffic that release 4.2 mends and passes on release
 4.2 (unit testbench README, section 13). `make ci` passes from a clean clone
 with an empty HOME: 18 minutes 37 seconds on the release commit 91b09dc with the
-release run beside it. The figures of this README come from run F27 on commit
+release run beside it, and 18 minutes 5 seconds on commit 9827768, which adds
+the testbench's `write_behind` test, with run F29 beside it. The figures of this README come from run F27 on commit
 a2384a4, whose layout, files and figures the release run F28 on 91b09dc
 repeats.
 What stays open, with its figure and cause:
