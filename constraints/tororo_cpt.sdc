@@ -156,14 +156,14 @@ foreach port [concat $core_async_ports $ring_async_ports] {
 # ------------------------------------------------------------------------------
 
 # The clocks are asynchronous. Every path between them is a request,
-# acknowledge or reload level or the node's header parity into a synchronizer,
-# or a bank that is held while the level passes one, also through a core reset,
-# so it gets a delay bound of one core period and no hold check.
+# acknowledge or reload level or the node's Gray-coded header count into a
+# synchronizer, or a bank that is held while the level passes one, also through
+# a core reset, so it gets a delay bound of one core period and no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Acknowledge and reload levels and the status bank back to the ring, bounded
-# like the above.
+# Acknowledge and reload levels, the header count sampled at the core's release
+# and the status bank back to the ring, bounded like the above.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -100,18 +100,19 @@ module tororo_control
   assign core_rst      = rst || config_wait;
   assign core_port_rst = port_rst || config_wait || config_wait_delayed;
 
-  // Reload request to the ring, raised only once rst has fallen, so that the
+  // Reload request to the ring, raised once rst has fallen and the header
+  // count sampled at the release has settled two cycles earlier, so that the
   // ring publishes what it holds at the release and after any passing frame.
   logic       cfg_reload;
-  logic [2:0] released;
+  logic [3:0] released;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_reload <= 1'b0;
-      released   <= 3'b000;
+      released   <= 4'b0000;
     end else begin
-      cfg_reload <= config_wait;
-      released   <= {released[1:0], 1'b1};
+      cfg_reload <= config_wait && released[3];
+      released   <= {released[2:0], 1'b1};
     end
   end
 
@@ -150,9 +151,10 @@ module tororo_control
 
   logic                                  cfg_request;
   logic [6:0][15:0]                      cfg_held;
-  logic                                  cfg_held_header;
-  logic                                  cfg_held_parity;
-  logic                                  header_parity;
+  logic                                  cfg_held_open;
+  logic [1:0]                            cfg_held_count;
+  logic [1:0]                            header_count;
+  logic [1:0]                            reload_count;
   logic                                  cfg_ack;
   logic                                  desc_request;
   logic [USER_W-1:0]                     desc_user;
@@ -176,11 +178,12 @@ module tororo_control
     .out_data       (ring_out_data),
     .cfg_request    (cfg_request),
     .cfg_held       (cfg_held),
-    .cfg_held_header(cfg_held_header),
-    .cfg_held_parity(cfg_held_parity),
+    .cfg_held_open  (cfg_held_open),
+    .cfg_held_count (cfg_held_count),
+    .header_count   (header_count),
     .cfg_ack        (cfg_ack),
     .cfg_reload     (cfg_reload),
-    .header_parity  (header_parity),
+    .reload_count   (reload_count),
     .desc_request   (desc_request),
     .desc_user      (desc_user),
     .desc_data      (desc_data),
@@ -227,38 +230,40 @@ module tororo_control
     end
   end
 
-  // Header parity of the node, sampled once every header that entered before
-  // rst fell shows in it, one cycle of margin included
-  logic header_parity_sync;
-  logic parity_at_release;
-  logic header_since_release;
+  // Header count of the node, sampled once every header that entered before
+  // rst fell shows in it, one cycle of margin included. The ring holds back a
+  // publication while a frame that entered before the sample is in the node.
+  logic [1:0] header_count_sync;
+  logic       header_since_release;
 
-  tororo_sync u_header_parity_sync (
+  tororo_sync #(
+    .WIDTH (2)
+  ) u_header_count_sync (
     .clk      (clk),
-    .async_in (header_parity),
-    .sync_out (header_parity_sync)
+    .async_in (header_count),
+    .sync_out (header_count_sync)
   );
 
   always_ff @(posedge clk) begin
     if (!released[2]) begin
-      parity_at_release <= header_parity_sync;
+      reload_count <= header_count_sync;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       header_since_release <= 1'b0;
-    end else if (released[2] && (header_parity_sync != parity_at_release)) begin
+    end else if (released[2] && (header_count_sync != reload_count)) begin
       header_since_release <= 1'b1;
     end
   end
 
   // A bank counts only from a publication that began after rst fell, once the
-  // request has been seen low from the second cycle out of rst. One begun in a
-  // cycle with a header in the node also needs that header to have entered
-  // after the release: either its parity differs from the one sampled at the
-  // release, or the request was seen low after a header that entered since
-  // had shown.
+  // request has been seen low from the second cycle out of rst. One begun with
+  // a frame in the node also needs that frame to have entered after the
+  // release: either its header count differs from the one sampled at the
+  // release, or the request was seen low after a header that entered since had
+  // shown.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_armed        <= 1'b0;
@@ -269,8 +274,8 @@ module tororo_control
     end
   end
 
-  assign cfg_counts = cfg_armed && (!cfg_held_header || cfg_armed_header ||
-                                    (cfg_held_parity != parity_at_release));
+  assign cfg_counts = cfg_armed && (!cfg_held_open || cfg_armed_header ||
+                                    (cfg_held_count != reload_count));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -22,11 +22,12 @@ module tororo_ring
   // Configuration crossing
   output logic                             cfg_request,
   output logic [6:0][15:0]                 cfg_held,
-  output logic                             cfg_held_header,
-  output logic                             cfg_held_parity,
-  output logic                             header_parity,
+  output logic                             cfg_held_open,
+  output logic [1:0]                       cfg_held_count,
+  output logic [1:0]                       header_count,
   input  logic                             cfg_ack,
   input  logic                             cfg_reload,
+  input  logic [1:0]                       reload_count,
 
   // Descriptor crossing
   output logic                             desc_request,
@@ -83,6 +84,21 @@ module tororo_ring
     .clk      (ring_clk),
     .async_in (cfg_reload),
     .sync_out (cfg_reload_sync)
+  );
+
+  // Gray-coded header count that the core sampled at its release. It settles
+  // two clk periods before the reload request rises, and it is read only while
+  // the synchronized request is high. At another core reset it can step in both
+  // bits while the old request still shows here; what the node then starts or
+  // holds back, the core judges on its own.
+  logic [1:0] reload_count_sync;
+
+  tororo_sync #(
+    .WIDTH (2)
+  ) u_reload_count_sync (
+    .clk      (ring_clk),
+    .async_in (reload_count),
+    .sync_out (reload_count_sync)
   );
 
   tororo_sync u_desc_ack_sync (
@@ -144,18 +160,26 @@ module tororo_ring
     end
   end
 
-  // Parity of the headers that have entered, flipped at the edge that samples
-  // each header, so the core can order a header against its own release
+  // Gray-coded count of the headers that have entered, stepped at the edge that
+  // samples each header, so the core can order a frame against its own release.
+  // Headers are at least two ring_clk periods apart, so one bit changes at a time.
   logic header_next;
+  logic frame_open;
 
   assign header_next = in_valid && !port_rst && !header &&
                        (payload ? (words_left == 4'd1) : (words_left == 4'd0));
 
+  // A frame stays open after this cycle unless its last word is in the node
+  assign frame_open  = header || (words_left > 4'd1) ||
+                       ((words_left == 4'd1) && !word_valid);
+
   always_ff @(posedge ring_clk) begin
     if (rst) begin
-      header_parity <= 1'b0;
+      header_count <= 2'b00;
     end else if (header_next) begin
-      header_parity <= !header_parity;
+      header_count <= header_count[1] ^ header_count[0] ?
+                      {!header_count[1], header_count[0]} :
+                      {header_count[1], !header_count[0]};
     end
   end
 
@@ -185,34 +209,99 @@ module tororo_ring
   // --------------------------------------------------------------------------
 
   logic [6:0][15:0] cfg_register;
+  logic [6:0][15:0] cfg_register_next;
+  logic [6:0][15:0] cfg_commit;
+  logic             cfg_wrote;
+  logic             cfg_commit_load;
+  logic             cfg_commit_clk;
   logic             cfg_dirty;
+  logic             reload_past;
+  logic             reload_hold;
   logic             cfg_start;
   logic             cfg_pending;
   logic             cfg_held_clk;
 
-  always_ff @(posedge ring_clk) begin
-    if (rst) begin
-      cfg_register <= CFG_RESET;
-    end else if (config_write) begin
-      cfg_register[index] <= word;
+  always_comb begin
+    cfg_register_next = cfg_register;
+    if (config_write) begin
+      cfg_register_next[index] = word;
     end
   end
 
-  // A publication starts between frames, in a cycle with no word or with a
-  // header, so that the registers written by one frame reach the core together.
-  // It needs both handshake levels low, and a write or a reload request from
-  // the core.
-  assign cfg_start   = !cfg_request && !cfg_ack_sync && (words_left == 4'd0) &&
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      cfg_register <= CFG_RESET;
+    end else begin
+      cfg_register <= cfg_register_next;
+    end
+  end
+
+  // A frame that wrote a configuration register is committed with its last
+  // word, so the registers written by one frame reach the core together and a
+  // publication may start at any time. One that starts with the last word
+  // takes the frame with it.
+  assign cfg_commit_load = payload && (words_left == 4'd1) && (cfg_wrote || config_write);
+
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      cfg_wrote <= 1'b0;
+    end else if (cfg_commit_load) begin
+      cfg_wrote <= 1'b0;
+    end else if (config_write) begin
+      cfg_wrote <= 1'b1;
+    end
+  end
+
+  tororo_clock_gate u_cfg_commit_gate (
+    .clk       (ring_clk),
+    .enable    (cfg_commit_load || rst),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_commit_clk)
+  );
+
+  always_ff @(posedge cfg_commit_clk) begin
+    if (rst) begin
+      cfg_commit <= CFG_RESET;
+    end else begin
+      cfg_commit <= cfg_register_next;
+    end
+  end
+
+  // While the core asks for a reload, a frame whose header entered before the
+  // core sampled the count at its release is passing, and a publication begun
+  // with it in the node would not count. One that entered later shows a
+  // different count, and once one has shown, no frame in the node is passing,
+  // until the core samples the count again at another release.
+  logic [1:0] reload_count_last;
+
+  always_ff @(posedge ring_clk) begin
+    reload_count_last <= reload_count_sync;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (rst || !cfg_reload_sync || (reload_count_sync != reload_count_last)) begin
+      reload_past <= 1'b0;
+    end else if (header_count != reload_count_sync) begin
+      reload_past <= 1'b1;
+    end
+  end
+
+  assign reload_hold = cfg_reload_sync && frame_open && !reload_past &&
+                       (header_count == reload_count_sync);
+
+  // A publication needs both handshake levels low, and a commit or a reload
+  // request from the core.
+  assign cfg_start   = !cfg_request && !cfg_ack_sync && !reload_hold &&
                        (cfg_dirty || cfg_reload_sync);
   assign cfg_pending = cfg_dirty || cfg_request || cfg_ack_sync;
 
   always_ff @(posedge ring_clk) begin
     if (rst) begin
       cfg_dirty <= 1'b1;
-    end else if (config_write) begin
-      cfg_dirty <= 1'b1;
     end else if (cfg_start) begin
       cfg_dirty <= 1'b0;
+    end else if (cfg_commit_load) begin
+      cfg_dirty <= 1'b1;
     end
   end
 
@@ -233,12 +322,12 @@ module tororo_ring
     .gated_clk (cfg_held_clk)
   );
 
-  // Held for the core until the request falls, with whether a header was in
-  // the node when the publication started and the parity of that header
+  // Held for the core until the request falls, with whether a frame was open
+  // when the publication started and that frame's header count
   always_ff @(posedge cfg_held_clk) begin
-    cfg_held        <= cfg_register;
-    cfg_held_header <= word_valid;
-    cfg_held_parity <= header_parity;
+    cfg_held       <= cfg_commit_load ? cfg_register_next : cfg_commit;
+    cfg_held_open  <= frame_open;
+    cfg_held_count <= header_count;
   end
 
   // --------------------------------------------------------------------------

@@ -59,16 +59,16 @@ reason = "strobe pin, three-flop synchronizer ahead of the edge detector"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control.u_ring.cfg_request", "u_control.u_ring.desc_request",
-          "u_control.u_ring.status_request", "u_control.u_ring.header_parity"]
+          "u_control.u_ring.status_request", "u_control.u_ring.header_count"]
 stages = 2
-reason = "four-phase request levels, and the parity of the headers that have entered the node, from the ring to the core"
+reason = "four-phase request levels, and the Gray-coded count of the headers that have entered the node, from the ring to the core"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control.cfg_ack", "u_control.cfg_reload", "u_control.desc_ack",
-          "u_control.status_ack"]
+          "u_control.status_ack", "u_control.reload_count"]
 stages = 2
-reason = "four-phase acknowledge and reload request levels from the core to the ring"
+reason = "four-phase acknowledge and reload request levels, and the Gray-coded header count sampled at the core's release, from the core to the ring"
 
 [[crossing]]
 scheme = "qualified"
