@@ -116,8 +116,8 @@ Only present elements are correlated and counted. An element whose four bits are
 mixed is treated as absent and sets a sticky error flag. The sender must keep or
 drop the four bytes of an element together.
 
-A group ends at the next beat of another user, at ``pilot_tlast``, or at the
-next strobe. Its correlation sums and element count are kept in the forward
+A group ends at the next beat of another user that is not late, at
+``pilot_tlast``, or at the next strobe. Its correlation sums and element count are kept in the forward
 memory of its symbol until the sweep of that symbol forms its measurement (phase,
 magnitude and element count), and one symbol-end entry follows the last group of
 every symbol. A beat whose slot or symbol tag differs from the open symbol, and that

@@ -220,8 +220,8 @@ one vector every 24 cycles. The three units take the vectors in turn, one every
 ----------
 
 A group is a run of beats with the same user and the same ``pilot_slot`` and
-``pilot_symbol`` tags. It ends at a beat of another user, at ``pilot_tlast``, at a
-strobe or at a beat of another symbol that is not late. Groups of a symbol must
+``pilot_symbol`` tags. It ends at a beat of another user or of another symbol that
+is not late, at ``pilot_tlast`` or at a strobe. Groups of a symbol must
 arrive in ascending user order, and each user sends at most one group a symbol.
 
 The group classifier applies the rules of this section at the entry of the beat
