@@ -12,7 +12,6 @@ module tororo_control_tb;
   localparam int STATUS_UNITS  = 3;
   localparam int RELEASE_BOUND = 6;
   localparam int BUSY_BOUND    = 7;
-  localparam int FRAMES_BOUND  = 16;
   localparam int STATUS_FRESH  = 12;
 
   // Register map, interface datasheet section 4.2
@@ -370,10 +369,9 @@ module tororo_control_tb;
   bit          frame_config;
   realtime     entry_time [$];
   realtime     config_end [$];
-  realtime     word_last_time      = -1.0e9;
-  realtime     word_before_release = -1.0e9;
-  realtime     ring_publish_from   = -1.0e9;
-  int          ring_edges_out      = 5;
+  realtime     config_until [$];
+  realtime     ring_publish_from = -1.0e9;
+  int          ring_edges_out    = 5;
 
   function automatic logic [15:0] header_word(logic [1:0] node, bit write, int count, logic [5:0] address);
     return {node, write, 3'(count - 1), 4'b0000, address};
@@ -486,6 +484,7 @@ module tororo_control_tb;
           if (frame_config) begin
             versions.push_back(cfg_model);
             version_time.push_back($realtime);
+            config_until.push_back($realtime + real'(write_window($realtime)) * ring_period);
             config_end.push_back($realtime);
           end
           frame_open   = 1'b0;
@@ -501,7 +500,7 @@ module tororo_control_tb;
     ring_busy     = 1'b0;
   endtask
 
-  // Last word into the node, and the 5th ring_clk edge out of a ring reset
+  // The 5th ring_clk edge out of a ring reset
   always @(posedge ring_rst_n) ring_edges_out = 0;
 
   always @(posedge ring_clk) begin
@@ -510,8 +509,6 @@ module tororo_control_tb;
       if (ring_edges_out == 5)
         ring_publish_from = $realtime;
     end
-    if (ring_in_valid === 1'b1)
-      word_last_time = $realtime;
   end
 
   // Output words are compared in order with the words sent
@@ -656,9 +653,8 @@ module tororo_control_tb;
   end
 
   always @(negedge core_rst) begin
-    release_before      = release_time;
-    release_time        = $realtime;
-    word_before_release = word_last_time;
+    release_before = release_time;
+    release_time   = $realtime;
   end
 
   always @(posedge core_rst) reset_time = $realtime;
@@ -838,20 +834,21 @@ module tororo_control_tb;
   // Release classes
   // --------------------------------------------------------------------------
 
-  localparam int CLASS_QUIET  = 0;
-  localparam int CLASS_IDLE   = 1;
-  localparam int CLASS_FRAMES = 2;
+  localparam int CLASS_QUIET = 0;
+  localparam int CLASS_BUSY  = 1;
+  localparam int CLASSES     = 2;
 
-  int  class_count [3];
-  real class_largest [3];
+  int  class_count [CLASSES];
+  real class_largest [CLASSES];
 
   // Under way, as the interface datasheet gives it: 2 to 7 ring_clk periods
-  // after the last word of a Kalman write, from the 5th to the 10th ring_clk
-  // edge out of a ring reset, and for 5 periods after a release. A release
-  // has one under way when such a time holds the start of its bound, or when
-  // one starts less than one clk period after that start, which the core can
-  // take as under way. The start of the bound can lie on a ring_clk edge, so
-  // the end is compared with a margin far below one period.
+  // after the last word of a Kalman write, or 2 to 12 when that word entered
+  // while an earlier publication was under way, from the 5th to the 10th
+  // ring_clk edge out of a ring reset, and for 5 periods after a release. A
+  // release has one under way when such a time holds the start of its bound,
+  // or when one starts less than one clk period after that start, which the
+  // core can take as under way. The start of the bound can lie on a ring_clk
+  // edge, so the end is compared with a margin far below one period.
   function automatic bit under_way_at(realtime from, realtime to, realtime at);
     realtime margin;
     margin = 0.01 * ring_period;
@@ -864,12 +861,29 @@ module tororo_control_tb;
     if (under_way_at(ring_publish_from, ring_publish_from + 5.0 * ring_period, at))
       return 1'b1;
     for (int i = config_end.size() - 1; i >= 0; i--) begin
-      if (config_end[i] + 7.0 * ring_period < at - ring_period)
+      if (config_end[i] + 12.0 * ring_period < at - ring_period)
         break;
-      if (under_way_at(config_end[i] + 2.0 * ring_period, config_end[i] + 7.0 * ring_period, at))
+      if (under_way_at(config_end[i] + 2.0 * ring_period, config_until[i], at))
         return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // Length of the window of a Kalman write whose last word enters now. A word
+  // on the edge that starts or ends an earlier window is inside it, so the ends
+  // are compared with a margin far below one period.
+  function automatic int write_window(realtime at);
+    realtime margin;
+    bit      earlier;
+    margin  = 0.01 * ring_period;
+    earlier = release_time >= 0.0 && at >= release_time - margin &&
+              at <= release_time + 5.0 * ring_period + margin;
+    if (at >= ring_publish_from - margin && at <= ring_publish_from + 5.0 * ring_period + margin)
+      earlier = 1'b1;
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 12.0 * ring_period >= at - margin; i--)
+      if (at >= config_end[i] + 2.0 * ring_period - margin && at <= config_until[i] + margin)
+        earlier = 1'b1;
+    return earlier ? 12 : 7;
   endfunction
 
   // Start of the first publication under way after the time, for the report
@@ -881,40 +895,26 @@ module tororo_control_tb;
       next = release_before;
     if (ring_publish_from > at && ring_publish_from < next)
       next = ring_publish_from;
-    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 7.0 * ring_period >= at; i--)
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 12.0 * ring_period >= at; i--)
       if (config_end[i] + 2.0 * ring_period > at && config_end[i] + 2.0 * ring_period < next)
         next = config_end[i] + 2.0 * ring_period;
     return next;
   endfunction
 
-  // Frames in the node: a word entered after the start of the bound and
-  // before the release
   function automatic int release_class(realtime from);
-    if (!publication_under_way(from))
-      return CLASS_QUIET;
-    if (word_before_release > from + 0.5 * ring_period)
-      return CLASS_FRAMES;
-    return CLASS_IDLE;
+    return publication_under_way(from) ? CLASS_BUSY : CLASS_QUIET;
   endfunction
 
   function automatic int class_bound(int kind);
-    case (kind)
-      CLASS_QUIET: return RELEASE_BOUND;
-      CLASS_IDLE:  return BUSY_BOUND;
-      default:     return FRAMES_BOUND;
-    endcase
+    return kind == CLASS_QUIET ? RELEASE_BOUND : BUSY_BOUND;
   endfunction
 
   function automatic string class_name(int kind);
-    case (kind)
-      CLASS_QUIET: return "no publication under way";
-      CLASS_IDLE:  return "a publication under way and the ring idle";
-      default:     return "a publication under way and frames in the node";
-    endcase
+    return kind == CLASS_QUIET ? "no publication under way" : "a publication under way";
   endfunction
 
   function automatic void class_clear();
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < CLASSES; kind++) begin
       class_count[kind]   = 0;
       class_largest[kind] = -1000.0;
     end
@@ -939,7 +939,7 @@ module tororo_control_tb;
   function automatic string class_summary();
     string text;
     text = "";
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < CLASSES; kind++) begin
       if (kind > 0)
         text = {text, ", "};
       if (class_count[kind] == 0)
@@ -1867,7 +1867,6 @@ module tororo_control_tb;
   localparam int BEHIND_IDLE   = 1;
   localparam int BEHIND_ALONE  = 2;
   localparam int STROBE_LEAD   = 8;
-  localparam int BEHIND_LEAD   = 16;
 
   typedef struct {
     int  kind;
@@ -1885,14 +1884,6 @@ module tororo_control_tb;
       BEHIND_IDLE:   return "publication under way, ring idle";
       default:       return "no publication under way, frames behind";
     endcase
-  endfunction
-
-  // A write that ends while an earlier publication is under way is published
-  // at the first header or idle cycle after that handshake closes. With frames
-  // behind it, a miss at 8 periods or more is only counted, and one at 16 or
-  // more fails.
-  function automatic int behind_bound(int kind);
-    return kind == BEHIND_FRAMES ? BEHIND_LEAD : STROBE_LEAD;
   endfunction
 
   // A Kalman write of 1 or 2 data words (values C) follows a write of the 7
@@ -1955,7 +1946,7 @@ module tororo_control_tb;
                                         version - 1) < 0)
       fail($sformatf("write_behind, %s: noise scale %04h in use from the strobe, a configuration not written last",
                      behind_name(kind), applied_bank[0]));
-    else if (!result.hit && lead >= real'(behind_bound(kind)))
+    else if (!result.hit && lead >= real'(STROBE_LEAD))
       fail($sformatf("write_behind, %s: noise scale %04h in use from the strobe %.2f ring_clk periods after a write of %0d data word%s, not %04h",
                      behind_name(kind), applied_bank[0], lead, result.count, plural(result.count),
                      versions[version][0]));
@@ -2012,7 +2003,7 @@ module tororo_control_tb;
       text = {text, $sformatf(", every trial on C from %.2f", every)};
     else
       text = {text, ", no trial on C above the largest missed lead"};
-    return {text, $sformatf(", %0d missed at %0d or more, bound %0d", missed_rule, STROBE_LEAD, behind_bound(kind))};
+    return {text, $sformatf(", %0d missed at %0d or more, bound %0d", missed_rule, STROBE_LEAD, STROBE_LEAD)};
   endfunction
 
   // The lead is swept from 4 to 18 ring_clk periods in steps of 1/16
