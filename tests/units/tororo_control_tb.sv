@@ -2435,6 +2435,133 @@ module tororo_control_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Release behind a short passing frame
+  // --------------------------------------------------------------------------
+
+  real passing_largest;
+  int  passing_early;
+  int  passing_late;
+  int  passing_stale;
+
+  // A Kalman write of 1 to 7 registers from NOISE_SCALE on, 0 to 2 idle cycles,
+  // then a frame of 1 to 3 data words for the next node, which passes at the
+  // release, and three frames of 8 data words for the next node back to back
+  // behind it. rst_n is low for 12 clk periods and rises the given number of
+  // ring_clk periods after the write's last word, inside the short frame, so
+  // that the write's publication is under way at the fall of rst.
+  task automatic release_behind_trial(real rise_after);
+    bank_t   bank;
+    int      count;
+    int      gap;
+    int      length;
+    int      version;
+    int      write_last;
+    int      short_head;
+    int      short_last;
+    int      choices [$];
+    int      choice;
+    int      kind;
+    real     periods;
+    realtime write_end;
+    realtime rise_time;
+    realtime from;
+
+    // Idle cycles and short frame lengths that hold the rise
+    choices = {};
+    for (int g = 0; g <= 2; g++)
+      for (int n = 1; n <= 3; n++)
+        if (real'(1 + g) < rise_after && rise_after + 1.05 * clk_period / ring_period < real'(1 + g + n))
+          choices.push_back(4 * g + n);
+    if (choices.size() == 0)
+      $fatal(1, "release_behind: no short frame holds a rise %.2f periods after the write", rise_after);
+    choice = choices[below(choices.size())];
+    gap    = choice / 4;
+    length = choice % 4;
+
+    wait_publication();
+    wait_clk(between(0, 30));
+    train_clear();
+    bank  = other_bank(cfg_model);
+    count = between(1, CONFIG_WORDS);
+    train_config(bank, count);
+    write_last = train_words.size() - 1;
+    short_head = train_words.size();
+    train_random(1'b0, length);
+    short_last = train_words.size() - 1;
+    train_gaps[short_head] = gap;
+    for (int f = 0; f < 3; f++)
+      train_random(1'b0, 8);
+    version = versions.size();
+
+    train_start();
+    write_end = word_entry(write_last);
+    rise_time = write_end + rise_after * ring_period;
+    fork
+      train_send();
+      begin
+        while ($realtime + 13.0 * clk_period < rise_time)
+          @(negedge clk);
+        pulse_reset(12);
+        wait_release();
+      end
+    join
+
+    // Stimulus as planned
+    if (entry_time[write_last] - write_end > 0.001 || write_end - entry_time[write_last] > 0.001 ||
+        versions.size() != version + 1)
+      $fatal(1, "release_behind: write ended at %.3f ns, not %.3f ns", entry_time[write_last], write_end);
+    if (pin_rise_time <= entry_time[short_head] || pin_rise_time >= entry_time[short_last])
+      fail($sformatf("release_behind: rst_n rose at %.3f ns, outside the short frame (%.3f to %.3f ns)",
+                     pin_rise_time, entry_time[short_head], entry_time[short_last]));
+
+    from    = rst_fall_time > entry_time[short_last] ? rst_fall_time : entry_time[short_last];
+    periods = (release_time - from) / ring_period;
+    if (periods > passing_largest)
+      passing_largest = periods;
+    kind = release_class(from);
+    if (kind != CLASS_BUSY)
+      fail($sformatf("release_behind: no publication under way at the start of the bound, rst_n rose %.2f ring_clk periods after the write",
+                     (pin_rise_time - write_end) / ring_period));
+    if (release_time <= entry_time[short_last] || port_release_time <= entry_time[short_last]) begin
+      passing_early++;
+      fail($sformatf("release_behind: core_rst fell %.2f and core_port_rst %.2f ring_clk periods before the passing frame's last word",
+                     (entry_time[short_last] - release_time) / ring_period,
+                     (entry_time[short_last] - port_release_time) / ring_period));
+    end
+    if (judge_class("release_behind", kind, periods, from, "the later of rst and the passing frame's last word"))
+      passing_late++;
+    if (cfg_outputs() != versions[version]) begin
+      passing_stale++;
+      fail($sformatf("release_behind: released on noise scale %04h, not the write's %04h (%0d register%s written)",
+                     cfg_outputs()[0], versions[version][0], count, plural(count)));
+    end
+    wait_ring(4);
+  endtask
+
+  // The rise of rst_n is swept from 2 to 5.9 ring_clk periods after the
+  // write's last word. The short frame's last word enters at most 6 periods
+  // after it, and rst_n must rise before that word.
+  task automatic test_release_behind(int trials);
+    int errors_before;
+    errors_before   = errors;
+    passing_largest = -1000.0;
+    passing_early   = 0;
+    passing_late    = 0;
+    passing_stale   = 0;
+    class_clear();
+    for (int trial = 0; trial < trials; trial++)
+      release_behind_trial(2.0 + 3.9 * (real'(trial) + uniform(0.0, 1.0)) / real'(trials));
+    if (class_count[CLASS_QUIET] + class_count[CLASS_BUSY] != trials)
+      fail($sformatf("release_behind: %0d releases judged, not %0d",
+                     class_count[CLASS_QUIET] + class_count[CLASS_BUSY], trials));
+    $display("release_behind: %0d trials, largest release %.2f ring_clk periods after rst or the passing frame's last word, bound %0d",
+             trials, passing_largest, BUSY_BOUND);
+    $display("release_behind: %0d released before the passing frame's last word, %0d later than the bound of their class, %0d not on the write's values, %0d errors",
+             passing_early, passing_late, passing_stale, errors - errors_before);
+    $display("release_behind: releases by class, %s", class_summary());
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -2521,6 +2648,8 @@ module tororo_control_tb;
       test_release_busy(200 * scale, 2 * scale);
     if (selected("write_behind"))
       test_write_behind(scale);
+    if (selected("release_behind"))
+      test_release_behind(128 * scale);
 
     wait_ring(20);
     if (expected.size() != 0)
