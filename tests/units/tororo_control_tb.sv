@@ -12,7 +12,6 @@ module tororo_control_tb;
   localparam int STATUS_UNITS  = 3;
   localparam int RELEASE_BOUND = 6;
   localparam int BUSY_BOUND    = 7;
-  localparam int FRAMES_BOUND  = 16;
   localparam int STATUS_FRESH  = 12;
 
   // Register map, interface datasheet section 4.2
@@ -370,10 +369,9 @@ module tororo_control_tb;
   bit          frame_config;
   realtime     entry_time [$];
   realtime     config_end [$];
-  realtime     word_last_time      = -1.0e9;
-  realtime     word_before_release = -1.0e9;
-  realtime     ring_publish_from   = -1.0e9;
-  int          ring_edges_out      = 5;
+  realtime     config_until [$];
+  realtime     ring_publish_from = -1.0e9;
+  int          ring_edges_out    = 5;
 
   function automatic logic [15:0] header_word(logic [1:0] node, bit write, int count, logic [5:0] address);
     return {node, write, 3'(count - 1), 4'b0000, address};
@@ -486,6 +484,7 @@ module tororo_control_tb;
           if (frame_config) begin
             versions.push_back(cfg_model);
             version_time.push_back($realtime);
+            config_until.push_back($realtime + real'(write_window($realtime)) * ring_period);
             config_end.push_back($realtime);
           end
           frame_open   = 1'b0;
@@ -501,7 +500,7 @@ module tororo_control_tb;
     ring_busy     = 1'b0;
   endtask
 
-  // Last word into the node, and the 5th ring_clk edge out of a ring reset
+  // The 5th ring_clk edge out of a ring reset
   always @(posedge ring_rst_n) ring_edges_out = 0;
 
   always @(posedge ring_clk) begin
@@ -510,8 +509,6 @@ module tororo_control_tb;
       if (ring_edges_out == 5)
         ring_publish_from = $realtime;
     end
-    if (ring_in_valid === 1'b1)
-      word_last_time = $realtime;
   end
 
   // Output words are compared in order with the words sent
@@ -656,9 +653,8 @@ module tororo_control_tb;
   end
 
   always @(negedge core_rst) begin
-    release_before      = release_time;
-    release_time        = $realtime;
-    word_before_release = word_last_time;
+    release_before = release_time;
+    release_time   = $realtime;
   end
 
   always @(posedge core_rst) reset_time = $realtime;
@@ -838,20 +834,21 @@ module tororo_control_tb;
   // Release classes
   // --------------------------------------------------------------------------
 
-  localparam int CLASS_QUIET  = 0;
-  localparam int CLASS_IDLE   = 1;
-  localparam int CLASS_FRAMES = 2;
+  localparam int CLASS_QUIET = 0;
+  localparam int CLASS_BUSY  = 1;
+  localparam int CLASSES     = 2;
 
-  int  class_count [3];
-  real class_largest [3];
+  int  class_count [CLASSES];
+  real class_largest [CLASSES];
 
   // Under way, as the interface datasheet gives it: 2 to 7 ring_clk periods
-  // after the last word of a Kalman write, from the 5th to the 10th ring_clk
-  // edge out of a ring reset, and for 5 periods after a release. A release
-  // has one under way when such a time holds the start of its bound, or when
-  // one starts less than one clk period after that start, which the core can
-  // take as under way. The start of the bound can lie on a ring_clk edge, so
-  // the end is compared with a margin far below one period.
+  // after the last word of a Kalman write, or 2 to 12 when that word entered
+  // while an earlier publication was under way, from the 5th to the 10th
+  // ring_clk edge out of a ring reset, and for 5 periods after a release. A
+  // release has one under way when such a time holds the start of its bound,
+  // or when one starts less than one clk period after that start, which the
+  // core can take as under way. The start of the bound can lie on a ring_clk
+  // edge, so the end is compared with a margin far below one period.
   function automatic bit under_way_at(realtime from, realtime to, realtime at);
     realtime margin;
     margin = 0.01 * ring_period;
@@ -864,12 +861,29 @@ module tororo_control_tb;
     if (under_way_at(ring_publish_from, ring_publish_from + 5.0 * ring_period, at))
       return 1'b1;
     for (int i = config_end.size() - 1; i >= 0; i--) begin
-      if (config_end[i] + 7.0 * ring_period < at - ring_period)
+      if (config_end[i] + 12.0 * ring_period < at - ring_period)
         break;
-      if (under_way_at(config_end[i] + 2.0 * ring_period, config_end[i] + 7.0 * ring_period, at))
+      if (under_way_at(config_end[i] + 2.0 * ring_period, config_until[i], at))
         return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // Length of the window of a Kalman write whose last word enters now. A word
+  // on the edge that starts or ends an earlier window is inside it, so the ends
+  // are compared with a margin far below one period.
+  function automatic int write_window(realtime at);
+    realtime margin;
+    bit      earlier;
+    margin  = 0.01 * ring_period;
+    earlier = release_time >= 0.0 && at >= release_time - margin &&
+              at <= release_time + 5.0 * ring_period + margin;
+    if (at >= ring_publish_from - margin && at <= ring_publish_from + 5.0 * ring_period + margin)
+      earlier = 1'b1;
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 12.0 * ring_period >= at - margin; i--)
+      if (at >= config_end[i] + 2.0 * ring_period - margin && at <= config_until[i] + margin)
+        earlier = 1'b1;
+    return earlier ? 12 : 7;
   endfunction
 
   // Start of the first publication under way after the time, for the report
@@ -881,40 +895,26 @@ module tororo_control_tb;
       next = release_before;
     if (ring_publish_from > at && ring_publish_from < next)
       next = ring_publish_from;
-    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 7.0 * ring_period >= at; i--)
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 12.0 * ring_period >= at; i--)
       if (config_end[i] + 2.0 * ring_period > at && config_end[i] + 2.0 * ring_period < next)
         next = config_end[i] + 2.0 * ring_period;
     return next;
   endfunction
 
-  // Frames in the node: a word entered after the start of the bound and
-  // before the release
   function automatic int release_class(realtime from);
-    if (!publication_under_way(from))
-      return CLASS_QUIET;
-    if (word_before_release > from + 0.5 * ring_period)
-      return CLASS_FRAMES;
-    return CLASS_IDLE;
+    return publication_under_way(from) ? CLASS_BUSY : CLASS_QUIET;
   endfunction
 
   function automatic int class_bound(int kind);
-    case (kind)
-      CLASS_QUIET: return RELEASE_BOUND;
-      CLASS_IDLE:  return BUSY_BOUND;
-      default:     return FRAMES_BOUND;
-    endcase
+    return kind == CLASS_QUIET ? RELEASE_BOUND : BUSY_BOUND;
   endfunction
 
   function automatic string class_name(int kind);
-    case (kind)
-      CLASS_QUIET: return "no publication under way";
-      CLASS_IDLE:  return "a publication under way and the ring idle";
-      default:     return "a publication under way and frames in the node";
-    endcase
+    return kind == CLASS_QUIET ? "no publication under way" : "a publication under way";
   endfunction
 
   function automatic void class_clear();
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < CLASSES; kind++) begin
       class_count[kind]   = 0;
       class_largest[kind] = -1000.0;
     end
@@ -939,7 +939,7 @@ module tororo_control_tb;
   function automatic string class_summary();
     string text;
     text = "";
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < CLASSES; kind++) begin
       if (kind > 0)
         text = {text, ", "};
       if (class_count[kind] == 0)
@@ -1867,7 +1867,6 @@ module tororo_control_tb;
   localparam int BEHIND_IDLE   = 1;
   localparam int BEHIND_ALONE  = 2;
   localparam int STROBE_LEAD   = 8;
-  localparam int BEHIND_LEAD   = 16;
 
   typedef struct {
     int  kind;
@@ -1885,14 +1884,6 @@ module tororo_control_tb;
       BEHIND_IDLE:   return "publication under way, ring idle";
       default:       return "no publication under way, frames behind";
     endcase
-  endfunction
-
-  // A write that ends while an earlier publication is under way is published
-  // at the first header or idle cycle after that handshake closes. With frames
-  // behind it, a miss at 8 periods or more is only counted, and one at 16 or
-  // more fails.
-  function automatic int behind_bound(int kind);
-    return kind == BEHIND_FRAMES ? BEHIND_LEAD : STROBE_LEAD;
   endfunction
 
   // A Kalman write of 1 or 2 data words (values C) follows a write of the 7
@@ -1955,7 +1946,7 @@ module tororo_control_tb;
                                         version - 1) < 0)
       fail($sformatf("write_behind, %s: noise scale %04h in use from the strobe, a configuration not written last",
                      behind_name(kind), applied_bank[0]));
-    else if (!result.hit && lead >= real'(behind_bound(kind)))
+    else if (!result.hit && lead >= real'(STROBE_LEAD))
       fail($sformatf("write_behind, %s: noise scale %04h in use from the strobe %.2f ring_clk periods after a write of %0d data word%s, not %04h",
                      behind_name(kind), applied_bank[0], lead, result.count, plural(result.count),
                      versions[version][0]));
@@ -2012,7 +2003,7 @@ module tororo_control_tb;
       text = {text, $sformatf(", every trial on C from %.2f", every)};
     else
       text = {text, ", no trial on C above the largest missed lead"};
-    return {text, $sformatf(", %0d missed at %0d or more, bound %0d", missed_rule, STROBE_LEAD, behind_bound(kind))};
+    return {text, $sformatf(", %0d missed at %0d or more, bound %0d", missed_rule, STROBE_LEAD, STROBE_LEAD)};
   endfunction
 
   // The lead is swept from 4 to 18 ring_clk periods in steps of 1/16
@@ -2444,6 +2435,133 @@ module tororo_control_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Release behind a short passing frame
+  // --------------------------------------------------------------------------
+
+  real passing_largest;
+  int  passing_early;
+  int  passing_late;
+  int  passing_stale;
+
+  // A Kalman write of 1 to 7 registers from NOISE_SCALE on, 0 to 2 idle cycles,
+  // then a frame of 1 to 3 data words for the next node, which passes at the
+  // release, and three frames of 8 data words for the next node back to back
+  // behind it. rst_n is low for 12 clk periods and rises the given number of
+  // ring_clk periods after the write's last word, inside the short frame, so
+  // that the write's publication is under way at the fall of rst.
+  task automatic release_behind_trial(real rise_after);
+    bank_t   bank;
+    int      count;
+    int      gap;
+    int      length;
+    int      version;
+    int      write_last;
+    int      short_head;
+    int      short_last;
+    int      choices [$];
+    int      choice;
+    int      kind;
+    real     periods;
+    realtime write_end;
+    realtime rise_time;
+    realtime from;
+
+    // Idle cycles and short frame lengths that hold the rise
+    choices = {};
+    for (int g = 0; g <= 2; g++)
+      for (int n = 1; n <= 3; n++)
+        if (real'(1 + g) < rise_after && rise_after + 1.05 * clk_period / ring_period < real'(1 + g + n))
+          choices.push_back(4 * g + n);
+    if (choices.size() == 0)
+      $fatal(1, "release_behind: no short frame holds a rise %.2f periods after the write", rise_after);
+    choice = choices[below(choices.size())];
+    gap    = choice / 4;
+    length = choice % 4;
+
+    wait_publication();
+    wait_clk(between(0, 30));
+    train_clear();
+    bank  = other_bank(cfg_model);
+    count = between(1, CONFIG_WORDS);
+    train_config(bank, count);
+    write_last = train_words.size() - 1;
+    short_head = train_words.size();
+    train_random(1'b0, length);
+    short_last = train_words.size() - 1;
+    train_gaps[short_head] = gap;
+    for (int f = 0; f < 3; f++)
+      train_random(1'b0, 8);
+    version = versions.size();
+
+    train_start();
+    write_end = word_entry(write_last);
+    rise_time = write_end + rise_after * ring_period;
+    fork
+      train_send();
+      begin
+        while ($realtime + 13.0 * clk_period < rise_time)
+          @(negedge clk);
+        pulse_reset(12);
+        wait_release();
+      end
+    join
+
+    // Stimulus as planned
+    if (entry_time[write_last] - write_end > 0.001 || write_end - entry_time[write_last] > 0.001 ||
+        versions.size() != version + 1)
+      $fatal(1, "release_behind: write ended at %.3f ns, not %.3f ns", entry_time[write_last], write_end);
+    if (pin_rise_time <= entry_time[short_head] || pin_rise_time >= entry_time[short_last])
+      fail($sformatf("release_behind: rst_n rose at %.3f ns, outside the short frame (%.3f to %.3f ns)",
+                     pin_rise_time, entry_time[short_head], entry_time[short_last]));
+
+    from    = rst_fall_time > entry_time[short_last] ? rst_fall_time : entry_time[short_last];
+    periods = (release_time - from) / ring_period;
+    if (periods > passing_largest)
+      passing_largest = periods;
+    kind = release_class(from);
+    if (kind != CLASS_BUSY)
+      fail($sformatf("release_behind: no publication under way at the start of the bound, rst_n rose %.2f ring_clk periods after the write",
+                     (pin_rise_time - write_end) / ring_period));
+    if (release_time <= entry_time[short_last] || port_release_time <= entry_time[short_last]) begin
+      passing_early++;
+      fail($sformatf("release_behind: core_rst fell %.2f and core_port_rst %.2f ring_clk periods before the passing frame's last word",
+                     (entry_time[short_last] - release_time) / ring_period,
+                     (entry_time[short_last] - port_release_time) / ring_period));
+    end
+    if (judge_class("release_behind", kind, periods, from, "the later of rst and the passing frame's last word"))
+      passing_late++;
+    if (cfg_outputs() != versions[version]) begin
+      passing_stale++;
+      fail($sformatf("release_behind: released on noise scale %04h, not the write's %04h (%0d register%s written)",
+                     cfg_outputs()[0], versions[version][0], count, plural(count)));
+    end
+    wait_ring(4);
+  endtask
+
+  // The rise of rst_n is swept from 2 to 5.9 ring_clk periods after the
+  // write's last word. The short frame's last word enters at most 6 periods
+  // after it, and rst_n must rise before that word.
+  task automatic test_release_behind(int trials);
+    int errors_before;
+    errors_before   = errors;
+    passing_largest = -1000.0;
+    passing_early   = 0;
+    passing_late    = 0;
+    passing_stale   = 0;
+    class_clear();
+    for (int trial = 0; trial < trials; trial++)
+      release_behind_trial(2.0 + 3.9 * (real'(trial) + uniform(0.0, 1.0)) / real'(trials));
+    if (class_count[CLASS_QUIET] + class_count[CLASS_BUSY] != trials)
+      fail($sformatf("release_behind: %0d releases judged, not %0d",
+                     class_count[CLASS_QUIET] + class_count[CLASS_BUSY], trials));
+    $display("release_behind: %0d trials, largest release %.2f ring_clk periods after rst or the passing frame's last word, bound %0d",
+             trials, passing_largest, BUSY_BOUND);
+    $display("release_behind: %0d released before the passing frame's last word, %0d later than the bound of their class, %0d not on the write's values, %0d errors",
+             passing_early, passing_late, passing_stale, errors - errors_before);
+    $display("release_behind: releases by class, %s", class_summary());
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -2530,6 +2648,8 @@ module tororo_control_tb;
       test_release_busy(200 * scale, 2 * scale);
     if (selected("write_behind"))
       test_write_behind(scale);
+    if (selected("release_behind"))
+      test_release_behind(128 * scale);
 
     wait_ring(20);
     if (expected.size() != 0)
