@@ -842,7 +842,7 @@ module tororo_control_tb;
   real class_largest [CLASSES];
 
   // Under way, as the interface datasheet gives it: 2 to 7 ring_clk periods
-  // after the last word of a Kalman write, or 2 to 12 when that word entered
+  // after the last word of a Kalman write, or 2 to 11 when that word entered
   // while an earlier publication was under way, from the 5th to the 10th
   // ring_clk edge out of a ring reset, and for 5 periods after a release. A
   // release has one under way when such a time holds the start of its bound,
@@ -861,7 +861,7 @@ module tororo_control_tb;
     if (under_way_at(ring_publish_from, ring_publish_from + 5.0 * ring_period, at))
       return 1'b1;
     for (int i = config_end.size() - 1; i >= 0; i--) begin
-      if (config_end[i] + 12.0 * ring_period < at - ring_period)
+      if (config_end[i] + 11.0 * ring_period < at - ring_period)
         break;
       if (under_way_at(config_end[i] + 2.0 * ring_period, config_until[i], at))
         return 1'b1;
@@ -880,10 +880,10 @@ module tororo_control_tb;
               at <= release_time + 5.0 * ring_period + margin;
     if (at >= ring_publish_from - margin && at <= ring_publish_from + 5.0 * ring_period + margin)
       earlier = 1'b1;
-    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 12.0 * ring_period >= at - margin; i--)
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 11.0 * ring_period >= at - margin; i--)
       if (at >= config_end[i] + 2.0 * ring_period - margin && at <= config_until[i] + margin)
         earlier = 1'b1;
-    return earlier ? 12 : 7;
+    return earlier ? 11 : 7;
   endfunction
 
   // Start of the first publication under way after the time, for the report
@@ -895,7 +895,7 @@ module tororo_control_tb;
       next = release_before;
     if (ring_publish_from > at && ring_publish_from < next)
       next = ring_publish_from;
-    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 12.0 * ring_period >= at; i--)
+    for (int i = config_end.size() - 1; i >= 0 && config_end[i] + 11.0 * ring_period >= at; i--)
       if (config_end[i] + 2.0 * ring_period > at && config_end[i] + 2.0 * ring_period < next)
         next = config_end[i] + 2.0 * ring_period;
     return next;
