@@ -316,8 +316,7 @@ addressed node replaces each with the contents of its register. Headers, the dat
 words of a write, and frames for another node pass unchanged. A word sampled on
 ``ring_in_data`` at one edge of ``ring_clk`` leaves on ``ring_out_data`` to be
 sampled by the next node two edges later. Idle cycles may fall between the words
-of a frame, but a frame should be sent without gaps, because a configuration
-publication waits for the frame to end. Frames may be sent back to back.
+of a frame, and frames may be sent back to back.
 
 4.2 Register map
 ----------------
@@ -361,14 +360,12 @@ periods after the core leaves reset it shows only what happened since.
 4.3 Configuration and descriptor writes
 ---------------------------------------
 
-A frame that writes Kalman registers is published to the core after it ends
-(``cfg_publishing`` is set meanwhile), and the core applies the new values at the
-next strobe. Values written by a frame whose last word enters the block at least 8
-``ring_clk`` periods before a rising edge of ``symbol_strobe`` are in use from that
-strobe on. When the frame ends while the publication of an earlier frame is still
-under way (section 6) and frames follow it back to back, its own publication waits
-for the next header or idle cycle after that handshake has closed, and the frame
-must end at least 16 periods before the strobe.
+A frame that writes Kalman registers is published to the core after its last
+word (``cfg_publishing`` is set meanwhile), with all the registers that it wrote,
+and the core applies the new values at the next strobe. Values written by a frame
+whose last word enters the block at least 8 ``ring_clk`` periods before a rising
+edge of ``symbol_strobe`` are in use from that strobe on, whatever frames follow
+it and whether or not an earlier publication is under way.
 
 A descriptor is written into DESC_DATA0 to DESC_DATA3, and the write of DESC_USER
 starts its transfer to the state memory, so one frame of six words carries it.
@@ -524,29 +521,26 @@ The core leaves reset on the registers as the ring holds them at its release, th
 written during the reset included.
 
 A configuration publication is under way from 2 to 7 ``ring_clk`` periods after the
-last word of a frame that writes a Kalman register enters the block, from the 5th
-to the 10th ``ring_clk`` edge after ``ring_rst_n`` rises, power-up included, and
-for 5 ``ring_clk`` periods after the core logic is released. One that starts
-between the 4th and the 5th ``clk`` edge after ``rst_n`` rises can be taken as
-under way at the release. One under way at the release is acknowledged without
-being applied and published again. A ring frame whose header enters before the 4th
-``clk`` edge after ``rst_n`` rises is passing at the release and delays it until
-its last word. One whose header enters between the 4th and the 5th edge can be
-taken as passing, and a later one is not. The bounds on the release of the core
-logic are given in the next table, in ``ring_clk`` periods from the 4th edge or
-from the last word of the passing frame, whichever is later.
+last word of a frame that writes a Kalman register enters the block, or from 2 to
+11 periods after it when that word enters while an earlier publication is under
+way. One is also under way from the 5th to the 10th ``ring_clk`` edge after
+``ring_rst_n`` rises, power-up included, and for 5 ``ring_clk`` periods after the
+core logic is released. One that starts between the 4th and the 5th ``clk`` edge
+after ``rst_n`` rises can be taken as under way at the release. One under way at
+the release is acknowledged without being applied and published again. A ring
+frame whose header enters before the 4th ``clk`` edge after ``rst_n`` rises is
+passing at the release and delays it until its last word. One whose header enters
+between the 4th and the 5th edge can be taken as passing, and a later one is not.
+Frames that follow the passing one do not delay the release. The bounds on the
+release of the core logic are given in the next table, in ``ring_clk`` periods
+from the 4th edge or from the last word of the passing frame, whichever is later.
 
 =============================================== =============
 Ring at the release                             Within
 =============================================== =============
 No publication under way                        6
-Publication under way, ring idle                7
-Publication under way, frames in the node       16
+Publication under way                           7
 =============================================== =============
-
-With frames in the node, the publication that is sent again waits for the next
-header or idle cycle after its handshake has closed, which can be the end of a
-frame that was not passing.
 
 The minimum length of each reset is given in the next table.
 

@@ -69,14 +69,12 @@ once ``rst`` has fallen, and it takes as the reload only a bank whose publicatio
 began after that (section 5). The reload therefore carries the values that the
 ring holds at the release, including those written during the reset. It takes at
 most 6 ``ring_clk`` periods after ``rst`` falls when the ring is out of reset and
-no frame or publication is passing, and at most 7 with a publication under way and
-the ring idle (interface datasheet, section 6, gives the other bounds). A frame
-that is passing delays the reload until its last word, and frames that follow it
-back to back do not, unless a publication under way at the release is sent again
-behind them. A frame whose header enters within one ``clk`` period after ``rst``
-falls can be taken as passing. A publication that began before the release, or one
-begun with the header of a passing frame in the node, is acknowledged and then
-published again. While the ring is in reset the core units stay in reset.
+no frame or publication is passing, and at most 7 with a publication under way
+(interface datasheet, section 6). A frame that is passing delays the reload until
+its last word, and frames that follow it do not. A frame whose header enters
+within one ``clk`` period after ``rst`` falls can be taken as passing. A
+publication that began before the release is acknowledged and then published
+again. While the ring is in reset the core units stay in reset.
 
 2.2 Minimum lengths
 -------------------
@@ -164,10 +162,9 @@ write, and frames for another node pass unchanged.
 Every valid word is sampled into an input register and leaves through an output
 register, so a word sampled on ``ring_in_data`` at one edge of ``ring_clk`` is
 sampled by the next node two edges later. Cycles with ``ring_in_valid`` low may
-fall between the words of a frame, and the node counts only valid words. A frame
-should still be sent without gaps, because a configuration publication waits for
-the frame to end (section 5). Frames may follow each other back to back. An
-unmapped address reads as zero and ignores writes.
+fall between the words of a frame, and the node counts only valid words. Frames
+may follow each other back to back. An unmapped address reads as zero and
+ignores writes.
 
 The node finds headers by counting words, so it has no way to find its place
 again in a frame that a reset has cut. No word may reach ``ring_in_valid`` from
@@ -202,47 +199,55 @@ Bit   Name             Access  Meaning
 
 The ring publishes its configuration registers after every frame that wrote one of
 them, after its own reset, and whenever the core asks for a reload, which it does
-after a core reset until the reload is applied. A publication starts only between
-frames, in a ``ring_clk`` cycle with no word in the node or with a header in it, so
-the registers written by one frame reach the core together. The ring copies the
-registers into a held bank, notes with them whether a header was in the node
-(``cfg_held_header``), and raises a request level (``cfg_request``). The core
-captures the held bank into its ``next`` copy and raises its acknowledge, and the
-ring then lowers the request. The round trip takes about 5 ``ring_clk`` periods,
-and writes made meanwhile are published in the next round.
+after a core reset until the reload is applied. The registers that a frame writes
+are committed together with its last word into a second bank (``cfg_commit``), so
+a publication can start in any ``ring_clk`` cycle, inside a frame or between
+frames, and still carries whole frames. One that starts with a frame's last word
+takes that frame with it. The ring copies the committed bank into a held bank,
+notes with it whether a frame was open and that frame's header count, and raises
+a request level (``cfg_request``). The core captures the held bank into its
+``next`` copy and raises its acknowledge, and the ring then lowers the request.
+The next publication can start 6 ``ring_clk`` periods after the last, and a
+frame committed meanwhile is published as soon as the handshake has closed.
 
 The core applies ``next`` to the ``cfg_*`` outputs at the next ``strobe_pulse``,
 or at once while the units wait in reset. Values written by a frame whose last
 word enters the block at least 8 ``ring_clk`` periods before a rising edge of
-``symbol_strobe`` are therefore in use from that strobe's event on, or 16 periods
-when the frame ends while an earlier publication is under way and frames follow it
-back to back (interface datasheet, section 4.3). The ``cfg_*``
-outputs change only at a ``strobe_pulse`` or while the units are in reset.
+``symbol_strobe`` are therefore in use from that strobe's event on, with the ring
+busy and with an earlier publication under way (interface datasheet, section 4.3).
+The ``cfg_*`` outputs change only at a ``strobe_pulse`` or while the units are in
+reset.
 
-After a core reset the unit raises the reload request (``cfg_reload``) once
-``rst`` has fallen. The node flips a header parity (``header_parity``) at the
-``ring_clk`` edge that samples each header, and the bank holds the parity of the
-header in the node when its publication started (``cfg_held_parity``). The core
-synchronizes the parity and samples it in the third cycle after ``rst`` fell,
-when every header that entered before the fall shows in it. A captured bank counts
-only under the conditions given in the next table.
+The node steps a two-bit Gray-coded header count (``header_count``) at the
+``ring_clk`` edge that samples each header. After a core reset the unit
+synchronizes the count and samples it in the third cycle after ``rst`` fell
+(``reload_count``), when every header that entered before the fall shows in it.
+Two cycles later it raises the reload request (``cfg_reload``) and sends the
+sample with it. While the request is up, the node holds back a publication as
+long as a frame is open whose header count equals the sample, until a header with
+another count has entered, because such a frame is passing and a bank taken
+inside it would not count. A captured bank counts only under the conditions given
+in the next table.
 
 ============================ ======================================================
 Publication began with       Condition
 ============================ ======================================================
-No word in the node          ``cfg_request`` seen low from the second cycle after
+No frame open                ``cfg_request`` seen low from the second cycle after
                              ``rst`` fell (``cfg_armed``)
-A header in the node         As above, and the header's parity differs from the
-                             sample, or ``cfg_request`` was seen low after the
-                             parity had changed from the sample
+A frame open                 As above, and the frame's header count differs from
+                             the sample, or ``cfg_request`` was seen low after the
+                             count had changed from the sample
                              (``cfg_armed_header``)
 ============================ ======================================================
 
-Either condition on a header shows that it entered after the sample. Headers are
-at least two ``ring_clk`` periods apart, and the request of a counted bank rose
-after the sample, so no other header falls between the bank's and the sample. A
-bank that does not count is acknowledged but not applied, and the ring publishes
-again.
+Either condition on an open frame shows that its header entered after the sample.
+Headers are at least two ``ring_clk`` periods apart and the request of a counted
+bank rose after the sample, so the count of an open frame can equal the sample
+after four further headers only when the request was seen low in between. A bank
+that does not count is acknowledged but not applied, and the ring publishes
+again. Only a publication under way at the release, or one that the node starts
+inside the passing frame before the request has reached it, is sent again in this
+way.
 
 6. Descriptor write
 ===================
@@ -283,13 +288,14 @@ Source                                 Destination                           Sch
 u_ring/cfg_request                     u_cfg_request_sync                    Synchronizer
 u_ring/desc_request                    u_desc_request_sync                   Synchronizer
 u_ring/status_request                  u_status_request_sync                 Synchronizer
-u_ring/header_parity                   u_header_parity_sync                  Synchronizer
+u_ring/header_count (Gray)             u_header_count_sync                   Synchronizer
 cfg_ack                                u_ring/u_cfg_ack_sync                 Synchronizer
 cfg_reload                             u_ring/u_cfg_reload_sync              Synchronizer
+reload_count (Gray)                    u_ring/u_reload_count_sync            Synchronizer
 desc_ack                               u_ring/u_desc_ack_sync                Synchronizer
 status_ack                             u_ring/u_status_ack_sync              Synchronizer
-u_ring/cfg_held, cfg_held_header,      cfg_next, gate u_cfg_next_gate,       Held data
-cfg_held_parity                        and cfg_fresh
+u_ring/cfg_held, cfg_held_open,        cfg_next, gate u_cfg_next_gate,       Held data
+cfg_held_count                         and cfg_fresh
 u_ring/desc_user, desc_data            desc_wr_user, desc_wr_data,           Held data
                                        gate u_desc_gate
 status_held                            u_ring/status_snapshot,               Held data
@@ -307,6 +313,13 @@ four-phase order holds through a reset of either side. Each held bank changes on
 when its transfer starts, at least two cycles of the receiving clock before it is
 captured. The ring's reset holds every request low, which clears the acknowledges
 at power-up.
+
+The header count steps at most once in two ``ring_clk`` periods, one bit at a
+time. Its sample (``reload_count``) changes only while the reload request is low
+and settles two ``clk`` periods before the request rises. At a core reset that
+comes while the ring still sees the old request, the sample can step in both bits
+there, and the node then starts or holds back a publication that the core judges
+by its own sample.
 
 9. Wrappers
 ===========
