@@ -12,23 +12,23 @@ design in the block specification.
 1. Views
 ========
 
-The hand-off views of release 4.2 are written by ``make views`` into
-``build/tororo_cpt/views`` from the layout of the release 4.2 commit (91b09dc).
-Unless another run is named, the figures of these notes were measured on the
-views and reports of run F27, which built them at commit a2384a4. The release
-run F28 built every view again from a fresh clone of the release commit, equal
-to run F27's by SHA-256 but for the GDS header dates, and ``make
-release-signoff RELEASE=4.2`` rebuilds them from that commit. Release 4.2 keeps the
-ports, pins, outline, supply straps, clocks, modes, port budgets and memories of
-releases 4.0 and 4.1 and mends the control unit's configuration publication, so
-the netlist, the timing models, the scan chains, power and leakage are new
-(section 11). Release 4.1 (commit d99528d, views of run F24, rebuilt by ``make
+The hand-off views of release 4.3 are written by ``make views`` into
+``build/tororo_cpt/views`` from the layout of the release 4.3 commit. Unless
+another run is named, the figures of these notes were measured on the views and
+reports of run F30, which built them at commit 96dc5f6, whose RTL,
+constraints and layout files are those of the release. Release 4.3 keeps the ports, pins, outline,
+supply straps, clocks, modes, port budgets and memories of releases 4.0 to 4.2
+and lets the control unit's configuration publication start in any ``ring_clk``
+cycle, so the netlist, the timing models, the scan chains, power and leakage are
+new (section 12). Release 4.2 (commit 91b09dc, views of run F27, rebuilt by
+``make release-signoff RELEASE=4.2``) changed the same publication (section 11).
+Release 4.1 (commit d99528d, views of run F24, rebuilt by ``make
 release-signoff RELEASE=4.1``) mended the control unit's handling of a core
 reset (section 10). Release 4.0 (commit e497331, views of run F20, rebuilt by
 ``make release-signoff RELEASE=4.0``) kept the ports and pins of release 3.0 and
 changed the logic behind the pilot port (section 9). Section 7 gives what
 changed for the chip in release 2.0 against release 1.1, and section 8 the pins
-that release 3.0 placed in its smaller outline, which releases 4.0 to 4.2 keep.
+that release 3.0 placed in its smaller outline, which releases 4.0 to 4.3 keep.
 
 The views of the earlier releases are built from their own commits: ``make
 release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``3.0``, ``4.0``, ``4.1`` or ``4.2`` extracts the
@@ -109,9 +109,9 @@ netlist, the LEF and both models have the same signal pins, bit for bit and with
 the same directions. It also checks that VDD and VSS are supply pins on M9 in the
 LEF and in both models, and that every clock-to-output delay of the FF model is
 below that of the SS model. It then gives the SS model in place of the FF model,
-which must be refused. In run F27 the views agreed, with clock-to-output delays
-of 346.3 to 770.9 ps at SS and 178.4 to 392.4 ps at FF (363.9 to 797.1 ps and
-188.0 to 402.3 ps in release 4.1), and the swapped pair was refused on both
+which must be refused. In run F30 the views agreed, with clock-to-output delays
+of 367.7 to 821.8 ps at SS and 187.4 to 423.3 ps at FF (346.3 to 770.9 ps and
+178.4 to 392.4 ps in release 4.2), and the swapped pair was refused on both
 counts. The check does not read the SDC view back. The LEF's
 obstructions are compared with the layout when the LEF is written (section 3),
 and ``make check-pin-access`` routes a trial top to its pins (section 6).
@@ -124,15 +124,15 @@ is inset by 2.16 um on every side. Releases 1.0 to 2.1 had an outline of
 177.012 × 220.320 um (38,999 um²), fixed at RTL freeze from the statement of
 work's 56% starting utilization. The outline of release 3.0 is set by area
 recovery instead and no longer by the 56% rule (specification, section 8.1),
-and releases 4.0 to 4.2 keep it. At 56% the core would hold less than the
-cells that the block already has, and in run F27 cells, taps and macros fill
-71.6% of it (71.5% in release 4.1). A later layout of this outline keeps it and every pin.
+and releases 4.0 to 4.3 keep it. At 56% the core would hold less than the
+cells that the block already has, and in run F30 cells, taps and macros fill
+72.0% of it (71.6% in release 4.2). A later layout of this outline keeps it and every pin.
 
 Every pin lies on the outline edge. The pin groups are given in the next table,
 with positions as pin centres from the lower left corner of the outline. They
 were measured on the LEF of run F20, which agrees with its final DEF at every
-signal pin, and are those of release 3.0's LEF of run F17. The LEFs of runs F24
-and F27 have the same pin layers and sizes, and the pin check found every pin of
+signal pin, and are those of release 3.0's LEF of run F17. The LEFs of runs F24,
+F27 and F30 have the same pin layers and sizes, and the pin check found every pin of
 their final DEFs at the place that the rule of section 8 gives.
 
 ============================== ====== ======== ==================== =======================
@@ -161,8 +161,8 @@ last VDD strap at x = 156.36 to 157.96 um, because the next VDD strap would
 reach past the core's east edge at x = 167.886 um. Release 2.1 had 16 of each,
 up to y = 218.169 um. Under the straps the block's own M8 mesh runs
 horizontally, 1.6 um wide at the same 10.8 um pitch. These figures were measured
-on the LEF and final DEF of run F17, and the LEFs of runs F20, F24 and F27 have
-the same straps.
+on the LEF and final DEF of run F17, and the LEFs of runs F20, F24, F27 and F30
+have the same straps.
 The chip's M9 mesh must run over the block on exactly these straps, because M9
 is the top routing layer and there is no metal above it to reach them from.
 
@@ -176,7 +176,7 @@ the outline edge, so a chip wire reaches the pin along the pin's track from
 outside the block. The layers above and below a pin stay obstructed, so a via to
 a pin must be placed outside the outline. The pins and cuts are given in the
 next table, as width along the edge by depth into the block, from the LEF of run
-F17. The LEFs of runs F20, F24 and F27 have the same pins and as many
+F17. The LEFs of runs F20, F24, F27 and F30 have the same pins and as many
 obstruction rectangles on each layer.
 
 ======  =====  ==================  ==================  =======================
@@ -197,15 +197,15 @@ them. ``scripts/views_abstract.tcl`` therefore compares every instance, wire,
 via and supply shape near the edges with the cuts, and writes no LEF if a shape
 of another net lies in a cut, or if a shape wider than the minimum width lies
 within 0.072 um of one, where the design rule width would understate it. On the
-final DEFs of runs F17, F20, F24 and F27 neither occurs. On the final DEF of run F4, a cut
+final DEFs of runs F17, F20, F24, F27 and F30 neither occurs. On the final DEF of run F4, a cut
 grown by 0.072 um instead of the minimum spacing was seen to stop the script on
 90 shapes of neighbouring nets, and a width limit of half the minimum width on
 263 shapes.
 
 The block's static IR drop, at most 3% per rail, is measured from its M9 straps
 with 4 mW for each 256×256 memory and 1.5 mW for the 256×64 memory. Sign-off of
-run F27 read 0.20% on VDD and 0.19% on VSS (1.41 and 1.35 mV), as in releases
-3.0 to 4.1, with the block
+run F30 read 0.20% on VDD and 0.19% on VSS (1.41 and 1.35 mV), as in releases
+3.0 to 4.2, with the block
 fed on all of its M9 straps. The drop of the chip's grid up to the straps adds to
 it, so the two levels must share the SoC's budget.
 
@@ -238,25 +238,25 @@ The timing models carry the block's clock tree as the min_clock_tree_path and
 max_clock_tree_path arcs of ``clk`` and ``ring_clk``. The chip's clock tree must
 treat each clock pin as a sink with that insertion delay. Otherwise the port
 budgets of section 5 do not hold. The insertion delays are given in the next
-table. The register arrivals come from the clock reports of run F27, which time
+table. The register arrivals come from the clock reports of run F30, which time
 the tree with the block's input drive on the clock pin. The arc is the models'
 max_clock_tree_path for a rising edge at zero input transition, read from the
-timing models of run F27.
+timing models of run F30.
 
 ========== ====== ================================= ==============
 Clock      Corner Register arrival, mean (range)    Model arc
 ========== ====== ================================= ==============
-clk        SS     424.9 ps (403.0 to 445.2)         429.0 ps
-clk        FF     226.7 ps (210.8 to 236.9)         231.4 ps
-ring_clk   SS     240.4 ps (234.3 to 247.1)         228.6 ps
-ring_clk   FF     127.1 ps (122.3 to 131.5)         124.6 ps
+clk        SS     445.4 ps (433.1 to 462.0)         442.5 ps
+clk        FF     235.5 ps (227.1 to 247.5)         239.9 ps
+ring_clk   SS     248.5 ps (238.8 to 258.1)         237.4 ps
+ring_clk   FF     131.5 ps (124.8 to 137.8)         130.4 ps
 ========== ====== ================================= ==============
 
-The min_clock_tree_path arc of ``clk`` is lower (288.7 ps at SS and 160.1 ps at
+The min_clock_tree_path arc of ``clk`` is lower (340.7 ps at SS and 186.7 ps at
 FF for a rising edge at zero input transition), because it includes the memory
 clock pins, which are tapped early from the tree (specification, section 7).
-Every arc differs from release 4.1's, whose tree was built for another netlist
-(section 11), so the chip's clock trees must use the arcs of release 4.2. The
+Every arc differs from release 4.2's, whose tree was built for another netlist
+(section 12), so the chip's clock trees must use the arcs of release 4.3. The
 ``ring_clk`` pin stands at the west end of the ring group's range (section 8),
 45 um west of its release 2.1 place next to ``clk``. In release 2.1 (run F14)
 its registers arrived at 184.6 ps on average at SS, and in release 3.0 (run
@@ -264,10 +264,10 @@ F17) at 318.6 ps with a model arc of 314.8 ps. Its ports have budgets of 4 ns,
 so these changes cost no timing.
 
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
-Chains 0 to 14 run on ``clk`` with 1,028 or 1,029 flops each (15,431 in all),
-and chain 15 runs on ``ring_clk`` with 403 flops, as the scan chain view of run
-F27 lists them. Release 4.1's chains held 15,425 and 400 flops, so scan
-patterns must follow the scan chain view of release 4.2. Each chain runs
+Chains 0 to 14 run on ``clk`` with 1,029 flops each (15,435 in all), and chain
+15 runs on ``ring_clk`` with 525 flops, as the scan chain view of run F30 lists
+them. Release 4.2's chains held 15,431 and 403 flops, so scan patterns must
+follow the scan chain view of release 4.3. Each chain runs
 from ``scan_in[i]`` to ``scan_out[i]`` through the flops that the scan chain
 view lists. No cell reads ``scan_mode``, which only marks the mode.
 
@@ -298,7 +298,7 @@ Every port, in scan shift      clk, or      4 ns (40% of the shift period)
 ============================== ============ ============================================
 
 The combiner sits across the die, so the data output has the largest budget. The
-SDC view of run F27 holds every budget of the table, as in releases 3.0 to 4.1.
+SDC view of run F30 holds every budget of the table, as in releases 3.0 to 4.2.
 Paths between instances on the register ring are timed at the chip with the
 timing models. The resets and ``symbol_strobe`` enter synchronizers, so they have
 no budget outside the block and no hold check. Inside the block each is bounded
@@ -321,7 +321,7 @@ obstruction and no violation. It then runs the same LEF without the design rule
 width, which must fail.
 
 The results are given in the next table. The first two rows come from ``make
-check-pin-access`` in run F27, which gave the same counts as runs F17, F20 and F24, and the
+check-pin-access`` in run F30, which gave the same counts as runs F17, F20, F24 and F27, and the
 last row from the trial script run by hand at commit aad7fa6 with
 ``ACCESS_LEF`` naming the LEF of release 1.0, in the trial top of that outline
 (194.292 × 237.600 um).
@@ -552,20 +552,11 @@ gives. A chip that integrated release 4.1 keeps its pin connections, supply mesh
 and port budgets, and takes the new netlist, SPEF, GDS, timing models and scan
 chain view.
 
-One outcome at the register ring changes, and the interface datasheet gives it.
-A configuration publication starts between frames, in a cycle with no word in
-the node or with a header in it, so the ring master may send frames back to
-back. Values written by a frame whose last word enters the block at least 8
-``ring_clk`` periods before a rising edge of ``symbol_strobe`` are in use from
-that strobe on, with the ring busy as well, except that a frame ending while an
-earlier publication is under way, with frames back to back behind it, needs 16
-periods (section 4.3). After a core reset
-the frame passing at the release delays it until its last word, and the frames
-behind it delay it only when a publication under way at the release is sent
-again behind them. The bounds on the release are given in the interface
-datasheet (section 6): 6 ``ring_clk`` periods with no publication under way, 7
-with one under way and the ring idle, and 16 with one under way and frames in
-the node.
+One outcome at the register ring changes. A configuration publication starts
+between frames, in a cycle with no word in the node or with a header in it, so
+the ring master may send frames back to back, and after a core reset the frame
+passing at the release delays it until its last word. Release 4.3 (section 12)
+gives the outcomes that hold now.
 
 The figures that changed from release 4.1 to release 4.2 are given in the next
 table. The release 4.1 values are those of run F24.
@@ -597,3 +588,56 @@ The chip's clock trees must take the new insertion arcs. Power at the workload
 and leakage move by less than 0.1 mW and 1 uW, so each instance's power budget
 holds. The static IR drop, the pin cuts, the port budgets and the SDC view's
 constraints are unchanged.
+
+12. Release 4.3
+===============
+
+Release 4.3 changes nothing at the pins, the supply straps or the port budgets.
+The LEF of run F30 has the outline, the 335 pins and the obstruction rectangles
+on every layer of run F27's LEF (release 4.2), as a comparison of the two files
+run once showed, and its SDC view differs from run F27's only in the reference
+register of the port budgets. The pin check found every pin of its final DEF at
+the place that the rule of section 8 gives. A chip that integrated release 4.2
+keeps its pin connections, supply mesh and port budgets, and takes the new
+netlist, SPEF, GDS, timing models and scan chain view.
+
+Two outcomes at the register ring change, and the interface datasheet gives
+them. Values written by a frame whose last word enters the block at least 8
+``ring_clk`` periods before a rising edge of ``symbol_strobe`` are in use from
+that strobe on, whatever frames follow the write and whether or not an earlier
+publication is under way (section 4.3). After a core reset only the frame that
+is passing at the release delays it, until its last word, and the release comes
+within 6 ``ring_clk`` periods with no publication under way and within 7 with
+one under way (section 6). The ring master may send frames back to back, and
+idle cycles inside a frame delay only that frame's own publication.
+
+The figures that changed from release 4.2 to release 4.3 are given in the next
+table. The release 4.2 values are those of run F27.
+
+================================================ ====================== ======================
+Figure                                           Release 4.2 (run F27)  Release 4.3 (run F30)
+================================================ ====================== ======================
+``clk`` register arrival at SS, mean (range)     424.9 ps (403.0 to     445.4 ps (433.1 to
+                                                 445.2)                 462.0)
+``clk`` register arrival at FF, mean (range)     226.7 ps (210.8 to     235.5 ps (227.1 to
+                                                 236.9)                 247.5)
+``clk`` max_clock_tree_path arc, SS and FF       429.0 ps, 231.4 ps     442.5 ps, 239.9 ps
+``clk`` min_clock_tree_path arc, SS and FF       288.7 ps, 160.1 ps     340.7 ps, 186.7 ps
+``ring_clk`` register arrival at SS, FF (mean)   240.4 ps, 127.1 ps     248.5 ps, 131.5 ps
+``ring_clk`` max_clock_tree_path arc, SS and FF  228.6 ps, 124.6 ps     237.4 ps, 130.4 ps
+Clock-to-output delay at SS                      346.3 to 770.9 ps      367.7 to 821.8 ps
+Clock-to-output delay at FF                      178.4 to 392.4 ps      187.4 to 423.3 ps
+Scan chains 0 to 14 on ``clk``                   1,028 or 1,029 flops   1,029 flops (15,435)
+                                                 (15,431)
+Scan chain 15 on ``ring_clk``                    403 flops              525 flops
+Power at the workload (memories)                 53.2 mW (33.3 mW)      53.1 mW (33.3 mW)
+TT leakage of the cells after Vt recovery        43.4 uW                36.3 uW
+TT leakage of the block, memories included       687.9 uW               680.8 uW
+(estimate)
+Utilization (cells, taps and macros)             71.6%                  72.0%
+================================================ ====================== ======================
+
+The chip's clock trees must take the new insertion arcs, which are 13.5 ps later
+for ``clk`` at SS. Power at the workload and leakage fall by less than 0.1 mW and
+8 uW, so each instance's power budget holds. The static IR drop, the pin cuts,
+the port budgets and the SDC view's constraints are unchanged.

@@ -4,33 +4,37 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 4.2, commit 91b09dc, is the current design and is signed off by
+macros. Release 4.3 is the current design. It is release 4.2 with the control unit's configuration
+publication free to start in any ``ring_clk`` cycle, so that a publication that
+falls due while an earlier one is under way, or the reload after a core reset,
+no longer waits for frames that follow a write or the passing frame (section 1).
+Its ports, pins, outline, clocks, modes and memories are those of release 4.2,
+and its block was laid out again. Release 4.2, commit 91b09dc, is signed off by
 its release run F28. It is release 4.1 with the control unit's configuration
 publication and its reload after a core reset changed, so that frames sent back
-to back no longer hold off a publication or the core's release (section 1). Its
-ports, pins, outline, clocks, modes and memories are those of release 4.1, and
-its block was laid out again. Release 4.1, commit d99528d, is signed off by its
-release run F25. It is release 4.0 with the control unit's handling of a core
-reset mended: the configuration that the core leaves reset on is the one that
-the ring holds at the release, and the status, configuration and descriptor
-handshakes keep their order through the reset (section 2). Its ports, pins,
-outline, clocks, modes and memories are those of release 4.0, and its block was
-laid out again. Release 4.0, commit e497331, is signed off by its release run
-F21. It takes every full DM-RS symbol at two elements a cycle, whatever its
-group lengths, with the function, ports, pins, outline, clocks, modes and
-memories of release 3.0 (section 3). It is rebuilt with ``make release-signoff
-RELEASE=4.0``. Release 3.0, commit b656efc, is signed off by its release run
-F18. It lays the netlist of release 2.1 into a die of 35,995 um² instead of
-38,999 um², with the same function, ports, pin edges, clocks, modes and memories
-(section 4). Release 2.1, commit e3fd7f7, is signed off by its release run F14.
-It has the RTL, constraints, layout and views of release 2.0 (commit bd0425f)
-and adds top-level testbench cases for the corners of the revised pilot phase
-estimator, with which the sign-off command's mutant bar is met. Release 2.0
-revised the estimator so that the pilot port takes two elements a cycle, and its
-release run F10 passed every check but the mutant bar, so release 2.0 itself is
-not signed off. Section 1 describes release 4.2, section 2 release 4.1, section
-3 release 4.0, section 4 release 3.0, section 5 release 2.1, section 6 release
-2.0, section 7 release 1.1 and section 8 release 1.0.
+to back no longer hold off every publication or the core's release (section 2).
+Release 4.1, commit d99528d, is signed off by its release run F25. It is release
+4.0 with the control unit's handling of a core reset mended: the configuration
+that the core leaves reset on is the one that the ring holds at the release, and
+the status, configuration and descriptor handshakes keep their order through the
+reset (section 3). Releases 4.2 and 4.1 keep the ports, pins, outline, clocks,
+modes and memories of release 4.0, and each block was laid out again. Release
+4.0, commit e497331, is signed off by its release run F21. It takes every full
+DM-RS symbol at two elements a cycle, whatever its group lengths, with the
+function, ports, pins, outline, clocks, modes and memories of release 3.0
+(section 4). It is rebuilt with ``make release-signoff RELEASE=4.0``. Release
+3.0, commit b656efc, is signed off by its release run F18. It lays the netlist
+of release 2.1 into a die of 35,995 um² instead of 38,999 um², with the same
+function, ports, pin edges, clocks, modes and memories (section 5). Release 2.1,
+commit e3fd7f7, is signed off by its release run F14. It has the RTL,
+constraints, layout and views of release 2.0 (commit bd0425f) and adds top-level
+testbench cases for the corners of the revised pilot phase estimator, with which
+the sign-off command's mutant bar is met. Release 2.0 revised the estimator so
+that the pilot port takes two elements a cycle, and its release run F10 passed
+every check but the mutant bar, so release 2.0 itself is not signed off. Section
+1 describes release 4.3, section 2 release 4.2, section 3 release 4.1, section 4
+release 4.0, section 5 release 3.0, section 6 release 2.1, section 7 release
+2.0, section 8 release 1.1 and section 9 release 1.0.
 
 Release 1.1, commit b1a2730, is release 1.0 with its first functional ECO, made
 on the routed database that release 1.0 signed off. Run F5 gave SIGNOFF PASS for
@@ -52,39 +56,133 @@ release-signoff RELEASE=3.0``, also at 8 layout threads, and run F19 did so with
 SIGNOFF PASS and the files of run F18 (runs record r24_release_3_0). Release
 4.0 is rebuilt with ``make release-signoff RELEASE=4.0`` at 8 layout threads,
 and run F22 did so with SIGNOFF PASS and the files of run F21 (runs record
-r26_release_4_0). The targets of sections 4 to 8 are those of the
+r26_release_4_0). The targets of sections 5 to 9 are those of the
 release commits, run inside their extracted folders.
 
-1. Release 4.2
+1. Release 4.3
 ==============
 
 1.1 Change
 ----------
 
+Release 4.3 changes the control unit alone, in its configuration publication
+(runs record r29_release_4_3). The ring node commits the registers that a frame
+writes together with the frame's last word, and a publication copies the
+committed registers, so it can start in any ``ring_clk`` cycle and still carries
+whole frames. A publication that falls due while an earlier one is under way
+starts as soon as that handshake has closed, and no longer waits for the end of
+the frame then in the node. Values written by a frame whose last word enters the
+block at least 8 ``ring_clk`` periods before a rising edge of ``symbol_strobe``
+are in use from that strobe on, whatever frames follow it (interface datasheet,
+section 4.3).
+
+After a core reset the node holds back the reload only while the frame that is
+passing at the release is open, and frames that follow it no longer delay the
+release. The core logic is released within 6 ``ring_clk`` periods with no
+publication under way and within 7 with one under way, counted from the 4th
+``clk`` edge after ``rst_n`` rises or from the passing frame's last word,
+whichever is later (interface datasheet, section 6). To tell the passing frame
+from the frames behind it, the node keeps a two-bit Gray-coded header count in
+place of release 4.2's header parity, and the core sends the count that it
+sampled at its release back to the node with the reload request, which rises
+four ``clk`` periods later than in release 4.2 (control chapter, sections 5 and
+8). In release 4.2 a publication started only in a cycle with no word in the
+node or with a header in it, so it could wait up to 9 periods for the frame then
+in the node.
+
+1.2 Sign-off
+------------
+
+Run F30 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
+96dc5f6, from an empty build folder at 8 layout threads, and ended ``SIGNOFF
+PASS tororo_cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record``. Every project check beside the
+command passed. The clock report, the Vt-mix report and the utilization report
+were written, the scan shift passed through every chain and caught the chain
+broken on purpose, and the four-state run of the netlist caught its run without
+reset. The views agreed and refused the swapped SS and FF pair, and the pin
+access trial refused the LEF's copy without the design rule width. The floorplan
+check (71.0% placed) and the pin check passed on the same layout. The figures
+that moved are given in the next table beside those of release 4.2's run F27.
+
+=========================================================  ======================  ======================
+Figure                                                     Release 4.2 (F27)       Release 4.3 (F30)
+=========================================================  ======================  ======================
+Synthesized cells, registers                               73,568, 15,834          75,112, 15,960
+Standard-cell area (placed cells)                          12,631.5 um² (79,910)   12,760.2 um² (81,270)
+Utilization, placed and routed                             70.5%, 71.6%            71.0%, 72.0%
+Setup slack, ``func`` and ``shift``, SS                    +13.6 ps, +370.0 ps     +13.3 ps, +326.7 ps
+Hold slack, FF                                             +12.0 ps                +8.9 ps
+Port registers against the mean ``clk`` arrival at SS      13.5 ps                 11.0 ps
+Power at the workload (memories)                           53.2 mW (33.3 mW)       53.1 mW (33.3 mW)
+TT leakage of the cells, before and after the Vt recovery  95.7, 43.4 uW           86.5, 36.3 uW
+SLVT, LVT, RVT after the recovery                          3.9, 12.3, 83.8%        2.8, 12.4, 84.8%
+Wire length                                                531.1 mm                526.6 mm
+Global routing overflow (tracks)                           6                       3
+=========================================================  ======================  ======================
+
+The port-register figure is that of the project's clock report, and the sign-off
+command's own port skew reads 12.2 ps against its bar of 44.5 ps (15.8 ps in run
+F27). Die, IR drop (0.20% and 0.19%), DRC (0 judged, 0 router violations),
+coverage (99.7% and 99.1%), mutants (29 of 30 and 17 of 20, with the same
+survivors 16, 97, 101 and 109), the goals and the bench figures equal release
+4.2's. The control unit takes 126 registers more than in release 4.2, 112 of
+them in the committed bank, and synthesis moved the unchanged units again
+(runs record r29_release_4_3, section 4).
+
+1.3 Views
+---------
+
+``make views`` writes the views of release 4.3 into ``build/tororo_cpt/views``,
+with the files of section 9.1. The LEF has release 4.0's outline, obstructions
+and pins, and the pin check found all 333 pins of run F30's final DEF at their
+computed places. The netlist, the SPEF, the GDS, the timing models and the scan
+chain view are new. The scan chains hold 1,029 flops on ``clk`` (15,435 in all,
+chains 0 to 14) and 525 on ``ring_clk``, against 15,431 and 403 in release 4.2,
+so scan patterns must follow the scan chain view of release 4.3. The
+max_clock_tree_path arc of ``clk`` is 442.5 ps at SS and 239.9 ps at FF (429.0
+and 231.4 ps in release 4.2), and that of ``ring_clk`` 237.4 and 130.4 ps (228.6
+and 124.6 ps) (integration notes, section 12). Clock-to-output delays are 367.7
+to 821.8 ps at SS and 187.4 to 423.3 ps at FF. The SDC view holds the same
+budgets.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 4.2 (section 2.4) and those that it carries forward
+stand for release 4.3, with the figures of run F30 where they differ. The setup
+slack is +13.3 ps and hold at FF +8.9 ps (L7 and L17). The layout holds 81,270
+placed cells (L6 and L15). The TT leakage of the cells after the Vt recovery is
+36.3 uW, and the block's, memories included, an estimated 680.8 uW (L22). The
+``ring_clk`` registers arrive at 248.5 ps on average at SS (L23). The DRC deck
+ran on 80 of the die's 396 windows and left 147,872 markers of 14 stock rules
+unjudged (L21). Global routing left 3 tracks of overflow on 3 GCells, all in the
+central region. Detailed routing took them with no violation, and the layout was
+not made again for them (L31). Release 4.3 adds no limitation.
+
+2. Release 4.2
+==============
+
+2.1 Change
+----------
+
 Release 4.2 changes the control unit alone, in the configuration publication and
 in the reload after a core reset. A publication starts between frames again, in
 a ``ring_clk`` cycle with no word in the node or with a header in it, as in
-release 4.0. Frames sent back to back therefore no longer hold it off, and
-values written by a frame whose last word enters at least 8 ``ring_clk`` periods
-before a strobe are in use from that strobe on, also while the ring is busy,
-except for a frame that ends while an earlier publication is under way with
-frames back to back behind it, which needs 16 (interface datasheet, section
-4.3). A frame that is passing at the release of a
-core reset delays the release until its last word. The frames behind it do not,
-unless a publication under way at the release is sent again behind them. The
-release follows within 6 ``ring_clk`` periods with no publication under way,
-within 7 with one under way and the ring idle, and within 16 with one under way
-and frames in the node (interface datasheet, section 6).
+release 4.0, so frames sent back to back no longer hold off every publication. A
+frame that is passing at the release of a core reset delays the release until
+its last word.
 
 The node flips a header parity at each header and holds with the published bank
 the parity of a header that is in the node as the publication starts. The core
 samples the parity at its release, and it counts a bank published with a header
-in the node only once that header is shown to have entered after the release
-(control chapter, section 5). In release 4.1 a publication started only in a
-cycle with no word in the node, so frames sent back to back held it off, and
-with it the release after a core reset.
+in the node only once that header is shown to have entered after the release.
+In release 4.1 a publication started only in a cycle with no word in the node,
+so frames sent back to back held it off, and with it the release after a core
+reset. Release 4.3 replaces the parity by a header count and lets a publication
+start in any cycle (section 1.1).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run F27 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
@@ -139,11 +237,11 @@ checks passed and the lock check not applicable in the extracted tree, with the
 netlists, DEF, SPEF and views of run F28 byte for byte and its GDS but for the
 header dates.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make views`` writes the views of release 4.2 into ``build/tororo_cpt/views``,
-with the files of section 8.1. The LEF has release 4.0's outline, obstructions
+with the files of section 9.1. The LEF has release 4.0's outline, obstructions
 and pins, and the pin check found all 333 pins of run F27's final DEF at their
 computed places. The netlist, the SPEF, the GDS, the timing models and the scan
 chain view are new. The scan chains hold 1,028 or 1,029 flops on ``clk`` (15,431
@@ -155,10 +253,10 @@ The max_clock_tree_path arc of ``clk`` is 429.0 ps at SS and 231.4 ps at FF
 346.3 to 770.9 ps at SS and 178.4 to 392.4 ps at FF. The SDC view holds the same
 budgets.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 4.1 (section 2.4) and those that it carries forward
+The limitations of release 4.1 (section 3.4) and those that it carries forward
 stand for release 4.2, with the figures of run F27 where they differ. The setup
 slack is +13.6 ps and hold at FF +12.0 ps (L7 and L17). The layout holds 79,910
 placed cells (L6 and L15). The TT leakage of the cells after the Vt recovery is
@@ -168,41 +266,12 @@ ran on 80 of the die's 396 windows and left 147,395 markers of 14 stock rules
 unjudged, none of them GATE.S.1 (L21). Global routing left 6 tracks of overflow
 on 6 GCells, 1 in the west column's halo and channel and 5 in the central
 region. Detailed routing took them with no violation, and the layout was not
-made again for them (L31). The next table adds the limitations found for release
-4.2.
+made again for them (L31).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 6 52 42
-
-   * - Id
-     - Limitation
-     - Consequence and handling
-   * - L33
-     - With a publication under way at the release and frames in the node, the
-       publication that is sent again waits for the next header or idle cycle
-       after its handshake has closed. A frame that was not passing at the
-       release can therefore delay it, up to 16 ``ring_clk`` periods in all
-       (interface datasheet, section 6). A frame whose header enters within one
-       ``clk`` period after ``rst`` falls can also be taken as passing.
-     - Software that releases the core while it writes Kalman registers, or
-       just after a ring reset, leaves the ring idle around the release or
-       allows for the bound of 16 periods.
-   * - L34
-     - A Kalman write that ends while the publication of an earlier frame is
-       still under way, with frames back to back behind it, is published only
-       at the next header or idle cycle after that handshake has closed, so a
-       strobe 8 ``ring_clk`` periods after its last word can miss its values
-       (interface datasheet, section 4.3). The control unit testbench saw
-       misses at up to 10.9 periods with frames of eight data words behind a
-       short write.
-     - Software leaves 16 periods between such a write and the strobe that
-       must use it, or an idle ring cycle behind the write.
-
-2. Release 4.1
+3. Release 4.1
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 4.1 changes the control unit alone (runs record r27_release_4_1). The
@@ -227,7 +296,7 @@ A new unit testbench of the control unit judges both at the unit's ports and
 crossings, with the internal levels of the crossings (unit testbench README,
 section 13). The locked testbench gives release 4.0's figures.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run F24 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
@@ -279,11 +348,11 @@ F26 did so on the main line and gave SIGNOFF PASS with 29 checks passed and the
 lock check not applicable in the extracted tree, with the netlists, DEF, SPEF
 and views of run F25 byte for byte and its GDS but for the header dates.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` writes the views of release 4.1 into ``build/tororo_cpt/views``,
-with the files of section 8.1. The LEF has release 4.0's outline, obstructions
+with the files of section 9.1. The LEF has release 4.0's outline, obstructions
 and pins, and the pin check found all 333 pins of run F24's final DEF at their
 computed places. The netlist, the SPEF, the GDS, the timing models and the scan
 chain view are new. The scan chains hold 1,028 or 1,029 flops on ``clk`` (15,425
@@ -294,10 +363,10 @@ ps at FF (448.1 and 240.3 ps in release 4.0), and that of ``ring_clk`` 228.0 and
 delays are 363.9 to 797.1 ps at SS and 188.0 to 402.3 ps at FF. The SDC view
 holds the same budgets.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations of release 4.0 (section 3.5) and those that it carries forward
+The limitations of release 4.0 (section 4.5) and those that it carries forward
 stand for release 4.1, with the figures of run F24 where they differ. The
 setup slack is +13.8 ps and hold at FF +10.6 ps (L7 and L17). The layout holds
 79,702 placed cells (L6 and L15). The TT leakage of the cells after the Vt
@@ -331,10 +400,10 @@ table adds the limitations found for release 4.1.
        four-state simulation of the top, with its reset and crossing runs,
        passes on release 4.1.
 
-3. Release 4.0
+4. Release 4.0
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 4.0 changes the pilot path from the correlation to the Kalman engine.
@@ -394,7 +463,7 @@ the store's read-back path and the generators' jump matrices were larger than
 planned (runs record r25_release_4_0_rtl). The block has 15,821 flops against
 16,493.
 
-3.2 At the ports
+4.2 At the ports
 ----------------
 
 Release 4.0 keeps the ports, their timing and every outcome of release 3.0 but
@@ -465,7 +534,7 @@ pin sizes, obstructions and supply straps that release 3.0's LEF has (runs
 record r26_release_4_0, section 5), so a chip that integrated release 3.0 keeps
 its pin connections.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Run F20 ran ``make signoff SIGNOFF_FLAGS=--record`` on the main line at commit
@@ -542,14 +611,14 @@ netlist, final DEF, netlist and SPEF and every view equal run F20's by SHA-256,
 and its GDS differs from run F20's only in the dates of its 277 library and
 structure headers, so every figure of this section holds for the release run.
 
-3.4 Views
+4.4 Views
 ---------
 
 ``make views`` writes the views of release 4.0 into ``build/tororo_cpt/views``,
-with the files of section 8.1: the GDS, the LEF, the Liberty models at SS and
+with the files of section 9.1: the GDS, the LEF, the Liberty models at SS and
 FF, the netlist, the SPEF, the SDC, the scan chain view and the Vt-mix and
 leakage report. The LEF has release 3.0's outline, obstructions and pins
-(section 3.2). The netlist, the SPEF, the GDS and the timing models are new,
+(section 4.2). The netlist, the SPEF, the GDS and the timing models are new,
 since the logic changed. The SDC view holds the same budgets.
 The scan chains hold 1,028 or 1,029 flops on ``clk`` (15,421 in all, chains 0
 to 14) and 400 on ``ring_clk``, against 1,072 or 1,073 in release 3.0, so scan
@@ -560,7 +629,7 @@ other clock insertion delays. The max_clock_tree_path arc of ``clk`` rises from
 (integration notes, section 4). Clock-to-output delays are 393.8 to 760.4 ps at
 SS and 202.6 to 389.5 ps at FF.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 Limitation L13 of release 2.0 is closed. Every full DM-RS symbol is taken at two
@@ -574,7 +643,7 @@ timeline run). L18 is replaced by L24, since release 3.0's survivors 2 and 18
 are not in release 4.0's draw. L19 does not apply between releases 3.0 and 4.0,
 whose pins are the same.
 
-The other limitations of release 3.0 (section 4.4) and those that it carries
+The other limitations of release 3.0 (section 5.4) and those that it carries
 forward stand for release 4.0, with the figures of run F20 where they differ.
 Among them are the release rules for software of L11 (design review items E3 and
 E4), the cycle margins of release cases rc6, rc13, rc17 and rc24 of L14, and the
@@ -656,10 +725,10 @@ next table adds the limitations found for release 4.0.
        on the probes that break each (unit testbench README, sections 11 and
        12).
 
-4. Release 3.0
+5. Release 3.0
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 3.0 changes the outline and the pins and nothing at the ports' function
@@ -722,7 +791,7 @@ under its value before the recovery, every swapped neighbour of a cell on the
 late paths goes back one step. In run F17 this returned 281 cells, and the
 flow's setup slack after the recovery was 10.0 ps.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Run F17 ran ``make signoff SIGNOFF_FLAGS=--record`` in the main line's build
@@ -801,11 +870,11 @@ LEF and refused its copy without the design rule width. The pin check is a step
 of CI on the placed DEF and is not part of ``make signoff``. Run by hand on the
 final DEF of run F17, it found all 333 pins at their computed places.
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make views`` writes the views of release 3.0 into ``build/tororo_cpt/views``,
-with the files of section 8.1. Every view is new: the GDS, the LEF, the Liberty
+with the files of section 9.1. Every view is new: the GDS, the LEF, the Liberty
 models at SS and FF, the netlist, the SPEF, the SDC, the scan chain view and
 the Vt-mix and leakage report. The netlist holds the same logic as release 2.1's
 with another placement, clock tree and repair. Its scan chains keep their
@@ -832,10 +901,10 @@ Register ring, strobe, resets  40     North    M5 and M7    x = 39.948 to 82.448
 Scan                           34     North    M5 and M7    x = 87.660 to 130.000
 ============================== ====== ======== ============ ==========================
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
-The limitations of release 2.1 (section 5.4) and those that it carries forward
+The limitations of release 2.1 (section 6.4) and those that it carries forward
 stand for release 3.0, with the figures of run F17 where they differ. Among them
 are the Kalman engine's mutant survivors 2 and 18 and control survivor 97 of
 L18, the short-group intake of L13 (1,829 elements a kilocycle for the
@@ -898,15 +967,15 @@ did. The next table adds the limitations found for release
        ring clock tree must take the new max_clock_tree_path arc (314.8 ps at
        SS, 170.1 ps at FF).
 
-5. Release 2.1
+6. Release 2.1
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 2.1 changes nothing at the ports, pins or registers. Its RTL,
 constraints, layout scripts and sign-off settings are those of release 2.0, and
-its layout is that of release 2.0 byte for byte (section 5.3). What changes is
+its layout is that of release 2.0 byte for byte (section 6.3). What changes is
 the top-level testbench, which gains cases for corners of the revised pilot
 phase estimator that none of its cases reached, so that the sign-off command's
 mutant check reaches 26 of 30. Every run, case, check and figure of release 2.0's
@@ -944,7 +1013,7 @@ noise chain of one lane, and 2 is not equivalent at the engine's ports, since it
 moves a descriptor merge two cycles earlier, which the interface datasheet
 leaves free.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release run F14 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
@@ -970,7 +1039,7 @@ branch coverage rose to 99.8% and 99.0% (runs record r20_mutants_2_1 gives every
 mutant of the draw). The project's own checks beside the command passed as in
 run F10. Of the report's 122 figures, 118 equal those of run F10, and the other
 four are the two coverage figures, the share of mutants caught and the bench's
-simulation time, so the targets are those of release 2.0 (section 6.3). The
+simulation time, so the targets are those of release 2.0 (section 7.3). The
 synthesized netlist, the final DEF, the final netlist and every view of run F14
 are byte for byte those of run F10, and the GDS files differ only in the dates of
 their 262 library and structure headers.
@@ -983,21 +1052,21 @@ therefore cut again at e3fd7f7, whose CI leaves that case to ``make
 check-corner-cases``, a comparison of the corner cases with a fresh run of
 their generator (testbench README, section 12.1).
 
-5.3 Views
+6.3 Views
 ---------
 
-The views of release 2.1 are those of release 2.0 (section 6.4): ``make views``
+The views of release 2.1 are those of release 2.0 (section 7.4): ``make views``
 gives the same LEF, Liberty at SS and FF, netlist, SPEF, SDC, scan chains and
 Vt-mix report, and the GDS differs from release 2.0's only in its header dates.
 Release 2.0 and 2.1 place the pins at other positions along the same edges than
 release 1.1, so a chip that integrated release 1.1 must route to the new LEF
 (integration notes, section 7).
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
 Limitation L12 of release 2.0 is closed. The other limitations of release 2.0
-(section 6.5), release 1.1 (section 7.3) and release 1.0 (section 8.3) stand with
+(section 7.5), release 1.1 (section 8.3) and release 1.0 (section 9.3) stand with
 the figures of run F10. Among them are the short-group intake of L13 (1,829
 elements a kilocycle for the short-heavy symbol and 1,872 for the mixed symbol
 behind a pilot-less symbol, paced by the Kalman engine's initiation interval),
@@ -1034,17 +1103,17 @@ README, section 13.4). The next table adds the limitations found for release 2.1
        survivor 2 changes only an order that the interface datasheet leaves
        free (mutant proofs README, sections 3 and 4).
 
-6. Release 2.0
+7. Release 2.0
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 2.0 revises the pilot phase estimator so that the pilot port takes two
 elements a cycle, as the statement of work asks. Ports, pin edges, outline,
 clocks, modes, memories and every other unit stay as in release 1.1, and so does
 every outcome at the ports that release 1.1 specifies. The pins were placed again
-along their edges (section 6.4). The revised estimator is
+along their edges (section 7.4). The revised estimator is
 specified in the pilot phase estimator chapter (sections 1, 6 and 7), and its
 parts are given in the next table beside those of release 1.1.
 
@@ -1079,7 +1148,7 @@ The design review of the revision (design review, section 7, items T1 to T11)
 found eleven faults in the plan, the specification and the first RTL, each with
 its failing case, fix and cover.
 
-6.2 Pilot intake and symbol timeline
+7.2 Pilot intake and symbol timeline
 ------------------------------------
 
 The testbench's timeline and pilotless runs printed the figures of the next
@@ -1110,7 +1179,7 @@ cycles shorter than the symbol period, so the last data beat of symbol k-2
 leaves before the strobe of symbol k+1 (limitation L9 of release 1.0 is closed
 for these symbols).
 
-6.3 Layout and sign-off
+7.3 Layout and sign-off
 -----------------------
 
 Release 2.0 is laid out in the frozen outline of release 1.0 with the same
@@ -1166,21 +1235,21 @@ alone, the four-state run of the routed netlist with its run without reset
 caught, the Vt mix, utilization, the views with the swapped views refused, and
 the pin access of the LEF with its wide-rule copy refused.
 
-6.4 Views
+7.4 Views
 ---------
 
 ``make views`` writes the views of release 2.0 into ``build/tororo_cpt/views``,
-with the files of section 8.1. The outline, the pin edges and the pin shapes are
+with the files of section 9.1. The outline, the pin edges and the pin shapes are
 those of release 1.0, but the pins were placed again on the new layout, so every
 data input and data output pin and 24 of the 34 scan pins lie at new positions
 (integration notes, section 7). ``make check-pin-access`` routed all 333 pins
 with no violation in run F10. The LEF, the timing models, the netlist, the SPEF,
 the GDS, the scan chain view and the Vt-mix report are new.
 
-6.5 Known limitations
+7.5 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 8.3) and release 1.1 (section 7.3) stand
+The limitations of release 1.0 (section 9.3) and release 1.1 (section 8.3) stand
 for release 2.0 with the figures of run F10, except L9, which release 2.0 closes
 for symbols whose groups are 9 beats or longer. The next table adds those of
 release 2.0.
@@ -1203,7 +1272,7 @@ release 2.0.
        output by a model comparison, with its proof at the engine's ports
        undecided.
      - Release 2.0 is therefore not signed off under the release bars
-       (section 6.3). Each estimator survivor is caught by the unit testbenches
+       (section 7.3). Each estimator survivor is caught by the unit testbenches
        (``make unit-tests``) on a patched copy of the RTL, and the top-level
        cases are listed for the next change of the locked testbench (unit
        testbench README, section 8).
@@ -1231,10 +1300,10 @@ release 2.0.
      - The outline stays frozen and routes with no overflow. The placed cells
        are 52% above the statement of work's 50,000.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 closes design review item P5. A descriptor written with the valid
@@ -1254,12 +1323,12 @@ to the changed logic and routes its three nets again. Ports, pins, pin order,
 outline, clock tree and the placement of every other cell are kept, and the
 sign-off command compares them with release 1.0's layout (runs record r10_eco1).
 
-7.2 Views
+8.2 Views
 ---------
 
 ``make views`` writes the views of both releases: release 1.0's into
 ``build/tororo_cpt/views`` and release 1.1's into ``build/tororo_cpt_eco1/views``.
-Each folder holds the files of section 8.1. In release 1.1 the Vt-mix report
+Each folder holds the files of section 9.1. In release 1.1 the Vt-mix report
 compares the layouts before and after the ECO instead of before and after the Vt
 recovery.
 
@@ -1270,10 +1339,10 @@ pin of the LEF from a pin on its own die edge with no violation (integration
 notes, section 6). The LEF delivered with release 1.0 obstructed M1 to M8 over
 the whole outline, pin shapes included.
 
-7.3 Known limitations
+8.3 Known limitations
 ---------------------
 
-Limitation L1 of release 1.0 is closed. The others of section 8.3 stand, with
+Limitation L1 of release 1.0 is closed. The others of section 9.3 stand, with
 the figures of release 1.1 where they differ, and the next table adds those of
 release 1.1.
 
@@ -1297,7 +1366,7 @@ release 1.1.
        terminal's phase. Cases rc14_release_locked_bank and
        rc15_release_reuse_queued keep to these rules.
 
-7.4 Pilot intake and symbol timeline
+8.4 Pilot intake and symbol timeline
 ------------------------------------
 
 Release 1.1 keeps the pilot phase estimator of release 1.0, which takes a group
@@ -1342,13 +1411,13 @@ update and rotation behind the full DM-RS symbol is 16,817 + 114 + 26,208 =
 data symbol k-2 leaves 2,968 cycles after the strobe of symbol k+1, while the
 pilots of k+1 enter. The slot buffer must keep data symbol k-2 until then, which
 the source rule of the interface datasheet (data symbol T offered before the
-pilots of symbol T+4) allows. Limitation L9 (section 8.3) records that two
+pilots of symbol T+4) allows. Limitation L9 (section 9.3) records that two
 elements a cycle are not reached. Release 2.0's estimator is specified to reach
 them for groups of 9 beats or more, but not for a full symbol made mostly of
 shorter groups, which falls to about 1,825 elements a kilocycle, or about 1,793
 behind a pilot-less symbol (specification, sections 3.1 and 6).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit 10d358b. Its views are built from the routed layout of
@@ -1360,7 +1429,7 @@ another source. The layout of run F4 is the same as that of run F3 (commit
 byte equal. The targets and the measured results are tabled in the README, and
 the runs in the runs table.
 
-8.1 Delivered views and reports
+9.1 Delivered views and reports
 -------------------------------
 
 ``make views`` writes the hand-off views into ``build/tororo_cpt/views``. They
@@ -1406,7 +1475,7 @@ standard cells, against limits of at most 35% SLVT and at least 30% RVT. The TT
 leakage of the standard cells is 28.7 uW after the recovery and 65.9 uW before
 it. The memories add an estimated 644.5 uW.
 
-8.2 Rebuilding
+9.2 Rebuilding
 --------------
 
 The release rebuilds from a clean checkout of its commit. The build needs the
@@ -1424,8 +1493,8 @@ Target               Result
                      placement, early sign-off, floorplan check, equivalence
 ``make final``       Synthesis, layout to GDS and Vt recovery, into
                      ``build/tororo_cpt/final``
-``make views``       The views and the Vt-mix report of section 8.1, and those of
-                     release 1.1 (section 7.2)
+``make views``       The views and the Vt-mix report of section 9.1, and those of
+                     release 1.1 (section 8.2)
 ``make check-views`` Agreement of netlist, LEF and both timing models
 ``make signoff``     Layout rebuilt, ``signoff run`` and the project's own checks,
                      the views and their check among them, for release 1.0 and
@@ -1435,7 +1504,7 @@ Target               Result
 Every stage is redone when the content of its inputs changes, so ``make views``
 after ``make signoff`` reuses the layout.
 
-8.3 Known limitations
+9.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed in the next table. None of them is a
@@ -1468,7 +1537,7 @@ failed check of sign-off.
        only, which the testbench holds bit-exact to the RTL on its cases.
      - Kept in release 1.0, because the RTL is frozen. Only a core reset
        clears the tracked flag, and it restarts every user. Closed in release
-       1.1 (section 7.1), on whose patched model the case passes.
+       1.1 (section 8.1), on whose patched model the case passes.
    * - L2
      - The memories have a typical-only timing, power and leakage view.
      - Memory timing (with a 10% derate on the arcs and checks), the memories'

@@ -11,7 +11,7 @@ macros; the SoC carries four instances.
 
 ![Routed layout](doc/images/tororo_cpt_layout.png)
 
-Routed layout of run F27 (commit a2384a4, the layout of release 4.2), drawn by
+Routed layout of run F30 (commit 96dc5f6, the layout of release 4.3), drawn by
 `scripts/layout_picture.tcl` from the final DEF (`make final-picture`) and
 reduced to 600 pixels wide. The floorplan is that of release 3.0. The four
 large memories stand in two columns with their pins facing the centre, the
@@ -21,32 +21,34 @@ unit. The measurement store and its CORDIC units were placed between the
 columns on the west side of the central region, south-west of the Kalman
 engine, and the pilot phase estimator in the north of that region, in release
 4.0 as in release 4.1 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst),
-section 4); the unit placement of run F27 was not looked at. The die is 170.046
+section 4); the unit placement of run F30 was not looked at. The die is 170.046
 x 211.680 um.
 
 ## Releases
 
-Release 4.2 is the current design and is signed off: its release run F28 gave
-SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
-project passed beside it. It is release 4.1 with the control unit's
-configuration publication mended: a publication starts between frames again,
-also when frames are sent back to back, so values written over a busy ring are
-in use from the strobe that the interface datasheet gives (section 4.3), and
-after a core reset a frame that is passing at the release delays it, and the
-frames behind it do not unless a publication under way is sent again behind
-them (interface datasheet, section 6; limitation L33). Its other function,
-ports, pins, outline, clocks, modes and memories are those of release 4.1
-(release notes, section 1). Release 4.1 mended the control unit's handling of a
-core reset: the core leaves reset on the configuration that the ring holds at
-its release, and the status, configuration and descriptor handshakes keep their
-four-phase order through the reset (release notes, section 2). Release 4.0 takes
-every full DM-RS symbol at two elements a cycle (release notes, section 3).
-Release 3.0 set the outline of 35,995 um2 by area recovery instead of the 56%
-starting utilization of release 1.0's freeze, which chip integration took as a
-new agreement (release notes, section 4).
+Release 4.3 is the current design. Run F30, `make signoff
+SIGNOFF_FLAGS=--record` on commit 96dc5f6, gave SIGNOFF PASS with 29 checks
+passed and none failed, and every own check of the project passed beside it. It
+is release 4.2 with the control unit's configuration publication free to start
+in any ring_clk cycle: values written over the ring are in use from the strobe
+that the interface datasheet gives (section 4.3) whatever frames follow them,
+and after a core reset only the frame that is passing at the release delays it
+(interface datasheet, section 6). Its other function, ports, pins, outline,
+clocks, modes and memories are those of release 4.2 (release notes, section 1).
+Release 4.2 started publications between frames again after release 4.1 had
+held them off under back-to-back frames (release notes, section 2). Release 4.1
+mended the control unit's handling of a core reset: the core leaves reset on
+the configuration that the ring holds at its release, and the status,
+configuration and descriptor handshakes keep their four-phase order through the
+reset (release notes, section 3). Release 4.0 takes every full DM-RS symbol at
+two elements a cycle (release notes, section 4). Release 3.0 set the outline of
+35,995 um2 by area recovery instead of the 56% starting utilization of release
+1.0's freeze, which chip integration took as a new agreement (release notes,
+section 5).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
+| 4.3 (4.2 with publications in any ring_clk cycle) | the release commit of this README | F30 on 96dc5f6, SIGNOFF PASS | release run from the release commit |
 | 4.2 (4.1 with the configuration publication mended for back-to-back frames) | 91b09dc | F28, SIGNOFF PASS | `make release-signoff RELEASE=4.2` (run F29, SIGNOFF PASS with the lock not applicable) |
 | 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
@@ -70,9 +72,8 @@ and run F29 release 4.2 ([runs/r28_release_4_2.rst](runs/r28_release_4_2.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
-b1a2730 ([eco/README.rst](eco/README.rst)). The commits after 91b09dc change
-documents, the Makefile's list of release commits, the tools' step times and
-the control unit testbench (its test `write_behind` and a probe), and no RTL,
+b1a2730 ([eco/README.rst](eco/README.rst)). The commits after 96dc5f6 change
+documents, run records, the control unit testbench and its probes, and no RTL,
 locked testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
@@ -81,10 +82,9 @@ every release, its views and known limitations, and the integration notes
 ## Targets and results
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
-`signoff/tororo_cpt.limits.toml`. Every figure is that of run F27, `make signoff
-SIGNOFF_FLAGS=--record` on commit a2384a4, whose layout and figures the release
-run F28 repeats, unless another run is named. Release
-4.1's figure (run F24, whose figures its release run F25 repeats) is given
+`signoff/tororo_cpt.limits.toml`. Every figure is that of run F30, `make signoff
+SIGNOFF_FLAGS=--record` on commit 96dc5f6, unless another run is named. Release
+4.2's figure (run F27, whose figures its release run F28 repeats) is given
 beside the figures that moved, and release 3.0's (release run F18) beside every
 intake figure. Runs
 are listed in [runs/index.rst](runs/index.rst).
@@ -96,51 +96,51 @@ are listed in [runs/index.rst](runs/index.rst).
 | Pilot intake of the mixed full DM-RS symbol behind a pilot-less symbol | 1,990 at least (locked goal) | 1,997 (13,119 cycles); F18 1,872 |
 | 256 three-beat groups behind a pilot-less symbol, cycles a group rounded up | 4 at most (locked goal) | 4 (810 cycles); F18 9 |
 | Pilot intake of the uniform and of the mixed full DM-RS symbol | 1,990 at least for the uniform one (the project's own goal) | 2,000 and 2,000 (13,103 cycles each); F18 2,000 and 1,911 |
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +13.6 ps (func), +370.0 ps (shift); F24 +13.8 ps and +357.7 ps |
-| Hold at FF, 8 ps uncertainty | slack not negative | +12.0 ps; F24 +10.6 ps |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps, slack not negative | +13.3 ps (func), +326.7 ps (shift); F27 +13.6 ps and +370.0 ps |
+| Hold at FF, 8 ps uncertainty | slack not negative | +8.9 ps; F27 +12.0 ps |
 | Ring clock and scan shift | 10 ns | met in both modes |
-| Port registers against the mean clock arrival | 30 ps | 13.5 ps in the project's clock report (sign-off's port skew 15.8 ps); F24 16.9 ps (18.2 ps) |
+| Port registers against the mean clock arrival | 30 ps | 11.0 ps in the project's clock report (sign-off's port skew 12.2 ps); F27 13.5 ps (15.8 ps) |
 | Rotation of a full 16-layer symbol | 26,208 cycles at most | 26,208 |
 | Rotator latency | 8 cycles at most | 7 |
 | Update bound, worst judged span of every bench run x multipliers | 15,360 at most | 3,262 x 4 = 13,048; F18 3,140 x 4 = 12,560 |
 | Serial span of pilot intake, update and rotation | one symbol period, 40,180 cycles | 39,455 (timeline run); F18 40,056 |
 | Kalman multipliers | 4 to 8 | 4 (initiation interval 8), runs P2 and P3 |
-| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 73,568; F24 73,312 |
-| Placed cells, without taps | about 50,000 in the statement of work | 79,910; F24 79,702 |
+| Synthesized cells | 150,000 at most (1.5 x the 100,000 of the limits) | 75,112; F27 73,568 |
+| Placed cells, without taps | about 50,000 in the statement of work | 81,270; F27 79,910 |
 | Die area | 36,000 um2 at most | 170.046 x 211.680 um = 35,995 um2, as releases 3.0 and 4.0 |
-| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 70.5% placed, 71.6% routed (core 165.726 x 207.360 um); F24 70.4% and 71.5% |
-| Standard-cell area, without taps and fill | none | 12,631.5 um2 routed (10,869.4 um2 synthesized); F24 12,589.6 um2 (10,837.0 um2) |
-| Global routing overflow, every region | none | 6 tracks on 6 GCells over the adjusted capacity, 1 in the west column's halo and channel and 5 in the central region, with free tracks, which detailed routing took with no violation (region report); F24 3 |
+| Utilization, cells, taps and macros over the core | the floorplan check's 68 to 73% on the placed design | 71.0% placed, 72.0% routed (core 165.726 x 207.360 um); F27 70.5% and 71.6% |
+| Standard-cell area, without taps and fill | none | 12,760.2 um2 routed (11,018.5 um2 synthesized); F27 12,631.5 um2 (10,869.4 um2) |
+| Global routing overflow, every region | none | 3 tracks on 3 GCells over the adjusted capacity, all in the central region, with free tracks, which detailed routing took with no violation (region report); F27 6 |
 | Static IR drop per rail | 3% | 0.20% |
-| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 3.9%, LVT 12.3%, RVT 83.8%; F24 4.1%, 12.3%, 83.5% |
-| TT leakage of standard cells | recorded before and after recovery | 95.7 uW before the Vt recovery, 43.4 uW after it; F24 83.3 and 43.9 uW |
+| Vt mix by instance | SLVT 35% at most, RVT 30% at least | SLVT 2.8%, LVT 12.4%, RVT 84.8%; F27 3.9%, 12.3%, 83.8% |
+| TT leakage of standard cells | recorded before and after recovery | 86.5 uW before the Vt recovery, 36.3 uW after it; F27 95.7 and 43.4 uW |
 | Routing and DRC | no marker | 0 router, 0 deck violations |
 | LVS, equivalence, RTL match | pass | pass |
 | Line and branch coverage | 90% | 99.7%, 99.1% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, as F24 |
-| Scan | 16 chains, shift through every chain | 15 of 1,028 or 1,029 flops on clk (15,431), 1 of 403 on ring_clk; all shift |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20, as F27 |
+| Scan | 16 chains, shift through every chain | 15 of 1,029 flops on clk (15,435), 1 of 525 on ring_clk; all shift |
 
-Power at the workload is 53.2 mW, as in release 4.1, of which 33.3 mW is in
-the memories. Memory timing, power and leakage rest on
+Power at the workload is 53.1 mW (53.2 mW in release 4.2), of which 33.3 mW is
+in the memories. Memory timing, power and leakage rest on
 typical-only views, so those parts are estimates. The static drop is measured
 with the block fed on all of its M9 strap pins, as the chip's mesh joins them,
 and leaves out the chip's own grid. The area account of releases 3.0 and 4.0
 is in [runs/r26_release_4_0.rst](runs/r26_release_4_0.rst), section 2, and
-the cell counts of releases 4.1 and 4.2 by unit in
-[runs/r27_release_4_1.rst](runs/r27_release_4_1.rst), section 4, and
-[runs/r28_release_4_2.rst](runs/r28_release_4_2.rst), section 4.
+the cell counts of releases 4.1 to 4.3 by unit in
+[runs/r27_release_4_1.rst](runs/r27_release_4_1.rst),
+[runs/r28_release_4_2.rst](runs/r28_release_4_2.rst) and
+[runs/r29_release_4_3.rst](runs/r29_release_4_3.rst), section 4 of each.
 
 ## Status
 
-Release 4.2 meets every locked limit, the four intake goals among them, and its
-release run F28 signed it off. Its control unit testbench fails on release 4.1's
-RTL in the cases of ring traffic that release 4.2 mends and passes on release
-4.2 (unit testbench README, section 13). `make ci` passes from a clean clone
-with an empty HOME: 18 minutes 37 seconds on the release commit 91b09dc with the
-release run beside it, and 18 minutes 5 seconds on commit 9827768, which adds
-the testbench's `write_behind` test, with run F29 beside it. The figures of this README come from run F27 on commit
-a2384a4, whose layout, files and figures the release run F28 on 91b09dc
-repeats.
+Release 4.3 meets every locked limit, the four intake goals among them: run F30
+on commit 96dc5f6 gave SIGNOFF PASS, and its release run follows from the
+release commit. Its control unit testbench fails on release 4.2's RTL in the two
+cases that release 4.3 mends, a Kalman write behind a publication under way and
+a release behind a short passing frame, and passes on release 4.3 (unit
+testbench README, section 13). `make ci` passed from a clean clone with an empty
+HOME in 16 minutes 27 seconds on commit 1c30b7d, the last commit of release 4.2's
+line. The figures of this README come from run F30 on commit 96dc5f6.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
@@ -175,31 +175,29 @@ What stays open, with its figure and cause:
   margin.
 - Release 4.0's standard cells took 232.0 um2 more than release 3.0 at
   synthesis, where the plan of that change expected about 500 um2 less. In
-  releases 4.1 and 4.2 synthesis gives 60 and 32 um2 more again, from the
-  control unit's added logic and a different mapping of the unchanged units
-  (runs records r27 and r28, section 4). The routed cells take 12,631.5 um2,
-  and the die is unchanged.
-- Global routing of the signed-off netlist left 6 tracks over the adjusted
-  capacity on 6 GCells, with free tracks, which detailed routing took with no
+  releases 4.1, 4.2 and 4.3 synthesis gives 60, 32 and 149 um2 more again, from
+  the control unit's added logic (77 um2 in release 4.3, most of it the
+  committed configuration bank) and a different mapping of the unchanged units
+  (runs records r27, r28 and r29, section 4). The routed cells take 12,760.2
+  um2, and the die is unchanged.
+- Global routing of the signed-off netlist left 3 tracks over the adjusted
+  capacity on 3 GCells, with free tracks, which detailed routing took with no
   violation; the plan asked for no overflow in any region (release notes,
   limitation L31). The layout was not made again for them.
-- With a configuration publication under way at a core release and frames in
-  the node, the publication sent again waits for the next header or idle cycle
-  after its handshake has closed, so a frame that was not passing can delay
-  the release, up to 16 ring_clk periods in all (interface datasheet, section
-  6; limitation L33). A frame whose header enters within one clk period after
-  the control unit's rst falls can be taken as passing. A Kalman write that
-  ends while an earlier publication is under way, with frames back to back
-  behind it, needs 16 ring_clk periods before the strobe instead of 8; the
-  control unit testbench saw its values miss strobes up to 10.9 periods after
-  its last word (interface datasheet, section 4.3; limitation L34).
+- Two probes of the control unit's new logic are caught by no test: a ring node
+  that keeps its note of a header from an earlier release when the core samples
+  the header count at a new one, and a reload request that rises before the count that it
+  carries has settled. The first only makes releases after a second core reset
+  later, within their bounds (largest 5.33 periods against 6), and the second
+  only matters for path delays that a zero-delay simulation does not have (unit
+  testbench README, section 13.4).
 - The control unit testbench reads the crossings' internal levels and runs in
   two-state simulation, so its unknown-value checks cannot fire (limitation
   L32).
 - The credit round trip, the store's five result places and the bound of 8
   cycles on a descriptor write between sweeps are judged by the unit
   testbenches, not measured in the whole block.
-- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 147,395
+- Sign-off's DRC deck ran on 80 of the die's 396 windows, leaving 147,872
   markers of 14 stock rules unjudged, and the memories are checked as their
   LEF pins only.
 - The pin check recomputes the ranges from the placed design's own memory
@@ -207,17 +205,18 @@ What stays open, with its figure and cause:
   (release notes, limitation L20). The 333 signal pins of release 4.0's final
   DEF were compared once with those of release 3.0's placed DEF (commit
   b656efc), and every one has the same layer, shape, position and orientation.
-  Those of runs F24 and F27 come from the same pin list and pass the pin check, but were
-  not compared with release 4.0's, nor those of run F27, no such comparison is a
-  committed check, and no check compares two LEF files.
+  Those of runs F24, F27 and F30 come from the same pin list and pass the pin
+  check, but were not compared with release 4.0's. The LEF of run F30 was
+  compared once with run F27's and has the same outline, pins and obstructions,
+  but no such comparison is a committed check.
 - The pin list puts `ring_clk` at the west end of the ring pins' range, 45 um
   from the ring registers, as in release 3.0 (limitation L23). Its registers
-  arrive at 240.4 ps at SS, against 244.6 ps in release 4.1.
-- More cells stay SLVT after the Vt recovery than in release 3.0 (3.9% against
-  3.1%), so TT leakage after recovery is 43.4 uW against 35.5 uW, and power at
+  arrive at 248.5 ps at SS, against 240.4 ps in release 4.2.
+- TT leakage after the Vt recovery is 36.3 uW against release 3.0's 35.5 uW,
+  with fewer cells left SLVT (2.8% against 3.1%) but more cells, and power at
   the workload is 2.5 mW higher outside the memories. Neither cause was traced.
-- Setup slack at SS is +13.6 ps and hold at FF +12.0 ps, which leaves little
-  margin for an ECO without undoing Vt swaps, and placed cells are 59% above the
+- Setup slack at SS is +13.3 ps and hold at FF +8.9 ps, which leaves little
+  margin for an ECO without undoing Vt swaps, and placed cells are 63% above the
   statement of work's 50,000.
 - The strobe in the same cycle as a beat is judged within the 8-cycle window of
   the interface datasheet only, since the strobe's distance to the estimator
