@@ -303,9 +303,10 @@ RELEASE_COMMIT_3.0 := b656efcc9fbcea26da48aaed0b9bbdf98b28d8a8
 RELEASE_COMMIT_4.0 := e497331dce2e0718d9db3d6deb2e91e9fd263ee6
 RELEASE_COMMIT_4.1 := d99528d7d0186b1bbe6bcdc26d40cd57229133a7
 RELEASE_COMMIT_4.2 := 91b09dceb4dee58b70ba8006e4ddcf06f0ae2c10
+RELEASE_COMMIT_4.3 := 5dc58de8cf58a09ad083c034365adfe8302c5722
 RELEASE            ?= 1.1
 RELEASE_DIR        := $(BUILD_DIR)/release-$(RELEASE)
-RELEASE_THREADS    := $(if $(filter 2.0 2.1 3.0 4.0 4.1 4.2,$(RELEASE)),8,4)
+RELEASE_THREADS    := $(if $(filter 2.0 2.1 3.0 4.0 4.1 4.2 4.3,$(RELEASE)),8,4)
 
 .PHONY: release-signoff
 release-signoff:

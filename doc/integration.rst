@@ -13,10 +13,12 @@ design in the block specification.
 ========
 
 The hand-off views of release 4.3 are written by ``make views`` into
-``build/tororo_cpt/views`` from the layout of the release 4.3 commit. Unless
-another run is named, the figures of these notes were measured on the views and
-reports of run F30, which built them at commit 96dc5f6, whose RTL,
-constraints and layout files are those of the release. Release 4.3 keeps the ports, pins, outline,
+``build/tororo_cpt/views`` from the layout of the release 4.3 commit (5dc58de).
+Unless another run is named, the figures of these notes were measured on the
+views and reports of run F30, which built them at commit 96dc5f6. The release
+run F31 built every view again from a fresh clone of the release commit, equal
+to run F30's by SHA-256 but for the GDS header dates, and ``make
+release-signoff RELEASE=4.3`` rebuilds them from that commit. Release 4.3 keeps the ports, pins, outline,
 supply straps, clocks, modes, port budgets and memories of releases 4.0 to 4.2
 and lets the control unit's configuration publication start in any ``ring_clk``
 cycle, so the netlist, the timing models, the scan chains, power and leakage are
@@ -31,7 +33,7 @@ changed for the chip in release 2.0 against release 1.1, and section 8 the pins
 that release 3.0 placed in its smaller outline, which releases 4.0 to 4.3 keep.
 
 The views of the earlier releases are built from their own commits: ``make
-release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``3.0``, ``4.0``, ``4.1`` or ``4.2`` extracts the
+release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``3.0``, ``4.0``, ``4.1``, ``4.2`` or ``4.3`` extracts the
 commit into ``build/release-1.0`` and so on, and its own ``make views`` then
 writes them under that folder's ``build/tororo_cpt/views`` (releases 1.0, 2.0,
 2.1 and 3.0) or ``build/tororo_cpt_eco1/views`` (release 1.1). The views of

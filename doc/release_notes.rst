@@ -4,7 +4,8 @@ Tororo-CPT release notes
 
 Tororo-CPT, the pilot-aided common-phase and Doppler tracker, is handed over as
 one flat ASAP7 hard macro (cell ``tororo_cpt``) at 1.125 GHz with five SRAM
-macros. Release 4.3 is the current design. It is release 4.2 with the control unit's configuration
+macros. Release 4.3, commit 5dc58de, is the current design and is signed off by
+its release run F31. It is release 4.2 with the control unit's configuration
 publication free to start in any ``ring_clk`` cycle, so that a publication that
 falls due while an earlier one is under way, or the reload after a core reset,
 no longer waits for frames that follow a write or the passing frame (section 1).
@@ -129,6 +130,19 @@ survivors 16, 97, 101 and 109), the goals and the bench figures equal release
 4.2's. The control unit takes 126 registers more than in release 4.2, 112 of
 them in the committed bank, and synthesis moved the unchanged units again
 (runs record r29_release_4_3, section 4).
+
+The release run F31 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of the release commit 5dc58de beside the lock, with an empty build folder
+and 8 layout threads. The run took about 38 minutes with ``make ci`` beside it
+and ended ``SIGNOFF PASS tororo_cpt: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``, with the record check comparing its figures with run
+F30's (27 of 27 items passed), and every project check beside it passed. Of its
+122 figures, 121 equal those of run F30, and the other is the RTL simulation
+time. Its synthesized netlist, final DEF, netlist and SPEF and every view equal
+run F30's by SHA-256, and its GDS differs from run F30's only in the dates of its
+273 library and structure headers, so every figure of this section holds for the
+release run. Release 4.3 is rebuilt with ``make release-signoff RELEASE=4.3`` at
+8 layout threads.
 
 1.3 Views
 ---------

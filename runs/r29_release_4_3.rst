@@ -219,7 +219,33 @@ notes, limitation L31). Detailed routing took them with no violation, and the
 layout was not made again for them. The deck ran on the same 80 of 396 windows
 and left 147,872 markers of 14 stock rules unjudged, none of them GATE.S.1.
 
-5. Not checked
+5. Release run
+==============
+
+Run F31 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the
+release commit 5dc58de beside the lock, with an empty build folder and 8 layout
+threads, in about 38 minutes with ``make ci`` beside it. Its last lines were
+these:
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 12 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS tororo_cpt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Of its 122 figures, 121 equal run F30's, and the other is the RTL simulation
+time (21.7 s against 21.4 s). The synthesized netlist, the final DEF, netlist
+and SPEF, and the LEF, both Liberty models, the SDC, the netlist, the SPEF, the
+scan chain view and the Vt-mix report of ``make views`` equal run F30's by
+SHA-256. The GDS has the same 13,232,551 records and differs only in its 273
+library and structure headers, which carry dates. Every project check beside the
+command passed, as in run F30, and the floorplan and pin checks passed in the
+release clone. ``make ci`` in a clean clone of 5dc58de with an empty HOME passed
+in 17 minutes 0 seconds with run F31 beside it.
+
+6. Not checked
 ==============
 
 No top-level case of the locked testbench drives frames back to back, and it

@@ -26,10 +26,9 @@ x 211.680 um.
 
 ## Releases
 
-Release 4.3 is the current design. Run F30, `make signoff
-SIGNOFF_FLAGS=--record` on commit 96dc5f6, gave SIGNOFF PASS with 29 checks
-passed and none failed, and every own check of the project passed beside it. It
-is release 4.2 with the control unit's configuration publication free to start
+Release 4.3 is the current design and is signed off: its release run F31 gave
+SIGNOFF PASS with 30 checks passed and none failed, and every own check of the
+project passed beside it. It is release 4.2 with the control unit's configuration publication free to start
 in any ring_clk cycle: values written over the ring are in use from the strobe
 that the interface datasheet gives (section 4.3) whatever frames follow them,
 and after a core reset only the frame that is passing at the release delays it
@@ -48,7 +47,7 @@ section 5).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.3 (4.2 with publications in any ring_clk cycle) | the release commit of this README | F30 on 96dc5f6, SIGNOFF PASS | release run from the release commit |
+| 4.3 (4.2 with publications in any ring_clk cycle) | 5dc58de | F31, SIGNOFF PASS | `make release-signoff RELEASE=4.3` |
 | 4.2 (4.1 with the configuration publication mended for back-to-back frames) | 91b09dc | F28, SIGNOFF PASS | `make release-signoff RELEASE=4.2` (run F29, SIGNOFF PASS with the lock not applicable) |
 | 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
@@ -61,7 +60,7 @@ section 5).
 `make release-signoff` extracts a release commit from the repository's history
 into `build/release-<release>` and runs that commit's own `make signoff` there
 with the release bars, at the layout threads the release was made with: 4 for
-1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0, 4.0, 4.1 and 4.2. Run F6 rebuilt release
+1.0 and 1.1, and 8, the default, for 2.0, 2.1, 3.0, 4.0, 4.1, 4.2 and 4.3. Run F6 rebuilt release
 1.1 this way ([runs/r13_release_1_1_rebuild.rst](runs/r13_release_1_1_rebuild.rst)),
 run F11 release 2.0 ([runs/r19_release_2_0_rebuild.rst](runs/r19_release_2_0_rebuild.rst)),
 run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
@@ -72,9 +71,9 @@ and run F29 release 4.2 ([runs/r28_release_4_2.rst](runs/r28_release_4_2.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
-b1a2730 ([eco/README.rst](eco/README.rst)). The commits after 96dc5f6 change
-documents, run records, the control unit testbench and its probes, and no RTL,
-locked testbench, constraint, layout script or sign-off setting.
+b1a2730 ([eco/README.rst](eco/README.rst)). The commits after 5dc58de change
+documents, the Makefile's list of release commits and the tools' step times,
+and no RTL, testbench, constraint, layout script or sign-off setting.
 The release notes ([doc/release_notes.rst](doc/release_notes.rst)) describe
 every release, its views and known limitations, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) the block at chip level.
@@ -83,7 +82,8 @@ every release, its views and known limitations, and the integration notes
 
 The targets come from the Tororo-CPT statement of work and its locked limits in
 `signoff/tororo_cpt.limits.toml`. Every figure is that of run F30, `make signoff
-SIGNOFF_FLAGS=--record` on commit 96dc5f6, unless another run is named. Release
+SIGNOFF_FLAGS=--record` on commit 96dc5f6, whose layout and figures the release
+run F31 repeats, unless another run is named. Release
 4.2's figure (run F27, whose figures its release run F28 repeats) is given
 beside the figures that moved, and release 3.0's (release run F18) beside every
 intake figure. Runs
@@ -133,14 +133,14 @@ the cell counts of releases 4.1 to 4.3 by unit in
 
 ## Status
 
-Release 4.3 meets every locked limit, the four intake goals among them: run F30
-on commit 96dc5f6 gave SIGNOFF PASS, and its release run follows from the
-release commit. Its control unit testbench fails on release 4.2's RTL in the two
+Release 4.3 meets every locked limit, the four intake goals among them, and its
+release run F31 signed it off. Its control unit testbench fails on release 4.2's RTL in the two
 cases that release 4.3 mends, a Kalman write behind a publication under way and
 a release behind a short passing frame, and passes on release 4.3 (unit
-testbench README, section 13). `make ci` passed from a clean clone with an empty
-HOME in 16 minutes 27 seconds on commit 1c30b7d, the last commit of release 4.2's
-line. The figures of this README come from run F30 on commit 96dc5f6.
+testbench README, section 13). `make ci` passes from a clean clone with an
+empty HOME: 17 minutes 0 seconds on the release commit 5dc58de with the release
+run beside it. The figures of this README come from run F30 on commit 96dc5f6,
+whose layout, files and figures the release run F31 on 5dc58de repeats.
 What stays open, with its figure and cause:
 
 - The mutant check leaves mutants 16, 97, 101 and 109 alive (29 of 30 and 17 of
