@@ -142,7 +142,10 @@ time. Its synthesized netlist, final DEF, netlist and SPEF and every view equal
 run F30's by SHA-256, and its GDS differs from run F30's only in the dates of its
 273 library and structure headers, so every figure of this section holds for the
 release run. Release 4.3 is rebuilt with ``make release-signoff RELEASE=4.3`` at
-8 layout threads.
+8 layout threads. Run F32 did so on the main line and gave SIGNOFF PASS with 29
+checks passed and the lock check not applicable in the extracted tree, with the
+netlists, DEF, SPEF and views of run F31 byte for byte and its GDS but for the
+header dates.
 
 1.3 Views
 ---------

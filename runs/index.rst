@@ -43,8 +43,9 @@ intermediate commits of release 4.2's control unit and were stopped before
 their figures were read, run F27 is ``make signoff SIGNOFF_FLAGS=--record``
 on the RTL of release 4.2, run F28 is release 4.2's release run, and run F29
 rebuilt it from its commit with ``make release-signoff``. Run F30 is ``make
-signoff SIGNOFF_FLAGS=--record`` on the RTL of release 4.3, and run F31 is
-release 4.3's release run.
+signoff SIGNOFF_FLAGS=--record`` on the RTL of release 4.3, run F31 is release
+4.3's release run, and run F32 rebuilt it from its commit with ``make
+release-signoff``.
 
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========
 Run   Netlist                     Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2, %)   Record
@@ -109,4 +110,5 @@ F28   commit 91b09dc              GDS, release       +13.6      0           +12.
 F29   commit 91b09dc, rebuilt     GDS, release       +13.6      0           +12.0      6         0      24,597 (71.6)   r28_release_4_2
 F30   commit 96dc5f6, --record    GDS, sign-off      +13.3      0           +8.9       3         0      24,726 (72.0)   r29_release_4_3
 F31   commit 5dc58de              GDS, release       +13.3      0           +8.9       3         0      24,726 (72.0)   r29_release_4_3
+F32   commit 5dc58de, rebuilt     GDS, release       +13.3      0           +8.9       3         0      24,726 (72.0)   r29_release_4_3
 ====  ==========================  =================  =========  ==========  =========  ========  =====  ==============  ==========

@@ -245,7 +245,21 @@ command passed, as in run F30, and the floorplan and pin checks passed in the
 release clone. ``make ci`` in a clean clone of 5dc58de with an empty HOME passed
 in 17 minutes 0 seconds with run F31 beside it.
 
-6. Not checked
+6. Rebuild
+==========
+
+Run F32 was ``make release-signoff RELEASE=4.3`` on the main line at commit
+dfa9410, which extracted 5dc58de into ``build/release-4.3`` and ran its own
+``make signoff`` there with the release bars at 8 layout threads, in about 50
+minutes with ``make ci`` beside it. It ended ``SIGNOFF PASS tororo_cpt: 29
+passed; not applicable: lock, frozen, antenna, rebuilt, levels``, with the
+record check 27 of 27 and the lock check not applicable in the extracted tree.
+Its synthesized netlist, final DEF, netlist and SPEF and every view equal run
+F31's by SHA-256, and its GDS differs only in the 273 date records. ``make ci``
+in a clean clone of commit dfa9410 with an empty HOME passed in 24 minutes 43
+seconds beside it.
+
+7. Not checked
 ==============
 
 No top-level case of the locked testbench drives frames back to back, and it

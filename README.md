@@ -47,7 +47,7 @@ section 5).
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 4.3 (4.2 with publications in any ring_clk cycle) | 5dc58de | F31, SIGNOFF PASS | `make release-signoff RELEASE=4.3` |
+| 4.3 (4.2 with publications in any ring_clk cycle) | 5dc58de | F31, SIGNOFF PASS | `make release-signoff RELEASE=4.3` (run F32, SIGNOFF PASS with the lock not applicable) |
 | 4.2 (4.1 with the configuration publication mended for back-to-back frames) | 91b09dc | F28, SIGNOFF PASS | `make release-signoff RELEASE=4.2` (run F29, SIGNOFF PASS with the lock not applicable) |
 | 4.1 (4.0 with the core reset of the control unit mended) | d99528d | F25, SIGNOFF PASS | `make release-signoff RELEASE=4.1` (run F26, SIGNOFF PASS with the lock not applicable) |
 | 4.0 (intake of two elements a cycle for every full DM-RS symbol) | e497331 | F21, SIGNOFF PASS | `make release-signoff RELEASE=4.0` (run F22, SIGNOFF PASS with the lock not applicable) |
@@ -67,7 +67,8 @@ run F15 release 2.1 ([runs/r21_release_2_1.rst](runs/r21_release_2_1.rst)),
 run F19 release 3.0 ([runs/r24_release_3_0.rst](runs/r24_release_3_0.rst)),
 run F22 release 4.0 ([runs/r26_release_4_0.rst](runs/r26_release_4_0.rst)),
 run F26 release 4.1 ([runs/r27_release_4_1.rst](runs/r27_release_4_1.rst)),
-and run F29 release 4.2 ([runs/r28_release_4_2.rst](runs/r28_release_4_2.rst)),
+run F29 release 4.2 ([runs/r28_release_4_2.rst](runs/r28_release_4_2.rst)),
+and run F32 release 4.3 ([runs/r29_release_4_3.rst](runs/r29_release_4_3.rst)),
 each with netlists, DEF and views byte for byte those of its release run.
 The layout ECO of release 1.1
 is kept in `eco/release_1_1`, outside the build and CI, and runs at its commit
@@ -139,7 +140,8 @@ cases that release 4.3 mends, a Kalman write behind a publication under way and
 a release behind a short passing frame, and passes on release 4.3 (unit
 testbench README, section 13). `make ci` passes from a clean clone with an
 empty HOME: 17 minutes 0 seconds on the release commit 5dc58de with the release
-run beside it. The figures of this README come from run F30 on commit 96dc5f6,
+run beside it, and 24 minutes 43 seconds on commit dfa9410, which names the
+release commit, with run F32 beside it. The figures of this README come from run F30 on commit 96dc5f6,
 whose layout, files and figures the release run F31 on 5dc58de repeats.
 What stays open, with its figure and cause:
 
